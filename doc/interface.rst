@@ -1,0 +1,289 @@
+Interface
+=========
+
+This page gives everything that is seen at the ports of ``blff_top``: the
+ports and their timing, the register map, the register-port protocol, and
+the outcome wherever two requests can meet on one address or resource. The
+arithmetic and the schedule are in :doc:`specification`.
+
+Ports
+-----
+
+Input delays count from the mean clock arrival at the block's registers. Every
+input is driven by ``sky130_fd_sc_hd__buf_4`` and every output loads 20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Clock
+     - Budget
+   * - ``adc_data``, ``adc_valid``, ``adc_cycle_start``
+     - in
+     - 14, 1, 1
+     - west
+     - ``clk_core``
+     - input 6.0 ns
+   * - ``clk_out_west``
+     - out
+     - 1
+     - west
+     - ``clk_core`` (forwarded)
+     -
+   * - ``dac_data``, ``dac_valid``
+     - out
+     - 16, 1
+     - east
+     - ``clk_core``
+     - output 5.3 ns
+   * - ``clk_out_east``
+     - out
+     - 1
+     - east
+     - ``clk_core`` (forwarded)
+     -
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - in
+     - 1, 1, 12, 32
+     - north
+     - ``clk_reg``
+     - input 20 ns
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - 1, 32
+     - north
+     - ``clk_reg``
+     - output 20 ns
+   * - ``reg_clk``
+     - in
+     - 1
+     - north
+     - clock, 25 MHz
+     -
+   * - ``reg_rst_n``, ``core_rst_n``
+     - in
+     - 1 each
+     - north
+     - asynchronous, active low
+     -
+   * - ``pll_ref_clk``
+     - in
+     - 1
+     - north
+     - clock, 25 MHz
+     -
+   * - ``test_clk``
+     - in
+     - 1
+     - south
+     - clock, 20 MHz in ``scan_shift``
+     -
+   * - ``test_mode``
+     - in
+     - 1
+     - south
+     - static
+     -
+   * - ``scan_en``, ``scan_in``
+     - in
+     - 1, 20
+     - south
+     - ``clk_scan``
+     - input 20 ns in ``scan_shift``
+   * - ``scan_out``
+     - out
+     - 20
+     - south
+     - ``clk_scan``
+     - output 20 ns in ``scan_shift``
+
+Supplies: ``VDD`` and ``VSS`` (1.8 V core) enter as met5 pins at the west and
+east ends of the met5 straps. ``VDD_PLL`` and ``VSS_PLL`` (1.8 V, PLL only,
+3 mA) enter as met5 pins on the north edge above the PLL.
+
+Converter clocks
+~~~~~~~~~~~~~~~~
+
+``clk_out_west`` and ``clk_out_east`` carry ``clk_core`` (``test_clk`` in test
+mode). Each is tapped from the clock tree so that its rising edge at the pin
+lies within 0.5 ns of the mean clock arrival at the port registers of its
+edge. The converter blocks launch ``adc_data`` and capture ``dac_data`` on
+these edges, so the 6.0 ns input and 5.3 ns output budgets hold for them at
+every corner. Neither port is valid while the PLL is unlocked, since
+``clk_core`` then stops.
+
+Converter interface
+~~~~~~~~~~~~~~~~~~~
+
+One sample is taken every cycle. ``adc_valid`` low makes the sample count as
+0, and ``adc_cycle_start`` counts only together with ``adc_valid``. A trigger
+(both high) starts the load frame and the ramp 16 samples later
+(:doc:`specification`, Schedule). ``dac_data`` carries *y_n* in cycle *n* + 12
+and ``dac_valid`` the ``adc_valid`` of sample *n*. Every input is taken in the
+first register behind its pin and every output leaves a register.
+
+Register port
+-------------
+
+The register port is a four-phase request/acknowledge port on ``clk_reg``.
+
+1. The host raises ``reg_req`` with ``reg_addr``, ``reg_we`` and, for a write,
+   ``reg_wdata`` stable. They must stay stable until ``reg_ack`` rises.
+2. The block raises ``reg_ack`` when the access is done. For a read,
+   ``reg_rdata`` is valid while ``reg_ack`` is high.
+3. The host lowers ``reg_req``.
+4. The block lowers ``reg_ack``. The next request may start in the cycle after.
+
+``reg_rdata`` is 0 when ``reg_ack`` is low and after every write. Addresses are
+word addresses.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Domain
+     - Access
+     - Reset
+     - Contents
+   * - 0x000 to 0x1FF
+     - frequency table
+     - SRAM
+     - read, write
+     - kept
+     - ``F[k]``, unsigned 32-bit increment per cycle
+   * - 0x200 (j + 1) + k
+     - gain table *j* (j = 0 to 3)
+     - SRAM
+     - read, write
+     - kept
+     - ``G_j[k]`` = ``{Q[15:0], I[15:0]}``
+   * - 0xA00
+     - ``CTRL``
+     - core
+     - read, write
+     - 0
+     - bits 3:0 enable of harmonics 3 to 0
+   * - 0xA01
+     - ``HARMONIC``
+     - core
+     - read, write
+     - 0x4321
+     - bits 4j+3:4j harmonic number of ``u_harmj``
+   * - 0xA02
+     - ``SCHEDULE``
+     - core
+     - read, write
+     - 0x01FF_0010
+     - bits 4:0 ``SEG_SHIFT``, bits 24:16 ``BP_LAST``
+   * - 0xA03
+     - ``PHASE_START``
+     - core
+     - read, write
+     - 0
+     - phase at the ramp start
+   * - 0xA04
+     - ``LPF_COEF``
+     - core
+     - read, write
+     - 0x2000
+     - bits 15:0 low-pass coefficient *k*
+   * - 0xA05
+     - ``SEQ_STATUS``
+     - core
+     - read
+     - 0
+     - bits 8:0 current segment, bit 16 ramp running, bit 17 load frame
+   * - 0xA08
+     - ``STATUS``
+     - reg
+     - read, write 1 to clear bit 2
+     - 0
+     - bit 0 PLL locked, bit 1 core ready, bit 2 refused (sticky)
+   * - 0xA09
+     - ``PLL_CTRL``
+     - reg
+     - read, write
+     - 0x0000_0301
+     - bit 0 PLL enable, bits 13:8 feedback divider
+
+Unused bits read as 0 and ignore writes. ``SEG_SHIFT`` is stored clamped to 4
+to 16 and ``BP_LAST`` to 1 to 511. Addresses from 0xA06 to 0xA07 and from
+0xA0A to 0xFFF read as 0, ignore writes and are acknowledged normally.
+``SEQ_STATUS`` is a snapshot taken when the read reaches the core.
+
+Access time
+~~~~~~~~~~~
+
+An access to a ``reg`` register is acknowledged two ``clk_reg`` cycles after
+``reg_req`` is seen. An access to the tables or to a ``core`` register crosses
+into ``clk_core`` through two-flop synchronizers on the request and back on the
+acknowledge, with address and data held stable while they cross. It takes
+about four ``clk_reg`` cycles and may take up to three more core cycles when a
+table write waits for a read (below).
+
+Refused accesses
+~~~~~~~~~~~~~~~~
+
+No access reaches logic that is in reset. While the core is in reset (which
+includes the whole time the PLL is unlocked or disabled), an access to the
+tables or to a ``core`` register is refused: it is acknowledged at once
+without being performed, a read returns 0, and ``STATUS`` bit 2 is set. The
+host can read ``STATUS`` bit 1 to learn whether the core is ready.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Table write against a port-1 read of the same SRAM in the same cycle
+       (a prefetch, or a load-frame read), on the same address or another
+     - The write is checked again every core cycle and issued only in a cycle
+       in which port 1 of that SRAM does not read. A read never meets a write.
+       A read in the cycle in which the write became ready, and in the cycles
+       it waits, returns the old word. It waits at most three cycles.
+   * - Table write that is issued before the read of its word
+     - The read returns the new word.
+   * - Trigger during a prefetch, or a prefetch read already issued
+     - The prefetch is cancelled. Its word never enters the pair. The load
+       frame reads breakpoints 0 and 1 as usual.
+   * - Trigger during a load frame, or during a running ramp
+     - A new load frame starts at the new trigger, as in Schedule.
+   * - Register write to ``CTRL`` to ``LPF_COEF`` during a ramp or a load frame
+     - Stored at once, read back at once, used from the next trigger on.
+   * - Access while the core is in reset
+     - Refused, as above.
+   * - Core reset (``core_rst_n`` or lock loss) during a core-side access
+     - The access ends with the refused response (read data 0, ``STATUS`` bit
+       2 set), whether or not the core performed it first. A table write is
+       either performed whole with its own address and data, or not at all.
+       Read data from a core that reset during the access is never returned.
+   * - ``reg_rst_n`` during an access
+     - ``reg_ack`` falls at once and the access ends without a response. A
+       table or core write that had crossed is performed whole or not at all,
+       never with other address or data. The host starts again after the
+       reset.
+   * - First access after ``reg_rst_n`` rises
+     - The port takes requests from the third ``clk_reg`` edge after the rise.
+       A request raised earlier is held by the host (four-phase) and is served
+       then.
+   * - First access after the core reset ends
+     - Core ready reaches ``STATUS`` about four ``clk_reg`` cycles after the
+       core leaves reset. A core-side access that starts before it is refused.
+       Poll ``STATUS`` bit 1.
+   * - Lock loss and relock with a table write pending
+     - The write is refused or performed whole, as for a core reset. After
+       relock the core starts from reset: configuration is at its reset
+       values and the next trigger starts a ramp.
+   * - ``PLL_CTRL`` write
+     - Performed in the ``clk_reg`` domain. Disabling the PLL or changing its
+       divider drops lock, which resets the core.

@@ -1,0 +1,479 @@
+Haapsalu-BLFF specification
+============================
+
+Haapsalu-BLFF is the multiharmonic beam-loading feedforward block of one
+LLRF cavity controller. Every cycle of the 75 MHz core clock it takes one
+14-bit wall-current sample, demodulates it at four programmable harmonics of
+the revolution frequency, filters and decimates each harmonic by 16, applies a
+scheduled complex gain, remodulates, and sums the four contributions into one
+16-bit drive word. Every harmonic phase is a multiple of one revolution phase,
+so the harmonics stay coherent through the frequency sweep.
+
+This document is the specification from which the RTL, the reference model
+(``model/blff_model.py``) and the testbench are written. The ports, registers
+and access rules are in :doc:`interface`. The floorplan and clock tree are in
+:doc:`floorplan`.
+
+Structure
+---------
+
+The top level ``blff_top`` holds four units, five SRAMs, the PLL and four
+copies of the hardened partition ``blff_harmonic``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Job
+   * - ``u_accum``
+     - ``blff_phase_accum``
+     - 32-bit revolution-phase accumulator, increment interpolated every cycle
+       between two frequency breakpoints
+   * - ``u_seq``
+     - ``blff_sequencer``
+     - schedule sequencer: frame strobe, segment count, fraction, SRAM port-1
+       reads and breakpoint loads
+   * - ``u_summer``
+     - ``blff_drive_summer``
+     - sum of the four contributions, saturated to 16 bits
+   * - ``u_regs``
+     - ``blff_reg_port``
+     - register port on ``clk_reg``, crossing into ``clk_core``, control and
+       status registers, SRAM port 0
+   * - ``u_harm0`` to ``u_harm3``
+     - ``blff_harmonic``
+     - one harmonic each
+   * - ``u_sram_freq``, ``u_sram_gain0`` to ``u_sram_gain3``
+     - ``blff_sram_512x32``
+     - frequency schedule and one gain schedule per harmonic
+   * - ``u_pll``
+     - ``blff_pll``
+     - 25 MHz reference times 3
+
+The size parameter ``TRIG_WIDTH`` (written *W* below) is the width of the sine
+and cosine values and of the multiplier operands that take them. It is a
+constant of ``blff_pkg``, 16 in this release, and may be set from 14 to 18
+without changing throughput or latency.
+
+Number formats
+--------------
+
+All values are two's complement unless marked unsigned. ``a >>> k`` is an
+arithmetic shift right (rounding towards minus infinity). ``sat_N(v)`` clamps
+*v* to the signed *N*-bit range. Sums and differences are exact unless a width
+is given, in which case they wrap modulo 2^width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - sample *x*
+     - signed 14 bits
+   * - revolution phase *φ*, harmonic phase *θ*
+     - unsigned 32 bits, one turn = 2^32
+   * - frequency breakpoint *F*
+     - unsigned 32 bits, the phase increment per cycle
+   * - gain breakpoint
+     - ``{Q[15:0], I[15:0]}``, each signed 16 bits, 1.0 = 0x4000
+   * - fraction
+     - unsigned 16 bits, 1.0 = 2^16
+   * - harmonic number *h*
+     - unsigned 4 bits, 1 to 15
+   * - low-pass coefficient *k*
+     - unsigned 16 bits, 1.0 = 2^16
+   * - contribution
+     - signed 18 bits
+   * - drive word
+     - signed 16 bits
+
+With gain 1.0 a sinusoid of amplitude *A* sample units at the harmonic's
+frequency comes out as a drive sinusoid of amplitude 4 *A* drive units, so a
+full-scale sample maps to a full-scale drive word.
+
+Sample timing and latency
+-------------------------
+
+Sample *n* is the word on ``adc_data`` at the rising edge of ``clk_core`` that
+ends cycle *n*. The drive word *y_n* computed from sample *n* appears on
+``dac_data`` in cycle *n* + 12, so it is the value the DAC interface block
+captures at the edge that ends that cycle. ``dac_valid`` in cycle *n* + 12
+equals ``adc_valid`` of sample *n*. While the core is in reset and for the
+first 12 cycles after, ``dac_data`` and ``dac_valid`` are 0.
+
+The 12 registers from the ADC pins to the DAC pins, outside the filter and
+decimator, are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Where
+     - Registers
+   * - input register at the west pins
+     - top
+     - 1
+   * - distribution register, one for all four partitions
+     - top
+     - 1
+   * - partition input register
+     - partition
+     - 1
+   * - demodulator multiply
+     - partition
+     - 2
+   * - filter and decimator
+     - partition
+     - not counted
+   * - gain rotation
+     - partition
+     - 2
+   * - remodulator multiply and I/Q sum
+     - partition
+     - 2
+   * - partition output register
+     - partition
+     - 1
+   * - summer landing register
+     - top
+     - 1
+   * - summer add and saturation, into the output register at the east pins
+     - top
+     - 1
+
+The demodulated value *d_n* of sample *n* enters the filter in cycle *n* + 5.
+The rotation reads the vector and gain in cycle *n* + 5, so the vector and gain
+"used for *y_n*" below are the ones held in that cycle. The latency is fixed,
+because the gain tables are calibrated against it. The four unused stages of
+the 16-cycle limit are kept in reserve and are never spent on wiring.
+
+Harmonic phase and sine generator
+---------------------------------
+
+The harmonic phase of sample *n* in a partition with harmonic number *h* is
+
+.. math:: θ_n = (h · φ_n) \bmod 2^{32}
+
+The coarse table holds 256 entries at 18 bits,
+``T18[i] = round(131071 · sin(2π i / 256))`` (halves away from zero), and the
+table used at width *W* is ``T[i] = (T18[i] + 2^(17−W)) >>> (18 − W)`` for
+*W* < 18 and ``T18[i]`` for *W* = 18. ``rtl/blff_sine_table.sv`` is generated
+from this formula by ``model/make_sine_table.py``.
+
+With ``i = θ[31:24]`` and ``m = θ[23:12]`` (12 bits, unsigned),
+
+.. code-block:: none
+
+   e   = (m · 6434) >>> 10                 (6434 = round(2π · 1024))
+   S   = T[i]
+   C   = T[(i + 64) mod 256]
+   sin = clamp_W(S + ((C · e) >>> 20))
+   cos = clamp_W(C − ((S · e) >>> 20))
+
+where ``clamp_W`` limits to ±(2^(W−1) − 1). This is the first-order correction
+of the coarse value by the residual angle ``e / 2^20`` radians. The same
+sine and cosine of θ_n serve the demodulator for sample *n* and the
+remodulator for output *y_n*.
+
+Demodulator
+-----------
+
+The sample is taken as 0 when ``adc_valid`` is low. Then
+
+.. code-block:: none
+
+   dI_n = (x_n · cos_n) >>> (W − 5)
+   dQ_n = (x_n · (−sin_n)) >>> (W − 5)
+
+each fits in 18 bits.
+
+Filter and decimator
+--------------------
+
+Each channel (I and Q) has a third-order CIC decimator by 16 followed by four
+first-order low-pass sections at the decimated rate (4.6875 MHz).
+
+CIC
+  Integrators, 30 bits wide and wrapping, run on every sample:
+  ``i1_k = i1_(k−1) + d_k``, ``i2_k = i2_(k−1) + i1_k``,
+  ``i3_k = i3_(k−1) + i2_k``. At each frame boundary the value of ``i3``
+  after the last sample of the frame is taken as ``D``, and three combs of
+  delay 1 (in frames), also 30 bits and wrapping, give
+  ``c1 = D − D_prev``, ``c2 = c1 − c1_prev``, ``c3 = c2 − c2_prev``. The
+  low-pass input is ``u = c3 >>> 12`` (18 bits). Its gain at 0 Hz is exactly 1.
+
+Low-pass
+  Four sections in series, each with a 24-bit state *y* that carries six bits
+  below the input's least significant bit. For each decimated sample, section 1
+  takes ``in = u << 6`` and section *j* takes the new state of section *j* − 1:
+
+  .. code-block:: none
+
+     e = in − y                     (25 bits)
+     y = y + ((e · k) >>> 16)
+
+  The output vector is ``v = y4 >>> 6`` (18 bits per channel). The sections
+  share one multiplier with the gain interpolation, time-shared over the
+  16-cycle frame.
+
+Response
+  With the reset coefficient *k* = 0x2000 the combined response is −3 dB at
+  43 kHz, and every input at 0.4 MHz or more from the harmonic is rejected by
+  at least 49 dB, aliases included (−79 dB at 1 MHz). The revolution frequency
+  range is 0.4 to 2.0 MHz, so every harmonic lies below 30 MHz, and the
+  nearest neighbouring harmonic and the demodulation image (at 2 *h* f_rev)
+  are both 0.4 MHz or more away. A smaller *k* narrows the passband and
+  increases rejection. The figures are computed by
+  ``model/blff_model.py --response``.
+
+Gain and rotation
+-----------------
+
+A gain breakpoint pair *A* (earlier) and *B* (later) is interpolated once per
+frame with that frame's fraction *f*:
+
+.. code-block:: none
+
+   gI = AI + (((BI − AI) · f) >>> 16)
+   gQ = AQ + (((BQ − AQ) · f) >>> 16)
+
+The rotated vector is
+
+.. code-block:: none
+
+   rI = sat_18((vI · gI − vQ · gQ) >>> 15)
+   rQ = sat_18((vI · gQ + vQ · gI) >>> 15)
+
+Remodulator and summer
+----------------------
+
+.. code-block:: none
+
+   contribution_n = sat_18((rI · cos_n − rQ · sin_n) >>> (W − 1))   if enabled, else 0
+   y_n            = sat_16(c0_n + c1_n + c2_n + c3_n)
+
+where *r* is the rotated vector used for *y_n* and ``cos_n``, ``sin_n`` are
+the harmonic's values for sample *n*.
+
+Frames, vector and gain updates
+-------------------------------
+
+While a schedule runs, frames are blocks of 16 samples that start at the ramp
+start (below). A frame boundary at sample *b* (the first sample of a frame)
+does three things in every partition:
+
+1. it takes the CIC output of the 16 samples before *b* and starts the
+   low-pass computation on it;
+2. it computes the gain from the breakpoint pair and the fraction of the frame
+   that starts at *b*, after any advance of the pair at *b*;
+3. the new vector *v* and the new gain take effect together for outputs
+   *y_n* with *n* ≥ *b* + 14, and stay until the next update.
+
+Before the first ramp after a core reset there are no frame boundaries, and
+vector and gain are 0, so every drive word is 0.
+
+Schedule
+--------
+
+The frequency SRAM holds frequency breakpoints ``F[0..511]`` and gain SRAM *j*
+holds gain breakpoints ``G_j[0..511]``. Each segment lasts ``2^SEG_SHIFT``
+samples (``SEG_SHIFT`` from 4 to 16), and the last breakpoint used is
+``BP_LAST`` (1 to 511).
+
+Trigger and ramp start
+  A trigger is a sample *n_T* with ``adc_valid`` and ``adc_cycle_start`` both
+  high. The ramp starts at sample ``n_R = n_T + 16``. The 16 samples
+  ``n_T`` to ``n_R − 1`` form the load frame, in which the sequencer reads
+  breakpoints 0 and 1 of all five SRAMs. A trigger in the load frame starts a
+  new load frame, and a trigger in a running ramp starts a new ramp in the same
+  way.
+
+Configuration
+  The values of ``CTRL``, ``HARMONIC``, ``SCHEDULE``, ``PHASE_START`` and
+  ``LPF_COEF`` at the trigger are the working copies for the ramp that it
+  starts. They take effect at ``n_R``: the harmonic number and enable apply to
+  samples *n* ≥ *n_R*, the low-pass coefficient to every low-pass computation
+  after the restart, and ``SEG_SHIFT`` and ``BP_LAST`` to the new ramp. A
+  register write during a ramp changes nothing until the next trigger.
+
+Restart at ``n_R``
+  In every partition the CIC integrators and combs, the low-pass states and
+  the vector *v* are cleared, so that sample *n_R* is the first input of the
+  filter. *v* = 0 is used for outputs from *n_R* until the first update.
+
+Position
+  For *n* ≥ *n_R*, with ``j = n − n_R``: the segment is
+  ``s = j >> SEG_SHIFT``, the position ``p = j mod 2^SEG_SHIFT`` and the
+  fraction ``frac_n = p << (16 − SEG_SHIFT)``. From ``s = BP_LAST`` on, the
+  segment stays ``BP_LAST`` and the fraction is 0. A frame's fraction is
+  ``frac`` of its first sample.
+
+Breakpoint pair
+  During segment *s* the pair is ``A = bp[s]``, ``B = bp[s + 1]``; from
+  segment ``BP_LAST`` on it is ``A = bp[BP_LAST]`` with a fraction of 0, so
+  the schedule holds its last value until the next trigger.
+
+Frequency
+  ``inc_n = F[s] + (((F[s+1] − F[s]) · frac_n) >>> 16)`` for *s* < ``BP_LAST``
+  (the difference is signed 33 bits), and ``F[BP_LAST]`` after. The phase is
+  ``φ_(n_R) = PHASE_START`` and ``φ_(n+1) = (φ_n + inc_n) mod 2^32``.
+
+Phase in the load frame
+  The increments of the previous ramp continue up to and including
+  ``inc_(n_T+5)``. The increment then holds that value until ``n_R``. With no
+  previous ramp since reset, the increment and phase are 0.
+
+Vector and gain in the load frame
+  No frame boundary lies in ``n_T ≤ b < n_R``. An update started by a boundary
+  before *n_T* still takes effect at *b* + 14, so vector and gain are otherwise
+  held through the load frame.
+
+Prefetch
+  The sequencer reads ``bp[s + 2]`` once in the last frame of segment *s*
+  (when ``s + 2 ≤ BP_LAST``) into a holding register, and moves it into the
+  pair at the next segment boundary. With ``SEG_SHIFT = 4`` segment 0 is one
+  frame, and its prefetch of breakpoint 2 follows the load frame's reads of
+  breakpoints 0 and 1. A trigger cancels a prefetch of the old ramp. None of
+  this is visible at the ports, except through the rule on table writes in
+  :doc:`interface`.
+
+Partition interface timing
+--------------------------
+
+The partitions are hardened macros, so the timing at their pins is fixed here.
+The value at a partition's pins in cycle *n* + 2 belongs to sample *n*, except
+``nco_phase``, which carries φ_n in cycle *n* − 3 (five cycles ahead), and
+``sched_bp_data``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Meaning
+   * - ``smp_data``, ``smp_valid``
+     - sample *n* and ``adc_valid`` in cycle *n* + 2
+   * - ``nco_phase``
+     - φ_n in cycle *n* − 3
+   * - ``cfg_harmonic``, ``cfg_enable``
+     - working copies, changing in the cycle in which φ_(n_R) is on
+       ``nco_phase``; the partition pipelines them with the phase
+   * - ``cfg_lpf_coef``
+     - working copy, stable from the cycle in which φ_(n_R) is on
+       ``nco_phase``; the partition takes it at ``sched_restart``
+   * - ``sched_frame``
+     - high in cycle *b* + 2 for every frame boundary *b*
+   * - ``sched_restart``
+     - high with ``sched_frame`` at *b* = *n_R*
+   * - ``sched_frac``
+     - the frame's fraction, valid with ``sched_frame``
+   * - ``sched_bp_load``
+     - ``sched_bp_data`` holds a breakpoint in this cycle; it is loaded into
+       the holding register *H*
+   * - ``sched_advance``
+     - the pair moves: ``A ← B``, ``B ← H``
+   * - ``sched_bp_data``
+     - straight from port 1 of the partition's gain SRAM; valid after the
+       falling edge in a cycle with ``sched_bp_load`` high
+   * - ``contrib_data``, ``contrib_valid``
+     - contribution of sample *n* and its ``smp_valid`` in cycle *n* + 10
+
+The sequencer never raises ``sched_bp_load`` and ``sched_advance`` in the same
+cycle. An advance at a segment boundary comes with that boundary's
+``sched_frame``. Any other advance (there are two in each load frame, after the
+loads of breakpoints 0 and 1) comes at least four cycles after the last
+``sched_frame``, so a partition may read *A*, *B* and the fraction in the
+cycle of ``sched_frame`` and the three after.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Frequency
+     - Mode
+   * - ``clk_core``
+     - PLL output pin (``u_pll/clk_out``) at the top, port ``clk`` in a
+       partition
+     - 75 MHz
+     - ``func``
+   * - ``clk_reg``
+     - port ``reg_clk``
+     - 25 MHz
+     - ``func``
+   * - ``clk_ref``
+     - port ``pll_ref_clk``
+     - 25 MHz
+     - ``func``
+   * - ``clk_scan``
+     - port ``test_clk`` (port ``clk`` in a partition)
+     - 20 MHz
+     - ``scan_shift``
+
+The PLL multiplies ``pll_ref_clk`` by its feedback divider (reset value 3), so
+``clk_core`` is 75 MHz. Its output passes one ``blff_clock_mux`` at the PLL's
+east pins, which selects ``test_clk`` when ``test_mode`` is high. A second mux
+does the same for ``reg_clk``. ``clk_reg`` and ``clk_core`` are asynchronous.
+``clk_core`` leaves the block again on ``clk_out_west`` and ``clk_out_east``,
+tapped from the tree at the insertion delay of the port registers, so the
+converter blocks launch and capture against the same phase as the budgets of
+:doc:`interface` (see there for the figures).
+
+The PLL's enable and divider come from ``PLL_CTRL`` in the ``clk_reg`` domain,
+so the core never clocks its own PLL control. They are static in operation. The
+lock output is asynchronous and is synchronized into ``clk_reg`` for
+``STATUS``.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Behaviour
+   * - ``core_rst_n``
+     - ``clk_core``
+     - ``core_rst_n`` low or PLL lock low asserts the core reset at once,
+       without a clock, because a stopped PLL gives no edges. Release is two
+       ``clk_core`` edges after both are high, through ``blff_reset_sync``. The
+       core reset reaches each partition's ``rst_n`` asynchronously, and each
+       partition releases through its own ``blff_reset_sync``.
+   * - ``reg_rst_n``
+     - ``clk_reg``
+     - The register-port handshake, ``STATUS`` and ``PLL_CTRL``. Release is two
+       ``clk_reg`` edges after it rises. The reset values of ``PLL_CTRL`` are
+       the running defaults, so this reset alone leaves a PLL at the default
+       setting running and the core undisturbed.
+
+A core reset clears the core registers (``CTRL`` to ``SEQ_STATUS``), the
+schedule, the phase, all filters and the output. The SRAM contents are kept.
+Registers that drive SRAM address, data and control pins have no reset, and
+every SRAM enable is cleared upstream of them, so an asynchronous reset never
+changes an SRAM pin inside its setup and hold window. The held address and data
+of the register port have no reset either.
+
+Test
+----
+
+Full scan uses mux-D scan flops, stitched by location after placement. Each
+partition has four chains, and the top has four of its own (one of them holds
+only ``clk_reg`` flops), so the top has 20 chains:
+``scan_in[4j+3:4j]`` and ``scan_out[4j+3:4j]`` serve ``u_harmj`` and bits 16
+to 19 serve the top. In ``test_mode`` every clock is ``test_clk`` through the
+two clock muxes, every ``blff_reset_sync`` passes its reset input straight
+through and the lock term is masked, so shifting never drives a reset. The
+tester holds ``core_rst_n`` and ``reg_rst_n`` high. Clock gates are
+``sky130_fd_sc_hd__sdlclkp`` cells behind ``blff_clock_gate``, with
+``scan_en`` on the test enable. In the RTL the scan outputs are tied low.
+
+Throughput
+----------
+
+One drive word leaves per cycle (1,000 per 1,000 cycles) and each harmonic's
+gain is updated once per 16-cycle frame (62.5 per 1,000 cycles), with no
+stall in any case.

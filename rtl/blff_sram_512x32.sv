@@ -1,0 +1,35 @@
+// 512x32 two-port SRAM wrapper
+module blff_sram_512x32 (
+  input  logic        clk,
+
+  // port 0, read and write
+  input  logic        p0_en,
+  input  logic        p0_we,
+  input  logic [8:0]  p0_addr,
+  input  logic [31:0] p0_wdata,
+  output logic [31:0] p0_rdata,
+
+  // port 1, read only
+  input  logic        p1_en,
+  input  logic [8:0]  p1_addr,
+  output logic [31:0] p1_rdata
+);
+
+  // a read on port 1 never meets a write on port 0
+  assert property (@(posedge clk) !(p0_en === 1'b1 && p0_we === 1'b1 && p1_en === 1'b1));
+
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
+    .clk0   (clk),
+    .csb0   (~p0_en),
+    .web0   (~p0_we),
+    .wmask0 (4'b1111),
+    .addr0  (p0_addr),
+    .din0   (p0_wdata),
+    .dout0  (p0_rdata),
+    .clk1   (clk),
+    .csb1   (~p1_en),
+    .addr1  (p1_addr),
+    .dout1  (p1_rdata)
+  );
+
+endmodule
