@@ -1,0 +1,30 @@
+{
+  "top": "blff_top",
+  "files": [
+    "rtl/blff_pkg.sv",
+    "rtl/blff_sync.sv",
+    "rtl/blff_reset_sync.sv",
+    "rtl/blff_clock_gate.sv",
+    "rtl/blff_clock_mux.sv",
+    "rtl/blff_sram_512x32.sv",
+    "rtl/blff_pll.sv",
+    "rtl/blff_harmonic.sv",
+    "rtl/blff_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "pll_ref_clk", "period_ns": 40.0, "target_ns": 40.0},
+    {"port": "reg_clk", "period_ns": 40.0, "target_ns": 40.0},
+    {"port": "test_clk", "period_ns": 50.0, "target_ns": 50.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": "model/blff_model.py",
+  "macros": ["blff_harmonic", "blff_pll", "sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "platform": "sky130hd",
+  "flow": {"config": "Makefile", "sdc": ["constraints/blff_top.sdc"]},
+  "goal": {"figure": "bench_drive_words_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

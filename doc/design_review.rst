@@ -1,0 +1,167 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it: area and pin counts against the floorplan,
+timing budgets across the partition boundary and the corners, the clock and
+power plans, and the design's own hazards. A second review of the plan added
+cases R2-1 to R2-5. Each fault below is shown by a failing case. The fix is in
+the specification (:doc:`specification`, :doc:`interface`) or the floorplan
+(:doc:`floorplan`), and the last column names the test or run that covers it.
+A run marked *planned* has not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A third-order CIC by 16 alone passes a neighbouring harmonic 1 MHz away
+       at −8.3 dB, so at f_rev = 1 MHz a partition set to harmonic 2 reports
+       74% of harmonic 3. At harmonic 1 the image at 2 MHz lies below the
+       decimated Nyquist frequency and turns a gain of j by 60 degrees.
+     - high
+     - f_rev range 0.4 to 2.0 MHz. CIC followed by four first-order low-pass
+       sections at the decimated rate on one shared multiplier, at least 49 dB
+       of rejection from 0.4 MHz (Specification, Filter and decimator).
+     - bench run ``filter``; ``model/blff_model.py --response``
+   * - DR-2
+     - With ``pll_ref_clk`` stopped, a lock synchronized by the stopped clock
+       never falls, the partitions' reset never arrives, and on restart a
+       pending table write runs on unlocked edges.
+     - high
+     - Core reset asserts asynchronously from ``core_rst_n`` or lock low,
+       reaches each partition's ``rst_n`` asynchronously and releases through
+       a reset synchronizer in each level (Specification, Resets).
+     - bench run ``pll_lock``
+   * - DR-3
+     - Shifting 0101 through the reset synchronizers toggles the core reset
+       and clears the chains being shifted. Lock is low in shift.
+     - high
+     - In ``test_mode`` every reset synchronizer passes its input through and
+       the lock term is masked. Reset crossing entries apply to ``func`` only.
+     - scan shift simulation at both levels (*planned*); sign-off crossings in
+       both modes (*planned*)
+   * - DR-4
+     - At 3,075 x 1,870 um the top's own cells, SRAMs and PLL fill 42% of the
+       core less the partitions, and a 683 um SRAM in the west region fixes it
+       at 700 um, so no 1.6:1 outline reaches 46%.
+     - high
+     - ``u_sram_freq`` moves into the north SRAM row across the join of
+       ``u_harm0`` and ``u_harm1``, and the west region shrinks to about
+       450 um.
+     - top utilization check on the placed top
+   * - DR-5
+     - Port 0 of each SRAM (70 met4 pins) faces the die edge, where a 26 um
+       strip holds about 45 tracks.
+     - high
+     - A 50 um routing strip between each SRAM row and the die edge.
+     - top global route with no overflow at the SRAM edges (*planned*)
+   * - DR-6
+     - A host write to the gain word being prefetched, in the prefetch cycle,
+       leaves the word read undefined for a whole segment.
+     - medium
+     - Port 1 reads only in known cycles, and a port-0 write to that SRAM is
+       issued only in a cycle without a port-1 read. The read returns the old
+       word.
+     - bench run ``collision``; assertion in ``blff_sram_512x32``
+   * - DR-7
+     - A trigger at segment 300 that fetches one word interpolates from
+       breakpoint 301 to 1, and a trigger in a prefetch cycle asks for two
+       reads at once.
+     - medium
+     - Every trigger starts a 16-sample load frame that cancels any prefetch
+       and loads breakpoints 0 and 1. The ramp starts 16 samples after the
+       trigger.
+     - bench run ``schedule``
+   * - DR-8
+     - A core reset just after ``reg_ack`` rises lets the host take 0 as read
+       data. A ``reg_rst_n`` during a write that clears held address and data
+       writes 0 to address 0. Accesses while the PLL relocks never end.
+     - medium
+     - Held address and data have no reset, core ready is synchronized into
+       ``clk_reg``, and accesses to a core in reset are refused at once with a
+       sticky status bit (Interface, Where requests meet).
+     - bench runs ``reset_core`` and ``reset_reg``
+   * - DR-9
+     - A skew split of 0.3 + 0.3 + 0.2 ns equals the 0.8 ns limit, while the
+       tree builder gave 270 to 330 ps at about 17,000 gated cells, and the
+       derate adds 0.44 ns.
+     - medium
+     - Skew is read without derate, split 0.25 + 0.25 + 0.15 ns with 0.15 ns
+       in reserve.
+     - flat skew script on the routed design (*planned*)
+   * - DR-10
+     - In a 700 um west region the SRAM leaves 8.45 um on each side, less than
+       the 14 um rows need for taps.
+     - medium
+     - As DR-4, with 60 um between SRAMs in a row.
+     - top placement check and global route
+   * - DR-11
+     - Insertion budgets of 3.2 + 2.0 ns leave 0.2 ns against 5.4 ns, less
+       than a 5% derate on 5.2 ns.
+     - low
+     - Insertion read at ss without derate, split 3.0 + 2.0 ns with 0.4 ns in
+       reserve.
+     - flat insertion script on the routed design (*planned*)
+   * - DR-12
+     - The latency table adds to 12 while the text claimed three spare stages,
+       and the summer's registers were unclear.
+     - low
+     - Exactly 12 registers in the stated order, four spare (Specification,
+       Sample timing and latency).
+     - bench latency check in every run; register-count script (*planned*)
+   * - DR-13
+     - ``sched_bp_data`` arrives at 6.667 + 0.58 ns, and a late SRAM clock plus
+       derate bring it to 8.01 ns, over an 8.0 ns budget.
+     - low
+     - Partition budget for ``sched_bp_data`` of 9.0 ns.
+     - partition port-budget timing; flat timing (*planned*)
+   * - R2-1
+     - A trigger 8 cycles into a frame makes one CIC interval 8 or 24 samples,
+       so the combs give a wrong value of about 3.7 x 10^8 that wraps, and
+       three garbage vectors reach the drive at the ramp start.
+     - high
+     - The ramp start clears the integrators, combs, low-pass states and the
+       vector in every partition, and frames restart there.
+     - bench run ``restart``
+   * - R2-2
+     - No port exports ``clk_core``, so the converter blocks cannot see the
+       phase to which the 6.0 ns and 5.3 ns budgets refer. At the slow corner
+       a reference-aligned converter clock misses setup.
+     - high
+     - ``clk_out_west`` and ``clk_out_east`` forward ``clk_core``, tapped at the
+       port registers' insertion delay (Interface, Converter clocks).
+     - bench launches and captures on them in every run; timing of the
+       forwarded clocks at the routed top (*planned*)
+   * - R2-3
+     - The prefetch reads breakpoint k+1, which is already held, and at
+       ``SEG_SHIFT`` = 4 the trigger's reads leave no slot for breakpoint 2. A
+       pair shifted on the load strobe applies a fraction near 1 to the next
+       pair.
+     - medium
+     - Breakpoint k+2 is read into a holding register and moved into the pair
+       at the segment boundary. The load frame is separate from segment 0.
+     - bench run ``schedule`` with ``SEG_SHIFT`` = 4
+   * - R2-4
+     - An asynchronous core reset just before an SRAM clock edge changes its
+       address and select inside the setup and hold window, which can disturb
+       stored words.
+     - medium
+     - SRAM address, data and control pins come from registers without
+       reset, and the reset clears only the enables upstream of them.
+     - SRAM pin register check on the synthesized top (*planned*); tables
+       read back after every reset in bench runs ``reset_core`` and
+       ``pll_lock``
+   * - R2-5
+     - A table write held back one cycle from slot 0 lands in slot 1, where
+       the trigger's read of word 1 takes place.
+     - medium
+     - The write is checked again in every cycle and issued only in a cycle
+       without a port-1 read of that SRAM.
+     - bench run ``collision`` (word 1 after a trigger); assertion in
+       ``blff_sram_512x32``
