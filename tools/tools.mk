@@ -1,0 +1,78 @@
+# Tools and their options
+
+# Synthesis
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_THREADS := 4
+
+# Place and route
+PNR := laypnr
+PNR_FLAGS := -exit -no_init -threads 4
+
+# Simulation
+SIM := poppy
+
+# Equivalence
+EQUIV := eqcheck
+EQUIV_FLAGS :=
+
+# Kit files read by every tool
+KIT_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+LIB_SS := $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+LIB_TT := $(KIT_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+LIB_FF := $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+TECH_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+CELL_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+
+# Cells that synthesis never chooses: probes, power-domain cells, latches, delay cells, and flops
+# other than dfxtp, dfrtp and dfstp, whose scan twins the scan swap takes
+SYNTH_DONT_USE := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* \
+  sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* \
+  sky130_fd_sc_hd__edf* sky130_fd_sc_hd__dfbb* sky130_fd_sc_hd__dfrbp* sky130_fd_sc_hd__dfsbp* \
+  sky130_fd_sc_hd__dfxbp* sky130_fd_sc_hd__dfrtn* sky130_fd_sc_hd__dl*
+
+# synthesize TOP RTL SDC OUT [BLACKBOXES] [MACRO_LIBS]
+define synthesize
+	SYNTH_TOP='$(1)' SYNTH_RTL='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)' \
+	SYNTH_BLACKBOXES='$(5)' SYNTH_MACRO_LIBS='$(6)' SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_LIB='$(LIB_SS)' SYNTH_TECH_LEF='$(TECH_LEF)' SYNTH_CELL_LEF='$(CELL_LEF)' \
+	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+	$(SYNTH) --run-record $(4)/run.json $(SYNTH_SCRIPT) > $(4)/synth.log 2>&1 \
+	  || { tail -30 $(4)/synth.log; exit 1; }
+endef
+
+# pnr SCRIPT LOG: runs one stage script of the router
+define pnr
+	$(PNR) $(PNR_FLAGS) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+endef
+
+# equivalence TOP RTL FOLDER NETLIST STAGES
+# The checker refuses linked paths and inputs in its own folder: it runs in the real folder, inputs in in/.
+# The scan outputs leave the reference and the netlist (NETLIST with _noscan), and scan_en is held at 0.
+define equivalence
+	rm -rf $(3) && mkdir -p $(3)/in
+	cp $(basename $(4))_noscan.v $(3)/in/netlist.v
+	cp -r $(5) $(3)/in/stages
+	$(SYNTH) ref --top $(1) --lib $(LIB_SS) --remove-port scan_out -o $(3)/in/ref.v \
+	  --findings $(3)/in/ref.found $(2) > $(3)/ref.log 2>&1 || { tail -20 $(3)/ref.log; exit 1; }
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/netlist.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$(1)'" \
+	  "verilog_design2_top: '$(1)'" \
+	  "liberty_files: ['$(LIB_SS)']" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['clk']" \
+	  "constants: {scan_en: 0, test_mode: 0}" \
+	  "hints: ['in/stages']" \
+	  "budget_wall_s: 1800" \
+	  "threads: 4" \
+	  "report_json: 'report.json'" \
+	  "log_file: 'eqcheck.log'" > $(3)/job.yaml
+	cd $$(realpath $(3)) && $(EQUIV) $(EQUIV_FLAGS) --config job.yaml > run.log 2>&1; \
+	  status=$$?; tail -5 run.log; \
+	  if [ $$status -ne 0 ]; then echo "equivalence not proved (exit $$status)"; exit 1; fi
+endef
