@@ -1,0 +1,108 @@
+# Haapsalu-BLFF build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+include flow/top.mk
+
+# Content stamps
+# A stage depends on the SHA-256 of its inputs, so it is redone when their content changes, not their dates.
+HASH_DIR := build/hash
+hash = $(patsubst %,$(HASH_DIR)/%.sha256,$(1))
+
+$(HASH_DIR)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+.PHONY: FORCE
+
+# Harmonic partition
+HARMONIC := blff_harmonic
+HB := build/harmonic
+HARMONIC_RTL := $(shell python3 -c 'import json; print(*json.load(open("designs/blff_harmonic.json"))["files"])')
+ifeq ($(strip $(HARMONIC_RTL)),)
+$(error no RTL files read from designs/blff_harmonic.json)
+endif
+HARMONIC_SDC := constraints/blff_harmonic.sdc
+HARMONIC_FLOW := flow/harmonic
+HARMONIC_COMMON := $(HARMONIC_FLOW)/settings.tcl $(HARMONIC_FLOW)/load.tcl $(HARMONIC_SDC)
+
+export HARMONIC_BUILD := $(HB)
+export HARMONIC_SDC
+harmonic_stage = mkdir -p $(HB)/logs && BLFF_FLOW=1 $(call pnr,$(HARMONIC_FLOW)/$(1).tcl,$(HB)/logs/$(2).log)
+
+$(HB)/synth/$(HARMONIC).v: $(call hash,$(HARMONIC_RTL) $(HARMONIC_SDC) $(SYNTH_SCRIPT) tools/tools.mk)
+	mkdir -p $(HB)/synth
+	$(call synthesize,$(HARMONIC),$(HARMONIC_RTL),$(HARMONIC_SDC),$(HB)/synth)
+
+$(HB)/1_floorplan.odb: $(call hash,$(HB)/synth/$(HARMONIC).v $(HARMONIC_FLOW)/floorplan.tcl $(HARMONIC_COMMON))
+	$(call harmonic_stage,floorplan,1_floorplan)
+
+$(HB)/2_pdn.odb: $(call hash,$(HB)/1_floorplan.odb $(HARMONIC_FLOW)/pdn.tcl $(HARMONIC_COMMON))
+	$(call harmonic_stage,pdn,2_pdn)
+
+$(HB)/3_scan.odb: $(call hash,$(HB)/2_pdn.odb $(HARMONIC_FLOW)/scan_swap.tcl $(HARMONIC_COMMON))
+	$(call harmonic_stage,scan_swap,3_scan)
+
+$(HB)/4_gpl.odb: $(call hash,$(HB)/3_scan.odb $(HARMONIC_FLOW)/global_place.tcl $(HARMONIC_COMMON))
+	$(call harmonic_stage,global_place,4_gpl)
+
+$(HB)/5_stitch.odb: $(call hash,$(HB)/4_gpl.odb $(HARMONIC_FLOW)/scan_stitch.tcl $(HARMONIC_COMMON))
+	$(call harmonic_stage,scan_stitch,5_stitch)
+
+$(HB)/6_place.odb: $(call hash,$(HB)/5_stitch.odb $(HARMONIC_FLOW)/place.tcl $(HARMONIC_COMMON))
+	$(call harmonic_stage,place,6_place)
+
+$(HB)/reports/timing.txt: $(call hash,$(HB)/6_place.odb $(HARMONIC_FLOW)/timing.tcl $(HARMONIC_COMMON))
+	$(call harmonic_stage,timing,timing)
+
+$(HB)/6_place.v: $(call hash,$(HB)/6_place.odb $(HARMONIC_FLOW)/netlist.tcl $(HARMONIC_COMMON))
+	$(call harmonic_stage,netlist,netlist)
+
+# Placed views for the top: abstract and one Liberty per corner, each in a session of its own
+HARMONIC_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HARMONIC_VIEWS := $(HB)/views/$(HARMONIC).lef $(foreach corner,$(HARMONIC_CORNERS),$(HB)/views/$(HARMONIC)_$(corner).lib)
+
+$(HB)/views/$(HARMONIC).lef: $(call hash,$(HB)/6_place.odb $(HARMONIC_FLOW)/abstract.tcl $(HARMONIC_COMMON))
+	$(call harmonic_stage,abstract,abstract)
+
+$(HB)/views/$(HARMONIC)_%.lib: $(call hash,$(HB)/6_place.odb $(HARMONIC_FLOW)/timing_view.tcl $(HARMONIC_COMMON))
+	mkdir -p $(HB)/logs && VIEW_CORNER=$* BLFF_VIEWS=1 $(call pnr,$(HARMONIC_FLOW)/timing_view.tcl,$(HB)/logs/view_$*.log)
+
+# Floorplan and scan targets of the placed partition
+$(HB)/reports/layout_check.txt: $(HB)/6_place.def $(call hash,scripts/check_partition_layout.tcl $(HARMONIC_COMMON))
+	mkdir -p $(HB)/reports
+	openroad -exit -no_init -no_splash scripts/check_partition_layout.tcl > $@.log 2>&1 \
+	  || { cat $@.log; exit 1; }
+	mv $@.log $@
+
+$(HB)/6_place.def: $(HB)/6_place.odb
+
+.PHONY: harmonic-synth harmonic-floorplan harmonic-pdn harmonic-scan harmonic-gpl harmonic-stitch \
+  harmonic-place harmonic-timing harmonic-views harmonic-check harmonic-early harmonic eqcheck-harmonic
+harmonic-synth: $(HB)/synth/$(HARMONIC).v
+harmonic-floorplan: $(HB)/1_floorplan.odb
+harmonic-pdn: $(HB)/2_pdn.odb
+harmonic-scan: $(HB)/3_scan.odb
+harmonic-gpl: $(HB)/4_gpl.odb
+harmonic-stitch: $(HB)/5_stitch.odb
+harmonic-place: $(HB)/6_place.odb
+harmonic-timing: $(HB)/reports/timing.txt
+	cat $<
+harmonic-views: $(HARMONIC_VIEWS)
+	@echo "harmonic views: $(HARMONIC_VIEWS)"
+harmonic-check: $(HB)/reports/layout_check.txt
+	tail -3 $<
+harmonic-early: $(HB)/6_place.def
+	signoff run signoff/$(HARMONIC).toml --early $< --out build/flow_partition/early
+harmonic: harmonic-timing harmonic-views harmonic-check
+
+# Equivalence of the placed partition with its RTL, scan held off
+eqcheck-harmonic: $(HB)/6_place.v $(HB)/synth/$(HARMONIC).v
+	$(call equivalence,$(HARMONIC),$(HARMONIC_RTL),$(HB)/eqcheck,$(HB)/6_place.v,$(HB)/synth/stages)
+
+all: harmonic

@@ -1,0 +1,115 @@
+# Harmonic partition constraints
+
+# Select the mode by MODE (func or scan_shift), as a Tcl or an environment variable.
+set mode func
+if {[info exists ::MODE]} {
+  set mode $::MODE
+} elseif {[info exists ::env(MODE)]} {
+  set mode $::env(MODE)
+}
+
+# The flow sets BLFF_FLOW to leave scan_en free in func, so that shift paths get hold repair.
+set flow 0
+if {[info exists ::env(BLFF_FLOW)]} {
+  set flow $::env(BLFF_FLOW)
+}
+
+# Timing views are written without drivers, whose delay would go into every arc of the view.
+set views 0
+if {[info exists ::env(BLFF_VIEWS)]} {
+  set views $::env(BLFF_VIEWS)
+}
+
+# Port groups
+set clock_port [get_ports clk]
+set reset_port [get_ports rst_n]
+set sample_ports [get_ports {smp_data[*] smp_valid nco_phase[*]}]
+set config_ports [get_ports {cfg_harmonic[*] cfg_enable cfg_lpf_coef[*]}]
+set schedule_ports [get_ports {sched_bp_load sched_advance sched_frac[*] sched_frame sched_restart}]
+set breakpoint_ports [get_ports {sched_bp_data[*]}]
+set contrib_ports [get_ports {contrib_data[*] contrib_valid}]
+set scan_input_ports [get_ports {scan_in[*] scan_en}]
+set scan_output_ports [get_ports {scan_out[*]}]
+set test_port [get_ports test_mode]
+
+# Clock clk_core in func, clk_scan in scan_shift
+if {$mode eq "scan_shift"} {
+  set clock clk_scan
+  set period 50.0
+} else {
+  set clock clk_core
+  set period 13.333
+}
+create_clock -name $clock -period $period $clock_port
+set_clock_uncertainty -setup 0.4 [get_clocks $clock]
+set_clock_uncertainty -hold 0.05 [get_clocks $clock]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Test controls by mode
+if {$mode eq "scan_shift"} {
+  # Hold test_mode and scan_en high while shifting, so every flop takes its scan input.
+  set_case_analysis 1 $test_port
+  set_case_analysis 1 [get_ports scan_en]
+} else {
+  # Hold test_mode low in func, where the reset synchronizer drives the resets.
+  set_case_analysis 0 $test_port
+  if {!$flow} {
+    # Hold scan_en low in func; the flow leaves it free so that shift paths are repaired too.
+    set_case_analysis 0 [get_ports scan_en]
+  }
+}
+
+# Drivers and loads
+if {!$views} {
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+}
+set_load 0.020 [all_outputs]
+
+# Budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival $clock]
+
+if {$mode eq "scan_shift"} {
+  # Scan ports at the top's scan budget
+  set_input_delay {*}$outside -max 20.0 $scan_input_ports
+  set_input_delay {*}$outside -min 0.5 $scan_input_ports
+  set_output_delay {*}$outside -max 20.0 $scan_output_ports
+  set_output_delay {*}$outside -min 0.0 $scan_output_ports
+
+  # Functional ports, which the top launches and captures on clk_scan while shifting
+  set data_inputs [concat $sample_ports $config_ports $schedule_ports $breakpoint_ports]
+  set_input_delay {*}$outside -max 20.0 $data_inputs
+  set_input_delay {*}$outside -min 0.5 $data_inputs
+  set_output_delay {*}$outside -max 20.0 $contrib_ports
+  set_output_delay {*}$outside -min 0.0 $contrib_ports
+} else {
+  # Sample, phase, configuration and schedule control from the top's distribution registers
+  set data_inputs [concat $sample_ports $config_ports $schedule_ports]
+  set_input_delay {*}$outside -max 6.5 $data_inputs
+  set_input_delay {*}$outside -min 0.5 $data_inputs
+
+  # Breakpoint data straight from the gain SRAM, which drives it after the falling edge
+  set_input_delay {*}$outside -max 9.0 $breakpoint_ports
+  set_input_delay {*}$outside -min [expr {$period / 2.0}] $breakpoint_ports
+
+  # Contribution to the summer's landing register
+  set_output_delay {*}$outside -max 6.5 $contrib_ports
+  set_output_delay {*}$outside -min 0.0 $contrib_ports
+
+  # Scan ports carry functional data in func, at the functional budgets
+  set_input_delay {*}$outside -max 6.5 $scan_input_ports
+  set_input_delay {*}$outside -min 0.5 $scan_input_ports
+  set_output_delay {*}$outside -max 6.5 $scan_output_ports
+  set_output_delay {*}$outside -min 0.0 $scan_output_ports
+}
+
+# Asynchronous reset
+# rst_n is asserted without a clock and released through the partition's reset synchronizer,
+# so it has no clock of its own: bound its delay and leave out hold.
+set_max_delay -ignore_clock_latency 10.0 -from $reset_port
+set_false_path -hold -from $reset_port

@@ -1,0 +1,32 @@
+# Harmonic partition repair and detailed placement
+
+source [file join [file dirname [info script]] load.tcl]
+load_stage 5_stitch
+
+set_dont_use $dont_use_cells
+
+# Place again with the chains stitched, from the first placement
+global_placement -timing_driven -density $place_density -skip_io -incremental -random_seed $place_seed
+
+# Repair slew, capacitance, fanout and long wires, scan_en's tree among them
+estimate_parasitics -placement
+repair_design -max_utilization $max_utilization
+
+# Tie constants with cells of their own
+repair_tie_fanout -separation 2 [lindex $tie_cells 0]/[lindex $tie_cells 1]
+repair_tie_fanout -separation 2 [lindex $tie_cells 2]/[lindex $tie_cells 3]
+
+# Legalize, then repair setup on the legal placement
+set_placement_padding -masters [lindex $tie_cells 0] -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+save_stage 6_place
