@@ -93,9 +93,10 @@ if {$mode eq "scan_shift"} {
   set_input_delay {*}$outside -max 6.5 $data_inputs
   set_input_delay {*}$outside -min 0.5 $data_inputs
 
-  # Breakpoint data straight from the gain SRAM, which drives it after the falling edge
+  # Breakpoint data straight from the gain SRAM, which drives it after the falling edge;
+  # the earliest change is half a period less the skew between the levels.
   set_input_delay {*}$outside -max 9.0 $breakpoint_ports
-  set_input_delay {*}$outside -min [expr {$period / 2.0}] $breakpoint_ports
+  set_input_delay {*}$outside -min 6.5 $breakpoint_ports
 
   # Contribution to the summer's landing register
   set_output_delay {*}$outside -max 6.5 $contrib_ports

@@ -21,9 +21,9 @@ set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_cells {sky130_fd_sc_hd__conb_1 HI sky130_fd_sc_hd__conb_1 LO}
 
 # Floorplan
-# Core of 1,161.0 x 405.28 um (149 rows), 50% full with the taps (doc/floorplan.rst, Partition).
+# Core of 1,161.04 x 214.88 um (79 rows), 50% full with the taps (doc/floorplan.rst, Partition).
 set core_width 1161.04
-set core_rows 149
+set core_rows 79
 set core_margin_x 4.14
 set core_margin_y 5.44
 set min_layer met1
