@@ -1,0 +1,146 @@
+# Haapsalu-BLFF top constraints
+
+# mode from MODE, func when unset
+set sdc_mode func
+if {[info exists ::MODE]} {
+    set sdc_mode $::MODE
+} elseif {[info exists ::env(MODE)]} {
+    set sdc_mode $::env(MODE)
+}
+if {$sdc_mode ni {func scan_shift}} {
+    error "blff_top.sdc: unknown mode $sdc_mode"
+}
+
+
+if {$sdc_mode eq "func"} {
+
+    # core clock on the PLL output
+    # The PLL is a black box, so clk_core starts at its output pin and the
+    # insertion delay is counted from there.
+    create_clock -name clk_core -period 13.333 [get_pins u_pll/clk_out]
+
+    # register port clock and PLL reference
+    create_clock -name clk_reg -period 40.0 [get_ports reg_clk]
+    create_clock -name clk_ref -period 40.0 [get_ports pll_ref_clk]
+
+    # Stop clk_ref at the PLL output: the Liberty arc from ref_clk to clk_out
+    # would otherwise carry clk_ref into every core register beside clk_core,
+    # while the locked PLL output is its own clock.
+    set_sense -type clock -stop_propagation -clocks [get_clocks clk_ref] [get_pins u_pll/clk_out]
+
+    # converter clocks, forwarded from the core tree
+    create_generated_clock -name clk_out_west -source [get_pins u_pll/clk_out] -master_clock clk_core -divide_by 1 [get_ports clk_out_west]
+    create_generated_clock -name clk_out_east -source [get_pins u_pll/clk_out] -master_clock clk_core -divide_by 1 [get_ports clk_out_east]
+
+    # select the functional clocks
+    # Both clock muxes pass the PLL output and reg_clk, and scan stays off.
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+
+} else {
+
+    # shift clock on test_clk through both clock muxes
+    create_clock -name clk_scan -period 50.0 [get_ports test_clk]
+    create_generated_clock -name clk_out_west -source [get_ports test_clk] -master_clock clk_scan -divide_by 1 [get_ports clk_out_west]
+    create_generated_clock -name clk_out_east -source [get_ports test_clk] -master_clock clk_scan -divide_by 1 [get_ports clk_out_east]
+
+    # select the test clock
+    # test_mode also bypasses every reset synchronizer and masks the lock term.
+    set_case_analysis 1 [get_ports test_mode]
+
+    # hold the resets inactive
+    # The tester keeps core_rst_n and reg_rst_n high for the whole shift, and
+    # with test_mode high they would reach the registers' resets directly.
+    set_case_analysis 1 [get_ports core_rst_n]
+    set_case_analysis 1 [get_ports reg_rst_n]
+}
+
+# clock uncertainty
+set_clock_uncertainty -setup 0.4 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# SRAMs have a typical view only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+
+# SRAM address and mask slew
+# The SRAM view limits these pins to 0.04 ns, which no cell meets. The whole
+# design is held to 0.5 ns instead, the view's own limit for its other inputs.
+set_max_transition 0.5 [current_design]
+
+# port drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+if {$sdc_mode eq "func"} {
+
+    # converter interface, west and east
+    set core_arrival [at_mean_arrival clk_core]
+    set_input_delay {*}$core_arrival -max 6.0 [get_ports {adc_data[*] adc_valid adc_cycle_start}]
+    set_input_delay {*}$core_arrival -min 0.0 [get_ports {adc_data[*] adc_valid adc_cycle_start}]
+    set_output_delay {*}$core_arrival -max 5.3 [get_ports {dac_data[*] dac_valid}]
+    set_output_delay {*}$core_arrival -min 0.0 [get_ports {dac_data[*] dac_valid}]
+
+    # register port, north
+    set reg_arrival [at_mean_arrival clk_reg]
+    set_input_delay {*}$reg_arrival -max 20.0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+    set_input_delay {*}$reg_arrival -min 0.0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+    set_output_delay {*}$reg_arrival -max 20.0 [get_ports {reg_ack reg_rdata[*]}]
+    set_output_delay {*}$reg_arrival -min 0.0 [get_ports {reg_ack reg_rdata[*]}]
+
+    # register port crossings
+    # Request and acknowledge pass two-flop synchronizers and the address and
+    # data are held stable while they cross, so only the wire delay into the
+    # first stage is bounded, and no hold check applies between the clocks.
+    set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+    set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+    set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+    set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+
+    # scan inputs in functional mode
+    # They are static in functional operation and reach only scan data
+    # inputs, which scan_en low blocks inside the partitions, where their
+    # timing views can't see it. Only their delay is bounded.
+    set_max_delay 10.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+    set_false_path -hold -from [get_ports {scan_in[*]}]
+
+    # asynchronous resets
+    # Both resets assert without a clock and release through reset
+    # synchronizers, so only their delay is bounded.
+    set_max_delay 10.0 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
+    set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
+
+} else {
+
+    # scan ports, south
+    set scan_arrival [at_mean_arrival clk_scan]
+    set_input_delay {*}$scan_arrival -max 20.0 [get_ports {scan_en scan_in[*]}]
+    set_input_delay {*}$scan_arrival -min 0.0 [get_ports {scan_en scan_in[*]}]
+    set_output_delay {*}$scan_arrival -max 20.0 [get_ports {scan_out[*]}]
+    set_output_delay {*}$scan_arrival -min 0.0 [get_ports {scan_out[*]}]
+
+    # functional ports in shift
+    # The tester holds the functional inputs still and does not strobe the
+    # functional outputs while shifting, so only their delay is bounded.
+    set functional_inputs [get_ports {adc_data[*] adc_valid adc_cycle_start reg_req reg_we reg_addr[*] reg_wdata[*]}]
+    set functional_outputs [get_ports {dac_data[*] dac_valid reg_ack reg_rdata[*]}]
+    set_max_delay 10.0 -ignore_clock_latency -from $functional_inputs
+    set_false_path -hold -from $functional_inputs
+    set_max_delay 10.0 -ignore_clock_latency -to $functional_outputs
+    set_false_path -hold -to $functional_outputs
+}
+
+# PLL lock
+# The lock output changes at no clock edge. It reaches the core reset
+# asynchronously and the status register through a synchronizer, so only its
+# delay is bounded.
+set_max_delay 10.0 -ignore_clock_latency -from [get_pins u_pll/locked]
+set_false_path -hold -from [get_pins u_pll/locked]
