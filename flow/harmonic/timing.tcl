@@ -9,6 +9,13 @@ file mkdir $report_dir
 # Estimate wires from the placement
 estimate_parasitics -placement
 
+# Stop on endpoints that no constraint reaches
+with_output_to_variable unconstrained [list check_setup -unconstrained_endpoints]
+if {[string trim $unconstrained] ne ""} {
+  puts $unconstrained
+  error "unconstrained endpoints in the placed partition"
+}
+
 # Report setup, then the worst paths and the design rules
 set wns [worst_slack -max]
 set tns [total_negative_slack -max]
