@@ -3,9 +3,6 @@
 source [file join [file dirname [info script]] load.tcl]
 load_stage 3_scan
 
-# Keep the kit's unsuitable cells out of repair
-set_dont_use $dont_use_cells
-
 # Place for timing and wire length, pins fixed
 global_placement -timing_driven -density $place_density -skip_io -random_seed $place_seed
 

@@ -2,13 +2,15 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-# Read the libraries, the database of the stage before and the constraints
+# Read the libraries, the database of the stage before, the constraints and the stage settings
 proc load_stage {stage} {
-  global lib_ss build_dir sdc_file wire_rc_file
+  global lib_ss build_dir sdc_file wire_rc_file dont_use_cells min_layer max_layer
   read_liberty $lib_ss
   read_db $build_dir/$stage.odb
   read_sdc $sdc_file
   source $wire_rc_file
+  set_dont_use $dont_use_cells
+  set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
   puts "loaded $stage"
 }
 

@@ -3,8 +3,6 @@
 source [file join [file dirname [info script]] load.tcl]
 load_stage 5_stitch
 
-set_dont_use $dont_use_cells
-
 # Place again with the chains stitched, from the first placement
 global_placement -timing_driven -density $place_density -skip_io -incremental -random_seed $place_seed
 
