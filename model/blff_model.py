@@ -1,0 +1,487 @@
+#!/usr/bin/env python3
+"""Haapsalu-BLFF reference model"""
+
+import argparse
+import math
+import sys
+
+FRAME = 16
+TABLE_WORDS = 512
+UPDATE_DELAY = 14
+INC_HOLD_DELAY = 6
+RAMP_DELAY = 16
+CORE_CLOCK_HZ = 75.0e6
+
+# Register addresses
+CTRL = 0xA00
+HARMONIC = 0xA01
+SCHEDULE = 0xA02
+PHASE_START = 0xA03
+LPF_COEF = 0xA04
+SEQ_STATUS = 0xA05
+STATUS = 0xA08
+PLL_CTRL = 0xA09
+
+RESET_VALUES = {
+    CTRL: 0x0000_0000,
+    HARMONIC: 0x0000_4321,
+    SCHEDULE: 0x01FF_0010,
+    PHASE_START: 0x0000_0000,
+    LPF_COEF: 0x0000_2000,
+}
+
+# Table read slots, in samples after the trigger and after the frame start.
+# Only their order against a table write matters to the model, since a
+# test places a write well before or well after a read.
+LOAD_READ = (2, 3)
+PREFETCH_READ = 2
+
+
+def wrap(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+SATURATIONS = {"rotation": 0, "contribution": 0, "drive": 0}
+
+
+def saturate(value, bits, count=None):
+    top = (1 << (bits - 1)) - 1
+    if count is not None and not -top - 1 <= value <= top:
+        SATURATIONS[count] += 1
+    return max(-top - 1, min(top, value))
+
+
+def clamp_symmetric(value, bits):
+    top = (1 << (bits - 1)) - 1
+    return max(-top, min(top, value))
+
+
+def round_away(value):
+    return int(math.floor(abs(value) + 0.5)) * (1 if value >= 0 else -1)
+
+
+def split_gain(word):
+    return wrap(word, 16), wrap(word >> 16, 16)
+
+
+def table_index(address):
+    """Return (table, word) of an SRAM address, table 0 for frequency."""
+    if address < 0xA00:
+        return address >> 9, address & 0x1FF
+    return None
+
+
+# Register storage
+
+def store_register(address, value):
+    value &= 0xFFFF_FFFF
+    if address == CTRL:
+        return value & 0xF
+    if address == HARMONIC:
+        return value & 0xFFFF
+    if address == SCHEDULE:
+        shift = min(16, max(4, value & 0x1F))
+        last = min(511, max(1, (value >> 16) & 0x1FF))
+        return (last << 16) | shift
+    if address in (PHASE_START,):
+        return value
+    if address == LPF_COEF:
+        return value & 0xFFFF
+    return None
+
+
+# Sine generator
+
+def coarse_table(width):
+    table18 = []
+    for i in range(256):
+        exact = 131071.0 * math.sin(2.0 * math.pi * i / 256.0)
+        if abs(abs(exact - math.floor(exact)) - 0.5) < 1e-6:
+            raise ValueError("coarse table entry %d is too close to a half" % i)
+        table18.append(round_away(exact))
+    if width == 18:
+        return table18
+    return [(t + (1 << (17 - width))) >> (18 - width) for t in table18]
+
+
+class SineGenerator:
+    def __init__(self, width):
+        self.width = width
+        self.table = coarse_table(width)
+
+    def __call__(self, theta):
+        index = (theta >> 24) & 0xFF
+        residual = (theta >> 12) & 0xFFF
+        angle = (residual * 6434) >> 10
+        s = self.table[index]
+        c = self.table[(index + 64) & 0xFF]
+        sine = clamp_symmetric(s + ((c * angle) >> 20), self.width)
+        cosine = clamp_symmetric(c - ((s * angle) >> 20), self.width)
+        return sine, cosine
+
+
+# Filter
+
+class Filter:
+    """Third-order CIC by 16 and four low-pass sections, one channel."""
+
+    def __init__(self):
+        self.clear()
+
+    def clear(self):
+        self.integrators = [0, 0, 0]
+        self.combs = [0, 0, 0]
+        self.lowpass = [0, 0, 0, 0]
+
+    def integrate(self, value):
+        self.integrators[0] = wrap(self.integrators[0] + value, 30)
+        self.integrators[1] = wrap(self.integrators[1] + self.integrators[0], 30)
+        self.integrators[2] = wrap(self.integrators[2] + self.integrators[1], 30)
+
+    def decimate(self, coef):
+        stage = self.integrators[2]
+        for i in range(3):
+            difference = wrap(stage - self.combs[i], 30)
+            self.combs[i] = stage
+            stage = difference
+        sample = stage >> 12
+        value = sample << 6
+        for i in range(4):
+            error = value - self.lowpass[i]
+            self.lowpass[i] = self.lowpass[i] + ((error * coef) >> 16)
+            assert -(1 << 23) <= self.lowpass[i] < (1 << 23)
+            value = self.lowpass[i]
+        return value >> 6
+
+
+# Harmonic partition
+
+class Harmonic:
+    def __init__(self, sine):
+        self.sine = sine
+        self.width = sine.width
+        self.filter_i = Filter()
+        self.filter_q = Filter()
+        self.rotated = (0, 0)
+        self.pending = []
+        self.harmonic = 0
+        self.enable = False
+        self.coef = RESET_VALUES[LPF_COEF]
+
+    def restart(self, harmonic, enable, coef):
+        self.filter_i.clear()
+        self.filter_q.clear()
+        self.rotated = (0, 0)
+        assert not self.pending
+        self.harmonic = harmonic
+        self.enable = enable
+        self.coef = coef
+
+    def boundary(self, n, first, gain):
+        if first:
+            vector = (0, 0)
+        else:
+            vector = (self.filter_i.decimate(self.coef), self.filter_q.decimate(self.coef))
+        vi, vq = vector
+        gi, gq = gain
+        ri = saturate((vi * gi - vq * gq) >> 15, 18, "rotation")
+        rq = saturate((vi * gq + vq * gi) >> 15, 18, "rotation")
+        self.pending.append((n + UPDATE_DELAY, (ri, rq), vector, gain))
+
+    def output(self, n, phase, sample):
+        updated = False
+        while self.pending and self.pending[0][0] == n:
+            self.rotated = self.pending.pop(0)[1]
+            updated = True
+        theta = (self.harmonic * phase) & 0xFFFF_FFFF
+        sine, cosine = self.sine(theta)
+        if self.enable:
+            ri, rq = self.rotated
+            contribution = saturate((ri * cosine - rq * sine) >> (self.width - 1), 18, "contribution")
+        else:
+            contribution = 0
+        self.filter_i.integrate((sample * cosine) >> (self.width - 5))
+        self.filter_q.integrate((sample * -sine) >> (self.width - 5))
+        return contribution, updated
+
+
+# Schedule
+
+class Ramp:
+    def __init__(self, trigger, registers):
+        self.trigger = trigger
+        self.start = trigger + RAMP_DELAY
+        schedule = registers[SCHEDULE]
+        self.shift = schedule & 0x1F
+        self.last = (schedule >> 16) & 0x1FF
+        self.phase_start = registers[PHASE_START]
+        self.coef = registers[LPF_COEF]
+        harmonics = registers[HARMONIC]
+        enables = registers[CTRL]
+        self.harmonics = [(harmonics >> (4 * j)) & 0xF for j in range(4)]
+        self.enables = [bool((enables >> j) & 1) for j in range(4)]
+        self.breakpoints = {}
+        self.frames = True
+
+    def position(self, n):
+        j = n - self.start
+        segment = j >> self.shift
+        if segment >= self.last:
+            return self.last, 0
+        return segment, (j & ((1 << self.shift) - 1)) << (16 - self.shift)
+
+    def word(self, table, k):
+        if k not in self.breakpoints:
+            raise ValueError("breakpoint %d of the ramp from sample %d was never read" % (k, self.trigger))
+        return self.breakpoints[k][table]
+
+    def increment(self, n):
+        segment, fraction = self.position(n)
+        low = self.word(0, segment)
+        if segment >= self.last:
+            return low
+        high = self.word(0, segment + 1)
+        return (low + (((high - low) * fraction) >> 16)) & 0xFFFF_FFFF
+
+    def gain(self, j, n):
+        segment, fraction = self.position(n)
+        ai, aq = split_gain(self.word(j + 1, segment))
+        if segment >= self.last:
+            return ai, aq
+        bi, bq = split_gain(self.word(j + 1, segment + 1))
+        return ai + (((bi - ai) * fraction) >> 16), aq + (((bq - aq) * fraction) >> 16)
+
+
+class Model:
+    """One core-reset period of blff_top, stepped once per sample."""
+
+    def __init__(self, width=16):
+        if not 14 <= width <= 18:
+            raise ValueError("TRIG_WIDTH must be 14 to 18")
+        self.width = width
+        self.sine = SineGenerator(width)
+        self.harmonics = [Harmonic(self.sine) for _ in range(4)]
+        self.tables = [[None] * TABLE_WORDS for _ in range(5)]
+        self.registers = dict(RESET_VALUES)
+        self.n = 0
+        self.phase = 0
+        self.increment = 0
+        self.hold_from = None
+        self.ramp = None
+        self.load = None
+        self.reads = []
+
+    # Register port, as seen by the core
+
+    def write(self, address, value):
+        located = table_index(address)
+        if located is not None:
+            self.tables[located[0]][located[1]] = value & 0xFFFF_FFFF
+            return
+        stored = store_register(address, value)
+        if stored is not None:
+            self.registers[address] = stored
+
+    def read(self, address):
+        located = table_index(address)
+        if located is not None:
+            return self.tables[located[0]][located[1]]
+        if address in self.registers:
+            return self.registers[address]
+        if address == SEQ_STATUS:
+            return self.seq_status()
+        return 0
+
+    def seq_status(self):
+        if self.load is not None:
+            return 1 << 17
+        if self.ramp is None or not self.ramp.frames:
+            return 0
+        segment, _ = self.ramp.position(self.n)
+        return (1 << 16) | segment
+
+    def fetch(self, ramp, k):
+        words = []
+        for table in range(5):
+            word = self.tables[table][k]
+            if word is None:
+                raise ValueError("table %d word %d is read at sample %d but was never written" % (table, k, self.n))
+            words.append(word)
+        ramp.breakpoints[k] = words
+        self.reads.append((self.n, k))
+
+    # One sample
+
+    def step(self, data, valid, cycle_start):
+        n = self.n
+        sample = wrap(data, 14) if valid else 0
+
+        # Take a trigger
+        if valid and cycle_start:
+            if self.ramp is not None:
+                self.ramp.frames = False
+            if self.hold_from is None or self.hold_from > n + INC_HOLD_DELAY:
+                self.hold_from = n + INC_HOLD_DELAY
+            self.load = Ramp(n, self.registers)
+
+        # Read breakpoints 0 and 1 in the load frame
+        if self.load is not None:
+            for k, slot in enumerate(LOAD_READ):
+                if n == self.load.trigger + slot:
+                    self.fetch(self.load, k)
+
+        # Start the ramp
+        first = False
+        if self.load is not None and n == self.load.start:
+            self.ramp = self.load
+            self.load = None
+            self.phase = self.ramp.phase_start
+            self.hold_from = None
+            for j, harmonic in enumerate(self.harmonics):
+                harmonic.restart(self.ramp.harmonics[j], self.ramp.enables[j], self.ramp.coef)
+            first = True
+
+        ramp = self.ramp
+        running = ramp is not None and ramp.frames
+
+        # Prefetch the breakpoint after next
+        if running and (n - ramp.start) % FRAME == PREFETCH_READ:
+            frame_start = n - PREFETCH_READ
+            if (frame_start - ramp.start + FRAME) % (1 << ramp.shift) == 0:
+                segment = (frame_start - ramp.start) >> ramp.shift
+                if segment + 2 <= ramp.last:
+                    self.fetch(ramp, segment + 2)
+
+        # Phase increment
+        if self.hold_from is not None and n >= self.hold_from:
+            increment = self.increment
+        elif ramp is not None:
+            increment = ramp.increment(n)
+        else:
+            increment = 0
+
+        # Frame boundary
+        boundary = running and (n - ramp.start) % FRAME == 0
+        if boundary:
+            for j, harmonic in enumerate(self.harmonics):
+                harmonic.boundary(n, first, ramp.gain(j, n))
+
+        # Contributions and drive
+        total = 0
+        updates = 0
+        for j, harmonic in enumerate(self.harmonics):
+            contribution, updated = harmonic.output(n, self.phase, sample)
+            total += contribution
+            updates |= int(updated) << j
+        drive = saturate(total, 16, "drive")
+
+        self.increment = increment
+        self.phase = (self.phase + increment) & 0xFFFF_FFFF
+        self.n = n + 1
+        return drive, int(bool(valid)), updates
+
+
+def run(stimulus, width=16, writes=(), tables=None):
+    """Run (data, valid, cycle_start) samples and return (drive, valid, updates).
+
+    writes holds (sample, address, value) register-port writes, applied
+    before the step of that sample.
+    """
+    model = Model(width)
+    if tables is not None:
+        for table in range(5):
+            for k, word in enumerate(tables[table]):
+                if word is not None:
+                    model.tables[table][k] = word
+    pending = sorted(writes, key=lambda write: write[0])
+    out = []
+    for n, (data, valid, start) in enumerate(stimulus):
+        while pending and pending[0][0] <= n:
+            _, address, value = pending.pop(0)
+            model.write(address, value)
+        out.append(model.step(data, valid, start))
+    return out, model
+
+
+# Filter response
+
+def cic_magnitude(frequency):
+    x = math.pi * frequency / CORE_CLOCK_HZ
+    if abs(math.sin(x)) < 1e-15:
+        return 1.0
+    return abs(math.sin(FRAME * x) / (FRAME * math.sin(x))) ** 3
+
+
+def lowpass_magnitude(frequency, coef):
+    a = coef / 65536.0
+    omega = 2.0 * math.pi * frequency * FRAME / CORE_CLOCK_HZ
+    section = a / abs(complex(1.0, 0.0) - (1.0 - a) * complex(math.cos(omega), -math.sin(omega)))
+    return section ** 4
+
+
+def response(frequency, coef):
+    """Gain from an input at this offset from the harmonic to the vector, alias included."""
+    decimated = CORE_CLOCK_HZ / FRAME
+    alias = abs(frequency - decimated * round(frequency / decimated))
+    return cic_magnitude(frequency) * lowpass_magnitude(alias, coef)
+
+
+def decibels(value):
+    return 20.0 * math.log10(max(value, 1e-30))
+
+
+def response_figures(coef):
+    low, high = 0.0, CORE_CLOCK_HZ / (2 * FRAME)
+    target = 10.0 ** (-3.0 / 20.0)
+    for _ in range(80):
+        middle = 0.5 * (low + high)
+        if response(middle, coef) > target:
+            low = middle
+        else:
+            high = middle
+    corner = 0.5 * (low + high)
+    worst_frequency, worst = 0.4e6, 0.0
+    step = 500.0
+    frequency = 0.4e6
+    while frequency <= CORE_CLOCK_HZ / 2:
+        magnitude = response(frequency, coef)
+        if magnitude > worst:
+            worst, worst_frequency = magnitude, frequency
+        frequency += step
+    return {
+        "passband_3db_hz": corner,
+        "rejection_0p4mhz_db": -decibels(response(0.4e6, coef)),
+        "rejection_1mhz_db": -decibels(response(1.0e6, coef)),
+        "rejection_2mhz_db": -decibels(response(2.0e6, coef)),
+        "worst_rejection_db": -decibels(worst),
+        "worst_rejection_hz": worst_frequency,
+    }
+
+
+def print_response(coef):
+    figures = response_figures(coef)
+    print("low-pass coefficient      0x%04X" % coef)
+    print("passband -3 dB            %.1f kHz" % (figures["passband_3db_hz"] / 1e3))
+    print("rejection at 0.4 MHz      %.1f dB" % figures["rejection_0p4mhz_db"])
+    print("rejection at 1 MHz        %.1f dB" % figures["rejection_1mhz_db"])
+    print("rejection at 2 MHz        %.1f dB" % figures["rejection_2mhz_db"])
+    print("worst from 0.4 MHz        %.1f dB at %.3f MHz" % (figures["worst_rejection_db"], figures["worst_rejection_hz"] / 1e6))
+    print("CIC alone at 2 MHz        %.1f dB" % decibels(cic_magnitude(2.0e6)))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Haapsalu-BLFF reference model")
+    parser.add_argument("--response", action="store_true", help="print the filter's response figures")
+    parser.add_argument("--coef", type=lambda text: int(text, 0), default=RESET_VALUES[LPF_COEF])
+    parser.add_argument("--width", type=int, default=16, help="TRIG_WIDTH, 14 to 18")
+    args = parser.parse_args()
+    if args.response:
+        print_response(args.coef)
+        return 0
+    parser.print_help()
+    return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
