@@ -1,0 +1,232 @@
+// Decimated-rate low-pass filter and gain interpolation on one multiplier
+module blff_frame_mac
+  import blff_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         scan_en,
+
+  // frame strobes, one cycle behind the pins
+  input  logic                         frame,
+  input  logic                         restart,
+
+  // breakpoint pair, fraction and coefficient
+  input  logic [31:0]                  pair_a,
+  input  logic [31:0]                  pair_b,
+  input  logic [FRAC_WIDTH-1:0]        fraction,
+  input  logic [COEF_WIDTH-1:0]        coefficient,
+
+  // CIC control and output
+  output logic                         comb_clk,
+  output logic                         restart_frame,
+  output logic                         restart_first,
+  output logic                         restart_second,
+  output logic                         frame_dump,
+  output logic                         comb_last,
+  input  logic signed [17:0]           filtered_i,
+  input  logic signed [17:0]           filtered_q,
+
+  // vector and gain for the rotation
+  output logic                         vector_update,
+  output logic signed [17:0]           vector_i,
+  output logic signed [17:0]           vector_q,
+  output logic signed [15:0]           gain_i,
+  output logic signed [15:0]           gain_q
+);
+
+  localparam int STATE_WIDTH = 24;
+  localparam int ERROR_WIDTH = 25;
+  localparam int PRODUCT_WIDTH = ERROR_WIDTH + 16;
+
+  // Slots count cycles from the frame boundary b, so slot 4 is cycle b + 4. An operand
+  // loaded at the end of slot t is multiplied in slot t + 1 and accumulated in slot t + 2.
+  localparam logic [4:0] SLOT_FIRST = 5'd4;
+  localparam logic [4:0] SLOT_GAIN_I = 5'd4;
+  localparam logic [4:0] SLOT_GAIN_Q = 5'd5;
+  localparam logic [4:0] SLOT_RESTART_FIRST = 5'd5;
+  localparam logic [4:0] SLOT_RESTART_SECOND = 5'd6;
+  localparam logic [4:0] SLOT_DUMP = 5'd7;
+  localparam logic [4:0] SLOT_COMB_LAST = 5'd8;
+  localparam logic [4:0] SLOT_ERROR_I = 5'd9;
+  localparam logic [4:0] SLOT_ERROR_Q = 5'd10;
+  localparam logic [4:0] SLOT_UPDATE = 5'd18;
+
+  // count the frame slots
+  logic       busy;
+  logic       frame_clk;
+  logic [4:0] slot;
+
+  assign busy = (slot != 5'd0);
+
+  blff_clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (frame | busy),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot <= '0;
+      restart_frame <= 1'b0;
+    end else if (frame) begin
+      slot <= SLOT_FIRST;
+      restart_frame <= restart;
+    end else if (slot == SLOT_UPDATE) begin
+      slot <= '0;
+    end else if (busy) begin
+      slot <= slot + 5'd1;
+    end
+  end
+
+  // decode the CIC steps
+  logic restart_clear;
+
+  assign restart_clear = restart_frame && (slot == SLOT_FIRST);
+  assign restart_first = restart_frame && (slot == SLOT_RESTART_FIRST);
+  assign restart_second = restart_frame && (slot == SLOT_RESTART_SECOND);
+  assign frame_dump = (slot == SLOT_DUMP);
+  assign comb_last = (slot == SLOT_COMB_LAST);
+
+  blff_clock_gate u_comb_gate (
+    .clk         (clk),
+    .enable      (frame_dump | comb_last),
+    .test_enable (scan_en),
+    .gated_clk   (comb_clk)
+  );
+
+  // select the operand
+  logic signed [STATE_WIDTH-1:0] state [2][4];
+  logic signed [16:0]            gain_step_i;
+  logic signed [16:0]            gain_step_q;
+  logic signed [ERROR_WIDTH-1:0] first_error_i;
+  logic signed [ERROR_WIDTH-1:0] first_error_q;
+  logic signed [ERROR_WIDTH-1:0] error_next;
+  logic signed [ERROR_WIDTH-1:0] operand;
+
+  assign gain_step_i = 17'($signed(pair_b[15:0])) - 17'($signed(pair_a[15:0]));
+  assign gain_step_q = 17'($signed(pair_b[31:16])) - 17'($signed(pair_a[31:16]));
+  assign first_error_i = ERROR_WIDTH'($signed({filtered_i, 6'b0})) - ERROR_WIDTH'(state[0][0]);
+  assign first_error_q = ERROR_WIDTH'($signed({filtered_q, 6'b0})) - ERROR_WIDTH'(state[1][0]);
+
+  always_ff @(posedge frame_clk) begin
+    case (slot)
+      SLOT_GAIN_I: operand <= ERROR_WIDTH'(gain_step_i);
+      SLOT_GAIN_Q: operand <= ERROR_WIDTH'(gain_step_q);
+      SLOT_ERROR_I: operand <= first_error_i;
+      SLOT_ERROR_Q: operand <= first_error_q;
+      default: operand <= error_next;
+    endcase
+  end
+
+  // multiply, and pick the accumulator and the state difference for the next section
+  logic                          gain_multiply;
+  logic [15:0]                   multiplier;
+  logic signed [PRODUCT_WIDTH-1:0] product;
+  logic [2:0]                    multiply_index;
+  logic                          multiply_channel;
+  logic [1:0]                    multiply_section;
+  logic signed [STATE_WIDTH-1:0] state_current;
+  logic signed [STATE_WIDTH-1:0] state_following;
+  logic signed [ERROR_WIDTH-1:0] product_scaled;
+  logic signed [STATE_WIDTH-1:0] accumulator;
+  logic signed [ERROR_WIDTH-1:0] difference;
+
+  assign gain_multiply = (slot == SLOT_GAIN_I + 5'd1) || (slot == SLOT_GAIN_Q + 5'd1);
+  assign multiplier = gain_multiply ? fraction : coefficient;
+  assign product = operand * $signed({1'b0, multiplier});
+
+  assign multiply_index = 3'(slot - (SLOT_ERROR_I + 5'd1));
+  assign multiply_channel = multiply_index[0];
+  assign multiply_section = multiply_index[2:1];
+  assign state_current = state[multiply_channel][multiply_section];
+  assign state_following = state[multiply_channel][multiply_section + 2'd1];
+
+  always_ff @(posedge frame_clk) begin
+    product_scaled <= product[PRODUCT_WIDTH-1:16];
+    difference <= ERROR_WIDTH'(state_current) - ERROR_WIDTH'(state_following);
+    if (slot == SLOT_GAIN_I + 5'd1) begin
+      accumulator <= STATE_WIDTH'($signed(pair_a[15:0]));
+    end else if (slot == SLOT_GAIN_Q + 5'd1) begin
+      accumulator <= STATE_WIDTH'($signed(pair_a[31:16]));
+    end else begin
+      accumulator <= state_current;
+    end
+  end
+
+  // accumulate
+  logic signed [ERROR_WIDTH-1:0] sum;
+  logic [2:0]                    write_index;
+  logic                          write_channel;
+  logic [1:0]                    write_section;
+  logic                          state_write;
+
+  assign sum = ERROR_WIDTH'(accumulator) + product_scaled;
+  assign error_next = difference + product_scaled;
+
+  assign write_index = 3'(slot - (SLOT_ERROR_I + 5'd2));
+  assign write_channel = write_index[0];
+  assign write_section = write_index[2:1];
+  assign state_write = (slot >= SLOT_ERROR_I + 5'd2) && (slot <= SLOT_UPDATE);
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int channel = 0; channel < 2; channel++) begin
+        for (int section = 0; section < 4; section++) begin
+          state[channel][section] <= '0;
+        end
+      end
+    end else if (restart_clear) begin
+      for (int channel = 0; channel < 2; channel++) begin
+        for (int section = 0; section < 4; section++) begin
+          state[channel][section] <= '0;
+        end
+      end
+    end else if (state_write) begin
+      state[write_channel][write_section] <= sum[STATE_WIDTH-1:0];
+    end
+  end
+
+  // hold the new gain until the vector is ready
+  logic signed [15:0] gain_pending_i;
+  logic signed [15:0] gain_pending_q;
+
+  always_ff @(posedge frame_clk) begin
+    if (slot == SLOT_GAIN_I + 5'd2) begin
+      gain_pending_i <= sum[15:0];
+    end
+    if (slot == SLOT_GAIN_Q + 5'd2) begin
+      gain_pending_q <= sum[15:0];
+    end
+  end
+
+  // update vector and gain together
+  logic vector_clk;
+
+  assign vector_update = restart_clear || (slot == SLOT_UPDATE);
+
+  blff_clock_gate u_vector_gate (
+    .clk         (clk),
+    .enable      (vector_update),
+    .test_enable (scan_en),
+    .gated_clk   (vector_clk)
+  );
+
+  always_ff @(posedge vector_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vector_i <= '0;
+      vector_q <= '0;
+      gain_i <= '0;
+      gain_q <= '0;
+    end else if (restart_clear) begin
+      vector_i <= '0;
+      vector_q <= '0;
+    end else if (slot == SLOT_UPDATE) begin
+      vector_i <= state[0][3][STATE_WIDTH-1:6];
+      vector_q <= sum[STATE_WIDTH-1:6];
+      gain_i <= gain_pending_i;
+      gain_q <= gain_pending_q;
+    end
+  end
+
+endmodule
