@@ -12,7 +12,38 @@
     {"port": "clk", "period_ns": 13.333, "target_ns": 13.333}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "bench": null,
+  "bench": {
+    "top": "blff_tb",
+    "instance": "dut.u_harm0",
+    "files": [
+      "rtl/blff_clock_mux.sv",
+      "rtl/blff_sram_512x32.sv",
+      "rtl/blff_pll.sv",
+      "rtl/blff_phase_accum.sv",
+      "rtl/blff_sequencer.sv",
+      "rtl/blff_drive_summer.sv",
+      "rtl/blff_reg_port.sv",
+      "rtl/blff_top.sv",
+      "tb/blff_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 30,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +period_of=core",
+      "+test=registers +period_of=core",
+      "+test=schedule +period_of=core",
+      "+test=harmonics +period_of=core",
+      "+test=saturation +period_of=core",
+      "+test=filter +period_of=core",
+      "+test=core_reset +period_of=core",
+      "+test=reg_reset +period_of=core",
+      "+test=pll_lock +period_of=core",
+      "+test=race +period_of=core",
+      "+test=restart +period_of=core"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/blff_model.py",
   "macros": [],

@@ -19,7 +19,27 @@
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
-  "bench": null,
+  "bench": {
+    "top": "blff_tb",
+    "files": ["tb/blff_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 30,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=registers",
+      "+test=schedule",
+      "+test=harmonics",
+      "+test=saturation",
+      "+test=filter",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=pll_lock",
+      "+test=race",
+      "+test=restart"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/blff_model.py",
   "macros": ["blff_harmonic", "blff_pll", "sky130_sram_2kbyte_1rw1r_32x512_8"],
