@@ -34,4 +34,389 @@ module blff_top
   input  logic [19:0] scan_in,
   output logic [19:0] scan_out
 );
+
+  // clocks
+  logic pll_clk;
+  logic pll_locked;
+  logic pll_enable;
+  logic [5:0] pll_fb_div;
+  logic clk_core;
+  logic clk_reg;
+
+  // resets
+  logic core_rst_async_n;
+  logic core_rst_sync_n;
+  logic reg_rst_sync_n;
+
+  // converter input and distribution registers
+  logic [13:0] adc_data_q;
+  logic adc_valid_q;
+  logic adc_cycle_start_q;
+  logic trigger;
+  logic [13:0] smp_data;
+  logic smp_valid;
+
+  // configuration registers
+  logic [3:0] ctrl_enable;
+  logic [15:0] harmonic;
+  logic [4:0] seg_shift;
+  logic [8:0] bp_last;
+  logic [31:0] phase_start;
+  logic [15:0] lpf_coef;
+
+  // schedule
+  logic bp_read_en;
+  logic [8:0] bp_read_addr;
+  logic bp_read_next;
+  logic [15:0] acc_frac;
+  logic acc_load;
+  logic acc_advance;
+  logic acc_hold;
+  logic acc_restart;
+  logic [31:0] acc_phase_start;
+  logic [31:0] nco_phase;
+  logic sched_frame;
+  logic sched_restart;
+  logic [15:0] sched_frac;
+  logic sched_bp_load;
+  logic sched_advance;
+  logic [3:0] cfg_enable;
+  logic [15:0] cfg_harmonic;
+  logic [15:0] cfg_lpf_coef;
+  logic [8:0] seq_segment;
+  logic seq_running;
+  logic seq_loading;
+
+  // SRAMs
+  logic [31:0] freq_bp_data;
+  logic [3:0][31:0] gain_bp_data;
+  logic [4:0] table_en;
+  logic table_we;
+  logic [8:0] table_addr;
+  logic [31:0] table_wdata;
+  logic [4:0][31:0] table_rdata;
+
+  // contributions
+  logic [3:0][17:0] contrib_data;
+  logic contrib_valid;
+
+  // PLL and clock selection
+  blff_pll u_pll (
+    .ref_clk (pll_ref_clk),
+    .enable  (pll_enable),
+    .fb_div  (pll_fb_div),
+    .clk_out (pll_clk),
+    .locked  (pll_locked)
+  );
+
+  blff_clock_mux u_core_clock_mux (
+    .func_clk  (pll_clk),
+    .test_clk  (test_clk),
+    .test_mode (test_mode),
+    .clk       (clk_core)
+  );
+
+  blff_clock_mux u_reg_clock_mux (
+    .func_clk  (reg_clk),
+    .test_clk  (test_clk),
+    .test_mode (test_mode),
+    .clk       (clk_reg)
+  );
+
+  // forward the core clock to the converter blocks
+  assign clk_out_west = clk_core;
+  assign clk_out_east = clk_core;
+
+  // Assert the core reset without a clock, because an unlocked PLL gives no
+  // edges. The lock term is masked while shifting.
+  assign core_rst_async_n = core_rst_n && (pll_locked || test_mode);
+
+  blff_reset_sync u_core_reset_sync (
+    .clk       (clk_core),
+    .rst_in_n  (core_rst_async_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_rst_sync_n)
+  );
+
+  blff_reset_sync u_reg_reset_sync (
+    .clk       (clk_reg),
+    .rst_in_n  (reg_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (reg_rst_sync_n)
+  );
+
+  // input registers at the west pins
+  always_ff @(posedge clk_core or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      adc_data_q <= 14'h0;
+      adc_valid_q <= 1'b0;
+      adc_cycle_start_q <= 1'b0;
+    end else begin
+      adc_data_q <= adc_data;
+      adc_valid_q <= adc_valid;
+      adc_cycle_start_q <= adc_cycle_start;
+    end
+  end
+
+  assign trigger = adc_valid_q && adc_cycle_start_q;
+
+  // sample distribution register
+  always_ff @(posedge clk_core or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      smp_data <= 14'h0;
+      smp_valid <= 1'b0;
+    end else begin
+      smp_data <= adc_data_q;
+      smp_valid <= adc_valid_q;
+    end
+  end
+
+  // register port
+  blff_reg_port u_regs (
+    .clk_reg          (clk_reg),
+    .reg_rst_n        (reg_rst_sync_n),
+    .reg_req          (reg_req),
+    .reg_we           (reg_we),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
+    .reg_ack          (reg_ack),
+    .reg_rdata        (reg_rdata),
+    .pll_locked       (pll_locked),
+    .pll_enable       (pll_enable),
+    .pll_fb_div       (pll_fb_div),
+    .clk_core         (clk_core),
+    .core_rst_n       (core_rst_sync_n),
+    .core_rst_async_n (core_rst_async_n),
+    .scan_en          (scan_en),
+    .ctrl_enable      (ctrl_enable),
+    .harmonic         (harmonic),
+    .seg_shift        (seg_shift),
+    .bp_last          (bp_last),
+    .phase_start      (phase_start),
+    .lpf_coef         (lpf_coef),
+    .seq_segment      (seq_segment),
+    .seq_running      (seq_running),
+    .seq_loading      (seq_loading),
+    .table_read_next  (bp_read_next),
+    .table_en         (table_en),
+    .table_we         (table_we),
+    .table_addr       (table_addr),
+    .table_wdata      (table_wdata),
+    .table_rdata      (table_rdata)
+  );
+
+  // schedule sequencer
+  blff_sequencer u_seq (
+    .clk             (clk_core),
+    .rst_n           (core_rst_sync_n),
+    .trigger         (trigger),
+    .reg_enable      (ctrl_enable),
+    .reg_harmonic    (harmonic),
+    .reg_seg_shift   (seg_shift),
+    .reg_bp_last     (bp_last),
+    .reg_phase_start (phase_start),
+    .reg_lpf_coef    (lpf_coef),
+    .bp_read_en      (bp_read_en),
+    .bp_read_addr    (bp_read_addr),
+    .bp_read_next    (bp_read_next),
+    .acc_frac        (acc_frac),
+    .acc_load        (acc_load),
+    .acc_advance     (acc_advance),
+    .acc_hold        (acc_hold),
+    .acc_restart     (acc_restart),
+    .acc_phase_start (acc_phase_start),
+    .sched_frame     (sched_frame),
+    .sched_restart   (sched_restart),
+    .sched_frac      (sched_frac),
+    .sched_bp_load   (sched_bp_load),
+    .sched_advance   (sched_advance),
+    .cfg_enable      (cfg_enable),
+    .cfg_harmonic    (cfg_harmonic),
+    .cfg_lpf_coef    (cfg_lpf_coef),
+    .status_segment  (seq_segment),
+    .status_running  (seq_running),
+    .status_loading  (seq_loading)
+  );
+
+  // revolution-phase accumulator
+  blff_phase_accum u_accum (
+    .clk           (clk_core),
+    .rst_n         (core_rst_sync_n),
+    .freq_data     (freq_bp_data),
+    .freq_load     (acc_load),
+    .freq_advance  (acc_advance),
+    .frac          (acc_frac),
+    .inc_hold      (acc_hold),
+    .phase_restart (acc_restart),
+    .phase_start   (acc_phase_start),
+    .nco_phase     (nco_phase)
+  );
+
+  // frequency and gain tables
+  blff_sram_512x32 u_sram_freq (
+    .clk      (clk_core),
+    .p0_en    (table_en[0]),
+    .p0_we    (table_we),
+    .p0_addr  (table_addr),
+    .p0_wdata (table_wdata),
+    .p0_rdata (table_rdata[0]),
+    .p1_en    (bp_read_en),
+    .p1_addr  (bp_read_addr),
+    .p1_rdata (freq_bp_data)
+  );
+
+  blff_sram_512x32 u_sram_gain0 (
+    .clk      (clk_core),
+    .p0_en    (table_en[1]),
+    .p0_we    (table_we),
+    .p0_addr  (table_addr),
+    .p0_wdata (table_wdata),
+    .p0_rdata (table_rdata[1]),
+    .p1_en    (bp_read_en),
+    .p1_addr  (bp_read_addr),
+    .p1_rdata (gain_bp_data[0])
+  );
+
+  blff_sram_512x32 u_sram_gain1 (
+    .clk      (clk_core),
+    .p0_en    (table_en[2]),
+    .p0_we    (table_we),
+    .p0_addr  (table_addr),
+    .p0_wdata (table_wdata),
+    .p0_rdata (table_rdata[2]),
+    .p1_en    (bp_read_en),
+    .p1_addr  (bp_read_addr),
+    .p1_rdata (gain_bp_data[1])
+  );
+
+  blff_sram_512x32 u_sram_gain2 (
+    .clk      (clk_core),
+    .p0_en    (table_en[3]),
+    .p0_we    (table_we),
+    .p0_addr  (table_addr),
+    .p0_wdata (table_wdata),
+    .p0_rdata (table_rdata[3]),
+    .p1_en    (bp_read_en),
+    .p1_addr  (bp_read_addr),
+    .p1_rdata (gain_bp_data[2])
+  );
+
+  blff_sram_512x32 u_sram_gain3 (
+    .clk      (clk_core),
+    .p0_en    (table_en[4]),
+    .p0_we    (table_we),
+    .p0_addr  (table_addr),
+    .p0_wdata (table_wdata),
+    .p0_rdata (table_rdata[4]),
+    .p1_en    (bp_read_en),
+    .p1_addr  (bp_read_addr),
+    .p1_rdata (gain_bp_data[3])
+  );
+
+  // harmonic partitions
+  blff_harmonic u_harm0 (
+    .clk           (clk_core),
+    .rst_n         (core_rst_async_n),
+    .smp_data      (smp_data),
+    .smp_valid     (smp_valid),
+    .nco_phase     (nco_phase),
+    .cfg_harmonic  (cfg_harmonic[3:0]),
+    .cfg_enable    (cfg_enable[0]),
+    .cfg_lpf_coef  (cfg_lpf_coef),
+    .sched_bp_data (gain_bp_data[0]),
+    .sched_bp_load (sched_bp_load),
+    .sched_advance (sched_advance),
+    .sched_frac    (sched_frac),
+    .sched_frame   (sched_frame),
+    .sched_restart (sched_restart),
+    .contrib_data  (contrib_data[0]),
+    .contrib_valid (contrib_valid),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in[3:0]),
+    .scan_out      (scan_out[3:0])
+  );
+
+  blff_harmonic u_harm1 (
+    .clk           (clk_core),
+    .rst_n         (core_rst_async_n),
+    .smp_data      (smp_data),
+    .smp_valid     (smp_valid),
+    .nco_phase     (nco_phase),
+    .cfg_harmonic  (cfg_harmonic[7:4]),
+    .cfg_enable    (cfg_enable[1]),
+    .cfg_lpf_coef  (cfg_lpf_coef),
+    .sched_bp_data (gain_bp_data[1]),
+    .sched_bp_load (sched_bp_load),
+    .sched_advance (sched_advance),
+    .sched_frac    (sched_frac),
+    .sched_frame   (sched_frame),
+    .sched_restart (sched_restart),
+    .contrib_data  (contrib_data[1]),
+    .contrib_valid (),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in[7:4]),
+    .scan_out      (scan_out[7:4])
+  );
+
+  blff_harmonic u_harm2 (
+    .clk           (clk_core),
+    .rst_n         (core_rst_async_n),
+    .smp_data      (smp_data),
+    .smp_valid     (smp_valid),
+    .nco_phase     (nco_phase),
+    .cfg_harmonic  (cfg_harmonic[11:8]),
+    .cfg_enable    (cfg_enable[2]),
+    .cfg_lpf_coef  (cfg_lpf_coef),
+    .sched_bp_data (gain_bp_data[2]),
+    .sched_bp_load (sched_bp_load),
+    .sched_advance (sched_advance),
+    .sched_frac    (sched_frac),
+    .sched_frame   (sched_frame),
+    .sched_restart (sched_restart),
+    .contrib_data  (contrib_data[2]),
+    .contrib_valid (),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in[11:8]),
+    .scan_out      (scan_out[11:8])
+  );
+
+  blff_harmonic u_harm3 (
+    .clk           (clk_core),
+    .rst_n         (core_rst_async_n),
+    .smp_data      (smp_data),
+    .smp_valid     (smp_valid),
+    .nco_phase     (nco_phase),
+    .cfg_harmonic  (cfg_harmonic[15:12]),
+    .cfg_enable    (cfg_enable[3]),
+    .cfg_lpf_coef  (cfg_lpf_coef),
+    .sched_bp_data (gain_bp_data[3]),
+    .sched_bp_load (sched_bp_load),
+    .sched_advance (sched_advance),
+    .sched_frac    (sched_frac),
+    .sched_frame   (sched_frame),
+    .sched_restart (sched_restart),
+    .contrib_data  (contrib_data[3]),
+    .contrib_valid (),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in[15:12]),
+    .scan_out      (scan_out[15:12])
+  );
+
+  // drive summer
+  blff_drive_summer u_summer (
+    .clk           (clk_core),
+    .rst_n         (core_rst_sync_n),
+    .contrib_data  (contrib_data),
+    .contrib_valid (contrib_valid),
+    .dac_data      (dac_data),
+    .dac_valid     (dac_valid)
+  );
+
+  // Tie the top's own scan outputs low. Its chains are stitched after placement.
+  assign scan_out[19:16] = 4'h0;
+
 endmodule

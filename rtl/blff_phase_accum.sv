@@ -1,0 +1,117 @@
+// Revolution-phase accumulator
+module blff_phase_accum
+  import blff_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // frequency breakpoints from SRAM port 1
+  input  logic [31:0] freq_data,
+  input  logic        freq_load,
+  input  logic        freq_advance,
+
+  // control from the sequencer
+  input  logic [15:0] frac,
+  input  logic        inc_hold,
+  input  logic        phase_restart,
+  input  logic [31:0] phase_start,
+
+  // distribution register to the partitions
+  output logic [31:0] nco_phase
+);
+
+  logic [31:0]        freq_landing;
+  logic [31:0]        freq_next;
+  logic [31:0]        freq_a;
+  logic [31:0]        freq_b;
+  logic signed [32:0] freq_diff;
+  logic [31:0]        base;
+  logic [15:0]        frac_q;
+  logic signed [40:0] product_low;
+  logic signed [40:0] product_high;
+  logic [31:0]        base_q;
+  logic signed [47:0] product_sum;
+  logic [31:0]        increment;
+  logic [31:0]        phase;
+
+  // land the SRAM word, which arrives after the falling edge
+  always_ff @(posedge clk) begin
+    freq_landing <= freq_data;
+  end
+
+  // holding register, loaded without reset
+  always_ff @(posedge clk) begin
+    if (freq_load) begin
+      freq_next <= freq_landing;
+    end
+  end
+
+  // breakpoint pair
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      freq_a <= 32'h0;
+      freq_b <= 32'h0;
+    end else if (freq_advance) begin
+      freq_a <= freq_b;
+      freq_b <= freq_next;
+    end
+  end
+
+  // stage 1: signed difference of the pair
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      freq_diff <= 33'sd0;
+      base <= 32'h0;
+      frac_q <= 16'h0;
+    end else begin
+      freq_diff <= $signed({1'b0, freq_b}) - $signed({1'b0, freq_a});
+      base <= freq_a;
+      frac_q <= frac;
+    end
+  end
+
+  // stage 2: partial products on the two fraction bytes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_low <= 41'sd0;
+      product_high <= 41'sd0;
+      base_q <= 32'h0;
+    end else begin
+      product_low <= freq_diff * $signed({1'b0, frac_q[7:0]});
+      product_high <= freq_diff * $signed({1'b0, frac_q[15:8]});
+      base_q <= base;
+    end
+  end
+
+  // stage 3: increment, held through the load frame
+  assign product_sum = 48'(product_low) + (48'(product_high) <<< 8);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      increment <= 32'h0;
+    end else if (!inc_hold) begin
+      increment <= base_q + 32'(product_sum >>> 16);
+    end
+  end
+
+  // phase, set to PHASE_START for the ramp start
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= 32'h0;
+    end else if (phase_restart) begin
+      phase <= phase_start;
+    end else begin
+      phase <= phase + increment;
+    end
+  end
+
+  // distribution register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      nco_phase <= 32'h0;
+    end else begin
+      nco_phase <= phase;
+    end
+  end
+
+endmodule

@@ -1,0 +1,374 @@
+// Register port and table access
+module blff_reg_port
+  import blff_pkg::*;
+(
+  // register port, clk_reg
+  input  logic             clk_reg,
+  input  logic             reg_rst_n,
+  input  logic             reg_req,
+  input  logic             reg_we,
+  input  logic [11:0]      reg_addr,
+  input  logic [31:0]      reg_wdata,
+  output logic             reg_ack,
+  output logic [31:0]      reg_rdata,
+
+  // PLL control and lock
+  input  logic             pll_locked,
+  output logic             pll_enable,
+  output logic [5:0]       pll_fb_div,
+
+  // core domain
+  input  logic             clk_core,
+  input  logic             core_rst_n,
+  input  logic             core_rst_async_n,
+  input  logic             scan_en,
+
+  // core registers
+  output logic [3:0]       ctrl_enable,
+  output logic [15:0]      harmonic,
+  output logic [4:0]       seg_shift,
+  output logic [8:0]       bp_last,
+  output logic [31:0]      phase_start,
+  output logic [15:0]      lpf_coef,
+  input  logic [8:0]       seq_segment,
+  input  logic             seq_running,
+  input  logic             seq_loading,
+
+  // SRAM port 0 of the five tables, frequency first
+  input  logic             table_read_next,
+  output logic [4:0]       table_en,
+  output logic             table_we,
+  output logic [8:0]       table_addr,
+  output logic [31:0]      table_wdata,
+  input  logic [4:0][31:0] table_rdata
+);
+
+  typedef enum logic [1:0] {
+    PORT_IDLE,
+    PORT_DECODE,
+    PORT_CROSS,
+    PORT_RESPOND
+  } port_state_t;
+
+  localparam logic [11:0] ADDR_CTRL = 12'hA00;
+  localparam logic [11:0] ADDR_HARMONIC = 12'hA01;
+  localparam logic [11:0] ADDR_SCHEDULE = 12'hA02;
+  localparam logic [11:0] ADDR_PHASE_START = 12'hA03;
+  localparam logic [11:0] ADDR_LPF_COEF = 12'hA04;
+  localparam logic [11:0] ADDR_SEQ_STATUS = 12'hA05;
+  localparam logic [11:0] ADDR_STATUS = 12'hA08;
+  localparam logic [11:0] ADDR_PLL_CTRL = 12'hA09;
+
+  // clk_reg domain
+  port_state_t state;
+  logic        req_q;
+  logic [11:0] hold_addr;
+  logic        hold_we;
+  logic [31:0] hold_wdata;
+  logic        xfer_req;
+  logic        ack_sync;
+  logic        core_ready;
+  logic        lock_sync;
+  logic        refused;
+  logic        core_side;
+  logic        ready_rst_n;
+  logic [31:0] reg_read_value;
+
+  // core domain
+  logic        req_sync;
+  logic [1:0]  settle;
+  logic        armed;
+  logic        xfer_ack;
+  logic [31:0] core_rdata;
+  logic        start;
+  logic        table_access;
+  logic        issue;
+  logic [4:0]  table_select;
+  logic [2:0]  read_pipe;
+  logic [4:0]  landing_clk;
+  logic [4:0][31:0] table_landed;
+  logic [31:0] core_read_value;
+  logic [4:0]  seg_shift_written;
+  logic [8:0]  bp_last_written;
+
+  // Addresses 0x000 to 0xA05 lie behind the crossing, all others are served here
+  assign core_side = hold_addr < 12'hA06;
+
+  // capture the request at the north pins
+  always_ff @(posedge clk_reg or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      req_q <= 1'b0;
+    end else begin
+      req_q <= reg_req;
+    end
+  end
+
+  // Hold address, write flag and data without reset, so that a reset of
+  // clk_reg during a transfer never hands the core other values.
+  always_ff @(posedge clk_reg) begin
+    if (state == PORT_IDLE && req_q) begin
+      hold_addr <= reg_addr;
+      hold_we <= reg_we;
+      hold_wdata <= reg_wdata;
+    end
+  end
+
+  // synchronize acknowledge and lock
+  blff_sync u_ack_sync (
+    .clk   (clk_reg),
+    .rst_n (reg_rst_n),
+    .d     (xfer_ack),
+    .q     (ack_sync)
+  );
+
+  blff_sync u_lock_sync (
+    .clk   (clk_reg),
+    .rst_n (reg_rst_n),
+    .d     (pll_locked),
+    .q     (lock_sync)
+  );
+
+  // A core reset clears the ready flag at once, however short it is, so the
+  // transfer it meets always ends with the refused response.
+  assign ready_rst_n = reg_rst_n && core_rst_async_n;
+
+  blff_sync u_ready_sync (
+    .clk   (clk_reg),
+    .rst_n (ready_rst_n),
+    .d     (armed),
+    .q     (core_ready)
+  );
+
+  // read values of the clk_reg registers
+  always_comb begin
+    reg_read_value = 32'h0;
+    case (hold_addr)
+      ADDR_STATUS: reg_read_value = {29'h0, refused, core_ready, lock_sync};
+      ADDR_PLL_CTRL: reg_read_value = {18'h0, pll_fb_div, 7'h0, pll_enable};
+      default: reg_read_value = 32'h0;
+    endcase
+  end
+
+  // handshake, STATUS and PLL_CTRL
+  always_ff @(posedge clk_reg or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      state <= PORT_IDLE;
+      reg_ack <= 1'b0;
+      reg_rdata <= 32'h0;
+      xfer_req <= 1'b0;
+      refused <= 1'b0;
+      pll_enable <= 1'b1;
+      pll_fb_div <= 6'd3;
+    end else begin
+      case (state)
+        PORT_IDLE: begin
+          if (req_q) begin
+            state <= PORT_DECODE;
+          end
+        end
+
+        PORT_DECODE: begin
+          if (!core_side) begin
+            reg_ack <= 1'b1;
+            reg_rdata <= hold_we ? 32'h0 : reg_read_value;
+            state <= PORT_RESPOND;
+            if (hold_we && hold_addr == ADDR_STATUS && hold_wdata[2]) begin
+              refused <= 1'b0;
+            end
+            if (hold_we && hold_addr == ADDR_PLL_CTRL) begin
+              pll_enable <= hold_wdata[0];
+              pll_fb_div <= hold_wdata[13:8];
+            end
+          end else if (!core_ready) begin
+            reg_ack <= 1'b1;
+            reg_rdata <= 32'h0;
+            refused <= 1'b1;
+            state <= PORT_RESPOND;
+          end else if (!ack_sync) begin
+            xfer_req <= 1'b1;
+            state <= PORT_CROSS;
+          end
+        end
+
+        PORT_CROSS: begin
+          if (!core_ready) begin
+            xfer_req <= 1'b0;
+            reg_ack <= 1'b1;
+            reg_rdata <= 32'h0;
+            refused <= 1'b1;
+            state <= PORT_RESPOND;
+          end else if (ack_sync) begin
+            xfer_req <= 1'b0;
+            reg_ack <= 1'b1;
+            reg_rdata <= hold_we ? 32'h0 : core_rdata;
+            state <= PORT_RESPOND;
+          end
+        end
+
+        PORT_RESPOND: begin
+          if (!req_q) begin
+            reg_ack <= 1'b0;
+            reg_rdata <= 32'h0;
+            state <= PORT_IDLE;
+          end
+        end
+
+        default: begin
+          state <= PORT_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // synchronize the request into clk_core
+  blff_sync u_req_sync (
+    .clk   (clk_core),
+    .rst_n (core_rst_n),
+    .d     (xfer_req),
+    .q     (req_sync)
+  );
+
+  // Arm only after the synchronizer has flushed its reset value and shows
+  // the request low, so a request raised before a core reset is never served.
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      settle <= 2'b00;
+      armed <= 1'b0;
+    end else begin
+      settle <= {settle[0], 1'b1};
+      if (settle[1] && !req_sync) begin
+        armed <= 1'b1;
+      end
+    end
+  end
+
+  // decode the held address
+  always_comb begin
+    table_select = 5'b00000;
+    if (hold_addr[11:9] <= 3'd4) begin
+      table_select[hold_addr[11:9]] = 1'b1;
+    end
+  end
+
+  assign table_access = |table_select;
+  assign start = armed && req_sync && !xfer_ack && read_pipe == 3'b000;
+
+  // Hold a table write while port 1 reads in the next cycle, so a read never
+  // meets a write.
+  assign issue = start && table_access && !(hold_we && table_read_next);
+
+  // clamp the schedule fields
+  always_comb begin
+    seg_shift_written = hold_wdata[4:0];
+    if (hold_wdata[4:0] < 5'd4) begin
+      seg_shift_written = 5'd4;
+    end else if (hold_wdata[4:0] > 5'd16) begin
+      seg_shift_written = 5'd16;
+    end
+    bp_last_written = hold_wdata[24:16];
+    if (hold_wdata[24:16] == 9'd0) begin
+      bp_last_written = 9'd1;
+    end
+  end
+
+  // core registers
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ctrl_enable <= 4'h0;
+      harmonic <= 16'h4321;
+      seg_shift <= 5'd16;
+      bp_last <= 9'd511;
+      phase_start <= 32'h0;
+      lpf_coef <= 16'h2000;
+    end else if (start && !table_access && hold_we) begin
+      case (hold_addr)
+        ADDR_CTRL: ctrl_enable <= hold_wdata[3:0];
+        ADDR_HARMONIC: harmonic <= hold_wdata[15:0];
+        ADDR_SCHEDULE: begin
+          seg_shift <= seg_shift_written;
+          bp_last <= bp_last_written;
+        end
+        ADDR_PHASE_START: phase_start <= hold_wdata;
+        ADDR_LPF_COEF: lpf_coef <= hold_wdata[15:0];
+        default: ;
+      endcase
+    end
+  end
+
+  // read values of the core registers and the landed table words
+  always_comb begin
+    core_read_value = 32'h0;
+    if (read_pipe[2]) begin
+      for (int k = 0; k < 5; k++) begin
+        if (table_select[k]) begin
+          core_read_value = table_landed[k];
+        end
+      end
+    end else begin
+      case (hold_addr)
+        ADDR_CTRL: core_read_value = {28'h0, ctrl_enable};
+        ADDR_HARMONIC: core_read_value = {16'h0, harmonic};
+        ADDR_SCHEDULE: core_read_value = {7'h0, bp_last, 11'h0, seg_shift};
+        ADDR_PHASE_START: core_read_value = phase_start;
+        ADDR_LPF_COEF: core_read_value = {16'h0, lpf_coef};
+        ADDR_SEQ_STATUS: core_read_value = {14'h0, seq_loading, seq_running, 7'h0, seq_segment};
+        default: core_read_value = 32'h0;
+      endcase
+    end
+  end
+
+  // table read pipeline: pins, data after the falling edge, landing
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_pipe <= 3'b000;
+    end else begin
+      read_pipe <= {read_pipe[1:0], issue && !hold_we};
+    end
+  end
+
+  // acknowledge, with read data held for the crossing
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      xfer_ack <= 1'b0;
+    end else if (!req_sync) begin
+      xfer_ack <= 1'b0;
+    end else if ((start && (!table_access || (issue && hold_we))) || read_pipe[2]) begin
+      xfer_ack <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if ((start && !table_access && !hold_we) || read_pipe[2]) begin
+      core_rdata <= core_read_value;
+    end
+  end
+
+  // drive the SRAM pins from registers without reset
+  always_ff @(posedge clk_core) begin
+    table_en <= issue ? table_select : 5'b00000;
+    if (issue) begin
+      table_we <= hold_we;
+      table_addr <= hold_addr[8:0];
+      table_wdata <= hold_wdata;
+    end
+  end
+
+  // land the read word of the addressed table only
+  for (genvar k = 0; k < 5; k++) begin : g_landing
+    blff_clock_gate u_landing_gate (
+      .clk         (clk_core),
+      .enable      (read_pipe[1] && table_select[k]),
+      .test_enable (scan_en),
+      .gated_clk   (landing_clk[k])
+    );
+
+    logic [31:0] landed;
+
+    always_ff @(posedge landing_clk[k]) begin
+      landed <= table_rdata[k];
+    end
+
+    assign table_landed[k] = landed;
+  end
+
+endmodule

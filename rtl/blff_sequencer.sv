@@ -1,0 +1,276 @@
+// Schedule sequencer
+module blff_sequencer
+  import blff_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // trigger sample in the input register
+  input  logic        trigger,
+
+  // configuration registers
+  input  logic [3:0]  reg_enable,
+  input  logic [15:0] reg_harmonic,
+  input  logic [4:0]  reg_seg_shift,
+  input  logic [8:0]  reg_bp_last,
+  input  logic [31:0] reg_phase_start,
+  input  logic [15:0] reg_lpf_coef,
+
+  // SRAM port 1, shared by all five SRAMs
+  output logic        bp_read_en,
+  output logic [8:0]  bp_read_addr,
+  output logic        bp_read_next,
+
+  // phase accumulator control
+  output logic [15:0] acc_frac,
+  output logic        acc_load,
+  output logic        acc_advance,
+  output logic        acc_hold,
+  output logic        acc_restart,
+  output logic [31:0] acc_phase_start,
+
+  // partition schedule and configuration
+  output logic        sched_frame,
+  output logic        sched_restart,
+  output logic [15:0] sched_frac,
+  output logic        sched_bp_load,
+  output logic        sched_advance,
+  output logic [3:0]  cfg_enable,
+  output logic [15:0] cfg_harmonic,
+  output logic [15:0] cfg_lpf_coef,
+
+  // SEQ_STATUS fields
+  output logic [8:0]  status_segment,
+  output logic        status_running,
+  output logic        status_loading
+);
+
+  // Frame positions count the sample in the input register, 0 at a frame's
+  // first sample. The fraction and segment run eight samples ahead, in step
+  // with the first stage of the accumulator's increment pipeline.
+
+  logic [3:0]  frame_pos;
+  logic [3:0]  slot;
+  logic        loading;
+  logic        frames_on;
+  logic        first_frame;
+  logic        advance_pending;
+  logic        ramp_on;
+  logic        last_bp;
+  logic [15:0] frac;
+  logic [8:0]  segment;
+  logic        read_request;
+  logic [8:0]  read_address;
+  logic        load_data;
+
+  logic [3:0]  work_enable;
+  logic [15:0] work_harmonic;
+  logic [4:0]  work_seg_shift;
+  logic [8:0]  work_bp_last;
+  logic [31:0] work_phase_start;
+  logic [15:0] work_lpf_coef;
+
+  logic [15:0] frac_step;
+  logic [15:0] last_frame_frac;
+  logic [16:0] frac_sum;
+  logic        seg_end;
+  logic        last_frame;
+  logic        prefetch_due;
+  logic        frame_strobe;
+  logic        ramp_start;
+  logic        read_request_next;
+  logic [8:0]  read_address_next;
+
+  // frame position, restarted by a trigger
+  assign slot = trigger ? 4'd0 : frame_pos;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_pos <= 4'd0;
+    end else begin
+      frame_pos <= slot + 4'd1;
+    end
+  end
+
+  // working copies taken at the trigger
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      work_enable <= 4'h0;
+      work_harmonic <= 16'h4321;
+      work_seg_shift <= 5'd16;
+      work_bp_last <= 9'd511;
+      work_phase_start <= 32'h0;
+      work_lpf_coef <= 16'h2000;
+    end else if (trigger) begin
+      work_enable <= reg_enable;
+      work_harmonic <= reg_harmonic;
+      work_seg_shift <= reg_seg_shift;
+      work_bp_last <= reg_bp_last;
+      work_phase_start <= reg_phase_start;
+      work_lpf_coef <= reg_lpf_coef;
+    end
+  end
+
+  // load frame and running frames
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loading <= 1'b0;
+      frames_on <= 1'b0;
+      first_frame <= 1'b0;
+    end else if (trigger) begin
+      loading <= 1'b1;
+      frames_on <= 1'b0;
+      first_frame <= 1'b0;
+    end else if (loading && frame_pos == 4'd15) begin
+      loading <= 1'b0;
+      frames_on <= 1'b1;
+      first_frame <= 1'b1;
+    end else if (frame_pos == 4'd0) begin
+      first_frame <= 1'b0;
+    end
+  end
+
+  // fraction step and the fraction eight samples before the last frame ends
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      frac_step[i] = (i + int'(work_seg_shift)) == 16;
+      last_frame_frac[i] = (i + int'(work_seg_shift)) >= 19;
+    end
+  end
+
+  assign frac_sum = {1'b0, frac} + {1'b0, frac_step};
+  assign seg_end = ramp_on && !last_bp && frac_sum[16];
+  assign ramp_start = loading && !trigger && frame_pos == 4'd7;
+
+  // fraction and segment, eight samples ahead
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ramp_on <= 1'b0;
+      last_bp <= 1'b0;
+      frac <= 16'h0;
+      segment <= 9'd0;
+    end else if (trigger) begin
+      ramp_on <= 1'b0;
+    end else if (ramp_start) begin
+      ramp_on <= 1'b1;
+      last_bp <= 1'b0;
+      frac <= 16'h0;
+      segment <= 9'd0;
+    end else if (ramp_on && !last_bp) begin
+      frac <= frac_sum[15:0];
+      if (seg_end) begin
+        segment <= segment + 9'd1;
+        last_bp <= (segment + 9'd1) == work_bp_last;
+      end
+    end
+  end
+
+  // pair advance of the partitions, one frame boundary after the accumulator's
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      advance_pending <= 1'b0;
+    end else if (trigger) begin
+      advance_pending <= 1'b0;
+    end else if (seg_end) begin
+      advance_pending <= 1'b1;
+    end else if (frame_strobe) begin
+      advance_pending <= 1'b0;
+    end
+  end
+
+  // port-1 reads: breakpoints 0 and 1 in the load frame, one prefetch per segment
+  assign last_frame = frac == last_frame_frac;
+  assign prefetch_due = frames_on && ramp_on && !last_bp && last_frame
+                        && ({1'b0, segment} + 10'd2) <= {1'b0, work_bp_last};
+
+  always_comb begin
+    read_request_next = 1'b0;
+    read_address_next = segment + 9'd2;
+    if (trigger) begin
+      read_request_next = 1'b1;
+      read_address_next = 9'd0;
+    end else if (loading) begin
+      read_request_next = frame_pos == 4'd2;
+      read_address_next = 9'd1;
+    end else if (frame_pos == 4'd0) begin
+      read_request_next = prefetch_due;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_request <= 1'b0;
+      read_address <= 9'd0;
+    end else begin
+      read_request <= read_request_next;
+      read_address <= read_address_next;
+    end
+  end
+
+  assign bp_read_next = read_request;
+
+  // drive the SRAM pins from registers without reset
+  always_ff @(posedge clk) begin
+    bp_read_en <= read_request && !trigger;
+    bp_read_addr <= read_address;
+  end
+
+  // breakpoint loads, in the data cycle and in the landing cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_data <= 1'b0;
+      acc_load <= 1'b0;
+    end else begin
+      load_data <= bp_read_en && !trigger;
+      acc_load <= load_data;
+    end
+  end
+
+  // accumulator control
+  assign acc_frac = frac;
+  assign acc_advance = !trigger && (seg_end || (loading && (frame_pos == 4'd5 || frame_pos == 4'd7)));
+  assign acc_hold = trigger || (loading && frame_pos <= 4'd9);
+  assign acc_restart = loading && !trigger && frame_pos == 4'd10;
+  assign acc_phase_start = work_phase_start;
+
+  // partition schedule, distribution registers
+  assign frame_strobe = frames_on && !trigger && frame_pos == 4'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sched_frame <= 1'b0;
+      sched_restart <= 1'b0;
+      sched_advance <= 1'b0;
+      sched_bp_load <= 1'b0;
+      sched_frac <= 16'h0;
+    end else begin
+      sched_frame <= frame_strobe;
+      sched_restart <= frame_strobe && first_frame;
+      sched_advance <= (frame_strobe && advance_pending)
+                       || (loading && !trigger && (frame_pos == 4'd3 || frame_pos == 4'd5));
+      sched_bp_load <= bp_read_en && !trigger;
+      if (slot == 4'd8) begin
+        sched_frac <= frac;
+      end
+    end
+  end
+
+  // partition configuration, changing with the ramp-start phase on nco_phase
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_enable <= 4'h0;
+      cfg_harmonic <= 16'h4321;
+      cfg_lpf_coef <= 16'h2000;
+    end else if (loading && !trigger && frame_pos == 4'd11) begin
+      cfg_enable <= work_enable;
+      cfg_harmonic <= work_harmonic;
+      cfg_lpf_coef <= work_lpf_coef;
+    end
+  end
+
+  // status
+  assign status_segment = segment;
+  assign status_running = frames_on;
+  assign status_loading = loading;
+
+endmodule
