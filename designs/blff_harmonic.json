@@ -37,10 +37,10 @@
       "+test=harmonics +period_of=core",
       "+test=saturation +period_of=core",
       "+test=filter +period_of=core",
-      "+test=core_reset +period_of=core",
-      "+test=reg_reset +period_of=core",
+      "+test=reset_core +period_of=core",
+      "+test=reset_reg +period_of=core",
       "+test=pll_lock +period_of=core",
-      "+test=race +period_of=core",
+      "+test=collision +period_of=core",
       "+test=restart +period_of=core"
     ]
   },

@@ -33,10 +33,10 @@
       "+test=harmonics",
       "+test=saturation",
       "+test=filter",
-      "+test=core_reset",
-      "+test=reg_reset",
+      "+test=reset_core",
+      "+test=reset_reg",
       "+test=pll_lock",
-      "+test=race",
+      "+test=collision",
       "+test=restart"
     ]
   },
