@@ -112,6 +112,11 @@ if {$sdc_mode eq "func"} {
     set_max_delay 10.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
     set_false_path -hold -from [get_ports {scan_in[*]}]
 
+    # scan outputs in functional mode
+    # The tester strobes them only in shift, so only their delay is bounded.
+    set_max_delay 10.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+    set_false_path -hold -to [get_ports {scan_out[*]}]
+
     # asynchronous resets
     # Both resets assert without a clock and release through reset
     # synchronizers, so only their delay is bounded.
@@ -143,4 +148,3 @@ if {$sdc_mode eq "func"} {
 # asynchronously and the status register through a synchronizer, so only its
 # delay is bounded.
 set_max_delay 10.0 -ignore_clock_latency -from [get_pins u_pll/locked]
-set_false_path -hold -from [get_pins u_pll/locked]

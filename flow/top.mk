@@ -1,1 +1,80 @@
 # Top level flow
+
+TOP := blff_top
+
+# Content stamps, as the Makefile defines them, for the rules below that are read before it does
+HASH_DIR ?= build/hash
+hash ?= $(patsubst %,$(HASH_DIR)/%.sha256,$(1))
+TB := build/top
+TOP_FLOW := flow/top
+TOP_SDC := constraints/blff_top.sdc
+TOP_PARTITION_VIEWS ?= build/harmonic/views
+TOP_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+# The partitions and the PLL are known to synthesis by their Liberty only
+TOP_RTL := rtl/blff_pkg.sv $(sort $(filter-out rtl/blff_pkg.sv rtl/blff_harmonic.sv rtl/blff_pll.sv,$(wildcard rtl/*.sv)))
+PLL_VIEWS := views/pll/blff_pll.lef $(foreach corner,$(TOP_CORNERS),views/pll/blff_pll_$(corner).lib)
+PARTITION_VIEWS := $(TOP_PARTITION_VIEWS)/blff_harmonic.lef $(foreach corner,$(TOP_CORNERS),$(TOP_PARTITION_VIEWS)/blff_harmonic_$(corner).lib)
+
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
+TOP_SRAM_LIB := $(TB)/kit/$(SRAM)_TT_1p8V_25C.lib
+
+TOP_COMMON := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/load.tcl $(TOP_SDC) $(PLL_VIEWS) $(PARTITION_VIEWS) $(TOP_SRAM_LIB)
+
+export TOP_BUILD := $(TB)
+export TOP_SDC
+export TOP_PARTITION_VIEWS
+top_stage = mkdir -p $(TB)/logs && $(call pnr,$(TOP_FLOW)/$(1).tcl,$(TB)/logs/$(2).log)
+
+# Run-time copy of the SRAM view without its 0.04 ns pin slew limit, which stops repair
+$(TOP_SRAM_LIB): $(SRAM_LIB)
+	mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+# Synthesis, partitions, SRAMs and PLL as black boxes
+$(TB)/synth/$(TOP).v: $(call hash,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(TOP_SRAM_LIB) $(PLL_VIEWS) $(PARTITION_VIEWS))
+	mkdir -p $(TB)/synth
+	$(call synthesize,$(TOP),$(TOP_RTL),$(TOP_SDC),$(TB)/synth,,$(TOP_SRAM_LIB) views/pll/blff_pll_ss_100C_1v60.lib $(TOP_PARTITION_VIEWS)/blff_harmonic_ss_100C_1v60.lib)
+
+# Floorplan, power grid, placement
+$(TB)/1_floorplan.odb: $(call hash,$(TB)/synth/$(TOP).v $(TOP_FLOW)/floorplan.tcl $(TOP_COMMON))
+	$(call top_stage,floorplan,1_floorplan)
+
+$(TB)/2_pdn.odb: $(call hash,$(TB)/1_floorplan.odb $(TOP_FLOW)/pdn.tcl $(TOP_COMMON))
+	$(call top_stage,pdn,2_pdn)
+
+$(TB)/3_place.odb: $(call hash,$(TB)/2_pdn.odb $(TOP_FLOW)/place.tcl $(TOP_COMMON))
+	$(call top_stage,place,3_place)
+
+$(TB)/3_place.def: $(TB)/3_place.odb
+
+$(TB)/reports/timing.txt: $(call hash,$(TB)/3_place.odb $(TOP_FLOW)/timing.tcl $(TOP_COMMON))
+	$(call top_stage,timing,timing)
+
+# Floorplan targets of the placed top
+$(TB)/reports/layout_check.txt: $(call hash,$(TB)/3_place.def scripts/check_top_layout.tcl $(TOP_COMMON))
+	mkdir -p $(TB)/reports
+	openroad -exit -no_init -no_splash scripts/check_top_layout.tcl > $@.log 2>&1 \
+	  || { cat $@.log; exit 1; }
+	mv $@.log $@
+
+# Picture of the placed top
+doc/images/blff_top_placed.png: $(call hash,$(TB)/3_place.def $(TOP_FLOW)/image.tcl)
+	mkdir -p $(TB)/logs doc/images
+	QT_QPA_PLATFORM=offscreen TOP_IMAGE=$@ openroad -exit -no_init -no_splash $(TOP_FLOW)/image.tcl \
+	  > $(TB)/logs/image.log 2>&1 || { tail -20 $(TB)/logs/image.log; exit 1; }
+
+.PHONY: top-synth top-floorplan top-pdn top-place top-timing top-check top-image top-early top
+top-synth: $(TB)/synth/$(TOP).v
+top-floorplan: $(TB)/1_floorplan.odb
+top-pdn: $(TB)/2_pdn.odb
+top-place: $(TB)/3_place.odb
+top-timing: $(TB)/reports/timing.txt
+	cat $<
+top-check: $(TB)/reports/layout_check.txt
+	tail -3 $<
+top-image: doc/images/blff_top_placed.png
+top-early: $(TB)/3_place.def
+	signoff run signoff/$(TOP).toml --early $< --out build/flow_top/early
+top: top-timing top-check

@@ -1,0 +1,216 @@
+# Top level floorplan
+
+source [file join [file dirname [info script]] load.tcl]
+
+# Read the views and the netlist
+read_abstracts
+read_views $corner
+read_verilog $netlist
+link_design $design
+read_sdc $sdc_file
+source $wire_rc_file
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+proc um {value} { return [expr {$value / double($::dbu)}] }
+proc dbu {value} { return [expr {round($value * $::dbu)}] }
+proc snap_up {value step} { return [expr {ceil($value / $step - 1e-9) * $step}] }
+proc snap_down {value step} { return [expr {floor($value / $step + 1e-9) * $step}] }
+
+# Find the macros by master and name
+proc find_instance {pattern master_name} {
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name && [string match "*$pattern*" [$inst getName]]} {
+      return $inst
+    }
+  }
+  error "no instance of $master_name named like $pattern"
+}
+set pll [find_instance $pll_instance $pll_master]
+set partition_objects [lmap name $partition_instances {find_instance $name $partition_master}]
+foreach inst $partition_objects {
+  puts "partition [$inst getName]"
+}
+
+# Measure the macros and the row grid
+set partition_width [um [[[lindex $partition_objects 0] getMaster] getWidth]]
+set partition_height [um [[[lindex $partition_objects 0] getMaster] getHeight]]
+set sram_width [um [[[find_instance [lindex $sram_rows 1 0] $sram_master] getMaster] getWidth]]
+set sram_height [um [[[find_instance [lindex $sram_rows 1 0] $sram_master] getMaster] getHeight]]
+set pll_width [um [[$pll getMaster] getWidth]]
+set pll_height [um [[$pll getMaster] getHeight]]
+foreach lib [[ord::get_db] getLibs] {
+  set site_object [$lib findSite $site]
+  if {$site_object ne "NULL"} break
+}
+set site_width [um [$site_object getWidth]]
+set row_height [um [$site_object getHeight]]
+puts [format "partition %.2f x %.2f, SRAM %.2f x %.2f, PLL %.2f x %.2f, row %.2f, site %.2f" \
+  $partition_width $partition_height $sram_width $sram_height $pll_width $pll_height $row_height $site_width]
+
+# Derive the die from the macros and the regions
+# Columns, west to east: west region, two partitions with the center channel
+# between them, east region. Rows, south to north: edge strip, SRAM row,
+# SRAM channel, u_harm2/u_harm3, center channel, u_harm0/u_harm1, SRAM channel,
+# SRAM row, edge strip. SRAM rows move outwards onto the SRAM grid.
+set margin_x [expr {$core_margin_sites * $site_width}]
+set margin_y [expr {$core_margin_rows * $row_height}]
+set center_channel_y [expr {$center_channel_rows * $row_height}]
+set center_channel_x [expr {$center_channel_sites * $site_width}]
+proc on_sram_grid {bottom direction} {
+  global sram_height sram_grid sram_grid_offset
+  set top [expr {$bottom + $sram_height - $sram_grid_offset}]
+  if {$direction eq "up"} {
+    set top [snap_up $top $sram_grid]
+  } else {
+    set top [snap_down $top $sram_grid]
+  }
+  return [expr {$top + $sram_grid_offset - $sram_height}]
+}
+set south_sram_y [on_sram_grid $edge_strip up]
+set south_partition_y [expr {$margin_y + [snap_up [expr {$south_sram_y + $sram_height + $sram_channel - $margin_y}] $row_height]}]
+set north_partition_y [expr {$south_partition_y + $partition_height + $center_channel_y}]
+set north_sram_y [on_sram_grid [expr {$north_partition_y + $partition_height + $sram_channel}] up]
+set core_rows [expr {int(ceil(($north_sram_y + $sram_height + $edge_strip - 2 * $margin_y) / $row_height - 1e-9))}]
+set die_height [expr {$core_rows * $row_height + 2 * $margin_y}]
+set west_partition_x [expr {$margin_x + [snap_up [expr {$west_region - $margin_x}] $site_width]}]
+set east_partition_x [expr {$west_partition_x + $partition_width + $center_channel_x}]
+set core_sites [expr {int(ceil(($east_partition_x + $partition_width + $east_region - 2 * $margin_x) / $site_width - 1e-9))}]
+set die_width [expr {$core_sites * $site_width + 2 * $margin_x}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+puts [format "die %.2f x %.2f um (%.2f:1), %d rows of %d sites" \
+  $die_width $die_height [expr {$die_width / $die_height}] $core_rows $core_sites]
+
+# Make tracks on every routing layer
+make_tracks
+
+# Place the partitions, interface edges facing the center channel
+place_macro -macro_name [lindex $partition_instances 0] -location [list $west_partition_x $north_partition_y] -orientation R0 -exact
+place_macro -macro_name [lindex $partition_instances 1] -location [list $east_partition_x $north_partition_y] -orientation R0 -exact
+place_macro -macro_name [lindex $partition_instances 2] -location [list $west_partition_x $south_partition_y] -orientation MX -exact
+place_macro -macro_name [lindex $partition_instances 3] -location [list $east_partition_x $south_partition_y] -orientation MX -exact
+
+# Place the SRAMs, port 1 facing the partitions
+# The frequency SRAM sits across the join of u_harm0 and u_harm1, with a gap
+# between neighbours for their side pins.
+set join_x [expr {$west_partition_x + $partition_width + $center_channel_x / 2}]
+set middle_x [expr {$margin_x + [snap_down [expr {$join_x - $sram_width / 2 - $margin_x}] $site_width]}]
+set sram_x [list \
+  [expr {$middle_x - $sram_gap - $sram_width}] \
+  $middle_x \
+  [expr {$middle_x + $sram_width + $sram_gap}]]
+foreach {row names} $sram_rows {
+  set y [expr {$row eq "north" ? $north_sram_y : $south_sram_y}]
+  set orientation [expr {$row eq "north" ? "MX" : "R0"}]
+  foreach name $names x $sram_x {
+    if {$name eq ""} continue
+    set inst [find_instance $name $sram_master]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    puts [format "%s at %.2f %.2f %s, top edge %.2f" $name $x $y $orientation [expr {$y + $sram_height}]]
+  }
+}
+
+# Place the PLL in the north-west corner, on the met5 track grid
+set pll_x [snap_up $margin_x $pll_track_pitch]
+set pll_y [snap_down [expr {$die_height - $margin_y - $pll_height}] $pll_track_pitch]
+place_macro -macro_name [$pll getName] -location [list $pll_x $pll_y] -orientation R0 -exact
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
+}
+
+# Keep the PLL halo free of cells and of met1 to met4
+set halo_box [list \
+  [dbu [expr {max(0.0, $pll_x - $pll_halo)}]] \
+  [dbu [expr {$pll_y - $pll_halo}]] \
+  [dbu [expr {$pll_x + $pll_width + $pll_halo}]] \
+  [dbu [expr {min($die_height, $pll_y + $pll_height + $pll_halo)}]]]
+set halo_blockage [odb::dbBlockage_create $block {*}$halo_box]
+foreach layer_name $pll_halo_layers {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] {*}$halo_box
+}
+puts [format "PLL at %.2f %.2f, halo %.2f %.2f %.2f %.2f" $pll_x $pll_y {*}[lmap v $halo_box {um $v}]]
+
+# Cut the rows out of the PLL halo
+# tapcell cuts rows around macros by one margin for all, so the halo, which
+# only the PLL has, is cut here.
+lassign $halo_box halo_x1 halo_y1 halo_x2 halo_y2
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $halo_y1 || [$box yMin] >= $halo_y2 || [$box xMax] <= $halo_x1 || [$box xMin] >= $halo_x2} continue
+  set name [$row getName]
+  set row_site [$row getSite]
+  set orient [$row getOrient]
+  set spacing [$row getSpacing]
+  set y [$box yMin]
+  set row_x1 [$box xMin]
+  set row_x2 [$box xMax]
+  odb::dbRow_destroy $row
+  set east_start [expr {$row_x1 + int(ceil(double($halo_x2 - $row_x1) / $spacing)) * $spacing}]
+  set east_sites [expr {($row_x2 - $east_start) / $spacing}]
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_east $row_site $east_start $y $orient HORIZONTAL $east_sites $spacing
+  }
+  set west_sites [expr {($halo_x1 - $row_x1) / $spacing}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_west $row_site $row_x1 $y $orient HORIZONTAL $west_sites $spacing
+  }
+}
+
+# Cut rows around the other macros and place taps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x 2 -halo_width_y 2
+
+# Keep the placer out of the channels
+# Soft blockages leave the channels to buffers and repair: the gaps between
+# north SRAMs with their side pins, the SRAM channels with the breakpoint
+# buses, and the center and middle channels with the interface buses.
+proc soft_blockage {x1 y1 x2 y2 what} {
+  set blockage [odb::dbBlockage_create $::block [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
+  $blockage setSoft
+  puts [format "soft blockage over %s: %.2f %.2f %.2f %.2f" $what $x1 $y1 $x2 $y2]
+}
+if {$channel_soft_blockages} {
+  set block_x1 $west_partition_x
+  set block_x2 [expr {$east_partition_x + $partition_width}]
+  soft_blockage [expr {[lindex $sram_x 0] + $sram_width}] $north_sram_y [lindex $sram_x 1] [expr {$north_sram_y + $sram_height}] "north SRAM gap west"
+  soft_blockage [expr {[lindex $sram_x 1] + $sram_width}] $north_sram_y [lindex $sram_x 2] [expr {$north_sram_y + $sram_height}] "north SRAM gap east"
+  soft_blockage $block_x1 [expr {$north_partition_y + $partition_height}] $block_x2 $north_sram_y "north SRAM channel"
+  soft_blockage $block_x1 [expr {$south_sram_y + $sram_height}] $block_x2 $south_partition_y "south SRAM channel"
+  soft_blockage $block_x1 [expr {$south_partition_y + $partition_height}] $block_x2 $north_partition_y "center channel"
+  soft_blockage [expr {$west_partition_x + $partition_width}] $south_partition_y $east_partition_x [expr {$north_partition_y + $partition_height}] "middle channel"
+}
+
+# Limit routing to met1 to met5
+set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
+
+# Constrain the pins to their edge and stretch
+foreach {edge start end patterns} $pin_groups {
+  set length [expr {$edge in {top bottom} ? $die_width : $die_height}]
+  set ports [get_ports $patterns]
+  set names [lmap port $ports {get_full_name $port}]
+  set region [format "%s:%.2f-%.2f" $edge [expr {$start * $length}] [expr {$end * $length}]]
+  set_io_pin_constraint -pin_names $names -region $region
+  puts "[llength $names] pins on $region"
+}
+place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
+
+# Report the utilization of the top's own area
+# Cells, taps, SRAMs and PLL over the core less the partitions' outlines.
+set own_area 0.0
+set partition_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master getName] eq $partition_master} {
+    set partition_area [expr {$partition_area + $area}]
+  } else {
+    set own_area [expr {$own_area + $area}]
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+puts [format "floorplan utilization %.1f%% (own area %.0f um2 over %.0f um2 of core less partitions)" \
+  [expr {100.0 * $own_area / ($core_area - $partition_area)}] $own_area [expr {$core_area - $partition_area}]]
+
+save_stage 1_floorplan

@@ -1,0 +1,126 @@
+# Top level power grid
+
+source [file join [file dirname [info script]] load.tcl]
+load_stage 1_floorplan
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+proc um {value} { return [expr {$value / double($::dbu)}] }
+proc dbu {value} { return [expr {round($value * $::dbu)}] }
+set die [$block getDieArea]
+set pll [$block findInst $pll_instance]
+set met5 [$tech findLayer met5]
+
+# Make the supply nets
+proc supply_net {name type} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+  }
+  $net setSpecial
+  $net setSigType $type
+  return $net
+}
+supply_net $power_net POWER
+supply_net $ground_net GROUND
+supply_net $pll_power_net POWER
+supply_net $pll_ground_net GROUND
+
+# Connect cells, SRAMs, partitions and PLL to their supplies
+add_global_connection -net $power_net -inst_pattern {.*} -pin_pattern {^VPWR$} -power
+add_global_connection -net $power_net -inst_pattern {.*} -pin_pattern {^VPB$}
+add_global_connection -net $ground_net -inst_pattern {.*} -pin_pattern {^VGND$} -ground
+add_global_connection -net $ground_net -inst_pattern {.*} -pin_pattern {^VNB$}
+add_global_connection -net $power_net -inst_pattern {.*} -pin_pattern "^$power_net\$"
+add_global_connection -net $ground_net -inst_pattern {.*} -pin_pattern "^$ground_net\$"
+add_global_connection -net $power_net -inst_pattern {.*} -pin_pattern "^$sram_power_pin\$"
+add_global_connection -net $ground_net -inst_pattern {.*} -pin_pattern "^$sram_ground_pin\$"
+add_global_connection -net $pll_power_net -inst_pattern "^$pll_instance\$" -pin_pattern "^$pll_power_net\$" -power
+add_global_connection -net $pll_ground_net -inst_pattern "^$pll_instance\$" -pin_pattern "^$pll_ground_net\$" -ground
+global_connect
+
+# Keep met5 of the core grid off the PLL and its halo
+# The obstruction lives only while the grid is built, so that signals can
+# still cross the halo on met5 to the PLL's pins.
+set pll_box [$pll getBBox]
+set halo [dbu $pll_halo]
+set met5_keepout [odb::dbObstruction_create $block $met5 \
+  [expr {max([$die xMin], [$pll_box xMin] - $halo)}] [expr {[$pll_box yMin] - $halo}] \
+  [expr {[$pll_box xMax] + $halo}] [$die yMax]]
+
+# Build the core grid
+# met1 rails, met4 straps north-south where no macro is, met5 straps west-east
+# over everything and out to the die's west and east edges.
+set_voltage_domain -name CORE -power $power_net -ground $ground_net
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer met1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer met4 -width $met4_width -pitch $met4_pitch -spacing $met4_spacing -offset $met4_offset
+add_pdn_stripe -grid core -layer met5 -width $met5_width -pitch $met5_pitch -spacing $met5_spacing -offset $met5_offset -extend_to_boundary
+add_pdn_connect -grid core -layers {met1 met4}
+add_pdn_connect -grid core -layers {met4 met5}
+
+# Join SRAM rings and partition straps from met5
+define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE -grid_over_boundary
+add_pdn_connect -grid sram -layers {met4 met5}
+define_pdn_grid -name partition -macro -cells $partition_master -voltage_domains CORE -grid_over_boundary
+add_pdn_connect -grid partition -layers {met4 met5}
+
+pdngen
+odb::dbObstruction_destroy $met5_keepout
+
+# Make the supply pins at the west and east ends of the met5 straps
+proc supply_pin {net x1 y1 x2 y2} {
+  set bterm [$::block findBTerm [$net getName]]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net [$net getName]]
+    $bterm setIoType INOUT
+    $bterm setSigType [$net getSigType]
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $::met5 $x1 $y1 $x2 $y2
+  $bpin setPlacementStatus FIRM
+}
+set pin_length [dbu $supply_pin_length]
+foreach net_name [list $power_net $ground_net] {
+  set net [$block findNet $net_name]
+  set pins 0
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox getTechLayer] ne $met5 || [$sbox isVia]} continue
+      if {[$sbox xMin] == [$die xMin]} {
+        supply_pin $net [$sbox xMin] [$sbox yMin] [expr {[$sbox xMin] + $pin_length}] [$sbox yMax]
+        incr pins
+      }
+      if {[$sbox xMax] == [$die xMax]} {
+        supply_pin $net [expr {[$sbox xMax] - $pin_length}] [$sbox yMin] [$sbox xMax] [$sbox yMax]
+        incr pins
+      }
+    }
+  }
+  puts "$net_name: $pins met5 pins at the west and east edges"
+}
+
+# Feed the PLL on met5 from the north edge
+# Each supply runs straight up from the PLL's own pin to a pin at the die edge.
+foreach net_name [list $pll_power_net $pll_ground_net] {
+  set net [$block findNet $net_name]
+  set mterm [[$pll getMaster] findMTerm $net_name]
+  set pin_box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+  set x1 [expr {[$pll_box xMin] + [$pin_box xMin]}]
+  set x2 [expr {[$pll_box xMin] + [$pin_box xMax]}]
+  set y1 [expr {[$pll_box yMin] + [$pin_box yMin]}]
+  set swire [odb::dbSWire_create $net ROUTED]
+  odb::dbSBox_create $swire $met5 $x1 $y1 $x2 [$die yMax] STRIPE
+  supply_pin $net $x1 [expr {[$die yMax] - $pin_length}] $x2 [$die yMax]
+  puts [format "%s: met5 feed %.2f-%.2f from %.2f to the north edge" $net_name [um $x1] [um $x2] [um $y1]]
+}
+
+global_connect
+
+# Check each supply net
+foreach net_name [list $power_net $ground_net $pll_power_net $pll_ground_net] {
+  check_power_grid -net $net_name
+}
+
+save_stage 2_pdn

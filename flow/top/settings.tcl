@@ -1,0 +1,120 @@
+# Top level flow settings
+
+# Design and folders
+set design blff_top
+set build_dir $::env(TOP_BUILD)
+set netlist $build_dir/synth/$design.v
+set sdc_file $::env(TOP_SDC)
+
+# Kit
+set kit_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+set tech_lef $kit_dir/techlef/sky130_fd_sc_hd__nom.tlef
+set cell_lef $kit_dir/lef/sky130_fd_sc_hd.lef
+set lib_by_corner [dict create \
+  ss_100C_1v60 $kit_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  tt_025C_1v80 $kit_dir/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+  ff_n40C_1v95 $kit_dir/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib]
+set wire_rc_file $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+set site unithd
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+
+# Macros
+# The SRAM view is a run-time copy without its 0.04 ns pin slew limit, which
+# no cell meets; the constraints hold those pins to their own limit.
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set sram_lef $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$sram_master.lef
+set sram_lib $build_dir/kit/${sram_master}_TT_1p8V_25C.lib
+set pll_master blff_pll
+set pll_lef views/pll/blff_pll.lef
+set pll_lib_pattern views/pll/blff_pll_%s.lib
+set partition_master blff_harmonic
+set partition_lef $::env(TOP_PARTITION_VIEWS)/blff_harmonic.lef
+set partition_lib_pattern $::env(TOP_PARTITION_VIEWS)/blff_harmonic_%s.lib
+set corner ss_100C_1v60
+
+# Floorplan (doc/floorplan.rst, Top)
+set west_region 450.0
+set east_region 100.0
+set edge_strip 50.0
+set sram_channel 40.0
+set center_channel_rows 9
+set center_channel_sites 54
+set sram_gap 60.0
+set core_margin_sites 22
+set core_margin_rows 4
+
+# SRAM top edges 0.8 um above a multiple of 6.9 um, where the router reaches the pins
+set sram_grid 6.9
+set sram_grid_offset 0.8
+
+# PLL in the north-west corner, on the met5 track grid
+set pll_instance u_pll
+set pll_halo 20.0
+set pll_track_pitch 3.4
+set pll_halo_layers {met1 met2 met3 met4}
+
+# Instances by name
+set partition_instances {u_harm0 u_harm1 u_harm2 u_harm3}
+set sram_rows {
+  north {u_sram_gain0 u_sram_freq u_sram_gain1}
+  south {u_sram_gain2 {} u_sram_gain3}
+}
+
+# Routing layers
+set min_layer met1
+set max_layer met5
+set min_clock_layer met3
+set pin_ver_layer met2
+set pin_hor_layer met3
+
+# Pins by edge
+# Each group: edge, start and end as shares of the die's edge, port patterns.
+set pin_groups {
+  top    0.074 0.080 {pll_ref_clk core_rst_n reg_clk reg_rst_n}
+  top    0.080 0.100 {reg_req reg_we reg_addr[*] reg_ack}
+  top    0.100 0.153 {reg_wdata[*] reg_rdata[*]}
+  left   0.440 0.560 {adc_data[*] adc_valid adc_cycle_start clk_out_west}
+  right  0.440 0.560 {dac_data[*] dac_valid clk_out_east}
+  bottom 0.010 0.150 {test_clk test_mode scan_en scan_in[*] scan_out[*]}
+}
+
+# Power grid
+set power_net VDD
+set ground_net VSS
+set pll_power_net VDD_PLL
+set pll_ground_net VSS_PLL
+set sram_power_pin vccd1
+set sram_ground_pin vssd1
+set rail_width 0.48
+set met4_width 1.60
+set met4_pitch 54.28
+set met4_spacing 25.54
+set met4_offset 13.57
+set met5_width 3.20
+set met5_pitch 54.40
+set met5_spacing 24.00
+set met5_offset 13.60
+set supply_pin_length 10.0
+set pll_feed_width 20.0
+
+# Placement
+set place_density 0.55
+set place_seed 1
+set dont_use_cells {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_sc_hd__dlclkp*
+  sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dfbb* sky130_fd_sc_hd__sdfbb*}
+set channel_soft_blockages 1
+
+# Regions of the top's own registers, by instance name
+# Each: name, side, bottom and top as shares of the die height, patterns.
+# The register port sits beside the PLL; the accumulator, sequencer, input
+# and distribution registers sit at the height of the center channel, where
+# the partitions take the sample and phase; the summer faces it on the east.
+set region_groups {
+  registers west 0.62 1.00 {u_regs.* u_reg_reset*}
+  core      west 0.30 0.70 {u_accum.* u_seq.* adc_*_q* smp_* u_core_reset*}
+  summer    east 0.30 0.70 {u_summer.*}
+}
+
+# Repair
+set max_utilization 70

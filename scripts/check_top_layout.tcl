@@ -1,0 +1,246 @@
+# Top level layout check
+
+# Set the folders when make has not
+foreach {name value} {TOP_BUILD build/top TOP_SDC constraints/blff_top.sdc TOP_PARTITION_VIEWS build/harmonic/views} {
+  if {![info exists ::env($name)]} { set ::env($name) $value }
+}
+source flow/top/settings.tcl
+set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build_dir/3_place.def"}]
+
+# Targets
+set utilization_target 46.0
+set utilization_band 4.0
+set aspect_range {1.45 1.75}
+set max_plain_channel 25.0
+set min_sram_channel 40.0
+set min_sram_gap 60.0
+set min_edge_strip 50.0
+set halo_target 20.0
+set halo_layers {met1 met2 met3 met4}
+set port_sides {
+  north {pll_ref_clk core_rst_n reg_clk reg_rst_n reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata*}
+  west  {adc_data* adc_valid adc_cycle_start clk_out_west}
+  east  {dac_data* dac_valid clk_out_east}
+  south {test_clk test_mode scan_en scan_in* scan_out*}
+}
+set orientations {
+  u_harm0 R0 u_harm1 R0 u_harm2 MX u_harm3 MX
+  u_sram_gain0 MX u_sram_freq MX u_sram_gain1 MX u_sram_gain2 R0 u_sram_gain3 R0
+}
+
+set passed 0
+set failed 0
+proc verdict {name ok detail} {
+  if {$ok} {
+    incr ::passed
+    puts "PASS  $name: $detail"
+  } else {
+    incr ::failed
+    puts "FAIL  $name: $detail"
+  }
+}
+
+# Read the placed top
+puts "reading $def_file"
+foreach lef [list $tech_lef $cell_lef $sram_lef $pll_lef $partition_lef] {
+  if {![file exists $lef]} { error "missing $lef" }
+  read_lef $lef
+}
+if {![file exists $def_file]} { error "missing $def_file" }
+read_def $def_file
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+proc um {value} { return [expr {$value / double($::dbu)}] }
+set die [$block getDieArea]
+set core [$block getCoreArea]
+proc find_macro {name} {
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match "*$name*" [$inst getName]]} { return $inst }
+  }
+  error "no macro named like $name"
+}
+proc overlaps {a b} {
+  expr {[lindex $a 0] < [lindex $b 2] && [lindex $b 0] < [lindex $a 2] && [lindex $a 1] < [lindex $b 3] && [lindex $b 1] < [lindex $a 3]}
+}
+proc box_of {object} {
+  list [$object xMin] [$object yMin] [$object xMax] [$object yMax]
+}
+
+# Check the flow's settings
+verdict "routing layers" [expr {$min_layer eq "met1" && $max_layer eq "met5" && $min_clock_layer in {met1 met2 met3}}] \
+  "signals $min_layer to $max_layer, clocks from $min_clock_layer"
+verdict "pin layers" [expr {$pin_ver_layer eq "met2" && $pin_hor_layer eq "met3"}] "$pin_ver_layer north and south, $pin_hor_layer west and east"
+verdict "PLL halo setting" [expr {$pll_halo >= $halo_target && [lsort $pll_halo_layers] eq [lsort $halo_layers]}] \
+  "$pll_halo um on $pll_halo_layers"
+set top_level [[$tech findLayer met5] getRoutingLevel]
+set high_shapes 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      set layer [$sbox getTechLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} { incr high_shapes }
+    }
+  }
+}
+verdict "supply layers" [expr {$high_shapes == 0}] "$high_shapes supply shapes above met5"
+
+# Check the outline
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set aspect [expr {$die_width / $die_height}]
+verdict "outline" [expr {$aspect >= [lindex $aspect_range 0] && $aspect <= [lindex $aspect_range 1]}] \
+  [format "%.2f x %.2f um, %.2f:1" $die_width $die_height $aspect]
+
+# Check the utilization of the top's own area
+set own_area 0.0
+set partition_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master getName] eq $partition_master} {
+    set partition_area [expr {$partition_area + $area}]
+  } elseif {![string match "*fill*" [$master getName]] && ![string match "*decap*" [$master getName]]} {
+    set own_area [expr {$own_area + $area}]
+  }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100.0 * $own_area / ($core_area - $partition_area)}]
+verdict "utilization" [expr {abs($utilization - $utilization_target) <= $utilization_band}] \
+  [format "%.1f%% of the core less the partitions (target %.0f%% within %.0f points)" $utilization $utilization_target $utilization_band]
+
+# Check the macro orientations
+foreach {name orientation} $orientations {
+  set inst [find_macro $name]
+  verdict "orientation $name" [expr {[$inst getOrient] eq $orientation}] "[$inst getOrient], wanted $orientation"
+}
+
+# Check the SRAM top edges on their grid
+foreach {name orientation} $orientations {
+  if {![string match "u_sram*" $name]} continue
+  set top [um [[[find_macro $name] getBBox] yMax]]
+  set rest [expr {fmod($top - $sram_grid_offset, $sram_grid)}]
+  set ok [expr {$rest < 0.005 || $sram_grid - $rest < 0.005}]
+  verdict "SRAM grid $name" $ok [format "top edge %.3f um, %.3f um past a multiple of %.1f" $top [expr {$top - floor(($top - $sram_grid_offset) / $sram_grid) * $sram_grid}] $sram_grid]
+}
+
+# Check the channels
+proc bbox_um {name} { lmap value [box_of [[find_macro $name] getBBox]] {um $value} }
+lassign [bbox_um u_harm0] h0x1 h0y1 h0x2 h0y2
+lassign [bbox_um u_harm1] h1x1 h1y1 h1x2 h1y2
+lassign [bbox_um u_harm2] h2x1 h2y1 h2x2 h2y2
+lassign [bbox_um u_harm3] h3x1 h3y1 h3x2 h3y2
+set center [expr {min($h0y1, $h1y1) - max($h2y2, $h3y2)}]
+set middle [expr {min($h1x1, $h3x1) - max($h0x2, $h2x2)}]
+verdict "center channel" [expr {$center > 0 && $center <= $max_plain_channel}] [format "%.2f um" $center]
+verdict "middle channel" [expr {$middle > 0 && $middle <= $max_plain_channel}] [format "%.2f um" $middle]
+foreach {sram partition side} {u_sram_gain0 u_harm0 north u_sram_freq u_harm0 north u_sram_gain1 u_harm1 north u_sram_gain2 u_harm2 south u_sram_gain3 u_harm3 south} {
+  lassign [bbox_um $sram] sx1 sy1 sx2 sy2
+  lassign [bbox_um $partition] px1 py1 px2 py2
+  set channel [expr {$side eq "north" ? $sy1 - $py2 : $py1 - $sy2}]
+  set strip [expr {$side eq "north" ? $die_height - $sy2 : $sy1}]
+  verdict "SRAM channel $sram" [expr {$channel >= $min_sram_channel}] [format "%.2f um to %s" $channel $partition]
+  verdict "edge strip $sram" [expr {$strip >= $min_edge_strip}] [format "%.2f um to the %s edge" $strip $side]
+}
+foreach {west east} {u_sram_gain0 u_sram_freq u_sram_freq u_sram_gain1} {
+  set gap [expr {[lindex [bbox_um $east] 0] - [lindex [bbox_um $west] 2]}]
+  verdict "SRAM gap $west $east" [expr {$gap >= $min_sram_gap}] [format "%.2f um" $gap]
+}
+lassign [bbox_um u_sram_freq] fx1 fy1 fx2 fy2
+verdict "frequency SRAM over the join" [expr {$fx1 < $h0x2 && $fx2 > $h1x1}] [format "%.2f to %.2f across %.2f to %.2f" $fx1 $fx2 $h0x2 $h1x1]
+
+# Check the PLL corner and halo
+set pll [find_macro $pll_instance]
+lassign [lmap value [box_of [$pll getBBox]] {um $value}] px1 py1 px2 py2
+verdict "PLL corner" [expr {$px1 - [um [$core xMin]] < 5.0 && [um [$core yMax]] - $py2 < 5.0}] \
+  [format "at %.2f %.2f, core corner %.2f %.2f" $px1 $py2 [um [$core xMin]] [um [$core yMax]]]
+set halo_dbu [expr {round($halo_target * $dbu)}]
+set halo [list [expr {max([$die xMin], round($px1 * $dbu) - $halo_dbu)}] [expr {round($py1 * $dbu) - $halo_dbu}] \
+  [expr {round($px2 * $dbu) + $halo_dbu}] [expr {min([$die yMax], round($py2 * $dbu) + $halo_dbu)}]]
+set cells_inside 0
+foreach inst [$block getInsts] {
+  if {$inst eq $pll} continue
+  if {[overlaps [box_of [$inst getBBox]] $halo]} { incr cells_inside }
+}
+verdict "PLL halo cells" [expr {$cells_inside == 0}] "$cells_inside instances inside the halo"
+set shapes_inside 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      set layer [$sbox getTechLayer]
+      if {$layer ne "NULL" && [$layer getName] in $halo_layers && [overlaps [box_of $sbox] $halo]} { incr shapes_inside }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach shape [$wire getShapes] {
+      if {[$shape isVia]} continue
+      if {[[$shape getTechLayer] getName] in $halo_layers && [overlaps [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] $halo]} { incr shapes_inside }
+    }
+  }
+}
+foreach row [$block getRows] {
+  if {[overlaps [box_of [$row getBBox]] $halo]} { incr shapes_inside }
+}
+verdict "PLL halo metal" [expr {$shapes_inside == 0}] "$shapes_inside met1 to met4 shapes or rows inside the halo"
+set hard_blockage 0
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft] && [box_of [$blockage getBBox]] eq $halo} { set hard_blockage 1 }
+}
+verdict "PLL halo blockage" $hard_blockage "hard placement blockage over the halo"
+set blocked_layers {}
+foreach obstruction [$block getObstructions] {
+  if {[box_of [$obstruction getBBox]] eq $halo} { lappend blocked_layers [[[$obstruction getBBox] getTechLayer] getName] }
+}
+verdict "PLL halo routing blockages" [expr {[lsort $blocked_layers] eq [lsort $halo_layers]}] "routing blockages on [lsort $blocked_layers]"
+
+# Check the pin sides
+proc side_of {bpin} {
+  set box [lindex [$bpin getBoxes] 0]
+  set die $::die
+  if {[$box yMax] == [$die yMax]} { return north }
+  if {[$box yMin] == [$die yMin]} { return south }
+  if {[$box xMin] == [$die xMin]} { return west }
+  if {[$box xMax] == [$die xMax]} { return east }
+  return inside
+}
+set checked 0
+set wrong {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set wanted ""
+  foreach {side patterns} $port_sides {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { set wanted $side }
+    }
+  }
+  if {$wanted eq ""} continue
+  incr checked
+  foreach bpin [$bterm getBPins] {
+    if {[side_of $bpin] ne $wanted} { lappend wrong "$name on [side_of $bpin]" }
+  }
+}
+verdict "pin sides" [expr {$checked == 161 && [llength $wrong] == 0}] "$checked ports checked[expr {[llength $wrong] ? ", wrong: [lrange $wrong 0 9]" : ""}]"
+
+# Check the supply pins
+foreach {net_name sides} [list $power_net {west east} $ground_net {west east} $pll_power_net north $pll_ground_net north] {
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    verdict "supply pins $net_name" 0 "no pin"
+    continue
+  }
+  set bad 0
+  set count 0
+  foreach bpin [$bterm getBPins] {
+    incr count
+    set box [lindex [$bpin getBoxes] 0]
+    if {[[$box getTechLayer] getName] ne "met5" || [side_of $bpin] ni $sides} { incr bad }
+    if {$sides eq "north" && ([um [$box xMin]] < $px1 || [um [$box xMax]] > $px2)} { incr bad }
+  }
+  verdict "supply pins $net_name" [expr {$count > 0 && $bad == 0}] "$count met5 pins on $sides, $bad misplaced"
+}
+
+puts "layout check: $passed passed, $failed failed"
+if {$failed > 0} {
+  exit 1
+}
