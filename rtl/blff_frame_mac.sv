@@ -119,7 +119,7 @@ module blff_frame_mac
     endcase
   end
 
-  // multiply, and pick the accumulator and the state difference for the next section
+  // multiply and pick the accumulator
   logic                          gain_multiply;
   logic [15:0]                   multiplier;
   logic signed [PRODUCT_WIDTH-1:0] product;

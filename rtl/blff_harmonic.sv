@@ -44,6 +44,7 @@ module blff_harmonic
     .rst_out_n (reset_n)
   );
 
+  // tie off the scan outputs, stitched after placement
   assign scan_out = '0;
 
   // register the sample and the phase
@@ -102,7 +103,7 @@ module blff_harmonic
     hold <= sched_bp_data;
   end
 
-  // take the fraction with the frame and the coefficient at the restart
+  // capture fraction and coefficient
   logic                  fraction_clk;
   logic                  coefficient_clk;
   logic [FRAC_WIDTH-1:0] fraction;
