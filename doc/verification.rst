@@ -193,8 +193,9 @@ Runs
      - Accesses before the PLL locks (refused for the core, served for
        ``PLL_CTRL``), lock loss by ``PLL_CTRL`` with a table write behind it,
        relock, then a reference stopped for 4 us with a table write in
-       flight. Tables must be whole and the configuration at its reset values
-       after relock.
+       flight, then a change of the feedback divider to 2, after which the
+       last stream runs at 50 MHz. Tables must be whole and the configuration
+       at its reset values after each relock.
    * - ``collision``
      - Eighteen table writes that meet a port-1 read of their own word:
        prefetches of gain words and the load frame's read of breakpoint 1 of
@@ -269,4 +270,3 @@ Not checked
 - Scan shift and ``test_mode``, which the scan shift simulation covers.
 - ``SEQ_STATUS`` in the load frame, whose snapshot time against the frame is
   not fixed.
-- A ``PLL_CTRL`` divider other than 3.
