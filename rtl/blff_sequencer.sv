@@ -62,6 +62,7 @@ module blff_sequencer
   logic        read_request;
   logic [8:0]  read_address;
   logic        load_data;
+  logic        phase_restarted;
 
   logic [3:0]  work_enable;
   logic [15:0] work_harmonic;
@@ -255,13 +256,23 @@ module blff_sequencer
     end
   end
 
-  // partition configuration, changing with the ramp-start phase on nco_phase
+  // Change the partition configuration with the ramp-start phase on
+  // nco_phase. Once the phase has restarted, a trigger one cycle later no
+  // longer holds the configuration back, so the two always go together.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_restarted <= 1'b0;
+    end else begin
+      phase_restarted <= acc_restart;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_enable <= 4'h0;
       cfg_harmonic <= 16'h4321;
       cfg_lpf_coef <= 16'h2000;
-    end else if (loading && !trigger && frame_pos == 4'd11) begin
+    end else if (phase_restarted) begin
       cfg_enable <= work_enable;
       cfg_harmonic <= work_harmonic;
       cfg_lpf_coef <= work_lpf_coef;
