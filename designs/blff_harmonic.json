@@ -5,13 +5,28 @@
     "rtl/blff_sync.sv",
     "rtl/blff_reset_sync.sv",
     "rtl/blff_clock_gate.sv",
+    "rtl/blff_sine_table.sv",
+    "rtl/blff_sincos.sv",
+    "rtl/blff_demod.sv",
+    "rtl/blff_cic.sv",
+    "rtl/blff_frame_mac.sv",
+    "rtl/blff_rotator.sv",
+    "rtl/blff_remod.sv",
     "rtl/blff_harmonic.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 13.333, "target_ns": 13.333}
+    {
+      "port": "clk",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "blff_tb",
     "instance": "dut.u_harm0",
@@ -27,7 +42,9 @@
       "tb/blff_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 30,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -48,7 +65,18 @@
   "model": "model/blff_model.py",
   "macros": [],
   "platform": "sky130hd",
-  "flow": {"config": "Makefile", "sdc": ["constraints/blff_harmonic.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/blff_harmonic.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
