@@ -118,3 +118,231 @@ each pin lies on its edge and stretch, the clock pin lies within 20 um of the
 middle of the south edge, no shape lies above met4, the supply pins are on
 met4 alone, and the four chains hold every flop, all of them scan flops, with
 none ending on a synchronizer's first stage.
+
+Top
+---
+
+The top ``blff_top`` places the four partitions as a 2x2 block in the middle
+of the die, the five SRAMs in a north row of three and a south row of two,
+and the PLL in the north-west corner. Its own logic lives in a west region
+(register port, accumulator, sequencer, input and distribution registers)
+and an east region (summer and output registers). The floorplan is built by
+``flow/top/floorplan.tcl`` from the settings in ``flow/top/settings.tcl``,
+and you can rebuild it with ``make top-floorplan``. The script reads the
+sizes of the macros from their abstracts, so the die follows the partition
+when its size changes. Coordinates are in um from the die's south-west
+corner.
+
+.. figure:: images/blff_top_placed.png
+
+   The placed top of run ``top_first_placement``, drawn by ``make top-image``
+   (``flow/top/image.tcl``). The PLL and its halo are at the top left, the
+   grey dots are the top's own cells.
+
+Size
+~~~~
+
+The columns, west to east, are the west region, the two partitions with a
+plain channel between them, and the east region. The rows, south to north,
+are an edge strip, the south SRAM row, an SRAM channel, ``u_harm2`` and
+``u_harm3``, the center channel, ``u_harm0`` and ``u_harm1``, an SRAM
+channel, the north SRAM row and an edge strip. Each SRAM row is then moved
+outwards until its top edges lie 0.8 um above a multiple of 6.9 um, where the
+router reaches the SRAM pins, and the partitions are put on the row grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Rule
+     - Value
+   * - Partition (its abstract)
+     -
+     - 1,169.32 x 225.76
+   * - SRAM, PLL
+     -
+     - 683.10 x 416.54, 180 x 140
+   * - Core margin
+     - 22 sites at the sides, 4 rows at the ends
+     - 10.12, 10.88
+   * - West region
+     - PLL with its halo, register port, accumulator, sequencer
+     - 450.34
+   * - Middle channel
+     - 54 sites, at most 25 um
+     - 24.84
+   * - East region
+     - summer and output registers
+     - 100.28
+   * - Edge strip
+     - at least 50 um, for the port-0 buses
+     - 53.46 south, 51.64 north
+   * - SRAM channel
+     - at least 40 um, for the breakpoint buses
+     - 41.36 south, 45.90 north
+   * - Center channel
+     - 9 rows, at most 25 um
+     - 24.48
+   * - Die
+     - sum of the columns and of the rows
+     - 2,914.10 x 1,501.44 (1.94:1)
+   * - Utilization
+     - own cells, taps, SRAMs and PLL over the core less the partitions
+     - 47.4% (1,529,378 um2 over 3,226,044 um2)
+
+The figures are those of the run ``top_first_placement`` in ``runs/``. The
+SRAMs and the PLL make up 1,447,900 um2 of the 1,529,378 um2, so the top's
+utilization hardly moves with its own cell count.
+
+The outline misses the specification's 1.6:1. The die's width is fixed by
+two partitions side by side (2,363 um) plus the west and east regions, and
+its height by the two SRAM rows, the channels and two partitions, which came
+out about half as tall as planned. Even with the west region cut to the PLL
+and its halo the die stays above 1.79:1. A partition of the same area in
+another shape brings the outline back: at 1,000 x 264 um the same script
+gives a die of 2,575.54 x 1,577.60 um (1.63:1) at 52.2%, with the gain SRAMs
+overhanging their partitions by 72 um into the west and east regions. That
+shape is the partition's to choose.
+
+Macros
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Place (south-west corner)
+     - Why
+   * - ``u_harm0``, ``u_harm1``
+     - N
+     - 450.34 761.60, 1,644.50 761.60
+     - interface edge (south) faces the center channel
+   * - ``u_harm2``, ``u_harm3``
+     - FS
+     - 450.34 511.36, 1,644.50 511.36
+     - interface edge faces the center channel
+   * - ``u_sram_gain0``, ``u_sram_freq``, ``u_sram_gain1``
+     - FS
+     - 547.20, 1,290.30 and 2,033.40 at 1,033.26
+     - port 1 faces the partitions, ``u_sram_freq`` across the join of
+       ``u_harm0`` and ``u_harm1``, 60 um between SRAMs
+   * - ``u_sram_gain2``, ``u_sram_gain3``
+     - N
+     - 547.20 and 2,033.40 at 53.46
+     - port 1 faces the partitions, under ``u_sram_gain0`` and
+       ``u_sram_gain1``
+   * - ``u_pll``
+     - N
+     - 10.20 1,349.80
+     - north-west corner, origin on the met5 pitch of 3.4 um
+
+Each SRAM's port 0 faces the die edge, where the edge strip carries the
+register port's bus. The macros are found by instance name and master, and
+placed at exact positions with the status FIRM.
+
+PLL halo
+~~~~~~~~
+
+A 20 um halo around the PLL holds a hard placement blockage and routing
+blockages on met1 to met4, and no rows are left in it, so it gets no cell,
+tap or rail. The halo is cut at the die edge. Wires reach the PLL's met5
+pins across it on met5. The core clock mux is fixed at the PLL's
+``clk_out`` pin just outside the halo, where the trunk of ``clk_core``
+starts.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Stretch
+   * - ``pll_ref_clk``, ``core_rst_n``, ``reg_clk``, ``reg_rst_n``
+     - north
+     - first 6% of the west region east of the PLL halo
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_ack``
+     - north
+     - next 24%
+   * - ``reg_wdata``, ``reg_rdata``
+     - north
+     - the rest, up to the partitions
+   * - ``adc_data``, ``adc_valid``, ``adc_cycle_start``, ``clk_out_west``
+     - west
+     - 44% to 56% of the height, beside the center channel
+   * - ``dac_data``, ``dac_valid``, ``clk_out_east``
+     - east
+     - 44% to 56% of the height
+   * - ``test_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - the west region
+   * - ``VDD``, ``VSS``
+     - west and east
+     - met5, at both ends of every met5 strap
+   * - ``VDD_PLL``, ``VSS_PLL``
+     - north
+     - met5, above the PLL's supply pins
+
+Signal pins are on met2 at the north and south edges and on met3 at the west
+and east edges. The placer orders the pins within each stretch.
+
+Power grid
+~~~~~~~~~~
+
+``flow/top/pdn.tcl`` builds the grid. The core grid has met1 rails along the
+rows, met4 straps north-south (1.6 um, a pair every 54.28 um) wherever no
+macro is, and met5 straps west-east (3.2 um, a pair every 54.4 um) over
+everything, out to the die's west and east edges. ``VDD`` and ``VSS`` enter
+as met5 pins, 10 um long, at both ends of each strap, so the drop analysis
+feeds the grid there. The SRAMs join the met5 straps through a macro grid on
+their met4 rings (``vccd1``, ``vssd1``), and the partitions through a macro
+grid on their met4 straps. While the grid is built, met5 is kept off the PLL
+and its halo, so the core grid stays off the PLL. ``VDD_PLL`` and
+``VSS_PLL`` run as 20 um wide met5 straps from the PLL's supply pins straight
+up to their pins on the north edge.
+
+Placement
+~~~~~~~~~
+
+The top's registers are held in three regions, by instance name. Synthesis
+keeps a unit's name only on its registers, and the logic between them
+follows by wire length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Box
+     - Registers
+   * - register port
+     - west region, 62% to 100% of the height
+     - ``u_regs``, the register reset synchronizer
+   * - core
+     - west region, 30% to 70% of the height
+     - ``u_accum``, ``u_seq``, input and distribution registers, core reset
+       synchronizer
+   * - summer
+     - east region, 30% to 70% of the height
+     - ``u_summer``
+
+Soft blockages cover the gaps between the north SRAMs, both SRAM channels,
+the center channel and the middle channel, so the global placer leaves them
+to buffers and repair. Without the regions the placer strung the
+accumulator's registers along the partitions' west edge, up to 1,850 um
+apart, and its worst path missed by 2.68 ns (run ``top_first_placement``).
+
+Checks
+~~~~~~
+
+``make top-check`` runs ``scripts/check_top_layout.tcl`` on the placed top.
+It fails unless the outline is between 1.45:1 and 1.75:1, the utilization
+is within 4 points of 46%, each macro has its orientation, the SRAM top edges
+are on their grid, the center and middle channels are at most 25 um, the SRAM
+channels at least 40 um, the edge strips at least 50 um, the SRAM gaps at
+least 60 um, the frequency SRAM spans the join of ``u_harm0`` and
+``u_harm1``, the PLL sits in the north-west corner with no cell, row or met1
+to met4 shape in its halo and with its blockages, every signal pin lies on
+its edge and every supply pin on met5 at its edge, and the flow's layers are
+met1 to met5. It fails now on the outline.

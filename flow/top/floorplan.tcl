@@ -107,6 +107,9 @@ foreach {row names} $sram_rows {
   foreach name $names x $sram_x {
     if {$name eq ""} continue
     set inst [find_instance $name $sram_master]
+    if {$x < $margin_x || $x + $sram_width > $die_width - $margin_x} {
+      error [format "%s at %.2f does not fit in the core: widen the west or east region" $name $x]
+    }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     puts [format "%s at %.2f %.2f %s, top edge %.2f" $name $x $y $orientation [expr {$y + $sram_height}]]
   }
@@ -185,11 +188,17 @@ if {$channel_soft_blockages} {
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 
 # Constrain the pins to their edge and stretch
+set pin_spans [dict create \
+  top [list [expr {[um $halo_x2] + $pin_span_margin}] [expr {$west_partition_x - $pin_span_margin}]] \
+  bottom [list $margin_x [expr {$west_partition_x - $pin_span_margin}]] \
+  left [list 0.0 $die_height] \
+  right [list 0.0 $die_height]]
 foreach {edge start end patterns} $pin_groups {
-  set length [expr {$edge in {top bottom} ? $die_width : $die_height}]
+  lassign [dict get $pin_spans $edge] span_start span_end
+  set length [expr {$span_end - $span_start}]
   set ports [get_ports $patterns]
   set names [lmap port $ports {get_full_name $port}]
-  set region [format "%s:%.2f-%.2f" $edge [expr {$start * $length}] [expr {$end * $length}]]
+  set region [format "%s:%.2f-%.2f" $edge [expr {$span_start + $start * $length}] [expr {$span_start + $end * $length}]]
   set_io_pin_constraint -pin_names $names -region $region
   puts "[llength $names] pins on $region"
 }

@@ -69,15 +69,18 @@ set pin_ver_layer met2
 set pin_hor_layer met3
 
 # Pins by edge
-# Each group: edge, start and end as shares of the die's edge, port patterns.
+# Each group: edge, start and end as shares of the edge's span, port patterns.
+# North pins span the west region east of the PLL halo, south pins the west
+# region, west and east pins the die's height.
 set pin_groups {
-  top    0.074 0.080 {pll_ref_clk core_rst_n reg_clk reg_rst_n}
-  top    0.080 0.100 {reg_req reg_we reg_addr[*] reg_ack}
-  top    0.100 0.153 {reg_wdata[*] reg_rdata[*]}
-  left   0.440 0.560 {adc_data[*] adc_valid adc_cycle_start clk_out_west}
-  right  0.440 0.560 {dac_data[*] dac_valid clk_out_east}
-  bottom 0.010 0.150 {test_clk test_mode scan_en scan_in[*] scan_out[*]}
+  top    0.00 0.06 {pll_ref_clk core_rst_n reg_clk reg_rst_n}
+  top    0.06 0.30 {reg_req reg_we reg_addr[*] reg_ack}
+  top    0.30 1.00 {reg_wdata[*] reg_rdata[*]}
+  left   0.44 0.56 {adc_data[*] adc_valid adc_cycle_start clk_out_west}
+  right  0.44 0.56 {dac_data[*] dac_valid clk_out_east}
+  bottom 0.05 0.95 {test_clk test_mode scan_en scan_in[*] scan_out[*]}
 }
+set pin_span_margin 5.0
 
 # Power grid
 set power_net VDD

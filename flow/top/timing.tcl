@@ -13,7 +13,20 @@ set out [open $report.tmp w]
 # Summarize setup at the slow corner
 set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts $out [format "setup at %s, placed, ideal clocks: worst slack %.3f ns, total negative slack %.3f ns" $corner $worst $total]
+puts $out [format "hold at %s, placed, ideal clocks: worst slack %.3f ns" $corner $hold]
+
+# Count the top's own cells
+set cell_count 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  incr cell_count
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+puts $out [format "own cells placed: %d, %.0f um2 with taps and buffers" $cell_count $cell_area]
 foreach clock [all_clocks] {
   set name [get_name $clock]
   puts $out [format "  clock %s period %.3f ns" $name [get_property $clock period]]
