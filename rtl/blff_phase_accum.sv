@@ -4,6 +4,7 @@ module blff_phase_accum
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // frequency breakpoints from SRAM port 1
   input  logic [31:0] freq_data,
@@ -20,7 +21,8 @@ module blff_phase_accum
   output logic [31:0] nco_phase
 );
 
-  logic [31:0]        freq_landing;
+  logic               hold_clk;
+  logic               pair_clk;
   logic [31:0]        freq_next;
   logic [31:0]        freq_a;
   logic [31:0]        freq_b;
@@ -34,24 +36,33 @@ module blff_phase_accum
   logic [31:0]        increment;
   logic [31:0]        phase;
 
-  // land the SRAM word, which arrives after the falling edge
-  always_ff @(posedge clk) begin
-    freq_landing <= freq_data;
-  end
+  // Take the SRAM word, which arrives after the falling edge, straight into
+  // the holding register. It has no logic in front, so the wire from the
+  // SRAM gets the rest of the cycle.
+  blff_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (freq_load),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
 
-  // holding register, loaded without reset
-  always_ff @(posedge clk) begin
-    if (freq_load) begin
-      freq_next <= freq_landing;
-    end
+  always_ff @(posedge hold_clk) begin
+    freq_next <= freq_data;
   end
 
   // breakpoint pair
-  always_ff @(posedge clk or negedge rst_n) begin
+  blff_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (freq_advance || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk or negedge rst_n) begin
     if (!rst_n) begin
       freq_a <= 32'h0;
       freq_b <= 32'h0;
-    end else if (freq_advance) begin
+    end else begin
       freq_a <= freq_b;
       freq_b <= freq_next;
     end

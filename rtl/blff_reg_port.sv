@@ -73,6 +73,8 @@ module blff_reg_port
   logic        core_side;
   logic        ready_rst_n;
   logic [31:0] reg_read_value;
+  logic        accept;
+  logic        hold_clk;
 
   // core domain
   logic        req_sync;
@@ -90,6 +92,11 @@ module blff_reg_port
   logic [31:0] core_read_value;
   logic [4:0]  seg_shift_written;
   logic [8:0]  bp_last_written;
+  logic        register_write;
+  logic        rdata_load;
+  logic        register_clk;
+  logic        rdata_clk;
+  logic        pin_clk;
 
   // Addresses 0x000 to 0xA05 lie behind the crossing, all others are served here
   assign core_side = hold_addr < 12'hA06;
@@ -105,12 +112,19 @@ module blff_reg_port
 
   // Hold address, write flag and data without reset, so that a reset of
   // clk_reg during a transfer never hands the core other values.
-  always_ff @(posedge clk_reg) begin
-    if (state == PORT_IDLE && req_q) begin
-      hold_addr <= reg_addr;
-      hold_we <= reg_we;
-      hold_wdata <= reg_wdata;
-    end
+  assign accept = state == PORT_IDLE && req_q;
+
+  blff_clock_gate u_hold_gate (
+    .clk         (clk_reg),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_addr <= reg_addr;
+    hold_we <= reg_we;
+    hold_wdata <= reg_wdata;
   end
 
   // synchronize acknowledge and lock
@@ -272,7 +286,16 @@ module blff_reg_port
   end
 
   // core registers
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
+  assign register_write = start && !table_access && hold_we;
+
+  blff_clock_gate u_register_gate (
+    .clk         (clk_core),
+    .enable      (register_write || !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (register_clk)
+  );
+
+  always_ff @(posedge register_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       ctrl_enable <= 4'h0;
       harmonic <= 16'h4321;
@@ -280,7 +303,7 @@ module blff_reg_port
       bp_last <= 9'd511;
       phase_start <= 32'h0;
       lpf_coef <= 16'h2000;
-    end else if (start && !table_access && hold_we) begin
+    end else begin
       case (hold_addr)
         ADDR_CTRL: ctrl_enable <= hold_wdata[3:0];
         ADDR_HARMONIC: harmonic <= hold_wdata[15:0];
@@ -337,20 +360,35 @@ module blff_reg_port
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if ((start && !table_access && !hold_we) || read_pipe[2]) begin
-      core_rdata <= core_read_value;
-    end
+  assign rdata_load = (start && !table_access && !hold_we) || read_pipe[2];
+
+  blff_clock_gate u_rdata_gate (
+    .clk         (clk_core),
+    .enable      (rdata_load),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    core_rdata <= core_read_value;
   end
 
   // drive the SRAM pins from registers without reset
   always_ff @(posedge clk_core) begin
     table_en <= issue ? table_select : 5'b00000;
-    if (issue) begin
-      table_we <= hold_we;
-      table_addr <= hold_addr[8:0];
-      table_wdata <= hold_wdata;
-    end
+  end
+
+  blff_clock_gate u_pin_gate (
+    .clk         (clk_core),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
+    table_we <= hold_we;
+    table_addr <= hold_addr[8:0];
+    table_wdata <= hold_wdata;
   end
 
   // land the read word of the addressed table only

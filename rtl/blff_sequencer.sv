@@ -4,6 +4,7 @@ module blff_sequencer
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // trigger sample in the input register
   input  logic        trigger,
@@ -61,8 +62,9 @@ module blff_sequencer
   logic [8:0]  segment;
   logic        read_request;
   logic [8:0]  read_address;
-  logic        load_data;
   logic        phase_restarted;
+  logic        work_clk;
+  logic        cfg_clk;
 
   logic [3:0]  work_enable;
   logic [15:0] work_harmonic;
@@ -93,8 +95,17 @@ module blff_sequencer
     end
   end
 
-  // working copies taken at the trigger
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Working copies taken at the trigger. Every gate in front of registers
+  // with a reset also opens during the reset, so that the reset values load
+  // in a simulation whose reset is low from its start.
+  blff_clock_gate u_work_gate (
+    .clk         (clk),
+    .enable      (trigger || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (work_clk)
+  );
+
+  always_ff @(posedge work_clk or negedge rst_n) begin
     if (!rst_n) begin
       work_enable <= 4'h0;
       work_harmonic <= 16'h4321;
@@ -102,7 +113,7 @@ module blff_sequencer
       work_bp_last <= 9'd511;
       work_phase_start <= 32'h0;
       work_lpf_coef <= 16'h2000;
-    end else if (trigger) begin
+    end else begin
       work_enable <= reg_enable;
       work_harmonic <= reg_harmonic;
       work_seg_shift <= reg_seg_shift;
@@ -216,14 +227,12 @@ module blff_sequencer
     bp_read_addr <= read_address;
   end
 
-  // breakpoint loads, in the data cycle and in the landing cycle
+  // breakpoint load of the accumulator, in the data cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      load_data <= 1'b0;
       acc_load <= 1'b0;
     end else begin
-      load_data <= bp_read_en && !trigger;
-      acc_load <= load_data;
+      acc_load <= bp_read_en && !trigger;
     end
   end
 
@@ -267,12 +276,19 @@ module blff_sequencer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  blff_clock_gate u_cfg_gate (
+    .clk         (clk),
+    .enable      (phase_restarted || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_enable <= 4'h0;
       cfg_harmonic <= 16'h4321;
       cfg_lpf_coef <= 16'h2000;
-    end else if (phase_restarted) begin
+    end else begin
       cfg_enable <= work_enable;
       cfg_harmonic <= work_harmonic;
       cfg_lpf_coef <= work_lpf_coef;

@@ -209,6 +209,7 @@ module blff_top
   blff_sequencer u_seq (
     .clk             (clk_core),
     .rst_n           (core_rst_sync_n),
+    .scan_en         (scan_en),
     .trigger         (trigger),
     .reg_enable      (ctrl_enable),
     .reg_harmonic    (harmonic),
@@ -242,6 +243,7 @@ module blff_top
   blff_phase_accum u_accum (
     .clk           (clk_core),
     .rst_n         (core_rst_sync_n),
+    .scan_en       (scan_en),
     .freq_data     (freq_bp_data),
     .freq_load     (acc_load),
     .freq_advance  (acc_advance),
