@@ -295,8 +295,17 @@ module blff_sequencer
     end
   end
 
-  // status
-  assign status_segment = segment;
+  // segment of the sample in the input register, for SEQ_STATUS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_segment <= 9'd0;
+    end else if (trigger) begin
+      status_segment <= 9'd0;
+    end else if (frame_strobe && advance_pending) begin
+      status_segment <= status_segment + 9'd1;
+    end
+  end
+
   assign status_running = frames_on;
   assign status_loading = loading;
 
