@@ -68,17 +68,17 @@ module blff_reg_port
   logic        xfer_req;
   logic        ack_sync;
   logic        core_ready;
+  logic        ready_at_start;
   logic        lock_sync;
   logic        refused;
   logic        core_side;
-  logic        ready_rst_n;
   logic [31:0] reg_read_value;
   logic        accept;
   logic        hold_clk;
 
   // core domain
   logic        req_sync;
-  logic [1:0]  settle;
+  logic [2:0]  settle;
   logic        armed;
   logic        xfer_ack;
   logic [31:0] core_rdata;
@@ -143,12 +143,11 @@ module blff_reg_port
   );
 
   // A core reset clears the ready flag at once, however short it is, so the
-  // transfer it meets always ends with the refused response.
-  assign ready_rst_n = reg_rst_n && core_rst_async_n;
-
+  // transfer it meets always ends with the refused response. reg_rst_n leaves
+  // the flag alone, because it leaves the core undisturbed.
   blff_sync u_ready_sync (
     .clk   (clk_reg),
-    .rst_n (ready_rst_n),
+    .rst_n (core_rst_async_n),
     .d     (armed),
     .q     (core_ready)
   );
@@ -171,12 +170,15 @@ module blff_reg_port
       reg_rdata <= 32'h0;
       xfer_req <= 1'b0;
       refused <= 1'b0;
+      ready_at_start <= 1'b0;
       pll_enable <= 1'b1;
       pll_fb_div <= 6'd3;
     end else begin
       case (state)
+        // note whether the core was ready when the access started
         PORT_IDLE: begin
           if (req_q) begin
+            ready_at_start <= core_ready;
             state <= PORT_DECODE;
           end
         end
@@ -193,7 +195,7 @@ module blff_reg_port
               pll_enable <= hold_wdata[0];
               pll_fb_div <= hold_wdata[13:8];
             end
-          end else if (!core_ready) begin
+          end else if (!(core_ready && ready_at_start)) begin
             reg_ack <= 1'b1;
             reg_rdata <= 32'h0;
             refused <= 1'b1;
@@ -244,13 +246,17 @@ module blff_reg_port
 
   // Arm only after the synchronizer has flushed its reset value and shows
   // the request low, so a request raised before a core reset is never served.
+  // Seven cycles of settling put core ready into STATUS about four clk_reg
+  // cycles after the core leaves reset.
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      settle <= 2'b00;
+      settle <= 3'd0;
       armed <= 1'b0;
     end else begin
-      settle <= {settle[0], 1'b1};
-      if (settle[1] && !req_sync) begin
+      if (settle != 3'd7) begin
+        settle <= settle + 3'd1;
+      end
+      if (settle == 3'd7 && !req_sync) begin
         armed <= 1'b1;
       end
     end
