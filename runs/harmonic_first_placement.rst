@@ -17,10 +17,12 @@ Commands
    signoff run signoff/blff_harmonic.toml --early build/harmonic/6_place.def \
      --out build/flow_partition/early
 
-The RTL was the working tree's partition RTL before its first commit, with
-the file list given on the make command line, since the design description
-then named only five of its twelve files. The sign-off run used a copy of the
-configuration with the port entries that it still lacked.
+The first run took the partition RTL from the working tree before its first
+commit, with the file list given on the make command line. A clean rebuild
+by plain ``make`` from the committed RTL (commit 678e4d3 of
+``rtl/blff_harmonic.sv``) gave the same netlist, the same placed DEF and the
+same figures. The sign-off run used a copy of the configuration with the
+port entries that it still lacked.
 
 Results
 -------
