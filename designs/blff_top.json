@@ -74,7 +74,8 @@
       "+test=reset_reg",
       "+test=pll_lock",
       "+test=collision",
-      "+test=restart"
+      "+test=restart",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -21,6 +21,13 @@ interpolation, rotation and remodulator, followed by the summer.
 ``TRIG_WIDTH`` is a constructor argument from 14 to 18, and 16 matches this
 release.
 
+Two cases are not stated in :doc:`specification`, and the model takes them as
+follows. A trigger on the first sample of a ramp starts that ramp's phase and
+configuration, but since no frame boundary lies in a load frame, the
+partitions keep their filters and vector until the new ramp starts. A second
+trigger within six samples of the first leaves the increment held from the
+first trigger's sixth sample.
+
 The model also prints the filter's response figures, which you can compare
 with the Response paragraph of :doc:`specification`:
 
@@ -120,10 +127,17 @@ Every comparison uses four-state equality, so an unknown output fails. In
 runs where ``adc_valid`` varies, the checker also finds the latency from the
 valid pattern alone and fails unless exactly 12 cycles fit.
 
-The register host fails on a missing acknowledge, on ``reg_rdata`` other than
+Whenever no request holds the register bus, the host drives a write of
+``HARMONIC`` with the value 0x9999 on it, so that a port which takes the bus
+outside a transfer changes a register that every run uses. The register host
+fails on a missing acknowledge, on ``reg_rdata`` other than
 0 while ``reg_ack`` is low or with the acknowledge of a write, on
 ``reg_ack`` high while ``reg_rst_n`` is low, and on an acknowledge that does
-not fall. A watchdog ends a run after 2 ms of simulated time.
+not fall. Outside test mode it also fails when ``reg_ack`` or ``reg_rdata``
+changes more than 5 ns after a rising edge of ``reg_clk``, or ``dac_data`` or
+``dac_valid`` more than 5 ns after a rising edge of ``clk_out_east``, apart
+from the clear of a reset. A watchdog ends a run after 2 ms of simulated
+time.
 
 A run passes when its last line is ``BENCH PASS``. On any error it prints
 the first ten with cycle, sample, expected and received words, then
@@ -157,11 +171,13 @@ Runs
        segment 0. A ``HARMONIC`` and a ``SCHEDULE`` write during a ramp read
        back at once and take effect at the next trigger.
    * - ``schedule``
-     - Six triggers with 32-sample segments: the first, one in mid-ramp, one
+     - Eight triggers with 32-sample segments: the first, one in mid-ramp, one
        in a prefetch frame after its read, one in the load frame that follows,
-       one at the start of a prefetch frame, and one after the
-       last-breakpoint hold that starts a ramp with ``SEG_SHIFT`` = 4, in
-       which segment 0 is one frame and breakpoint 2 is prefetched.
+       one at the start of a prefetch frame, one after the last-breakpoint
+       hold that starts a ramp with ``SEG_SHIFT`` = 4, in which segment 0 is
+       one frame and breakpoint 2 is prefetched, and two 16 samples apart, so
+       that the second falls on the first sample of the ramp. Register writes
+       during ramps take effect at the next trigger.
    * - ``harmonics``
      - Five ramps that set every harmonic number from 1 to 15, with one and
        then two harmonics disabled.
@@ -206,7 +222,14 @@ Runs
    * - ``restart``
      - Three triggers in mid-frame with a large constant input, so that the
        frames after each ramp start show that the CIC and the low-pass
-       sections were cleared.
+       sections were cleared. A write issued on each trigger's sample, to
+       ``LPF_COEF``, ``HARMONIC`` and ``PHASE_START`` in turn, lands in the
+       load frame and must not change the ramp that starts.
+   * - ``test_mode``
+     - ``test_mode`` high from the start, so that every clock is
+       ``test_clk`` at 20 MHz and the lock term is masked. A ramp, a core
+       reset that passes straight through the reset synchronizers, and
+       traffic again.
 
 Running
 -------
@@ -249,10 +272,7 @@ or in the four-state simulator of ``tools/README.rst``:
      - 12 cycles
      - ``schedule``, ``harmonics``, ``reset_reg``
 
-Every run passes in Verilator and in four-state simulation except
-``reset_core``. There an access that starts in the first ``clk_reg`` cycle
-after the core reset ends is performed (it returns ``HARMONIC`` = 0x4321),
-where :doc:`interface` says it is refused.
+Every run passes in Verilator and in four-state simulation.
 
 Not checked
 -----------
@@ -261,12 +281,11 @@ Not checked
   not define.
 - A second trigger within six samples of the first, and a trigger in the last
   six samples of a segment, where the continued increments of the old ramp
-  would need the breakpoint of a cancelled prefetch. The model takes the
-  first trigger's hold in the first case and the word that the prefetch had
-  read in the second, and no run has either.
+  would need the breakpoint of a cancelled prefetch. The model takes the word
+  that the prefetch had read in the second case, and no run has either.
 - Which outcome of a collision the hardware chose in the read slot itself.
   The runs only show that every collision gave exactly the old or the new
   word.
-- Scan shift and ``test_mode``, which the scan shift simulation covers.
+- Scan shift, which the scan shift simulation covers.
 - ``SEQ_STATUS`` in the load frame, whose snapshot time against the frame is
   not fixed.

@@ -169,13 +169,15 @@ class Harmonic:
         self.enable = False
         self.coef = RESET_VALUES[LPF_COEF]
 
-    def restart(self, harmonic, enable, coef):
+    def configure(self, harmonic, enable):
+        self.harmonic = harmonic
+        self.enable = enable
+
+    def restart(self, coef):
         self.filter_i.clear()
         self.filter_q.clear()
         self.rotated = (0, 0)
         assert not self.pending
-        self.harmonic = harmonic
-        self.enable = enable
         self.coef = coef
 
     def boundary(self, n, first, gain):
@@ -317,8 +319,26 @@ class Model:
         n = self.n
         sample = wrap(data, 14) if valid else 0
 
+        trigger = bool(valid and cycle_start)
+
+        # Start the ramp
+        # A trigger on the ramp's first sample leaves no frame boundary there,
+        # so the phase and configuration start but the partitions keep their
+        # filters and vector until the new ramp starts.
+        first = False
+        if self.load is not None and n == self.load.start:
+            self.ramp = self.load
+            self.load = None
+            self.phase = self.ramp.phase_start
+            self.hold_from = None
+            for j, harmonic in enumerate(self.harmonics):
+                harmonic.configure(self.ramp.harmonics[j], self.ramp.enables[j])
+                if not trigger:
+                    harmonic.restart(self.ramp.coef)
+            first = not trigger
+
         # Take a trigger
-        if valid and cycle_start:
+        if trigger:
             if self.ramp is not None:
                 self.ramp.frames = False
             if self.hold_from is None or self.hold_from > n + INC_HOLD_DELAY:
@@ -330,17 +350,6 @@ class Model:
             for k, slot in enumerate(LOAD_READ):
                 if n == self.load.trigger + slot:
                     self.fetch(self.load, k)
-
-        # Start the ramp
-        first = False
-        if self.load is not None and n == self.load.start:
-            self.ramp = self.load
-            self.load = None
-            self.phase = self.ramp.phase_start
-            self.hold_from = None
-            for j, harmonic in enumerate(self.harmonics):
-                harmonic.restart(self.ramp.harmonics[j], self.ramp.enables[j], self.ramp.coef)
-            first = True
 
         ramp = self.ramp
         running = ramp is not None and ramp.frames
