@@ -17,3 +17,65 @@ vars = { MODE = "func" }
 name = "scan_shift"
 sdc = ["constraints/blff_harmonic.sdc"]
 vars = { MODE = "scan_shift" }
+
+# Port budgets, from the top's registers across the partition boundary
+[[timing.port]]
+name = ["smp_*", "nco_phase", "cfg_*", "sched_bp_load", "sched_advance", "sched_frac", "sched_frame", "sched_restart"]
+modes = ["func"]
+input_ns = [0.5, 6.5]
+
+# breakpoint data from the gain SRAM, which drives it after the falling edge
+[[timing.port]]
+name = ["sched_bp_data"]
+modes = ["func"]
+input_ns = [6.5, 9.0]
+
+# contribution to the summer
+[[timing.port]]
+name = ["contrib_*"]
+modes = ["func"]
+output_ns = [0.0, 6.5]
+
+# scan ports, held by case analysis in func
+[[timing.port]]
+name = ["scan_in", "scan_en"]
+modes = ["func"]
+input_ns = [0.5, 6.5]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 6.5]
+
+# every port at the top's scan budget while shifting
+[[timing.port]]
+name = ["*"]
+modes = ["scan_shift"]
+input_ns = [0.5, 20.0]
+output_ns = [0.0, 20.0]
+
+# drivers and loads as at the top's ports
+[[timing.port]]
+name = ["*"]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20.0
+
+# scan flops and chains come in after the floorplan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# the partition's reset is asynchronous and released by its own synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the top's core reset, asserted without a clock and released by blff_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["scan_shift"]
+reason = "test_mode passes rst_n straight to the flops while shifting, and the tester holds it inactive"
