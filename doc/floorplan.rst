@@ -135,7 +135,7 @@ corner.
 
 .. figure:: images/blff_top_placed.png
 
-   The placed top of run ``top_first_placement``, drawn by ``make top-image``
+   The placed top of run ``top_plain_channels``, drawn by ``make top-image``
    (``flow/top/image.tcl``). The PLL and its halo are at the top left, the
    grey dots are the top's own cells.
 
@@ -181,17 +181,17 @@ router reaches the SRAM pins, and the partitions are put on the row grid.
      - at least 40 um, for the breakpoint buses
      - 41.36 south, 45.90 north
    * - Center channel
-     - 9 rows, at most 25 um
+     - 9 row heights, at most 25 um
      - 24.48
    * - Die
      - sum of the columns and of the rows
      - 2,914.10 x 1,501.44 (1.94:1)
    * - Utilization
      - own cells, taps, SRAMs and PLL over the core less the partitions
-     - 47.4% (1,529,378 um2 over 3,226,044 um2)
+     - 47.3% (1,524,974 um2 over 3,226,044 um2)
 
-The figures are those of the run ``top_first_placement`` in ``runs/``. The
-SRAMs and the PLL make up 1,447,900 um2 of the 1,529,378 um2, so the top's
+The figures are those of the run ``top_plain_channels`` in ``runs/``. The
+SRAMs and the PLL make up 1,447,900 um2 of the 1,524,974 um2, so the top's
 utilization hardly moves with its own cell count.
 
 The outline misses the specification's 1.6:1. The die's width is fixed by
@@ -319,30 +319,51 @@ follows by wire length.
    * - register port
      - west region, 62% to 100% of the height
      - ``u_regs``, the register reset synchronizer
+   * - accumulator
+     - west region, 45% to 72% of the height, between the center channel and
+       the north SRAM channel
+     - ``u_accum``
    * - core
-     - west region, 30% to 70% of the height
-     - ``u_accum``, ``u_seq``, input and distribution registers, core reset
-       synchronizer
+     - west region, 35% to 65% of the height
+     - ``u_seq``, input and distribution registers, core reset synchronizer
    * - summer
-     - east region, 30% to 70% of the height
+     - east region, 40% to 60% of the height
      - ``u_summer``
 
-Soft blockages cover the gaps between the north SRAMs, both SRAM channels,
-the center channel and the middle channel, so the global placer leaves them
-to buffers and repair. Without the regions the placer strung the
-accumulator's registers along the partitions' west edge, up to 1,850 um
-apart, and its worst path missed by 2.68 ns (run ``top_first_placement``).
+The accumulator sits between the center channel, where the partitions take
+the phase, and the north SRAM channel, along which ``u_sram_freq`` sends its
+breakpoints west. Lower down, the breakpoints went down the middle channel
+and crowded it.
+
+Without the regions the placer strung the accumulator's registers along the
+partitions' west edge, up to 1,850 um apart, and its worst path missed by
+2.68 ns (run ``top_first_placement``). The placer aims at a density of 40%,
+which spreads the register port and the accumulator enough for the routes
+that leave them.
+
+The center and middle channels between the partitions are plain: they have
+no rows, so they hold no cells and no rails, and carry only wires. Every net
+to a partition's interface pins has to enter the center channel at one of
+its ends or through the middle channel, since met1 to met4 are blocked over
+the partitions and met5 runs only west to east. With rows there, repair
+filled the channel with buffers and a trial global route overflowed by 29,537
+tracks, most of them at the channel's west end. Plain channels brought that
+to 4,474 (run ``top_plain_channels``). Soft blockages cover the gaps between
+the north SRAMs and both SRAM channels, so the global placer leaves them to
+buffers and repair.
 
 Checks
 ~~~~~~
 
-``make top-check`` runs ``scripts/check_top_layout.tcl`` on the placed top.
-It fails unless the outline is between 1.45:1 and 1.75:1, the utilization
-is within 4 points of 46%, each macro has its orientation, the SRAM top edges
-are on their grid, the center and middle channels are at most 25 um, the SRAM
+``make top-check`` runs ``scripts/check_top_layout.tcl`` on the placed top. It
+fails unless the outline is between 1.45:1 and 1.75:1, the utilization is
+within 4 points of 46%, each macro has its orientation, the SRAM top edges are
+on their grid, the center and middle channels are at most 25 um, the SRAM
 channels at least 40 um, the edge strips at least 50 um, the SRAM gaps at
-least 60 um, the frequency SRAM spans the join of ``u_harm0`` and
-``u_harm1``, the PLL sits in the north-west corner with no cell, row or met1
-to met4 shape in its halo and with its blockages, every signal pin lies on
-its edge and every supply pin on met5 at its edge, and the flow's layers are
-met1 to met5. It fails now on the outline.
+least 60 um, the frequency SRAM spans the join of ``u_harm0`` and ``u_harm1``,
+the center and middle channels have no rows, the PLL sits in the north-west
+corner with no cell, row or met1 to met4 shape in its halo and with its
+blockages, every signal pin lies on its edge and every supply pin on met5 at
+its edge, and the flow's layers are met1 to met5. It fails now on the outline.
+``make top-congestion`` routes the placed top globally and sums the overflow
+by area of 100 um in ``build/top/reports/congestion.txt``.

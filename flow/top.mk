@@ -52,6 +52,9 @@ $(TB)/3_place.def: $(TB)/3_place.odb
 $(TB)/reports/timing.txt: $(call hash,$(TB)/3_place.odb $(TOP_FLOW)/timing.tcl $(TOP_COMMON))
 	$(call top_stage,timing,timing)
 
+$(TB)/reports/congestion.txt: $(call hash,$(TB)/3_place.odb $(TOP_FLOW)/congestion.tcl $(TOP_COMMON))
+	$(call top_stage,congestion,congestion)
+
 # Floorplan targets of the placed top
 $(TB)/reports/layout_check.txt: $(call hash,$(TB)/3_place.def scripts/check_top_layout.tcl $(TOP_COMMON))
 	mkdir -p $(TB)/reports
@@ -65,13 +68,15 @@ doc/images/blff_top_placed.png: $(call hash,$(TB)/3_place.def $(TOP_FLOW)/image.
 	QT_QPA_PLATFORM=offscreen TOP_IMAGE=$@ openroad -exit -no_init -no_splash $(TOP_FLOW)/image.tcl \
 	  > $(TB)/logs/image.log 2>&1 || { tail -20 $(TB)/logs/image.log; exit 1; }
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-timing top-check top-image top-early top
+.PHONY: top-synth top-floorplan top-pdn top-place top-timing top-congestion top-check top-image top-early top
 top-synth: $(TB)/synth/$(TOP).v
 top-floorplan: $(TB)/1_floorplan.odb
 top-pdn: $(TB)/2_pdn.odb
 top-place: $(TB)/3_place.odb
 top-timing: $(TB)/reports/timing.txt
 	cat $<
+top-congestion: $(TB)/reports/congestion.txt
+	head -12 $<
 top-check: $(TB)/reports/layout_check.txt
 	tail -3 $<
 top-image: doc/images/blff_top_placed.png

@@ -134,6 +134,13 @@ set center [expr {min($h0y1, $h1y1) - max($h2y2, $h3y2)}]
 set middle [expr {min($h1x1, $h3x1) - max($h0x2, $h2x2)}]
 verdict "center channel" [expr {$center > 0 && $center <= $max_plain_channel}] [format "%.2f um" $center]
 verdict "middle channel" [expr {$middle > 0 && $middle <= $max_plain_channel}] [format "%.2f um" $middle]
+set channel_rows 0
+set center_box [list [expr {round(max($h0x1, $h2x1) * $dbu)}] [expr {round(max($h2y2, $h3y2) * $dbu)}] [expr {round(min($h1x2, $h3x2) * $dbu)}] [expr {round(min($h0y1, $h1y1) * $dbu)}]]
+set middle_box [list [expr {round(max($h0x2, $h2x2) * $dbu)}] [expr {round(min($h2y1, $h3y1) * $dbu)}] [expr {round(min($h1x1, $h3x1) * $dbu)}] [expr {round(max($h0y2, $h1y2) * $dbu)}]]
+foreach row [$block getRows] {
+  if {[overlaps [box_of [$row getBBox]] $center_box] || [overlaps [box_of [$row getBBox]] $middle_box]} { incr channel_rows }
+}
+verdict "plain channels" [expr {$channel_rows == 0}] "$channel_rows rows in the center and middle channels"
 foreach {sram partition side} {u_sram_gain0 u_harm0 north u_sram_freq u_harm0 north u_sram_gain1 u_harm1 north u_sram_gain2 u_harm2 south u_sram_gain3 u_harm3 south} {
   lassign [bbox_um $sram] sx1 sy1 sx2 sy2
   lassign [bbox_um $partition] px1 py1 px2 py2

@@ -135,54 +135,61 @@ foreach layer_name $pll_halo_layers {
 }
 puts [format "PLL at %.2f %.2f, halo %.2f %.2f %.2f %.2f" $pll_x $pll_y {*}[lmap v $halo_box {um $v}]]
 
-# Cut the rows out of the PLL halo
+# Cut rows out of a box
 # tapcell cuts rows around macros by one margin for all, so the halo, which
-# only the PLL has, is cut here.
-lassign $halo_box halo_x1 halo_y1 halo_x2 halo_y2
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] <= $halo_y1 || [$box yMin] >= $halo_y2 || [$box xMax] <= $halo_x1 || [$box xMin] >= $halo_x2} continue
-  set name [$row getName]
-  set row_site [$row getSite]
-  set orient [$row getOrient]
-  set spacing [$row getSpacing]
-  set y [$box yMin]
-  set row_x1 [$box xMin]
-  set row_x2 [$box xMax]
-  odb::dbRow_destroy $row
-  set east_start [expr {$row_x1 + int(ceil(double($halo_x2 - $row_x1) / $spacing)) * $spacing}]
-  set east_sites [expr {($row_x2 - $east_start) / $spacing}]
-  if {$east_sites > 0} {
-    odb::dbRow_create $block ${name}_east $row_site $east_start $y $orient HORIZONTAL $east_sites $spacing
-  }
-  set west_sites [expr {($halo_x1 - $row_x1) / $spacing}]
-  if {$west_sites > 0} {
-    odb::dbRow_create $block ${name}_west $row_site $row_x1 $y $orient HORIZONTAL $west_sites $spacing
+# only the PLL has, and the plain channels are cut here.
+proc cut_rows_in {x1 y1 x2 y2} {
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y1 || [$box yMin] >= $y2 || [$box xMax] <= $x1 || [$box xMin] >= $x2} continue
+    set name [$row getName]
+    set row_site [$row getSite]
+    set orient [$row getOrient]
+    set spacing [$row getSpacing]
+    set y [$box yMin]
+    set row_x1 [$box xMin]
+    set row_x2 [$box xMax]
+    odb::dbRow_destroy $row
+    set east_start [expr {$row_x1 + int(ceil(double($x2 - $row_x1) / $spacing)) * $spacing}]
+    set east_sites [expr {($row_x2 - $east_start) / $spacing}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $::block ${name}_east $row_site $east_start $y $orient HORIZONTAL $east_sites $spacing
+    }
+    set west_sites [expr {($x1 - $row_x1) / $spacing}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $::block ${name}_west $row_site $row_x1 $y $orient HORIZONTAL $west_sites $spacing
+    }
   }
 }
+lassign $halo_box halo_x1 halo_y1 halo_x2 halo_y2
+cut_rows_in {*}$halo_box
+
+# Keep the channels between partitions plain
+# With no rows the center and middle channels carry only wires, and met1 is
+# free of rails there. Buffers in them took the tracks that the interface
+# buses need (run top_first_placement).
+cut_rows_in [dbu $west_partition_x] [dbu [expr {$south_partition_y + $partition_height}]] \
+  [dbu [expr {$east_partition_x + $partition_width}]] [dbu $north_partition_y]
+cut_rows_in [dbu [expr {$west_partition_x + $partition_width}]] [dbu $south_partition_y] \
+  [dbu $east_partition_x] [dbu [expr {$north_partition_y + $partition_height}]]
 
 # Cut rows around the other macros and place taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x 2 -halo_width_y 2
 
-# Keep the placer out of the channels
-# Soft blockages leave the channels to buffers and repair: the gaps between
-# north SRAMs with their side pins, the SRAM channels with the breakpoint
-# buses, and the center and middle channels with the interface buses.
+# Keep the placer out of the SRAM gaps and channels
+# Soft blockages leave them to buffers and repair: the gaps between north
+# SRAMs with their side pins, and the SRAM channels with the breakpoint buses.
 proc soft_blockage {x1 y1 x2 y2 what} {
   set blockage [odb::dbBlockage_create $::block [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
   $blockage setSoft
   puts [format "soft blockage over %s: %.2f %.2f %.2f %.2f" $what $x1 $y1 $x2 $y2]
 }
-if {$channel_soft_blockages} {
-  set block_x1 $west_partition_x
-  set block_x2 [expr {$east_partition_x + $partition_width}]
-  soft_blockage [expr {[lindex $sram_x 0] + $sram_width}] $north_sram_y [lindex $sram_x 1] [expr {$north_sram_y + $sram_height}] "north SRAM gap west"
-  soft_blockage [expr {[lindex $sram_x 1] + $sram_width}] $north_sram_y [lindex $sram_x 2] [expr {$north_sram_y + $sram_height}] "north SRAM gap east"
-  soft_blockage $block_x1 [expr {$north_partition_y + $partition_height}] $block_x2 $north_sram_y "north SRAM channel"
-  soft_blockage $block_x1 [expr {$south_sram_y + $sram_height}] $block_x2 $south_partition_y "south SRAM channel"
-  soft_blockage $block_x1 [expr {$south_partition_y + $partition_height}] $block_x2 $north_partition_y "center channel"
-  soft_blockage [expr {$west_partition_x + $partition_width}] $south_partition_y $east_partition_x [expr {$north_partition_y + $partition_height}] "middle channel"
-}
+set block_x1 $west_partition_x
+set block_x2 [expr {$east_partition_x + $partition_width}]
+soft_blockage [expr {[lindex $sram_x 0] + $sram_width}] $north_sram_y [lindex $sram_x 1] [expr {$north_sram_y + $sram_height}] "north SRAM gap west"
+soft_blockage [expr {[lindex $sram_x 1] + $sram_width}] $north_sram_y [lindex $sram_x 2] [expr {$north_sram_y + $sram_height}] "north SRAM gap east"
+soft_blockage $block_x1 [expr {$north_partition_y + $partition_height}] $block_x2 $north_sram_y "north SRAM channel"
+soft_blockage $block_x1 [expr {$south_sram_y + $sram_height}] $block_x2 $south_partition_y "south SRAM channel"
 
 # Limit routing to met1 to met5
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer

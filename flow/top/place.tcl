@@ -78,9 +78,20 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 estimate_parasitics -placement
 buffer_ports
 repair_design -max_utilization $max_utilization
+repair_tie_fanout -separation 2 $tie_cell/$tie_high_pin
+repair_tie_fanout -separation 2 $tie_cell/$tie_low_pin
 
 # Legalize
+# Tie cells get a site of room on each side, where some neighbours break a
+# diffusion spacing rule.
+set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
+
+# Repair setup at the slow corner and legalize again
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+detailed_placement
+optimize_mirroring
 check_placement -verbose
 
 # Report setup at the slow corner

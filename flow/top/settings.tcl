@@ -102,22 +102,32 @@ set supply_pin_length 10.0
 set pll_feed_width 20.0
 
 # Placement
-set place_density 0.55
+set place_density 0.40
 set place_seed 1
 set dont_use_cells {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_sc_hd__dlclkp*
   sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dfbb* sky130_fd_sc_hd__sdfbb*}
-set channel_soft_blockages 1
 
 # Regions of the top's own registers, by instance name
 # Each: name, side, bottom and top as shares of the die height, patterns.
-# The register port sits beside the PLL; the accumulator, sequencer, input
-# and distribution registers sit at the height of the center channel, where
-# the partitions take the sample and phase; the summer faces it on the east.
+# The register port sits beside the PLL. The accumulator sits between the
+# center channel, where the partitions take the phase, and the north SRAM
+# channel, along which the frequency SRAM sends its breakpoints. The
+# sequencer, input and distribution registers sit at the height of the center
+# channel, between the two SRAM channels, and the summer faces them on the east.
 set region_groups {
   registers west 0.62 1.00 {u_regs.* u_reg_reset*}
-  core      west 0.30 0.70 {u_accum.* u_seq.* adc_*_q* smp_* u_core_reset*}
-  summer    east 0.30 0.70 {u_summer.*}
+  accumulator west 0.45 0.72 {u_accum.*}
+  core      west 0.35 0.65 {u_seq.* adc_*_q* smp_* u_core_reset*}
+  summer    east 0.40 0.60 {u_summer.*}
 }
 
 # Repair
 set max_utilization 70
+set setup_margin 0.0
+set tie_cell sky130_fd_sc_hd__conb_1
+set tie_high_pin HI
+set tie_low_pin LO
+
+# Congestion estimate, by areas of 100 um
+set route_adjustment 0.3
+set congestion_bin 100
