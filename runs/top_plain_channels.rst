@@ -107,6 +107,8 @@ Results
      - +0.220 ns
    * - Setup and hold at ss_100C_1v60, ``scan_shift``
      - +8.25 ns, +0.57 ns
+   * - Hold at ff_n40C_1v95, ideal clocks, ``func`` and ``scan_shift``
+     - +0.04 ns, +0.14 ns
    * - Global route at 0.3 adjustment
      - 2,028 congested gcell edges, overflow 4,474 tracks
    * - Layout check
@@ -130,5 +132,8 @@ address and the register port's buses meet, at the center channel's west end
 still carries more buses than it has tracks, so routing may need a wider
 channel, fewer interface wires (the fraction and coefficient change once per
 frame or ramp) or the contributions of the west partitions sent another
-way. Nothing was detail-routed. The clocks are ideal, and hold at
-ff_n40C_1v95 was not run.
+way. The global route reaches the PLL's south-face pins with met5 wires
+that run east inside the south halo and leave it beyond its east edge, which
+needs a short met5 step off its direction at each pin. Nothing was
+detail-routed, so that step is not shown to be legal. The clocks are ideal,
+so hold is not final.
