@@ -11,7 +11,6 @@ if {$sdc_mode ni {func scan_shift}} {
     error "blff_top.sdc: unknown mode $sdc_mode"
 }
 
-
 if {$sdc_mode eq "func"} {
 
     # core clock on the PLL output

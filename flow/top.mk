@@ -82,4 +82,4 @@ top-check: $(TB)/reports/layout_check.txt
 top-image: doc/images/blff_top_placed.png
 top-early: $(TB)/3_place.def
 	signoff run signoff/$(TOP).toml --early $< --out build/flow_top/early
-top: top-timing top-check
+top: top-timing top-congestion top-check
