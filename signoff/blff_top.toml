@@ -35,3 +35,33 @@ name = "blff_harmonic"
 lef = "build/harmonic/views/blff_harmonic.lef"
 gds = "build/harmonic/final/blff_harmonic.gds"
 lib = { slow = "build/harmonic/views/blff_harmonic_ss_100C_1v60.lib", typical = "build/harmonic/views/blff_harmonic_tt_025C_1v80.lib", fast = "build/harmonic/views/blff_harmonic_ff_n40C_1v95.lib" }
+
+# SRAM pins whose 0.04 ns slew limit no cell meets
+[[timing.macro_pin]]
+name = ["u_sram_*.u_macro/addr0", "u_sram_*.u_macro/addr1", "u_sram_*.u_macro/wmask0"]
+reason = "the SRAM view limits its address and mask pins to 0.04 ns, which no cell meets; the constraints hold the design to 0.5 ns, the view's own limit for its other inputs"
+
+# asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, asserted at once and released through blff_reset_sync"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan inputs are static in functional operation and reach only scan data inputs"
+
+[[crossing]]
+scheme = "static"
+from = ["adc_data", "adc_valid", "adc_cycle_start", "reg_req", "reg_we", "reg_addr", "reg_wdata"]
+modes = ["scan_shift"]
+reason = "the tester holds the functional inputs still while shifting"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["scan_shift"]
+reason = "test_mode passes the resets straight to the flops while shifting, and the tester holds them inactive"
