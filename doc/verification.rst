@@ -176,8 +176,10 @@ Runs
        one at the start of a prefetch frame, one after the last-breakpoint
        hold that starts a ramp with ``SEG_SHIFT`` = 4, in which segment 0 is
        one frame and breakpoint 2 is prefetched, and two 16 samples apart, so
-       that the second falls on the first sample of the ramp. Register writes
-       during ramps take effect at the next trigger.
+       that the second falls on the first sample of the ramp. A chain of seven
+       more puts each trigger 15 to 10 samples after the one before, late in
+       its load frame. Register writes during ramps take effect at the next
+       trigger.
    * - ``harmonics``
      - Five ramps that set every harmonic number from 1 to 15, with one and
        then two harmonics disabled.
@@ -272,7 +274,15 @@ or in the four-state simulator of ``tools/README.rst``:
      - 12 cycles
      - ``schedule``, ``harmonics``, ``reset_reg``
 
-Every run passes in Verilator and in four-state simulation.
+Every run passes in Verilator and in four-state simulation except
+``schedule``. In its chain of triggers, a trigger that falls 15 to 11 samples
+after the one before still starts the cancelled ramp's phase. At that ramp's
+first sample the phase becomes ``PHASE_START`` and follows the cancelled
+ramp's increments until the new trigger's hold, where :doc:`specification`
+(Schedule) starts a new load frame and the old ramp never starts. The first
+mismatch is at sample 1425 (cycle 3913), where 0x00A8 is expected and 0xFFE1
+is received. A trigger 10 samples after the one before is handled as
+specified.
 
 Not checked
 -----------
