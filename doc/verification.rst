@@ -58,7 +58,7 @@ with the Response paragraph of :doc:`specification`:
      - at least 49 dB
    * - CIC alone at 2 MHz
      - −8.3 dB
-     - −8 dB
+     -
 
 The figures combine the CIC response at the input's offset from the harmonic
 with the low-pass response at that offset folded into the decimated band.
@@ -111,7 +111,8 @@ Testbench
      - 40.004 ns, starting 7.3 ns after the reference, so its phase against
        ``clk_core`` drifts through every run
    * - ``test_clk``
-     - 50 ns in every run, with ``test_mode`` low
+     - 50 ns in every run, with ``test_mode`` low except in run
+       ``test_mode``
    * - ``adc_*``
      - launched 1 ns after each rising edge of ``clk_out_west``
    * - ``dac_*``
@@ -130,10 +131,9 @@ valid pattern alone and fails unless exactly 12 cycles fit.
 Whenever no request holds the register bus, the host drives a write of
 ``HARMONIC`` with the value 0x9999 on it, so that a port which takes the bus
 outside a transfer changes a register that every run uses. The register host
-fails on a missing acknowledge, on ``reg_rdata`` other than
-0 while ``reg_ack`` is low or with the acknowledge of a write, on
-``reg_ack`` high while ``reg_rst_n`` is low, and on an acknowledge that does
-not fall. Outside test mode it also fails when ``reg_ack`` or ``reg_rdata``
+fails on a missing acknowledge, on ``reg_rdata`` other than 0 while
+``reg_ack`` is low or with the acknowledge of a write, on ``reg_ack`` high
+while ``reg_rst_n`` is low, and on an acknowledge that does not fall. Outside test mode it also fails when ``reg_ack`` or ``reg_rdata``
 changes more than 5 ns after a rising edge of ``reg_clk``, or ``dac_data`` or
 ``dac_valid`` more than 5 ns after a rising edge of ``clk_out_east``, apart
 from the clear of a reset. A watchdog ends a run after 2 ms of simulated
