@@ -133,7 +133,12 @@ Whenever no request holds the register bus, the host drives a write of
 outside a transfer changes a register that every run uses. The register host
 fails on a missing acknowledge, on ``reg_rdata`` other than 0 while
 ``reg_ack`` is low or with the acknowledge of a write, on ``reg_ack`` high
-while ``reg_rst_n`` is low, and on an acknowledge that does not fall. Outside test mode it also fails when ``reg_ack`` or ``reg_rdata``
+while ``reg_rst_n`` is low, and on an acknowledge that does not fall. It also
+times every access. ``STATUS`` and ``PLL_CTRL`` must answer exactly two
+``clk_reg`` cycles after the port sees the request, and a core-side access
+within nine, which allows for a request raised just after ``reg_rst_n``
+rises. The longest core-side access of the present RTL takes 7 cycles, in
+run ``reset_reg``. Outside test mode it also fails when ``reg_ack`` or ``reg_rdata``
 changes more than 5 ns after a rising edge of ``reg_clk``, or ``dac_data`` or
 ``dac_valid`` more than 5 ns after a rising edge of ``clk_out_east``, apart
 from the clear of a reset. A watchdog ends a run after 2 ms of simulated
