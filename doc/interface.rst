@@ -256,7 +256,9 @@ Where requests meet
    * - Trigger during a prefetch, or a prefetch read already issued
      - The prefetch is cancelled. Its word never enters the pair. The load
        frame reads breakpoints 0 and 1 as usual.
-   * - Trigger during a load frame, or during a running ramp
+   * - Trigger during a load frame
+     - Ignored. The ramp starts 16 samples after the first trigger.
+   * - Trigger during a running ramp, its first sample included
      - A new load frame starts at the new trigger, as in Schedule.
    * - Register write to ``CTRL`` to ``LPF_COEF`` during a ramp or a load frame
      - Stored at once, read back at once, used from the next trigger on.

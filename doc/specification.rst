@@ -285,9 +285,10 @@ Trigger and ramp start
   A trigger is a sample *n_T* with ``adc_valid`` and ``adc_cycle_start`` both
   high. The ramp starts at sample ``n_R = n_T + 16``. The 16 samples
   ``n_T`` to ``n_R − 1`` form the load frame, in which the sequencer reads
-  breakpoints 0 and 1 of all five SRAMs. A trigger in the load frame starts a
-  new load frame, and a trigger in a running ramp starts a new ramp in the same
-  way.
+  breakpoints 0 and 1 of all five SRAMs. A trigger in the load frame
+  (``n_T < n < n_R``) is ignored, because the ramp-start phase leaves for the
+  partitions before the load frame ends. A trigger in a running ramp, from
+  ``n_R`` on, starts a new load frame in the same way.
 
 Configuration
   The values of ``CTRL``, ``HARMONIC``, ``SCHEDULE``, ``PHASE_START`` and

@@ -80,12 +80,17 @@ module blff_sequencer
   logic        last_frame;
   logic        prefetch_due;
   logic        frame_strobe;
+  logic        start;
   logic        ramp_start;
   logic        read_request_next;
   logic [8:0]  read_address_next;
 
+  // Ignore a trigger inside the load frame. The ramp-start phase may already
+  // be on its way to the partitions, so the load frame cannot begin again.
+  assign start = trigger && !loading;
+
   // frame position, restarted by a trigger
-  assign slot = trigger ? 4'd0 : frame_pos;
+  assign slot = start ? 4'd0 : frame_pos;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -100,7 +105,7 @@ module blff_sequencer
   // in a simulation whose reset is low from its start.
   blff_clock_gate u_work_gate (
     .clk         (clk),
-    .enable      (trigger || !rst_n),
+    .enable      (start || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (work_clk)
   );
@@ -129,7 +134,7 @@ module blff_sequencer
       loading <= 1'b0;
       frames_on <= 1'b0;
       first_frame <= 1'b0;
-    end else if (trigger) begin
+    end else if (start) begin
       loading <= 1'b1;
       frames_on <= 1'b0;
       first_frame <= 1'b0;
@@ -152,7 +157,7 @@ module blff_sequencer
 
   assign frac_sum = {1'b0, frac} + {1'b0, frac_step};
   assign seg_end = ramp_on && !last_bp && frac_sum[16];
-  assign ramp_start = loading && !trigger && frame_pos == 4'd7;
+  assign ramp_start = loading && frame_pos == 4'd7;
 
   // fraction and segment, eight samples ahead
   always_ff @(posedge clk or negedge rst_n) begin
@@ -161,7 +166,7 @@ module blff_sequencer
       last_bp <= 1'b0;
       frac <= 16'h0;
       segment <= 9'd0;
-    end else if (trigger) begin
+    end else if (start) begin
       ramp_on <= 1'b0;
     end else if (ramp_start) begin
       ramp_on <= 1'b1;
@@ -181,7 +186,7 @@ module blff_sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       advance_pending <= 1'b0;
-    end else if (trigger) begin
+    end else if (start) begin
       advance_pending <= 1'b0;
     end else if (seg_end) begin
       advance_pending <= 1'b1;
@@ -198,7 +203,7 @@ module blff_sequencer
   always_comb begin
     read_request_next = 1'b0;
     read_address_next = segment + 9'd2;
-    if (trigger) begin
+    if (start) begin
       read_request_next = 1'b1;
       read_address_next = 9'd0;
     end else if (loading) begin
@@ -223,7 +228,7 @@ module blff_sequencer
 
   // drive the SRAM pins from registers without reset
   always_ff @(posedge clk) begin
-    bp_read_en <= read_request && !trigger;
+    bp_read_en <= read_request && !start;
     bp_read_addr <= read_address;
   end
 
@@ -232,19 +237,19 @@ module blff_sequencer
     if (!rst_n) begin
       acc_load <= 1'b0;
     end else begin
-      acc_load <= bp_read_en && !trigger;
+      acc_load <= bp_read_en && !start;
     end
   end
 
   // accumulator control
   assign acc_frac = frac;
-  assign acc_advance = !trigger && (seg_end || (loading && (frame_pos == 4'd5 || frame_pos == 4'd7)));
-  assign acc_hold = trigger || (loading && frame_pos <= 4'd9);
-  assign acc_restart = loading && !trigger && frame_pos == 4'd10;
+  assign acc_advance = !start && (seg_end || (loading && (frame_pos == 4'd5 || frame_pos == 4'd7)));
+  assign acc_hold = start || (loading && frame_pos <= 4'd9);
+  assign acc_restart = loading && frame_pos == 4'd10;
   assign acc_phase_start = work_phase_start;
 
   // partition schedule, distribution registers
-  assign frame_strobe = frames_on && !trigger && frame_pos == 4'd0;
+  assign frame_strobe = frames_on && !start && frame_pos == 4'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -257,8 +262,8 @@ module blff_sequencer
       sched_frame <= frame_strobe;
       sched_restart <= frame_strobe && first_frame;
       sched_advance <= (frame_strobe && advance_pending)
-                       || (loading && !trigger && (frame_pos == 4'd3 || frame_pos == 4'd5));
-      sched_bp_load <= bp_read_en && !trigger;
+                       || (loading && (frame_pos == 4'd3 || frame_pos == 4'd5));
+      sched_bp_load <= bp_read_en && !start;
       if (slot == 4'd8) begin
         sched_frac <= frac;
       end
@@ -266,7 +271,7 @@ module blff_sequencer
   end
 
   // Change the partition configuration with the ramp-start phase on
-  // nco_phase. Once the phase has restarted, a trigger one cycle later no
+  // nco_phase. Once the phase has restarted, a start one cycle later no
   // longer holds the configuration back, so the two always go together.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -299,7 +304,7 @@ module blff_sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status_segment <= 9'd0;
-    end else if (trigger) begin
+    end else if (start) begin
       status_segment <= 9'd0;
     end else if (frame_strobe && advance_pending) begin
       status_segment <= status_segment + 9'd1;
