@@ -105,4 +105,38 @@ harmonic: harmonic-timing harmonic-views harmonic-check
 eqcheck-harmonic: $(HB)/6_place.v $(HB)/synth/$(HARMONIC).v
 	$(call equivalence,$(HARMONIC),$(HARMONIC_RTL),$(HB)/eqcheck,$(HB)/6_place.v,$(HB)/synth/stages)
 
-all: harmonic
+
+# Testbench cases, written by the reference model at the package's TRIG_WIDTH
+TRIG_WIDTH := $(shell sed -n 's/.*localparam int TRIG_WIDTH = \([0-9]*\);.*/\1/p' rtl/blff_pkg.sv)
+CASES_GEN := tests/cases/make_cases.py
+
+.PHONY: cases cases-check
+cases:
+	python3 $(CASES_GEN) --width $(TRIG_WIDTH) --out tests/cases
+
+cases-check:
+	rm -rf build/cases && mkdir -p build/cases
+	python3 $(CASES_GEN) --width $(TRIG_WIDTH) --out build/cases
+	diff -r -x '*.py' -x '__pycache__' tests/cases build/cases
+	@echo "cases: committed cases equal the regenerated ones"
+
+# Sign-off of the function: testbench, design description and mutants
+.PHONY: function-top function-harmonic early-top early-harmonic
+function-top:
+	signoff run signoff/blff_top.toml --only lock,design,bench,mutants --out build/signoff/function_top
+
+function-harmonic:
+	signoff run signoff/blff_harmonic.toml --only lock,design,bench,mutants --out build/signoff/function_harmonic
+
+early-harmonic: $(HB)/6_place.def
+	signoff run signoff/blff_harmonic.toml --early $< --out build/signoff/early_harmonic
+
+early-top: $(TB)/3_place.def
+	signoff run signoff/blff_top.toml --early $< --out build/signoff/early_top
+
+# Continuous integration: function, partition and top to placement, equivalence, early sign-off, layout targets
+.PHONY: ci all
+ci: cases-check function-top function-harmonic harmonic-timing harmonic-check eqcheck-harmonic early-harmonic \
+  top-timing top-check early-top
+
+all: harmonic top
