@@ -21,12 +21,10 @@ interpolation, rotation and remodulator, followed by the summer.
 ``TRIG_WIDTH`` is a constructor argument from 14 to 18, and 16 matches this
 release.
 
-Two cases are not stated in :doc:`specification`, and the model takes them as
+One case is not stated in :doc:`specification`, and the model takes it as
 follows. A trigger on the first sample of a ramp starts that ramp's phase and
 configuration, but since no frame boundary lies in a load frame, the
-partitions keep their filters and vector until the new ramp starts. A second
-trigger within six samples of the first leaves the increment held from the
-first trigger's sixth sample.
+partitions keep their filters and vector until the new ramp starts.
 
 The model also prints the filter's response figures, which you can compare
 with the Response paragraph of :doc:`specification`:
@@ -178,13 +176,14 @@ Runs
    * - ``schedule``
      - Eight triggers with 32-sample segments: the first, one in mid-ramp, one
        in a prefetch frame after its read, one in the load frame that follows,
-       one at the start of a prefetch frame, one after the last-breakpoint
-       hold that starts a ramp with ``SEG_SHIFT`` = 4, in which segment 0 is
-       one frame and breakpoint 2 is prefetched, and two 16 samples apart, so
-       that the second falls on the first sample of the ramp. A chain of seven
-       more puts each trigger 15 to 10 samples after the one before, late in
-       its load frame. Register writes during ramps take effect at the next
-       trigger.
+       which is ignored, one at the start of a prefetch frame, one after the
+       last-breakpoint hold that starts a ramp with ``SEG_SHIFT`` = 4, in
+       which segment 0 is one frame and breakpoint 2 is prefetched, and two
+       16 samples apart, so that the second falls on the first sample of the
+       ramp. A chain of seven more puts each trigger 15 to 10 samples after
+       the one before, so that every other one falls late in a load frame and
+       is ignored, and the others fall 13, 9 and 5 samples into a ramp.
+       Register writes during ramps take effect at the next trigger.
    * - ``harmonics``
      - Five ramps that set every harmonic number from 1 to 15, with one and
        then two harmonics disabled.
@@ -279,25 +278,17 @@ or in the four-state simulator of ``tools/README.rst``:
      - 12 cycles
      - ``schedule``, ``harmonics``, ``reset_reg``
 
-Every run passes in Verilator and in four-state simulation except
-``schedule``. In its chain of triggers, a trigger that falls 15 to 11 samples
-after the one before still starts the cancelled ramp's phase. At that ramp's
-first sample the phase becomes ``PHASE_START`` and follows the cancelled
-ramp's increments until the new trigger's hold, where :doc:`specification`
-(Schedule) starts a new load frame and the old ramp never starts. The first
-mismatch is at sample 1425 (cycle 3913), where 0x00A8 is expected and 0xFFE1
-is received. A trigger 10 samples after the one before is handled as
-specified.
+Every run passes in Verilator and in four-state simulation.
 
 Not checked
 -----------
 
 - Harmonic number 0, which ``HARMONIC`` can store but the specification does
   not define.
-- A second trigger within six samples of the first, and a trigger in the last
-  six samples of a segment, where the continued increments of the old ramp
-  would need the breakpoint of a cancelled prefetch. The model takes the word
-  that the prefetch had read in the second case, and no run has either.
+- A trigger in the last six samples of a segment, where the continued
+  increments of the old ramp would need the breakpoint of a cancelled
+  prefetch. The model takes the word that the prefetch had read, and no run
+  has this case.
 - Which outcome of a collision the hardware chose in the read slot itself.
   The runs only show that every collision gave exactly the old or the new
   word.

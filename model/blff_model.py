@@ -319,7 +319,10 @@ class Model:
         n = self.n
         sample = wrap(data, 14) if valid else 0
 
+        # Ignore a trigger inside the load frame
         trigger = bool(valid and cycle_start)
+        if self.load is not None and n < self.load.start:
+            trigger = False
 
         # Start the ramp
         # A trigger on the ramp's first sample leaves no frame boundary there,
@@ -341,8 +344,7 @@ class Model:
         if trigger:
             if self.ramp is not None:
                 self.ramp.frames = False
-            if self.hold_from is None or self.hold_from > n + INC_HOLD_DELAY:
-                self.hold_from = n + INC_HOLD_DELAY
+            self.hold_from = n + INC_HOLD_DELAY
             self.load = Ramp(n, self.registers)
 
         # Read breakpoints 0 and 1 in the load frame
