@@ -199,7 +199,7 @@ Register map
      - core
      - read
      - 0
-     - bits 8:0 current segment, bit 16 ramp running, bit 17 load frame
+     - bits 8:0 current segment, bit 16 ramp running (also in the hold after the last breakpoint), bit 17 load frame
    * - 0xA08
      - ``STATUS``
      - reg

@@ -53,7 +53,7 @@ copies of the hardened partition ``blff_harmonic``.
 
 The size parameter ``TRIG_WIDTH`` (written *W* below) is the width of the sine
 and cosine values and of the multiplier operands that take them. It is a
-constant of ``blff_pkg``, 16 in this release, and may be set from 14 to 18
+constant of ``blff_pkg``, 18 in this release, and may be set from 14 to 18
 without changing throughput or latency.
 
 Number formats
@@ -80,7 +80,7 @@ is given, in which case they wrap modulo 2^width.
    * - fraction
      - unsigned 16 bits, 1.0 = 2^16
    * - harmonic number *h*
-     - unsigned 4 bits, 1 to 15
+     - unsigned 4 bits, 1 to 15 (0 is stored and gives θ = 0)
    * - low-pass coefficient *k*
      - unsigned 16 bits, 1.0 = 2^16
    * - contribution
@@ -288,7 +288,10 @@ Trigger and ramp start
   breakpoints 0 and 1 of all five SRAMs. A trigger in the load frame
   (``n_T < n < n_R``) is ignored, because the ramp-start phase leaves for the
   partitions before the load frame ends. A trigger in a running ramp, from
-  ``n_R`` on, starts a new load frame in the same way.
+  ``n_R`` on, starts a new load frame in the same way. A trigger on the first
+  sample of a ramp (``n = n_R``) lets that ramp's phase and configuration
+  start, but no frame boundary lies at ``n_R`` then, so the partitions keep
+  their filters and vector until the new ramp starts.
 
 Configuration
   The values of ``CTRL``, ``HARMONIC``, ``SCHEDULE``, ``PHASE_START`` and

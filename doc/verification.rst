@@ -18,7 +18,7 @@ registers with their clamps, the trigger and load frame, the ramp position
 and fraction, the phase accumulator, the sine table and its first-order
 correction, and per partition the demodulator, CIC, low-pass sections, gain
 interpolation, rotation and remodulator, followed by the summer.
-``TRIG_WIDTH`` is a constructor argument from 14 to 18, and 16 matches this
+``TRIG_WIDTH`` is a constructor argument from 14 to 18, and 18 matches this
 release.
 
 One case is not stated in :doc:`specification`, and the model takes it as

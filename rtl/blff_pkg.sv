@@ -2,7 +2,7 @@
 package blff_pkg;
 
   // sine, cosine and multiplier operand width (14 to 18)
-  localparam int TRIG_WIDTH = 16;
+  localparam int TRIG_WIDTH = 18;
 
   // number formats
   localparam int SAMPLE_WIDTH = 14;

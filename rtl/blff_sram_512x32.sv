@@ -1,6 +1,7 @@
 // 512x32 two-port SRAM wrapper
 module blff_sram_512x32 (
   input  logic        clk,
+  input  logic        rst_n,
 
   // port 0, read and write
   input  logic        p0_en,
@@ -15,8 +16,9 @@ module blff_sram_512x32 (
   output logic [31:0] p1_rdata
 );
 
-  // a read on port 1 never meets a write on port 0
-  assert property (@(posedge clk) !(p0_en === 1'b1 && p0_we === 1'b1 && p1_en === 1'b1));
+  // A read on port 1 never meets a write on port 0. The pin registers have no
+  // reset, so the check starts once the core reset has cleared the enables.
+  assert property (@(posedge clk) disable iff (!rst_n) !(p0_en === 1'b1 && p0_we === 1'b1 && p1_en === 1'b1));
 
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
     .clk0   (clk),

@@ -257,6 +257,7 @@ module blff_top
   // frequency and gain tables
   blff_sram_512x32 u_sram_freq (
     .clk      (clk_core),
+    .rst_n    (core_rst_sync_n),
     .p0_en    (table_en[0]),
     .p0_we    (table_we),
     .p0_addr  (table_addr),
@@ -269,6 +270,7 @@ module blff_top
 
   blff_sram_512x32 u_sram_gain0 (
     .clk      (clk_core),
+    .rst_n    (core_rst_sync_n),
     .p0_en    (table_en[1]),
     .p0_we    (table_we),
     .p0_addr  (table_addr),
@@ -281,6 +283,7 @@ module blff_top
 
   blff_sram_512x32 u_sram_gain1 (
     .clk      (clk_core),
+    .rst_n    (core_rst_sync_n),
     .p0_en    (table_en[2]),
     .p0_we    (table_we),
     .p0_addr  (table_addr),
@@ -293,6 +296,7 @@ module blff_top
 
   blff_sram_512x32 u_sram_gain2 (
     .clk      (clk_core),
+    .rst_n    (core_rst_sync_n),
     .p0_en    (table_en[3]),
     .p0_we    (table_we),
     .p0_addr  (table_addr),
@@ -305,6 +309,7 @@ module blff_top
 
   blff_sram_512x32 u_sram_gain3 (
     .clk      (clk_core),
+    .rst_n    (core_rst_sync_n),
     .p0_en    (table_en[4]),
     .p0_we    (table_we),
     .p0_addr  (table_addr),

@@ -79,3 +79,13 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["scan_shift"]
 reason = "test_mode passes rst_n straight to the flops while shifting, and the tester holds it inactive"
+
+# macros of the top, which the top's testbench brings in around the partition
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[macro]]
+name = "blff_pll"
+lef = "views/pll/blff_pll.lef"
+lib = { slow = "views/pll/blff_pll_ss_100C_1v60.lib", typical = "views/pll/blff_pll_tt_025C_1v80.lib", fast = "views/pll/blff_pll_ff_n40C_1v95.lib" }
+model = ["views/pll/blff_pll_model.sv"]
