@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it: area and pin counts against the floorplan,
 timing budgets across the partition boundary and the corners, the clock and
 power plans, and the design's own hazards. A second review of the plan added
-cases R2-1 to R2-5. Each fault below is shown by a failing case. The fix is in
+cases R2-1 to R2-5, and the top's first global route added DR-14. Each fault below is shown by a failing case. The fix is in
 the specification (:doc:`specification`, :doc:`interface`) or the floorplan
 (:doc:`floorplan`), and the last column names the test or run that covers it.
 A run marked *planned* has not been made yet.
@@ -44,7 +44,8 @@ A run marked *planned* has not been made yet.
      - high
      - In ``test_mode`` every reset synchronizer passes its input through and
        the lock term is masked. Reset crossing entries apply to ``func`` only.
-     - scan shift simulation at both levels (*planned*); sign-off crossings in
+     - bench run ``test_mode`` (resets pass straight through, lock masked);
+       scan shift simulation at both levels (*planned*); sign-off crossings in
        both modes (*planned*)
    * - DR-4
      - At 3,075 x 1,870 um the top's own cells, SRAMs and PLL fill 42% of the
@@ -165,3 +166,13 @@ A run marked *planned* has not been made yet.
        without a port-1 read of that SRAM.
      - bench run ``collision`` (word 1 after a trigger); assertion in
        ``blff_sram_512x32``
+   * - DR-14
+     - Met1 to met4 are blocked over the partitions, so every net to an
+       interface pin runs along the 25 um center channel, which holds about
+       115 horizontal tracks against about 160 nets. The top's first global
+       route overflowed by 4,474 tracks there (run ``top_plain_channels``).
+     - high
+     - West-east buses run on met5 over the partitions and drop to the pins in
+       the channel, the broadcast pins stand in one order on every copy, and
+       the channels hold no rows.
+     - top global route with no overflow (*planned*)
