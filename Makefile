@@ -140,3 +140,59 @@ ci: cases-check function-top function-harmonic harmonic-timing harmonic-check eq
   top-timing top-check early-top
 
 all: harmonic top
+
+# Own checks
+include tools/checks.mk
+
+CHECKS := build/checks
+CHECK_LIBS := --lib $(LIB_SS) --lib $(TOP_SRAM_LIB) --lib views/pll/blff_pll_ss_100C_1v60.lib \
+  --lib $(TOP_PARTITION_VIEWS)/blff_harmonic_ss_100C_1v60.lib
+SRAM_MODEL := -v $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$(SRAM).v
+RESET_X_TB := tests/reset_x/blff_reset_x_tb.sv
+
+# Scan levels: placed netlist, chain count, and what the chain trace and the run add
+SCAN_NETLIST_harmonic := $(HB)/6_place.v
+SCAN_CHAINS_harmonic := 4
+SCAN_NETLIST_top := $(TB)/3_place.v
+SCAN_CHAINS_top := 20
+SCAN_TRACE_top := --partition $(HB)/6_place.v
+SCAN_FILES_top := -DLEVEL_TOP $(HB)/6_place.v views/pll/blff_pll_model.sv $(SRAM_MODEL)
+
+.PHONY: checks check-registers check-sram-pins check-reset-x check-reset-x-netlist check-utilization
+checks: check-registers check-sram-pins check-reset-x check-reset-x-netlist check-utilization \
+  check-scan-harmonic check-scan-top
+
+check-registers: $(HB)/synth/$(HARMONIC).v $(TB)/synth/$(TOP).v $(TOP_SRAM_LIB)
+	python3 scripts/check_register_count.py --partition $(HB)/synth/$(HARMONIC).v --top $(TB)/synth/$(TOP).v \
+	  $(CHECK_LIBS)
+
+check-sram-pins: $(TB)/synth/$(TOP).v $(TOP_SRAM_LIB)
+	python3 scripts/check_sram_pins.py --top $(TB)/synth/$(TOP).v $(CHECK_LIBS)
+
+check-reset-x:
+	mkdir -p $(CHECKS)/reset_x_rtl
+	$(call simulate,blff_reset_x_tb,-f tests/reset_x/blff_reset_x_tb.f,$(CHECKS)/reset_x_rtl/sim.log)
+
+check-reset-x-netlist: $(TB)/synth/$(TOP).v $(HB)/6_place.v
+	mkdir -p $(CHECKS)/reset_x_netlist
+	$(call simulate,blff_reset_x_tb,$(SIM_CELL_MODELS) $(SIM_NETLIST_FLAGS) $^ views/pll/blff_pll_model.sv \
+	  $(SRAM_MODEL) $(RESET_X_TB),$(CHECKS)/reset_x_netlist/sim.log)
+
+check-utilization: $(TB)/1_floorplan.def
+	mkdir -p $(CHECKS)
+	CHECK_DEF=$< openroad -exit -no_init -no_splash scripts/check_top_utilization.tcl > $(CHECKS)/utilization.log 2>&1; \
+	  status=$$?; grep -v '^\[\|LEFPARS\|NOWIREEXTENSION\|^$$' $(CHECKS)/utilization.log; exit $$status
+
+$(TB)/1_floorplan.def: $(TB)/1_floorplan.odb
+
+# A level's placed netlist is a prerequisite where the flow has a rule for it
+check-scan-harmonic: $(HB)/6_place.v
+
+check-scan-%:
+	@test -n "$(SCAN_CHAINS_$*)" || { echo "scan check: no level $*"; exit 1; }
+	@test -f "$(SCAN_NETLIST_$*)" || { echo "scan check of $*: no placed netlist $(SCAN_NETLIST_$*)"; exit 1; }
+	mkdir -p $(CHECKS)/scan_$*
+	python3 scripts/scan_chains.py --netlist $(SCAN_NETLIST_$*) --chains $(SCAN_CHAINS_$*) $(SCAN_TRACE_$*) \
+	  $(CHECK_LIBS) --out $(CHECKS)/scan_$*/chains.hex
+	$(call simulate,blff_scan_tb,$(SIM_CELL_MODELS) $(SIM_NETLIST_FLAGS) $(SCAN_NETLIST_$*) $(SCAN_FILES_$*) \
+	  tests/scan/blff_scan_tb.sv +chains=$(CHECKS)/scan_$*/chains.hex,$(CHECKS)/scan_$*/sim.log)

@@ -1,0 +1,105 @@
+#!/usr/bin/env python3
+# Scan chain tracer
+import argparse
+import re
+import sys
+
+from netlist import CheckError, Netlist, read_liberty
+
+BUFFER_FUNCTIONS = {"A": 0, "(A)": 0, "!A": 1, "(!A)": 1}
+STEP_LIMIT = 200000
+
+
+def trace_chain(netlist, net, chains_below):
+    """Walk back from a scan output net to a scan_in port: flops, inversions and the input bit."""
+    flops = 0
+    inverted = 0
+    for _step in range(STEP_LIMIT):
+        driver = netlist.driver.get(net)
+        if driver is None:
+            raise CheckError(f"net {net} has no driver")
+        name, pin = driver
+        if name == "port":
+            if not re.match(r"^scan_in\[\d+\]$", pin):
+                raise CheckError(f"chain starts at port {pin}, not at scan_in")
+            return flops, inverted, pin
+        instance = netlist.instances[name]
+        kind = netlist.kind(instance)
+        if kind == "flop":
+            if "SCD" not in instance.connections:
+                raise CheckError(f"chain passes {name} ({instance.cell}), which is no scan flop")
+            flops += 1
+            inverted ^= 1 if pin == "Q_N" else 0
+            net = instance.connections["SCD"][0]
+        elif kind == "logic":
+            function = netlist.cells[instance.cell].functions.get(pin)
+            if function not in BUFFER_FUNCTIONS:
+                raise CheckError(f"chain passes {name} ({instance.cell}), which is neither buffer nor inverter")
+            inverted ^= BUFFER_FUNCTIONS[function]
+            net = instance.connections["A"][0]
+        elif kind == "macro" and instance.cell in chains_below:
+            match = re.match(r"^scan_out\[(\d+)\]$", pin)
+            if not match:
+                raise CheckError(f"chain passes {name} pin {pin}")
+            index = int(match.group(1))
+            below_flops, below_inverted, below_input = chains_below[instance.cell][index]
+            flops += below_flops
+            inverted ^= below_inverted
+            below_index = int(re.search(r"\d+", below_input).group())
+            width = len(instance.connections["scan_in"])
+            net = instance.connections["scan_in"][width - 1 - below_index]
+        else:
+            raise CheckError(f"chain passes {kind} {name} ({instance.cell})")
+    raise CheckError(f"chain from {net} longer than {STEP_LIMIT} steps: a loop")
+
+
+def chains_of(netlist, count, chains_below):
+    chains = []
+    for index in range(count):
+        output = f"scan_out[{index}]"
+        if output not in netlist.loads:
+            raise CheckError(f"no port {output} in {netlist.path}")
+        flops, inverted, start = trace_chain(netlist, output, chains_below)
+        if start != f"scan_in[{index}]":
+            raise CheckError(f"{output} traces back to {start}")
+        print(f"  chain {index}: {flops} flops from {start} to {output}{', inverting' if inverted else ''}")
+        chains.append((flops, inverted, start))
+    return chains
+
+
+def main():
+    parser = argparse.ArgumentParser(description="trace the scan chains of a placed netlist")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--chains", type=int, required=True)
+    parser.add_argument("--partition", help="placed partition netlist, for chains through its copies")
+    parser.add_argument("--partition-chains", type=int, default=4)
+    parser.add_argument("--lib", action="append", required=True)
+    parser.add_argument("--out", required=True, help="chain file for the testbench")
+    arguments = parser.parse_args()
+
+    print("reading Liberty files")
+    cells = read_liberty(arguments.lib)
+    chains_below = {}
+    if arguments.partition:
+        print(f"reading {arguments.partition}")
+        partition = Netlist(arguments.partition, cells)
+        module = re.search(r"module\s+(\w+)", open(arguments.partition).read()).group(1)
+        chains_below[module] = chains_of(partition, arguments.partition_chains, {})
+    print(f"reading {arguments.netlist}")
+    netlist = Netlist(arguments.netlist, cells)
+    chains = chains_of(netlist, arguments.chains, chains_below)
+    if any(flops == 0 for flops, _inverted, _start in chains):
+        raise CheckError("a chain holds no flop")
+    with open(arguments.out, "w") as file:
+        for flops, inverted, _start in chains:
+            file.write(f"{(inverted << 24) | flops:08x}\n")
+    print(f"scan chains: {len(chains)} chains, {sum(c[0] for c in chains)} flops, written to {arguments.out}")
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except CheckError as error:
+        print(f"  error: {error}")
+        print("scan chains: FAIL (could not trace)")
+        sys.exit(1)
