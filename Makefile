@@ -173,7 +173,9 @@ check-reset-x:
 	mkdir -p $(CHECKS)/reset_x_rtl
 	$(call simulate,blff_reset_x_tb,-f tests/reset_x/blff_reset_x_tb.f,$(CHECKS)/reset_x_rtl/sim.log)
 
-check-reset-x-netlist: $(TB)/synth/$(TOP).v $(HB)/6_place.v
+RESET_X_PARTITION ?= $(HB)/6_place.v
+
+check-reset-x-netlist: $(TB)/synth/$(TOP).v $(RESET_X_PARTITION)
 	mkdir -p $(CHECKS)/reset_x_netlist
 	$(call simulate,blff_reset_x_tb,$(SIM_CELL_MODELS) $(SIM_NETLIST_FLAGS) $^ views/pll/blff_pll_model.sv \
 	  $(SRAM_MODEL) $(RESET_X_TB),$(CHECKS)/reset_x_netlist/sim.log)
