@@ -174,6 +174,13 @@ def main():
     print(f"  total: {west[0]} (top, west) + {partition_in} (partition, to the filter) + "
           f"{partition_out} (partition, from the filter) + {east[0]} (top, east) = {total}, "
           f"specification {EXPECTED_TOTAL}")
+    stages = []
+    for stage, _pattern in TOP_WEST + PARTITION_IN + PARTITION_OUT + TOP_EAST:
+        if stages and stages[-1][0] == stage:
+            stages[-1][1] += 1
+        else:
+            stages.append([stage, 1])
+    print("  by stage: " + ", ".join(f"{stage} {count}" for stage, count in stages))
     if total != EXPECTED_TOTAL or len(set(west)) != 1 or len(set(east)) != 1:
         failures.append(f"total {total} registers (west {west}, east {east}), expected {EXPECTED_TOTAL}")
     report(failures, "register count")
