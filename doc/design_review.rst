@@ -45,8 +45,8 @@ A run marked *planned* has not been made yet.
      - In ``test_mode`` every reset synchronizer passes its input through and
        the lock term is masked. Reset crossing entries apply to ``func`` only.
      - bench run ``test_mode`` (resets pass straight through, lock masked);
-       scan shift simulation at both levels (*planned*); sign-off crossings in
-       both modes (*planned*)
+       ``make check-scan-harmonic`` through the partition's four chains; the
+       top's chains and sign-off crossings in both modes (*planned*)
    * - DR-4
      - At 3,075 x 1,870 um the top's own cells, SRAMs and PLL fill 42% of the
        core less the partitions, and a 683 um SRAM in the west region fixes it
@@ -55,7 +55,7 @@ A run marked *planned* has not been made yet.
      - ``u_sram_freq`` moves into the north SRAM row across the join of
        ``u_harm0`` and ``u_harm1``, and the west region shrinks to about
        450 um.
-     - top utilization check on the placed top
+     - ``make check-utilization`` and ``make top-check`` on the placed top
    * - DR-5
      - Port 0 of each SRAM (70 met4 pins) faces the die edge, where a 26 um
        strip holds about 45 tracks.
@@ -115,7 +115,7 @@ A run marked *planned* has not been made yet.
      - low
      - Exactly 12 registers in the stated order, four spare (Specification,
        Sample timing and latency).
-     - bench latency check in every run; register-count script (*planned*)
+     - bench latency check in every run; ``make check-registers``
    * - DR-13
      - ``sched_bp_data`` arrives at 6.667 + 0.58 ns, and a late SRAM clock plus
        derate bring it to 8.01 ns, over an 8.0 ns budget.
@@ -155,9 +155,8 @@ A run marked *planned* has not been made yet.
      - medium
      - SRAM address, data and control pins come from registers without
        reset, and the reset clears only the enables upstream of them.
-     - SRAM pin register check on the synthesized top (*planned*); tables
-       read back after every reset in bench runs ``reset_core`` and
-       ``pll_lock``
+     - ``make check-sram-pins`` on the synthesized top; tables read back
+       after every reset in bench runs ``reset_core`` and ``pll_lock``
    * - R2-5
      - A table write held back one cycle from slot 0 lands in slot 1, where
        the trigger's read of word 1 takes place.
