@@ -8,6 +8,8 @@ SYNTH_THREADS := 4
 # Place and route
 PNR := laypnr
 PNR_FLAGS := -exit -no_init -threads 4
+# Router options of single steps, sourced by the flow where a step names them
+export PNR_HOOKS := tools/hooks
 
 # Simulation
 SIM := poppy
