@@ -97,6 +97,25 @@ foreach bterm [$block getBTerms] {
 }
 if {[llength $high]} { fail "shapes above met4: [lrange [lsort -unique $high] 0 9]" } else { pass "no shape above met4" }
 
+# Check the routed signal wires, read from the DEF's nets, against met4
+set routed_high {}
+set routed_segments 0
+set in_nets 0
+set file [open $placed_def]
+while {[gets $file line] >= 0} {
+  if {[regexp {^NETS } $line]} { set in_nets 1; continue }
+  if {[regexp {^END NETS} $line]} { set in_nets 0; continue }
+  if {!$in_nets} continue
+  foreach {-> layer} [regexp -all -inline {(?:ROUTED|NEW)\s+(\S+)} $line] {
+    incr routed_segments
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    if {$tech_layer eq "NULL" || [$tech_layer getRoutingLevel] > $top_level} { lappend routed_high $layer }
+  }
+}
+close $file
+set text "$routed_segments routed signal segments"
+if {[llength $routed_high]} { fail "$text, some on [lsort -unique $routed_high]" } else { pass "$text, none above met4" }
+
 # Check the supply pins: met4 only
 foreach net_name [list $power_net $ground_net] {
   set bterm [$block findBTerm $net_name]
@@ -126,29 +145,42 @@ proc pin_place {bterm} {
   list $edge [expr {$x / $dbu}] [expr {$y / $dbu}]
 }
 
-# Check each pin group's edge and stretch
+# Check each pin group's edge and stretch, and its order: patterns as listed, bits ascending
 set grouped {}
 foreach {edge start end patterns} $pin_groups {
   set wrong {}
   set count 0
+  set order {}
   foreach pattern $patterns {
+    set names {}
     foreach bterm [$block getBTerms] {
       if {![string match [string map {[ \\[ ] \\]} $pattern] [$bterm getName]]} continue
+      lappend names [$bterm getName]
+    }
+    foreach name [lsort -dictionary $names] {
+      set bterm [$block findBTerm $name]
       incr count
-      lappend grouped [$bterm getName]
+      lappend grouped $name
       lassign [pin_place $bterm] pin_edge x y
+      lappend order [list $name $x]
       if {$pin_edge ne $edge || $x < $start * $die_width - 1 || $x > $end * $die_width + 1} {
-        lappend wrong [format "%s (%s at %.1f)" [$bterm getName] $pin_edge $x]
+        lappend wrong [format "%s (%s at %.1f)" $name $pin_edge $x]
       }
     }
+  }
+  set disorder {}
+  foreach west_pin [lrange $order 0 end-1] east_pin [lrange $order 1 end] {
+    if {[lindex $east_pin 1] <= [lindex $west_pin 1]} { lappend disorder "[lindex $east_pin 0] west of [lindex $west_pin 0]" }
   }
   set text "$count pins of {$patterns} on $edge [format %.2f-%.2f $start $end]"
   if {!$count} {
     fail "$text: none found"
   } elseif {[llength $wrong]} {
     fail "$text: [llength $wrong] misplaced, such as [lrange $wrong 0 3]"
+  } elseif {[llength $disorder]} {
+    fail "$text: out of order, [lrange $disorder 0 2]"
   } else {
-    pass $text
+    pass "$text, in order"
   }
 }
 
@@ -181,7 +213,7 @@ proc scan_source {net} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[$inst findITerm SCD] ne "NULL"} { return [list flop [$inst getName]] }
-    if {![regexp {__(buf|clkbuf|dlygate|dlymetal|inv|clkinv)_} $master]} { return [list logic [$inst getName]] }
+    if {![regexp {__(buf|bufinv|clkbuf|clkdlybuf4s[0-9]+|dlygate4sd[0-9]+|dlymetal6s[0-9]+s|inv|clkinv)_[0-9]+$} $master]} { return [list logic [$inst getName]] }
     set net [[$inst findITerm A] getNet]
   }
   return {none {}}

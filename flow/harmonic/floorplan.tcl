@@ -40,13 +40,17 @@ set die [[ord::get_db_block] getDieArea]
 set die_width [expr {[$die dx] / double($dbu)}]
 place_pin -pin_name $clock_pin -layer $pin_ver_layer -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
 
-# Constrain the other pins to their edge and stretch
+# Constrain the other pins to their edge and stretch, in a fixed order
 foreach {edge start end patterns} $pin_groups {
-  set ports [get_ports $patterns]
-  set names [lmap port $ports {get_full_name $port}]
+  set names {}
+  foreach pattern $patterns {
+    set bits [lmap port [get_ports $pattern] {get_full_name $port}]
+    lappend names {*}[lsort -dictionary $bits]
+  }
   set region [format "%s:%.2f-%.2f" $edge [expr {$start * $die_width}] [expr {$end * $die_width}]]
   set_io_pin_constraint -pin_names $names -region $region
-  puts "[llength $names] pins on $region"
+  set_io_pin_constraint -pin_names $names -group -order
+  puts "[llength $names] pins on $region, [lindex $names 0] first"
 }
 place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
 

@@ -6,6 +6,9 @@ load_stage 5_stitch
 # Place again with the chains stitched, from the first placement
 global_placement -timing_driven -density $place_density -skip_io -incremental -random_seed $place_seed
 
+# Buffer every data port, so that the top meets one small cell at each pin
+buffer_ports -inputs -outputs
+
 # Repair slew, capacitance, fanout and long wires, scan_en's tree among them
 estimate_parasitics -placement
 repair_design -max_utilization $max_utilization
@@ -15,7 +18,6 @@ repair_tie_fanout -separation 2 [lindex $tie_cells 0]/[lindex $tie_cells 1]
 repair_tie_fanout -separation 2 [lindex $tie_cells 2]/[lindex $tie_cells 3]
 
 # Legalize, then repair setup on the legal placement
-set_placement_padding -masters [lindex $tie_cells 0] -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization

@@ -11,6 +11,7 @@ set kit_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 set tech_lef $kit_dir/techlef/sky130_fd_sc_hd__nom.tlef
 set cell_lef $kit_dir/lef/sky130_fd_sc_hd.lef
 set lib_ss $kit_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set lib_ff $kit_dir/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set lib_by_corner [dict create \
   ss_100C_1v60 $kit_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
   tt_025C_1v80 $kit_dir/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
@@ -21,9 +22,9 @@ set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_cells {sky130_fd_sc_hd__conb_1 HI sky130_fd_sc_hd__conb_1 LO}
 
 # Floorplan
-# Core of 1,161.04 x 214.88 um (79 rows), 50% full with the taps (doc/floorplan.rst, Partition).
-set core_width 1161.04
-set core_rows 79
+# Core of 882.28 x 293.76 um (1,918 sites, 108 rows), 50% full with the taps (doc/floorplan.rst, Partition).
+set core_width 882.28
+set core_rows 108
 set core_margin_x 4.14
 set core_margin_y 5.44
 set min_layer met1
@@ -31,7 +32,9 @@ set max_layer met4
 set tap_distance 14
 
 # Pins by edge, in the partition's own frame
-# Each group: edge, start and end as shares of the die width, port patterns.
+# Each group: edge, start and end as shares of the die width, port patterns. The pins of a group
+# are placed in the order of the patterns, bits ascending west to east, so that the same bus
+# runs straight into every copy at the top.
 set pin_groups {
   bottom 0.03 0.30 {smp_data[*] smp_valid nco_phase[*]}
   bottom 0.31 0.47 {cfg_harmonic[*] cfg_enable cfg_lpf_coef[*] sched_bp_load sched_advance sched_frac[*] sched_frame sched_restart}
@@ -72,6 +75,23 @@ set dont_use_cells {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_s
 # Repair
 set setup_margin 0.0
 set max_utilization 70
+
+# Clock tree
+# The skew bound leaves 0.05 ns of the partition's 0.25 ns to routing.
+set clock_root_cell sky130_fd_sc_hd__clkbuf_16
+# Without clkbuf_4 the tree is one level shallower and its insertion 0.27 ns shorter.
+set clock_buffer_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_skew_bound 0.20
+set hold_margin 0.10
+set setup_margin_after_tree 0.10
+
+# Routing
+# Capacity kept back on each layer for pin access and the detailed router.
+set layer_adjustments {met1 0.50 met2 0.40 met3 0.25 met4 0.20}
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+set rcx_rules $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 
 # Views
 set view_corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
