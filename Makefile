@@ -57,20 +57,58 @@ $(HB)/5_stitch.odb: $(call hash,$(HB)/4_gpl.odb $(HARMONIC_FLOW)/scan_stitch.tcl
 $(HB)/6_place.odb: $(call hash,$(HB)/5_stitch.odb $(HARMONIC_FLOW)/place.tcl $(HARMONIC_COMMON))
 	$(call harmonic_stage,place,6_place)
 
+$(HB)/7_cts.odb: $(call hash,$(HB)/6_place.odb $(HARMONIC_FLOW)/cts.tcl $(HARMONIC_COMMON) tools/hooks/cts.tcl)
+	$(call harmonic_stage,cts,7_cts)
+
+$(HB)/8_grt.odb: $(call hash,$(HB)/7_cts.odb $(HARMONIC_FLOW)/global_route.tcl $(HARMONIC_COMMON))
+	$(call harmonic_stage,global_route,8_grt)
+
+# Cells whose NPC shapes come too close to a neighbour's, found on the kit's cell layouts
+$(HB)/reports/npc_cells.txt: $(call hash,$(HB)/8_grt.odb $(HARMONIC_FLOW)/npc_pairs.py)
+	mkdir -p $(HB)/reports $(HB)/logs
+	klayout -zz -r $(HARMONIC_FLOW)/npc_pairs.py -rd def_file=$(HB)/8_grt.def -rd out_file=$@ \
+	  > $(HB)/logs/npc_pairs.log 2>&1 || { tail -20 $(HB)/logs/npc_pairs.log; exit 1; }
+	tail -2 $(HB)/logs/npc_pairs.log
+
+$(HB)/9_route.odb: $(call hash,$(HB)/8_grt.odb $(HB)/reports/npc_cells.txt $(HARMONIC_FLOW)/detailed_route.tcl $(HARMONIC_COMMON))
+	$(call harmonic_stage,detailed_route,9_route)
+
+$(HB)/10_fill.odb: $(call hash,$(HB)/9_route.odb $(HARMONIC_FLOW)/fill.tcl $(HARMONIC_COMMON))
+	$(call harmonic_stage,fill,10_fill)
+
+$(HB)/final/$(HARMONIC).def: $(HB)/10_fill.odb
+
+# Stream the routed layout with the kit's cells
+$(HB)/final/$(HARMONIC).gds: $(call hash,$(HB)/final/$(HARMONIC).def $(HARMONIC_FLOW)/gds.py)
+	mkdir -p $(HB)/logs
+	klayout -zz -r $(HARMONIC_FLOW)/gds.py -rd def_file=$(HB)/final/$(HARMONIC).def -rd out_file=$@ \
+	  > $(HB)/logs/gds.log 2>&1 || { tail -20 $(HB)/logs/gds.log; exit 1; }
+	tail -3 $(HB)/logs/gds.log
+	klayout -zz -r $(HARMONIC_FLOW)/npc_pairs.py -rd def_file=$(HB)/final/$(HARMONIC).def \
+	  -rd out_file=$(HB)/reports/npc_cells_final.txt > $(HB)/logs/npc_final.log 2>&1 \
+	  || { tail -20 $(HB)/logs/npc_final.log; exit 1; }
+	grep "NPC gaps" $(HB)/logs/npc_final.log
+
 $(HB)/reports/timing.txt: $(call hash,$(HB)/6_place.odb $(HARMONIC_FLOW)/timing.tcl $(HARMONIC_COMMON))
 	$(call harmonic_stage,timing,timing)
+
+$(HB)/reports/final_timing.txt: $(call hash,$(HB)/10_fill.odb $(HARMONIC_FLOW)/final_timing.tcl $(HARMONIC_COMMON))
+	$(call harmonic_stage,final_timing,final_timing)
 
 $(HB)/6_place.v: $(call hash,$(HB)/6_place.odb $(HARMONIC_FLOW)/netlist.tcl $(HARMONIC_COMMON))
 	$(call harmonic_stage,netlist,netlist)
 
-# Placed views for the top: abstract and one Liberty per corner, each in a session of its own
+# Views for the top: abstract and one Liberty per corner, each in a session of its own
+# They come from the filled layout, or from an earlier stage given as HARMONIC_VIEW_STAGE (6_place, for instance).
+HARMONIC_VIEW_STAGE ?= 10_fill
+export HARMONIC_VIEW_STAGE
 HARMONIC_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HARMONIC_VIEWS := $(HB)/views/$(HARMONIC).lef $(foreach corner,$(HARMONIC_CORNERS),$(HB)/views/$(HARMONIC)_$(corner).lib)
 
-$(HB)/views/$(HARMONIC).lef: $(call hash,$(HB)/6_place.odb $(HARMONIC_FLOW)/abstract.tcl $(HARMONIC_COMMON))
+$(HB)/views/$(HARMONIC).lef: $(call hash,$(HB)/$(HARMONIC_VIEW_STAGE).odb $(HARMONIC_FLOW)/abstract.tcl $(HARMONIC_COMMON))
 	$(call harmonic_stage,abstract,abstract)
 
-$(HB)/views/$(HARMONIC)_%.lib: $(call hash,$(HB)/6_place.odb $(HARMONIC_FLOW)/timing_view.tcl $(HARMONIC_COMMON))
+$(HB)/views/$(HARMONIC)_%.lib: $(call hash,$(HB)/$(HARMONIC_VIEW_STAGE).odb $(HARMONIC_FLOW)/timing_view.tcl $(HARMONIC_COMMON))
 	mkdir -p $(HB)/logs && VIEW_CORNER=$* BLFF_VIEWS=1 $(call pnr,$(HARMONIC_FLOW)/timing_view.tcl,$(HB)/logs/view_$*.log)
 
 # Floorplan and scan targets of the placed partition
@@ -82,8 +120,16 @@ $(HB)/reports/layout_check.txt: $(HB)/6_place.def $(call hash,scripts/check_part
 
 $(HB)/6_place.def: $(HB)/6_place.odb
 
+$(HB)/reports/layout_check_final.txt: $(HB)/final/$(HARMONIC).def $(call hash,scripts/check_partition_layout.tcl $(HARMONIC_COMMON))
+	mkdir -p $(HB)/reports
+	CHECK_DEF=$(HB)/final/$(HARMONIC).def openroad -exit -no_init -no_splash scripts/check_partition_layout.tcl \
+	  > $@.log 2>&1 || { cat $@.log; exit 1; }
+	mv $@.log $@
+
 .PHONY: harmonic-synth harmonic-floorplan harmonic-pdn harmonic-scan harmonic-gpl harmonic-stitch \
-  harmonic-place harmonic-timing harmonic-views harmonic-check harmonic-early harmonic eqcheck-harmonic
+  harmonic-place harmonic-cts harmonic-grt harmonic-route harmonic-fill harmonic-gds harmonic-final-timing \
+  harmonic-timing harmonic-views harmonic-check harmonic-check-final harmonic-early harmonic eqcheck-harmonic \
+  eqcheck-harmonic-final
 harmonic-synth: $(HB)/synth/$(HARMONIC).v
 harmonic-floorplan: $(HB)/1_floorplan.odb
 harmonic-pdn: $(HB)/2_pdn.odb
@@ -91,19 +137,31 @@ harmonic-scan: $(HB)/3_scan.odb
 harmonic-gpl: $(HB)/4_gpl.odb
 harmonic-stitch: $(HB)/5_stitch.odb
 harmonic-place: $(HB)/6_place.odb
+harmonic-cts: $(HB)/7_cts.odb
+harmonic-grt: $(HB)/8_grt.odb
+harmonic-route: $(HB)/9_route.odb
+harmonic-fill: $(HB)/10_fill.odb
+harmonic-gds: $(HB)/final/$(HARMONIC).gds
+harmonic-final-timing: $(HB)/reports/final_timing.txt
+	cat $<
 harmonic-timing: $(HB)/reports/timing.txt
 	cat $<
 harmonic-views: $(HARMONIC_VIEWS)
 	@echo "harmonic views: $(HARMONIC_VIEWS)"
 harmonic-check: $(HB)/reports/layout_check.txt
 	tail -3 $<
+harmonic-check-final: $(HB)/reports/layout_check_final.txt
+	tail -3 $<
 harmonic-early: $(HB)/6_place.def
 	signoff run signoff/$(HARMONIC).toml --early $< --out build/flow_partition/early
-harmonic: harmonic-timing harmonic-views harmonic-check
+harmonic: harmonic-timing harmonic-final-timing harmonic-gds harmonic-views harmonic-check harmonic-check-final
 
-# Equivalence of the placed partition with its RTL, scan held off
+# Equivalence of the placed and of the routed partition with its RTL, scan held off
 eqcheck-harmonic: $(HB)/6_place.v $(HB)/synth/$(HARMONIC).v
 	$(call equivalence,$(HARMONIC),$(HARMONIC_RTL),$(HB)/eqcheck,$(HB)/6_place.v,$(HB)/synth/stages)
+
+eqcheck-harmonic-final: $(HB)/reports/final_timing.txt $(HB)/synth/$(HARMONIC).v
+	$(call equivalence,$(HARMONIC),$(HARMONIC_RTL),$(HB)/eqcheck_final,$(HB)/final/$(HARMONIC).v,$(HB)/synth/stages)
 
 
 # Testbench cases, written by the reference model at the package's TRIG_WIDTH

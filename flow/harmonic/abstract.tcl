@@ -1,7 +1,7 @@
 # Harmonic partition abstract
 
 source [file join [file dirname [info script]] load.tcl]
-load_stage 6_place
+load_stage $::env(HARMONIC_VIEW_STAGE)
 
 # Write the abstract with met1 to met4 blocked over the die
 file mkdir $view_dir
