@@ -16,53 +16,67 @@ Size
 
 The core is sized so that the synthesized cells and the tap cells fill 50% of
 it. Utilization counts standard-cell area with the taps and without fill, over
-the core. The width is held at the planned 1,161 um, because two partitions side by
-side span the north SRAM row of the top (three SRAMs with 60 um between them),
-and the height follows from the area.
+the core. The height comes from the top's outline, and the width follows
+from the area.
+
+The top's north SRAM row (three SRAMs of 683.1 um with 60 um between them,
+2,289 um) sets the width of the die between a west region of about 250 um and
+an east region of about 100 um, so the die is about 2,640 um wide. At the
+specification's 1.6:1 it is then about 1,650 um tall. Down the die that height
+holds two port-0 strips of 50 um, two SRAM rows of 416.54 um, two SRAM
+channels of 40 um, the 25 um center channel and two partitions. That leaves
+about 306 um for the partition's die, and a core of about 295 um inside the
+margins.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Value
-   * - Synthesized cell area (12,480 cells, 1,527 flops)
-     - 120,481.8 um2
-   * - Tap cells (3,402 of ``tapvpwrvgnd_1``, 1.25 um2 each, every 14 um)
-     - 4,256.6 um2
+   * - Synthesized cell area (12,956 cells, 1,563 flops, ``TRIG_WIDTH`` 18)
+     - 125,137.5 um2
+   * - Tap cells (3,465 of ``tapvpwrvgnd_1``, 1.25 um2 each, every 14 um)
+     - 4,335.4 um2
    * - Cell area at the floorplan
-     - 124,738.4 um2
+     - 129,472.9 um2
    * - Core needed at 50%
-     - 249,477 um2
-   * - Core width (2,524 sites of 0.46 um)
-     - 1,161.04 um
-   * - Core height (79 rows of 2.72 um)
-     - 214.88 um
+     - 258,946 um2
+   * - Core height (108 rows of 2.72 um)
+     - 293.76 um
+   * - Core width (1,918 sites of 0.46 um)
+     - 882.28 um
    * - Core area, utilization
-     - 249,484 um2, 50.0%
+     - 259,179 um2, 50.0%
    * - Die, with 4.14 um at the sides and 5.44 um at the ends
-     - 1,169.32 x 225.76 um
+     - 890.56 x 304.64 um
 
-The figures come from the first synthesis of the complete partition RTL
-(``make harmonic-synth``, run ``harmonic_first_placement`` in ``runs/``). The
-plan's 1,160 x 410 um assumed 17,000 cells of about 14 um2 each. The RTL
-needs about 73% of that cell count, so the partition is about half as tall as
-planned, and the top's height shrinks by twice the difference. When the RTL
-changes, you derive the height again from ``build/harmonic/synth/results.txt``
-and set ``core_rows`` in the settings. Scan flops and repair come after the
-floorplan and raised the placed utilization to 56% in that run.
+The figures come from ``make harmonic-floorplan`` on the synthesis of run
+``harmonic_routed`` in ``runs/``. Two partitions side by side with the 25 um
+channel span 1,806 um, less than the SRAM row, so the SRAM row and not the
+partition sets the die's width. With a partition die of 304.64 um the top's
+height is 1,647.4 um. When the RTL changes, you derive the core again from
+``build/harmonic/synth/results.txt`` and set ``core_width`` and
+``core_rows`` in the settings. Scan flops, port buffers, the clock tree and
+repair come after the floorplan and raise the utilization to 57% in the
+routed partition.
 
 Pins
 ~~~~
 
 The interface edge is the south edge, which faces the center channel at the
 top. The breakpoint edge is the north edge, which faces the partition's gain
-SRAM. Pins on both edges are on met2. The placer orders the pins within
-each stretch.
+SRAM. Pins on both edges are on met2, so that the top reaches them from its
+channels. Each stretch below holds one group of pins, placed in the order of
+the table and, within a bus, with the bits ascending from west to east. Every
+copy is the same macro, and FS keeps the x positions, so a bus that the top
+broadcasts (``smp_data``, ``nco_phase``, the ``cfg_*`` and ``sched_*``
+ports) meets every copy at the same x and in the same order. The placer
+chooses where a group lies within its stretch.
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
+   * - Ports, in order
      - Edge
      - Stretch (share of the die width)
    * - ``smp_data``, ``smp_valid``, ``nco_phase``
@@ -89,6 +103,12 @@ The sample and phase enter at the west part of the interface edge, because
 they come from the west region of the die. The contribution leaves at its
 east part, towards the summer at the east of the die.
 
+Every data port has a buffer of its own next to its pin, so that the top
+drives and loads one small cell at each pin. Every data input also has an
+antenna diode next to its pin. The abstract carries no gate area, so the top's
+antenna check can't see the gates behind the partition's pins, and the diode
+protects the top's long wires into them.
+
 Power and layers
 ~~~~~~~~~~~~~~~~
 
@@ -107,17 +127,84 @@ count, one for each chain, and each chain runs up the west half of its strip
 and down the east half. The second stage of the reset synchronizer follows
 its first stage in the same chain, so no chain ends on a first stage and the
 first stage feeds nothing but its second stage. Each chain's last flop drives
-its ``scan_out`` through a buffer of its own.
+its ``scan_out`` through a buffer of its own. Hold repair later puts delay
+buffers into some shift paths, which the chains keep.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built by ``flow/harmonic/cts.tcl`` from the clock pin, with a
+``clkbuf_16`` root and ``clkbuf_8`` and ``clkbuf_16`` buffers, and with its
+skew bounded to 0.20 ns. That leaves 0.05 ns of the partition's 0.25 ns skew
+budget to routing. The eight clock gates sit inside the tree, and the
+branches behind them are balanced against the free ones. With ``clkbuf_4``
+among the buffers the tree had one more level and 0.27 ns more insertion,
+close to the 2.0 ns limit.
+
+After the tree the constraints are read again with ``clock_tree_built`` set,
+so that the port budgets count from the mean clock arrival of the built tree.
+Setup and hold are then repaired at both corners, ss_100C_1v60 and
+ff_n40C_1v95, with 0.10 ns of margin on each.
+
+Insertion and skew are read at ss_100C_1v60 from propagated arrivals, without
+derate, in ``build/harmonic/reports/clock_tree_final.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Routed partition
+   * - Insertion, clock pin to any flop
+     - 2.0 ns
+     - 1.557 to 1.676 ns
+   * - Skew, latest less earliest flop
+     - 0.25 ns
+     - 0.118 ns
+
+Routing and layout
+~~~~~~~~~~~~~~~~~~
+
+``flow/harmonic/global_route.tcl`` routes globally with 50%, 40%, 25% and 20%
+of the capacity of met1 to met4 kept back for pin access, repairs timing on
+the routed estimate, and repairs antennas with a margin of 30% below the
+ratios. ``flow/harmonic/detailed_route.tcl`` routes in detail on met1 to
+met4, and ``flow/harmonic/fill.tcl`` fills the rows and writes the final DEF.
+``flow/harmonic/gds.py`` streams the GDS with the kit's cell layouts and
+copies every pin shape from datatype 16 (pin) to 20 (drawing), so that the
+top's wires join the pins as metal. ``make harmonic-gds`` runs the whole
+chain, and leaves ``build/harmonic/final/blff_harmonic.def`` and ``.gds``.
+
+Some of the kit's cells can't stand next to some others, because their NPC
+shapes then come closer than the kit's 0.27 um. A tie cell keeps a free site
+on both sides in every placement. For the other cells,
+``flow/harmonic/npc_pairs.py`` places the kit's cell layouts as the globally
+routed partition stands, finds every NPC gap and notch under 0.27 um, and
+names the cell east of it. The detailed route stage keeps each named cell one
+site from its west neighbour before it routes. Each stage also saves a
+database and a DEF.
+
+Views
+~~~~~
+
+``make harmonic-views`` writes the abstract and one Liberty file per corner
+from the filled layout, each corner in a session of its own with only that
+corner's library loaded. The Liberty views are timed on extracted wires with
+the propagated tree, from the constraints without the driving cells, so that
+no driver's delay goes into the arcs. The abstract blocks met1 to met4 over the
+die. Before the partition was routed, the top read views of the placed
+partition, which you can make again with ``HARMONIC_VIEW_STAGE=6_place``.
 
 Checks
 ~~~~~~
 
 ``make harmonic-check`` runs ``scripts/check_partition_layout.tcl`` on the
-placed partition. It fails unless the floorplan is within 3 points of 50%,
-each pin lies on its edge and stretch, the clock pin lies within 20 um of the
-middle of the south edge, no shape lies above met4, the supply pins are on
-met4 alone, and the four chains hold every flop, all of them scan flops, with
-none ending on a synchronizer's first stage.
+placed partition, and ``make harmonic-check-final`` on the final DEF. It
+fails unless the floorplan is within 3 points of 50%, each pin lies on its
+edge and stretch in its group's order, the clock pin lies within 20 um of the
+middle of the south edge, no shape or routed wire lies above met4, the supply
+pins are on met4 alone, and the four chains hold every flop, all of them scan
+flops, with none ending on a synchronizer's first stage.
 
 Top
 ---

@@ -3,3 +3,5 @@ harmonic_first_placement,blff_harmonic,detailed placement,0.920,0.000,0.623,not 
 top_first_placement,blff_top,detailed placement,0.581,0.000,0.487,not routed,not routed,136455,top_first_placement.rst
 top_plain_channels,blff_top,detailed placement,2.177,0.000,0.220,4474,not routed,132182,top_plain_channels.rst
 cell_count,blff_harmonic,synthesis,-1.600,-83.691,not timed,not routed,not routed,125138,cell_count.rst
+harmonic_routed_first,blff_harmonic,GDS and sign-off,0.886,0.000,0.135,4,1,143450,harmonic_routed.rst
+harmonic_routed,blff_harmonic,GDS and sign-off,0.815,0.000,0.137,5,0,143685,harmonic_routed.rst
