@@ -19,6 +19,9 @@ if {$stage eq "6_place"} {
   set_propagated_clock [all_clocks]
   source $wire_rc_file
   extract_parasitics -ext_model_file $rcx_rules
+  file mkdir $build_dir/spef
+  write_spef $build_dir/spef/view_$corner.spef
+  read_spef $build_dir/spef/view_$corner.spef
 }
 
 # Write the view
