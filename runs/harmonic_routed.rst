@@ -146,6 +146,9 @@ A third whole run with ``--record`` on the same layout gave ``SIGNOFF PASS
 blff_harmonic: 27 passed`` and wrote the partition's rows of
 ``runs/signoff.csv``, with the figures of the second run.
 
+A clean rebuild by ``make`` in another build folder, from synthesis on,
+gave the same netlist and the same final DEF.
+
 The flow's own timing on extracted wires (``make harmonic-final-timing``)
 gave a setup slack of +0.666 ns at ss_100C_1v60 and hold of +0.530 ns there
 and +0.132 ns at ff_n40C_1v95. The layout check passed on the placed and on

@@ -77,10 +77,10 @@ set setup_margin 0.0
 set max_utilization 70
 
 # Clock tree
-# The skew bound leaves 0.05 ns of the partition's 0.25 ns to routing.
 set clock_root_cell sky130_fd_sc_hd__clkbuf_16
 # Without clkbuf_4 the tree is one level shallower and its insertion 0.27 ns shorter.
 set clock_buffer_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# The skew bound leaves 0.05 ns of the partition's 0.25 ns to routing.
 set clock_skew_bound 0.20
 set hold_margin 0.10
 set setup_margin_after_tree 0.10
