@@ -158,6 +158,13 @@ segments, some on met5``, and with ``nco_phase[3]`` and ``nco_phase[4]``
 swapped ``FAIL 47 pins of {smp_data[*] smp_valid nco_phase[*]} on bottom
 0.03-0.30: out of order``. Both exited 1.
 
+The first routed views were timed without wires, because the extraction
+reaches the timer only once it is written to SPEF and read back. With that
+step added, the slow view's longest clock tree path is 1.60 ns at a clock
+slew of 0 to 0.03 ns at the pin, 1.70 ns at 0.22 ns and 2.11 ns at 1.5 ns,
+against 1.28 to 1.79 ns without wires. The top has to bring a sharp edge to
+the clock pin to keep the partition's share of insertion within 2.0 ns.
+
 Not checked
 -----------
 
