@@ -89,6 +89,12 @@ $(HB)/final/$(HARMONIC).gds: $(call hash,$(HB)/final/$(HARMONIC).def $(HARMONIC_
 	  || { tail -20 $(HB)/logs/npc_final.log; exit 1; }
 	grep "NPC gaps" $(HB)/logs/npc_final.log
 
+# Picture of the routed partition for the floorplan document
+doc/images/blff_harmonic_routed.png: $(call hash,$(HB)/final/$(HARMONIC).def $(HARMONIC_FLOW)/image.tcl)
+	mkdir -p $(HB)/logs doc/images
+	QT_QPA_PLATFORM=offscreen HARMONIC_IMAGE=$@ openroad -exit -no_init -no_splash $(HARMONIC_FLOW)/image.tcl \
+	  > $(HB)/logs/image.log 2>&1 || { tail -20 $(HB)/logs/image.log; exit 1; }
+
 $(HB)/reports/timing.txt: $(call hash,$(HB)/6_place.odb $(HARMONIC_FLOW)/timing.tcl $(HARMONIC_COMMON))
 	$(call harmonic_stage,timing,timing)
 
@@ -127,7 +133,7 @@ $(HB)/reports/layout_check_final.txt: $(HB)/final/$(HARMONIC).def $(call hash,sc
 	mv $@.log $@
 
 .PHONY: harmonic-synth harmonic-floorplan harmonic-pdn harmonic-scan harmonic-gpl harmonic-stitch \
-  harmonic-place harmonic-cts harmonic-grt harmonic-route harmonic-fill harmonic-gds harmonic-final-timing \
+  harmonic-place harmonic-cts harmonic-grt harmonic-route harmonic-fill harmonic-gds harmonic-image harmonic-final-timing \
   harmonic-timing harmonic-views harmonic-check harmonic-check-final harmonic-early harmonic eqcheck-harmonic \
   eqcheck-harmonic-final
 harmonic-synth: $(HB)/synth/$(HARMONIC).v
@@ -142,6 +148,7 @@ harmonic-grt: $(HB)/8_grt.odb
 harmonic-route: $(HB)/9_route.odb
 harmonic-fill: $(HB)/10_fill.odb
 harmonic-gds: $(HB)/final/$(HARMONIC).gds
+harmonic-image: doc/images/blff_harmonic_routed.png
 harmonic-final-timing: $(HB)/reports/final_timing.txt
 	cat $<
 harmonic-timing: $(HB)/reports/timing.txt

@@ -175,6 +175,13 @@ copies every pin shape from datatype 16 (pin) to 20 (drawing), so that the
 top's wires join the pins as metal. ``make harmonic-gds`` runs the whole
 chain, and leaves ``build/harmonic/final/blff_harmonic.def`` and ``.gds``.
 
+.. figure:: images/blff_harmonic_routed.png
+
+   The routed partition of run ``harmonic_routed``, drawn by ``make
+   harmonic-image`` (``flow/harmonic/image.tcl``). The interface pins are
+   the markers on the south edge, the breakpoint pins those on the north
+   edge.
+
 Some of the kit's cells can't stand next to some others, because their NPC
 shapes then come closer than the kit's 0.27 um. A tie cell keeps a free site
 on both sides in every placement. For the other cells,
