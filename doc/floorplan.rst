@@ -19,8 +19,8 @@ it. Utilization counts standard-cell area with the taps and without fill, over
 the core. The height comes from the top's outline, and the width follows
 from the area.
 
-The top's north SRAM row (three SRAMs of 683.1 um with 60 um between them,
-2,289 um) sets the width of the die between a west region of about 250 um and
+The top's north SRAM row (three SRAMs of 683.1 um, with 60 um for side pins
+between them and beyond each end, 2,289 um) sets the width of the die between a west region of about 250 um and
 an east region of about 100 um, so the die is about 2,640 um wide. At the
 specification's 1.6:1 it is then about 1,650 um tall. Down the die that height
 holds two port-0 strips of 50 um, two SRAM rows of 416.54 um, two SRAM
