@@ -6,7 +6,9 @@ load_stage 3_place
 # Route globally, letting congestion stand
 # The layer adjustment keeps room for the clock tree and repair still to come.
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
-set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 file mkdir $build_dir/reports
 set congestion_file $build_dir/reports/congestion.rpt
 global_route -allow_congestion -congestion_report_file $congestion_file
@@ -27,7 +29,7 @@ foreach {match direction capacity usage overflow x y} [regexp -all -inline $patt
   dict incr bins $key $overflow
 }
 set out [open $report w]
-puts $out [format "global route at %.2f adjustment: %d congested gcell edges, overflow %d tracks" $route_adjustment $cells $total]
+puts $out [format "global route at adjustments %s: %d congested gcell edges, overflow %d tracks" $route_adjustments $cells $total]
 puts $out ""
 puts $out [format "%-10s %5s %5s %9s" direction x_um y_um overflow]
 foreach {key overflow} [lrange [lsort -stride 2 -index 1 -integer -decreasing $bins] 0 39] {

@@ -49,10 +49,13 @@ puts [format "partition %.2f x %.2f, SRAM %.2f x %.2f, PLL %.2f x %.2f, row %.2f
   $partition_width $partition_height $sram_width $sram_height $pll_width $pll_height $row_height $site_width]
 
 # Derive the die from the macros and the regions
-# Columns, west to east: west region, two partitions with the center channel
-# between them, east region. Rows, south to north: edge strip, SRAM row,
-# SRAM channel, u_harm2/u_harm3, center channel, u_harm0/u_harm1, SRAM channel,
-# SRAM row, edge strip. SRAM rows move outwards onto the SRAM grid.
+# Columns, west to east: west region, the north SRAM row with the partitions
+# centred under it, east region. The SRAM row is wider than two partitions
+# and the middle channel, so it sets the width, and the spare width on either
+# side of the partitions takes the broadcast registers and the summer. Rows,
+# south to north: edge strip, SRAM row, SRAM channel, u_harm2/u_harm3, center
+# channel, u_harm0/u_harm1, SRAM channel, SRAM row, edge strip. SRAM rows move
+# outwards onto the SRAM grid.
 set margin_x [expr {$core_margin_sites * $site_width}]
 set margin_y [expr {$core_margin_rows * $row_height}]
 set center_channel_y [expr {$center_channel_rows * $row_height}]
@@ -73,9 +76,13 @@ set north_partition_y [expr {$south_partition_y + $partition_height + $center_ch
 set north_sram_y [on_sram_grid [expr {$north_partition_y + $partition_height + $sram_channel}] up]
 set core_rows [expr {int(ceil(($north_sram_y + $sram_height + $edge_strip - 2 * $margin_y) / $row_height - 1e-9))}]
 set die_height [expr {$core_rows * $row_height + 2 * $margin_y}]
-set west_partition_x [expr {$margin_x + [snap_up [expr {$west_region - $margin_x}] $site_width]}]
+set sram_row_width [expr {3 * $sram_width + 2 * $sram_gap}]
+set partition_row_width [expr {2 * $partition_width + $center_channel_x}]
+set span_width [expr {max($sram_row_width, $partition_row_width)}]
+set span_x [expr {$margin_x + [snap_up [expr {$west_region - $margin_x}] $site_width]}]
+set west_partition_x [expr {$margin_x + [snap_down [expr {$span_x + ($span_width - $partition_row_width) / 2 - $margin_x}] $site_width]}]
 set east_partition_x [expr {$west_partition_x + $partition_width + $center_channel_x}]
-set core_sites [expr {int(ceil(($east_partition_x + $partition_width + $east_region - 2 * $margin_x) / $site_width - 1e-9))}]
+set core_sites [expr {int(ceil(($span_x + $span_width + $east_region - 2 * $margin_x) / $site_width - 1e-9))}]
 set die_width [expr {$core_sites * $site_width + 2 * $margin_x}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -173,12 +180,21 @@ cut_rows_in [dbu $west_partition_x] [dbu [expr {$south_partition_y + $partition_
 cut_rows_in [dbu [expr {$west_partition_x + $partition_width}]] [dbu $south_partition_y] \
   [dbu $east_partition_x] [dbu [expr {$north_partition_y + $partition_height}]]
 
+# Keep the edge strips over the SRAM rows plain
+# They carry the register port's buses to port 0 of every SRAM, and cells
+# placed there took their tracks.
+set sram_row_x1 [lindex $sram_x 0]
+set sram_row_x2 [expr {[lindex $sram_x 2] + $sram_width}]
+cut_rows_in [dbu $sram_row_x1] [dbu [expr {$north_sram_y + $sram_height}]] [dbu $sram_row_x2] [dbu $die_height]
+cut_rows_in [dbu $sram_row_x1] 0 [dbu $sram_row_x2] [dbu $south_sram_y]
+
 # Cut rows around the other macros and place taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x 2 -halo_width_y 2
 
 # Keep the placer out of the SRAM gaps and channels
 # Soft blockages leave them to buffers and repair: the gaps between north
-# SRAMs with their side pins, and the SRAM channels with the breakpoint buses.
+# SRAMs with their side pins, and the SRAM channels with the breakpoint buses,
+# but for the landing registers of the west partitions at the middle channel.
 proc soft_blockage {x1 y1 x2 y2 what} {
   set blockage [odb::dbBlockage_create $::block [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
   $blockage setSoft
@@ -188,16 +204,20 @@ set block_x1 $west_partition_x
 set block_x2 [expr {$east_partition_x + $partition_width}]
 soft_blockage [expr {[lindex $sram_x 0] + $sram_width}] $north_sram_y [lindex $sram_x 1] [expr {$north_sram_y + $sram_height}] "north SRAM gap west"
 soft_blockage [expr {[lindex $sram_x 1] + $sram_width}] $north_sram_y [lindex $sram_x 2] [expr {$north_sram_y + $sram_height}] "north SRAM gap east"
-soft_blockage $block_x1 [expr {$north_partition_y + $partition_height}] $block_x2 $north_sram_y "north SRAM channel"
-soft_blockage $block_x1 [expr {$south_sram_y + $sram_height}] $block_x2 $south_partition_y "south SRAM channel"
+set landing_x1 [expr {$join_x - $landing_width / 2}]
+set landing_x2 [expr {$join_x + $landing_width / 2}]
+foreach {x1 x2} [list $block_x1 $landing_x1 $landing_x2 $block_x2] {
+  soft_blockage $x1 [expr {$north_partition_y + $partition_height}] $x2 $north_sram_y "north SRAM channel"
+  soft_blockage $x1 [expr {$south_sram_y + $sram_height}] $x2 $south_partition_y "south SRAM channel"
+}
 
 # Limit routing to met1 to met5
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 
 # Constrain the pins to their edge and stretch
 set pin_spans [dict create \
-  top [list [expr {[um $halo_x2] + $pin_span_margin}] [expr {$west_partition_x - $pin_span_margin}]] \
-  bottom [list $margin_x [expr {$west_partition_x - $pin_span_margin}]] \
+  top [list [expr {[um $halo_x2] + $pin_span_margin}] [expr {[lindex $sram_x 0] - $pin_span_margin}]] \
+  bottom [list $margin_x [expr {[lindex $sram_x 0] - $pin_span_margin}]] \
   left [list 0.0 $die_height] \
   right [list 0.0 $die_height]]
 foreach {edge start end patterns} $pin_groups {

@@ -49,6 +49,26 @@ set met5_keepout [odb::dbObstruction_create $block $met5 \
   [expr {max([$die xMin], [$pll_box xMin] - $halo)}] [expr {[$pll_box yMin] - $halo}] \
   [expr {[$pll_box xMax] + $halo}] [$die yMax]]
 
+# Keep met4 of the core grid out of the plain channels
+# They have no rows to feed, and a strap along the middle channel took its
+# vertical tracks. The middle one stops 5 um short of the SRAM channels,
+# whose rails need the strap there. The obstructions live only while the grid
+# is built.
+set met4 [$tech findLayer met4]
+set partition_boxes [lmap name $partition_instances {[$block findInst $name] getBBox}]
+set xs {}
+set ys {}
+foreach box $partition_boxes {
+  lappend xs [$box xMin] [$box xMax]
+  lappend ys [$box yMin] [$box yMax]
+}
+set rail_clearance [dbu 5.0]
+set xs [lsort -integer -unique $xs]
+set ys [lsort -integer -unique $ys]
+set channel_keepouts [list \
+  [odb::dbObstruction_create $block $met4 [lindex $xs 0] [lindex $ys 1] [lindex $xs end] [lindex $ys 2]] \
+  [odb::dbObstruction_create $block $met4 [lindex $xs 1] [expr {[lindex $ys 0] + $rail_clearance}] [lindex $xs 2] [expr {[lindex $ys end] - $rail_clearance}]]]
+
 # Build the core grid
 # met1 rails, met4 straps north-south where no macro is, met5 straps west-east
 # over everything and out to the die's west and east edges.
@@ -68,6 +88,9 @@ add_pdn_connect -grid partition -layers {met4 met5}
 
 pdngen
 odb::dbObstruction_destroy $met5_keepout
+foreach keepout $channel_keepouts {
+  odb::dbObstruction_destroy $keepout
+}
 
 # Make the supply pins at the west and east ends of the met5 straps
 proc supply_pin {net x1 y1 x2 y2} {

@@ -7,6 +7,9 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set_dont_use $dont_use_cells
 
+# Swap the flops for scan flops
+source [file join [file dirname [info script]] scan_swap.tcl]
+
 # Place the core clock mux at the PLL's output, just outside the halo
 # The trunk of clk_core starts there, so the mux is fixed before the placer runs.
 set pll [$block findInst $pll_instance]
@@ -41,25 +44,93 @@ puts [format "clock mux %s at %.2f %.2f" [$mux getName] [expr {$mux_x / double($
 # Synthesis names only registers after their units, so the groups hold
 # registers and the logic between them follows by wire length.
 set partition_xs {}
+set sram_xs {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $partition_master} {
+  set master_name [[$inst getMaster] getName]
+  if {$master_name eq $partition_master} {
     lappend partition_xs [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+  } elseif {$master_name eq $sram_master} {
+    lappend sram_xs [[$inst getBBox] xMin] [[$inst getBBox] xMax]
   }
 }
+set partition_west [tcl::mathfunc::min {*}$partition_xs]
+set partition_east [tcl::mathfunc::max {*}$partition_xs]
+set sram_west [tcl::mathfunc::min {*}$sram_xs]
+set sram_east [tcl::mathfunc::max {*}$sram_xs]
 set side_x [dict create \
-  west [list [$core xMin] [tcl::mathfunc::min {*}$partition_xs]] \
-  east [list [tcl::mathfunc::max {*}$partition_xs] [$core xMax]]]
+  west [list [$core xMin] $sram_west] \
+  west_spare [list $sram_west $partition_west] \
+  east_spare [list $partition_east $sram_east] \
+  east [list $sram_east [$core xMax]]]
 set die_height [[$block getDieArea] yMax]
+
+# Snap a box edge onto the site or row grid, inwards
+proc on_sites {x direction} {
+  set origin [$::core xMin]
+  set steps [expr {double($x - $origin) / $::site_width}]
+  expr {$origin + int($direction eq "up" ? ceil($steps) : floor($steps)) * $::site_width}
+}
+proc on_rows {y direction} {
+  set origin [$::core yMin]
+  set steps [expr {double($y - $origin) / $::row_height}]
+  expr {$origin + int($direction eq "up" ? ceil($steps) : floor($steps)) * $::row_height}
+}
+
+# Land the west partitions' contributions at the middle channel's ends
+# Their output pins drive little wire, and the center channel east of the
+# middle channel carries the sample and phase into u_harm1 and u_harm3. The
+# landing registers of u_harm0 sit in the north SRAM channel and those of
+# u_harm2 in the south one, where the middle channel opens into them.
+set middle_x [expr {($partition_west + $partition_east) / 2}]
+set landing_half_width [expr {round($landing_width / 2 * $dbu)}]
+foreach {name side} $landing_partitions {
+  set partition [$block findInst $name]
+  set box [$partition getBBox]
+  set sram_channel_height [expr {round($sram_channel * $dbu)}]
+  if {$side eq "north"} {
+    set y1 [$box yMax]
+    set y2 [expr {[$box yMax] + $sram_channel_height}]
+  } else {
+    set y1 [expr {[$box yMin] - $sram_channel_height}]
+    set y2 [$box yMin]
+  }
+  set x1 [on_sites [expr {$middle_x - $landing_half_width}] up]
+  set x2 [on_sites [expr {$middle_x + $landing_half_width}] down]
+  set y1 [on_rows $y1 up]
+  set y2 [on_rows $y2 down]
+  set region [odb::dbRegion_create $block ${name}_landing_region]
+  odb::dbBox_create $region $x1 $y1 $x2 $y2
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region ${name}_landing_group]
+  set members 0
+  foreach iterm [$partition getITerms] {
+    if {![$iterm isOutputSignal] || ![string match "contrib_*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D"} {
+        $group addInst [$load getInst]
+        incr members
+      }
+    }
+  }
+  puts [format "%s landing region %.0f-%.0f x %.0f-%.0f: %d registers" $name [expr {$x1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$y2 / double($dbu)}] $members]
+}
+
+# Each register joins the first group whose pattern it matches
+# The legalizer gives each site to one region alone, so regions on the same
+# side must not nest: the spare width beside the partitions is a side of its own.
 foreach {name side bottom top patterns} $region_groups {
   lassign [dict get $side_x $side] x1 x2
-  set y1 [expr {max([$core yMin], round($bottom * $die_height))}]
-  set y2 [expr {min([$core yMax], round($top * $die_height))}]
+  set x1 [on_sites $x1 up]
+  set x2 [on_sites $x2 down]
+  set y1 [on_rows [expr {max([$core yMin], $bottom * $die_height)}] up]
+  set y2 [on_rows [expr {min([$core yMax], $top * $die_height)}] down]
   set region [odb::dbRegion_create $block ${name}_region]
   odb::dbBox_create $region $x1 $y1 $x2 $y2
   $region setRegionType INCLUSIVE
   set group [odb::dbGroup_create $region ${name}_group]
   set members 0
   foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL"} continue
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
         $group addInst $inst
@@ -71,8 +142,90 @@ foreach {name side bottom top patterns} $region_groups {
   puts [format "%s region on the %s, %.0f to %.0f um high: %d registers" $name $side [expr {$y1 / double($dbu)}] [expr {$y2 / double($dbu)}] $members]
 }
 
+# Drive the partition inputs from buffers at the center channel's ends
+# The channels have no rows, so a net into a partition can't be repeated on
+# its way, and one strong buffer at a channel's end drives each bus to its
+# pins. The west end feeds every input of u_harm0 and u_harm2 and the sample
+# and phase of all four partitions. The east end feeds the schedule and
+# configuration of u_harm1 and u_harm3, which would otherwise pass the
+# contributions of u_harm0 and u_harm2 where those turn into the middle
+# channel. Repair leaves these nets to the router, and repeats the feeds to
+# the buffers where rows are.
+set north_bottom {}
+set south_top {}
+foreach name $partition_instances {
+  set box [[$block findInst $name] getBBox]
+  if {[$box yMin] > [[$block getDieArea] yMax] / 2} { lappend north_bottom [$box yMin] } else { lappend south_top [$box yMax] }
+}
+set channel_y [expr {([tcl::mathfunc::min {*}$north_bottom] + [tcl::mathfunc::max {*}$south_top]) / 2}]
+set setback [expr {round($broadcast_buffer_setback * $dbu)}]
+set feed_ends [dict create \
+  west [list [expr {$partition_west - $setback}] $channel_y [$block findGroup broadcast_group]] \
+  east [list [expr {$partition_east + $setback}] $channel_y [$block findGroup landing_group]]]
+set broadcast_loads [dict create]
+foreach name $partition_instances {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq "" || [[$driver getMaster] isBlock] || [[$iterm getMTerm] getName] eq "clk"} continue
+    set end ""
+    foreach {partition patterns feed} $broadcast_feeds {
+      if {$partition ne $name} continue
+      foreach pattern $patterns {
+        if {$end eq "" && [string match $pattern [[$iterm getMTerm] getName]]} { set end $feed }
+      }
+    }
+    if {$end eq ""} {
+      error "no feed for $name/[[$iterm getMTerm] getName]"
+    }
+    dict lappend broadcast_loads [list [$net getName] $end] $iterm
+  }
+}
+set count 0
+set fed [dict create west 0 east 0]
+dict for {key loads} $broadcast_loads {
+  lassign $key net_name end
+  lassign [dict get $feed_ends $end] x y group
+  dict incr fed $end
+  set buffer [odb::dbInst_create $block [$db findMaster $broadcast_buffer] "broadcast_buffer_$count"]
+  set output [odb::dbNet_create $block "broadcast_net_$count"]
+  [$buffer findITerm A] connect [$block findNet $net_name]
+  [$buffer findITerm X] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $group addInst $buffer
+  set_dont_touch [$output getName]
+  incr count
+}
+global_connect
+puts "partition inputs: $count nets driven from $broadcast_buffer, by feed: $fed"
+
+# Leave the contributions to the router
+# Their buffers belong at the partitions' output pins, inside the partitions.
+set contribution_nets 0
+foreach name $partition_instances {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm isOutputSignal] && [string match "contrib_*" [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      set_dont_touch [[$iterm getNet] getName]
+      incr contribution_nets
+    }
+  }
+}
+puts "contribution nets left to the router: $contribution_nets"
+
 # Spread the cells, timing-driven
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# Stitch the chains by location
+source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # Buffer the ports and repair slew, capacitance and long wires
 estimate_parasitics -placement

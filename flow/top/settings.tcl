@@ -34,8 +34,8 @@ set partition_lib_pattern $::env(TOP_PARTITION_VIEWS)/blff_harmonic_%s.lib
 set corner ss_100C_1v60
 
 # Floorplan (doc/floorplan.rst, Top)
-set west_region 450.0
-set east_region 100.0
+set west_region 380.0
+set east_region 125.0
 set edge_strip 50.0
 set sram_channel 40.0
 set center_channel_rows 9
@@ -109,17 +109,55 @@ set dont_use_cells {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_s
 
 # Regions of the top's own registers, by instance name
 # Each: name, side, bottom and top as shares of the die height, patterns.
-# The register port sits beside the PLL. The accumulator sits between the
-# center channel, where the partitions take the phase, and the north SRAM
-# channel, along which the frequency SRAM sends its breakpoints. The
-# sequencer, input and distribution registers sit at the height of the center
-# channel, between the two SRAM channels, and the summer faces them on the east.
+# A register joins the first region that names it. The broadcast registers
+# (sample, phase, schedule and configuration) sit in the spare width west of
+# the partitions at the center channel's west end, and the summer's landing
+# registers of u_harm1 and u_harm3 in the spare width east of them at its
+# east end. The register port's table read registers sit beside the PLL, so
+# that no SRAM's read data crosses the partitions' channels. The accumulator
+# sits between the center channel and the north SRAM channel, along which
+# the frequency SRAM sends its breakpoints. The sequencer and input registers
+# sit at the height of the center channel, and the output registers face
+# them on the east.
 set region_groups {
-  registers west 0.62 1.00 {u_regs.* u_reg_reset*}
-  accumulator west 0.45 0.72 {u_accum.*}
-  core      west 0.35 0.65 {u_seq.* adc_*_q* smp_* u_core_reset*}
-  summer    east 0.40 0.60 {u_summer.*}
+  broadcast   west_spare 0.42 0.58 {smp_* u_accum.nco_phase* u_seq.sched_* u_seq.cfg_*}
+  landing     east_spare 0.42 0.58 {u_summer.landed_*}
+  table_read  west       0.62 1.00 {u_regs.g_landing*}
+  accumulator west       0.45 0.72 {u_accum.*}
+  core        west       0.35 0.65 {u_seq.* adc_*_q* u_core_reset*}
+  summer      east       0.40 0.60 {u_summer.*}
 }
+
+# Scan
+# Chains by clock domain, at ports 16 to 19: three chains of clk_core flops,
+# split west to east, and one of clk_reg flops.
+set scan_enable_port scan_en
+set scan_chains 4
+set scan_chains_by_domain {core 3 reg 1}
+set scan_clock_muxes {core u_core_clock_mux* reg u_reg_clock_mux*}
+set scan_first_port 16
+set scan_in_pattern {scan_in[%d]}
+set scan_out_pattern {scan_out[%d]}
+set scan_out_buffer sky130_fd_sc_hd__buf_2
+set sync_first_stage_patterns {*sync*.stage1*}
+set scan_band_height 10.88
+
+# Landing registers of the west partitions, in the SRAM channels at the middle channel
+set landing_partitions {u_harm0 north u_harm2 south}
+set landing_width 120.0
+
+# Partition inputs, fed by buffers at the center channel's west or east end
+# Each: partition, pin patterns, end. The first match counts.
+set broadcast_feeds {
+  u_harm0 * west
+  u_harm2 * west
+  u_harm1 {smp_* nco_phase*} west
+  u_harm3 {smp_* nco_phase*} west
+  u_harm1 * east
+  u_harm3 * east
+}
+set broadcast_buffer sky130_fd_sc_hd__buf_16
+set broadcast_buffer_setback 15.0
 
 # Repair
 set max_utilization 70
@@ -128,6 +166,11 @@ set tie_cell sky130_fd_sc_hd__conb_1
 set tie_high_pin HI
 set tie_low_pin LO
 
-# Congestion estimate, by areas of 100 um
-set route_adjustment 0.3
+# Global route
+# The capacity held back on each layer keeps room for pin access and for the
+# clock tree still to come. The top's rows are about a tenth full and its
+# channels and edge strips carry no cells, so a tenth is held back on met1 to
+# met4. Met5 carries no pins and no cells, and its straps are blocked
+# already, so it is given whole.
+set route_adjustments {met1 0.1 met2 0.1 met3 0.1 met4 0.1 met5 0.0}
 set congestion_bin 100
