@@ -17,6 +17,7 @@ set min_sram_gap 60.0
 set min_edge_strip 50.0
 set halo_target 20.0
 set halo_layers {met1 met2 met3 met4}
+set scan_enable_fanout 32
 set port_sides {
   north {pll_ref_clk core_rst_n reg_clk reg_rst_n reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata*}
   west  {adc_data* adc_valid adc_cycle_start clk_out_west}
@@ -246,6 +247,167 @@ foreach {net_name sides} [list $power_net {west east} $ground_net {west east} $p
   }
   verdict "supply pins $net_name" [expr {$count > 0 && $bad == 0}] "$count met5 pins on $sides, $bad misplaced"
 }
+
+# Check the top's scan chains
+# Each chain runs from its scan input through buffers and scan flops to its
+# scan output. The clock of each flop is traced back through buffers and
+# clock gates to one of the two clock muxes.
+proc driven_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  return $loads
+}
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  return "NULL"
+}
+proc is_repeater {inst} {
+  regexp {__(buf|clkbuf|bufbuf|dlygate|dlymetal|inv|clkinv|bufinv)[a-z0-9]*_[0-9]+$} [[$inst getMaster] getName]
+}
+proc is_inverter {inst} {
+  regexp {__(inv|clkinv|bufinv)_[0-9]+$} [[$inst getMaster] getName]
+}
+proc clock_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 24 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "none" }
+    foreach {domain pattern} $::scan_clock_muxes {
+      if {[string match $pattern [$driver getName]]} { return $domain }
+    }
+    set next "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK A}} { set next [$iterm getNet] }
+    }
+    set net $next
+  }
+  return "none"
+}
+set plain_flops 0
+set scan_flops {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {__df[a-z]+_[0-9]+$} $master]} { incr plain_flops }
+  if {[$inst findITerm SCD] ne "NULL" && [$inst findITerm SCE] ne "NULL"} { lappend scan_flops $inst }
+}
+verdict "scan flops" [expr {$plain_flops == 0 && [llength $scan_flops] > 0}] \
+  "[llength $scan_flops] scan flops, $plain_flops flops without scan"
+set in_chain [dict create]
+set chain_domains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set port [expr {$scan_first_port + $chain}]
+  set in_name [format $scan_in_pattern $port]
+  set out_name [format $scan_out_pattern $port]
+  set bterm [$block findBTerm $in_name]
+  set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  set flops {}
+  set ended ""
+  set broken ""
+  set odd_links 0
+  for {set step 0} {$step < 100000 && $net ne "NULL"} {incr step} {
+    # Search the repeaters behind the net for the next scan data pin or the scan output
+    set next ""
+    set next_inversions 0
+    set search [list [list $net 0]]
+    while {[llength $search] && $next eq "" && $ended eq ""} {
+      lassign [lindex $search 0] branch inversions
+      set search [lrange $search 1 end]
+      foreach bterm [$branch getBTerms] {
+        if {[$bterm getName] eq $out_name} {
+          set ended $out_name
+          set next_inversions $inversions
+        }
+      }
+      foreach iterm [driven_loads $branch] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SCD" && $next eq ""} {
+          set next $inst
+          set next_inversions $inversions
+        } elseif {[is_repeater $inst]} {
+          lappend search [list [output_net $inst] [expr {$inversions + [is_inverter $inst]}]]
+        }
+      }
+    }
+    if {$next_inversions % 2} { incr odd_links }
+    if {$ended ne ""} break
+    if {$next eq ""} {
+      set broken [$net getName]
+      break
+    }
+    lappend flops $next
+    set net [[$next findITerm Q] getNet]
+  }
+  set domains [lsort -unique [lmap inst $flops {clock_domain $inst}]]
+  lappend chain_domains $domains
+  foreach inst $flops {
+    dict incr in_chain [$inst getName]
+  }
+  set last [lindex $flops end]
+  set last_first_stage 0
+  if {$last ne ""} {
+    foreach pattern $sync_first_stage_patterns {
+      if {[string match $pattern [$last getName]]} { set last_first_stage 1 }
+    }
+  }
+  set ok [expr {$ended eq $out_name && [llength $flops] > 0 && [llength $domains] == 1 && $domains ne "none" && !$last_first_stage && $odd_links == 0}]
+  verdict "scan chain $in_name" $ok [format "%d flops of %s to %s%s%s%s" [llength $flops] [join $domains ,] \
+    [expr {$ended eq "" ? "nowhere" : $ended}] [expr {$broken ne "" ? ", broken at $broken" : ""}] \
+    [expr {$last_first_stage ? ", ends on a synchronizer's first stage" : ""}] \
+    [expr {$odd_links ? ", $odd_links links inverted" : ""}]]
+}
+set missing 0
+set repeated 0
+foreach inst $scan_flops {
+  if {![dict exists $in_chain [$inst getName]]} {
+    incr missing
+  } elseif {[dict get $in_chain [$inst getName]] > 1} {
+    incr repeated
+  }
+}
+verdict "scan chain cover" [expr {$missing == 0 && $repeated == 0}] \
+  "[dict size $in_chain] flops in chains, $missing left out, $repeated in more than one"
+set reg_chains 0
+foreach domains $chain_domains {
+  if {$domains eq "reg"} { incr reg_chains }
+}
+verdict "scan chain domains" [expr {$reg_chains == 1}] "$reg_chains chain of clk_reg flops alone, domains [join $chain_domains { }]"
+
+# Check the scan enable's buffer tree
+# Every scan enable pin is reached from the port through buffers, and no net
+# of the tree drives more loads than the limit.
+set enable_pins 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCE] ne "NULL" && [[$inst findITerm SCE] getNet] ne "NULL"} { incr enable_pins }
+}
+set reached 0
+set tree_buffers 0
+set widest 0
+set work [list [[$block findBTerm $scan_enable_port] getNet]]
+set port_loads [llength [driven_loads [lindex $work 0]]]
+while {[llength $work]} {
+  set net [lindex $work 0]
+  set work [lrange $work 1 end]
+  set loads [driven_loads $net]
+  set widest [expr {max($widest, [llength $loads])}]
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SCE"} {
+      incr reached
+    } elseif {[is_repeater $inst]} {
+      incr tree_buffers
+      lappend work [output_net $inst]
+    }
+  }
+}
+verdict "scan enable tree" [expr {$reached == $enable_pins && $port_loads == 1 && $widest <= $scan_enable_fanout && $tree_buffers > 0}] \
+  "$reached of $enable_pins enable pins through $tree_buffers buffers, at most $widest loads a net (limit $scan_enable_fanout), $port_loads at the port"
 
 puts "layout check: $passed passed, $failed failed"
 if {$failed > 0} {
