@@ -219,8 +219,9 @@ Top
 The top ``blff_top`` places the four partitions as a 2x2 block in the middle
 of the die, the five SRAMs in a north row of three and a south row of two,
 and the PLL in the north-west corner. Its own logic lives in a west region
-(register port, accumulator, sequencer, input and distribution registers)
-and an east region (summer and output registers). The floorplan is built by
+(register port, accumulator, sequencer, input registers), in the spare width
+on either side of the partitions (broadcast and landing registers) and in an
+east region (summer and output registers). The floorplan is built by
 ``flow/top/floorplan.tcl`` from the settings in ``flow/top/settings.tcl``,
 and you can rebuild it with ``make top-floorplan``. The script reads the
 sizes of the macros from their abstracts, so the die follows the partition
@@ -229,20 +230,26 @@ corner.
 
 .. figure:: images/blff_top_placed.png
 
-   The placed top of run ``top_plain_channels``, drawn by ``make top-image``
+   The placed top of run ``top_channel_feeds``, drawn by ``make top-image``
    (``flow/top/image.tcl``). The PLL and its halo are at the top left, the
    grey dots are the top's own cells.
 
 Size
 ~~~~
 
-The columns, west to east, are the west region, the two partitions with a
-plain channel between them, and the east region. The rows, south to north,
-are an edge strip, the south SRAM row, an SRAM channel, ``u_harm2`` and
-``u_harm3``, the center channel, ``u_harm0`` and ``u_harm1``, an SRAM
-channel, the north SRAM row and an edge strip. Each SRAM row is then moved
-outwards until its top edges lie 0.8 um above a multiple of 6.9 um, where the
-router reaches the SRAM pins, and the partitions are put on the row grid.
+The north SRAM row is the widest thing on the die. Three SRAMs of
+683.10 um with 60 um between them span 2,169.30 um, while two partitions and
+the middle channel span 1,805.96 um. The columns, west to east, are therefore
+the west region, the north SRAM row with the partitions centred under it,
+and the east region. The partitions leave about 182 um of spare width on
+each side under the SRAM rows.
+
+The rows, south to north, are an edge strip, the south SRAM row, an SRAM
+channel, ``u_harm2`` and ``u_harm3``, the center channel, ``u_harm0`` and
+``u_harm1``, an SRAM channel, the north SRAM row and an edge strip. Each SRAM
+row is moved outwards until its top edges lie 0.8 um above a multiple of
+6.9 um, where the router reaches the SRAM pins, and the partitions are put
+on the row grid.
 
 .. list-table::
    :header-rows: 1
@@ -252,7 +259,7 @@ router reaches the SRAM pins, and the partitions are put on the row grid.
      - Value
    * - Partition (its abstract)
      -
-     - 1,169.32 x 225.76
+     - 890.56 x 304.64
    * - SRAM, PLL
      -
      - 683.10 x 416.54, 180 x 140
@@ -261,42 +268,47 @@ router reaches the SRAM pins, and the partitions are put on the row grid.
      - 10.12, 10.88
    * - West region
      - PLL with its halo, register port, accumulator, sequencer
-     - 450.34
+     - 379.76
+   * - North SRAM row
+     - three SRAMs, 60 um gaps
+     - 2,169.30
+   * - Spare width beside the partitions
+     - half the SRAM row less two partitions and the middle channel
+     - 181.90 west, 181.44 east
    * - Middle channel
      - 54 sites, at most 25 um
      - 24.84
    * - East region
-     - summer and output registers
-     - 100.28
+     - output registers
+     - 125.84
    * - Edge strip
      - at least 50 um, for the port-0 buses
-     - 53.46 south, 51.64 north
+     - 53.46 south, 50.70 north
    * - SRAM channel
      - at least 40 um, for the breakpoint buses
-     - 41.36 south, 45.90 north
+     - 41.36 south, 46.84 north
    * - Center channel
      - 9 row heights, at most 25 um
      - 24.48
    * - Die
      - sum of the columns and of the rows
-     - 2,914.10 x 1,501.44 (1.94:1)
+     - 2,674.90 x 1,659.20 (1.61:1)
    * - Utilization
      - own cells, taps, SRAMs and PLL over the core less the partitions
-     - 47.3% (1,524,974 um2 over 3,226,044 um2)
+     - 46.7% (1,522,602 um2 over 3,261,646 um2)
 
-The figures are those of the run ``top_plain_channels`` in ``runs/``. The
-SRAMs and the PLL make up 1,447,900 um2 of the 1,524,974 um2, so the top's
-utilization hardly moves with its own cell count.
-
-The outline misses the specification's 1.6:1. The die's width is fixed by
-two partitions side by side (2,363 um) plus the west and east regions, and
-its height by the two SRAM rows, the channels and two partitions, which came
-out about half as tall as planned. Even with the west region cut to the PLL
-and its halo the die stays above 1.79:1. A partition of the same area in
-another shape brings the outline back: at 1,000 x 264 um the same script
-gives a die of 2,575.54 x 1,577.60 um (1.63:1) at 52.2%, with the gain SRAMs
-overhanging their partitions by 72 um into the west and east regions. That
-shape is the partition's to choose.
+The height is fixed by the rows: 53.46 + 416.54 + 41.36 + 304.64 + 24.48 +
+304.64 + 46.84 + 416.54 + 50.70 = 1,659.20 um. At 1.6:1 that asks for a die
+of about 2,655 um, which leaves about 465 um for the west and east regions
+beside the SRAM row. The top's own area is almost all SRAM and PLL
+(1,447,900 um2 of the 1,522,602 um2), so its utilization hardly moves with
+its own cell count. At 46% it needs about 3.31 mm2 of core less the
+partitions, and the regions were set at 380 um and 125 um, which gives
+3.26 mm2 and 46.7%. The PLL and its halo reach 210 um from the die's west
+edge, which leaves 170 um of width beside the halo for the register port's
+pins and the port-0 buses on their way to the north edge strip. Scan flops,
+buffers and repair then add about 72,000 um2, so the placed top stands at
+48.9%.
 
 Macros
 ~~~~~~
@@ -310,25 +322,25 @@ Macros
      - Why
    * - ``u_harm0``, ``u_harm1``
      - N
-     - 450.34 761.60, 1,644.50 761.60
+     - 561.66 840.48, 1,477.06 840.48
      - interface edge (south) faces the center channel
    * - ``u_harm2``, ``u_harm3``
      - FS
-     - 450.34 511.36, 1,644.50 511.36
+     - 561.66 511.36, 1,477.06 511.36
      - interface edge faces the center channel
    * - ``u_sram_gain0``, ``u_sram_freq``, ``u_sram_gain1``
      - FS
-     - 547.20, 1,290.30 and 2,033.40 at 1,033.26
+     - 379.76, 1,122.86 and 1,865.96 at 1,191.96
      - port 1 faces the partitions, ``u_sram_freq`` across the join of
        ``u_harm0`` and ``u_harm1``, 60 um between SRAMs
    * - ``u_sram_gain2``, ``u_sram_gain3``
      - N
-     - 547.20 and 2,033.40 at 53.46
+     - 379.76 and 1,865.96 at 53.46
      - port 1 faces the partitions, under ``u_sram_gain0`` and
        ``u_sram_gain1``
    * - ``u_pll``
      - N
-     - 10.20 1,349.80
+     - 10.20 1,506.20
      - north-west corner, origin on the met5 pitch of 3.4 um
 
 Each SRAM's port 0 faces the die edge, where the edge strip carries the
@@ -356,13 +368,13 @@ Pins
      - Stretch
    * - ``pll_ref_clk``, ``core_rst_n``, ``reg_clk``, ``reg_rst_n``
      - north
-     - first 6% of the west region east of the PLL halo
+     - first 6% between the PLL halo and the north SRAM row
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_ack``
      - north
      - next 24%
    * - ``reg_wdata``, ``reg_rdata``
      - north
-     - the rest, up to the partitions
+     - the rest, up to the north SRAM row
    * - ``adc_data``, ``adc_valid``, ``adc_cycle_start``, ``clk_out_west``
      - west
      - 44% to 56% of the height, beside the center channel
@@ -371,7 +383,7 @@ Pins
      - 44% to 56% of the height
    * - ``test_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - south
-     - the west region
+     - the west region, up to the south SRAM row
    * - ``VDD``, ``VSS``
      - west and east
      - met5, at both ends of every met5 strap
@@ -393,16 +405,69 @@ as met5 pins, 10 um long, at both ends of each strap, so the drop analysis
 feeds the grid there. The SRAMs join the met5 straps through a macro grid on
 their met4 rings (``vccd1``, ``vssd1``), and the partitions through a macro
 grid on their met4 straps. While the grid is built, met5 is kept off the PLL
-and its halo, so the core grid stays off the PLL. ``VDD_PLL`` and
+and its halo, so the core grid stays off the PLL, and met4 is kept out of
+the center and middle channels, which have no rows to feed. ``VDD_PLL`` and
 ``VSS_PLL`` run as 20 um wide met5 straps from the PLL's supply pins straight
 up to their pins on the north edge.
+
+Channels and strips
+~~~~~~~~~~~~~~~~~~~
+
+The center and middle channels between the partitions, and the edge strips
+over the SRAM rows, are plain: they have no rows, so they hold no cells and
+no rails, and carry only wires. With rows in the edge strips, the register
+port's logic moved into the north strip and took the tracks of its own
+port-0 buses (run ``top_outline``).
+
+Met1 to met4 are blocked over the partitions, and met5 runs only west to
+east, so every net to a partition's interface pins enters the center channel
+at one of its ends or through the middle channel. The interface pins of the
+partitions lie in three groups along each interface edge: the sample and
+phase at 86 to 128 um of the partition's width, the schedule and
+configuration at 381 to 418 um, and the contribution at 738 to 755 um. The
+center channel holds 72 met1, 36 met3 and 7 met5 tracks, about 115 in all,
+and its busiest stretch lies between the contribution pins of ``u_harm0``
+and ``u_harm2`` and the middle channel. The channels' buses are therefore
+fed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buses
+     - Driven from
+     - Path
+   * - every input of ``u_harm0`` and ``u_harm2``, and the sample and phase
+       of all four partitions
+     - one ``buf_16`` per net at the center channel's west end
+     - along the center channel from the west
+   * - schedule and configuration of ``u_harm1`` and ``u_harm3``
+     - one ``buf_16`` per net at the center channel's east end
+     - along the center channel from the east
+   * - contributions of ``u_harm0`` and ``u_harm2``
+     - the partitions' pins
+     - up and down the middle channel to their landing registers in the SRAM
+       channels
+   * - contributions of ``u_harm1`` and ``u_harm3``
+     - the partitions' pins
+     - along the center channel to their landing registers at its east end
+
+A channel can't take a repeater, so the buffers at its ends drive the whole
+net, and repair leaves these nets alone. The feeds to the buffers at the east
+end are repeated where rows are. Across the busiest stretch this leaves the
+47 nets of the sample and phase, the 38 contributions of ``u_harm0`` and
+``u_harm2`` and about ten scan and reset nets of ``u_harm1`` and ``u_harm3``,
+which is close to the channel's capacity. A partition's data output drives at
+most 0.081 pF, so the contributions of the west partitions land within about
+450 um of their pins.
 
 Placement
 ~~~~~~~~~
 
-The top's registers are held in three regions, by instance name. Synthesis
-keeps a unit's name only on its registers, and the logic between them
-follows by wire length.
+The top's registers are held in regions, by instance name. Synthesis keeps a
+unit's name only on its registers, and the logic between them follows by
+wire length. A region takes its sites from every cell that is not its
+member, so regions on one side are kept apart and the spare width beside the
+partitions is a side of its own.
 
 .. list-table::
    :header-rows: 1
@@ -410,41 +475,80 @@ follows by wire length.
    * - Region
      - Box
      - Registers
-   * - register port
+   * - broadcast
+     - west spare width, 42% to 58% of the height
+     - ``smp_*``, ``u_accum.nco_phase``, ``u_seq.sched_*``, ``u_seq.cfg_*``
+       and the buffers at the center channel's west end
+   * - landing
+     - east spare width, 42% to 58% of the height
+     - landing registers of ``u_harm1`` and ``u_harm3`` and the buffers at
+       the center channel's east end
+   * - ``u_harm0`` and ``u_harm2`` landing
+     - 120 um of the north and south SRAM channels, centred on the middle
+       channel
+     - landing registers of ``u_harm0`` and ``u_harm2``
+   * - table read
      - west region, 62% to 100% of the height
-     - ``u_regs``, the register reset synchronizer
+     - the register port's landing registers for the SRAMs' port 0
    * - accumulator
-     - west region, 45% to 72% of the height, between the center channel and
-       the north SRAM channel
+     - west region, 45% to 72% of the height
      - ``u_accum``
    * - core
      - west region, 35% to 65% of the height
-     - ``u_seq``, input and distribution registers, core reset synchronizer
+     - ``u_seq``, input registers, core reset synchronizer
    * - summer
      - east region, 40% to 60% of the height
-     - ``u_summer``
+     - the rest of ``u_summer``
 
 The accumulator sits between the center channel, where the partitions take
 the phase, and the north SRAM channel, along which ``u_sram_freq`` sends its
-breakpoints west. Lower down, the breakpoints went down the middle channel
-and crowded it.
+breakpoints west. Without a region for them, the register port's table read
+registers went wherever rows were free, among them the gap between the south
+SRAMs, and the read data of the north SRAMs crossed the middle channel. The
+register port's other logic has no region, because a region for all of
+``u_regs`` pushed its logic out of the west region and overflowed the global
+route by 16,499 tracks.
 
-Without the regions the placer strung the accumulator's registers along the
-partitions' west edge, up to 1,850 um apart, and its worst path missed by
-2.68 ns (run ``top_first_placement``). The placer aims at a density of 40%,
-which spreads the register port and the accumulator enough for the routes
-that leave them.
+The placer aims at a density of 40%. Soft blockages cover the gaps between
+the north SRAMs and both SRAM channels, but for the landing regions, so the
+global placer leaves them to buffers and repair.
 
-The center and middle channels between the partitions are plain: they have
-no rows, so they hold no cells and no rails, and carry only wires. Every net
-to a partition's interface pins has to enter the center channel at one of
-its ends or through the middle channel, since met1 to met4 are blocked over
-the partitions and met5 runs only west to east. With rows there, repair
-filled the channel with buffers and a trial global route overflowed by 29,537
-tracks, most of them at the channel's west end. Plain channels brought that
-to 4,474 (run ``top_plain_channels``). Soft blockages cover the gaps between
-the north SRAMs and both SRAM channels, so the global placer leaves them to
-buffers and repair.
+Scan
+~~~~
+
+The top has four chains of its own on ``scan_in[19:16]`` and
+``scan_out[19:16]``. Synthesis uses plain flops only. Before placement every
+flop is swapped for its mux-D scan twin with ``scan_en`` on its scan enable.
+After the first global placement each flop's clock is traced back through
+clock gates and buffers to its clock mux. The ``clk_core`` flops are split
+west to east into three strips of equal count, for chains 16 to 18, and the
+``clk_reg`` flops make chain 19. Each chain runs up the west half of its
+strip and down the east half, snaking within bands of four rows. The second
+stage of every synchronizer follows its first stage in the same chain, so
+no chain ends on a first stage. Each chain's last flop drives its
+``scan_out`` through a buffer of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Domain
+   * - 16
+     - 345
+     - ``clk_core``, west
+   * - 17
+     - 346
+     - ``clk_core``, middle
+   * - 18
+     - 345
+     - ``clk_core``, east (with the summer)
+   * - 19
+     - 99
+     - ``clk_reg``
+
+Repair builds a tree on ``scan_en``, of 146 buffers with at most 27 loads a
+net in run ``top_channel_feeds``.
 
 Checks
 ~~~~~~
@@ -458,6 +562,16 @@ least 60 um, the frequency SRAM spans the join of ``u_harm0`` and ``u_harm1``,
 the center and middle channels have no rows, the PLL sits in the north-west
 corner with no cell, row or met1 to met4 shape in its halo and with its
 blockages, every signal pin lies on its edge and every supply pin on met5 at
-its edge, and the flow's layers are met1 to met5. It fails now on the outline.
-``make top-congestion`` routes the placed top globally and sums the overflow
-by area of 100 um in ``build/top/reports/congestion.txt``.
+its edge, and the flow's layers are met1 to met5. For scan it fails unless
+every top flop is a scan flop in exactly one of the four chains, each chain
+runs from its ``scan_in`` to its ``scan_out`` through flops of one clock
+domain without an odd count of inverters between two flops, exactly one
+chain holds the ``clk_reg`` flops, no chain ends on a synchronizer's first
+stage, and ``scan_en`` reaches every scan enable pin through buffers, with
+at most 32 loads on any net of the tree. The utilization is taken on the
+placed top, with repair's buffers, so it is stricter than the
+specification's figure at the floorplan.
+
+``make top-congestion`` routes the placed top globally, with a tenth of the
+capacity of met1 to met4 held back, and sums the overflow by area of 100 um
+in ``build/top/reports/congestion.txt``.
