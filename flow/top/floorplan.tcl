@@ -80,7 +80,7 @@ set sram_row_width [expr {3 * $sram_width + 2 * $sram_gap}]
 set partition_row_width [expr {2 * $partition_width + $center_channel_x}]
 set span_width [expr {max($sram_row_width, $partition_row_width)}]
 set span_x [expr {$margin_x + [snap_up [expr {$west_region - $margin_x}] $site_width]}]
-set west_partition_x [expr {$margin_x + [snap_down [expr {$span_x + ($span_width - $partition_row_width) / 2 - $margin_x}] $site_width]}]
+set west_partition_x [expr {$margin_x + [snap_down [expr {$span_x + ($span_width - $partition_row_width) * $partition_west_share - $margin_x}] $site_width]}]
 set east_partition_x [expr {$west_partition_x + $partition_width + $center_channel_x}]
 set core_sites [expr {int(ceil(($span_x + $span_width + $east_region - 2 * $margin_x) / $site_width - 1e-9))}]
 set die_width [expr {$core_sites * $site_width + 2 * $margin_x}]
@@ -100,14 +100,18 @@ place_macro -macro_name [lindex $partition_instances 2] -location [list $west_pa
 place_macro -macro_name [lindex $partition_instances 3] -location [list $east_partition_x $south_partition_y] -orientation MX -exact
 
 # Place the SRAMs, port 1 facing the partitions
-# The frequency SRAM sits across the join of u_harm0 and u_harm1, with a gap
-# between neighbours for their side pins.
+# The SRAM row is centred in the span, with a gap between neighbours for
+# their side pins, and the frequency SRAM lies across the join of u_harm0
+# and u_harm1.
 set join_x [expr {$west_partition_x + $partition_width + $center_channel_x / 2}]
-set middle_x [expr {$margin_x + [snap_down [expr {$join_x - $sram_width / 2 - $margin_x}] $site_width]}]
+set sram_row_x [expr {$margin_x + [snap_down [expr {$span_x + ($span_width - $sram_row_width) / 2 - $margin_x}] $site_width]}]
 set sram_x [list \
-  [expr {$middle_x - $sram_gap - $sram_width}] \
-  $middle_x \
-  [expr {$middle_x + $sram_width + $sram_gap}]]
+  $sram_row_x \
+  [expr {$sram_row_x + $sram_width + $sram_gap}] \
+  [expr {$sram_row_x + 2 * ($sram_width + $sram_gap)}]]
+if {[lindex $sram_x 1] >= $join_x || [lindex $sram_x 1] + $sram_width <= $join_x} {
+  error "the frequency SRAM does not lie across the join of the partitions"
+}
 foreach {row names} $sram_rows {
   set y [expr {$row eq "north" ? $north_sram_y : $south_sram_y}]
   set orientation [expr {$row eq "north" ? "MX" : "R0"}]

@@ -58,10 +58,19 @@ foreach inst $flops {
     if {[string match $pattern $name]} { set first 1 }
   }
   if {!$first} continue
+  # Placement may have put a buffer between the two stages
   set follower ""
-  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "D" && [$iterm getInst] in $flops} {
-      set follower [$iterm getInst]
+  set search [list [[$inst findITerm Q] getNet]]
+  while {[llength $search] && $follower eq ""} {
+    set net [lindex $search 0]
+    set search [lrange $search 1 end]
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "D" && $load in $flops} {
+        set follower $load
+      } elseif {[$iterm isInputSignal] && [regexp {__(buf|clkbuf|inv|clkinv)_[0-9]+$} [[$load getMaster] getName]]} {
+        lappend search [[$load findITerm [expr {[$load findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
+      }
     }
   }
   if {$follower eq ""} {

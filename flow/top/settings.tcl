@@ -36,6 +36,7 @@ set corner ss_100C_1v60
 # Floorplan (doc/floorplan.rst, Top)
 set west_region 380.0
 set east_region 125.0
+set partition_west_share 0.5
 set edge_strip 50.0
 set sram_channel 40.0
 set center_channel_rows 9
@@ -122,7 +123,7 @@ set dont_use_cells {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_s
 set region_groups {
   broadcast   west_spare 0.42 0.58 {smp_* u_accum.nco_phase* u_seq.sched_* u_seq.cfg_*}
   landing     east_spare 0.42 0.58 {u_summer.landed_*}
-  table_read  west       0.62 1.00 {u_regs.g_landing*}
+  table_read  west       0.78 1.00 {u_regs.g_landing*}
   accumulator west       0.45 0.72 {u_accum.*}
   core        west       0.35 0.65 {u_seq.* adc_*_q* u_core_reset*}
   summer      east       0.40 0.60 {u_summer.*}
