@@ -33,7 +33,10 @@ $(TOP_SRAM_LIB): $(SRAM_LIB)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
 
 # Synthesis, partitions, SRAMs and PLL as black boxes
-$(TB)/synth/$(TOP).v: $(call hash,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(TOP_SRAM_LIB) $(PLL_VIEWS) $(PARTITION_VIEWS))
+# The partition's views come first by name: make can't reach a view through
+# its content stamp, because both the stamp and the view's own inputs would
+# need the stamp rule in one chain.
+$(TB)/synth/$(TOP).v: $(PARTITION_VIEWS) $(call hash,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(TOP_SRAM_LIB) $(PLL_VIEWS) $(PARTITION_VIEWS))
 	mkdir -p $(TB)/synth
 	$(call synthesize,$(TOP),$(TOP_RTL),$(TOP_SDC),$(TB)/synth,,$(TOP_SRAM_LIB) views/pll/blff_pll_ss_100C_1v60.lib $(TOP_PARTITION_VIEWS)/blff_harmonic_ss_100C_1v60.lib)
 
