@@ -17,7 +17,7 @@ set min_sram_gap 60.0
 set min_edge_strip 50.0
 set halo_target 20.0
 set halo_layers {met1 met2 met3 met4}
-set scan_enable_fanout 32
+set scan_enable_fanout 48
 set port_sides {
   north {pll_ref_clk core_rst_n reg_clk reg_rst_n reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata*}
   west  {adc_data* adc_valid adc_cycle_start clk_out_west}
