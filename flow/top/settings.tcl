@@ -36,6 +36,8 @@ set corner ss_100C_1v60
 # Floorplan (doc/floorplan.rst, Top)
 set west_region 380.0
 set east_region 125.0
+# Share of the SRAM row's spare width that lies west of the partitions.
+# Shifted west (0.17), the SRAM channels crowded at their west ends.
 set partition_west_share 0.5
 set edge_strip 50.0
 set sram_channel 40.0
