@@ -268,19 +268,19 @@ on the row grid.
      - 10.12, 10.88
    * - West region
      - PLL with its halo, register port, accumulator, sequencer
-     - 379.76
+     - 380.42
    * - North SRAM row
      - three SRAMs, 60 um gaps
      - 2,169.30
    * - Spare width beside the partitions
      - half the SRAM row less two partitions and the middle channel
-     - 181.90 west, 181.44 east
+     - 181.24 west, 182.10 east
    * - Middle channel
      - 54 sites, at most 25 um
      - 24.84
    * - East region
      - output registers
-     - 125.84
+     - 125.18
    * - Edge strip
      - at least 50 um, for the port-0 buses
      - 53.46 south, 50.70 north
@@ -330,12 +330,12 @@ Macros
      - interface edge faces the center channel
    * - ``u_sram_gain0``, ``u_sram_freq``, ``u_sram_gain1``
      - FS
-     - 379.76, 1,122.86 and 1,865.96 at 1,191.96
+     - 380.42, 1,123.52 and 1,866.62 at 1,191.96
      - port 1 faces the partitions, ``u_sram_freq`` across the join of
        ``u_harm0`` and ``u_harm1``, 60 um between SRAMs
    * - ``u_sram_gain2``, ``u_sram_gain3``
      - N
-     - 379.76 and 1,865.96 at 53.46
+     - 380.42 and 1,866.62 at 53.46
      - port 1 faces the partitions, under ``u_sram_gain0`` and
        ``u_sram_gain1``
    * - ``u_pll``
@@ -425,10 +425,11 @@ at one of its ends or through the middle channel. The interface pins of the
 partitions lie in three groups along each interface edge: the sample and
 phase at 86 to 128 um of the partition's width, the schedule and
 configuration at 381 to 418 um, and the contribution at 738 to 755 um. The
-center channel holds 72 met1, 36 met3 and 7 met5 tracks, about 115 in all,
-and its busiest stretch lies between the contribution pins of ``u_harm0``
-and ``u_harm2`` and the middle channel. The channels' buses are therefore
-fed as follows.
+center channel holds 72 met1, 36 met3 and 7 met5 tracks, about 115 in all.
+Its busiest parts are its west end, where every bus into the west
+partitions enters, and the stretch between the contribution pins of
+``u_harm0`` and ``u_harm2`` and the middle channel. The channels' buses are
+therefore fed as follows.
 
 .. list-table::
    :header-rows: 1
@@ -488,7 +489,7 @@ partitions is a side of its own.
        channel
      - landing registers of ``u_harm0`` and ``u_harm2``
    * - table read
-     - west region, 62% to 100% of the height
+     - west region, 78% to 100% of the height
      - the register port's landing registers for the SRAMs' port 0
    * - accumulator
      - west region, 45% to 72% of the height
@@ -504,7 +505,9 @@ The accumulator sits between the center channel, where the partitions take
 the phase, and the north SRAM channel, along which ``u_sram_freq`` sends its
 breakpoints west. Without a region for them, the register port's table read
 registers went wherever rows were free, among them the gap between the south
-SRAMs, and the read data of the north SRAMs crossed the middle channel. The
+SRAMs, and the read data of the north SRAMs crossed the middle channel. Held
+at 62% to 100% of the height, they still drew that data through the north
+SRAM channel, and at 78% to 100% it runs along the north edge strip. The
 register port's other logic has no region, because a region for all of
 ``u_regs`` pushed its logic out of the west region and overflowed the global
 route by 16,499 tracks.
@@ -535,20 +538,22 @@ no chain ends on a first stage. Each chain's last flop drives its
      - Flops
      - Domain
    * - 16
-     - 345
+     - 347
      - ``clk_core``, west
    * - 17
-     - 346
+     - 345
      - ``clk_core``, middle
    * - 18
-     - 345
+     - 344
      - ``clk_core``, east (with the summer)
    * - 19
      - 99
      - ``clk_reg``
 
-Repair builds a tree on ``scan_en``, of 146 buffers with at most 27 loads a
-net in run ``top_channel_feeds``.
+Repair builds a tree on ``scan_en``, of 157 buffers with at most 29 loads a
+net in run ``top_channel_feeds``. Placement may put a buffer between the two
+stages of a synchronizer, so the stitching finds the second stage through
+buffers.
 
 Checks
 ~~~~~~
@@ -568,10 +573,15 @@ runs from its ``scan_in`` to its ``scan_out`` through flops of one clock
 domain without an odd count of inverters between two flops, exactly one
 chain holds the ``clk_reg`` flops, no chain ends on a synchronizer's first
 stage, and ``scan_en`` reaches every scan enable pin through buffers, with
-at most 32 loads on any net of the tree. The utilization is taken on the
+at most 48 loads on any net of the tree. That bound only tells a tree from a
+single net to the 1,148 enable pins, and the slew on the tree is left to
+sign-off's electrical check. The utilization is taken on the
 placed top, with repair's buffers, so it is stricter than the
 specification's figure at the floorplan.
 
 ``make top-congestion`` routes the placed top globally, with a tenth of the
 capacity of met1 to met4 held back, and sums the overflow by area of 100 um
-in ``build/top/reports/congestion.txt``.
+in ``build/top/reports/congestion.txt``. In run ``top_channel_feeds`` it
+still overflows by 511 tracks, nearly all in the center channel's west part,
+which carries 47 nets of the sample and phase, 46 of the schedule and
+configuration and 15 scan nets, about 109 against about 104 tracks.

@@ -6,4 +6,4 @@ cell_count,blff_harmonic,synthesis,-1.600,-83.691,not timed,not routed,not route
 harmonic_routed_first,blff_harmonic,GDS and sign-off,0.886,0.000,0.135,4,1,143450,harmonic_routed.rst
 harmonic_routed,blff_harmonic,GDS and sign-off,0.815,0.000,0.137,5,0,143685,harmonic_routed.rst
 top_outline,blff_top,global route,1.378,0.000,0.362,23824,not routed,131770,top_outline.rst
-top_channel_feeds,blff_top,global route,0.955,0.000,0.593,1377,not routed,147373,top_channel_feeds.rst
+top_channel_feeds,blff_top,global route,0.680,0.000,0.344,511,not routed,142472,top_channel_feeds.rst

@@ -2,10 +2,11 @@ Channel feeds and scan chains at the top
 ========================================
 
 This run fed the partitions' buses from the center channel's ends, landed
-the contributions of the west partitions at the middle channel, lowered the
-capacity held back in the global route, and stitched the top's own four scan
-chains. It took the top's global route from 23,824 to 1,377 tracks of
-overflow, which is still not zero.
+the contributions of the west partitions at the middle channel, held the
+register port's table read registers beside the PLL, lowered the capacity
+held back in the global route, and stitched the top's own four scan chains.
+It took the top's global route from 23,824 to 511 tracks of overflow, which
+is still not zero.
 
 Commands
 --------
@@ -94,13 +95,36 @@ are about a tenth full and its channels and strips carry no cells.
    * - as above, west region 380 um and east region 125 um
      - +0.955 ns
      - not run, 1,377, not run
+   * - SRAM row centred in its span, partitions shifted west by 0.17 of the
+       spare width, second synchronizer stage found through buffers
+     - +1.036 ns
+     - not run, 2,844, not run
+   * - as above, partitions centred again
+     - +0.543 ns
+     - not run, 1,665, not run
+   * - as above, table read registers held at 78% to 100% of the height
+     - +0.680 ns
+     - not run, 511, not run
+   * - as above, scan and reset nets of the partitions also fed from the
+       channel's ends
+     - +2.008 ns
+     - not run, 615, not run
+   * - as above without that, and the partitions' scan pins moved to their
+       breakpoint edge (a trial abstract)
+     - +1.552 ns
+     - not run, 712, not run
 
 The middle channel's feeds put about 80 nets into a channel of about 65
 vertical tracks, so the sample and phase went back to the west end. The
 region for the table read registers moved them out of the gap between the
 south SRAMs, from which the read data of the north SRAMs had crossed the
-middle channel. More rounds of the global router (150) gave 1,164 tracks
-instead of 1,098.
+middle channel, and the higher region took that data out of the north SRAM
+channel, where it had made 541 of 1,665 tracks of overflow. Shifting the
+partitions west, so that ``u_sram_gain0`` drops its breakpoints straight
+into ``u_harm0``, crowded the SRAM channels' west ends instead. The last two
+rows moved overflow from the center channel into the SRAM channels and were
+not kept. More rounds of the global router (150) gave 1,164 tracks instead
+of 1,098.
 
 Results
 -------
@@ -113,17 +137,17 @@ Results
    * - Die, utilization at the floorplan
      - 2,674.90 x 1,659.20 um (1.61:1), 46.7%
    * - Placed cells of the top, taps and buffers included
-     - 31,872 cells, 147,373 um2, 48.9% of the core less the partitions
+     - 31,383 cells, 142,472 um2, 48.8% of the core less the partitions
    * - Setup at ss_100C_1v60, ``func``, placed parasitics, ideal clocks
-     - WNS +0.955 ns, TNS 0
+     - WNS +0.680 ns, TNS 0
    * - Hold at ss_100C_1v60, ideal clocks
-     - +0.593 ns
+     - +0.344 ns
    * - Scan chains 16 to 19
-     - 345, 346, 345 ``clk_core`` flops and 99 ``clk_reg`` flops
+     - 347, 345, 344 ``clk_core`` flops and 99 ``clk_reg`` flops
    * - ``scan_en`` tree
-     - 146 buffers, at most 27 loads a net
+     - 157 buffers, at most 29 loads a net
    * - Global route, a tenth held back on met1 to met4
-     - 992 congested gcell edges, overflow 1,377 tracks
+     - 327 congested gcell edges, overflow 511 tracks
    * - Layout check
      - 54 passed, 0 failed
    * - Early sign-off
@@ -137,17 +161,27 @@ and 27 flops left out.
 What is left
 ------------
 
-The global route still overflows. The worst areas are the north SRAM
-channel's west end (118 tracks at 300, 1100 um), where the read data of the
-north SRAMs, the breakpoints of ``u_sram_gain0`` and the register port's
-repeaters meet, and the center channel's west end (110 at 600, 800 um), which
-carries every bus into the west partitions and the sample and phase of the
-east ones. The design sits near the center channel's capacity at 25 um, and
-at no capacity held back at all the same placement overflowed by 181 tracks.
-Narrower buses into the partitions, or pins of the sample and phase on both
-long edges of the partition, would free the channel. The clocks are ideal,
-hold at ff_n40C_1v95 and the ``scan_shift`` mode were timed only by the
-early sign-off's constraint checks, and nothing was detail-routed, so a
-tenth held back is not shown to be enough for the router. The partitions'
-contribution outputs drive at most 0.081 pF, and their wires to the landing
-registers were not measured against it.
+The global route still overflows, by 511 tracks on 327 gcell edges, nearly
+all in the center channel's west part:
+
+.. code-block:: none
+
+   global route at adjustments met1 0.1 met2 0.1 met3 0.1 met4 0.1 met5 0.0: 327 congested gcell edges, overflow 511 tracks
+   Horizontal   600   800       121
+   Horizontal   800   800        81
+   Horizontal   500   800        74
+
+Between the west end and the sample pins of ``u_harm0`` and ``u_harm2`` the
+channel carries 47 nets of the sample and phase, 46 of the schedule and
+configuration and 15 scan nets, about 109 against about 104 tracks at the
+chosen adjustment. The design sits at the center channel's capacity at
+25 um, and each feed tried here only moved the excess between the channel's
+west part, its stretch at the middle channel and the SRAM channels.
+Narrower buses into the partitions, or partition pins of the static
+configuration on the breakpoint edge together with room for them in the
+SRAM channels, would free the channel. The clocks are ideal, hold at
+ff_n40C_1v95 and the ``scan_shift`` mode were timed only by the early
+sign-off's constraint checks, and nothing was detail-routed, so a tenth held
+back is not shown to be enough for the router. The partitions' contribution
+outputs drive at most 0.081 pF, and their wires to the landing registers
+were not measured against it.
