@@ -20,12 +20,21 @@ SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
 TOP_SRAM_LIB := $(TB)/kit/$(SRAM)_TT_1p8V_25C.lib
 
-TOP_COMMON := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/load.tcl $(TOP_SDC) $(PLL_VIEWS) $(PARTITION_VIEWS) $(TOP_SRAM_LIB)
+TOP_COMMON := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/load.tcl $(TOP_SDC) $(PLL_VIEWS) $(PARTITION_VIEWS) $(TOP_SRAM_LIB) \
+  $(TB)/partition_views.txt
 
 export TOP_BUILD := $(TB)
 export TOP_SDC
 export TOP_PARTITION_VIEWS
 top_stage = mkdir -p $(TB)/logs && $(call pnr,$(TOP_FLOW)/$(1).tcl,$(TB)/logs/$(2).log)
+
+# Folder of the partition's views
+# The content stamps follow files by name, so views read from another folder
+# and back again would leave stages built from the other views in place.
+$(TB)/partition_views.txt: FORCE
+	@mkdir -p $(@D)
+	@echo '$(TOP_PARTITION_VIEWS)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Run-time copy of the SRAM view without its 0.04 ns pin slew limit, which stops repair
 $(TOP_SRAM_LIB): $(SRAM_LIB)
