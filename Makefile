@@ -202,7 +202,7 @@ early-top: $(TB)/3_place.def
 # Continuous integration: function, partition and top to placement, equivalence, early sign-off, layout targets
 .PHONY: ci all
 ci: cases-check function-top function-harmonic harmonic-timing harmonic-check eqcheck-harmonic early-harmonic \
-  top-timing top-check early-top
+  top-timing top-check early-top check-registers check-sram-pins check-reset-x check-scan-harmonic check-utilization
 
 all: harmonic top
 
