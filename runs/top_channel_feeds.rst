@@ -182,6 +182,22 @@ configuration on the breakpoint edge together with room for them in the
 SRAM channels, would free the channel. The clocks are ideal, hold at
 ff_n40C_1v95 and the ``scan_shift`` mode were timed only by the early
 sign-off's constraint checks, and nothing was detail-routed, so a tenth held
-back is not shown to be enough for the router. The partitions' contribution
-outputs drive at most 0.081 pF, and their wires to the landing registers
-were not measured against it.
+back is not shown to be enough for the router. The partitions' outputs drive at most 0.081 pF.
+
+Slew and capacitance were read on the placed top afterwards, at
+ss_100C_1v60 with placed parasitics (``report_check_types -max_capacitance
+-max_slew -violators``), and they fail: 455 pins over the 0.5 ns slew limit
+and 284 over their capacitance limits. The worst are the partitions' scan
+outputs (up to 3.94 ns and 0.22 pF against 0.08 pF), whose wires to the
+south pins leave the channels with no repeater near the pin, the feeds from
+the broadcast registers to the buffers at the center channel's east end (up
+to 3.96 ns), whose repeaters repair placed along a route over the
+partitions, and the contributions of ``u_harm2`` (1.84 ns). Repair reports
+the same at the end of placement:
+
+.. code-block:: none
+
+   [WARNING RSZ-9430] The slew limit, less the margin, is still not met at 107 driver(s) or their loads, such as u_harm0/contrib_data[0].
+
+Stronger drivers at the partitions' output pins, and repeaters of the east
+feeds placed in the SRAM channels by the flow, are the next steps.
