@@ -65,3 +65,10 @@ scheme = "other"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["scan_shift"]
 reason = "test_mode passes the resets straight to the flops while shifting, and the tester holds them inactive"
+
+# scan flops and chains come in during the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flops are swapped for scan flops before placement and stitched after global placement"
