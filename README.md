@@ -36,9 +36,9 @@ from commit `ebc9538` and later, as each run names.
 | Drive words per 1,000 cycles | 1,000 | 1,000 | testbench run `workload` |
 | Gain updates per harmonic per 1,000 cycles | 62.5 | 62.5 | testbench run `workload` |
 | Rejection of a harmonic 0.4 MHz away, of the image | at least 40 dB | 49.3 dB, 70.4 dB | testbench run `filter` |
-| Outline | about 1.6:1 | 1.61:1 | `top_outline` |
+| Outline | about 1.6:1 | 1.61:1, 2,674.90 x 1,659.20 um | `top_channel_feeds` |
 | Starting utilization, partition and top | 50%, 46% | 50.0%, 46.7% | `harmonic_routed`, `make check-utilization` |
-| Plain channels between partitions | at most 25 um | 25 um | `make top-check` |
+| Plain channels between partitions | at most 25 um | 24.48 um and 24.84 um | `make top-check` |
 | Routing layers | met1-met4 partition, met1-met5 top | as limited | sign-off `routing` (partition), `make top-check` |
 | Static IR drop, partition share of the core rail | 1% of the 3% | 0.007% | `harmonic_routed` (sign-off) |
 | Static IR drop, top share and PLL rail | 2%, 2% | not measured yet | |
