@@ -216,16 +216,19 @@ SRAM_MODEL := -v $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$(SRAM)
 RESET_X_TB := tests/reset_x/blff_reset_x_tb.sv
 
 # Scan levels: placed netlist, chain count, and what the chain trace and the run add
+# The top's chains run through the partition netlist in SCAN_PARTITION.
+SCAN_PARTITION ?= $(HB)/6_place.v
 SCAN_NETLIST_harmonic := $(HB)/6_place.v
 SCAN_CHAINS_harmonic := 4
-SCAN_NETLIST_top := $(TB)/3_place.v
+SCAN_NETLIST_top := $(CHECKS)/netlists/$(TOP)_place.v
 SCAN_CHAINS_top := 20
-SCAN_TRACE_top := --partition $(HB)/6_place.v
-SCAN_FILES_top := -DLEVEL_TOP $(HB)/6_place.v views/pll/blff_pll_model.sv $(SRAM_MODEL)
+SCAN_TRACE_top := --partition $(SCAN_PARTITION)
+SCAN_FILES_top := -DLEVEL_TOP $(SCAN_PARTITION) views/pll/blff_pll_model.sv $(SRAM_MODEL)
 
-.PHONY: checks check-registers check-sram-pins check-reset-x check-reset-x-netlist check-utilization
+.PHONY: checks check-registers check-sram-pins check-reset-x check-reset-x-netlist check-utilization \
+  check-flat-timing check-clock-tree check-pll-layout
 checks: check-registers check-sram-pins check-reset-x check-reset-x-netlist check-utilization \
-  check-scan-harmonic check-scan-top
+  check-scan-harmonic check-scan-top check-flat-timing check-clock-tree check-pll-layout
 
 check-registers: $(HB)/synth/$(HARMONIC).v $(TB)/synth/$(TOP).v $(TOP_SRAM_LIB)
 	python3 scripts/check_register_count.py --partition $(HB)/synth/$(HARMONIC).v --top $(TB)/synth/$(TOP).v \
@@ -254,6 +257,14 @@ $(TB)/1_floorplan.def: $(TB)/1_floorplan.odb
 
 # A level's placed netlist is a prerequisite where the flow has a rule for it
 check-scan-harmonic: $(HB)/6_place.v
+check-scan-top: $(CHECKS)/netlists/$(TOP)_place.v
+
+# Stitched netlist of the placed top
+$(CHECKS)/netlists/$(TOP)_place.v: $(TB)/3_place.def scripts/write_top_netlist.tcl
+	mkdir -p $(@D)
+	NETLIST_DEF=$< NETLIST_OUT=$@ openroad -exit -no_init -no_splash scripts/write_top_netlist.tcl \
+	  > $(@D)/$(TOP)_place.log 2>&1 || { tail -20 $(@D)/$(TOP)_place.log; exit 1; }
+	tail -1 $(@D)/$(TOP)_place.log
 
 check-scan-%:
 	@test -n "$(SCAN_CHAINS_$*)" || { echo "scan check: no level $*"; exit 1; }
@@ -263,3 +274,29 @@ check-scan-%:
 	  $(CHECK_LIBS) --out $(CHECKS)/scan_$*/chains.hex
 	$(call simulate,blff_scan_tb,$(SIM_CELL_MODELS) $(SIM_NETLIST_FLAGS) $(SCAN_NETLIST_$*) $(SCAN_FILES_$*) \
 	  tests/scan/blff_scan_tb.sv +chains=$(CHECKS)/scan_$*/chains.hex,$(CHECKS)/scan_$*/sim.log)
+
+# Routed checks of both levels
+# They read the routed levels as the flows left them and fail where a file is
+# missing, so build both levels first. Each session is stopped after 15 minutes.
+FLAT := $(CHECKS)/flat
+CHECK_TIME_LIMIT := 900
+
+# run_check COMMAND LOG: passed only on exit 0 and the script's PASS line
+define run_check
+	mkdir -p $(dir $(2))
+	timeout $(CHECK_TIME_LIMIT) env $(1) > $(2) 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|OK|OVER) |^FIGURE |^annotation|^  no parasitics|: (PASS|FAIL)$$' $(2); \
+	  if [ $$status -ne 0 ] && ! grep -q ': FAIL$$' $(2); then grep -v -i 'warning' $(2) | tail -5; fi; \
+	  [ $$status -eq 0 ] && grep -q ': PASS$$' $(2) || { echo "failed with exit $$status, log $(2)"; exit 1; }
+endef
+
+check-flat-timing: check-flat-timing-func check-flat-timing-scan_shift
+
+check-flat-timing-%:
+	$(call run_check,MODE=$* FLAT_REPORTS=$(FLAT) $(PNR) $(PNR_FLAGS) scripts/flat_timing.tcl,$(FLAT)/timing_$*.log)
+
+check-clock-tree:
+	$(call run_check,FLAT_REPORTS=$(FLAT) $(PNR) $(PNR_FLAGS) scripts/flat_clock_tree.tcl,$(FLAT)/clock_tree.log)
+
+check-pll-layout:
+	$(call run_check,openroad -exit -no_init -no_splash scripts/check_pll_layout.tcl,$(CHECKS)/pll_layout.log)

@@ -1,0 +1,198 @@
+# PLL halo and supply on the routed top
+
+# Set the folders when make has not
+foreach {name value} {TOP_BUILD build/top TOP_SDC constraints/blff_top.sdc TOP_PARTITION_VIEWS build/harmonic/views} {
+  if {![info exists ::env($name)]} { set ::env($name) $value }
+}
+source flow/top/settings.tcl
+set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build_dir/final/blff_top.def"}]
+set halo_layers {met1 met2 met3 met4}
+set feed_layer met5
+set core_nets [list $power_net $ground_net]
+set pll_nets [list $pll_power_net $pll_ground_net]
+
+set failed 0
+proc verdict {name ok detail} {
+  if {!$ok} { incr ::failed }
+  puts [format "%-4s  %s: %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+}
+
+# Read the routed top
+foreach file [list $tech_lef $cell_lef $sram_lef $pll_lef $partition_lef $def_file] {
+  if {![file readable $file]} { error "PLL layout check: missing $file" }
+}
+foreach lef [list $tech_lef $cell_lef $sram_lef $pll_lef $partition_lef] {
+  read_lef $lef
+}
+puts "reading $def_file"
+read_def $def_file
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+set pll [$block findInst $pll_instance]
+if {$pll eq "NULL"} { error "PLL layout check: no instance $pll_instance" }
+
+proc box_of {object} {
+  list [$object xMin] [$object yMin] [$object xMax] [$object yMax]
+}
+proc overlaps {a b} {
+  expr {[lindex $a 0] < [lindex $b 2] && [lindex $b 0] < [lindex $a 2] && [lindex $a 1] < [lindex $b 3] && [lindex $b 1] < [lindex $a 3]}
+}
+proc touches {a b} {
+  expr {[lindex $a 0] <= [lindex $b 2] && [lindex $b 0] <= [lindex $a 2] && [lindex $a 1] <= [lindex $b 3] && [lindex $b 1] <= [lindex $a 3]}
+}
+
+# List the metal shapes of a net as layer and box
+# A via counts on both of its metal layers, with its whole extent.
+proc net_shapes {net} {
+  set shapes {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} { set via [$sbox getBlockVia] }
+        foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+          lappend shapes [list [$layer getName] [box_of $sbox]]
+        }
+      } else {
+        lappend shapes [list [[$sbox getTechLayer] getName] [box_of $sbox]]
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach shape [$wire getShapes] {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+          lappend shapes [list [$layer getName] [box_of $shape]]
+        }
+      } else {
+        lappend shapes [list [[$shape getTechLayer] getName] [box_of $shape]]
+      }
+    }
+  }
+  return $shapes
+}
+
+# Halo around the PLL, cut at the die edge
+set pll_box [box_of [$pll getBBox]]
+set halo_dbu [expr {round($pll_halo * $dbu)}]
+set halo [list [expr {max([$die xMin], [lindex $pll_box 0] - $halo_dbu)}] [expr {max([$die yMin], [lindex $pll_box 1] - $halo_dbu)}] \
+  [expr {min([$die xMax], [lindex $pll_box 2] + $halo_dbu)}] [expr {min([$die yMax], [lindex $pll_box 3] + $halo_dbu)}]]
+puts [format "PLL at %.2f %.2f to %.2f %.2f um, halo of %.1f um" {*}[lmap value $pll_box {expr {$value / double($dbu)}}] $pll_halo]
+
+# Check that no cell stands in the halo
+set inside {}
+foreach inst [$block getInsts] {
+  if {$inst ne $pll && [overlaps [box_of [$inst getBBox]] $halo]} { lappend inside [$inst getName] }
+}
+verdict "cells in the halo" [expr {[llength $inside] == 0}] "[llength $inside] instances[expr {[llength $inside] ? ", [lrange $inside 0 4]" : ""}]"
+
+# Check that no met1 to met4 shape of the top lies over the PLL or its halo
+set by_layer [dict create]
+set nets_inside {}
+set wired_nets 0
+foreach net [$block getNets] {
+  set shapes [net_shapes $net]
+  if {[llength $shapes]} { incr wired_nets }
+  foreach shape $shapes {
+    lassign $shape layer box
+    if {$layer in $halo_layers && [overlaps $box $halo]} {
+      dict incr by_layer $layer
+      lappend nets_inside [$net getName]
+    }
+  }
+}
+if {$wired_nets == 0} { error "PLL layout check: the DEF holds no wiring" }
+set nets_inside [lsort -unique $nets_inside]
+verdict "met1 to met4 in the halo" [expr {[dict size $by_layer] == 0}] \
+  "[expr {[dict size $by_layer] ? $by_layer : 0}] shapes of [llength $nets_inside] nets[expr {[llength $nets_inside] ? ", [lrange $nets_inside 0 4]" : ""}], $wired_nets nets searched"
+
+# Check that the core grid stays off the PLL
+foreach net_name $core_nets {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} { error "PLL layout check: no net $net_name" }
+  set over 0
+  foreach shape [net_shapes $net] {
+    if {[overlaps [lindex $shape 1] $pll_box]} { incr over }
+  }
+  verdict "$net_name over the PLL" [expr {$over == 0}] "$over shapes"
+}
+
+# Check each PLL supply from its north pins to the PLL's own pin on met5
+foreach net_name $pll_nets {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} { error "PLL layout check: no net $net_name" }
+
+  # Collect the pins at the die edge and on the PLL
+  set ends {}
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set ok [expr {[[$box getTechLayer] getName] eq $feed_layer && [$box yMax] == [$die yMax]}]
+        verdict "$net_name pin [$bterm getName]" $ok [format "%s at %.2f %.2f" [[$box getTechLayer] getName] \
+          [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+        lappend ends [list "pin [$bterm getName]" [box_of $box]]
+      }
+    }
+  }
+  set others {}
+  set pll_pin "NULL"
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $pll && [[$iterm getMTerm] getName] eq $net_name} {
+      set pll_pin $iterm
+    } else {
+      lappend others "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  verdict "$net_name loads" [expr {$pll_pin ne "NULL" && [llength $others] == 0}] \
+    "[expr {$pll_pin eq "NULL" ? "PLL pin not on the net" : "PLL pin"}], [llength $others] other pins[expr {[llength $others] ? ", [lrange $others 0 4]" : ""}]"
+  if {$pll_pin eq "NULL" || [llength $ends] == 0} continue
+  lappend ends [list "$pll_instance/$net_name" [box_of [$pll_pin getBBox]]]
+
+  # Join the met5 shapes that touch, starting from the PLL's pin
+  set feed {}
+  set lower 0
+  foreach shape [net_shapes $net] {
+    if {[lindex $shape 0] eq $feed_layer} {
+      lappend feed [lindex $shape 1]
+    } else {
+      incr lower
+    }
+  }
+  set reached [list [lindex $ends end 1]]
+  set left $feed
+  set grown 1
+  while {$grown} {
+    set grown 0
+    set rest {}
+    foreach box $left {
+      set joined 0
+      foreach seen $reached {
+        if {[touches $box $seen]} { set joined 1; break }
+      }
+      if {$joined} {
+        lappend reached $box
+        set grown 1
+      } else {
+        lappend rest $box
+      }
+    }
+    set left $rest
+  }
+  set open {}
+  foreach end [lrange $ends 0 end-1] {
+    set joined 0
+    foreach box $reached {
+      if {[touches [lindex $end 1] $box]} { set joined 1; break }
+    }
+    if {!$joined} { lappend open [lindex $end 0] }
+  }
+  verdict "$net_name on $feed_layer" [expr {[llength $feed] > 0 && [llength $open] == 0 && $lower == 0}] \
+    "[llength $feed] $feed_layer shapes, [expr {[llength $reached] - 1}] joined to the PLL pin, [llength $open] edge pins apart, $lower shapes on other layers"
+}
+
+puts "PLL layout check: [expr {$failed ? "FAIL" : "PASS"}]"
+if {$failed} { exit 1 }
