@@ -6,8 +6,9 @@ load_stage 5_stitch
 # Place again with the chains stitched, from the first placement
 global_placement -timing_driven -density $place_density -skip_io -incremental -random_seed $place_seed
 
-# Buffer every data port, so that the top meets one small cell at each pin
-buffer_ports -inputs -outputs
+# Buffer every data port, so that the top meets one small cell at each input and a strong one at each output
+buffer_ports -inputs
+buffer_ports -outputs -buffer_cell $output_buffer
 
 # Repair slew, capacitance, fanout and long wires, scan_en's tree among them
 estimate_parasitics -placement

@@ -34,12 +34,15 @@ set tap_distance 14
 # Pins by edge, in the partition's own frame
 # Each group: edge, start and end as shares of the die width, port patterns. The pins of a group
 # are placed in the order of the patterns, bits ascending west to east, so that the same bus
-# runs straight into every copy at the top.
+# runs straight into every copy at the top. The configuration, static through a ramp, and the
+# scan pins face the gain SRAM, whose channel at the top has rows for repeaters, and leave the
+# center channel to the sample, phase, schedule and contribution.
 set pin_groups {
   bottom 0.03 0.30 {smp_data[*] smp_valid nco_phase[*]}
-  bottom 0.31 0.47 {cfg_harmonic[*] cfg_enable cfg_lpf_coef[*] sched_bp_load sched_advance sched_frac[*] sched_frame sched_restart}
-  bottom 0.53 0.62 {rst_n test_mode scan_en scan_in[*] scan_out[*]}
+  bottom 0.31 0.47 {sched_bp_load sched_advance sched_frac[*] sched_frame sched_restart}
+  bottom 0.53 0.56 {rst_n}
   bottom 0.70 0.97 {contrib_data[*] contrib_valid}
+  top    0.03 0.20 {cfg_harmonic[*] cfg_enable cfg_lpf_coef[*] test_mode scan_en scan_in[*] scan_out[*]}
   top    0.25 0.75 {sched_bp_data[*]}
 }
 set clock_pin clk
@@ -65,6 +68,11 @@ set scan_out_buffer sky130_fd_sc_hd__buf_2
 # First stages of synchronizers, which must be followed in their chain by their second stage
 set sync_first_stage_patterns {*sync*.stage1*}
 set scan_band_height 10.88
+
+# Port buffers
+# The outputs drive the top's wires to the summer's landing registers and the scan pins, up to
+# 450 um in a channel without rows, so they get a strong buffer.
+set output_buffer sky130_fd_sc_hd__buf_8
 
 # Placement
 set place_density 0.60
