@@ -163,6 +163,7 @@ set feed_ends [dict create \
   west [list [expr {$partition_west - $setback}] $channel_y [$block findGroup broadcast_group]] \
   east [list [expr {$partition_east + $setback}] $channel_y [$block findGroup landing_group]]]
 set broadcast_loads [dict create]
+set east_buffers {}
 foreach name $partition_instances {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
@@ -174,7 +175,7 @@ foreach name $partition_instances {
     if {$driver eq "" || [[$driver getMaster] isBlock] || [[$iterm getMTerm] getName] eq "clk"} continue
     set end ""
     foreach {partition patterns feed} $broadcast_feeds {
-      if {$partition ne $name} continue
+      if {![string match $partition $name]} continue
       foreach pattern $patterns {
         if {$end eq "" && [string match $pattern [[$iterm getMTerm] getName]]} { set end $feed }
       }
@@ -182,6 +183,7 @@ foreach name $partition_instances {
     if {$end eq ""} {
       error "no feed for $name/[[$iterm getMTerm] getName]"
     }
+    if {$end eq "none"} continue
     dict lappend broadcast_loads [list [$net getName] $end] $iterm
   }
 }
@@ -203,10 +205,73 @@ dict for {key loads} $broadcast_loads {
   $buffer setPlacementStatus PLACED
   $group addInst $buffer
   set_dont_touch [$output getName]
+  if {$end eq "east"} {
+    lappend east_buffers $buffer
+  }
   incr count
 }
 global_connect
 puts "partition inputs: $count nets driven from $broadcast_buffer, by feed: $fed"
+
+# Repeat the feeds of the east end along the south SRAM channel
+# Left to repair, their repeaters lay on a straight line over the partitions
+# and were legalized into the north SRAM channel, where they crowded the
+# configuration and scan pins of u_harm0 and u_harm1. Here each feed gets a
+# repeater at stations evenly spaced along the south SRAM channel, which
+# carries less, from the west spare width to the east spare width. The
+# repeaters stay fixed through global placement and are legalized after it.
+set south_partition_y [tcl::mathfunc::min {*}[lmap name $partition_instances {[[$block findInst $name] getBBox] yMin}]]
+set south_sram_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master && [[$inst getBBox] yMax] < $south_partition_y} {
+    set south_sram_top [expr {max($south_sram_top, [[$inst getBBox] yMax])}]
+  }
+}
+set feed_y1 [on_rows [expr {$south_sram_top + round(2.0 * $dbu)}] up]
+set feed_y2 [on_rows [expr {$south_partition_y - round(2.0 * $dbu)}] down]
+set feed_x1 [expr {($sram_west + $partition_west) / 2}]
+set feed_x2 [expr {($partition_east + $sram_east) / 2}]
+set hops [expr {int(ceil(double($feed_x2 - $feed_x1) / ($feed_repeater_step * $dbu)))}]
+set repeater_master [$db findMaster $feed_repeater]
+set repeater_width [$repeater_master getWidth]
+set feed_repeaters {}
+set station_count [expr {$hops + 1}]
+foreach buffer $east_buffers {
+  set input [[$buffer findITerm A] getNet]
+  set previous $input
+  for {set station 0} {$station < $station_count} {incr station} {
+    set repeater [odb::dbInst_create $block $repeater_master "east_feed_repeater_${station}_[llength $feed_repeaters]"]
+    set net [odb::dbNet_create $block "east_feed_net_${station}_[llength $feed_repeaters]"]
+    [$repeater findITerm A] connect $previous
+    [$repeater findITerm X] connect $net
+    lappend feed_repeaters $repeater
+    set previous $net
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $previous
+}
+set feeds [llength $east_buffers]
+set rows_per_column [expr {($feed_y2 - $feed_y1) / $row_height}]
+set index 0
+foreach buffer $east_buffers {
+  for {set station 0} {$station < $station_count} {incr station} {
+    set repeater [lindex $feed_repeaters [expr {$index * $station_count + $station}]]
+    set center [expr {$feed_x1 + ($feed_x2 - $feed_x1) * $station / $hops}]
+    set column [expr {$index / $rows_per_column}]
+    set x [on_sites [expr {$center + ($column - 1) * 2 * $repeater_width}] down]
+    set y [expr {$feed_y1 + ($index % $rows_per_column) * $row_height}]
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus FIRM
+  }
+  incr index
+}
+foreach net [$block getNets] {
+  if {[string match east_feed_net_* [$net getName]]} {
+    set_dont_touch [$net getName]
+  }
+}
+global_connect
+puts [format "east feeds: %d nets, %d repeaters at %d stations along the south SRAM channel" $feeds [llength $feed_repeaters] $station_count]
 
 # Leave the contributions to the router
 # Their buffers belong at the partitions' output pins, inside the partitions.
@@ -223,6 +288,9 @@ puts "contribution nets left to the router: $contribution_nets"
 
 # Spread the cells, timing-driven
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+foreach repeater $feed_repeaters {
+  $repeater setPlacementStatus PLACED
+}
 
 # Stitch the chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]

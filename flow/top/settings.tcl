@@ -40,7 +40,7 @@ set east_region 125.0
 # Shifted west (0.17), the SRAM channels crowded at their west ends.
 set partition_west_share 0.5
 set edge_strip 50.0
-set sram_channel 40.0
+set sram_channel 54.0
 set center_channel_rows 9
 set center_channel_sites 54
 set sram_gap 60.0
@@ -150,8 +150,11 @@ set landing_partitions {u_harm0 north u_harm2 south}
 set landing_width 120.0
 
 # Partition inputs, fed by buffers at the center channel's west or east end
-# Each: partition, pin patterns, end. The first match counts.
+# Each: partition, pin patterns, end. The first match counts. The configuration
+# pins face the SRAM channels, whose rows let repair repeat those nets, so they
+# get no feed of their own.
 set broadcast_feeds {
+  u_harm* {cfg_*} none
   u_harm0 * west
   u_harm2 * west
   u_harm1 {smp_* nco_phase*} west
@@ -161,6 +164,10 @@ set broadcast_feeds {
 }
 set broadcast_buffer sky130_fd_sc_hd__buf_16
 set broadcast_buffer_setback 15.0
+
+# Repeaters of the east-end feeds along the south SRAM channel, at most this far apart
+set feed_repeater sky130_fd_sc_hd__buf_8
+set feed_repeater_step 450.0
 
 # Repair
 set max_utilization 70
