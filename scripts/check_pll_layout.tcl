@@ -61,19 +61,61 @@ proc net_shapes {net} {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} { set via [$shape getVia] }
-        foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
-          lappend shapes [list [$layer getName] [box_of $shape]]
+    lappend shapes {*}[wire_shapes $wire]
+  }
+  return $shapes
+}
+
+# Decode a routed wire into segments, vias and patches
+# A segment is widened by half its layer's width on every side, which covers
+# its end extension. A via counts with its whole extent on both its layers.
+# The decoder gives no size for a patch to Tcl, so a patch is taken as a
+# square reaching 1 um from its point, more than any minimum-area patch.
+set patch_reach 1.0
+proc wire_shapes {wire} {
+  set shapes {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set last {}
+  for {set step 0} {$step < 10000000} {incr step} {
+    set opcode [$decoder next]
+    switch -- $opcode {
+      0 - 1 - 2 - 3 {
+        set layer [$decoder getLayer]
+        set last {}
+      }
+      4 - 5 {
+        set point [lrange [expr {$opcode == 4 ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+        if {[llength $last]} {
+          set half [expr {[$layer getWidth] / 2}]
+          lassign $last x1 y1
+          lassign $point x2 y2
+          lappend shapes [list [$layer getName] [list [expr {min($x1, $x2) - $half}] [expr {min($y1, $y2) - $half}] \
+            [expr {max($x1, $x2) + $half}] [expr {max($y1, $y2) + $half}]]]
         }
-      } else {
-        lappend shapes [list [[$shape getTechLayer] getName] [box_of $shape]]
+        set last $point
+      }
+      6 - 7 {
+        set via [expr {$opcode == 7 ? [$decoder getTechVia] : [$decoder getVia]}]
+        lassign $last x y
+        set box [$via getBBox]
+        foreach via_layer [list [$via getBottomLayer] [$via getTopLayer]] {
+          lappend shapes [list [$via_layer getName] [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]]
+        }
+        set layer [$decoder getLayer]
+      }
+      8 {
+        lassign $last x y
+        set reach [expr {round($::patch_reach * $::dbu)}]
+        lappend shapes [list [$layer getName] [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]]
+      }
+      12 {
+        return $shapes
       }
     }
   }
-  return $shapes
+  error "PLL layout check: wire of [[$wire getNet] getName] does not end"
 }
 
 # Halo around the PLL, cut at the die edge
