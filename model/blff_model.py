@@ -208,6 +208,91 @@ class Harmonic:
         return contribution, updated
 
 
+# Partition at its pins
+
+# Pin timing of the partition against sample n (Partition interface timing)
+PIN_SAMPLE_DELAY = 2
+PIN_PHASE_LEAD = 3
+PIN_CONTRIB_DELAY = 10
+RELEASE_EDGES = 2
+
+
+class Partition:
+    """One blff_harmonic, stepped once per clk cycle with the values on its pins.
+
+    Cycle c carries sample c - 2, the phase and configuration of sample
+    c + 3, and the frame strobe of boundary c - 2. step() returns the
+    contribution and valid expected on the output pins in cycle c.
+    """
+
+    def __init__(self, width=16):
+        self.sine = SineGenerator(width)
+        self.cycle = 0
+        self.phases = {}
+        self.clear()
+        self.in_reset = True
+
+    def clear(self):
+        self.harmonic = Harmonic(self.sine)
+        self.hold = None
+        self.pair = (None, None)
+        self.outputs = {}
+        self.taken_from = None
+
+    def taken(self, c):
+        return self.taken_from is not None and c >= self.taken_from
+
+    def step(self, pins):
+        c = self.cycle
+        self.cycle += 1
+
+        # Reset: asserted at once, released two edges after rst_n rises
+        if not pins["rst_n"]:
+            self.clear()
+            self.in_reset = True
+        elif self.in_reset:
+            self.in_reset = False
+            self.taken_from = c + RELEASE_EDGES
+        live = self.taken(c)
+        if not live:
+            for name in ("sched_frame", "sched_advance", "sched_bp_load"):
+                if pins[name]:
+                    raise ValueError("%s in cycle %d, before the partition leaves reset" % (name, c))
+
+        # Phase and configuration, five cycles ahead of the sample
+        self.phases[c + PIN_PHASE_LEAD] = (pins["nco_phase"], pins["cfg_harmonic"], bool(pins["cfg_enable"]) and live)
+
+        # Holding register and pair
+        if pins["sched_bp_load"] and pins["sched_advance"]:
+            raise ValueError("load and advance in one cycle %d" % c)
+        if pins["sched_bp_load"]:
+            self.hold = pins["sched_bp_data"] & 0xFFFF_FFFF
+        if pins["sched_advance"]:
+            self.pair = (self.pair[1], self.hold)
+
+        # Sample n of this cycle
+        n = c - PIN_SAMPLE_DELAY
+        phase, number, enable = self.phases.pop(n, (0, 0, False))
+        if pins["sched_frame"]:
+            first = bool(pins["sched_restart"])
+            if None in self.pair:
+                raise ValueError("frame in cycle %d before two advances" % c)
+            a_i, a_q = split_gain(self.pair[0])
+            b_i, b_q = split_gain(self.pair[1])
+            fraction = pins["sched_frac"] & 0xFFFF
+            gain = (a_i + (((b_i - a_i) * fraction) >> 16), a_q + (((b_q - a_q) * fraction) >> 16))
+            if first:
+                self.harmonic.restart(pins["cfg_lpf_coef"] & 0xFFFF)
+            self.harmonic.boundary(n, first, gain)
+        valid = bool(pins["smp_valid"]) and live
+        sample = wrap(pins["smp_data"], 14) if valid else 0
+        self.harmonic.configure(number, enable)
+        contribution, _ = self.harmonic.output(n, phase, sample)
+        if live:
+            self.outputs[n + PIN_CONTRIB_DELAY] = (contribution, int(valid))
+        return self.outputs.pop(c, (0, 0))
+
+
 # Schedule
 
 class Ramp:
