@@ -9,6 +9,7 @@ TB := build/top
 TOP_FLOW := flow/top
 TOP_SDC := constraints/blff_top.sdc
 TOP_PARTITION_VIEWS ?= build/harmonic/views
+TOP_PARTITION_BUILD ?= build/harmonic
 TOP_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 # The partitions and the PLL are known to synthesis by their Liberty only
@@ -61,6 +62,35 @@ $(TB)/3_place.odb: $(call hash,$(TB)/2_pdn.odb $(TOP_FLOW)/place.tcl $(TOP_COMMO
 
 $(TB)/3_place.def: $(TB)/3_place.odb
 
+# Clock tree, routing and fill
+$(TB)/4_cts.odb: $(call hash,$(TB)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_COMMON) tools/hooks/cts.tcl)
+	$(call top_stage,cts,4_cts)
+
+$(TB)/5_grt.odb: $(call hash,$(TB)/4_cts.odb $(TOP_FLOW)/global_route.tcl $(TOP_COMMON))
+	$(call top_stage,global_route,5_grt)
+
+$(TB)/6_route.odb: $(call hash,$(TB)/5_grt.odb $(TOP_FLOW)/detailed_route.tcl $(TOP_COMMON))
+	$(call top_stage,detailed_route,6_route)
+
+$(TB)/7_fill.odb: $(call hash,$(TB)/6_route.odb $(TOP_FLOW)/fill.tcl $(TOP_COMMON))
+	$(call top_stage,fill,7_fill)
+
+$(TB)/final/$(TOP).def: $(TB)/7_fill.odb
+
+# Stream the routed top with the partitions' and SRAMs' layouts; the PLL stays a black box
+$(TB)/final/$(TOP).gds: $(call hash,$(TB)/final/$(TOP).def $(TOP_FLOW)/gds.py) $(TOP_PARTITION_BUILD)/final/blff_harmonic.gds
+	mkdir -p $(TB)/logs
+	klayout -zz -r $(TOP_FLOW)/gds.py -rd def_file=$(TB)/final/$(TOP).def -rd out_file=$@ \
+	  -rd partition_gds_file=$(TOP_PARTITION_BUILD)/final/blff_harmonic.gds -rd partition_lef_file=$(TOP_PARTITION_VIEWS)/blff_harmonic.lef \
+	  > $(TB)/logs/gds.log 2>&1 || { tail -20 $(TB)/logs/gds.log; exit 1; }
+	tail -2 $(TB)/logs/gds.log
+
+# Routed netlist and SPEF of the top for flat timing, timing at both corners
+$(TB)/reports/final_timing.txt: $(call hash,$(TB)/7_fill.odb $(TOP_FLOW)/final_timing.tcl $(TOP_COMMON))
+	$(call top_stage,final_timing,final_timing)
+
+$(TB)/final/$(TOP).v $(TB)/final/$(TOP).spef: $(TB)/reports/final_timing.txt
+
 $(TB)/reports/timing.txt: $(call hash,$(TB)/3_place.odb $(TOP_FLOW)/timing.tcl $(TOP_COMMON))
 	$(call top_stage,timing,timing)
 
@@ -80,7 +110,16 @@ doc/images/blff_top_placed.png: $(call hash,$(TB)/3_place.def $(TOP_FLOW)/image.
 	QT_QPA_PLATFORM=offscreen TOP_IMAGE=$@ openroad -exit -no_init -no_splash $(TOP_FLOW)/image.tcl \
 	  > $(TB)/logs/image.log 2>&1 || { tail -20 $(TB)/logs/image.log; exit 1; }
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-timing top-congestion top-check top-image top-early top
+top-cts: $(TB)/4_cts.odb
+top-grt: $(TB)/5_grt.odb
+top-route: $(TB)/6_route.odb
+top-fill: $(TB)/7_fill.odb
+top-gds: $(TB)/final/$(TOP).gds
+top-final-timing: $(TB)/reports/final_timing.txt $(TOP_PARTITION_BUILD)/reports/final_timing.txt
+	cat $<
+	@echo "routed netlists and SPEF: $(TB)/final/$(TOP).v $(TB)/final/$(TOP).spef $(TOP_PARTITION_BUILD)/final/blff_harmonic.v $(TOP_PARTITION_BUILD)/final/blff_harmonic.spef"
+
+.PHONY: top-cts top-grt top-route top-fill top-gds top-final-timing top-synth top-floorplan top-pdn top-place top-timing top-congestion top-check top-image top-early top
 top-synth: $(TB)/synth/$(TOP).v
 top-floorplan: $(TB)/1_floorplan.odb
 top-pdn: $(TB)/2_pdn.odb

@@ -31,6 +31,76 @@ proc load_stage {stage} {
   puts "loaded $stage"
 }
 
+# Read both corners, the database of a stage and the constraints of the built tree
+proc load_stage_corners {stage} {
+  global lib_by_corner sram_lib pll_lib_pattern partition_lib_pattern build_dir sdc_file wire_rc_file
+  global dont_use_cells min_layer max_layer min_clock_layer tie_cell
+  define_corners slow fast
+  foreach {name corner} {slow ss_100C_1v60 fast ff_n40C_1v95} {
+    read_liberty -corner $name [dict get $lib_by_corner $corner]
+    read_liberty -corner $name $sram_lib
+    read_liberty -corner $name [format $pll_lib_pattern $corner]
+    read_liberty -corner $name [format $partition_lib_pattern $corner]
+  }
+  read_db $build_dir/$stage.odb
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+  source $wire_rc_file
+  set_dont_use $dont_use_cells
+  set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
+  set_placement_padding -masters $tie_cell -left 1 -right 1
+  puts "loaded $stage at corners slow and fast"
+}
+
+# Source the router's own options for a step, which the tools folder keeps
+proc step_hook {step} {
+  if {[info exists ::env(PNR_HOOKS)] && [file readable $::env(PNR_HOOKS)/$step.tcl]} {
+    uplevel #0 [list source $::env(PNR_HOOKS)/$step.tcl]
+    puts "options of $step read from $::env(PNR_HOOKS)/$step.tcl"
+  }
+}
+
+# Report the clock arrival at each group of sinks at the slow corner, without derate
+# Groups: the partitions' clock pins, their flops as their views see them, the
+# SRAMs' clock pins, the top's own flops by clock, and the forwarded clocks.
+proc report_sink_arrivals {report} {
+  global partition_instances sram_master
+  unset_timing_derate
+  set groups [dict create]
+  foreach name $partition_instances {
+    dict lappend groups "partition pin $name/clk" [get_pins $name/clk]
+  }
+  foreach pin [get_pins -hierarchical */clk*] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property [get_lib_cells -of_objects $cell] name] eq $sram_master} {
+      dict lappend groups "SRAM clock pins" $pin
+    }
+  }
+  foreach clock {clk_core clk_reg} {
+    foreach pin [get_pins -hierarchical */CLK] {
+      if {[get_property $pin is_register_clock] && [lsearch -exact [get_name [get_property $pin clocks]] $clock] >= 0} {
+        dict lappend groups "top flops on $clock" $pin
+      }
+    }
+  }
+  foreach port {clk_out_west clk_out_east} {
+    dict lappend groups "port $port" [get_ports $port]
+  }
+  set file [open $report w]
+  dict for {group pins} $groups {
+    set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+    set slews [lmap pin $pins {get_property $pin slew_max_rise}]
+    set line [format "%-32s %5d sinks  arrival %.3f to %.3f ns  slew up to %.3f ns" $group [llength $pins] \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [tcl::mathfunc::max {*}$slews]]
+    puts $file $line
+    puts $line
+  }
+  close $file
+  read_sdc $::sdc_file
+  set_propagated_clock [all_clocks]
+}
+
 # Save a stage as database and DEF
 proc save_stage {stage} {
   global build_dir

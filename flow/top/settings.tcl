@@ -176,6 +176,22 @@ set tie_cell sky130_fd_sc_hd__conb_1
 set tie_high_pin HI
 set tie_low_pin LO
 
+# Clock tree
+# The skew bound leaves 0.05 ns of the top's 0.25 ns to routing.
+set clock_root_cell sky130_fd_sc_hd__clkbuf_16
+set clock_buffer_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_skew_bound 0.20
+set core_clock_mux u_core_clock_mux*
+set clock_tap_cell sky130_fd_sc_hd__clkbuf_8
+set clock_ports {reg_clk pll_ref_clk test_clk}
+# Forwarded clocks and the port registers of their edge
+set forwarded_clocks {
+  clk_out_west adc_*_q*
+  clk_out_east u_summer.dac_*
+}
+set setup_margin_after_tree 0.10
+set hold_margin 0.10
+
 # Global route
 # The capacity held back on each layer keeps room for pin access and for the
 # clock tree still to come. The top's rows are about a tenth full and its
@@ -184,3 +200,9 @@ set tie_low_pin LO
 # already, so it is given whole.
 set route_adjustments {met1 0.1 met2 0.1 met3 0.1 met4 0.1 met5 0.0}
 set congestion_bin 100
+
+# Antennas and fill
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+set rcx_rules $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules

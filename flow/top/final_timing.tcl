@@ -1,0 +1,53 @@
+# Top level timing on extracted parasitics
+
+source [file join [file dirname [info script]] load.tcl]
+read_abstracts
+load_stage_corners 7_fill
+
+set report_dir $build_dir/reports
+file mkdir $report_dir $build_dir/final
+
+# Extract the routed wires
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/final/$design.spef
+read_spef -corner slow $build_dir/final/$design.spef
+read_spef -corner fast $build_dir/final/$design.spef
+
+# Stop on endpoints that no constraint reaches
+with_output_to_variable unconstrained [list check_setup -unconstrained_endpoints]
+if {[string trim $unconstrained] ne ""} {
+  puts $unconstrained
+  error "unconstrained endpoints in the routed top"
+}
+
+# Report setup at the slow corner and hold at both
+set wns [worst_slack -max -corner slow]
+set tns [total_negative_slack -max -corner slow]
+set hold_slow [worst_slack -min -corner slow]
+set hold_fast [worst_slack -min -corner fast]
+puts [format "FIGURE wns_ns %.3f" $wns]
+puts [format "FIGURE tns_ns %.3f" $tns]
+puts [format "FIGURE hold_slow_ns %.3f" $hold_slow]
+puts [format "FIGURE hold_fast_ns %.3f" $hold_fast]
+report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} > $report_dir/final_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded > $report_dir/final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.rpt
+report_design_area
+
+# Write the netlist, physical-only cells left out
+set physical {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" && ![$master isBlock] || [regexp {tapvpwrvgnd|__fill_|__decap_} [$master getName]]} {
+    lappend physical [$master getName]
+  }
+}
+set physical [lsort -unique $physical]
+write_verilog -remove_cells $physical $build_dir/final/$design.v
+
+# Report the clock arrival by group of sinks
+report_sink_arrivals $report_dir/clock_sinks_final.txt
+set summary [open $report_dir/final_timing.txt w]
+puts $summary [format "wns_ns %.3f\ntns_ns %.3f\nhold_slow_ns %.3f\nhold_fast_ns %.3f" $wns $tns $hold_slow $hold_fast]
+close $summary
+puts "final netlist and SPEF written: $build_dir/final/$design.v, $build_dir/final/$design.spef"
