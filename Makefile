@@ -285,7 +285,7 @@ CHECK_TIME_LIMIT := 900
 define run_check
 	mkdir -p $(dir $(2))
 	timeout $(CHECK_TIME_LIMIT) env $(1) > $(2) 2>&1; status=$$?; \
-	  grep -E '^(PASS|FAIL|OK|OVER) |^FIGURE |^annotation|^  no parasitics|: (PASS|FAIL)$$' $(2); \
+	  grep -E '^(PASS|FAIL|OK|OVER) |^FIGURE |^  no parasitics|: (PASS|FAIL)$$' $(2); \
 	  if [ $$status -ne 0 ] && ! grep -q ': FAIL$$' $(2); then grep -v -i 'warning' $(2) | tail -5; fi; \
 	  [ $$status -eq 0 ] && grep -q ': PASS$$' $(2) || { echo "failed with exit $$status, log $(2)"; exit 1; }
 endef

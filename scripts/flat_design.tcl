@@ -76,8 +76,9 @@ proc check_annotation {} {
     set name [string trim $line]
     if {$name eq "" || $section eq ""} continue
     set pin [get_pins -quiet $name]
+    if {$pin eq ""} { set pin [get_ports -quiet $name] }
     if {$pin eq ""} {
-      lappend missing "$name (not a pin)"
+      lappend missing "$name (neither pin nor port)"
       continue
     }
     set net [get_nets -quiet -of_objects $pin]
@@ -91,7 +92,8 @@ proc check_annotation {} {
   if {[lsort $sections] ne {{partially unannotated} unannotated}} {
     error "flat design: the annotation report has no count of unannotated drivers"
   }
-  puts "annotation: [llength $missing] drivers without parasitics, $floating floating outputs left out"
+  puts [format "%-4s  parasitics: %d loaded drivers without parasitics, %d floating outputs left out" \
+    [expr {[llength $missing] ? "FAIL" : "PASS"}] [llength $missing] $floating]
   foreach name [lrange $missing 0 19] {
     puts "  no parasitics: $name"
   }
