@@ -8,7 +8,11 @@ Haapsalu-BLFF is verified at the top level by one self-checking testbench,
 converter blocks and the host do, and compares every drive word with the
 model's, cycle for cycle, at the 12-cycle latency. The partition
 ``blff_harmonic`` is tested where it stands, as ``dut.u_harm0`` to
-``dut.u_harm3`` of the same runs.
+``dut.u_harm3`` of the same runs, and at its own pins by
+``tb/blff_harmonic_tb.sv``. That testbench drives the pins as the Partition
+interface timing of :doc:`specification` allows, with fractions, coefficients
+and harmonic numbers that the top never sends, and compares every
+contribution with the model's.
 
 Reference model
 ---------------
@@ -25,6 +29,17 @@ One case is not stated in :doc:`specification`, and the model takes it as
 follows. A trigger on the first sample of a ramp starts that ramp's phase and
 configuration, but since no frame boundary lies in a load frame, the
 partitions keep their filters and vector until the new ramp starts.
+
+For the partition testbench the model also steps one ``blff_harmonic``
+once per ``clk`` cycle (class ``Partition``). It takes the pins of each cycle
+as the Partition interface timing assigns them to samples, and returns the
+contribution and valid due on ``contrib_data`` and ``contrib_valid`` in that
+cycle. Two rules that :doc:`specification` implies but does not state for the
+partition are taken as follows. The partition leaves reset two ``clk`` edges
+after ``rst_n`` rises, as ``blff_reset_sync`` releases the core, so the pins
+of the first two cycles after the rise are not taken. The pair *A*, *B* is
+undefined after a reset until the two advances of a load frame, and the model
+refuses a frame before them.
 
 The model also prints the filter's response figures, which you can compare
 with the Response paragraph of :doc:`specification`:
@@ -84,12 +99,26 @@ Each folder holds three generated files:
        word of a collision run, its window, and the partitions whose gain
        update takes effect at that output
 
+The generator also writes one folder per partition run, each with one file,
+``pins.hex``. It holds five hex words a cycle: the control pins (``rst_n``,
+``smp_valid``, ``cfg_enable``, ``sched_bp_load``, ``sched_advance``,
+``sched_frame`` and ``sched_restart`` in bits 6 to 0, ``cfg_harmonic`` in
+bits 11 to 8 and ``smp_data`` in bits 29 to 16), ``nco_phase``,
+``{cfg_lpf_coef, sched_frac}``, ``sched_bp_data``, and the model's
+``{contrib_valid, contrib_data}``. It schedules each ramp as the sequencer
+does: a load frame with the loads and advances of breakpoints 0 and 1, the
+configuration with the phase of the ramp's first sample, a frame strobe every
+16 cycles with the restart on the first, an advance with the frame that starts
+a segment and a load in a segment's last frame.
+
 Rebuild them with ``make cases``, which runs the generator and gives the
 committed files byte for byte. For a build with another ``TRIG_WIDTH``, pass
 ``--width``. The generator checks its own plans. It fails when a timed write
 would land within 60 samples of a trigger or of a table read of the same
-word, when two collision windows overlap, and when the saturation run does
-not reach every saturation.
+word, when two collision windows overlap, when the saturation run does not
+reach every saturation, when the filter run's third ramp misses a rounding
+edge or saturates the drive, and when a partition run misses its goal
+(below).
 
 Each stream starts in a core-reset period before its first trigger, since
 only then is the state of the core independent of how long the register
@@ -150,6 +179,39 @@ With ``+period_of=core`` the period given by ``+period_ns`` is taken as
 ``clk_core``'s and the reference runs three times slower. The partition's
 design description uses this, because its first clock is ``clk``.
 
+Partition testbench
+~~~~~~~~~~~~~~~~~~~
+
+``tb/blff_harmonic_tb.sv`` instantiates ``blff_harmonic`` alone and plays
+``pins.hex`` of the run named by ``+test``, one line a cycle.
+
+.. list-table:: Partition clock and pin timing
+   :header-rows: 1
+
+   * - Signal
+     - Drive
+   * - ``clk``
+     - the period given by ``+period_ns``, 13.333 ns by default
+   * - ``rst_n``, ``smp_*``, ``nco_phase``, ``cfg_*``, ``sched_*``
+     - 1 ns after each rising edge
+   * - ``sched_bp_data``
+     - in a cycle with ``sched_bp_load``, the complement of the word until
+       0.5 ns after the falling edge and the word from then on, as the gain
+       SRAM drives it; a random word in every other cycle
+   * - ``sched_frac``
+     - a random word in every cycle without ``sched_frame``
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - 0
+   * - ``contrib_data``, ``contrib_valid``
+     - sampled 0.5 ns after each falling edge
+
+The checker compares ``contrib_data`` and ``contrib_valid`` with the
+expected words in every cycle, reset included, by four-state equality. It
+fails when either output changes more than 2 ns after a rising edge while
+``rst_n`` is high, and when a run compares fewer than 100 cycles or sees no
+non-zero contribution. A watchdog ends a run after 1 ms of simulated time.
+It passes and fails with the same last lines as the top testbench.
+
 Runs
 ----
 
@@ -185,8 +247,9 @@ Runs
        is ignored, and the others fall 13, 9 and 5 samples into a ramp.
        Register writes during ramps take effect at the next trigger.
    * - ``harmonics``
-     - Five ramps that set every harmonic number from 1 to 15, with one and
-       then two harmonics disabled.
+     - Six ramps that set every harmonic number from 0 to 15, with one and
+       then two harmonics disabled. The input carries a constant of 600, so
+       that harmonic number 0 (θ = 0) demodulates a vector that is not 0.
    * - ``saturation``
      - A full-scale constant input with the largest gains and a coefficient
        of 0xFFFF saturates the rotation, the contribution and the summer.
@@ -199,7 +262,14 @@ Runs
        4 A) and ``image_rejection_db`` (the error of the in-band drive against
        the ideal 4 A cos(θ), which holds the image because the image of a
        real input returns at the input's own frequency). Each must reach
-       49.0 dB.
+       49.0 dB. A third ramp holds the phase still at odd multiples of 45
+       degrees (harmonics 1, 3, 5 and 7, ``PHASE_START`` 0x2000_0000, a
+       frequency table of 0), with gain 0x7FFF and *k* = 0xFFFF. In every
+       frame the last two samples are chosen so that ``c3`` of one channel
+       lands on a multiple of 4096 or one below it, the channel and side
+       changing from frame to frame. A one-count error anywhere in that
+       channel's CIC then moves *u*, and the coefficient and gain carry it
+       to the drive word.
    * - ``reset_core``
      - ``core_rst_n`` alone in mid-traffic, with a read in flight and then
        with a table write in flight. It checks the refused response, the
@@ -237,6 +307,39 @@ Runs
        reset that passes straight through the reset synchronizers, and
        traffic again.
 
+.. list-table:: Partition runs
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it checks
+   * - ``partition_traffic``
+     - ``rst_n`` released with a valid sample in every cycle, so that the
+       first ``contrib_valid`` shows the two-edge release. Then twenty ramps
+       with harmonic numbers 0 to 15, coefficients of every width from 1 to
+       16 bits, random 32-bit breakpoint words, a random 16-bit fraction in
+       every frame, segments of one to three frames, random phase increments,
+       and ramps cut in mid-frame by the next trigger. Two ramps with a
+       full-scale constant input and the largest gains saturate the rotation
+       and the contribution. ``rst_n`` falls in the cycle after an advance,
+       and in the cycle after a vector update, while the rotation's two
+       stages are still to be clocked.
+   * - ``partition_edges``
+     - A still phase at 45 degrees and a constant input of 8000 give a vector
+       near (90509, −90510). Four pairs of breakpoints each move one gain
+       component across one saturation edge of the rotation (−131072 and
+       131071, I and Q), and the fraction of every frame is chosen so that
+       the unsaturated output steps one count a frame from 24 counts inside
+       the edge to beyond it. A second ramp puts ``c3`` of I and of Q on the
+       rounding edges of the shift by 12 in turn, as the ``filter`` run does
+       at the top.
+
+The generator fails when ``partition_traffic`` does not saturate both the
+rotation and the contribution, when an aimed rotation in
+``partition_edges`` misses its target by more than two counts (a gain step
+moves it by about 2.8), and when a frame of the second ramp misses its
+rounding edge.
+
 Running
 -------
 
@@ -255,6 +358,14 @@ or in the four-state simulator of ``tools/README.rst``:
 
    verilator --binary --timing --top-module blff_tb -f tb/blff_tb.f -Mdir build/verif/obj -o blff_tb
    build/verif/obj/blff_tb +test=schedule
+
+``tb/blff_harmonic_tb.f`` does the same for the partition testbench, whose
+runs the partition's sign-off configuration lists as an extra bench:
+
+.. code-block:: none
+
+   verilator --binary --timing --top-module blff_harmonic_tb -f tb/blff_harmonic_tb.f -Mdir build/verif/part -o bench
+   build/verif/part/bench +test=partition_edges
 
 .. list-table:: Results on the RTL of this release
    :header-rows: 1
@@ -277,14 +388,129 @@ or in the four-state simulator of ``tools/README.rst``:
    * - latency from the valid pattern
      - 12 cycles
      - ``schedule``, ``harmonics``, ``reset_reg``
+   * - contributions compared, not 0, saturated
+     - 3900, 2243, 65
+     - ``partition_traffic``
+   * - contributions compared, not 0, saturated
+     - 3800, 3694, 0
+     - ``partition_edges``
 
-Every run passes in Verilator and in four-state simulation.
+Every run of both testbenches passes in Verilator and in four-state
+simulation.
+
+Mutants
+-------
+
+Sign-off draws mutants of the RTL and runs every bench against each. The
+partition's draw runs the top testbench and the partition testbench. The
+figures below come from ``make function-top`` and from
+``make function-harmonic`` with the partition testbench listed as an extra
+bench, each on the RTL and cases of this release.
+
+.. list-table:: Mutants caught
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control logic
+   * - ``blff_top``
+     - 29 of 30 (96.7%)
+     - 18 of 20 (90%)
+   * - ``blff_harmonic``
+     - 30 of 30 (100%)
+     - 15 of 20 (75%)
+
+By the top testbench alone the partition's draw gives 29 of 30 and 14 of
+20, which is what a release counts. The bars are 85% and 70%.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Each mutant that survived a draw is listed here with the test that now
+catches it, or with the reason why no input at the pins can show it. Those
+reasons were found by reading the RTL line and following the change to the
+pins. Where a copy of the RTL carrying the change was run, the table says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Outcome
+   * - CIC third integrator, bit 0 of its adder input stuck at 0
+       (``blff_cic.sv`` line 50, ``u_harm2``, Q channel)
+     - Caught by the third ramp of ``filter``. Each lost count changes
+       ``c3`` by a few counts, which the shift by 12 removes unless ``c3``
+       lies on a rounding edge. The ramp puts it there in every frame.
+   * - Rotation, bit 4 of the constant in ``value < LIMIT_LOW``
+       (``blff_rotator.sv`` line 67)
+     - Caught by ``partition_edges``. It saturates outputs from −131071 to
+       −131057, which only an aimed gain reaches.
+   * - ``blff_reset_sync`` first stage stuck at 1, in the partition
+     - Caught by both partition runs. The partition leaves reset one edge
+       early, so the first ``contrib_valid`` after ``rst_n`` rises comes one
+       cycle early.
+   * - Gain interpolation, bit 2 of ``fraction`` stuck at 0 in the
+       multiplier select (``blff_frame_mac.sv`` line 136, ``u_harm1``)
+     - Not visible at the top. Frames start a multiple of 16 samples after
+       the ramp start, so a frame's fraction ``p << (16 − SEG_SHIFT)`` has
+       bits 3 to 0 clear for every ``SEG_SHIFT`` from 4 to 16. Both
+       partition runs catch the same change at the partition's pins (run
+       on a copy of the RTL that carries it).
+   * - ``gain_q`` bit 7 stuck at 1 on the hold input of the
+       ``slot == SLOT_UPDATE`` select (``blff_frame_mac.sv`` line 224,
+       ``u_harm2``)
+     - Not visible in function. The hold input is selected only when the
+       vector clock gate opens with neither ``restart_clear`` nor slot 18,
+       which only ``scan_en`` does. Sign-off now sets it aside for that
+       reason and draws another.
+   * - ``restart_clear``, ``slot == SLOT_FIRST`` stuck at 1
+       (``blff_frame_mac.sv`` line 85)
+     - Not visible. ``restart_clear`` then stays high through the restart
+       frame. The states it holds at 0 are 0 anyway, since the CIC gives 0
+       in that frame, and the vector stays 0 as it should. Only the gain of
+       the restart frame is not taken, but it multiplies a vector of 0
+       until the next frame replaces vector and gain together. Both
+       partition runs pass on a copy of the RTL that carries it.
+   * - Slot counter, ``slot == SLOT_UPDATE`` stuck at 0
+       (``blff_frame_mac.sv`` line 75)
+     - Not visible. The counter runs on from 18 to 31 and wraps to 0
+       instead of stopping. Slots 19 to 31 decode nothing, and the next
+       frame strobe sets slot 4 in the same cycle either way. Only the frame
+       pipeline registers are clocked longer, and each is loaded again
+       before it is read. Both partition runs pass on a copy of the RTL that
+       carries it.
+   * - ``comb2_previous`` loaded when ``comb_last`` is low
+       (``blff_cic.sv`` line 76, I and Q)
+     - Not visible. The comb clock ticks only in slots 7 and 8. Loading
+       ``comb2`` in slot 7, before ``comb2`` itself changes, leaves the value
+       that slot 8 of the previous frame would have left, so ``comb3`` in
+       slot 8 is the same. Only frame strobes less than two cycles apart or
+       ``scan_en`` show it.
+   * - Rotation clock enable, ``update_delayed1`` stuck at 1
+       (``blff_rotator.sv`` line 38)
+     - Not visible. It is a power-saving enable. The rotation's registers are
+       clocked every cycle, but their inputs change only with a vector
+       update, which opens the gate in any case.
+   * - ``update_delayed2`` never reset (``blff_rotator.sv`` line 26)
+     - Not visible. A reset with it high leaves the rotation clock on for
+       one more edge, when vector and gain are already reset to 0, so the
+       registers take the 0 that the reset gave them. ``partition_traffic``
+       resets in the cycle after a vector update.
+   * - ``advance`` never reset (``blff_harmonic.sv`` line 78)
+     - Not visible. A reset in the cycle after an advance lets the pair move
+       once more inside the reset. After any reset the pair is undefined
+       until the two advances of the next load frame, which come before the
+       first frame. ``partition_traffic`` resets in the cycle after an
+       advance.
 
 Not checked
 -----------
 
-- Harmonic number 0, which ``HARMONIC`` can store but the specification does
-  not define.
+- Any input with ``scan_en`` high outside scan shift, and any sequence at the
+  partition's pins that the Partition interface timing rules out, such as
+  frame strobes closer than 16 cycles or a frame before two advances after a
+  reset. The specification gives no outcome for them.
 - A trigger in the last six samples of a segment, where the continued
   increments of the old ramp would need the breakpoint of a cancelled
   prefetch. The model takes the word that the prefetch had read, and no run
