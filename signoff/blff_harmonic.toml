@@ -89,3 +89,9 @@ name = "blff_pll"
 lef = "views/pll/blff_pll.lef"
 lib = { slow = "views/pll/blff_pll_ss_100C_1v60.lib", typical = "views/pll/blff_pll_tt_025C_1v80.lib", fast = "views/pll/blff_pll_ff_n40C_1v95.lib" }
 model = ["views/pll/blff_pll_model.sv"]
+
+# partition testbench: the pins driven by the partition interface timing, every contribution against the model
+[[extra_bench]]
+top = "blff_harmonic_tb"
+files = ["tb/blff_harmonic_tb.sv"]
+plusargs = ["+test=partition_traffic", "+test=partition_edges"]
