@@ -360,7 +360,7 @@ The value at a partition's pins in cycle *n* + 2 belongs to sample *n*, except
    * - ``nco_phase``
      - φ_n in cycle *n* − 3
    * - ``cfg_harmonic``, ``cfg_enable``
-     - working copies, changing in the cycle in which φ_(n_R) is on
+     - working copies, changing only in the cycle in which φ_(n_R) is on
        ``nco_phase``; the partition pipelines them with the phase
    * - ``cfg_lpf_coef``
      - working copy, stable from the cycle in which φ_(n_R) is on
@@ -455,7 +455,11 @@ Resets
        setting running and the core undisturbed.
 
 A core reset clears the core registers (``CTRL`` to ``SEQ_STATUS``), the
-schedule, the phase, all filters and the output. The SRAM contents are kept.
+schedule's counters, the phase, all filters, vector and gain, and the output.
+The SRAM contents are kept. The breakpoint pairs and holding registers have no
+reset, because every load frame loads both words of the pair before the ramp
+uses them. Each partition leaves reset two ``clk`` edges after its ``rst_n``
+rises, in step with the top's own release.
 Registers that drive SRAM address, data and control pins have no reset, and
 every SRAM enable is cleared upstream of them, so an asynchronous reset never
 changes an SRAM pin inside its setup and hold window. The held address and data
