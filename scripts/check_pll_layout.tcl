@@ -66,12 +66,23 @@ proc net_shapes {net} {
   return $shapes
 }
 
+# Read the offsets of a wire's patches, in their order
+# The decoder gives a patch's extent to Tcl only through the wire's raw
+# entries, where opcode 14 holds its first offset and three operands follow.
+proc wire_patches {wire} {
+  set patches {}
+  set count [$wire length]
+  for {set i 0} {$i < $count} {incr i} {
+    if {([$wire getOpcode $i] & 31) == 14} {
+      lappend patches [lmap j {0 1 2 3} {$wire getData [expr {$i + $j}]}]
+    }
+  }
+  return $patches
+}
+
 # Decode a routed wire into segments, vias and patches
 # A segment is widened by half its layer's width on every side, which covers
 # its end extension. A via counts with its whole extent on both its layers.
-# The decoder gives no size for a patch to Tcl, so a patch is taken as a
-# square reaching 1 um from its point, more than any minimum-area patch.
-set patch_reach 1.0
 proc wire_shapes {wire} {
   set shapes {}
   set decoder [odb::dbWireDecoder]
@@ -106,9 +117,13 @@ proc wire_shapes {wire} {
         set layer [$decoder getLayer]
       }
       8 {
+        if {![info exists patches]} { set patches [wire_patches $wire] }
+        if {[llength $patches] == 0} { error "PLL layout check: a patch of [[$wire getNet] getName] has no extent" }
+        lassign [lindex $patches 0] dx1 dy1 dx2 dy2
+        set patches [lrange $patches 1 end]
         lassign $last x y
-        set reach [expr {round($::patch_reach * $::dbu)}]
-        lappend shapes [list [$layer getName] [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]]
+        lappend shapes [list [$layer getName] [list [expr {$x + min($dx1, $dx2)}] [expr {$y + min($dy1, $dy2)}] \
+          [expr {$x + max($dx1, $dx2)}] [expr {$y + max($dy1, $dy2)}]]]
       }
       12 {
         return $shapes
