@@ -4,11 +4,13 @@ Project checks
 The sign-off command measures most targets of Haapsalu-BLFF. A few targets
 lie outside it, and short scripts of the project check those: the register
 count on the sample path, the registers at the SRAM pins, a four-state run
-through reset, a scan shift through every chain, and the top's utilization at
-the floorplan. Each script reports its progress, ends with a PASS or FAIL line
-and exits non-zero on a failure. A missing file, an unparsed netlist
-statement, a missing report line or a simulation that ends without its PASS
-line also counts as a failure.
+through reset, a scan shift through every chain, the top's utilization at
+the floorplan, and, on the routed levels, flat timing, clock insertion and
+skew across both levels, and the PLL's halo and supply. Each script reports
+its progress, ends with a PASS or FAIL line and exits non-zero on a failure.
+A missing file, an unparsed netlist statement, a missing report line, a net
+without parasitics or a simulation that ends without its PASS line also
+counts as a failure.
 
 .. list-table::
    :header-rows: 1
@@ -39,11 +41,30 @@ line also counts as a failure.
      - ``scripts/check_top_utilization.tcl``
      - the top's utilization at the floorplan against 46%
      - top floorplan DEF
+   * - ``check-flat-timing``
+     - ``scripts/flat_timing.tcl``, ``scripts/flat_design.tcl``
+     - setup at ss_100C_1v60 and hold at ss_100C_1v60 and ff_n40C_1v95, in
+       ``func`` and ``scan_shift``, across both levels
+     - routed netlists and SPEF of the top and the partition
+   * - ``check-clock-tree``
+     - ``scripts/flat_clock_tree.tcl``
+     - insertion and skew of ``clk_core`` from ``u_pll/clk_out`` to every
+       flop and SRAM clock pin, and the forwarded clocks
+     - routed netlists and SPEF of the top and the partition
+   * - ``check-pll-layout``
+     - ``scripts/check_pll_layout.tcl``
+     - no cell and no met1 to met4 shape in the PLL halo, no core grid over
+       the PLL, and ``VDD_PLL`` and ``VSS_PLL`` on met5 from the north edge
+     - routed top DEF
 
 Run them all with ``make checks``, or one at a time by its target. The
 netlist checks depend on the flow's outputs, so make builds those first when
-they are out of date. Logs of the simulations and of the utilization check
-are written under ``build/checks``.
+they are out of date. The routed checks have no such prerequisites, because
+their inputs come at the end of both flows. They read the files that the
+flows leave in ``build/top/final`` and ``build/harmonic/final`` and fail when
+one is missing, so build both levels first. Logs are written under
+``build/checks``, and a routed check that runs longer than 15 minutes is
+stopped and fails.
 
 Register count
 --------------
@@ -153,6 +174,16 @@ or spoil the chains. Give the level as the target's suffix, as in
 ``make check-scan-harmonic`` or ``make check-scan-top``. To run a different
 netlist of a level, set ``SCAN_NETLIST_harmonic`` or ``SCAN_NETLIST_top``.
 
+The top's four chains of its own (16 to 19) are stitched after its first
+global placement, so its synthesized netlist has none. The top's run reads
+``build/checks/netlists/blff_top_place.v`` instead, which
+``scripts/write_top_netlist.tcl`` writes from the placed top's DEF without
+taps, fill, decap and diodes. The partitions enter as the netlist in
+``SCAN_PARTITION`` (the placed partition by default), and the chain tracer
+follows chains 0 to 15 through them. For the routed levels, set
+``SCAN_NETLIST_top=build/top/final/blff_top.v`` and
+``SCAN_PARTITION=build/harmonic/final/blff_harmonic.v``.
+
 Utilization
 -----------
 
@@ -167,6 +198,127 @@ outlines. It compares the result with 46% within 2 points. Fill and decap
 cells are left out. The top's layout check reads the placed DEF instead, in
 which repair has added cells, so its figure is higher.
 
+Flat timing
+-----------
+
+Each level is signed off on its own, and the top sees a partition only
+through its timing view. ``scripts/flat_timing.tcl`` times the paths that
+cross the boundary on the real cells and wires of both sides. It reads the
+routed netlist of the top and of the partition, links the top with the four
+copies as hierarchical instances, and reads the top's SPEF and the
+partition's SPEF once for each copy, by its instance path. The partition's
+timing views are never read. The libraries are the kit's ss_100C_1v60 and
+ff_n40C_1v95 cells, the SRAM's typical view at both corners and the PLL's
+view of each corner.
+
+The constraints are the top's, read once for the mode in ``MODE`` with the
+built tree's clock arrivals, so that the port budgets count from the mean
+arrival at the port registers. They carry the 5% derates, 10% on the SRAMs,
+and the uncertainty of the specification (0.4 ns setup, 0.05 ns hold).
+``make check-flat-timing`` runs ``func`` and ``scan_shift`` in a session each.
+
+Every driver whose net has a load must carry parasitics from one of the two
+SPEF files, and a net that crosses the boundary needs both. A driver with
+none fails the run. An output with no load, such as the spare pin of a tie
+cell, is left out and counted. The run passes when the worst setup slack at
+ss_100C_1v60 and the worst hold slack at both corners are not negative, and
+it fails when a corner has no constrained path at all. The 20 worst paths of
+each check are written to ``build/checks/flat/MODE_KIND_CORNER.rpt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+   * - ``FLAT_TOP_NETLIST``, ``FLAT_TOP_SPEF``
+     - ``build/top/final/blff_top.v``, ``.spef``
+   * - ``FLAT_PARTITION_NETLIST``, ``FLAT_PARTITION_SPEF``
+     - ``build/harmonic/final/blff_harmonic.v``, ``.spef``
+   * - ``FLAT_REPORTS``
+     - ``build/checks/flat``
+
+Clock insertion and skew
+------------------------
+
+``scripts/flat_clock_tree.tcl`` loads both levels in the same way at
+ss_100C_1v60 in ``func`` and removes the derates, so that the figures are the
+propagated arrivals of ``clk_core`` from the PLL's output pin
+(Floorplan, Clock tree). The sinks are the clock pins of every flop on
+``clk_core`` in both levels and the ``clk0`` and ``clk1`` pins of the five
+SRAMs, and only rising edges count. The run lists every arrival in
+``build/checks/flat/clock_arrivals.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Kind
+   * - Insertion, latest sink
+     - 5.4 ns
+     - limit
+   * - Skew across both levels, latest less earliest sink
+     - 0.8 ns
+     - limit
+   * - Skew inside each partition copy
+     - 0.25 ns
+     - limit
+   * - Skew among the top's flops and SRAM pins
+     - 0.25 ns
+     - limit
+   * - Insertion to each partition's ``clk`` pin
+     - 3.0 ns
+     - plan, reported as OK or OVER
+   * - ``clk_out_west`` and ``clk_out_east`` at the pin, less the mean
+       arrival at the port registers of their edge
+     - ±0.5 ns
+     - limit (:doc:`interface`, Converter clocks)
+
+The port registers of the west edge are the flops that ``adc_data``,
+``adc_valid`` and ``adc_cycle_start`` reach through logic alone, and those of
+the east edge are the flops from which ``dac_data`` and ``dac_valid`` are
+driven.
+
+PLL halo and supply
+-------------------
+
+The top's layout check (``make top-check``) already holds the halo's
+blockages on the placed top, and counts cells, rows and met1 to met4 supply
+shapes inside the halo there. On the placed top no signal is routed yet.
+``scripts/check_pll_layout.tcl`` reads the routed top's DEF
+(``build/top/final/blff_top.def``, or ``CHECK_DEF``) and checks the PLL as
+the hand-over needs it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Passes when
+   * - cells in the halo
+     - no instance but the PLL overlaps the PLL's outline widened by 20 um
+   * - met1 to met4 in the halo
+     - no wire, via or patch of any net of the top on met1 to met4
+       overlaps that area, the PLL included
+   * - ``VDD`` and ``VSS`` over the PLL
+     - no shape of the core grid, on any layer, overlaps the PLL
+   * - pins of ``VDD_PLL`` and ``VSS_PLL``
+     - every pin is on met5 at the north edge
+   * - loads of ``VDD_PLL`` and ``VSS_PLL``
+     - the net reaches the PLL's own supply pin and no other pin
+   * - ``VDD_PLL`` and ``VSS_PLL`` on met5
+     - the net's met5 shapes join every edge pin to the PLL's pin, and the
+       net has no shape on another layer
+
+Routed wires are decoded segment by segment and widened by half their
+layer's width. A via counts on both its layers with its whole extent, and a
+patch with its own rectangle. Shapes inside the partitions and SRAMs are not
+in the top's DEF and are not searched.
+
+The static drop of the PLL rail needs no script of its own. The sign-off
+command's ``ir`` check judges every supply net, ``VDD_PLL`` among them,
+against the top's limit of 2%, which is also the PLL rail's limit, with the
+PLL counted at 5.4 mW (3 mA at 1.8 V).
+
 Results
 -------
 
@@ -174,7 +326,10 @@ The figures below come from one ``make -k checks`` run on the flows' outputs
 of the same checkout, with the netlists and floorplans held as built
 (``make -o``). The routed partition netlist
 ``build/harmonic/final/blff_harmonic.v`` was also run through the scan check
-with ``SCAN_NETLIST_harmonic`` set.
+with ``SCAN_NETLIST_harmonic`` set. The routed checks come from
+``make -k check-flat-timing check-clock-tree check-pll-layout`` on the first
+routed top and the routed partition, and the top's scan check was run again
+on both routed netlists with ``SCAN_NETLIST_top`` and ``SCAN_PARTITION`` set.
 
 .. list-table::
    :header-rows: 1
@@ -202,17 +357,49 @@ with ``SCAN_NETLIST_harmonic`` set.
      - chains of 391, 391, 392 and 389 flops (1,563), 521 bits compared, on
        the placed and on the routed netlist
    * - ``check-scan-top``
-     - FAIL
-     - cannot run: the top has no placed netlist with its own chains yet
+     - PASS
+     - chains 16 to 19 of 347, 345, 344 and 99 flops, chains 0 to 15 as in
+       the partition (7,387 flops in all), 3,033 bits compared, on the placed
+       and on the routed netlists
    * - ``check-utilization``
      - PASS
      - 47.5% against 46% within 2 points
    * - partition utilization (``harmonic-check``)
      - PASS
      - 50.0% against 50% within 3 points
+   * - ``check-flat-timing-func``
+     - PASS
+     - setup 0.656 ns at ss_100C_1v60, hold 0.385 ns at ss_100C_1v60 and
+       0.074 ns at ff_n40C_1v95, every loaded driver annotated
+   * - ``check-flat-timing-scan_shift``
+     - FAIL
+     - setup 6.473 ns, hold −4.785 ns at ss_100C_1v60 and −1.945 ns at
+       ff_n40C_1v95
+   * - ``check-clock-tree``
+     - FAIL
+     - insertion 6.703 ns at ``u_sram_gain0`` (limit 5.4 ns), skew 1.084 ns
+       across both levels and 1.063 ns at the top, 0.103 ns in each
+       partition, 4.058 to 4.234 ns to the partitions' ``clk`` pins (plan
+       3.0 ns), ``clk_out_west`` +0.440 ns and ``clk_out_east`` +0.292 ns
+   * - ``check-pll-layout``
+     - PASS
+     - no cell and no met1 to met4 shape of 14,081 routed nets in the halo,
+       no core grid over the PLL, each PLL supply one met5 strap from its
+       north pin to the PLL's pin
+
+The hold misses in ``scan_shift`` lie at the top, on the functional D pins
+of the register port's core-side table registers (``u_regs.table_wdata``,
+``table_addr``). Their drivers are ``clk_reg`` registers, whose tree reaches
+them at about 2 ns, and in ``scan_shift`` both clock muxes pass
+``test_clk``, so the crossing becomes one clock with the core tree's 6 to
+8 ns on the capture side. The top's constraints leave ``scan_en`` free in
+``scan_shift``, so these D pins are timed although shifting takes the scan
+input. The clock misses lie at the top as well. Its trunk reaches the
+partitions' clock pins about 1.1 ns beyond the plan, and the latest sink of
+all is an SRAM clock pin, 0.75 ns after the latest partition flop.
 
 Each check was seen to fail on a bad input, made by editing a copy of a
-netlist or floorplan under ``build/checks/bad``.
+netlist, floorplan, layout or SPEF under ``build/checks/bad``.
 
 .. list-table::
    :header-rows: 1
@@ -238,6 +425,30 @@ netlist or floorplan under ``build/checks/bad``.
    * - ``check-utilization``
      - three copies of every tap added to the floorplan
      - FAIL at 50.1%
+   * - ``check-scan-top``
+     - the select of the top's core reset synchronizer mux tied to 1, so it
+       is not bypassed in ``test_mode``
+     - FAIL, 527 of 3,033 bits wrong
+   * - ``check-flat-timing``
+     - the partition's SPEF with the capacitance of one net on the worst path
+       (``_00415_``, fanout 18) multiplied by 30
+     - FAIL, setup −5.292 ns at ss_100C_1v60
+   * - ``check-flat-timing``
+     - the same net's parasitics taken out of the partition's SPEF
+     - FAIL, 4 loaded drivers without parasitics, one in each copy
+   * - ``check-clock-tree``
+     - the resistance of the partition's leaf clock net ``clknet_leaf_0_clk``
+       multiplied by 400
+     - FAIL, skew 0.701 ns in each partition
+   * - ``check-clock-tree``
+     - a top SPEF that does not exist
+     - FAIL, the run stops at the missing file
+   * - ``check-pll-layout``
+     - the placed top's DEF with a buffer moved into the halo, a met3 wire
+       and a met2 patch of two signal nets in it, a met5 ``VDD`` strap over
+       the PLL and the ``VDD_PLL`` strap cut short of the PLL's pin
+     - FAIL on the cells, the met1 to met4 shapes, ``VDD`` over the PLL and
+       ``VDD_PLL`` on met5, which reaches the PLL pin no more
 
 Limits
 ------
@@ -247,6 +458,14 @@ behaviour but not hold or setup, which sign-off checks. The reset run covers
 one reset sequence and no trigger, because the tables are not written and a
 ramp would read unknown words by design. The register count reads the
 synthesized netlists only, and takes the filter boundary from register names,
-so a renamed register makes it fail rather than pass. The top's scan check
-waits for the top's stitched netlist, and its make variable
-``SCAN_NETLIST_top`` must then name it.
+so a renamed register makes it fail rather than pass.
+
+The flat checks read one extraction of each level, the one that its flow
+writes with the router's own rules, at both corners. The sign-off command
+extracts afresh with maximum RC at the slow corner and minimum RC at the fast
+one, so the flat slack can differ from a level's sign-off figures by that
+spread. The partition's routed netlist leaves out its antenna diodes, whose
+pins the SPEF still names, so their small input capacitance is missing from
+the flat run. The clock figures count rising edges only, so the falling edge
+on which an SRAM launches its read data is not in the skew. The forwarded
+clocks are checked at ss_100C_1v60 alone.
