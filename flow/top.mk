@@ -134,3 +134,48 @@ top-image: doc/images/blff_top_placed.png
 top-early: $(TB)/3_place.def
 	signoff run signoff/$(TOP).toml --early $< --out build/flow_top/early
 top: top-timing top-congestion top-check
+
+# Views of the routed top: abstract, Liberty per corner, constraints per mode
+TOP_MODES := func scan_shift
+TOP_VIEWS := $(TB)/views/$(TOP).lef $(foreach corner,$(TOP_CORNERS),$(TB)/views/$(TOP)_$(corner).lib) \
+  $(foreach mode,$(TOP_MODES),$(TB)/views/$(TOP)_$(mode).sdc)
+
+$(TB)/views/$(TOP).lef: $(call hash,$(TB)/7_fill.odb $(TOP_FLOW)/abstract.tcl $(TOP_COMMON))
+	$(call top_stage,abstract,abstract)
+
+$(TB)/views/$(TOP)_%.lib: $(call hash,$(TB)/7_fill.odb $(TOP_FLOW)/timing_view.tcl $(TOP_COMMON))
+	mkdir -p $(TB)/logs && VIEW_CORNER=$* $(call pnr,$(TOP_FLOW)/timing_view.tcl,$(TB)/logs/view_$*.log)
+
+$(TB)/views/$(TOP)_%.sdc: $(call hash,$(TB)/7_fill.odb $(TOP_FLOW)/sdc_view.tcl $(TOP_COMMON))
+	mkdir -p $(TB)/logs && MODE=$* $(call pnr,$(TOP_FLOW)/sdc_view.tcl,$(TB)/logs/sdc_$*.log)
+
+$(TOP_PARTITION_BUILD)/views/blff_harmonic_%.sdc: $(call hash,$(TOP_PARTITION_BUILD)/10_fill.odb flow/harmonic/sdc_view.tcl constraints/blff_harmonic.sdc)
+	mkdir -p $(TOP_PARTITION_BUILD)/logs && MODE=$* HARMONIC_BUILD=$(TOP_PARTITION_BUILD) \
+	  $(call pnr,flow/harmonic/sdc_view.tcl,$(TOP_PARTITION_BUILD)/logs/sdc_$*.log)
+
+# Hand-off views of both levels and of the PLL, collected in one folder
+HANDOFF := build/handoff
+HANDOFF_HARMONIC := $(addprefix $(TOP_PARTITION_BUILD)/,final/blff_harmonic.gds final/blff_harmonic.v final/blff_harmonic.spef \
+  views/blff_harmonic.lef $(foreach corner,$(TOP_CORNERS),views/blff_harmonic_$(corner).lib) \
+  $(foreach mode,$(TOP_MODES),views/blff_harmonic_$(mode).sdc))
+HANDOFF_TOP := $(TB)/final/$(TOP).gds $(TB)/final/$(TOP).v $(TB)/final/$(TOP).spef $(TOP_VIEWS)
+
+.PHONY: top-views handoff
+top-views: $(TOP_VIEWS)
+
+handoff: $(HANDOFF_HARMONIC) $(HANDOFF_TOP) $(PLL_VIEWS)
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/blff_harmonic $(HANDOFF)/$(TOP) $(HANDOFF)/blff_pll
+	cp $(HANDOFF_HARMONIC) $(HANDOFF)/blff_harmonic/
+	cp $(HANDOFF_TOP) $(HANDOFF)/$(TOP)/
+	cp $(PLL_VIEWS) views/pll/blff_pll_model.sv $(HANDOFF)/blff_pll/
+	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
+	@echo "hand-off views in $(HANDOFF):"; cd $(HANDOFF) && find . -type f | sort
+
+# Picture of the routed top
+doc/images/blff_top_routed.png: $(call hash,$(TB)/final/$(TOP).def $(TOP_FLOW)/image_routed.tcl)
+	mkdir -p $(TB)/logs doc/images
+	QT_QPA_PLATFORM=offscreen TOP_IMAGE=$@ openroad -exit -no_init -no_splash $(TOP_FLOW)/image_routed.tcl \
+	  > $(TB)/logs/image_routed.log 2>&1 || { tail -20 $(TB)/logs/image_routed.log; exit 1; }
+
+.PHONY: top-image-routed
+top-image-routed: doc/images/blff_top_routed.png

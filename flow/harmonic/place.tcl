@@ -10,6 +10,18 @@ global_placement -timing_driven -density $place_density -skip_io -incremental -r
 buffer_ports -inputs
 buffer_ports -outputs -buffer_cell $output_buffer
 
+# Keep the output buffers at their size
+# Timing repair sized them down to clkbuf_1 for the 20 fF of the constraints,
+# which then drove the top's wires at up to 2.1 ns of slew.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set_dont_touch [get_cells [[$iterm getInst] getName]]
+    }
+  }
+}
+
 # Repair slew, capacitance, fanout and long wires, scan_en's tree among them
 estimate_parasitics -placement
 repair_design -max_utilization $max_utilization

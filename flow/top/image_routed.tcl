@@ -1,0 +1,30 @@
+# Picture of the routed top
+
+source [file join [file dirname [info script]] settings.tcl]
+
+# Read the abstracts and the final layout
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_lef $pll_lef
+read_lef $partition_lef
+read_def $build_dir/final/$design.def
+
+# Draw macros, cells and signal wires, without the grid and fill
+# The display controls act only in the viewer, so the drawing runs inside it.
+proc draw_picture {} {
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Misc/Instances/*" visible false
+  gui::set_display_controls "Misc/Instances/Names" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+  save_image -width 900 $::env(TOP_IMAGE)
+}
+gui::show draw_picture false
+puts "picture written: $::env(TOP_IMAGE)"
