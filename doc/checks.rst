@@ -327,7 +327,7 @@ of the same checkout, with the netlists and floorplans held as built
 (``make -o``). The routed partition netlist
 ``build/harmonic/final/blff_harmonic.v`` was also run through the scan check
 with ``SCAN_NETLIST_harmonic`` set. The routed checks come from
-``make -k check-flat-timing check-clock-tree check-pll-layout`` on the first
+``make -k check-flat-timing check-clock-tree check-pll-layout`` on the second
 routed top and the routed partition, and the top's scan check was run again
 on both routed netlists with ``SCAN_NETLIST_top`` and ``SCAN_PARTITION`` set.
 
@@ -369,34 +369,37 @@ on both routed netlists with ``SCAN_NETLIST_top`` and ``SCAN_PARTITION`` set.
      - 50.0% against 50% within 3 points
    * - ``check-flat-timing-func``
      - PASS
-     - setup 0.656 ns at ss_100C_1v60, hold 0.385 ns at ss_100C_1v60 and
-       0.074 ns at ff_n40C_1v95, every loaded driver annotated
+     - setup 0.361 ns at ss_100C_1v60 (SRAM read data), hold 0.311 ns at
+       ss_100C_1v60 and 0.040 ns at ff_n40C_1v95 (``contrib_data`` into the
+       summer's landing registers), every loaded driver annotated
    * - ``check-flat-timing-scan_shift``
      - FAIL
-     - setup 6.473 ns, hold −4.785 ns at ss_100C_1v60 and −1.945 ns at
+     - setup 7.122 ns, hold −3.574 ns at ss_100C_1v60 and −1.509 ns at
        ff_n40C_1v95
    * - ``check-clock-tree``
      - FAIL
-     - insertion 6.703 ns at ``u_sram_gain0`` (limit 5.4 ns), skew 1.084 ns
-       across both levels and 1.063 ns at the top, 0.103 ns in each
-       partition, 4.058 to 4.234 ns to the partitions' ``clk`` pins (plan
-       3.0 ns), ``clk_out_west`` +0.440 ns and ``clk_out_east`` +0.292 ns
+     - insertion 6.103 ns at ``u_accum.frac_q[5]`` (limit 5.4 ns), skew
+       0.731 ns across both levels (limit 0.8 ns) and 0.731 ns at the top
+       (limit 0.25 ns), 0.103 ns in each partition, 3.818 to 4.123 ns to the
+       partitions' ``clk`` pins (plan 3.0 ns), ``clk_out_west`` +0.160 ns
+       and ``clk_out_east`` +0.333 ns
    * - ``check-pll-layout``
      - PASS
-     - no cell and no met1 to met4 shape of 14,081 routed nets in the halo,
+     - no cell and no met1 to met4 shape of 13,257 routed nets in the halo,
        no core grid over the PLL, each PLL supply one met5 strap from its
        north pin to the PLL's pin
 
-The hold misses in ``scan_shift`` lie at the top, on the functional D pins
-of the register port's core-side table registers (``u_regs.table_wdata``,
-``table_addr``). Their drivers are ``clk_reg`` registers, whose tree reaches
+The worst hold misses in ``scan_shift`` lie at the top, on the functional D
+pins of the register port's core-side registers (``u_regs.table_wdata``,
+``table_addr`` and the request synchronizer's first stage). Their drivers are ``clk_reg`` registers, whose tree reaches
 them at about 2 ns, and in ``scan_shift`` both clock muxes pass
 ``test_clk``, so the crossing becomes one clock with the core tree's 6 to
 8 ns on the capture side. The top's constraints leave ``scan_en`` free in
 ``scan_shift``, so these D pins are timed although shifting takes the scan
 input. The clock misses lie at the top as well. Its trunk reaches the
-partitions' clock pins about 1.1 ns beyond the plan, and the latest sink of
-all is an SRAM clock pin, 0.75 ns after the latest partition flop.
+partitions' clock pins 0.8 to 1.1 ns beyond the plan, and the top's own
+flops and SRAM pins spread over 0.73 ns, from an SRAM clock pin at 5.372 ns
+to the accumulator at 6.103 ns.
 
 Each check was seen to fail on a bad input, made by editing a copy of a
 netlist, floorplan, layout or SPEF under ``build/checks/bad``.
@@ -439,7 +442,8 @@ netlist, floorplan, layout or SPEF under ``build/checks/bad``.
    * - ``check-clock-tree``
      - the resistance of the partition's leaf clock net ``clknet_leaf_0_clk``
        multiplied by 400
-     - FAIL, skew 0.701 ns in each partition
+     - FAIL, skew 0.701 ns in each partition and 1.073 ns across both
+       levels, which passes at 0.731 ns without the edit
    * - ``check-clock-tree``
      - a top SPEF that does not exist
      - FAIL, the run stops at the missing file
