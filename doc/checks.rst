@@ -284,7 +284,10 @@ PLL halo and supply
 
 The top's layout check (``make top-check``) already holds the halo's
 blockages on the placed top, and counts cells, rows and met1 to met4 supply
-shapes inside the halo there. On the placed top no signal is routed yet.
+shapes inside the halo there. On the placed top no signal is routed yet, and
+given the routed DEF the layout check stops with an error at the first
+signal wire, because it asks the database for wire shapes in a way that its
+Tcl interface does not offer.
 ``scripts/check_pll_layout.tcl`` reads the routed top's DEF
 (``build/top/final/blff_top.def``, or ``CHECK_DEF``) and checks the PLL as
 the hand-over needs it.

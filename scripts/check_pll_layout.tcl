@@ -11,6 +11,7 @@ set feed_layer met5
 set core_nets [list $power_net $ground_net]
 set pll_nets [list $pll_power_net $pll_ground_net]
 
+# Print a check's verdict and count a failure
 set failed 0
 proc verdict {name ok detail} {
   if {!$ok} { incr ::failed }
@@ -32,6 +33,7 @@ set die [$block getDieArea]
 set pll [$block findInst $pll_instance]
 if {$pll eq "NULL"} { error "PLL layout check: no instance $pll_instance" }
 
+# Boxes as lists of corners
 proc box_of {object} {
   list [$object xMin] [$object yMin] [$object xMax] [$object yMax]
 }

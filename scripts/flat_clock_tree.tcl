@@ -24,11 +24,14 @@ set partitions [read_flat_parasitics [list $corner]]
 if {[check_annotation] > 0} { incr failed }
 unset_timing_derate
 
+# Rising arrival at a pin, counted from the PLL's output pin
+set source_arrival 0.0
 proc arrival {pin} {
   set value [get_property $pin arrival_max_rise]
   if {$value eq "" || abs($value) > 1e6} { error "clock tree: no arrival of $::clock at [get_full_name $pin]" }
-  return $value
+  return [expr {$value - $::source_arrival}]
 }
+set source_arrival [arrival [get_pins $source_pin]]
 
 # Collect every flop and SRAM clock pin of clk_core
 set sinks [dict create]
@@ -62,10 +65,12 @@ dict for {name pin} $sinks {
 }
 puts "clock tree: [dict size $sinks] clock pins of $clock from $source_pin, $sram_pins of them on SRAMs"
 
+# Earliest and latest of a list of arrivals
 proc spread {entries} {
   set sorted [lsort -real -index 0 $entries]
   return [list [lindex $sorted 0] [lindex $sorted end]]
 }
+# Print a check's verdict and count a failure
 proc verdict {name ok detail} {
   if {!$ok} { incr ::failed }
   puts [format "%-4s  %s: %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
