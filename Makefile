@@ -290,13 +290,35 @@ define run_check
 	  [ $$status -eq 0 ] && grep -q ': PASS$$' $(2) || { echo "failed with exit $$status, log $(2)"; exit 1; }
 endef
 
+# Parasitics by the kit's rules
+# With FLAT_RC=kit the flat checks read each level extracted afresh with the
+# kit's maximum RC rules at ss_100C_1v60 and its minimum RC rules at
+# ff_n40C_1v95, as sign-off does, instead of the SPEF that each flow writes.
+FLAT_RC ?= level
+FLAT_SPEF := $(FLAT)/spef
+ifeq ($(FLAT_RC),kit)
+FLAT_ENV := FLAT_TOP_SPEF_ss_100C_1v60=$(FLAT_SPEF)/$(TOP)_max.spef FLAT_TOP_SPEF_ff_n40C_1v95=$(FLAT_SPEF)/$(TOP)_min.spef \
+  FLAT_PARTITION_SPEF_ss_100C_1v60=$(FLAT_SPEF)/$(HARMONIC)_max.spef \
+  FLAT_PARTITION_SPEF_ff_n40C_1v95=$(FLAT_SPEF)/$(HARMONIC)_min.spef
+FLAT_PREREQUISITES := flat-spef
+endif
+
+.PHONY: flat-spef
+flat-spef:
+	mkdir -p $(FLAT_SPEF)
+	for level in $(TOP) $(HARMONIC); do \
+	  EXTRACT_LEVEL=$$level EXTRACT_OUT=$(FLAT_SPEF) timeout $(CHECK_TIME_LIMIT) $(PNR) $(PNR_FLAGS) scripts/extract_level.tcl \
+	    > $(FLAT_SPEF)/$$level.log 2>&1 || { tail -5 $(FLAT_SPEF)/$$level.log; exit 1; }; \
+	  grep '^extracted' $(FLAT_SPEF)/$$level.log; \
+	done
+
 check-flat-timing: check-flat-timing-func check-flat-timing-scan_shift
 
-check-flat-timing-%:
-	$(call run_check,MODE=$* FLAT_REPORTS=$(FLAT) $(PNR) $(PNR_FLAGS) scripts/flat_timing.tcl,$(FLAT)/timing_$*.log)
+check-flat-timing-%: $(FLAT_PREREQUISITES)
+	$(call run_check,MODE=$* FLAT_REPORTS=$(FLAT) $(FLAT_ENV) $(PNR) $(PNR_FLAGS) scripts/flat_timing.tcl,$(FLAT)/timing_$*.log)
 
-check-clock-tree:
-	$(call run_check,FLAT_REPORTS=$(FLAT) $(PNR) $(PNR_FLAGS) scripts/flat_clock_tree.tcl,$(FLAT)/clock_tree.log)
+check-clock-tree: $(FLAT_PREREQUISITES)
+	$(call run_check,FLAT_REPORTS=$(FLAT) $(FLAT_ENV) $(PNR) $(PNR_FLAGS) scripts/flat_clock_tree.tcl,$(FLAT)/clock_tree.log)
 
 check-pll-layout:
 	$(call run_check,openroad -exit -no_init -no_splash scripts/check_pll_layout.tcl,$(CHECKS)/pll_layout.log)

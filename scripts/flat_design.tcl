@@ -44,18 +44,31 @@ proc read_flat_design {corners} {
   puts "read $flat_sdc in mode $flat_mode"
 }
 
+# SPEF of a level at a corner
+# A level's one extraction serves every corner, unless FLAT_TOP_SPEF_CORNER or
+# FLAT_PARTITION_SPEF_CORNER names a file of that corner's own.
+proc corner_spef {name corner} {
+  global flat
+  set file $flat($name)
+  if {[info exists ::env(${name}_$corner)]} { set file $::env(${name}_$corner) }
+  if {![file readable $file]} { error "flat design: missing $file" }
+  return $file
+}
+
 # Read the top's parasitics and each partition copy's by its path
 proc read_flat_parasitics {corners} {
-  global flat partition_master
+  global partition_master
   set partitions [lsort [lmap cell [get_cells -filter "ref_name == $partition_master"] {get_full_name $cell}]]
   if {[llength $partitions] != 4} { error "flat design: [llength $partitions] copies of $partition_master, 4 expected" }
   foreach corner $corners {
-    read_spef -corner $corner $flat(FLAT_TOP_SPEF)
+    set top_spef [corner_spef FLAT_TOP_SPEF $corner]
+    set partition_spef [corner_spef FLAT_PARTITION_SPEF $corner]
+    read_spef -corner $corner $top_spef
     foreach partition $partitions {
-      read_spef -corner $corner -path $partition $flat(FLAT_PARTITION_SPEF)
+      read_spef -corner $corner -path $partition $partition_spef
     }
+    puts "read $top_spef and $partition_spef for [join $partitions {, }] at $corner"
   }
-  puts "read parasitics of the top and of [join $partitions {, }] at [join $corners {, }]"
   return $partitions
 }
 
