@@ -225,6 +225,14 @@ ss_100C_1v60 and the worst hold slack at both corners are not negative, and
 it fails when a corner has no constrained path at all. The 20 worst paths of
 each check are written to ``build/checks/flat/MODE_KIND_CORNER.rpt``.
 
+Each flow writes one SPEF, extracted with the router's own rules, and by
+default that file serves both corners. The sign-off command extracts afresh
+with the kit's maximum RC rules at the slow corner and its minimum RC rules
+at the fast one. To time the flat design the same way, give make
+``FLAT_RC=kit``. The target ``flat-spef`` then extracts both routed levels
+from their final DEF with ``scripts/extract_level.tcl`` into
+``build/checks/flat/spef``, and the flat checks read those files by corner.
+
 .. list-table::
    :header-rows: 1
 
@@ -234,6 +242,9 @@ each check are written to ``build/checks/flat/MODE_KIND_CORNER.rpt``.
      - ``build/top/final/blff_top.v``, ``.spef``
    * - ``FLAT_PARTITION_NETLIST``, ``FLAT_PARTITION_SPEF``
      - ``build/harmonic/final/blff_harmonic.v``, ``.spef``
+   * - ``FLAT_TOP_SPEF_CORNER``, ``FLAT_PARTITION_SPEF_CORNER``
+     - unset, a SPEF for one corner alone, as in
+       ``FLAT_TOP_SPEF_ss_100C_1v60``
    * - ``FLAT_REPORTS``
      - ``build/checks/flat``
 
@@ -331,7 +342,8 @@ of the same checkout, with the netlists and floorplans held as built
 ``build/harmonic/final/blff_harmonic.v`` was also run through the scan check
 with ``SCAN_NETLIST_harmonic`` set. The routed checks come from
 ``make -k check-flat-timing check-clock-tree check-pll-layout`` on the second
-routed top and the routed partition, and the top's scan check was run again
+routed top and the routed partition, repeated for the flat timing with
+``FLAT_RC=kit`` (``FLAT=build/checks/flat_kit``), and the top's scan check was run again
 on both routed netlists with ``SCAN_NETLIST_top`` and ``SCAN_PARTITION`` set.
 
 .. list-table::
@@ -375,6 +387,11 @@ on both routed netlists with ``SCAN_NETLIST_top`` and ``SCAN_PARTITION`` set.
      - setup 0.361 ns at ss_100C_1v60 (SRAM read data), hold 0.311 ns at
        ss_100C_1v60 and 0.040 ns at ff_n40C_1v95 (``contrib_data`` into the
        summer's landing registers), every loaded driver annotated
+   * - ``check-flat-timing-func`` with ``FLAT_RC=kit``
+     - PASS
+     - setup 0.096 ns at ss_100C_1v60 (SRAM read data into ``u_harm0``, an
+       estimate on the SRAM's typical view), hold 0.314 ns at ss_100C_1v60
+       and 0.026 ns at ff_n40C_1v95
    * - ``check-flat-timing-scan_shift``
      - FAIL
      - setup 7.122 ns, hold −3.574 ns at ss_100C_1v60 and −1.509 ns at
@@ -467,11 +484,14 @@ ramp would read unknown words by design. The register count reads the
 synthesized netlists only, and takes the filter boundary from register names,
 so a renamed register makes it fail rather than pass.
 
-The flat checks read one extraction of each level, the one that its flow
-writes with the router's own rules, at both corners. The sign-off command
-extracts afresh with maximum RC at the slow corner and minimum RC at the fast
-one, so the flat slack can differ from a level's sign-off figures by that
-spread. The partition's routed netlist leaves out its antenna diodes, whose
+By default the flat checks read one extraction of each level, the one that
+its flow writes with the router's own rules, at both corners, and that gave
+0.265 ns more setup slack than the kit's maximum RC rules on the second
+routed top. Run them with ``FLAT_RC=kit`` before you compare them with
+sign-off. Neither extraction sees the coupling between the top's wires and
+the partition's, because each level is extracted with the other as an
+abstract or not at all. Paths from the SRAMs rest on their typical view
+and are estimates. The partition's routed netlist leaves out its antenna diodes, whose
 pins the SPEF still names, so their small input capacitance is missing from
 the flat run. The clock figures count rising edges only, so the falling edge
 on which an SRAM launches its read data is not in the skew. The forwarded
