@@ -254,7 +254,7 @@ Clock insertion and skew
 ``scripts/flat_clock_tree.tcl`` loads both levels in the same way at
 ss_100C_1v60 in ``func`` and removes the derates, so that the figures are the
 propagated arrivals of ``clk_core`` from the PLL's output pin
-(Floorplan, Clock tree). The sinks are the clock pins of every flop on
+(:doc:`floorplan`, Clock tree). The sinks are the clock pins of every flop on
 ``clk_core`` in both levels and the ``clk0`` and ``clk1`` pins of the five
 SRAMs, and only rising edges count. The run lists every arrival in
 ``build/checks/flat/clock_arrivals.txt``.
@@ -273,10 +273,10 @@ SRAMs, and only rising edges count. The run lists every arrival in
      - limit
    * - Skew inside each partition copy
      - 0.25 ns
-     - limit
+     - share of the skew limit, fails the run
    * - Skew among the top's flops and SRAM pins
      - 0.25 ns
-     - limit
+     - share of the skew limit, fails the run
    * - Insertion to each partition's ``clk`` pin
      - 3.0 ns
      - plan, reported as OK or OVER
@@ -341,8 +341,8 @@ of the same checkout, with the netlists and floorplans held as built
 (``make -o``). The routed partition netlist
 ``build/harmonic/final/blff_harmonic.v`` was also run through the scan check
 with ``SCAN_NETLIST_harmonic`` set. The routed checks come from
-``make -k check-flat-timing check-clock-tree check-pll-layout`` on the second
-routed top and the routed partition, repeated for the flat timing with
+``make -k check-flat-timing check-clock-tree check-pll-layout`` on the routed
+top of run ``top_routed`` and the routed partition, repeated for the flat timing with
 ``FLAT_RC=kit`` (``FLAT=build/checks/flat_kit``), and the top's scan check was run again
 on both routed netlists with ``SCAN_NETLIST_top`` and ``SCAN_PARTITION`` set.
 
@@ -487,7 +487,7 @@ so a renamed register makes it fail rather than pass.
 By default the flat checks read one extraction of each level, the one that
 its flow writes with the router's own rules, at both corners, and that gave
 0.265 ns more setup slack than the kit's maximum RC rules on the second
-routed top. Run them with ``FLAT_RC=kit`` before you compare them with
+routed top of run ``top_routed``. Run them with ``FLAT_RC=kit`` before you compare them with
 sign-off. Neither extraction sees the coupling between the top's wires and
 the partition's, because each level is extracted with the other as an
 abstract or not at all. Paths from the SRAMs rest on their typical view
