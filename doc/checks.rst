@@ -485,10 +485,10 @@ synthesized netlists only, and takes the filter boundary from register names,
 so a renamed register makes it fail rather than pass.
 
 By default the flat checks read one extraction of each level, the one that
-its flow writes with the router's own rules, at both corners, and that gave
-0.265 ns more setup slack than the kit's maximum RC rules on the second
-routed top of run ``top_routed``. Run them with ``FLAT_RC=kit`` before you compare them with
-sign-off. Neither extraction sees the coupling between the top's wires and
+its flow writes with the router's own rules, at both corners. On the routed
+top of run ``top_routed`` that gave 0.265 ns more setup slack than the kit's
+maximum RC rules, so run them with ``FLAT_RC=kit`` before you compare them
+with sign-off. Neither extraction sees the coupling between the top's wires and
 the partition's, because each level is extracted with the other as an
 abstract or not at all. Paths from the SRAMs rest on their typical view
 and are estimates. The partition's routed netlist leaves out its antenna diodes, whose
