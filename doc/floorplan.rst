@@ -82,29 +82,40 @@ chooses where a group lies within its stretch.
    * - ``smp_data``, ``smp_valid``, ``nco_phase``
      - south
      - 0.03 to 0.30
-   * - ``cfg_harmonic``, ``cfg_enable``, ``cfg_lpf_coef``, ``sched_bp_load``,
-       ``sched_advance``, ``sched_frac``, ``sched_frame``, ``sched_restart``
+   * - ``sched_bp_load``, ``sched_advance``, ``sched_frac``, ``sched_frame``,
+       ``sched_restart``
      - south
      - 0.31 to 0.47
    * - ``clk``
      - south
      - the middle
-   * - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``rst_n``
      - south
-     - 0.53 to 0.62
+     - 0.53 to 0.56
    * - ``contrib_data``, ``contrib_valid``
      - south
      - 0.70 to 0.97
+   * - ``cfg_harmonic``, ``cfg_enable``, ``cfg_lpf_coef``, ``test_mode``,
+       ``scan_en``, ``scan_in``, ``scan_out``
+     - north
+     - 0.03 to 0.20
    * - ``sched_bp_data``
      - north
      - 0.25 to 0.75
 
 The sample and phase enter at the west part of the interface edge, because
 they come from the west region of the die. The contribution leaves at its
-east part, towards the summer at the east of the die.
+east part, towards the summer at the east of the die. The configuration,
+which is static through a ramp, and the scan pins face the gain SRAM. At the
+top the SRAM channel has rows, so repair can repeat those nets there, and the
+center channel, which has none, keeps its tracks for the sample, phase,
+schedule and contribution (run ``top_routed``).
 
 Every data port has a buffer of its own next to its pin, so that the top
-drives and loads one small cell at each pin. Every data input also has an
+loads one small cell at each input, and each output is driven by a ``buf_8``
+that timing repair may not resize. Without that, repair sized the output
+buffers down to ``clkbuf_1`` for the 20 fF of the constraints, and the
+contributions reached the top's landing registers at up to 2.1 ns of slew. Every data input also has an
 antenna diode next to its pin. The abstract carries no gate area, so the top's
 antenna check can't see the gates behind the partition's pins, and the diode
 protects the top's long wires into them.
@@ -283,32 +294,36 @@ on the row grid.
      - 125.18
    * - Edge strip
      - at least 50 um, for the port-0 buses
-     - 53.46 south, 50.70 north
+     - 53.46 south, 50.30 north
    * - SRAM channel
-     - at least 40 um, for the breakpoint buses
-     - 41.36 south, 46.84 north
+     - at least 54 um, for the breakpoint buses, the partitions'
+       configuration and scan, and the east-end feeds
+     - 54.96 south, 60.84 north
    * - Center channel
      - 9 row heights, at most 25 um
      - 24.48
    * - Die
      - sum of the columns and of the rows
-     - 2,674.90 x 1,659.20 (1.61:1)
+     - 2,674.90 x 1,686.40 (1.59:1)
    * - Utilization
      - own cells, taps, SRAMs and PLL over the core less the partitions
-     - 46.7% (1,522,602 um2 over 3,261,646 um2)
+     - 45.7% (1,523,515 um2 over 3,333,852 um2)
 
-The height is fixed by the rows: 53.46 + 416.54 + 41.36 + 304.64 + 24.48 +
-304.64 + 46.84 + 416.54 + 50.70 = 1,659.20 um. At 1.6:1 that asks for a die
-of about 2,655 um, which leaves about 465 um for the west and east regions
+The height is fixed by the rows: 53.46 + 416.54 + 54.96 + 304.64 + 24.48 +
+304.64 + 60.84 + 416.54 + 50.30 = 1,686.40 um. The SRAM channels were 40 um
+at first. Once the partitions' configuration and scan pins faced them, the
+north one overflowed at its west end, and 54 um took the global route from
+348 to 159 tracks of overflow (run ``top_routed``). At 1.6:1 the height asks
+for a die of about 2,700 um, which leaves about 465 um for the west and east regions
 beside the SRAM row. The top's own area is almost all SRAM and PLL
 (1,447,900 um2 of the 1,522,602 um2), so its utilization hardly moves with
 its own cell count. At 46% it needs about 3.31 mm2 of core less the
 partitions, and the regions were set at 380 um and 125 um, which gives
-3.26 mm2 and 46.7%. The PLL and its halo reach 210 um from the die's west
+3.33 mm2 and 45.7%. The PLL and its halo reach 210 um from the die's west
 edge, which leaves 170 um of width beside the halo for the register port's
 pins and the port-0 buses on their way to the north edge strip. Scan flops,
-buffers and repair then add about 72,000 um2, so the placed top stands at
-48.9%.
+buffers and repair then add about 73,000 um2, so the placed top stands at
+47.7%.
 
 Macros
 ~~~~~~
@@ -322,15 +337,15 @@ Macros
      - Why
    * - ``u_harm0``, ``u_harm1``
      - N
-     - 561.66 840.48, 1,477.06 840.48
+     - 561.66 854.08, 1,477.06 854.08
      - interface edge (south) faces the center channel
    * - ``u_harm2``, ``u_harm3``
      - FS
-     - 561.66 511.36, 1,477.06 511.36
+     - 561.66 524.96, 1,477.06 524.96
      - interface edge faces the center channel
    * - ``u_sram_gain0``, ``u_sram_freq``, ``u_sram_gain1``
      - FS
-     - 380.42, 1,123.52 and 1,866.62 at 1,191.96
+     - 380.42, 1,123.52 and 1,866.62 at 1,219.56
      - port 1 faces the partitions, ``u_sram_freq`` across the join of
        ``u_harm0`` and ``u_harm1``, 60 um between SRAMs
    * - ``u_sram_gain2``, ``u_sram_gain3``
@@ -340,7 +355,7 @@ Macros
        ``u_sram_gain1``
    * - ``u_pll``
      - N
-     - 10.20 1,506.20
+     - 10.20 1,533.40
      - north-west corner, origin on the met5 pitch of 3.4 um
 
 Each SRAM's port 0 faces the die edge, where the edge strip carries the
@@ -423,8 +438,9 @@ Met1 to met4 are blocked over the partitions, and met5 runs only west to
 east, so every net to a partition's interface pins enters the center channel
 at one of its ends or through the middle channel. The interface pins of the
 partitions lie in three groups along each interface edge: the sample and
-phase at 86 to 128 um of the partition's width, the schedule and
-configuration at 381 to 418 um, and the contribution at 738 to 755 um. The
+phase at 86 to 128 um of the partition's width, the schedule at 381 to
+418 um, and the contribution at 738 to 755 um. The configuration and scan
+pins lie on the breakpoint edge, and reach the SRAM channels. The
 center channel holds 72 met1, 36 met3 and 7 met5 tracks, about 115 in all.
 Its busiest parts are its west end, where every bus into the west
 partitions enters, and the stretch between the contribution pins of
@@ -437,13 +453,18 @@ therefore fed as follows.
    * - Buses
      - Driven from
      - Path
-   * - every input of ``u_harm0`` and ``u_harm2``, and the sample and phase
-       of all four partitions
+   * - every interface input of ``u_harm0`` and ``u_harm2``, and the sample
+       and phase of all four partitions
      - one ``buf_16`` per net at the center channel's west end
      - along the center channel from the west
-   * - schedule and configuration of ``u_harm1`` and ``u_harm3``
-     - one ``buf_16`` per net at the center channel's east end
+   * - schedule of ``u_harm1`` and ``u_harm3``
+     - one ``buf_16`` per net at the center channel's east end, fed through
+       the south SRAM channel with a ``buf_8`` at each of six stations
+       (about 400 um apart)
      - along the center channel from the east
+   * - configuration and scan of every partition
+     - the broadcast registers and scan ports, repeated by repair
+     - along the SRAM channels to the breakpoint edge
    * - contributions of ``u_harm0`` and ``u_harm2``
      - the partitions' pins
      - up and down the middle channel to their landing registers in the SRAM
@@ -453,13 +474,16 @@ therefore fed as follows.
      - along the center channel to their landing registers at its east end
 
 A channel can't take a repeater, so the buffers at its ends drive the whole
-net, and repair leaves these nets alone. The feeds to the buffers at the east
-end are repeated where rows are. Across the busiest stretch this leaves the
-47 nets of the sample and phase, the 38 contributions of ``u_harm0`` and
-``u_harm2`` and about ten scan and reset nets of ``u_harm1`` and ``u_harm3``,
-which is close to the channel's capacity. A partition's data output drives at
-most 0.081 pF, so the contributions of the west partitions land within about
-450 um of their pins.
+net, and repair leaves these nets alone. Left to repair, the feeds to the
+east end got repeaters on a straight line over the partitions, which were
+legalized into the north SRAM channel and crowded the configuration pins of
+``u_harm0`` and ``u_harm1`` there. The flow therefore places their repeaters
+itself, evenly along the south SRAM channel, which carries less. Across the
+busiest stretch of the center channel this leaves the 47 nets of the sample
+and phase and the 38 contributions of ``u_harm0`` and ``u_harm2``, well
+within its capacity. A partition's data output is a ``buf_8``, and
+the contributions of the west partitions land within about 450 um of their
+pins.
 
 Placement
 ~~~~~~~~~
@@ -581,7 +605,118 @@ specification's figure at the floorplan.
 
 ``make top-congestion`` routes the placed top globally, with a tenth of the
 capacity of met1 to met4 held back, and sums the overflow by area of 100 um
-in ``build/top/reports/congestion.txt``. In run ``top_channel_feeds`` it
-still overflows by 511 tracks, nearly all in the center channel's west part,
-which carries 47 nets of the sample and phase, 46 of the schedule and
-configuration and 15 scan nets, about 109 against about 104 tracks.
+in ``build/top/reports/congestion.txt``. In run ``top_routed`` it overflows
+by 115 tracks on 107 gcell edges, spread over the west region and the north
+SRAM channel's west end, and the center channel is clear.
+
+Clock tree
+~~~~~~~~~~
+
+``flow/top/cts.tcl`` builds the trees of ``clk_core`` and ``clk_reg`` from
+their clock muxes, with ``clkbuf_8`` and ``clkbuf_16`` cells and the skew
+bounded to 0.20 ns. The partitions' views carry their own tree as a clock
+tree path (1.47 to 1.57 ns at a sharp edge in the slow view), so the tree
+builder reaches each partition's clock pin that much ahead of the top's own
+flops and SRAMs, and the partitions' flops are balanced against them. Before
+the tree, the clock inputs ``reg_clk``, ``pll_ref_clk`` and ``test_clk`` each
+get a buffer of their own, and the forwarded clocks are taken off the tree.
+After it, ``clk_out_west`` and ``clk_out_east`` each get a ``clkbuf_8`` on
+the leaf net of one of their edge's port registers (the ADC input registers
+and the DAC output registers), beside that register, so that their edges
+leave with those registers' clock. The constraints are then read again with
+``clock_tree_built`` set, and setup and hold are repaired at both corners
+with 0.10 ns of margin.
+
+``build/top/reports/clock_sinks_final.txt`` gives the arrival at each group
+of sinks at ss_100C_1v60 on extracted wires, without derate. In run
+``top_routed`` it reads as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Limit
+     - Arrival from the PLL output pin
+   * - Partitions' clock pins
+     - 3.0 ns
+     - 3.825 to 4.146 ns
+   * - Partitions' flops (pin plus the view's latest path, 1.57 to 1.67 ns
+       at the pins' slew)
+     -
+     - about 5.40 to 5.82 ns
+   * - Top's ``clk_core`` flops
+     - 5.4 ns
+     - 5.594 to 6.103 ns
+   * - SRAM clock pins
+     - 5.4 ns
+     - 5.372 to 5.858 ns
+   * - ``clk_out_west``, ``clk_out_east``
+     - within 0.5 ns of their port registers
+     - 6.031 ns, 5.950 ns
+
+The tree misses the insertion limits by about 0.7 ns. The PLL sits in the
+north-west corner, the summer's registers about 3 mm of wire away at the east
+edge, and at ss_100C_1v60 a ``clkbuf_16`` stage costs about 0.33 ns for
+350 um, so the top's tree needs about 4 ns to its farthest flops, and the
+partitions' pins follow 1.6 ns ahead of that. A trunk laid by hand to the
+partitions' pins, with the top's own tree split off at the mux and built
+with named nets, brought the pins to 3.14 ns, but the top's flops then came
+1.5 ns after the partitions' flops, and the branches behind clock gates were
+not balanced (up to 9.3 ns). The flow keeps the builder's balanced tree.
+
+Routing and layout
+~~~~~~~~~~~~~~~~~~
+
+``flow/top/global_route.tcl`` routes globally with a tenth of met1 to met4
+held back, repairs timing on the routed estimate at both corners, and
+repairs antennas with a margin of 30%. ``flow/top/detailed_route.tcl``
+routes in detail on met1 to met5, and ``flow/top/fill.tcl`` fills the rows
+and writes ``build/top/final/blff_top.def``. ``flow/top/gds.py`` streams the
+GDS with the kit's cell layouts and merges the partition's GDS
+(``build/harmonic/final/blff_harmonic.gds``) and the SRAM's GDS from the kit
+into ``build/top/final/blff_top.gds``. The PLL is a black box and stays an
+empty cell, and the top's pin shapes are copied from datatype 16 to 20.
+``make top-gds`` runs the whole chain.
+
+.. figure:: images/blff_top_routed.png
+
+   The routed top of run ``top_routed``, drawn by ``make top-image-routed``
+   (``flow/top/image_routed.tcl``). Power is left out.
+
+``make top-final-timing`` extracts the routed top, times it at both corners
+and writes the routed netlist and SPEF of both levels for flat timing:
+``build/top/final/blff_top.v`` and ``.spef``, and
+``build/harmonic/final/blff_harmonic.v`` and ``.spef``. The endpoints that no
+constraint reaches (the partitions' ``rst_n`` and ``scan_in``, which their
+views don't time, the forwarded clocks, and scan data inputs behind
+``scan_en`` in ``func``) are listed in
+``build/top/reports/final_unconstrained.txt``.
+
+Views and hand-off
+~~~~~~~~~~~~~~~~~~
+
+``make handoff`` collects the views of both levels and of the PLL in
+``build/handoff``, with a ``SHA256SUMS`` file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``blff_harmonic``
+     - ``blff_top``
+   * - GDS
+     - from ``make harmonic-gds``
+     - partitions and SRAMs merged, PLL empty
+   * - Abstract (LEF)
+     - met1 to met4 blocked over the die
+     - every routing layer blocked over the die
+   * - Liberty
+     - ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95, each from a session with
+       only that corner loaded, on extracted wires
+     - the same
+   * - Netlist, SPEF
+     - routed, without physical cells
+     - routed, without physical cells
+   * - Constraints
+     - ``func`` and ``scan_shift``, as the timer reads them after the tree
+     - the same

@@ -7,3 +7,4 @@ harmonic_routed_first,blff_harmonic,GDS and sign-off,0.886,0.000,0.135,4,1,14345
 harmonic_routed,blff_harmonic,GDS and sign-off,0.815,0.000,0.137,5,0,143685,harmonic_routed.rst
 top_outline,blff_top,global route,1.378,0.000,0.362,23824,not routed,131770,top_outline.rst
 top_channel_feeds,blff_top,global route,0.680,0.000,0.344,511,not routed,142472,top_channel_feeds.rst
+harmonic_breakpoint_pins,blff_harmonic,GDS and sign-off,0.749,0.000,0.140,2,0,142577,top_routed.rst
