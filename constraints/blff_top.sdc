@@ -32,9 +32,15 @@ if {$sdc_mode eq "func"} {
     create_generated_clock -name clk_out_east -source [get_pins u_pll/clk_out] -master_clock clk_core -divide_by 1 [get_ports clk_out_east]
 
     # select the functional clocks
-    # Both clock muxes pass the PLL output and reg_clk, and scan stays off.
+    # Both clock muxes pass the PLL output and reg_clk.
     set_case_analysis 0 [get_ports test_mode]
-    set_case_analysis 0 [get_ports scan_en]
+
+    # keep scan off in functional operation
+    # The layout flow sets BLFF_FLOW to leave scan_en free, so that the shift
+    # paths get hold repair too.
+    if {![info exists ::env(BLFF_FLOW)] || !$::env(BLFF_FLOW)} {
+        set_case_analysis 0 [get_ports scan_en]
+    }
 
 } else {
 
@@ -47,10 +53,14 @@ if {$sdc_mode eq "func"} {
     # test_mode also bypasses every reset synchronizer and masks the lock term.
     set_case_analysis 1 [get_ports test_mode]
 
+    # hold scan_en high while shifting, so every flop takes its scan input
+    set_case_analysis 1 [get_ports scan_en]
+
     # hold the resets inactive
     # The tester keeps core_rst_n and reg_rst_n high for the whole shift, and
     # with test_mode high they would reach the registers' resets directly.
     set_case_analysis 1 [get_ports core_rst_n]
+    # reg_rst_n held high likewise
     set_case_analysis 1 [get_ports reg_rst_n]
 }
 
@@ -100,8 +110,11 @@ if {$sdc_mode eq "func"} {
     # data are held stable while they cross, so only the wire delay into the
     # first stage is bounded, and no hold check applies between the clocks.
     set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+    # the same bound back into clk_reg
     set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+    # no hold check into clk_core
     set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+    # no hold check into clk_reg
     set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
     # scan inputs in functional mode
@@ -109,17 +122,20 @@ if {$sdc_mode eq "func"} {
     # inputs, which scan_en low blocks inside the partitions, where their
     # timing views can't see it. Only their delay is bounded.
     set_max_delay 10.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+    # no hold check from the static scan inputs
     set_false_path -hold -from [get_ports {scan_in[*]}]
 
     # scan outputs in functional mode
     # The tester strobes them only in shift, so only their delay is bounded.
     set_max_delay 10.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+    # no hold check at the unstrobed scan outputs
     set_false_path -hold -to [get_ports {scan_out[*]}]
 
     # asynchronous resets
     # Both resets assert without a clock and release through reset
     # synchronizers, so only their delay is bounded.
     set_max_delay 10.0 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
+    # no hold check from the asynchronous resets
     set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
 } else {
@@ -137,8 +153,11 @@ if {$sdc_mode eq "func"} {
     set functional_inputs [get_ports {adc_data[*] adc_valid adc_cycle_start reg_req reg_we reg_addr[*] reg_wdata[*]}]
     set functional_outputs [get_ports {dac_data[*] dac_valid reg_ack reg_rdata[*]}]
     set_max_delay 10.0 -ignore_clock_latency -from $functional_inputs
+    # no hold check from the still functional inputs
     set_false_path -hold -from $functional_inputs
+    # bound the delay to the unstrobed functional outputs
     set_max_delay 10.0 -ignore_clock_latency -to $functional_outputs
+    # no hold check at the unstrobed functional outputs
     set_false_path -hold -to $functional_outputs
 }
 
