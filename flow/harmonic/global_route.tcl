@@ -9,14 +9,15 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-# Put a diode at each data input
+# Put a diode at each input, the clock pin included
 # The abstract carries no gate area, so the top's check can't see the gates behind these pins;
-# a diode inside protects the top's long wires into them.
+# a diode inside protects the top's long wires into them. The top's clock tree reaches the clock
+# pin over about 800 um of the center channel, which broke the side-area ratio without one.
 set diode_master [$db findMaster $diode_cell]
 set core [$block getCoreArea]
 set diodes 0
 foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] eq $clock_pin} continue
+  if {[$bterm getIoType] ne "INPUT"} continue
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
   set box [$bterm getBBox]
