@@ -27,7 +27,7 @@ TOP_COMMON := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/load.tcl $(TOP_SDC) $(PLL_VIE
 export TOP_BUILD := $(TB)
 export TOP_SDC
 export TOP_PARTITION_VIEWS
-top_stage = mkdir -p $(TB)/logs && $(call pnr,$(TOP_FLOW)/$(1).tcl,$(TB)/logs/$(2).log)
+top_stage = mkdir -p $(TB)/logs && BLFF_FLOW=1 $(call pnr,$(TOP_FLOW)/$(1).tcl,$(TB)/logs/$(2).log)
 
 # Folder of the partition's views
 # The content stamps follow files by name, so views read from another folder
@@ -69,7 +69,17 @@ $(TB)/4_cts.odb: $(call hash,$(TB)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_COMMON)
 $(TB)/5_grt.odb: $(call hash,$(TB)/4_cts.odb $(TOP_FLOW)/global_route.tcl $(TOP_COMMON))
 	$(call top_stage,global_route,5_grt)
 
-$(TB)/6_route.odb: $(call hash,$(TB)/5_grt.odb $(TOP_FLOW)/detailed_route.tcl $(TOP_COMMON))
+$(TB)/5_shift.odb: $(call hash,$(TB)/5_grt.odb $(TOP_FLOW)/shift_hold.tcl $(TOP_COMMON))
+	$(call top_stage,shift_hold,5_shift)
+
+# Cells whose NPC shapes come too close to a neighbour's, found on the kit's cell layouts
+$(TB)/reports/npc_cells.txt: $(call hash,$(TB)/5_shift.odb flow/harmonic/npc_pairs.py)
+	mkdir -p $(TB)/reports $(TB)/logs
+	klayout -zz -r flow/harmonic/npc_pairs.py -rd def_file=$(TB)/5_shift.def -rd out_file=$@ \
+	  > $(TB)/logs/npc_pairs.log 2>&1 || { tail -20 $(TB)/logs/npc_pairs.log; exit 1; }
+	tail -2 $(TB)/logs/npc_pairs.log
+
+$(TB)/6_route.odb: $(call hash,$(TB)/5_shift.odb $(TB)/reports/npc_cells.txt $(TOP_FLOW)/detailed_route.tcl $(TOP_COMMON))
 	$(call top_stage,detailed_route,6_route)
 
 $(TB)/7_fill.odb: $(call hash,$(TB)/6_route.odb $(TOP_FLOW)/fill.tcl $(TOP_COMMON))
@@ -84,12 +94,16 @@ $(TB)/final/$(TOP).gds: $(call hash,$(TB)/final/$(TOP).def $(TOP_FLOW)/gds.py) $
 	  -rd partition_gds_file=$(TOP_PARTITION_BUILD)/final/blff_harmonic.gds -rd partition_lef_file=$(TOP_PARTITION_VIEWS)/blff_harmonic.lef \
 	  > $(TB)/logs/gds.log 2>&1 || { tail -20 $(TB)/logs/gds.log; exit 1; }
 	tail -2 $(TB)/logs/gds.log
+	klayout -zz -r flow/harmonic/npc_pairs.py -rd def_file=$(TB)/final/$(TOP).def \
+	  -rd out_file=$(TB)/reports/npc_cells_final.txt > $(TB)/logs/npc_final.log 2>&1 \
+	  || { tail -20 $(TB)/logs/npc_final.log; exit 1; }
+	grep "NPC gaps" $(TB)/logs/npc_final.log
 
 # Routed netlist and SPEF of the top for flat timing, timing at both corners
 $(TB)/reports/final_timing.txt: $(call hash,$(TB)/7_fill.odb $(TOP_FLOW)/final_timing.tcl $(TOP_COMMON))
 	$(call top_stage,final_timing,final_timing)
 
-$(TB)/final/$(TOP).v $(TB)/final/$(TOP).spef: $(TB)/reports/final_timing.txt
+$(TB)/final/$(TOP).v $(TB)/final/$(TOP).spef $(TB)/final/$(TOP)_fast.spef: $(TB)/reports/final_timing.txt
 
 $(TB)/reports/timing.txt: $(call hash,$(TB)/3_place.odb $(TOP_FLOW)/timing.tcl $(TOP_COMMON))
 	$(call top_stage,timing,timing)
@@ -112,14 +126,16 @@ doc/images/blff_top_placed.png: $(call hash,$(TB)/3_place.def $(TOP_FLOW)/image.
 
 top-cts: $(TB)/4_cts.odb
 top-grt: $(TB)/5_grt.odb
+top-shift-hold: $(TB)/5_shift.odb
 top-route: $(TB)/6_route.odb
 top-fill: $(TB)/7_fill.odb
 top-gds: $(TB)/final/$(TOP).gds
 top-final-timing: $(TB)/reports/final_timing.txt $(TOP_PARTITION_BUILD)/reports/final_timing.txt
 	cat $<
-	@echo "routed netlists and SPEF: $(TB)/final/$(TOP).v $(TB)/final/$(TOP).spef $(TOP_PARTITION_BUILD)/final/blff_harmonic.v $(TOP_PARTITION_BUILD)/final/blff_harmonic.spef"
+	@echo "routed netlists and SPEF: $(TB)/final/$(TOP).v $(TB)/final/$(TOP).spef (slow rules; $(TOP)_fast.spef fast)" \
+	  "$(TOP_PARTITION_BUILD)/final/blff_harmonic.v $(TOP_PARTITION_BUILD)/final/blff_harmonic.spef"
 
-.PHONY: top-cts top-grt top-route top-fill top-gds top-final-timing top-synth top-floorplan top-pdn top-place top-timing top-congestion top-check top-image top-early top
+.PHONY: top-cts top-shift-hold top-grt top-route top-fill top-gds top-final-timing top-synth top-floorplan top-pdn top-place top-timing top-congestion top-check top-image top-early top
 top-synth: $(TB)/synth/$(TOP).v
 top-floorplan: $(TB)/1_floorplan.odb
 top-pdn: $(TB)/2_pdn.odb
@@ -158,7 +174,7 @@ HANDOFF := build/handoff
 HANDOFF_HARMONIC := $(addprefix $(TOP_PARTITION_BUILD)/,final/blff_harmonic.gds final/blff_harmonic.v final/blff_harmonic.spef \
   views/blff_harmonic.lef $(foreach corner,$(TOP_CORNERS),views/blff_harmonic_$(corner).lib) \
   $(foreach mode,$(TOP_MODES),views/blff_harmonic_$(mode).sdc))
-HANDOFF_TOP := $(TB)/final/$(TOP).gds $(TB)/final/$(TOP).v $(TB)/final/$(TOP).spef $(TOP_VIEWS)
+HANDOFF_TOP := $(TB)/final/$(TOP).gds $(TB)/final/$(TOP).v $(TB)/final/$(TOP).spef $(TB)/final/$(TOP)_fast.spef $(TOP_VIEWS)
 
 .PHONY: top-views handoff
 top-views: $(TOP_VIEWS)

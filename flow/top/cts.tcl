@@ -13,6 +13,16 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
+# Release the placement regions
+# They steered the top's registers in global placement. Cells that the tree,
+# repair and antenna repair add would join their groups and break them.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # Find the core clock at its mux
 set core_clock ""
 foreach inst [$block getInsts] {
@@ -72,6 +82,93 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_buffer_cells {*}$cts_options
 detailed_placement
 
+# Take out the builder's buffer between the PLL and the core clock mux
+# It stood at the halo's edge, 0.36 ns into the tree, where its met1 broke the
+# spacing to the halo's routing blockage. The PLL output drives the mux alone.
+set pll_net [[[$block findInst $pll_instance] findITerm clk_out] getNet]
+foreach iterm [$pll_net getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || ![string match *clkbuf* [[$inst getMaster] getName]]} continue
+  set out_net [[$inst findITerm X] getNet]
+  foreach load [$out_net getITerms] {
+    if {[$load isInputSignal]} {
+      $load disconnect
+      $load connect $pll_net
+    }
+  }
+  puts "removed [$inst getName] between the PLL and the core clock mux"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+
+# Delay the register clock's tree to the core's
+# In scan shift both trees run from test_clk, and the clk_reg flops came
+# 4.3 ns before the mean arrival of the core's, which broke the port skew of
+# the register port and the hold of chain 19's scan output. Delay cells go
+# between the register clock mux and its tree, one at a time, until the
+# means of the two domains are within half a cell. clk_reg is 40 ns long and
+# asynchronous to clk_core in func, where the extra latency costs nothing.
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+proc mean_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin is_register_clock] && [lsearch -exact [get_name [get_property $pin clocks]] $clock] >= 0} {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  expr {$sum / $count}
+}
+
+# Find the register clock muxes
+# The tree builder may copy the mux, so every copy gets its own line.
+set reg_muxes {}
+foreach inst [$block getInsts] {
+  if {[string match $reg_clock_mux [$inst getName]] || [string match "clone_*[string trim $reg_clock_mux *]*" [$inst getName]]} {
+    lappend reg_muxes $inst
+  }
+}
+if {![llength $reg_muxes]} {
+  error "no clock mux like $reg_clock_mux"
+}
+set line_ends [lmap mux $reg_muxes {[$mux findITerm X] getNet}]
+set delay_master [$db findMaster $clock_delay_cell]
+for {set added 0} {1} {incr added} {
+  estimate_parasitics -placement
+  unset_timing_derate
+  set gap [expr {[mean_arrival clk_core] - [mean_arrival clk_reg]}]
+  puts [format "register clock delay lines of %d cells: clk_reg flops %.3f ns before clk_core flops" $added $gap]
+  if {$gap < $clock_delay_step / 2} break
+  if {$added == $clock_delay_limit} {
+    error [format "clk_reg still %.3f ns early after %d delay cells" $gap $added]
+  }
+  set ends {}
+  foreach mux $reg_muxes end $line_ends {
+    set delay [odb::dbInst_create $block $delay_master "reg_clock_delay_[$mux getId]_$added"]
+    set delayed [odb::dbNet_create $block "reg_clock_delayed_[$mux getId]_$added"]
+    $delayed setSigType CLOCK
+    foreach iterm [$end getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $delayed
+      }
+    }
+    [$delay findITerm A] connect $end
+    [$delay findITerm X] connect $delayed
+    lappend ends $delayed
+    lassign [$mux getLocation] x y
+    $delay setLocation $x [expr {$y - (1 + $added % 8) * $row_height}]
+    $delay setPlacementStatus PLACED
+  }
+  set line_ends $ends
+  global_connect
+  detailed_placement
+}
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
 # Tap the forwarded clocks next to the port registers of their edge
 # Each port gets a buffer of its own on the leaf net of one of those
 # registers, so its edge leaves with theirs.
@@ -102,7 +199,7 @@ estimate_parasitics -placement
 report_sink_arrivals $report_dir/clock_sinks_cts_tree.txt
 
 # Repair setup and hold at both corners
-repair_design -max_utilization $max_utilization
+repair_design -max_utilization $max_utilization -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin_after_tree -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement

@@ -2,10 +2,26 @@
 
 source [file join [file dirname [info script]] load.tcl]
 read_abstracts
-load_stage_corners 5_grt
+load_stage_corners 5_shift
 
 set report_dir $build_dir/reports
 file mkdir $report_dir
+
+# Keep each cell that the NPC check names one site from its west neighbour
+set npc_file $build_dir/reports/npc_cells.txt
+set file [open $npc_file]
+set names [split [string trim [read $file]] "\n"]
+close $file
+if {[llength $names]} {
+  set cells [get_cells $names]
+  if {[llength $cells] != [llength $names]} {
+    error "[llength $names] cells in $npc_file, [llength $cells] found"
+  }
+  set_placement_padding -instances $cells -left 1
+  detailed_placement
+  check_placement -verbose
+}
+puts "cells kept apart for NPC spacing: [llength $names]"
 
 # Route globally again for the guides
 foreach {layer adjustment} $route_adjustments {
@@ -15,6 +31,23 @@ global_route -allow_congestion
 
 # Route in detail on the tracks
 detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
+
+# Repair antennas on the routed wires and route again
+# The repair at global route left over 500 nets of the long top-level wires
+# above the ratios once they were routed.
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+  set antennas [check_antennas]
+  puts "antenna violations before round $round: $antennas"
+  if {!$antennas} break
+  # Later rounds use diodes alone, where bridges and repeaters left a few nets over.
+  if {$round == 1} {
+    repair_antennas $diode_cell -ratio_margin $antenna_margin
+  } else {
+    repair_antennas $diode_cell -ratio_margin $antenna_margin -diode_only
+  }
+  detailed_placement
+  detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
+}
 
 # Check antennas and the router's rules on the result
 set antennas [check_antennas -report_file $report_dir/antenna_route.rpt]

@@ -2,16 +2,21 @@
 
 source [file join [file dirname [info script]] load.tcl]
 read_abstracts
+
+# Time with sign-off's constraints, scan_en held in func
+set ::env(BLFF_FLOW) 0
 load_stage_corners 7_fill
 
 set report_dir $build_dir/reports
 file mkdir $report_dir $build_dir/final
 
-# Extract the routed wires
-extract_parasitics -ext_model_file $rcx_rules
+# Extract the routed wires with the slow and the fast rules
+extract_parasitics -ext_model_file [dict get $rcx_rules_by_corner ss_100C_1v60]
 write_spef $build_dir/final/$design.spef
+extract_parasitics -ext_model_file [dict get $rcx_rules_by_corner ff_n40C_1v95]
+write_spef $build_dir/final/${design}_fast.spef
 read_spef -corner slow $build_dir/final/$design.spef
-read_spef -corner fast $build_dir/final/$design.spef
+read_spef -corner fast $build_dir/final/${design}_fast.spef
 
 # List the endpoints that no constraint reaches
 # The partitions' views have no check on rst_n and scan_in, and in func the

@@ -172,8 +172,11 @@ proc cut_rows_in {x1 y1 x2 y2} {
     }
   }
 }
+# The rows stop a little short of the halo, so that no cell's met1 comes within
+# the spacing rule of the halo's routing blockage.
 lassign $halo_box halo_x1 halo_y1 halo_x2 halo_y2
-cut_rows_in {*}$halo_box
+set row_clearance [dbu $pll_row_clearance]
+cut_rows_in $halo_x1 [expr {$halo_y1 - $row_clearance}] [expr {$halo_x2 + $row_clearance}] $halo_y2
 
 # Keep the channels between partitions plain
 # With no rows the center and middle channels carry only wires, and met1 is

@@ -16,7 +16,7 @@ global_route -congestion_report_file $report_dir/congestion_grt.rpt -allow_conge
 # Repair on the routed estimate at both corners
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -max_utilization $max_utilization
+repair_design -max_utilization $max_utilization -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement

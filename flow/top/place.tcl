@@ -28,7 +28,7 @@ set pin_box [$pll_output getBBox]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set core [$block getCoreArea]
-set mux_x [expr {[$core xMin] + int(ceil(double([$pll_box xMax] + round(($pll_halo + 2.0) * $dbu) - [$core xMin]) / $site_width)) * $site_width}]
+set mux_x [expr {[$core xMin] + int(ceil(double([$pll_box xMax] + round(($pll_halo + $clock_mux_clearance) * $dbu) - [$core xMin]) / $site_width)) * $site_width}]
 set mux_y [expr {[$core yMin] + int(floor(double([$pin_box yMin] - [$core yMin]) / $row_height)) * $row_height}]
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -298,7 +298,7 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # Buffer the ports and repair slew, capacitance and long wires
 estimate_parasitics -placement
 buffer_ports
-repair_design -max_utilization $max_utilization
+repair_design -max_utilization $max_utilization -slew_margin $slew_margin -cap_margin $cap_margin
 repair_tie_fanout -separation 2 $tie_cell/$tie_high_pin
 repair_tie_fanout -separation 2 $tie_cell/$tie_low_pin
 

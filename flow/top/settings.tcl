@@ -7,9 +7,13 @@ set netlist $build_dir/synth/$design.v
 set sdc_file $::env(TOP_SDC)
 
 # Kit
+# The platform's technology and cell LEF are the ones sign-off reads. With
+# the kit's cell LEF, the antenna check passed 25 of the 29 nets that
+# sign-off's check failed.
 set kit_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
-set tech_lef $kit_dir/techlef/sky130_fd_sc_hd__nom.tlef
-set cell_lef $kit_dir/lef/sky130_fd_sc_hd.lef
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set lib_by_corner [dict create \
   ss_100C_1v60 $kit_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
   tt_025C_1v80 $kit_dir/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
@@ -56,6 +60,9 @@ set pll_instance u_pll
 set pll_halo 20.0
 set pll_track_pitch 3.4
 set pll_halo_layers {met1 met2 met3 met4}
+# The clock mux stands this far outside the halo: at 2 um its met1 met the halo's blockage.
+set clock_mux_clearance 4.0
+set pll_row_clearance 2.0
 
 # Instances by name
 set partition_instances {u_harm0 u_harm1 u_harm2 u_harm3}
@@ -171,6 +178,10 @@ set feed_repeater_step 450.0
 
 # Repair
 set max_utilization 70
+# Slew and capacitance kept in hand by repair: sign-off's slow extraction read
+# 1,073 pins over the slew limit where the flow's estimate read 263.
+set slew_margin 40
+set cap_margin 20
 set setup_margin 0.0
 set tie_cell sky130_fd_sc_hd__conb_1
 set tie_high_pin HI
@@ -183,6 +194,11 @@ set clock_buffer_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_skew_bound 0.20
 set core_clock_mux u_core_clock_mux*
 set clock_tap_cell sky130_fd_sc_hd__clkbuf_8
+set reg_clock_mux u_reg_clock_mux*
+# Delay line of the register clock, about 0.86 ns a cell at ss_100C_1v60
+set clock_delay_cell sky130_fd_sc_hd__clkdlybuf4s50_2
+set clock_delay_step 0.86
+set clock_delay_limit 16
 set clock_ports {reg_clk pll_ref_clk test_clk}
 # Forwarded clocks and the port registers of their edge
 set forwarded_clocks {
@@ -190,7 +206,8 @@ set forwarded_clocks {
   clk_out_east u_summer.dac_*
 }
 set setup_margin_after_tree 0.10
-set hold_margin 0.10
+# Sign-off's extraction read 0.07 ns less hold at ff_n40C_1v95 than the flow's with a margin of 0.10.
+set hold_margin 0.20
 
 # Global route
 # The capacity held back on each layer keeps room for pin access and for the
@@ -203,6 +220,12 @@ set congestion_bin 100
 
 # Antennas and fill
 set diode_cell sky130_fd_sc_hd__diode_2
-set antenna_margin 30
+set antenna_margin 50
+set antenna_rounds 4
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
-set rcx_rules $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+# Extraction rules of the kit by corner, as sign-off takes them
+set rcx_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set rcx_rules_by_corner [dict create \
+  ss_100C_1v60 $rcx_dir/rules.openrcx.sky130A.max.calibre \
+  tt_025C_1v80 $rcx_dir/rules.openrcx.sky130A.nom.calibre \
+  ff_n40C_1v95 $rcx_dir/rules.openrcx.sky130A.min.calibre]

@@ -11,7 +11,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 source $wire_rc_file
-extract_parasitics -ext_model_file $rcx_rules
+extract_parasitics -ext_model_file [dict get $rcx_rules_by_corner $view_corner]
 file mkdir $build_dir/spef $build_dir/views
 write_spef $build_dir/spef/view_$view_corner.spef
 read_spef $build_dir/spef/view_$view_corner.spef
