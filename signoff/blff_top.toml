@@ -41,30 +41,43 @@ lib = { slow = "build/harmonic/views/blff_harmonic_ss_100C_1v60.lib", typical = 
 name = ["u_sram_*.u_macro/addr0", "u_sram_*.u_macro/addr1", "u_sram_*.u_macro/wmask0"]
 reason = "the SRAM view limits its address and mask pins to 0.04 ns, which no cell meets; the constraints hold the design to 0.5 ns, the view's own limit for its other inputs"
 
-# asynchronous inputs
+# core reset into the partitions, each of which releases it through its own synchronizer
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "u_pll.locked"]
+to = ["u_harm*.rst_n"]
+modes = ["func"]
+reason = "each partition releases its asynchronous reset through its own blff_reset_sync, which the partition's own sign-off judges as a reset crossing"
+
+# asynchronous resets and the PLL lock into the top's synchronizers
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "reg_rst_n"]
+from = ["core_rst_n", "reg_rst_n", "u_pll.locked"]
 modes = ["func"]
-reason = "asynchronous resets, asserted at once and released through blff_reset_sync"
+reason = "asynchronous resets, asserted at once and released through blff_reset_sync; the lock is part of the core reset, and reaches STATUS through a blff_sync chain"
+
+# register port handshake between clk_reg and clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.xfer_req", "u_regs.xfer_ack", "u_regs.armed"]
+reason = "request, acknowledge and core ready are levels that cross through two-flop blff_sync stages"
+
+# held address, data and read data, stable while the handshake crosses
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_addr", "u_regs.hold_wdata", "u_regs.hold_we"]
+reason = "the host's access is held in registers without reset before the request rises, and the core takes it only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata"]
+reason = "the core's read data is held before the acknowledge rises, and clk_reg takes it only once the synchronized acknowledge is seen"
 
 [[crossing]]
 scheme = "static"
 from = ["scan_in"]
 modes = ["func"]
 reason = "scan inputs are static in functional operation and reach only scan data inputs"
-
-[[crossing]]
-scheme = "static"
-from = ["adc_data", "adc_valid", "adc_cycle_start", "reg_req", "reg_we", "reg_addr", "reg_wdata"]
-modes = ["scan_shift"]
-reason = "the tester holds the functional inputs still while shifting"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["scan_shift"]
-reason = "test_mode passes the resets straight to the flops while shifting, and the tester holds them inactive"
 
 # scan flops and chains come in during the layout
 [[inserted]]
