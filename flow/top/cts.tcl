@@ -81,6 +81,7 @@ step_hook cts
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_buffer_cells {*}$cts_options
 detailed_placement
+step_hook cts_tree
 
 # Take out the builder's buffer between the PLL and the core clock mux
 # It stood at the halo's edge, 0.36 ns into the tree, where its met1 broke the
