@@ -536,7 +536,9 @@ register port's other logic has no region, because a region for all of
 ``u_regs`` pushed its logic out of the west region and overflowed the global
 route by 16,499 tracks.
 
-The placer aims at a density of 40%. Soft blockages cover the gaps between
+The regions steer global placement only. The clock tree stage releases them,
+because the cells that the tree, repair and antenna repair add would join
+their groups and break them. The placer aims at a density of 40%. Soft blockages cover the gaps between
 the north SRAMs and both SRAM channels, but for the landing regions, so the
 global placer leaves them to buffers and repair.
 
@@ -574,8 +576,8 @@ no chain ends on a first stage. Each chain's last flop drives its
      - 99
      - ``clk_reg``
 
-Repair builds a tree on ``scan_en``, of 157 buffers with at most 29 loads a
-net in run ``top_channel_feeds``. Placement may put a buffer between the two
+Repair builds a tree on ``scan_en``, of 222 buffers with at most 22 loads a
+net in run ``top_routed``. Placement may put a buffer between the two
 stages of a synchronizer, so the stitching finds the second stage through
 buffers.
 
@@ -606,8 +608,9 @@ specification's figure at the floorplan.
 ``make top-congestion`` routes the placed top globally, with a tenth of the
 capacity of met1 to met4 held back, and sums the overflow by area of 100 um
 in ``build/top/reports/congestion.txt``. In run ``top_routed`` it overflows
-by 115 tracks on 107 gcell edges, spread over the west region and the north
-SRAM channel's west end, and the center channel is clear.
+by 193 tracks on 174 gcell edges, spread over the west region and the north
+SRAM channel's west end, and the center channel is clear. The detailed
+router closes that overflow without a violation.
 
 Clock tree
 ~~~~~~~~~~
@@ -617,19 +620,37 @@ their clock muxes, with ``clkbuf_8`` and ``clkbuf_16`` cells and the skew
 bounded to 0.20 ns. The partitions' views carry their own tree as a clock
 tree path (1.47 to 1.57 ns at a sharp edge in the slow view), so the tree
 builder reaches each partition's clock pin that much ahead of the top's own
-flops and SRAMs, and the partitions' flops are balanced against them. Before
-the tree, the clock inputs ``reg_clk``, ``pll_ref_clk`` and ``test_clk`` each
-get a buffer of their own, and the forwarded clocks are taken off the tree.
-After it, ``clk_out_west`` and ``clk_out_east`` each get a ``clkbuf_8`` on
-the leaf net of one of their edge's port registers (the ADC input registers
-and the DAC output registers), beside that register, so that their edges
-leave with those registers' clock. The constraints are then read again with
-``clock_tree_built`` set, and setup and hold are repaired at both corners
-with 0.10 ns of margin.
+flops and SRAMs, and the partitions' flops are balanced against them.
 
-``build/top/reports/clock_sinks_final.txt`` gives the arrival at each group
-of sinks at ss_100C_1v60 on extracted wires, without derate. In run
-``top_routed`` it reads as follows.
+Around the builder the stage does six things of its own.
+
+* It releases the placement regions first. They steered the top's registers
+  in global placement, and the cells that the tree, repair and antenna repair
+  add would join their groups and break them.
+* It gives the clock inputs ``reg_clk``, ``pll_ref_clk`` and ``test_clk`` a
+  buffer each, and takes the forwarded clocks off the tree.
+* It takes out the buffer that the builder puts between the PLL's output and
+  the core clock mux. That buffer stood at the halo's edge, 0.36 ns into the
+  tree, and its met1 came too close to the halo's routing blockage.
+* It delays the register clock's tree to the core's. In scan shift both trees
+  run from ``test_clk``, and the ``clk_reg`` flops came 4.3 ns before the mean
+  arrival of the core's, which broke the register port's port skew and the
+  hold of chain 19's scan output. ``clkdlybuf4s50_2`` cells go after every
+  copy of the register clock mux, one at a time, until the two domains' mean
+  arrivals are within half a cell. ``clk_reg`` is asynchronous to
+  ``clk_core`` in ``func``, where the 3.4 ns of extra latency costs nothing.
+* It evens out the built tree to the skew bound with the router's own tree
+  repair (``tools/hooks/cts_tree.tcl``), which took the skew across the
+  top's flops from 0.56 to 0.27 ns on the placed top.
+* It taps ``clk_out_west`` and ``clk_out_east`` with a ``clkbuf_8`` each on
+  the leaf net of one of their edge's port registers (the ADC input
+  registers and the DAC output registers), beside that register, so that
+  their edges leave with those registers' clock.
+
+The constraints are then read again with ``clock_tree_built`` set, and setup
+and hold are repaired at both corners. ``build/top/reports/clock_sinks_final.txt``
+gives the arrival at each group of sinks at ss_100C_1v60 on extracted wires,
+without derate. In run ``top_routed`` it reads as follows.
 
 .. list-table::
    :header-rows: 1
@@ -639,39 +660,61 @@ of sinks at ss_100C_1v60 on extracted wires, without derate. In run
      - Arrival from the PLL output pin
    * - Partitions' clock pins
      - 3.0 ns
-     - 3.825 to 4.146 ns
-   * - Partitions' flops (pin plus the view's latest path, 1.57 to 1.67 ns
-       at the pins' slew)
-     -
-     - about 5.40 to 5.82 ns
+     - 3.119 to 3.264 ns
+   * - Partitions' flops (flat, on both levels' extracted wires)
+     - 2.0 ns from the pin
+     - 4.717 to 4.951 ns
    * - Top's ``clk_core`` flops
      - 5.4 ns
-     - 5.594 to 6.103 ns
+     - 4.658 to 5.188 ns
+   * - Top's ``clk_reg`` flops
+     -
+     - 5.283 to 5.355 ns
    * - SRAM clock pins
      - 5.4 ns
-     - 5.372 to 5.858 ns
+     - 4.712 to 4.863 ns
    * - ``clk_out_west``, ``clk_out_east``
      - within 0.5 ns of their port registers
-     - 6.031 ns, 5.950 ns
+     - 5.230 ns, 5.124 ns
 
-The tree misses the insertion limits by about 0.7 ns. The PLL sits in the
-north-west corner, the summer's registers about 3 mm of wire away at the east
-edge, and at ss_100C_1v60 a ``clkbuf_16`` stage costs about 0.33 ns for
-350 um, so the top's tree needs about 4 ns to its farthest flops, and the
-partitions' pins follow 1.6 ns ahead of that. A trunk laid by hand to the
-partitions' pins, with the top's own tree split off at the mux and built
-with named nets, brought the pins to 3.14 ns, but the top's flops then came
-1.5 ns after the partitions' flops, and the branches behind clock gates were
-not balanced (up to 9.3 ns). The flow keeps the builder's balanced tree.
+The project's flat clock check (``make check-clock-tree``) reads 5.186 ns of
+insertion, 0.530 ns of skew across both levels and 0.108 ns inside each
+partition, against 5.4, 0.8 and 0.25 ns. It reads 0.530 ns of skew across
+the top's own flops, over their 0.25 ns share, and the forwarded clocks
+0.337 and 0.332 ns after the mean of their port registers.
+
+The partitions' clock pins miss their 3.0 ns share by up to 0.26 ns, and the
+tree builder places them between 3.0 and 3.6 ns from one run to the next.
+The PLL sits in the north-west corner and the pins at the middle of the
+center channel, about 2.5 mm of wire away, and at ss_100C_1v60 a
+``clkbuf_16`` stage costs about 0.33 ns for 350 um, so about 3.0 ns is the
+least that this floorplan allows. A trunk laid by hand from the mux to the
+top of the middle channel reached the pins at 3.14 ns, but with the top's own
+tree split off and built on named nets, the branches behind clock gates were
+no longer balanced (up to 9.3 ns), so the flow keeps the builder's tree.
 
 Routing and layout
 ~~~~~~~~~~~~~~~~~~
 
 ``flow/top/global_route.tcl`` routes globally with a tenth of met1 to met4
 held back, repairs timing on the routed estimate at both corners, and
-repairs antennas with a margin of 30%. ``flow/top/detailed_route.tcl``
-routes in detail on met1 to met5, and ``flow/top/fill.tcl`` fills the rows
-and writes ``build/top/final/blff_top.def``. ``flow/top/gds.py`` streams the
+repairs antennas with a margin of 50%. ``flow/top/shift_hold.tcl`` then
+repairs hold once more with the constraints of ``scan_shift``, which the
+functional mode can't show. ``flow/top/detailed_route.tcl`` keeps each cell
+that ``flow/harmonic/npc_pairs.py`` names one site from its west neighbour,
+routes in detail on met1 to met5, and repairs antennas on the routed wires
+in up to four rounds, each followed by another detailed route. The first
+detailed route left over 500 nets above the antenna ratios that the repair
+at global route had met. ``flow/top/fill.tcl`` fills the rows and writes
+``build/top/final/blff_top.def``.
+
+Repair keeps 40% of each slew limit and 20% of each capacitance limit in
+hand, and hold repair 0.20 ns, because sign-off's slow extraction read 1,073
+pins over the slew limit where the flow's estimate read 263. The top reads
+the platform's technology and cell LEF, which sign-off reads too: with the
+kit's cell LEF the antenna check passed 25 of the 29 nets that sign-off
+failed. The final timing extracts the routed wires with the kit's slow and
+fast rules, as sign-off does. ``flow/top/gds.py`` streams the
 GDS with the kit's cell layouts and merges the partition's GDS
 (``build/harmonic/final/blff_harmonic.gds``) and the SRAM's GDS from the kit
 into ``build/top/final/blff_top.gds``. The PLL is a black box and stays an
@@ -685,7 +728,8 @@ empty cell, and the top's pin shapes are copied from datatype 16 to 20.
 
 ``make top-final-timing`` extracts the routed top, times it at both corners
 and writes the routed netlist and SPEF of both levels for flat timing:
-``build/top/final/blff_top.v`` and ``.spef``, and
+``build/top/final/blff_top.v``, ``blff_top.spef`` (slow rules) and
+``blff_top_fast.spef`` (fast rules), and
 ``build/harmonic/final/blff_harmonic.v`` and ``.spef``. The endpoints that no
 constraint reaches (the partitions' ``rst_n`` and ``scan_in``, which their
 views don't time, the forwarded clocks, and scan data inputs behind

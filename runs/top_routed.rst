@@ -93,8 +93,11 @@ came at 3.67 ns, little better, because the builder hung the trunk on one of
 its leaves. Split off at the mux, with the top's own tree built on named
 nets, the pins came at 3.14 ns, but the top's flops at 5.3 to 6.2 ns and the
 branches behind clock gates, which the builder then does not balance, up to
-9.3 ns. The flow keeps the builder's balanced tree, adds a buffer at each
-clock input, and taps the forwarded clocks beside their port registers.
+9.3 ns. The flow keeps the builder's balanced tree. Releasing the placement
+regions before the tree and taking the builder's buffer off the PLL output
+(0.36 ns) brought every flop and SRAM under 5.4 ns, and the router's tree
+repair after the builder took the skew across the top's flops from 0.56 to
+0.27 ns on the placed top (0.53 ns once routed).
 
 Partition outputs
 -----------------
@@ -103,6 +106,83 @@ The first routed top had 72 contribution pins over the slew limit, up to
 2.11 ns. Timing repair in the partition had sized its ``buf_8`` output
 buffers down to ``clkbuf_1`` for the 20 fF of its constraints. The output
 buffers are now kept at their size, and the view's output pins allow 5 pF.
+
+Sign-off
+--------
+
+The first whole sign-off of the top (``build/phys3/signoff_top``) failed
+nine checks. Each cause and fix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Seen
+     - Cause and fix
+   * - crossings
+     - 1,683 crossings without an entry
+     - the configuration named only the resets and scan inputs; it now lists
+       the partitions' resets, the lock and the register port's handshake
+   * - placement
+     - region placement failed for 222 cells
+     - cells of the tree and of antenna repair joined the placement groups;
+       the regions are released before the tree
+   * - antenna
+     - 29 nets over the ratios
+     - the flow's check read the kit's cell LEF, sign-off the platform's; the
+       top reads the platform's LEF and repairs antennas on the routed wires
+   * - slack
+     - setup -0.236 ns (SRAM port 1 into ``u_harm0``), hold -4.007 ns in
+       ``scan_shift``
+     - ``scan_en`` was free in ``scan_shift``, and the ``clk_reg`` tree came
+       4.3 ns before the core's; ``scan_en`` is held high in shift, the
+       register clock is delayed to the core's, the flow extracts with the
+       kit's slow and fast rules and repairs hold with 0.20 ns in hand
+   * - clocks
+     - port skew 4.30 ns in ``scan_shift``, clock slew 206 ps at tt
+     - the same register clock, and the tree after the fixes above
+   * - exceptions
+     - 4 of 21 without a reason right above them
+     - every exception has its own comment
+   * - drc
+     - one ``npc.2`` marker at (414.38, 1067.80)
+     - the NPC check of the partition flow now runs on the top before its
+       detailed route
+   * - electrical
+     - 1,073 pins over the slew limit at ss, 164 over capacitance
+     - repair keeps 40% of the slew limit and 20% of the capacitance limit
+       in hand; 125 and 159 are left (below)
+   * - record
+     - no row for ``blff_top``
+     - a run with ``--record``
+
+The second whole run (``build/phys3/signoff_top2``) on the rebuilt top gave
+``SIGNOFF FAIL blff_top (not signed off): 29 passed; failed: electrical,
+record``, with the partition's own run passed on the same partition GDS. The
+third (``build/phys3/signoff_top4``, with ``--record``), on the top with the
+tree repair, gave ``SIGNOFF FAIL blff_top (not signed off): 29 passed;
+failed: electrical``, with 76 pins over the slew limit and 158 over
+capacitance at ss_100C_1v60 (below).
+
+.. code-block:: none
+
+   fail slew/func/ss_100C_1v60: 125 pins over; worst u_harm0/sched_bp_data[17] 1.389 ns (at most 0.5), u_harm0/test_mode 1.125 ns (at most 0.5)
+   fail capacitance/func/ss_100C_1v60: 159 pins over; worst u_sram_gain1.u_macro/dout0[12] 96.88 fF (at most 27.56), u_sram_gain2.u_macro/dout0[8] 73.43 fF (at most 27.56)
+
+Trials not kept
+---------------
+
+Rows along the SRAMs in the edge strips, three rows under a soft blockage
+with one row left free at the SRAM edge, took every capacitance miss away
+(the port-0 read data then found a buffer at the pin). They needed the south
+SRAMs' port-0 edge on the SRAM grid, since the router otherwise left six
+met3 spacing faults at their pins. The routed top then missed setup by up to
+1.5 ns on the recovery path from the core reset synchronizer in the west
+region to the summer at the east edge, through about 25 repeaters, and a
+feed of the summer's reset along the south SRAM channel still missed by
+1.45 ns. A repair of slew and capacitance on the extracted routed top (a
+stage after fill, with the changed nets routed again) raised the misses from
+235 to 270 and left setup at -0.074 ns, so no such stage is in the flow.
 
 Results
 -------
@@ -113,39 +193,71 @@ Results
    * - Figure
      - Value
    * - Partition, routed: setup at ss_100C_1v60, hold at ss and ff (flow)
-     - +0.656 ns, +0.620 ns, +0.142 ns
+     - +0.627 ns, +0.616 ns, +0.141 ns
+   * - Partition sign-off
+     - SIGNOFF PASS, 27 passed
    * - Top die, utilization at the floorplan and placed
-     - 2,674.90 x 1,686.40 um (1.59:1), 45.7%, 47.7%
+     - 2,674.90 x 1,686.40 um (1.59:1), 45.7%, 47.8%
    * - Top cells placed, with taps and buffers
-     - 32,809 cells, 141,257 um2
+     - 32,710 cells, 146,643 um2
    * - Global route overflow, at placement and after the tree and repair
-     - 115 tracks on 107 gcell edges, 758 tracks on 422 gcell edges
-   * - Detailed route
-     - 0 violations, 2,229,801 um of wire, 111,244 vias
-   * - Antenna violations after routing
-     - 1 (a net into ``ANTENNA_99``)
-   * - Setup at ss_100C_1v60, extracted (flow)
-     - WNS +0.356 ns, TNS 0
-   * - Hold at ss_100C_1v60 and ff_n40C_1v95, extracted (flow)
-     - +0.309 ns, +0.039 ns
+     - 193 tracks on 174 gcell edges, 22 tracks on 18 gcell edges
+   * - Detailed route, antennas
+     - 0 violations, 1,917,526 um of wire, 100,713 vias, 0 antenna
+       violations
+   * - Setup and hold, sign-off (worst mode and corner)
+     - +1.758 ns, +0.108 ns
+   * - Cell area, wire length, power (sign-off, top's workload)
+     - 138,280 um2, 1,917,500 um, 85.69 mW
+   * - Top sign-off
+     - SIGNOFF FAIL, 29 passed, electrical failed
+   * - Setup at ss_100C_1v60, hold at ss and ff, flow (extracted)
+     - +1.705 ns, +0.653 ns, +0.162 ns
+   * - Flat timing across both levels (``make check-flat-timing``), setup
+       and hold at ss and ff in ``func``
+     - +0.627 ns, +0.616 ns, +0.141 ns (PASS, inside the partitions)
+   * - The same in ``scan_shift``
+     - +7.139 ns, +0.324 ns, +0.134 ns (PASS)
    * - Partitions' clock pins, top flops, SRAM clock pins (ss, no derate)
-     - 3.825 to 4.146 ns, 5.594 to 6.103 ns, 5.372 to 5.858 ns
-   * - ``clk_out_west``, ``clk_out_east``
-     - 6.031 ns, 5.950 ns
-   * - Slew and capacitance misses (flow, ss_100C_1v60)
-     - 263 pins over the slew limit, 158 over capacitance
+     - 3.119 to 3.264 ns, 4.658 to 5.188 ns, 4.712 to 4.863 ns
+   * - ``clk_reg`` flops, ``clk_out_west``, ``clk_out_east``
+     - 5.283 to 5.355 ns, 5.230 ns, 5.124 ns
+   * - Flat clock check (``make check-clock-tree``)
+     - insertion 5.186 ns, skew across both levels 0.530 ns (PASS); skew
+       across the top's flops 0.530 ns (FAIL, share 0.25 ns)
 
-The detailed router closed the global route's overflow of 758 tracks without
-a violation in 21 s.
+The detailed router closes the global route's overflow without a violation
+in about 20 s.
 
 What is left
 ------------
 
-Of the 158 capacitance misses, 153 are the SRAMs' port-0 read data
-(``dout0``), which may load 0.028 pF and drives up to 0.14 pF. Its pins face
-the plain edge strips, where no buffer can stand at the pin. Most of the
-slew misses are the repeaters of the port-0 buses and the nets behind them.
-The clock tree misses the insertion limits by about 0.7 ns (3.0 ns to a
-partition's pin, 5.4 ns to any flop or SRAM). Flat timing across both
-levels, the skew across both levels and the PLL's halo on the routed top are
-read by the project's own scripts, which were not run here.
+The last whole sign-off (``build/phys3/signoff_top4``, with ``--record``)
+fails on ``electrical`` alone, on two causes in the floorplan:
+
+.. code-block:: none
+
+   fail slew/func/ss_100C_1v60: 76 pins over; worst u_harm0/test_mode 1.266 ns (at most 0.5), rebuffer9/A 1.265 ns (at most 0.5)
+   fail capacitance/func/ss_100C_1v60: 158 pins over; worst u_sram_gain1.u_macro/dout0[6] 72.93 fF (at most 27.56), u_sram_gain0.u_macro/dout0[15] 72.8 fF (at most 27.56)
+
+* All the capacitance misses are the SRAMs' port-0 read data (``dout0``),
+  which may load 0.028 pF and drives up to 0.073 pF through the plain edge
+  strips, where no buffer can stand at the pin. Rows along the SRAMs in the
+  strips cured them, but cost the recovery path above.
+* 67 of the 76 slew misses at ss_100C_1v60 are the sample and phase pins of
+  the partitions, which one ``buf_16`` at the center channel's west end
+  drives over up to 1.8 mm of a channel without rows. The rest are a few
+  repeaters on long nets and ``u_harm0/test_mode``. The sign-off's slew
+  report also lists 90 SRAM address pins over 0.5 ns, port 0 through the
+  edge strips and port 1 across the SRAM channels.
+
+The partitions' clock pins miss their 3.0 ns share of the insertion by up to
+0.26 ns, and the tree builder places them between 3.0 and 3.6 ns from one
+run to the next. The skew across the top's own flops, 0.530 ns once routed,
+is over its 0.25 ns share, though the skew across both levels, 0.530 ns,
+stays within 0.8 ns. The recovery path from the core reset synchronizer to
+the summer crosses the whole die and moved by 2 ns between placements. The
+project's PLL check on the routed top (``make check-pll-layout``) passed: no
+cell and no met1 to met4 shape in the halo, and each PLL supply on one met5
+strap from its pin to the north edge. Metal fill and the density rules were
+not run.
