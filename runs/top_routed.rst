@@ -194,8 +194,8 @@ Results
      - Value
    * - Partition, routed: setup at ss_100C_1v60, hold at ss and ff (flow)
      - +0.627 ns, +0.616 ns, +0.141 ns
-   * - Partition sign-off
-     - SIGNOFF PASS, 27 passed
+   * - Partition sign-off, with the diode on its clock pin
+     - SIGNOFF PASS, 27 passed, setup +0.752 ns, hold +0.137 ns
    * - Top die, utilization at the floorplan and placed
      - 2,674.90 x 1,686.40 um (1.59:1), 45.7%, 47.8%
    * - Top cells placed, with taps and buffers
