@@ -149,7 +149,7 @@ top-check: $(TB)/reports/layout_check.txt
 top-image: doc/images/blff_top_placed.png
 top-early: $(TB)/3_place.def
 	signoff run signoff/$(TOP).toml --early $< --out build/flow_top/early
-top: top-timing top-congestion top-check
+top: top-timing top-congestion top-check top-final-timing top-gds top-views
 
 # Views of the routed top: abstract, Liberty per corner, constraints per mode
 TOP_MODES := func scan_shift
