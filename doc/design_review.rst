@@ -8,7 +8,6 @@ power plans, and the design's own hazards. A second review of the plan added
 cases R2-1 to R2-5, and the top's first global route added DR-14. Each fault below is shown by a failing case. The fix is in
 the specification (:doc:`specification`, :doc:`interface`) or the floorplan
 (:doc:`floorplan`), and the last column names the test or run that covers it.
-A run marked *planned* has not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -45,8 +44,8 @@ A run marked *planned* has not been made yet.
      - In ``test_mode`` every reset synchronizer passes its input through and
        the lock term is masked. Reset crossing entries apply to ``func`` only.
      - bench run ``test_mode`` (resets pass straight through, lock masked);
-       ``make check-scan-harmonic`` through the partition's four chains; the
-       top's chains and sign-off crossings in both modes (*planned*)
+       ``make check-scan-harmonic`` and ``make check-scan-top`` through all 20
+       chains; sign-off ``crossings`` (run ``top_routed``)
    * - DR-4
      - At 3,075 x 1,870 um the top's own cells, SRAMs and PLL fill 42% of the
        core less the partitions, and a 683 um SRAM in the west region fixes it
@@ -61,7 +60,7 @@ A run marked *planned* has not been made yet.
        strip holds about 45 tracks.
      - high
      - A 50 um routing strip between each SRAM row and the die edge.
-     - top global route with no overflow at the SRAM edges (*planned*)
+     - top routing with no router violation (run ``top_routed``)
    * - DR-6
      - A host write to the gain word being prefetched, in the prefetch cycle,
        leaves the word read undefined for a whole segment.
@@ -95,20 +94,21 @@ A run marked *planned* has not been made yet.
      - medium
      - Skew is read without derate, split 0.25 + 0.25 + 0.15 ns with 0.15 ns
        in reserve.
-     - flat skew script on the routed design (*planned*)
+     - ``make check-clock-tree``: 0.530 ns across both levels (run
+       ``top_routed``)
    * - DR-10
      - In a 700 um west region the SRAM leaves 8.45 um on each side, less than
        the 14 um rows need for taps.
      - medium
      - As DR-4, with 60 um between SRAMs in a row.
-     - top placement check and global route
+     - ``make top-check`` and the routed top (run ``top_routed``)
    * - DR-11
      - Insertion budgets of 3.2 + 2.0 ns leave 0.2 ns against 5.4 ns, less
        than a 5% derate on 5.2 ns.
      - low
      - Insertion read at ss without derate, split 3.0 + 2.0 ns with 0.4 ns in
        reserve.
-     - flat insertion script on the routed design (*planned*)
+     - ``make check-clock-tree``: 5.186 ns (run ``top_routed``)
    * - DR-12
      - The latency table adds to 12 while the text claimed three spare stages,
        and the summer's registers were unclear.
@@ -121,7 +121,8 @@ A run marked *planned* has not been made yet.
        derate bring it to 8.01 ns, over an 8.0 ns budget.
      - low
      - Partition budget for ``sched_bp_data`` of 9.0 ns.
-     - partition port-budget timing; flat timing (*planned*)
+     - partition port-budget timing in sign-off; ``make check-flat-timing``
+       (run ``top_routed``)
    * - R2-1
      - A trigger 8 cycles into a frame makes one CIC interval 8 or 24 samples,
        so the combs give a wrong value of about 3.7 x 10^8 that wraps, and
@@ -137,8 +138,9 @@ A run marked *planned* has not been made yet.
      - high
      - ``clk_out_west`` and ``clk_out_east`` forward ``clk_core``, tapped at the
        port registers' insertion delay (Interface, Converter clocks).
-     - bench launches and captures on them in every run; timing of the
-       forwarded clocks at the routed top (*planned*)
+     - bench launches and captures on them in every run; ``make
+       check-clock-tree``: +0.337 ns and +0.332 ns against the port registers
+       (run ``top_routed``)
    * - R2-3
      - The prefetch reads breakpoint k+1, which is already held, and at
        ``SEG_SHIFT`` = 4 the trigger's reads leave no slot for breakpoint 2. A
@@ -171,7 +173,9 @@ A run marked *planned* has not been made yet.
        115 horizontal tracks against about 160 nets. The top's first global
        route overflowed by 4,474 tracks there (run ``top_plain_channels``).
      - high
-     - West-east buses run on met5 over the partitions and drop to the pins in
-       the channel, the broadcast pins stand in one order on every copy, and
-       the channels hold no rows.
-     - top global route with no overflow (*planned*)
+     - The configuration and scan pins move to the partitions' breakpoint
+       edge, the broadcast pins stand in one order on every copy, the SRAM
+       channels widen to 54 um, the feeds to the far partitions run along the
+       south SRAM channel, and the channels between partitions hold no rows.
+     - top global route, 511 tracks over at placement down to 22 after the
+       clock tree, and detailed route with no violation (run ``top_routed``)
