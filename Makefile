@@ -206,6 +206,13 @@ ci: cases-check function-top function-harmonic harmonic-timing harmonic-check eq
 
 all: harmonic top
 
+# Whole sign-off: both levels from a clean checkout to GDS, the command at each level, partition first, then the own checks
+.PHONY: signoff
+signoff: harmonic top handoff
+	signoff run signoff/blff_harmonic.toml --out build/signoff/blff_harmonic
+	signoff run signoff/blff_top.toml --out build/signoff/blff_top
+	$(MAKE) -k checks
+
 # Own checks
 include tools/checks.mk
 
