@@ -78,3 +78,10 @@ define equivalence
 	  status=$$?; tail -5 run.log; \
 	  if [ $$status -ne 0 ]; then echo "equivalence not proved (exit $$status)"; exit 1; fi
 endef
+
+# Tools the build needs, checked before a build starts
+TOOLS := signoff $(SYNTH) $(PNR) $(SIM) $(EQUIV) openroad verilator klayout
+.PHONY: tools-check
+tools-check:
+	@for tool in $(TOOLS); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+	@echo "tools: $(TOOLS) present"
