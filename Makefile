@@ -134,8 +134,8 @@ $(HB)/reports/layout_check_final.txt: $(HB)/final/$(HARMONIC).def $(call hash,sc
 
 .PHONY: harmonic-synth harmonic-floorplan harmonic-pdn harmonic-scan harmonic-gpl harmonic-stitch \
   harmonic-place harmonic-cts harmonic-grt harmonic-route harmonic-fill harmonic-gds harmonic-image harmonic-final-timing \
-  harmonic-timing harmonic-views harmonic-check harmonic-check-final harmonic-early harmonic eqcheck-harmonic \
-  eqcheck-harmonic-final
+  harmonic-timing harmonic-views harmonic-check harmonic-check-final harmonic-early harmonic equiv-harmonic \
+  equiv-harmonic-final
 harmonic-synth: $(HB)/synth/$(HARMONIC).v
 harmonic-floorplan: $(HB)/1_floorplan.odb
 harmonic-pdn: $(HB)/2_pdn.odb
@@ -164,11 +164,11 @@ harmonic-early: $(HB)/6_place.def
 harmonic: harmonic-timing harmonic-final-timing harmonic-gds harmonic-views harmonic-check harmonic-check-final
 
 # Equivalence of the placed and of the routed partition with its RTL, scan held off
-eqcheck-harmonic: $(HB)/6_place.v $(HB)/synth/$(HARMONIC).v
-	$(call equivalence,$(HARMONIC),$(HARMONIC_RTL),$(HB)/eqcheck,$(HB)/6_place.v,$(HB)/synth/stages)
+equiv-harmonic: $(HB)/6_place.v $(HB)/synth/$(HARMONIC).v
+	$(call equivalence,$(HARMONIC),$(HARMONIC_RTL),$(HB)/equiv,$(HB)/6_place.v,$(HB)/synth/stages)
 
-eqcheck-harmonic-final: $(HB)/reports/final_timing.txt $(HB)/synth/$(HARMONIC).v
-	$(call equivalence,$(HARMONIC),$(HARMONIC_RTL),$(HB)/eqcheck_final,$(HB)/final/$(HARMONIC).v,$(HB)/synth/stages)
+equiv-harmonic-final: $(HB)/reports/final_timing.txt $(HB)/synth/$(HARMONIC).v
+	$(call equivalence,$(HARMONIC),$(HARMONIC_RTL),$(HB)/equiv_final,$(HB)/final/$(HARMONIC).v,$(HB)/synth/stages)
 
 
 # Testbench cases, written by the reference model at the package's TRIG_WIDTH
@@ -201,7 +201,7 @@ early-top: $(TB)/3_place.def
 
 # Continuous integration: function, partition and top to placement, equivalence, early sign-off, layout targets
 .PHONY: ci all
-ci: cases-check function-top function-harmonic harmonic-timing harmonic-check eqcheck-harmonic early-harmonic \
+ci: cases-check function-top function-harmonic harmonic-timing harmonic-check equiv-harmonic early-harmonic \
   top-timing top-check early-top check-registers check-sram-pins check-reset-x check-scan-harmonic check-utilization
 
 all: harmonic top

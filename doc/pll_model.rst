@@ -4,7 +4,7 @@ PLL simulation model
 The PLL is a black box in the design, so simulation of ``blff_top`` needs a
 behavioural model in place of the stub ``rtl/blff_pll.sv``. The model is
 ``views/pll/blff_pll_model.sv``. It has the stub's module name and ports, runs
-in Verilator (with ``--timing``) and in Poppy, and uses delays and
+in Verilator (with ``--timing``) and in the four-state simulator, and uses delays and
 ``$realtime``, so it is a macro model and not RTL for synthesis. It reads
 nothing but its own ports.
 

@@ -13,7 +13,7 @@ Commands
 .. code-block:: none
 
    make harmonic-timing harmonic-check harmonic-views
-   make eqcheck-harmonic
+   make equiv-harmonic
    signoff run signoff/blff_harmonic.toml --early build/harmonic/6_place.def \
      --out build/flow_partition/early
 

@@ -13,11 +13,11 @@ Commands
 .. code-block:: none
 
    make harmonic-synth harmonic-timing harmonic-check
-   make eqcheck-harmonic
+   make equiv-harmonic
    signoff run signoff/blff_harmonic.toml --early build/harmonic/6_place.def \
      --out build/flow2_partition/early
    make harmonic-final-timing harmonic-gds harmonic-views harmonic-check-final
-   make eqcheck-harmonic-final
+   make equiv-harmonic-final
    signoff run signoff/blff_harmonic.toml --out build/flow2_partition/signoff
 
 Placement
