@@ -10,3 +10,4 @@ top_channel_feeds,blff_top,global route,0.680,0.000,0.344,511,not routed,142472,
 harmonic_breakpoint_pins,blff_harmonic,GDS and sign-off,0.749,0.000,0.140,2,0,142577,top_routed.rst
 top_routed,blff_top,GDS and sign-off,1.758,0.000,0.108,22,0,138280,top_routed.rst
 harmonic_clock_diode,blff_harmonic,GDS and sign-off,0.752,0.000,0.137,1,0,142574,top_routed.rst
+top_read_data_bands,blff_top,GDS and sign-off (not kept),0.534,0.000,0.168,416,0,not recorded,top_read_data_bands.rst
