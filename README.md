@@ -21,6 +21,9 @@ routed top `blff_top` passes 29 checks and fails one, `electrical`: SRAM
 port-0 read data pins over their capacitance limit and the partitions' sample
 and phase pins over the 0.5 ns slew limit, both where the floorplan leaves no
 rows for buffers (run `top_routed`, listed in [signoff/pending](signoff/pending)).
+Three different attempts to clear it made other checks fail and were not kept
+(runs `top_routed` and `top_read_data_bands`), so the hand-off views come from
+the routed top of run `top_routed`.
 The RTL is frozen at commit `44fe4e8` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 The figures below come from the runs named, on commit `225587e` and the
 commits before it that each run record names.
