@@ -29,7 +29,7 @@ $(error no RTL files read from designs/blff_harmonic.json)
 endif
 HARMONIC_SDC := constraints/blff_harmonic.sdc
 HARMONIC_FLOW := flow/harmonic
-HARMONIC_COMMON := $(HARMONIC_FLOW)/settings.tcl $(HARMONIC_FLOW)/load.tcl $(HARMONIC_SDC)
+HARMONIC_COMMON := $(HARMONIC_FLOW)/settings.tcl $(HARMONIC_FLOW)/load.tcl $(HARMONIC_SDC) flow/common/scan.tcl
 
 export HARMONIC_BUILD := $(HB)
 export HARMONIC_SDC

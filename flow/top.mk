@@ -21,7 +21,7 @@ SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
 TOP_SRAM_LIB := $(TB)/kit/$(SRAM)_TT_1p8V_25C.lib
 
-TOP_COMMON := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/load.tcl $(TOP_SDC) $(PLL_VIEWS) $(PARTITION_VIEWS) $(TOP_SRAM_LIB) \
+TOP_COMMON := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/load.tcl flow/common/scan.tcl $(TOP_SDC) $(PLL_VIEWS) $(PARTITION_VIEWS) $(TOP_SRAM_LIB) \
   $(TB)/partition_views.txt
 
 export TOP_BUILD := $(TB)

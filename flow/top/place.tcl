@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] load.tcl]
 load_stage 2_pdn
 
+set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set_dont_use $dont_use_cells

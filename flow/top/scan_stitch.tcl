@@ -4,15 +4,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Net on an iterm or bterm, made if it has none
-proc net_of {term name} {
-  set net [$term getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    $term connect $net
-  }
-  return $net
-}
+source [file join [file dirname [info script]] .. common scan.tcl]
 
 # Clock mux that an instance's clock pin traces back to
 # The trace passes clock gates, buffers and inverters, so it must run before
@@ -151,63 +143,13 @@ set old_drivers {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set in_name [format $scan_in_pattern [expr {$scan_first_port + $chain}]]
   set out_name [format $scan_out_pattern [expr {$scan_first_port + $chain}]]
-  set previous [net_of [$block findBTerm $in_name] $in_name]
-  foreach inst $chain_order($chain) {
-    set scan_data [$inst findITerm SCD]
-    if {[$scan_data getNet] ne "NULL"} {
-      $scan_data disconnect
-    }
-    $scan_data connect $previous
-    set previous [net_of [$inst findITerm Q] "[$inst getName]_scan_q"]
-  }
+  lappend old_drivers {*}[stitch_chain $in_name $out_name $chain_order($chain) $second_stage \
+    $scan_out_buffer "scan_out_buffer_$chain"]
   set last [lindex $chain_order($chain) end]
-  if {[dict exists $second_stage [$last getName]]} {
-    error "chain $chain ends on synchronizer first stage [$last getName]"
-  }
-
-  # Drive the scan output from the last flop through a buffer of its own
-  set out_net [net_of [$block findBTerm $out_name] $out_name]
-  foreach iterm [$out_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend old_drivers [[$iterm getInst] getName]
-      $iterm disconnect
-    }
-  }
-  set buffer [odb::dbInst_create $block [$db findMaster $scan_out_buffer] "scan_out_buffer_$chain"]
-  [$buffer findITerm A] connect $previous
-  [$buffer findITerm X] connect $out_net
-  $buffer setLocation {*}[$last getLocation]
-  $buffer setPlacementStatus PLACED
   puts "chain $in_name to $out_name: [llength $chain_order($chain)] $chain_domain($chain) flops, ends on [$last getName]"
 }
 
-# Remove the tie cells and buffers that drove the tied scan outputs, once nothing reads them
-set work [lsort -unique $old_drivers]
-while {[llength $work]} {
-  set inst [$block findInst [lindex $work 0]]
-  set work [lrange $work 1 end]
-  if {$inst eq "NULL"} continue
-  if {![regexp {__(conb|buf|clkbuf)_} [[$inst getMaster] getName]]} continue
-  set loaded 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
-    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
-      set loaded 1
-    } else {
-      odb::dbNet_destroy $net
-    }
-  }
-  if {$loaded} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal]} continue
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} { lappend work [[$other getInst] getName] }
-    }
-  }
-  puts "removed [[$inst getMaster] getName] [$inst getName]"
-  odb::dbInst_destroy $inst
-}
+# Remove what drove the tied scan outputs
+remove_dead_drivers $old_drivers
 
 global_connect
