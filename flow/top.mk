@@ -5,7 +5,7 @@ TOP := blff_top
 # Content stamps, as the Makefile defines them, for the rules below that are read before it does
 HASH_DIR ?= build/hash
 hash ?= $(patsubst %,$(HASH_DIR)/%.sha256,$(1))
-TB := build/top
+TB ?= build/top
 TOP_FLOW := flow/top
 TOP_SDC := constraints/blff_top.sdc
 TOP_PARTITION_VIEWS ?= build/harmonic/views
