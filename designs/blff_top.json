@@ -19,6 +19,7 @@
     "rtl/blff_phase_accum.sv",
     "rtl/blff_sequencer.sv",
     "rtl/blff_drive_summer.sv",
+    "rtl/blff_table_station.sv",
     "rtl/blff_reg_port.sv",
     "rtl/blff_top.sv"
   ],

@@ -3,7 +3,8 @@ module blff_drive_summer
   import blff_pkg::*;
 (
   input  logic                                      clk,
-  input  logic                                      rst_n,
+  input  logic                                      rst_async_n,
+  input  logic                                      test_mode,
 
   // contributions from the partitions
   input  logic [NUM_HARMONICS-1:0][CONTRIB_WIDTH-1:0] contrib_data,
@@ -22,6 +23,15 @@ module blff_drive_summer
   logic                                        landed_valid;
   logic signed [SUM_WIDTH-1:0]                 sum;
   logic [DRIVE_WIDTH-1:0]                      drive;
+  logic                                        rst_n;
+
+  // release the core reset here at the east edge, beside the registers it clears
+  blff_reset_sync u_reset_sync (
+    .clk       (clk),
+    .rst_in_n  (rst_async_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_n)
+  );
 
   // land the contributions, a whole cycle of wire from the partitions
   always_ff @(posedge clk or negedge rst_n) begin

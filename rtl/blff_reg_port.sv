@@ -34,13 +34,16 @@ module blff_reg_port
   input  logic             seq_running,
   input  logic             seq_loading,
 
-  // SRAM port 0 of the five tables, frequency first
-  input  logic             table_read_next,
-  output logic [4:0]       table_en,
-  output logic             table_we,
-  output logic [8:0]       table_addr,
-  output logic [31:0]      table_wdata,
-  input  logic [4:0][31:0] table_rdata
+  // request ring to the table stations, one-hot select with frequency first
+  output logic             request_valid,
+  output logic             request_write,
+  output logic [4:0]       request_select,
+  output logic [8:0]       request_address,
+  output logic [31:0]      request_data,
+
+  // result ring from the last station
+  input  logic             result_done,
+  input  logic [31:0]      result_data
 );
 
   typedef enum logic [1:0] {
@@ -84,11 +87,10 @@ module blff_reg_port
   logic [31:0] core_rdata;
   logic        start;
   logic        table_access;
-  logic        issue;
+  logic        launch;
+  logic        busy;
+  logic        abandoned;
   logic [4:0]  table_select;
-  logic [2:0]  read_pipe;
-  logic [4:0]  landing_clk;
-  logic [4:0][31:0] table_landed;
   logic [31:0] core_read_value;
   logic [4:0]  seg_shift_written;
   logic [8:0]  bp_last_written;
@@ -96,7 +98,7 @@ module blff_reg_port
   logic        rdata_load;
   logic        register_clk;
   logic        rdata_clk;
-  logic        pin_clk;
+  logic        request_clk;
 
   // Addresses 0x000 to 0xA05 lie behind the crossing, all others are served here
   assign core_side = hold_addr < 12'hA06;
@@ -271,11 +273,8 @@ module blff_reg_port
   end
 
   assign table_access = |table_select;
-  assign start = armed && req_sync && !xfer_ack && read_pipe == 3'b000;
-
-  // Hold a table write while port 1 reads in the next cycle, so a read never
-  // meets a write.
-  assign issue = start && table_access && !(hold_we && table_read_next);
+  assign start = armed && req_sync && !xfer_ack && !busy;
+  assign launch = start && table_access;
 
   // clamp the schedule fields
   always_comb begin
@@ -324,15 +323,11 @@ module blff_reg_port
     end
   end
 
-  // read values of the core registers and the landed table words
+  // read values of the core registers and the returned table words
   always_comb begin
     core_read_value = 32'h0;
-    if (read_pipe[2]) begin
-      for (int k = 0; k < 5; k++) begin
-        if (table_select[k]) begin
-          core_read_value = table_landed[k];
-        end
-      end
+    if (result_done) begin
+      core_read_value = result_data;
     end else begin
       case (hold_addr)
         ADDR_CTRL: core_read_value = {28'h0, ctrl_enable};
@@ -346,12 +341,43 @@ module blff_reg_port
     end
   end
 
-  // table read pipeline: pins, data after the falling edge, landing
+  // launch each table access once on the request ring, from registers
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      read_pipe <= 3'b000;
+      request_valid <= 1'b0;
     end else begin
-      read_pipe <= {read_pipe[1:0], issue && !hold_we};
+      request_valid <= launch;
+    end
+  end
+
+  blff_clock_gate u_request_gate (
+    .clk         (clk_core),
+    .enable      (launch),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_write <= hold_we;
+    request_select <= table_select;
+    request_address <= hold_addr[8:0];
+    request_data <= hold_wdata;
+  end
+
+  // Keep one table access outstanding until its result is back. A request
+  // that falls meanwhile (reg_rst_n) abandons the access, so its result
+  // never answers the next request.
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      busy <= 1'b0;
+      abandoned <= 1'b0;
+    end else if (launch) begin
+      busy <= 1'b1;
+      abandoned <= 1'b0;
+    end else if (result_done) begin
+      busy <= 1'b0;
+    end else if (!req_sync) begin
+      abandoned <= 1'b1;
     end
   end
 
@@ -361,12 +387,12 @@ module blff_reg_port
       xfer_ack <= 1'b0;
     end else if (!req_sync) begin
       xfer_ack <= 1'b0;
-    end else if ((start && (!table_access || (issue && hold_we))) || read_pipe[2]) begin
+    end else if ((start && !table_access) || (result_done && !abandoned)) begin
       xfer_ack <= 1'b1;
     end
   end
 
-  assign rdata_load = (start && !table_access && !hold_we) || read_pipe[2];
+  assign rdata_load = (start && !table_access && !hold_we) || result_done;
 
   blff_clock_gate u_rdata_gate (
     .clk         (clk_core),
@@ -377,42 +403,6 @@ module blff_reg_port
 
   always_ff @(posedge rdata_clk) begin
     core_rdata <= core_read_value;
-  end
-
-  // drive the SRAM pins from registers without reset
-  always_ff @(posedge clk_core) begin
-    table_en <= issue ? table_select : 5'b00000;
-  end
-
-  blff_clock_gate u_pin_gate (
-    .clk         (clk_core),
-    .enable      (issue),
-    .test_enable (scan_en),
-    .gated_clk   (pin_clk)
-  );
-
-  always_ff @(posedge pin_clk) begin
-    table_we <= hold_we;
-    table_addr <= hold_addr[8:0];
-    table_wdata <= hold_wdata;
-  end
-
-  // land the read word of the addressed table only
-  for (genvar k = 0; k < 5; k++) begin : g_landing
-    blff_clock_gate u_landing_gate (
-      .clk         (clk_core),
-      .enable      (read_pipe[1] && table_select[k]),
-      .test_enable (scan_en),
-      .gated_clk   (landing_clk[k])
-    );
-
-    logic [31:0] landed;
-
-    always_ff @(posedge landing_clk[k]) begin
-      landed <= table_rdata[k];
-    end
-
-    assign table_landed[k] = landed;
   end
 
 endmodule

@@ -87,14 +87,25 @@ module blff_top
   logic seq_running;
   logic seq_loading;
 
-  // SRAMs
+  // SRAMs, port 0 by table with frequency first
   logic [31:0] freq_bp_data;
   logic [3:0][31:0] gain_bp_data;
   logic [4:0] table_en;
-  logic table_we;
-  logic [8:0] table_addr;
-  logic [31:0] table_wdata;
+  logic [4:0] table_we;
+  logic [4:0][8:0] table_addr;
+  logic [4:0][31:0] table_wdata;
   logic [4:0][31:0] table_rdata;
+
+  // Request and result rings, by hop: the register port, then the stations
+  // u_station_gain0, u_station_freq, u_station_gain1, u_station_gain3 and
+  // u_station_gain2 in their order along the die edge
+  logic [4:0] ring_request_valid;
+  logic [4:0] ring_request_write;
+  logic [4:0][4:0] ring_request_select;
+  logic [4:0][8:0] ring_request_address;
+  logic [4:0][31:0] ring_request_data;
+  logic [5:0] ring_result_done;
+  logic [5:0][31:0] ring_result_data;
 
   // contributions
   logic [3:0][17:0] contrib_data;
@@ -197,12 +208,13 @@ module blff_top
     .seq_segment      (seq_segment),
     .seq_running      (seq_running),
     .seq_loading      (seq_loading),
-    .table_read_next  (bp_read_next),
-    .table_en         (table_en),
-    .table_we         (table_we),
-    .table_addr       (table_addr),
-    .table_wdata      (table_wdata),
-    .table_rdata      (table_rdata)
+    .request_valid    (ring_request_valid[0]),
+    .request_write    (ring_request_write[0]),
+    .request_select   (ring_request_select[0]),
+    .request_address  (ring_request_address[0]),
+    .request_data     (ring_request_data[0]),
+    .result_done      (ring_result_done[5]),
+    .result_data      (ring_result_data[5])
   );
 
   // schedule sequencer
@@ -259,9 +271,9 @@ module blff_top
     .clk      (clk_core),
     .rst_n    (core_rst_sync_n),
     .p0_en    (table_en[0]),
-    .p0_we    (table_we),
-    .p0_addr  (table_addr),
-    .p0_wdata (table_wdata),
+    .p0_we    (table_we[0]),
+    .p0_addr  (table_addr[0]),
+    .p0_wdata (table_wdata[0]),
     .p0_rdata (table_rdata[0]),
     .p1_en    (bp_read_en),
     .p1_addr  (bp_read_addr),
@@ -272,9 +284,9 @@ module blff_top
     .clk      (clk_core),
     .rst_n    (core_rst_sync_n),
     .p0_en    (table_en[1]),
-    .p0_we    (table_we),
-    .p0_addr  (table_addr),
-    .p0_wdata (table_wdata),
+    .p0_we    (table_we[1]),
+    .p0_addr  (table_addr[1]),
+    .p0_wdata (table_wdata[1]),
     .p0_rdata (table_rdata[1]),
     .p1_en    (bp_read_en),
     .p1_addr  (bp_read_addr),
@@ -285,9 +297,9 @@ module blff_top
     .clk      (clk_core),
     .rst_n    (core_rst_sync_n),
     .p0_en    (table_en[2]),
-    .p0_we    (table_we),
-    .p0_addr  (table_addr),
-    .p0_wdata (table_wdata),
+    .p0_we    (table_we[2]),
+    .p0_addr  (table_addr[2]),
+    .p0_wdata (table_wdata[2]),
     .p0_rdata (table_rdata[2]),
     .p1_en    (bp_read_en),
     .p1_addr  (bp_read_addr),
@@ -298,9 +310,9 @@ module blff_top
     .clk      (clk_core),
     .rst_n    (core_rst_sync_n),
     .p0_en    (table_en[3]),
-    .p0_we    (table_we),
-    .p0_addr  (table_addr),
-    .p0_wdata (table_wdata),
+    .p0_we    (table_we[3]),
+    .p0_addr  (table_addr[3]),
+    .p0_wdata (table_wdata[3]),
     .p0_rdata (table_rdata[3]),
     .p1_en    (bp_read_en),
     .p1_addr  (bp_read_addr),
@@ -311,13 +323,164 @@ module blff_top
     .clk      (clk_core),
     .rst_n    (core_rst_sync_n),
     .p0_en    (table_en[4]),
-    .p0_we    (table_we),
-    .p0_addr  (table_addr),
-    .p0_wdata (table_wdata),
+    .p0_we    (table_we[4]),
+    .p0_addr  (table_addr[4]),
+    .p0_wdata (table_wdata[4]),
     .p0_rdata (table_rdata[4]),
     .p1_en    (bp_read_en),
     .p1_addr  (bp_read_addr),
     .p1_rdata (gain_bp_data[3])
+  );
+
+  // Port-0 stations, one in front of each SRAM in the edge strip. The
+  // request ring enters u_station_gain0 from the register port, and the
+  // result ring leaves u_station_gain2 back to it.
+  assign ring_result_done[0] = 1'b0;
+  assign ring_result_data[0] = 32'h0;
+
+  blff_table_station #(
+    .TABLE (1)
+  ) u_station_gain0 (
+    .clk                (clk_core),
+    .rst_async_n        (core_rst_async_n),
+    .test_mode          (test_mode),
+    .scan_en            (scan_en),
+    .request_valid_in   (ring_request_valid[0]),
+    .request_write_in   (ring_request_write[0]),
+    .request_select_in  (ring_request_select[0]),
+    .request_address_in (ring_request_address[0]),
+    .request_data_in    (ring_request_data[0]),
+    .request_valid      (ring_request_valid[1]),
+    .request_write      (ring_request_write[1]),
+    .request_select     (ring_request_select[1]),
+    .request_address    (ring_request_address[1]),
+    .request_data       (ring_request_data[1]),
+    .result_done_in     (ring_result_done[0]),
+    .result_data_in     (ring_result_data[0]),
+    .result_done        (ring_result_done[1]),
+    .result_data        (ring_result_data[1]),
+    .read_next          (bp_read_next),
+    .sram_en            (table_en[1]),
+    .sram_we            (table_we[1]),
+    .sram_addr          (table_addr[1]),
+    .sram_wdata         (table_wdata[1]),
+    .sram_rdata         (table_rdata[1])
+  );
+
+  blff_table_station #(
+    .TABLE (0)
+  ) u_station_freq (
+    .clk                (clk_core),
+    .rst_async_n        (core_rst_async_n),
+    .test_mode          (test_mode),
+    .scan_en            (scan_en),
+    .request_valid_in   (ring_request_valid[1]),
+    .request_write_in   (ring_request_write[1]),
+    .request_select_in  (ring_request_select[1]),
+    .request_address_in (ring_request_address[1]),
+    .request_data_in    (ring_request_data[1]),
+    .request_valid      (ring_request_valid[2]),
+    .request_write      (ring_request_write[2]),
+    .request_select     (ring_request_select[2]),
+    .request_address    (ring_request_address[2]),
+    .request_data       (ring_request_data[2]),
+    .result_done_in     (ring_result_done[1]),
+    .result_data_in     (ring_result_data[1]),
+    .result_done        (ring_result_done[2]),
+    .result_data        (ring_result_data[2]),
+    .read_next          (bp_read_next),
+    .sram_en            (table_en[0]),
+    .sram_we            (table_we[0]),
+    .sram_addr          (table_addr[0]),
+    .sram_wdata         (table_wdata[0]),
+    .sram_rdata         (table_rdata[0])
+  );
+
+  blff_table_station #(
+    .TABLE (2)
+  ) u_station_gain1 (
+    .clk                (clk_core),
+    .rst_async_n        (core_rst_async_n),
+    .test_mode          (test_mode),
+    .scan_en            (scan_en),
+    .request_valid_in   (ring_request_valid[2]),
+    .request_write_in   (ring_request_write[2]),
+    .request_select_in  (ring_request_select[2]),
+    .request_address_in (ring_request_address[2]),
+    .request_data_in    (ring_request_data[2]),
+    .request_valid      (ring_request_valid[3]),
+    .request_write      (ring_request_write[3]),
+    .request_select     (ring_request_select[3]),
+    .request_address    (ring_request_address[3]),
+    .request_data       (ring_request_data[3]),
+    .result_done_in     (ring_result_done[2]),
+    .result_data_in     (ring_result_data[2]),
+    .result_done        (ring_result_done[3]),
+    .result_data        (ring_result_data[3]),
+    .read_next          (bp_read_next),
+    .sram_en            (table_en[2]),
+    .sram_we            (table_we[2]),
+    .sram_addr          (table_addr[2]),
+    .sram_wdata         (table_wdata[2]),
+    .sram_rdata         (table_rdata[2])
+  );
+
+  blff_table_station #(
+    .TABLE (4)
+  ) u_station_gain3 (
+    .clk                (clk_core),
+    .rst_async_n        (core_rst_async_n),
+    .test_mode          (test_mode),
+    .scan_en            (scan_en),
+    .request_valid_in   (ring_request_valid[3]),
+    .request_write_in   (ring_request_write[3]),
+    .request_select_in  (ring_request_select[3]),
+    .request_address_in (ring_request_address[3]),
+    .request_data_in    (ring_request_data[3]),
+    .request_valid      (ring_request_valid[4]),
+    .request_write      (ring_request_write[4]),
+    .request_select     (ring_request_select[4]),
+    .request_address    (ring_request_address[4]),
+    .request_data       (ring_request_data[4]),
+    .result_done_in     (ring_result_done[3]),
+    .result_data_in     (ring_result_data[3]),
+    .result_done        (ring_result_done[4]),
+    .result_data        (ring_result_data[4]),
+    .read_next          (bp_read_next),
+    .sram_en            (table_en[4]),
+    .sram_we            (table_we[4]),
+    .sram_addr          (table_addr[4]),
+    .sram_wdata         (table_wdata[4]),
+    .sram_rdata         (table_rdata[4])
+  );
+
+  blff_table_station #(
+    .TABLE (3)
+  ) u_station_gain2 (
+    .clk                (clk_core),
+    .rst_async_n        (core_rst_async_n),
+    .test_mode          (test_mode),
+    .scan_en            (scan_en),
+    .request_valid_in   (ring_request_valid[4]),
+    .request_write_in   (ring_request_write[4]),
+    .request_select_in  (ring_request_select[4]),
+    .request_address_in (ring_request_address[4]),
+    .request_data_in    (ring_request_data[4]),
+    .request_valid      (),
+    .request_write      (),
+    .request_select     (),
+    .request_address    (),
+    .request_data       (),
+    .result_done_in     (ring_result_done[4]),
+    .result_data_in     (ring_result_data[4]),
+    .result_done        (ring_result_done[5]),
+    .result_data        (ring_result_data[5]),
+    .read_next          (bp_read_next),
+    .sram_en            (table_en[3]),
+    .sram_we            (table_we[3]),
+    .sram_addr          (table_addr[3]),
+    .sram_wdata         (table_wdata[3]),
+    .sram_rdata         (table_rdata[3])
   );
 
   // harmonic partitions
@@ -416,7 +579,8 @@ module blff_top
   // drive summer
   blff_drive_summer u_summer (
     .clk           (clk_core),
-    .rst_n         (core_rst_sync_n),
+    .rst_async_n   (core_rst_async_n),
+    .test_mode     (test_mode),
     .contrib_data  (contrib_data),
     .contrib_valid (contrib_valid),
     .dac_data      (dac_data),

@@ -9,6 +9,13 @@ from netlist import CheckError, Netlist, read_liberty, report
 
 SRAM_COUNT = 5
 
+# Port 0 is driven by the station in front of each SRAM (u_sram_gain1 by
+# u_station_gain1), port 1 by the sequencer. The write mask alone may be tied.
+PORT0_PINS = {"addr0", "din0", "csb0", "web0"}
+PORT1_PINS = {"addr1", "csb1"}
+PORT1_OWNER = "u_seq."
+TIED_PINS = {"wmask0"}
+
 # Inverters pass as buffers, because the wrapper drives the macro's active-low selects
 # from the enables. A one-input cell carries one flop's value and cannot glitch.
 PASS_FUNCTIONS = {"A", "(A)", "!A", "(!A)"}
@@ -40,6 +47,18 @@ def source_of(netlist, net):
         net = instance.connections["A"][0]
 
 
+def owner_of(sram_name, pin):
+    """Return the instance prefix whose registers must drive this pin, or None for a tied pin."""
+    if pin in PORT0_PINS:
+        table = sram_name.split(".")[0].removeprefix("u_sram_")
+        return f"u_station_{table}."
+    if pin in PORT1_PINS:
+        return PORT1_OWNER
+    if pin in TIED_PINS:
+        return None
+    raise CheckError(f"{sram_name}: no rule for pin {pin}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="check that registers without reset drive the SRAM pins")
     parser.add_argument("--top", required=True, help="synthesized top netlist")
@@ -64,6 +83,7 @@ def main():
             failures.append(f"{sram.name}: pins {missing} not connected")
         tally = Counter()
         for pin in pins:
+            owner = owner_of(sram.name, pin)
             for index, net in enumerate(sram.connections.get(pin, [])):
                 bit = f"{pin}[{len(sram.connections[pin]) - 1 - index}]"
                 kind, source, path = source_of(netlist, net)
@@ -73,9 +93,12 @@ def main():
                     if async_pins:
                         failures.append(f"{sram.name}/{bit}: flop {source} ({flop.cell}) has {async_pins}")
                         kind = "flop with reset or set"
+                    elif owner is None or not source.startswith(owner):
+                        failures.append(f"{sram.name}/{bit}: flop {source} lies outside {owner.rstrip('.') if owner else 'a tie'}")
+                        kind = "flop elsewhere"
                     else:
-                        kind = "flop without reset"
-                elif kind != "constant":
+                        kind = f"flop without reset in {owner.rstrip('.')}"
+                elif kind != "constant" or owner is not None:
                     failures.append(f"{sram.name}/{bit}: driven by {kind} {source}")
                 buffers = "direct" if not path else f"through {len(path)} buffer or inverter"
                 tally[(kind, buffers)] += 1
