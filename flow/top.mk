@@ -170,22 +170,147 @@ $(TOP_PARTITION_BUILD)/views/blff_harmonic_%.sdc: $(call hash,$(TOP_PARTITION_BU
 	  $(call pnr,flow/harmonic/sdc_view.tcl,$(TOP_PARTITION_BUILD)/logs/sdc_$*.log)
 
 # Hand-off views of both levels and of the PLL, collected in one folder
+# Views that the level flows don't write are made in HANDOFF_WORK from the
+# routed databases: netlists with supply pins, the partition's SPEF at the
+# kit's maximum and minimum RC, and flat timing on exactly these SPEF files.
 HANDOFF := build/handoff
-HANDOFF_HARMONIC := $(addprefix $(TOP_PARTITION_BUILD)/,final/blff_harmonic.gds final/blff_harmonic.v final/blff_harmonic.spef \
-  views/blff_harmonic.lef $(foreach corner,$(TOP_CORNERS),views/blff_harmonic_$(corner).lib) \
-  $(foreach mode,$(TOP_MODES),views/blff_harmonic_$(mode).sdc))
-HANDOFF_TOP := $(TB)/final/$(TOP).gds $(TB)/final/$(TOP).v $(TB)/final/$(TOP).spef $(TB)/final/$(TOP)_fast.spef $(TOP_VIEWS)
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_FLAT := $(HANDOFF_WORK)/flat
+PARTITION := blff_harmonic
+PARTITION_FINAL := $(TOP_PARTITION_BUILD)/final/$(PARTITION)
+
+# The partition flow writes its routed netlist with its timing report
+$(PARTITION_FINAL).v: $(TOP_PARTITION_BUILD)/reports/final_timing.txt
+
+# Partition parasitics by the kit's maximum and minimum RC rules
+# The top's come from its own timing stage, which extracts with the same rules.
+$(HANDOFF_WORK)/spef/$(PARTITION)_max.spef $(HANDOFF_WORK)/spef/$(PARTITION)_min.spef &: \
+  $(call hash,$(PARTITION_FINAL).def scripts/extract_level.tcl)
+	mkdir -p $(HANDOFF_WORK)/spef $(HANDOFF_WORK)/logs
+	EXTRACT_LEVEL=$(PARTITION) EXTRACT_OUT=$(HANDOFF_WORK)/spef \
+	  $(call pnr,scripts/extract_level.tcl,$(HANDOFF_WORK)/logs/extract_$(PARTITION).log)
+	grep '^extracted' $(HANDOFF_WORK)/logs/extract_$(PARTITION).log
+
+# Routed netlists with supply pins
+$(HANDOFF_WORK)/netlist/$(PARTITION)_supply.v: $(call hash,$(TOP_PARTITION_BUILD)/10_fill.odb flow/supply_netlist.tcl)
+	mkdir -p $(HANDOFF_WORK)/logs
+	NETLIST_LEVEL=$(PARTITION) NETLIST_DB=$(TOP_PARTITION_BUILD)/10_fill.odb NETLIST_OUT=$@ \
+	  $(call pnr,flow/supply_netlist.tcl,$(HANDOFF_WORK)/logs/supply_$(PARTITION).log)
+
+$(HANDOFF_WORK)/netlist/$(TOP)_supply.v: $(call hash,$(TB)/7_fill.odb flow/supply_netlist.tcl)
+	mkdir -p $(HANDOFF_WORK)/logs
+	NETLIST_LEVEL=$(TOP) NETLIST_DB=$(TB)/7_fill.odb NETLIST_OUT=$@ \
+	  $(call pnr,flow/supply_netlist.tcl,$(HANDOFF_WORK)/logs/supply_$(TOP).log)
+
+# Flat timing across both levels on the hand-off's netlists and SPEF
+HANDOFF_FLAT_INPUTS := $(TB)/reports/final_timing.txt $(TOP_PARTITION_BUILD)/reports/final_timing.txt \
+  $(HANDOFF_WORK)/spef/$(PARTITION)_max.spef $(HANDOFF_WORK)/spef/$(PARTITION)_min.spef $(TOP_SRAM_LIB) $(PLL_VIEWS) \
+  $(TOP_SDC) scripts/flat_design.tcl
+HANDOFF_FLAT_ENV := FLAT_REPORTS=$(HANDOFF_FLAT) FLAT_SRAM_LIB=$(TOP_SRAM_LIB) \
+  FLAT_TOP_NETLIST=$(TB)/final/$(TOP).v FLAT_PARTITION_NETLIST=$(PARTITION_FINAL).v \
+  FLAT_TOP_SPEF=$(TB)/final/$(TOP).spef FLAT_TOP_SPEF_ff_n40C_1v95=$(TB)/final/$(TOP)_fast.spef \
+  FLAT_PARTITION_SPEF=$(HANDOFF_WORK)/spef/$(PARTITION)_max.spef \
+  FLAT_PARTITION_SPEF_ff_n40C_1v95=$(HANDOFF_WORK)/spef/$(PARTITION)_min.spef
+
+# A negative slack goes into the hand-off with its report; a run without a verdict stops it.
+$(HANDOFF_FLAT)/timing_%.log: $(HANDOFF_FLAT_INPUTS) scripts/flat_timing.tcl
+	mkdir -p $(HANDOFF_FLAT)
+	MODE=$* $(HANDOFF_FLAT_ENV) $(PNR) $(PNR_FLAGS) scripts/flat_timing.tcl > $@.tmp 2>&1; \
+	  grep -q '^flat timing $*: \(PASS\|FAIL\)$$' $@.tmp || { tail -20 $@.tmp; echo "flat timing $*: no verdict"; exit 1; }
+	mv $@.tmp $@
+	grep -E '^(PASS|FAIL) |^flat timing' $@
+
+# Clock insertion and skew across both levels on the same files
+$(HANDOFF_FLAT)/clock_tree.log: $(HANDOFF_FLAT_INPUTS) scripts/flat_clock_tree.tcl
+	mkdir -p $(HANDOFF_FLAT)
+	$(HANDOFF_FLAT_ENV) $(PNR) $(PNR_FLAGS) scripts/flat_clock_tree.tcl > $@.tmp 2>&1; \
+	  grep -q '^flat clock tree: \(PASS\|FAIL\)$$' $@.tmp || { tail -20 $@.tmp; echo "flat clock tree: no verdict"; exit 1; }
+	mv $@.tmp $@
+	grep -E '^(PASS|FAIL) |^flat clock tree' $@
+
+# PLL halo and supply on the routed top
+$(HANDOFF_WORK)/$(TOP)_pll_layout.log: $(call hash,$(TB)/final/$(TOP).def scripts/check_pll_layout.tcl)
+	mkdir -p $(HANDOFF_WORK)
+	CHECK_DEF=$(TB)/final/$(TOP).def openroad -exit -no_init -no_splash scripts/check_pll_layout.tcl > $@.tmp 2>&1; \
+	  grep -q '^PLL layout check: \(PASS\|FAIL\)$$' $@.tmp || { tail -20 $@.tmp; echo "PLL layout check: no verdict"; exit 1; }
+	mv $@.tmp $@
+	grep -E '^(PASS|FAIL) |^PLL layout check' $@
+
+$(HANDOFF_FLAT)/boundary_%.rpt: $(HANDOFF_FLAT_INPUTS) flow/boundary_timing.tcl
+	mkdir -p $(HANDOFF_WORK)/logs
+	MODE=$* $(HANDOFF_FLAT_ENV) $(call pnr,flow/boundary_timing.tcl,$(HANDOFF_WORK)/logs/boundary_$*.log)
+	tail -1 $@ | grep -q '^boundary timing done' || { echo "boundary timing $*: report cut short"; exit 1; }
+	tail -1 $(HANDOFF_WORK)/logs/boundary_$*.log
+
+# Scan chains of the routed netlists, for the tester
+$(HANDOFF_WORK)/$(TOP)_scan_chains.txt: $(TB)/reports/final_timing.txt $(TOP_PARTITION_BUILD)/reports/final_timing.txt \
+  $(PARTITION_VIEWS) $(TOP_SRAM_LIB) scripts/scan_chains.py
+	mkdir -p $(HANDOFF_WORK)
+	python3 scripts/scan_chains.py --netlist $(TB)/final/$(TOP).v --chains 20 --partition $(PARTITION_FINAL).v \
+	  $(CHECK_LIBS) --out $(HANDOFF_WORK)/$(TOP)_scan_chains.hex > $@.tmp || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+	tail -1 $@
+
+# Files of the hand-off, as source and name in the hand-off folder
+HANDOFF_FILES := \
+  $(PARTITION_FINAL).gds:$(PARTITION)/$(PARTITION).gds \
+  $(TOP_PARTITION_BUILD)/views/$(PARTITION).lef:$(PARTITION)/$(PARTITION).lef \
+  $(foreach corner,$(TOP_CORNERS),$(TOP_PARTITION_BUILD)/views/$(PARTITION)_$(corner).lib:$(PARTITION)/$(PARTITION)_$(corner).lib) \
+  $(PARTITION_FINAL).v:$(PARTITION)/$(PARTITION).v \
+  $(HANDOFF_WORK)/netlist/$(PARTITION)_supply.v:$(PARTITION)/$(PARTITION)_supply.v \
+  $(HANDOFF_WORK)/spef/$(PARTITION)_max.spef:$(PARTITION)/$(PARTITION)_max.spef \
+  $(HANDOFF_WORK)/spef/$(PARTITION)_min.spef:$(PARTITION)/$(PARTITION)_min.spef \
+  $(foreach mode,$(TOP_MODES),$(TOP_PARTITION_BUILD)/views/$(PARTITION)_$(mode).sdc:$(PARTITION)/$(PARTITION)_$(mode).sdc) \
+  $(TB)/final/$(TOP).gds:$(TOP)/$(TOP).gds \
+  $(TB)/views/$(TOP).lef:$(TOP)/$(TOP).lef \
+  $(foreach corner,$(TOP_CORNERS),$(TB)/views/$(TOP)_$(corner).lib:$(TOP)/$(TOP)_$(corner).lib) \
+  $(TB)/final/$(TOP).v:$(TOP)/$(TOP).v \
+  $(HANDOFF_WORK)/netlist/$(TOP)_supply.v:$(TOP)/$(TOP)_supply.v \
+  $(TB)/final/$(TOP).spef:$(TOP)/$(TOP)_max.spef \
+  $(TB)/final/$(TOP)_fast.spef:$(TOP)/$(TOP)_min.spef \
+  $(foreach mode,$(TOP_MODES),$(TB)/views/$(TOP)_$(mode).sdc:$(TOP)/$(TOP)_$(mode).sdc) \
+  $(HANDOFF_WORK)/$(TOP)_scan_chains.txt:$(TOP)/$(TOP)_scan_chains.txt \
+  $(HANDOFF_WORK)/$(TOP)_pll_layout.log:$(TOP)/$(TOP)_pll_layout.log \
+  views/pll/blff_pll.lef:blff_pll/blff_pll.lef \
+  $(foreach corner,$(TOP_CORNERS),views/pll/blff_pll_$(corner).lib:blff_pll/blff_pll_$(corner).lib) \
+  views/pll/blff_pll_model.sv:blff_pll/blff_pll_model.sv \
+  doc/pll.rst:blff_pll/pll.rst \
+  doc/pll_model.rst:blff_pll/pll_model.rst \
+  $(foreach mode,$(TOP_MODES),$(HANDOFF_FLAT)/timing_$(mode).log:flat_timing/timing_$(mode).log \
+    $(HANDOFF_FLAT)/$(mode)_setup_ss_100C_1v60.rpt:flat_timing/$(mode)_setup_ss_100C_1v60.rpt \
+    $(HANDOFF_FLAT)/$(mode)_hold_ss_100C_1v60.rpt:flat_timing/$(mode)_hold_ss_100C_1v60.rpt \
+    $(HANDOFF_FLAT)/$(mode)_hold_ff_n40C_1v95.rpt:flat_timing/$(mode)_hold_ff_n40C_1v95.rpt \
+    $(HANDOFF_FLAT)/boundary_$(mode).rpt:flat_timing/boundary_$(mode).rpt) \
+  $(HANDOFF_FLAT)/clock_tree.log:flat_timing/clock_tree.log
+HANDOFF_SOURCES := $(foreach file,$(HANDOFF_FILES),$(firstword $(subst :, ,$(file))))
+
+# The flat reports come with the timing log of their mode
+$(foreach mode,$(TOP_MODES),$(foreach report,setup_ss_100C_1v60 hold_ss_100C_1v60 hold_ff_n40C_1v95,\
+  $(eval $(HANDOFF_FLAT)/$(mode)_$(report).rpt: $(HANDOFF_FLAT)/timing_$(mode).log)))
 
 .PHONY: top-views handoff
 top-views: $(TOP_VIEWS)
 
-handoff: $(HANDOFF_HARMONIC) $(HANDOFF_TOP) $(PLL_VIEWS)
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/blff_harmonic $(HANDOFF)/$(TOP) $(HANDOFF)/blff_pll
-	cp $(HANDOFF_HARMONIC) $(HANDOFF)/blff_harmonic/
-	cp $(HANDOFF_TOP) $(HANDOFF)/$(TOP)/
-	cp $(PLL_VIEWS) views/pll/blff_pll_model.sv $(HANDOFF)/blff_pll/
-	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
-	@echo "hand-off views in $(HANDOFF):"; cd $(HANDOFF) && find . -type f | sort
+# Collect, refuse a missing or empty view, and list each file with its size and checksum
+handoff: $(HANDOFF_SOURCES)
+	rm -rf $(addprefix $(HANDOFF)/,$(PARTITION) $(TOP) blff_pll flat_timing MANIFEST SHA256SUMS)
+	@for file in $(HANDOFF_FILES); do \
+	  source=$${file%%:*}; target=$(HANDOFF)/$${file#*:}; \
+	  test -s $$source || { echo "hand-off: $$source is missing or empty"; exit 1; }; \
+	  mkdir -p $$(dirname $$target) && cp $$source $$target; \
+	done
+	@{ echo "hand-off of $(TOP) and $(PARTITION) at commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ', with local changes')"; \
+	  sha256sum $(TB)/final/$(TOP).def $(PARTITION_FINAL).def | sed 's/^/routed layout /'; \
+	  sha256sum $(TOP_SDC) constraints/$(PARTITION).sdc | sed 's/^/constraints /'; } > $(HANDOFF)/MANIFEST
+	python3 scripts/budget_table.py --handoff $(HANDOFF) --out $(HANDOFF)/$(PARTITION)/$(PARTITION)_budgets.rst
+	@cd $(HANDOFF) && find $(PARTITION) $(TOP) blff_pll flat_timing -type f | sort | while read -r file; do \
+	  printf '%12d  %s  %s\n' $$(stat -c %s $$file) $$(sha256sum $$file | cut -c1-64) $$file; \
+	done >> MANIFEST
+	cd $(HANDOFF) && find $(PARTITION) $(TOP) blff_pll flat_timing -type f | sort | xargs sha256sum > SHA256SUMS
+	@cat $(HANDOFF)/MANIFEST
+	@grep -h '^flat timing\|^flat clock tree' $(HANDOFF)/flat_timing/*.log
+	@grep -h '^PLL layout check' $(HANDOFF)/$(TOP)/$(TOP)_pll_layout.log
+	@echo "hand-off: $$(wc -l < $(HANDOFF)/SHA256SUMS) files in $(HANDOFF)"
 
 # Picture of the routed top
 doc/images/blff_top_routed.png: $(call hash,$(TB)/final/$(TOP).def $(TOP_FLOW)/image_routed.tcl)

@@ -1,0 +1,259 @@
+#!/usr/bin/env python3
+# Partition budgets table
+import argparse
+import re
+import sys
+from pathlib import Path
+
+PARTITION = "blff_harmonic"
+MODES = ("func", "scan_shift")
+CHECKS = (("setup", "ss_100C_1v60"), ("hold", "ss_100C_1v60"), ("hold", "ff_n40C_1v95"))
+SLACK = re.compile(r"^\s*(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)")
+
+
+class TableError(Exception):
+    pass
+
+
+def sdc_commands(path):
+    """Commands of a written SDC file, continuation lines joined."""
+    commands = []
+    pending = ""
+    for line in path.read_text().splitlines():
+        if line.startswith("#"):
+            continue
+        if line.endswith("\\"):
+            pending += line[:-1] + " "
+            continue
+        commands.append(pending + line)
+        pending = ""
+    return commands
+
+
+def port_group(name):
+    return re.sub(r"\[\d+\]$", "", name)
+
+
+def read_budgets(path):
+    """Budget of every port group: delays by kind and limit, held values, clock."""
+    budgets = {}
+    clock = None
+    for command in sdc_commands(path):
+        words = command.split()
+        if not words:
+            continue
+        ports = re.findall(r"\[get_ports \{([^}]+)\}\]", command)
+        if words[0] == "create_clock":
+            period = re.search(r"-period ([\d.]+)", command)
+            name = re.search(r"-name (\S+)", command)
+            clock = (name.group(1), float(period.group(1)))
+        elif words[0] in ("set_input_delay", "set_output_delay"):
+            limit = "max" if " -max" in command else "min" if " -min" in command else None
+            if limit is None or len(ports) != 1:
+                raise TableError(f"{path}: unread delay: {command}")
+            kind = "input" if words[0] == "set_input_delay" else "output"
+            entry = budgets.setdefault(port_group(ports[0]), {})
+            entry.setdefault((kind, limit), set()).add(float(words[1]))
+        elif words[0] == "set_case_analysis":
+            for port in ports:
+                budgets.setdefault(port_group(port), {}).setdefault(("held", ""), set()).add(words[1])
+        elif words[0] == "set_max_delay":
+            if "-from" not in command or len(ports) != 1:
+                raise TableError(f"{path}: unread maximum delay: {command}")
+            budgets.setdefault(port_group(ports[0]), {}).setdefault(("max_delay", ""), set()).add(float(words[-1]))
+        elif words[0] == "set_false_path":
+            for port in ports:
+                budgets.setdefault(port_group(port), {}).setdefault(("no_hold", ""), set()).add(True)
+    if clock is None:
+        raise TableError(f"{path}: no clock")
+    return clock, budgets
+
+
+def span(values, unit=" ns"):
+    low, high = min(values), max(values)
+    if low == high:
+        return f"{low:g}{unit}"
+    return f"{low:g} to {high:g}{unit}"
+
+
+def budget_text(entry):
+    if entry is None:
+        return "none"
+    parts = []
+    for kind in ("input", "output"):
+        if (kind, "max") in entry or (kind, "min") in entry:
+            late = span(entry.get((kind, "max"), {float("nan")}))
+            early = span(entry.get((kind, "min"), {float("nan")}))
+            parts.append(f"{kind} {late} late, {early} early")
+    if ("max_delay", "") in entry:
+        text = f"at most {span(entry[('max_delay', '')])}, clock latency left out"
+        if ("no_hold", "") in entry:
+            text += ", no hold check"
+        parts.append(text)
+    if ("held", "") in entry:
+        parts.append("held at " + " or ".join(sorted(entry[("held", "")])))
+    if not parts:
+        return "none"
+    return "; ".join(parts)
+
+
+def read_boundary(path):
+    """Worst slack of each port group and check, None where no path passes."""
+    lines = path.read_text().splitlines()
+    if not lines or not lines[-1].startswith("boundary timing done"):
+        raise TableError(f"{path}: report cut short")
+    groups = {}
+    group = None
+    check = None
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if line.startswith("group "):
+            if len(words) != 4:
+                raise TableError(f"{path}:{number}: unread group line")
+            group = words[1]
+            groups[group] = {"direction": words[2], "pins": int(words[3]), "checks": {}}
+            check = None
+        elif line.startswith("check "):
+            if group is None or len(words) != 3:
+                raise TableError(f"{path}:{number}: check outside a group")
+            check = (words[1], words[2])
+            groups[group]["checks"][check] = []
+        elif line.strip() == "No paths found.":
+            if check is None:
+                raise TableError(f"{path}:{number}: result outside a check")
+            groups[group]["checks"][check].append(None)
+        else:
+            match = SLACK.match(line)
+            if match:
+                if check is None:
+                    raise TableError(f"{path}:{number}: slack outside a check")
+                groups[group]["checks"][check].append(float(match.group(1)))
+    for name, group in groups.items():
+        for check in CHECKS:
+            results = group["checks"].get(check)
+            if not results:
+                raise TableError(f"{path}: group {name} has no result for {check[0]} at {check[1]}")
+            slacks = [value for value in results if value is not None]
+            group["checks"][check] = min(slacks) if slacks else None
+    return groups
+
+
+def read_manifest(path):
+    header = {"commit": None, "layouts": [], "constraints": []}
+    for line in path.read_text().splitlines():
+        if line.startswith("hand-off of"):
+            header["commit"] = line.split(" at commit ", 1)[1]
+        elif line.startswith("routed layout "):
+            header["layouts"].append(line.split()[2:4])
+        elif line.startswith("constraints "):
+            header["constraints"].append(line.split()[1:3])
+    if header["commit"] is None or len(header["layouts"]) != 2:
+        raise TableError(f"{path}: no hand-off header")
+    return header
+
+
+def slack_text(value):
+    return "no path" if value is None else f"{value:+.3f} ns"
+
+
+def table(mode, clock, budgets, groups):
+    rows = [
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - Port group",
+        "     - Dir",
+        "     - Pins",
+        "     - Budget",
+        "     - Setup, ss",
+        "     - Hold, ss",
+        "     - Hold, ff",
+    ]
+    copies = 4
+    for name in sorted(set(groups) | (set(budgets) - {"clk"})):
+        group = groups.get(name)
+        if group is None:
+            raise TableError(f"mode {mode}: port group {name} is constrained but not in the boundary report")
+        if group["pins"] % copies:
+            raise TableError(f"mode {mode}: {group['pins']} pins of {name} on {copies} copies")
+        cells = [f"``{name}``", "in" if group["direction"] == "input" else "out", str(group["pins"] // copies),
+                 budget_text(budgets.get(name))]
+        cells += [slack_text(group["checks"][check]) for check in CHECKS]
+        rows.append(f"   * - {cells[0]}")
+        rows += [f"     - {cell}" for cell in cells[1:]]
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--handoff", default="build/handoff", help="hand-off folder of make handoff")
+    parser.add_argument("--run", help="name of the run whose databases the hand-off holds")
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+    handoff = Path(arguments.handoff)
+
+    print(f"budget table: reading {handoff}")
+    manifest = read_manifest(handoff / "MANIFEST")
+    sections = []
+    for mode in MODES:
+        clock, budgets = read_budgets(handoff / PARTITION / f"{PARTITION}_{mode}.sdc")
+        groups = read_boundary(handoff / "flat_timing" / f"boundary_{mode}.rpt")
+        print(f"budget table: {mode}, {len(groups)} port groups, clock {clock[0]} at {clock[1]:g} ns")
+        sections.append((mode, clock, budgets, groups))
+
+    layouts = ", ".join(f"``{name}`` ``{digest[:12]}``" for digest, name in manifest["layouts"])
+    constraints = ", ".join(f"``{name}`` ``{digest[:12]}``" for digest, name in manifest["constraints"])
+    lines = [
+        ".. Generated by scripts/budget_table.py from the hand-off folder; edit the script, not this file.",
+        "",
+        "Partition budgets",
+        "=================",
+        "",
+        "Every copy of ``blff_harmonic`` is built against the port budgets below and",
+        "nothing else from the top. A budget counts from the mean clock arrival at the",
+        "partition's own registers, as ``constraints/blff_harmonic.sdc`` sets it, and",
+        "the table reads it from the SDC of each mode that the hand-off carries. If you",
+        "rebuild the partition, keep every budget, and the top will still close",
+        "across the boundary.",
+        "",
+        "The slack columns give what the top measured across the boundary: the worst",
+        "flat path through the group's pins on any of the four copies, with both",
+        "levels' netlists and the kit's maximum RC at ss_100C_1v60 and minimum RC at",
+        "ff_n40C_1v95. Such a path includes the partition's own part of it. A group",
+        "marked \"no path\" is held by case analysis or carries no timed path in that",
+        "mode. The paths themselves are in the hand-off's ``flat_timing/boundary_*.rpt``.",
+        "",
+        (f"Figures of run ``{arguments.run}``: " if arguments.run else "Figures of the ")
+        + f"hand-off at commit {manifest['commit']},",
+        f"routed layouts {layouts}, constraints {constraints}.",
+        "",
+    ]
+    titles = {"func": "Functional mode", "scan_shift": "Scan shift"}
+    for mode, clock, budgets, groups in sections:
+        title = titles[mode]
+        lines += [title, "-" * len(title), "",
+                  f"The partition's clock ``{clock[0]}`` has a period of {clock[1]:g} ns on port ``clk``.", ""]
+        lines += table(mode, clock, budgets, groups)
+        lines.append("")
+    lines += [
+        "Regenerating",
+        "------------",
+        "",
+        "The table is generated by ``scripts/budget_table.py`` from the hand-off",
+        "folder. To bring it to another run, build that run's hand-off and name the",
+        "run::",
+        "",
+        "   make handoff",
+        "   python3 scripts/budget_table.py --handoff build/handoff --run RUN --out doc/budgets.rst",
+        "",
+    ]
+    Path(arguments.out).write_text("\n".join(lines))
+    print(f"budget table: written to {arguments.out}")
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except (TableError, OSError) as error:
+        print(f"budget table: FAIL: {error}")
+        sys.exit(1)
