@@ -224,7 +224,7 @@ def main():
         "mode. The paths themselves are in the hand-off's ``flat_timing/boundary_*.rpt``.",
         "",
         (f"Figures of run ``{arguments.run}``: " if arguments.run else "Figures of the ")
-        + f"hand-off at commit {manifest['commit']},",
+        + f"hand-off built at commit {manifest['commit']},",
         f"routed layouts {layouts}, constraints {constraints}.",
         "",
     ]

@@ -66,6 +66,14 @@ def coverage(report, item):
     return f"{float(match.group(1)):.1f}%"
 
 
+def arrivals(report, clock, mode):
+    corners = (SLOW, "tt_025C_1v80", "ff_n40C_1v95")
+    names = [f"clock_arrival_{clock}_{mode}_{corner}_ns" for corner in corners]
+    if not any(name in report["figures"] for name in names):
+        return "no such clock"
+    return ", ".join(figure(report, name) for name in names) + " ns"
+
+
 def input_digest(report, suffix):
     found = [(name, digest) for name, digest in report.get("inputs", {}).items() if name.endswith(suffix)]
     if len(found) != 1:
@@ -162,6 +170,10 @@ def main():
         ["Static IR drop, ``VSS``"] + [ir_drop(r, "VSS") for r in (partition, top)],
         ["Static IR drop, ``VDD_PLL`` and ``VSS_PLL``", "no PLL",
          f"{ir_drop(top, 'VDD_PLL')}, {ir_drop(top, 'VSS_PLL')}"],
+        ["Mean clock arrival at the registers, ``clk_core``, at ss, tt and ff"]
+        + [arrivals(r, "clk_core", "func") for r in (partition, top)],
+        ["The same for ``clk_reg``"] + [arrivals(r, "clk_reg", "func") for r in (partition, top)],
+        ["The same for ``clk_scan`` in ``scan_shift``"] + [arrivals(r, "clk_scan", "scan_shift") for r in (partition, top)],
         ["Power on the workload, tt_025C_1v80"] + [figure(r, "power_mw", 2, " mW") for r in (partition, top)],
         ["Die"] + [f"{figure(r, 'die_width_um', 2)} x {figure(r, 'die_height_um', 2)} um" for r in (partition, top)],
         ["Cell area, macros left out"] + [figure(r, "cell_area_um2", 0, " um2") for r in (partition, top)],
@@ -232,7 +244,7 @@ def main():
         "",
         "Every measured figure that :doc:`release_notes` relies on is listed here. All of them",
         f"come from run ``{arguments.run}``: the whole sign-off of each level and the",
-        f"hand-off built from the same routed layouts (commit {commit}).",
+        f"hand-off built from the same routed layouts at commit {commit}.",
         "",
     ]
     out += section("Sources")
