@@ -3,6 +3,7 @@
 import argparse
 import re
 import sys
+import textwrap
 from pathlib import Path
 
 PARTITION = "blff_harmonic"
@@ -213,8 +214,7 @@ def main():
         "nothing else from the top. A budget counts from the mean clock arrival at the",
         "partition's own registers, as ``constraints/blff_harmonic.sdc`` sets it, and",
         "the table reads it from the SDC of each mode that the hand-off carries. If you",
-        "rebuild the partition, keep every budget, and the top will still close",
-        "across the boundary.",
+        "rebuild the partition, build it against these budgets alone.",
         "",
         "The slack columns give what the top measured across the boundary: the worst",
         "flat path through the group's pins on any of the four copies, with both",
@@ -223,9 +223,9 @@ def main():
         "marked \"no path\" is held by case analysis or carries no timed path in that",
         "mode. The paths themselves are in the hand-off's ``flat_timing/boundary_*.rpt``.",
         "",
-        (f"Figures of run ``{arguments.run}``: " if arguments.run else "Figures of the ")
-        + f"hand-off built at commit {manifest['commit']},",
-        f"routed layouts {layouts}, constraints {constraints}.",
+        *textwrap.wrap((f"Figures of run ``{arguments.run}``: " if arguments.run else "Figures of the ")
+                       + f"hand-off built at commit {manifest['commit']}, routed layouts {layouts}, "
+                       + f"constraints {constraints}.", 78),
         "",
     ]
     titles = {"func": "Functional mode", "scan_shift": "Scan shift"}

@@ -4,6 +4,7 @@ import argparse
 import json
 import re
 import sys
+import textwrap
 from pathlib import Path
 
 LEVELS = ("blff_harmonic", "blff_top")
@@ -126,6 +127,7 @@ def section(title):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--run", required=True, help="name of the run the figures come from")
+    parser.add_argument("--partition-run", help="run of the partition's layout, where it differs")
     parser.add_argument("--handoff", default="build/handoff")
     parser.add_argument("--signoff-partition", default="build/signoff/blff_harmonic/report.json")
     parser.add_argument("--signoff-top", default="build/signoff/blff_top/report.json")
@@ -242,14 +244,18 @@ def main():
         "Release figures",
         "===============",
         "",
-        "Every measured figure that :doc:`release_notes` relies on is listed here. All of them",
-        f"come from run ``{arguments.run}``: the whole sign-off of each level and the",
-        f"hand-off built from the same routed layouts at commit {commit}.",
+        *textwrap.wrap("Every measured figure that :doc:`release_notes` relies on is listed here. All of them "
+                       + f"come from run ``{arguments.run}``"
+                       + (f", which places the partition of run ``{arguments.partition_run}``"
+                          if arguments.partition_run else "")
+                       + ": the whole sign-off of each level and the hand-off built from the same routed "
+                       + f"layouts at commit {commit}.", 78),
         "",
     ]
     out += section("Sources")
     out += list_table(["Input", "Sign-off read", "Checksum", "Hand-off"], sources)
-    out += [note for note in notes] + ([""] if notes else [])
+    for note in notes:
+        out += textwrap.wrap(note, 78) + [""]
     out += section("Sign-off")
     out += list_table(["Figure", "``blff_harmonic``", "``blff_top``"], rows, "40 30 30")
     if misses:
