@@ -17,3 +17,6 @@ copies of one hardened harmonic partition and a black-box PLL.
    checks
    design_review
    integration
+   budgets
+   release_notes
+   release_figures

@@ -1,53 +1,228 @@
 Integration notes
 =================
 
-This page is for you if you place Haapsalu-BLFF in a chip. The block is one
-hard macro ``blff_top`` with its own PLL, fed by a converter interface block
-at its west edge, a DAC interface block at its east edge, a host on its
-register port at its north edge and the tester at its south edge.
+Haapsalu-BLFF is delivered as one hard macro, ``blff_top``, which you place in
+the chip beside the converter interface block on its west edge and the DAC
+interface block on its east edge. The host's register port and the PLL's
+reference and supply enter at the north edge, and the tester's scan ports at
+the south edge. The macro holds its own PLL, four copies of the hardened
+partition ``blff_harmonic`` and five SRAMs, and makes its 75 MHz core clock
+itself. This page tells you how to place it, feed it and connect it. The
+ports, the register map and the protocol are in :doc:`interface`.
 
 Hand-off views
 --------------
 
-Each level is handed over as GDS, LEF, Liberty at ss_100C_1v60, tt_025C_1v80
-and ff_n40C_1v95, the routed netlist, SPEF and the SDC of each mode. Make
-builds them from a clean checkout. The partition's views come from
-``make harmonic-views`` (``build/harmonic/views``) and its GDS from ``make
-harmonic-gds`` (``build/harmonic/final``). The PLL's views are committed
-under ``views/pll`` and described in :doc:`pll`. The SRAM is the kit's
-``sky130_sram_2kbyte_1rw1r_32x512_8``.
+``make handoff`` builds every view from the routed databases and collects
+them in ``build/handoff``. It stops if any view can't be built or is empty.
+``MANIFEST`` lists every file with its size and SHA-256 checksum, after the
+commit, the checksums of both routed layouts and of the constraints.
 
-Supplies
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``blff_top/blff_top.gds``
+     - layout of the top with the partitions' and the SRAMs' layouts merged;
+       the PLL is an empty cell, whose layout you merge from the analog team
+   * - ``blff_top/blff_top.lef``
+     - abstract, with every routing layer blocked over the die
+   * - ``blff_top/blff_top_<corner>.lib``
+     - timing at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+   * - ``blff_top/blff_top.v``
+     - routed netlist without supply pins and without taps, decaps, diodes and
+       fill, for timing and simulation
+   * - ``blff_top/blff_top_supply.v``
+     - routed netlist with the supply connection of every cell and macro,
+       fill cells left out, for LVS and power-aware simulation
+   * - ``blff_top/blff_top_max.spef``, ``blff_top_min.spef``
+     - parasitics by the kit's maximum and minimum RC rules
+   * - ``blff_top/blff_top_func.sdc``, ``blff_top_scan_shift.sdc``
+     - constraints of each mode as the timer reads them
+   * - ``blff_top/blff_top_scan_chains.txt``
+     - length of every scan chain, traced on the routed netlists
+   * - ``blff_top/blff_top_pll_layout.log``
+     - the PLL halo and supply check on the routed top
+   * - ``blff_harmonic/``
+     - the same views of the partition, and ``blff_harmonic_budgets.rst``,
+       its port budgets with the slack that the top measured across them
+       (:doc:`budgets`)
+   * - ``blff_pll/``
+     - the PLL's abstract, its timing at the three corners, its simulation
+       model, and :doc:`pll` and :doc:`pll_model`, which give the source of
+       every figure in them
+   * - ``flat_timing/``
+     - flat timing across both levels in both modes, setup at ss_100C_1v60
+       and hold at ss_100C_1v60 and ff_n40C_1v95, the partition boundary by
+       port group, and the clock tree across both levels
+
+The flat timing reads both levels' routed netlists with exactly the SPEF
+files of the hand-off. A failing flat check does not stop the hand-off: its
+verdict is printed at the end and stands in its log.
+
+Placement
+---------
+
+The outline is the abstract's ``SIZE`` (:doc:`floorplan`, Top). Place the
+block unrotated, with the PLL in its north-west corner, so that the converter
+ports face the converter blocks and the PLL's supply pins face the north.
+Every layer from met1 to met5 is used inside the block, so the chip routes
+nothing across it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+   * - west, mid-height
+     - ``adc_data``, ``adc_valid``, ``adc_cycle_start``, ``clk_out_west``
+     - met3
+   * - east, mid-height
+     - ``dac_data``, ``dac_valid``, ``clk_out_east``
+     - met3
+   * - north, east of the PLL
+     - ``pll_ref_clk``, ``core_rst_n``, ``reg_*``
+     - met2
+   * - north, above the PLL
+     - ``VDD_PLL``, ``VSS_PLL``
+     - met5
+   * - south, west region
+     - ``test_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - met2
+   * - west and east, every met5 strap
+     - ``VDD``, ``VSS``
+     - met5
+
+The stretch of each pin group along its edge is in :doc:`floorplan` (Top,
+Pins), and the exact places in the abstract. Every input expects the drive of
+a ``sky130_fd_sc_hd__buf_4`` and every output is timed into 20 fF. A
+stronger load or a weaker driver is yours to time.
+
+Power
+-----
+
+``VDD`` and ``VSS`` (1.8 V) enter as met5 pins at both the west and the east
+end of every met5 strap. Connect both ends. The drop analysis takes those pins
+as its sources, so a block fed from one side only drops more than sign-off
+measured.
+
+The specification's static drop limit on the core rail, 3%, is shared out
+between the levels, since their drops add: 1% inside each partition and 2%
+across the top's grid, both counted from the block's own pins. The whole 3% is
+therefore the block's, and none of it is left for the chip. The chip's own
+drop from its supply pads to the block's pins must be budgeted outside the 3%.
+The measured drops of both levels stand in :doc:`release_figures`.
+
+``VDD_PLL`` and ``VSS_PLL`` (1.8 V, 3 mA) enter as met5 pins on the north
+edge directly above the PLL and run only to the PLL. They must come from a
+quiet supply of their own. The PLL rail's limit of 2% is likewise counted from
+these pins. Keep your own wiring on met1 to met4 out of the 20 um halo around
+the PLL, which the block keeps free.
+
+Converter clocks and budgets
+----------------------------
+
+The block makes ``clk_core`` and forwards it to both converter blocks.
+``clk_out_west`` and ``clk_out_east`` are tapped from the core clock tree so
+that their rising edge at the pin lies within 0.5 ns of the mean clock arrival
+at the port registers of their edge. In ``test_mode`` they carry ``test_clk``.
+Neither is valid while the PLL is unlocked.
+
+The converter blocks launch ``adc_data`` on ``clk_out_west`` and capture
+``dac_data`` on ``clk_out_east``, and the constraints count both budgets from
+the rising edge of those pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock at the pin
+     - Budget
+     - What your block must meet
+   * - ``adc_data``, ``adc_valid``, ``adc_cycle_start``
+     - ``clk_out_west``
+     - input delay 6.0 ns late, 0.0 ns early
+     - the clock wire to your launching flop, its clock-to-output and the
+       data wire back take at most 6.0 ns, and the data changes no earlier
+       than the clock edge at the pin
+   * - ``dac_data``, ``dac_valid``
+     - ``clk_out_east``
+     - output delay 5.3 ns late, 0.0 ns early
+     - the data wire to your capturing flop and its setup, less your clock
+       wire from the pin, take at most 5.3 ns, and your hold is met with the
+       data changing no earlier than the clock edge at the pin
+
+Because the clock edge is counted at the block's own pin, your side of each
+budget includes the wire that takes the forwarded clock to your flops.
+
+Register port
+-------------
+
+The host drives ``reg_clk`` (25 MHz) and launches ``reg_req``, ``reg_we``,
+``reg_addr`` and ``reg_wdata`` on it. Inputs must arrive within 20 ns, and
+``reg_ack`` and ``reg_rdata`` are valid 20 ns before the next edge, both
+counted from the mean arrival of ``clk_reg`` at the block's registers, which
+:doc:`release_figures` gives for each corner. ``clk_reg`` is asynchronous to
+``clk_core``. The four-phase handshake and the refused response are in
+:doc:`interface`.
+
+``reg_rst_n`` resets the register port, ``STATUS`` and ``PLL_CTRL``, and
+``core_rst_n`` the core. Both are asynchronous and active low, and each is
+released inside the block through a reset synchronizer of its own clock.
+
+PLL
+---
+
+Give the block a 25 MHz reference on ``pll_ref_clk``. It need not be in phase
+with ``reg_clk``. After ``reg_rst_n`` the PLL runs with ``PLL_CTRL`` at its
+reset value, enabled with a feedback divider of 3, which makes the 75 MHz at
+which the block is timed. Keep that setting: the block is signed off at
+75 MHz only, so a reference or divider that makes a faster core clock is not
+supported. Disabling the PLL or changing its divider drops lock, and lock low
+holds the core in reset until the PLL locks again.
+
+The data sheet gives no lock time. Read ``STATUS`` bit 0 (locked) and bit 1
+(core ready) instead of waiting a fixed time.
+
+Start-up
 --------
 
-``VDD`` and ``VSS`` (1.8 V) enter as met5 pins at the west and east ends of
-the top's met5 straps. Feed them from both ends. ``VDD_PLL`` and ``VSS_PLL``
-(1.8 V, 3 mA) enter as met5 pins on the north edge directly above the PLL, and
-must come from a quiet supply of their own. The core grid does not reach the
-PLL. Keep your own met1 to met4 wiring out of the PLL's 20 um halo in the
-north-west corner.
-
-Clocks and resets
------------------
-
-Give the block a 25 MHz reference on ``pll_ref_clk`` and a 25 MHz register
-clock on ``reg_clk``. The two need no fixed phase. The core clock is made
-inside, so launch ``adc_*`` and capture ``dac_*`` on ``clk_out_west`` and
-``clk_out_east``, which carry the core clock at the phase that the port
-budgets refer to (:doc:`interface`, Converter clocks).
-
-After power-up, hold ``core_rst_n`` and ``reg_rst_n`` low until the supplies
-and ``reg_clk`` are stable. Release ``reg_rst_n`` first. The PLL starts at its
-default setting (enable 1, divider 3), and the core leaves reset by itself two
-core cycles after lock, once ``core_rst_n`` is high. Poll ``STATUS`` bit 1
-before the first core-side access, write the tables and configuration, and
-then give the first cycle trigger on ``adc_cycle_start``.
+1. Hold ``core_rst_n`` and ``reg_rst_n`` low until the supplies, ``reg_clk``
+   and ``pll_ref_clk`` are stable.
+2. Release ``reg_rst_n``, then ``core_rst_n``. The PLL starts at its default
+   setting, and the core leaves reset by itself two core cycles after lock.
+3. Poll ``STATUS`` until bit 1 is set. A core-side access before that is
+   refused.
+4. Write the tables and the configuration, then give the first cycle trigger
+   on ``adc_cycle_start``.
 
 Test
 ----
 
-In ``test_mode`` every clock is ``test_clk`` (20 MHz), the PLL is bypassed,
-and the resets pass straight to the flops, so hold ``core_rst_n`` and
-``reg_rst_n`` high while shifting. ``scan_in[19:0]`` and ``scan_out[19:0]``
-are on the south edge. Chains 0 to 15 run through the four partitions, four
-each, and chains 16 to 19 through the top's own flops.
+The block has full scan with 20 chains. The tester must:
+
+* hold ``test_mode`` high for the whole test, which makes every clock
+  ``test_clk``, bypasses the PLL and passes the resets straight to the flops;
+* hold ``core_rst_n`` and ``reg_rst_n`` high while shifting;
+* clock ``test_clk`` at 20 MHz (50 ns) at most;
+* hold ``scan_en`` high to shift and low to capture;
+* drive ``scan_in[19:0]`` within 20 ns and strobe ``scan_out[19:0]`` 20 ns
+  before the next edge, counted from the mean arrival of ``clk_scan`` at the
+  block's registers (:doc:`release_figures`).
+
+Chains ``4j`` to ``4j+3`` run through ``u_harmj``, and chains 16 to 19
+through the top's own flops, chain 19 holding the ``clk_reg`` flops. The
+length of each chain is in ``blff_top_scan_chains.txt`` and in
+:doc:`release_figures`. Every chain shifts without inversion.
+
+Shifting is checked by simulation through every chain of the placed and the
+routed netlists (:doc:`checks`, Scan shift). Capture is not a timed mode:
+only ``func`` and ``scan_shift`` are constrained. A capture cycle clocks the
+``clk_reg`` and ``clk_core`` flops from the one test clock, and the paths
+between them, which ``func`` treats as asynchronous crossings, have no hold
+check there. Have the pattern generator mask captures from one of these
+domains into the other. The hand-off holds no test patterns and no fault
+coverage.
