@@ -59,7 +59,7 @@ commit, the checksums of both routed layouts and of the constraints.
        port group, and the clock tree across both levels
 
 The flat timing reads both levels' routed netlists with exactly the SPEF
-files of the hand-off. A failing flat check does not stop the hand-off: its
+files of the hand-off. A failing flat check does not stop the hand-off. Its
 verdict is printed at the end and stands in its log.
 
 Placement
@@ -110,17 +110,16 @@ as its sources, so a block fed from one side only drops more than sign-off
 measured.
 
 The specification's static drop limit on the core rail, 3%, is shared out
-between the levels, since their drops add: 1% inside each partition and 2%
-across the top's grid, both counted from the block's own pins. The whole 3% is
-therefore the block's, and none of it is left for the chip. The chip's own
+between the levels, since their drops add. Each partition may drop 1% from its
+own supply pins, and the top's grid 2% from the block's pins, so the whole 3%
+is the block's and none of it is left for the chip. The chip's own
 drop from its supply pads to the block's pins must be budgeted outside the 3%.
 The measured drops of both levels stand in :doc:`release_figures`.
 
 ``VDD_PLL`` and ``VSS_PLL`` (1.8 V, 3 mA) enter as met5 pins on the north
 edge directly above the PLL and run only to the PLL. They must come from a
 quiet supply of their own. The PLL rail's limit of 2% is likewise counted from
-these pins. Keep your own wiring on met1 to met4 out of the 20 um halo around
-the PLL, which the block keeps free.
+these pins.
 
 Converter clocks and budgets
 ----------------------------
