@@ -184,8 +184,11 @@ $(PARTITION_FINAL).v: $(TOP_PARTITION_BUILD)/reports/final_timing.txt
 
 # Partition parasitics by the kit's maximum and minimum RC rules
 # The top's come from its own timing stage, which extracts with the same rules.
+# The extraction script reads the partition from build/harmonic alone, so
+# another partition folder would pair its netlist with foreign parasitics.
 $(HANDOFF_WORK)/spef/$(PARTITION)_max.spef $(HANDOFF_WORK)/spef/$(PARTITION)_min.spef &: \
   $(call hash,$(PARTITION_FINAL).def scripts/extract_level.tcl)
+	@test "$(TOP_PARTITION_BUILD)" = build/harmonic || { echo "hand-off: partition SPEF only from build/harmonic"; exit 1; }
 	mkdir -p $(HANDOFF_WORK)/spef $(HANDOFF_WORK)/logs
 	EXTRACT_LEVEL=$(PARTITION) EXTRACT_OUT=$(HANDOFF_WORK)/spef \
 	  $(call pnr,scripts/extract_level.tcl,$(HANDOFF_WORK)/logs/extract_$(PARTITION).log)
