@@ -37,8 +37,8 @@ Release 1.0 is not signed off. The routed databases of run ``top_routed``
      - ``top_routed``
 
 Both sign-offs ran in both modes, ``func`` and ``scan_shift``, at the three
-corners, with the PLL in place. The top's sign-off read the partitions'
-passing run. Excerpts of both reports are in ``runs/signoff_baseline.rst``.
+corners, the top's with the PLL in place. The top's sign-off read the
+partition's passing run. Excerpts of both reports are in ``runs/signoff_baseline.rst``.
 The project's own checks and their results are described in :doc:`checks`.
 The flat timing and the clock tree across both levels and the PLL layout check
 were run again on the hand-off's own files, and their results are in
