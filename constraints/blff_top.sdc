@@ -91,12 +91,29 @@ source /opt/signoff/sdc.tcl
 
 if {$sdc_mode eq "func"} {
 
-    # converter interface, west and east
-    set core_arrival [at_mean_arrival clk_core]
-    set_input_delay {*}$core_arrival -max 6.0 [get_ports {adc_data[*] adc_valid adc_cycle_start}]
-    set_input_delay {*}$core_arrival -min 0.0 [get_ports {adc_data[*] adc_valid adc_cycle_start}]
-    set_output_delay {*}$core_arrival -max 5.3 [get_ports {dac_data[*] dac_valid}]
-    set_output_delay {*}$core_arrival -min 0.0 [get_ports {dac_data[*] dac_valid}]
+    # converter clocks
+    # The ADC launches adc_* on clk_out_west and the DAC captures dac_* on
+    # clk_out_east, so their budgets count from those pins' edges: ideal like
+    # clk_core before the tree, and the tree's path to each pin after it.
+    # With several corners loaded in one session the timer mixes a generated
+    # clock's latency across them (false hold misses of 2.4 ns at adc_* and
+    # 3.6 ns at dac_* on the routed top). Such a session, the flow's repair
+    # after the tree, counts both budgets from clk_core's mean register
+    # arrival instead, and sign-off judges the pins one corner at a time.
+    set adc_clock [list -clock clk_out_west]
+    set dac_clock [list -clock clk_out_east]
+    if {[info exists ::clock_tree_built] && $::clock_tree_built && [llength [get_scenes]] > 1} {
+        set adc_clock [at_mean_arrival clk_core]
+        set dac_clock $adc_clock
+    }
+
+    # converter interface, west
+    set_input_delay {*}$adc_clock -max 6.0 [get_ports {adc_data[*] adc_valid adc_cycle_start}]
+    set_input_delay {*}$adc_clock -min 0.0 [get_ports {adc_data[*] adc_valid adc_cycle_start}]
+
+    # converter interface, east
+    set_output_delay {*}$dac_clock -max 5.3 [get_ports {dac_data[*] dac_valid}]
+    set_output_delay {*}$dac_clock -min 0.0 [get_ports {dac_data[*] dac_valid}]
 
     # register port, north
     set reg_arrival [at_mean_arrival clk_reg]

@@ -9,8 +9,10 @@ arithmetic and the schedule are in :doc:`specification`.
 Ports
 -----
 
-Input delays count from the mean clock arrival at the block's registers. Every
-input is driven by ``sky130_fd_sc_hd__buf_4`` and every output loads 20 fF.
+The converter budgets count from the edge of the forwarded clock at its pin
+(Converter clocks, below), and the other budgets from the mean clock arrival
+at the block's registers. Every input is driven by ``sky130_fd_sc_hd__buf_4``
+and every output loads 20 fF.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +27,7 @@ input is driven by ``sky130_fd_sc_hd__buf_4`` and every output loads 20 fF.
      - in
      - 14, 1, 1
      - west
-     - ``clk_core``
+     - ``clk_out_west``
      - input 6.0 ns
    * - ``clk_out_west``
      - out
@@ -37,7 +39,7 @@ input is driven by ``sky130_fd_sc_hd__buf_4`` and every output loads 20 fF.
      - out
      - 16, 1
      - east
-     - ``clk_core``
+     - ``clk_out_east``
      - output 5.3 ns
    * - ``clk_out_east``
      - out
@@ -108,12 +110,48 @@ Converter clocks
 ~~~~~~~~~~~~~~~~
 
 ``clk_out_west`` and ``clk_out_east`` carry ``clk_core`` (``test_clk`` in test
-mode). Each is tapped from the clock tree so that its rising edge at the pin
-lies within 0.5 ns of the mean clock arrival at the port registers of its
-edge. The converter blocks launch ``adc_data`` and capture ``dac_data`` on
-these edges, so the 6.0 ns input and 5.3 ns output budgets hold for them at
-every corner. Neither port is valid while the PLL is unlocked, since
-``clk_core`` then stops.
+mode). Each is tapped from the clock tree beside the port registers of its
+edge. The ADC launches ``adc_data``, ``adc_valid`` and ``adc_cycle_start`` on
+the rising edge of ``clk_out_west``, and the DAC captures ``dac_data`` and
+``dac_valid`` on the rising edge of ``clk_out_east``. The 6.0 ns input and
+5.3 ns output budgets count from these edges at the pins. The constraints
+make each forwarded clock a generated clock on its port, so every timed path
+of the two interfaces starts or ends at the pin's edge, and the tree's delay
+to the pin is timed at each corner. Neither port is valid while the PLL is
+unlocked, since ``clk_core`` then stops.
+
+Sign-off times both interfaces in this way, one corner at a time. The table
+gives the worst slack over the ports of each interface on the routed top of
+run ``top_routed`` (run ``top_forwarded_clocks``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Check
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``adc_*`` into their port registers
+     - setup
+     - +3.772 ns
+     - +5.314 ns
+     - +5.892 ns
+   * - ``adc_*`` into their port registers
+     - hold
+     - +1.410 ns
+     - +0.725 ns
+     - +0.448 ns
+   * - ``dac_*`` from their port registers
+     - setup
+     - +6.160 ns
+     - +6.890 ns
+     - +7.155 ns
+   * - ``dac_*`` from their port registers
+     - hold
+     - +0.638 ns
+     - +0.280 ns
+     - +0.154 ns
 
 Converter interface
 ~~~~~~~~~~~~~~~~~~~
