@@ -1,4 +1,4 @@
-/* Scan flop whose scan select lets D through when SD is low */
+/* Scan flop that leaks D through its scan select */
 library (select_leaks_data) {
   delay_model : table_lookup;
   time_unit : "1ns";
