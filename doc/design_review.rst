@@ -5,7 +5,10 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it: area and pin counts against the floorplan,
 timing budgets across the partition boundary and the corners, the clock and
 power plans, and the design's own hazards. A second review of the plan added
-cases R2-1 to R2-5, and the top's first global route added DR-14. Each fault below is shown by a failing case. The fix is in
+cases R2-1 to R2-5, and the top's first global route added DR-14. The port-0
+stations and the local reset release, which replaced the register port's
+five port-0 buses after the RTL freeze (run ``port0_stations``), were
+reviewed in the same way and added ST-1 to ST-9. Each fault below is shown by a failing case. The fix is in
 the specification (:doc:`specification`, :doc:`interface`) or the floorplan
 (:doc:`floorplan`), and the last column names the test or run that covers it.
 
@@ -179,3 +182,90 @@ the specification (:doc:`specification`, :doc:`interface`) or the floorplan
        south SRAM channel, and the channels between partitions hold no rows.
      - top global route, 511 tracks over at placement down to 22 after the
        clock tree, and detailed route with no violation (run ``top_routed``)
+   * - ST-1
+     - A write that the register port lets go in a cycle without a port-1
+       read reaches ``u_station_gain2`` five cycles later, where it can land
+       on the prefetch of its own word and leave the word read undefined for
+       a segment.
+     - high
+     - The hold moves into each station, which sees ``bp_read_next`` in the
+       cycle in which it would issue (Interface, Where requests meet).
+     - bench run ``collision`` (16 writes aimed at port-1 reads, held one and
+       two cycles as seen with a monitor outside the bench); assertion in
+       ``blff_sram_512x32`` in four-state simulation
+   * - ST-2
+     - A trigger one sample after a prefetch request raises ``bp_read_next``
+       in two consecutive cycles. A station that waits one cycle only issues
+       into the trigger's read of word 0.
+     - medium
+     - The station checks ``bp_read_next`` again in every pending cycle. The
+       wait is at most two cycles.
+     - bench run ``collision`` (seven triggers one sample into a prefetch
+       frame, with writes to word 0 and 1)
+   * - ST-3
+     - A second table access launched before the first result is back would
+       put two results on the result ring, where one station's merge
+       overwrites the other and the port waits for ever.
+     - medium
+     - One table access is outstanding at a time; the core side starts the
+       next only when the result is back.
+     - every bench run (back-to-back table writes and reads, with the
+       testbench's acknowledge time-out); run ``registers``
+   * - ST-4
+     - ``reg_rst_n`` drops during a table read on the ring and the host's
+       next request crosses before the abandoned result is back, which then
+       answers it with another word.
+     - medium
+     - The core side marks an access abandoned when the request falls while
+       it is outstanding, and never acknowledges its result. With a read
+       taking 12 core cycles, the next request reaches the core at least
+       two core cycles after the result, so no port sequence reaches the
+       mark today. It keeps a longer ring safe.
+     - bench run ``reset_reg`` (reg_rst_n with a write on the ring, its
+       access ends without a response, the word whole); the case itself is
+       listed as not checked in :doc:`verification`
+   * - ST-5
+     - The stations leave the core reset up to one cycle apart from the
+       register port. A request that passed a station still in reset would
+       be lost and hang the port.
+     - medium
+     - The core side arms at least eight cycles after its release, so every
+       station is out of reset before the first request (Specification, Core
+       reset distribution).
+     - bench runs ``reset_core``, ``pll_lock`` and ``test_mode`` (table
+       accesses after every reset); ``make check-reset-x``
+   * - ST-6
+     - A core reset with a write on the ring, waiting at its station or
+       issued to the pins. A reset that cleared the pin registers would move
+       address and data inside the SRAM's setup window.
+     - medium
+     - Pin registers have no reset and the enable's input is cleared instead,
+       so an issued write completes whole and a pending one is dropped.
+     - bench run ``reset_core`` (write and read on the ring three cycles
+       after launch, words read back whole); ``make check-sram-pins``, which
+       also requires each port-0 pin to come from the SRAM's own station
+   * - ST-7
+     - The summer, released by its own synchronizer, leaves reset a cycle
+       after the partitions, and could lose the first contribution.
+     - low
+     - The first contribution from a sample taken after the release reaches
+       the summer ten cycles after the input register leaves reset.
+     - drive checks from the first sample in every run after a core reset
+       (``reset_core``, ``pll_lock``, ``test_mode``)
+   * - ST-8
+     - The access time grows from about four to nine ``clk_reg`` cycles, so
+       a host timed to the old figure reads too early.
+     - low
+     - The access time is stated by access kind (Interface, Access time).
+     - bench access-time bounds in every run (6 cycles for core registers,
+       9 for tables, two more after ``reg_rst_n``)
+   * - ST-9
+     - ``bp_read_next`` runs from ``u_seq`` in the west region to all five
+       stations in one cycle, up to about 2.5 mm to ``u_station_gain1``, and
+       the result ring from ``u_station_gain2`` (south-west) to the register
+       port (north-west) about 1.7 mm.
+     - low
+     - Both leave a register and get a whole cycle with no logic but the
+       station's merge or hold.
+     - not yet run: the routed top's timing with the stations placed in the
+       edge strips

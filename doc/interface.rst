@@ -259,12 +259,39 @@ to 16 and ``BP_LAST`` to 1 to 511. Addresses from 0xA06 to 0xA07 and from
 Access time
 ~~~~~~~~~~~
 
-An access to a ``reg`` register is acknowledged two ``clk_reg`` cycles after
-``reg_req`` is seen. An access to the tables or to a ``core`` register crosses
-into ``clk_core`` through two-flop synchronizers on the request and back on the
-acknowledge, with address and data held stable while they cross. It takes
-about four ``clk_reg`` cycles and may take up to three more core cycles when a
-table write waits for a read (below).
+Access times count ``clk_reg`` cycles from the edge at which the port takes
+``reg_req`` in to the edge at which ``reg_ack`` rises. An access to a ``reg``
+register, and every refused access, takes two. Accesses to the tables and
+to ``core`` registers cross into ``clk_core`` through two-flop synchronizers
+on the request and back on the acknowledge, with address and data held
+stable while they cross. A table access then travels the request ring to
+its station and the result ring back (:doc:`specification`, Table access).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Core cycles from the core side taking the request to its acknowledge
+     - ``clk_reg`` cycles, as simulated
+   * - ``STATUS``, ``PLL_CTRL``, unmapped addresses, refused accesses
+     - none
+     - 2
+   * - ``CTRL`` to ``SEQ_STATUS``
+     - 1
+     - 5 or 6
+   * - table write
+     - 9, plus up to 2 while it waits at its station
+     - 8 or 9
+   * - table read
+     - 12
+     - 9
+
+The spread comes from the phase of ``clk_reg`` against ``clk_core``. A
+synchronizer whose input changes at its clock edge may take one more cycle
+in silicon, so allow up to two ``clk_reg`` cycles more than the table gives.
+A request raised before the third ``clk_reg`` edge after ``reg_rst_n`` rises
+is taken at that edge, which adds up to two cycles to the first access after
+the reset.
 
 Refused accesses
 ~~~~~~~~~~~~~~~~
@@ -278,19 +305,33 @@ host can read ``STATUS`` bit 1 to learn whether the core is ready.
 Where requests meet
 -------------------
 
+Port 0 of each SRAM is driven by its station, and port 1 by the sequencer.
+A table write reaches the SRAM pins only in a cycle in which port 1 of that
+SRAM does not read: the station holds a write in every cycle in which
+``bp_read_next`` is high and issues it in the first cycle in which it is low.
+Reads of both ports may meet, on one address or two, and each returns the
+stored word.
+
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Outcome
-   * - Table write against a port-1 read of the same SRAM in the same cycle
-       (a prefetch, or a load-frame read), on the same address or another
-     - The write is checked again every core cycle and issued only in a cycle
-       in which port 1 of that SRAM does not read. A read never meets a write.
-       A read in the cycle in which the write became ready, and in the cycles
-       it waits, returns the old word. It waits at most three cycles.
-   * - Table write that is issued before the read of its word
-     - The read returns the new word.
+   * - Table write against a port-1 read of the same SRAM (a prefetch, or a
+       load-frame read of word 0 or 1), on the same address or another
+     - A read never meets a write. A port-1 read in the cycle after the
+       write reached its station, or in a cycle after that in which the write
+       still waits, returns the old word. A later read returns the new word.
+       The write waits at most two core cycles.
+   * - Trigger one sample after a prefetch request
+     - The prefetch is cancelled, but the request and the trigger's read of
+       word 0 hold a waiting write for two cycles, the most it can wait.
+   * - Table write acknowledged before a port-1 read of its word
+     - The read returns the new word. A write is issued to the pins before
+       its acknowledge starts back along the result ring.
+   * - Table write in flight during a port-1 read of its word
+     - The read returns exactly the old or the new word, as the first row
+       gives. Which one depends on the phase of ``clk_reg``.
    * - Trigger during a prefetch, or a prefetch read already issued
      - The prefetch is cancelled. Its word never enters the pair. The load
        frame reads breakpoints 0 and 1 as usual.
@@ -301,25 +342,36 @@ Where requests meet
    * - Register write to ``CTRL`` to ``LPF_COEF`` during a ramp or a load frame
      - Stored at once, read back at once, used from the next trigger on.
    * - Access while the core is in reset
-     - Refused, as above.
+     - Refused, as above. A refused table access never reaches the request
+       ring.
    * - Core reset (``core_rst_n`` or lock loss) during a core-side access
      - The access ends with the refused response (read data 0, ``STATUS`` bit
-       2 set), whether or not the core performed it first. A table write is
-       either performed whole with its own address and data, or not at all.
-       Read data from a core that reset during the access is never returned.
+       2 set), whether or not the core performed it first. Read data from a
+       core that reset during the access is never returned.
+   * - Core reset with a table access on the request ring, waiting at its
+       station, or on the result ring
+     - The rings and the waiting access are cleared at once. A write that
+       its station had issued is taken by the SRAM at the next clock edge,
+       whole, with its own address and data. A write not yet issued is
+       dropped. The SRAM keeps every other word. The access is refused as
+       above.
    * - ``reg_rst_n`` during an access
      - ``reg_ack`` falls at once and the access ends without a response. A
        table or core write that had crossed is performed whole or not at all,
-       never with other address or data. The host starts again after the
-       reset.
+       never with other address or data. A table access already on the
+       request ring is completed, and its result is dropped, so it never
+       answers the next request. The next table access starts after it. The
+       host starts again after the reset.
    * - First access after ``reg_rst_n`` rises
      - The port takes requests from the third ``clk_reg`` edge after the rise.
        A request raised earlier is held by the host (four-phase) and is served
        then.
    * - First access after the core reset ends
      - Core ready reaches ``STATUS`` about four ``clk_reg`` cycles after the
-       core leaves reset. A core-side access that starts before it is refused.
-       Poll ``STATUS`` bit 1.
+       core leaves reset. A core-side access that starts before it is
+       refused, and a refused table write leaves the table unchanged. Poll
+       ``STATUS`` bit 1. By the time core ready is set, every station has
+       left reset.
    * - Lock loss and relock with a table write pending
      - The write is refused or performed whole, as for a core reset. After
        relock the core starts from reset: configuration is at its reset

@@ -40,7 +40,11 @@ copies of the hardened partition ``blff_harmonic``.
    * - ``u_regs``
      - ``blff_reg_port``
      - register port on ``clk_reg``, crossing into ``clk_core``, control and
-       status registers, SRAM port 0
+       status registers, table accesses on the request ring
+   * - ``u_station_freq``, ``u_station_gain0`` to ``u_station_gain3``
+     - ``blff_table_station``
+     - port 0 of one SRAM each: pin registers, read data landing, writes
+       held off port-1 reads
    * - ``u_harm0`` to ``u_harm3``
      - ``blff_harmonic``
      - one harmonic each
@@ -342,6 +346,59 @@ Prefetch
   this is visible at the ports, except through the rule on table writes in
   :doc:`interface`.
 
+Table access
+------------
+
+The register port reaches port 0 of the five SRAMs through one registered
+request ring and one result ring, which pass a station in front of each
+SRAM. Each hop is one register stage. The order along the die is the
+register port in the west region, then ``u_station_gain0`` (north-west),
+``u_station_freq`` (north middle), ``u_station_gain1`` (north-east),
+``u_station_gain3`` (south-east) and ``u_station_gain2`` (south-west), and
+the result ring leaves ``u_station_gain2`` back to the register port.
+
+.. list-table:: Request and result rings
+   :header-rows: 1
+
+   * - Ring
+     - Signals
+     - Meaning
+   * - request
+     - ``request_valid``, ``request_write``, ``request_select[4:0]``,
+       ``request_address[8:0]``, ``request_data[31:0]``
+     - one access, valid for one cycle at each hop; ``request_select`` is
+       one-hot, bit 0 the frequency table and bit *j* + 1 gain table *j*
+   * - result
+     - ``result_done``, ``result_data[31:0]``
+     - the access is done, with the read word for a read, valid for one
+       cycle at each hop
+
+The register port launches a table access once, from registers, in the cycle
+after its core side takes the request. Each station registers the request it
+receives and passes its registered copy on. The addressed station takes the
+access from its copy: it loads address, data and write flag into the
+registers that drive the SRAM pins and holds the access pending. In every
+pending cycle it issues the access, unless the access is a write and
+``bp_read_next`` is high. An issued access sets the enable register, so the
+SRAM takes it at the end of the next cycle. A write is done when it is
+issued. A read is done one cycle after its word has landed in the station's
+landing register, which takes ``dout0`` at the end of the cycle after the pin
+cycle. A station merges its own result into the result ring and registers
+it. Only one table access is outstanding at a time, so results never meet.
+
+``bp_read_next`` is a register output of ``u_seq`` that is high in the cycle
+before every port-1 read of the five SRAMs, and also before a prefetch that a
+trigger cancels. It is high in at most two consecutive cycles (a prefetch
+request and the read of word 0 of a trigger one sample later), so a write
+waits at most two cycles at its station.
+
+The register port acknowledges a table access when its result comes back.
+Counted from the cycle in which its core side takes the request (the launch
+registers load at the end of that cycle), the acknowledge rises 12
+``clk_core`` edges later for a read, whichever the table, and 9 for a write
+plus the cycles it waited. :doc:`interface` gives the access time at the
+port.
+
 Partition interface timing
 --------------------------
 
@@ -444,9 +501,8 @@ Resets
      - ``clk_core``
      - ``core_rst_n`` low or PLL lock low asserts the core reset at once,
        without a clock, because a stopped PLL gives no edges. Release is two
-       ``clk_core`` edges after both are high, through ``blff_reset_sync``. The
-       core reset reaches each partition's ``rst_n`` asynchronously, and each
-       partition releases through its own ``blff_reset_sync``.
+       ``clk_core`` edges after both are high, through a ``blff_reset_sync``
+       in each unit (Core reset distribution, below).
    * - ``reg_rst_n``
      - ``clk_reg``
      - The register-port handshake, ``STATUS`` and ``PLL_CTRL``. Release is two
@@ -455,15 +511,64 @@ Resets
        setting running and the core undisturbed.
 
 A core reset clears the core registers (``CTRL`` to ``SEQ_STATUS``), the
-schedule's counters, the phase, all filters, vector and gain, and the output.
-The SRAM contents are kept. The breakpoint pairs and holding registers have no
-reset, because every load frame loads both words of the pair before the ramp
-uses them. Each partition leaves reset two ``clk`` edges after its ``rst_n``
-rises, in step with the top's own release.
+schedule's counters, the phase, all filters, vector and gain, the request and
+result rings, every pending table access, and the output. The SRAM contents
+are kept. The breakpoint pairs and holding registers have no reset, because
+every load frame loads both words of the pair before the ramp uses them.
 Registers that drive SRAM address, data and control pins have no reset, and
 every SRAM enable is cleared upstream of them, so an asynchronous reset never
 changes an SRAM pin inside its setup and hold window. The held address and data
-of the register port have no reset either.
+of the register port and the data of both rings have no reset either, since a
+valid or done flag with a reset qualifies them.
+
+Core reset distribution
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The core reset is formed once, in the west region, as ``core_rst_async_n``
+(``core_rst_n`` and lock, the lock term masked in ``test_mode``), and reaches
+every unit far from the west region as an asynchronous net. Each of those
+units releases it through its own ``blff_reset_sync``, which is part of the
+unit and is placed with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Released by
+   * - input registers, distribution registers, ``u_seq``, ``u_accum``, the
+       core side of ``u_regs`` (west region)
+     - ``u_core_reset_sync``
+   * - each of ``u_station_freq``, ``u_station_gain0`` to ``u_station_gain3``
+     - its own ``u_reset_sync``
+   * - ``u_summer`` (east region)
+     - its own ``u_reset_sync``
+   * - each of ``u_harm0`` to ``u_harm3``
+     - its own synchronizer, inside the partition
+
+Every synchronizer asserts its output as soon as its input falls and releases
+it two ``clk_core`` edges after its input rises. The net reaches the units at
+different times, and a first stage may resolve late, so units leave reset at
+the same edge or up to one cycle apart. Nothing depends on them leaving
+together:
+
+* The first sample taken after the release reaches the partitions' input
+  registers two cycles after the input register leaves reset, and its
+  contribution reaches the summer eight cycles later, so every partition and
+  the summer are out of reset before anything valid arrives. Until then
+  they hold or receive zeros.
+* A table access reaches the request ring only once the register port's core
+  side is armed, at least eight cycles after it leaves reset, so every
+  station is out of reset before the first request. A station that is in
+  reset holds no pending access, so ``bp_read_next`` from a sequencer that
+  runs a cycle ahead changes nothing.
+* A unit that leaves reset early sees only the zeros and idle flags that the
+  units still in reset give.
+
+Each synchronizer's output drives only the registers of its own unit, which
+lie in one region (a station in the edge strip in front of its SRAM, the
+summer in the east region), so every recovery and removal path stays inside
+one unit's region. Only the asynchronous net crosses the die, and its timing
+moves nothing but the release edge, within the one cycle above.
 
 Test
 ----

@@ -162,10 +162,11 @@ fails on a missing acknowledge, on ``reg_rdata`` other than 0 while
 ``reg_ack`` is low or with the acknowledge of a write, on ``reg_ack`` high
 while ``reg_rst_n`` is low, and on an acknowledge that does not fall. It also
 times every access. ``STATUS`` and ``PLL_CTRL`` must answer exactly two
-``clk_reg`` cycles after the port sees the request, and a core-side access
-within nine, which allows for a request raised just after ``reg_rst_n``
-rises. The longest core-side access of the present RTL takes 7 cycles, in
-run ``reset_reg``. Outside test mode it also fails when ``reg_ack`` or ``reg_rdata``
+``clk_reg`` cycles after the port sees the request, a core register within
+six and a table within nine (Interface, Access time), and the first access
+after ``reg_rst_n`` rises within two more. On the present RTL core registers
+take 5 or 6 cycles and tables 8 or 9, and 10 for the table read that follows
+a ``reg_rst_n`` in run ``reset_reg``. Outside test mode it also fails when ``reg_ack`` or ``reg_rdata``
 changes more than 5 ns after a rising edge of ``reg_clk``, or ``dac_data`` or
 ``dac_valid`` more than 5 ns after a rising edge of ``clk_out_east``, apart
 from the clear of a reset. A watchdog ends a run after 2 ms of simulated
@@ -271,16 +272,21 @@ Runs
        channel's CIC then moves *u*, and the coefficient and gain carry it
        to the drive word.
    * - ``reset_core``
-     - ``core_rst_n`` alone in mid-traffic, with a read in flight and then
-       with a table write in flight. It checks the refused response, the
-       refused bit, refusals while in reset and in the first ``clk_reg``
-       cycle after the core reset ends, the reset values and kept tables
-       afterwards, and traffic again.
+     - ``core_rst_n`` alone in mid-traffic, with a read in flight, with a
+       table write in flight before it crosses, and with a table write and
+       then a table read on the request ring, three core cycles after their
+       launch. It checks the refused response, the refused bit, refusals
+       while in reset, a table write in the first ``clk_reg`` cycle after the
+       core reset ends, which must be refused and leave its word unchanged,
+       the reset values, whole table words and kept tables afterwards, and
+       traffic again.
    * - ``reset_reg``
-     - ``reg_rst_n`` alone in mid-traffic, during a table write and during a
-       read. The drive stream must continue unchanged, the interrupted access
-       must end without a response, the table word must be whole, and the
-       access in the first ``clk_reg`` cycle after the reset must be served.
+     - ``reg_rst_n`` alone in mid-traffic, during a table write before it
+       crosses, during a read, and with a table write on the request ring.
+       The drive stream must continue unchanged, the interrupted access must
+       end without a response, the table word must be whole, and the access
+       in the first ``clk_reg`` cycle after the reset, a table read after
+       each table write, must be served.
    * - ``pll_lock``
      - Accesses before the PLL locks (refused for the core, served for
        ``PLL_CTRL``), lock loss by ``PLL_CTRL`` with a table write behind it,
@@ -289,12 +295,17 @@ Runs
        last stream runs at 50 MHz. Tables must be whole and the configuration
        at its reset values after each relock.
    * - ``collision``
-     - Eighteen table writes that meet a port-1 read of their own word:
-       prefetches of gain words and the load frame's read of breakpoint 1 of
-       a gain or the frequency table. Each write is issued from 3 to 39
-       samples ahead of the read, so that some meet the read slot. The drive
-       stream must match the model with the old or with the new word, the
-       same choice throughout the collision's window.
+     - Thirty-four table writes that meet a port-1 read of their own word:
+       prefetches of gain words and the load frame's reads of breakpoints 0
+       and 1 of a gain or the frequency table. Eighteen are issued from 3 to
+       39 samples ahead of the read. Nine more are issued 14 to 19 samples
+       ahead, about the access time, so that they reach their station in
+       the cycle before the read and wait there. Seven triggers fall one
+       sample into a prefetch frame, so that the cancelled prefetch and the
+       trigger's read of word 0 hold a write for two cycles, and their
+       writes to word 0 or 1 reach the station then. The drive stream must
+       match the model with the old or with the new word, the same choice
+       throughout the collision's window, and every word is read back.
    * - ``restart``
      - Three triggers in mid-frame with a large constant input, so that the
        frames after each ramp start show that the CIC and the low-pass
@@ -403,9 +414,12 @@ Mutants
 
 Sign-off draws mutants of the RTL and runs every bench against each. The
 partition's draw runs the top testbench and the partition testbench. The
-figures below come from ``make function-top`` and from
-``make function-harmonic`` with the partition testbench listed as an extra
-bench, each on the RTL and cases of this release.
+top's figures come from ``signoff run signoff/blff_top.toml --only
+lock,design,bench,coverage,mutants`` on the RTL with the port-0 stations and
+its cases (run ``port0_stations``), which also gave 100% of lines and 99.4%
+of branches. The partition's come from ``make function-harmonic`` with the
+partition testbench listed as an extra bench, on the RTL and cases of the
+freeze.
 
 .. list-table:: Mutants caught
    :header-rows: 1
@@ -414,13 +428,13 @@ bench, each on the RTL and cases of this release.
      - All modules
      - Control logic
    * - ``blff_top``
-     - 29 of 30 (96.7%)
-     - 18 of 20 (90%)
+     - 27 of 30 (90%)
+     - 17 of 20 (85%)
    * - ``blff_harmonic``
      - 30 of 30 (100%)
      - 15 of 20 (75%)
 
-By the top testbench alone the partition's draw gives 29 of 30 and 14 of
+At the freeze, the top testbench alone caught 29 of 30 and 14 of
 20, which is what a release counts. The bars are 85% and 70%.
 
 Surviving mutants
@@ -497,6 +511,35 @@ pins. Where a copy of the RTL carrying the change was run, the table says so.
        one more edge, when vector and gain are already reset to 0, so the
        registers take the 0 that the reset gave them. ``partition_traffic``
        resets in the cycle after a vector update.
+   * - ``!abandoned`` stuck at 1 in the acknowledge
+       (``blff_reg_port.sv`` line 390)
+     - Not visible. The mark only matters when a request crosses while an
+       abandoned table access is still out, and with the present rings the
+       next request reaches the core at least two core cycles after the
+       abandoned result (:doc:`design_review`, ST-4). Listed under Not
+       checked.
+   * - ``read_pipe`` never reset, in ``u_station_gain2``
+       (``blff_table_station.sv`` line 119)
+     - Not visible. A read that the reset interrupts leaves its pipeline
+       within three cycles and sends a stray result, but the register port's
+       core side is not armed until eight cycles after its own release, so
+       the result finds no request and is dropped.
+   * - The hold of a write, ``!(sram_we && read_next)`` stuck at 1, in
+       ``u_station_gain0`` (``blff_table_station.sv`` line 89)
+     - Not visible to the bench. The write then meets the port-1 read in the
+       SRAM, whose model writes before it reads on the same falling edge, so
+       the read returns the new word, one of the two outcomes that the bench
+       accepts in a collision window. The assertion in
+       ``blff_sram_512x32`` catches it: run ``collision`` in four-state
+       simulation on a copy of the RTL that carries the change exits 1 on
+       that assertion. Sign-off draws its mutants without assertions.
+   * - ``blff_reset_sync`` second stage never reset, in ``u_station_freq``
+     - Not visible. The station's reset then takes effect at the next clock
+       edge instead of at once. With the clock running, that edge comes
+       before any request could. With the clock stopped by a lock loss, a
+       waiting write is issued whole at the first edge after relock, which
+       is one of the outcomes that Where requests meet allows, and port 1 is
+       idle then because the sequencer is in reset.
    * - ``advance`` never reset (``blff_harmonic.sv`` line 78)
      - Not visible. A reset in the cycle after an advance lets the pair move
        once more inside the reset. After any reset the pair is undefined
@@ -517,7 +560,14 @@ Not checked
   has this case.
 - Which outcome of a collision the hardware chose in the read slot itself.
   The runs only show that every collision gave exactly the old or the new
-  word.
+  word. That writes wait one and two cycles at their stations in run
+  ``collision``, and that the core resets of run ``reset_core`` find a write
+  and a read on the request ring, was seen with a monitor bound into the
+  RTL outside the bench, which may not look inside the design.
+- An abandoned table access whose result comes back after the next request
+  has crossed (:doc:`design_review`, ST-4). With the present ring the next
+  request reaches the core at least two core cycles after the result, so no
+  sequence at the ports reaches the ``abandoned`` flag.
 - Scan shift, which the scan shift simulation covers.
 - ``SEQ_STATUS`` in the load frame, whose snapshot time against the frame is
   not fixed.

@@ -54,7 +54,7 @@ reason = "each partition releases its asynchronous reset through its own blff_re
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n", "u_pll.locked"]
 modes = ["func"]
-reason = "asynchronous resets, asserted at once and released through blff_reset_sync; the lock is part of the core reset, and reaches STATUS through a blff_sync chain"
+reason = "asynchronous resets, asserted at once and released through blff_reset_sync, the core reset by one in the west region, one in each port-0 station and one in the summer; the lock is part of the core reset, and reaches STATUS through a blff_sync chain"
 
 # register port handshake between clk_reg and clk_core
 [[crossing]]
@@ -66,7 +66,7 @@ reason = "request, acknowledge and core ready are levels that cross through two-
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.hold_addr", "u_regs.hold_wdata", "u_regs.hold_we"]
-reason = "the host's access is held in registers without reset before the request rises, and the core takes it only once the synchronized request is seen"
+reason = "the host's access is held in registers without reset before the request rises, and the core takes it into the request ring's launch registers only once the synchronized request is seen"
 
 [[crossing]]
 scheme = "qualified"
