@@ -116,13 +116,15 @@ foreach {name orientation} $orientations {
   verdict "orientation $name" [expr {[$inst getOrient] eq $orientation}] "[$inst getOrient], wanted $orientation"
 }
 
-# Check the SRAM top edges on their grid
+# Check the SRAM port-0 edges on their grid
+# The north SRAMs (MX) face port 0 north, the south ones (R0) south.
 foreach {name orientation} $orientations {
   if {![string match "u_sram*" $name]} continue
-  set top [um [[[find_macro $name] getBBox] yMax]]
-  set rest [expr {fmod($top - $sram_grid_offset, $sram_grid)}]
+  set box [[find_macro $name] getBBox]
+  set edge [um [expr {$orientation eq "MX" ? [$box yMax] : [$box yMin]}]]
+  set rest [expr {fmod($edge - $sram_grid_offset, $sram_grid)}]
   set ok [expr {$rest < 0.005 || $sram_grid - $rest < 0.005}]
-  verdict "SRAM grid $name" $ok [format "top edge %.3f um, %.3f um past a multiple of %.1f" $top [expr {$top - floor(($top - $sram_grid_offset) / $sram_grid) * $sram_grid}] $sram_grid]
+  verdict "SRAM grid $name" $ok [format "port-0 edge %.3f um, %.3f um past a multiple of %.1f" $edge [expr {$edge - floor(($edge - $sram_grid_offset) / $sram_grid) * $sram_grid}] $sram_grid]
 }
 
 # Check the channels

@@ -54,8 +54,8 @@ puts [format "partition %.2f x %.2f, SRAM %.2f x %.2f, PLL %.2f x %.2f, row %.2f
 # and the middle channel, so it sets the width, and the spare width on either
 # side of the partitions takes the broadcast registers and the summer. Rows,
 # south to north: edge strip, SRAM row, SRAM channel, u_harm2/u_harm3, center
-# channel, u_harm0/u_harm1, SRAM channel, SRAM row, edge strip. SRAM rows move
-# outwards onto the SRAM grid.
+# channel, u_harm0/u_harm1, SRAM channel, SRAM row, edge strip. Each SRAM row
+# moves outwards until its port-0 edge lies on the SRAM grid.
 set margin_x [expr {$core_margin_sites * $site_width}]
 set margin_y [expr {$core_margin_rows * $row_height}]
 set center_channel_y [expr {$center_channel_rows * $row_height}]
@@ -70,7 +70,11 @@ proc on_sram_grid {bottom direction} {
   }
   return [expr {$top + $sram_grid_offset - $sram_height}]
 }
-set south_sram_y [on_sram_grid $edge_strip up]
+proc port0_edge_on_sram_grid {bottom} {
+  global sram_grid sram_grid_offset
+  return [expr {[snap_up [expr {$bottom - $sram_grid_offset}] $sram_grid] + $sram_grid_offset}]
+}
+set south_sram_y [port0_edge_on_sram_grid $edge_strip]
 set south_partition_y [expr {$margin_y + [snap_up [expr {$south_sram_y + $sram_height + $sram_channel - $margin_y}] $row_height]}]
 set north_partition_y [expr {$south_partition_y + $partition_height + $center_channel_y}]
 set north_sram_y [on_sram_grid [expr {$north_partition_y + $partition_height + $sram_channel}] up]
@@ -187,13 +191,13 @@ cut_rows_in [dbu $west_partition_x] [dbu [expr {$south_partition_y + $partition_
 cut_rows_in [dbu [expr {$west_partition_x + $partition_width}]] [dbu $south_partition_y] \
   [dbu $east_partition_x] [dbu [expr {$north_partition_y + $partition_height}]]
 
-# Keep the edge strips over the SRAM rows plain
-# They carry the register port's buses to port 0 of every SRAM, and cells
-# placed there took their tracks.
+# Keep a row clear in front of each SRAM row's port-0 edge
 set sram_row_x1 [lindex $sram_x 0]
 set sram_row_x2 [expr {[lindex $sram_x 2] + $sram_width}]
-cut_rows_in [dbu $sram_row_x1] [dbu [expr {$north_sram_y + $sram_height}]] [dbu $sram_row_x2] [dbu $die_height]
-cut_rows_in [dbu $sram_row_x1] 0 [dbu $sram_row_x2] [dbu $south_sram_y]
+set north_strip_y1 [expr {$margin_y + [snap_up [expr {$north_sram_y + $sram_height - $margin_y}] $row_height] + $station_clear_rows * $row_height}]
+set south_strip_y2 [expr {$margin_y + [snap_down [expr {$south_sram_y - $margin_y}] $row_height] - $station_clear_rows * $row_height}]
+cut_rows_in [dbu $sram_row_x1] [dbu [expr {$north_sram_y + $sram_height}]] [dbu $sram_row_x2] [dbu $north_strip_y1]
+cut_rows_in [dbu $sram_row_x1] [dbu $south_strip_y2] [dbu $sram_row_x2] [dbu $south_sram_y]
 
 # Cut rows around the other macros and place taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x 2 -halo_width_y 2
@@ -211,6 +215,28 @@ set block_x1 $west_partition_x
 set block_x2 [expr {$east_partition_x + $partition_width}]
 soft_blockage [expr {[lindex $sram_x 0] + $sram_width}] $north_sram_y [lindex $sram_x 1] [expr {$north_sram_y + $sram_height}] "north SRAM gap west"
 soft_blockage [expr {[lindex $sram_x 1] + $sram_width}] $north_sram_y [lindex $sram_x 2] [expr {$north_sram_y + $sram_height}] "north SRAM gap east"
+
+# Keep the placer out of the edge strips but in front of the port-0 pins
+# The stations' registers are placed there by region, and repair may put the
+# ring bus's buffers anywhere in the strips.
+set strip_boxes [list \
+  north $north_strip_y1 [expr {$die_height - $margin_y}] \
+  south $margin_y $south_strip_y2]
+foreach {row y1 y2} $strip_boxes {
+  set x $sram_row_x1
+  foreach name [dict get $sram_rows $row] sram_left $sram_x {
+    if {$name eq ""} continue
+    lassign $station_span span_x1 span_x2
+    set station_x1 [expr {max($sram_row_x1, $sram_left + $span_x1)}]
+    if {$station_x1 > $x} {
+      soft_blockage $x $y1 $station_x1 $y2 "$row edge strip"
+    }
+    set x [expr {$sram_left + $span_x2}]
+  }
+  if {$x < $sram_row_x2} {
+    soft_blockage $x $y1 $sram_row_x2 $y2 "$row edge strip"
+  }
+}
 set landing_x1 [expr {$join_x - $landing_width / 2}]
 set landing_x2 [expr {$join_x + $landing_width / 2}]
 foreach {x1 x2} [list $block_x1 $landing_x1 $landing_x2 $block_x2] {

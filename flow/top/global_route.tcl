@@ -19,6 +19,11 @@ global_route -start_incremental
 repair_design -max_utilization $max_utilization -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+
+# Repair slew again on the nets that timing repair rebuffered
+# A rebuffered net of test_mode ran 1.5 mm from one inverter in the south SRAM
+# channel to u_harm0 and reached 1.27 ns of slew at sign-off (run top_routed).
+repair_design -max_utilization $max_utilization -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 global_route -end_incremental -allow_congestion
 

@@ -69,6 +69,75 @@ set channel_keepouts [list \
   [odb::dbObstruction_create $block $met4 [lindex $xs 0] [lindex $ys 1] [lindex $xs end] [lindex $ys 2]] \
   [odb::dbObstruction_create $block $met4 [lindex $xs 1] [expr {[lindex $ys 0] + $rail_clearance}] [lindex $xs 2] [expr {[lindex $ys end] - $rail_clearance}]]]
 
+# Choose the met5 offset so that each edge strip holds a strap of both supplies
+# The strips' rows feed the port-0 stations, and their met4 straps reach the
+# grid only through met5 straps inside the strip. The offset counts from the
+# core's south edge to the centre of the first strap of each pair, and the
+# second strap follows at the width plus the spacing.
+set core [$block getCoreArea]
+set north_sram_edge [$die yMin]
+set south_sram_edge [$die yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  set box [$inst getBBox]
+  if {[$box yMin] > [$die yMax] / 2} {
+    set north_sram_edge [expr {max($north_sram_edge, [$box yMax])}]
+  } else {
+    set south_sram_edge [expr {min($south_sram_edge, [$box yMin])}]
+  }
+}
+set strips [list [list [$core yMin] $south_sram_edge] [list $north_sram_edge [$core yMax]]]
+set pair_step [dbu [expr {$met5_width + $met5_spacing}]]
+set half_width [expr {[dbu $met5_width] / 2}]
+set strap_clearance [dbu 1.0]
+
+# No strap may lie just south of the PLL halo either, where the PLL's south
+# pins are reached on met5: with a strap 2 um below the halo, the router left
+# shorts among three of those nets.
+set pll_access_y2 [expr {[$pll_box yMin] - $halo}]
+set pll_access_y1 [expr {$pll_access_y2 - [dbu $pll_access_clearance]}]
+
+# List the strap centres of an offset, each with its supply's place in the pair
+proc strap_centres {offset} {
+  set centres {}
+  for {set centre [expr {[$::core yMin] + $offset}]} {$centre < [$::die yMax]} {incr centre [dbu $::met5_pitch]} {
+    lappend centres [list $centre 0] [list [expr {$centre + $::pair_step}] 1]
+  }
+  return $centres
+}
+proc offset_fits {offset} {
+  set centres [strap_centres $offset]
+  foreach strip $::strips {
+    lassign $strip y1 y2
+    set supplies {}
+    foreach centre $centres {
+      lassign $centre y which
+      if {$y - $::half_width >= $y1 + $::strap_clearance && $y + $::half_width <= $y2 - $::strap_clearance} {
+        lappend supplies $which
+      }
+    }
+    if {[llength [lsort -unique $supplies]] < 2} { return 0 }
+  }
+  foreach centre $centres {
+    set y [lindex $centre 0]
+    if {$y + $::half_width > $::pll_access_y1 && $y - $::half_width < $::pll_access_y2} { return 0 }
+  }
+  return 1
+}
+set met5_offset_found ""
+for {set offset [dbu $met5_offset]} {$offset < [dbu $met5_offset] + [dbu $met5_pitch]} {incr offset [dbu 0.2]} {
+  set wrapped [expr {$offset % [dbu $met5_pitch]}]
+  if {[offset_fits $wrapped]} {
+    set met5_offset_found [um $wrapped]
+    break
+  }
+}
+if {$met5_offset_found eq ""} {
+  error "no met5 offset puts straps of both supplies in both edge strips and none south of the PLL halo: widen the strips"
+}
+set met5_offset $met5_offset_found
+puts [format "met5 offset %.2f um, edge strips %s" $met5_offset [lmap strip $strips {lmap y $strip {format %.2f [um $y]}}]]
+
 # Build the core grid
 # met1 rails, met4 straps north-south where no macro is, met5 straps west-east
 # over everything and out to the die's west and east edges.
@@ -90,6 +159,34 @@ pdngen
 odb::dbObstruction_destroy $met5_keepout
 foreach keepout $channel_keepouts {
   odb::dbObstruction_destroy $keepout
+}
+
+# Check that each edge strip holds a met5 strap of both supplies
+foreach strip $strips {
+  lassign $strip y1 y2
+  foreach net_name [list $power_net $ground_net] {
+    set inside 0
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox getTechLayer] eq $met5 && ![$sbox isVia] && [$sbox yMin] >= $y1 && [$sbox yMax] <= $y2} { incr inside }
+      }
+    }
+    if {$inside == 0} {
+      error [format "no met5 strap of %s in the edge strip %.2f to %.2f" $net_name [um $y1] [um $y2]]
+    }
+    puts [format "%s: %d met5 straps in the edge strip %.2f to %.2f" $net_name $inside [um $y1] [um $y2]]
+  }
+}
+
+# Check that no core strap lies south of the PLL halo, where its pins are reached
+foreach net_name [list $power_net $ground_net] {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox getTechLayer] eq $met5 && ![$sbox isVia] && [$sbox yMax] > $pll_access_y1 && [$sbox yMin] < $pll_access_y2} {
+        error [format "a met5 strap of %s lies at %.2f, south of the PLL halo" $net_name [um [$sbox yMin]]]
+      }
+    }
+  }
 }
 
 # Make the supply pins at the west and east ends of the met5 straps

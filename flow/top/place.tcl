@@ -143,15 +143,87 @@ foreach {name side bottom top patterns} $region_groups {
   puts [format "%s region on the %s, %.0f to %.0f um high: %d registers" $name $side [expr {$y1 / double($dbu)}] [expr {$y2 / double($dbu)}] $members]
 }
 
+# Keep each port-0 station in the edge strip in front of its SRAM
+# The region spans the strip's rows over the SRAM's port-0 pins, so that every
+# pin register stands within a few tens of um of its pin.
+set core_y1 [$core yMin]
+set core_y2 [$core yMax]
+lassign $station_span span_x1 span_x2
+foreach {station sram} $port0_stations {
+  set box ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master && [string match "${sram}*" [$inst getName]]} { set box [$inst getBBox] }
+  }
+  if {$box eq ""} { error "no SRAM $sram" }
+  set x1 [on_sites [expr {max([$core xMin], [$box xMin] + round($span_x1 * $dbu))}] up]
+  set x2 [on_sites [expr {[$box xMin] + round($span_x2 * $dbu)}] down]
+  if {[$box yMin] > $die_height / 2} {
+    set y1 [on_rows [expr {[$box yMax] + round((2.0 + $station_clear_rows * $row_height / double($dbu)) * $dbu)}] up]
+    set y2 $core_y2
+  } else {
+    set y1 $core_y1
+    set y2 [on_rows [expr {[$box yMin] - round((2.0 + $station_clear_rows * $row_height / double($dbu)) * $dbu)}] down]
+  }
+  set region [odb::dbRegion_create $block ${station}_region]
+  odb::dbBox_create $region $x1 $y1 $x2 $y2
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region ${station}_group]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] eq "NULL" && [string match "${station}.*" [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "no registers of $station found"
+  }
+
+  # Add the logic that serves this station alone
+  # Synthesis names only the registers, and the placer put a station's read
+  # data multiplexers 200 um east of it, between its SRAM's pins and its
+  # registers, which doubled the wires along the strip. A logic cell joins
+  # when every load of its output is already a member.
+  set grown 1
+  while {$grown} {
+    set grown 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
+      set clocked 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isClocked]} { set clocked 1 }
+      }
+      if {$clocked} continue
+      set outputs 0
+      set own 1
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        incr outputs
+        if {[llength [[$iterm getNet] getBTerms]]} { set own 0 }
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal] && [[$load getInst] getGroup] ne $group} { set own 0 }
+        }
+      }
+      if {$outputs > 0 && $own} {
+        $group addInst $inst
+        incr members
+        set grown 1
+      }
+    }
+  }
+  puts [format "%s region %.0f-%.0f x %.0f-%.0f: %d registers" $station [expr {$x1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$y2 / double($dbu)}] $members]
+}
+
 # Drive the partition inputs from buffers at the center channel's ends
 # The channels have no rows, so a net into a partition can't be repeated on
 # its way, and one strong buffer at a channel's end drives each bus to its
-# pins. The west end feeds every input of u_harm0 and u_harm2 and the sample
-# and phase of all four partitions. The east end feeds the schedule and
-# configuration of u_harm1 and u_harm3, which would otherwise pass the
+# pins. The west end feeds every input of u_harm0 and u_harm2. The east end
+# feeds the schedule of u_harm1 and u_harm3, which would otherwise pass the
 # contributions of u_harm0 and u_harm2 where those turn into the middle
-# channel. Repair leaves these nets to the router, and repeats the feeds to
-# the buffers where rows are.
+# channel. The sample and phase pins of u_harm1 and u_harm3 lie at their
+# west ends, next to the middle channel, so buffers in the landing regions
+# at the middle channel's ends feed them. Repair leaves these nets to the
+# router, and repeats the feeds to the buffers where rows are.
 set north_bottom {}
 set south_top {}
 foreach name $partition_instances {
@@ -163,8 +235,14 @@ set setback [expr {round($broadcast_buffer_setback * $dbu)}]
 set feed_ends [dict create \
   west [list [expr {$partition_west - $setback}] $channel_y [$block findGroup broadcast_group]] \
   east [list [expr {$partition_east + $setback}] $channel_y [$block findGroup landing_group]]]
+foreach {name side} $landing_partitions {
+  set box [lindex [[$block findRegion ${name}_landing_region] getBoundaries] 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  dict set feed_ends middle_$side [list $x $y [$block findGroup ${name}_landing_group]]
+}
 set broadcast_loads [dict create]
-set east_buffers {}
+set chained_buffers {}
 foreach name $partition_instances {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
@@ -206,21 +284,22 @@ dict for {key loads} $broadcast_loads {
   $buffer setPlacementStatus PLACED
   $group addInst $buffer
   set_dont_touch [$output getName]
-  if {$end eq "east"} {
-    lappend east_buffers $buffer
+  if {$end in {east middle_south}} {
+    lappend chained_buffers $buffer $end
   }
   incr count
 }
 global_connect
 puts "partition inputs: $count nets driven from $broadcast_buffer, by feed: $fed"
 
-# Repeat the feeds of the east end along the south SRAM channel
+# Repeat the feeds of the east end and the middle channel along the south SRAM channel
 # Left to repair, their repeaters lay on a straight line over the partitions
 # and were legalized into the north SRAM channel, where they crowded the
 # configuration and scan pins of u_harm0 and u_harm1. Here each feed gets a
 # repeater at stations evenly spaced along the south SRAM channel, which
-# carries less, from the west spare width to the east spare width. The
-# repeaters stay fixed through global placement and are legalized after it.
+# carries less, from the west spare width to the east spare width, or to the
+# middle channel for the feeds that enter it there. The repeaters stay fixed
+# through global placement and are legalized after it.
 set south_partition_y [tcl::mathfunc::min {*}[lmap name $partition_instances {[[$block findInst $name] getBBox] yMin}]]
 set south_sram_top 0
 foreach inst [$block getInsts] {
@@ -235,35 +314,31 @@ set feed_x2 [expr {($partition_east + $sram_east) / 2}]
 set hops [expr {int(ceil(double($feed_x2 - $feed_x1) / ($feed_repeater_step * $dbu)))}]
 set repeater_master [$db findMaster $feed_repeater]
 set repeater_width [$repeater_master getWidth]
+set rows_per_column [expr {($feed_y2 - $feed_y1) / $row_height}]
 set feed_repeaters {}
-set station_count [expr {$hops + 1}]
-foreach buffer $east_buffers {
+set feeds 0
+set index 0
+foreach {buffer end} $chained_buffers {
+  set last_x [expr {$end eq "east" ? $feed_x2 : $middle_x - $landing_half_width}]
   set input [[$buffer findITerm A] getNet]
   set previous $input
-  for {set station 0} {$station < $station_count} {incr station} {
-    set repeater [odb::dbInst_create $block $repeater_master "east_feed_repeater_${station}_[llength $feed_repeaters]"]
-    set net [odb::dbNet_create $block "east_feed_net_${station}_[llength $feed_repeaters]"]
+  set column [expr {$index / $rows_per_column}]
+  set y [expr {$feed_y1 + ($index % $rows_per_column) * $row_height}]
+  for {set station 0} {$station <= $hops} {incr station} {
+    set center [expr {$feed_x1 + ($feed_x2 - $feed_x1) * $station / $hops}]
+    if {$center > $last_x} break
+    set repeater [odb::dbInst_create $block $repeater_master "east_feed_repeater_${station}_$index"]
+    set net [odb::dbNet_create $block "east_feed_net_${station}_$index"]
     [$repeater findITerm A] connect $previous
     [$repeater findITerm X] connect $net
+    $repeater setLocation [on_sites [expr {$center + ($column - 1) * 2 * $repeater_width}] down] $y
+    $repeater setPlacementStatus FIRM
     lappend feed_repeaters $repeater
     set previous $net
   }
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect $previous
-}
-set feeds [llength $east_buffers]
-set rows_per_column [expr {($feed_y2 - $feed_y1) / $row_height}]
-set index 0
-foreach buffer $east_buffers {
-  for {set station 0} {$station < $station_count} {incr station} {
-    set repeater [lindex $feed_repeaters [expr {$index * $station_count + $station}]]
-    set center [expr {$feed_x1 + ($feed_x2 - $feed_x1) * $station / $hops}]
-    set column [expr {$index / $rows_per_column}]
-    set x [on_sites [expr {$center + ($column - 1) * 2 * $repeater_width}] down]
-    set y [expr {$feed_y1 + ($index % $rows_per_column) * $row_height}]
-    $repeater setLocation $x $y
-    $repeater setPlacementStatus FIRM
-  }
+  incr feeds
   incr index
 }
 foreach net [$block getNets] {
@@ -272,7 +347,7 @@ foreach net [$block getNets] {
   }
 }
 global_connect
-puts [format "east feeds: %d nets, %d repeaters at %d stations along the south SRAM channel" $feeds [llength $feed_repeaters] $station_count]
+puts [format "chained feeds: %d nets, %d repeaters along the south SRAM channel" $feeds [llength $feed_repeaters]]
 
 # Leave the contributions to the router
 # Their buffers belong at the partitions' output pins, inside the partitions.
@@ -314,6 +389,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 detailed_placement
 optimize_mirroring
+
 check_placement -verbose
 
 # Report setup at the slow corner

@@ -51,7 +51,10 @@ set sram_gap 60.0
 set core_margin_sites 22
 set core_margin_rows 4
 
-# SRAM top edges 0.8 um above a multiple of 6.9 um, where the router reaches the pins
+# SRAM port-0 edges 0.8 um above a multiple of 6.9 um, where the router reaches the pins
+# The north SRAMs face their port-0 edge north and the south ones south. With
+# rows in front of a south SRAM's port-0 edge off that grid, the router left
+# met3 and met4 spacing faults at its pins (run top_read_data_bands).
 set sram_grid 6.9
 set sram_grid_offset 0.8
 
@@ -70,6 +73,22 @@ set sram_rows {
   north {u_sram_gain0 u_sram_freq u_sram_gain1}
   south {u_sram_gain2 {} u_sram_gain3}
 }
+
+# Port-0 stations in the edge strips
+# Each station's registers sit in rows in front of its SRAM's port-0 pins,
+# which span the SRAM's width from its west edge to the last dout0 pin; the
+# rest of port 0 (addr0, csb0, web0, clk0) is on the SRAM's west side. The rest of each strip lies under a
+# soft blockage, so that only repair's buffers of the ring bus go there. One
+# row next to the SRAM stays clear for the router's access to the pins.
+set port0_stations {
+  u_station_gain0 u_sram_gain0
+  u_station_freq  u_sram_freq
+  u_station_gain1 u_sram_gain1
+  u_station_gain2 u_sram_gain2
+  u_station_gain3 u_sram_gain3
+}
+set station_span {0.0 545.0}
+set station_clear_rows 1
 
 # Routing layers
 set min_layer met1
@@ -106,10 +125,12 @@ set met4_spacing 25.54
 set met4_offset 13.57
 set met5_width 3.20
 set met5_pitch 54.40
-set met5_spacing 24.00
+set met5_spacing 8.00
 set met5_offset 13.60
 set supply_pin_length 10.0
 set pll_feed_width 20.0
+# met5 kept free of straps south of the PLL halo, for the PLL's south pins
+set pll_access_clearance 15.0
 
 # Placement
 set place_density 0.40
@@ -123,8 +144,9 @@ set dont_use_cells {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_s
 # (sample, phase, schedule and configuration) sit in the spare width west of
 # the partitions at the center channel's west end, and the summer's landing
 # registers of u_harm1 and u_harm3 in the spare width east of them at its
-# east end. The register port's table read registers sit beside the PLL, so
-# that no SRAM's read data crosses the partitions' channels. The accumulator
+# east end. The register port has no region: a region keeps every other
+# cell off its sites, and the port buffers of its 80 pins on the north edge
+# were then legalized into one row of the edge strip. The accumulator
 # sits between the center channel and the north SRAM channel, along which
 # the frequency SRAM sends its breakpoints. The sequencer and input registers
 # sit at the height of the center channel, and the output registers face
@@ -132,7 +154,6 @@ set dont_use_cells {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_s
 set region_groups {
   broadcast   west_spare 0.42 0.58 {smp_* u_accum.nco_phase* u_seq.sched_* u_seq.cfg_*}
   landing     east_spare 0.42 0.58 {u_summer.landed_*}
-  table_read  west       0.78 1.00 {u_regs.g_landing*}
   accumulator west       0.45 0.72 {u_accum.*}
   core        west       0.35 0.65 {u_seq.* adc_*_q* u_core_reset*}
   summer      east       0.40 0.60 {u_summer.*}
@@ -156,16 +177,22 @@ set scan_band_height 10.88
 set landing_partitions {u_harm0 north u_harm2 south}
 set landing_width 120.0
 
-# Partition inputs, fed by buffers at the center channel's west or east end
+# Partition inputs, fed by buffers at the center channel's ends or in the landing regions
 # Each: partition, pin patterns, end. The first match counts. The configuration
 # pins face the SRAM channels, whose rows let repair repeat those nets, so they
-# get no feed of their own.
+# get no feed of their own. Fed from the west end, the sample and phase of
+# u_harm1 and u_harm3 ran over 1 mm of the center channel and missed the slew
+# limit (run top_routed). Their pins lie next to the middle channel, which
+# they enter from its ends: the phase from the south and the sample from the
+# north, since each half already carries 19 contribution nets.
 set broadcast_feeds {
   u_harm* {cfg_*} none
   u_harm0 * west
   u_harm2 * west
-  u_harm1 {smp_* nco_phase*} west
-  u_harm3 {smp_* nco_phase*} west
+  u_harm1 {smp_*} middle_north
+  u_harm3 {smp_*} middle_north
+  u_harm1 {nco_phase*} middle_south
+  u_harm3 {nco_phase*} middle_south
   u_harm1 * east
   u_harm3 * east
 }
