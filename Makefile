@@ -185,13 +185,13 @@ cases-check:
 	diff -r -x '*.py' -x '__pycache__' tests/cases build/cases
 	@echo "cases: committed cases equal the regenerated ones"
 
-# Sign-off of the function: testbench, design description and mutants
+# Sign-off of the function: testbench, design description, coverage and mutants
 .PHONY: function-top function-harmonic early-top early-harmonic
 function-top:
-	signoff run signoff/blff_top.toml --only lock,design,bench,mutants --out build/signoff/function_top
+	signoff run signoff/blff_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_top
 
 function-harmonic:
-	signoff run signoff/blff_harmonic.toml --only lock,design,bench,mutants --out build/signoff/function_harmonic
+	signoff run signoff/blff_harmonic.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_harmonic
 
 early-harmonic: $(HB)/6_place.def
 	signoff run signoff/blff_harmonic.toml --early $< --out build/signoff/early_harmonic
@@ -233,9 +233,9 @@ SCAN_TRACE_top := --partition $(SCAN_PARTITION)
 SCAN_FILES_top := -DLEVEL_TOP $(SCAN_PARTITION) views/pll/blff_pll_model.sv $(SRAM_MODEL)
 
 .PHONY: checks check-registers check-sram-pins check-reset-x check-reset-x-netlist check-utilization \
-  check-flat-timing check-clock-tree check-pll-layout
+  check-flat-timing check-clock-tree check-pll-layout check-scan-capture
 checks: check-registers check-sram-pins check-reset-x check-reset-x-netlist check-utilization \
-  check-scan-harmonic check-scan-top check-flat-timing check-clock-tree check-pll-layout
+  check-scan-harmonic check-scan-top check-flat-timing check-clock-tree check-pll-layout check-scan-capture
 
 check-registers: $(HB)/synth/$(HARMONIC).v $(TB)/synth/$(TOP).v $(TOP_SRAM_LIB)
 	python3 scripts/check_register_count.py --partition $(HB)/synth/$(HARMONIC).v --top $(TB)/synth/$(TOP).v \
@@ -329,3 +329,9 @@ check-clock-tree: $(FLAT_PREREQUISITES)
 
 check-pll-layout:
 	$(call run_check,openroad -exit -no_init -no_splash scripts/check_pll_layout.tcl,$(CHECKS)/pll_layout.log)
+
+# Scan flops take SCD whatever D is while scan_en is high, which the shift mode's hold exception rests on
+check-scan-capture:
+	mkdir -p $(CHECKS)/scan_capture
+	python3 scripts/prove_scan_capture.py $(CHECK_LIBS) --lib $(LIB_TT) --lib $(LIB_FF) \
+	  --netlist $(TB)/final/$(TOP).v --out $(CHECKS)/scan_capture

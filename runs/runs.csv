@@ -11,3 +11,4 @@ harmonic_breakpoint_pins,blff_harmonic,GDS and sign-off,0.749,0.000,0.140,2,0,14
 top_routed,blff_top,GDS and sign-off,1.758,0.000,0.108,22,0,138280,top_routed.rst
 harmonic_clock_diode,blff_harmonic,GDS and sign-off,0.752,0.000,0.137,1,0,142574,top_routed.rst
 top_read_data_bands,blff_top,GDS and sign-off (not kept),0.534,0.000,0.168,416,0,not recorded,top_read_data_bands.rst
+top_forwarded_clocks,blff_top,sign-off timing groups on the routed top,1.758,0.000,0.108,as top_routed,as top_routed,as top_routed,top_forwarded_clocks.rst
