@@ -16,14 +16,14 @@ global_route -congestion_report_file $report_dir/congestion_grt.rpt -allow_conge
 # Repair on the routed estimate at both corners
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -max_utilization $max_utilization -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design_all
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 
 # Repair slew again on the nets that timing repair rebuffered
 # A rebuffered net of test_mode ran 1.5 mm from one inverter in the south SRAM
 # channel to u_harm0 and reached 1.27 ns of slew at sign-off (run top_routed).
-repair_design -max_utilization $max_utilization -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design_all
 detailed_placement
 global_route -end_incremental -allow_congestion
 

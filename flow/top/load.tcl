@@ -61,6 +61,21 @@ proc step_hook {step} {
   }
 }
 
+# Repair slew, capacitance and fanout, static inputs included
+# Case analysis holds test_mode constant, and a constant net gets no slew,
+# so repair left its nets to the partitions at up to 1.27 ns (run
+# top_routed), where sign-off still holds them to the slew limit.
+proc repair_design_all {} {
+  global max_utilization slew_margin cap_margin static_case_ports
+  foreach {port value} $static_case_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_design -max_utilization $max_utilization -slew_margin $slew_margin -cap_margin $cap_margin
+  foreach {port value} $static_case_ports {
+    set_case_analysis $value [get_ports $port]
+  }
+}
+
 # Report the clock arrival at each group of sinks at the slow corner, without derate
 # Groups: the partitions' clock pins, their flops as their views see them, the
 # SRAMs' clock pins, the top's own flops by clock, and the forwarded clocks.

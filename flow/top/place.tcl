@@ -374,7 +374,7 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # Buffer the ports and repair slew, capacitance and long wires
 estimate_parasitics -placement
 buffer_ports
-repair_design -max_utilization $max_utilization -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design_all
 repair_tie_fanout -separation 2 $tie_cell/$tie_high_pin
 repair_tie_fanout -separation 2 $tie_cell/$tie_low_pin
 

@@ -179,14 +179,14 @@ set landing_width 120.0
 
 # Partition inputs, fed by buffers at the center channel's ends or in the landing regions
 # Each: partition, pin patterns, end. The first match counts. The configuration
-# pins face the SRAM channels, whose rows let repair repeat those nets, so they
-# get no feed of their own. Fed from the west end, the sample and phase of
+# and scan pins face the SRAM channels, whose rows let repair repeat those
+# nets, so they get no feed of their own. Fed from the west end, the sample and phase of
 # u_harm1 and u_harm3 ran over 1 mm of the center channel and missed the slew
 # limit (run top_routed). Their pins lie next to the middle channel, which
 # they enter from its ends: the phase from the south and the sample from the
 # north, since each half already carries 19 contribution nets.
 set broadcast_feeds {
-  u_harm* {cfg_*} none
+  u_harm* {cfg_* test_mode scan_en scan_in*} none
   u_harm0 * west
   u_harm2 * west
   u_harm1 {smp_*} middle_north
@@ -205,6 +205,8 @@ set feed_repeater_step 450.0
 
 # Repair
 set max_utilization 70
+# Ports that case analysis holds in the layout's sessions (func), and their values
+set static_case_ports {test_mode 0}
 # Slew and capacitance kept in hand by repair: sign-off's slow extraction read
 # 1,073 pins over the slew limit where the flow's estimate read 263.
 set slew_margin 40
