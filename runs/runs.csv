@@ -12,3 +12,6 @@ top_routed,blff_top,GDS and sign-off,1.758,0.000,0.108,22,0,138280,top_routed.rs
 harmonic_clock_diode,blff_harmonic,GDS and sign-off,0.752,0.000,0.137,1,0,142574,top_routed.rst
 top_read_data_bands,blff_top,GDS and sign-off (not kept),0.534,0.000,0.168,416,0,not recorded,top_read_data_bands.rst
 top_forwarded_clocks,blff_top,sign-off timing groups on the routed top,1.758,0.000,0.108,as top_routed,as top_routed,as top_routed,top_forwarded_clocks.rst
+top_station_trial_t1,blff_top,global route at placement,2.863,0.000,0.421,646,not routed,169391,top_station_trial.rst
+top_station_trial_t3,blff_top,global route at placement,2.000,0.000,0.290,184,not routed,163199,top_station_trial.rst
+top_station_trial_t2,blff_top,routed; sign-off electrical slack clocks,2.897,0.000,0.107,9,0,141040,top_station_trial.rst
