@@ -81,7 +81,9 @@ proc on_rows {y direction} {
 # Their output pins drive little wire, and the center channel east of the
 # middle channel carries the sample and phase into u_harm1 and u_harm3. The
 # landing registers of u_harm0 sit in the north SRAM channel and those of
-# u_harm2 in the south one, where the middle channel opens into them.
+# u_harm2 in the south one, where the middle channel opens into them. The
+# south one also takes the bay between the south SRAMs below it, since the
+# phase feeds of u_harm1 and u_harm3 stand there too.
 set middle_x [expr {($partition_west + $partition_east) / 2}]
 set landing_half_width [expr {round($landing_width / 2 * $dbu)}]
 foreach {name side} $landing_partitions {
@@ -92,11 +94,17 @@ foreach {name side} $landing_partitions {
     set y1 [$box yMax]
     set y2 [expr {[$box yMax] + $sram_channel_height}]
   } else {
-    set y1 [expr {[$box yMin] - $sram_channel_height}]
+    set y1 [expr {[$box yMin] - $sram_channel_height - round($landing_bay_depth * $dbu)}]
     set y2 [$box yMin]
   }
   set x1 [on_sites [expr {$middle_x - $landing_half_width}] up]
   set x2 [on_sites [expr {$middle_x + $landing_half_width}] down]
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    if {[[$inst getMaster] getName] eq $sram_master && [$other xMax] > $x1 && [$other xMin] < $x2 && [$other yMax] > $y1 && [$other yMin] < $y2} {
+      error "the landing region of $name reaches [$inst getName]"
+    }
+  }
   set y1 [on_rows $y1 up]
   set y2 [on_rows $y2 down]
   set region [odb::dbRegion_create $block ${name}_landing_region]

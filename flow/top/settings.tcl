@@ -176,6 +176,8 @@ set scan_band_height 10.88
 # Landing registers of the west partitions, in the SRAM channels at the middle channel
 set landing_partitions {u_harm0 north u_harm2 south}
 set landing_width 120.0
+# Depth of the bay between the south SRAMs that the south landing region takes
+set landing_bay_depth 80.0
 
 # Partition inputs, fed by buffers at the center channel's ends or in the landing regions
 # Each: partition, pin patterns, end. The first match counts. The configuration
