@@ -258,9 +258,9 @@ each side under the SRAM rows.
 The rows, south to north, are an edge strip, the south SRAM row, an SRAM
 channel, ``u_harm2`` and ``u_harm3``, the center channel, ``u_harm0`` and
 ``u_harm1``, an SRAM channel, the north SRAM row and an edge strip. Each SRAM
-row is moved outwards until its top edges lie 0.8 um above a multiple of
-6.9 um, where the router reaches the SRAM pins, and the partitions are put
-on the row grid.
+row is moved outwards until its port-0 edge, which faces the die edge, lies
+0.8 um above a multiple of 6.9 um, where the router reaches the pins from
+the rows in front of them, and the partitions are put on the row grid.
 
 .. list-table::
    :header-rows: 1
@@ -293,12 +293,12 @@ on the row grid.
      - output registers
      - 125.18
    * - Edge strip
-     - at least 50 um, for the port-0 buses
-     - 53.46 south, 50.30 north
+     - at least 50 um, rows for the port-0 stations
+     - 56.00 south, 50.30 north
    * - SRAM channel
      - at least 54 um, for the breakpoint buses, the partitions'
        configuration and scan, and the east-end feeds
-     - 54.96 south, 60.84 north
+     - 55.14 south, 58.12 north
    * - Center channel
      - 9 row heights, at most 25 um
      - 24.48
@@ -307,10 +307,13 @@ on the row grid.
      - 2,674.90 x 1,686.40 (1.59:1)
    * - Utilization
      - own cells, taps, SRAMs and PLL over the core less the partitions
-     - 45.7% (1,523,515 um2 over 3,333,852 um2)
+     - 45.9% (1,529,966 um2 over 3,333,852 um2)
 
-The height is fixed by the rows: 53.46 + 416.54 + 54.96 + 304.64 + 24.48 +
-304.64 + 60.84 + 416.54 + 50.30 = 1,686.40 um. The SRAM channels were 40 um
+The height is fixed by the rows: 56.00 + 416.54 + 55.14 + 304.64 + 24.48 +
+304.64 + 58.12 + 416.54 + 50.30 = 1,686.40 um. The south SRAMs stand at
+56.00 um, the first place on their grid at least 50 um from the die edge,
+and the north SRAM channel gave up the 2.72 um that this cost (run
+``top_station_trial``). The SRAM channels were 40 um
 at first. Once the partitions' configuration and scan pins faced them, the
 north one overflowed at its west end, and 54 um took the global route from
 348 to 159 tracks of overflow (run ``top_routed``). At 1.6:1 the height asks
@@ -321,7 +324,7 @@ its own cell count. At 46% it needs about 3.31 mm2 of core less the
 partitions, and the regions were set at 380 um and 125 um, which gives
 3.33 mm2 and 45.7%. The PLL and its halo reach 210 um from the die's west
 edge, which leaves 170 um of width beside the halo for the register port's
-pins and the port-0 buses on their way to the north edge strip. Scan flops,
+pins and its logic. Scan flops,
 buffers and repair then add about 73,000 um2, so the placed top stands at
 47.7%.
 
@@ -337,11 +340,11 @@ Macros
      - Why
    * - ``u_harm0``, ``u_harm1``
      - N
-     - 561.66 854.08, 1,477.06 854.08
+     - 561.66 856.80, 1,477.06 856.80
      - interface edge (south) faces the center channel
    * - ``u_harm2``, ``u_harm3``
      - FS
-     - 561.66 524.96, 1,477.06 524.96
+     - 561.66 527.68, 1,477.06 527.68
      - interface edge faces the center channel
    * - ``u_sram_gain0``, ``u_sram_freq``, ``u_sram_gain1``
      - FS
@@ -350,7 +353,7 @@ Macros
        ``u_harm0`` and ``u_harm1``, 60 um between SRAMs
    * - ``u_sram_gain2``, ``u_sram_gain3``
      - N
-     - 380.42 and 1,866.62 at 53.46
+     - 380.42 and 1,866.62 at 56.00
      - port 1 faces the partitions, under ``u_sram_gain0`` and
        ``u_sram_gain1``
    * - ``u_pll``
@@ -358,8 +361,8 @@ Macros
      - 10.20 1,533.40
      - north-west corner, origin on the met5 pitch of 3.4 um
 
-Each SRAM's port 0 faces the die edge, where the edge strip carries the
-register port's bus. The macros are found by instance name and master, and
+Each SRAM's port 0 faces the die edge, where its port-0 station stands in
+the edge strip. The macros are found by instance name and master, and
 placed at exact positions with the status FIRM.
 
 PLL halo
@@ -414,8 +417,16 @@ Power grid
 
 ``flow/top/pdn.tcl`` builds the grid. The core grid has met1 rails along the
 rows, met4 straps north-south (1.6 um, a pair every 54.28 um) wherever no
-macro is, and met5 straps west-east (3.2 um, a pair every 54.4 um) over
-everything, out to the die's west and east edges. ``VDD`` and ``VSS`` enter
+macro is, and met5 straps west-east (3.2 um, a pair every 54.4 um, the two
+straps of a pair 8 um apart) over everything, out to the die's west and east
+edges. The rows in the edge strips reach the grid only through met5 straps
+inside the strip, so the script chooses the met5 offset for each die: each
+strip must hold a strap of ``VDD`` and one of ``VSS``, and no strap may lie
+in the 15 um south of the PLL halo, across which the PLL's south pins are
+reached on met5. With a ``VSS`` strap 2 um south of the halo the router left
+shorts among three of those nets, and with the pairs' straps 27.2 um apart no
+offset met all three conditions. The script fails if a strip lacks a supply
+after the grid is built (run ``top_station_trial``). ``VDD`` and ``VSS`` enter
 as met5 pins, 10 um long, at both ends of each strap, so the drop analysis
 feeds the grid there. The SRAMs join the met5 straps through a macro grid on
 their met4 rings (``vccd1``, ``vssd1``), and the partitions through a macro
@@ -428,11 +439,21 @@ up to their pins on the north edge.
 Channels and strips
 ~~~~~~~~~~~~~~~~~~~
 
-The center and middle channels between the partitions, and the edge strips
-over the SRAM rows, are plain: they have no rows, so they hold no cells and
-no rails, and carry only wires. With rows in the edge strips, the register
-port's logic moved into the north strip and took the tracks of its own
-port-0 buses (run ``top_outline``).
+The center and middle channels between the partitions are plain: they have
+no rows, so they hold no cells and no rails, and carry only wires.
+
+The edge strips have rows for the port-0 stations, one row clear of the
+SRAMs for the router's access to their pins. Each station's registers, and
+every logic cell whose loads are all that station's, are held in the strip
+in front of its SRAM, from the SRAM's west edge to 545 um east of it, which
+covers ``addr0``, ``wmask0``, ``din0`` and ``dout0``. The rest of each strip
+lies under a soft blockage, so only repair's buffers of the stations' ring
+go there. With the stations, one ring of 48 nets runs along each strip, where
+the register port's five port-0 buses ran before. Without the logic cells in
+the group, the placer put a station's read data multiplexers 200 um east of
+it and the north strip overflowed by 646 tracks; with them it takes none
+(run ``top_station_trial``). In run ``top_outline`` the register port's own
+logic had filled rows in the north strip; it now stays in the west region.
 
 Met1 to met4 are blocked over the partitions, and met5 runs only west to
 east, so every net to a partition's interface pins enters the center channel
@@ -445,7 +466,12 @@ center channel holds 72 met1, 36 met3 and 7 met5 tracks, about 115 in all.
 Its busiest parts are its west end, where every bus into the west
 partitions enters, and the stretch between the contribution pins of
 ``u_harm0`` and ``u_harm2`` and the middle channel. The channels' buses are
-therefore fed as follows.
+therefore fed as follows. Fed from the west end, the sample and phase of
+``u_harm1`` and ``u_harm3`` crossed more than 1 mm of the center channel and
+were 67 of the 76 slew misses of run ``top_routed``, so they enter the
+middle channel beside their pins, the phase from the south and the sample
+from the north, since each half of the middle channel already carries 19
+contributions.
 
 .. list-table::
    :header-rows: 1
@@ -453,16 +479,24 @@ therefore fed as follows.
    * - Buses
      - Driven from
      - Path
-   * - every interface input of ``u_harm0`` and ``u_harm2``, and the sample
-       and phase of all four partitions
+   * - every interface input of ``u_harm0`` and ``u_harm2``
      - one ``buf_16`` per net at the center channel's west end
      - along the center channel from the west
+   * - sample of ``u_harm1`` and ``u_harm3``
+     - one ``buf_16`` per net in the landing region of ``u_harm0``, fed by
+       repair along the north SRAM channel
+     - down the middle channel
+   * - phase of ``u_harm1`` and ``u_harm3``
+     - one ``buf_16`` per net in the landing region of ``u_harm2``, fed
+       through the south SRAM channel like the schedule below
+     - up the middle channel
    * - schedule of ``u_harm1`` and ``u_harm3``
      - one ``buf_16`` per net at the center channel's east end, fed through
        the south SRAM channel with a ``buf_8`` at each of six stations
        (about 400 um apart)
      - along the center channel from the east
-   * - configuration and scan of every partition
+   * - configuration, ``test_mode``, ``scan_en`` and ``scan_in`` of every
+       partition
      - the broadcast registers and scan ports, repeated by repair
      - along the SRAM channels to the breakpoint edge
    * - contributions of ``u_harm0`` and ``u_harm2``
@@ -510,11 +544,15 @@ partitions is a side of its own.
        the center channel's east end
    * - ``u_harm0`` and ``u_harm2`` landing
      - 120 um of the north and south SRAM channels, centred on the middle
-       channel
-     - landing registers of ``u_harm0`` and ``u_harm2``
-   * - table read
-     - west region, 78% to 100% of the height
-     - the register port's landing registers for the SRAMs' port 0
+       channel; the south one also takes 80 um of the bay between the south
+       SRAMs
+     - landing registers of ``u_harm0`` and ``u_harm2``, and the feeds of
+       the sample and phase into the middle channel
+   * - port-0 stations
+     - the edge strip in front of each SRAM, from its west edge to 545 um
+       east of it
+     - ``u_station_*``, and every logic cell whose loads are all in the
+       station
    * - accumulator
      - west region, 45% to 72% of the height
      - ``u_accum``
@@ -527,14 +565,23 @@ partitions is a side of its own.
 
 The accumulator sits between the center channel, where the partitions take
 the phase, and the north SRAM channel, along which ``u_sram_freq`` sends its
-breakpoints west. Without a region for them, the register port's table read
-registers went wherever rows were free, among them the gap between the south
-SRAMs, and the read data of the north SRAMs crossed the middle channel. Held
-at 62% to 100% of the height, they still drew that data through the north
-SRAM channel, and at 78% to 100% it runs along the north edge strip. The
-register port's other logic has no region, because a region for all of
-``u_regs`` pushed its logic out of the west region and overflowed the global
-route by 16,499 tracks.
+breakpoints west. The register port has no region. A region for all of
+``u_regs`` once pushed its logic out of the west region and overflowed the
+global route by 16,499 tracks, and one at 73% to 100% of the height kept its
+80 port buffers off the sites beside their pins, so they were legalized into
+one row of the north strip (run ``top_station_trial``). The register port's
+ring to the stations starts and ends in the west region, at the north strip's
+west end and at the south one's.
+
+The bay between the south SRAMs (about 800 x 416 um) and the east region
+hold few cells. The flow uses the bay's top 80 um for the one thing that the
+data flow puts there: the south mouth of the middle channel, where the phase
+feeds of ``u_harm1`` and ``u_harm3`` and the landing registers of
+``u_harm2`` met in 120 x 52 um of the SRAM channel. With the bay, setup at
+placement rose from +2.27 to +2.72 ns at the same overflow (run
+``top_station_trial``). The east region carries the summer, the DAC port
+registers and the ring's hop from ``u_station_gain1`` down to
+``u_station_gain3``; nothing else in the data flow lies near it.
 
 The regions steer global placement only. The clock tree stage releases them,
 because the cells that the tree, repair and antenna repair add would join
@@ -586,8 +633,8 @@ Checks
 
 ``make top-check`` runs ``scripts/check_top_layout.tcl`` on the placed top. It
 fails unless the outline is between 1.45:1 and 1.75:1, the utilization is
-within 4 points of 46%, each macro has its orientation, the SRAM top edges are
-on their grid, the center and middle channels are at most 25 um, the SRAM
+within 4 points of 46%, each macro has its orientation, the SRAM port-0 edges
+are on their grid, the center and middle channels are at most 25 um, the SRAM
 channels at least 40 um, the edge strips at least 50 um, the SRAM gaps at
 least 60 um, the frequency SRAM spans the join of ``u_harm0`` and ``u_harm1``,
 the center and middle channels have no rows, the PLL sits in the north-west
