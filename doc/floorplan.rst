@@ -579,9 +579,8 @@ data flow puts there: the south mouth of the middle channel, where the phase
 feeds of ``u_harm1`` and ``u_harm3`` and the landing registers of
 ``u_harm2`` met in 120 x 52 um of the SRAM channel. With the bay, setup at
 placement rose from +2.27 to +2.72 ns at the same overflow (run
-``top_station_trial``). The east region carries the summer, the DAC port
-registers and the ring's hop from ``u_station_gain1`` down to
-``u_station_gain3``; nothing else in the data flow lies near it.
+``top_station_trial``). The east region carries the summer and the DAC port
+registers, and nothing else in the data flow lies near it.
 
 The regions steer global placement only. The clock tree stage releases them,
 because the cells that the tree, repair and antenna repair add would join
