@@ -41,9 +41,9 @@ module blff_reg_port
   output logic [8:0]       request_address,
   output logic [31:0]      request_data,
 
-  // result ring from the last station
-  input  logic             result_done,
-  input  logic [31:0]      result_data
+  // request ring, back from the last station with the result
+  input  logic             return_valid,
+  input  logic [31:0]      return_data
 );
 
   typedef enum logic [1:0] {
@@ -326,8 +326,8 @@ module blff_reg_port
   // read values of the core registers and the returned table words
   always_comb begin
     core_read_value = 32'h0;
-    if (result_done) begin
-      core_read_value = result_data;
+    if (return_valid) begin
+      core_read_value = return_data;
     end else begin
       case (hold_addr)
         ADDR_CTRL: core_read_value = {28'h0, ctrl_enable};
@@ -364,9 +364,9 @@ module blff_reg_port
     request_data <= hold_wdata;
   end
 
-  // Keep one table access outstanding until its result is back. A request
-  // that falls meanwhile (reg_rst_n) abandons the access, so its result
-  // never answers the next request.
+  // Keep one table access outstanding until it is back from the ring. A
+  // request that falls meanwhile (reg_rst_n) abandons the access, so its
+  // result never answers the next request.
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       busy <= 1'b0;
@@ -374,7 +374,7 @@ module blff_reg_port
     end else if (launch) begin
       busy <= 1'b1;
       abandoned <= 1'b0;
-    end else if (result_done) begin
+    end else if (return_valid) begin
       busy <= 1'b0;
     end else if (!req_sync) begin
       abandoned <= 1'b1;
@@ -387,12 +387,12 @@ module blff_reg_port
       xfer_ack <= 1'b0;
     end else if (!req_sync) begin
       xfer_ack <= 1'b0;
-    end else if ((start && !table_access) || (result_done && !abandoned)) begin
+    end else if ((start && !table_access) || (return_valid && !abandoned)) begin
       xfer_ack <= 1'b1;
     end
   end
 
-  assign rdata_load = (start && !table_access && !hold_we) || result_done;
+  assign rdata_load = (start && !table_access && !hold_we) || return_valid;
 
   blff_clock_gate u_rdata_gate (
     .clk         (clk_core),

@@ -7,25 +7,19 @@ module blff_table_station #(
   input  logic        test_mode,
   input  logic        scan_en,
 
-  // request ring, from the station before
+  // request ring, from the hop before
   input  logic        request_valid_in,
   input  logic        request_write_in,
   input  logic [4:0]  request_select_in,
   input  logic [8:0]  request_address_in,
   input  logic [31:0] request_data_in,
 
-  // request ring, to the station after
+  // request ring, to the hop after
   output logic        request_valid,
   output logic        request_write,
   output logic [4:0]  request_select,
   output logic [8:0]  request_address,
   output logic [31:0] request_data,
-
-  // result ring
-  input  logic        result_done_in,
-  input  logic [31:0] result_data_in,
-  output logic        result_done,
-  output logic [31:0] result_data,
 
   // port 1 of the SRAMs reads in the next cycle
   input  logic        read_next,
@@ -38,17 +32,16 @@ module blff_table_station #(
   input  logic [31:0] sram_rdata
 );
 
-  logic        rst_n;
-  logic        request_clk;
-  logic        pin_clk;
-  logic        landing_clk;
-  logic        result_clk;
-  logic        capture;
-  logic        pending;
-  logic        issue;
-  logic        own_done;
-  logic [2:0]  read_pipe;
-  logic [31:0] landed;
+  logic rst_n;
+  logic request_clk;
+  logic data_clk;
+  logic capture;
+  logic pass;
+  logic pending;
+  logic issue;
+  logic read_at_pins;
+  logic read_landing;
+  logic done;
 
   // release the core reset here, beside the registers it clears
   blff_reset_sync u_reset_sync (
@@ -58,15 +51,11 @@ module blff_table_station #(
     .rst_out_n (rst_n)
   );
 
-  // register the request and pass it on
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      request_valid <= 1'b0;
-    end else begin
-      request_valid <= request_valid_in;
-    end
-  end
+  // sort the incoming request
+  assign capture = request_valid_in && request_select_in[TABLE];
+  assign pass = request_valid_in && !request_select_in[TABLE];
 
+  // register every request that arrives
   blff_clock_gate u_request_gate (
     .clk         (clk),
     .enable      (request_valid_in),
@@ -78,15 +67,35 @@ module blff_table_station #(
     request_write <= request_write_in;
     request_select <= request_select_in;
     request_address <= request_address_in;
-    request_data <= request_data_in;
   end
 
-  // take an access for this table
-  assign capture = request_valid && request_select[TABLE];
+  // The data register also takes this station's own read word, straight
+  // from dout0 after the falling edge of the cycle after the pin cycle.
+  blff_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (request_valid_in || read_landing),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    if (read_landing) begin
+      request_data <= sram_rdata;
+    end else begin
+      request_data <= request_data_in;
+    end
+  end
+
+  // The request registers drive the SRAM pins. They have no reset and hold
+  // the access until the next request, which comes only after this one has
+  // returned to the register port.
+  assign sram_we = request_write;
+  assign sram_addr = request_address;
+  assign sram_wdata = request_data;
 
   // Hold a write while port 1 reads in the next cycle, so a read never
   // meets a write. Reads of both ports may meet.
-  assign issue = pending && !(sram_we && read_next);
+  assign issue = pending && !(request_write && read_next);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -96,67 +105,38 @@ module blff_table_station #(
     end
   end
 
-  // Drive the SRAM pins from registers without reset. The enable's input is
-  // cleared by the reset instead, so a reset never moves a pin near an edge.
-  blff_clock_gate u_pin_gate (
-    .clk         (clk),
-    .enable      (capture),
-    .test_enable (scan_en),
-    .gated_clk   (pin_clk)
-  );
-
-  always_ff @(posedge pin_clk) begin
-    sram_we <= request_write;
-    sram_addr <= request_address;
-    sram_wdata <= request_data;
-  end
-
+  // The enable register has no reset either. Its input is cleared by the
+  // reset instead, so a reset never moves a pin near an edge.
   always_ff @(posedge clk) begin
     sram_en <= issue;
   end
 
-  // read pipeline: pins, data after the falling edge, landed
+  // follow a read from the pins to its word
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_pipe <= 3'b000;
+      read_at_pins <= 1'b0;
+      read_landing <= 1'b0;
     end else begin
-      read_pipe <= {read_pipe[1:0], issue && !sram_we};
+      read_at_pins <= issue && !request_write;
+      read_landing <= read_at_pins;
     end
   end
 
-  // land the read data at the pins
-  blff_clock_gate u_landing_gate (
-    .clk         (clk),
-    .enable      (read_pipe[1]),
-    .test_enable (scan_en),
-    .gated_clk   (landing_clk)
-  );
-
-  always_ff @(posedge landing_clk) begin
-    landed <= sram_rdata;
-  end
-
-  // merge this station's result into the result ring
-  // A write is done once it is at the pins, a read once its word has landed.
-  assign own_done = (issue && sram_we) || read_pipe[2];
+  // Send the access on when it is done: a write once it is at the pins, a
+  // read once its word is in the data register.
+  assign done = (issue && request_write) || read_landing;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      result_done <= 1'b0;
+      request_valid <= 1'b0;
     end else begin
-      result_done <= result_done_in || own_done;
+      request_valid <= pass || done;
     end
   end
 
-  blff_clock_gate u_result_gate (
-    .clk         (clk),
-    .enable      (result_done_in || read_pipe[2]),
-    .test_enable (scan_en),
-    .gated_clk   (result_clk)
-  );
-
-  always_ff @(posedge result_clk) begin
-    result_data <= read_pipe[2] ? landed : result_data_in;
-  end
+  // A request that arrived while this station holds an access would move
+  // its pins. The register port keeps one access outstanding, so none can.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(request_valid_in === 1'b1 && (pending || read_at_pins || read_landing || sram_en === 1'b1)));
 
 endmodule

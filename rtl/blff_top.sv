@@ -96,16 +96,14 @@ module blff_top
   logic [4:0][31:0] table_wdata;
   logic [4:0][31:0] table_rdata;
 
-  // Request and result rings, by hop: the register port, then the stations
+  // Request ring, by hop: the register port, then the stations
   // u_station_gain0, u_station_freq, u_station_gain1, u_station_gain3 and
-  // u_station_gain2 in their order along the die edge
-  logic [4:0] ring_request_valid;
+  // u_station_gain2 in their order along the die edge, and back to the port
+  logic [5:0] ring_request_valid;
   logic [4:0] ring_request_write;
   logic [4:0][4:0] ring_request_select;
   logic [4:0][8:0] ring_request_address;
-  logic [4:0][31:0] ring_request_data;
-  logic [5:0] ring_result_done;
-  logic [5:0][31:0] ring_result_data;
+  logic [5:0][31:0] ring_request_data;
 
   // contributions
   logic [3:0][17:0] contrib_data;
@@ -213,8 +211,8 @@ module blff_top
     .request_select   (ring_request_select[0]),
     .request_address  (ring_request_address[0]),
     .request_data     (ring_request_data[0]),
-    .result_done      (ring_result_done[5]),
-    .result_data      (ring_result_data[5])
+    .return_valid     (ring_request_valid[5]),
+    .return_data      (ring_request_data[5])
   );
 
   // schedule sequencer
@@ -333,10 +331,8 @@ module blff_top
   );
 
   // Port-0 stations, one in front of each SRAM in the edge strip. The
-  // request ring enters u_station_gain0 from the register port, and the
-  // result ring leaves u_station_gain2 back to it.
-  assign ring_result_done[0] = 1'b0;
-  assign ring_result_data[0] = 32'h0;
+  // request ring enters u_station_gain0 from the register port and leaves
+  // u_station_gain2 back to it.
 
   blff_table_station #(
     .TABLE (1)
@@ -355,10 +351,6 @@ module blff_top
     .request_select     (ring_request_select[1]),
     .request_address    (ring_request_address[1]),
     .request_data       (ring_request_data[1]),
-    .result_done_in     (ring_result_done[0]),
-    .result_data_in     (ring_result_data[0]),
-    .result_done        (ring_result_done[1]),
-    .result_data        (ring_result_data[1]),
     .read_next          (bp_read_next),
     .sram_en            (table_en[1]),
     .sram_we            (table_we[1]),
@@ -384,10 +376,6 @@ module blff_top
     .request_select     (ring_request_select[2]),
     .request_address    (ring_request_address[2]),
     .request_data       (ring_request_data[2]),
-    .result_done_in     (ring_result_done[1]),
-    .result_data_in     (ring_result_data[1]),
-    .result_done        (ring_result_done[2]),
-    .result_data        (ring_result_data[2]),
     .read_next          (bp_read_next),
     .sram_en            (table_en[0]),
     .sram_we            (table_we[0]),
@@ -413,10 +401,6 @@ module blff_top
     .request_select     (ring_request_select[3]),
     .request_address    (ring_request_address[3]),
     .request_data       (ring_request_data[3]),
-    .result_done_in     (ring_result_done[2]),
-    .result_data_in     (ring_result_data[2]),
-    .result_done        (ring_result_done[3]),
-    .result_data        (ring_result_data[3]),
     .read_next          (bp_read_next),
     .sram_en            (table_en[2]),
     .sram_we            (table_we[2]),
@@ -442,10 +426,6 @@ module blff_top
     .request_select     (ring_request_select[4]),
     .request_address    (ring_request_address[4]),
     .request_data       (ring_request_data[4]),
-    .result_done_in     (ring_result_done[3]),
-    .result_data_in     (ring_result_data[3]),
-    .result_done        (ring_result_done[4]),
-    .result_data        (ring_result_data[4]),
     .read_next          (bp_read_next),
     .sram_en            (table_en[4]),
     .sram_we            (table_we[4]),
@@ -466,15 +446,11 @@ module blff_top
     .request_select_in  (ring_request_select[4]),
     .request_address_in (ring_request_address[4]),
     .request_data_in    (ring_request_data[4]),
-    .request_valid      (),
+    .request_valid      (ring_request_valid[5]),
     .request_write      (),
     .request_select     (),
     .request_address    (),
-    .request_data       (),
-    .result_done_in     (ring_result_done[4]),
-    .result_data_in     (ring_result_data[4]),
-    .result_done        (ring_result_done[5]),
-    .result_data        (ring_result_data[5]),
+    .request_data       (ring_request_data[5]),
     .read_next          (bp_read_next),
     .sram_en            (table_en[3]),
     .sram_we            (table_we[3]),
