@@ -10,8 +10,10 @@ from netlist import CheckError, Netlist, read_liberty, report
 SRAM_COUNT = 5
 
 # Port 0 is driven by the station in front of each SRAM (u_sram_gain1 by
-# u_station_gain1), port 1 by the sequencer. The write mask alone may be tied.
-PORT0_PINS = {"addr0", "din0", "csb0", "web0"}
+# u_station_gain1), straight from its request registers and its enable
+# register, bit for bit. Port 1 is driven by the sequencer. The write mask
+# alone may be tied.
+PORT0_REGISTERS = {"addr0": "request_address", "din0": "request_data", "web0": "request_write", "csb0": "sram_en"}
 PORT1_PINS = {"addr1", "csb1"}
 PORT1_OWNER = "u_seq."
 TIED_PINS = {"wmask0"}
@@ -49,7 +51,7 @@ def source_of(netlist, net):
 
 def owner_of(sram_name, pin):
     """Return the instance prefix whose registers must drive this pin, or None for a tied pin."""
-    if pin in PORT0_PINS:
+    if pin in PORT0_REGISTERS:
         table = sram_name.split(".")[0].removeprefix("u_sram_")
         return f"u_station_{table}."
     if pin in PORT1_PINS:
@@ -57,6 +59,11 @@ def owner_of(sram_name, pin):
     if pin in TIED_PINS:
         return None
     raise CheckError(f"{sram_name}: no rule for pin {pin}")
+
+
+def register_of(flop_name, owner):
+    """Return a flop's register name inside its owner, as the RTL names it (request_data[3])."""
+    return flop_name.removeprefix(owner).split("$")[0]
 
 
 def main():
@@ -84,8 +91,13 @@ def main():
         tally = Counter()
         for pin in pins:
             owner = owner_of(sram.name, pin)
+            width = len(sram.connections.get(pin, []))
             for index, net in enumerate(sram.connections.get(pin, [])):
-                bit = f"{pin}[{len(sram.connections[pin]) - 1 - index}]"
+                position = width - 1 - index
+                bit = f"{pin}[{position}]"
+                expected = None
+                if pin in PORT0_REGISTERS:
+                    expected = PORT0_REGISTERS[pin] if width == 1 else f"{PORT0_REGISTERS[pin]}[{position}]"
                 kind, source, path = source_of(netlist, net)
                 if kind == "flop":
                     flop = netlist.instances[source]
@@ -96,6 +108,9 @@ def main():
                     elif owner is None or not source.startswith(owner):
                         failures.append(f"{sram.name}/{bit}: flop {source} lies outside {owner.rstrip('.') if owner else 'a tie'}")
                         kind = "flop elsewhere"
+                    elif expected and register_of(source, owner) != expected:
+                        failures.append(f"{sram.name}/{bit}: flop {source} is not {owner}{expected}")
+                        kind = "other flop"
                     else:
                         kind = f"flop without reset in {owner.rstrip('.')}"
                 elif kind != "constant" or owner is not None:
