@@ -8,8 +8,11 @@ power plans, and the design's own hazards. A second review of the plan added
 cases R2-1 to R2-5, and the top's first global route added DR-14. The port-0
 stations and the local reset release, which replaced the register port's
 five port-0 buses after the RTL freeze (run ``port0_stations``), were
-reviewed in the same way and added ST-1 to ST-9. Each fault below is shown by a failing case. The fix is in
-the specification (:doc:`specification`, :doc:`interface`) or the floorplan
+reviewed in the same way and added ST-1 to ST-9. Their request and result
+rings then gave way to one ring that returns to the register port (run
+``port0_stations``), which revised ST-3, ST-4, ST-6, ST-8 and ST-9 and added
+ST-10. Each fault below is shown by a failing case. The fix is in the
+specification (:doc:`specification`, :doc:`interface`) or the floorplan
 (:doc:`floorplan`), and the last column names the test or run that covers it.
 
 .. list-table::
@@ -203,12 +206,13 @@ the specification (:doc:`specification`, :doc:`interface`) or the floorplan
      - bench run ``collision`` (seven triggers one sample into a prefetch
        frame, with writes to word 0 and 1)
    * - ST-3
-     - A second table access launched before the first result is back would
-       put two results on the result ring, where one station's merge
-       overwrites the other and the port waits for ever.
+     - A second table access launched before the first is back would travel
+       the ring behind it. A write to ``u_station_gain0`` launched while a
+       read of ``u_station_gain2`` is on the ring comes back first, and the
+       register port answers the read with the write's data.
      - medium
-     - One table access is outstanding at a time; the core side starts the
-       next only when the result is back.
+     - One table access is outstanding at a time. The core side starts the
+       next only when the one before has come back.
      - every bench run (back-to-back table writes and reads, with the
        testbench's acknowledge time-out); run ``registers``
    * - ST-4
@@ -218,8 +222,8 @@ the specification (:doc:`specification`, :doc:`interface`) or the floorplan
      - medium
      - The core side marks an access abandoned when the request falls while
        it is outstanding, and never acknowledges its result. With a read
-       taking 12 core cycles, the next request reaches the core at least
-       two core cycles after the result, so no port sequence reaches the
+       taking 10 core cycles, the next request reaches the core at least
+       four core cycles after the result, so no port sequence reaches the
        mark today. It keeps a longer ring safe.
      - bench run ``reset_reg`` (reg_rst_n with a write on the ring, its
        access ends without a response, the word whole); the case itself is
@@ -236,14 +240,18 @@ the specification (:doc:`specification`, :doc:`interface`) or the floorplan
        accesses after every reset); ``make check-reset-x``
    * - ST-6
      - A core reset with a write on the ring, waiting at its station or
-       issued to the pins. A reset that cleared the pin registers would move
-       address and data inside the SRAM's setup window.
+       issued to the pins. A reset that cleared the request registers, which
+       drive the pins, would move address and data inside the SRAM's setup
+       window.
      - medium
-     - Pin registers have no reset and the enable's input is cleared instead,
-       so an issued write completes whole and a pending one is dropped.
-     - bench run ``reset_core`` (write and read on the ring three cycles
-       after launch, words read back whole); ``make check-sram-pins``, which
-       also requires each port-0 pin to come from the SRAM's own station
+     - The request registers and the enable register have no reset, and the
+       enable's input is cleared instead, so an issued access completes
+       whole and a pending one is dropped.
+     - bench run ``reset_core`` (a write and a read for ``u_station_gain2``
+       on their way to it, a read of gain table 0 at its station, a read and
+       a write of gain table 0 on their way back, words read back whole);
+       ``make check-sram-pins``, which requires each port-0 pin to come from
+       the matching request or enable register of the SRAM's own station
    * - ST-7
      - The summer, released by its own synchronizer, leaves reset a cycle
        after the partitions, and could lose the first contribution.
@@ -253,19 +261,36 @@ the specification (:doc:`specification`, :doc:`interface`) or the floorplan
      - drive checks from the first sample in every run after a core reset
        (``reset_core``, ``pll_lock``, ``test_mode``)
    * - ST-8
-     - The access time grows from about four to nine ``clk_reg`` cycles, so
+     - The access time grows from about four to eight ``clk_reg`` cycles, so
        a host timed to the old figure reads too early.
      - low
      - The access time is stated by access kind (Interface, Access time).
      - bench access-time bounds in every run (6 cycles for core registers,
-       9 for tables, two more after ``reg_rst_n``)
+       8 for tables, two more after ``reg_rst_n``)
    * - ST-9
      - ``bp_read_next`` runs from ``u_seq`` in the west region to all five
        stations in one cycle, up to about 2.5 mm to ``u_station_gain1``, and
-       the result ring from ``u_station_gain2`` (south-west) to the register
-       port (north-west) about 1.7 mm.
+       the ring's last hop from ``u_station_gain2`` (south-west) to the
+       register port (north-west) about 1.7 mm. At each station the incoming
+       hop feeds clock gate enables and the sort of the request as well as
+       registers.
      - low
-     - Both leave a register and get a whole cycle with no logic but the
-       station's merge or hold.
-     - not yet run: the routed top's timing with the stations placed in the
-       edge strips
+     - Every hop and ``bp_read_next`` leave a register and get a whole cycle
+       with no logic but the station's hold, its sort of the request, or the
+       register port's acknowledge.
+     - routed timing of the trial one-ring RTL, +2.897 ns of setup (run
+       ``top_station_trial``); not yet run on this RTL
+   * - ST-10
+     - Every station loads each request that reaches it into the registers
+       that drive its SRAM's pins. A request that passed a station while it
+       held an access (waiting for a port-1 read, or a read between the pins
+       and the data register) would change that access's address, data or
+       write flag at the pins.
+     - medium
+     - None can arrive, because one table access is outstanding at a time
+       (ST-3), an access abandoned by ``reg_rst_n`` included, and a core
+       reset clears every held access with the ring's valid flags.
+     - an assertion in ``blff_table_station`` that no request arrives while
+       the station holds one, in every bench run in Verilator and in
+       four-state simulation; it fired in both on a copy of the RTL whose
+       pending flag never clears

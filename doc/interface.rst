@@ -264,8 +264,9 @@ Access times count ``clk_reg`` cycles from the edge at which the port takes
 register, and every refused access, takes two. Accesses to the tables and
 to ``core`` registers cross into ``clk_core`` through two-flop synchronizers
 on the request and back on the acknowledge, with address and data held
-stable while they cross. A table access then travels the request ring to
-its station and the result ring back (:doc:`specification`, Table access).
+stable while they cross. A table access then travels the request ring
+through its station and on back to the register port (:doc:`specification`,
+Table access).
 
 .. list-table::
    :header-rows: 1
@@ -280,11 +281,11 @@ its station and the result ring back (:doc:`specification`, Table access).
      - 1
      - 5 or 6
    * - table write
-     - 9, plus up to 2 while it waits at its station
-     - 8 or 9
+     - 8, plus up to 2 while it waits at its station
+     - 8
    * - table read
-     - 12
-     - 9
+     - 10
+     - 8
 
 The spread comes from the phase of ``clk_reg`` against ``clk_core``. A
 synchronizer whose input changes at its clock edge may take one more cycle
@@ -312,6 +313,13 @@ SRAM does not read: the station holds a write in every cycle in which
 Reads of both ports may meet, on one address or two, and each returns the
 stored word.
 
+Table accesses never meet each other. The register port launches one only
+after the one before has come back along the ring, so a station receives a
+request only while it holds none, and its pins keep one access's address,
+data and write flag from the cycle the access arrives until the next access
+passes. This includes an access abandoned by ``reg_rst_n`` (below), which
+the next one waits for.
+
 .. list-table::
    :header-rows: 1
 
@@ -328,7 +336,7 @@ stored word.
        word 0 hold a waiting write for two cycles, the most it can wait.
    * - Table write acknowledged before a port-1 read of its word
      - The read returns the new word. A write is issued to the pins before
-       its acknowledge starts back along the result ring.
+       its station sends it on towards the register port.
    * - Table write in flight during a port-1 read of its word
      - The read returns exactly the old or the new word, as the first row
        gives. Which one depends on the phase of ``clk_reg``.
@@ -348,13 +356,13 @@ stored word.
      - The access ends with the refused response (read data 0, ``STATUS`` bit
        2 set), whether or not the core performed it first. Read data from a
        core that reset during the access is never returned.
-   * - Core reset with a table access on the request ring, waiting at its
-       station, or on the result ring
-     - The rings and the waiting access are cleared at once. A write that
-       its station had issued is taken by the SRAM at the next clock edge,
-       whole, with its own address and data. A write not yet issued is
-       dropped. The SRAM keeps every other word. The access is refused as
-       above.
+   * - Core reset with a table access on its way to its station, held
+       there, or on its way back to the register port
+     - The ring's valid flags and the held access are cleared at once. An
+       access that its station had issued is taken by the SRAM at the next
+       clock edge, whole, with its own address and data, and a read word is
+       not sent on. A write not yet issued is dropped. The SRAM keeps every
+       other word. The access is refused as above.
    * - ``reg_rst_n`` during an access
      - ``reg_ack`` falls at once and the access ends without a response. A
        table or core write that had crossed is performed whole or not at all,

@@ -43,8 +43,9 @@ copies of the hardened partition ``blff_harmonic``.
        status registers, table accesses on the request ring
    * - ``u_station_freq``, ``u_station_gain0`` to ``u_station_gain3``
      - ``blff_table_station``
-     - port 0 of one SRAM each: pin registers, read data landing, writes
-       held off port-1 reads
+     - port 0 of one SRAM each, driven from the station's request
+       registers, writes held off port-1 reads, the read word sent on along
+       the ring
    * - ``u_harm0`` to ``u_harm3``
      - ``blff_harmonic``
      - one harmonic each
@@ -350,41 +351,52 @@ Table access
 ------------
 
 The register port reaches port 0 of the five SRAMs through one registered
-request ring and one result ring, which pass a station in front of each
-SRAM. Each hop is one register stage. The order along the die is the
-register port in the west region, then ``u_station_gain0`` (north-west),
-``u_station_freq`` (north middle), ``u_station_gain1`` (north-east),
-``u_station_gain3`` (south-east) and ``u_station_gain2`` (south-west), and
-the result ring leaves ``u_station_gain2`` back to the register port.
+request ring, which passes a station in front of each SRAM and returns to
+the register port. Each hop is one register stage. The order along the die
+is the register port in the west region, then ``u_station_gain0``
+(north-west), ``u_station_freq`` (north middle), ``u_station_gain1``
+(north-east), ``u_station_gain3`` (south-east) and ``u_station_gain2``
+(south-west), and from ``u_station_gain2`` back to the register port.
 
-.. list-table:: Request and result rings
+.. list-table:: Request ring, 48 nets a hop
    :header-rows: 1
 
-   * - Ring
-     - Signals
+   * - Signal
      - Meaning
-   * - request
-     - ``request_valid``, ``request_write``, ``request_select[4:0]``,
-       ``request_address[8:0]``, ``request_data[31:0]``
-     - one access, valid for one cycle at each hop; ``request_select`` is
-       one-hot, bit 0 the frequency table and bit *j* + 1 gain table *j*
-   * - result
-     - ``result_done``, ``result_data[31:0]``
-     - the access is done, with the read word for a read, valid for one
-       cycle at each hop
+   * - ``request_valid``
+     - an access is at this hop, for one cycle
+   * - ``request_write``
+     - the access is a write
+   * - ``request_select[4:0]``
+     - one-hot table select, bit 0 the frequency table and bit *j* + 1 gain
+       table *j*
+   * - ``request_address[8:0]``
+     - word address
+   * - ``request_data[31:0]``
+     - the word to write, or the word read once a read is done
 
 The register port launches a table access once, from registers, in the cycle
-after its core side takes the request. Each station registers the request it
-receives and passes its registered copy on. The addressed station takes the
-access from its copy: it loads address, data and write flag into the
-registers that drive the SRAM pins and holds the access pending. In every
-pending cycle it issues the access, unless the access is a write and
-``bp_read_next`` is high. An issued access sets the enable register, so the
-SRAM takes it at the end of the next cycle. A write is done when it is
-issued. A read is done one cycle after its word has landed in the station's
-landing register, which takes ``dout0`` at the end of the cycle after the pin
-cycle. A station merges its own result into the result ring and registers
-it. Only one table access is outstanding at a time, so results never meet.
+after its core side takes the request. Every station loads each request that
+reaches it into its request registers, which have no reset and drive its
+SRAM's address, write data and write enable pins directly. A station passes a
+request for another table on in the next cycle. The addressed station holds
+its request and keeps it pending. In every pending cycle it issues the
+access, unless the access is a write and ``bp_read_next`` is high. An issued
+access sets the station's enable register, which also has no reset, so the
+SRAM takes the access at the end of the next cycle.
+
+The addressed station then sends the access on with ``request_valid`` raised
+again. A write is sent on at the end of the cycle in which it is issued, as
+the enable register is set. A read is sent on two cycles later. ``dout0``,
+valid after the falling edge of the cycle after the pin cycle, is loaded
+into the station's data register at the end of that cycle and goes on in
+``request_data``. The stations after it pass the access on, and the register
+port takes it as the result.
+
+Only one table access is outstanding at a time. The next request reaches a
+station only after the present one has come back to the register port, so
+the request registers of every station hold their address, data and write
+flag for the whole access.
 
 ``bp_read_next`` is a register output of ``u_seq`` that is high in the cycle
 before every port-1 read of the five SRAMs, and also before a prefetch that a
@@ -392,10 +404,10 @@ trigger cancels. It is high in at most two consecutive cycles (a prefetch
 request and the read of word 0 of a trigger one sample later), so a write
 waits at most two cycles at its station.
 
-The register port acknowledges a table access when its result comes back.
-Counted from the cycle in which its core side takes the request (the launch
-registers load at the end of that cycle), the acknowledge rises 12
-``clk_core`` edges later for a read, whichever the table, and 9 for a write
+The register port acknowledges a table access when it comes back along the
+ring. Counted from the cycle in which its core side takes the request (the
+launch registers load at the end of that cycle), the acknowledge rises 10
+``clk_core`` edges later for a read, whichever the table, and 8 for a write
 plus the cycles it waited. :doc:`interface` gives the access time at the
 port.
 
@@ -511,15 +523,16 @@ Resets
        setting running and the core undisturbed.
 
 A core reset clears the core registers (``CTRL`` to ``SEQ_STATUS``), the
-schedule's counters, the phase, all filters, vector and gain, the request and
-result rings, every pending table access, and the output. The SRAM contents
-are kept. The breakpoint pairs and holding registers have no reset, because
-every load frame loads both words of the pair before the ramp uses them.
-Registers that drive SRAM address, data and control pins have no reset, and
-every SRAM enable is cleared upstream of them, so an asynchronous reset never
-changes an SRAM pin inside its setup and hold window. The held address and data
-of the register port and the data of both rings have no reset either, since a
-valid or done flag with a reset qualifies them.
+schedule's counters, the phase, all filters, vector and gain, the valid
+flags of the request ring, every table access held at a station, and the
+output. The SRAM contents are kept. The breakpoint pairs and holding
+registers have no reset, because every load frame loads both words of the
+pair before the ramp uses them. Registers that drive SRAM address, data and
+control pins have no reset, and every SRAM enable is cleared upstream of
+them, so an asynchronous reset never changes an SRAM pin inside its setup
+and hold window. The held address and data of the register port and the
+ring's other registers have no reset either, since ``request_valid``, which
+has one, qualifies them.
 
 Core reset distribution
 ~~~~~~~~~~~~~~~~~~~~~~~

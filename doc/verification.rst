@@ -163,14 +163,14 @@ fails on a missing acknowledge, on ``reg_rdata`` other than 0 while
 while ``reg_rst_n`` is low, and on an acknowledge that does not fall. It also
 times every access. ``STATUS`` and ``PLL_CTRL`` must answer exactly two
 ``clk_reg`` cycles after the port sees the request, a core register within
-six and a table within nine (Interface, Access time), and the first access
+six and a table within eight (Interface, Access time), and the first access
 after ``reg_rst_n`` rises within two more. On the present RTL core registers
-take 5 or 6 cycles and tables 8 or 9, and 10 for the table read that follows
-a ``reg_rst_n`` in run ``reset_reg``. Outside test mode it also fails when ``reg_ack`` or ``reg_rdata``
-changes more than 5 ns after a rising edge of ``reg_clk``, or ``dac_data`` or
-``dac_valid`` more than 5 ns after a rising edge of ``clk_out_east``, apart
-from the clear of a reset. A watchdog ends a run after 2 ms of simulated
-time.
+take 5 or 6 cycles and tables 8, and 9 for the table read that follows a
+``reg_rst_n`` in run ``reset_reg``. Outside test mode it also fails when
+``reg_ack`` or ``reg_rdata`` changes more than 5 ns after a rising edge of
+``reg_clk``, or ``dac_data`` or ``dac_valid`` more than 5 ns after a rising
+edge of ``clk_out_east``, apart from the clear of a reset. A watchdog ends
+a run after 2 ms of simulated time.
 
 A run passes when its last line is ``BENCH PASS``. On any error it prints
 the first ten with cycle, sample, expected and received words, then
@@ -273,13 +273,14 @@ Runs
        to the drive word.
    * - ``reset_core``
      - ``core_rst_n`` alone in mid-traffic, with a read in flight, with a
-       table write in flight before it crosses, and with a table write and
-       then a table read on the request ring, three core cycles after their
-       launch. It checks the refused response, the refused bit, refusals
-       while in reset, a table write in the first ``clk_reg`` cycle after the
-       core reset ends, which must be refused and leave its word unchanged,
-       the reset values, whole table words and kept tables afterwards, and
-       traffic again.
+       table write in flight before it crosses, and with table accesses on
+       the request ring: a write and a read for ``u_station_gain2`` on
+       their way to it, a read of gain table 0 at its station, and a read
+       and a write of gain table 0 on their way back. It checks the refused
+       response, the refused bit, refusals while in reset, a table write in
+       the first ``clk_reg`` cycle after the core reset ends, which must be
+       refused and leave its word unchanged, the reset values, whole table
+       words and kept tables afterwards, and traffic again.
    * - ``reset_reg``
      - ``reg_rst_n`` alone in mid-traffic, during a table write before it
        crosses, during a read, and with a table write on the request ring.
@@ -298,12 +299,12 @@ Runs
      - Thirty-four table writes that meet a port-1 read of their own word:
        prefetches of gain words and the load frame's reads of breakpoints 0
        and 1 of a gain or the frequency table. Eighteen are issued from 3 to
-       39 samples ahead of the read. Nine more are issued 14 to 19 samples
-       ahead, about the access time, so that they reach their station in
-       the cycle before the read and wait there. Seven triggers fall one
-       sample into a prefetch frame, so that the cancelled prefetch and the
-       trigger's read of word 0 hold a write for two cycles, and their
-       writes to word 0 or 1 reach the station then. The drive stream must
+       39 samples ahead of the read. Nine more are issued 15 to 17 samples
+       ahead, about the time a write takes to reach its station, so that
+       some reach it in the cycle before the read and wait there. Seven
+       triggers fall one sample into a prefetch frame, so that the cancelled
+       prefetch and the trigger's read of word 0 hold a write for two
+       cycles, and their writes to word 0 or 1 reach the station then. The drive stream must
        match the model with the old or with the new word, the same choice
        throughout the collision's window, and every word is read back.
    * - ``restart``
@@ -415,8 +416,8 @@ Mutants
 Sign-off draws mutants of the RTL and runs every bench against each. The
 partition's draw runs the top testbench and the partition testbench. The
 top's figures come from ``signoff run signoff/blff_top.toml --only
-lock,design,bench,coverage,mutants`` on the RTL with the port-0 stations and
-its cases (run ``port0_stations``), which also gave 100% of lines and 99.4%
+lock,design,bench,coverage,mutants`` on the RTL with one request ring and
+its cases (run ``port0_stations``), which also gave 100% of lines and 99.6%
 of branches. The partition's come from ``make function-harmonic`` with the
 partition testbench listed as an extra bench, on the RTL and cases of the
 freeze.
@@ -428,7 +429,7 @@ freeze.
      - All modules
      - Control logic
    * - ``blff_top``
-     - 27 of 30 (90%)
+     - 29 of 30 (97%)
      - 17 of 20 (85%)
    * - ``blff_harmonic``
      - 30 of 30 (100%)
@@ -512,27 +513,34 @@ pins. Where a copy of the RTL carrying the change was run, the table says so.
        registers take the 0 that the reset gave them. ``partition_traffic``
        resets in the cycle after a vector update.
    * - ``!abandoned`` stuck at 1 in the acknowledge
-       (``blff_reg_port.sv`` line 390)
+       (``blff_reg_port.sv`` line 390, drawn with two rings)
      - Not visible. The mark only matters when a request crosses while an
-       abandoned table access is still out, and with the present rings the
-       next request reaches the core at least two core cycles after the
-       abandoned result (:doc:`design_review`, ST-4). Listed under Not
-       checked.
-   * - ``read_pipe`` never reset, in ``u_station_gain2``
-       (``blff_table_station.sv`` line 119)
-     - Not visible. A read that the reset interrupts leaves its pipeline
-       within three cycles and sends a stray result, but the register port's
-       core side is not armed until eight cycles after its own release, so
-       the result finds no request and is dropped.
-   * - The hold of a write, ``!(sram_we && read_next)`` stuck at 1, in
-       ``u_station_gain0`` (``blff_table_station.sv`` line 89)
+       abandoned table access is still out, and with the present ring the
+       next request reaches the core at least four core cycles after the
+       abandoned access is back (:doc:`design_review`, ST-4). Listed under
+       Not checked.
+   * - ``read_landing`` never reset, in ``u_station_gain0``
+       (``blff_table_station.sv`` line 115)
+     - Not visible. The flag only loads the data register and sets
+       ``request_valid``, which the reset holds at 0. The first clock edge
+       in the reset clears the flag from ``read_at_pins``, which the reset
+       does clear, and the station leaves reset two edges later. Only a
+       reset with no clock edge in it, which ``test_mode`` passes straight
+       through, leaves the flag set, and the stray access it sends finds no
+       request at the register port, which is still in reset or not yet
+       armed, and is dropped. The same change in ``read_pipe`` of the
+       two-ring station also survived.
+   * - The hold of a write, ``!(request_write && read_next)`` stuck at 1, in
+       ``u_station_gain0`` (``blff_table_station.sv`` line 98, drawn with
+       two rings)
      - Not visible to the bench. The write then meets the port-1 read in the
        SRAM, whose model writes before it reads on the same falling edge, so
        the read returns the new word, one of the two outcomes that the bench
        accepts in a collision window. The assertion in
-       ``blff_sram_512x32`` catches it: run ``collision`` in four-state
-       simulation on a copy of the RTL that carries the change exits 1 on
-       that assertion. Sign-off draws its mutants without assertions.
+       ``blff_sram_512x32`` catches it: run ``collision`` on a copy of the
+       RTL that carries the change prints ``BENCH PASS`` and then exits 1 on
+       that assertion, in four-state simulation and in Verilator. Sign-off
+       draws its mutants without assertions.
    * - ``blff_reset_sync`` second stage never reset, in ``u_station_freq``
      - Not visible. The station's reset then takes effect at the next clock
        edge instead of at once. With the clock running, that edge comes
@@ -560,14 +568,16 @@ Not checked
   has this case.
 - Which outcome of a collision the hardware chose in the read slot itself.
   The runs only show that every collision gave exactly the old or the new
-  word. That writes wait one and two cycles at their stations in run
-  ``collision``, and that the core resets of run ``reset_core`` find a write
-  and a read on the request ring, was seen with a monitor bound into the
-  RTL outside the bench, which may not look inside the design.
+  word. That writes wait one cycle (five of them) and two cycles (two) at
+  their stations in run ``collision``, and that the core resets of run
+  ``reset_core`` find their accesses where its description says, was seen
+  with a monitor bound into the RTL outside the bench, which may not look
+  inside the design.
 - An abandoned table access whose result comes back after the next request
   has crossed (:doc:`design_review`, ST-4). With the present ring the next
-  request reaches the core at least two core cycles after the result, so no
-  sequence at the ports reaches the ``abandoned`` flag.
+  request reaches the core at least four core cycles after the abandoned
+  access is back, so no sequence at the ports reaches the ``abandoned``
+  flag.
 - Scan shift, which the scan shift simulation covers.
 - ``SEQ_STATUS`` in the load frame, whose snapshot time against the frame is
   not fixed.

@@ -107,3 +107,137 @@ regions must put each station into rows in the edge strip in front of its
 SRAM, and the region of the register port's table read registers
 (``u_regs.g_landing*``) now matches nothing, since those registers moved
 into the stations.
+
+One ring
+--------
+
+The stations above were placed in rows in the edge strips, about 40 um
+(14 rows) in front of each SRAM's port-0 pins, and overflowed the strips
+horizontally (run ``top_station_trial``). At the first placement the north
+strip's gcells were full from the SRAM edge to the die edge, with about 180
+horizontal tracks used at ``u_station_gain0`` and ``u_station_gain1``, and
+the global route overflowed by 646 tracks. Every station carried the request
+ring (48 nets) and the result ring (33 nets) through its whole length, with
+the wires from its request registers to the pin registers and from the
+``dout0`` pins to the landing register and on to the result registers. Once
+the flow held each station's logic with its registers, the two rings still
+overflowed by 184 tracks in the middle channel, where the hop from
+``u_station_gain1`` to ``u_station_gain3`` ran past the sample and phase
+feeds. A trial of one ring, with neither pin nor landing registers, placed
+with an overflow of 10 tracks.
+
+Change
+~~~~~~
+
+The trial became the design, with its tests. One ring of 48 nets (valid,
+write flag, one-hot select, address and data) runs register port,
+``u_station_gain0``, ``u_station_freq``, ``u_station_gain1``,
+``u_station_gain3``, ``u_station_gain2`` and back to the register port, one
+register stage a hop. Each station registers every request that reaches it,
+and those registers, without reset, drive its SRAM's address, write data and
+write enable pins. The addressed station holds its request, issues it, and
+sends it on with its valid raised again: a write once it is at the pins, a
+read once ``dout0`` has been loaded into its data register. The register
+port takes it back as the result, so the result ring is gone. The enable
+register, the hold of a write on ``bp_read_next``, each station's
+``blff_reset_sync`` and the register port's protocol, refusals and
+``abandoned`` mark are kept. An assertion in the station fails when a
+request reaches a station that holds one (:doc:`../doc/design_review`,
+ST-10).
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Two rings (``25a65ea``)
+     - One ring
+   * - Nets along each edge strip between stations
+     - 81
+     - 48
+   * - Global route overflow at placement (run ``top_station_trial``)
+     - 646 (t1), 184 with the station logic grouped (t3)
+     - 10 (t2, trial RTL), 9 after the test inputs were repaired
+   * - Placed top, cells with taps and buffers (run ``top_station_trial``)
+     - 163,199 um2 (t3)
+     - 141,040 um2 (t2, trial RTL)
+   * - Top's own cells, registers (synthesis)
+     - 4,754, 1,777
+     - 4,177, 1,232
+   * - Synthesis estimate of the clk_core slack
+     - +0.02 ns
+     - +0.03 ns
+   * - Core edges from the launch registers to the acknowledge, read and
+       write
+     - 12, 9 plus the hold
+     - 10, 8 plus the hold
+   * - Table read, write at the port, simulated
+     - 9, and 8 or 9 ``clk_reg`` cycles
+     - 8 and 8
+   * - Writes held one and two cycles at their station in run
+       ``collision``, seen with a monitor outside the bench
+     - 5 and 2
+     - 5 and 2
+   * - Testbench, twelve runs, Verilator with assertions and four-state
+       simulation
+     - all pass
+     - all pass
+   * - Coverage of the top's RTL, lines and branches (sign-off)
+     - 100%, 99.4%
+     - 100%, 99.6%
+   * - Mutants caught, all and control (sign-off, bars 85% and 70%)
+     - 27 of 30, 17 of 20
+     - 29 of 30, 17 of 20
+
+The synthesis ran into ``build/rtl3/top``:
+
+.. code-block:: none
+
+   Note: [FLOW-040] 4177 cells, 1232 of them registers, area 2070216.7; the clock of 13.33 ns is met with 0.03 ns to spare, by an estimate of the layout
+
+The function was judged with ``signoff run signoff/blff_top.toml --only
+lock,design,bench,coverage,mutants --out build/rtl3/so_function``:
+
+.. code-block:: none
+
+   PASS  bench        17 of 17 items passed, 14 s
+   PASS  coverage     3 of 3 items passed, 15 s
+   PASS  mutants      2 of 2 items passed, 133 s
+
+Four mutants survived, each explained in :doc:`../doc/verification`: a
+fraction bit in the partition that no frame at the top can show, the
+restart clear of the partition, the second stage of a station's reset
+synchronizer, and ``read_landing`` of ``u_station_gain0`` never reset. The
+twelve bench runs also pass in four-state simulation on the synthesized top
+with the placed partition netlist. ``make check-sram-pins``,
+``make check-registers``, ``make check-reset-x`` and the four-state reset
+run on the synthesized top pass, and the committed cases equal the
+regenerated ones.
+
+``check_sram_pins.py`` now requires every port-0 pin to come from the
+matching register of its own station, bit for bit (``addr0`` from
+``request_address``, ``din0`` from ``request_data``, ``web0`` from
+``request_write``, ``csb0`` from ``sram_en``). It failed, as it should, on
+the synthesized top of the two rings, whose pins come from pin registers,
+and on a copy of the new one with two address bits of ``u_sram_gain1``
+swapped:
+
+.. code-block:: none
+
+   fail: u_sram_freq.u_macro/din0[31]: flop u_station_freq.sram_wdata[31]$_DFF_P_ is not u_station_freq.request_data[31]
+   SRAM pin registers: FAIL (210)
+   fail: u_sram_gain1.u_macro/addr0[1]: flop u_station_gain1.request_address[0]$_DFF_P_ is not u_station_gain1.request_address[1]
+   fail: u_sram_gain1.u_macro/addr0[0]: flop u_station_gain1.request_address[1]$_DFF_P_ is not u_station_gain1.request_address[0]
+   SRAM pin registers: FAIL (2)
+
+Not run
+~~~~~~~
+
+No layout was built from this RTL. The layout figures above come from the
+trial RTL, which was never simulated and left the register port's result
+input unconnected, so the placement, the routed timing of the ring's hops
+and of the half-cycle path from ``dout0`` into each station's data register,
+and the ``electrical`` group are still to be measured on this RTL. Sign-off's
+gate-level simulation, equivalence and crossing checks were not run on it.
