@@ -82,7 +82,11 @@ $(TB)/reports/npc_cells.txt: $(call hash,$(TB)/5_shift.odb flow/harmonic/npc_pai
 $(TB)/6_route.odb: $(call hash,$(TB)/5_shift.odb $(TB)/reports/npc_cells.txt $(TOP_FLOW)/detailed_route.tcl $(TOP_COMMON))
 	$(call top_stage,detailed_route,6_route)
 
-$(TB)/7_fill.odb: $(call hash,$(TB)/6_route.odb $(TOP_FLOW)/fill.tcl $(TOP_COMMON))
+# Hold ECO on the routed top, at the fast corner alone
+$(TB)/6_eco.odb: $(call hash,$(TB)/6_route.odb $(TB)/reports/npc_cells.txt $(TOP_FLOW)/eco.tcl $(TOP_COMMON))
+	$(call top_stage,eco,6_eco)
+
+$(TB)/7_fill.odb: $(call hash,$(TB)/6_eco.odb $(TOP_FLOW)/fill.tcl $(TOP_COMMON))
 	$(call top_stage,fill,7_fill)
 
 $(TB)/final/$(TOP).def: $(TB)/7_fill.odb
@@ -128,6 +132,7 @@ top-cts: $(TB)/4_cts.odb
 top-grt: $(TB)/5_grt.odb
 top-shift-hold: $(TB)/5_shift.odb
 top-route: $(TB)/6_route.odb
+top-eco: $(TB)/6_eco.odb
 top-fill: $(TB)/7_fill.odb
 top-gds: $(TB)/final/$(TOP).gds
 top-final-timing: $(TB)/reports/final_timing.txt $(TOP_PARTITION_BUILD)/reports/final_timing.txt
@@ -135,7 +140,7 @@ top-final-timing: $(TB)/reports/final_timing.txt $(TOP_PARTITION_BUILD)/reports/
 	@echo "routed netlists and SPEF: $(TB)/final/$(TOP).v $(TB)/final/$(TOP).spef (slow rules; $(TOP)_fast.spef fast)" \
 	  "$(TOP_PARTITION_BUILD)/final/blff_harmonic.v $(TOP_PARTITION_BUILD)/final/blff_harmonic.spef"
 
-.PHONY: top-cts top-shift-hold top-grt top-route top-fill top-gds top-final-timing top-synth top-floorplan top-pdn top-place top-timing top-congestion top-check top-image top-early top
+.PHONY: top-cts top-shift-hold top-grt top-route top-eco top-fill top-gds top-final-timing top-synth top-floorplan top-pdn top-place top-timing top-congestion top-check top-image top-early top
 top-synth: $(TB)/synth/$(TOP).v
 top-floorplan: $(TB)/1_floorplan.odb
 top-pdn: $(TB)/2_pdn.odb

@@ -8,20 +8,9 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 
 # Keep each cell that the NPC check names one site from its west neighbour
-set npc_file $build_dir/reports/npc_cells.txt
-set file [open $npc_file]
-set names [split [string trim [read $file]] "\n"]
-close $file
-if {[llength $names]} {
-  set cells [get_cells $names]
-  if {[llength $cells] != [llength $names]} {
-    error "[llength $names] cells in $npc_file, [llength $cells] found"
-  }
-  set_placement_padding -instances $cells -left 1
-  detailed_placement
-  check_placement -verbose
-}
-puts "cells kept apart for NPC spacing: [llength $names]"
+keep_npc_cells
+detailed_placement
+check_placement -verbose
 
 # Route globally again for the guides
 foreach {layer adjustment} $route_adjustments {

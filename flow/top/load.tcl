@@ -61,6 +61,22 @@ proc step_hook {step} {
   }
 }
 
+# Pad each cell that the NPC check named with a site on its west side
+proc keep_npc_cells {} {
+  set npc_file $::build_dir/reports/npc_cells.txt
+  set file [open $npc_file]
+  set names [split [string trim [read $file]] "\n"]
+  close $file
+  if {[llength $names]} {
+    set cells [get_cells $names]
+    if {[llength $cells] != [llength $names]} {
+      error "[llength $names] cells in $npc_file, [llength $cells] found"
+    }
+    set_placement_padding -instances $cells -left 1
+  }
+  puts "cells kept apart for NPC spacing: [llength $names]"
+}
+
 # Repair slew, capacitance and fanout, static inputs included
 # Case analysis holds test_mode constant, and a constant net gets no slew,
 # so repair left its nets to the partitions at up to 1.27 ns (run

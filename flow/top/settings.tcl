@@ -249,6 +249,10 @@ set hold_margin 0.20
 set route_adjustments {met1 0.1 met2 0.1 met3 0.1 met4 0.1 met5 0.0}
 set congestion_bin 100
 
+# Hold ECO on the routed top, at the corner that binds hold
+set eco_corner ff_n40C_1v95
+set eco_hold_margin 0.05
+
 # Antennas and fill
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_margin 50
