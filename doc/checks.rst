@@ -6,7 +6,8 @@ lie outside it, and short scripts of the project check those: the register
 count on the sample path, the registers at the SRAM pins, a four-state run
 through reset, a scan shift through every chain, the top's utilization at
 the floorplan, and, on the routed levels, flat timing, clock insertion and
-skew across both levels, and the PLL's halo and supply. Each script reports
+skew across both levels, the PLL's halo and supply, and the scan flops'
+capture on which the shift mode's hold exception rests. Each script reports
 its progress, ends with a PASS or FAIL line and exits non-zero on a failure.
 A missing file, an unparsed netlist statement, a missing report line, a net
 without parasitics or a simulation that ends without its PASS line also
@@ -27,7 +28,8 @@ counts as a failure.
    * - ``check-sram-pins``
      - ``scripts/check_sram_pins.py``
      - every SRAM address, data and control pin driven by a flop without
-       reset or set
+       reset or set, port 0 from the matching register of its own station
+       and port 1 from the sequencer
      - synthesized top
    * - ``check-reset-x``, ``check-reset-x-netlist``
      - ``tests/reset_x/blff_reset_x_tb.sv``
@@ -56,6 +58,12 @@ counts as a failure.
      - no cell and no met1 to met4 shape in the PLL halo, no core grid over
        the PLL, and ``VDD_PLL`` and ``VSS_PLL`` on met5 from the north edge
      - routed top DEF
+   * - ``check-scan-capture``
+     - ``scripts/prove_scan_capture.py``
+     - with SCE at 1 every scan flop cell of the kit takes SCD whatever D
+       is, and every scan flop's SCE reaches ``scan_en`` through buffers
+       only
+     - the kit's Liberty at three corners, routed top netlist
 
 Run them all with ``make checks``, or one at a time by its target. The
 netlist checks depend on the flow's outputs, so make builds those first when
@@ -116,6 +124,22 @@ are accepted because the wrapper drives the active-low selects ``csb0``,
 ``web0`` and ``csb1`` from the enables, and a one-input cell carries one
 flop's value without a glitch. A pin tied to a constant (``wmask0``) passes
 and is counted apart, since it never changes. Any other driver fails.
+
+Scan capture
+------------
+
+In ``scan_shift`` the constraints hold ``scan_en`` at 1, but the kit's scan
+flops carry setup and hold arcs at D with no condition on SCE, so those arcs
+stay timed although the flop takes SCD. The hold checks at D are therefore
+taken out of ``scan_shift`` in ``constraints/blff_top.sdc``, and this script
+proves the basis of that exception. For each ``sdf*`` cell in the ss, tt and
+ff Liberty it builds the cell's next-state function and has the formal
+checker prove that, with SCE at 1 and the resets inactive, the next state
+equals SCD for every D, with a cover that the state can change at all. It
+then traces the SCE pin of every scan flop in the routed top netlist back to
+``scan_en`` through buffers and inverter pairs only. It failed on a cell
+whose next state leaks D and on a netlist whose SCE passes an AND gate
+(``tests/scan_capture``).
 
 Four-state reset run
 --------------------
