@@ -631,7 +631,7 @@ Checks
 ~~~~~~
 
 ``make top-check`` runs ``scripts/check_top_layout.tcl`` on the placed top. It
-fails unless the outline is between 1.45:1 and 1.75:1, the utilization is
+fails unless the outline is between 1.5:1 and 1.7:1 (the limits' aspect goal), the utilization is
 within 4 points of 46%, each macro has its orientation, the SRAM port-0 edges
 are on their grid, the center and middle channels are at most 25 um, the SRAM
 channels at least 40 um, the edge strips at least 50 um, the SRAM gaps at

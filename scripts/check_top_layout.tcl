@@ -10,7 +10,7 @@ set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build
 # Targets
 set utilization_target 46.0
 set utilization_band 4.0
-set aspect_range {1.45 1.75}
+set aspect_range {1.5 1.7}
 set max_plain_channel 25.0
 set min_sram_channel 40.0
 set min_sram_gap 60.0
