@@ -1,5 +1,5 @@
 name,figure,value
-blff_harmonic,bench_cycles,11006
+blff_harmonic,bench_cycles,12941
 blff_harmonic,bench_drive_words_per_kcycle,1000
 blff_harmonic,bench_gain_updates_per_kcycle,62.5
 blff_harmonic,bench_image_rejection_db,70.4
@@ -12,7 +12,7 @@ blff_harmonic,exceptions,6
 blff_harmonic,hold_slack_ns,0.137183
 blff_harmonic,max_delays_ns,10
 blff_harmonic,period_ns,13.333
-blff_harmonic,power_mw,7.00292
+blff_harmonic,power_mw,6.4911
 blff_harmonic,setup_slack_ns,0.751502
 blff_harmonic,synth_cells,12956
 blff_harmonic,timed_endpoints,7881
