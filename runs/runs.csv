@@ -15,3 +15,4 @@ top_forwarded_clocks,blff_top,sign-off timing groups on the routed top,1.758,0.0
 top_station_trial_t1,blff_top,global route at placement,2.863,0.000,0.421,646,not routed,169391,top_station_trial.rst
 top_station_trial_t3,blff_top,global route at placement,2.000,0.000,0.290,184,not routed,163199,top_station_trial.rst
 top_station_trial_t2,blff_top,routed; sign-off electrical slack clocks,2.897,0.000,0.107,9,0,141040,top_station_trial.rst
+top_stations_routed,blff_top,GDS and sign-off (levels goals record failed),2.299,0.000,0.079,9,0,125981,top_stations_routed.rst
