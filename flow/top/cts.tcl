@@ -1,6 +1,7 @@
 # Top level clock tree and repair
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] clock_trunk.tcl]
 read_abstracts
 load_stage_corners 3_place
 
@@ -27,6 +28,7 @@ foreach region [$block getRegions] {
 set core_clock ""
 foreach inst [$block getInsts] {
   if {[string match $core_clock_mux [$inst getName]]} {
+    set mux $inst
     set core_clock [[$inst findITerm X] getNet]
   }
 }
@@ -73,42 +75,254 @@ foreach {port pattern} $forwarded_clocks {
   $bterm connect $own
 }
 
-# Build the trees from the clock muxes, skew bounded
-# The partitions' views carry their own tree as a clock tree path, so the
-# builder balances the top's flops and SRAMs against the partitions' flops.
+# Measure the floorplan for the core clock's trunk
+set die [$block getDieArea]
+set partition_boxes {}
+set sram_boxes {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {$master_name eq $partition_master} {
+    lappend partition_boxes [$inst getBBox]
+  } elseif {$master_name eq $sram_master} {
+    lappend sram_boxes [$inst getBBox]
+  }
+}
+set half_height [expr {[$die yMax] / 2}]
+set north_partitions [lmap box $partition_boxes {expr {[$box yMin] > $half_height ? $box : [continue]}}]
+set south_partitions [lmap box $partition_boxes {expr {[$box yMin] < $half_height ? $box : [continue]}}]
+set north_srams [lmap box $sram_boxes {expr {[$box yMin] > $half_height ? $box : [continue]}}]
+set south_srams [lmap box $sram_boxes {expr {[$box yMin] < $half_height ? $box : [continue]}}]
+set partition_west [outer_edge $partition_boxes xMin]
+set partition_east [outer_edge $partition_boxes xMax]
+set west_column [lmap box $partition_boxes {expr {[$box xMin] == $partition_west ? $box : [continue]}}]
+set east_column [lmap box $partition_boxes {expr {[$box xMin] != $partition_west ? $box : [continue]}}]
+set middle_x [expr {([outer_edge $west_column xMax] + [outer_edge $east_column xMin]) / 2}]
+set center_y [expr {([outer_edge $north_partitions yMin] + [outer_edge $south_partitions yMax]) / 2}]
+set north_channel_y [expr {([outer_edge $north_partitions yMax] + [outer_edge $north_srams yMin]) / 2}]
+set south_channel_y [expr {([outer_edge $south_srams yMax] + [outer_edge $south_partitions yMin]) / 2}]
+set north_strip_y [expr {([outer_edge $north_srams yMax] + [$core yMax]) / 2}]
+set south_strip_y [expr {([$core yMin] + [outer_edge $south_srams yMin]) / 2}]
+
+# Place the lines' columns
+# The west column runs in the west region close to the SRAM rows, the east
+# one in the spare width east of the partitions, and the edge strips' nodes
+# stand in front of the outer SRAMs. The partitions' taps stand back from
+# the center channel's west end, clear of its feed buffers.
+set west_x [expr {[outer_edge $sram_boxes xMin] - round(12.0 * $dbu)}]
+set east_x [expr {($partition_east + [outer_edge $sram_boxes xMax]) / 2}]
+set west_sram_x [expr {[outer_edge $sram_boxes xMin] + [[lindex $sram_boxes 0] dx] / 2}]
+set east_sram_x [expr {[outer_edge $sram_boxes xMax] - [[lindex $sram_boxes 0] dx] / 2}]
+set channel_west_x [expr {$partition_west - round(30.0 * $dbu)}]
+lassign [$mux getLocation] mux_x mux_y
+set mux_x [expr {$mux_x + [[$mux getMaster] getWidth]}]
+
+# Plan the trunk nodes
+# Each: name, parent, x, y. Five roots stand at the mux, each at the head of
+# one line. The north line runs down the west region to the north SRAM
+# channel and east along it. The south line runs on to the south SRAM channel
+# and east along that, and the south strip line on to the south edge strip
+# and east along it. The north strip line runs east along the north edge
+# strip. The center line reaches the center channel's west end and runs along
+# the channel, which has no rows, to the spare width east of the partitions.
+# Nodes off the rows are left out with the rest of their line.
+set planned [list \
+  root               {}                 $mux_x          $mux_y \
+  west_north         root               $west_x         $north_channel_y \
+  north_middle       west_north         $middle_x       $north_channel_y \
+  north_east         north_middle       $east_x         $north_channel_y \
+  south_root         {}                 $mux_x          $mux_y \
+  west_south         south_root         $west_x         $south_channel_y \
+  south_middle       west_south         $middle_x       $south_channel_y \
+  south_east         south_middle       $east_x         $south_channel_y \
+  south_strip_root   {}                 $mux_x          $mux_y \
+  south_strip_west   south_strip_root   $west_sram_x    $south_strip_y \
+  south_strip_middle south_strip_west   $middle_x       $south_strip_y \
+  south_strip_east   south_strip_middle $east_sram_x    $south_strip_y \
+  north_strip_root   {}                 $mux_x          $mux_y \
+  north_strip_middle north_strip_root   $middle_x       $north_strip_y \
+  north_strip_east   north_strip_middle $east_sram_x    $north_strip_y \
+  center_root        {}                 $mux_x          $mux_y \
+  center_west        center_root        $channel_west_x $center_y \
+  east               center_west        $east_x         $center_y]
+set trunk_plan {}
+set kept {}
+foreach {name parent x y} $planned {
+  if {($parent eq "" || $parent in $kept) && [on_row $x $y]} {
+    lappend trunk_plan $name $parent $x $y
+    lappend kept $name
+  } else {
+    puts "trunk node $name left out: no rows"
+  }
+}
+
+# Sort the sinks of the core clock
+# Partition pins get a tap for each column. Every other sink joins its
+# nearest node, clock gates on a feed of their own and the rest on a tap.
+set partition_pins {}
+set gate_pins [dict create]
+set tap_sinks [dict create]
+foreach iterm [$core_clock getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] eq $partition_master} {
+    lappend partition_pins $iterm
+  } elseif {[$inst findITerm GCLK] ne "NULL"} {
+    dict lappend gate_pins [nearest_node $iterm $trunk_plan] $iterm
+  } else {
+    dict lappend tap_sinks [nearest_node $iterm $trunk_plan] $iterm
+  }
+}
+puts [format "core clock: %d partition pins, %d clock gates, %d other sinks" [llength $partition_pins] \
+  [llength [concat {*}[dict values $gate_pins]]] [llength [concat {*}[dict values $tap_sinks]]]]
+
+# Build the nodes that lead to a tap
+set needed [list {*}[dict keys $tap_sinks] {*}[dict keys $gate_pins]]
+foreach {y x parent name} [lreverse $trunk_plan] {
+  if {$name in $needed && $parent ne "" && $parent ni $needed} { lappend needed $parent }
+}
+set trunk_nets [dict create]
+set trunk_buffers {}
+foreach {name parent x y} $trunk_plan {
+  if {$name ni $needed} continue
+  set input [expr {$parent eq "" ? $core_clock : [dict get $trunk_nets $parent]}]
+  dict set trunk_nets $name [add_clock_buffer $clock_root_cell clock_trunk_$name $input $x $y]
+  lappend trunk_buffers [$block findInst clock_trunk_$name]
+  puts [format "trunk node %-18s at %8.2f %8.2f" $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# Tap the nodes
+set builder_nets {}
+set core_roots {}
+foreach {name parent x y} $trunk_plan {
+  if {![dict exists $tap_sinks $name]} continue
+  set tap [add_clock_buffer $clock_root_cell clock_tap_$name [dict get $trunk_nets $name] $x [expr {$y + $row_height}]]
+  foreach iterm [dict get $tap_sinks $name] {
+    $iterm disconnect
+    $iterm connect $tap
+  }
+  lappend builder_nets $tap
+  lappend core_roots [[$block findInst clock_tap_$name] findITerm A]
+  puts [format "tap %-18s %4d sinks" $name [llength [dict get $tap_sinks $name]]]
+}
+
+# Feed the clock gates of each node from a buffer among them
+# The gates hang early in the tree, beside their node on the net that feeds
+# it, so that each gated branch, which the gate itself makes slower, can be
+# padded to the arrival of the free branches.
+dict for {name pins} $gate_pins {
+  set xs [lmap iterm $pins {lindex [center_of $iterm] 0}]
+  set ys [lmap iterm $pins {lindex [center_of $iterm] 1}]
+  set parent [lindex $trunk_plan [expr {[lsearch -exact $trunk_plan $name] + 1}]]
+  set feed [add_clock_buffer $clock_root_cell clock_gate_feed_$name [dict get $trunk_nets [expr {$parent eq "" ? $name : $parent}]] \
+    [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  dict set trunk_nets gate_feed_$name $feed
+  lappend trunk_buffers [$block findInst clock_gate_feed_$name]
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $feed
+    lappend builder_nets [[[$iterm getInst] findITerm GCLK] getNet]
+    lappend core_roots $iterm
+  }
+  puts [format "gate feed %-12s %4d gates" $name [llength $pins]]
+}
+
+# Drive each partition column from the center channel's west end
+# A root of its own at the mux feeds both taps. The east column's net runs
+# on along the center channel.
+set partition_root [add_clock_buffer $clock_root_cell clock_trunk_partitions $core_clock $mux_x [expr {$mux_y - $row_height}]]
+dict set trunk_nets partitions $partition_root
+lappend trunk_buffers [$block findInst clock_trunk_partitions]
+foreach column {west east} offset {1 3} {
+  set pins [lmap iterm $partition_pins {
+    expr {(([lindex [center_of $iterm] 0] < $middle_x) == ($column eq "west")) ? $iterm : [continue]}
+  }]
+  if {![llength $pins]} continue
+  set net [add_clock_buffer $clock_root_cell clock_partition_$column $partition_root $channel_west_x \
+    [expr {$center_y - $offset * $row_height}]]
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  dict set trunk_nets partition_$column $net
+  lappend trunk_buffers [$block findInst clock_partition_$column]
+  lappend core_roots [[$block findInst clock_partition_$column] findITerm A]
+}
+
+# Tap the register clock at its mux, with its gates on the mux output
+set register_roots {}
+foreach inst [$block getInsts] {
+  if {![string match $reg_clock_mux [$inst getName]]} continue
+  set register_net [[$inst findITerm X] getNet]
+  lassign [$inst getLocation] x y
+  set tap [add_clock_buffer $clock_root_cell clock_tap_register $register_net $x [expr {$y - $row_height}]]
+  foreach iterm [$register_net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq "clock_tap_register"} continue
+    if {[[$iterm getInst] findITerm GCLK] ne "NULL"} {
+      lappend builder_nets [[[$iterm getInst] findITerm GCLK] getNet]
+      lappend register_roots $iterm
+    } else {
+      $iterm disconnect
+      $iterm connect $tap
+    }
+  }
+  lappend builder_nets $tap
+  lappend register_roots [[$block findInst clock_tap_register] findITerm A]
+}
+
+# Route the trunk wide and spaced, and keep it as built
+create_ndr -name clock_trunk -width {met1:met4 *2} -spacing {met1:met4 *2}
+set_dont_touch [$core_clock getName]
+set_dont_touch [$mux getName]
+foreach net [dict values $trunk_nets] {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  set_dont_touch [$net getName]
+}
+foreach buffer $trunk_buffers {
+  set_dont_touch [$buffer getName]
+}
+global_connect
+detailed_placement
+foreach buffer $trunk_buffers {
+  $buffer setPlacementStatus FIRM
+}
+
+# Build the trees below the taps and the gates, skew bounded
+# Every net behind a gate is listed, since the builder leaves an unlisted one
+# unbuffered.
 set cts_options {}
 step_hook cts
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_buffer_cells {*}$cts_options
+clock_tree_synthesis -clk_nets [lmap net $builder_nets {$net getName}] -root_buf $clock_root_cell \
+  -buf_list $clock_buffer_cells {*}$cts_options
 detailed_placement
-step_hook cts_tree
+time_on_routes
+report_core_clock $report_dir/clock_trunk_built.txt
 
-# Take out the builder's buffer between the PLL and the core clock mux
-# It stood at the halo's edge, 0.36 ns into the tree, where its met1 broke the
-# spacing to the halo's routing blockage. The PLL output drives the mux alone.
-set pll_net [[[$block findInst $pll_instance] findITerm clk_out] getNet]
-foreach iterm [$pll_net getITerms] {
-  set inst [$iterm getInst]
-  if {![$iterm isInputSignal] || ![string match *clkbuf* [[$inst getMaster] getName]]} continue
-  set out_net [[$inst findITerm X] getNet]
-  foreach load [$out_net getITerms] {
-    if {[$load isInputSignal]} {
-      $load disconnect
-      $load connect $pll_net
-    }
-  }
-  puts "removed [$inst getName] between the PLL and the core clock mux"
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $out_net
+# Pad the branches of each clock to its latest
+# The builder balances each tree it builds, but not the trees against each
+# other, nor a gated branch against a free one. The delays of the pad cells
+# are at ss_100C_1v60 into one clock buffer.
+set pad_cells {
+  sky130_fd_sc_hd__clkdlybuf4s50_2 0.91
+  sky130_fd_sc_hd__clkdlybuf4s25_2 0.52
+  sky130_fd_sc_hd__clkdlybuf4s18_2 0.37
+  sky130_fd_sc_hd__clkbuf_2 0.22
 }
+set tap_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
+set tree_path [partition_tree_path $corner]
+step_hook cts_tree
+pad_branches [list $core_roots $register_roots] $pad_cells clock_tap_* $tap_sizes $tree_path
+time_on_routes
+report_core_clock $report_dir/clock_trunk_padded.txt
 
 # Delay the register clock's tree to the core's
 # In scan shift both trees run from test_clk, and the clk_reg flops came
 # 4.3 ns before the mean arrival of the core's, which broke the port skew of
 # the register port and the hold of chain 19's scan output. Delay cells go
-# between the register clock mux and its tree, one at a time, until the
-# means of the two domains are within half a cell. clk_reg is 40 ns long and
-# asynchronous to clk_core in func, where the extra latency costs nothing.
+# between the register clock mux and its tree, one at a time and each the
+# longest pad cell that fits the gap, until the means of the two domains are
+# within half the shortest. clk_reg is 40 ns long and asynchronous to
+# clk_core in func, where the extra latency costs nothing.
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 proc mean_arrival {clock} {
@@ -135,16 +349,16 @@ if {![llength $reg_muxes]} {
   error "no clock mux like $reg_clock_mux"
 }
 set line_ends [lmap mux $reg_muxes {[$mux findITerm X] getNet}]
-set delay_master [$db findMaster $clock_delay_cell]
 for {set added 0} {1} {incr added} {
-  estimate_parasitics -placement
-  unset_timing_derate
+  time_on_routes
   set gap [expr {[mean_arrival clk_core] - [mean_arrival clk_reg]}]
   puts [format "register clock delay lines of %d cells: clk_reg flops %.3f ns before clk_core flops" $added $gap]
-  if {$gap < $clock_delay_step / 2} break
+  set chain [pad_chain $pad_cells $gap]
+  if {![llength $chain]} break
   if {$added == $clock_delay_limit} {
     error [format "clk_reg still %.3f ns early after %d delay cells" $gap $added]
   }
+  set delay_master [$db findMaster [lindex $chain 0]]
   set ends {}
   foreach mux $reg_muxes end $line_ends {
     set delay [odb::dbInst_create $block $delay_master "reg_clock_delay_[$mux getId]_$added"]
@@ -152,8 +366,11 @@ for {set added 0} {1} {incr added} {
     $delayed setSigType CLOCK
     foreach iterm [$end getITerms] {
       if {[$iterm isInputSignal]} {
+        set held [[$iterm getInst] isDoNotTouch]
+        [$iterm getInst] setDoNotTouch 0
         $iterm disconnect
         $iterm connect $delayed
+        [$iterm getInst] setDoNotTouch $held
       }
     }
     [$delay findITerm A] connect $end
@@ -167,6 +384,7 @@ for {set added 0} {1} {incr added} {
   global_connect
   detailed_placement
 }
+source $wire_rc_file
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
@@ -205,13 +423,29 @@ repair_timing -setup -setup_margin $setup_margin_after_tree -max_utilization $ma
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement
 optimize_mirroring
+
+# Pad the clock branches again on the repaired placement
+# Repair moves the cells among the trees' leaves, and the branches shifted by
+# up to 0.24 ns against their targets on one placement.
+step_hook cts_tree
+pad_branches [list $core_roots $register_roots] $pad_cells clock_tap_* $tap_sizes $tree_path
+source $wire_rc_file
 check_placement -verbose
 
 # Report the tree and the slack
+# The balancing routed the design globally, and the next stage routes it anew.
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_design_area
+foreach net [$block getNets] {
+  $net clearGuides
+}
 save_stage 4_cts
 report_sink_arrivals $report_dir/clock_sinks_cts.txt
+
+# Report the core clock on global routes
+step_hook cts_tree
+time_on_routes
+report_core_clock $report_dir/clock_trunk_cts.txt
