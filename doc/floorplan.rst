@@ -661,83 +661,131 @@ router closes that overflow without a violation.
 Clock tree
 ~~~~~~~~~~
 
-``flow/top/cts.tcl`` builds the trees of ``clk_core`` and ``clk_reg`` from
-their clock muxes, with ``clkbuf_8`` and ``clkbuf_16`` cells and the skew
-bounded to 0.20 ns. The partitions' views carry their own tree as a clock
-tree path (1.47 to 1.57 ns at a sharp edge in the slow view), so the tree
-builder reaches each partition's clock pin that much ahead of the top's own
-flops and SRAMs, and the partitions' flops are balanced against them.
-
-Around the builder the stage does six things of its own.
-
-* It releases the placement regions first. They steered the top's registers
-  in global placement, and the cells that the tree, repair and antenna repair
-  add would join their groups and break them.
-* It gives the clock inputs ``reg_clk``, ``pll_ref_clk`` and ``test_clk`` a
-  buffer each, and takes the forwarded clocks off the tree.
-* It takes out the buffer that the builder puts between the PLL's output and
-  the core clock mux. That buffer stood at the halo's edge, 0.36 ns into the
-  tree, and its met1 came too close to the halo's routing blockage.
-* It delays the register clock's tree to the core's. In scan shift both trees
-  run from ``test_clk``, and the ``clk_reg`` flops came 4.3 ns before the mean
-  arrival of the core's, which broke the register port's port skew and the
-  hold of chain 19's scan output. ``clkdlybuf4s50_2`` cells go after every
-  copy of the register clock mux, one at a time, until the two domains' mean
-  arrivals are within half a cell. ``clk_reg`` is asynchronous to
-  ``clk_core`` in ``func``, where the 3.4 ns of extra latency costs nothing.
-* It evens out the built tree to the skew bound with the router's own tree
-  repair (``tools/hooks/cts_tree.tcl``), which took the skew across the
-  top's flops from 0.56 to 0.27 ns on the placed top.
-* It taps ``clk_out_west`` and ``clk_out_east`` with a ``clkbuf_8`` each on
-  the leaf net of one of their edge's port registers (the ADC input
-  registers and the DAC output registers), beside that register, so that
-  their edges leave with those registers' clock.
-
-The constraints are then read again with ``clock_tree_built`` set, and setup
-and hold are repaired at both corners. ``build/top/reports/clock_sinks_final.txt``
-gives the arrival at each group of sinks at ss_100C_1v60 on extracted wires,
-without derate. In run ``top_routed`` it reads as follows.
+The core clock reaches the top's sinks through a trunk that
+``flow/top/cts.tcl`` lays out itself, and the tree builder builds only the
+small trees below the trunk's taps. The trunk starts at the core clock mux,
+which the placement fixes at the PLL's ``clk_out`` pin, and its buffers
+(``clkbuf_16``) stand at nodes that the script derives from the floorplan:
+the columns of the west region beside the SRAM rows, of the spare width east
+of the partitions and of the outer SRAMs, and the heights of the SRAM
+channels, the center channel and the edge strips. The mux drives six roots
+beside it, each at the head of one line.
 
 .. list-table::
    :header-rows: 1
 
-   * - Sinks
-     - Limit
-     - Arrival from the PLL output pin
-   * - Partitions' clock pins
+   * - Line
+     - Nodes, from the mux
+     - Sinks near it
+   * - north
+     - west region at the north SRAM channel, middle and east end of that
+       channel
+     - register port, accumulator, ``u_harm0``'s landing registers, port 1
+       of the north SRAMs
+   * - south
+     - west region at the south SRAM channel, middle and east end of that
+       channel
+     - sequencer, ``u_harm2``'s landing registers, port 1 of the south SRAMs
+   * - south strip
+     - south edge strip in front of ``u_sram_gain2``, at the middle and in
+       front of ``u_sram_gain3``
+     - stations of the south SRAMs
+   * - north strip
+     - north edge strip at the middle and in front of ``u_sram_gain1``
+     - stations of the north SRAMs (the mux's own node takes
+       ``u_sram_gain0``'s)
+   * - center
+     - center channel's west end, then along the channel to the spare width
+       east of the partitions
+     - broadcast registers, summer and output registers
+   * - partitions
+     - two taps at the center channel's west end, one for each column of
+       partitions, whose nets run along the channel to the clock pins
+     - the four partitions' clock pins
+
+A node is left out with the rest of its line where no row lies under it, and
+only the nodes that lead to a sink are built. Every flop and SRAM clock pin
+joins the tap of its nearest node, and the builder builds a tree on each tap
+and on the net behind each clock gate, with its skew bounded to 0.20 ns.
+Each node's clock gates hang together on a feed buffer beside the node, on
+the net that drives the node, so that their branches start early. The trunk
+nets have twice the width and spacing on met1 to met4 and keep met5's own
+width, which is 1.6 um already. With extra spacing on met5 as well, the
+global router kept them off met5 and took the partitions' nets along 1.3 mm
+of the center channel on met1. As they are, the long runs go on met5 and
+met4.
+
+The builder balances each tree it builds but not the trees against each
+other, and a gated branch comes a gate later than a free one. The stage
+therefore pads the branches. It routes the design globally, estimates the
+wires with the kit's slow extraction rules, and times each branch's middle
+arrival at ss_100C_1v60 without derate. A partition's branch counts the
+clock tree path of its timing view at the pin's slew (1.56 to 1.67 ns at
+0.2 ns). Every branch earlier than the latest gets a chain of delay cells in
+front of its root (``clkdlybuf4s50_2``, ``clkdlybuf4s25_2``,
+``clkdlybuf4s18_2``, ``clkbuf_2``), and each tap buffer and delay cell then
+takes the size that brings its branch closest to the latest. The register
+clock is padded the same way, with its one gate against its tap. The stage
+pads once after the trees are built and again after setup and hold repair,
+which moved some branches by up to 0.24 ns. With the flow's own wire values
+the estimates missed the routed arrivals by up to 0.24 ns; with the kit's
+rules (``tools/hooks/cts_tree.tcl``) by up to 0.12 ns. The saved database
+keeps no global routes.
+
+Around the trunk the stage keeps its other steps. It releases the placement
+regions, gives ``reg_clk``, ``pll_ref_clk`` and ``test_clk`` a buffer each,
+and takes the forwarded clocks off the tree before the trunk is built. It
+delays the register clock's tree to the core's for scan shift, with the
+same delay cells, the longest that fits each time, until the two domains'
+mean arrivals lie within 0.11 ns. It taps ``clk_out_west`` and
+``clk_out_east`` with a ``clkbuf_8`` each on the leaf net of one of their
+edge's port registers. The constraints are then read again with
+``clock_tree_built`` set, and setup and hold are repaired at both corners.
+
+``build/top/reports/clock_trunk_built.txt``, ``clock_trunk_padded.txt`` and
+``clock_trunk_cts.txt`` give the arrivals after the builder, after the first
+padding and at the end of the stage, on the global routes with the kit's
+rules. The project's flat clock check (``make check-clock-tree``) reads the
+routed top. In run ``top_clock_trunk`` they read as follows at
+ss_100C_1v60, without derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit or share
+     - End of the tree stage
+     - Routed
+   * - Insertion to the partitions' clock pins
      - 3.0 ns
-     - 3.119 to 3.264 ns
-   * - Partitions' flops (flat, on both levels' extracted wires)
-     - 2.0 ns from the pin
-     - 4.717 to 4.951 ns
-   * - Top's ``clk_core`` flops
+     - 2.097 to 2.273 ns
+     - 2.153 to 2.315 ns
+   * - Insertion to any flop or SRAM
      - 5.4 ns
-     - 4.658 to 5.188 ns
-   * - Top's ``clk_reg`` flops
+     - 3.925 ns
+     - 4.048 ns
+   * - Skew across the top's own flops and SRAMs
+     - 0.35 ns
+     - 0.191 ns
+     - 0.277 ns
+   * - Skew across both levels
+     - 0.8 ns
+     - 0.209 ns
+     - 0.277 ns
+   * - Skew inside each partition
+     - 0.25 ns
      -
-     - 5.283 to 5.355 ns
-   * - SRAM clock pins
-     - 5.4 ns
-     - 4.712 to 4.863 ns
-   * - ``clk_out_west``, ``clk_out_east``
-     - within 0.5 ns of their port registers
-     - 5.230 ns, 5.124 ns
+     - 0.108 ns
+   * - ``clk_out_west``, ``clk_out_east`` after their port registers' mean
+     - 0.5 ns
+     -
+     - +0.418 ns, +0.352 ns
 
-The project's flat clock check (``make check-clock-tree``) reads 5.186 ns of
-insertion, 0.530 ns of skew across both levels and 0.108 ns inside each
-partition, against 5.4, 0.8 and 0.25 ns. It reads 0.530 ns of skew across
-the top's own flops, over their 0.25 ns share, and the forwarded clocks
-0.337 and 0.332 ns after the mean of their port registers.
-
-The partitions' clock pins miss their 3.0 ns share by up to 0.26 ns, and the
-tree builder places them between 3.0 and 3.6 ns from one run to the next.
-The PLL sits in the north-west corner and the pins at the middle of the
-center channel, about 2.5 mm of wire away, and at ss_100C_1v60 a
-``clkbuf_16`` stage costs about 0.33 ns for 350 um, so about 3.0 ns is the
-least that this floorplan allows. A trunk laid by hand from the mux to the
-top of the middle channel reached the pins at 3.14 ns, but with the top's own
-tree split off and built on named nets, the branches behind clock gates were
-no longer balanced (up to 9.3 ns), so the flow keeps the builder's tree.
+The figures hold on other placements: with the placer's seed at 2 and with
+its density at 0.45, the routed top reads 4.113 and 4.153 ns of insertion and
+0.287 ns of skew across both levels, where the builder's own tree read 6.256
+and 5.863 ns. The top's skew share is 0.35 ns, derived in
+:doc:`specification` (Clock insertion and skew).
 
 Routing and layout
 ~~~~~~~~~~~~~~~~~~

@@ -500,6 +500,49 @@ so the core never clocks its own PLL control. They are static in operation. The
 lock output is asynchronous and is synchronized into ``clk_reg`` for
 ``STATUS``.
 
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk_core`` reaches every flop and SRAM clock pin at most 5.4 ns after the
+PLL output pin, and the latest of these arrivals comes at most 0.8 ns after
+the earliest, across both levels. Both are read at ss_100C_1v60 from
+propagated arrivals on extracted wires, without derate, which stays in the
+slack. The limits are shared as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - Insertion
+     - Skew
+   * - top, PLL output pin to a partition's clock pin
+     - 3.0 ns
+     -
+   * - partition, clock pin to any of its flops
+     - 2.0 ns
+     - 0.25 ns
+   * - top's own flops and SRAM clock pins
+     -
+     - 0.35 ns
+   * - reserve
+     - 0.4 ns
+     - 0.325 ns
+
+The top's tree pads each partition's clock pin so that the middle of the
+partition's clock tree path, as its timing view gives it, arrives with the
+middle of every other branch of the top. A partition's flops therefore lie
+within the top's own window, or beyond its edge by at most half their own
+skew, and the skew across both levels is at most 0.35 + 0.25 / 2 =
+0.475 ns.
+
+The top's share was 0.25 ns at first, with 0.15 ns for the offset between
+the two levels and 0.15 ns in reserve. The top's branches are balanced on its
+global routes, and after detailed routing they moved against each other by
+up to about 0.15 ns, so the top's own skew came out at 0.259 to 0.287 ns on
+three placements, while the partitions' flops lay inside it (run
+``top_clock_trunk``). The top's share is therefore 0.35 ns and the offset
+has no share of its own.
+
 Resets
 ------
 

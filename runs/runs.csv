@@ -16,3 +16,9 @@ top_station_trial_t1,blff_top,global route at placement,2.863,0.000,0.421,646,no
 top_station_trial_t3,blff_top,global route at placement,2.000,0.000,0.290,184,not routed,163199,top_station_trial.rst
 top_station_trial_t2,blff_top,routed; sign-off electrical slack clocks,2.897,0.000,0.107,9,0,141040,top_station_trial.rst
 top_stations_routed,blff_top,GDS and sign-off (levels goals record failed),2.299,0.000,0.079,9,0,125981,top_stations_routed.rst
+top_clock_trunk,blff_top,routed; flat clock and timing checks,2.156,0.000,0.157,26,0,not recorded,top_clock_trunk.rst
+top_clock_trunk_seed2,blff_top,routed; flat clock check,2.932,0.000,0.090,27,0,not recorded,top_clock_trunk.rst
+top_clock_trunk_density,blff_top,routed; flat clock check,2.148,0.000,0.161,69,0,not recorded,top_clock_trunk.rst
+top_builder_tree_seed1,blff_top,routed; flat clock and timing checks,2.134,0.000,0.093,25,0,not recorded,top_clock_trunk.rst
+top_builder_tree_seed2,blff_top,routed; flat clock check,2.585,0.000,0.166,68,0,not recorded,top_clock_trunk.rst
+top_builder_tree_density,blff_top,routed; flat clock check,1.902,0.000,0.167,46,0,not recorded,top_clock_trunk.rst
