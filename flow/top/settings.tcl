@@ -226,9 +226,7 @@ set clock_skew_bound 0.20
 set core_clock_mux u_core_clock_mux*
 set clock_tap_cell sky130_fd_sc_hd__clkbuf_8
 set reg_clock_mux u_reg_clock_mux*
-# Delay line of the register clock, about 0.86 ns a cell at ss_100C_1v60
-set clock_delay_cell sky130_fd_sc_hd__clkdlybuf4s50_2
-set clock_delay_step 0.86
+# Most delay cells in the register clock's delay line
 set clock_delay_limit 16
 set clock_ports {reg_clk pll_ref_clk test_clk}
 # Forwarded clocks and the port registers of their edge
