@@ -11,7 +11,8 @@ five port-0 buses after the RTL freeze (run ``port0_stations``), were
 reviewed in the same way and added ST-1 to ST-9. Their request and result
 rings then gave way to one ring that returns to the register port (run
 ``port0_stations``), which revised ST-3, ST-4, ST-6, ST-8 and ST-9 and added
-ST-10. Each fault below is shown by a failing case. The fix is in the
+ST-10. The top's sign-off runs after the freeze found SO-1 to SO-9. Each
+fault below is shown by a failing case. The fix is in the
 specification (:doc:`specification`, :doc:`interface`) or the floorplan
 (:doc:`floorplan`), and the last column names the test or run that covers it.
 
@@ -99,9 +100,9 @@ specification (:doc:`specification`, :doc:`interface`) or the floorplan
        derate adds 0.44 ns.
      - medium
      - Skew is read without derate, split 0.25 + 0.25 + 0.15 ns with 0.15 ns
-       in reserve.
+       in reserve; the top's share later became 0.35 ns (SO-8).
      - ``make check-clock-tree``: 0.530 ns across both levels (run
-       ``top_routed``)
+       ``top_routed``), 0.277 ns with the trunk (run ``top_clock_trunk``)
    * - DR-10
      - In a 700 um west region the SRAM leaves 8.45 um on each side, less than
        the 14 um rows need for taps.
@@ -294,3 +295,88 @@ specification (:doc:`specification`, :doc:`interface`) or the floorplan
        the station holds one, in every bench run in Verilator and in
        four-state simulation; it fired in both on a copy of the RTL whose
        pending flag never clears
+
+   * - SO-1
+     - The converter budgets counted from the port registers' mean clock
+       arrival, 0.21 ns (west) and 0.16 ns (east) before each forwarded
+       clock's edge at its pin, so the ADC's setup was timed kinder than the
+       converter sees it, and no timed path stood behind "the budgets hold at
+       every corner" (sign-off of run ``top_routed``).
+     - medium
+     - The forwarded clocks are generated clocks on their ports, and the
+       6.0 ns and 5.3 ns count from them (Interface, Converter clocks).
+     - sign-off ``slack`` and ``clocks`` with the limits' ``against = "pin"``
+       (runs ``top_forwarded_clocks``, ``top_stations_routed``)
+   * - SO-2
+     - Five port-0 buses of about 400 nets ran up to 2 mm along the rowless
+       edge strips, so 158 ``dout0`` pins drove up to 0.073 pF against
+       0.028 pF and the address pins reached 1.81 ns of slew (sign-off of
+       run ``top_routed``).
+     - high
+     - Port-0 stations in rows in front of each SRAM, on one ring
+       (ST-1 to ST-10, :doc:`floorplan`, Channels and strips).
+     - sign-off ``electrical`` with no miss (run ``top_stations_routed``)
+   * - SO-3
+     - The sample and phase of ``u_harm1`` and ``u_harm3`` were driven from
+       the center channel's west end over 1.8 mm without a repeater: 67 of
+       the 76 slew misses of run ``top_routed``.
+     - high
+     - They enter the middle channel beside their pins, from its south and
+       north ends (:doc:`floorplan`, Channels and strips).
+     - sign-off ``electrical`` (runs ``top_station_trial``,
+       ``top_stations_routed``)
+   * - SO-4
+     - Case analysis holds ``test_mode`` constant in the layout's sessions,
+       so its nets got no slew and no repair, and the broadcast feeds drove
+       ``test_mode`` of two partitions from one buffer 2.7 mm away: up to
+       1.27 ns at sign-off, which holds static nets to the limit too.
+     - medium
+     - Repair runs with the case value lifted, and scan and test pins get no
+       broadcast feed.
+     - sign-off ``electrical`` (run ``top_station_trial``)
+   * - SO-5
+     - Rows added in the edge strips had no met5 strap of one supply inside
+       the strip, so their rails floated (run ``top_read_data_bands``), and
+       a strap moved into a strip landed 2 um south of the PLL halo, where
+       the router then shorted three nets of the PLL's pins.
+     - medium
+     - The power grid script chooses the met5 offset so that each strip holds
+       both supplies and no strap lies within 15 um south of the halo, and
+       fails otherwise.
+     - the script's own check, sign-off ``grid``, ``ir`` and ``drc`` (runs
+       ``top_station_trial``, ``top_stations_routed``)
+   * - SO-6
+     - The kit's scan flops time D against the clock whatever SCE is, so in
+       ``scan_shift`` the register port's crossings were timed, and shift
+       hold repair put 6 ns of delay cells on ``u_regs.hold_wdata[18]`` to
+       ``u_regs.bp_last[3]``, which then missed functional setup.
+     - medium
+     - No hold check at D in ``scan_shift``, with its proof.
+     - ``make check-scan-capture`` (57 cells proved, each SCE traced to
+       ``scan_en``); scan shift simulation through every chain (run
+       ``top_forwarded_clocks``)
+   * - SO-7
+     - One synchronizer in the west region released the core reset to the
+       summer at the east edge through about 25 repeaters, a recovery path
+       that moved by 2 ns between placements and missed by 1.5 ns on one.
+     - high
+     - Each station and the summer release the reset through a synchronizer
+       of their own (Specification, Core reset distribution).
+     - sign-off ``slack`` recovery and removal, ``crossings`` (run
+       ``top_stations_routed``)
+   * - SO-8
+     - The builder's clock tree put the partitions' clock pins between 3.0
+       and 4.4 ns from one placement to the next and reached 6.26 ns of
+       insertion on one, over the 5.4 ns limit.
+     - high
+     - A planned trunk with padded branches, and the top's skew share set
+       at 0.35 ns (Specification, Clock insertion and skew).
+     - ``make check-clock-tree`` on three placements (run
+       ``top_clock_trunk``) and on the released top
+   * - SO-9
+     - The flow repairs hold in sessions with both corners loaded, on the
+       global route's estimate, and passed a port path that missed hold by
+       0.043 ns at ff_n40C_1v95 once routed.
+     - medium
+     - A hold ECO at ff_n40C_1v95 alone on the routed top.
+     - sign-off ``slack`` (run ``top_stations_routed``)
