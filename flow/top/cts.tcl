@@ -109,6 +109,7 @@ set south_strip_y [expr {([$core yMin] + [outer_edge $south_srams yMin]) / 2}]
 # stand in front of the outer SRAMs. The partitions' taps stand back from
 # the center channel's west end, clear of its feed buffers.
 set west_x [expr {[outer_edge $sram_boxes xMin] - round(12.0 * $dbu)}]
+set strip_drop_x [expr {$west_x - round(24.0 * $dbu)}]
 set east_x [expr {($partition_east + [outer_edge $sram_boxes xMax]) / 2}]
 set west_sram_x [expr {[outer_edge $sram_boxes xMin] + [[lindex $sram_boxes 0] dx] / 2}]
 set east_sram_x [expr {[outer_edge $sram_boxes xMax] - [[lindex $sram_boxes 0] dx] / 2}]
@@ -119,11 +120,16 @@ set mux_x [expr {$mux_x + [[$mux getMaster] getWidth]}]
 # Plan the trunk nodes
 # Each: name, parent, x, y. Five roots stand at the mux, each at the head of
 # one line. The north line runs down the west region to the north SRAM
-# channel and east along it. The south line runs on to the south SRAM channel
-# and east along that, and the south strip line on to the south edge strip
-# and east along it. The north strip line runs east along the north edge
-# strip. The center line reaches the center channel's west end and runs along
-# the channel, which has no rows, to the spare width east of the partitions.
+# channel and east along it, and on down to the spare width east of the
+# partitions. The south line and the south strip line run down the west
+# region, side by side and with a node each at the center channel's height,
+# and then east along the south SRAM channel and the south edge strip. The
+# north strip line runs east along the north edge strip. The center line
+# reaches the center channel's west end. No segment runs much over 1.1 mm,
+# and no node drives more than one long segment: the south strip's first
+# segment from the mux (2.1 mm), the center channel's length to the east
+# spare width (1.9 mm), which has no rows for a buffer, and a node that drove
+# 1.9 mm of the south lines reached 0.54 to 0.67 ns of slew at sign-off.
 # Nodes off the rows are left out with the rest of their line.
 set planned [list \
   root               {}                 $mux_x          $mux_y \
@@ -131,11 +137,13 @@ set planned [list \
   north_middle       west_north         $middle_x       $north_channel_y \
   north_east         north_middle       $east_x         $north_channel_y \
   south_root         {}                 $mux_x          $mux_y \
-  west_south         south_root         $west_x         $south_channel_y \
+  west_center        south_root         $west_x         $center_y \
+  west_south         west_center        $west_x         $south_channel_y \
   south_middle       west_south         $middle_x       $south_channel_y \
   south_east         south_middle       $east_x         $south_channel_y \
   south_strip_root   {}                 $mux_x          $mux_y \
-  south_strip_west   south_strip_root   $west_sram_x    $south_strip_y \
+  south_strip_center south_strip_root   $strip_drop_x   $center_y \
+  south_strip_west   south_strip_center $west_x         $south_strip_y \
   south_strip_middle south_strip_west   $middle_x       $south_strip_y \
   south_strip_east   south_strip_middle $east_sram_x    $south_strip_y \
   north_strip_root   {}                 $mux_x          $mux_y \
@@ -143,7 +151,7 @@ set planned [list \
   north_strip_east   north_strip_middle $east_sram_x    $north_strip_y \
   center_root        {}                 $mux_x          $mux_y \
   center_west        center_root        $channel_west_x $center_y \
-  east               center_west        $east_x         $center_y]
+  east               north_east         $east_x         $center_y]
 set trunk_plan {}
 set kept {}
 foreach {name parent x y} $planned {
