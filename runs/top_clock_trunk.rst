@@ -178,10 +178,52 @@ The top's own skew, 0.259 to 0.287 ns routed, misses the 0.25 ns share it
 had. At the tree stage it reads 0.158 to 0.193 ns, and detailed routing
 moves the branches against each other by up to about 0.15 ns, most on the
 lines along the north edge strip (+0.16 to +0.18 ns routed). The share is
-now 0.35 ns, derived in ``doc/specification.rst`` (Clock insertion and
-skew), and ``scripts/flat_clock_tree.tcl`` still checks 0.25 ns. The
+now 0.35 ns, derived in the specification (Clock insertion and skew), and
+``scripts/flat_clock_tree.tcl`` checks it. The
 forwarded ``clk_out_west`` leaves 0.374 to 0.418 ns after its port
 registers, within the 0.5 ns window with less margin than ``clk_out_east``.
 No sign-off was run on these tops, so the clock slew at tt, the port skew and
 the electrical check are not measured with the trunk, nor the GDS, DRC and
 LVS. The partition was not rebuilt and its clock pin did not move.
+
+Slew on the trunk at sign-off
+-----------------------------
+
+The first whole sign-off of the top with the trunk
+(``build/lead/so_top_whole2``) failed ``electrical`` on six trunk pins at
+ss_100C_1v60:
+
+.. code-block:: none
+
+   fail slew/func/ss_100C_1v60: 6 pins over; worst clock_trunk_east/A 0.5876 ns (at most 0.5), clock_pad13299/A 0.5855 ns (at most 0.5)
+
+Two segments were too long for one ``clkbuf_16``: the south strip line's
+first, 2.1 mm from the mux to the south edge strip, and the center line's
+second, 1.9 mm along the center channel, which has no rows for a buffer, to
+the spare width east of the partitions. Feeding the south strip line from
+the south line's west node then left that node driving 1.9 mm of the two
+lines, and it reached 0.665 ns. The lines now keep each segment near 1.1 mm
+and each node to one long segment: the south line and the south strip line
+each get a node at the center channel's height in the west region, and the
+east spare width is fed 350 um down from the north SRAM channel's east node.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed top (seed 1)
+     - Trunk as first built
+     - Segments shortened
+   * - Clock pins over the slew limit at ss_100C_1v60
+     - 6
+     - 0
+   * - Insertion, skew across both levels, top's own skew
+     - 4.048, 0.277, 0.277 ns
+     - 4.364, 0.258, 0.258 ns
+   * - Partitions' clock pins
+     - 2.15 to 2.32 ns
+     - 2.56 to 2.62 ns
+   * - ``clk_out_west``, ``clk_out_east`` after their port registers
+     - 0.418, 0.352 ns
+     - 0.408, 0.353 ns
+
+The two other placements were not rebuilt with the shortened segments.
