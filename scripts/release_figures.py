@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Release figures page
 import argparse
+import hashlib
 import json
 import re
 import sys
@@ -8,7 +9,10 @@ import textwrap
 from pathlib import Path
 
 LEVELS = ("blff_harmonic", "blff_top")
+PARTITIONS = ("u_harm0", "u_harm1", "u_harm2", "u_harm3")
 SLOW = "ss_100C_1v60"
+FAST = "ff_n40C_1v95"
+STATUSES = ("pass", "fail", "error", "n/a")
 
 
 class FiguresError(Exception):
@@ -33,14 +37,16 @@ def check_counts(report):
     statuses = {}
     for name, check in report["checks"].items():
         statuses.setdefault(check["status"], []).append(name)
+    unknown = set(statuses) - set(STATUSES)
+    if unknown:
+        raise FiguresError(f"sign-off report of {report['name']}: unknown check status {sorted(unknown)}")
     parts = [f"{len(statuses.get('pass', []))} passed"]
     if statuses.get("fail"):
         parts.append(f"{len(statuses['fail'])} failed ({', '.join(sorted(statuses['fail']))})")
+    if statuses.get("error"):
+        parts.append(f"{len(statuses['error'])} could not judge ({', '.join(sorted(statuses['error']))})")
     if statuses.get("n/a"):
         parts.append(f"{len(statuses['n/a'])} not applicable")
-    unknown = set(statuses) - {"pass", "fail", "n/a"}
-    if unknown:
-        raise FiguresError(f"sign-off report of {report['name']}: unknown check status {sorted(unknown)}")
     return ", ".join(parts)
 
 
@@ -68,7 +74,7 @@ def coverage(report, item):
 
 
 def arrivals(report, clock, mode):
-    corners = (SLOW, "tt_025C_1v80", "ff_n40C_1v95")
+    corners = (SLOW, "tt_025C_1v80", FAST)
     names = [f"clock_arrival_{clock}_{mode}_{corner}_ns" for corner in corners]
     if not any(name in report["figures"] for name in names):
         return "no such clock"
@@ -83,7 +89,7 @@ def input_digest(report, suffix):
 
 
 def read_manifest(path):
-    layouts, constraints, files = {}, {}, []
+    layouts, paths, constraints, files = {}, {}, {}, []
     header = None
     for line in path.read_text().splitlines():
         words = line.split()
@@ -91,13 +97,32 @@ def read_manifest(path):
             header = line.split(" at commit ", 1)[1]
         elif line.startswith("routed layout "):
             layouts[Path(words[3]).stem] = words[2]
+            paths[Path(words[3]).stem] = Path(words[3])
         elif line.startswith("constraints "):
             constraints[Path(words[2]).stem] = words[1]
         elif len(words) == 3 and words[0].isdigit():
             files.append(words[2])
     if header is None or set(layouts) != set(LEVELS):
         raise FiguresError(f"{path}: no hand-off header")
-    return header, layouts, constraints, files
+    return header, layouts, paths, constraints, files
+
+
+def read_pending(path):
+    pending = {}
+    for line in Path(path).read_text().splitlines():
+        if line.strip() and not line.startswith("#"):
+            fields = re.split(r"\s{2,}", line.strip(), maxsplit=1)
+            if len(fields) != 2:
+                raise FiguresError(f"{path}: unread row: {line}")
+            pending[fields[0]] = fields[1]
+    return pending
+
+
+def pending_key(pending, level, check, item):
+    for key in (f"{level}:{check}:{item}", f"{level}:{check}"):
+        if key in pending:
+            return f"``{key}``"
+    return "none"
 
 
 def verdict_lines(path, final):
@@ -106,6 +131,81 @@ def verdict_lines(path, final):
         raise FiguresError(f"{path}: no line '{final}'")
     return [line for line in lines if re.match(r"^(PASS|FAIL)  ", line)], \
         next(line for line in lines if line.startswith(final)).split(": ")[-1]
+
+
+def clock_tree(path):
+    """Rows of the flat clock check: figure, result, limit or share, verdict."""
+    text = path.read_text()
+    if not re.search(r"^flat clock tree: (PASS|FAIL)$", text, re.M):
+        raise FiguresError(f"{path}: no verdict line")
+
+    def line(pattern, what):
+        match = re.search(r"^(PASS|FAIL|OK|OVER) +" + pattern + "$", text, re.M)
+        if not match:
+            raise FiguresError(f"{path}: no line for {what}")
+        return match
+
+    rows = []
+    match = line(r"insertion: ([\d.]+) ns at (\S+) \(limit ([\d.]+) ns\)", "insertion")
+    rows.append(["Insertion, PLL output pin to any flop or SRAM", f"{match.group(2)} ns at ``{match.group(3)}``",
+                 f"{match.group(4)} ns", match.group(1)])
+    match = line(r"skew across both levels: ([\d.]+) ns, ([\d.]+) ns at \S+ to ([\d.]+) ns at \S+ "
+                 r"\(limit ([\d.]+) ns\)", "skew across both levels")
+    rows.append(["Skew across both levels", f"{match.group(2)} ns, {match.group(3)} to {match.group(4)} ns",
+                 f"{float(match.group(5)):g} ns", match.group(1)])
+    match = line(r"skew in top: ([\d.]+) ns over (\d+) pins, ([\d.]+) to ([\d.]+) ns \(limit ([\d.]+) ns\)",
+                 "skew in top")
+    rows.append(["Skew across the top's own flops and SRAMs",
+                 f"{match.group(2)} ns over {match.group(3)} pins, {match.group(4)} to {match.group(5)} ns",
+                 f"{float(match.group(6)):g} ns (share)", match.group(1)])
+    for partition in PARTITIONS:
+        match = line(rf"skew in {partition}: ([\d.]+) ns over (\d+) pins, ([\d.]+) to ([\d.]+) ns "
+                     r"\(limit ([\d.]+) ns\)", f"skew in {partition}")
+        rows.append([f"Skew inside ``{partition}``",
+                     f"{match.group(2)} ns, {match.group(4)} to {match.group(5)} ns",
+                     f"{float(match.group(6)):g} ns (share)", match.group(1)])
+    pins = []
+    for partition in PARTITIONS:
+        match = line(rf"insertion to {partition}/clk: ([\d.]+) ns \(plan ([\d.]+) ns\)",
+                     f"insertion to {partition}/clk")
+        pins.append((float(match.group(2)), match.group(3), match.group(1)))
+    shares = {share for _, share, _ in pins}
+    if len(shares) != 1:
+        raise FiguresError(f"{path}: partition pins read against {sorted(shares)}")
+    rows.append(["Insertion to the partitions' clock pins",
+                 f"{min(value for value, _, _ in pins):.3f} to {max(value for value, _, _ in pins):.3f} ns",
+                 f"{shares.pop()} ns (share)",
+                 "OK" if all(verdict == "OK" for _, _, verdict in pins) else "OVER"])
+    for port in ("clk_out_west", "clk_out_east"):
+        match = line(rf"forwarded {port}: ([\d.]+) ns at the pin, ([\d.]+) ns mean over (\d+) port registers, "
+                     r"([+-][\d.]+) ns \(window ([\d.]+) ns\)", f"forwarded {port}")
+        rows.append([f"``{port}`` at its pin, less the mean of its {match.group(4)} port registers",
+                     f"{match.group(5)} ns ({match.group(2)} ns at the pin)",
+                     f"{match.group(6)} ns", match.group(1)])
+    return rows
+
+
+def hold_eco(build, final_digest):
+    """Hold ECO stage of the routed top, tied to the hand-off's layout through the fill stage."""
+    eco_log = (build / "logs" / "6_eco.log").read_text()
+    fill_log = (build / "logs" / "7_fill.log").read_text()
+    corner = re.search(r"^loaded 6_route at (\S+)$", eco_log, re.M)
+    antennas = re.search(r"^antenna violations after the ECO: (\d+)$", eco_log, re.M)
+    written = re.search(rf"^wrote {re.escape(str(build))}/6_eco\.def sha256=([0-9a-f]+)", eco_log, re.M)
+    if not corner or not antennas or not written or not re.search(r"^saved 6_eco$", eco_log, re.M):
+        raise FiguresError(f"{build}/logs/6_eco.log: the hold ECO did not finish")
+    if hashlib.sha256((build / "6_eco.def").read_bytes()).hexdigest() != written.group(1):
+        raise FiguresError(f"{build}/6_eco.def is not the layout that the hold ECO wrote")
+    if not re.search(rf"^read {re.escape(str(build))}/6_eco\.odb", fill_log, re.M):
+        raise FiguresError(f"{build}/logs/7_fill.log: the fill stage did not read the hold ECO's layout")
+    final = re.search(rf"^wrote {re.escape(str(build))}/final/blff_top\.def sha256=([0-9a-f]+)", fill_log, re.M)
+    if not final or final.group(1) != final_digest:
+        raise FiguresError(f"{build}/logs/7_fill.log: the fill stage wrote another layout than the hand-off's")
+    drc = (build / "reports" / "eco_check.rpt").read_text()
+    violations = drc.count("violation type:")
+    if drc.strip() and not violations:
+        raise FiguresError(f"{build}/reports/eco_check.rpt: unread router check")
+    return corner.group(1), int(antennas.group(1)), violations
 
 
 def list_table(header, rows, widths=None):
@@ -122,6 +222,18 @@ def list_table(header, rows, widths=None):
 
 def section(title):
     return [title, "-" * len(title), ""]
+
+
+def paragraph(text):
+    return textwrap.wrap(text, 78, break_on_hyphens=False) + [""]
+
+
+def item_result(item):
+    """An item's text, with report paths named for what they are and long lists cut."""
+    text = re.sub(r"\S*/report\.json", "its last sign-off report", item["text"])
+    if len(text) > 240:
+        text = text[:text.rfind(", ", 0, 240)] + " and more"
+    return text if item["status"] == "fail" else f"could not judge: {text}"
 
 
 def main():
@@ -143,7 +255,7 @@ def main():
         "blff_top": read_report(arguments.signoff_top, "blff_top"),
     }
     print(f"release figures: reading {handoff}")
-    commit, layouts, constraints, files = read_manifest(handoff / "MANIFEST")
+    commit, layouts, layout_paths, constraints, files = read_manifest(handoff / "MANIFEST")
     sources = []
     notes = []
     for level, report in reports.items():
@@ -158,6 +270,7 @@ def main():
         if not same:
             notes.append(f"The hand-off timed ``{level}`` with other constraints than its sign-off, so its "
                          "flat figures do not belong to the signed-off constraints.")
+    pending = read_pending(arguments.pending)
 
     # Sign-off figures by level
     partition, top = reports["blff_harmonic"], reports["blff_top"]
@@ -194,8 +307,23 @@ def main():
     for level, report in reports.items():
         for name, check in sorted(report["checks"].items()):
             for item in check["items"]:
-                if item["status"] == "fail":
-                    misses.append([f"``{level}``", f"``{name}``", f"``{item['name']}``", item["text"]])
+                if item["status"] in ("fail", "error"):
+                    misses.append([f"``{level}``", f"``{name}``", f"``{item['name']}``", item_result(item),
+                                   pending_key(pending, level, name, item["name"])])
+
+    # Hold ECO of the routed top
+    top_build = layout_paths["blff_top"].parent.parent
+    print(f"release figures: reading the hold ECO of {top_build}")
+    eco_corner, eco_antennas, eco_violations = hold_eco(top_build, layouts["blff_top"])
+    eco = [
+        ["Corner", eco_corner],
+        ["Antenna violations after the ECO", str(eco_antennas)],
+        ["Router violations after the ECO", str(eco_violations)],
+        [f"Hold slack at sign-off, ``func`` at {eco_corner}",
+         figure(top, f"hold_slack_func_{eco_corner}_ns", unit=" ns")],
+        [f"Hold slack at sign-off, ``scan_shift`` at {eco_corner}",
+         figure(top, f"hold_slack_scan_shift_{eco_corner}_ns", unit=" ns")],
+    ]
 
     # Flat checks of the hand-off
     flat = []
@@ -208,9 +336,9 @@ def main():
                              match.group(1)])
         if not any(row[0] == f"``{mode}``" for row in flat):
             raise FiguresError(f"flat timing {mode}: no slack line")
-    clock_lines, clock_verdict = verdict_lines(handoff / "flat_timing" / "clock_tree.log", "flat clock tree:")
-    clock = [[line[6:].split(":")[0], line[6:].split(": ", 1)[1], line[:4]]
-             for line in clock_lines if not line[6:].startswith("parasitics")]
+    clock_log = handoff / "flat_timing" / "clock_tree.log"
+    clock = clock_tree(clock_log)
+    clock_verdict = verdict_lines(clock_log, "flat clock tree:")[1]
     pll_lines, pll_verdict = verdict_lines(handoff / "blff_top" / "blff_top_pll_layout.log", "PLL layout check:")
     pll_failed = [line[6:] for line in pll_lines if line.startswith("FAIL")]
 
@@ -229,13 +357,6 @@ def main():
                   for j in range(4)]
     chain_rows.append(["top's own", "16 to 19", ", ".join(str(chains[k]) for k in range(16, 20))])
 
-    # Open items
-    pending = []
-    for line in Path(arguments.pending).read_text().splitlines():
-        if line.strip() and not line.startswith("#"):
-            key, reason = re.split(r"\s{2,}", line.strip(), maxsplit=1)
-            pending.append([f"``{key}``", reason])
-
     # Page
     out = [
         ".. Generated by scripts/release_figures.py from the sign-off reports and the hand-off folder;",
@@ -244,49 +365,62 @@ def main():
         "Release figures",
         "===============",
         "",
-        *textwrap.wrap("Every measured figure that :doc:`release_notes` relies on is listed here. All of them "
-                       + f"come from run ``{arguments.run}``"
-                       + (f", which places the partition of run ``{arguments.partition_run}``"
-                          if arguments.partition_run else "")
-                       + ": the whole sign-off of each level and the hand-off built from the same routed "
-                       + f"layouts at commit {commit}.", 78),
-        "",
+        *paragraph("Every measured figure that :doc:`release_notes` relies on is listed here. All of them "
+                   + f"come from run ``{arguments.run}``"
+                   + (f", which places the partition of run ``{arguments.partition_run}``"
+                      if arguments.partition_run else "")
+                   + ": the whole sign-off of each level and the hand-off built from the same routed "
+                   + f"layouts at commit {commit}."),
     ]
     out += section("Sources")
     out += list_table(["Input", "Sign-off read", "Checksum", "Hand-off"], sources)
     for note in notes:
-        out += textwrap.wrap(note, 78) + [""]
+        out += paragraph(note)
     out += section("Sign-off")
     out += list_table(["Figure", "``blff_harmonic``", "``blff_top``"], rows, "40 30 30")
     if misses:
-        out += ["The items that failed:", ""]
-        out += list_table(["Level", "Check", "Item", "Result"], misses, "12 12 26 50")
+        out += paragraph("The items that failed or could not be judged, with the row of ``signoff/pending`` "
+                         "that lists each:")
+        out += list_table(["Level", "Check", "Item", "Result", "Pending row"], misses, "10 10 18 47 15")
+    out += section("Hold ECO")
+    out += paragraph(f"The routed top is repaired for hold once more at {eco_corner} alone, and then filled. "
+                     "The fill stage read the ECO's layout and wrote the layout of the hand-off. The hold slack "
+                     "at that corner is sign-off's.")
+    out += list_table(["Figure", "``blff_top``"], eco, "60 40")
     out += section("Flat timing across both levels")
-    out += [f"Both levels' routed netlists with the kit's maximum RC at {SLOW} and minimum",
-            "RC at ff_n40C_1v95, as the hand-off carries them.", ""]
+    out += paragraph(f"Both levels' routed netlists with the kit's maximum RC at {SLOW} and minimum RC at {FAST}, "
+                     "as the hand-off carries them.")
     out += list_table(["Mode", "Check", "Corner", "Worst slack", "Result"], flat)
     out += section("Clock tree across both levels")
-    out += [f"Read at {SLOW} without derate, from the PLL's output pin. Overall: {clock_verdict}.", ""]
-    out += list_table(["Check", "Result", "Verdict"], clock, "25 60 15")
+    out += paragraph(f"``clk_core`` from the PLL's output pin, read at {SLOW} without derate on the hand-off's "
+                     "netlists and parasitics, as ``make check-clock-tree`` reads it. The limits are the "
+                     "specification's and the shares are its split of them (:doc:`specification`, Clock insertion "
+                     f"and skew). Overall: {clock_verdict}.")
+    out += list_table(["Figure", "Result", "Limit or share", "Verdict"], clock, "40 30 15 15")
     out += section("PLL halo and supply")
-    out += [f"The check on the routed top gave {pll_verdict} over {len(pll_lines)} items"
-            + (f", failing on {'; '.join(pll_failed)}." if pll_failed else "."), ""]
+    out += paragraph(f"The check on the routed top gave {pll_verdict} over {len(pll_lines)} items"
+                     + (f", failing on {'; '.join(pll_failed)}." if pll_failed else "."))
     out += section("Scan chains")
     out += ["Flops in each chain, traced on the routed netlists of the hand-off.", ""]
     out += list_table(["Chains of", "``scan_in`` and ``scan_out`` bits", "Flops"], chain_rows)
     out += section("Open items")
     out += [f"The rows of ``{arguments.pending}`` when the page was generated.", ""]
-    out += list_table(["Key", "Reason"], pending, "25 75")
+    if pending:
+        out += list_table(["Key", "Reason"], [[f"``{key}``", reason] for key, reason in pending.items()], "25 75")
+    else:
+        out += ["None.", ""]
     out += section("Regenerating")
     out += ["Run the whole sign-off of both levels and the hand-off on one routed database,",
-            "then name the run::", "",
+            "then generate this page and the budgets page, naming the run::", "",
             "   make signoff",
-            "   python3 scripts/release_figures.py --run RUN --out doc/release_figures.rst", "",
+            "   python3 scripts/release_figures.py --run RUN --out doc/release_figures.rst",
+            "   python3 scripts/budget_table.py --handoff build/handoff --run RUN --out doc/budgets.rst", "",
             "The sign-off reports default to ``build/signoff/NAME/report.json``, where",
             "``make signoff`` writes them. Give others with ``--signoff-partition`` and",
-            "``--signoff-top``.", ""]
+            "``--signoff-top``, and the partition's own run with ``--partition-run``.", ""]
     Path(arguments.out).write_text("\n".join(out))
-    print(f"release figures: {len(rows)} sign-off rows, {len(flat)} flat timing rows, written to {arguments.out}")
+    print(f"release figures: {len(rows)} sign-off rows, {len(misses)} misses, {len(flat)} flat timing rows, "
+          f"{len(clock)} clock rows, {len(pending)} pending rows, written to {arguments.out}")
 
 
 if __name__ == "__main__":
