@@ -6,9 +6,11 @@ the chip beside the converter interface block on its west edge and the DAC
 interface block on its east edge. The host's register port and the PLL's
 reference and supply enter at the north edge, and the tester's scan ports at
 the south edge. The macro holds its own PLL, four copies of the hardened
-partition ``blff_harmonic`` and five SRAMs, and makes its 75 MHz core clock
-itself. This page tells you how to place it, feed it and connect it. The
-ports, the register map and the protocol are in :doc:`interface`.
+partition ``blff_harmonic``, five SRAMs with a port-0 station in front of
+each, and makes its 75 MHz core clock itself. This page tells you how to
+place it, feed it and connect it. The ports, the register map and the
+protocol are in :doc:`interface`, and every measured figure that this page
+refers to is in :doc:`release_figures`.
 
 Hand-off views
 --------------
@@ -40,7 +42,7 @@ commit, the checksums of both routed layouts and of the constraints.
    * - ``blff_top/blff_top_max.spef``, ``blff_top_min.spef``
      - parasitics by the kit's maximum and minimum RC rules
    * - ``blff_top/blff_top_func.sdc``, ``blff_top_scan_shift.sdc``
-     - constraints of each mode as the timer reads them
+     - constraints of each mode as the timer reads them after the clock tree
    * - ``blff_top/blff_top_scan_chains.txt``
      - length of every scan chain, traced on the routed netlists
    * - ``blff_top/blff_top_pll_layout.log``
@@ -60,7 +62,9 @@ commit, the checksums of both routed layouts and of the constraints.
 
 The flat timing reads both levels' routed netlists with exactly the SPEF
 files of the hand-off. A failing flat check does not stop the hand-off. Its
-verdict is printed at the end and stands in its log.
+verdict is printed at the end and stands in its log. Each level is extracted
+alone, so no file of the hand-off holds the coupling between the top's met5
+wires and the partitions' wires below them.
 
 Placement
 ---------
@@ -101,8 +105,8 @@ Pins), and the exact places in the abstract. Every input expects the drive of
 a ``sky130_fd_sc_hd__buf_4`` and every output is timed into 20 fF. A
 stronger load or a weaker driver is yours to time.
 
-Power
------
+Supplies and drop
+-----------------
 
 ``VDD`` and ``VSS`` (1.8 V) enter as met5 pins at both the west and the east
 end of every met5 strap. Connect both ends. The drop analysis takes those pins
@@ -110,29 +114,50 @@ as its sources, so a block fed from one side only drops more than sign-off
 measured.
 
 The specification's static drop limit on the core rail, 3%, is shared out
-between the levels, since their drops add. Each partition may drop 1% from its
-own supply pins, and the top's grid 2% from the block's pins, so the whole 3%
-is the block's and none of it is left for the chip. The chip's own
-drop from its supply pads to the block's pins must be budgeted outside the 3%.
-The measured drops of both levels stand in :doc:`release_figures`.
+between the levels, since their drops add. Each partition may drop 1% from
+its own supply pins, and the top's grid 2% from the block's pins, so the whole
+3% is the block's and none of it is left for the chip. Budget the chip's own
+drop from its supply pads to the block's pins outside the 3%. The analysis
+counts each SRAM at 5 mW and the PLL at 5.4 mW, since their views give no
+power of their own, so the measured drops are estimates.
 
 ``VDD_PLL`` and ``VSS_PLL`` (1.8 V, 3 mA) enter as met5 pins on the north
 edge directly above the PLL and run only to the PLL. They must come from a
 quiet supply of their own. The PLL rail's limit of 2% is likewise counted from
 these pins.
 
+PLL
+---
+
+Give the block a 25 MHz reference on ``pll_ref_clk``. It need not be in phase
+with ``reg_clk``. After ``reg_rst_n`` the PLL runs with ``PLL_CTRL`` at its
+reset value, enabled with a feedback divider of 3, which makes the 75 MHz at
+which the block is timed. Keep that setting: the block is signed off at
+75 MHz only, so a reference or divider that makes a faster core clock is not
+supported. Disabling the PLL or changing its divider drops lock, and lock low
+holds the core in reset until the PLL locks again.
+
+The data sheet gives no lock time. Read ``STATUS`` bit 0 (locked) and bit 1
+(core ready) instead of waiting a fixed time. The PLL's views rest partly on
+figures that the project assumed where the data sheet is silent, and
+:doc:`pll` names each of them. Check them against the analog team's layout
+when you merge it.
+
 Converter clocks and budgets
 ----------------------------
 
-The block makes ``clk_core`` and forwards it to both converter blocks.
-``clk_out_west`` and ``clk_out_east`` are tapped from the core clock tree so
-that their rising edge at the pin lies within 0.5 ns of the mean clock arrival
-at the port registers of their edge. In ``test_mode`` they carry ``test_clk``.
-Neither is valid while the PLL is unlocked.
+The block forwards ``clk_core`` to both converter blocks on ``clk_out_west``
+and ``clk_out_east``. Each is tapped from the core clock's trunk on the leaf
+net of one of its edge's port registers, so that its rising edge at the pin
+lies within 0.5 ns of the mean clock arrival at those registers. In
+``test_mode`` they carry ``test_clk``. Neither toggles while the PLL is
+unlocked.
 
 The converter blocks launch ``adc_data`` on ``clk_out_west`` and capture
-``dac_data`` on ``clk_out_east``, and the constraints count both budgets from
-the rising edge of those pins:
+``dac_data`` on ``clk_out_east``. The constraints make each forwarded clock a
+generated clock on its port and count both budgets from its rising edge at
+the pin, so every timed path of the two interfaces starts or ends at that
+edge, and sign-off times them one corner at a time.
 
 .. list-table::
    :header-rows: 1
@@ -155,7 +180,10 @@ the rising edge of those pins:
        data changing no earlier than the clock edge at the pin
 
 Because the clock edge is counted at the block's own pin, your side of each
-budget includes the wire that takes the forwarded clock to your flops.
+budget includes the wire that takes the forwarded clock to your flops. The
+slack that the block leaves inside each interface, per corner, is in
+:doc:`interface` (Converter clocks), and the place of each forwarded edge
+against its port registers in :doc:`release_figures`.
 
 Register port
 -------------
@@ -168,23 +196,39 @@ counted from the mean arrival of ``clk_reg`` at the block's registers, which
 ``clk_core``. The four-phase handshake and the refused response are in
 :doc:`interface`.
 
-``reg_rst_n`` resets the register port, ``STATUS`` and ``PLL_CTRL``, and
-``core_rst_n`` the core. Both are asynchronous and active low, and each is
-released inside the block through a reset synchronizer of its own clock.
+An access to ``STATUS`` or ``PLL_CTRL`` stays in the ``clk_reg`` domain and
+is fast. Every other access crosses into ``clk_core`` and back, and a table
+access also travels the request ring from the register port past the five
+stations and back, so it takes several times longer than a register access.
+Set the host's acknowledge time-out from the longest access in
+:doc:`interface` (Access time), with the margin that it gives for the
+synchronizers and for the first access after ``reg_rst_n``. Only one access
+is outstanding at a time, as the four-phase handshake already ensures.
 
-PLL
----
+Resets
+------
 
-Give the block a 25 MHz reference on ``pll_ref_clk``. It need not be in phase
-with ``reg_clk``. After ``reg_rst_n`` the PLL runs with ``PLL_CTRL`` at its
-reset value, enabled with a feedback divider of 3, which makes the 75 MHz at
-which the block is timed. Keep that setting: the block is signed off at
-75 MHz only, so a reference or divider that makes a faster core clock is not
-supported. Disabling the PLL or changing its divider drops lock, and lock low
-holds the core in reset until the PLL locks again.
+``core_rst_n`` and ``reg_rst_n`` are asynchronous and active low. Each asserts
+its reset at once, without a clock, and each is released inside the block, so
+your reset needs no timing relation to any clock.
 
-The data sheet gives no lock time. Read ``STATUS`` bit 0 (locked) and bit 1
-(core ready) instead of waiting a fixed time.
+``core_rst_n`` is joined with the PLL's lock in the west region, and the joined
+reset reaches every unit as an asynchronous net. Each unit away from the west
+region releases it through a synchronizer of its own, two ``clk_core`` edges
+after it rises: each of the five port-0 stations, the summer at the east edge
+and each partition, besides the one that releases the west region's units.
+The units can leave reset up to one cycle apart, and the design does not
+depend on their leaving together (:doc:`specification`, Core reset
+distribution). While any of the core is in reset the register port refuses
+core-side accesses, and ``STATUS`` bit 1 (core ready) is set only once every
+station has left reset.
+
+``reg_rst_n`` resets the register port's handshake, ``STATUS`` and
+``PLL_CTRL``. Their reset values are the running defaults, so ``reg_rst_n``
+alone leaves a PLL at the default setting running and the core undisturbed.
+An access in flight when it asserts ends without a response, and the host
+starts it again after the reset. Each case is in :doc:`interface` (Where
+requests meet).
 
 Start-up
 --------
@@ -192,7 +236,7 @@ Start-up
 1. Hold ``core_rst_n`` and ``reg_rst_n`` low until the supplies, ``reg_clk``
    and ``pll_ref_clk`` are stable.
 2. Release ``reg_rst_n``, then ``core_rst_n``. The PLL starts at its default
-   setting, and the core leaves reset by itself two core cycles after lock.
+   setting, and the core leaves reset by itself once the PLL has locked.
 3. Poll ``STATUS`` until bit 1 is set. A core-side access before that is
    refused.
 4. Write the tables and the configuration, then give the first cycle trigger
@@ -207,7 +251,7 @@ The block has full scan with 20 chains. The tester must:
   ``test_clk``, bypasses the PLL and passes the resets straight to the flops;
 * hold ``core_rst_n`` and ``reg_rst_n`` high while shifting;
 * clock ``test_clk`` at 20 MHz (50 ns) at most;
-* hold ``scan_en`` high to shift and low to capture;
+* hold ``scan_en`` high in every shift cycle and low to capture;
 * drive ``scan_in[19:0]`` within 20 ns and strobe ``scan_out[19:0]`` 20 ns
   before the next edge, counted from the mean arrival of ``clk_scan`` at the
   block's registers (:doc:`release_figures`).
@@ -217,11 +261,19 @@ through the top's own flops, chain 19 holding the ``clk_reg`` flops. The
 length of each chain is in ``blff_top_scan_chains.txt`` and in
 :doc:`release_figures`. Every chain shifts without inversion.
 
-Shifting is checked by simulation through every chain of the placed and the
-routed netlists (:doc:`checks`, Scan shift). Capture is not a timed mode:
-only ``func`` and ``scan_shift`` are constrained. A capture cycle clocks the
-``clk_reg`` and ``clk_core`` flops from the one test clock, and the paths
-between them, which ``func`` treats as asynchronous crossings, have no hold
-check there. Have the pattern generator mask captures from one of these
-domains into the other. The hand-off holds no test patterns and no fault
-coverage.
+In ``scan_shift`` the top's constraints check no hold at the D pin of a scan
+flop. With ``scan_en`` high every scan flop takes its scan input whatever D
+is, so a functional path can't disturb a shift. ``make check-scan-capture``
+proves this for every scan flop of the kit's cell library as its Liberty
+describes it at the three corners, and traces the scan enable of every scan
+flop in the routed netlist to ``scan_en`` through buffers only. This is why
+``scan_en`` must stay high through every shift cycle.
+Shifting itself is checked by simulation through every chain of the placed
+and the routed netlists (:doc:`checks`, Scan shift).
+
+Capture is not a timed mode: only ``func`` and ``scan_shift`` are
+constrained. A capture cycle clocks the ``clk_reg`` and ``clk_core`` flops
+from the one test clock, and the paths between them, which ``func`` treats
+as asynchronous crossings, have no setup or hold check there. Have the
+pattern generator mask captures from one of these domains into the other.
+The hand-off holds no test patterns and no fault coverage.
