@@ -6,72 +6,110 @@ cavity controller. Every cycle of its 75 MHz core clock it takes a 14-bit
 wall-current sample, demodulates it at four harmonics of the revolution
 frequency, each set by register from 1 to 15, filters and decimates each by
 16, applies a gain interpolated from a ramp schedule, remodulates, and sums the
-four contributions into one 16-bit drive word, 12 cycles after the sample. It
-is built in sky130 (sky130_fd_sc_hd) as one hard macro with five 512x32
-SRAMs, four copies of the hardened partition ``blff_harmonic`` and the analog
-team's PLL as a black box. The function is specified in :doc:`specification`
-and :doc:`interface`.
+four contributions into one 16-bit drive word, 12 cycles after the sample.
+Sine, cosine and the multipliers that take them are 18 bits wide. The block
+is built in sky130 (sky130_fd_sc_hd) as one hard macro with five 512x32 SRAMs,
+four copies of the hardened partition ``blff_harmonic`` and the analog team's
+PLL as a black box. The function is specified in :doc:`specification` and
+:doc:`interface`, and :doc:`integration` tells you how to place and connect
+the block.
 
-Every measured figure of this release is in :doc:`release_figures`, which is
-generated from one run and names it. These notes give no figure of their own,
-so they stay true when that page is brought to a later run.
+Every measured figure of this release is on :doc:`release_figures`, which is
+generated from the release run and names it. These notes give no figure of
+their own, so they stay true when that page is brought to a later run.
+
+Changes since the RTL freeze
+----------------------------
+
+The routed top of the frozen RTL failed sign-off's electrical check at the
+SRAMs' port-0 pins and at the partitions' sample and phase pins, and its
+clock tree and converter budgets had faults of their own. The design review
+lists each fault with its fix (:doc:`design_review`, ST-1 to ST-10 and SO-1
+to SO-9). The block now differs from the frozen design as follows.
+
+Table access
+   Each SRAM has a port-0 station in front of it, in the edge strip between
+   the SRAM and the die edge, in place of the register port's five port-0
+   buses. One registered request ring runs from the register port past the
+   five stations and back. The station's registers drive the SRAM's port-0
+   pins, and the station holds a write off the cycles in which port 1 reads
+   (:doc:`specification`, Table access). A table access now takes longer at
+   the register port (:doc:`interface`, Access time).
+Core reset release
+   The core reset still asserts at once everywhere, but each station, the
+   summer and each partition releases it through a synchronizer of its own,
+   so no recovery path crosses the die (:doc:`specification`, Core reset
+   distribution).
+Converter budgets
+   The 6.0 ns input and 5.3 ns output budgets count from the edge of
+   ``clk_out_west`` and ``clk_out_east`` at their pins, which the constraints
+   make generated clocks (:doc:`interface`, Converter clocks).
+Scan shift
+   The top's ``scan_shift`` constraints check no hold at the D pins of scan
+   flops, which take their scan input whenever ``scan_en`` is high.
+   ``make check-scan-capture`` proves this on the kit's scan flops and traces
+   every scan enable of the routed netlist to ``scan_en``.
+Core clock
+   ``clk_core`` reaches the top's sinks through a trunk that the clock tree
+   stage lays out from the floorplan, with every branch padded to the
+   latest, in place of the tree builder's single tree. The top's share of the
+   skew limit is 0.35 ns (:doc:`specification`, Clock insertion and skew, and
+   :doc:`floorplan`, Clock tree).
+Hold ECO
+   The flow repairs hold once more on the routed top at ff_n40C_1v95 alone,
+   as a stage of its own before fill.
 
 Status
 ------
 
-Release 1.0 is not signed off. The routed databases of run ``top_routed``
-(``runs/top_routed.rst``) are handed over as they stand.
+Release 1.0 is not signed off. Its figures and views come from run
+``top_stations_routed``, the release run, whose databases the hand-off is
+built from.
 
 .. list-table::
    :header-rows: 1
+   :widths: 20 80
 
    * - Level
      - Sign-off
-     - Run
    * - ``blff_harmonic``
-     - SIGNOFF PASS, every check passed or had nothing to judge
-     - the partition's final layout of run ``harmonic_clock_diode``, which
-       run ``top_routed`` places
+     - SIGNOFF PASS on the partition's layout of run
+       ``harmonic_clock_diode``, which every copy in the top uses. It was
+       judged again once the testbench had its table access runs.
    * - ``blff_top``
-     - SIGNOFF FAIL, with ``electrical`` the only failing check
-     - ``top_routed``
+     - not signed off, because ``goals`` can't judge one of the locked
+       limits' goals (Open items, below), and ``record`` fails until the
+       release run's figures are recorded
 
-Both sign-offs ran in both modes, ``func`` and ``scan_shift``, at the three
-corners, the top's with the PLL in place. The top's sign-off read the
-partition's passing run. Excerpts of both reports are in ``runs/signoff_baseline.rst``.
-The project's own checks and their results are described in :doc:`checks`.
-The flat timing and the clock tree across both levels and the PLL layout check
-were run again on the hand-off's own files, and their results are in
-:doc:`release_figures`.
+Both sign-offs run in both modes, ``func`` and ``scan_shift``, at the three
+corners, the top's with the PLL in place. The top's sign-off reads the
+partition's views and its passing run. The verdict of every check, each item
+that failed or could not be judged, and the pending row that covers it are
+on :doc:`release_figures`. The project's own checks are described in
+:doc:`checks`. The flat timing and the clock tree across both levels and the
+PLL layout check run again on the hand-off's own files, and their results
+are on :doc:`release_figures` too.
+
+``record`` compares each figure of a run with the figures recorded in
+``runs/signoff.csv``. The stations, the trunk and the testbench's new runs
+moved the top's figures away from those of run ``top_routed`` recorded there,
+so the check fails until the release run's figures are recorded
+(``signoff run --record``).
 
 Open items
 ----------
 
-Three rows stay in ``signoff/pending``. :doc:`release_figures` quotes them in
+One row stays in ``signoff/pending``, and :doc:`release_figures` quotes it in
 full.
 
-``blff_top:electrical``
-   The SRAMs' port-0 read data pins carry more load than their limit, and the
-   partitions' sample and phase pins, with a few long repeater chains, see a
-   slower slew than the 0.5 ns limit. Both lie where the floorplan holds no
-   rows for buffers: the 50 um edge strips between the SRAM rows and the die
-   edge, and the 25 um center channel. Setup and hold still pass at every
-   corner, but the delays at these pins are taken beyond the range of the
-   Liberty tables. Three different attempts to clear the check made other
-   checks fail and were not kept (``runs/top_routed.rst``,
-   ``runs/top_read_data_bands.rst``).
-``top_clock_skew_share``
-   The skew across the top's own flops and SRAMs is over the plan's share for
-   the top. The skew across both levels, which the specification limits, is
-   within its limit.
-``top_partition_pin_insertion``
-   The clock reaches the partitions' clock pins later than the plan's share
-   to the pin. The insertion to every flop and SRAM, which the specification
-   limits, is within its limit.
-
-The last two rows are shares of the plan (:doc:`floorplan`, Clock tree), not
-limits of the specification. The sign-off's own clock checks pass at both
-levels.
+``blff_top:goals:die_aspect``
+   The locked limits hold the outline to about 1.6:1 with a goal whose
+   formula divides figures named ``width_um`` and ``height_um``. No check
+   measures figures of those names, and the sign-off measures the die as
+   ``die_width_um`` and ``die_height_um``, so ``goals`` can't judge the goal
+   and the top can't reach SIGNOFF PASS. The project can't change the locked
+   file. ``make top-check`` holds the placed outline to 1.5:1 to 1.7:1 in its
+   place, and the die is on :doc:`release_figures`.
 
 What was not run
 ----------------
@@ -79,15 +117,18 @@ What was not run
 * Coupling between the levels' wires. Each level is extracted alone, and the
   top sees a partition only as its abstract, so the capacitance between the
   top's met5 wires and the partitions' met4 wires below them is in no
-  figure. No crosstalk analysis was run at either level.
+  figure, the flat timing included. No crosstalk analysis was run at either
+  level.
 * Metal fill and density. The flows fill the rows with filler cells only. No
   metal fill was inserted, and no density rule was checked.
 * SRAM timing at the slow and fast corners. The SRAM has a typical view only.
   The constraints derate its cells by 10% at every corner, so every path
-  into or out of an SRAM, the port-1 read data into the partitions among
-  them, is an estimate.
+  into or out of an SRAM (the port-1 read data into the partitions and the
+  port-0 read data into the stations among them) is an estimate.
 * Timing of the capture cycle in test. Only ``func`` and ``scan_shift`` are
-  constrained (:doc:`integration`, Test).
+  constrained, so the paths between ``clk_reg`` and ``clk_core`` flops, which
+  a capture clocks from the one test clock, have no setup or hold check there
+  (:doc:`integration`, Test).
 * Test pattern generation and fault coverage.
 * The PLL's own layout. It is an empty cell in the GDS, so neither DRC nor LVS
   of the block saw it.
@@ -96,13 +137,37 @@ What was not run
 Known weaknesses
 ----------------
 
-* The recovery path from the core reset synchronizer in the west region to
-  the summer at the east edge crosses the whole die through a chain of
-  repeaters. It passes in run ``top_routed``, but its slack moved by
-  nanoseconds from one placement to the next.
-* The clock tree builder places the partitions' clock pins at a different
-  insertion from one run to the next, so the share of the insertion left to
-  the partitions is not stable.
+* The trunk is balanced on global routes, and detailed routing moves its
+  branches against each other, most on the lines along the north edge strip.
+  The top's own skew therefore comes out larger routed than at the tree
+  stage, and it varies with the placement (run ``top_clock_trunk``).
+* ``clk_out_west`` lies later after its port registers than
+  ``clk_out_east``, with the least margin in the forwarded clocks' window.
+* The flow's sessions that load both corners mix the forwarded clocks'
+  latency across the corners, so they count the converter budgets from the
+  port registers' mean clock arrival instead. Sign-off times the budgets at
+  the pins, one corner at a time, and at ff_n40C_1v95 it reads less hold on
+  ``dac_*`` than the flow, so a converter hold miss can reach sign-off
+  without the flow's repair having seen it (run ``top_forwarded_clocks``).
+* The hold ECO stage extracts the routed wires, but its timing does not read
+  that extraction, so it repairs hold on the placement's wire estimate (the
+  stage's log in ``build/top/logs``). Its repair is therefore judged by
+  sign-off's hold check alone.
+* The shift mode's hold exception at the scan flops' D pins holds only while
+  every scan enable comes from ``scan_en`` through buffers.
+  ``make check-scan-capture`` must run again on every new netlist.
+* ``bp_read_next`` runs from the sequencer to the far stations in one cycle,
+  and the ring's last hop from the south-west station back to the register
+  port. Both pass in the routed top because they carry no logic, so any logic
+  later added on either needs its own timing (:doc:`design_review`, ST-9).
+* The register port's mark of an access abandoned by ``reg_rst_n`` is
+  reached by no sequence at the ports with the present ring, so it is
+  untested (:doc:`verification`, Not checked). Every mutant that survives
+  the top's sign-off is explained in :doc:`verification` (Surviving
+  mutants).
+* Which of the two allowed outcomes a table write meeting a port-1 read
+  produces was seen only with a monitor outside the testbench
+  (:doc:`verification`, Not checked).
 * The PLL's views rest on figures that the data sheet does not give: pin
   capacitance, output slew, load limit and lock time are assumed
   (:doc:`pll`). The lock output has no timing arc, so its slew is never
@@ -110,7 +175,7 @@ Known weaknesses
   transient (:doc:`pll_model`).
 * The margins on the SRAM read data rest on the typical view alone.
 * A block fed from only one side of its met5 straps drops more than sign-off
-  measured (:doc:`integration`, Power).
+  measured (:doc:`integration`, Supplies and drop).
 
 Hand-off
 --------
