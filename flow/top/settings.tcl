@@ -133,8 +133,9 @@ set pll_feed_width 20.0
 set pll_access_clearance 15.0
 
 # Placement
-set place_density 0.40
-set place_seed 1
+# The environment may set other values, to show that a result holds on other placements
+set place_density [expr {[info exists ::env(TOP_PLACE_DENSITY)] ? $::env(TOP_PLACE_DENSITY) : 0.40}]
+set place_seed [expr {[info exists ::env(TOP_PLACE_SEED)] ? $::env(TOP_PLACE_SEED) : 1}]
 set dont_use_cells {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_sc_hd__dlclkp*
   sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dfbb* sky130_fd_sc_hd__sdfbb*}
 
