@@ -213,13 +213,13 @@ its reset at once, without a clock, and each is released inside the block, so
 your reset needs no timing relation to any clock.
 
 ``core_rst_n`` is joined with the PLL's lock in the west region, and the joined
-reset reaches every unit as an asynchronous net. Each unit away from the west
-region releases it through a synchronizer of its own, two ``clk_core`` edges
-after it rises: each of the five port-0 stations, the summer at the east edge
-and each partition, besides the one that releases the west region's units.
-The units can leave reset up to one cycle apart, and the design does not
-depend on their leaving together (:doc:`specification`, Core reset
-distribution). While any of the core is in reset the register port refuses
+reset asserts in every unit at once. Each unit away from the west region
+releases it through a synchronizer of its own, two ``clk_core`` edges after
+the reset that reaches it rises: each of the five port-0 stations, the summer
+at the east edge and each partition, besides the one that releases the west
+region's units. The units do not all leave reset at the same edge, and the
+design does not depend on their leaving together (:doc:`specification`, Core
+reset distribution). While any of the core is in reset the register port refuses
 core-side accesses, and ``STATUS`` bit 1 (core ready) is set only once every
 station has left reset.
 
