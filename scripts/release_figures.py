@@ -4,6 +4,7 @@ import argparse
 import hashlib
 import json
 import re
+import subprocess
 import sys
 import textwrap
 from pathlib import Path
@@ -12,7 +13,7 @@ LEVELS = ("blff_harmonic", "blff_top")
 PARTITIONS = ("u_harm0", "u_harm1", "u_harm2", "u_harm3")
 SLOW = "ss_100C_1v60"
 FAST = "ff_n40C_1v95"
-STATUSES = ("pass", "fail", "error", "n/a")
+STATUSES = ("pass", "fail", "error", "open", "n/a")
 
 
 class FiguresError(Exception):
@@ -43,8 +44,9 @@ def check_counts(report):
     parts = [f"{len(statuses.get('pass', []))} passed"]
     if statuses.get("fail"):
         parts.append(f"{len(statuses['fail'])} failed ({', '.join(sorted(statuses['fail']))})")
-    if statuses.get("error"):
-        parts.append(f"{len(statuses['error'])} could not judge ({', '.join(sorted(statuses['error']))})")
+    for status, text in (("error", "could not judge"), ("open", "left open")):
+        if statuses.get(status):
+            parts.append(f"{len(statuses[status])} {text} ({', '.join(sorted(statuses[status]))})")
     if statuses.get("n/a"):
         parts.append(f"{len(statuses['n/a'])} not applicable")
     return ", ".join(parts)
@@ -86,6 +88,18 @@ def input_digest(report, suffix):
     if len(found) != 1:
         raise FiguresError(f"sign-off report of {report['name']} lists {len(found)} inputs ending in {suffix}")
     return found[0]
+
+
+def source_changes(report, commit):
+    """Sources that the report read, other than build products, that differ from the commit."""
+    changed = []
+    for name, digest in sorted(report.get("inputs", {}).items()):
+        if name.startswith("build/"):
+            continue
+        shown = subprocess.run(["git", "show", f"{commit}:{name}"], capture_output=True)
+        if shown.returncode != 0 or hashlib.sha256(shown.stdout).hexdigest() != digest:
+            changed.append(name)
+    return changed
 
 
 def read_manifest(path):
@@ -244,6 +258,8 @@ def main():
     parser.add_argument("--signoff-partition", default="build/signoff/blff_harmonic/report.json")
     parser.add_argument("--signoff-top", default="build/signoff/blff_top/report.json")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--note-source-changes", action="store_true",
+                        help="list sources that differ from the hand-off's commit instead of failing on them")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     handoff = Path(arguments.handoff)
@@ -270,6 +286,14 @@ def main():
         if not same:
             notes.append(f"The hand-off timed ``{level}`` with other constraints than its sign-off, so its "
                          "flat figures do not belong to the signed-off constraints.")
+        changed = source_changes(report, commit.split(",")[0])
+        if changed and not arguments.note_source_changes:
+            raise FiguresError(f"sign-off of {level} read {', '.join(changed)} other than at commit {commit}")
+        if changed:
+            notes.append(f"The sign-off of ``{level}`` recorded "
+                         + ", ".join(f"``{name}``" for name in changed)
+                         + f" other than at commit {commit.split(',')[0]}, so its figures belong to the "
+                         "layouts above but not wholly to that commit's sources.")
     pending = read_pending(arguments.pending)
 
     # Sign-off figures by level
