@@ -19,6 +19,9 @@ Hand-off views
 them in ``build/handoff``. It stops if any view can't be built or is empty.
 ``MANIFEST`` lists every file with its size and SHA-256 checksum, after the
 commit, the checksums of both routed layouts and of the constraints.
+``make handoff-existing`` collects the same views from both levels as they
+stand, remaking no stage of either level even where a flow script has changed
+since.
 
 .. list-table::
    :header-rows: 1

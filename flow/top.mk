@@ -296,8 +296,20 @@ HANDOFF_SOURCES := $(foreach file,$(HANDOFF_FILES),$(firstword $(subst :, ,$(fil
 $(foreach mode,$(TOP_MODES),$(foreach report,setup_ss_100C_1v60 hold_ss_100C_1v60 hold_ff_n40C_1v95,\
   $(eval $(HANDOFF_FLAT)/$(mode)_$(report).rpt: $(HANDOFF_FLAT)/timing_$(mode).log)))
 
-.PHONY: top-views handoff
+.PHONY: top-views handoff handoff-existing
 top-views: $(TOP_VIEWS)
+
+# Hand-off of both levels as they stand, remaking no stage of either level
+# The level files are taken as old, so the flat checks and scan chains that
+# depend on them directly are removed first to be made again from them.
+HANDOFF_LEVEL_FILES := $(filter $(TB)/% $(TOP_PARTITION_BUILD)/%,$(HANDOFF_SOURCES)) \
+  $(TB)/7_fill.odb $(TB)/final/$(TOP).def $(TB)/reports/final_timing.txt $(TOP_SRAM_LIB) \
+  $(TOP_PARTITION_BUILD)/10_fill.odb $(PARTITION_FINAL).def $(TOP_PARTITION_BUILD)/reports/final_timing.txt \
+  $(PARTITION_VIEWS)
+
+handoff-existing:
+	rm -rf $(HANDOFF_FLAT) $(HANDOFF_WORK)/$(TOP)_scan_chains.txt
+	$(MAKE) $(addprefix -o ,$(sort $(HANDOFF_LEVEL_FILES))) handoff
 
 # Collect, refuse a missing or empty view, and list each file with its size and checksum
 handoff: $(HANDOFF_SOURCES)
