@@ -3,7 +3,7 @@ module blff_drive_summer
   import blff_pkg::*;
 (
   input  logic                                      clk,
-  input  logic                                      rst_async_n,
+  input  logic                                      rst_in_n,
   input  logic                                      test_mode,
 
   // contributions from the partitions
@@ -25,10 +25,10 @@ module blff_drive_summer
   logic [DRIVE_WIDTH-1:0]                      drive;
   logic                                        rst_n;
 
-  // release the core reset here at the east edge, beside the registers it clears
+  // release the core reset in the east region
   blff_reset_sync u_reset_sync (
     .clk       (clk),
-    .rst_in_n  (rst_async_n),
+    .rst_in_n  (rst_in_n),
     .test_mode (test_mode),
     .rst_out_n (rst_n)
   );

@@ -3,7 +3,7 @@ module blff_table_station #(
   parameter int TABLE = 0
 ) (
   input  logic        clk,
-  input  logic        rst_async_n,
+  input  logic        rst_in_n,
   input  logic        test_mode,
   input  logic        scan_en,
 
@@ -46,7 +46,7 @@ module blff_table_station #(
   // release the core reset here, beside the registers it clears
   blff_reset_sync u_reset_sync (
     .clk       (clk),
-    .rst_in_n  (rst_async_n),
+    .rst_in_n  (rst_in_n),
     .test_mode (test_mode),
     .rst_out_n (rst_n)
   );
@@ -138,5 +138,9 @@ module blff_table_station #(
   // its pins. The register port keeps one access outstanding, so none can.
   assert property (@(posedge clk) disable iff (!rst_n)
     !(request_valid_in === 1'b1 && (pending || read_at_pins || read_landing || sram_en === 1'b1)));
+
+  // A request that reached this station in reset would be lost, and the
+  // register port would wait for it until the next core reset.
+  assert property (@(posedge clk) !(request_valid_in === 1'b1 && rst_n !== 1'b1));
 
 endmodule

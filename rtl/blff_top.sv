@@ -333,12 +333,15 @@ module blff_top
   // Port-0 stations, one in front of each SRAM in the edge strip. The
   // request ring enters u_station_gain0 from the register port and leaves
   // u_station_gain2 back to it.
+  // Each station and the summer take the core reset from u_core_reset_sync's
+  // output, not the asynchronous net, so a short pulse resets all of them or
+  // none. They release it two edges later through their own synchronizer.
 
   blff_table_station #(
     .TABLE (1)
   ) u_station_gain0 (
     .clk                (clk_core),
-    .rst_async_n        (core_rst_async_n),
+    .rst_in_n           (core_rst_sync_n),
     .test_mode          (test_mode),
     .scan_en            (scan_en),
     .request_valid_in   (ring_request_valid[0]),
@@ -363,7 +366,7 @@ module blff_top
     .TABLE (0)
   ) u_station_freq (
     .clk                (clk_core),
-    .rst_async_n        (core_rst_async_n),
+    .rst_in_n           (core_rst_sync_n),
     .test_mode          (test_mode),
     .scan_en            (scan_en),
     .request_valid_in   (ring_request_valid[1]),
@@ -388,7 +391,7 @@ module blff_top
     .TABLE (2)
   ) u_station_gain1 (
     .clk                (clk_core),
-    .rst_async_n        (core_rst_async_n),
+    .rst_in_n           (core_rst_sync_n),
     .test_mode          (test_mode),
     .scan_en            (scan_en),
     .request_valid_in   (ring_request_valid[2]),
@@ -413,7 +416,7 @@ module blff_top
     .TABLE (4)
   ) u_station_gain3 (
     .clk                (clk_core),
-    .rst_async_n        (core_rst_async_n),
+    .rst_in_n           (core_rst_sync_n),
     .test_mode          (test_mode),
     .scan_en            (scan_en),
     .request_valid_in   (ring_request_valid[3]),
@@ -438,7 +441,7 @@ module blff_top
     .TABLE (3)
   ) u_station_gain2 (
     .clk                (clk_core),
-    .rst_async_n        (core_rst_async_n),
+    .rst_in_n           (core_rst_sync_n),
     .test_mode          (test_mode),
     .scan_en            (scan_en),
     .request_valid_in   (ring_request_valid[4]),
@@ -555,7 +558,7 @@ module blff_top
   // drive summer
   blff_drive_summer u_summer (
     .clk           (clk_core),
-    .rst_async_n   (core_rst_async_n),
+    .rst_in_n      (core_rst_sync_n),
     .test_mode     (test_mode),
     .contrib_data  (contrib_data),
     .contrib_valid (contrib_valid),
