@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-# SRAM pin registers
+# SRAM pin registers and station resets
 import argparse
+import itertools
 import re
 import sys
 from collections import Counter
@@ -21,6 +22,14 @@ TIED_PINS = {"wmask0"}
 # Inverters pass as buffers, because the wrapper drives the macro's active-low selects
 # from the enables. A one-input cell carries one flop's value and cannot glitch.
 PASS_FUNCTIONS = {"A", "(A)", "!A", "(!A)"}
+INVERTING_FUNCTIONS = {"!A", "(!A)"}
+
+# Each station and the summer take the core reset from u_core_reset_sync's
+# output, so that one synchronizer decides whether the core resets.
+RESET_UNITS = ["u_station_freq", "u_station_gain0", "u_station_gain1", "u_station_gain2", "u_station_gain3", "u_summer"]
+RESET_SOURCE = "u_core_reset_sync.stage2"
+TEST_MODE = "test_mode"
+FUNCTION_TOKEN = re.compile(r"\s*(?:([A-Za-z_]\w*)|([01])|([!&|()]))")
 
 
 def source_of(netlist, net):
@@ -49,6 +58,120 @@ def source_of(netlist, net):
         net = instance.connections["A"][0]
 
 
+def through_buffers(netlist, net):
+    """Walk back from a net through buffers and inverters. Returns the net reached and the inversions on the way."""
+    inversions = 0
+    while True:
+        driver = netlist.driver.get(net)
+        if driver is None or driver[0] == "port":
+            return net, inversions
+        instance = netlist.instances[driver[0]]
+        if netlist.kind(instance) != "logic":
+            return net, inversions
+        cell = netlist.cells.get(instance.cell)
+        function = cell.functions.get(driver[1], "") if cell else "A"
+        if function not in PASS_FUNCTIONS:
+            return net, inversions
+        inversions += function in INVERTING_FUNCTIONS
+        net = instance.connections["A"][0]
+
+
+def evaluate(function, values):
+    """Evaluate a Liberty function of !, & and | for the given pin values."""
+    words = []
+    for name, constant, symbol in FUNCTION_TOKEN.findall(function):
+        if name:
+            if name not in values:
+                raise CheckError(f"Liberty function {function!r} names {name}, which is not an input")
+            words.append(str(values[name]))
+        elif constant:
+            words.append(str(constant == "1"))
+        else:
+            words.append({"!": "not", "&": "and", "|": "or", "(": "(", ")": ")"}[symbol])
+    if FUNCTION_TOKEN.sub("", function).strip():
+        raise CheckError(f"unparsed Liberty function {function!r}")
+    return eval(" ".join(words), {"__builtins__": {}}, {})
+
+
+def reset_source(netlist, net):
+    """Decide whether a reset net is u_core_reset_sync's output, reached through buffers.
+
+    Returns None when it is, or the reason why not. That output is one cell that gives
+    the second stage while test_mode is low and ignores it while test_mode is high."""
+    net, inversions = through_buffers(netlist, net)
+    if inversions % 2:
+        return f"inverted by {inversions} inverters on the way from {net}"
+    driver = netlist.driver.get(net)
+    if driver is None:
+        return f"net {net} is undriven"
+    if driver[0] == "port":
+        return f"port {driver[1]}, through buffers"
+    instance = netlist.instances[driver[0]]
+    kind = netlist.kind(instance)
+    if kind != "logic" or instance.cell == "assign":
+        return f"{kind} {instance.name} ({instance.cell})"
+
+    # sort the cell's inputs by where they come from
+    roles = {}
+    for pin, bits in instance.connections.items():
+        if netlist.pin_direction(instance, pin) != "input":
+            continue
+        root, pin_inversions = through_buffers(netlist, bits[0])
+        origin = netlist.driver.get(root) or ("undriven", root)
+        source = netlist.instances.get(origin[0])
+        if source and netlist.kind(source) == "flop" and origin[0].startswith(RESET_SOURCE):
+            roles[pin] = ("stage", pin_inversions % 2 == 1)
+        elif origin == ("port", TEST_MODE):
+            roles[pin] = ("test_mode", pin_inversions % 2 == 1)
+        else:
+            roles[pin] = (origin[0] if origin[0] != "port" else origin[1], False)
+    found = {role for role, _ in roles.values()}
+    if not {"stage", "test_mode"} <= found:
+        return f"cell {instance.name} ({instance.cell}) takes {', '.join(sorted(found))}"
+
+    # Try every input value, the other inputs independent of each other.
+    function = netlist.cells[instance.cell].functions.get(driver[1], "")
+    others = [pin for pin, (role, _) in roles.items() if role not in ("stage", "test_mode")]
+    table = {}
+    for stage, test_mode in itertools.product((False, True), repeat=2):
+        for other_values in itertools.product((False, True), repeat=len(others)):
+            values = dict(zip(others, other_values))
+            for pin, (role, inverted) in roles.items():
+                if role == "stage":
+                    values[pin] = stage != inverted
+                elif role == "test_mode":
+                    values[pin] = test_mode != inverted
+            table[(stage, test_mode, other_values)] = evaluate(function, values)
+    for (stage, test_mode, other_values), value in table.items():
+        if not test_mode and value != stage:
+            return f"cell {instance.name} ({instance.cell}) does not give {RESET_SOURCE} alone while {TEST_MODE} is low"
+        if test_mode and value != table[(not stage, test_mode, other_values)]:
+            return f"cell {instance.name} ({instance.cell}) passes {RESET_SOURCE} while {TEST_MODE} is high"
+    return None
+
+
+def check_station_resets(netlist, cells):
+    """Every station's and the summer's synchronizer is reset by u_core_reset_sync's output alone."""
+    failures = []
+    for unit in RESET_UNITS:
+        prefix = f"{unit}.u_reset_sync."
+        flops = [instance for name, instance in netlist.instances.items()
+                 if name.startswith(prefix) and netlist.kind(instance) == "flop"]
+        if len(flops) != 2:
+            failures.append(f"{unit}: {len(flops)} synchronizer flops found, expected 2")
+        for flop in sorted(flops, key=lambda i: i.name):
+            async_pins = [pin for pin in cells[flop.cell].async_pins if pin in flop.connections]
+            if not async_pins:
+                failures.append(f"{flop.name} ({flop.cell}): no reset pin connected")
+            for pin in async_pins:
+                reason = reset_source(netlist, flop.connections[pin][0])
+                if reason:
+                    failures.append(f"{flop.name}/{pin}: not from u_core_reset_sync's output: {reason}")
+        verdict = "from u_core_reset_sync's output" if not any(f.startswith(unit) for f in failures) else "FAIL"
+        print(f"  {unit}.u_reset_sync: {len(flops)} flops, reset {verdict}")
+    return failures
+
+
 def owner_of(sram_name, pin):
     """Return the instance prefix whose registers must drive this pin, or None for a tied pin."""
     if pin in PORT0_REGISTERS:
@@ -67,7 +190,8 @@ def register_of(flop_name, owner):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="check that registers without reset drive the SRAM pins")
+    parser = argparse.ArgumentParser(description="check that registers without reset drive the SRAM pins, "
+                                     "and that the stations and the summer take the west synchronizer's reset")
     parser.add_argument("--top", required=True, help="synthesized top netlist")
     parser.add_argument("--lib", action="append", required=True, help="Liberty file, repeated")
     arguments = parser.parse_args()
@@ -119,7 +243,10 @@ def main():
                 tally[(kind, buffers)] += 1
         summary = ", ".join(f"{count} {kind} {buffers}" for (kind, buffers), count in sorted(tally.items()))
         print(f"  {sram.name}: {sum(tally.values())} pins: {summary}")
-    report(failures, "SRAM pin registers")
+
+    print("tracing the resets of the stations' and the summer's synchronizers")
+    failures.extend(check_station_resets(netlist, cells))
+    report(failures, "SRAM pin registers and station resets")
 
 
 if __name__ == "__main__":
@@ -127,5 +254,5 @@ if __name__ == "__main__":
         main()
     except CheckError as error:
         print(f"  error: {error}")
-        print("SRAM pin registers: FAIL (could not run)")
+        print("SRAM pin registers and station resets: FAIL (could not run)")
         sys.exit(1)
