@@ -54,7 +54,7 @@ reason = "each partition releases its asynchronous reset through its own blff_re
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n", "u_pll.locked"]
 modes = ["func"]
-reason = "asynchronous resets, asserted at once and released through blff_reset_sync, the core reset by one in the west region, one in each port-0 station and one in the summer; the lock is part of the core reset, and reaches STATUS through a blff_sync chain"
+reason = "asynchronous resets, asserted at once and released through blff_reset_sync, the core reset by u_core_reset_sync in the west region, whose output each port-0 station and the summer release again through a clk_core synchronizer of their own; the lock is part of the core reset, and reaches STATUS through a blff_sync chain"
 
 # register port handshake between clk_reg and clk_core
 [[crossing]]
