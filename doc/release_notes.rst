@@ -38,7 +38,7 @@ Table access
 Core reset release
    The core reset still asserts at once everywhere, but each station, the
    summer and each partition releases it through a synchronizer of its own,
-   so no recovery path crosses the die (:doc:`specification`, Core reset
+   placed with the registers that it clears (:doc:`specification`, Core reset
    distribution).
 Converter budgets
    The 6.0 ns input and 5.3 ns output budgets count from the edge of
