@@ -222,7 +222,7 @@ the reset that reaches it rises: each of the five port-0 stations, the summer
 at the east edge and each partition, besides the one that releases the west
 region's units. The units do not all leave reset at the same edge, and the
 design does not depend on their leaving together (:doc:`specification`, Core
-reset distribution). While any of the core is in reset the register port refuses
+reset distribution). While the core is in reset the register port refuses
 core-side accesses, and ``STATUS`` bit 1 (core ready) is set only once every
 station has left reset.
 
