@@ -21,8 +21,11 @@ puts "loaded 6_route at $eco_corner"
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-# Extract the routed wires with the corner's rules
+# Extract the routed wires with the corner's rules and time on them
+# The timer reads extracted wires only from SPEF.
 extract_parasitics -ext_model_file [dict get $rcx_rules_by_corner $eco_corner]
+write_spef $report_dir/eco_before.spef
+read_spef $report_dir/eco_before.spef
 report_worst_slack -min
 report_worst_slack -max
 
@@ -54,5 +57,7 @@ detailed_route -check_only -output_drc $report_dir/eco_check.rpt
 
 # Report hold again on the new wires
 extract_parasitics -ext_model_file [dict get $rcx_rules_by_corner $eco_corner]
+write_spef $report_dir/eco_after.spef
+read_spef $report_dir/eco_after.spef
 report_worst_slack -min
 save_stage 6_eco
