@@ -11,8 +11,10 @@ five port-0 buses after the RTL freeze (run ``port0_stations``), were
 reviewed in the same way and added ST-1 to ST-9. Their request and result
 rings then gave way to one ring that returns to the register port (run
 ``port0_stations``), which revised ST-3, ST-4, ST-6, ST-8 and ST-9 and added
-ST-10. The top's sign-off runs after the freeze found SO-1 to SO-9. Each
-fault below is shown by a failing case. The fix is in the
+ST-10. The top's sign-off runs after the freeze found SO-1 to SO-9. A later
+review of the stations and the local reset release, by a reviewer who had no
+part in that change, found SR-1 and SR-2. Each fault below is shown by a
+failing case. The fix is in the
 specification (:doc:`specification`, :doc:`interface`) or the floorplan
 (:doc:`floorplan`), and the last column names the test or run that covers it.
 
@@ -230,15 +232,16 @@ specification (:doc:`specification`, :doc:`interface`) or the floorplan
        access ends without a response, the word whole); the case itself is
        listed as not checked in :doc:`verification`
    * - ST-5
-     - The stations leave the core reset up to one cycle apart from the
-       register port. A request that passed a station still in reset would
-       be lost and hang the port.
+     - The stations leave the core reset after the register port's core
+       side. A request that reached a station still in reset would be lost
+       and hang the port.
      - medium
-     - The core side arms at least eight cycles after its release, so every
-       station is out of reset before the first request (Specification, Core
-       reset distribution).
+     - The stations release two edges after the core side, which arms at the
+       eighth edge after its release at the earliest, six edges after every
+       station (Specification, Core reset distribution).
      - bench runs ``reset_core``, ``pll_lock`` and ``test_mode`` (table
-       accesses after every reset); ``make check-reset-x``
+       accesses after every reset), with the stations' assertion that no
+       request reaches a station in reset; ``make check-reset-x``
    * - ST-6
      - A core reset with a write on the ring, waiting at its station or
        issued to the pins. A reset that cleared the request registers, which
@@ -254,11 +257,13 @@ specification (:doc:`specification`, :doc:`interface`) or the floorplan
        ``make check-sram-pins``, which requires each port-0 pin to come from
        the matching request or enable register of the SRAM's own station
    * - ST-7
-     - The summer, released by its own synchronizer, leaves reset a cycle
-       after the partitions, and could lose the first contribution.
+     - The summer, released by its own synchronizer, leaves reset up to
+       three cycles after the partitions, and could lose the first
+       contribution.
      - low
      - The first contribution from a sample taken after the release reaches
-       the summer ten cycles after the input register leaves reset.
+       the summer ten cycles after the input register leaves reset, eight
+       after the summer.
      - drive checks from the first sample in every run after a core reset
        (``reset_core``, ``pll_lock``, ``test_mode``)
    * - ST-8
@@ -361,7 +366,8 @@ specification (:doc:`specification`, :doc:`interface`) or the floorplan
        that moved by 2 ns between placements and missed by 1.5 ns on one.
      - high
      - Each station and the summer release the reset through a synchronizer
-       of their own (Specification, Core reset distribution).
+       of their own (Specification, Core reset distribution), fed from the
+       west synchronizer's output since SR-1.
      - sign-off ``slack`` recovery and removal, ``crossings`` (run
        ``top_stations_routed``)
    * - SO-8
@@ -380,3 +386,50 @@ specification (:doc:`specification`, :doc:`interface`) or the floorplan
      - medium
      - A hold ECO at ff_n40C_1v95 alone on the routed top.
      - sign-off ``slack`` (run ``top_stations_routed``)
+   * - SR-1
+     - A core reset pulse short enough to clear the synchronizer of
+       ``u_station_gain2`` but not ``u_core_reset_sync``, while a table write
+       is on the ring in front of that station. The station drops the write,
+       the register port stays busy, and every later table and core register
+       access goes without an acknowledge until the next core reset.
+       ``reg_rst_n`` does not clear it. Every synchronizer took the
+       asynchronous net, whose branches differed by about 4 ns (run
+       ``top_stations_routed``). The loss and the hang were shown by forcing
+       one station's reset input in simulation. That a real pulse can clear
+       one synchronizer and not another rests on argument.
+     - medium
+     - The stations' and the summer's synchronizers take
+       ``u_core_reset_sync``'s output, so its flops alone decide whether the
+       top resets. Each unit still releases through its own two flops, two
+       edges after the west region (Specification, Core reset distribution).
+       The register port gets no time-out. A station is now in reset only
+       while the port's core side is in reset or not yet armed, and the one
+       reset that clears a station's held access clears the port's busy flag
+       too, so no access can be lost on the ring.
+     - ``make check-sram-pins``, which fails unless both flops of every
+       station's and the summer's synchronizer are reset by
+       ``u_core_reset_sync``'s output through buffers; it failed on the
+       synthesized top of the RTL before the fix, with all 12 reset pins on
+       the asynchronous net. The stations' assertion that no request reaches
+       a station in reset, in every run of the top testbench in Verilator
+       and four-state simulation; it fired in both when ``u_station_gain2``
+       was held in reset while a table access passed it. Timing of the new
+       paths into the synchronizers is not yet run on a layout.
+   * - SR-2
+     - Specification, Core reset distribution, said that every recovery and
+       removal path stays inside one unit's region. The summer's
+       synchronizer stands in the east region, but it also resets the landing
+       registers of ``u_harm0`` and ``u_harm2`` in the SRAM channels at the
+       middle channel, 1,587 um away through 17 buffers on the routed top of
+       run ``top_stations_routed``.
+     - low
+     - The specification lists the reset paths that are timed as one-cycle
+       recovery and removal paths. Those from ``u_core_reset_sync`` into the
+       stations' and the summer's synchronizers and from the summer's
+       synchronizer to the far landing registers cross the die with a whole
+       cycle, and the rest stay local (Specification, Recovery and removal).
+       No design change, since timing passes.
+     - sign-off ``slack``: recovery +7.65 ns at ss_100C_1v60 on the far
+       landing registers, and the worst removal +0.19 ns at ff_n40C_1v95
+       beside the synchronizer (run ``top_stations_routed``). The paths into
+       the synchronizers from SR-1 are not yet timed on a layout.

@@ -555,9 +555,10 @@ Resets
    * - ``core_rst_n``
      - ``clk_core``
      - ``core_rst_n`` low or PLL lock low asserts the core reset at once,
-       without a clock, because a stopped PLL gives no edges. Release is two
-       ``clk_core`` edges after both are high, through a ``blff_reset_sync``
-       in each unit (Core reset distribution, below).
+       without a clock, because a stopped PLL gives no edges. The west region
+       and the partitions are released two ``clk_core`` edges after both are
+       high, the port-0 stations and the summer two edges after the west
+       region (Core reset distribution, below).
    * - ``reg_rst_n``
      - ``clk_reg``
      - The register-port handshake, ``STATUS`` and ``PLL_CTRL``. Release is two
@@ -581,50 +582,116 @@ Core reset distribution
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The core reset is formed once, in the west region, as ``core_rst_async_n``
-(``core_rst_n`` and lock, the lock term masked in ``test_mode``), and reaches
-every unit far from the west region as an asynchronous net. Each of those
-units releases it through its own ``blff_reset_sync``, which is part of the
-unit and is placed with it.
+(``core_rst_n`` and lock, the lock term masked in ``test_mode``).
+``u_core_reset_sync`` releases it for the west region, and its output
+``core_rst_sync_n`` is the reset input of the synchronizers in the five
+port-0 stations and in the summer. The partitions take ``core_rst_async_n``
+itself, each through a synchronizer of its own, and so does the register
+port's core-ready flag.
 
 .. list-table::
    :header-rows: 1
 
    * - Registers
      - Released by
+     - Reset input
+     - Release after the input rises
    * - input registers, distribution registers, ``u_seq``, ``u_accum``, the
        core side of ``u_regs`` (west region)
      - ``u_core_reset_sync``
+     - ``core_rst_async_n``
+     - 2 edges
    * - each of ``u_station_freq``, ``u_station_gain0`` to ``u_station_gain3``
      - its own ``u_reset_sync``
-   * - ``u_summer`` (east region)
+     - ``core_rst_sync_n``
+     - 2 edges, so 2 edges after the west region
+   * - ``u_summer``
      - its own ``u_reset_sync``
+     - ``core_rst_sync_n``
+     - 2 edges, so 2 edges after the west region
    * - each of ``u_harm0`` to ``u_harm3``
      - its own synchronizer, inside the partition
+     - ``core_rst_async_n``
+     - 2 edges, the same edge as the west region or one cycle apart
 
-Every synchronizer asserts its output as soon as its input falls and releases
-it two ``clk_core`` edges after its input rises. The net reaches the units at
-different times, and a first stage may resolve late, so units leave reset at
-the same edge or up to one cycle apart. Nothing depends on them leaving
+Every synchronizer clears both its flops as soon as its input falls, so the
+reset still asserts at once and without a clock through two synchronizers in
+a row. A pulse on ``core_rst_async_n`` that is too short to clear every flop
+it reaches is decided by the flops of ``u_core_reset_sync`` alone. Either
+they clear, and every station and the summer then stay in reset for at least
+two cycles after the west region, or none of the top's own registers is
+reset. A station can therefore never lose a table access to a reset that the
+register port did not see, which would leave the port waiting for that
+access until the next core reset. A pulse that clears only the core-ready
+flag ends the access in flight with the refused response and resets nothing,
+and the register port drops the access's result as it does after
+``reg_rst_n``.
+
+The units leave reset in a fixed order, and nothing depends on them leaving
 together:
 
+* The core side of the register port counts seven cycles after its release
+  and arms at the eighth edge at the earliest, which is six edges after every
+  station has left reset. The first table access reaches the ring one cycle
+  after that, so no request ever reaches a station in reset. Each station
+  asserts this in simulation.
+* A station that is in reset holds no pending access, so ``bp_read_next``
+  from the sequencer, which leaves reset two cycles earlier, changes nothing.
 * The first sample taken after the release reaches the partitions' input
-  registers two cycles after the input register leaves reset, and its
-  contribution reaches the summer eight cycles later, so every partition and
-  the summer are out of reset before anything valid arrives. Until then
-  they hold or receive zeros.
-* A table access reaches the request ring only once the register port's core
-  side is armed, at least eight cycles after it leaves reset, so every
-  station is out of reset before the first request. A station that is in
-  reset holds no pending access, so ``bp_read_next`` from a sequencer that
-  runs a cycle ahead changes nothing.
+  registers two cycles after the input register leaves reset, when every
+  partition is out of reset, and its contribution reaches the summer's
+  landing register ten cycles after the input register leaves reset, eight
+  after the summer. Until then the partitions and the summer hold or receive
+  zeros.
 * A unit that leaves reset early sees only the zeros and idle flags that the
   units still in reset give.
 
-Each synchronizer's output drives only the registers of its own unit, which
-lie in one region (a station in the edge strip in front of its SRAM, the
-summer in the east region), so every recovery and removal path stays inside
-one unit's region. Only the asynchronous net crosses the die, and its timing
-moves nothing but the release edge, within the one cycle above.
+Recovery and removal
+~~~~~~~~~~~~~~~~~~~~
+
+Every path from a synchronizer's output to the reset pins that it drives is
+timed as a ``clk_core`` recovery and removal path of one cycle (13.3 ns).
+They are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Extent
+   * - ``u_core_reset_sync``
+     - the west region's registers
+     - local to the west region
+   * - ``u_core_reset_sync``
+     - the two flops of each station's and the summer's synchronizer
+     - across the die, the longest to the summer in the east region and to
+       ``u_station_gain1`` and ``u_station_gain3`` at the east end of the SRAM
+       rows
+   * - each station's synchronizer
+     - that station's registers
+     - local to the station, in the edge strip in front of its SRAM
+   * - the summer's synchronizer
+     - the output register and the landing registers of ``u_harm1`` and
+       ``u_harm3``
+     - local to the east region
+   * - the summer's synchronizer
+     - the landing registers of ``u_harm0`` and ``u_harm2``
+     - to the north and south SRAM channels at the middle channel, about
+       1.6 mm from the east region
+   * - each partition's synchronizer
+     - the partition's registers
+     - inside the partition, timed by its own sign-off
+
+The paths that cross the die have a whole cycle with nothing but buffers
+after the synchronizer's output. Those from ``u_core_reset_sync`` end at two
+flops in each unit. The summer's path to the far landing registers had
++7.65 ns of recovery slack at ss_100C_1v60 (run ``top_stations_routed``).
+
+``core_rst_async_n`` itself is no recovery path. It reaches
+``u_core_reset_sync``, the partitions' ``rst_n`` and the register port's
+core-ready synchronizer, and only its delay is bounded. Its timing moves
+nothing but the release edge of the west region and of each partition, by
+one cycle at most.
 
 Test
 ----
