@@ -102,7 +102,7 @@ specification (:doc:`specification`, :doc:`interface`) or the floorplan
        derate adds 0.44 ns.
      - medium
      - Skew is read without derate, split 0.25 + 0.25 + 0.15 ns with 0.15 ns
-       in reserve; the top's share later became 0.35 ns (SO-8).
+       in reserve; the top's share later became 0.40 ns (SO-8).
      - ``make check-clock-tree``: 0.530 ns across both levels (run
        ``top_routed``), 0.277 ns with the trunk (run ``top_clock_trunk``)
    * - DR-10
@@ -376,7 +376,7 @@ specification (:doc:`specification`, :doc:`interface`) or the floorplan
        insertion on one, over the 5.4 ns limit.
      - high
      - A planned trunk with padded branches, and the top's skew share set
-       at 0.35 ns (Specification, Clock insertion and skew).
+       at 0.40 ns (Specification, Clock insertion and skew).
      - ``make check-clock-tree`` on three placements (run
        ``top_clock_trunk``) and on the released top
    * - SO-9

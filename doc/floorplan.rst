@@ -765,7 +765,7 @@ ss_100C_1v60, without derate.
      - 3.925 ns
      - 4.048 ns
    * - Skew across the top's own flops and SRAMs
-     - 0.35 ns
+     - 0.40 ns
      - 0.191 ns
      - 0.277 ns
    * - Skew across both levels
@@ -784,7 +784,7 @@ ss_100C_1v60, without derate.
 The figures hold on other placements: with the placer's seed at 2 and with
 its density at 0.45, the routed top reads 4.113 and 4.153 ns of insertion and
 0.287 ns of skew across both levels, where the builder's own tree read 6.256
-and 5.863 ns. The top's skew share is 0.35 ns, derived in
+and 5.863 ns. The top's skew share is 0.40 ns, derived in
 :doc:`specification` (Clock insertion and skew).
 
 Routing and layout

@@ -53,7 +53,7 @@ Core clock
    ``clk_core`` reaches the top's sinks through a trunk that the clock tree
    stage lays out from the floorplan, with every branch padded to the
    latest, in place of the tree builder's single tree. The top's share of the
-   skew limit is 0.35 ns (:doc:`specification`, Clock insertion and skew, and
+   skew limit is 0.40 ns (:doc:`specification`, Clock insertion and skew, and
    :doc:`floorplan`, Clock tree).
 Hold ECO
    The flow repairs hold once more on the routed top at ff_n40C_1v95 alone,

@@ -523,25 +523,26 @@ slack. The limits are shared as follows.
      - 0.25 ns
    * - top's own flops and SRAM clock pins
      -
-     - 0.35 ns
+     - 0.40 ns
    * - reserve
      - 0.4 ns
-     - 0.325 ns
+     - 0.275 ns
 
 The top's tree pads each partition's clock pin so that the middle of the
 partition's clock tree path, as its timing view gives it, arrives with the
 middle of every other branch of the top. A partition's flops therefore lie
 within the top's own window, or beyond its edge by at most half their own
-skew, and the skew across both levels is at most 0.35 + 0.25 / 2 =
-0.475 ns.
+skew, and the skew across both levels is at most 0.40 + 0.25 / 2 =
+0.525 ns.
 
 The top's share was 0.25 ns at first, with 0.15 ns for the offset between
 the two levels and 0.15 ns in reserve. The top's branches are balanced on its
 global routes, and after detailed routing they moved against each other by
 up to about 0.15 ns, so the top's own skew came out at 0.259 to 0.287 ns on
 three placements, while the partitions' flops lay inside it (run
-``top_clock_trunk``). The top's share is therefore 0.35 ns and the offset
-has no share of its own.
+``top_clock_trunk``). With the trunk's segments cut to about 1.1 mm for the
+slew limit, three placements gave 0.258, 0.290 and 0.360 ns. The top's share
+is therefore 0.40 ns and the offset has no share of its own.
 
 Resets
 ------

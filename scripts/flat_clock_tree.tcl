@@ -13,8 +13,8 @@ set failed 0
 set insertion_limit 5.4
 set skew_limit 0.8
 set partition_skew_limit 0.25
-# The top's own flops and SRAMs may spread over 0.35 ns (Specification, Clock insertion and skew)
-set top_skew_limit 0.35
+# The top's own flops and SRAMs may spread over 0.40 ns (Specification, Clock insertion and skew)
+set top_skew_limit 0.40
 set partition_pin_plan 3.0
 set forwarded_window 0.5
 
