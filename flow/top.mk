@@ -82,9 +82,12 @@ $(TB)/reports/npc_cells.txt: $(call hash,$(TB)/5_shift.odb flow/harmonic/npc_pai
 $(TB)/6_route.odb: $(call hash,$(TB)/5_shift.odb $(TB)/reports/npc_cells.txt $(TOP_FLOW)/detailed_route.tcl $(TOP_COMMON))
 	$(call top_stage,detailed_route,6_route)
 
-# Hold ECO on the routed top, at the fast corner alone
-$(TB)/6_eco.odb: $(call hash,$(TB)/6_route.odb $(TB)/reports/npc_cells.txt $(TOP_FLOW)/eco.tcl $(TOP_COMMON))
-	$(call top_stage,eco,6_eco)
+# Hold ECO on the routed top at the fast corner alone, then route and slew repair at both
+$(TB)/6_eco_hold.odb: $(call hash,$(TB)/6_route.odb $(TB)/reports/npc_cells.txt $(TOP_FLOW)/eco.tcl $(TOP_COMMON))
+	$(call top_stage,eco,6_eco_hold)
+
+$(TB)/6_eco.odb: $(call hash,$(TB)/6_eco_hold.odb $(TOP_FLOW)/eco_route.tcl $(TOP_COMMON))
+	$(call top_stage,eco_route,6_eco)
 
 $(TB)/7_fill.odb: $(call hash,$(TB)/6_eco.odb $(TOP_FLOW)/fill.tcl $(TOP_COMMON))
 	$(call top_stage,fill,7_fill)

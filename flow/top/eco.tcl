@@ -1,4 +1,4 @@
-# Top level hold ECO on the routed database
+# Top level hold ECO on the routed database, at the fast corner
 
 source [file join [file dirname [info script]] load.tcl]
 read_abstracts
@@ -30,34 +30,13 @@ report_worst_slack -min
 report_worst_slack -max
 
 # Repair hold on the extracted wires and legalize
+# Cells are not sized down for hold here: that took a clkbuf_4 on a 335 um
+# net of adc_data down to buf_1, and its slew to 0.84 ns at ss_100C_1v60.
 keep_npc_cells
-repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization -skip_size_down
+repair_design_all
 detailed_placement
 check_placement -verbose
 
-# Route the top again with the new cells
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -allow_congestion
-detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
-
-# Repair antennas on the routed wires and route again
-for {set round 1} {$round <= $antenna_rounds} {incr round} {
-  set antennas [check_antennas]
-  puts "antenna violations before round $round: $antennas"
-  if {!$antennas} break
-  repair_antennas $diode_cell -ratio_margin $antenna_margin -diode_only
-  detailed_placement
-  detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
-}
-set antennas [check_antennas -report_file $report_dir/antenna_eco.rpt]
-puts "antenna violations after the ECO: $antennas"
-detailed_route -check_only -output_drc $report_dir/eco_check.rpt
-
-# Report hold again on the new wires
-extract_parasitics -ext_model_file [dict get $rcx_rules_by_corner $eco_corner]
-write_spef $report_dir/eco_after.spef
-read_spef $report_dir/eco_after.spef
-report_worst_slack -min
-save_stage 6_eco
+# Save the repaired top for routing and the slew repair at both corners
+save_stage 6_eco_hold

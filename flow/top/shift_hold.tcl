@@ -11,7 +11,7 @@ load_stage_corners 5_grt
 
 # Repair hold at both corners and legalize
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization -skip_size_down
 detailed_placement
 check_placement -verbose
 

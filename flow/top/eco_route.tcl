@@ -1,0 +1,61 @@
+# Top level ECO route and slew repair at both corners
+
+source [file join [file dirname [info script]] load.tcl]
+read_abstracts
+load_stage_corners 6_eco_hold
+
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# Route the top with the hold ECO's cells
+proc route_top {} {
+  global route_adjustments report_dir min_layer max_layer antenna_rounds diode_cell antenna_margin
+  foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -allow_congestion
+  detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
+  for {set round 1} {$round <= $antenna_rounds} {incr round} {
+    set antennas [check_antennas]
+    puts "antenna violations before round $round: $antennas"
+    if {!$antennas} break
+    repair_antennas $diode_cell -ratio_margin $antenna_margin -diode_only
+    detailed_placement
+    detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
+  }
+}
+route_top
+
+# Time the routed wires at both corners
+proc read_extraction {tag} {
+  global rcx_rules_by_corner report_dir
+  foreach {name corner} {slow ss_100C_1v60 fast ff_n40C_1v95} {
+    extract_parasitics -ext_model_file [dict get $rcx_rules_by_corner $corner]
+    write_spef $report_dir/eco_${tag}_$name.spef
+  }
+  foreach name {slow fast} {
+    read_spef -corner $name $report_dir/eco_${tag}_$name.spef
+  }
+}
+read_extraction routed
+
+# Repair slew and capacitance at both corners and route the changes
+# The fast corner alone gave the hold cells no slew check at ss_100C_1v60,
+# and delay cells that hold repair put on long nets at global route reached
+# 0.68 ns there once routed.
+report_check_types -max_slew -max_capacitance -violators
+keep_npc_cells
+repair_design_all
+detailed_placement
+check_placement -verbose
+route_top
+set antennas [check_antennas -report_file $report_dir/antenna_eco.rpt]
+puts "antenna violations after the ECO: $antennas"
+detailed_route -check_only -output_drc $report_dir/eco_check.rpt
+
+# Report slew, setup and hold on the new wires
+read_extraction final
+report_check_types -max_slew -max_capacitance -violators
+report_worst_slack -max
+report_worst_slack -min
+save_stage 6_eco
