@@ -125,6 +125,18 @@ are accepted because the wrapper drives the active-low selects ``csb0``,
 flop's value without a glitch. A pin tied to a constant (``wmask0``) passes
 and is counted apart, since it never changes. Any other driver fails.
 
+Port 0 of each SRAM must come from its own station, each pin from the
+matching bit of the station's request or enable register (``addr0`` from
+``request_address``, ``din0`` from ``request_data``, ``web0`` from
+``request_write``, ``csb0`` from ``sram_en``), and port 1 from the
+sequencer. The script also traces the reset pins of both flops of every
+station's and the summer's reset synchronizer: through buffers or inverter
+pairs they must reach one cell that passes ``u_core_reset_sync.stage2``
+while ``test_mode`` is low, so that one synchronizer decides whether the
+core resets. It failed on the old two-ring netlist, on a netlist with two
+address bits swapped, and on the netlist before that reset rule, whose
+synchronizers took the asynchronous reset.
+
 Scan capture
 ------------
 

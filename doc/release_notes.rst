@@ -36,10 +36,10 @@ Table access
    (:doc:`specification`, Table access). A table access now takes longer at
    the register port (:doc:`interface`, Access time).
 Core reset release
-   The core reset still asserts at once everywhere, but each station, the
-   summer and each partition releases it through a synchronizer of its own,
-   placed with the registers that it clears (:doc:`specification`, Core reset
-   distribution).
+   The core reset still asserts at once everywhere. One synchronizer in the
+   west region decides when it ends; each station and the summer release it
+   two cycles later through a synchronizer of their own, and each partition
+   through its own (:doc:`specification`, Core reset distribution).
 Converter budgets
    The 6.0 ns input and 5.3 ns output budgets count from the edge of
    ``clk_out_west`` and ``clk_out_east`` at their pins, which the constraints
