@@ -116,11 +116,14 @@ The stations above were placed in rows in the edge strips, about 40 um
 horizontally (run ``top_station_trial``). At the first placement the north
 strip's gcells were full from the SRAM edge to the die edge, with about 180
 horizontal tracks used at ``u_station_gain0`` and ``u_station_gain1``, and
-the global route overflowed by 646 tracks. Every station carried the request
-ring (48 nets) and the result ring (33 nets) through its whole length, with
-the wires from its request registers to the pin registers and from the
-``dout0`` pins to the landing register and on to the result registers. Once
-the flow held each station's logic with its registers, the two rings still
+the global route overflowed by 646 tracks. Most of that came from the flow:
+each station's logic followed the ring's next hop out of the strip, and the
+register port's region pushed its port buffers into one strip row. Every
+station also carried the request ring (48 nets) and the result ring (33 nets)
+through its whole length, with the wires from its request registers to the
+pin registers and from the ``dout0`` pins to the landing register and on to
+the result registers. Once the flow held each station's logic with its
+registers and the register port had no region, the two rings still
 overflowed by 184 tracks in the middle channel, where the hop from
 ``u_station_gain1`` to ``u_station_gain3`` ran past the sample and phase
 feeds. A trial of one ring, with neither pin nor landing registers, placed
@@ -235,7 +238,12 @@ swapped:
 Not run
 ~~~~~~~
 
-No layout was built from this RTL. The layout figures above come from the
+When this record was written no layout was built from this RTL; run
+``top_stations_routed`` later routed it and passed sign-off's electrical
+group. The core reset's release was changed once more after a review of the
+stations (:doc:`../doc/design_review`, SR-1): the stations' and the summer's
+synchronizers now take the west region's released reset, not the
+asynchronous one. The layout figures above come from the
 trial RTL, which was never simulated and left the register port's result
 input unconnected, so the placement, the routed timing of the ring's hops
 and of the half-cycle path from ``dout0`` into each station's data register,
