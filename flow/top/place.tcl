@@ -376,6 +376,37 @@ foreach repeater $feed_repeaters {
   $repeater setPlacementStatus PLACED
 }
 
+# Stand the ADC input registers at their pins on the west edge
+# clk_out_west is tapped beside one of them, and from registers 200 um or
+# more inside the west region its edge reached the pin 0.41 to 0.51 ns after
+# theirs, against a window of 0.5 ns (run top_release).
+set port_register_x [on_sites [expr {[$core xMin] + round($port_register_inset * $dbu)}] up]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match $port_register_pattern [$inst getName]]} continue
+  # Follow the placer's buffers back to the port
+  set net [[$inst findITerm D] getNet]
+  for {set level 0} {$level < 4 && ![llength [$net getBTerms]]} {incr level} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
+        set net [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+  }
+  set bterms [$net getBTerms]
+  if {![llength $bterms]} {
+    error "port register [$inst getName] is not driven by a port through buffers"
+  }
+  set pin_box [[lindex $bterms 0] getBBox]
+  set y [on_rows [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}] down]
+  $inst setLocation $port_register_x $y
+  incr moved
+}
+if {$moved == 0} {
+  error "no port register like $port_register_pattern"
+}
+puts "port registers set at their pins: $moved"
+
 # Stitch the chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]
 

@@ -139,6 +139,10 @@ set place_seed [expr {[info exists ::env(TOP_PLACE_SEED)] ? $::env(TOP_PLACE_SEE
 set dont_use_cells {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_sc_hd__dlclkp*
   sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dfbb* sky130_fd_sc_hd__sdfbb*}
 
+# ADC input registers, set beside their pins after global placement
+set port_register_pattern {adc_*_q*}
+set port_register_inset 20.0
+
 # Regions of the top's own registers, by instance name
 # Each: name, side, bottom and top as shares of the die height, patterns.
 # A register joins the first region that names it. The broadcast registers
