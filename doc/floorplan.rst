@@ -669,7 +669,10 @@ which the placement fixes at the PLL's ``clk_out`` pin, and its buffers
 the columns of the west region beside the SRAM rows, of the spare width east
 of the partitions and of the outer SRAMs, and the heights of the SRAM
 channels, the center channel and the edge strips. The mux drives six roots
-beside it, each at the head of one line.
+beside it, each at the head of one line. No segment between two nodes runs
+much over 1.1 mm, and no node drives more than one long segment: longer
+segments, 1.9 to 2.1 mm, reached 0.54 to 0.67 ns of slew at sign-off (run
+``top_clock_trunk``).
 
 .. list-table::
    :header-rows: 1
@@ -683,21 +686,25 @@ beside it, each at the head of one line.
      - register port, accumulator, ``u_harm0``'s landing registers, port 1
        of the north SRAMs
    * - south
-     - west region at the south SRAM channel, middle and east end of that
-       channel
+     - west region at the center channel's height and at the south SRAM
+       channel, middle and east end of that channel
      - sequencer, ``u_harm2``'s landing registers, port 1 of the south SRAMs
    * - south strip
-     - south edge strip in front of ``u_sram_gain2``, at the middle and in
-       front of ``u_sram_gain3``
+     - west region at the center channel's height, beside the south line's
+       node, then the south edge strip at the west region, the middle and
+       in front of ``u_sram_gain3``
      - stations of the south SRAMs
    * - north strip
      - north edge strip at the middle and in front of ``u_sram_gain1``
      - stations of the north SRAMs (the mux's own node takes
        ``u_sram_gain0``'s)
    * - center
-     - center channel's west end, then along the channel to the spare width
-       east of the partitions
-     - broadcast registers, summer and output registers
+     - center channel's west end
+     - broadcast registers, sequencer and input registers
+   * - east (on the north line)
+     - spare width east of the partitions, 350 um below the north line's east
+       node; the center channel has no rows for a buffer on the way
+     - summer, landing and output registers
    * - partitions
      - two taps at the center channel's west end, one for each column of
        partitions, whose nets run along the channel to the clock pins
@@ -746,7 +753,7 @@ edge's port registers. The constraints are then read again with
 ``clock_trunk_cts.txt`` give the arrivals after the builder, after the first
 padding and at the end of the stage, on the global routes with the kit's
 rules. The project's flat clock check (``make check-clock-tree``) reads the
-routed top. In run ``top_clock_trunk`` they read as follows at
+routed top. In run ``top_release`` they read as follows at
 ss_100C_1v60, without derate.
 
 .. list-table::
@@ -758,20 +765,20 @@ ss_100C_1v60, without derate.
      - Routed
    * - Insertion to the partitions' clock pins
      - 3.0 ns
-     - 2.097 to 2.273 ns
-     - 2.153 to 2.315 ns
+     - 2.513 to 2.539 ns
+     - 2.552 to 2.568 ns
    * - Insertion to any flop or SRAM
      - 5.4 ns
-     - 3.925 ns
-     - 4.048 ns
+     - 4.256 ns
+     - 4.387 ns
    * - Skew across the top's own flops and SRAMs
      - 0.40 ns
-     - 0.191 ns
-     - 0.277 ns
+     - 0.180 ns
+     - 0.287 ns
    * - Skew across both levels
      - 0.8 ns
-     - 0.209 ns
-     - 0.277 ns
+     - 0.204 ns
+     - 0.287 ns
    * - Skew inside each partition
      - 0.25 ns
      -
@@ -779,13 +786,22 @@ ss_100C_1v60, without derate.
    * - ``clk_out_west``, ``clk_out_east`` after their port registers' mean
      - 0.5 ns
      -
-     - +0.418 ns, +0.352 ns
+     - +0.300 ns, +0.323 ns
 
-The figures hold on other placements: with the placer's seed at 2 and with
-its density at 0.45, the routed top reads 4.113 and 4.153 ns of insertion and
-0.287 ns of skew across both levels, where the builder's own tree read 6.256
-and 5.863 ns. The top's skew share is 0.40 ns, derived in
+The figures hold on other placements. With the placer's seed at 2 and with
+its density at 0.45 (``TOP_PLACE_SEED=2`` and ``TOP_PLACE_DENSITY=0.45`` in a
+build folder of their own), the routed top reads 4.432 and 4.402 ns of
+insertion, 0.303 and 0.329 ns of skew across the top's own flops, 0.322 and
+0.371 ns across both levels, and ``clk_out_west`` 0.288 and 0.289 ns after
+its port registers (run ``top_release``). The builder's own tree had read
+6.256 and 5.863 ns of insertion on such placements (run
+``top_clock_trunk``). The top's skew share is 0.40 ns, derived in
 :doc:`specification` (Clock insertion and skew).
+
+The ADC input registers stand beside their pins on the west edge: the flow
+moves them there after global placement. From 200 um or more inside the west
+region, ``clk_out_west``, tapped beside one of them, reached its pin up to
+0.506 ns after their mean arrival, over its 0.5 ns window.
 
 Routing and layout
 ~~~~~~~~~~~~~~~~~~
