@@ -610,20 +610,20 @@ no chain ends on a first stage. Each chain's last flop drives its
      - Flops
      - Domain
    * - 16
-     - 347
+     - 377
      - ``clk_core``, west
    * - 17
-     - 345
+     - 376
      - ``clk_core``, middle
    * - 18
-     - 344
+     - 380
      - ``clk_core``, east (with the summer)
    * - 19
      - 99
      - ``clk_reg``
 
-Repair builds a tree on ``scan_en``, of 222 buffers with at most 22 loads a
-net in run ``top_routed``. Placement may put a buffer between the two
+Repair builds a tree on ``scan_en``, of 265 buffers with at most 19 loads a
+net in run ``top_release``. Placement may put a buffer between the two
 stages of a synchronizer, so the stitching finds the second stage through
 buffers.
 
