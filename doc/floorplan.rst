@@ -646,7 +646,7 @@ domain without an odd count of inverters between two flops, exactly one
 chain holds the ``clk_reg`` flops, no chain ends on a synchronizer's first
 stage, and ``scan_en`` reaches every scan enable pin through buffers, with
 at most 48 loads on any net of the tree. That bound only tells a tree from a
-single net to the 1,148 enable pins, and the slew on the tree is left to
+single net to the 1,250 enable pins, and the slew on the tree is left to
 sign-off's electrical check. The utilization is taken on the
 placed top, with repair's buffers, so it is stricter than the
 specification's figure at the floorplan.
