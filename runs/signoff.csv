@@ -17,21 +17,21 @@ blff_harmonic,setup_slack_ns,0.751502
 blff_harmonic,synth_cells,12956
 blff_harmonic,timed_endpoints,7881
 blff_harmonic,wire_length_um,461098
-blff_top,bench_cycles,11006
+blff_top,bench_cycles,12941
 blff_top,bench_drive_words_per_kcycle,1000
 blff_top,bench_gain_updates_per_kcycle,62.5
 blff_top,bench_image_rejection_db,70.4
 blff_top,bench_neighbour_rejection_db,49.3
-blff_top,cell_area_um2,138276
+blff_top,cell_area_um2,123674
 blff_top,core_area_um2,4.41905e+06
 blff_top,die_area_um2,4.51095e+06
-blff_top,excepted_endpoints,782
-blff_top,exceptions,22
-blff_top,hold_slack_ns,0.107683
+blff_top,excepted_endpoints,1992
+blff_top,exceptions,23
+blff_top,hold_slack_ns,0.145414
 blff_top,max_delays_ns,10
 blff_top,period_ns,40
-blff_top,power_mw,85.6884
-blff_top,setup_slack_ns,1.75801
-blff_top,synth_cells,3971
-blff_top,timed_endpoints,7056
-blff_top,wire_length_um,1.91753e+06
+blff_top,power_mw,84.361
+blff_top,setup_slack_ns,2.19706
+blff_top,synth_cells,4132
+blff_top,timed_endpoints,7466
+blff_top,wire_length_um,1.44327e+06
