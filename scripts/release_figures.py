@@ -201,13 +201,18 @@ def clock_tree(path):
 
 def hold_eco(build, final_digest):
     """Hold ECO stage of the routed top, tied to the hand-off's layout through the fill stage."""
+    hold_log = (build / "logs" / "6_eco_hold.log").read_text()
     eco_log = (build / "logs" / "6_eco.log").read_text()
     fill_log = (build / "logs" / "7_fill.log").read_text()
-    corner = re.search(r"^loaded 6_route at (\S+)$", eco_log, re.M)
+    corner = re.search(r"^loaded 6_route at (\S+)$", hold_log, re.M)
+    if not corner or not re.search(r"^saved 6_eco_hold$", hold_log, re.M):
+        raise FiguresError(f"{build}/logs/6_eco_hold.log: the hold repair of the ECO did not finish")
+    if not re.search(r"^loaded 6_eco_hold at corners", eco_log, re.M):
+        raise FiguresError(f"{build}/logs/6_eco.log: the ECO's route did not start from its hold repair")
     antennas = re.search(r"^antenna violations after the ECO: (\d+)$", eco_log, re.M)
     written = re.search(rf"^wrote {re.escape(str(build))}/6_eco\.def sha256=([0-9a-f]+)", eco_log, re.M)
-    if not corner or not antennas or not written or not re.search(r"^saved 6_eco$", eco_log, re.M):
-        raise FiguresError(f"{build}/logs/6_eco.log: the hold ECO did not finish")
+    if not antennas or not written or not re.search(r"^saved 6_eco$", eco_log, re.M):
+        raise FiguresError(f"{build}/logs/6_eco.log: the ECO's route did not finish")
     if hashlib.sha256((build / "6_eco.def").read_bytes()).hexdigest() != written.group(1):
         raise FiguresError(f"{build}/6_eco.def is not the layout that the hold ECO wrote")
     if not re.search(rf"^read {re.escape(str(build))}/6_eco\.odb", fill_log, re.M):
@@ -407,7 +412,8 @@ def main():
                          "that lists each:")
         out += list_table(["Level", "Check", "Item", "Result", "Pending row"], misses, "10 10 18 47 15")
     out += section("Hold ECO")
-    out += paragraph(f"The routed top is repaired for hold once more at {eco_corner} alone, and then filled. "
+    out += paragraph(f"The routed top is repaired for hold once more at {eco_corner} alone, routed again and "
+                     "repaired for slew at both corners, and then filled. "
                      "The fill stage read the ECO's layout and wrote the layout of the hand-off. The hold slack "
                      "at that corner is sign-off's.")
     out += list_table(["Figure", "``blff_top``"], eco, "60 40")
