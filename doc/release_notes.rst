@@ -63,8 +63,8 @@ Status
 ------
 
 Release 1.0 is not signed off. Its figures and views come from run
-``top_stations_routed``, the release run, whose databases the hand-off is
-built from.
+``top_release``, the release run: ``make signoff`` from a clean clone of
+commit a3a9f98, whose databases the hand-off is built from.
 
 .. list-table::
    :header-rows: 1
@@ -73,13 +73,12 @@ built from.
    * - Level
      - Sign-off
    * - ``blff_harmonic``
-     - SIGNOFF PASS on the partition's layout of run
-       ``harmonic_clock_diode``, which every copy in the top uses. It was
-       judged again once the testbench had its table access runs.
+     - SIGNOFF PASS. The release run rebuilt the partition to the same
+       layout as run ``harmonic_clock_diode`` (the same checksum), which
+       every copy in the top uses.
    * - ``blff_top``
-     - not signed off, because ``goals`` can't judge one of the locked
-       limits' goals (Open items, below), and ``record`` fails until the
-       release run's figures are recorded
+     - SIGNOFF OPEN: 29 checks pass, and ``goals`` can't judge one of the
+       locked limits' goals (Open items, below)
 
 Both sign-offs run in both modes, ``func`` and ``scan_shift``, at the three
 corners, the top's with the PLL in place. The top's sign-off reads the
@@ -91,10 +90,9 @@ PLL layout check run again on the hand-off's own files, and their results
 are on :doc:`release_figures` too.
 
 ``record`` compares each figure of a run with the figures recorded in
-``runs/signoff.csv``. The stations, the trunk and the testbench's new runs
-moved the top's figures away from those of run ``top_routed`` recorded there,
-so the check fails until the release run's figures are recorded
-(``signoff run --record``).
+``runs/signoff.csv``. Both levels' figures were recorded on the layouts that
+the release run rebuilt from the clean clone, and the release run's figures
+agree with them.
 
 Open items
 ----------
@@ -149,10 +147,11 @@ Known weaknesses
   the pins, one corner at a time, and at ff_n40C_1v95 it reads less hold on
   ``dac_*`` than the flow, so a converter hold miss can reach sign-off
   without the flow's repair having seen it (run ``top_forwarded_clocks``).
-* The hold ECO stage extracts the routed wires, but its timing does not read
-  that extraction, so it repairs hold on the placement's wire estimate (the
-  stage's log in ``build/top/logs``). Its repair is therefore judged by
-  sign-off's hold check alone.
+* The flow's hold repair before detailed routing reads the global route's
+  estimate in sessions with both corners loaded, and it passed a port path
+  that missed hold once routed. The hold ECO on the routed top, at
+  ff_n40C_1v95 alone on extracted wires, catches such misses, so the flow
+  depends on that stage for hold.
 * The shift mode's hold exception at the scan flops' D pins holds only while
   every scan enable comes from ``scan_en`` through buffers.
   ``make check-scan-capture`` must run again on every new netlist.

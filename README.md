@@ -15,46 +15,54 @@ The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 floorplan is in [doc/floorplan.rst](doc/floorplan.rst).
 
-**Status.** This release is not signed off. The partition `blff_harmonic`
-passes the whole sign-off (SIGNOFF PASS, run `harmonic_clock_diode`). The
-routed top `blff_top` passes 29 checks and fails one, `electrical`: SRAM
-port-0 read data pins over their capacitance limit and the partitions' sample
-and phase pins over the 0.5 ns slew limit, both where the floorplan leaves no
-rows for buffers (run `top_routed`, listed in [signoff/pending](signoff/pending)).
-Three different attempts to clear it made other checks fail and were not kept
-(runs `top_routed` and `top_read_data_bands`), so the hand-off views come from
-the routed top of run `top_routed`.
-The RTL is frozen at commit `44fe4e8` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
-The figures below come from the runs named, on commit `225587e` and the
-commits before it that each run record names.
+**Status.** This is release 1.0, built from a clean clone of commit
+`a3a9f98` and judged with `make signoff` (run `top_release`,
+[runs/top_release.rst](runs/top_release.rst)). It is not signed off. The
+partition `blff_harmonic` passes the whole sign-off (SIGNOFF PASS, 28
+checks). The top `blff_top`, with the four partitions and the PLL in place,
+passes 29 checks and gives SIGNOFF OPEN: its one open item is the aspect goal
+of the limits, whose formula names figures (`width_um`, `height_um`) that no
+check measures, so the command can't judge it. The die is 1.59:1, within
+the goal's 1.5 to 1.7, which `make top-check` holds in its place, and the
+row stands in [signoff/pending](signoff/pending). The project's own checks
+all pass.
+Release notes are in [doc/release_notes.rst](doc/release_notes.rst), and
+the hand-over notes for chip integration in
+[doc/integration.rst](doc/integration.rst).
 
 ## Targets
 
-| Target | Limit | Measured | Run |
+Figures are from run `top_release` unless another run is named.
+
+| Target | Limit | Measured | Where |
 |---|---|---|---|
-| Setup at ss_100C_1v60, 75 MHz, 0.4 ns uncertainty, 5% OCV, partition | no negative slack | +0.752 ns | `harmonic_clock_diode` (sign-off) |
-| Setup at ss_100C_1v60, top (partitions by their Liberty) | no negative slack | +1.758 ns | `top_routed` (sign-off) |
-| Setup, flat across both levels with extracted parasitics | no negative slack | +0.627 ns func, +7.139 ns scan shift | `top_routed` (`make check-flat-timing`) |
-| Hold at ss_100C_1v60 and ff_n40C_1v95, 0.05 ns uncertainty, both modes | no negative slack | partition +0.137 ns, top +0.108 ns, flat +0.134 ns | `harmonic_clock_diode`, `top_routed` |
-| Scan shift at 20 MHz | no negative slack | setup +7.178 ns at the top | `top_routed` (sign-off) |
-| Clock insertion from the PLL output pin to any flop or SRAM | at most 5.4 ns | 5.186 ns | `top_routed` (`make check-clock-tree`) |
-| Clock skew across both levels | at most 0.8 ns | 0.530 ns | `top_routed` (`make check-clock-tree`) |
+| Setup at ss_100C_1v60, 75 MHz, 0.4 ns uncertainty, 5% OCV | no negative slack | partition +0.752 ns, top +2.197 ns | sign-off `slack` |
+| Setup, flat across both levels with extracted parasitics | no negative slack | +0.627 ns func, +7.487 ns scan shift | `make check-flat-timing` |
+| Hold at ss_100C_1v60, tt and ff_n40C_1v95, 0.05 ns uncertainty, both modes | no negative slack | partition +0.137 ns, top +0.145 ns, flat +0.141 ns | sign-off `slack`, `make check-flat-timing` |
+| Scan shift at 20 MHz | no negative slack | setup +7.492 ns at the top | sign-off `slack` |
+| Converter budgets from `clk_out_west` and `clk_out_east` at their pins | 6.0 ns in, 5.3 ns out | met at every corner | sign-off `slack` (`against = "pin"`) |
+| Clock insertion from the PLL output pin to any flop or SRAM | at most 5.4 ns | 4.387 ns (4.40 to 4.43 ns on two other placements) | `make check-clock-tree` |
+| Clock skew across both levels | at most 0.8 ns | 0.287 ns (0.32 to 0.37 ns on two other placements) | `make check-clock-tree` |
 | Latency from ADC pin to DAC pin, outside the filter | at most 16 cycles | exactly 12 registers | testbench, `make check-registers` |
 | Same register count from the accumulator to every partition | equal | 1 to each | `make check-registers` |
 | Drive words per 1,000 cycles | 1,000 | 1,000 | testbench run `workload` |
 | Gain updates per harmonic per 1,000 cycles | 62.5 | 62.5 | testbench run `workload` |
 | Rejection of a harmonic 0.4 MHz away, of the image | at least 40 dB | 49.3 dB, 70.4 dB | testbench run `filter` |
-| Outline | about 1.6:1 | 1.59:1, 2,674.90 x 1,686.40 um | `top_routed` |
-| Starting utilization, partition and top | 50%, 46% | 50.0%, 45.7% | `harmonic_routed`, `top_routed` |
+| Outline | about 1.6:1 (goal 1.5 to 1.7) | 1.59:1, 2,674.90 x 1,686.40 um | `make top-check` |
+| Die area | partition at most 274,000 um2, top at most 4,556,000 um2 | 271,300 um2, 4,510,951 um2 | sign-off `goals` |
+| Starting utilization, partition and top | 50%, 46% | 50.0%, 45.9% | floorplans, `make check-utilization` |
 | Plain channels between partitions | at most 25 um | 24.48 um and 24.84 um | `make top-check` |
-| Routing layers | met1-met4 partition, met1-met5 top | as limited | sign-off `routing` at both levels |
-| Static IR drop, core rail | 1% partition + 2% top | 0.007% + 0.342% | `harmonic_routed`, `top_routed` (sign-off) |
-| Static IR drop, PLL rail | at most 2% | 0.003% | `top_routed` (sign-off) |
-| PLL halo and supply on the routed top | no cell or met1-met4 shape in the halo, rail on met5 from the north | met | `top_routed` (`make check-pll-layout`) |
-| Slew, capacitance and fanout at the top | Liberty's and the SDC's limits | 158 capacitance and 76 slew misses | `top_routed` (sign-off), pending |
-| Cells per partition, top's own | about 17,000, 11,000 | 12,956, 3,971 | `cell_count`, sign-off |
-| Coverage, lines and branches | at least 90% | 99.3% and 99.2% (top), 100% and 99.4% (partition) | sign-off `coverage` |
-| Mutants caught, all and control | 85% and 70% | 96.7% and 90% (top), 100% and 75% (partition) | sign-off `mutants` |
+| Routing layers | met1-met4 partition, met1-met5 top | as limited | sign-off `routing` |
+| Static IR drop, core rail | 1% partition + 2% top | 0.006% + 0.327% | sign-off `ir` |
+| Static IR drop, PLL rail | at most 2% | 0.003% | sign-off `ir` |
+| PLL halo and supply on the routed top | no cell or met1-met4 shape in the halo, rail on met5 from the north | met | `make check-pll-layout` |
+| Slew, capacitance and fanout | Liberty's and the SDC's limits | no miss at either level | sign-off `electrical` |
+| Cells per partition, top's own | about 17,000, 11,000 | 12,956, 4,132 | sign-off `size` |
+| Coverage, lines and branches | at least 90% | 100% and 99.6% (top), 100% and 99.4% (partition) | sign-off `coverage` |
+| Mutants caught, all and control | 85% and 70% | 96.7% and 85% (top), 100% and 75% (partition) | sign-off `mutants` |
+| DRC and LVS | clean | clean at both levels | sign-off `drc`, `lvs` |
+
+The SRAM paths rest on the kit's typical-only SRAM view and are estimates.
 
 ## Using the repository
 
@@ -69,10 +77,10 @@ The test command, which CI runs through `.ci/run`, is
 
 It regenerates the test cases and compares them with the committed ones, runs
 the sign-off of the function at both levels (testbench, design descriptions,
-mutants), takes the partition through placement and the top through placement
+coverage, mutants), takes the partition through placement and the top through placement
 with their layout checks and early sign-off, proves the placed partition equal
 to its RTL, and runs the project's netlist, four-state, scan and utilization
-checks ([doc/checks.rst](doc/checks.rst)). It takes about five minutes.
+checks ([doc/checks.rst](doc/checks.rst)). It takes about seven minutes.
 
 Other targets:
 
@@ -84,6 +92,7 @@ Other targets:
 | `make check-flat-timing check-clock-tree check-pll-layout` | flat timing and clock tree across both levels, PLL halo and supply |
 | `make cases` | the testbench cases, from the reference model |
 | `make checks` | the project's own checks |
+| `make signoff` | both levels from a clean checkout to GDS, the hand-off, the sign-off command at each level and the own checks |
 | `signoff run signoff/blff_harmonic.toml` | the whole sign-off of the partition, then `signoff/blff_top.toml` for the top |
 
 Build results go to `build/`, which you can make a link to a cache folder.
