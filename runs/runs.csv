@@ -22,3 +22,6 @@ top_clock_trunk_density,blff_top,routed; flat clock check,2.148,0.000,0.161,69,0
 top_builder_tree_seed1,blff_top,routed; flat clock and timing checks,2.134,0.000,0.093,25,0,not recorded,top_clock_trunk.rst
 top_builder_tree_seed2,blff_top,routed; flat clock check,2.585,0.000,0.166,68,0,not recorded,top_clock_trunk.rst
 top_builder_tree_density,blff_top,routed; flat clock check,1.902,0.000,0.167,46,0,not recorded,top_clock_trunk.rst
+top_release,blff_top,GDS and sign-off from a clean clone (SIGNOFF OPEN, goals open),2.197,0.000,0.145,9,0,123674,top_release.rst
+top_release_seed2,blff_top,routed (placement seed 2; own clock check),2.334,0.000,0.139,not recorded,0,not recorded,top_release.rst
+top_release_dens45,blff_top,routed (placement density 0.45; own clock check),2.404,0.000,0.179,not recorded,0,not recorded,top_release.rst
