@@ -80,7 +80,7 @@ the sign-off of the function at both levels (testbench, design descriptions,
 coverage, mutants), takes the partition through placement and the top through placement
 with their layout checks and early sign-off, proves the placed partition equal
 to its RTL, and runs the project's netlist, four-state, scan and utilization
-checks ([doc/checks.rst](doc/checks.rst)). It takes about seven minutes.
+checks ([doc/checks.rst](doc/checks.rst)). It takes four to seven minutes.
 
 Other targets:
 
