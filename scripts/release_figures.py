@@ -123,6 +123,8 @@ def read_manifest(path):
 
 def read_pending(path):
     pending = {}
+    if not Path(path).exists():
+        return pending
     for line in Path(path).read_text().splitlines():
         if line.strip() and not line.startswith("#"):
             fields = re.split(r"\s{2,}", line.strip(), maxsplit=1)
