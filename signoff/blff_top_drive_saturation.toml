@@ -1,0 +1,90 @@
+# Top level with the drive saturation ECO (release 1.1): implementation settings for sign-off
+# The function's part stands here first. The ECO's layout adds [frozen], its goals
+# and the layout's [files] (def, gds) below, once the routed ECO database exists.
+include = "signoff/blff_top.limits.toml"
+design = "designs/blff_top_drive_saturation.json"
+patience = 3
+
+# Patched sources and their synthesis come from eco/source.mk (eco-src, eco-synth)
+[files]
+synth = "build/eco/synth/blff_top.v"
+
+# modes: one SDC, the mode passed as a variable
+[[mode]]
+name = "func"
+sdc = ["constraints/blff_top.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/blff_top.sdc"]
+vars = { MODE = "scan_shift" }
+
+# PLL black box, views written from its data sheet
+[[macro]]
+name = "blff_pll"
+lef = "views/pll/blff_pll.lef"
+lib = { slow = "views/pll/blff_pll_ss_100C_1v60.lib", typical = "views/pll/blff_pll_tt_025C_1v80.lib", fast = "views/pll/blff_pll_ff_n40C_1v95.lib" }
+model = ["views/pll/blff_pll_model.sv"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+# hardened partition, views from its own flow, unchanged by the ECO
+[[macro]]
+name = "blff_harmonic"
+lef = "build/harmonic/views/blff_harmonic.lef"
+gds = "build/harmonic/final/blff_harmonic.gds"
+lib = { slow = "build/harmonic/views/blff_harmonic_ss_100C_1v60.lib", typical = "build/harmonic/views/blff_harmonic_tt_025C_1v80.lib", fast = "build/harmonic/views/blff_harmonic_ff_n40C_1v95.lib" }
+
+# SRAM pins whose 0.04 ns slew limit no cell meets
+[[timing.macro_pin]]
+name = ["u_sram_*.u_macro/addr0", "u_sram_*.u_macro/addr1", "u_sram_*.u_macro/wmask0"]
+reason = "the SRAM view limits its address and mask pins to 0.04 ns, which no cell meets; the constraints hold the design to 0.5 ns, the view's own limit for its other inputs"
+
+# core reset into the partitions, each of which releases it through its own synchronizer
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "u_pll.locked"]
+to = ["u_harm*.rst_n"]
+modes = ["func"]
+reason = "each partition releases its asynchronous reset through its own blff_reset_sync, which the partition's own sign-off judges as a reset crossing"
+
+# asynchronous resets and the PLL lock into the top's synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n", "u_pll.locked"]
+modes = ["func"]
+reason = "asynchronous resets, asserted at once and released through blff_reset_sync, the core reset by u_core_reset_sync in the west region, whose output each port-0 station and the summer release again through a clk_core synchronizer of their own; the lock is part of the core reset, and reaches STATUS through a blff_sync chain"
+
+# register port handshake between clk_reg and clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.xfer_req", "u_regs.xfer_ack", "u_regs.armed"]
+reason = "request, acknowledge and core ready are levels that cross through two-flop blff_sync stages"
+
+# held address, data and read data, stable while the handshake crosses
+# The DRIVE_STATUS clear strobes are decoded from the held address and data in clk_core,
+# as the other core registers are, and its read value reaches clk_reg only through core_rdata.
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_addr", "u_regs.hold_wdata", "u_regs.hold_we"]
+reason = "the host's access is held in registers without reset before the request rises, and the core takes it into the request ring's launch registers, the core registers and the DRIVE_STATUS clear strobes only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata"]
+reason = "the core's read data, DRIVE_STATUS included, is held before the acknowledge rises, and clk_reg takes it only once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan inputs are static in functional operation and reach only scan data inputs"
+
+# scan flops and chains come in during the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flops are swapped for scan flops before placement and stitched after global placement"
