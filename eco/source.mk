@@ -40,6 +40,15 @@ $(ECO_SYNTH)/$(TOP).v: $(ECO_SYNTH)/views.sha256 $(call hash,$(ECO_TOP_RTL) $(TO
 	mkdir -p $(ECO_SYNTH)
 	$(call synthesize,$(TOP),$(ECO_TOP_RTL),$(TOP_SDC),$(ECO_SYNTH),,$(TOP_SRAM_LIB) views/pll/blff_pll_ss_100C_1v60.lib $(TOP_PARTITION_VIEWS)/blff_harmonic_ss_100C_1v60.lib)
 
+# Hold of CLIP_COUNT at its maximum, 2^24 clipped words, which the top's runs are far too short to reach
+ECO_HOLD_FILES := $(addprefix $(ECO_SRC)/,rtl/blff_pkg.sv rtl/blff_reset_sync.sv rtl/blff_drive_summer.sv \
+  tests/drive_status/blff_drive_status_tb.sv)
+
+.PHONY: eco-check-drive-status
+eco-check-drive-status: $(ECO_STAMP)
+	mkdir -p $(ECO_SRC)/checks
+	$(call simulate,blff_drive_status_tb,$(ECO_HOLD_FILES),$(ECO_SRC)/checks/drive_status_hold.log)
+
 .PHONY: eco-src eco-synth function-eco
 eco-src: $(ECO_STAMP)
 
