@@ -32,14 +32,18 @@ TOP_EAST = [("summer landing register", r"^u_summer\.landed_data$"),
 EXPECTED_TOTAL = 12
 
 
-def trace(netlist, start_nets, boundary, sources=frozenset()):
+def trace(netlist, start_nets, boundary, sources=frozenset(), options=None):
     """Follow data forward from start_nets through logic and flop D pins, counting flops.
 
     Returns the register counts seen at each endpoint (output port bit, macro pin or
-    boundary flop) and the flops met at each count. A flop's path back to its own D pin
-    (an enable) and paths back into the source flops are holds, not stages."""
+    boundary flop), the flops met at each count and the side registers met. A flop's path
+    back to its own D pin (an enable) and paths back into the source flops are holds, not
+    stages. The trace stops at a side register."""
+    held_pins = options.held_pins if options else set()
+    side_patterns = options.side_registers if options else []
     endpoints = {}
     levels = {}
+    sides = set()
     frontier = [(net, 0, None) for net in start_nets]
     seen = set(frontier)
     while frontier:
@@ -58,7 +62,11 @@ def trace(netlist, start_nets, boundary, sources=frozenset()):
             count = depth
             origin = last
             if kind == "flop":
-                if pin not in netlist.cells[instance.cell].data_pins or name == last or name in sources:
+                if pin not in netlist.cells[instance.cell].data_pins or pin in held_pins or name == last \
+                        or name in sources:
+                    continue
+                if any(re.search(pattern, register_name(name)) for pattern in side_patterns):
+                    sides.add(name)
                     continue
                 count = depth + 1
                 origin = name
@@ -75,13 +83,16 @@ def trace(netlist, start_nets, boundary, sources=frozenset()):
                     if (bit, count, origin) not in seen:
                         seen.add((bit, count, origin))
                         frontier.append((bit, count, origin))
-    return endpoints, levels
+    return endpoints, levels, sides
 
 
-def judge(label, netlist, start_nets, boundary, wanted_endpoints, stages, failures, sources=frozenset()):
+def judge(label, netlist, start_nets, boundary, wanted_endpoints, stages, failures, sources=frozenset(),
+          options=None):
     """Check one stretch: every wanted endpoint reached by exactly len(stages) registers, in order."""
-    endpoints, levels = trace(netlist, start_nets, boundary, sources)
+    endpoints, levels, sides = trace(netlist, start_nets, boundary, sources, options)
     print(f"  {label}: {len(start_nets)} start bits, {len(wanted_endpoints)} end bits")
+    if sides:
+        check_sides(label, netlist, sides, wanted_endpoints, failures, options)
     counts = set()
     missing = [end for end in wanted_endpoints if end not in endpoints]
     if missing:
@@ -97,6 +108,18 @@ def judge(label, netlist, start_nets, boundary, wanted_endpoints, stages, failur
         if not registers or strays:
             failures.append(f"{label}: register {level} is {registers}, expected {pattern} ({stage})")
     return max(counts) if counts else 0
+
+
+def check_sides(label, netlist, sides, wanted_endpoints, failures, options):
+    """Side registers take the path's value without lying on it: none may reach an end bit."""
+    outputs = flop_outputs(netlist, [netlist.instances[name] for name in sorted(sides)])
+    endpoints, _levels, _sides = trace(netlist, outputs, set(), sides, options)
+    reached = sorted(end for end in wanted_endpoints if end in endpoints)
+    registers = sorted({register_name(name) for name in sides})
+    print(f"    side registers: {', '.join(registers)} ({len(sides)} flops), reaching {len(endpoints)} "
+          f"end points, {len(reached)} of them end bits of this stretch")
+    if reached:
+        failures.append(f"{label}: side registers {registers} reach end bits such as {reached[:3]}")
 
 
 def bits_of(netlist, pattern):
@@ -115,7 +138,12 @@ def main():
     parser.add_argument("--top", required=True, help="synthesized top netlist")
     parser.add_argument("--partition", required=True, help="synthesized partition netlist")
     parser.add_argument("--lib", action="append", required=True, help="Liberty file, repeated")
+    parser.add_argument("--held-pin", action="append", default=[], dest="held_pins",
+                        help="flop pin that carries no data in func, such as SCD and SCE of a scan flop, repeated")
+    parser.add_argument("--side-register", action="append", default=[], dest="side_registers",
+                        help="pattern of a register that takes the path's value without lying on it, repeated")
     arguments = parser.parse_args()
+    options = argparse.Namespace(held_pins=set(arguments.held_pins), side_registers=arguments.side_registers)
 
     failures = []
     print("reading Liberty files")
@@ -130,12 +158,12 @@ def main():
         raise CheckError("filter boundary registers not found in the partition netlist")
     print(f"  filter boundary: {len(filter_input)} CIC input flops, {len(rotator_input)} rotator input flops")
     partition_in = judge("smp_data to the CIC input register", partition, bits_of(partition, r"^smp_data\["),
-                         filter_input, sorted(filter_input), PARTITION_IN, failures)
+                         filter_input, sorted(filter_input), PARTITION_IN, failures, options=options)
     contrib_bits = [bit for bit in partition.loads if re.match(r"^contrib_data\[\d+\]$", bit)
                     and ("port", bit) in partition.loads[bit]]
     partition_out = judge("rotator input register to contrib_data", partition,
                           flop_outputs(partition, rotator_input), set(), contrib_bits, PARTITION_OUT, failures,
-                          {i.name for i in rotator_input})
+                          {i.name for i in rotator_input}, options)
 
     # top
     print(f"reading {arguments.top}")
@@ -147,19 +175,20 @@ def main():
     for name in partitions:
         ends = [f"{name}/smp_data[{index}]" for index in range(14)]
         west.append(judge(f"adc_data to {name} smp_data", top, bits_of(top, r"^adc_data\["), set(), ends,
-                          TOP_WEST, failures))
+                          TOP_WEST, failures, options=options))
     east = []
     dac_bits = [bit for bit in top.loads if re.match(r"^dac_data\[\d+\]$", bit)]
     for name in partitions:
         start = top.instances[name].connections["contrib_data"]
-        east.append(judge(f"{name} contrib_data to dac_data", top, start, set(), dac_bits, TOP_EAST, failures))
+        east.append(judge(f"{name} contrib_data to dac_data", top, start, set(), dac_bits, TOP_EAST, failures,
+                          options=options))
 
     # phase distribution
     phase = top.find(r"^u_accum\.phase\[", "flop")
     if not phase:
         raise CheckError("accumulator phase register u_accum.phase not found")
     phase_counts = []
-    endpoints, _levels = trace(top, flop_outputs(top, phase), set(), {i.name for i in phase})
+    endpoints, _levels, _sides = trace(top, flop_outputs(top, phase), set(), {i.name for i in phase}, options)
     for name in partitions:
         counts = set()
         for index in range(32):

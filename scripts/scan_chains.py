@@ -10,7 +10,7 @@ BUFFER_FUNCTIONS = {"A": 0, "(A)": 0, "!A": 1, "(!A)": 1}
 STEP_LIMIT = 200000
 
 
-def trace_chain(netlist, net, chains_below):
+def trace_chain(netlist, net, chains_below, members=None):
     """Walk back from a scan output net to a scan_in port: flops, inversions and the input bit."""
     flops = 0
     inverted = 0
@@ -29,6 +29,8 @@ def trace_chain(netlist, net, chains_below):
             if "SCD" not in instance.connections:
                 raise CheckError(f"chain passes {name} ({instance.cell}), which is no scan flop")
             flops += 1
+            if members is not None:
+                members.append(name)
             inverted ^= 1 if pin == "Q_N" else 0
             net = instance.connections["SCD"][0]
         elif kind == "logic":
@@ -53,18 +55,45 @@ def trace_chain(netlist, net, chains_below):
     raise CheckError(f"chain from {net} longer than {STEP_LIMIT} steps: a loop")
 
 
-def chains_of(netlist, count, chains_below):
+def chains_of(netlist, count, chains_below, every_flop=False):
     chains = []
+    members = []
     for index in range(count):
         output = f"scan_out[{index}]"
         if output not in netlist.loads:
             raise CheckError(f"no port {output} in {netlist.path}")
-        flops, inverted, start = trace_chain(netlist, output, chains_below)
+        flops, inverted, start = trace_chain(netlist, output, chains_below, members)
         if start != f"scan_in[{index}]":
             raise CheckError(f"{output} traces back to {start}")
         print(f"  chain {index}: {flops} flops from {start} to {output}{', inverting' if inverted else ''}")
         chains.append((flops, inverted, start))
+    if every_flop:
+        check_membership(netlist, members)
     return chains
+
+
+def check_membership(netlist, members):
+    """Every flop of the netlist lies in exactly one chain."""
+    flops = sorted(name for name, instance in netlist.instances.items() if netlist.kind(instance) == "flop")
+    chained = set(members)
+    outside = [name for name in flops if name not in chained]
+    repeated = sorted({name for name in members if members.count(name) > 1}) if len(chained) < len(members) else []
+    print(f"  {len(flops)} flops in {netlist.path}, {len(chained)} of them in a chain")
+    if outside or repeated:
+        raise CheckError(f"{len(outside)} flops outside every chain, such as {outside[:5]}, "
+                         f"and {len(repeated)} in more than one, such as {repeated[:5]}")
+
+
+def compare_lengths(chains, path):
+    try:
+        words = [int(line, 16) for line in open(path).read().split()]
+    except (OSError, ValueError) as error:
+        raise CheckError(f"cannot read chain file {path}: {error}")
+    if len(words) != len(chains):
+        raise CheckError(f"{path} holds {len(words)} chains, {len(chains)} traced")
+    for index, ((flops, _inverted, _start), word) in enumerate(zip(chains, words)):
+        other = word & 0xFFFFFF
+        print(f"  chain {index}: {flops} flops, {other} in {path} ({flops - other:+d})")
 
 
 def main():
@@ -75,6 +104,8 @@ def main():
     parser.add_argument("--partition-chains", type=int, default=4)
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--out", required=True, help="chain file for the testbench")
+    parser.add_argument("--every-flop", action="store_true", help="fail unless every flop lies in one chain")
+    parser.add_argument("--compare", help="chain file of another netlist, whose lengths are listed beside these")
     arguments = parser.parse_args()
 
     print("reading Liberty files")
@@ -84,12 +115,14 @@ def main():
         print(f"reading {arguments.partition}")
         partition = Netlist(arguments.partition, cells)
         module = re.search(r"module\s+(\w+)", open(arguments.partition).read()).group(1)
-        chains_below[module] = chains_of(partition, arguments.partition_chains, {})
+        chains_below[module] = chains_of(partition, arguments.partition_chains, {}, arguments.every_flop)
     print(f"reading {arguments.netlist}")
     netlist = Netlist(arguments.netlist, cells)
-    chains = chains_of(netlist, arguments.chains, chains_below)
+    chains = chains_of(netlist, arguments.chains, chains_below, arguments.every_flop)
     if any(flops == 0 for flops, _inverted, _start in chains):
         raise CheckError("a chain holds no flop")
+    if arguments.compare:
+        compare_lengths(chains, arguments.compare)
     with open(arguments.out, "w") as file:
         for flops, inverted, _start in chains:
             file.write(f"{(inverted << 24) | flops:08x}\n")
