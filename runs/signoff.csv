@@ -25,6 +25,7 @@ blff_top,bench_neighbour_rejection_db,49.3
 blff_top,cell_area_um2,123674
 blff_top,core_area_um2,4.41905e+06
 blff_top,die_area_um2,4.51095e+06
+blff_top,die_aspect,1.58616
 blff_top,excepted_endpoints,1992
 blff_top,exceptions,23
 blff_top,hold_slack_ns,0.145414
