@@ -55,14 +55,48 @@ def trace_chain(netlist, net, chains_below, members=None):
     raise CheckError(f"chain from {net} longer than {STEP_LIMIT} steps: a loop")
 
 
-def chains_of(netlist, count, chains_below, every_flop=False):
+def clock_root(netlist, instance):
+    """Walk back from a flop's clock pin through buffers, inverters and clock gates to the cell that drives it."""
+    net = instance.connections["CLK"][0]
+    for _step in range(STEP_LIMIT):
+        driver = netlist.driver.get(net)
+        if driver is None:
+            return f"undriven net {net}"
+        name, pin = driver
+        if name == "port":
+            return f"port {pin}"
+        source = netlist.instances[name]
+        kind = netlist.kind(source)
+        if kind == "clock_gate":
+            net = source.connections["CLK"][0]
+        elif kind == "logic" and netlist.cells[source.cell].functions.get(pin) in BUFFER_FUNCTIONS:
+            net = source.connections["A"][0]
+        else:
+            return name
+    raise CheckError(f"clock of {instance.name} traced past {STEP_LIMIT} cells")
+
+
+def check_domains(netlist, index, flops):
+    """All flops of one chain take their clock from one cell, and the chain ends on no synchronizer's first stage."""
+    roots = sorted({clock_root(netlist, netlist.instances[name]) for name in flops})
+    print(f"  chain {index}: clock from {', '.join(roots)}")
+    if len(roots) != 1:
+        raise CheckError(f"chain {index} mixes the clocks of {', '.join(roots)}")
+    if flops and re.search(r"sync.*\.stage1", flops[0]):
+        raise CheckError(f"chain {index} ends on {flops[0]}, a synchronizer's first stage")
+
+
+def chains_of(netlist, count, chains_below, every_flop=False, one_domain=False):
     chains = []
     members = []
     for index in range(count):
         output = f"scan_out[{index}]"
         if output not in netlist.loads:
             raise CheckError(f"no port {output} in {netlist.path}")
+        first = len(members)
         flops, inverted, start = trace_chain(netlist, output, chains_below, members)
+        if one_domain and len(members) > first:
+            check_domains(netlist, index, members[first:])
         if start != f"scan_in[{index}]":
             raise CheckError(f"{output} traces back to {start}")
         print(f"  chain {index}: {flops} flops from {start} to {output}{', inverting' if inverted else ''}")
@@ -106,6 +140,9 @@ def main():
     parser.add_argument("--out", required=True, help="chain file for the testbench")
     parser.add_argument("--every-flop", action="store_true", help="fail unless every flop lies in one chain")
     parser.add_argument("--compare", help="chain file of another netlist, whose lengths are listed beside these")
+    parser.add_argument("--one-domain", action="store_true",
+                        help="fail when a chain's own flops take their clock from two cells or it ends on a "
+                        "synchronizer's first stage")
     arguments = parser.parse_args()
 
     print("reading Liberty files")
@@ -118,7 +155,7 @@ def main():
         chains_below[module] = chains_of(partition, arguments.partition_chains, {}, arguments.every_flop)
     print(f"reading {arguments.netlist}")
     netlist = Netlist(arguments.netlist, cells)
-    chains = chains_of(netlist, arguments.chains, chains_below, arguments.every_flop)
+    chains = chains_of(netlist, arguments.chains, chains_below, arguments.every_flop, arguments.one_domain)
     if any(flops == 0 for flops, _inverted, _start in chains):
         raise CheckError("a chain holds no flop")
     if arguments.compare:
