@@ -238,6 +238,19 @@ Register map
      - read
      - 0
      - bits 8:0 current segment, bit 16 ramp running (also in the hold after the last breakpoint), bit 17 load frame
+   * - 0xA06
+     - ``DRIVE_STATUS``
+     - core
+     - read, write 1 to clear
+     - 0
+     - bits 23:0 ``CLIP_COUNT``, the ``clk_core`` cycles in which the
+       summer's output register took a clipped drive word (sum above 32767
+       or below −32768), ``dac_valid`` high or low, held at 0xFF_FFFF; bit 24
+       ``CLIP_HIGH``, sticky, set by a cycle clipped at +32767; bit 25
+       ``CLIP_LOW``, sticky, set by a cycle clipped at −32768. A write clears
+       ``CLIP_COUNT`` when any of bits 23:0 is 1, ``CLIP_HIGH`` when bit 24 is
+       1 and ``CLIP_LOW`` when bit 25 is 1, and keeps the other fields.
+       From release 1.1.
    * - 0xA08
      - ``STATUS``
      - reg
@@ -252,9 +265,13 @@ Register map
      - bit 0 PLL enable, bits 13:8 feedback divider
 
 Unused bits read as 0 and ignore writes. ``SEG_SHIFT`` is stored clamped to 4
-to 16 and ``BP_LAST`` to 1 to 511. Addresses from 0xA06 to 0xA07 and from
-0xA0A to 0xFFF read as 0, ignore writes and are acknowledged normally.
-``SEQ_STATUS`` is a snapshot taken when the read reaches the core.
+to 16 and ``BP_LAST`` to 1 to 511. Address 0xA07 and addresses from 0xA0A to
+0xFFF read as 0, ignore writes and are acknowledged normally. Release 1.1
+adds ``DRIVE_STATUS`` at 0xA06, and release 1.0.1 and earlier read 0xA06 as 0
+in the same way. ``SEQ_STATUS`` and ``DRIVE_STATUS`` are snapshots taken when
+the read reaches the core. Which drive words a ``DRIVE_STATUS`` clear or read
+takes in, counted in ``clk_core`` edges from the ports, is given in
+:doc:`specification`, Drive status.
 
 Access time
 ~~~~~~~~~~~
@@ -277,7 +294,7 @@ Table access).
    * - ``STATUS``, ``PLL_CTRL``, unmapped addresses, refused accesses
      - none
      - 2
-   * - ``CTRL`` to ``SEQ_STATUS``
+   * - ``CTRL`` to ``DRIVE_STATUS``
      - 1
      - 5 or 6
    * - table write
@@ -349,6 +366,14 @@ the next one waits for.
      - A new load frame starts at the new trigger, as in Schedule.
    * - Register write to ``CTRL`` to ``LPF_COEF`` during a ramp or a load frame
      - Stored at once, read back at once, used from the next trigger on.
+   * - ``DRIVE_STATUS`` write whose clear takes effect at the edge at which
+       the summer takes a clipped word
+     - The clear is done first and the word is then counted, so the
+       cleared field reads 1 and the word's flag is set. The word is the
+       one taken at edge *t* + 1 (:doc:`specification`, Drive status).
+   * - ``DRIVE_STATUS`` read while words clip
+     - The count up to the word taken at edge *t* − 1. Later words count
+       towards the next read.
    * - Access while the core is in reset
      - Refused, as above. A refused table access never reaches the request
        ring.
@@ -363,6 +388,9 @@ the next one waits for.
        clock edge, whole, with its own address and data, and a read word is
        not sent on. A write not yet issued is dropped. The SRAM keeps every
        other word. The access is refused as above.
+   * - Core reset, or ``reg_rst_n`` alone, while ``DRIVE_STATUS`` counts
+     - A core reset clears it at once. ``reg_rst_n`` alone leaves it
+       unchanged, and it goes on counting.
    * - ``reg_rst_n`` during an access
      - ``reg_ack`` falls at once and the access ends without a response. A
        table or core write that had crossed is performed whole or not at all,

@@ -36,7 +36,8 @@ copies of the hardened partition ``blff_harmonic``.
        reads and breakpoint loads
    * - ``u_summer``
      - ``blff_drive_summer``
-     - sum of the four contributions, saturated to 16 bits
+     - sum of the four contributions, saturated to 16 bits, and the count
+       of clipped drive words (``DRIVE_STATUS``)
    * - ``u_regs``
      - ``blff_reg_port``
      - register port on ``clk_reg``, crossing into ``clk_core``, control and
@@ -260,6 +261,83 @@ Remodulator and summer
 
 where *r* is the rotated vector used for *y_n* and ``cos_n``, ``sin_n`` are
 the harmonic's values for sample *n*.
+
+Drive status
+------------
+
+From release 1.1 the summer counts the drive words that it clips, so that
+you can see from the register port how often the drive saturates. The count
+and two sticky flags stand in the core register ``DRIVE_STATUS`` at 0xA06.
+Release 1.0.1 and earlier have no such register and read 0xA06 as 0.
+
+.. list-table:: ``DRIVE_STATUS``, 0xA06, core, read, write 1 to clear, reset value 0
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 23:0
+     - ``CLIP_COUNT``
+     - the number of ``clk_core`` cycles in which the summer's output
+       register took a clipped drive word (a sum above 32767 or below
+       −32768), whether or not ``dac_valid`` is high; it holds at 0xFF_FFFF
+       instead of wrapping
+   * - 24
+     - ``CLIP_HIGH``
+     - sticky, set by a cycle clipped at +32767
+   * - 25
+     - ``CLIP_LOW``
+     - sticky, set by a cycle clipped at −32768
+   * - 31:26
+     -
+     - read as 0
+
+The compare that saturates the sum also gives the count. A sum of exactly
+32767 or −32768 is not clipped, although its word equals a limit. The output
+register takes a word in every cycle, so the words of a load frame, of
+cycles with ``adc_valid`` low and of the cycles between ramps count as well.
+
+A write clears ``CLIP_COUNT`` when any of bits 23:0 is 1, ``CLIP_HIGH`` when
+bit 24 is 1 and ``CLIP_LOW`` when bit 25 is 1, and keeps the other fields.
+0xFFFF_FFFF clears all three, and a write of bits 31:26 alone changes
+nothing.
+
+Timing of an access
+  Let *t* be the ``clk_core`` edge at which the core side takes the access,
+  the same edge at which a write to ``CTRL`` stores its value. A write
+  clears at edge *t* + 1. The word that the output register takes at that
+  edge, which ``dac_data`` shows until the next edge, is the first one
+  counted after the clear. It is counted after the clear is done, so if it
+  is clipped the cleared field reads 1 and the flag of its direction is
+  set. A read returns the register as it stands just before edge *t*, so it
+  counts the words taken up to edge *t* − 1.
+
+Finding *t* at the ports
+  The port sees a request at the first rising edge of ``reg_clk`` with
+  ``reg_req`` high, or at the third rising edge after ``reg_rst_n`` rises if
+  that comes later. It passes the request on two ``reg_clk`` edges after it
+  sees it, and *t* is the third rising edge of ``clk_core`` after that edge.
+  ``clk_out_east`` shows the ``clk_core`` edges at the DAC pins, so a
+  testbench can tell exactly which ``dac_data`` word is the first counted
+  after a clear. In silicon each of the two synchronizers on the way may
+  take one more cycle when its input changes at its clock edge, as
+  :doc:`interface`, Access time, allows, and *t* then comes one or two
+  ``clk_core`` cycles later.
+
+Resets
+  A core reset (``core_rst_n``, or the PLL's lock falling) clears
+  ``DRIVE_STATUS`` at once with the summer's other registers. ``reg_rst_n``
+  alone leaves it unchanged. While the core is in reset an access to it is
+  refused, as for every core register. The summer leaves reset two edges
+  after the west region and six before the register port arms, so the first
+  access that the port serves after a core reset finds the count running.
+
+The counter and flags are registers of ``u_summer`` in the east region. The
+register port decodes a write into three clear strobes (count, high, low)
+and registers them in ``clk_core``, and the status returns through the core
+read mux into the port's read data register. Both wires cross the die, about
+2.5 mm, and each starts at a flop and has a whole cycle.
 
 Frames, vector and gain updates
 -------------------------------
@@ -567,7 +645,7 @@ Resets
        the running defaults, so this reset alone leaves a PLL at the default
        setting running and the core undisturbed.
 
-A core reset clears the core registers (``CTRL`` to ``SEQ_STATUS``), the
+A core reset clears the core registers (``CTRL`` to ``DRIVE_STATUS``), the
 schedule's counters, the phase, all filters, vector and gain, the valid
 flags of the request ring, every table access held at a station, and the
 output. The SRAM contents are kept. The breakpoint pairs and holding

@@ -96,8 +96,9 @@ Each folder holds three generated files:
      - one word a sample, ``{adc_cycle_start, adc_valid, adc_data}``
    * - ``expect.hex``
      - one word a sample, the model's drive word and valid, the alternate
-       word of a collision run, its window, and the partitions whose gain
-       update takes effect at that output
+       word of a collision run, its window, the partitions whose gain
+       update takes effect at that output, and whether the summer clipped
+       the word and in which direction
 
 The generator also writes one folder per partition run, each with one file,
 ``pins.hex``. It holds five hex words a cycle: the control pins (``rst_n``,
@@ -172,9 +173,29 @@ take 5 or 6 cycles and tables 8, and 9 for the table read that follows a
 edge of ``clk_out_east``, apart from the clear of a reset. A watchdog ends
 a run after 2 ms of simulated time.
 
+The testbench keeps the value that ``DRIVE_STATUS`` must hold from what the
+ports show. Each drive word that it compares carries its clip direction from
+``expect.hex``, and it counts these words as the summer does. For each
+``DRIVE_STATUS`` clear or read of the script it finds the core edge *t* of
+the access from the ``reg_clk`` and ``clk_out_west`` edges
+(:doc:`specification`, Drive status), applies the clear to the word of edge
+*t* + 1 before counting it, and compares a read with the count up to the
+word of edge *t* − 1. It fails when a ``reg_clk`` edge and a ``clk_core``
+edge fall within 1 ps of each other, since *t* is then undecided, and when
+a read follows a word outside a stream that equals a drive limit, since
+the count is then unknown. A clear may be aimed: the host then waits for
+the first ``reg_clk`` edge from which the clear lands on the last clipped
+word of a run that 48 unclipped words follow, and fails if none comes
+within 700 edges. A clear can also name the direction of the word it must
+meet, and fails if its word is not clipped that way.
+
 A run passes when its last line is ``BENCH PASS``. On any error it prints
 the first ten with cycle, sample, expected and received words, then
 ``BENCH FAIL`` and an ``$error``.
+
+``+cases`` names the folder of the case files (``tests/cases`` by default),
+and ``+then`` names a second test that runs after the first in the same
+simulation.
 
 With ``+period_of=core`` the period given by ``+period_ns`` is taken as
 ``clk_core``'s and the reference runs three times slower. The partition's
@@ -231,8 +252,8 @@ Runs
    * - ``registers``
      - Reset values of every register, stored values and unused bits, the
        clamps of ``SEG_SHIFT`` and ``BP_LAST``, read-only ``SEQ_STATUS``,
-       ``STATUS`` bits 1 and 0, unused ``PLL_CTRL`` bits, eight unmapped
-       addresses, every address bit and data bit of all five tables, and
+       a clear of ``DRIVE_STATUS`` before any drive word, ``STATUS`` bits 1
+       and 0, unused ``PLL_CTRL`` bits, seven unmapped addresses, every address bit and data bit of all five tables, and
        ``SEQ_STATUS`` before a trigger, in the last-breakpoint hold and in
        segment 0. A ``HARMONIC`` and a ``SCHEDULE`` write during a ramp read
        back at once and take effect at the next trigger.
@@ -318,6 +339,27 @@ Runs
        ``test_clk`` at 20 MHz and the lock term is masked. A ramp, a core
        reset that passes straight through the reset synchronizers, and
        traffic again.
+   * - ``drive_status``
+     - Starts with a core reset of its own, so that it can follow another
+       run in the same simulation. Harmonic number 0 in all four partitions
+       turns a constant input into a constant drive of about 32 times the
+       sample, so the input clips the drive for as long as it lasts:
+       sustained clipping above (800 samples) and below (600), in which
+       ``CLIP_COUNT`` is cleared alone (with bit 0, and with bit 23 alone)
+       and each flag alone, so that every clear meets a clipped word, and a
+       write of bits 31:26 alone, which clears nothing. ``reg_rst_n`` alone
+       in mid-count, with a ``DRIVE_STATUS`` read as the first access after
+       it. Clears of all fields with the drive unclipped. Six two-frame
+       bursts each way, 19 frames apart so that their ends fall on every
+       phase of ``reg_clk``, with a clear aimed at the last clipped word of
+       one burst above and one below, after which the reads must be exactly
+       0x0100_0001 and 0x0200_0001. Then ``core_rst_n`` alone in mid-count,
+       a ``DRIVE_STATUS`` read in the first ``clk_reg`` cycle after the
+       reset ends and a write after it, both refused, a read of 0 once the
+       core is ready, and a stream that clips below, whose count the model
+       must give exactly once the drive is back at 0. Every
+       ``DRIVE_STATUS`` read in a stream is compared with the testbench's
+       own count.
 
 .. list-table:: Partition runs
    :header-rows: 1
@@ -409,6 +451,38 @@ runs the partition's sign-off configuration lists as an extra bench:
 
 Every run of both testbenches passes in Verilator and in four-state
 simulation.
+
+Release 1.1
+~~~~~~~~~~~
+
+``DRIVE_STATUS`` is an engineering change on the routed top of release 1.0,
+so its RTL, testbench, model and case generator are one patch,
+``eco/drive_saturation.patch``. ``make eco-src`` copies ``rtl``, ``tb``,
+``model`` and ``tests`` to ``build/eco/src``, applies the patch there,
+fails if a hunk does not apply or the patch carries a generated case file,
+and writes the cases with the patched generator.
+``designs/blff_top_drive_saturation.json`` names the patched copies, and
+``make function-eco`` runs sign-off's lock, design, bench, coverage and
+mutants checks on them with ``signoff/blff_top_drive_saturation.toml``.
+Sign-off allows twelve runs, so ``drive_status`` runs after ``saturation``
+in one simulation (``+test=saturation +then=drive_status``), and every run
+takes its cases from ``build/eco/src/tests/cases``.
+
+The top testbench's runs are far too short for 2^24 clipped words, and it
+may not deposit a value inside the design. ``make eco-check-drive-status``
+runs the patched summer alone in four-state simulation through
+16,777,316 clipped words, and checks that ``CLIP_COUNT`` holds at
+0xFF_FFFF with ``CLIP_HIGH`` set, and that a clear there with a clipped word
+reads 1. On a copy of the summer that wraps instead, it fails.
+
+On the patched design, run ``function_eco`` (``make function-eco``, four
+cores) gave 100% of lines (893 of 893), 99.6% of branches
+(491 of 493), and caught 29 of 30 mutants (97%) and 18 of 20 in control
+logic (90%). Five of the drawn mutants fell in the new logic, and all were
+caught by ``test=saturation,then=drive_status``. The three survivors are
+the ``fraction`` bit in ``u_harm1``, the second stage of
+``u_station_freq``'s reset synchronizer and ``restart_clear`` in
+``u_harm2``, each explained below.
 
 Mutants
 -------
@@ -581,3 +655,11 @@ Not checked
 - Scan shift, which the scan shift simulation covers.
 - ``SEQ_STATUS`` in the load frame, whose snapshot time against the frame is
   not fixed.
+- ``CLIP_COUNT`` at 0xFF_FFFF in the top testbench, which would need 2^24
+  clipped cycles per run. Only the summer's own check reaches it.
+- A ``DRIVE_STATUS`` access whose synchronizers take the extra cycle that
+  silicon may give. The simulation never does, so the testbench holds the
+  design to the exact edge *t*.
+- The clip direction of the alternate word in a collision window. The
+  testbench counts the model's first word there, and no run reads
+  ``DRIVE_STATUS`` around a collision.

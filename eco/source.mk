@@ -56,4 +56,4 @@ eco-synth: $(ECO_SYNTH)/$(TOP).v
 	@echo "patched top synthesized: $<"
 
 function-eco: $(ECO_STAMP)
-	signoff run signoff/blff_top_drive_saturation.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_eco
+	signoff run signoff/blff_top_drive_saturation.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/function_eco
