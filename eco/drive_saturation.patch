@@ -962,3 +962,33 @@ index 0000000..4d6a68c
 +  end
 +
 +endmodule
+diff --git a/tests/reset_x/blff_reset_x_tb.sv b/tests/reset_x/blff_reset_x_tb.sv
+index 7473a2c..6701387 100644
+--- a/tests/reset_x/blff_reset_x_tb.sv
++++ b/tests/reset_x/blff_reset_x_tb.sv
+@@ -12,6 +12,7 @@ module blff_reset_x_tb;
+ 
+   localparam logic [11:0] CTRL = 12'hA00;
+   localparam logic [11:0] HARMONIC = 12'hA01;
++  localparam logic [11:0] DRIVE_STATUS = 12'hA06;
+   localparam logic [11:0] STATUS = 12'hA08;
+   localparam logic [11:0] PLL_CTRL = 12'hA09;
+ 
+@@ -224,6 +225,7 @@ module blff_reset_x_tb;
+     expect_read(STATUS, 32'h7, 32'h7);
+     expect_read(CTRL, 32'hFFFF_FFFF, 32'h0);
+     expect_read(HARMONIC, 32'hFFFF_FFFF, 32'h0000_4321);
++    expect_read(DRIVE_STATUS, 32'hFFFF_FFFF, 32'h0);
+     access(1'b1, CTRL, 32'hF, data);
+     expect_read(CTRL, 32'hFFFF_FFFF, 32'hF);
+ 
+@@ -241,6 +243,9 @@ module blff_reset_x_tb;
+       fail($sformatf("forwarded clocks gave %0d and %0d edges", west_edges, east_edges));
+     end
+ 
++    // no drive word clipped
++    expect_read(DRIVE_STATUS, 32'hFFFF_FFFF, 32'h0);
++
+     if (errors == 0 && checks > 0) begin
+       $display("reset X: %0d checks, %0d core cycles, PASS", checks, core_cycles);
+     end else begin
