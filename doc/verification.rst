@@ -473,7 +473,10 @@ may not deposit a value inside the design. ``make eco-check-drive-status``
 runs the patched summer alone in four-state simulation through
 16,777,316 clipped words, and checks that ``CLIP_COUNT`` holds at
 0xFF_FFFF with ``CLIP_HIGH`` set, and that a clear there with a clipped word
-reads 1. On a copy of the summer that wraps instead, it fails.
+reads 1. On a copy of the summer that wraps instead, it fails. The patch
+also reads ``DRIVE_STATUS`` in the four-state reset run
+(``tests/reset_x``), once the core is ready and again after 400 samples,
+so that an unknown left in the new counter or flags fails that run.
 
 On the patched design, run ``function_eco`` (``make function-eco``, four
 cores) gave 100% of lines (893 of 893), 99.6% of branches
