@@ -1,0 +1,474 @@
+# ECO patch of the routed top
+
+source [file join [file dirname [info script]] load.tcl]
+read_abstracts
+load_start_corners $::env(ECO_START)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# Take out the fill and list the released cells
+remove_fillers
+set start_names [lmap inst [$block getInsts] {$inst getName}]
+write_lines $report_dir/eco_start_cells.txt $start_names
+puts "released cells without fill: [llength $start_names]"
+
+# Read the patch
+source $::env(ECO_PATCH_TCL)
+puts "patch: [llength $eco_registers] registers, [llength $eco_cells] cells, [llength $eco_endpoints] pins"
+
+set touched [dict create]
+set added {}
+set deferred {}
+set ties {}
+set tie_count 0
+set net_count 0
+
+proc touch {net} {
+  dict set ::touched [$net getName] 1
+}
+
+proc new_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+  }
+  return $net
+}
+
+# Scan twin of a flop, as the released scan swap maps it
+proc scan_master {master} {
+  if {[regexp {^(sky130_fd_sc_hd__)(df[a-z]+_[0-9]+)$} $master -> prefix kind]} {
+    return ${prefix}s$kind
+  }
+  return $master
+}
+
+# Connect a pin to the net that a patch reference names
+# References: net NAME, pin INSTANCE PIN, port NAME, tie VALUE, near {INSTANCE/PIN ...}.
+# A near reference and the scan enable wait until the new cells are placed.
+proc connect_reference {iterm reference} {
+  global block db eco_prefix scan_enable_port tie_cell tie_high_pin tie_low_pin
+  lassign $reference kind first second
+  switch $kind {
+    net {
+      set net [new_net $first]
+    }
+    pin {
+      set inst [$block findInst $first]
+      if {$inst eq "NULL"} { error "the patch names $first, which the layout lacks" }
+      set source [$inst findITerm $second]
+      set net [$source getNet]
+      if {$net eq "NULL"} {
+        set net [new_net ${eco_prefix}q_[incr ::net_count]]
+        $source connect $net
+      }
+    }
+    port {
+      if {$first eq $scan_enable_port} {
+        lappend ::deferred $iterm scan_enable
+        return
+      }
+      set net [[$block findBTerm $first] getNet]
+    }
+    tie {
+      set tie [odb::dbInst_create $block [$db findMaster $tie_cell] ${eco_prefix}tie_[incr ::tie_count]]
+      set net [new_net ${eco_prefix}tie_net_$::tie_count]
+      [$tie findITerm [expr {$first ? $tie_high_pin : $tie_low_pin}]] connect $net
+      lappend ::added $tie
+      lappend ::ties $tie $iterm
+    }
+    near {
+      lappend ::deferred $iterm $first
+      return
+    }
+    default {
+      error "unknown patch reference $reference"
+    }
+  }
+  $iterm connect $net
+  touch $net
+}
+
+# Add the new registers, scan flops in place of plain ones
+foreach entry $eco_registers {
+  lassign $entry name master
+  set inst [odb::dbInst_create $block [$db findMaster [scan_master $master]] $name]
+  lappend added $inst
+}
+
+# Copy the cones
+foreach entry $eco_cells {
+  lassign $entry name master pins
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  lappend added $inst
+  foreach {pin reference} $pins {
+    connect_reference [$inst findITerm $pin] $reference
+  }
+}
+
+# Move the changed pins to the copied cones
+set seeds {}
+foreach entry $eco_endpoints {
+  lassign $entry name pin reference
+  set iterm [[$block findInst $name] findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    touch $old
+    lappend seeds [$old getName]
+    $iterm disconnect
+  }
+  connect_reference $iterm $reference
+}
+puts "pins moved to the copied cones: [llength $eco_endpoints]"
+
+# Sweep the cells that drive nothing any more, repeatedly
+# Registers, macros, clock tree cells and taps stay. A net that feeds only
+# antenna diodes drives nothing, and its diodes go with it.
+proc is_kept {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match *WELLTAP* [$master getType]]} { return 1 }
+  if {[regexp {__(s?df|s?dl|sdlclkp|tapvpwrvgnd)} [$master getName]]} { return 1 }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 1 }
+  }
+  return 0
+}
+
+proc is_diode {inst} {
+  string match *__diode_* [[$inst getMaster] getName]
+}
+
+proc drives_something {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+    if {[llength [$net getBTerms]]} { return 1 }
+    foreach other [$net getITerms] {
+      if {$other ne $iterm && ![is_diode [$other getInst]]} { return 1 }
+    }
+  }
+  return 0
+}
+
+set work {}
+foreach name $seeds {
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {[$iterm isOutputSignal]} { lappend work [[$iterm getInst] getName] }
+  }
+}
+set removed {}
+while {[llength $work]} {
+  set inst [$block findInst [lindex $work 0]]
+  set work [lrange $work 1 end]
+  if {$inst eq "NULL" || [is_kept $inst] || [drives_something $inst]} continue
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$iterm isOutputSignal]} {
+      lappend outputs $net
+      continue
+    }
+    touch $net
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { lappend work [[$other getInst] getName] }
+    }
+  }
+  foreach net $outputs {
+    foreach other [$net getITerms] {
+      set load [$other getInst]
+      if {$load ne $inst && [is_diode $load]} {
+        lappend removed "[$load getName] [[$load getMaster] getName]"
+        odb::dbInst_destroy $load
+      }
+    }
+  }
+  lappend removed "[$inst getName] [[$inst getMaster] getName]"
+  odb::dbInst_destroy $inst
+  foreach net $outputs {
+    dict unset touched [$net getName]
+    odb::dbNet_destroy $net
+  }
+}
+puts "dead cells swept: [llength $removed]"
+
+# Start each new register at the middle of its unit's released cells
+proc center_of_inst {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set new_names [dict create]
+foreach inst $added {
+  dict set new_names [$inst getName] 1
+}
+set position [dict create]
+foreach entry $eco_registers {
+  set name [lindex $entry 0]
+  set unit [lindex [split $name .] 0]
+  if {![info exists unit_center($unit)]} {
+    set xs {}
+    set ys {}
+    foreach inst [$block getInsts] {
+      if {[string match $unit.* [$inst getName]] && ![dict exists $new_names [$inst getName]]} {
+        lassign [center_of_inst $inst] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {![llength $xs]} { error "no released cells of $unit to place $name beside" }
+    set unit_center($unit) [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  }
+  dict set position $name $unit_center($unit)
+}
+
+# Place each copied cell at the mean of the pins that it connects to
+# The released cells hold still, and the mean is taken again until it settles.
+proc neighbours {inst} {
+  set points {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach other [$net getITerms] {
+      if {$other eq $iterm} continue
+      if {![$iterm isOutputSignal] && ![$other isOutputSignal]} continue
+      lappend points [[$other getInst] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend points [list [$box xMin] [$box yMin]]
+    }
+  }
+  return $points
+}
+
+set cells {}
+foreach entry $eco_cells {
+  lappend cells [lindex $entry 0]
+}
+foreach name $cells {
+  set inst [$block findInst $name]
+  set links($name) {}
+  foreach point [neighbours $inst] {
+    if {[llength $point] == 2} {
+      lappend links($name) $point
+    } elseif {[dict exists $new_names $point]} {
+      lappend links($name) $point
+    } else {
+      lappend links($name) [center_of_inst [$block findInst $point]]
+    }
+  }
+}
+set core [$block getCoreArea]
+foreach name $cells {
+  dict set position $name [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+}
+for {set round 0} {$round < 200} {incr round} {
+  foreach name $cells {
+    set xs {}
+    set ys {}
+    foreach link $links($name) {
+      if {[llength $link] == 2} {
+        lassign $link x y
+      } elseif {[dict exists $position $link]} {
+        lassign [dict get $position $link] x y
+      } else {
+        continue
+      }
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $xs]} {
+      dict set position $name [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+        [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    }
+  }
+}
+
+# Put each tie cell at its load
+foreach {tie load} $ties {
+  set owner [[$load getInst] getName]
+  if {[dict exists $position $owner]} {
+    dict set position [$tie getName] [dict get $position $owner]
+  } else {
+    dict set position [$tie getName] [center_of_inst [$load getInst]]
+  }
+}
+
+# Legalize the new cells beside the locked released cells
+foreach inst $added {
+  lassign [dict get $position [$inst getName]] x y
+  set master [$inst getMaster]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], int($x - [$master getWidth] / 2)))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], int($y - [$master getHeight] / 2)))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+set start [start_instances]
+place_new_cells $start
+
+# Connect the waiting pins to the nearest net of the same signal
+proc distance {a b} {
+  lassign [center_of_inst $a] ax ay
+  lassign [center_of_inst $b] bx by
+  expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+set scan_enable_pins {}
+foreach inst $start {
+  set pin [$inst findITerm SCE]
+  if {$pin ne "NULL" && [$pin getNet] ne "NULL"} { lappend scan_enable_pins $pin }
+}
+proc nearest_pin {iterm pins} {
+  set best ""
+  foreach pin $pins {
+    set length [distance [$iterm getInst] [$pin getInst]]
+    if {$best eq "" || $length < $best_length} {
+      set best $pin
+      set best_length $length
+    }
+  }
+  return $best
+}
+
+foreach {iterm peers} $deferred {
+  if {$peers eq "scan_enable"} {
+    set pins $scan_enable_pins
+  } else {
+    set pins {}
+    foreach peer $peers {
+      set slash [string last / $peer]
+      set peer_inst [$block findInst [string range $peer 0 [expr {$slash - 1}]]]
+      lappend pins [$peer_inst findITerm [string range $peer [expr {$slash + 1}] end]]
+    }
+  }
+  set net [[nearest_pin $iterm $pins] getNet]
+  $iterm connect $net
+  touch $net
+}
+puts "pins joined to the nearest net of their signal: [expr {[llength $deferred] / 2}]"
+
+# Scan enable of the new flops
+set new_flops {}
+foreach entry $eco_registers {
+  set inst [$block findInst [lindex $entry 0]]
+  if {[$inst findITerm SCD] ne "NULL"} {
+    lappend new_flops $inst
+    set net [[nearest_pin [$inst findITerm SCE] $scan_enable_pins] getNet]
+    [$inst findITerm SCE] connect $net
+    touch $net
+  }
+}
+
+# Splice the new flops into the nearest chain link of their clock domain
+# The link is cut at a released flop whose scan input comes, through
+# buffers, from another released flop that is no synchronizer first stage.
+proc scan_source {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[llength [$net getBTerms]]} { return port }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    if {[$driver findITerm SCD] ne "NULL"} { return $driver }
+    if {![regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} [[$driver getMaster] getName]]} { return "" }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+proc is_first_stage {inst} {
+  foreach pattern $::sync_first_stage_patterns {
+    if {[string match $pattern [$inst getName]]} { return 1 }
+  }
+  return 0
+}
+
+foreach {name root} $eco_register_domains {
+  set inst [$block findInst $name]
+  if {$inst in $new_flops} { dict lappend groups $root $inst }
+}
+set eco_domain_flops [dict create {*}$eco_domains]
+dict for {root flops} [expr {[info exists groups] ? $groups : {}}] {
+  set x 0
+  set y 0
+  foreach inst $flops {
+    lassign [center_of_inst $inst] fx fy
+    set x [expr {$x + $fx / [llength $flops]}]
+    set y [expr {$y + $fy / [llength $flops]}]
+  }
+  set candidates {}
+  foreach peer [dict get $eco_domain_flops $root] {
+    set peer_inst [$block findInst $peer]
+    if {$peer_inst eq "NULL" || [$peer_inst findITerm SCD] eq "NULL"} continue
+    lassign [center_of_inst $peer_inst] px py
+    lappend candidates [list [expr {abs($px - $x) + abs($py - $y)}] $peer_inst]
+  }
+  set link ""
+  foreach candidate [lsort -real -index 0 $candidates] {
+    set after [lindex $candidate 1]
+    set net [[$after findITerm SCD] getNet]
+    if {$net eq "NULL"} continue
+    set before [scan_source $net]
+    if {$before eq "" || ($before ne "port" && [is_first_stage $before])} continue
+    set link $after
+    break
+  }
+  if {$link eq ""} { error "no chain link of domain $root to splice into" }
+
+  # Order the new flops from the link's start, nearest first
+  set incoming [[$link findITerm SCD] getNet]
+  set order {}
+  set last $link
+  set left $flops
+  while {[llength $left]} {
+    set best [lindex $left 0]
+    foreach inst $left {
+      if {[distance $inst $last] < [distance $best $last]} { set best $inst }
+    }
+    lappend order $best
+    set last $best
+    set left [lsearch -all -inline -not -exact $left $best]
+  }
+  [$link findITerm SCD] disconnect
+  set previous $incoming
+  foreach inst $order {
+    [$inst findITerm SCD] connect $previous
+    touch $previous
+    set previous [[$inst findITerm Q] getNet]
+    if {$previous eq "NULL"} {
+      set previous [new_net ${eco_prefix}q_[incr net_count]]
+      [$inst findITerm Q] connect $previous
+    }
+  }
+  [$link findITerm SCD] connect $previous
+  touch $previous
+  puts "chain of $root cut before [$link getName]: [llength $order] new flops spliced in"
+}
+
+# Supplies of the new cells
+global_connect
+
+# Report the new and the removed cells and the nets whose pins changed
+set lines {}
+foreach inst $added {
+  lassign [$inst getLocation] x y
+  lappend lines [format "%s %s %.2f %.2f" [$inst getName] [[$inst getMaster] getName] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+write_lines $report_dir/eco_added.txt $lines
+write_lines $report_dir/eco_removed.txt $removed
+set names {}
+foreach name [dict keys $touched] {
+  if {[$block findNet $name] ne "NULL"} { lappend names $name }
+}
+write_lines $report_dir/eco_nets.txt [lsort $names]
+puts "cells added: [llength $added], removed: [llength $removed], nets with changed pins: [llength $names]"
+save_stage 1_patch
