@@ -1,5 +1,5 @@
-Release notes for 1.0
-=====================
+Release notes
+=============
 
 Haapsalu-BLFF is the multiharmonic beam-loading feedforward block of one LLRF
 cavity controller. Every cycle of its 75 MHz core clock it takes a 14-bit
@@ -14,12 +14,42 @@ PLL as a black box. The function is specified in :doc:`specification` and
 :doc:`interface`, and :doc:`integration` tells you how to place and connect
 the block.
 
-Every measured figure of this release is on :doc:`release_figures`, which is
-generated from the release run and names it. These notes give no figure of
-their own, so they stay true when that page is brought to a later run.
+Every measured figure of the latest release is on :doc:`release_figures`,
+which is generated from the release run and names it. These notes give no
+figure of their own, so they stay true when that page is brought to a later
+run.
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is signed off. ``make signoff`` from a clean clone of commit
+4040ea5 gives SIGNOFF PASS for ``blff_harmonic`` and for ``blff_top``, with
+the partitions and the PLL in place, and the release runs pass at both
+levels (run ``release_1_0_1``). ``signoff/pending`` is gone, since no item
+is open. Every project check passes.
+
+Corrected aspect goal
+   The locked limits of the top now compute the aspect goal as
+   ``die_width_um / die_height_um``, figures that the sign-off measures,
+   so ``goals`` judges it. Its figure ``die_aspect`` is recorded in
+   ``runs/signoff.csv``. ``make top-check`` keeps its own hold on the
+   placed outline, 1.5:1 to 1.7:1.
+What was rebuilt
+   Both levels and the hand-off, from a clean clone. The rebuilt layouts
+   have the checksums of release 1.0's, so the GDS, LEF, Liberty, netlists,
+   SPEF and constraints of the hand-off are those of release 1.0 with a
+   manifest that names commit 4040ea5.
+What was not rebuilt or run again
+   Nothing in the RTL, constraints or flow changed, so no new layout was
+   made. The runs of release 1.0 on two other placements were not
+   repeated. What release 1.0 left unrun and its known weaknesses, below,
+   hold for release 1.0.1 as well.
+
+Release 1.0
+-----------
 
 Changes since the RTL freeze
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The routed top of the frozen RTL failed sign-off's electrical check at the
 SRAMs' port-0 pins and at the partitions' sample and phase pins, and its
@@ -60,7 +90,7 @@ Hold ECO
    as a stage of its own before fill.
 
 Status
-------
+~~~~~~
 
 Release 1.0 is not signed off. Its figures and views come from run
 ``top_release``, the release run: ``make signoff`` from a clean clone of
@@ -95,7 +125,7 @@ the release run rebuilt from the clean clone, and the release run's figures
 agree with them.
 
 Open items
-----------
+~~~~~~~~~~
 
 One row stays in ``signoff/pending``, and :doc:`release_figures` quotes it in
 full.
@@ -110,7 +140,7 @@ full.
    place, and the die is on :doc:`release_figures`.
 
 What was not run
-----------------
+~~~~~~~~~~~~~~~~
 
 * Coupling between the levels' wires. Each level is extracted alone, and the
   top sees a partition only as its abstract, so the capacitance between the
@@ -133,7 +163,7 @@ What was not run
 * Dynamic drop. Only the static drop was analysed.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 * The trunk is balanced on global routes, and detailed routing moves its
   branches against each other, most on the lines along the north edge strip.
@@ -177,7 +207,7 @@ Known weaknesses
   measured (:doc:`integration`, Supplies and drop).
 
 Hand-off
---------
+~~~~~~~~
 
 ``make handoff`` builds the views of both levels and the PLL from the routed
 databases and lists every file with its size and checksum

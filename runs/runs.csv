@@ -25,3 +25,4 @@ top_builder_tree_density,blff_top,routed; flat clock check,1.902,0.000,0.167,46,
 top_release,blff_top,GDS and sign-off from a clean clone (SIGNOFF OPEN, goals open),2.197,0.000,0.145,9,0,123674,top_release.rst
 top_release_seed2,blff_top,routed (placement seed 2; own clock check),2.334,0.000,0.139,not recorded,0,not recorded,top_release.rst
 top_release_dens45,blff_top,routed (placement density 0.45; own clock check),2.404,0.000,0.179,not recorded,0,not recorded,top_release.rst
+release_1_0_1,blff_top,GDS and sign-off from a clean clone (SIGNOFF PASS at both levels; release runs pass),2.197,0.000,0.145,9,0,123674,release_1_0_1.rst

@@ -15,24 +15,23 @@ The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 floorplan is in [doc/floorplan.rst](doc/floorplan.rst).
 
-**Status.** This is release 1.0, built from a clean clone of commit
-`a3a9f98` and judged with `make signoff` (run `top_release`,
-[runs/top_release.rst](runs/top_release.rst)). It is not signed off. The
-partition `blff_harmonic` passes the whole sign-off (SIGNOFF PASS, 28
-checks). The top `blff_top`, with the four partitions and the PLL in place,
-passes 29 checks and gives SIGNOFF OPEN: its one open item is the aspect goal
-of the limits, whose formula names figures (`width_um`, `height_um`) that no
-check measures, so the command can't judge it. The die is 1.59:1, within
-the goal's 1.5 to 1.7, which `make top-check` holds in its place, and the
-row stands in [signoff/pending](signoff/pending). The project's own checks
-all pass.
+**Status.** This is release 1.0.1, signed off: `make signoff` from a clean
+clone of commit `4040ea5` gives SIGNOFF PASS for the partition
+`blff_harmonic` (29 checks) and for the top `blff_top` with the four
+partitions and the PLL in place (31 checks), and the release runs
+(`signoff run --release`) pass at both levels (run `release_1_0_1`,
+[runs/release_1_0_1.rst](runs/release_1_0_1.rst)). The project's own checks
+all pass. Release 1.0.1 differs from release 1.0 only in the locked limits'
+aspect goal, which now reads the measured die; the layouts are those of
+release 1.0, bit for bit.
 Release notes are in [doc/release_notes.rst](doc/release_notes.rst), and
 the hand-over notes for chip integration in
 [doc/integration.rst](doc/integration.rst).
 
 ## Targets
 
-Figures are from run `top_release` unless another run is named.
+Figures are from run `release_1_0_1` unless another run is named. Its layouts are those of run
+`top_release` (release 1.0), bit for bit, so the figures of that run's other placements still apply.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -48,7 +47,7 @@ Figures are from run `top_release` unless another run is named.
 | Drive words per 1,000 cycles | 1,000 | 1,000 | testbench run `workload` |
 | Gain updates per harmonic per 1,000 cycles | 62.5 | 62.5 | testbench run `workload` |
 | Rejection of a harmonic 0.4 MHz away, of the image | at least 40 dB | 49.3 dB, 70.4 dB | testbench run `filter` |
-| Outline | about 1.6:1 (goal 1.5 to 1.7) | 1.59:1, 2,674.90 x 1,686.40 um | `make top-check` |
+| Outline | about 1.6:1 (goal 1.5 to 1.7) | 1.59:1, 2,674.90 x 1,686.40 um | sign-off `goals`, `make top-check` |
 | Die area | partition at most 274,000 um2, top at most 4,556,000 um2 | 271,300 um2, 4,510,951 um2 | sign-off `goals` |
 | Starting utilization, partition and top | 50%, 46% | 50.0%, 45.9% | floorplans, `make check-utilization` |
 | Plain channels between partitions | at most 25 um | 24.48 um and 24.84 um | `make top-check` |
