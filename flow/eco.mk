@@ -6,6 +6,8 @@ ECO_LAYOUT := build/eco
 ECO_START := $(TB)/7_fill.odb
 ECO_REFERENCE := $(TB)/synth/$(TOP).v
 ECO_NETLIST := build/eco/synth/$(TOP).v
+# Routed netlist of the released top, whose nets the copied cones may reuse
+ECO_ROUTED := $(TB)/final/$(TOP).v
 ECO_FLOW := flow/eco
 ECO_FORCE :=
 # Registers that the RTL patch changes or adds: the read path, the handshake
@@ -18,7 +20,7 @@ ECO_LIBS := $(LIB_SS) $(ECO_SRAM_LIB) views/pll/blff_pll_ss_100C_1v60.lib $(TOP_
 # Released files that the ECO reads
 # They are never remade from here: their digests stand in one file, rewritten
 # only when one of them changes.
-ECO_RELEASED_FILES := $(ECO_START) $(ECO_REFERENCE) $(PARTITION_VIEWS) $(TOP_PARTITION_BUILD)/final/blff_harmonic.gds
+ECO_RELEASED_FILES := $(ECO_START) $(ECO_REFERENCE) $(ECO_ROUTED) $(PARTITION_VIEWS) $(TOP_PARTITION_BUILD)/final/blff_harmonic.gds
 
 $(ECO_LAYOUT)/released.sha256: FORCE
 	@mkdir -p $(@D)
@@ -44,6 +46,7 @@ $(ECO_LAYOUT)/patch/patch.tcl: $(ECO_LAYOUT)/released.sha256 $(ECO_NETLIST_STAMP
   $(call hash,scripts/eco_patch.py scripts/netlist.py $(ECO_SRAM_LIB) flow/eco.mk)
 	mkdir -p $(@D)
 	python3 scripts/eco_patch.py --released $(ECO_REFERENCE) --new $(ECO_NETLIST) $(addprefix --lib ,$(ECO_LIBS)) \
+	  $(if $(ECO_ROUTED),--routed $(ECO_ROUTED)) \
 	  $(foreach pattern,$(ECO_FORCE),--force '$(pattern)') $(foreach pattern,$(ECO_EXPECT),--expect '$(pattern)') \
 	  --tcl $@.tmp --report $(@D)/registers.txt > $(@D)/patch.log 2>&1 || { tail -20 $(@D)/patch.log; exit 1; }
 	mv $@.tmp $@
@@ -67,10 +70,14 @@ $(ECO_LAYOUT)/2_route.odb: $(call hash,$(ECO_LAYOUT)/1_patch.odb $(ECO_LAYOUT)/r
 	$(call eco_stage,route,2_route)
 	grep '^routed\|^antenna\|^unrouted\|^wires' $(ECO_LAYOUT)/logs/2_route.log
 
-$(ECO_LAYOUT)/3_repair.odb: $(call hash,$(ECO_LAYOUT)/2_route.odb $(ECO_FLOW)/repair.tcl $(ECO_FLOW)/repair_hold.tcl) $(ECO_COMMON)
+# Setup and slew on both corners, hold at the fast corner alone, then slew again with the hold cells
+$(ECO_LAYOUT)/3_repair.odb: $(call hash,$(ECO_LAYOUT)/2_route.odb $(ECO_FLOW)/repair_setup.tcl $(ECO_FLOW)/repair_hold.tcl \
+  $(ECO_FLOW)/repair.tcl) $(ECO_COMMON)
+	$(call eco_stage,repair_setup,3_repair_setup)
 	$(call eco_stage,repair_hold,3_repair_hold)
 	$(call eco_stage,repair,3_repair)
-	grep '^FIGURE\|^repair' $(ECO_LAYOUT)/logs/3_repair_hold.log $(ECO_LAYOUT)/logs/3_repair.log
+	grep -h '^FIGURE\|^repair' $(ECO_LAYOUT)/logs/3_repair_setup.log $(ECO_LAYOUT)/logs/3_repair_hold.log \
+	  $(ECO_LAYOUT)/logs/3_repair.log
 
 $(ECO_LAYOUT)/7_fill.odb: $(call hash,$(ECO_LAYOUT)/3_repair.odb $(ECO_FLOW)/fill.tcl) $(ECO_COMMON)
 	$(call eco_stage,fill,7_fill)

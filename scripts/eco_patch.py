@@ -348,62 +348,40 @@ class Solver:
         self.process.wait()
 
 
-# Decide which cones that differ in structure differ in function
-# Random words show most differences at once. For the rest, the nets of the
-# new cone are matched to nets of the released one, inputs first: by
-# signature, else by equal words and a proof whose inputs are the nets
-# already matched. An endpoint that its match does not settle gets a proof
-# of its own, with cut nets and then without. Where the solver gives no
-# answer in time (a multiplier restructured, say), 65,536 random words
-# decide, and the cone is listed as undecided: only the equivalence check of
-# the patched layout proves it.
-def compare_functions(released, new, pairs, solver_seconds, released_signatures, new_signatures):
-    random.seed(1)
-    boundary_values = {}
-    released_cones = Cones(released, "r", boundary_values, 1024)
-    new_cones = Cones(new, "n", boundary_values, 1024)
-    differ = set()
-    open_pairs = []
-    for key, old_bit, new_bit in pairs:
-        if released_cones.value(old_bit) != new_cones.value(new_bit):
-            differ.add(key)
-        else:
-            open_pairs.append((key, old_bit, new_bit))
-    print(f"cones that differ on random words: {len(differ)}, left to prove: {len(open_pairs)}")
-    if not open_pairs:
-        return differ, []
+def cone_order(cones, roots):
+    seen = set()
+    order = []
+    stack = [(root, False) for root in roots]
+    while stack:
+        net, done = stack.pop()
+        if done:
+            order.append(net)
+            continue
+        if net in seen:
+            continue
+        seen.add(net)
+        stack.append((net, True))
+        stack.extend((fanin, False) for fanin in cones.fanin(net))
+    return order
 
-    def cone(cones, roots):
-        seen = set()
-        order = []
-        stack = [(root, False) for root in roots]
-        while stack:
-            net, done = stack.pop()
-            if done:
-                order.append(net)
-                continue
-            if net in seen:
-                continue
-            seen.add(net)
-            stack.append((net, True))
-            stack.extend((fanin, False) for fanin in cones.fanin(net))
-        return order
 
-    released_nets = cone(released_cones, [old for _key, old, _new in open_pairs])
-    new_nets = cone(new_cones, [new_bit for _key, _old, new_bit in open_pairs])
+# Match the nets of new cones to nets of released cones, inputs first
+# A net matches by signature, else by equal random words and a proof whose
+# inputs are the nets already matched. Returns the cut map of each side.
+def match_nets(released_cones, new_cones, released_roots, new_roots, released_signatures, new_signatures,
+               solver, seconds):
     by_signature = {}
     by_value = {}
     mask = released_cones.mask
-    for net in released_nets:
-        by_signature.setdefault(released_signatures.of(net).lstrip("!"), (net, released_signatures.of(net)))
-        by_value.setdefault(released_cones.value(net), (net, False))
-        by_value.setdefault(released_cones.value(net) ^ mask, (net, True))
-
-    solver = Solver()
-    sweep_seconds = min(2.0, solver_seconds)
+    for net in cone_order(released_cones, released_roots):
+        signature = released_signatures.of(net)
+        by_signature.setdefault(signature.lstrip("!"), (net, signature))
+        if released_cones.source(net)[0][0] == "cell":
+            by_value.setdefault(released_cones.value(net), (net, False))
+            by_value.setdefault(released_cones.value(net) ^ mask, (net, True))
     cuts_new = {}
     cuts_released = {}
-    for net in new_nets:
+    for net in cone_order(new_cones, new_roots):
         signature = new_signatures.of(net)
         match = by_signature.get(signature.lstrip("!"))
         if match:
@@ -420,11 +398,42 @@ def compare_functions(released, new, pairs, solver_seconds, released_signatures,
             right = released_cones.formula(partner, cuts_released, lines, variables)
             if inverted:
                 right = f"(not {right})"
-            if solver.differ(left, right, lines, variables, sweep_seconds) != "unsat":
+            if solver.differ(left, right, lines, variables, seconds) != "unsat":
                 continue
         name = f"|c {partner}|"
         cuts_new[net] = (name, inverted)
         cuts_released.setdefault(partner, (name, False))
+    return cuts_new, cuts_released
+
+
+# Decide which cones that differ in structure differ in function
+# Random words show most differences at once. For the rest, the nets of the
+# new cones are matched to nets of the released ones (match_nets). An
+# endpoint that its match does not settle gets a proof of its own, with cut
+# nets and then without. Where the solver gives no answer in time (a
+# multiplier restructured, say), 65,536 random words decide, and the cone is
+# listed as undecided: only the equivalence check of the patched layout proves it.
+def compare_functions(released, new, pairs, solver_seconds, released_signatures, new_signatures):
+    random.seed(1)
+    boundary_values = {}
+    released_cones = Cones(released, "r", boundary_values, 1024)
+    new_cones = Cones(new, "n", boundary_values, 1024)
+    differ = set()
+    open_pairs = []
+    for key, old_bit, new_bit in pairs:
+        if released_cones.value(old_bit) != new_cones.value(new_bit):
+            differ.add(key)
+        else:
+            open_pairs.append((key, old_bit, new_bit))
+    print(f"cones that differ on random words: {len(differ)}, left to prove: {len(open_pairs)}")
+    if not open_pairs:
+        return differ, []
+
+    solver = Solver()
+    cuts_new, cuts_released = match_nets(
+        released_cones, new_cones, [old for _key, old, _new in open_pairs],
+        [new_bit for _key, _old, new_bit in open_pairs], released_signatures, new_signatures,
+        solver, min(1.0, solver_seconds))
 
     undecided = []
     for key, old_bit, new_bit in open_pairs:
@@ -461,6 +470,24 @@ def compare_functions(released, new, pairs, solver_seconds, released_signatures,
     return differ, [key for key, _old, _new in undecided]
 
 
+# Nets of the layout that already compute a net of the new cones
+# The routed netlist of the released top names the layout's own nets, so a
+# copied cone can stop at any of them that is proved equal to one of its
+# nets, with an inverter where it is proved the complement.
+def layout_nets(routed, new, roots, solver_seconds, new_signatures):
+    random.seed(2)
+    boundary_values = {}
+    routed_cones = Cones(routed, "l", boundary_values, 1024)
+    new_cones = Cones(new, "n", boundary_values, 1024)
+    routed_roots = [bit for key, bit in endpoints(routed).items()]
+    solver = Solver()
+    cuts_new, _cuts = match_nets(routed_cones, new_cones, routed_roots, roots, Signatures(routed), new_signatures,
+                                 solver, solver_seconds)
+    print(f"nets of the new cones that the layout already computes: {len(cuts_new)} ({solver.calls} solver calls)")
+    solver.close()
+    return {net: (name[3:-1], inverted) for net, (name, inverted) in cuts_new.items()}
+
+
 # Endpoints: inputs of registers, clock gates and macros, and output ports
 def endpoints(netlist):
     found = {}
@@ -488,8 +515,10 @@ def main():
                         help="registers (glob) to patch even where their cones are unchanged")
     parser.add_argument("--expect", action="append", default=[],
                         help="registers (glob) that the RTL change names")
+    parser.add_argument("--routed", help="routed netlist of the released layout, whose nets the copy may reuse")
     parser.add_argument("--prefix", default="eco_")
-    parser.add_argument("--solver-seconds", type=float, default=10)
+    parser.add_argument("--inverter", default="sky130_fd_sc_hd__inv_1")
+    parser.add_argument("--solver-seconds", type=float, default=3)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     options = parser.parse_args()
@@ -567,9 +596,26 @@ def main():
     # Copy the cones of the changed pins and of the new registers' pins
     # Buffers are left out and their loads take the buffer's input, so that
     # the layout's repair buffers the copy for its own wires.
+    # Nets of the layout that the copy can reuse
+    reuse = {}
+    if options.routed:
+        routed = Netlist(options.routed, cells)
+        roots = []
+        for name in patched:
+            inputs = dict(cell_inputs(new, new.instances[name]))
+            roots += [inputs[pin] for pin in (changed.get(name) or inputs)]
+        reuse = layout_nets(routed, new, roots, options.solver_seconds, new_signatures)
+
+    # Each copied gate names its twin, the released gate of the same
+    # signature, beside which the layout places it where the twin still stands.
     cell_names = {}
     net_names = {}
     copied = []
+    reused = set()
+    twins = {}
+    for bit, driver in released.driver.items():
+        if driver[0] != "port" and not is_boundary(released, released.instances[driver[0]]):
+            twins.setdefault(released_signatures.of(bit).lstrip("!"), driver[0])
 
     def reference(bit):
         if bit.startswith("const"):
@@ -587,6 +633,18 @@ def main():
         if is_tie(new, instance):
             function = new.cells[instance.cell].functions.get(driver[1], "")
             return f"tie {1 if function.strip() == '1' else 0}"
+        if bit in reuse:
+            layout_net, inverted = reuse[bit]
+            reused.add(bit)
+            if not inverted:
+                return f"layout {tcl_word(layout_net)}"
+            if bit not in net_names:
+                net_names[bit] = f"{options.prefix}net_{len(net_names)}"
+                name = f"{options.prefix}{len(cell_names)}"
+                cell_names[f"inverter {bit}"] = name
+                copied.append(f"  {{{name} {options.inverter} {{A {{layout {tcl_word(layout_net)}}} "
+                              f"Y {{net {net_names[bit]}}}}} {{}}}}")
+            return f"net {net_names[bit]}"
         if instance.name not in cell_names:
             cell_names[instance.name] = f"{options.prefix}{len(cell_names)}"
             connections = []
@@ -596,7 +654,10 @@ def main():
                 if new.pin_direction(instance, pin) == "output" and bits:
                     net_names.setdefault(bits[0], f"{options.prefix}net_{len(net_names)}")
                     connections.append(f"{pin} {{net {net_names[bits[0]]}}}")
-            copied.append(f"  {{{cell_names[instance.name]} {instance.cell} {{{' '.join(connections)}}}}}")
+            outputs = [bits[0] for pin, bits in instance.connections.items()
+                       if new.pin_direction(instance, pin) == "output" and bits]
+            twin = twins.get(new_signatures.of(outputs[0]).lstrip("!"), "") if outputs else ""
+            copied.append(f"  {{{cell_names[instance.name]} {instance.cell} {{{' '.join(connections)}}} {tcl_word(twin)}}}")
         return f"net {net_names[bit]}"
 
     # Clock and asynchronous pins take the net of a released register whose
@@ -609,6 +670,7 @@ def main():
             if not (driver and driver[0] in added):
                 peers = sorted(f"{name}/{peer_pin}" for (name, peer_pin), peer_bit in new_endpoints.items()
                                if name != "port" and name in released.instances
+                               and new.kind(new.instances[name]) == "flop"
                                and peer_pin == pin and pin not in changed.get(name, [])
                                and new_signatures.of(peer_bit) == signature)
                 if not peers:
@@ -666,7 +728,8 @@ def main():
         file.write("set eco_endpoints {\n" + "\n".join(endpoint_lines) + "\n}\n")
         file.write("set eco_domains {\n" + "\n".join(domain_lines) + "\n}\n")
         file.write("set eco_register_domains {\n" + "\n".join(new_domain_lines) + "\n}\n")
-    lines.append(f"copied cells {len(copied)}, new nets {len(net_names)}, patched pins {len(endpoint_lines)}")
+    lines.append(f"copied cells {len(copied)} ({sum(1 for line in copied if not line.endswith('{}}'))} with a twin), "
+                 f"new nets {len(net_names)}, nets of the layout reused {len(reused)}, patched pins {len(endpoint_lines)}")
     with open(options.report, "w") as file:
         file.write("\n".join(lines) + "\n")
     for line in lines:

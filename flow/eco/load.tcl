@@ -5,6 +5,9 @@ source [file join [file dirname [info script]] .. top load.tcl]
 # Prefix of the cells and nets that the ECO adds
 set eco_prefix eco_
 
+# Most rounds of setup repair on the routed wires
+set eco_repair_rounds 3
+
 # Read a saved database of another folder, both corners
 # load_stage_corners reads from build_dir, so the folder is lent for the call.
 proc load_start_corners {path} {
@@ -154,4 +157,24 @@ proc route_eco {start} {
   set unrouted [unrouted_nets]
   puts "unrouted nets: [llength $unrouted]"
   if {[llength $unrouted]} { error "nets left without wire: [lrange $unrouted 0 9]" }
+}
+
+# Extract the routed wires at both corners and time on them
+proc read_extraction {tag} {
+  global rcx_rules_by_corner report_dir
+  foreach {name corner} {slow ss_100C_1v60 fast ff_n40C_1v95} {
+    extract_parasitics -ext_model_file [dict get $rcx_rules_by_corner $corner]
+    write_spef $report_dir/eco_${tag}_$name.spef
+  }
+  foreach name {slow fast} {
+    read_spef -corner $name $report_dir/eco_${tag}_$name.spef
+  }
+}
+
+# Report setup and hold at both corners, and the slew and capacitance violators
+proc report_slack {tag} {
+  puts [format "FIGURE setup_slow_${tag}_ns %.3f" [worst_slack -max -corner slow]]
+  puts [format "FIGURE hold_slow_${tag}_ns %.3f" [worst_slack -min -corner slow]]
+  puts [format "FIGURE hold_fast_${tag}_ns %.3f" [worst_slack -min -corner fast]]
+  report_check_types -max_slew -max_capacitance -violators
 }

@@ -48,7 +48,7 @@ proc scan_master {master} {
 }
 
 # Connect a pin to the net that a patch reference names
-# References: net NAME, pin INSTANCE PIN, port NAME, tie VALUE, near {INSTANCE/PIN ...}.
+# References: net NAME, layout NAME, pin INSTANCE PIN, port NAME, tie VALUE, near {INSTANCE/PIN ...}.
 # A near reference and the scan enable wait until the new cells are placed.
 proc connect_reference {iterm reference} {
   global block db eco_prefix scan_enable_port tie_cell tie_high_pin tie_low_pin
@@ -56,6 +56,10 @@ proc connect_reference {iterm reference} {
   switch $kind {
     net {
       set net [new_net $first]
+    }
+    layout {
+      set net [$block findNet $first]
+      if {$net eq "NULL"} { error "the patch names net $first, which the layout lacks" }
     }
     pin {
       set inst [$block findInst $first]
@@ -100,9 +104,15 @@ foreach entry $eco_registers {
   lappend added $inst
 }
 
-# Copy the cones
+# Copy the cones, noting where each copied gate's released twin stands
+set twin_points [dict create]
 foreach entry $eco_cells {
-  lassign $entry name master pins
+  lassign $entry name master pins twin
+  set twin_inst [expr {$twin eq "" ? "NULL" : [$block findInst $twin]}]
+  if {$twin_inst ne "NULL"} {
+    set box [$twin_inst getBBox]
+    dict set twin_points $name [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
   lappend added $inst
   foreach {pin reference} $pins {
@@ -197,35 +207,45 @@ while {[llength $work]} {
 }
 puts "dead cells swept: [llength $removed]"
 
-# Start each new register at the middle of its unit's released cells
+# Start each new register at the median of the released registers of its placement group
+# The group is the first of the released flow's regions that names the
+# register, else its unit. The summer's new registers so join its output
+# registers in the east region, not its landing registers.
 proc center_of_inst {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc median {values} {
+  set sorted [lsort -integer $values]
+  lindex $sorted [expr {[llength $sorted] / 2}]
+}
+
+proc placement_group {name} {
+  foreach {group side bottom top patterns} $::region_groups {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { return $group }
+    }
+  }
+  return [lindex [split $name .] 0]
 }
 
 set new_names [dict create]
 foreach inst $added {
   dict set new_names [$inst getName] 1
 }
+set group_points [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $new_names [$inst getName]] || ![string match *.* [$inst getName]]} continue
+  dict lappend group_points [placement_group [$inst getName]] [center_of_inst $inst]
+}
 set position [dict create]
 foreach entry $eco_registers {
   set name [lindex $entry 0]
-  set unit [lindex [split $name .] 0]
-  if {![info exists unit_center($unit)]} {
-    set xs {}
-    set ys {}
-    foreach inst [$block getInsts] {
-      if {[string match $unit.* [$inst getName]] && ![dict exists $new_names [$inst getName]]} {
-        lassign [center_of_inst $inst] x y
-        lappend xs $x
-        lappend ys $y
-      }
-    }
-    if {![llength $xs]} { error "no released cells of $unit to place $name beside" }
-    set unit_center($unit) [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-  }
-  dict set position $name $unit_center($unit)
+  set group [placement_group $name]
+  if {![dict exists $group_points $group]} { error "no released registers of group $group to place $name beside" }
+  set points [dict get $group_points $group]
+  dict set position $name [list [median [lmap point $points {lindex $point 0}]] [median [lmap point $points {lindex $point 1}]]]
 }
 
 # Place each copied cell at the mean of the pins that it connects to
@@ -265,12 +285,20 @@ foreach name $cells {
     }
   }
 }
+# A copied gate whose twin stands starts beside it and holds still here
 set core [$block getCoreArea]
+set free_cells {}
 foreach name $cells {
-  dict set position $name [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+  if {[dict exists $twin_points $name]} {
+    dict set position $name [dict get $twin_points $name]
+  } else {
+    dict set position $name [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+    lappend free_cells $name
+  }
 }
+puts "copied gates beside their released twins: [dict size $twin_points], placed by their pins: [llength $free_cells]"
 for {set round 0} {$round < 200} {incr round} {
-  foreach name $cells {
+  foreach name $free_cells {
     set xs {}
     set ys {}
     foreach link $links($name) {
@@ -311,6 +339,25 @@ foreach inst $added {
   $inst setPlacementStatus PLACED
 }
 set start [start_instances]
+
+# Spread the other new cells with the placer around the locked cells
+# Legalized from their mean places alone, the copied adder's cells landed
+# hundreds of microns apart where the mean places met in the channels. The
+# new registers and the gates beside their twins hold still meanwhile: let
+# loose, the placer took the clip counter to the landing registers, and
+# setup missed by 2.5 ns instead of 0.15 ns.
+set held $start
+foreach entry $eco_registers {
+  lappend held [$block findInst [lindex $entry 0]]
+}
+foreach name [dict keys $twin_points] {
+  lappend held [$block findInst $name]
+}
+if {[llength $free_cells]} {
+  set locked [lock_cells $held]
+  global_placement -incremental -skip_io -density $place_density -keep_resize_below_overflow 0
+  unlock_cells $locked
+}
 place_new_cells $start
 
 # Connect the waiting pins to the nearest net of the same signal
@@ -325,9 +372,11 @@ foreach inst $start {
   set pin [$inst findITerm SCE]
   if {$pin ne "NULL" && [$pin getNet] ne "NULL"} { lappend scan_enable_pins $pin }
 }
+# Nets under dont_touch (the clock trunk's pads) take no new loads.
 proc nearest_pin {iterm pins} {
   set best ""
   foreach pin $pins {
+    if {[[$pin getNet] isDoNotTouch]} continue
     set length [distance [$iterm getInst] [$pin getInst]]
     if {$best eq "" || $length < $best_length} {
       set best $pin
@@ -348,7 +397,9 @@ foreach {iterm peers} $deferred {
       lappend pins [$peer_inst findITerm [string range $peer [expr {$slash + 1}] end]]
     }
   }
-  set net [[nearest_pin $iterm $pins] getNet]
+  set pin [nearest_pin $iterm $pins]
+  if {$pin eq ""} { error "no net to join [[$iterm getInst] getName]/[[$iterm getMTerm] getName] to" }
+  set net [$pin getNet]
   $iterm connect $net
   touch $net
 }
@@ -366,7 +417,7 @@ foreach entry $eco_registers {
   }
 }
 
-# Splice the new flops into the nearest chain link of their clock domain
+# Splice the new flops of each unit into the nearest chain link of their clock domain
 # The link is cut at a released flop whose scan input comes, through
 # buffers, from another released flop that is no synchronizer first stage.
 proc scan_source {net} {
@@ -391,12 +442,14 @@ proc is_first_stage {inst} {
   return 0
 }
 
+set groups [dict create]
 foreach {name root} $eco_register_domains {
   set inst [$block findInst $name]
-  if {$inst in $new_flops} { dict lappend groups $root $inst }
+  if {$inst in $new_flops} { dict lappend groups [list $root [lindex [split $name .] 0]] $inst }
 }
 set eco_domain_flops [dict create {*}$eco_domains]
-dict for {root flops} [expr {[info exists groups] ? $groups : {}}] {
+dict for {group flops} $groups {
+  lassign $group root unit
   set x 0
   set y 0
   foreach inst $flops {
@@ -421,7 +474,7 @@ dict for {root flops} [expr {[info exists groups] ? $groups : {}}] {
     set link $after
     break
   }
-  if {$link eq ""} { error "no chain link of domain $root to splice into" }
+  if {$link eq ""} { error "no chain link of domain $root to splice the flops of $unit into" }
 
   # Order the new flops from the link's start, nearest first
   set incoming [[$link findITerm SCD] getNet]
@@ -450,7 +503,7 @@ dict for {root flops} [expr {[info exists groups] ? $groups : {}}] {
   }
   [$link findITerm SCD] connect $previous
   touch $previous
-  puts "chain of $root cut before [$link getName]: [llength $order] new flops spliced in"
+  puts "chain of $root cut before [$link getName]: [llength $order] new flops of $unit spliced in"
 }
 
 # Supplies of the new cells

@@ -15,37 +15,27 @@ foreach {layer adjustment} $route_adjustments {
 global_route -allow_congestion
 route_eco $start
 
-# Time the routed wires at both corners
-proc read_extraction {tag} {
-  global rcx_rules_by_corner report_dir
-  foreach {name corner} {slow ss_100C_1v60 fast ff_n40C_1v95} {
-    extract_parasitics -ext_model_file [dict get $rcx_rules_by_corner $corner]
-    write_spef $report_dir/eco_${tag}_$name.spef
-  }
-  foreach name {slow fast} {
-    read_spef -corner $name $report_dir/eco_${tag}_$name.spef
-  }
-}
+read_extraction hold
+report_slack hold
 
-proc report_slack {tag} {
-  puts [format "FIGURE setup_slow_${tag}_ns %.3f" [worst_slack -max -corner slow]]
-  puts [format "FIGURE hold_slow_${tag}_ns %.3f" [worst_slack -min -corner slow]]
-  puts [format "FIGURE hold_fast_${tag}_ns %.3f" [worst_slack -min -corner fast]]
-  report_check_types -max_slew -max_capacitance -violators
-}
-read_extraction routed
-report_slack before
-
-# Repair slew and capacitance on the ECO's nets at both corners and route the changes
+# Repair slew, capacitance and setup on the ECO's nets at both corners and route the changes
+# Slew repair alone took 1.5 ns of setup from the clip counter, so setup is
+# repaired after it, and again on the routed wires while it still misses.
 keep_npc_cells
-global_route -start_incremental
-hold_start $start [touched_nets]
-repair_design_all
-release_start $start
-place_new_cells $start
-global_route -end_incremental
-route_eco $start
+for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
+  global_route -start_incremental
+  hold_start $start [touched_nets]
+  if {$round == 1} {
+    repair_design_all
+  }
+  repair_timing -setup -setup_margin $setup_margin_after_tree -max_utilization $max_utilization
+  release_start $start
+  place_new_cells $start
+  global_route -end_incremental
+  route_eco $start
+  read_extraction round$round
+  report_slack round$round
+  if {[worst_slack -max -corner slow] >= 0} break
+}
 
-read_extraction final
-report_slack after
 save_stage 3_repair

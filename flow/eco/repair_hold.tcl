@@ -5,7 +5,7 @@ read_abstracts
 
 # Load the routed ECO at the fast corner alone, as the released hold ECO does
 read_views $eco_corner
-read_db $build_dir/2_route.odb
+read_db $build_dir/3_repair_setup.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
@@ -13,7 +13,7 @@ source $wire_rc_file
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 set_placement_padding -masters $tie_cell -left 1 -right 1
-puts "loaded 2_route at $eco_corner"
+puts "loaded 3_repair_setup at $eco_corner"
 
 set report_dir $build_dir/reports
 set start [start_instances]
