@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] .. top load.tcl]
 set eco_prefix eco_
 
 # Most rounds of setup repair on the routed wires
-set eco_repair_rounds 3
+set eco_repair_rounds 6
 
 # Read a saved database of another folder, both corners
 # load_stage_corners reads from build_dir, so the folder is lent for the call.
@@ -35,11 +35,17 @@ proc write_lines {path lines} {
 }
 
 # Instances of the released top, kept in a report of the patch
+# The patch's removed cells leave out, since later repairs may give their names to new cells.
 proc start_instances {} {
   global build_dir
   set block [ord::get_db_block]
+  set removed [dict create]
+  foreach line [read_names $build_dir/reports/eco_removed.txt] {
+    dict set removed [lindex $line 0] 1
+  }
   set insts {}
   foreach name [read_names $build_dir/reports/eco_start_cells.txt] {
+    if {[dict exists $removed $name]} continue
     set inst [$block findInst $name]
     if {$inst ne "NULL"} { lappend insts $inst }
   }
@@ -66,29 +72,40 @@ proc unlock_cells {locked} {
 }
 
 # Legalize the new cells around the locked released ones and count released cells that moved
+# A released cell counts as moved where its outline's corner or its
+# orientation differs from the start's, which the patch stage notes.
 proc place_new_cells {start} {
-  set before {}
-  foreach inst $start {
-    lappend before [$inst getLocation]
-  }
+  global build_dir
   set locked [lock_cells $start]
   detailed_placement
   unlock_cells $locked
-  set moved 0
-  foreach inst $start location $before {
-    if {[$inst getLocation] ne $location} { incr moved }
+  set places [dict create]
+  set file [open $build_dir/reports/eco_start_places.txt]
+  foreach line [split [string trim [read $file]] "\n"] {
+    dict set places [lindex $line 0] [lrange $line 1 end]
   }
-  puts "released cells moved by legalization: $moved"
-  if {$moved} { error "legalization moved $moved released cells" }
+  close $file
+  set moved {}
+  foreach inst $start {
+    set box [$inst getBBox]
+    if {[list [$box xMin] [$box yMin] [$inst getOrient]] ne [dict get $places [$inst getName]]} {
+      lappend moved [$inst getName]
+    }
+  }
+  puts "released cells moved: [llength $moved]"
+  if {[llength $moved]} { error "released cells moved: [lrange $moved 0 9]" }
   check_placement -verbose
 }
 
 # Keep repair off the released cells and off the nets that the ECO left alone
+# The released cells are locked as well: repair otherwise nudged two of them
+# by a site while it legalized its own buffers.
 proc hold_start {start touched} {
   set block [ord::get_db_block]
   foreach inst $start {
     $inst setDoNotTouch 1
   }
+  set ::held_locked [lock_cells $start]
   set free [dict create]
   foreach name $touched {
     dict set free $name 1
@@ -105,6 +122,7 @@ proc hold_start {start touched} {
 }
 
 proc release_start {start} {
+  unlock_cells $::held_locked
   foreach inst $start {
     $inst setDoNotTouch 0
   }
@@ -177,4 +195,90 @@ proc report_slack {tag} {
   puts [format "FIGURE hold_slow_${tag}_ns %.3f" [worst_slack -min -corner slow]]
   puts [format "FIGURE hold_fast_${tag}_ns %.3f" [worst_slack -min -corner fast]]
   report_check_types -max_slew -max_capacitance -violators
+}
+
+# Size up released gates on the failing paths in place, where their row has room to the east
+# Repair leaves the released cells alone, but the clip counter's path runs
+# through the summer's own adder, whose gates were sized for the output
+# register's slack. A gate takes the next drive strength that fits beside
+# it, so that no released cell moves. Returns the resized cells.
+proc upsize_in_place {start margin} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set released [dict create]
+  foreach inst $start {
+    dict set released [$inst getName] $inst
+  }
+  set names [dict create]
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[catch {get_cells -of_objects $pin} cell] || ![llength $cell]} continue
+      set name [get_full_name $cell]
+      if {[dict exists $released $name]} { dict set names $name 1 }
+    }
+  }
+
+  # Rows as intervals of the cells that stand in them
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set resized {}
+  foreach name [dict keys $names] {
+    set inst [dict get $released $name]
+    set master [$inst getMaster]
+    if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} [$master getName] -> base drive]} continue
+    if {[regexp {__(s?df|s?dl|sdlclkp|clk|tap|conb|diode|fill|dlygate|dlymetal)} [$master getName]]} continue
+    set row [[$inst getBBox] yMin]
+    foreach size {2 4 8 16} {
+      if {$size <= $drive} continue
+      set bigger [$db findMaster ${base}_$size]
+      if {$bigger eq "NULL" || [$bigger getHeight] != [$master getHeight]} continue
+
+      # Swap with the outline's corner kept, and swap back where the cell now meets another
+      # A mirrored cell would grow to the west, and its corner would move.
+      set corner [$inst getBBox]
+      set corner [list [$corner xMin] [$corner yMin]]
+      $inst swapMaster $bigger
+      $inst setLocation {*}$corner
+      set box [$inst getBBox]
+      set fits [expr {[$box xMin] >= [[$block getCoreArea] xMin] && [$box xMax] <= [[$block getCoreArea] xMax]}]
+      foreach interval [dict get $rows $row] {
+        lassign $interval low high other
+        if {$other ne $inst && $low < [$box xMax] && $high > [$box xMin]} { set fits 0 }
+      }
+      if {!$fits} {
+        $inst swapMaster $master
+        $inst setLocation {*}$corner
+        continue
+      }
+      set intervals [lmap interval [dict get $rows $row] {expr {[lindex $interval 2] eq $inst ? [continue] : $interval}}]
+      dict set rows $row [linsert $intervals 0 [list [$box xMin] [$box xMax] $inst]]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      lappend resized "$name [$master getName] [$bigger getName]"
+      break
+    }
+  }
+  puts "released gates sized up in place: [llength $resized]"
+  return $resized
+}
+
+# Released cells sized up in place, kept in a report for each stage
+proc add_resized {lines} {
+  global build_dir
+  set path $build_dir/reports/eco_resized.txt
+  set old [expr {[file exists $path] ? [read_names $path] : {}}]
+  write_lines $path [lsearch -all -inline -not -exact [concat $old $lines] {}]
+  foreach line $lines {
+    add_touched_nets [lmap iterm [[[ord::get_db_block] findInst [lindex $line 0]] getITerms] {
+      expr {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND} ? [continue] : [[$iterm getNet] getName]}
+    }]
+  }
 }

@@ -14,6 +14,9 @@ file mkdir $report_dir
 remove_fillers
 set start_names [lmap inst [$block getInsts] {$inst getName}]
 write_lines $report_dir/eco_start_cells.txt $start_names
+write_lines $report_dir/eco_start_places.txt [lmap inst [$block getInsts] {
+  list [$inst getName] [[$inst getBBox] xMin] [[$inst getBBox] yMin] [$inst getOrient]
+}]
 puts "released cells without fill: [llength $start_names]"
 
 # Read the patch

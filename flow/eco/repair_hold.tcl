@@ -28,7 +28,7 @@ puts [format "FIGURE setup_fast_before_ns %.3f" [worst_slack -max]]
 # Repair hold on the ECO's nets alone and legalize the new cells
 keep_npc_cells
 hold_start $start [touched_nets]
-repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization -skip_size_down
+repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization -skip_size_down -skip_cell_moves
 release_start $start
 place_new_cells $start
 add_touched_nets [unrouted_nets]

@@ -19,7 +19,7 @@ keep_npc_cells
 global_route -start_incremental
 hold_start $start [touched_nets]
 repair_design_all
-repair_timing -setup -setup_margin $setup_margin_after_tree -max_utilization $max_utilization
+repair_timing -setup -setup_margin $setup_margin_after_tree -max_utilization $max_utilization -skip_cell_moves
 release_start $start
 place_new_cells $start
 global_route -end_incremental
