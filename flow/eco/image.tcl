@@ -25,22 +25,22 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "new cells marked: [llength $added]"
 
-# Draw macros, cells and signal wires, and mark the new cells
+# Draw macros, cells and signal wires dimmed, and mark the new cells
 # The display controls act only in the viewer, so the drawing runs inside it.
+# A cell is a pixel or two at this scale, so the signal wires are left out
+# and the new cells are highlighted over the released ones.
 proc draw_picture {} {
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Shape Types/*" visible true
-  gui::set_display_controls "Nets/*" visible true
-  gui::set_display_controls "Nets/Power" visible false
-  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Misc/Instances/*" visible false
   gui::set_display_controls "Misc/Instances/Names" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   foreach inst $::added {
-    gui::highlight_inst [$inst getName] 0
+    gui::highlight_inst [$inst getName] 1
   }
   save_image -width 1200 $::env(TOP_IMAGE)
 }

@@ -8,6 +8,9 @@ set eco_prefix eco_
 # Most rounds of setup repair on the routed wires
 set eco_repair_rounds 6
 
+# Longest new wire without a buffer, in um, about a third of the die's width
+set eco_max_wire_length 800
+
 # Read a saved database of another folder, both corners
 # load_stage_corners reads from build_dir, so the folder is lent for the call.
 proc load_start_corners {path} {

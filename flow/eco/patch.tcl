@@ -101,9 +101,12 @@ proc connect_reference {iterm reference} {
 }
 
 # Add the new registers, scan flops in place of plain ones
+# Brackets in a register's name are escaped, as the released registers
+# have them from the netlist: unescaped, DEF and SPEF readers took them for
+# a bus index, and sign-off's parasitics missed the new registers.
 foreach entry $eco_registers {
   lassign $entry name master
-  set inst [odb::dbInst_create $block [$db findMaster [scan_master $master]] $name]
+  set inst [odb::dbInst_create $block [$db findMaster [scan_master $master]] [string map {[ \\[ ] \\]} $name]]
   lappend added $inst
 }
 
@@ -248,7 +251,8 @@ foreach entry $eco_registers {
   set group [placement_group $name]
   if {![dict exists $group_points $group]} { error "no released registers of group $group to place $name beside" }
   set points [dict get $group_points $group]
-  dict set position $name [list [median [lmap point $points {lindex $point 0}]] [median [lmap point $points {lindex $point 1}]]]
+  dict set position [[$block findInst $name] getName] \
+    [list [median [lmap point $points {lindex $point 0}]] [median [lmap point $points {lindex $point 1}]]]
 }
 
 # Place each copied cell at the mean of the pins that it connects to
@@ -361,6 +365,17 @@ if {[llength $free_cells]} {
   global_placement -incremental -skip_io -density $place_density -keep_resize_below_overflow 0
   unlock_cells $locked
 }
+place_new_cells $start
+
+# Buffer the long new nets on the placement, before they are routed
+# Once routed, repair cuts no net for its length, and the read path's nets
+# from the summer to the register port kept 1.9 mm unbuffered over the
+# partitions, at 0.6 ns of slew. The slew and capacitance margins wait for
+# the routed repairs: taken here, their buffers cost the clip counter 0.12 ns.
+estimate_parasitics -placement
+hold_start $start [dict keys $touched]
+repair_design -max_wire_length $eco_max_wire_length -max_utilization $max_utilization
+release_start $start
 place_new_cells $start
 
 # Connect the waiting pins to the nearest net of the same signal
