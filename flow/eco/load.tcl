@@ -8,6 +8,9 @@ set eco_prefix eco_
 # Most rounds of setup repair on the routed wires
 set eco_repair_rounds 6
 
+# Most new registers on one clock leaf net
+set eco_clock_loads 8
+
 # Longest new wire without a buffer, in um, about a third of the die's width
 set eco_max_wire_length 800
 

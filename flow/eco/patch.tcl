@@ -385,16 +385,22 @@ proc distance {a b} {
   expr {abs($ax - $bx) + abs($ay - $by)}
 }
 
+set clock_loads [dict create]
 set scan_enable_pins {}
 foreach inst $start {
   set pin [$inst findITerm SCE]
   if {$pin ne "NULL" && [$pin getNet] ne "NULL"} { lappend scan_enable_pins $pin }
 }
-# Nets under dont_touch (the clock trunk's pads) take no new loads.
+# Nets under dont_touch (the clock trunk's pads) take no new loads, and a
+# clock leaf takes at most eco_clock_loads of them: all on the nearest leaf,
+# the summer's new flops saw 156 ps of clock slew, over the 150 ps limit.
 proc nearest_pin {iterm pins} {
   set best ""
+  set clock [expr {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"}]
   foreach pin $pins {
     if {[[$pin getNet] isDoNotTouch]} continue
+    if {$clock && [dict exists $::clock_loads [[$pin getNet] getName]]
+        && [dict get $::clock_loads [[$pin getNet] getName]] >= $::eco_clock_loads} continue
     set length [distance [$iterm getInst] [$pin getInst]]
     if {$best eq "" || $length < $best_length} {
       set best $pin
@@ -418,6 +424,7 @@ foreach {iterm peers} $deferred {
   set pin [nearest_pin $iterm $pins]
   if {$pin eq ""} { error "no net to join [[$iterm getInst] getName]/[[$iterm getMTerm] getName] to" }
   set net [$pin getNet]
+  if {[[$iterm getMTerm] getName] eq "CLK"} { dict incr clock_loads [$net getName] }
   $iterm connect $net
   touch $net
 }
