@@ -112,6 +112,7 @@ doc/images/blff_top_eco.png: $(call hash,$(ECO_LAYOUT)/final/$(TOP).def $(ECO_FL
 # Dry run on the released netlist itself
 # The read path's registers are patched with cones copied from the netlist
 # that the layout was built from, so the patched layout must stay equal to it.
+# The copy reuses no net of the layout here, which would leave nothing to copy.
 ECO_DRY := build/eco/dry_run
 ECO_MAKEFILES := $(addprefix -f ,$(filter Makefile eco/source.mk flow/eco.mk,$(MAKEFILE_LIST)))
 
@@ -125,5 +126,5 @@ eco-final-timing: $(ECO_LAYOUT)/reports/final_timing.txt
 eco-image: doc/images/blff_top_eco.png
 eco-layout: eco-gds eco-final-timing
 eco-dry-run:
-	$(MAKE) $(ECO_MAKEFILES) ECO_LAYOUT=$(ECO_DRY) ECO_NETLIST=$(ECO_REFERENCE) ECO_FORCE='u_regs.core_rdata*' \
+	$(MAKE) $(ECO_MAKEFILES) ECO_LAYOUT=$(ECO_DRY) ECO_NETLIST=$(ECO_REFERENCE) ECO_ROUTED= ECO_FORCE='u_regs.core_rdata*' \
 	  ECO_EXPECT='u_regs.core_rdata*' $(ECO_DRY)/final/$(TOP).def $(ECO_DRY)/reports/final_timing.txt
