@@ -846,6 +846,54 @@ views don't time, the forwarded clocks, and scan data inputs behind
 ``scan_en`` in ``func``) are listed in
 ``build/top/reports/final_unconstrained.txt``.
 
+Drive saturation ECO
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds DRIVE_STATUS to the routed top as a layout ECO
+(``flow/eco.mk``, ``flow/eco/``). The released cells keep their places, and the
+new cells stand where their logic already is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Place (um)
+     - Why
+   * - ``u_summer.clip_count``, ``clip_high``, ``clip_low`` (26 flops)
+     - east region, x 2,524 to 2,577, y 702 to 737
+     - beside the summer's output registers, at the median of the summer's
+       placement group
+   * - the clip counter's compare and increment (136 gates)
+     - spare width east of the partitions, about x 2,390 to 2,470, y 670 to 740
+     - beside the summer's adder, whose nets they read
+   * - ``u_regs.clear_count``, ``clear_high``, ``clear_low``
+     - west region, x 336 to 342, y 1,507 to 1,518
+     - in the register port, next to the held address and data
+   * - the register port's new read and handshake logic (222 gates)
+     - west region, around ``u_regs``
+     - between the held address, the handshake registers and ``core_rdata``
+   * - repeaters of the read path and the clear strobes
+     - south SRAM channel
+     - the 1.9 mm from the summer to the register port cross no rows over the
+       partitions
+
+The copied logic stops at every net that the released layout is proved to
+compute already, so the clip counter reads the summer's own adder instead of
+a second copy of it. A second copy, placed by the placer around the locked
+cells, missed setup by 2.3 ns. The new flops join the clock tree on the
+nearest ``clk_core`` leaves, at most eight on one leaf, and the summer's and
+the register port's flops are spliced into the nearest link of a
+``clk_core`` chain (before ``u_summer.dac_data[12]`` and
+``u_regs.abandoned``). Four released gates on the clip counter's path were
+sized up in place, where their rows had room.
+
+.. figure:: images/blff_top_eco.png
+
+   The top with the drive saturation ECO, drawn by ``make -f Makefile -f
+   eco/source.mk -f flow/eco.mk eco-image`` (``flow/eco/image.tcl``) from the
+   ECO layout of commit eb6d3c0. The new cells are highlighted, and the
+   signal wires are left out.
+
 Views and hand-off
 ~~~~~~~~~~~~~~~~~~
 
