@@ -202,16 +202,35 @@ early-top: $(TB)/3_place.def
 # Continuous integration: function, partition and top to placement, equivalence, early sign-off, layout targets
 .PHONY: ci all
 ci: cases-check function-top function-harmonic harmonic-timing harmonic-check equiv-harmonic early-harmonic \
-  top-timing top-check early-top check-registers check-sram-pins check-reset-x check-scan-harmonic check-utilization
+  top-timing top-check early-top check-registers check-sram-pins check-reset-x check-scan-harmonic check-utilization \
+  function-eco eco-check-drive-status
 
 all: harmonic top
 
-# Whole sign-off: both levels from a clean checkout to GDS, the command at each level, partition first, then the own checks
-.PHONY: signoff
-signoff: harmonic top handoff
+# Whole sign-off of release 1.0.1: both levels from a clean checkout to GDS, the command at each level,
+# partition first, then the own checks
+.PHONY: signoff signoff-1.0.1 signoff-eco
+signoff-1.0.1: harmonic top handoff
 	signoff run signoff/blff_harmonic.toml --out build/signoff/blff_harmonic
 	signoff run signoff/blff_top.toml --out build/signoff/blff_top
 	$(MAKE) -k checks
+
+# Sign-off of the drive saturation ECO on the routed top of release 1.0.1, then its own checks
+signoff-eco: eco-layout handoff-eco
+	python3 scripts/frozen_except.py --check --removed $(ECO_LAYOUT)/reports/eco_removed.txt \
+	  --added $(ECO_LAYOUT)/reports/eco_added.txt --out signoff/blff_top_drive_saturation.frozen.toml
+	signoff run signoff/blff_top_drive_saturation.toml --out build/signoff/blff_top_drive_saturation
+	$(MAKE) -k checks-eco
+
+# Whole sign-off of release 1.1: release 1.0.1, then the ECO
+signoff: signoff-1.0.1
+	$(MAKE) signoff-eco
+
+# Frozen exceptions of the ECO's sign-off, from the ECO's lists of removed and added cells
+.PHONY: eco-frozen-except
+eco-frozen-except: $(ECO_LAYOUT)/7_fill.odb
+	python3 scripts/frozen_except.py --removed $(ECO_LAYOUT)/reports/eco_removed.txt \
+	  --added $(ECO_LAYOUT)/reports/eco_added.txt --out signoff/blff_top_drive_saturation.frozen.toml
 
 # Own checks
 include tools/checks.mk
@@ -335,3 +354,8 @@ check-scan-capture:
 	mkdir -p $(CHECKS)/scan_capture
 	python3 scripts/prove_scan_capture.py $(CHECK_LIBS) --lib $(LIB_TT) --lib $(LIB_FF) \
 	  --netlist $(TB)/final/$(TOP).v --out $(CHECKS)/scan_capture
+
+# Drive saturation ECO of release 1.1: patched sources and function, layout, own checks and hand-off
+include eco/source.mk
+include flow/eco.mk
+include eco/checks.mk

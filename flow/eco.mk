@@ -114,7 +114,6 @@ doc/images/blff_top_eco.png: $(call hash,$(ECO_LAYOUT)/final/$(TOP).def $(ECO_FL
 # that the layout was built from, so the patched layout must stay equal to it.
 # The copy reuses no net of the layout here, which would leave nothing to copy.
 ECO_DRY := build/eco/dry_run
-ECO_MAKEFILES := $(addprefix -f ,$(filter Makefile eco/source.mk flow/eco.mk,$(MAKEFILE_LIST)))
 
 .PHONY: eco-patch eco-route eco-repair eco-fill eco-gds eco-final-timing eco-image eco-layout eco-dry-run
 eco-patch: $(ECO_LAYOUT)/1_patch.odb
@@ -126,5 +125,5 @@ eco-final-timing: $(ECO_LAYOUT)/reports/final_timing.txt
 eco-image: doc/images/blff_top_eco.png
 eco-layout: eco-gds eco-final-timing
 eco-dry-run:
-	$(MAKE) $(ECO_MAKEFILES) ECO_LAYOUT=$(ECO_DRY) ECO_NETLIST=$(ECO_REFERENCE) ECO_ROUTED= ECO_FORCE='u_regs.core_rdata*' \
+	$(MAKE) ECO_LAYOUT=$(ECO_DRY) ECO_NETLIST=$(ECO_REFERENCE) ECO_ROUTED= ECO_FORCE='u_regs.core_rdata*' \
 	  ECO_EXPECT='u_regs.core_rdata*' $(ECO_DRY)/final/$(TOP).def $(ECO_DRY)/reports/final_timing.txt
