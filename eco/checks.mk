@@ -8,7 +8,7 @@ ECO_SYNTH ?= build/eco/synth
 ECO_CHECKS ?= build/eco/checks
 ECO_PARTITION ?= $(HB)
 
-ECO_ROUTED := $(ECO_BUILD)/final/$(TOP)
+ECO_FINAL := $(ECO_BUILD)/final/$(TOP)
 ECO_SYNTH_TOP := $(ECO_SYNTH)/$(TOP).v
 ECO_PARTITION_SYNTH := $(ECO_PARTITION)/synth/$(HARMONIC).v
 ECO_PARTITION_ROUTED := $(ECO_PARTITION)/final/$(HARMONIC)
@@ -43,9 +43,9 @@ check-registers-eco-synth:
 	  $(CHECK_LIBS) --side-register $(ECO_SIDE_REGISTERS) | tee $(ECO_CHECKS)/registers_synth.log
 
 check-registers-eco-routed:
-	$(call require,$(ECO_PARTITION_SYNTH) $(ECO_ROUTED).v $(TOP_SRAM_LIB))
+	$(call require,$(ECO_PARTITION_SYNTH) $(ECO_FINAL).v $(TOP_SRAM_LIB))
 	mkdir -p $(ECO_CHECKS)
-	set -o pipefail; python3 scripts/check_register_count.py --partition $(ECO_PARTITION_SYNTH) --top $(ECO_ROUTED).v \
+	set -o pipefail; python3 scripts/check_register_count.py --partition $(ECO_PARTITION_SYNTH) --top $(ECO_FINAL).v \
 	  $(CHECK_LIBS) --side-register $(ECO_SIDE_REGISTERS) --held-pin SCD --held-pin SCE \
 	  | tee $(ECO_CHECKS)/registers_routed.log
 
@@ -59,9 +59,9 @@ check-sram-pins-eco-synth:
 	  | tee $(ECO_CHECKS)/sram_pins_synth.log
 
 check-sram-pins-eco-routed:
-	$(call require,$(ECO_ROUTED).v $(TOP_SRAM_LIB))
+	$(call require,$(ECO_FINAL).v $(TOP_SRAM_LIB))
 	mkdir -p $(ECO_CHECKS)
-	set -o pipefail; python3 scripts/check_sram_pins.py --top $(ECO_ROUTED).v $(CHECK_LIBS) \
+	set -o pipefail; python3 scripts/check_sram_pins.py --top $(ECO_FINAL).v $(CHECK_LIBS) \
 	  | tee $(ECO_CHECKS)/sram_pins_routed.log
 
 # Four-state reset run of the patched RTL, with the patched copy's file list
@@ -75,9 +75,9 @@ check-reset-x-eco:
 
 # Four-state reset run of the routed changed top with the routed partition
 check-reset-x-netlist-eco:
-	$(call require,$(ECO_ROUTED).v $(ECO_PARTITION_ROUTED).v $(ECO_SRC)/tests/reset_x/blff_reset_x_tb.sv)
+	$(call require,$(ECO_FINAL).v $(ECO_PARTITION_ROUTED).v $(ECO_SRC)/tests/reset_x/blff_reset_x_tb.sv)
 	mkdir -p $(ECO_CHECKS)/reset_x_netlist
-	$(call simulate,blff_reset_x_tb,$(SIM_CELL_MODELS) $(SIM_NETLIST_FLAGS) $(ECO_ROUTED).v $(ECO_PARTITION_ROUTED).v \
+	$(call simulate,blff_reset_x_tb,$(SIM_CELL_MODELS) $(SIM_NETLIST_FLAGS) $(ECO_FINAL).v $(ECO_PARTITION_ROUTED).v \
 	  views/pll/blff_pll_model.sv -v $(ECO_SRAM_MODEL) $(ECO_SRC)/tests/reset_x/blff_reset_x_tb.sv,$(ECO_CHECKS)/reset_x_netlist/sim.log)
 
 # Scan shift through the 20 chains of the routed changed top
@@ -87,15 +87,15 @@ check-reset-x-netlist-eco:
 ECO_SCAN := $(ECO_CHECKS)/scan_top
 
 check-scan-top-eco:
-	$(call require,$(ECO_ROUTED).v $(ECO_PARTITION_ROUTED).v $(TB)/final/$(TOP).v $(ECO_SRC)/tests/scan/blff_scan_tb.sv)
+	$(call require,$(ECO_FINAL).v $(ECO_PARTITION_ROUTED).v $(TB)/final/$(TOP).v $(ECO_SRC)/tests/scan/blff_scan_tb.sv)
 	mkdir -p $(ECO_SCAN)
 	python3 scripts/scan_chains.py --netlist $(TB)/final/$(TOP).v --chains 20 --partition $(ECO_PARTITION_ROUTED).v \
 	  $(CHECK_LIBS) --out $(ECO_SCAN)/released_chains.hex > $(ECO_SCAN)/released_chains.log \
 	  || { tail -3 $(ECO_SCAN)/released_chains.log; exit 1; }
-	set -o pipefail; python3 scripts/scan_chains.py --netlist $(ECO_ROUTED).v --chains 20 \
+	set -o pipefail; python3 scripts/scan_chains.py --netlist $(ECO_FINAL).v --chains 20 \
 	  --partition $(ECO_PARTITION_ROUTED).v --every-flop --one-domain --compare $(ECO_SCAN)/released_chains.hex $(CHECK_LIBS) \
 	  --out $(ECO_SCAN)/chains.hex | tee $(ECO_SCAN)/chains.log
-	$(call simulate,blff_scan_tb,$(SIM_CELL_MODELS) $(SIM_NETLIST_FLAGS) $(ECO_ROUTED).v -DLEVEL_TOP $(ECO_PARTITION_ROUTED).v \
+	$(call simulate,blff_scan_tb,$(SIM_CELL_MODELS) $(SIM_NETLIST_FLAGS) $(ECO_FINAL).v -DLEVEL_TOP $(ECO_PARTITION_ROUTED).v \
 	  views/pll/blff_pll_model.sv -v $(ECO_SRAM_MODEL) $(ECO_SRC)/tests/scan/blff_scan_tb.sv +chains=$(ECO_SCAN)/chains.hex,$(ECO_SCAN)/sim.log)
 
 # Flat timing and clock tree across the changed top and the released partition
@@ -104,11 +104,11 @@ check-scan-top-eco:
 # once with the same rules.
 ECO_FLAT := $(ECO_CHECKS)/flat
 ECO_FLAT_SPEF := $(ECO_FLAT)/spef
-ECO_FLAT_INPUTS := $(ECO_ROUTED).v $(ECO_ROUTED).spef $(ECO_ROUTED)_fast.spef $(ECO_PARTITION_ROUTED).v \
+ECO_FLAT_INPUTS := $(ECO_FINAL).v $(ECO_FINAL).spef $(ECO_FINAL)_fast.spef $(ECO_PARTITION_ROUTED).v \
   $(ECO_FLAT_SPEF)/$(HARMONIC)_max.spef $(ECO_FLAT_SPEF)/$(HARMONIC)_min.spef $(TOP_SRAM_LIB)
 ECO_FLAT_ENV := FLAT_REPORTS=$(ECO_FLAT) FLAT_SRAM_LIB=$(TOP_SRAM_LIB) \
-  FLAT_TOP_NETLIST=$(ECO_ROUTED).v FLAT_PARTITION_NETLIST=$(ECO_PARTITION_ROUTED).v \
-  FLAT_TOP_SPEF=$(ECO_ROUTED).spef FLAT_TOP_SPEF_ff_n40C_1v95=$(ECO_ROUTED)_fast.spef \
+  FLAT_TOP_NETLIST=$(ECO_FINAL).v FLAT_PARTITION_NETLIST=$(ECO_PARTITION_ROUTED).v \
+  FLAT_TOP_SPEF=$(ECO_FINAL).spef FLAT_TOP_SPEF_ff_n40C_1v95=$(ECO_FINAL)_fast.spef \
   FLAT_PARTITION_SPEF=$(ECO_FLAT_SPEF)/$(HARMONIC)_max.spef \
   FLAT_PARTITION_SPEF_ff_n40C_1v95=$(ECO_FLAT_SPEF)/$(HARMONIC)_min.spef
 
@@ -137,15 +137,15 @@ check-clock-tree-eco: eco-flat-spef
 
 # PLL halo and supply on the routed changed top
 check-pll-layout-eco:
-	$(call require,$(ECO_ROUTED).def)
-	$(call run_check,CHECK_DEF=$(ECO_ROUTED).def openroad -exit -no_init -no_splash scripts/check_pll_layout.tcl,$(ECO_CHECKS)/pll_layout.log)
+	$(call require,$(ECO_FINAL).def)
+	$(call run_check,CHECK_DEF=$(ECO_FINAL).def openroad -exit -no_init -no_splash scripts/check_pll_layout.tcl,$(ECO_CHECKS)/pll_layout.log)
 
 # Scan capture of the kit's scan flops, and SCE of every scan flop of the routed changed top
 check-scan-capture-eco:
-	$(call require,$(ECO_ROUTED).v $(TOP_SRAM_LIB))
+	$(call require,$(ECO_FINAL).v $(TOP_SRAM_LIB))
 	mkdir -p $(ECO_CHECKS)/scan_capture
 	python3 scripts/prove_scan_capture.py $(CHECK_LIBS) --lib $(LIB_TT) --lib $(LIB_FF) \
-	  --netlist $(ECO_ROUTED).v --out $(ECO_CHECKS)/scan_capture
+	  --netlist $(ECO_FINAL).v --out $(ECO_CHECKS)/scan_capture
 
 # Hand-off of the changed top
 # The top's views are written by the released flow scripts from the changed
@@ -160,8 +160,8 @@ ECO_VIEW_BUILD := $(ECO_HANDOFF_WORK)/top
 ECO_START_DEF ?= $(TB)/final/$(TOP).def
 ECO_START_DB ?= $(TB)/7_fill.odb
 ECO_PATCH ?= eco/drive_saturation.patch
-ECO_LAYOUT_FILES := $(ECO_BUILD)/7_fill.odb $(ECO_ROUTED).def $(ECO_ROUTED).gds $(ECO_ROUTED).v $(ECO_ROUTED).spef \
-  $(ECO_ROUTED)_fast.spef
+ECO_LAYOUT_FILES := $(ECO_BUILD)/7_fill.odb $(ECO_FINAL).def $(ECO_FINAL).gds $(ECO_FINAL).v $(ECO_FINAL).spef \
+  $(ECO_FINAL)_fast.spef
 ECO_PARTITION_FILES := $(TOP_PARTITION_BUILD)/10_fill.odb $(PARTITION_FINAL).def $(PARTITION_FINAL).gds \
   $(PARTITION_FINAL).v $(PARTITION_VIEWS) $(foreach mode,$(TOP_MODES),$(TOP_PARTITION_BUILD)/views/$(PARTITION)_$(mode).sdc)
 
@@ -219,8 +219,8 @@ ECO_HANDOFF_FLAT_INPUTS := $(ECO_HANDOFF_WORK)/layout.sha256 $(ECO_HANDOFF_WORK)
   $(ECO_HANDOFF_WORK)/spef/$(PARTITION)_max.spef $(ECO_HANDOFF_WORK)/spef/$(PARTITION)_min.spef \
   $(ECO_VIEW_KIT) $(PLL_VIEWS) $(TOP_SDC) scripts/flat_design.tcl
 ECO_HANDOFF_FLAT_ENV := FLAT_REPORTS=$(ECO_HANDOFF_FLAT) FLAT_SRAM_LIB=$(ECO_VIEW_KIT) \
-  FLAT_TOP_NETLIST=$(ECO_ROUTED).v FLAT_PARTITION_NETLIST=$(PARTITION_FINAL).v \
-  FLAT_TOP_SPEF=$(ECO_ROUTED).spef FLAT_TOP_SPEF_ff_n40C_1v95=$(ECO_ROUTED)_fast.spef \
+  FLAT_TOP_NETLIST=$(ECO_FINAL).v FLAT_PARTITION_NETLIST=$(PARTITION_FINAL).v \
+  FLAT_TOP_SPEF=$(ECO_FINAL).spef FLAT_TOP_SPEF_ff_n40C_1v95=$(ECO_FINAL)_fast.spef \
   FLAT_PARTITION_SPEF=$(ECO_HANDOFF_WORK)/spef/$(PARTITION)_max.spef \
   FLAT_PARTITION_SPEF_ff_n40C_1v95=$(ECO_HANDOFF_WORK)/spef/$(PARTITION)_min.spef
 
@@ -249,7 +249,7 @@ $(foreach mode,$(TOP_MODES),$(foreach report,setup_ss_100C_1v60 hold_ss_100C_1v6
 
 # PLL halo and supply on the changed top
 $(ECO_HANDOFF_WORK)/$(TOP)_pll_layout.log: $(ECO_HANDOFF_WORK)/layout.sha256 scripts/check_pll_layout.tcl
-	CHECK_DEF=$(ECO_ROUTED).def openroad -exit -no_init -no_splash scripts/check_pll_layout.tcl > $@.tmp 2>&1; \
+	CHECK_DEF=$(ECO_FINAL).def openroad -exit -no_init -no_splash scripts/check_pll_layout.tcl > $@.tmp 2>&1; \
 	  grep -q '^PLL layout check: \(PASS\|FAIL\)$$' $@.tmp || { tail -20 $@.tmp; echo "PLL layout check: no verdict"; exit 1; }
 	mv $@.tmp $@
 	grep -E '^(PASS|FAIL) |^PLL layout check' $@
@@ -257,7 +257,7 @@ $(ECO_HANDOFF_WORK)/$(TOP)_pll_layout.log: $(ECO_HANDOFF_WORK)/layout.sha256 scr
 # Scan chains of the routed netlists, for the tester
 $(ECO_HANDOFF_WORK)/$(TOP)_scan_chains.txt: $(ECO_HANDOFF_WORK)/layout.sha256 $(ECO_HANDOFF_WORK)/partition.sha256 \
   scripts/scan_chains.py
-	python3 scripts/scan_chains.py --netlist $(ECO_ROUTED).v --chains 20 --partition $(PARTITION_FINAL).v --every-flop --one-domain \
+	python3 scripts/scan_chains.py --netlist $(ECO_FINAL).v --chains 20 --partition $(PARTITION_FINAL).v --every-flop --one-domain \
 	  $(CHECK_LIBS) --out $(ECO_HANDOFF_WORK)/$(TOP)_scan_chains.hex > $@.tmp || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 	tail -1 $@
@@ -272,13 +272,13 @@ ECO_HANDOFF_FILES := \
   $(ECO_HANDOFF_WORK)/spef/$(PARTITION)_max.spef:$(PARTITION)/$(PARTITION)_max.spef \
   $(ECO_HANDOFF_WORK)/spef/$(PARTITION)_min.spef:$(PARTITION)/$(PARTITION)_min.spef \
   $(foreach mode,$(TOP_MODES),$(TOP_PARTITION_BUILD)/views/$(PARTITION)_$(mode).sdc:$(PARTITION)/$(PARTITION)_$(mode).sdc) \
-  $(ECO_ROUTED).gds:$(TOP)/$(TOP).gds \
+  $(ECO_FINAL).gds:$(TOP)/$(TOP).gds \
   $(ECO_VIEW_BUILD)/views/$(TOP).lef:$(TOP)/$(TOP).lef \
   $(foreach corner,$(TOP_CORNERS),$(ECO_VIEW_BUILD)/views/$(TOP)_$(corner).lib:$(TOP)/$(TOP)_$(corner).lib) \
-  $(ECO_ROUTED).v:$(TOP)/$(TOP).v \
+  $(ECO_FINAL).v:$(TOP)/$(TOP).v \
   $(ECO_HANDOFF_WORK)/netlist/$(TOP)_supply.v:$(TOP)/$(TOP)_supply.v \
-  $(ECO_ROUTED).spef:$(TOP)/$(TOP)_max.spef \
-  $(ECO_ROUTED)_fast.spef:$(TOP)/$(TOP)_min.spef \
+  $(ECO_FINAL).spef:$(TOP)/$(TOP)_max.spef \
+  $(ECO_FINAL)_fast.spef:$(TOP)/$(TOP)_min.spef \
   $(foreach mode,$(TOP_MODES),$(ECO_VIEW_BUILD)/views/$(TOP)_$(mode).sdc:$(TOP)/$(TOP)_$(mode).sdc) \
   $(ECO_HANDOFF_WORK)/$(TOP)_scan_chains.txt:$(TOP)/$(TOP)_scan_chains.txt \
   $(ECO_HANDOFF_WORK)/$(TOP)_pll_layout.log:$(TOP)/$(TOP)_pll_layout.log \
@@ -307,7 +307,7 @@ handoff-eco: $(ECO_HANDOFF_PRODUCTS)
 	done
 	@{ echo "hand-off of $(TOP) with $(ECO_PATCH) and $(PARTITION) at commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ', with local changes')"; \
 	  sha256sum $(ECO_START_DEF) $(ECO_START_DB) | sed 's/^/start layout /'; \
-	  sha256sum $(ECO_ROUTED).def $(PARTITION_FINAL).def | sed 's/^/routed layout /'; \
+	  sha256sum $(ECO_FINAL).def $(PARTITION_FINAL).def | sed 's/^/routed layout /'; \
 	  sha256sum $(ECO_PATCH) | sed 's/^/patch /'; \
 	  sha256sum $(TOP_SDC) constraints/$(PARTITION).sdc | sed 's/^/constraints /'; } > $(ECO_HANDOFF)/MANIFEST
 	python3 scripts/budget_table.py --handoff $(ECO_HANDOFF) --out $(ECO_HANDOFF)/$(PARTITION)/$(PARTITION)_budgets.rst
