@@ -313,6 +313,12 @@ class Cones:
         return name
 
 
+# The solver's work on each query is bounded by a resource count, not by
+# time: a time limit made the answer, and with it the patch, depend on the
+# machine's load. On this machine 4,000,000 units take about a second.
+RLIMIT_PER_SECOND = 4_000_000
+
+
 class Solver:
     def __init__(self):
         try:
@@ -329,7 +335,7 @@ class Solver:
     # Whether two formulas can differ: sat, unsat or unknown
     def differ(self, left, right, lines, variables, seconds):
         self.calls += 1
-        self.send(f"(set-option :timeout {int(seconds * 1000)})")
+        self.send(f"(set-option :rlimit {int(seconds * RLIMIT_PER_SECOND)})")
         self.send("(push)")
         for name in sorted(variables):
             self.send(f"(declare-const {name} Bool)")
