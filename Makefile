@@ -228,7 +228,7 @@ signoff: signoff-1.0.1
 
 # Frozen exceptions of the ECO's sign-off, from the ECO's lists of removed and added cells
 .PHONY: eco-frozen-except
-eco-frozen-except: $(ECO_LAYOUT)/7_fill.odb
+eco-frozen-except: eco-layout
 	python3 scripts/frozen_except.py --removed $(ECO_LAYOUT)/reports/eco_removed.txt \
 	  --added $(ECO_LAYOUT)/reports/eco_added.txt --out signoff/blff_top_drive_saturation.frozen.toml
 

@@ -391,12 +391,68 @@ foreach inst $start {
   set pin [$inst findITerm SCE]
   if {$pin ne "NULL" && [$pin getNet] ne "NULL"} { lappend scan_enable_pins $pin }
 }
+# Registers in the fan-in of a flop's data pins, found back through gates
+proc fanin_registers {inst} {
+  set found [dict create]
+  set seen [dict create]
+  set queue {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SCD SCE}} { lappend queue $iterm }
+  }
+  while {[llength $queue] && [dict size $seen] < 5000} {
+    set queue [lassign $queue iterm]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set source [$driver getInst]
+      if {[[$source getMaster] isBlock]} continue
+      if {[$source findITerm CLK] ne "NULL"} {
+        dict set found [$source getName] 1
+        continue
+      }
+      foreach input [$source getITerms] {
+        if {[$input isInputSignal]} { lappend queue $input }
+      }
+    }
+  }
+  return $found
+}
+
+# Clock pins of the registers that a new flop reads, where it reads any on these pins
+# A new flop on the leaf of the registers that launch into it sees no skew
+# from them. On the nearest leaf the clip counter was clocked 0.29 ns before
+# the summer's landing registers, and the path through the summer's adder
+# missed setup by 0.02 ns on the flow's extraction.
+proc fanin_clock_pins {inst pins} {
+  set sources [fanin_registers $inst]
+  set chosen {}
+  foreach pin $pins {
+    if {[dict exists $sources [[$pin getInst] getName]]} { lappend chosen $pin }
+  }
+  if {[llength $chosen]} { return $chosen }
+  return $pins
+}
+
 # Nets under dont_touch (the clock trunk's pads) take no new loads, and a
 # clock leaf takes at most eco_clock_loads of them: all on the nearest leaf,
 # the summer's new flops saw 156 ps of clock slew, over the 150 ps limit.
 proc nearest_pin {iterm pins} {
   set best ""
   set clock [expr {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"}]
+  if {$clock} {
+    set chosen [fanin_clock_pins [$iterm getInst] $pins]
+    if {$chosen ne $pins} {
+      set best [nearest_pin_of $iterm $chosen $clock]
+      if {$best ne ""} { return $best }
+    }
+  }
+  return [nearest_pin_of $iterm $pins $clock]
+}
+
+proc nearest_pin_of {iterm pins clock} {
+  set best ""
   foreach pin $pins {
     if {[[$pin getNet] isDoNotTouch]} continue
     if {$clock && [dict exists $::clock_loads [[$pin getNet] getName]]
@@ -410,7 +466,17 @@ proc nearest_pin {iterm pins} {
   return $best
 }
 
+# Join the data pins first, so that the clock pins find the new flops' fan-in complete
+set data_pins {}
+set clock_pins {}
 foreach {iterm peers} $deferred {
+  if {[[$iterm getMTerm] getName] eq "CLK"} {
+    lappend clock_pins $iterm $peers
+  } else {
+    lappend data_pins $iterm $peers
+  }
+}
+foreach {iterm peers} [concat $data_pins $clock_pins] {
   if {$peers eq "scan_enable"} {
     set pins $scan_enable_pins
   } else {
