@@ -478,6 +478,10 @@ also reads ``DRIVE_STATUS`` in the four-state reset run
 (``tests/reset_x``), once the core is ready and again after 400 samples,
 so that an unknown left in the new counter or flags fails that run.
 
+``make checks-eco`` runs both four-state reset runs and the project's other
+checks on the changed top. :doc:`checks` (Drive saturation ECO) describes
+them with their results and the bad inputs they failed on.
+
 On the patched design, run ``function_eco`` (``make function-eco``, four
 cores) gave 100% of lines (893 of 893), 99.6% of branches
 (491 of 493), and caught 29 of 30 mutants (97%) and 18 of 20 in control
