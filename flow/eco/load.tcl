@@ -9,7 +9,9 @@ set eco_prefix eco_
 set eco_repair_rounds 6
 
 # Most new registers on one clock leaf net
-set eco_clock_loads 8
+# With eight on each of the summer's east leaves, the clock slew at the
+# clip counter reached 153 ps at tt_025C_1v80 in sign-off, over the 150 ps limit.
+set eco_clock_loads 6
 
 # Longest new wire without a buffer, in um, about a third of the die's width
 set eco_max_wire_length 800
