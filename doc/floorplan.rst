@@ -881,14 +881,15 @@ The copied logic stops at every net that the released layout is proved to
 compute already, so the clip counter reads the summer's own adder instead of
 a second copy of it. A second copy, placed by the placer around the locked
 cells, missed setup by 2.3 ns. Each new flop joins the clock tree on the
-nearest ``clk_core`` leaf that clocks a register it reads, at most eight new
+nearest ``clk_core`` leaf that clocks a register it reads, at most six new
 flops on one leaf, so that the clip counter takes the clock of the summer's
 landing registers (on the nearest leaf it was clocked 0.29 ns earlier, and
 its path through the adder missed setup by 0.02 ns). The summer's and
 the register port's flops are spliced into the nearest link of a
 ``clk_core`` chain (before ``u_summer.dac_data[12]`` and
-``u_regs.abandoned``). Four released gates on the clip counter's path were
-sized up in place, where their rows had room.
+``u_regs.abandoned``). Fifteen released gates and buffers on the paths that
+missed the repair's setup margin were sized up in place, where
+their rows had room (``build/eco/reports/eco_resized.txt``).
 
 .. figure:: images/blff_top_eco.png
 
