@@ -36,3 +36,22 @@ blff_top,setup_slack_ns,2.19706
 blff_top,synth_cells,4132
 blff_top,timed_endpoints,7466
 blff_top,wire_length_um,1.44327e+06
+blff_top_drive_saturation,bench_cycles,12941
+blff_top_drive_saturation,bench_drive_words_per_kcycle,1000
+blff_top_drive_saturation,bench_gain_updates_per_kcycle,62.5
+blff_top_drive_saturation,bench_image_rejection_db,70.4
+blff_top_drive_saturation,bench_neighbour_rejection_db,49.3
+blff_top_drive_saturation,cell_area_um2,132678
+blff_top_drive_saturation,core_area_um2,4.41905e+06
+blff_top_drive_saturation,die_area_um2,4.51095e+06
+blff_top_drive_saturation,die_aspect,1.58616
+blff_top_drive_saturation,excepted_endpoints,2027
+blff_top_drive_saturation,exceptions,23
+blff_top_drive_saturation,hold_slack_ns,0.081825
+blff_top_drive_saturation,max_delays_ns,10
+blff_top_drive_saturation,period_ns,40
+blff_top_drive_saturation,power_mw,84.6289
+blff_top_drive_saturation,setup_slack_ns,0.116107
+blff_top_drive_saturation,synth_cells,4357
+blff_top_drive_saturation,timed_endpoints,7611
+blff_top_drive_saturation,wire_length_um,1.57838e+06
