@@ -19,6 +19,60 @@ which is generated from the release run and names it. These notes give no
 figure of their own, so they stay true when that page is brought to a later
 run.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the drive saturation monitor. The drive summer has always
+clipped the sum of the four contributions to the 16-bit drive word without
+telling anyone. ``DRIVE_STATUS`` at 0xA06 now counts the clk_core cycles in
+which the drive word was clipped, holds at its maximum, and keeps a sticky
+flag for each direction; a write of 1 clears a field (:doc:`interface`,
+Registers, and :doc:`specification`). No port, pin or partition changed.
+
+The change was made after release 1.0.1 as an engineering change order on
+its routed top, not by a rebuild:
+
+* The RTL, testbench, reference model and case generator changes are one
+  patch, ``eco/drive_saturation.patch``, that ``make eco-src`` applies to a
+  copy of the released sources. The released sources, constraints and flow
+  scripts are unchanged, and ``make signoff-1.0.1`` still builds release
+  1.0.1 bit for bit.
+* ``make eco-layout`` synthesizes the patched RTL, finds the registers whose
+  next-state function changed, copies their fan-in cones into the routed
+  database of release 1.0.1, sweeps the gates left without a load, places
+  only the new cells with every released cell locked, routes incrementally,
+  repairs antennas, setup, hold and slew on the extracted wires, fills, and
+  writes the GDS and the hand-off views (:doc:`floorplan`, Drive saturation
+  ECO).
+* The changed top has its own sign-off configuration,
+  ``signoff/blff_top_drive_saturation.toml``, whose ``frozen`` check holds
+  the ports, pins, outline, placement and clock tree of release 1.0.1, with
+  the new flops and the swept gates listed, and whose goals hold the ECO's
+  own targets: no released cell moved, at most 1,600 cells added and 3,600
+  nets rerouted.
+
+``make signoff`` builds and signs off release 1.0.1 first and then the
+changed top. The run that signed release 1.1 off, its verdicts and the
+changed top's figures are in ``runs/release_1_1.rst``; the ECO's own run
+record, with what failed on the way, is ``runs/eco_drive_saturation.rst``.
+The figures on :doc:`release_figures` are those of the two released levels,
+which the same run rebuilt.
+
+What is new in the hand-off
+   ``make handoff-eco`` writes the changed top's GDS, LEF, Liberty at three
+   corners, netlists, SPEF and constraints, with a manifest that names the
+   patch and the layout of release 1.0.1 that the ECO started from. The
+   partition's views are those of release 1.0.1.
+Known weaknesses of the change
+   The count is taken to its maximum only in a simulation of the summer
+   alone (``make eco-check-drive-status``), since the top's runs are far too
+   short. The read path's 26 nets cross about 2.2 mm of die and took several
+   hundred repeaters, most of the cells the ECO added. Sixty multiplier
+   cones that synthesis restructured were judged unchanged on random words
+   by the patch step, and only the sign-off's equivalence check of the
+   changed top proves them. The weaknesses of release 1.0 below hold for
+   release 1.1 as well.
+
 Release 1.0.1
 -------------
 

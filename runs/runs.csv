@@ -26,3 +26,7 @@ top_release,blff_top,GDS and sign-off from a clean clone (SIGNOFF OPEN, goals op
 top_release_seed2,blff_top,routed (placement seed 2; own clock check),2.334,0.000,0.139,not recorded,0,not recorded,top_release.rst
 top_release_dens45,blff_top,routed (placement density 0.45; own clock check),2.404,0.000,0.179,not recorded,0,not recorded,top_release.rst
 release_1_0_1,blff_top,GDS and sign-off from a clean clone (SIGNOFF PASS at both levels; release runs pass),2.197,0.000,0.145,9,0,123674,release_1_0_1.rst
+eco_copy_whole,blff_top_drive_saturation,ECO routed and repaired (cones copied whole at their pins' mean; slew up to 16 ns),-13.161,-275.981,0.153,not recorded,not recorded,not recorded,eco_drive_saturation.rst
+eco_nearest_leaf,blff_top_drive_saturation,ECO to GDS (new flops on the nearest clock leaves; flat setup -0.020 ns; sign-off timing groups pass),0.205,0.000,0.118,not recorded,not run,not recorded,eco_drive_saturation.rst
+eco_fanin_leaf8,blff_top_drive_saturation,ECO to GDS and sign-off (eight new flops a leaf; SIGNOFF FAIL on clocks: slew 153 ps),0.357,0.000,0.077,not recorded,0,132780,eco_drive_saturation.rst
+eco_drive_saturation,blff_top_drive_saturation,ECO to GDS and sign-off in the working tree (SIGNOFF PASS),0.116,0.000,0.082,not recorded,0,132678,eco_drive_saturation.rst
