@@ -372,7 +372,10 @@ PLL counted at 5.4 mW (3 mA at 1.8 V).
 Results
 -------
 
-The figures below come from one ``make -k checks`` run on the flows' outputs
+The figures below are those of the RTL freeze (run ``top_routed``), kept to
+show what each check reads. Every one of these checks passes on release
+1.0.1 (``runs/release_1_0_1.rst``), whose figures are on
+:doc:`release_figures`. They come from one ``make -k checks`` run on the flows' outputs
 of the same checkout, with the netlists and floorplans held as built
 (``make -o``). The routed partition netlist
 ``build/harmonic/final/blff_harmonic.v`` was also run through the scan check
@@ -669,8 +672,9 @@ every file.
 Results on the ECO layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These figures come from ``make checks-eco`` on the ECO layout of commit
-ee0c6cc. The figures of the release are in its run record.
+These figures come from ``make checks-eco`` on the ECO layout of run
+``eco_drive_saturation`` (``runs/eco_drive_saturation.rst``). The figures of
+the release are in its run record.
 
 .. list-table::
    :header-rows: 1
@@ -695,15 +699,16 @@ ee0c6cc. The figures of the release are in its run record.
        chain, one clock for each chain
    * - ``check-flat-timing-eco-func``
      - PASS
-     - setup +0.235 ns at ss_100C_1v60, hold +0.543 ns at ss_100C_1v60 and
-       +0.141 ns at ff_n40C_1v95
+     - setup +0.086 ns at ss_100C_1v60 (landing registers through the
+       summer's adder into the clip counter), hold +0.544 ns at ss_100C_1v60
+       and +0.132 ns at ff_n40C_1v95
    * - ``check-flat-timing-eco-scan_shift``
      - PASS
      - setup +7.487 ns, hold +0.671 ns and +0.163 ns
    * - ``check-clock-tree-eco``
      - PASS
-     - insertion 4.485 ns, skew 0.363 ns across both levels (top's own
-       share 0.40 ns)
+     - insertion 4.500 ns, skew 0.378 ns across both levels and at the
+       top (its share 0.40 ns)
    * - ``check-pll-layout-eco``
      - PASS
      - no cell or met1 to met4 shape in the halo, both PLL supplies on met5
