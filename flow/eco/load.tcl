@@ -48,8 +48,10 @@ proc start_instances {} {
   global build_dir
   set block [ord::get_db_block]
   set removed [dict create]
-  foreach line [read_names $build_dir/reports/eco_removed.txt] {
-    dict set removed [lindex $line 0] 1
+  if {[file exists $build_dir/reports/eco_removed.txt]} {
+    foreach line [read_names $build_dir/reports/eco_removed.txt] {
+      dict set removed [lindex $line 0] 1
+    }
   }
   set insts {}
   foreach name [read_names $build_dir/reports/eco_start_cells.txt] {

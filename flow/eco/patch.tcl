@@ -10,6 +10,10 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
+# Drop the last patch's list of removed cells, which this patch writes anew
+# The released cells are those of the start until the sweep has run.
+file delete -force $report_dir/eco_removed.txt
+
 # Take out the fill and list the released cells
 remove_fillers
 set start_names [lmap inst [$block getInsts] {$inst getName}]
