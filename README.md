@@ -79,7 +79,10 @@ the sign-off of the function at both levels (testbench, design descriptions,
 coverage, mutants), takes the partition through placement and the top through placement
 with their layout checks and early sign-off, proves the placed partition equal
 to its RTL, and runs the project's netlist, four-state, scan and utilization
-checks ([doc/checks.rst](doc/checks.rst)). It takes four to seven minutes.
+checks ([doc/checks.rst](doc/checks.rst)). It also runs the function sign-off
+of the changed top of release 1.1 on the patched sources, and the clip
+counter's hold at its maximum in a run of the summer alone. It takes about
+seven minutes.
 
 Other targets:
 
@@ -91,8 +94,11 @@ Other targets:
 | `make check-flat-timing check-clock-tree check-pll-layout` | flat timing and clock tree across both levels, PLL halo and supply |
 | `make cases` | the testbench cases, from the reference model |
 | `make checks` | the project's own checks |
-| `make signoff` | both levels from a clean checkout to GDS, the hand-off, the sign-off command at each level and the own checks |
-| `signoff run signoff/blff_harmonic.toml` | the whole sign-off of the partition, then `signoff/blff_top.toml` for the top |
+| `make signoff` | release 1.1 from a clean checkout: `signoff-1.0.1`, then `signoff-eco` |
+| `make signoff-1.0.1` | both released levels to GDS, their hand-off, the sign-off command at each level and the own checks |
+| `make eco-src eco-synth eco-layout` | the patched sources, their synthesis and the drive saturation ECO on the routed top of release 1.0.1, in `build/eco` |
+| `make signoff-eco` | the ECO, its hand-off (`make handoff-eco`), the sign-off of `signoff/blff_top_drive_saturation.toml` and its own checks (`make checks-eco`) |
+| `signoff run signoff/blff_harmonic.toml` | the whole sign-off of the partition, then `signoff/blff_top.toml` for the released top and `signoff/blff_top_drive_saturation.toml` for the changed top |
 
 Build results go to `build/`, which you can make a link to a cache folder.
 A stage is redone when the content of its inputs changes.
@@ -101,11 +107,12 @@ A stage is redone when the content of its inputs changes.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file |
+| `rtl/` | SystemVerilog RTL, one module per file, as released in 1.0.1 |
+| `eco/` | the drive saturation change of release 1.1 as a patch to the released sources, and its make rules |
 | `model/` | bit-accurate reference model and the sine table generator |
 | `tb/`, `tests/` | testbench, generated cases, own check benches |
 | `constraints/` | SDC of each level, both modes |
-| `flow/` | floorplan, power grid, scan, placement, clock tree and routing scripts by level |
+| `flow/` | floorplan, power grid, scan, placement, clock tree and routing scripts by level; `flow/eco/` for the layout ECO |
 | `views/pll/` | the PLL's abstract, Liberty and simulation model |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration of each level and the locked limits |
