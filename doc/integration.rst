@@ -23,6 +23,17 @@ commit, the checksums of both routed layouts and of the constraints.
 stand, remaking no stage of either level even where a flow script has changed
 since.
 
+Release 1.1 adds ``DRIVE_STATUS`` to the routed top by an ECO, and its macro
+is the changed top. ``make handoff-eco`` collects the changed top's views in
+``build/handoff_eco`` in the same layout as below, with the partition's and
+the PLL's views of release 1.0.1, which the ECO does not change. Its
+``MANIFEST`` also names the patch and the checksums of the release 1.0.1
+layout that the ECO started from. The outline, pins, supplies and PLL access
+of the changed top are those of release 1.0.1 (sign-off's ``frozen`` check
+holds them), so a floorplan made for release 1.0.1 takes it unchanged. Two
+scan chains are longer: chain 16 by 3 flops and chain 18 by 26, as
+``blff_top_scan_chains.txt`` of ``build/handoff_eco`` lists.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
