@@ -52,7 +52,10 @@ its routed top, not by a rebuild:
   nets rerouted.
 
 ``make signoff`` builds and signs off release 1.0.1 first and then the
-changed top. The run that signed release 1.1 off, its verdicts and the
+changed top. From a clean clone of commit 44e49dd it gives SIGNOFF PASS for
+``blff_harmonic``, ``blff_top`` and ``blff_top_drive_saturation``, every
+project check passes on both tops, and the release run of the changed top
+passes (run ``release_1_1``). The run that signed release 1.1 off, its verdicts and the
 changed top's figures are in ``runs/release_1_1.rst``; the ECO's own run
 record, with what failed on the way, is ``runs/eco_drive_saturation.rst``.
 The figures on :doc:`release_figures` are those of the two released levels,

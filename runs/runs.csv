@@ -30,3 +30,4 @@ eco_copy_whole,blff_top_drive_saturation,ECO routed and repaired (cones copied w
 eco_nearest_leaf,blff_top_drive_saturation,ECO to GDS (new flops on the nearest clock leaves; flat setup -0.020 ns; sign-off timing groups pass),0.205,0.000,0.118,not recorded,not run,not recorded,eco_drive_saturation.rst
 eco_fanin_leaf8,blff_top_drive_saturation,ECO to GDS and sign-off (eight new flops a leaf; SIGNOFF FAIL on clocks: slew 153 ps),0.357,0.000,0.077,not recorded,0,132780,eco_drive_saturation.rst
 eco_drive_saturation,blff_top_drive_saturation,ECO to GDS and sign-off in the working tree (SIGNOFF PASS),0.116,0.000,0.082,not recorded,0,132678,eco_drive_saturation.rst
+release_1_1,blff_top_drive_saturation,GDS and sign-off of three designs from a clean clone (SIGNOFF PASS for each),0.116,0.000,0.082,not recorded,0,132678,release_1_1.rst

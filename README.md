@@ -15,23 +15,28 @@ The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 floorplan is in [doc/floorplan.rst](doc/floorplan.rst).
 
-**Status.** This is release 1.0.1, signed off: `make signoff` from a clean
-clone of commit `4040ea5` gives SIGNOFF PASS for the partition
-`blff_harmonic` (29 checks) and for the top `blff_top` with the four
-partitions and the PLL in place (31 checks), and the release runs
-(`signoff run --release`) pass at both levels (run `release_1_0_1`,
-[runs/release_1_0_1.rst](runs/release_1_0_1.rst)). The project's own checks
-all pass. Release 1.0.1 differs from release 1.0 only in the locked limits'
-aspect goal, which now reads the measured die; the layouts are those of
-release 1.0, bit for bit.
+**Status.** This is release 1.1, signed off. It adds the drive saturation
+monitor `DRIVE_STATUS` (0xA06) to the routed top of release 1.0.1 as a
+scripted layout ECO, with no port, pin or partition changed. `make signoff`
+from a clean clone of commit `44e49dd` gives SIGNOFF PASS for the partition
+`blff_harmonic` (29 checks), for the released top `blff_top` of release
+1.0.1 (31 checks) and for the changed top `blff_top_drive_saturation` (32
+checks, its `frozen` check holding the ports, pins, outline, placement and
+clock tree of release 1.0.1), and the project's own checks pass on both tops
+(run `release_1_1`, [runs/release_1_1.rst](runs/release_1_1.rst); the ECO
+itself in [runs/eco_drive_saturation.rst](runs/eco_drive_saturation.rst),
+with the new cells marked in
+[doc/images/blff_top_eco.png](doc/images/blff_top_eco.png)). Release 1.0.1
+(run `release_1_0_1`) stays buildable with `make signoff-1.0.1`, bit for bit.
 Release notes are in [doc/release_notes.rst](doc/release_notes.rst), and
 the hand-over notes for chip integration in
 [doc/integration.rst](doc/integration.rst).
 
 ## Targets
 
-Figures are from run `release_1_0_1` unless another run is named. Its layouts are those of run
-`top_release` (release 1.0), bit for bit, so the figures of that run's other placements still apply.
+The table gives the partition and the top of release 1.0.1 from run `release_1_1`, which rebuilt
+them bit for bit as run `release_1_0_1` and run `top_release` (release 1.0) had built them, so the
+figures of that run's other placements still apply. The changed top of release 1.1 follows below it.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -60,6 +65,22 @@ Figures are from run `release_1_0_1` unless another run is named. Its layouts ar
 | Coverage, lines and branches | at least 90% | 100% and 99.6% (top), 100% and 99.4% (partition) | sign-off `coverage` |
 | Mutants caught, all and control | 85% and 70% | 96.7% and 85% (top), 100% and 75% (partition) | sign-off `mutants` |
 | DRC and LVS | clean | clean at both levels | sign-off `drc`, `lvs` |
+
+The changed top of release 1.1 (run `release_1_1`) against the same limits, where it differs, and
+against the ECO's own targets:
+
+| Target | Limit | Measured | Where |
+|---|---|---|---|
+| Setup at ss_100C_1v60, hold at every corner | no negative slack | +0.116 ns, +0.082 ns | sign-off `slack` |
+| Flat timing across both levels, `func` | no negative slack | setup +0.086 ns, hold +0.132 ns at ff_n40C_1v95 | `make check-flat-timing-eco` |
+| Clock insertion, skew across both levels, top's own skew | 5.4 ns, 0.8 ns, 0.40 ns | 4.500 ns, 0.378 ns, 0.378 ns | `make check-clock-tree-eco` |
+| Scan shift through all 20 chains | every bit | 3,187 bits, chains 16 and 18 longer by 3 and 26 | `make check-scan-top-eco` |
+| Released cells moved | none | none | sign-off `frozen`, `goals` |
+| Cells added, nets rerouted | at most 1,600 and 3,600 | 1,488 (316 removed), 3,161 | sign-off `goals` |
+| Ports, pins, outline, placement, clock tree of release 1.0.1 | unchanged but the new flops | unchanged | sign-off `frozen` |
+| Equivalence of the routed netlist with the patched RTL's synthesis | proved | proved | sign-off `equiv` |
+| Coverage; mutants caught, all and control | 90%; 85% and 70% | 100% and 99.6%; 96.7% and 90% | sign-off `coverage`, `mutants` |
+| Power on the workload | | 84.63 mW | sign-off `power` |
 
 The SRAM paths rest on the kit's typical-only SRAM view and are estimates.
 
