@@ -18,7 +18,7 @@ Commands
    FLAT_REPORTS=build/clk/top/flat FLAT_TOP_NETLIST=build/clk/top/final/blff_top.v \
      FLAT_TOP_SPEF=build/clk/top/final/blff_top.spef \
      FLAT_SRAM_LIB=build/clk/top/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
-     laypnr -exit -no_init -threads 4 scripts/flat_clock_tree.tcl
+     openroad -exit -no_init scripts/flat_clock_tree.tcl   (the router, at 4 threads)
    (the same with MODE=func and MODE=scan_shift and scripts/flat_timing.tcl)
 
 The other two placements were made in ``build/clk/seed2`` and
@@ -190,7 +190,7 @@ Slew on the trunk at sign-off
 -----------------------------
 
 The first whole sign-off of the top with the trunk
-(``build/lead/so_top_whole2``) failed ``electrical`` on six trunk pins at
+(``build/trial/so_top_whole2``) failed ``electrical`` on six trunk pins at
 ss_100C_1v60:
 
 .. code-block:: none

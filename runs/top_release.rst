@@ -18,8 +18,8 @@ Commands
    make signoff
    signoff run signoff/blff_harmonic.toml --release --out build/signoff/release_harmonic
    signoff run signoff/blff_top.toml --release --out build/signoff/release_top
-   TOP_PLACE_SEED=2 make TB=build/lead/seed2 HASH_DIR=build/lead/hash_seed2 build/lead/seed2/reports/final_timing.txt
-   TOP_PLACE_DENSITY=0.45 make TB=build/lead/dens45b HASH_DIR=build/lead/hash_dens45b build/lead/dens45b/reports/final_timing.txt
+   TOP_PLACE_SEED=2 make TB=build/trial/seed2 HASH_DIR=build/trial/hash_seed2 build/trial/seed2/reports/final_timing.txt
+   TOP_PLACE_DENSITY=0.45 make TB=build/trial/dens45b HASH_DIR=build/trial/hash_dens45b build/trial/dens45b/reports/final_timing.txt
 
 ``make signoff`` took 14 min 41 s on 15 cores. The clean clone lies outside
 the folder that holds the locked limits, so ``lock`` was not applicable
@@ -44,7 +44,7 @@ Its formula divides figures named ``width_um`` and ``height_um``, which no
 check measures (the run measures ``die_width_um`` 2,674.9 and
 ``die_height_um`` 1,686.4, 1.59:1). Goals are judged in order, so figures of
 those names computed in the top's own configuration came too late (tried in
-``build/lead/so_goals``). The row stands in ``signoff/pending``, and the
+``build/trial/so_goals``). The row stands in ``signoff/pending``, and the
 layout check holds the outline to 1.5:1 to 1.7:1 in its place; it failed on
 a die widened to 1.72:1.
 

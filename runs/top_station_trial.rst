@@ -13,13 +13,13 @@ Commands
 
 .. code-block:: none
 
-   make TB=build/lead/t2 TOP_RTL="..." build/lead/t2/reports/congestion.txt \
-     build/lead/t2/reports/final_timing.txt build/lead/t2/final/blff_top.def
-   signoff run build/lead/t2_signoff.toml --only slack,electrical,clocks --out build/lead/so_t2
+   make TB=build/trial/t2 TOP_RTL="..." build/trial/t2/reports/congestion.txt \
+     build/trial/t2/reports/final_timing.txt build/trial/t2/final/blff_top.def
+   signoff run build/trial/t2_signoff.toml --only slack,electrical,clocks --out build/trial/so_t2
 
-``build/lead/t2_signoff.toml`` is ``signoff/blff_top.toml`` with its files
-taken from ``build/lead/t2``. ``TOP_RTL`` named the trial RTL in
-``build/lead/rtl_trial`` (t1, t2) or the RTL of commit ``25a65ea`` (t3).
+``build/trial/t2_signoff.toml`` is ``signoff/blff_top.toml`` with its files
+taken from ``build/trial/t2``. ``TOP_RTL`` named the trial RTL in
+``build/trial/rtl_trial`` (t1, t2) or the RTL of commit ``25a65ea`` (t3).
 
 Causes and fixes
 ----------------

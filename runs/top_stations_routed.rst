@@ -13,8 +13,8 @@ Commands
 .. code-block:: none
 
    make top
-   signoff run signoff/blff_top.toml --only slack,electrical,clocks,sdc,constrained,exceptions --out build/lead/so_top1
-   signoff run signoff/blff_top.toml --out build/lead/so_top_whole
+   signoff run signoff/blff_top.toml --only slack,electrical,clocks,sdc,constrained,exceptions --out build/trial/so_top1
+   signoff run signoff/blff_top.toml --out build/trial/so_top_whole
    make check-clock-tree check-pll-layout check-scan-capture
 
 Hold at the register port's inputs
