@@ -18,7 +18,7 @@ Commands
    FLAT_REPORTS=build/clk/top/flat FLAT_TOP_NETLIST=build/clk/top/final/blff_top.v \
      FLAT_TOP_SPEF=build/clk/top/final/blff_top.spef \
      FLAT_SRAM_LIB=build/clk/top/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
-     openroad -exit -no_init scripts/flat_clock_tree.tcl   (the router, at 4 threads)
+     $(PNR) $(PNR_FLAGS) scripts/flat_clock_tree.tcl   (the router and its options, from tools/tools.mk)
    (the same with MODE=func and MODE=scan_shift and scripts/flat_timing.tcl)
 
 The other two placements were made in ``build/clk/seed2`` and
