@@ -1,16 +1,0 @@
-# ECO fill and final layout
-
-source [file join [file dirname [info script]] load.tcl]
-read_abstracts
-load_stage_corners 3_repair
-
-# Fill the rows
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-save_stage 7_fill
-
-# Write the final DEF that sign-off reads
-file mkdir $build_dir/final
-write_def $build_dir/final/$design.def
-puts "final DEF written: $build_dir/final/$design.def"

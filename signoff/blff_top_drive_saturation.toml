@@ -1,121 +1,0 @@
-# Top level with the drive saturation ECO (release 1.1): implementation settings for sign-off
-include = ["signoff/blff_top.limits.toml", "signoff/blff_top_drive_saturation.frozen.toml"]
-design = "designs/blff_top_drive_saturation.json"
-patience = 3
-
-# Patched sources and their synthesis come from eco/source.mk (eco-src, eco-synth)
-[files]
-synth = "build/eco/synth/blff_top.v"
-def = "build/eco/final/blff_top.def"
-gds = "build/eco/final/blff_top.gds"
-
-# modes: one SDC, the mode passed as a variable
-[[mode]]
-name = "func"
-sdc = ["constraints/blff_top.sdc"]
-vars = { MODE = "func" }
-
-[[mode]]
-name = "scan_shift"
-sdc = ["constraints/blff_top.sdc"]
-vars = { MODE = "scan_shift" }
-
-# PLL black box, views written from its data sheet
-[[macro]]
-name = "blff_pll"
-lef = "views/pll/blff_pll.lef"
-lib = { slow = "views/pll/blff_pll_ss_100C_1v60.lib", typical = "views/pll/blff_pll_tt_025C_1v80.lib", fast = "views/pll/blff_pll_ff_n40C_1v95.lib" }
-model = ["views/pll/blff_pll_model.sv"]
-
-[[macro]]
-name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-
-# hardened partition, views from its own flow, unchanged by the ECO
-[[macro]]
-name = "blff_harmonic"
-lef = "build/harmonic/views/blff_harmonic.lef"
-gds = "build/harmonic/final/blff_harmonic.gds"
-lib = { slow = "build/harmonic/views/blff_harmonic_ss_100C_1v60.lib", typical = "build/harmonic/views/blff_harmonic_tt_025C_1v80.lib", fast = "build/harmonic/views/blff_harmonic_ff_n40C_1v95.lib" }
-
-# SRAM pins whose 0.04 ns slew limit no cell meets
-[[timing.macro_pin]]
-name = ["u_sram_*.u_macro/addr0", "u_sram_*.u_macro/addr1", "u_sram_*.u_macro/wmask0"]
-reason = "the SRAM view limits its address and mask pins to 0.04 ns, which no cell meets; the constraints hold the design to 0.5 ns, the view's own limit for its other inputs"
-
-# core reset into the partitions, each of which releases it through its own synchronizer
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "u_pll.locked"]
-to = ["u_harm*.rst_n"]
-modes = ["func"]
-reason = "each partition releases its asynchronous reset through its own blff_reset_sync, which the partition's own sign-off judges as a reset crossing"
-
-# asynchronous resets and the PLL lock into the top's synchronizers
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "reg_rst_n", "u_pll.locked"]
-modes = ["func"]
-reason = "asynchronous resets, asserted at once and released through blff_reset_sync, the core reset by u_core_reset_sync in the west region, whose output each port-0 station and the summer release again through a clk_core synchronizer of their own; the lock is part of the core reset, and reaches STATUS through a blff_sync chain"
-
-# register port handshake between clk_reg and clk_core
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.xfer_req", "u_regs.xfer_ack", "u_regs.armed"]
-reason = "request, acknowledge and core ready are levels that cross through two-flop blff_sync stages"
-
-# held address, data and read data, stable while the handshake crosses
-# The DRIVE_STATUS clear strobes are decoded from the held address and data in clk_core,
-# as the other core registers are, and its read value reaches clk_reg only through core_rdata.
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.hold_addr", "u_regs.hold_wdata", "u_regs.hold_we"]
-reason = "the host's access is held in registers without reset before the request rises, and the core takes it into the request ring's launch registers, the core registers and the DRIVE_STATUS clear strobes only once the synchronized request is seen"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.core_rdata"]
-reason = "the core's read data, DRIVE_STATUS included, is held before the acknowledge rises, and clk_reg takes it only once the synchronized acknowledge is seen"
-
-[[crossing]]
-scheme = "static"
-from = ["scan_in"]
-modes = ["func"]
-reason = "scan inputs are static in functional operation and reach only scan data inputs"
-
-# scan flops and chains come in during the layout
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the top's flops are swapped for scan flops before placement and stitched after global placement"
-
-# The ECO's layout starts from the released routed top
-# The new registers join the clock tree, and the released cells that the patch
-# left without a load are removed. Both lists are in the included
-# blff_top_drive_saturation.frozen.toml, which make eco-frozen-except writes
-# from the ECO's own lists.
-[frozen]
-start = "build/top/final/blff_top.def"
-keep = ["ports", "pins", "outline", "placement", "clock_tree"]
-reason = "release 1.1 adds DRIVE_STATUS as a layout ECO: the new registers hang on existing clock tree leaves, and the released gates that only the old read and handshake cones used are removed"
-
-# Targets of the ECO
-# No released cell may move: the change is made around the released placement.
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# The patch brings about 400 cells; the read path's 26 nets and the clear
-# strobes cross about 2.2 mm of die from the summer to the register port and
-# need repeaters, and hold and slew repair add a few more. Beyond 1,600 cells
-# the change is no longer small against the top's own 4,132.
-[[goal]]
-figure = "cells_added"
-max = 1600
-
-# Incremental routing rips up the ECO's new and changed nets and the
-# neighbours in their way. Up to 3,600 nets, under 30% of the top's 12,690,
-# leaves the rest of the released wiring as it was.
-[[goal]]
-figure = "nets_rerouted"
-max = 3600
