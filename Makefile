@@ -203,34 +203,17 @@ early-top: $(TB)/3_place.def
 .PHONY: ci all
 ci: cases-check function-top function-harmonic harmonic-timing harmonic-check equiv-harmonic early-harmonic \
   top-timing top-check early-top check-registers check-sram-pins check-reset-x check-scan-harmonic check-utilization \
-  function-eco eco-check-drive-status
+  check-drive-status
 
 all: harmonic top
 
-# Whole sign-off of release 1.0.1: both levels from a clean checkout to GDS, the command at each level,
+# Whole sign-off: both levels from a clean checkout to GDS, the command at each level,
 # partition first, then the own checks
-.PHONY: signoff signoff-1.0.1 signoff-eco
-signoff-1.0.1: harmonic top handoff
+.PHONY: signoff
+signoff: harmonic top handoff
 	signoff run signoff/blff_harmonic.toml --out build/signoff/blff_harmonic
 	signoff run signoff/blff_top.toml --out build/signoff/blff_top
 	$(MAKE) -k checks
-
-# Sign-off of the drive saturation ECO on the routed top of release 1.0.1, then its own checks
-signoff-eco: eco-layout handoff-eco
-	python3 scripts/frozen_except.py --check --removed $(ECO_LAYOUT)/reports/eco_removed.txt \
-	  --added $(ECO_LAYOUT)/reports/eco_added.txt --out signoff/blff_top_drive_saturation.frozen.toml
-	signoff run signoff/blff_top_drive_saturation.toml --out build/signoff/blff_top_drive_saturation
-	$(MAKE) -k checks-eco
-
-# Whole sign-off of release 1.1: release 1.0.1, then the ECO
-signoff: signoff-1.0.1
-	$(MAKE) signoff-eco
-
-# Frozen exceptions of the ECO's sign-off, from the ECO's lists of removed and added cells
-.PHONY: eco-frozen-except
-eco-frozen-except: eco-layout
-	python3 scripts/frozen_except.py --removed $(ECO_LAYOUT)/reports/eco_removed.txt \
-	  --added $(ECO_LAYOUT)/reports/eco_added.txt --out signoff/blff_top_drive_saturation.frozen.toml
 
 # Own checks
 include tools/checks.mk
@@ -254,7 +237,8 @@ SCAN_FILES_top := -DLEVEL_TOP $(SCAN_PARTITION) views/pll/blff_pll_model.sv $(SR
 .PHONY: checks check-registers check-sram-pins check-reset-x check-reset-x-netlist check-utilization \
   check-flat-timing check-clock-tree check-pll-layout check-scan-capture
 checks: check-registers check-sram-pins check-reset-x check-reset-x-netlist check-utilization \
-  check-scan-harmonic check-scan-top check-flat-timing check-clock-tree check-pll-layout check-scan-capture
+  check-scan-harmonic check-scan-top check-flat-timing check-clock-tree check-pll-layout check-scan-capture \
+  check-drive-status
 
 check-registers: $(HB)/synth/$(HARMONIC).v $(TB)/synth/$(TOP).v $(TOP_SRAM_LIB)
 	python3 scripts/check_register_count.py --partition $(HB)/synth/$(HARMONIC).v --top $(TB)/synth/$(TOP).v \
@@ -349,13 +333,17 @@ check-clock-tree: $(FLAT_PREREQUISITES)
 check-pll-layout:
 	$(call run_check,openroad -exit -no_init -no_splash scripts/check_pll_layout.tcl,$(CHECKS)/pll_layout.log)
 
+# Hold of CLIP_COUNT at its maximum, 2^24 clipped words, which the top's runs are far too short to reach
+DRIVE_STATUS_FILES := rtl/blff_pkg.sv rtl/blff_reset_sync.sv rtl/blff_drive_summer.sv \
+  tests/drive_status/blff_drive_status_tb.sv
+
+.PHONY: check-drive-status
+check-drive-status:
+	mkdir -p $(CHECKS)/drive_status
+	$(call simulate,blff_drive_status_tb,$(DRIVE_STATUS_FILES),$(CHECKS)/drive_status/sim.log)
+
 # Scan flops take SCD whatever D is while scan_en is high, which the shift mode's hold exception rests on
 check-scan-capture:
 	mkdir -p $(CHECKS)/scan_capture
 	python3 scripts/prove_scan_capture.py $(CHECK_LIBS) --lib $(LIB_TT) --lib $(LIB_FF) \
 	  --netlist $(TB)/final/$(TOP).v --out $(CHECKS)/scan_capture
-
-# Drive saturation ECO of release 1.1: patched sources and function, layout, own checks and hand-off
-include eco/source.mk
-include flow/eco.mk
-include eco/checks.mk

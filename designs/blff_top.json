@@ -69,7 +69,7 @@
       "+test=registers",
       "+test=schedule",
       "+test=harmonics",
-      "+test=saturation",
+      "+test=saturation +then=drive_status",
       "+test=filter",
       "+test=reset_core",
       "+test=reset_reg",

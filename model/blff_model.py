@@ -19,6 +19,7 @@ SCHEDULE = 0xA02
 PHASE_START = 0xA03
 LPF_COEF = 0xA04
 SEQ_STATUS = 0xA05
+DRIVE_STATUS = 0xA06
 STATUS = 0xA08
 PLL_CTRL = 0xA09
 
@@ -35,6 +36,16 @@ RESET_VALUES = {
 # test places a write well before or well after a read.
 LOAD_READ = (2, 3)
 PREFETCH_READ = 2
+
+# DRIVE_STATUS fields
+CLIP_COUNT_MAX = 0xFF_FFFF
+CLIP_HIGH = 1 << 24
+CLIP_LOW = 1 << 25
+
+# Direction of a clipped drive word
+CLIP_NONE = 0
+CLIP_ABOVE = 1
+CLIP_BELOW = 2
 
 
 def wrap(value, bits):
@@ -358,6 +369,9 @@ class Model:
         self.ramp = None
         self.load = None
         self.reads = []
+        self.clip_count = 0
+        self.clip_high = False
+        self.clip_low = False
 
     # Register port, as seen by the core
 
@@ -365,6 +379,9 @@ class Model:
         located = table_index(address)
         if located is not None:
             self.tables[located[0]][located[1]] = value & 0xFFFF_FFFF
+            return
+        if address == DRIVE_STATUS:
+            self.clear_drive_status(value)
             return
         stored = store_register(address, value)
         if stored is not None:
@@ -378,6 +395,8 @@ class Model:
             return self.registers[address]
         if address == SEQ_STATUS:
             return self.seq_status()
+        if address == DRIVE_STATUS:
+            return self.drive_status()
         return 0
 
     def seq_status(self):
@@ -387,6 +406,31 @@ class Model:
             return 0
         segment, _ = self.ramp.position(self.n)
         return (1 << 16) | segment
+
+    # A write clears each field whose bits it sets. A clear written before a
+    # sample's step is done before that sample's drive word is counted.
+    def clear_drive_status(self, value):
+        if value & CLIP_COUNT_MAX:
+            self.clip_count = 0
+        if value & CLIP_HIGH:
+            self.clip_high = False
+        if value & CLIP_LOW:
+            self.clip_low = False
+
+    def drive_status(self):
+        return self.clip_count | (CLIP_HIGH if self.clip_high else 0) | (CLIP_LOW if self.clip_low else 0)
+
+    def count_clip(self, total):
+        clip = CLIP_NONE
+        if total > 32767:
+            clip = CLIP_ABOVE
+            self.clip_high = True
+        elif total < -32768:
+            clip = CLIP_BELOW
+            self.clip_low = True
+        if clip != CLIP_NONE:
+            self.clip_count = min(CLIP_COUNT_MAX, self.clip_count + 1)
+        return clip
 
     def fetch(self, ramp, k):
         words = []
@@ -471,15 +515,16 @@ class Model:
             total += contribution
             updates |= int(updated) << j
         drive = saturate(total, 16, "drive")
+        clip = self.count_clip(total)
 
         self.increment = increment
         self.phase = (self.phase + increment) & 0xFFFF_FFFF
         self.n = n + 1
-        return drive, int(bool(valid)), updates
+        return drive, int(bool(valid)), updates, clip
 
 
 def run(stimulus, width=16, writes=(), tables=None):
-    """Run (data, valid, cycle_start) samples and return (drive, valid, updates).
+    """Run (data, valid, cycle_start) samples and return (drive, valid, updates, clip).
 
     writes holds (sample, address, value) register-port writes, applied
     before the step of that sample.

@@ -33,6 +33,10 @@ module blff_reg_port
   input  logic [8:0]       seq_segment,
   input  logic             seq_running,
   input  logic             seq_loading,
+  input  logic [25:0]      drive_status,
+  output logic             clear_count,
+  output logic             clear_high,
+  output logic             clear_low,
 
   // request ring to the table stations, one-hot select with frequency first
   output logic             request_valid,
@@ -59,6 +63,7 @@ module blff_reg_port
   localparam logic [11:0] ADDR_PHASE_START = 12'hA03;
   localparam logic [11:0] ADDR_LPF_COEF = 12'hA04;
   localparam logic [11:0] ADDR_SEQ_STATUS = 12'hA05;
+  localparam logic [11:0] ADDR_DRIVE_STATUS = 12'hA06;
   localparam logic [11:0] ADDR_STATUS = 12'hA08;
   localparam logic [11:0] ADDR_PLL_CTRL = 12'hA09;
 
@@ -95,13 +100,14 @@ module blff_reg_port
   logic [4:0]  seg_shift_written;
   logic [8:0]  bp_last_written;
   logic        register_write;
+  logic        status_write;
   logic        rdata_load;
   logic        register_clk;
   logic        rdata_clk;
   logic        request_clk;
 
-  // Addresses 0x000 to 0xA05 lie behind the crossing, all others are served here
-  assign core_side = hold_addr < 12'hA06;
+  // Addresses 0x000 to 0xA06 lie behind the crossing, all others are served here
+  assign core_side = hold_addr < 12'hA07;
 
   // capture the request at the north pins
   always_ff @(posedge clk_reg or negedge reg_rst_n) begin
@@ -323,6 +329,22 @@ module blff_reg_port
     end
   end
 
+  // Register the DRIVE_STATUS clear strobes here, so that their wires to the
+  // summer in the east region start at a flop.
+  assign status_write = register_write && hold_addr == ADDR_DRIVE_STATUS;
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      clear_count <= 1'b0;
+      clear_high <= 1'b0;
+      clear_low <= 1'b0;
+    end else begin
+      clear_count <= status_write && |hold_wdata[23:0];
+      clear_high <= status_write && hold_wdata[24];
+      clear_low <= status_write && hold_wdata[25];
+    end
+  end
+
   // read values of the core registers and the returned table words
   always_comb begin
     core_read_value = 32'h0;
@@ -336,6 +358,7 @@ module blff_reg_port
         ADDR_PHASE_START: core_read_value = phase_start;
         ADDR_LPF_COEF: core_read_value = {16'h0, lpf_coef};
         ADDR_SEQ_STATUS: core_read_value = {14'h0, seq_loading, seq_running, 7'h0, seq_segment};
+        ADDR_DRIVE_STATUS: core_read_value = {6'h0, drive_status};
         default: core_read_value = 32'h0;
       endcase
     end

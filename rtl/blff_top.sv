@@ -87,6 +87,12 @@ module blff_top
   logic seq_running;
   logic seq_loading;
 
+  // drive status
+  logic [25:0] drive_status;
+  logic clear_count;
+  logic clear_high;
+  logic clear_low;
+
   // SRAMs, port 0 by table with frequency first
   logic [31:0] freq_bp_data;
   logic [3:0][31:0] gain_bp_data;
@@ -206,6 +212,10 @@ module blff_top
     .seq_segment      (seq_segment),
     .seq_running      (seq_running),
     .seq_loading      (seq_loading),
+    .drive_status     (drive_status),
+    .clear_count      (clear_count),
+    .clear_high       (clear_high),
+    .clear_low        (clear_low),
     .request_valid    (ring_request_valid[0]),
     .request_write    (ring_request_write[0]),
     .request_select   (ring_request_select[0]),
@@ -563,7 +573,11 @@ module blff_top
     .contrib_data  (contrib_data),
     .contrib_valid (contrib_valid),
     .dac_data      (dac_data),
-    .dac_valid     (dac_valid)
+    .dac_valid     (dac_valid),
+    .clear_count   (clear_count),
+    .clear_high    (clear_high),
+    .clear_low     (clear_low),
+    .drive_status  (drive_status)
   );
 
   // Tie the top's own scan outputs low. Its chains are stitched after placement.

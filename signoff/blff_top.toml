@@ -63,15 +63,17 @@ from = ["u_regs.xfer_req", "u_regs.xfer_ack", "u_regs.armed"]
 reason = "request, acknowledge and core ready are levels that cross through two-flop blff_sync stages"
 
 # held address, data and read data, stable while the handshake crosses
+# The DRIVE_STATUS clear strobes are decoded from the held address and data in clk_core,
+# as the other core registers are, and its read value reaches clk_reg only through core_rdata.
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.hold_addr", "u_regs.hold_wdata", "u_regs.hold_we"]
-reason = "the host's access is held in registers without reset before the request rises, and the core takes it into the request ring's launch registers only once the synchronized request is seen"
+reason = "the host's access is held in registers without reset before the request rises, and the core takes it into the request ring's launch registers, the core registers and the DRIVE_STATUS clear strobes only once the synchronized request is seen"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.core_rdata"]
-reason = "the core's read data is held before the acknowledge rises, and clk_reg takes it only once the synchronized acknowledge is seen"
+reason = "the core's read data, DRIVE_STATUS included, is held before the acknowledge rises, and clk_reg takes it only once the synchronized acknowledge is seen"
 
 [[crossing]]
 scheme = "static"

@@ -12,6 +12,7 @@ module blff_reset_x_tb;
 
   localparam logic [11:0] CTRL = 12'hA00;
   localparam logic [11:0] HARMONIC = 12'hA01;
+  localparam logic [11:0] DRIVE_STATUS = 12'hA06;
   localparam logic [11:0] STATUS = 12'hA08;
   localparam logic [11:0] PLL_CTRL = 12'hA09;
 
@@ -224,6 +225,7 @@ module blff_reset_x_tb;
     expect_read(STATUS, 32'h7, 32'h7);
     expect_read(CTRL, 32'hFFFF_FFFF, 32'h0);
     expect_read(HARMONIC, 32'hFFFF_FFFF, 32'h0000_4321);
+    expect_read(DRIVE_STATUS, 32'hFFFF_FFFF, 32'h0);
     access(1'b1, CTRL, 32'hF, data);
     expect_read(CTRL, 32'hFFFF_FFFF, 32'hF);
 
@@ -240,6 +242,9 @@ module blff_reset_x_tb;
     if (west_edges < 2 * CORE_CYCLES || east_edges < 2 * CORE_CYCLES) begin
       fail($sformatf("forwarded clocks gave %0d and %0d edges", west_edges, east_edges));
     end
+
+    // no drive word clipped
+    expect_read(DRIVE_STATUS, 32'hFFFF_FFFF, 32'h0);
 
     if (errors == 0 && checks > 0) begin
       $display("reset X: %0d checks, %0d core cycles, PASS", checks, core_cycles);
