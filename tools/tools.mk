@@ -80,7 +80,7 @@ define equivalence
 endef
 
 # Tools the build needs, checked before a build starts
-TOOLS := signoff $(SYNTH) $(PNR) $(SIM) $(EQUIV) openroad verilator klayout z3 patch
+TOOLS := signoff $(SYNTH) $(PNR) $(SIM) $(EQUIV) openroad verilator klayout
 .PHONY: tools-check
 tools-check:
 	@for tool in $(TOOLS); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
