@@ -236,7 +236,7 @@ SCAN_FILES_top := -DLEVEL_TOP $(SCAN_PARTITION) views/pll/blff_pll_model.sv $(SR
 
 .PHONY: checks check-registers check-sram-pins check-reset-x check-reset-x-netlist check-utilization \
   check-flat-timing check-clock-tree check-pll-layout check-scan-capture
-checks: check-registers check-sram-pins check-reset-x check-reset-x-netlist check-utilization \
+checks: check-registers check-sram-pins check-reset-x check-reset-x-netlist check-utilization check-spares \
   check-scan-harmonic check-scan-top check-flat-timing check-clock-tree check-pll-layout check-scan-capture \
   check-drive-status
 
@@ -347,3 +347,49 @@ check-scan-capture:
 	mkdir -p $(CHECKS)/scan_capture
 	python3 scripts/prove_scan_capture.py $(CHECK_LIBS) --lib $(LIB_TT) --lib $(LIB_FF) \
 	  --netlist $(TB)/final/$(TOP).v --out $(CHECKS)/scan_capture
+
+# Spare cell groups of both levels
+# check-spares reads the routed levels and, like the other routed checks, builds
+# nothing. check-spares-placed reads the placed levels and builds them first.
+SPARES := $(CHECKS)/spares
+SPARES_CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+SPARES_LEFS_harmonic := --cell-lef $(SPARES_CELL_LEF)
+SPARES_LEFS_top := --cell-lef $(SPARES_CELL_LEF) --lef $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef \
+  --lef views/pll/blff_pll.lef --lef $(TOP_PARTITION_VIEWS)/blff_harmonic.lef
+SPARES_TARGETS_harmonic := --max-distance 150 --min-groups 12
+SPARES_TARGETS_top := --max-distance 250 --min-groups 24 --ungated-clock
+SPARES_PLACED_harmonic ?= $(HB)/6_place.def
+SPARES_PLACED_top ?= $(TB)/3_place.def
+SPARES_ROUTED_harmonic ?= $(HB)/final/$(HARMONIC).def
+SPARES_ROUTED_top ?= $(TB)/final/$(TOP).def
+
+# spares_check LEVEL STAGE DEF
+spares_check = $(call run_check,python3 scripts/check_spares.py --def $(3) $(SPARES_LEFS_$(1)) $(SPARES_TARGETS_$(1)) \
+  --label $(1)_$(2),$(SPARES)/$(1)_$(2).log)
+
+.PHONY: check-spares check-spares-placed check-spares-bad
+check-spares:
+	$(call spares_check,harmonic,routed,$(SPARES_ROUTED_harmonic))
+	$(call spares_check,top,routed,$(SPARES_ROUTED_top))
+
+check-spares-placed: $(SPARES_PLACED_harmonic) $(SPARES_PLACED_top)
+	$(call spares_check,harmonic,placed,$(SPARES_PLACED_harmonic))
+	$(call spares_check,top,placed,$(SPARES_PLACED_top))
+
+# Bad inputs, made from the placed partition: one group removed, one spare input on no net.
+# Each must fail for its own reason, and the unedited partition must pass.
+# spares_must_fail NAME REASON
+define spares_must_fail
+	python3 scripts/check_spares.py --def $(SPARES)/bad/$(1).def $(SPARES_LEFS_harmonic) $(SPARES_TARGETS_harmonic) \
+	  > $(SPARES)/bad/$(1).log 2>&1; status=$$?; grep -E '^FAIL |: (PASS|FAIL)$$' $(SPARES)/bad/$(1).log; \
+	  if [ $$status -ne 0 ] && grep -q -E '$(2)' $(SPARES)/bad/$(1).log; then echo "$(1): failed as expected"; \
+	  else echo "$(1): the check did not fail on '$(2)' (exit $$status)"; exit 1; fi
+endef
+
+check-spares-bad: $(SPARES_PLACED_harmonic)
+	$(call spares_check,harmonic,placed,$(SPARES_PLACED_harmonic))
+	mkdir -p $(SPARES)/bad
+	python3 tests/spares/make_bad_inputs.py --def $(SPARES_PLACED_harmonic) $(SPARES_LEFS_harmonic) --out $(SPARES)/bad
+	$(call spares_must_fail,group_removed,^FAIL  distance: )
+	$(call spares_must_fail,input_floating,^FAIL  tied inputs: .* has no net$$)
+	@echo "spare cell check on bad inputs: PASS"

@@ -1,0 +1,737 @@
+#!/usr/bin/env python3
+# Spare cell groups
+import argparse
+import os
+import re
+import sys
+from collections import Counter, defaultdict
+
+CELL_PREFIX = "sky130_fd_sc_hd__"
+
+# Cells of one group by master, and the tie cell that holds their inputs
+GROUP_KINDS = {
+    "sdfrtp_1": 2, "nand2_2": 2, "nor2_2": 2, "inv_2": 2,
+    "and2_2": 1, "or2_2": 1, "xor2_1": 1, "mux2_2": 1, "a21oi_2": 1, "o21ai_2": 1, "buf_4": 1,
+}
+FLOP_KIND = "sdfrtp_1"
+TIE_KIND = "conb_1"
+SPARE_NAME = re.compile(r"^spare_g(\d+)_(.+)_(\d+)$")
+TIE_NAME = re.compile(r"^spare_g(\d+)_tie$")
+
+# Single-input cells that pass a signal on
+BUFFER_PREFIXES = ("buf_", "bufbuf_", "clkbuf_", "dlygate", "clkdlybuf", "dlymetal")
+INVERTER_PREFIXES = ("inv_", "clkinv_", "clkinvlp_", "bufinv_")
+CLOCK_GATE_PREFIXES = ("sdlclkp_", "dlclkp_")
+SCAN_FLOP_PREFIXES = ("sdf", "sedf")
+
+
+class CheckError(Exception):
+    pass
+
+
+# Cell and block views
+
+class Macro:
+    def __init__(self, name):
+        self.name = name
+        self.kind = None
+        self.width = None
+        self.height = None
+        self.pins = {}
+        self.clock_pins = set()
+
+
+def read_lef(paths, macros):
+    for path in paths:
+        if not os.path.isfile(path):
+            raise CheckError(f"missing LEF {path}")
+        print(f"reading {path}")
+        macro = pin = None
+        with open(path) as lef:
+            for number, line in enumerate(lef, 1):
+                words = line.split()
+                if not words or words[0].startswith("#"):
+                    continue
+                if macro is None:
+                    if words[0] == "MACRO":
+                        macro = Macro(words[1])
+                    continue
+                if pin is not None:
+                    if words[0] == "END" and words[1:2] == [pin]:
+                        pin = None
+                    elif words[0] == "DIRECTION":
+                        macro.pins[pin] = words[1]
+                    elif words[0] == "USE" and words[1] == "CLOCK":
+                        macro.clock_pins.add(pin)
+                    continue
+                if words[0] == "CLASS":
+                    macro.kind = " ".join(word for word in words[1:] if word != ";")
+                elif words[0] == "SIZE":
+                    try:
+                        macro.width, macro.height = float(words[1]), float(words[3])
+                    except (IndexError, ValueError):
+                        raise CheckError(f"{path}:{number}: cannot read SIZE of {macro.name}")
+                elif words[0] == "PIN":
+                    pin = words[1]
+                    macro.pins[pin] = None
+                elif words[0] == "OBS":
+                    for inner in lef:
+                        if inner.split() == ["END"]:
+                            break
+                elif words[0] == "END" and words[1:2] == [macro.name]:
+                    if macro.kind is None or macro.width is None:
+                        raise CheckError(f"{path}: macro {macro.name} has no CLASS or SIZE")
+                    macros[macro.name] = macro
+                    macro = None
+        if macro is not None:
+            raise CheckError(f"{path}: macro {macro.name} not closed")
+
+
+# Layout
+
+class Component:
+    def __init__(self, name, master):
+        self.name = name
+        self.master = master
+        self.status = "UNPLACED"
+        self.x = self.y = None
+        self.orient = None
+
+
+class Design:
+    def __init__(self):
+        self.name = None
+        self.units = None
+        self.die = None
+        self.components = {}
+        self.ports = {}
+        self.nets = {}
+
+
+def read_def(path):
+    if not os.path.isfile(path):
+        raise CheckError(f"missing DEF {path}")
+    print(f"reading {path}")
+    with open(path) as layout:
+        lines = layout.readlines()
+    design = Design()
+    declared = {}
+    index = 0
+    while index < len(lines):
+        words = lines[index].split()
+        index += 1
+        if not words:
+            continue
+        if words[0] == "DESIGN":
+            design.name = words[1]
+        elif words[0] == "UNITS":
+            design.units = int(words[3])
+        elif words[0] == "DIEAREA":
+            design.die = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
+        elif words[0] in ("COMPONENTS", "PINS", "NETS"):
+            declared[words[0]] = int(words[1])
+            index = read_section(design, words[0], lines, index, path)
+    for section in ("COMPONENTS", "PINS", "NETS"):
+        if section not in declared:
+            raise CheckError(f"{path}: no {section} section")
+    if design.units is None or design.die is None or design.name is None:
+        raise CheckError(f"{path}: no DESIGN, UNITS or DIEAREA")
+    found = {"COMPONENTS": len(design.components), "PINS": len(design.ports), "NETS": len(design.nets)}
+    for section, count in declared.items():
+        if found[section] != count:
+            raise CheckError(f"{path}: {section} declares {count} and holds {found[section]}")
+    print(f"  {design.name}: {found['COMPONENTS']} components, {found['PINS']} pins, {found['NETS']} nets")
+    return design
+
+
+def read_section(design, section, lines, index, path):
+    """Read statements up to the section's END line, each ending at its ';', and return the next line's index."""
+    words = []
+    while index < len(lines):
+        line = lines[index].split()
+        index += 1
+        if not words and line[:2] == ["END", section]:
+            return index
+        for word in line:
+            if word != ";":
+                words.append(word)
+                continue
+            if not words or words[0] != "-" or len(words) < 2:
+                raise CheckError(f"{path}:{index}: cannot read a {section} statement: {' '.join(words[:6])}")
+            if section == "COMPONENTS":
+                read_component(design, words, path, index)
+            elif section == "PINS":
+                design.ports[words[1]] = words[words.index("DIRECTION") + 1] if "DIRECTION" in words else None
+            else:
+                read_net(design, words, path, index)
+            words = []
+    raise CheckError(f"{path}: {section} section has no END")
+
+
+def read_component(design, words, path, number):
+    if len(words) < 3:
+        raise CheckError(f"{path}: component without a master near line {number}")
+    component = Component(words[1], words[2])
+    for index, word in enumerate(words):
+        if word in ("PLACED", "FIXED", "COVER"):
+            try:
+                if words[index + 1] != "(" or words[index + 4] != ")":
+                    raise ValueError
+                component.x, component.y = int(words[index + 2]), int(words[index + 3])
+                component.orient = words[index + 5]
+            except (IndexError, ValueError):
+                raise CheckError(f"{path}: cannot read the place of {component.name} near line {number}")
+            component.status = word
+    design.components[component.name] = component
+
+
+def read_net(design, words, path, number):
+    connections = []
+    index = 2
+    while index < len(words) and words[index] != "+":
+        if words[index] != "(":
+            raise CheckError(f"{path}: cannot read net {words[1]} near line {number}")
+        try:
+            owner, pin, close = words[index + 1], words[index + 2], words[index + 3]
+        except IndexError:
+            raise CheckError(f"{path}: net {words[1]} ends inside a connection near line {number}")
+        if close != ")" or owner == "*":
+            raise CheckError(f"{path}: cannot read a connection of net {words[1]} near line {number}")
+        connections.append((owner, pin))
+        index += 4
+    design.nets[words[1]] = connections
+
+
+# Connectivity
+
+def base(master):
+    return master[len(CELL_PREFIX):] if master.startswith(CELL_PREFIX) else master
+
+
+def bus_free(pin):
+    return pin.replace("\\[", "[").replace("\\]", "]")
+
+
+class Connectivity:
+    def __init__(self, design, macros):
+        self.design = design
+        self.macros = macros
+        self.net_of = {}
+        self.driver = {}
+        self.loads = defaultdict(list)
+        self.shorts = []
+        for net, connections in design.nets.items():
+            for owner, pin in connections:
+                direction = self.direction(owner, pin)
+                if owner != "PIN":
+                    self.net_of[(owner, pin)] = net
+                if direction == "OUTPUT":
+                    if net in self.driver:
+                        self.shorts.append((net, self.driver[net], (owner, pin)))
+                    else:
+                        self.driver[net] = (owner, pin)
+                else:
+                    self.loads[net].append((owner, pin))
+
+    def direction(self, owner, pin):
+        """Direction as seen from the net: a top input port drives it."""
+        if owner == "PIN":
+            if pin not in self.design.ports:
+                raise CheckError(f"net pin {pin} is not among the DEF's pins")
+            port = self.design.ports[pin]
+            return {"INPUT": "OUTPUT", "OUTPUT": "INPUT"}.get(port, port)
+        component = self.design.components.get(owner)
+        if component is None:
+            raise CheckError(f"net connection to {owner}, which is not a component")
+        macro = self.macros[component.master]
+        direction = macro.pins.get(pin, macro.pins.get(bus_free(pin), "missing"))
+        if direction == "missing":
+            raise CheckError(f"pin {pin} of {owner} is not a pin of {component.master}")
+        return direction
+
+    def master(self, owner):
+        return base(self.design.components[owner].master) if owner != "PIN" else None
+
+    def passes(self, owner):
+        """'buffer' or 'inverter' for a cell that passes its input A on, else None."""
+        if owner == "PIN":
+            return None
+        master = self.master(owner)
+        if master.startswith(BUFFER_PREFIXES):
+            return "buffer"
+        if master.startswith(INVERTER_PREFIXES):
+            return "inverter"
+        return None
+
+    def output_of(self, owner):
+        pins = [pin for pin, direction in self.macros[self.design.components[owner].master].pins.items()
+                if direction == "OUTPUT"]
+        return self.net_of.get((owner, pins[0])) if len(pins) == 1 else None
+
+    def source(self, net):
+        """Walk back through buffers and inverters to the driving pin, with the cells passed and the inversion."""
+        passed = []
+        inverted = False
+        while True:
+            driver = self.driver.get(net)
+            if driver is None:
+                return None, passed, inverted
+            kind = self.passes(driver[0])
+            if kind is None or driver[0] in passed:
+                return driver, passed, inverted
+            passed.append(driver[0])
+            inverted ^= kind == "inverter"
+            net = self.net_of.get((driver[0], "A"))
+            if net is None:
+                return None, passed, inverted
+
+    def sinks(self, net):
+        """Walk forward through buffers and inverters to the pins that the net finally reaches."""
+        found, passed, pending = [], [], [net]
+        while pending:
+            for owner, pin in self.loads[pending.pop()]:
+                if self.passes(owner) and owner not in passed:
+                    passed.append(owner)
+                    onward = self.output_of(owner)
+                    if onward is not None:
+                        pending.append(onward)
+                else:
+                    found.append((owner, pin))
+        return found, passed
+
+
+# Spare groups
+
+class Group:
+    def __init__(self, number):
+        self.number = number
+        self.cells = {}
+        self.tie = None
+        self.center = None
+
+    def members(self):
+        return list(self.cells.values()) + ([self.tie] if self.tie else [])
+
+    @property
+    def label(self):
+        return f"g{self.number:02d}"
+
+    def missing(self):
+        counts = Counter(kind for kind, _ in self.cells)
+        gaps = [f"{GROUP_KINDS[kind] - counts[kind]} {kind}" for kind in GROUP_KINDS if counts[kind] < GROUP_KINDS[kind]]
+        if self.tie is None:
+            gaps.append(f"the {TIE_KIND} tie")
+        return gaps
+
+
+def find_groups(design, failures):
+    groups = {}
+    for name, component in design.components.items():
+        if not name.startswith("spare_"):
+            continue
+        tie = TIE_NAME.match(name)
+        spare = SPARE_NAME.match(name)
+        if tie:
+            group = groups.setdefault(int(tie.group(1)), Group(int(tie.group(1))))
+            if base(component.master) != TIE_KIND:
+                failures.append(("masters", f"{name} is {component.master}, not {CELL_PREFIX}{TIE_KIND}"))
+                continue
+            group.tie = name
+        elif spare and spare.group(2) in GROUP_KINDS:
+            number, kind, index = int(spare.group(1)), spare.group(2), int(spare.group(3))
+            group = groups.setdefault(number, Group(number))
+            if base(component.master) != kind:
+                failures.append(("masters", f"{name} is {component.master}, not {CELL_PREFIX}{kind}"))
+                continue
+            if index >= GROUP_KINDS[kind]:
+                failures.append(("names", f"{name}: group {number:02d} holds {GROUP_KINDS[kind]} {kind} only"))
+                continue
+            group.cells[(kind, index)] = name
+        else:
+            failures.append(("names", f"{name} ({base(component.master)}) is no cell of a spare group"))
+    return groups
+
+
+def check_tied(connectivity, group, name, pin, failures, level=None):
+    """A spare input must sit on a net driven by its own group's tie cell (HI or LO, or the level given)."""
+    net = connectivity.net_of.get((name, pin))
+    if net is None:
+        failures.append(("tied inputs", f"{name}/{pin} has no net"))
+        return None
+    driver = connectivity.driver.get(net)
+    if driver is None:
+        failures.append(("tied inputs", f"{name}/{pin} on net {net}, which has no driver"))
+        return None
+    owner, output = driver
+    if owner != group.tie:
+        tie = TIE_NAME.match(owner) if owner != "PIN" else None
+        what = f"the tie of group {int(tie.group(1)):02d}" if tie else f"{owner}/{output}"
+        failures.append(("tied inputs", f"{name}/{pin} on net {net}, driven by {what}, not by {group.tie or 'a tie of its group'}"))
+        return None
+    if level and output != level:
+        failures.append(("tied inputs", f"{name}/{pin} on the tie's {output}, expected {level}"))
+        return None
+    return output
+
+
+def check_gate(connectivity, macros, group, name, failures, tally):
+    macro = macros[connectivity.design.components[name].master]
+    for pin, direction in sorted(macro.pins.items()):
+        if direction == "INPUT":
+            level = check_tied(connectivity, group, name, pin, failures)
+            if level:
+                tally[level] += 1
+        elif direction == "OUTPUT":
+            net = connectivity.net_of.get((name, pin))
+            if net is None:
+                continue
+            others = [(owner, other) for owner, other in connectivity.design.nets[net]
+                      if (owner, other) != (name, pin) and not is_diode(connectivity, owner)]
+            if others:
+                shown = ", ".join(f"{owner}/{other}" for owner, other in others[:4])
+                failures.append(("open outputs", f"{name}/{pin} drives net {net} to {len(others)} pins ({shown})"))
+
+
+def is_diode(connectivity, owner):
+    if owner == "PIN":
+        return False
+    macro = connectivity.macros[connectivity.design.components[owner].master]
+    return macro.kind == "CORE ANTENNACELL" or "diode" in macro.name
+
+
+def is_scan_flop(connectivity, owner):
+    return owner != "PIN" and connectivity.master(owner).startswith(SCAN_FLOP_PREFIXES)
+
+
+def block_pin(connectivity, owner, pin, port_name):
+    """A pin of a block, such as a partition's scan_in[0], whose name starts with port_name."""
+    if owner == "PIN":
+        return False
+    macro = connectivity.macros[connectivity.design.components[owner].master]
+    return not macro.kind.startswith("CORE") and re.match(rf"^{re.escape(port_name)}(\\?\[|$)", pin) is not None
+
+
+def port_named(owner, pin, port_name):
+    return owner == "PIN" and re.match(rf"^{re.escape(port_name)}(\\?\[|$)", pin) is not None
+
+
+def check_flop(connectivity, group, name, arguments, clock_roots, failures, notes):
+    check_tied(connectivity, group, name, "D", failures)
+    check_tied(connectivity, group, name, "RESET_B", failures, level="HI")
+
+    # Trace scan enable to its port
+    net = connectivity.net_of.get((name, "SCE"))
+    driver, passed, inverted = connectivity.source(net) if net else (None, [], False)
+    if not port_named(*(driver or ("", "")), arguments.scan_enable) or inverted:
+        origin = "no net" if net is None else f"{'/'.join(driver) if driver else 'no driver'}{' inverted' if inverted else ''}"
+        failures.append(("scan enable", f"{name}/SCE reaches {origin}, not port {arguments.scan_enable}"))
+
+    # Trace the clock to a root of the function's tree
+    net = connectivity.net_of.get((name, "CLK"))
+    driver, passed, inverted = connectivity.source(net) if net else (None, [], False)
+    if driver is None or driver not in clock_roots:
+        origin = "no net" if net is None else ("/".join(driver) if driver else "no driver")
+        failures.append(("flop clocks", f"{name}/CLK reaches {origin}, which clocks no register of the function"))
+    elif inverted:
+        failures.append(("flop clocks", f"{name}/CLK is an inverted clock of {'/'.join(driver)}"))
+    elif arguments.ungated_clock and driver[0] != "PIN" and connectivity.master(driver[0]).startswith(CLOCK_GATE_PREFIXES):
+        failures.append(("flop clocks", f"{name}/CLK is gated by {driver[0]}"))
+    else:
+        notes["clock roots"][f"{'/'.join(driver)}"] += 1
+
+    # Follow the chain into SCD and out of Q
+    net = connectivity.net_of.get((name, "SCD"))
+    driver, passed, inverted = connectivity.source(net) if net else (None, [], False)
+    chain_in = driver is not None and (
+        (is_scan_flop(connectivity, driver[0]) and driver[1] in ("Q", "Q_N"))
+        or port_named(*driver, arguments.scan_in)
+        or block_pin(connectivity, *driver, arguments.scan_out))
+    if not chain_in:
+        origin = "no net" if net is None else ("/".join(driver) if driver else "no driver")
+        failures.append(("scan chain", f"{name}/SCD comes from {origin}, not from a chain"))
+    net = connectivity.net_of.get((name, "Q"))
+    sinks, passed = connectivity.sinks(net) if net else ([], [])
+    sinks = [(owner, pin) for owner, pin in sinks if not is_diode(connectivity, owner)]
+    chain_out = [(owner, pin) for owner, pin in sinks
+                 if (is_scan_flop(connectivity, owner) and pin == "SCD")
+                 or port_named(owner, pin, arguments.scan_out)
+                 or block_pin(connectivity, owner, pin, arguments.scan_in)]
+    if not sinks:
+        failures.append(("scan chain", f"{name}/Q reaches no scan input or scan_out"))
+    elif len(chain_out) != len(sinks):
+        others = [f"{owner}/{pin}" for owner, pin in sinks if (owner, pin) not in chain_out]
+        failures.append(("scan chain", f"{name}/Q also drives {len(others)} pins off the chain ({', '.join(others[:4])})"))
+    if net is not None and len(chain_out) > 1:
+        failures.append(("scan chain", f"{name}/Q feeds {len(chain_out)} chain inputs"))
+
+
+def check_tie_loads(connectivity, groups, failures):
+    """The tie nets of a group hold its own spare inputs and nothing else."""
+    members = {}
+    for name in connectivity.design.components:
+        match = SPARE_NAME.match(name)
+        if match:
+            members[name] = int(match.group(1))
+    for group in groups.values():
+        if group.tie is None:
+            continue
+        for output in ("HI", "LO"):
+            net = connectivity.net_of.get((group.tie, output))
+            if net is None:
+                continue
+            for owner, pin in connectivity.loads[net]:
+                if members.get(owner) != group.number and not is_diode(connectivity, owner):
+                    failures.append(("tie nets", f"{group.tie}/{output} (net {net}) also drives {owner}/{pin}"))
+
+
+# Cells that count for the distance
+
+def clock_tree(connectivity, block_clock_pins):
+    """Clock roots of the function and the buffers and inverters between them and the clock pins."""
+    roots, tree = set(), set()
+    design = connectivity.design
+    for name, component in design.components.items():
+        if name.startswith("spare_"):
+            continue
+        macro = connectivity.macros[component.master]
+        pins = set(macro.clock_pins) if macro.kind.startswith("CORE") else \
+            {pin for pin in macro.pins if pin in block_clock_pins}
+        for pin in pins:
+            if macro.pins.get(pin) != "INPUT":
+                continue
+            net = connectivity.net_of.get((name, pin))
+            if net is None:
+                continue
+            driver, passed, _ = connectivity.source(net)
+            tree.update(passed)
+            if driver is not None:
+                roots.add(driver)
+    return roots, tree
+
+
+def inverter_pairs(connectivity):
+    """Inverters that only feed inverters, and the inverters that they feed."""
+    pairs = set()
+    for name in connectivity.design.components:
+        if connectivity.passes(name) != "inverter" or name.startswith("spare_"):
+            continue
+        net = connectivity.output_of(name)
+        loads = [owner for owner, _ in connectivity.loads.get(net, []) if not is_diode(connectivity, owner)] if net else []
+        if loads and all(connectivity.passes(owner) == "inverter" for owner in loads):
+            pairs.add(name)
+            pairs.update(loads)
+    return pairs
+
+
+def classify(connectivity, tree):
+    pairs = inverter_pairs(connectivity)
+    counted, aside = [], Counter()
+    for name, component in connectivity.design.components.items():
+        macro = connectivity.macros[component.master]
+        master = base(component.master)
+        if name.startswith("spare_"):
+            aside["spare cells"] += 1
+        elif not macro.kind.startswith("CORE") and "decap" not in master:
+            aside["blocks"] += 1
+        elif macro.kind == "CORE WELLTAP" or master.startswith("tap"):
+            aside["taps"] += 1
+        elif macro.kind == "CORE SPACER" or master.startswith("fill"):
+            aside["fill"] += 1
+        elif "decap" in master:
+            aside["decap"] += 1
+        elif macro.kind == "CORE ANTENNACELL" or "diode" in master:
+            aside["diodes"] += 1
+        elif master == TIE_KIND or master.startswith(("tiehi", "tielo")):
+            aside["tie cells"] += 1
+        elif name in tree:
+            aside["clock tree buffers and inverters"] += 1
+        elif connectivity.passes(name) == "buffer":
+            aside["buffers and delay cells"] += 1
+        elif name in pairs:
+            aside["inverter pairs"] += 1
+        else:
+            if component.status not in ("PLACED", "FIXED", "COVER"):
+                raise CheckError(f"{name} ({master}) is not placed")
+            counted.append(name)
+    return counted, aside
+
+
+def place_group(design, macros, group):
+    """Set the group's center to the middle of its cells' bounding box, and return the box's size."""
+    xs, ys = [], []
+    for name in group.members():
+        component = design.components[name]
+        x, y = center(component, macros[component.master], design.units)
+        width, height = size(component, macros[component.master])
+        xs += [x - width / 2, x + width / 2]
+        ys += [y - height / 2, y + height / 2]
+    group.center = ((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2)
+    return max(xs) - min(xs), max(ys) - min(ys)
+
+
+def size(component, macro):
+    if component.orient in ("E", "W", "FE", "FW"):
+        return macro.height, macro.width
+    return macro.width, macro.height
+
+
+def center(component, macro, units):
+    width, height = size(component, macro)
+    return component.x / units + width / 2, component.y / units + height / 2
+
+
+# Report
+
+def verdict(ok, name, detail):
+    print(f"{'PASS' if ok else 'FAIL'}  {name}: {detail}")
+    return ok
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Spare cell groups of one level")
+    parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF of the level")
+    parser.add_argument("--cell-lef", help="the standard cells' LEF (default: the platform's merged LEF)")
+    parser.add_argument("--lef", action="append", default=[], help="LEF of a block at this level")
+    parser.add_argument("--max-distance", type=float, required=True, help="um, cell center to nearest complete group")
+    parser.add_argument("--min-groups", type=int, required=True, help="complete groups expected at least")
+    parser.add_argument("--ungated-clock", action="store_true", help="spare flops must not sit behind a clock gate")
+    parser.add_argument("--scan-enable", default="scan_en")
+    parser.add_argument("--scan-in", default="scan_in")
+    parser.add_argument("--scan-out", default="scan_out")
+    parser.add_argument("--block-clock-pins", default="clk,clk0,clk1",
+                        help="block pins that take a clock, since block views do not mark them")
+    parser.add_argument("--label", help="name in the FIGURE lines (default: the DEF's design)")
+    arguments = parser.parse_args()
+
+    cell_lef = arguments.cell_lef
+    if cell_lef is None:
+        if not os.environ.get("FLOW_HOME"):
+            raise CheckError("FLOW_HOME is not set and no --cell-lef given")
+        cell_lef = os.path.join(os.environ["FLOW_HOME"], "platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef")
+    macros = {}
+    read_lef([cell_lef] + arguments.lef, macros)
+    design = read_def(arguments.def_file)
+    label = arguments.label or design.name
+    unknown = sorted({component.master for component in design.components.values() if component.master not in macros})
+    if unknown:
+        raise CheckError(f"{len(unknown)} masters not in any LEF given: {', '.join(unknown[:6])}")
+    connectivity = Connectivity(design, macros)
+
+    # Find the groups
+    failures = []
+    groups = find_groups(design, failures)
+    if not groups:
+        raise CheckError("no spare cell in the DEF")
+    spares = [name for name in design.components if name.startswith("spare_")]
+    unplaced = [name for name in spares if design.components[name].status not in ("PLACED", "FIXED", "COVER")]
+    if unplaced:
+        raise CheckError(f"{len(unplaced)} spare cells are not placed, {unplaced[0]} first")
+    print(f"{len(spares)} spare cells in {len(groups)} groups")
+
+    # Count cells by kind and group
+    kinds = Counter(base(design.components[name].master) for name in spares)
+    area = sum(macros[design.components[name].master].width * macros[design.components[name].master].height
+               for name in spares)
+    cell_area = sum(macros[component.master].width * macros[component.master].height
+                    for component in design.components.values()
+                    if macros[component.master].kind in ("CORE", "CORE WELLTAP", "CORE ANTENNACELL")
+                    and "decap" not in component.master)
+    print(f"  by kind: {', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items()))}")
+    print(f"  area {area:.1f} um2, {100 * area / cell_area:.2f}% of {cell_area:.0f} um2 of standard cells "
+          "(taps and diodes included, fill and decap left out)")
+
+    # Check the pins of every spare
+    roots, tree = clock_tree(connectivity, set(arguments.block_clock_pins.split(",")))
+    notes = {"clock roots": Counter()}
+    levels = Counter()
+    for group in sorted(groups.values(), key=lambda g: g.number):
+        for (kind, _), name in sorted(group.cells.items()):
+            if kind == FLOP_KIND:
+                check_flop(connectivity, group, name, arguments, roots, failures, notes)
+            else:
+                check_gate(connectivity, macros, group, name, failures, levels)
+    check_tie_loads(connectivity, groups, failures)
+    for net, first, second in connectivity.shorts:
+        if any(owner.startswith("spare_") for owner, _ in (first, second)):
+            failures.append(("open outputs", f"net {net} is driven by {'/'.join(first)} and {'/'.join(second)}"))
+    if connectivity.shorts:
+        print(f"  {len(connectivity.shorts)} nets with two drivers, such as {connectivity.shorts[0][0]}")
+    print(f"  gate inputs on the ties: {levels['HI']} on HI, {levels['LO']} on LO")
+    for root, count in sorted(notes["clock roots"].items()):
+        print(f"  {count} spare flops clocked from {root}")
+
+    # Places of the groups
+    complete = []
+    print("group  cells  center x, y (um)   extent (um)   status")
+    for group in sorted(groups.values(), key=lambda g: g.number):
+        extent = place_group(design, macros, group)
+        gaps = group.missing()
+        status = "complete" if not gaps else "missing " + ", ".join(gaps)
+        if not gaps:
+            complete.append(group)
+        else:
+            failures.append(("groups", f"group {group.number:02d} is missing {', '.join(gaps)}"))
+        print(f"  {group.label}  {len(group.members()):5d}  {group.center[0]:8.1f} {group.center[1]:8.1f}   "
+              f"{extent[0]:5.1f} x {extent[1]:4.1f}   {status}")
+
+    # Measure the distance to the nearest complete group
+    counted, aside = classify(connectivity, tree)
+    registers = sum(1 for name in counted if macros[design.components[name].master].clock_pins)
+    print(f"measuring {len(counted)} cells of the function ({registers} registers and clock gates, "
+          f"{len(counted) - registers} gates)")
+    print(f"  set aside: {', '.join(f'{count} {what}' for what, count in sorted(aside.items()))}")
+    worst = None
+    if complete:
+        for name in counted:
+            component = design.components[name]
+            x, y = center(component, macros[component.master], design.units)
+            distance, group = min((abs(x - g.center[0]) + abs(y - g.center[1]), g.number) for g in complete)
+            if worst is None or distance > worst[0]:
+                worst = (distance, name, group, x, y)
+
+    # Verdicts
+    print()
+    verdict(not any(kind == "groups" for kind, _ in failures) and len(complete) >= arguments.min_groups,
+            "groups", f"{len(complete)} complete of {len(groups)}, at least {arguments.min_groups} expected")
+    if len(complete) < arguments.min_groups:
+        failures.append(("group count", f"{len(complete)} complete groups, at least {arguments.min_groups} expected"))
+    for kind in ("names", "masters", "groups", "tied inputs", "open outputs", "tie nets", "scan enable",
+                 "flop clocks", "scan chain"):
+        for detail in [detail for what, detail in failures if what == kind]:
+            verdict(False, kind, detail)
+    if worst is None:
+        failures.append(("distance", "no complete group and no cell to measure"))
+        verdict(False, "distance", "no complete group" if not complete else "no cell of the function")
+    else:
+        distance, name, group, x, y = worst
+        ok = distance <= arguments.max_distance
+        if not ok:
+            failures.append(("distance", name))
+        verdict(ok, "distance", f"{distance:.1f} um from {name} ({base(design.components[name].master)}, "
+                f"center {x:.1f}, {y:.1f}) to group {group:02d}, limit {arguments.max_distance:g} um")
+    pin_kinds = {"tied inputs", "open outputs", "tie nets", "scan enable", "flop clocks", "scan chain"}
+    if not any(kind in pin_kinds for kind, _ in failures):
+        flops = sum(1 for name in spares if base(design.components[name].master) == FLOP_KIND)
+        verdict(True, "pins", f"{len(spares) - flops - len(groups)} gates tied with open outputs, "
+                f"{flops} flops on tie, scan enable, clock and chain")
+
+    print(f"FIGURE spares_{label}_groups {len(complete)}")
+    for kind in list(GROUP_KINDS) + [TIE_KIND]:
+        print(f"FIGURE spares_{label}_cells_{kind} {kinds.get(kind, 0)}")
+    print(f"FIGURE spares_{label}_area_um2 {area:.1f}")
+    print(f"FIGURE spares_{label}_area_percent {100 * area / cell_area:.2f}")
+    if worst is not None:
+        print(f"FIGURE spares_{label}_worst_distance_um {worst[0]:.1f}")
+    if failures:
+        print(f"spare cells: FAIL")
+        sys.exit(1)
+    print("spare cells: PASS")
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except CheckError as error:
+        print(f"FAIL  input: {error}")
+        print("spare cells: FAIL")
+        sys.exit(1)
