@@ -64,6 +64,12 @@ counts as a failure.
        is, and every scan flop's SCE reaches ``scan_en`` through buffers
        only
      - the kit's Liberty at three corners, routed top netlist
+   * - ``check-spares``, ``check-spares-placed``
+     - ``scripts/check_spares.py``
+     - complete spare groups with tied inputs, open outputs and spare flops
+       in the scan chains, and a complete group near every cell of the
+       function
+     - routed or placed DEF of each level
 
 Run them all with ``make checks``, or one at a time by its target. The
 netlist checks depend on the flow's outputs, so make builds those first when
@@ -368,6 +374,151 @@ The static drop of the PLL rail needs no script of its own. The sign-off
 command's ``ir`` check judges every supply net, ``VDD_PLL`` among them,
 against the top's limit of 2%, which is also the PLL rail's limit, with the
 PLL counted at 5.4 mW (3 mA at 1.8 V).
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for later metal-only changes. A
+group is placed as one block of fixed cells on the logic rows, and its cells
+are named ``spare_gNN_CELL_I`` after the group number, the cell without the
+library prefix and an index from 0 (``spare_g03_nand2_2_1``). Its tie cell
+is ``spare_gNN_tie``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of one group
+     - Count
+     - Pins
+   * - ``sdfrtp_1``
+     - 2
+     - D on a tie net, RESET_B on the tie's HI net, SCE on the scan enable
+       tree, CLK on the clock tree, SCD and Q in a scan chain
+   * - ``nand2_2``, ``nor2_2``, ``inv_2``
+     - 2 each
+     - every input on a tie net, output open
+   * - ``and2_2``, ``or2_2``, ``xor2_1``, ``mux2_2``, ``a21oi_2``,
+       ``o21ai_2``, ``buf_4``
+     - 1 each
+     - every input on a tie net, output open
+   * - ``conb_1``
+     - 1
+     - HI and LO drive the group's own tie nets
+
+``scripts/check_spares.py`` reads one level's DEF and the platform's cell
+LEF (``platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef`` under
+``FLOW_HOME``) for pin directions and cell sizes. At the top it also reads
+the LEF of the SRAM, the PLL and the partition, which are blocks there. A
+missing file, a DEF without its components, pins or nets, a section that
+holds fewer statements than it declares, a statement it cannot read, a
+master found in no LEF, a level without any spare cell and a spare that is
+not placed each stop the check with a FAIL line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Passes when
+   * - groups
+     - every group holds the whole mix and its tie cell, every ``spare_``
+       name belongs to a group and carries the master that its name gives,
+       and the level has at least the expected number of complete groups
+   * - tied inputs
+     - each input of a spare gate, and D and RESET_B of a spare flop, is on
+       a net driven by HI or LO of its own group's tie cell, RESET_B on HI
+   * - tie nets
+     - the tie cell's nets reach spare cells of its own group only
+   * - open outputs
+     - each output of a spare gate has no net, or a net with no other pin,
+       and no net has a spare among two drivers
+   * - scan enable
+     - SCE reaches the ``scan_en`` port through buffers and an even number
+       of inverters
+   * - flop clocks
+     - CLK reaches, through buffers and an even number of inverters, the
+       clock port, a clock mux or a clock gate that also clocks registers of
+       the function, and at the top never a clock gate
+   * - scan chain
+     - SCD comes from a scan flop's Q, a ``scan_in`` port or a partition's
+       ``scan_out`` pin, and Q reaches exactly one scan flop's SCD, a
+       ``scan_out`` port or a partition's ``scan_in`` pin and nothing else
+   * - distance
+     - no cell of the function lies farther than the level's limit from the
+       nearest complete group
+
+Tie nets are found by their driver, because the router can rename nets.
+Chains are followed through buffers, delay cells and inverters, since hold
+repair can add them between two flops. Antenna diodes are ignored wherever
+pins are counted.
+
+The distance is taken from the center of a cell to the center of a complete
+group, which is the middle of the bounding box of its 16 cells, and is the
+sum of the x and y distances. Every placed standard cell of the level counts
+as a cell of the function, except the cells below.
+
+- spare cells and tie cells (``conb_1``)
+- taps, fill, decap and antenna diodes
+- buffers and delay cells (``buf``, ``bufbuf``, ``clkbuf``, ``dlygate``,
+  ``clkdlybuf``, ``dlymetal``)
+- the buffers and inverters between a clock root and any clock pin, which
+  form the clock tree
+- inverter pairs, which are inverters whose every load is an inverter,
+  together with those loads, because the timing repair inserts them as
+  repeaters
+- blocks (SRAMs, the PLL and, at the top, the partitions)
+
+Clock gates and clock muxes count, since they are cells of the function.
+Because the partitions are blocks at the top, the top measures its own logic
+only. A cell that is not placed stops the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Largest distance
+     - Complete groups, at least
+   * - partition
+     - 150 um
+     - 12
+   * - top
+     - 250 um
+     - 24
+
+The script lists the groups with their cell count, center, extent and
+whether they are complete. It then prints a PASS or FAIL line for the groups
+and for the distance, with the worst cell and its nearest group, and a FAIL
+line for every failure under the name of its check, or one PASS line for the
+pins when none fails. It ends with ``spare cells: PASS`` or
+``spare cells: FAIL``. Its FIGURE lines
+give the complete groups, the spare cells by kind, their area in um2 and as
+a share of the level's standard-cell area (taps and diodes included, fill
+and decap left out), and the largest distance.
+
+``make check-spares`` reads ``build/harmonic/final/blff_harmonic.def`` and
+``build/top/final/blff_top.def`` and builds nothing, as the other routed
+checks do. ``make check-spares-placed`` reads the placed levels
+(``build/harmonic/6_place.def`` and ``build/top/3_place.def``) and builds
+them first when they are out of date. To check another DEF, set
+``SPARES_ROUTED_harmonic``, ``SPARES_ROUTED_top``, ``SPARES_PLACED_harmonic``
+or ``SPARES_PLACED_top``. Logs are written to ``build/checks/spares``.
+
+``make check-spares-bad`` shows the check failing. It first checks the
+placed partition, which must pass. ``tests/spares/make_bad_inputs.py`` then
+writes two copies of it into ``build/checks/spares/bad``. In the first it
+removes the group whose loss leaves some cell farthest from the remaining
+groups, and in the second it takes the first input of a spare gate of the
+lowest group off its tie net. The target passes only when the check fails on
+the first with a FAIL line on the distance and on the second with a FAIL
+line on that input, which has no net.
+
+The check reads connectivity and places only. It does not simulate the
+spare flops in their chains (the scan shift run does), nor does it check
+that a spare flop shares the clock domain of the chain that it joins. It
+finds groups by name, so a spare cell under another name is counted as a
+cell of the function. A group's extent is printed but not bounded. Once a
+metal-only change uses a spare cell, that cell no longer passes the pin
+checks, so the check of such a layout needs the list of used cells, which
+the script does not take yet.
 
 Results
 -------
