@@ -89,7 +89,11 @@ $(TB)/6_eco_hold.odb: $(call hash,$(TB)/6_route.odb $(TB)/reports/npc_cells.txt 
 $(TB)/6_eco.odb: $(call hash,$(TB)/6_eco_hold.odb $(TOP_FLOW)/eco_route.tcl $(TOP_COMMON))
 	$(call top_stage,eco_route,6_eco)
 
-$(TB)/7_fill.odb: $(call hash,$(TB)/6_eco.odb $(TOP_FLOW)/fill.tcl $(TOP_COMMON))
+# Hold repair at the fast corner alone once more, after the slew repair
+$(TB)/6_eco_final.odb: $(call hash,$(TB)/6_eco.odb $(TOP_FLOW)/eco_hold_final.tcl $(TOP_COMMON))
+	$(call top_stage,eco_hold_final,6_eco_final)
+
+$(TB)/7_fill.odb: $(call hash,$(TB)/6_eco_final.odb $(TOP_FLOW)/fill.tcl $(TOP_COMMON))
 	$(call top_stage,fill,7_fill)
 
 $(TB)/final/$(TOP).def: $(TB)/7_fill.odb
@@ -135,7 +139,7 @@ top-cts: $(TB)/4_cts.odb
 top-grt: $(TB)/5_grt.odb
 top-shift-hold: $(TB)/5_shift.odb
 top-route: $(TB)/6_route.odb
-top-eco: $(TB)/6_eco.odb
+top-eco: $(TB)/6_eco_final.odb
 top-fill: $(TB)/7_fill.odb
 top-gds: $(TB)/final/$(TOP).gds
 top-final-timing: $(TB)/reports/final_timing.txt $(TOP_PARTITION_BUILD)/reports/final_timing.txt

@@ -132,6 +132,24 @@ proc report_sink_arrivals {report} {
   set_propagated_clock [all_clocks]
 }
 
+# Route a repaired top, with antenna rounds
+proc route_top {} {
+  global route_adjustments report_dir min_layer max_layer antenna_rounds diode_cell antenna_margin
+  foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -allow_congestion
+  detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
+  for {set round 1} {$round <= $antenna_rounds} {incr round} {
+    set antennas [check_antennas]
+    puts "antenna violations before round $round: $antennas"
+    if {!$antennas} break
+    repair_antennas $diode_cell -ratio_margin $antenna_margin -diode_only
+    detailed_placement
+    detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
+  }
+}
+
 # Save a stage as database and DEF
 proc save_stage {stage} {
   global build_dir

@@ -354,6 +354,14 @@ foreach net [$block getNets] {
     set_dont_touch [$net getName]
   }
 }
+
+# Keep the repeaters at the size that their hops need
+# Timing repair sizes every cell for area on paths that pass, and one
+# repeater taken down to buf_4 drove its 480 um hop at 0.525 ns of slew at
+# ss_100C_1v60, over the 0.5 ns limit.
+foreach repeater $feed_repeaters {
+  set_dont_touch [get_cells [$repeater getName]]
+}
 global_connect
 puts [format "chained feeds: %d nets, %d repeaters along the south SRAM channel" $feeds [llength $feed_repeaters]]
 

@@ -1,0 +1,44 @@
+# Top level hold repair after the slew repair, at the fast corner
+
+source [file join [file dirname [info script]] load.tcl]
+read_abstracts
+
+# Load the slew-repaired top at the fast corner alone
+# The ECO route's slew repair rebuffers long nets at both corners. On one
+# layout it put a new port buffer straight in front of the register of
+# reg_wdata[3], past the hold ECO's delay cells, and left that path 0.059 ns
+# short of hold at ff_n40C_1v95.
+read_views $eco_corner
+read_db $build_dir/6_eco.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $wire_rc_file
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
+set_placement_padding -masters $tie_cell -left 1 -right 1
+puts "loaded 6_eco at $eco_corner"
+
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# Time the routed wires at the corner
+extract_parasitics -ext_model_file [dict get $rcx_rules_by_corner $eco_corner]
+write_spef $report_dir/eco_final_before.spef
+read_spef $report_dir/eco_final_before.spef
+report_worst_slack -min
+
+# Repair what hold misses are left, without sizing down, and route the new cells
+keep_npc_cells
+repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization -skip_size_down
+detailed_placement
+check_placement -verbose
+route_top
+
+# Report hold on the new wires
+extract_parasitics -ext_model_file [dict get $rcx_rules_by_corner $eco_corner]
+write_spef $report_dir/eco_final_after.spef
+read_spef $report_dir/eco_final_after.spef
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+save_stage 6_eco_final
