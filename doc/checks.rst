@@ -462,9 +462,9 @@ as a cell of the function, except the cells below.
   ``clkdlybuf``, ``dlymetal``)
 - the buffers and inverters between a clock root and any clock pin, which
   form the clock tree
-- inverter pairs, which are inverters whose every load is an inverter,
-  together with those loads, because the timing repair inserts them as
-  repeaters
+- inverters in chains of buffers and inverters, which are inverters driven
+  by a buffer or an inverter or whose every load is one, because the timing
+  repair inserts them as repeaters
 - blocks (SRAMs, the PLL and, at the top, the partitions)
 
 Clock gates and clock muxes count, since they are cells of the function.
@@ -509,13 +509,15 @@ removes the group whose loss leaves some cell farthest from the remaining
 groups, and in the second it takes the first input of a spare gate of the
 lowest group off its tie net. The target passes only when the check fails on
 the first with a FAIL line on the distance and on the second with a FAIL
-line on that input, which has no net.
+line on that input, which has no net. The removed group's flops also leave
+a gap in their scan chain, which the first run reports as well.
 
 The check reads connectivity and places only. It does not simulate the
 spare flops in their chains (the scan shift run does), nor does it check
 that a spare flop shares the clock domain of the chain that it joins. It
 finds groups by name, so a spare cell under another name is counted as a
-cell of the function. A group's extent is printed but not bounded. Once a
+cell of the function. An inverter of the function that the repair has put
+behind a buffer is set aside as a repeater. A group's extent is printed but not bounded. Once a
 metal-only change uses a spare cell, that cell no longer passes the pin
 checks, so the check of such a layout needs the list of used cells, which
 the script does not take yet.

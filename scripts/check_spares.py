@@ -509,22 +509,22 @@ def clock_tree(connectivity, block_clock_pins):
     return roots, tree
 
 
-def inverter_pairs(connectivity):
-    """Inverters that only feed inverters, and the inverters that they feed."""
-    pairs = set()
+def repeater_inverters(connectivity):
+    """Inverters in a chain of buffers and inverters: driven by one, or loading nothing else."""
+    found = set()
     for name in connectivity.design.components:
         if connectivity.passes(name) != "inverter" or name.startswith("spare_"):
             continue
+        driver = connectivity.driver.get(connectivity.net_of.get((name, "A")))
         net = connectivity.output_of(name)
         loads = [owner for owner, _ in connectivity.loads.get(net, []) if not is_diode(connectivity, owner)] if net else []
-        if loads and all(connectivity.passes(owner) == "inverter" for owner in loads):
-            pairs.add(name)
-            pairs.update(loads)
-    return pairs
+        if (driver and connectivity.passes(driver[0])) or (loads and all(connectivity.passes(owner) for owner in loads)):
+            found.add(name)
+    return found
 
 
 def classify(connectivity, tree):
-    pairs = inverter_pairs(connectivity)
+    repeaters = repeater_inverters(connectivity)
     counted, aside = [], Counter()
     for name, component in connectivity.design.components.items():
         macro = connectivity.macros[component.master]
@@ -547,8 +547,8 @@ def classify(connectivity, tree):
             aside["clock tree buffers and inverters"] += 1
         elif connectivity.passes(name) == "buffer":
             aside["buffers and delay cells"] += 1
-        elif name in pairs:
-            aside["inverter pairs"] += 1
+        elif name in repeaters:
+            aside["inverters in repeater chains"] += 1
         else:
             if component.status not in ("PLACED", "FIXED", "COVER"):
                 raise CheckError(f"{name} ({master}) is not placed")
