@@ -217,8 +217,14 @@ def hold_eco(build, final_digest):
         raise FiguresError(f"{build}/logs/6_eco.log: the ECO's route did not finish")
     if hashlib.sha256((build / "6_eco.def").read_bytes()).hexdigest() != written.group(1):
         raise FiguresError(f"{build}/6_eco.def is not the layout that the hold ECO wrote")
-    if not re.search(rf"^read {re.escape(str(build))}/6_eco\.odb", fill_log, re.M):
-        raise FiguresError(f"{build}/logs/7_fill.log: the fill stage did not read the hold ECO's layout")
+    final_hold_log = (build / "logs" / "6_eco_final.log").read_text()
+    if not re.search(rf"^read {re.escape(str(build))}/6_eco\.odb", final_hold_log, re.M) \
+            or not re.search(rf"^loaded 6_eco at {re.escape(corner.group(1))}$", final_hold_log, re.M) \
+            or not re.search(r"^saved 6_eco_final$", final_hold_log, re.M):
+        raise FiguresError(f"{build}/logs/6_eco_final.log: the last hold repair did not start from the ECO's route "
+                           "or did not finish")
+    if not re.search(rf"^read {re.escape(str(build))}/6_eco_final\.odb", fill_log, re.M):
+        raise FiguresError(f"{build}/logs/7_fill.log: the fill stage did not read the last hold repair's layout")
     final = re.search(rf"^wrote {re.escape(str(build))}/final/blff_top\.def sha256=([0-9a-f]+)", fill_log, re.M)
     if not final or final.group(1) != final_digest:
         raise FiguresError(f"{build}/logs/7_fill.log: the fill stage wrote another layout than the hand-off's")
@@ -415,7 +421,8 @@ def main():
         out += list_table(["Level", "Check", "Item", "Result", "Pending row"], misses, "10 10 18 47 15")
     out += section("Hold ECO")
     out += paragraph(f"The routed top is repaired for hold once more at {eco_corner} alone, routed again and "
-                     "repaired for slew at both corners, and then filled. "
+                     f"repaired for slew at both corners, repaired for hold at {eco_corner} alone again and routed, "
+                     "and then filled. "
                      "The fill stage read the ECO's layout and wrote the layout of the hand-off. The hold slack "
                      "at that corner is sign-off's.")
     out += list_table(["Figure", "``blff_top``"], eco, "60 40")

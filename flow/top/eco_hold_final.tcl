@@ -28,12 +28,59 @@ write_spef $report_dir/eco_final_before.spef
 read_spef $report_dir/eco_final_before.spef
 report_worst_slack -min
 
-# Repair what hold misses are left, without sizing down, and route the new cells
+# Repair what hold misses are left, without sizing down
+# The routed cells are locked and the router reroutes only the nets of the
+# new cells: a whole new route moved the wire of a hold cell's long input
+# net and took its slew to 0.54 ns at ss_100C_1v60, which this stage, at
+# the fast corner alone, can't see.
+set block [ord::get_db_block]
+set before [dict create]
+set locked {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
 keep_npc_cells
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization -skip_size_down
 detailed_placement
 check_placement -verbose
-route_top
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Take the wires off the nets of the new cells and route them
+set touched [dict create]
+set added 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} continue
+  incr added
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+puts "hold cells added: $added, nets rerouted: [dict size $touched]"
+detailed_route -output_drc $report_dir/eco_final_drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
+set antennas [check_antennas]
+puts "antenna violations after the last hold repair: $antennas"
+if {$antennas} {
+  error "the last hold repair left $antennas antenna violations"
+}
 
 # Report hold on the new wires
 extract_parasitics -ext_model_file [dict get $rcx_rules_by_corner $eco_corner]
