@@ -376,20 +376,26 @@ check-spares-placed: $(SPARES_PLACED_harmonic) $(SPARES_PLACED_top)
 	$(call spares_check,harmonic,placed,$(SPARES_PLACED_harmonic))
 	$(call spares_check,top,placed,$(SPARES_PLACED_top))
 
-# Bad inputs, made from the placed partition: one group removed, one spare input on no net.
-# Each must fail for its own reason, and the unedited partition must pass.
+# Bad inputs, made from the placed partition, or from the DEF in SPARES_BAD_DEF of the level in
+# SPARES_BAD_LEVEL: one group removed, one spare input on no net. Each must fail for its own
+# reason, and the unedited DEF must pass.
+SPARES_BAD_LEVEL ?= harmonic
+SPARES_BAD_DEF ?= $(SPARES_PLACED_$(SPARES_BAD_LEVEL))
+SPARES_BAD := $(SPARES)/bad_$(SPARES_BAD_LEVEL)
+
 # spares_must_fail NAME REASON
 define spares_must_fail
-	python3 scripts/check_spares.py --def $(SPARES)/bad/$(1).def $(SPARES_LEFS_harmonic) $(SPARES_TARGETS_harmonic) \
-	  > $(SPARES)/bad/$(1).log 2>&1; status=$$?; grep -E '^FAIL |: (PASS|FAIL)$$' $(SPARES)/bad/$(1).log; \
-	  if [ $$status -ne 0 ] && grep -q -E '$(2)' $(SPARES)/bad/$(1).log; then echo "$(1): failed as expected"; \
+	python3 scripts/check_spares.py --def $(SPARES_BAD)/$(1).def $(SPARES_LEFS_$(SPARES_BAD_LEVEL)) \
+	  $(SPARES_TARGETS_$(SPARES_BAD_LEVEL)) > $(SPARES_BAD)/$(1).log 2>&1; status=$$?; \
+	  grep -E '^FAIL |: (PASS|FAIL)$$' $(SPARES_BAD)/$(1).log; \
+	  if [ $$status -ne 0 ] && grep -q -E '$(2)' $(SPARES_BAD)/$(1).log; then echo "$(1): failed as expected"; \
 	  else echo "$(1): the check did not fail on '$(2)' (exit $$status)"; exit 1; fi
 endef
 
-check-spares-bad: $(SPARES_PLACED_harmonic)
-	$(call spares_check,harmonic,placed,$(SPARES_PLACED_harmonic))
-	mkdir -p $(SPARES)/bad
-	python3 tests/spares/make_bad_inputs.py --def $(SPARES_PLACED_harmonic) $(SPARES_LEFS_harmonic) --out $(SPARES)/bad
+check-spares-bad: $(SPARES_BAD_DEF)
+	$(call spares_check,$(SPARES_BAD_LEVEL),unedited,$(SPARES_BAD_DEF))
+	mkdir -p $(SPARES_BAD)
+	python3 tests/spares/make_bad_inputs.py --def $(SPARES_BAD_DEF) $(SPARES_LEFS_$(SPARES_BAD_LEVEL)) --out $(SPARES_BAD)
 	$(call spares_must_fail,group_removed,^FAIL  distance: )
 	$(call spares_must_fail,input_floating,^FAIL  tied inputs: .* has no net$$)
 	@echo "spare cell check on bad inputs: PASS"

@@ -504,13 +504,15 @@ or ``SPARES_PLACED_top``. Logs are written to ``build/checks/spares``.
 
 ``make check-spares-bad`` shows the check failing. It first checks the
 placed partition, which must pass. ``tests/spares/make_bad_inputs.py`` then
-writes two copies of it into ``build/checks/spares/bad``. In the first it
-removes the group whose loss leaves some cell farthest from the remaining
-groups, and in the second it takes the first input of a spare gate of the
-lowest group off its tie net. The target passes only when the check fails on
-the first with a FAIL line on the distance and on the second with a FAIL
-line on that input, which has no net. The removed group's flops also leave
-a gap in their scan chain, which the first run reports as well.
+writes two copies of it into ``build/checks/spares/bad_harmonic``. In the
+first it removes the group whose loss leaves some cell farthest from the
+remaining groups, and in the second it takes the first input of a spare gate
+of the lowest group off its tie net. The target passes only when the check
+fails on the first with a FAIL line on the distance and on the second with a
+FAIL line on that input, which has no net. The removed group's flops leave a
+gap in their chain, which the check reports too when the flop that follows
+is a spare. To make the bad inputs from another DEF, set ``SPARES_BAD_DEF``
+to it and ``SPARES_BAD_LEVEL`` to its level (``top``, for the routed top).
 
 The check reads connectivity and places only. It does not simulate the
 spare flops in their chains (the scan shift run does), nor does it check
