@@ -368,13 +368,18 @@ spares_check = $(call run_check,python3 scripts/check_spares.py --def $(3) $(SPA
   --label $(1)_$(2),$(SPARES)/$(1)_$(2).log)
 
 .PHONY: check-spares check-spares-placed check-spares-bad
-check-spares:
-	$(call spares_check,harmonic,routed,$(SPARES_ROUTED_harmonic))
-	$(call spares_check,top,routed,$(SPARES_ROUTED_top))
+check-spares: check-spares-routed-harmonic check-spares-routed-top
+check-spares-placed: check-spares-placed-harmonic check-spares-placed-top
+check-spares-placed-harmonic: $(SPARES_PLACED_harmonic)
+check-spares-placed-top: $(SPARES_PLACED_top)
 
-check-spares-placed: $(SPARES_PLACED_harmonic) $(SPARES_PLACED_top)
-	$(call spares_check,harmonic,placed,$(SPARES_PLACED_harmonic))
-	$(call spares_check,top,placed,$(SPARES_PLACED_top))
+check-spares-routed-%:
+	@test -n "$(SPARES_TARGETS_$*)" || { echo "spare cell check: no level $*"; exit 1; }
+	$(call spares_check,$*,routed,$(SPARES_ROUTED_$*))
+
+check-spares-placed-%:
+	@test -n "$(SPARES_TARGETS_$*)" || { echo "spare cell check: no level $*"; exit 1; }
+	$(call spares_check,$*,placed,$(SPARES_PLACED_$*))
 
 # Bad inputs, made from the placed partition, or from the DEF in SPARES_BAD_DEF of the level in
 # SPARES_BAD_LEVEL: one group removed, one spare input on no net. Each must fail for its own

@@ -498,7 +498,10 @@ and decap left out), and the largest distance.
 ``build/top/final/blff_top.def`` and builds nothing, as the other routed
 checks do. ``make check-spares-placed`` reads the placed levels
 (``build/harmonic/6_place.def`` and ``build/top/3_place.def``) and builds
-them first when they are out of date. To check another DEF, set
+them first when they are out of date. Each level also has targets of its
+own, such as ``check-spares-routed-top`` or ``check-spares-placed-harmonic``,
+so that ``make -k`` checks the second level when the first fails. To check
+another DEF, set
 ``SPARES_ROUTED_harmonic``, ``SPARES_ROUTED_top``, ``SPARES_PLACED_harmonic``
 or ``SPARES_PLACED_top``. Logs are written to ``build/checks/spares``.
 
