@@ -29,7 +29,8 @@ $(error no RTL files read from designs/blff_harmonic.json)
 endif
 HARMONIC_SDC := constraints/blff_harmonic.sdc
 HARMONIC_FLOW := flow/harmonic
-HARMONIC_COMMON := $(HARMONIC_FLOW)/settings.tcl $(HARMONIC_FLOW)/load.tcl $(HARMONIC_SDC) flow/common/scan.tcl
+HARMONIC_COMMON := $(HARMONIC_FLOW)/settings.tcl $(HARMONIC_FLOW)/load.tcl $(HARMONIC_SDC) flow/common/scan.tcl \
+  flow/common/spares.tcl
 
 export HARMONIC_BUILD := $(HB)
 export HARMONIC_SDC
@@ -51,7 +52,10 @@ $(HB)/3_scan.odb: $(call hash,$(HB)/2_pdn.odb $(HARMONIC_FLOW)/scan_swap.tcl $(H
 $(HB)/4_gpl.odb: $(call hash,$(HB)/3_scan.odb $(HARMONIC_FLOW)/global_place.tcl $(HARMONIC_COMMON))
 	$(call harmonic_stage,global_place,4_gpl)
 
-$(HB)/5_stitch.odb: $(call hash,$(HB)/4_gpl.odb $(HARMONIC_FLOW)/scan_stitch.tcl $(HARMONIC_COMMON))
+$(HB)/4_spare.odb: $(call hash,$(HB)/4_gpl.odb $(HARMONIC_FLOW)/spares.tcl $(HARMONIC_COMMON))
+	$(call harmonic_stage,spares,4_spare)
+
+$(HB)/5_stitch.odb: $(call hash,$(HB)/4_spare.odb $(HARMONIC_FLOW)/scan_stitch.tcl $(HARMONIC_COMMON))
 	$(call harmonic_stage,scan_stitch,5_stitch)
 
 $(HB)/6_place.odb: $(call hash,$(HB)/5_stitch.odb $(HARMONIC_FLOW)/place.tcl $(HARMONIC_COMMON))
@@ -132,7 +136,7 @@ $(HB)/reports/layout_check_final.txt: $(HB)/final/$(HARMONIC).def $(call hash,sc
 	  > $@.log 2>&1 || { cat $@.log; exit 1; }
 	mv $@.log $@
 
-.PHONY: harmonic-synth harmonic-floorplan harmonic-pdn harmonic-scan harmonic-gpl harmonic-stitch \
+.PHONY: harmonic-synth harmonic-floorplan harmonic-pdn harmonic-scan harmonic-gpl harmonic-spares harmonic-stitch \
   harmonic-place harmonic-cts harmonic-grt harmonic-route harmonic-fill harmonic-gds harmonic-image harmonic-final-timing \
   harmonic-timing harmonic-views harmonic-check harmonic-check-final harmonic-early harmonic equiv-harmonic \
   equiv-harmonic-final
@@ -141,6 +145,7 @@ harmonic-floorplan: $(HB)/1_floorplan.odb
 harmonic-pdn: $(HB)/2_pdn.odb
 harmonic-scan: $(HB)/3_scan.odb
 harmonic-gpl: $(HB)/4_gpl.odb
+harmonic-spares: $(HB)/4_spare.odb
 harmonic-stitch: $(HB)/5_stitch.odb
 harmonic-place: $(HB)/6_place.odb
 harmonic-cts: $(HB)/7_cts.odb

@@ -7,6 +7,10 @@ load_stage_corners 9_route
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+
+# Compare the spare cells with the spare stage
+source [file join [file dirname [info script]] .. common spares.tcl]
+spare_check_kept $build_dir/reports/spares.txt
 save_stage 10_fill
 
 # Write the final DEF that sign-off reads

@@ -1,7 +1,7 @@
 # Harmonic partition scan stitching by location
 
 source [file join [file dirname [info script]] load.tcl]
-load_stage 4_gpl
+load_stage 4_spare
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -69,6 +69,13 @@ set scan_out_buffer sky130_fd_sc_hd__buf_2
 set sync_first_stage_patterns {*sync*.stage1*}
 set scan_band_height 10.88
 
+# Spare cell groups
+# Every register and gate lies within the planning radius of a group, which
+# leaves 20 um of the partition's 150 um for legalization and repair. Cells
+# are counted in bins of this size while groups are chosen.
+set spare_radius 130.0
+set spare_bin 10.0
+
 # Port buffers
 # The outputs drive the top's wires to the summer's landing registers and the scan pins, up to
 # 450 um in a channel without rows, so they get a strong buffer.

@@ -1,0 +1,630 @@
+# Spare cell groups shared by both levels
+
+# Group mix, in two rows of about equal width
+# Each entry: cell without the kit prefix, count, row. The tie cell stands in
+# the second row with a free site on each side, where some neighbours break
+# the NPC spacing rule.
+set spare_prefix sky130_fd_sc_hd__
+set spare_mix {
+  sdfrtp_1 2 0
+  nand2_2  2 0
+  inv_2    2 0
+  nor2_2   2 1
+  and2_2   1 1
+  or2_2    1 1
+  xor2_1   1 1
+  tie      1 1
+  mux2_2   1 1
+  a21oi_2  1 1
+  o21ai_2  1 1
+  buf_4    1 1
+}
+set spare_tie_master conb_1
+set spare_flop sdfrtp_1
+
+# Cells that the groups are measured against
+# Repeaters, clock cells, taps, ties, fill, diodes and blocks are left out.
+set spare_ignored_masters {*__buf_* *__clkbuf_* *__dlygate* *__clkdlybuf* *__dlymetal* *__clkinv* *__tap*
+  *__fill_* *__decap_* *__diode_* *__conb_*}
+
+# Center of an instance's box
+proc spare_center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Registers and gates of the function, with their centers
+proc spare_function_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [string match spare_* [$inst getName]]} continue
+    set ignored 0
+    foreach pattern $::spare_ignored_masters {
+      if {[string match $pattern [$master getName]]} { set ignored 1; break }
+    }
+    if {$ignored} continue
+    lappend cells $inst
+  }
+  return $cells
+}
+
+# Rows and their occupied stretches
+# A stretch is taken by a macro and its halo, a hard blockage, or a cell that
+# is not free to move (taps, fixed and firm cells). Global placement leaves
+# the other cells where legalization will move them anyway.
+proc spare_rows_init {} {
+  global spare_rows spare_row_at
+  set block [ord::get_db_block]
+  array unset spare_rows
+  array unset spare_row_at
+  set index 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set spare_rows($index) [list [$box xMin] [$box xMax] [$box yMin] [$row getOrient] {}]
+    dict lappend spare_row_at [$box yMin] $index
+    incr index
+  }
+  set boxes {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set box [$inst getBBox]
+      set halo [$inst getHalo]
+      if {$halo ne "NULL"} {
+        lappend boxes [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+          [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+      } else {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    } elseif {[$inst isFixed] || [$inst getPlacementStatus] eq "FIRM" || [string match *__tap* [$master getName]]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    set origin [$::spare_core yMin]
+    set y [expr {$origin + int(floor(double($y1 - $origin) / $::spare_row_height)) * $::spare_row_height}]
+    for {} {$y < $y2} {incr y $::spare_row_height} {
+      if {![dict exists $spare_row_at $y]} continue
+      foreach index [dict get $spare_row_at $y] {
+        lassign $spare_rows($index) row_x1 row_x2
+        if {$x1 < $row_x2 && $x2 > $row_x1} {
+          lset spare_rows($index) 4 [concat [lindex $spare_rows($index) 4] [list [list $x1 $x2]]]
+        }
+      }
+    }
+  }
+}
+
+# Row whose sites hold a point, or -1
+proc spare_row_of {x y} {
+  global spare_rows spare_row_at
+  set row_y [expr {[$::spare_core yMin] + int(floor(double($y - [$::spare_core yMin]) / $::spare_row_height)) * $::spare_row_height}]
+  if {![dict exists $spare_row_at $row_y]} { return -1 }
+  foreach index [dict get $spare_row_at $row_y] {
+    lassign $spare_rows($index) x1 x2
+    if {$x >= $x1 && $x < $x2} { return $index }
+  }
+  return -1
+}
+
+# Lay cells from a start site along a row, around occupied stretches
+# Each cell: name, width, free sites on its left and right. Each gap before
+# the next occupied stretch takes the widest cells still left that fit in it.
+# Returns the name and x of each cell, or an empty list where the row ends
+# first.
+proc spare_pack_row {index start cells} {
+  global spare_rows
+  lassign $spare_rows($index) row_x1 row_x2 row_y orient taken
+  set site $::spare_site_width
+  set cursor [expr {max($row_x1, $row_x1 + int(floor(double($start - $row_x1) / $site)) * $site)}]
+  set left_cells [lsort -integer -decreasing -index 1 $cells]
+  set places {}
+  while {[llength $left_cells]} {
+
+    # free stretch from the cursor
+    set next $row_x2
+    set inside 0
+    foreach stretch $taken {
+      lassign $stretch taken_x1 taken_x2
+      if {$taken_x1 <= $cursor && $taken_x2 > $cursor} {
+        set cursor [expr {$row_x1 + int(ceil(double($taken_x2 - $row_x1) / $site)) * $site}]
+        set inside 1
+        break
+      }
+      if {$taken_x1 > $cursor && $taken_x1 < $next} { set next $taken_x1 }
+    }
+    if {$inside} continue
+    if {$cursor >= $row_x2} { return {} }
+
+    set fitted 0
+    foreach cell $left_cells {
+      lassign $cell name width left right
+      set end [expr {$cursor + $width + ($left + $right) * $site}]
+      if {$end <= $next} {
+        lappend places $name [expr {$cursor + $left * $site}]
+        set cursor $end
+        set position [lsearch -exact $left_cells $cell]
+        set left_cells [lreplace $left_cells $position $position]
+        set fitted 1
+        break
+      }
+    }
+    if {!$fitted} {
+      if {$next >= $row_x2} { return {} }
+      set cursor $next
+    }
+  }
+  return $places
+}
+
+# Find a compact place for one group about a point
+# The first row holds the row-0 cells and the row above (or below) the rest,
+# both centred on the point. A row laid more than ten um wider than its cells
+# is rejected, as it straddles a macro or a fixed block. Returns the places as
+# name, x, y, orientation, or an empty list.
+proc spare_place_group {x y} {
+  global spare_rows spare_mix spare_prefix spare_tie_master
+  set db [ord::get_db]
+  set lines {0 {} 1 {}}
+  set widths {0 0 1 0}
+  foreach {cell count line} $spare_mix {
+    set master [$db findMaster $spare_prefix[expr {$cell eq "tie" ? $spare_tie_master : $cell}]]
+    set pad [expr {$cell eq "tie" ? 1 : 0}]
+    for {set i 0} {$i < $count} {incr i} {
+      set name [expr {$cell eq "tie" ? "tie" : "${cell}_$i"}]
+      dict lappend lines $line [list $name [$master getWidth] $pad $pad]
+      dict set widths $line [expr {[dict get $widths $line] + [$master getWidth] + 2 * $pad * $::spare_site_width}]
+    }
+  }
+  set slack [expr {round(10.0 * $::spare_dbu)}]
+  set first [spare_row_of $x $y]
+  if {$first < 0} { return {} }
+  foreach step [list $::spare_row_height [expr {-$::spare_row_height}]] {
+    set second [spare_row_of $x [expr {[lindex $spare_rows($first) 2] + $step}]]
+    if {$second < 0} continue
+    set places {}
+    foreach line {0 1} index [list $first $second] {
+      set width [dict get $widths $line]
+      set xs [spare_pack_row $index [expr {$x - $width / 2}] [dict get $lines $line]]
+      if {![llength $xs] || [tcl::mathfunc::max {*}[dict values $xs]] - [tcl::mathfunc::min {*}[dict values $xs]] > $width + $slack} {
+        set places {}
+        break
+      }
+      lassign $spare_rows($index) row_x1 row_x2 row_y orient
+      foreach cell [dict get $lines $line] {
+        lappend places [list [lindex $cell 0] [dict get $xs [lindex $cell 0]] $row_y $orient [lindex $cell 1] [lindex $cell 2]]
+      }
+    }
+    if {[llength $places]} { return $places }
+  }
+  return {}
+}
+
+# Take the sites of a placed group, the tie cell's free sites with them
+proc spare_take_sites {places} {
+  global spare_rows
+  foreach place $places {
+    lassign $place name x y orient width pad
+    set index [spare_row_of $x $y]
+    set x1 [expr {$x - $pad * $::spare_site_width}]
+    set x2 [expr {$x + $width + $pad * $::spare_site_width}]
+    lset spare_rows($index) 4 [concat [lindex $spare_rows($index) 4] [list [list $x1 $x2]]]
+  }
+}
+
+# Middle of a placed group
+proc spare_places_center {places} {
+  set xs {}
+  set ys {}
+  foreach place $places {
+    lassign $place name x y orient width
+    lappend xs $x [expr {$x + $width}]
+    lappend ys $y [expr {$y + $::spare_row_height}]
+  }
+  list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+}
+
+# Prepare the planner on the current block
+proc spare_plan_init {} {
+  set block [ord::get_db_block]
+  set ::spare_dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set ::spare_core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set ::spare_site_width [$site getWidth]
+  set ::spare_row_height [$site getHeight]
+  set ::spare_plan {}
+  spare_rows_init
+}
+
+# Place a group about a point and add it to the plan, with a label
+# Returns the group's middle, or an empty list where no place was found
+# within a few rows of the point.
+proc spare_plan_group {x y label} {
+  set offsets {0 0}
+  foreach distance {1 2 3 4} {
+    set step [expr {round($distance * 5.0 * $::spare_dbu)}]
+    lappend offsets 0 [expr {$distance * 2 * $::spare_row_height}] 0 [expr {-$distance * 2 * $::spare_row_height}] \
+      $step 0 [expr {-$step}] 0
+  }
+  foreach {dx dy} $offsets {
+    set places [spare_place_group [expr {$x + $dx}] [expr {$y + $dy}]]
+    if {[llength $places]} {
+      spare_take_sites $places
+      set center [spare_places_center $places]
+      lappend ::spare_plan [list {*}$center $label $places]
+      return $center
+    }
+  }
+  return {}
+}
+
+# Cover the cells with groups within a radius
+# Cells are counted in square bins. A group covers a bin whose middle lies
+# within the radius less half a bin. The first round lays a lattice of
+# groups whose reaches tile the plane, shifted to need the fewest groups, and
+# keeps those that reach cells. Each lattice place is drawn into the box of
+# its own cells, which brings it no farther from any of them and keeps it
+# off the macros between. Every cell is then measured exactly, and each
+# further round covers the cells still out of reach greedily: it takes the
+# westmost bin still uncovered and, of the places that cover it, the one that
+# covers most. Groups already in the plan count first.
+proc spare_cover {cells radius bin label_proc} {
+  set dbu $::spare_dbu
+  set reach [expr {round(($radius - $bin / 2.0) * $dbu)}]
+  set bin [expr {round($bin * $dbu)}]
+  set limit [expr {round($radius * $dbu)}]
+  set span [expr {$reach / $bin}]
+  set core $::spare_core
+  for {set round 0} {$round < 4} {incr round} {
+
+    # count the cells still out of reach by bin
+    array unset weight
+    set open 0
+    foreach inst $cells {
+      lassign [spare_center $inst] x y
+      set near 0
+      foreach group $::spare_plan {
+        if {abs($x - [lindex $group 0]) + abs($y - [lindex $group 1]) <= $limit} { set near 1; break }
+      }
+      if {$near} continue
+      incr weight([expr {$x / $bin}],[expr {$y / $bin}])
+      incr open
+    }
+    puts "spare cover round $round: [llength $cells] cells, $open out of reach"
+    if {!$open} return
+    set bins [lsort -command spare_west_first [array names weight]]
+    set refused {}
+    if {$round == 0} {
+      spare_lattice [array get weight] $bin $reach $label_proc
+      continue
+    }
+
+    while {[llength $bins]} {
+      set anchor [lindex $bins 0]
+      lassign [split $anchor ,] anchor_i anchor_j
+
+      # weigh every place that covers the anchor
+      set best ""
+      set best_gain 0
+      for {set di -$span} {$di <= $span} {incr di} {
+        set rest [expr {$span - abs($di)}]
+        for {set dj -$rest} {$dj <= $rest} {incr dj} {
+          set i [expr {$anchor_i + $di}]
+          set j [expr {$anchor_j + $dj}]
+          if {"$i,$j" in $refused} continue
+          set x [expr {$i * $bin + $bin / 2}]
+          set y [expr {$j * $bin + $bin / 2}]
+          if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} continue
+          set gain 0
+          for {set oi -$span} {$oi <= $span} {incr oi} {
+            set other_rest [expr {$span - abs($oi)}]
+            for {set oj -$other_rest} {$oj <= $other_rest} {incr oj} {
+              set key "[expr {$i + $oi}],[expr {$j + $oj}]"
+              if {[info exists weight($key)]} { incr gain $weight($key) }
+            }
+          }
+          if {$gain > $best_gain} {
+            set best "$i,$j"
+            set best_gain $gain
+          }
+        }
+      }
+      if {$best eq ""} {
+        error "spare cover: no place for a group reaches bin $anchor"
+      }
+
+      # place the group and clear the bins that it covers
+      lassign [split $best ,] i j
+      set x [expr {$i * $bin + $bin / 2}]
+      set y [expr {$j * $bin + $bin / 2}]
+      set center [spare_plan_group $x $y [$label_proc $x $y]]
+      if {![llength $center]} {
+        lappend refused $best
+        continue
+      }
+      lassign $center group_x group_y
+      set kept {}
+      foreach key $bins {
+        lassign [split $key ,] i j
+        if {abs($group_x - ($i * $bin + $bin / 2)) + abs($group_y - ($j * $bin + $bin / 2)) <= $reach} {
+          unset weight($key)
+        } else {
+          lappend kept $key
+        }
+      }
+      if {[llength $kept] == [llength $bins]} {
+        error "spare cover: the group placed for bin $anchor covers no bin"
+      }
+      set bins $kept
+      puts [format "spare cover: group at %.1f %.1f covers %d cells" [expr {$group_x / double($dbu)}] \
+        [expr {$group_y / double($dbu)}] $best_gain]
+    }
+  }
+  error "spare groups leave cells beyond [expr {$limit / double($dbu)}] um after 4 rounds"
+}
+
+# Lay a lattice of groups over weighted bins
+# In the turned frame u = x + y, v = x - y a group's reach is a square of
+# half-width r, and squares on a pitch of 2r tile it.
+proc spare_lattice {weights bin r label_proc} {
+  set dbu $::spare_dbu
+  set pitch [expr {2 * $r}]
+  set step [expr {2 * $bin}]
+  set best ""
+  for {set offset_u 0} {$offset_u < $pitch} {incr offset_u $step} {
+    for {set offset_v 0} {$offset_v < $pitch} {incr offset_v $step} {
+      set points [dict create]
+      foreach {key weight} $weights {
+        lassign [split $key ,] i j
+        set x [expr {$i * $bin + $bin / 2}]
+        set y [expr {$j * $bin + $bin / 2}]
+        dict set points [expr {round(double($x + $y - $offset_u) / $pitch)}],[expr {round(double($x - $y - $offset_v) / $pitch)}] 1
+      }
+      if {$best eq "" || [dict size $points] < $best} {
+        set best [dict size $points]
+        set best_offsets [list $offset_u $offset_v]
+      }
+    }
+  }
+  lassign $best_offsets offset_u offset_v
+  puts [format "spare lattice: %d places, offsets %.1f %.1f um" $best [expr {$offset_u / double($dbu)}] [expr {$offset_v / double($dbu)}]]
+
+  # box of the bins that each lattice place covers
+  set boxes [dict create]
+  foreach {key weight} $weights {
+    lassign [split $key ,] i j
+    set x [expr {$i * $bin + $bin / 2}]
+    set y [expr {$j * $bin + $bin / 2}]
+    set a [expr {round(double($x + $y - $offset_u) / $pitch)}]
+    set b [expr {round(double($x - $y - $offset_v) / $pitch)}]
+    if {[dict exists $boxes $a,$b]} {
+      lassign [dict get $boxes $a,$b] x1 y1 x2 y2
+      dict set boxes $a,$b [list [expr {min($x1, $x)}] [expr {min($y1, $y)}] [expr {max($x2, $x)}] [expr {max($y2, $y)}]]
+    } else {
+      dict set boxes $a,$b [list $x $y $x $y]
+    }
+  }
+  dict for {point box} $boxes {
+    lassign [split $point ,] a b
+    lassign $box x1 y1 x2 y2
+    set u [expr {$offset_u + $a * $pitch}]
+    set v [expr {$offset_v + $b * $pitch}]
+    set x [expr {min(max(($u + $v) / 2, $x1), $x2)}]
+    set y [expr {min(max(($u - $v) / 2, $y1), $y2)}]
+    set center [spare_plan_group $x $y [$label_proc $x $y]]
+    if {![llength $center]} {
+      puts [format "spare lattice: no place near %.1f %.1f" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+  }
+}
+
+# Order bins west to east, south to north within a column
+proc spare_west_first {a b} {
+  lassign [split $a ,] a_i a_j
+  lassign [split $b ,] b_i b_j
+  if {$a_i != $b_i} { return [expr {$a_i - $b_i}] }
+  expr {$a_j - $b_j}
+}
+
+# Net of a given name, made where missing
+proc spare_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+  }
+  return $net
+}
+
+# Clock net without gates or buffers behind a register's clock pin
+proc spare_free_clock {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return $net }
+    if {[$driver findITerm GCLK] ne "NULL"} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {__(clk)?buf_[0-9]+$} [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return $net
+    }
+  }
+  error "no free clock found behind [$inst getName]"
+}
+
+# Build the planned groups, numbered from south-west to north-east
+# Gate inputs alternate between the tie cell's two nets; each flop adds one
+# load to each, D on the low net and RESET_B on the high one. SCE joins the
+# scan enable, CLK the free clock of the nearest register, and stitching
+# later takes SCD and Q into the nearest chain.
+proc spare_build {scan_enable_net registers} {
+  global spare_prefix spare_tie_master spare_flop
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set plan [lsort -integer -index 0 $::spare_plan]
+  set plan [lsort -integer -index 1 [lmap group $plan {
+    lreplace $group 1 1 [expr {[lindex $group 1] / (10 * $::spare_row_height)}] [lindex $group 1]
+  }]]
+  set number 0
+  set table {}
+  foreach group $plan {
+    lassign $group x band y label places
+    set prefix [format spare_g%02d $number]
+    set one [spare_net ${prefix}_one]
+    set zero [spare_net ${prefix}_zero]
+
+    # nearest register of the function
+    set best ""
+    foreach register $registers {
+      lassign [spare_center $register] register_x register_y
+      set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $register
+        set best_distance $distance
+      }
+    }
+    set clock [spare_free_clock $best]
+
+    set tied 0
+    set cells {}
+    foreach place $places {
+      lassign $place name cell_x cell_y orient
+      if {$name eq "tie"} {
+        set inst [odb::dbInst_create $block [$db findMaster $spare_prefix$spare_tie_master] ${prefix}_tie]
+        [$inst findITerm HI] connect $one
+        [$inst findITerm LO] connect $zero
+      } else {
+        regexp {^(.*)_[0-9]+$} $name -> cell
+        set inst [odb::dbInst_create $block [$db findMaster $spare_prefix$cell] ${prefix}_$name]
+        if {$cell eq $spare_flop} {
+          [$inst findITerm D] connect $zero
+          [$inst findITerm RESET_B] connect $one
+          [$inst findITerm SCE] connect $scan_enable_net
+          [$inst findITerm CLK] connect $clock
+        } else {
+          foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            $iterm connect [expr {$tied % 2 ? $zero : $one}]
+            incr tied
+          }
+        }
+      }
+      $inst setOrient $orient
+      $inst setLocation $cell_x $cell_y
+      $inst setPlacementStatus LOCKED
+      lappend cells $inst
+    }
+    lappend table [list $prefix $x $y $label [$clock getName] $cells]
+    incr number
+  }
+  global_connect
+  return $table
+}
+
+# Keep the groups out of every repair
+# The gates, tie cells and tie nets are held as they are. The flops stay
+# free: a held flop stops the clock tree builder, which must connect its
+# clock pin.
+proc spare_hold {table} {
+  foreach group $table {
+    lassign $group prefix x y label clock cells
+    foreach inst $cells {
+      if {![string match *__$::spare_flop [[$inst getMaster] getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
+      }
+    }
+    set_dont_touch [get_nets [list ${prefix}_one ${prefix}_zero]]
+  }
+}
+
+# Print the groups and write the record of each spare cell
+# The record holds each cell's master, place and orientation, which the last
+# stage compares with its own.
+proc spare_report {table record_file} {
+  set dbu $::spare_dbu
+  puts [format "%-6s %10s %10s  %-28s %s" group "x (um)" "y (um)" region clock]
+  set file [open $record_file w]
+  set count 0
+  set area 0.0
+  foreach group $table {
+    lassign $group prefix x y label clock cells
+    regexp {spare_g([0-9]+)} $prefix -> number
+    puts [format "%-6s %10.2f %10.2f  %-28s %s" $number [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $label $clock]
+    foreach inst $cells {
+      set master [$inst getMaster]
+      lassign [$inst getLocation] cell_x cell_y
+      puts $file [list [$inst getName] [$master getName] $cell_x $cell_y [$inst getOrient]]
+      incr count
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+  }
+  close $file
+  puts [format "spare groups: %d, %d cells, %.1f um2" [llength $table] $count $area]
+}
+
+# Measure the farthest function cell from its nearest group
+proc spare_reach {table} {
+  set worst 0
+  set worst_cell ""
+  foreach inst [spare_function_cells] {
+    lassign [spare_center $inst] x y
+    set nearest ""
+    foreach group $table {
+      set distance [expr {abs($x - [lindex $group 1]) + abs($y - [lindex $group 2])}]
+      if {$nearest eq "" || $distance < $nearest} { set nearest $distance; set group_name [lindex $group 0] }
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_cell "[$inst getName] to $group_name"
+    }
+  }
+  puts [format "spare reach: farthest cell %.1f um from its group (%s)" [expr {$worst / double($::spare_dbu)}] $worst_cell]
+}
+
+# Compare the spare cells with the record of the spare stage
+proc spare_check_kept {record_file} {
+  set block [ord::get_db_block]
+  set file [open $record_file]
+  set lines [split [string trim [read $file]] "\n"]
+  close $file
+  if {![llength $lines]} {
+    error "no spare cells in $record_file"
+  }
+  set changed {}
+  foreach line $lines {
+    lassign $line name master x y orient
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend changed "$name removed"
+      continue
+    }
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {$now ne [list $master $x $y $orient]} {
+      lappend changed "$name now $now, was [list $master $x $y $orient]"
+    }
+  }
+  set listed [lmap line $lines {lindex $line 0}]
+  foreach inst [$block getInsts] {
+    if {[string match spare_g* [$inst getName]] && [$inst getName] ni $listed} {
+      lappend changed "[$inst getName] added"
+    }
+  }
+  if {[llength $changed]} {
+    foreach line $changed { puts "spare changed: $line" }
+    error "[llength $changed] spare cells changed since the spare stage"
+  }
+  puts "spare cells kept: [llength $lines] with master, place and orientation of the spare stage"
+}

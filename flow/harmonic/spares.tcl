@@ -1,0 +1,26 @@
+# Harmonic partition spare cell groups
+
+source [file join [file dirname [info script]] load.tcl]
+load_stage 4_gpl
+
+set block [ord::get_db_block]
+source [file join [file dirname [info script]] .. common spares.tcl]
+
+# Cover the placed logic with groups
+proc partition_label {x y} { return logic }
+spare_plan_init
+spare_cover [spare_function_cells] $spare_radius $spare_bin partition_label
+
+# Build the groups on the scan enable and the clocks of their nearest registers
+set registers {}
+foreach inst [spare_function_cells] {
+  if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL"} { lappend registers $inst }
+}
+set table [spare_build [[$block findBTerm $scan_enable_port] getNet] $registers]
+spare_hold $table
+
+file mkdir $build_dir/reports
+spare_report $table $build_dir/reports/spares.txt
+spare_reach $table
+
+save_stage 4_spare
