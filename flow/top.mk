@@ -21,7 +21,7 @@ SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
 TOP_SRAM_LIB := $(TB)/kit/$(SRAM)_TT_1p8V_25C.lib
 
-TOP_COMMON := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/load.tcl flow/common/scan.tcl $(TOP_SDC) $(PLL_VIEWS) $(PARTITION_VIEWS) $(TOP_SRAM_LIB) \
+TOP_COMMON := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/load.tcl flow/common/scan.tcl flow/common/spares.tcl $(TOP_SDC) $(PLL_VIEWS) $(PARTITION_VIEWS) $(TOP_SRAM_LIB) \
   $(TB)/partition_views.txt
 
 export TOP_BUILD := $(TB)
@@ -57,7 +57,8 @@ $(TB)/1_floorplan.odb: $(call hash,$(TB)/synth/$(TOP).v $(TOP_FLOW)/floorplan.tc
 $(TB)/2_pdn.odb: $(call hash,$(TB)/1_floorplan.odb $(TOP_FLOW)/pdn.tcl $(TOP_COMMON))
 	$(call top_stage,pdn,2_pdn)
 
-$(TB)/3_place.odb: $(call hash,$(TB)/2_pdn.odb $(TOP_FLOW)/place.tcl $(TOP_COMMON))
+$(TB)/3_place.odb: $(call hash,$(TB)/2_pdn.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_swap.tcl $(TOP_FLOW)/spares.tcl $(TOP_FLOW)/scan_stitch.tcl \
+  $(TOP_COMMON))
 	$(call top_stage,place,3_place)
 
 $(TB)/3_place.def: $(TB)/3_place.odb

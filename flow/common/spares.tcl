@@ -33,7 +33,27 @@ proc spare_center {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Registers and gates of the function, with their centers
+# Center of a function cell, or the nearest point of a row where global
+# placement left it off the rows, as legalization will move it there
+proc spare_point {inst} {
+  global spare_rows
+  lassign [spare_center $inst] x y
+  if {[spare_row_of $x $y] >= 0} { return [list $x $y] }
+  set best ""
+  foreach index [array names spare_rows] {
+    lassign $spare_rows($index) x1 x2 row_y
+    set near_x [expr {min(max($x, $x1), $x2)}]
+    set near_y [expr {$row_y + $::spare_row_height / 2}]
+    set distance [expr {abs($near_x - $x) + abs($near_y - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set point [list $near_x $near_y]
+    }
+  }
+  return $point
+}
+
+# Registers and gates of the function
 proc spare_function_cells {} {
   set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -274,9 +294,10 @@ proc spare_plan_group {x y label} {
 # keeps those that reach cells. Each lattice place is drawn into the box of
 # its own cells, which brings it no farther from any of them and keeps it
 # off the macros between. Every cell is then measured exactly, and each
-# further round covers the cells still out of reach greedily: it takes the
-# westmost bin still uncovered and, of the places that cover it, the one that
-# covers most. Groups already in the plan count first.
+# further round covers the cells still out of reach greedily, taking each
+# time the occupied bin that reaches most cells still uncovered. Groups
+# already in the plan count first. The lattice is the first round only
+# where spare_lattice is set.
 proc spare_cover {cells radius bin label_proc} {
   set dbu $::spare_dbu
   set reach [expr {round(($radius - $bin / 2.0) * $dbu)}]
@@ -284,13 +305,15 @@ proc spare_cover {cells radius bin label_proc} {
   set limit [expr {round($radius * $dbu)}]
   set span [expr {$reach / $bin}]
   set core $::spare_core
+  set points [lmap inst $cells {spare_point $inst}]
+  set seeds [llength $::spare_plan]
   for {set round 0} {$round < 4} {incr round} {
 
     # count the cells still out of reach by bin
     array unset weight
     set open 0
-    foreach inst $cells {
-      lassign [spare_center $inst] x y
+    foreach point $points {
+      lassign $point x y
       set near 0
       foreach group $::spare_plan {
         if {abs($x - [lindex $group 0]) + abs($y - [lindex $group 1]) <= $limit} { set near 1; break }
@@ -300,73 +323,67 @@ proc spare_cover {cells radius bin label_proc} {
       incr open
     }
     puts "spare cover round $round: [llength $cells] cells, $open out of reach"
-    if {!$open} return
-    set bins [lsort -command spare_west_first [array names weight]]
-    set refused {}
-    if {$round == 0} {
+    if {!$open} {
+      spare_prune $points $limit $seeds
+      return
+    }
+    set bins [array names weight]
+    if {$round == 0 && $::spare_lattice} {
       spare_lattice [array get weight] $bin $reach $label_proc
       continue
     }
 
-    while {[llength $bins]} {
-      set anchor [lindex $bins 0]
-      lassign [split $anchor ,] anchor_i anchor_j
-
-      # weigh every place that covers the anchor
-      set best ""
-      set best_gain 0
+    # list the bins that each occupied bin on a row reaches
+    array unset reaches
+    set queue {}
+    foreach key $bins {
+      lassign [split $key ,] i j
+      set x [expr {$i * $bin + $bin / 2}]
+      set y [expr {$j * $bin + $bin / 2}]
+      if {[spare_row_of $x $y] < 0} continue
+      set list {}
+      set gain 0
       for {set di -$span} {$di <= $span} {incr di} {
         set rest [expr {$span - abs($di)}]
         for {set dj -$rest} {$dj <= $rest} {incr dj} {
-          set i [expr {$anchor_i + $di}]
-          set j [expr {$anchor_j + $dj}]
-          if {"$i,$j" in $refused} continue
-          set x [expr {$i * $bin + $bin / 2}]
-          set y [expr {$j * $bin + $bin / 2}]
-          if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} continue
-          set gain 0
-          for {set oi -$span} {$oi <= $span} {incr oi} {
-            set other_rest [expr {$span - abs($oi)}]
-            for {set oj -$other_rest} {$oj <= $other_rest} {incr oj} {
-              set key "[expr {$i + $oi}],[expr {$j + $oj}]"
-              if {[info exists weight($key)]} { incr gain $weight($key) }
-            }
-          }
-          if {$gain > $best_gain} {
-            set best "$i,$j"
-            set best_gain $gain
+          set other "[expr {$i + $di}],[expr {$j + $dj}]"
+          if {[info exists weight($other)]} {
+            lappend list $other
+            incr gain $weight($other)
           }
         }
       }
-      if {$best eq ""} {
-        error "spare cover: no place for a group reaches bin $anchor"
-      }
+      set reaches($key) $list
+      lappend queue [list $gain $key]
+    }
 
-      # place the group and clear the bins that it covers
-      lassign [split $best ,] i j
+    # take the place that covers most, counting again lazily
+    set queue [lsort -integer -decreasing -index 0 $queue]
+    while {[llength $queue]} {
+      lassign [lindex $queue 0] gain key
+      set queue [lrange $queue 1 end]
+      set gain 0
+      foreach other $reaches($key) { incr gain $weight($other) }
+      if {$gain == 0} continue
+      if {[llength $queue] && $gain < [lindex $queue 0 0]} {
+        set position [lsearch -integer -decreasing -index 0 -bisect $queue $gain]
+        set queue [linsert $queue [expr {$position + 1}] [list $gain $key]]
+        continue
+      }
+      lassign [split $key ,] i j
       set x [expr {$i * $bin + $bin / 2}]
       set y [expr {$j * $bin + $bin / 2}]
       set center [spare_plan_group $x $y [$label_proc $x $y]]
-      if {![llength $center]} {
-        lappend refused $best
-        continue
-      }
+      if {![llength $center]} continue
       lassign $center group_x group_y
-      set kept {}
-      foreach key $bins {
-        lassign [split $key ,] i j
+      foreach other $bins {
+        lassign [split $other ,] i j
         if {abs($group_x - ($i * $bin + $bin / 2)) + abs($group_y - ($j * $bin + $bin / 2)) <= $reach} {
-          unset weight($key)
-        } else {
-          lappend kept $key
+          set weight($other) 0
         }
       }
-      if {[llength $kept] == [llength $bins]} {
-        error "spare cover: the group placed for bin $anchor covers no bin"
-      }
-      set bins $kept
       puts [format "spare cover: group at %.1f %.1f covers %d cells" [expr {$group_x / double($dbu)}] \
-        [expr {$group_y / double($dbu)}] $best_gain]
+        [expr {$group_y / double($dbu)}] $gain]
     }
   }
   error "spare groups leave cells beyond [expr {$limit / double($dbu)}] um after 4 rounds"
@@ -400,12 +417,14 @@ proc spare_lattice {weights bin r label_proc} {
 
   # box of the bins that each lattice place covers
   set boxes [dict create]
+  set members [dict create]
   foreach {key weight} $weights {
     lassign [split $key ,] i j
     set x [expr {$i * $bin + $bin / 2}]
     set y [expr {$j * $bin + $bin / 2}]
     set a [expr {round(double($x + $y - $offset_u) / $pitch)}]
     set b [expr {round(double($x - $y - $offset_v) / $pitch)}]
+    dict lappend members $a,$b [list $x $y]
     if {[dict exists $boxes $a,$b]} {
       lassign [dict get $boxes $a,$b] x1 y1 x2 y2
       dict set boxes $a,$b [list [expr {min($x1, $x)}] [expr {min($y1, $y)}] [expr {max($x2, $x)}] [expr {max($y2, $y)}]]
@@ -421,18 +440,63 @@ proc spare_lattice {weights bin r label_proc} {
     set x [expr {min(max(($u + $v) / 2, $x1), $x2)}]
     set y [expr {min(max(($u - $v) / 2, $y1), $y2)}]
     set center [spare_plan_group $x $y [$label_proc $x $y]]
+    if {[llength $center]} continue
+
+    # else try the place's own bins, nearest first
+    set nearest {}
+    foreach member [dict get $members $point] {
+      lassign $member member_x member_y
+      lappend nearest [list [expr {abs($member_x - $x) + abs($member_y - $y)}] $member_x $member_y]
+    }
+    foreach member [lrange [lsort -integer -index 0 $nearest] 0 9] {
+      lassign $member distance member_x member_y
+      set center [spare_plan_group $member_x $member_y [$label_proc $member_x $member_y]]
+      if {[llength $center]} break
+    }
     if {![llength $center]} {
       puts [format "spare lattice: no place near %.1f %.1f" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     }
   }
 }
 
-# Order bins west to east, south to north within a column
-proc spare_west_first {a b} {
-  lassign [split $a ,] a_i a_j
-  lassign [split $b ,] b_i b_j
-  if {$a_i != $b_i} { return [expr {$a_i - $b_i}] }
-  expr {$a_j - $b_j}
+# Drop the groups whose cells all lie within reach of others
+# Groups that reach the fewest cells go first, and the first groups of the
+# plan, which were placed on purpose, stay.
+proc spare_prune {points limit first} {
+  set count [llength $::spare_plan]
+  for {set index 0} {$index < $count} {incr index} { set covered($index) {} }
+  set point_index 0
+  foreach point $points {
+    lassign $point x y
+    set reached($point_index) 0
+    for {set index 0} {$index < $count} {incr index} {
+      set group [lindex $::spare_plan $index]
+      if {abs($x - [lindex $group 0]) + abs($y - [lindex $group 1]) <= $limit} {
+        lappend covered($index) $point_index
+        incr reached($point_index)
+      }
+    }
+    incr point_index
+  }
+  set order {}
+  for {set index $first} {$index < $count} {incr index} {
+    lappend order [list [llength $covered($index)] $index]
+  }
+  set dropped {}
+  foreach entry [lsort -integer -index 0 $order] {
+    set index [lindex $entry 1]
+    set alone 0
+    foreach point_index $covered($index) {
+      if {$reached($point_index) < 2} { set alone 1; break }
+    }
+    if {$alone} continue
+    foreach point_index $covered($index) { incr reached($point_index) -1 }
+    lappend dropped $index
+  }
+  foreach index [lsort -integer -decreasing $dropped] {
+    set ::spare_plan [lreplace $::spare_plan $index $index]
+  }
+  puts "spare cover: [llength $dropped] groups dropped, others reach their cells"
 }
 
 # Net of a given name, made where missing
@@ -576,22 +640,48 @@ proc spare_report {table record_file} {
 }
 
 # Measure the farthest function cell from its nearest group
-proc spare_reach {table} {
+# The groups are found by the names of their cells, each group's middle
+# taken over its cells. While groups are planned, a cell off the rows counts
+# at the nearest point of a row.
+proc spare_reach {} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set boxes [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(spare_g[0-9]+)_} [$inst getName] -> prefix]} continue
+    set box [$inst getBBox]
+    if {[dict exists $boxes $prefix]} {
+      lassign [dict get $boxes $prefix] x1 y1 x2 y2
+      dict set boxes $prefix [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+        [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+    } else {
+      dict set boxes $prefix [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set middles [dict create]
+  dict for {prefix box} $boxes {
+    lassign $box x1 y1 x2 y2
+    dict set middles $prefix [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+  }
   set worst 0
   set worst_cell ""
+  set planning [expr {[array exists ::spare_rows] && [array size ::spare_rows]}]
   foreach inst [spare_function_cells] {
-    lassign [spare_center $inst] x y
+    lassign [expr {$planning ? [spare_point $inst] : [spare_center $inst]}] x y
     set nearest ""
-    foreach group $table {
-      set distance [expr {abs($x - [lindex $group 1]) + abs($y - [lindex $group 2])}]
-      if {$nearest eq "" || $distance < $nearest} { set nearest $distance; set group_name [lindex $group 0] }
+    dict for {prefix middle} $middles {
+      set distance [expr {abs($x - [lindex $middle 0]) + abs($y - [lindex $middle 1])}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set group $prefix
+      }
     }
     if {$nearest > $worst} {
       set worst $nearest
-      set worst_cell "[$inst getName] to $group_name"
+      set worst_cell "[$inst getName] to $group"
     }
   }
-  puts [format "spare reach: farthest cell %.1f um from its group (%s)" [expr {$worst / double($::spare_dbu)}] $worst_cell]
+  puts [format "spare reach: %d groups, farthest cell %.1f um from its group (%s)" [dict size $middles] \
+    [expr {$worst / double($dbu)}] $worst_cell]
 }
 
 # Compare the spare cells with the record of the spare stage

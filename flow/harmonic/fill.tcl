@@ -11,6 +11,7 @@ check_placement -verbose
 # Compare the spare cells with the spare stage
 source [file join [file dirname [info script]] .. common spares.tcl]
 spare_check_kept $build_dir/reports/spares.txt
+spare_reach
 save_stage 10_fill
 
 # Write the final DEF that sign-off reads

@@ -75,6 +75,7 @@ set scan_band_height 10.88
 # are counted in bins of this size while groups are chosen.
 set spare_radius 130.0
 set spare_bin 10.0
+set spare_lattice 1
 
 # Port buffers
 # The outputs drive the top's wires to the summer's landing registers and the scan pins, up to

@@ -21,6 +21,6 @@ spare_hold $table
 
 file mkdir $build_dir/reports
 spare_report $table $build_dir/reports/spares.txt
-spare_reach $table
+spare_reach
 
 save_stage 4_spare

@@ -407,6 +407,9 @@ if {$moved == 0} {
 }
 puts "port registers set at their pins: $moved"
 
+# Add the spare cell groups
+source [file join [file dirname [info script]] spares.tcl]
+
 # Stitch the chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]
 

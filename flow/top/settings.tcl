@@ -164,6 +164,17 @@ set region_groups {
   summer      east       0.40 0.60 {u_summer.*}
 }
 
+# Spare cell groups
+# Every register and gate of the top lies within the planning radius of a
+# group, which leaves 30 um of the top's 250 um for legalization and repair.
+# Groups also stand beside each port-0 station, in each landing region and
+# at most one channel step apart along both SRAM channels. Cells are counted
+# in bins of this size while groups are chosen.
+set spare_radius 235.0
+set spare_channel_step 450.0
+set spare_bin 10.0
+set spare_lattice 0
+
 # Scan
 # Chains by clock domain, at ports 16 to 19: three chains of clk_core flops,
 # split west to east, and one of clk_reg flops.
