@@ -297,15 +297,15 @@ proc spare_plan_group {x y label} {
 # further round covers the cells still out of reach greedily, taking each
 # time the occupied bin that reaches most cells still uncovered. Groups
 # already in the plan count first. The lattice is the first round only
-# where spare_lattice is set.
-proc spare_cover {cells radius bin label_proc} {
+# where spare_lattice is set. Points of an area given as well count as cells.
+proc spare_cover {cells radius bin label_proc {area {}}} {
   set dbu $::spare_dbu
   set reach [expr {round(($radius - $bin / 2.0) * $dbu)}]
   set bin [expr {round($bin * $dbu)}]
   set limit [expr {round($radius * $dbu)}]
   set span [expr {$reach / $bin}]
   set core $::spare_core
-  set points [lmap inst $cells {spare_point $inst}]
+  set points [concat [lmap inst $cells {spare_point $inst}] $area]
   set seeds [llength $::spare_plan]
   for {set round 0} {$round < 4} {incr round} {
 
@@ -322,7 +322,7 @@ proc spare_cover {cells radius bin label_proc} {
       incr weight([expr {$x / $bin}],[expr {$y / $bin}])
       incr open
     }
-    puts "spare cover round $round: [llength $cells] cells, $open out of reach"
+    puts "spare cover round $round: [llength $points] cells and points, $open out of reach"
     if {!$open} {
       spare_prune $points $limit $seeds
       return

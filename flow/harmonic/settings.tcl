@@ -70,9 +70,10 @@ set sync_first_stage_patterns {*sync*.stage1*}
 set scan_band_height 10.88
 
 # Spare cell groups
-# Every register and gate lies within the planning radius of a group, which
-# leaves 20 um of the partition's 150 um for legalization and repair. Cells
-# are counted in bins of this size while groups are chosen.
+# Every site of the core lies within the planning radius of a group, which
+# leaves 20 um of the partition's 150 um to the groups' own size and to
+# cells off the rows. Cells are counted in bins of this size while groups
+# are chosen.
 set spare_radius 130.0
 set spare_bin 10.0
 set spare_lattice 1

@@ -6,10 +6,21 @@ load_stage 4_gpl
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] .. common spares.tcl]
 
-# Cover the placed logic with groups
+# Cover the placed logic and the whole core with groups
+# Legalization after the clock tree and repair pushed cells up to 90 um from
+# their first places, into corners that global placement had left empty, so
+# every site of the core is covered, not only the cells as placed here.
 proc partition_label {x y} { return logic }
 spare_plan_init
-spare_cover [spare_function_cells] $spare_radius $spare_bin partition_label
+set core [$block getCoreArea]
+set step [expr {round($spare_bin * $spare_dbu)}]
+set area {}
+for {set x [expr {[$core xMin] + $step / 2}]} {$x < [$core xMax]} {incr x $step} {
+  for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step} {
+    lappend area [list $x $y]
+  }
+}
+spare_cover [spare_function_cells] $spare_radius $spare_bin partition_label $area
 
 # Build the groups on the scan enable and the clocks of their nearest registers
 set registers {}
