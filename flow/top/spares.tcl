@@ -79,8 +79,19 @@ foreach side {north south} {
   }
 }
 
-# Cover the rest of the top's logic
-spare_cover [spare_function_cells] $spare_radius $spare_bin top_label
+# Cover the rest of the top's logic, and every site of the west and east regions and the edge strips
+# The registers of these regions moved up to 130 um after this stage, when
+# the tree was built and the regions released.
+set core [$block getCoreArea]
+set step [expr {round($spare_bin * $dbu)}]
+set area {}
+for {set x [expr {[$core xMin] + $step / 2}]} {$x < [$core xMax]} {incr x $step} {
+  for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step} {
+    if {$x >= $sram_west && $x <= $sram_east && $y >= $south_sram_bottom && $y <= $north_sram_top} continue
+    if {[spare_row_of $x $y] >= 0} { lappend area [list $x $y] }
+  }
+}
+spare_cover [spare_function_cells] $spare_radius $spare_bin top_label $area
 
 # Add a group to each port-0 station that the cover left without one
 foreach {station sram} $port0_stations {
