@@ -208,7 +208,7 @@ early-top: $(TB)/3_place.def
 .PHONY: ci all
 ci: cases-check function-top function-harmonic harmonic-timing harmonic-check equiv-harmonic early-harmonic \
   top-timing top-check early-top check-registers check-sram-pins check-reset-x check-scan-harmonic check-utilization \
-  check-drive-status
+  check-drive-status check-spares-placed check-spares-bad
 
 all: harmonic top
 
@@ -397,7 +397,7 @@ SPARES_BAD := $(SPARES)/bad_$(SPARES_BAD_LEVEL)
 define spares_must_fail
 	python3 scripts/check_spares.py --def $(SPARES_BAD)/$(1).def $(SPARES_LEFS_$(SPARES_BAD_LEVEL)) \
 	  $(SPARES_TARGETS_$(SPARES_BAD_LEVEL)) > $(SPARES_BAD)/$(1).log 2>&1; status=$$?; \
-	  grep -E '^FAIL |: (PASS|FAIL)$$' $(SPARES_BAD)/$(1).log; \
+	  grep -E '^FAIL |: (PASS|FAIL)$$' $(SPARES_BAD)/$(1).log | sed 's/^/  expected on the bad input: /'; \
 	  if [ $$status -ne 0 ] && grep -q -E '$(2)' $(SPARES_BAD)/$(1).log; then echo "$(1): failed as expected"; \
 	  else echo "$(1): the check did not fail on '$(2)' (exit $$status)"; exit 1; fi
 endef

@@ -90,8 +90,16 @@ $(TB)/6_eco_hold.odb: $(call hash,$(TB)/6_route.odb $(TB)/reports/npc_cells.txt 
 $(TB)/6_eco.odb: $(call hash,$(TB)/6_eco_hold.odb $(TOP_FLOW)/eco_route.tcl $(TOP_COMMON))
 	$(call top_stage,eco_route,6_eco)
 
+# Cells too close to a neighbour's NPC after the slew repair
+$(TB)/reports/npc_cells_eco.txt: $(call hash,$(TB)/6_eco.odb flow/harmonic/npc_pairs.py)
+	mkdir -p $(TB)/reports $(TB)/logs
+	klayout -zz -r flow/harmonic/npc_pairs.py -rd def_file=$(TB)/6_eco.def -rd out_file=$@ \
+	  > $(TB)/logs/npc_pairs_eco.log 2>&1 || { tail -20 $(TB)/logs/npc_pairs_eco.log; exit 1; }
+	tail -2 $(TB)/logs/npc_pairs_eco.log
+
 # Hold repair at the fast corner alone once more, after the slew repair
-$(TB)/6_eco_final.odb: $(call hash,$(TB)/6_eco.odb $(TOP_FLOW)/eco_hold_final.tcl $(TOP_COMMON))
+$(TB)/6_eco_final.odb: $(call hash,$(TB)/6_eco.odb $(TB)/reports/npc_cells.txt $(TB)/reports/npc_cells_eco.txt \
+  $(TOP_FLOW)/eco_hold_final.tcl $(TOP_COMMON))
 	$(call top_stage,eco_hold_final,6_eco_final)
 
 $(TB)/7_fill.odb: $(call hash,$(TB)/6_eco_final.odb $(TOP_FLOW)/fill.tcl $(TOP_COMMON))
@@ -110,6 +118,7 @@ $(TB)/final/$(TOP).gds: $(call hash,$(TB)/final/$(TOP).def $(TOP_FLOW)/gds.py) $
 	  -rd out_file=$(TB)/reports/npc_cells_final.txt > $(TB)/logs/npc_final.log 2>&1 \
 	  || { tail -20 $(TB)/logs/npc_final.log; exit 1; }
 	grep "NPC gaps" $(TB)/logs/npc_final.log
+	@grep -q "^NPC gaps: 0$$" $(TB)/logs/npc_final.log || { echo "NPC gaps left in $(TB)/final/$(TOP).def"; exit 1; }
 
 # Routed netlist and SPEF of the top for flat timing, timing at both corners
 $(TB)/reports/final_timing.txt: $(call hash,$(TB)/7_fill.odb $(TOP_FLOW)/final_timing.tcl $(TOP_COMMON))

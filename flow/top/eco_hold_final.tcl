@@ -32,13 +32,18 @@ report_worst_slack -min
 # The routed cells are locked and the router reroutes only the nets of the
 # new cells: a whole new route moved the wire of a hold cell's long input
 # net and took its slew to 0.54 ns at ss_100C_1v60, which this stage, at
-# the fast corner alone, can't see.
+# the fast corner alone, can't see. The cells that the NPC check names on
+# the ECO route's layout stay free, so that legalization can move them a
+# site from their west neighbour, since the slew repair's new cells came
+# 0.27 um too close to one (run release_1_2, npc.2).
 set block [ord::get_db_block]
+keep_npc_cells
+set npc_names [keep_npc_cells npc_cells_eco]
 set before [dict create]
 set locked {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  dict set before [$inst getName] [$inst getLocation]
+  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $npc_names} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -47,7 +52,6 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-keep_npc_cells
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization -skip_size_down
 detailed_placement
 check_placement -verbose
@@ -55,12 +59,17 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Take the wires off the nets of the new cells and route them
+# Take the wires off the nets of the new and moved cells and route them
 set touched [dict create]
 set added 0
+set moved 0
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} continue
-  incr added
+  if {[dict exists $before [$inst getName]]} {
+    if {[dict get $before [$inst getName]] eq [$inst getLocation]} continue
+    incr moved
+  } else {
+    incr added
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
@@ -74,7 +83,7 @@ foreach net [dict values $touched] {
   }
 }
 global_route -end_incremental
-puts "hold cells added: $added, nets rerouted: [dict size $touched]"
+puts "hold cells added: $added, cells moved: $moved, nets rerouted: [dict size $touched]"
 detailed_route -output_drc $report_dir/eco_final_drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
 set antennas [check_antennas]
 puts "antenna violations after the last hold repair: $antennas"

@@ -62,8 +62,8 @@ proc step_hook {step} {
 }
 
 # Pad each cell that the NPC check named with a site on its west side
-proc keep_npc_cells {} {
-  set npc_file $::build_dir/reports/npc_cells.txt
+proc keep_npc_cells {{list_name npc_cells}} {
+  set npc_file $::build_dir/reports/$list_name.txt
   set file [open $npc_file]
   set names [split [string trim [read $file]] "\n"]
   close $file
@@ -75,6 +75,7 @@ proc keep_npc_cells {} {
     set_placement_padding -instances $cells -left 1
   }
   puts "cells kept apart for NPC spacing: [llength $names]"
+  return $names
 }
 
 # Repair slew, capacitance and fanout, static inputs included
