@@ -7,7 +7,14 @@ read_lef $tech_lef
 read_lef $cell_lef
 read_def $build_dir/final/$design.def
 
-# Draw cells, signal wires and pins, without the fill and the grid
+# Find the spare cells
+set spares {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_g* [$inst getName]]} { lappend spares [$inst getName] }
+}
+puts "spare cells marked: [llength $spares]"
+
+# Draw cells, signal wires and pins, without the fill and the grid, and mark the spare cells
 # The display controls act only in the viewer, so the drawing runs inside it.
 proc draw_picture {} {
   gui::set_display_controls "*" visible false
@@ -19,6 +26,9 @@ proc draw_picture {} {
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
+  foreach name $::spares {
+    gui::highlight_inst $name 1
+  }
   save_image -width 1200 $::env(HARMONIC_IMAGE)
 }
 gui::show draw_picture false

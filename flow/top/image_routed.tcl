@@ -10,7 +10,14 @@ read_lef $pll_lef
 read_lef $partition_lef
 read_def $build_dir/final/$design.def
 
-# Draw macros, cells and signal wires, without the grid and fill
+# Find the spare cells
+set spares {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_g* [$inst getName]]} { lappend spares [$inst getName] }
+}
+puts "spare cells marked: [llength $spares]"
+
+# Draw macros, cells and signal wires, without the grid and fill, and mark the spare cells
 # The display controls act only in the viewer, so the drawing runs inside it.
 proc draw_picture {} {
   gui::set_display_controls "*" visible false
@@ -24,6 +31,9 @@ proc draw_picture {} {
   gui::set_display_controls "Misc/Instances/*" visible false
   gui::set_display_controls "Misc/Instances/Names" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
+  foreach name $::spares {
+    gui::highlight_inst $name 1
+  }
   save_image -width 900 $::env(TOP_IMAGE)
 }
 gui::show draw_picture false

@@ -166,7 +166,7 @@ set region_groups {
 
 # Spare cell groups
 # Every register and gate of the top lies within the planning radius of a
-# group, which leaves 30 um of the top's 250 um for legalization and repair.
+# group, which leaves 15 um of the top's 250 um for legalization and repair.
 # Groups also stand beside each port-0 station, in each landing region and
 # at most one channel step apart along both SRAM channels. Cells are counted
 # in bins of this size while groups are chosen.
