@@ -4,10 +4,11 @@ Project checks
 The sign-off command measures most targets of Haapsalu-BLFF. A few targets
 lie outside it, and short scripts of the project check those: the register
 count on the sample path, the registers at the SRAM pins, a four-state run
-through reset, a scan shift through every chain, the top's utilization at
-the floorplan, and, on the routed levels, flat timing, clock insertion and
-skew across both levels, the PLL's halo and supply, and the scan flops'
-capture on which the shift mode's hold exception rests. Each script reports
+through reset, the clip counter's hold at its maximum, a scan shift through
+every chain, the top's utilization at the floorplan, the spare cell groups,
+and, on the routed levels, flat timing, clock insertion and skew across both
+levels, the PLL's halo and supply, and the scan flops' capture on which the
+shift mode's hold exception rests. Each script reports
 its progress, ends with a PASS or FAIL line and exits non-zero on a failure.
 A missing file, an unparsed netlist statement, a missing report line, a net
 without parasitics or a simulation that ends without its PASS line also
@@ -35,6 +36,11 @@ counts as a failure.
      - ``tests/reset_x/blff_reset_x_tb.sv``
      - no control output unknown after reset
      - RTL, or the synthesized top with the partition netlist
+   * - ``check-drive-status``
+     - ``tests/drive_status/blff_drive_status_tb.sv``
+     - ``CLIP_COUNT`` held at 0xFF_FFFF after 2^24 clipped words, and a
+       clear there that meets a clipped word
+     - RTL of the summer alone
    * - ``check-scan-harmonic``, ``check-scan-top``
      - ``scripts/scan_chains.py``, ``tests/scan/blff_scan_tb.sv``
      - a pattern through every chain of a level, out after the chain length
@@ -91,6 +97,17 @@ path from a flop back to its own D pin (an enable) is a hold, not a stage.
 Every end bit must see one count only, and the flops at each count must be
 the stage that the specification names there (Specification, Sample timing
 and latency).
+
+The summer's clip counter and flags (``u_summer.clip_count``, ``clip_high``
+and ``clip_low``) take the summed word but do not lie on the drive path. The
+script takes them as side registers
+(``--side-register '^u_summer\.clip_(count|high|low)$'``). They are left out
+of the stages and traced forward on their own, and the run fails if one
+reaches an end bit. Without the option the trace follows them through the
+status read path into the register port and stops on a loop, which counts
+as a failure. To count a routed netlist, add ``--held-pin SCD --held-pin
+SCE``, so that the trace does not enter a flop through its scan pins and the
+chain links do not count as stages.
 
 The filter and decimator are not counted. The count into a partition ends at
 the demodulator's output register ``u_demod.demod_i`` and ``demod_q``, which
@@ -168,8 +185,10 @@ from :doc:`interface`. It starts the simulator from an all-unknown state with
 (``views/pll/blff_pll_model.sv``), the kit's SRAM model and all three clocks
 running. It releases ``reg_rst_n``, makes a core access that is refused, and
 releases ``core_rst_n``. It then polls ``STATUS`` until the core is ready,
-reads ``STATUS``, ``CTRL`` and ``HARMONIC``, writes and reads back ``CTRL``,
-and runs 400 core cycles of valid samples without a trigger.
+reads ``STATUS``, ``CTRL``, ``HARMONIC`` and ``DRIVE_STATUS``, writes and
+reads back ``CTRL``, and runs 400 core cycles of valid samples without a
+trigger. A last read of ``DRIVE_STATUS`` must still give 0, so an unknown
+left in the clip counter or flags fails the run.
 
 .. list-table::
    :header-rows: 1
@@ -195,6 +214,41 @@ netlist in ``RESET_X_PARTITION``. It is the placed netlist by default, in
 which the scan chains are stitched, so ``scan_out`` comes from real flops.
 Set ``RESET_X_PARTITION=build/harmonic/synth/blff_harmonic.v`` to run the
 synthesized partition instead.
+
+Drive status hold
+-----------------
+
+The top testbench's runs are far too short to clip 2^24 drive words, and it
+may not set a value inside the design, so it never sees ``CLIP_COUNT`` at
+its maximum. ``make check-drive-status`` runs the summer alone
+(``rtl/blff_pkg.sv``, ``rtl/blff_reset_sync.sv``,
+``rtl/blff_drive_summer.sv``) under ``tests/drive_status/blff_drive_status_tb.sv``
+in the four-state simulator. The testbench puts four contributions of 16384
+on the summer in every cycle, so every word clips above, and checks
+``DRIVE_STATUS`` four times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - When
+     - ``DRIVE_STATUS``
+   * - after reset
+     - 0
+   * - after 16,777,316 clipped words
+     - 0x01FF_FFFF, ``CLIP_COUNT`` held at 0xFF_FFFF with ``CLIP_HIGH``
+   * - after a clear of ``CLIP_COUNT`` that meets a clipped word
+     - 0x0100_0001
+   * - 9 clipped words later
+     - 0x0100_000A
+
+The log is ``build/checks/drive_status/sim.log``. CI runs the check on
+every landing, and ``make checks`` runs it too.
+
+Release 1.1 ran the same testbench on its patched copy of the summer
+(run ``eco_drive_saturation``, ``runs/eco_drive_saturation.rst``), and there
+it failed on a copy of the summer that wraps instead of holding.
+It passes on the RTL of this release and fails in the same way on a copy
+of it that wraps (Results).
 
 Scan shift
 ----------
@@ -619,7 +673,8 @@ flops and SRAM pins spread over 0.73 ns, from an SRAM clock pin at 5.372 ns
 to the accumulator at 6.103 ns.
 
 Each check was seen to fail on a bad input, made by editing a copy of a
-netlist, floorplan, layout or SPEF under ``build/checks/bad``.
+netlist, floorplan, layout or SPEF under ``build/checks/bad``, or for the
+drive status hold a copy of the summer's RTL.
 
 .. list-table::
    :header-rows: 1
@@ -638,6 +693,11 @@ netlist, floorplan, layout or SPEF under ``build/checks/bad``.
      - reset taken off ``u_regs.pll_fb_div[2]``
      - FAIL, ``PLL_CTRL`` reads ``00000X01``, the PLL never locks and the
        run times out
+   * - ``check-drive-status``
+     - ``rtl/blff_drive_summer.sv`` of this release with the hold at
+       0xFF_FFFF taken out of the counter's enable, so that it wraps
+     - FAIL, 1 of 4 checks, ``DRIVE_STATUS`` reads 0x0100_0063 after
+       16,777,316 clipped words where 0x01FF_FFFF is expected
    * - ``check-scan-harmonic``
      - the partition's reset synchronizer mux select tied to 0, so it is not
        bypassed in ``test_mode``
@@ -671,6 +731,12 @@ netlist, floorplan, layout or SPEF under ``build/checks/bad``.
      - FAIL on the cells, the met1 to met4 shapes, ``VDD`` over the PLL and
        ``VDD_PLL`` on met5, which reaches the PLL pin no more
 
+Release 1.1 added ``DRIVE_STATUS`` to the routed top of release 1.0.1 by an
+ECO and checked the changed top with targets of its own, which this release
+no longer has. Those targets, their results and their bad inputs are
+described in this document at commit ``44e49dd``, from which
+``make signoff`` rebuilds and checks release 1.1.
+
 Limits
 ------
 
@@ -680,6 +746,9 @@ one reset sequence and no trigger, because the tables are not written and a
 ramp would read unknown words by design. The register count reads the
 synthesized netlists only, and takes the filter boundary from register names,
 so a renamed register makes it fail rather than pass.
+The drive status hold clips above only, so ``CLIP_COUNT`` is held at its
+maximum by words clipped above and never by words clipped below, and it
+reads the counter at the summer's pins, not through the register port.
 
 By default the flat checks read one extraction of each level, the one that
 its flow writes with the router's own rules, at both corners. On the routed
@@ -693,253 +762,3 @@ pins the SPEF still names, so their small input capacitance is missing from
 the flat run. The clock figures count rising edges only, so the falling edge
 on which an SRAM launches its read data is not in the skew. The forwarded
 clocks are checked at ss_100C_1v60 alone.
-
-Drive saturation ECO
---------------------
-
-Release 1.1 adds ``DRIVE_STATUS`` to the routed top of release 1.0.1 by a
-layout ECO (:doc:`floorplan`, Drive saturation ECO). The changed top is a
-design of its own, signed off with
-``signoff/blff_top_drive_saturation.toml``, and ``eco/checks.mk`` runs the
-project's scripts on it. The partition, the PLL and their views are the
-released ones. ``make checks-eco`` runs every target below, and
-``make signoff-eco`` runs it after the sign-off command. CI does not run
-these targets.
-
-The targets take the changed top's files from four folders, which you can
-set on the make command line.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Variable
-     - Default
-     - Holds
-   * - ``ECO_BUILD``
-     - ``build/eco``
-     - the ECO layout, with its routed files in ``final``
-   * - ``ECO_SRC``
-     - ``build/eco/src``
-     - the patched RTL, testbenches and cases
-   * - ``ECO_SYNTH``
-     - ``build/eco/synth``
-     - the patched top's synthesized netlist
-   * - ``ECO_CHECKS``
-     - ``build/eco/checks``
-     - the checks' logs and reports
-
-No target has a make prerequisite on the files of either level, so a check
-never starts synthesis or a layout stage. Each recipe first tests its
-inputs and stops with ``missing input: FILE`` at the first one that is
-missing or empty. Build the changed top first with ``make eco-layout``,
-which also patches and synthesizes the sources. With
-``ECO_BUILD=build/top ECO_SRC=. ECO_SYNTH=build/top/synth`` the same targets
-run on the released top.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Make target
-     - Checks
-     - Reads
-   * - ``check-registers-eco``
-     - as ``check-registers``, with ``u_summer.clip_count``, ``clip_high``
-       and ``clip_low`` as side registers
-     - synthesized partition, with the synthesized and then the routed
-       changed top
-   * - ``check-sram-pins-eco``
-     - as ``check-sram-pins``
-     - synthesized and routed changed top
-   * - ``check-reset-x-eco``
-     - the patched four-state reset run, which also reads ``DRIVE_STATUS``
-     - patched RTL, by the patched copy's file list
-   * - ``check-reset-x-netlist-eco``
-     - the same run
-     - routed changed top with the routed partition
-   * - ``check-scan-top-eco``
-     - every flop in exactly one chain, one clock for each chain, and a
-       pattern through all 20 chains
-     - routed changed top and routed partition, and the released routed top
-       for its chain lengths
-   * - ``check-flat-timing-eco``
-     - as ``check-flat-timing``, in ``func`` and ``scan_shift``
-     - routed netlists, the top's slow and fast SPEF, the partition
-       extracted with the kit's rules
-   * - ``check-clock-tree-eco``
-     - as ``check-clock-tree``
-     - the same files
-   * - ``check-pll-layout-eco``
-     - as ``check-pll-layout``
-     - ``build/eco/final/blff_top.def``
-   * - ``check-scan-capture-eco``
-     - as ``check-scan-capture``
-     - the kit's Liberty at three corners, routed changed top
-
-Options of the scripts
-~~~~~~~~~~~~~~~~~~~~~~
-
-Two scripts take new options for the changed top. Without them each prints
-exactly what it printed before, so ``make checks`` is unchanged.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Option
-     - Effect
-     - Reason
-   * - ``check_register_count.py --held-pin SCD --held-pin SCE``
-     - the trace does not enter a flop through these pins
-     - in the routed netlist the chain links from flop to flop would count
-       as stages, and they carry no data in ``func``
-   * - ``check_register_count.py --side-register PATTERN``
-     - matching registers are left out of the stages, then traced forward,
-       and the run fails if one reaches an end bit
-     - the clip counter and flags take the summed word without lying on the
-       drive path, and must stay off it
-   * - ``scan_chains.py --every-flop``
-     - fails on a flop outside every chain or in more than one
-     - a new flop left out of the chains would pass the shift run unseen
-   * - ``scan_chains.py --one-domain``
-     - walks each of the level's own flops back from its clock pin through
-       buffers and clock gates, and fails when a chain reaches two driving
-       cells or ends on a synchronizer's first stage
-     - the top's layout check holds these rules on the placed top, but its
-       chain walk stops on a routed DEF
-   * - ``scan_chains.py --compare FILE``
-     - lists the lengths of another chain file beside the traced ones
-     - shows where the new flops went, and decides nothing
-
-Flat timing reads the top's SPEF from the ECO's final timing stage, made
-with the kit's maximum and minimum RC rules. ``eco-flat-spef`` extracts the
-released partition once with the same rules into
-``build/eco/checks/flat/spef`` and keeps the files while they are newer than
-the partition's DEF. This is the extraction of ``FLAT_RC=kit``, not the
-default of ``make checks``. Run by these targets on the layouts of release
-1.0.1, it gives 0.513 ns of setup slack in ``func`` where the default gives
-0.627 ns, so compare the changed top's figure with 0.513 ns.
-
-``make handoff-eco`` writes ``build/handoff_eco``. It runs the released
-view scripts on a folder that links the ECO's database, so nothing is
-written beside the layout. Flat timing, the clock tree, boundary timing, the
-PLL check and the chain trace run again on exactly the hand-off's netlists
-and SPEF. A negative slack goes into the hand-off with its report, and a
-run without a verdict stops it. ``MANIFEST`` names the commit, the patch,
-the released start layout and the routed layouts of both levels, and ``SHA256SUMS`` lists
-every file.
-
-Results on the ECO layout
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-These figures come from ``make checks-eco`` on the ECO layout of run
-``eco_drive_saturation`` (``runs/eco_drive_saturation.rst``). The figures of
-the release are in its run record.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Result
-     - Figures
-   * - ``check-registers-eco``
-     - PASS
-     - 12 registers on both netlists, and the 26 flops of ``u_summer.clip_*``
-       reach no ``dac_data`` bit
-   * - ``check-sram-pins-eco``
-     - PASS
-     - on both netlists
-   * - ``check-reset-x-eco``, ``check-reset-x-netlist-eco``
-     - PASS
-     - 1,153 checks in each run, ``DRIVE_STATUS`` read as 0
-   * - ``check-scan-top-eco``
-     - PASS
-     - 3,187 bits compared, chain 16 of 380 flops (3 more than released)
-       and chain 18 of 406 (26 more), each of the top's 1,261 flops in one
-       chain, one clock for each chain
-   * - ``check-flat-timing-eco-func``
-     - PASS
-     - setup +0.086 ns at ss_100C_1v60 (landing registers through the
-       summer's adder into the clip counter), hold +0.544 ns at ss_100C_1v60
-       and +0.132 ns at ff_n40C_1v95
-   * - ``check-flat-timing-eco-scan_shift``
-     - PASS
-     - setup +7.487 ns, hold +0.671 ns and +0.163 ns
-   * - ``check-clock-tree-eco``
-     - PASS
-     - insertion 4.500 ns, skew 0.378 ns across both levels and at the
-       top (its share 0.40 ns)
-   * - ``check-pll-layout-eco``
-     - PASS
-     - no cell or met1 to met4 shape in the halo, both PLL supplies on met5
-       from the north edge
-   * - ``check-scan-capture-eco``
-     - PASS
-     - 57 scan flop cells proved, SCE of 1,261 flops traced to ``scan_en``
-
-Each target was seen to fail on a bad input. The bad inputs were made by
-hand from copies of the files of the same ECO layout, in a scratch folder
-that is not committed, and each passes without its edit. Every target also
-stops with ``missing input`` when its folders point at an empty one.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Bad input
-     - Outcome
-   * - ``check-registers-eco``
-     - ``clip_high``'s output wired into the D pin of ``dac_data[15]``
-     - FAIL, the side registers reach end bits
-   * - ``check-sram-pins-eco``
-     - ``addr0[4]`` and ``addr0[5]`` swapped
-     - FAIL on 2 pins
-   * - ``check-reset-x-eco``
-     - patched RTL with the reset of ``clip_high`` removed
-     - FAIL, ``DRIVE_STATUS`` reads ``0X000000``
-   * - ``check-reset-x-netlist-eco``
-     - reset taken off ``u_regs.pll_fb_div[2]``
-     - FAIL
-   * - ``check-scan-top-eco``
-     - SCD of ``clip_high`` tied to 0
-     - FAIL, the chain tracer stops
-   * - ``check-scan-top-eco``
-     - ``clip_high`` bypassed in its chain
-     - FAIL, 1 flop outside every chain
-   * - ``check-scan-top-eco``
-     - ``clip_high`` clocked from a ``clk_reg`` leaf
-     - FAIL, chain 18 reaches two clock muxes
-   * - ``check-scan-top-eco``
-     - SCE of ``clip_high`` held at 0
-     - FAIL in simulation, 129 of 3,187 bits wrong
-   * - ``check-flat-timing-eco``
-     - the capacitance of one net in the top's SPEF multiplied by 3,000
-     - FAIL in ``func`` and ``scan_shift``
-   * - ``check-clock-tree-eco``
-     - the resistance of a leaf clock net multiplied by 4,000
-     - FAIL on insertion and skew
-   * - ``check-pll-layout-eco``
-     - the new cell ``eco_0`` moved into the halo
-     - FAIL
-   * - ``check-scan-capture-eco``
-     - SCE of ``clip_high`` taken from ``test_mode``
-     - FAIL
-
-Not run on the changed top
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Three of the released top's checks have no target for the changed top:
-
-- ``top-check``, the top's layout check, reads the placed DEF and stops on
-  a routed one (PLL halo and supply, above). On the changed top the
-  sign-off's frozen table holds the ports, pins, outline, clock tree and
-  the released cells' places, ``check-pll-layout-eco`` holds the halo and
-  supply, and ``--one-domain`` holds its chain rules.
-- ``check-utilization`` reads the floorplan. The ECO starts from the
-  released routed database and has no floorplan of its own, so the
-  release 1.0.1 figure stands. The cells that the ECO adds raise the
-  placed utilization, which the starting utilization target does not
-  cover.
-- ``check-scan-harmonic``. The partition is the released one, and its
-  chains are traced and shifted as chains 0 to 15 of the top's run.
-
-Nothing but the hand-off's checksums shows that the ECO's final netlist,
-SPEF and DEF come from one run.
