@@ -452,41 +452,36 @@ runs the partition's sign-off configuration lists as an extra bench:
 Every run of both testbenches passes in Verilator and in four-state
 simulation.
 
-Release 1.1
-~~~~~~~~~~~
+Drive status
+~~~~~~~~~~~~
 
-``DRIVE_STATUS`` is an engineering change on the routed top of release 1.0,
-so its RTL, testbench, model and case generator are one patch,
-``eco/drive_saturation.patch``. ``make eco-src`` copies ``rtl``, ``tb``,
-``model`` and ``tests`` to ``build/eco/src``, applies the patch there,
-fails if a hunk does not apply or the patch carries a generated case file,
-and writes the cases with the patched generator.
-``designs/blff_top_drive_saturation.json`` names the patched copies, and
-``make function-eco`` runs sign-off's lock, design, bench, coverage and
-mutants checks on them with ``signoff/blff_top_drive_saturation.toml``.
-Sign-off allows twelve runs, so ``drive_status`` runs after ``saturation``
-in one simulation (``+test=saturation +then=drive_status``), and every run
-takes its cases from ``build/eco/src/tests/cases``.
+``DRIVE_STATUS`` came in release 1.1, and from release 1.2 it is part of
+``rtl/``, the model, the case generator and the testbench like every other
+register. Sign-off allows twelve runs, so ``drive_status`` runs after
+``saturation`` in one simulation (``+test=saturation +then=drive_status`` in
+``designs/blff_top.json``).
 
 The top testbench's runs are far too short for 2^24 clipped words, and it
-may not deposit a value inside the design. ``make eco-check-drive-status``
-runs the patched summer alone in four-state simulation through
-16,777,316 clipped words, and checks that ``CLIP_COUNT`` holds at
-0xFF_FFFF with ``CLIP_HIGH`` set, and that a clear there with a clipped word
-reads 1. On a copy of the summer that wraps instead, it fails. The patch
-also reads ``DRIVE_STATUS`` in the four-state reset run
-(``tests/reset_x``), once the core is ready and again after 400 samples,
-so that an unknown left in the new counter or flags fails that run.
+may not deposit a value inside the design. ``make check-drive-status`` runs
+the summer alone in four-state simulation until ``CLIP_COUNT`` must hold at
+0xFF_FFFF (:doc:`checks`, Drive status hold), and CI runs it on every
+landing. The four-state reset run (``tests/reset_x``) reads
+``DRIVE_STATUS`` once the core is ready and again after 400 samples, so that
+an unknown left in the new counter or flags fails that run.
 
-``make checks-eco`` runs both four-state reset runs and the project's other
-checks on the changed top. :doc:`checks` (Drive saturation ECO) describes
-them with their results and the bad inputs they failed on.
+In release 1.1 the function was an ECO on the routed top of release 1.0.1.
+Its RTL, testbench, model and case generator changes were then one patch,
+applied by make to a copy of the sources and run with a sign-off
+configuration of its own. That mechanism belongs to release 1.1 and is
+rebuilt from its commit, ``44e49dd``.
 
-On the patched design, run ``function_eco`` (``make function-eco``, four
-cores) gave 100% of lines (893 of 893), 99.6% of branches
-(491 of 493), and caught 29 of 30 mutants (97%) and 18 of 20 in control
-logic (90%). Five of the drawn mutants fell in the new logic, and all were
-caught by ``test=saturation,then=drive_status``. The three survivors are
+On the RTL of this release, run ``function_top`` (``make function-top``)
+gave 100% of lines (893 of 893), 99.6% of branches (491 of 493), and
+caught 29 of 30 mutants (97%) and 18 of 20 in control logic
+(90%). Five of the drawn mutants fell in the drive status logic, two in the
+clip counter's increment and three in the register port's decode of a
+``DRIVE_STATUS`` write, and ``test=saturation,then=drive_status`` caught
+all five. The three survivors are those of release 1.1's patched design:
 the ``fraction`` bit in ``u_harm1``, the second stage of
 ``u_station_freq``'s reset synchronizer and ``restart_clear`` in
 ``u_harm2``, each explained below.
@@ -496,12 +491,13 @@ Mutants
 
 Sign-off draws mutants of the RTL and runs every bench against each. The
 partition's draw runs the top testbench and the partition testbench. The
-top's figures come from ``signoff run signoff/blff_top.toml --only
-lock,design,bench,coverage,mutants`` on the RTL with one request ring and
-its cases (run ``port0_stations``), which also gave 100% of lines and 99.6%
-of branches. The partition's come from ``make function-harmonic`` with the
-partition testbench listed as an extra bench, on the RTL and cases of the
-freeze.
+top's figures come from ``make function-top``, which runs ``signoff run
+signoff/blff_top.toml --only lock,design,bench,coverage,mutants``, on the
+RTL of this release (run ``function_top``). Before ``DRIVE_STATUS``, the RTL
+with one request ring and its cases gave 29 of 30 and 17 of 20 (run
+``port0_stations``). The partition's come from ``make function-harmonic``
+with the partition testbench listed as an extra bench, on the RTL and cases
+of the freeze.
 
 .. list-table:: Mutants caught
    :header-rows: 1
@@ -511,7 +507,7 @@ freeze.
      - Control logic
    * - ``blff_top``
      - 29 of 30 (97%)
-     - 17 of 20 (85%)
+     - 18 of 20 (90%)
    * - ``blff_harmonic``
      - 30 of 30 (100%)
      - 15 of 20 (75%)
