@@ -23,17 +23,6 @@ commit, the checksums of both routed layouts and of the constraints.
 stand, remaking no stage of either level even where a flow script has changed
 since.
 
-Release 1.1 adds ``DRIVE_STATUS`` to the routed top by an ECO, and its macro
-is the changed top. ``make handoff-eco`` collects the changed top's views in
-``build/handoff_eco`` in the same layout as below, with the partition's and
-the PLL's views of release 1.0.1, which the ECO does not change. Its
-``MANIFEST`` also names the patch and the checksums of the release 1.0.1
-layout that the ECO started from. The outline, pins, supplies and PLL access
-of the changed top are those of release 1.0.1 (sign-off's ``frozen`` check
-holds them), so a floorplan made for release 1.0.1 takes it unchanged. Two
-scan chains are longer: chain 16 by 3 flops and chain 18 by 26, as
-``blff_top_scan_chains.txt`` of ``build/handoff_eco`` lists.
-
 .. list-table::
    :header-rows: 1
    :widths: 30 70
@@ -61,10 +50,13 @@ scan chains are longer: chain 16 by 3 flops and chain 18 by 26, as
      - length of every scan chain, traced on the routed netlists
    * - ``blff_top/blff_top_pll_layout.log``
      - the PLL halo and supply check on the routed top
+   * - ``blff_top/blff_top_spares.txt``
+     - every spare cell of the top, one a line: name, cell, x and y of its
+       lower left corner in um, orientation
    * - ``blff_harmonic/``
-     - the same views of the partition, and ``blff_harmonic_budgets.rst``,
-       its port budgets with the slack that the top measured across them
-       (:doc:`budgets`)
+     - the same views of the partition with ``blff_harmonic_spares.txt``,
+       and ``blff_harmonic_budgets.rst``, its port budgets with the slack
+       that the top measured across them (:doc:`budgets`)
    * - ``blff_pll/``
      - the PLL's abstract, its timing at the three corners, its simulation
        model, and :doc:`pll` and :doc:`pll_model`, which give the source of
@@ -272,8 +264,11 @@ The block has full scan with 20 chains. The tester must:
 
 Chains ``4j`` to ``4j+3`` run through ``u_harmj``, and chains 16 to 19
 through the top's own flops, chain 19 holding the ``clk_reg`` flops. The
-length of each chain is in ``blff_top_scan_chains.txt`` and in
-:doc:`release_figures`. Every chain shifts without inversion.
+spare flops of both levels (Spare cells, below) are stitched into the
+chains like every other flop, so they count in the chain lengths and take
+part in every shift. The length of each chain is in
+``blff_top_scan_chains.txt`` and in :doc:`release_figures`. Every chain
+shifts without inversion.
 
 In ``scan_shift`` the top's constraints check no hold at the D pin of a scan
 flop. With ``scan_en`` high every scan flop takes its scan input whatever D
@@ -291,3 +286,67 @@ from the one test clock, and the paths between them, which ``func`` treats
 as asynchronous crossings, have no setup or hold check there. Have the
 pattern generator mask captures from one of these domains into the other.
 The hand-off holds no test patterns and no fault coverage.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a later change can be made
+in the metal layers alone. Every group holds the same 16 cells, placed as
+fixed cells on free sites of the logic rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - As delivered
+   * - ``sdfrtp_1``
+     - 2
+     - CLK on a leaf of the clock of the nearest register, ahead of any
+       clock gate, SCE on ``scan_en``, SCD and Q in a scan chain, D on the
+       tie's LO net, RESET_B on its HI net
+   * - ``nand2_2``, ``nor2_2``, ``inv_2``
+     - 2 each
+     - every input on a tie net, output open
+   * - ``and2_2``, ``or2_2``, ``xor2_1``, ``mux2_2``, ``a21oi_2``,
+       ``o21ai_2``, ``buf_4``
+     - 1 each
+     - every input on a tie net, output open
+   * - ``conb_1``
+     - 1
+     - the group's tie cell, HI on ``spare_gNN_one`` and LO on
+       ``spare_gNN_zero``
+
+A spare cell is named ``spare_gNN_CELL_I``, after the group number, the
+cell without the library prefix and an index from 0 (``spare_g07_nor2_2_1``),
+and a group's tie cell ``spare_gNN_tie``. The hand-off lists every spare
+cell of a level in ``blff_top_spares.txt`` and ``blff_harmonic_spares.txt``
+with its cell, the x and y of its lower left corner in um and its
+orientation. :doc:`floorplan` (Partition and Top, Spare cells) shows where
+the groups stand and what they cost.
+
+A metal-only change connects spares as follows:
+
+* A spare gate's inputs are taken off the tie nets and wired to the new
+  drivers, and its output is wired to the new loads.
+* A spare flop keeps its clock, its SCD and SCE and its place in the chain.
+  D and RESET_B are taken off the tie nets, RESET_B going to the reset net
+  of the unit that the flop joins. Q keeps its link in the chain and is
+  also wired to the new loads. Full scan is kept and no clock wire is
+  added.
+* Every spare that the change does not use is left as it is, on its tie
+  nets.
+* Only the changed nets are routed again, by an incremental global and
+  detailed route, and the level is then signed off again.
+
+No stage of the flow resizes, removes or uses a spare cell. The spare
+gates, the tie cells and the tie nets carry ``dont_touch``. The spare flops
+carry none, because the clock tree builder must connect their clock pins,
+but they are placed as locked cells. The fill stage of each level compares
+every spare cell's cell, place and orientation with the record that the
+spare stage wrote and stops the build on any change. ``make check-spares``
+checks the groups, their tie nets, the spare flops' scan and clock pins and
+the distance from every cell of the function to a group on both routed
+levels (:doc:`checks`, Spare cells). Note that it fails on a layout in
+which a change has used a spare, because it expects every spare tied and
+open and does not yet take a list of the cells that were used.
