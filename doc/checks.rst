@@ -234,7 +234,7 @@ on the summer in every cycle, so every word clips above, and checks
      - ``DRIVE_STATUS``
    * - after reset
      - 0
-   * - after 16,777,316 clipped words
+   * - after 16,777,315 clipped words
      - 0x01FF_FFFF, ``CLIP_COUNT`` held at 0xFF_FFFF with ``CLIP_HIGH``
    * - after a clear of ``CLIP_COUNT`` that meets a clipped word
      - 0x0100_0001
@@ -697,7 +697,7 @@ drive status hold a copy of the summer's RTL.
      - ``rtl/blff_drive_summer.sv`` of this release with the hold at
        0xFF_FFFF taken out of the counter's enable, so that it wraps
      - FAIL, 1 of 4 checks, ``DRIVE_STATUS`` reads 0x0100_0063 after
-       16,777,316 clipped words where 0x01FF_FFFF is expected
+       16,777,315 clipped words where 0x01FF_FFFF is expected
    * - ``check-scan-harmonic``
      - the partition's reset synchronizer mux select tied to 0, so it is not
        bypassed in ``test_mode``
