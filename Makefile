@@ -245,9 +245,12 @@ checks: check-registers check-sram-pins check-reset-x check-reset-x-netlist chec
   check-scan-harmonic check-scan-top check-flat-timing check-clock-tree check-pll-layout check-scan-capture \
   check-drive-status
 
+# The clip counter and flags take the drive word's clip without lying on the drive path
+SIDE_REGISTERS := '^u_summer\.clip_(count|high|low)$$'
+
 check-registers: $(HB)/synth/$(HARMONIC).v $(TB)/synth/$(TOP).v $(TOP_SRAM_LIB)
 	python3 scripts/check_register_count.py --partition $(HB)/synth/$(HARMONIC).v --top $(TB)/synth/$(TOP).v \
-	  $(CHECK_LIBS)
+	  $(CHECK_LIBS) --side-register $(SIDE_REGISTERS)
 
 check-sram-pins: $(TB)/synth/$(TOP).v $(TOP_SRAM_LIB)
 	python3 scripts/check_sram_pins.py --top $(TB)/synth/$(TOP).v $(CHECK_LIBS)
