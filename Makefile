@@ -400,7 +400,7 @@ SPARES_BAD := $(SPARES)/bad_$(SPARES_BAD_LEVEL)
 define spares_must_fail
 	python3 scripts/check_spares.py --def $(SPARES_BAD)/$(1).def $(SPARES_LEFS_$(SPARES_BAD_LEVEL)) \
 	  $(SPARES_TARGETS_$(SPARES_BAD_LEVEL)) > $(SPARES_BAD)/$(1).log 2>&1; status=$$?; \
-	  grep -E '^FAIL |: (PASS|FAIL)$$' $(SPARES_BAD)/$(1).log | sed 's/^/  expected on the bad input: /'; \
+	  grep -E '^FAIL |: (PASS|FAIL)$$' $(SPARES_BAD)/$(1).log | sed 's/^/  bad input: /; s/$$/ (expected)/'; \
 	  if [ $$status -ne 0 ] && grep -q -E '$(2)' $(SPARES_BAD)/$(1).log; then echo "$(1): failed as expected"; \
 	  else echo "$(1): the check did not fail on '$(2)' (exit $$status)"; exit 1; fi
 endef
