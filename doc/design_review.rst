@@ -13,7 +13,9 @@ rings then gave way to one ring that returns to the register port (run
 ``port0_stations``), which revised ST-3, ST-4, ST-6, ST-8 and ST-9 and added
 ST-10. The top's sign-off runs after the freeze found SO-1 to SO-9. A later
 review of the stations and the local reset release, by a reviewer who had no
-part in that change, found SR-1 and SR-2. Each fault below is shown by a
+part in that change, found SR-1 and SR-2. The plan for releases 1.2 and
+1.3 was reviewed against the released design's documents, constraints and
+sign-off configuration, which found RL-1 to RL-5. Each fault below is shown by a
 failing case. The fix is in the
 specification (:doc:`specification`, :doc:`interface`) or the floorplan
 (:doc:`floorplan`), and the last column names the test or run that covers it.
@@ -433,3 +435,60 @@ specification (:doc:`specification`, :doc:`interface`) or the floorplan
        landing registers, and the worst removal +0.19 ns at ff_n40C_1v95
        beside the synchronizer (run ``top_stations_routed``). The paths into
        the synchronizers from SR-1 are not yet timed on a layout.
+   * - RL-1
+     - Release 1.3's hold repair in ``scan_capture`` sees only that mode. An
+       earlier repair in test mode put 6 ns of delay cells on
+       ``u_regs.hold_wdata[18]`` to ``u_regs.bp_last[3]``, whose ``func``
+       bound is 10 ns, and ``func`` setup failed by 2.610 ns (run
+       ``top_read_data_bands``).
+     - high
+     - The capture repair runs with the ``func`` bounds of the crossing paths
+       loaded, or under a delay cap per path from ``func``'s slack, and fails
+       when a ``func`` bound is missed.
+     - not yet run: release 1.3 adds ``scan_capture``
+   * - RL-2
+     - The partition's locked limits bound ``clk_scan`` to ``scan_shift``
+       only, so a 50 ns capture clock in ``scan_capture`` would be held to the
+       port's 13.333 ns target and fail ``sdc``.
+     - medium
+     - Both locked limits hold an optional ``clk_scan`` entry for
+       ``scan_capture`` at 50 ns, copied in unchanged in release 1.2. It binds
+       nothing until the mode exists.
+     - sign-off ``lock`` at both levels (run ``release_1_2``); ``sdc`` in
+       ``scan_capture`` is not yet run (release 1.3)
+   * - RL-3
+     - Plain spare flops fail the project's own layout checks (the
+       partition's rejects any plain flop, the top's wants none), and once a
+       change in the metal layers uses one, it stands outside every chain.
+     - medium
+     - Spare flops are ``sdfrtp_1``, clocked from the nearest leaf, stitched
+       into the nearest chain of their clock domain with ``scan_en`` on SCE,
+       D tied low and RESET_B high (:doc:`floorplan`, Spare cells).
+     - ``make check-scan-harmonic check-scan-top``, whose shift runs count the
+       32 and 100 spare flops; ``make harmonic-check harmonic-check-final
+       top-check`` pass unchanged; ``make check-spares`` checks each flop's
+       tie, scan enable, clock and chain (run ``release_1_2``)
+   * - RL-4
+     - With groups only at the stations and in the west, broadcast, landing
+       and east regions, the landing registers of ``u_harm0`` in the north
+       SRAM channel lie more than 416 um from a group, against the 250 um
+       target.
+     - medium
+     - A group in each landing region and at most 450 um apart along both
+       SRAM channels, and the rest of the top's logic covered within a
+       planning radius of 235 um (:doc:`floorplan`, Top, Spare cells).
+     - ``make check-spares`` on the routed top, 234.6 um at most (run
+       ``release_1_2``); on the same top with one group removed it fails
+       at 417.0 um (``make check-spares-bad SPARES_BAD_LEVEL=top
+       SPARES_BAD_DEF=build/top/final/blff_top.def``)
+   * - RL-5
+     - Once the release 1.1 patch is applied to ``rtl/``, the ECO's make
+       rules, which patch a copy of ``rtl/`` with ``--forward``, fail on a
+       rejected hunk, so ``make ci`` and ``make signoff`` fail at once.
+     - high
+     - The commit that folds the change into ``rtl/`` takes the ECO's rules,
+       scripts and sign-off files out of the build. Releases 1.0.1 and 1.1
+       are rebuilt from their own commits, 4040ea5 and 44e49dd, which the
+       README names.
+     - CI on the landing of release 1.2 and a clean ``make signoff`` of
+       release 1.2 (run ``release_1_2``)

@@ -141,6 +141,65 @@ first stage feeds nothing but its second stage. Each chain's last flop drives
 its ``scan_out`` through a buffer of its own. Hold repair later puts delay
 buffers into some shift paths, which the chains keep.
 
+Spare cells
+~~~~~~~~~~~
+
+The partition carries 16 groups of spare cells for later changes in the
+metal layers alone. A group holds 2 ``sdfrtp_1`` scan flops, 2 each of
+``nand2_2``, ``nor2_2`` and ``inv_2``, 1 each of ``and2_2``, ``or2_2``,
+``xor2_1``, ``mux2_2``, ``a21oi_2``, ``o21ai_2`` and ``buf_4``, and one
+``conb_1`` tie cell of its own, 16 cells in two rows. The stage
+``4_spare`` (``flow/harmonic/spares.tcl``, procedures in
+``flow/common/spares.tcl``) places them after the first global placement,
+as fixed cells on free sites, and before scan stitching and the clock tree.
+
+Every gate input is tied to the group's tie cell and every gate output is
+left open. The spare flops are full members of the scan design: D is tied
+low, RESET_B high, SCE is on ``scan_en``, the clock comes from the nearest
+leaf of the tree, and the stitching puts them into the nearest chain. The
+gates, the tie cells and their two nets are ``dont_touch``, so no repair
+sizes, removes or uses them. The flops are left free for the tree builder,
+which stops on a ``dont_touch`` flop. The fill stage compares every spare
+cell's master, place and orientation with the spare stage's record
+(``build/harmonic/reports/spares.txt``) and stops the build on any change.
+
+The places are derived from the placed logic. Each group should lie within
+150 um of every register and gate of the function (repeaters and the clock
+tree aside), measured from cell center to group center along x plus y. Cells
+moved up to 90 um after the spare stage, as legalization after the clock tree
+pushed them into corners that global placement had left empty, so the groups
+cover every site of the core within a planning radius of 130 um, not only the
+cells where they stand at the spare stage. The core's 294 um height needs
+four rows of groups at that radius, so the cover is a staggered lattice of
+16 groups rather than the 12 that one group per 150 x 150 um of logic would
+give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Groups
+     - x of the group centers (um)
+     - y (um)
+   * - 00 to 03
+     - 19.6, 250.2, 500.7, 750.5
+     - 10.9
+   * - 04 to 07
+     - 125.1, 376.1, 625.6, 870.3
+     - 125.1
+   * - 08 to 11
+     - 19.6, 250.2, 500.7, 750.5
+     - 250.2
+   * - 12 to 15
+     - 124.9, 375.6, 625.4, 870.1
+     - 296.5
+
+The groups cost 256 cells and 2,522.4 um2, 1.7% of the partition's
+standard-cell area, and the 32 spare flops lengthen the four chains to 400,
+399, 399 and 397 flops. On the routed partition of run ``release_1_2``
+the farthest register or gate lies 126.0 um from its nearest group
+(``make check-spares``, :doc:`checks`). The routed picture above marks the
+groups.
+
 Clock tree
 ~~~~~~~~~~
 
@@ -188,10 +247,10 @@ chain, and leaves ``build/harmonic/final/blff_harmonic.def`` and ``.gds``.
 
 .. figure:: images/blff_harmonic_routed.png
 
-   The routed partition of run ``harmonic_routed``, drawn by ``make
+   The routed partition of run ``release_1_2``, drawn by ``make
    harmonic-image`` (``flow/harmonic/image.tcl``). The interface pins are
    the markers on the south edge, the breakpoint pins those on the north
-   edge.
+   edge. The spare cell groups are highlighted (yellow bars).
 
 Some of the kit's cells can't stand next to some others, because their NPC
 shapes then come closer than the kit's 0.27 um. A tie cell keeps a free site
@@ -603,6 +662,9 @@ stage of every synchronizer follows its first stage in the same chain, so
 no chain ends on a first stage. Each chain's last flop drives its
 ``scan_out`` through a buffer of its own.
 
+The counts are those of run ``release_1_2`` and include the 100 spare flops
+(below).
+
 .. list-table::
    :header-rows: 1
 
@@ -610,22 +672,78 @@ no chain ends on a first stage. Each chain's last flop drives its
      - Flops
      - Domain
    * - 16
-     - 377
+     - 420
      - ``clk_core``, west
    * - 17
-     - 376
+     - 419
      - ``clk_core``, middle
    * - 18
-     - 380
+     - 421
      - ``clk_core``, east (with the summer)
    * - 19
-     - 99
+     - 101
      - ``clk_reg``
 
 Repair builds a tree on ``scan_en``, of 265 buffers with at most 19 loads a
 net in run ``top_release``. Placement may put a buffer between the two
 stages of a synchronizer, so the stitching finds the second stage through
 buffers.
+
+Spare cells
+~~~~~~~~~~~
+
+The top carries 50 groups of spare cells, of the partition's mix (16 cells
+with the tie cell), built by ``flow/top/spares.tcl`` inside the placement
+stage, after the first global placement and the port registers' moves and
+before scan stitching. Their pins, their exclusion from repair and the fill
+stage's comparison with the spare stage's record are as in the partition. A
+spare flop takes the ungated clock of its nearest register, so 98 flops are
+on ``clk_core`` and 2 on ``clk_reg``, and it joins a chain of that domain.
+
+Each register and gate of the top's logic, repeaters and the clock tree
+aside, should lie within 250 um of a group, from cell center to group center
+along x plus y. Groups are placed in this order:
+
+#. one in each landing region of the SRAM channels;
+#. along both SRAM channels, at most 450 um apart and half a step from the
+   channels' ends, 4 more in each channel;
+#. over the top's logic and every site of the west and east regions and the
+   edge strips, chosen greedily within a planning radius of 235 um and
+   thinned where a group reaches no cell that another does not;
+#. in each port-0 station that the cover left without one.
+
+The west and east regions and the strips are covered whole because the
+accumulator's registers moved up to 130 um after the spare stage, once the
+tree was built and the regions released, and came 357 um from a group when
+only the cells as first placed were covered. Each station is 545 um wide, so
+one group does not cover it, and the repeaters and inverters that repair puts
+into the south SRAM row drew 3 groups there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Groups
+   * - west region (accumulator 4, core 1, broadcast 1, the rest 10)
+     - 16
+   * - east region and the spare width east of the partitions (summer 2)
+     - 7
+   * - north and south SRAM channels, landing regions included
+     - 10
+   * - north and south edge strips, port-0 stations included
+     - 14
+   * - between the south SRAMs
+     - 3
+
+The plan expected about 24 groups. The 50 groups cost 800 cells and
+7,883 um2, 4.6% of the top's standard-cell area, against the partition's
+1.7%: covering whole regions, which keeps cells that move later within
+reach, takes more groups than covering the cells where they first stand.
+On the routed top of run ``release_1_2`` the farthest register or gate lies
+234.6 um from its nearest group (``make check-spares``). The exact places
+of every spare cell of both levels are in the hand-off,
+``blff_harmonic_spares.txt`` and ``blff_top_spares.txt``
+(:doc:`integration`).
 
 Checks
 ~~~~~~
@@ -815,7 +933,19 @@ that ``flow/harmonic/npc_pairs.py`` names one site from its west neighbour,
 routes in detail on met1 to met5, and repairs antennas on the routed wires
 in up to four rounds, each followed by another detailed route. The first
 detailed route left over 500 nets above the antenna ratios that the repair
-at global route had met. ``flow/top/fill.tcl`` fills the rows and writes
+at global route had met.
+
+Three stages then close hold on the routed wires. ``flow/top/eco.tcl``
+repairs hold at ff_n40C_1v95 alone on the extracted wires, since sessions
+with both corners loaded time the forwarded clocks with mixed delays.
+``flow/top/eco_route.tcl`` routes the new cells and repairs slew and
+capacitance at both corners. ``flow/top/eco_hold_final.tcl`` repairs the
+hold misses that the slew repair left, again at ff_n40C_1v95 alone, with
+every routed cell locked but those that the NPC check names on the slew
+repair's layout, and reroutes only the nets of the new and moved cells. On
+the top with ``DRIVE_STATUS`` the slew repair had put a new port buffer in
+front of ``reg_wdata[3]``'s register and left that path 0.059 ns short of
+hold. ``flow/top/fill.tcl`` fills the rows and writes
 ``build/top/final/blff_top.def``.
 
 Repair keeps 40% of each slew limit and 20% of each capacitance limit in
@@ -833,8 +963,9 @@ empty cell, and the top's pin shapes are copied from datatype 16 to 20.
 
 .. figure:: images/blff_top_routed.png
 
-   The routed top of run ``top_routed``, drawn by ``make top-image-routed``
-   (``flow/top/image_routed.tcl``). Power is left out.
+   The routed top of run ``release_1_2``, drawn by ``make top-image-routed``
+   (``flow/top/image_routed.tcl``). Power is left out, and the spare cell
+   groups are highlighted (yellow bars).
 
 ``make top-final-timing`` extracts the routed top, times it at both corners
 and writes the routed netlist and SPEF of both levels for flat timing:
@@ -846,57 +977,17 @@ views don't time, the forwarded clocks, and scan data inputs behind
 ``scan_en`` in ``func``) are listed in
 ``build/top/reports/final_unconstrained.txt``.
 
-Drive saturation ECO
-~~~~~~~~~~~~~~~~~~~~
+Drive status read path
+~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 adds DRIVE_STATUS to the routed top as a layout ECO
-(``flow/eco.mk``, ``flow/eco/``). The released cells keep their places, and the
-new cells stand where their logic already is.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cells
-     - Place (um)
-     - Why
-   * - ``u_summer.clip_count``, ``clip_high``, ``clip_low`` (26 flops)
-     - east region, x 2,524 to 2,577, y 702 to 737
-     - beside the summer's output registers, at the median of the summer's
-       placement group
-   * - the clip counter's compare and increment (136 gates)
-     - spare width east of the partitions, about x 2,390 to 2,470, y 670 to 740
-     - beside the summer's adder, whose nets they read
-   * - ``u_regs.clear_count``, ``clear_high``, ``clear_low``
-     - west region, x 336 to 342, y 1,507 to 1,518
-     - in the register port, next to the held address and data
-   * - the register port's new read and handshake logic (222 gates)
-     - west region, around ``u_regs``
-     - between the held address, the handshake registers and ``core_rdata``
-   * - repeaters of the read path and the clear strobes
-     - south SRAM channel
-     - the 1.9 mm from the summer to the register port cross no rows over the
-       partitions
-
-The copied logic stops at every net that the released layout is proved to
-compute already, so the clip counter reads the summer's own adder instead of
-a second copy of it. A second copy, placed by the placer around the locked
-cells, missed setup by 2.3 ns. Each new flop joins the clock tree on the
-nearest ``clk_core`` leaf that clocks a register it reads, at most six new
-flops on one leaf, so that the clip counter takes the clock of the summer's
-landing registers (on the nearest leaf it was clocked 0.29 ns earlier, and
-its path through the adder missed setup by 0.02 ns). The summer's and
-the register port's flops are spliced into the nearest link of a
-``clk_core`` chain (before ``u_summer.dac_data[12]`` and
-``u_regs.abandoned``). Fifteen released gates and buffers on the paths that
-missed the repair's setup margin were sized up in place, where
-their rows had room (``build/eco/reports/eco_resized.txt``).
-
-.. figure:: images/blff_top_eco.png
-
-   The top with the drive saturation ECO, drawn by ``make -f Makefile -f
-   eco/source.mk -f flow/eco.mk eco-image`` (``flow/eco/image.tcl``) from the
-   ECO layout of commit eb6d3c0. The new cells are highlighted, and the
-   signal wires are left out.
+``DRIVE_STATUS`` is read from the summer's clip count and flags in the east
+region into the register port's ``core_rdata`` in the west region, about
+2.2 mm, in one ``clk_core`` cycle and with no register on the way. The flow
+places and buffers these 26 nets like the other west-east buses. Release 1.1
+added the function to the routed top of release 1.0.1 as a layout ECO, whose
+scripts stay at commit 44e49dd and whose layout is recorded in
+``runs/eco_drive_saturation.rst``. From release 1.2 the RTL holds it and
+the whole flow builds it.
 
 Views and hand-off
 ~~~~~~~~~~~~~~~~~~

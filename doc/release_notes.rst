@@ -19,6 +19,67 @@ which is generated from the release run and names it. These notes give no
 figure of their own, so they stay true when that page is brought to a later
 run.
 
+Release 1.2
+-----------
+
+Release 1.2 rebuilds both levels from RTL that holds ``DRIVE_STATUS``, and
+gives both levels spare cells for later changes in the metal layers alone.
+The function, the ports, the outline, the pins, the macro places, the PLL
+halo, the power grid and the clock trunk's plan are those of release 1.1.
+
+``DRIVE_STATUS`` in the RTL
+   The change of release 1.1 is in ``rtl/``, the reference model, the case
+   generator, the testbench and the committed cases, exactly as
+   :doc:`specification` (Drive status) and :doc:`interface` give it. The
+   status read path runs from the summer's clip count and flags to the
+   register port's ``core_rdata`` in one ``clk_core`` cycle, placed and
+   buffered by the flow, with no register added and no timing exception.
+   ``make ci`` runs the function sign-off with ``DRIVE_STATUS`` and
+   ``make check-drive-status``, the four-state run of the summer alone that
+   holds the count at 0xFF_FFFF.
+Spare cells
+   Each level carries groups of 15 spare cells and a tie cell: 16 groups in
+   the partition and 50 at the top, placed from the placed logic, the
+   landing regions and both SRAM channels (:doc:`floorplan`, Spare cells).
+   The spare flops are scan flops in the nearest chain on the nearest clock
+   leaf, and no repair touches a spare cell. ``make check-spares`` measures
+   the groups on each level's routed layout, and :doc:`integration` says
+   how a change in the metal layers connects them.
+Layout
+   The whole flow ran again at both levels. The top's clock trunk gained a
+   node halfway along the north edge strip, and its routing rule keeps met5
+   spacing, after the trunk's two longest segments reached 0.52 to 0.53 ns
+   of slew at sign-off. A last hold repair at ff_n40C_1v95 follows the
+   routed top's slew repair, and the south channel's feed repeaters keep
+   their planned size.
+What moved out of the build
+   The ECO's patch, make rules, scripts and sign-off configuration of
+   release 1.1 are not part of the head, since its sources now hold the
+   change. Release 1.1 is rebuilt from commit 44e49dd and release 1.0.1
+   from commit 4040ea5, each with ``make signoff`` in a clean clone of that
+   commit.
+Hand-off
+   ``make handoff`` adds ``blff_harmonic_spares.txt`` and
+   ``blff_top_spares.txt``, every spare cell with its master, place and
+   orientation. The hand-off of both levels replaces that of release 1.1.
+
+``make signoff`` from a clean clone of the release commit, beside the locked
+limits, gives SIGNOFF PASS for ``blff_harmonic`` and ``blff_top`` (run
+``release_1_2``, ``runs/release_1_2.rst``, with a table of the figures
+against release 1.0.1 and the ECO of release 1.1). The locked limits now
+hold an optional ``clk_scan`` entry for a ``scan_capture`` mode, which binds
+nothing until release 1.3 adds that mode.
+
+Known weaknesses of the release
+   The top has about twice the spare groups that the plan expected, 4.6% of
+   its standard-cell area, because whole regions are covered to keep cells
+   that move after the spare stage within reach. The spare-cell check sets
+   aside every inverter of a chain of buffers and inverters, so a few
+   function inverters behind a repair buffer are not measured. The clip
+   count's hold at its maximum is shown only in a run of the summer alone.
+   Capture-cycle timing in test is still not constrained. The weaknesses of
+   release 1.0 below hold for release 1.2 as well.
+
 Release 1.1
 -----------
 
@@ -30,7 +91,8 @@ flag for each direction; a write of 1 clears a field (:doc:`interface`,
 Registers, and :doc:`specification`). No port, pin or partition changed.
 
 The change was made after release 1.0.1 as an engineering change order on
-its routed top, not by a rebuild:
+its routed top, not by a rebuild. The make targets and files named in this
+section are those of commit 44e49dd, from which release 1.1 is rebuilt:
 
 * The RTL, testbench, reference model and case generator changes are one
   patch, ``eco/drive_saturation.patch``, that ``make eco-src`` applies to a
