@@ -342,7 +342,7 @@ A metal-only change connects spares as follows:
 No stage of the flow resizes, removes or uses a spare cell. The spare
 gates, the tie cells and the tie nets carry ``dont_touch``. The spare flops
 carry none, because the clock tree builder must connect their clock pins,
-but they are placed as locked cells. The fill stage of each level compares
+but they are placed as fixed cells. The fill stage of each level compares
 every spare cell's cell, place and orientation with the record that the
 spare stage wrote and stops the build on any change. ``make check-spares``
 checks the groups, their tie nets, the spare flops' scan and clock pins and

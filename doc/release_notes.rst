@@ -77,6 +77,9 @@ Known weaknesses of the release
    aside every inverter of a chain of buffers and inverters, so a few
    function inverters behind a repair buffer are not measured. The clip
    count's hold at its maximum is shown only in a run of the summer alone.
+   Sign-off's equivalence check rests a few percent of its compare points,
+   the multipliers' products, on random cycles at each level; the project's
+   own equivalence check proves the partition but does not cover the top.
    Capture-cycle timing in test is still not constrained. The weaknesses of
    release 1.0 below hold for release 1.2 as well.
 

@@ -31,3 +31,9 @@ eco_nearest_leaf,blff_top_drive_saturation,ECO to GDS (new flops on the nearest 
 eco_fanin_leaf8,blff_top_drive_saturation,ECO to GDS and sign-off (eight new flops a leaf; SIGNOFF FAIL on clocks: slew 153 ps),0.357,0.000,0.077,not recorded,0,132780,eco_drive_saturation.rst
 eco_drive_saturation,blff_top_drive_saturation,ECO to GDS and sign-off in the working tree (SIGNOFF PASS),0.116,0.000,0.082,not recorded,0,132678,eco_drive_saturation.rst
 release_1_1,blff_top_drive_saturation,GDS and sign-off of three designs from a clean clone (SIGNOFF PASS for each),0.116,0.000,0.082,not recorded,0,132678,release_1_1.rst
+rtl12_top,blff_top,routed with DRIVE_STATUS in the RTL and no spare cells (SIGNOFF FAIL: electrical on a feed repeater's slew; run stopped before drc),not recorded,not recorded,not recorded,not recorded,not run,not recorded,release_1_2.rst
+rtl12_top_b,blff_top,routed with DRIVE_STATUS in the RTL and no spare cells (SIGNOFF FAIL: drc npc.2; levels and record before the new record),2.039,0.000,0.092,not recorded,1,130040,release_1_2.rst
+spares_harmonic,blff_harmonic,routed with spare cells (SIGNOFF PASS; figures recorded),0.819,0.000,0.118,not recorded,0,146073,release_1_2.rst
+spares_top,blff_top,routed with spare cells (SIGNOFF FAIL: electrical on two clock trunk nets' slew),1.718,0.000,0.100,not recorded,0,139990,release_1_2.rst
+spares_top_trunk,blff_top,routed with spare cells and the north strip's trunk node (SIGNOFF PASS; figures recorded),1.521,0.000,0.168,not recorded,0,139256,release_1_2.rst
+release_1_2,blff_top,GDS and sign-off from a clean clone (SIGNOFF PASS at both levels; release runs pass),1.521,0.000,0.168,not recorded,0,139256,release_1_2.rst
