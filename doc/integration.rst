@@ -322,8 +322,10 @@ cell without the library prefix and an index from 0 (``spare_g07_nor2_2_1``),
 and a group's tie cell ``spare_gNN_tie``. The hand-off lists every spare
 cell of a level in ``blff_top_spares.txt`` and ``blff_harmonic_spares.txt``
 with its cell, the x and y of its lower left corner in um and its
-orientation. :doc:`floorplan` (Partition and Top, Spare cells) shows where
-the groups stand and what they cost.
+orientation. :doc:`release_figures` (Spare cell groups) lists every group
+of both levels with its place and cell count, and :doc:`floorplan`
+(Partition and Top, Spare cells) shows how the places were chosen and what
+the groups cost.
 
 A metal-only change connects spares as follows:
 
