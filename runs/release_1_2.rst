@@ -129,7 +129,7 @@ read each level's own SPEF, the default.
    * - CI (``.ci/run`` on a clean clone, empty HOME)
      - 238 s (release 1.0)
      - 396 s
-     - CI_TIME
+     - 209 s (commit d99466e)
 
 The routed utilization is sign-off's ``utilisation_pct``, which counts the
 macros at the top. The partition's power rose by 0.65 mW (10%), and the
@@ -203,6 +203,17 @@ The same files of the working tree, whose sign-off recorded the figures,
 have the same checksums. The GDS files differ from the working tree's only
 in the dates of their library and structure records: with those fields set
 to zero, both levels' GDS files give the same digest.
+
+Status read path
+----------------
+
+The path from the summer's clip count and flags to ``u_regs.core_rdata`` is
+timed as a one-cycle ``clk_core`` path: the constraints hold no exception
+on it. Timed by hand in OpenSTA on the routed top with sign-off's extraction
+at ss_100C_1v60 and the hand-off's ``func`` constraints, without sign-off's
+5% derate, the worst of its 26 start points,
+``u_summer.clip_count[17]`` to ``u_regs.core_rdata[17]``, arrives at
+11.771 ns against 16.705 ns required, +4.934 ns of slack.
 
 Notes of the sign-off
 ---------------------
