@@ -20,9 +20,10 @@ RTL that holds the drive saturation monitor `DRIVE_STATUS` (0xA06), which
 release 1.1 had added to the routed top as a layout ECO, and gives both
 levels groups of spare cells for later changes in the metal layers alone
 (16 in the partition, 50 at the top). `make signoff` from a clean clone of
-the release commit, beside the locked limits, gives SIGNOFF PASS for the
+commit `d913f20`, beside the locked limits, gives SIGNOFF PASS for the
 partition `blff_harmonic` and for the top `blff_top`, and every project
-check passes (run `release_1_2`, [runs/release_1_2.rst](runs/release_1_2.rst),
+check passes; the commits after it change only documents, run records and
+the generator of the release figures page (run `release_1_2`, [runs/release_1_2.rst](runs/release_1_2.rst),
 with the figures against release 1.0.1 and the ECO of release 1.1). Release
 notes are in [doc/release_notes.rst](doc/release_notes.rst), and the
 hand-over notes for chip integration in
