@@ -168,7 +168,10 @@ Each whole sign-off below ran in the working tree, one at a time.
   capacitance, 0.27 and 0.22 fF/um in the flow's extraction, came mostly
   from neighbours on met5. Double met5 spacing in the trunk's routing rule
   took 11 to 15% off, and a node halfway along the north strip halves that
-  segment (flow slews 0.439 to 0.230 ns and 0.423 to 0.375 ns). A buffer
+  segment (flow slews 0.439 to 0.230 ns and 0.423 to 0.375 ns). On the
+released layout, with sign-off's extraction at ss_100C_1v60, the east
+partitions' clock pins read 0.417 ns and the north strip's middle node
+0.256 ns (OpenSTA by hand on sign-off's SPEF). A buffer
   between the clock mux and the trunk's roots, which took the roots' input
   slew from 0.44 to 0.11 ns, moved the north strip's output slew by 5 ps
   only and was not kept.
