@@ -834,11 +834,15 @@ joins the tap of its nearest node, and the builder builds a tree on each tap
 and on the net behind each clock gate, with its skew bounded to 0.20 ns.
 Each node's clock gates hang together on a feed buffer beside the node, on
 the net that drives the node, so that their branches start early. The trunk
-nets have twice the width and spacing on met1 to met4 and keep met5's own
-width, which is 1.6 um already. With extra spacing on met5 as well, the
-global router kept them off met5 and took the partitions' nets along 1.3 mm
-of the center channel on met1. As they are, the long runs go on met5 and
-met4.
+nets have twice the width and spacing on met1 to met4, and twice the
+spacing on met5, whose own width of 1.6 um they keep. With met5 at its
+minimum spacing the long runs went on met5 beside other wires, and the north
+strip's first segment (1.2 mm) and the east partitions' feed (1.4 mm)
+reached 0.53 and 0.52 ns of slew at sign-off, over the 0.5 ns limit (run
+``spares_top``). With the spacing the router takes them on wide met3 and
+met4, the east partitions' feed 1.38 mm on met3, at 0.42 and 0.41 ns (run
+``release_1_2``). In an earlier layout the same spacing took the
+partitions' nets along the center channel on met1.
 
 The builder balances each tree it builds but not the trees against each
 other, and a gated branch comes a gate later than a free one. The stage

@@ -46,12 +46,12 @@ Spare cells
    the groups on each level's routed layout, and :doc:`integration` says
    how a change in the metal layers connects them.
 Layout
-   The whole flow ran again at both levels. The top's clock trunk gained a
-   node halfway along the north edge strip, and its routing rule keeps met5
-   spacing, after the trunk's two longest segments reached 0.52 to 0.53 ns
-   of slew at sign-off. A last hold repair at ff_n40C_1v95 follows the
-   routed top's slew repair, and the south channel's feed repeaters keep
-   their planned size.
+   The whole flow ran again at both levels on the floorplan and clock
+   trunk of release 1.0.1. The trunk's routing rule now keeps double
+   spacing on met5 as well, after its two longest segments reached 0.52 to
+   0.53 ns of slew at sign-off. A last hold repair at ff_n40C_1v95 follows
+   the routed top's slew repair, and the south channel's feed repeaters
+   keep their planned size.
 What moved out of the build
    The ECO's patch, make rules, scripts and sign-off configuration of
    release 1.1 are not part of the head, since its sources now hold the

@@ -116,7 +116,6 @@ set east_sram_x [expr {[outer_edge $sram_boxes xMax] - [[lindex $sram_boxes 0] d
 set channel_west_x [expr {$partition_west - round(30.0 * $dbu)}]
 lassign [$mux getLocation] mux_x mux_y
 set mux_x [expr {$mux_x + [[$mux getMaster] getWidth]}]
-set north_strip_x [expr {($mux_x + $middle_x) / 2}]
 
 # Plan the trunk nodes
 # Each: name, parent, x, y. Five roots stand at the mux, each at the head of
@@ -125,9 +124,8 @@ set north_strip_x [expr {($mux_x + $middle_x) / 2}]
 # partitions. The south line and the south strip line run down the west
 # region, side by side and with a node each at the center channel's height,
 # and then east along the south SRAM channel and the south edge strip. The
-# north strip line runs east along the north edge strip, with a node halfway
-# to its middle, since its first segment of 1.2 mm reached 0.53 ns of slew
-# at sign-off. The center line reaches the center channel's west end. No
+# north strip line runs east along the north edge strip. The center line
+# reaches the center channel's west end. No
 # segment runs much over 1.1 mm, and no node drives more than one long
 # segment: the south strip's first segment from the mux (2.1 mm), the center
 # channel's length to the east spare width (1.9 mm), which has no rows for a
@@ -150,8 +148,7 @@ set planned [list \
   south_strip_middle south_strip_west   $middle_x       $south_strip_y \
   south_strip_east   south_strip_middle $east_sram_x    $south_strip_y \
   north_strip_root   {}                 $mux_x          $mux_y \
-  north_strip_west   north_strip_root   $north_strip_x  $north_strip_y \
-  north_strip_middle north_strip_west   $middle_x       $north_strip_y \
+  north_strip_middle north_strip_root   $middle_x       $north_strip_y \
   north_strip_east   north_strip_middle $east_sram_x    $north_strip_y \
   center_root        {}                 $mux_x          $mux_y \
   center_west        center_root        $channel_west_x $center_y \
@@ -282,9 +279,10 @@ foreach inst [$block getInsts] {
 }
 
 # Route the trunk wide and spaced, and keep it as built
-# Spacing on met5 as well keeps the long segments off the neighbouring
-# straps: at the minimum spacing the 1.4 mm feed of the east partitions
-# carried 0.22 fF/um and reached 0.52 ns of slew at ss_100C_1v60.
+# Spacing on met5 as well keeps the long segments off their neighbours. At
+# the minimum spacing the north strip's first segment (1.2 mm) and the feed
+# of the east partitions (1.4 mm) reached 0.53 and 0.52 ns of slew at
+# ss_100C_1v60 at sign-off, and 0.42 and 0.41 ns with it.
 create_ndr -name clock_trunk -width {met1:met4 *2} -spacing {met1:met5 *2}
 set_dont_touch [$core_clock getName]
 set_dont_touch [$mux getName]
