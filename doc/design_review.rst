@@ -477,7 +477,7 @@ specification (:doc:`specification`, :doc:`interface`) or the floorplan
      - A group in each landing region and at most 450 um apart along both
        SRAM channels, and the rest of the top's logic covered within a
        planning radius of 235 um (:doc:`floorplan`, Top, Spare cells).
-     - ``make check-spares`` on the routed top, 234.6 um at most (run
+     - ``make check-spares`` on the routed top, 235.0 um at most (run
        ``release_1_2``); on the same top with one group removed it fails
        at 417.0 um (``make check-spares-bad SPARES_BAD_LEVEL=top
        SPARES_BAD_DEF=build/top/final/blff_top.def``)

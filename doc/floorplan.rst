@@ -740,7 +740,7 @@ The plan expected about 24 groups. The 50 groups cost 800 cells and
 1.7%: covering whole regions, which keeps cells that move later within
 reach, takes more groups than covering the cells where they first stand.
 On the routed top of run ``release_1_2`` the farthest register or gate lies
-234.6 um from its nearest group (``make check-spares``). The exact places
+235.0 um from its nearest group (``make check-spares``). The exact places
 of every spare cell of both levels are in the hand-off,
 ``blff_harmonic_spares.txt`` and ``blff_top_spares.txt``
 (:doc:`integration`).

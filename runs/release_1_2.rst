@@ -1,7 +1,7 @@
 Release 1.2: DRIVE_STATUS in the RTL and spare cells at both levels
 =====================================================================
 
-This run built both levels from a clean clone of commit ``d913f20`` with
+This run built both levels from a clean clone of commit ``d966528`` with
 ``build/`` empty, built the hand-off, ran the sign-off command at each level
 and the project's own checks, all through ``make signoff``, and then the
 release runs at both levels. It decided release 1.2.
@@ -26,7 +26,7 @@ Commands
 
 The clone lay beside the folder of the locked limits, as the working tree
 does, so ``lock`` was judged at both levels and passed. ``make signoff``
-took 14 min 24 s on 15 cores.
+took 13 min 43 s on 15 cores.
 
 Sign-off
 --------
@@ -89,11 +89,11 @@ read each level's own SPEF, the default.
    * - Setup at ss_100C_1v60, partition and top (sign-off)
      - +0.752 ns, +2.197 ns
      - +0.752 ns, +0.116 ns
-     - +0.819 ns, +1.521 ns
+     - +0.819 ns, +1.746 ns
    * - Hold, worst mode and corner, partition and top (sign-off)
      - +0.137 ns, +0.145 ns
      - +0.137 ns, +0.082 ns
-     - +0.118 ns, +0.168 ns
+     - +0.118 ns, +0.119 ns
    * - Flat timing, ``func`` setup, hold at ff_n40C_1v95
      - +0.627 ns, +0.141 ns
      - +0.086 ns, +0.132 ns
@@ -101,7 +101,7 @@ read each level's own SPEF, the default.
    * - Clock insertion, skew across both levels, top's own skew
      - 4.387 ns, 0.287 ns, 0.287 ns
      - 4.500 ns, 0.378 ns, 0.378 ns
-     - 4.576 ns, 0.294 ns, 0.294 ns
+     - 4.626 ns, 0.322 ns, 0.322 ns
    * - Cells after synthesis, partition and top
      - 12,956, 4,132
      - 12,956, 4,357
@@ -113,15 +113,15 @@ read each level's own SPEF, the default.
    * - Cell area, partition and top (sign-off)
      - 142,574 um2, 123,674 um2
      - 142,574 um2, 132,678 um2
-     - 146,073 um2, 139,256 um2
+     - 146,073 um2, 139,874 um2
    * - Wire length, partition and top
      - 461,098 um, 1,443,270 um
      - 461,098 um, 1,578,377 um
-     - 471,831 um, 1,655,730 um
+     - 471,831 um, 1,657,381 um
    * - Power on the workload, tt_025C_1v80, partition and top
      - 6.49 mW, 84.36 mW
      - 6.49 mW, 84.63 mW
-     - 7.14 mW, 88.90 mW
+     - 7.14 mW, 88.93 mW
    * - Utilization, starting and routed (partition; top)
      - 50.0%, 57%; 45.9%, not recorded
      - unchanged; not recorded
@@ -129,7 +129,7 @@ read each level's own SPEF, the default.
    * - CI (``.ci/run`` on a clean clone, empty HOME)
      - 238 s (release 1.0)
      - 396 s
-     - 209 s (commit d99466e)
+     - CI_TIME
 
 The routed utilization is sign-off's ``utilisation_pct``, which counts the
 macros at the top. The partition's power rose by 0.65 mW (10%), and the
@@ -165,16 +165,20 @@ Each whole sign-off below ran in the working tree, one at a time.
   the top gave SIGNOFF FAIL on ``electrical`` alone, two trunk nets at
   ss_100C_1v60: the north strip's first segment of 1.2 mm (0.530 ns) and the
   1.4 mm feed of the east partitions (0.519 ns), against 0.5 ns. Their wire
-  capacitance, 0.27 and 0.22 fF/um in the flow's extraction, came mostly
-  from neighbours on met5. Double met5 spacing in the trunk's routing rule
-  took 11 to 15% off, and a node halfway along the north strip halves that
-  segment (flow slews 0.439 to 0.230 ns and 0.423 to 0.375 ns). On the
-released layout, with sign-off's extraction at ss_100C_1v60, the east
-partitions' clock pins read 0.417 ns and the north strip's middle node
-0.256 ns (OpenSTA by hand on sign-off's SPEF). A buffer
-  between the clock mux and the trunk's roots, which took the roots' input
-  slew from 0.44 to 0.11 ns, moved the north strip's output slew by 5 ps
-  only and was not kept.
+  capacitance, 0.33 and 0.31 pF in sign-off's extraction, came mostly from
+  neighbours of the met5 runs. A first fix added a node halfway along the
+  north strip and double met5 spacing to the trunk's routing rule (run
+  ``spares_top_trunk``, SIGNOFF PASS, and a clean release run of commit
+  d913f20, ``release_1_2_trunk_node``, which passed too). Release 1.2
+  keeps the clock trunk of release 1.0.1, so the node was taken out
+  again: with the spacing alone the router takes both nets on wide met3 and
+  met4, their capacitance falls to 0.23 and 0.21 pF, and they read 0.42 and
+  0.41 ns at sign-off (run ``release_1_2``; 0.422 ns at the north strip's
+  middle node and 0.408 ns at ``u_harm1/clk``, read in OpenSTA by hand on
+  sign-off's SPEF). A buffer between the clock mux
+  and the trunk's roots, which took the roots' input slew from 0.44 to
+  0.11 ns, moved the north strip's output slew by 5 ps only and was not
+  kept.
 * ``make check-registers`` stopped on the clip counter as a loop once the
   RTL held it. The target now names the clip counter and flags as side
   registers of the drive path, as the ECO's checks of release 1.1 did.
@@ -198,9 +202,9 @@ Layouts
    * - ``build/harmonic/10_fill.odb``
      - ``ac7ba647e8df...``
    * - ``build/top/final/blff_top.def``
-     - ``8a064da0772a...``
+     - ``6f10cd8f5349...``
    * - ``build/top/7_fill.odb``
-     - ``8fc68c1df703...``
+     - ``a2c4c044bf7f...``
 
 The same files of the working tree, whose sign-off recorded the figures,
 have the same checksums. The GDS files differ from the working tree's only
@@ -216,7 +220,7 @@ on it. Timed by hand in OpenSTA on the routed top with sign-off's extraction
 at ss_100C_1v60 and the hand-off's ``func`` constraints, without sign-off's
 5% derate, the worst of its 26 start points,
 ``u_summer.clip_count[17]`` to ``u_regs.core_rdata[17]``, arrives at
-11.771 ns against 16.705 ns required, +4.934 ns of slack.
+11.257 ns against 16.678 ns required, +5.421 ns of slack.
 
 Notes of the sign-off
 ---------------------

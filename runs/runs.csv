@@ -36,4 +36,6 @@ rtl12_top_b,blff_top,routed with DRIVE_STATUS in the RTL and no spare cells (SIG
 spares_harmonic,blff_harmonic,routed with spare cells (SIGNOFF PASS; figures recorded),0.819,0.000,0.118,not recorded,0,146073,release_1_2.rst
 spares_top,blff_top,routed with spare cells (SIGNOFF FAIL: electrical on two clock trunk nets' slew),1.718,0.000,0.100,not recorded,0,139990,release_1_2.rst
 spares_top_trunk,blff_top,routed with spare cells and the north strip's trunk node (SIGNOFF PASS; figures recorded),1.521,0.000,0.168,not recorded,0,139256,release_1_2.rst
-release_1_2,blff_top,GDS and sign-off from a clean clone (SIGNOFF PASS at both levels; release runs pass),1.521,0.000,0.168,not recorded,0,139256,release_1_2.rst
+release_1_2_trunk_node,blff_top,GDS and sign-off from a clean clone of d913f20 with the north strip trunk node (SIGNOFF PASS at both levels; release runs pass; superseded),1.521,0.000,0.168,not recorded,0,139256,release_1_2.rst
+spares_top_spacing,blff_top,routed with spare cells and the trunk of release 1.0.1 with met5 spacing (SIGNOFF FAIL: record alone; then recorded and SIGNOFF PASS),1.746,0.000,0.119,not recorded,0,139874,release_1_2.rst
+release_1_2,blff_top,GDS and sign-off from a clean clone of d966528 (SIGNOFF PASS at both levels; release runs pass),1.746,0.000,0.119,not recorded,0,139874,release_1_2.rst

@@ -20,7 +20,7 @@ RTL that holds the drive saturation monitor `DRIVE_STATUS` (0xA06), which
 release 1.1 had added to the routed top as a layout ECO, and gives both
 levels groups of spare cells for later changes in the metal layers alone
 (16 in the partition, 50 at the top). `make signoff` from a clean clone of
-commit `d913f20`, beside the locked limits, gives SIGNOFF PASS for the
+commit `d966528`, beside the locked limits, gives SIGNOFF PASS for the
 partition `blff_harmonic` and for the top `blff_top`, and every project
 check passes; the commits after it change only documents, run records and
 the generator of the release figures page (run `release_1_2`, [runs/release_1_2.rst](runs/release_1_2.rst),
@@ -43,13 +43,13 @@ Figures from run `release_1_2`.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Setup at ss_100C_1v60, 75 MHz, 0.4 ns uncertainty, 5% OCV | no negative slack | partition +0.819 ns, top +1.521 ns | sign-off `slack` |
-| Setup, flat across both levels with extracted parasitics | no negative slack | +0.650 ns func, +7.351 ns scan shift | `make check-flat-timing` |
-| Hold at ss_100C_1v60, tt and ff_n40C_1v95, 0.05 ns uncertainty, both modes | no negative slack | partition +0.118 ns, top +0.168 ns, flat +0.121 ns | sign-off `slack`, `make check-flat-timing` |
-| Scan shift at 20 MHz | no negative slack | setup +7.378 ns at the top | sign-off `slack` |
+| Setup at ss_100C_1v60, 75 MHz, 0.4 ns uncertainty, 5% OCV | no negative slack | partition +0.819 ns, top +1.746 ns | sign-off `slack` |
+| Setup, flat across both levels with extracted parasitics | no negative slack | +0.650 ns func, +7.416 ns scan shift | `make check-flat-timing` |
+| Hold at ss_100C_1v60, tt and ff_n40C_1v95, 0.05 ns uncertainty, both modes | no negative slack | partition +0.118 ns, top +0.119 ns, flat +0.121 ns | sign-off `slack`, `make check-flat-timing` |
+| Scan shift at 20 MHz | no negative slack | setup +7.436 ns at the top | sign-off `slack` |
 | Converter budgets from `clk_out_west` and `clk_out_east` at their pins | 6.0 ns in, 5.3 ns out | met at every corner | sign-off `slack` (`against = "pin"`) |
-| Clock insertion from the PLL output pin to any flop or SRAM | at most 5.4 ns | 4.576 ns | `make check-clock-tree` |
-| Clock skew across both levels, the top's own share | at most 0.8 ns, 0.40 ns | 0.294 ns, 0.294 ns | `make check-clock-tree` |
+| Clock insertion from the PLL output pin to any flop or SRAM | at most 5.4 ns | 4.626 ns | `make check-clock-tree` |
+| Clock skew across both levels, the top's own share | at most 0.8 ns, 0.40 ns | 0.322 ns, 0.322 ns | `make check-clock-tree` |
 | Latency from ADC pin to DAC pin, outside the filter | at most 16 cycles | exactly 12 registers | testbench, `make check-registers` |
 | Same register count from the accumulator to every partition | equal | 1 to each | `make check-registers` |
 | Drive words per 1,000 cycles | 1,000 | 1,000 | testbench run `workload` |
@@ -69,7 +69,7 @@ Figures from run `release_1_2`.
 | Cells per partition, top's own | about 17,000, 11,000 | 12,956, 4,309 | sign-off `size` |
 | Coverage, lines and branches | at least 90% | 100% and 99.6% (top), 100% and 99.4% (partition) | sign-off `coverage` |
 | Mutants caught, all and control | 85% and 70% | 96.7% and 90% (top), 100% and 75% (partition) | sign-off `mutants` |
-| Power on the workload | | partition 7.14 mW, top 88.90 mW | sign-off `power` |
+| Power on the workload | | partition 7.14 mW, top 88.93 mW | sign-off `power` |
 | DRC and LVS | clean | clean at both levels | sign-off `drc`, `lvs` |
 
 The SRAM paths rest on the kit's typical-only SRAM view and are estimates.
