@@ -8,8 +8,9 @@ release runs at both levels. It decided release 1.2.
 
 Release 1.2 rebuilds both levels from RTL that holds ``DRIVE_STATUS``, which
 release 1.1 had added to the routed top by an ECO, on the floorplan of
-release 1.0.1: the outline, pins, macro places, PLL halo and power grid are
-unchanged. Both levels now carry spare cell groups (doc/floorplan.rst,
+release 1.0.1: the outline, pins, macro places, PLL halo, power grid and
+the clock trunk's nodes are unchanged, and the trunk's routing rule now
+keeps double spacing on met5 as well (On the way, below). Both levels now carry spare cell groups (doc/floorplan.rst,
 Spare cells). The figures of both levels were recorded in
 ``runs/signoff.csv`` by ``signoff run --record`` on the same layouts in the
 working tree, which gave SIGNOFF PASS there.
@@ -129,7 +130,7 @@ read each level's own SPEF, the default.
    * - CI (``.ci/run`` on a clean clone, empty HOME)
      - 238 s (release 1.0)
      - 396 s
-     - CI_TIME
+     - 198 s (commit 595c2b9)
 
 The routed utilization is sign-off's ``utilisation_pct``, which counts the
 macros at the top. The partition's power rose by 0.65 mW (10%), and the
