@@ -1,11 +1,14 @@
 # Harmonic partition constraints
 
-# Select the mode by MODE (func or scan_shift), as a Tcl or an environment variable.
+# Select the mode by MODE (func, scan_shift or scan_capture), as a Tcl or an environment variable.
 set mode func
 if {[info exists ::MODE]} {
   set mode $::MODE
 } elseif {[info exists ::env(MODE)]} {
   set mode $::env(MODE)
+}
+if {$mode ni {func scan_shift scan_capture}} {
+  error "blff_harmonic.sdc: unknown mode $mode"
 }
 
 # The flow sets BLFF_FLOW to leave scan_en free in func, so that shift paths get hold repair.
@@ -32,8 +35,8 @@ set scan_input_ports [get_ports {scan_in[*] scan_en}]
 set scan_output_ports [get_ports {scan_out[*]}]
 set test_port [get_ports test_mode]
 
-# Clock clk_core in func, clk_scan in scan_shift
-if {$mode eq "scan_shift"} {
+# Clock clk_core in func, clk_scan, the top's test clock, in scan_shift and scan_capture
+if {$mode ne "func"} {
   set clock clk_scan
   set period 50.0
 } else {
@@ -55,6 +58,13 @@ if {$mode eq "scan_shift"} {
   # Hold test_mode and scan_en high while shifting, so every flop takes its scan input.
   set_case_analysis 1 $test_port
   set_case_analysis 1 [get_ports scan_en]
+} elseif {$mode eq "scan_capture"} {
+  # Hold test_mode high and scan_en low in the capture cycle, so every flop takes its functional D
+  # and every clock gate its functional enable.
+  set_case_analysis 1 $test_port
+  set_case_analysis 0 [get_ports scan_en]
+  # The tester holds the reset inactive, and with test_mode high it would reach the flops' resets directly.
+  set_case_analysis 1 $reset_port
 } else {
   # Hold test_mode low in func, where the reset synchronizer drives the resets.
   set_case_analysis 0 $test_port
@@ -87,6 +97,13 @@ if {$mode eq "scan_shift"} {
   set_input_delay {*}$outside -min 0.5 $data_inputs
   set_output_delay {*}$outside -max 20.0 $contrib_ports
   set_output_delay {*}$outside -min 0.0 $contrib_ports
+} elseif {$mode eq "scan_capture"} {
+  # Every port at the top's scan budget: the top launches and captures the partition's ports on clk_scan
+  set data_inputs [concat $sample_ports $config_ports $schedule_ports $breakpoint_ports [get_ports {scan_in[*]}]]
+  set_input_delay {*}$outside -max 20.0 $data_inputs
+  set_input_delay {*}$outside -min 0.5 $data_inputs
+  set_output_delay {*}$outside -max 20.0 [concat $contrib_ports $scan_output_ports]
+  set_output_delay {*}$outside -min 0.0 [concat $contrib_ports $scan_output_ports]
 } else {
   # Sample, phase, configuration and schedule control from the top's distribution registers
   set data_inputs [concat $sample_ports $config_ports $schedule_ports]
@@ -111,6 +128,9 @@ if {$mode eq "scan_shift"} {
 
 # Asynchronous reset
 # rst_n is asserted without a clock and released through the partition's reset synchronizer,
-# so it has no clock of its own: bound its delay and leave out hold.
-set_max_delay -ignore_clock_latency 10.0 -from $reset_port
-set_false_path -hold -from $reset_port
+# so it has no clock of its own: bound its delay and leave out hold. In the capture cycle
+# the tester holds it inactive by case analysis above.
+if {$mode ne "scan_capture"} {
+  set_max_delay -ignore_clock_latency 10.0 -from $reset_port
+  set_false_path -hold -from $reset_port
+}

@@ -1,13 +1,16 @@
 # Haapsalu-BLFF top constraints
 
 # mode from MODE, func when unset
+# func: clk_core from the PLL and clk_reg from reg_clk.
+# scan_shift and scan_capture: clk_scan on test_clk through both clock muxes,
+# scan_en high while shifting and low in the capture cycle.
 set sdc_mode func
 if {[info exists ::MODE]} {
     set sdc_mode $::MODE
 } elseif {[info exists ::env(MODE)]} {
     set sdc_mode $::env(MODE)
 }
-if {$sdc_mode ni {func scan_shift}} {
+if {$sdc_mode ni {func scan_shift scan_capture}} {
     error "blff_top.sdc: unknown mode $sdc_mode"
 }
 
@@ -44,7 +47,10 @@ if {$sdc_mode eq "func"} {
 
 } else {
 
-    # shift clock on test_clk through both clock muxes
+    # test clock on test_clk through both clock muxes
+    # In shift and in the capture cycle alike it clocks the clk_core and the
+    # clk_reg flops, so the paths between the two domains are timed on one
+    # clock in capture; the PLL output is deselected and stays untimed.
     create_clock -name clk_scan -period 50.0 [get_ports test_clk]
     create_generated_clock -name clk_out_west -source [get_ports test_clk] -master_clock clk_scan -divide_by 1 [get_ports clk_out_west]
     create_generated_clock -name clk_out_east -source [get_ports test_clk] -master_clock clk_scan -divide_by 1 [get_ports clk_out_east]
@@ -53,12 +59,18 @@ if {$sdc_mode eq "func"} {
     # test_mode also bypasses every reset synchronizer and masks the lock term.
     set_case_analysis 1 [get_ports test_mode]
 
-    # hold scan_en high while shifting, so every flop takes its scan input
-    set_case_analysis 1 [get_ports scan_en]
+    if {$sdc_mode eq "scan_shift"} {
+        # hold scan_en high while shifting, so every flop takes its scan input
+        set_case_analysis 1 [get_ports scan_en]
+    } else {
+        # hold scan_en low in the capture cycle, so every flop takes its functional D and every clock gate its functional enable
+        set_case_analysis 0 [get_ports scan_en]
+    }
 
     # hold the resets inactive
-    # The tester keeps core_rst_n and reg_rst_n high for the whole shift, and
-    # with test_mode high they would reach the registers' resets directly.
+    # The tester keeps core_rst_n and reg_rst_n high for the whole shift and
+    # capture, and with test_mode high they would reach the registers' resets
+    # directly.
     set_case_analysis 1 [get_ports core_rst_n]
     # reg_rst_n held high likewise
     set_case_analysis 1 [get_ports reg_rst_n]
@@ -154,6 +166,21 @@ if {$sdc_mode eq "func"} {
     set_max_delay 10.0 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
     # no hold check from the asynchronous resets
     set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
+
+} elseif {$sdc_mode eq "scan_capture"} {
+
+    # every port at the scan ports' budgets in the capture cycle
+    # The tester applies the functional and scan inputs and strobes every
+    # output on the test clock, at the scan ports' 20 ns budgets. No path
+    # between the clk_reg and clk_core flops has an exception: both are on
+    # clk_scan here and take setup and hold checks.
+    set scan_arrival [at_mean_arrival clk_scan]
+    set capture_inputs [get_ports {scan_in[*] adc_data[*] adc_valid adc_cycle_start reg_req reg_we reg_addr[*] reg_wdata[*]}]
+    set capture_outputs [get_ports {scan_out[*] dac_data[*] dac_valid reg_ack reg_rdata[*]}]
+    set_input_delay {*}$scan_arrival -max 20.0 $capture_inputs
+    set_input_delay {*}$scan_arrival -min 0.0 $capture_inputs
+    set_output_delay {*}$scan_arrival -max 20.0 $capture_outputs
+    set_output_delay {*}$scan_arrival -min 0.0 $capture_outputs
 
 } else {
 

@@ -18,6 +18,13 @@ name = "scan_shift"
 sdc = ["constraints/blff_harmonic.sdc"]
 vars = { MODE = "scan_shift" }
 
+# capture cycle of scan test: scan_en low, every path on the test clock, at every corner
+[[mode]]
+name = "scan_capture"
+sdc = ["constraints/blff_harmonic.sdc"]
+vars = { MODE = "scan_capture" }
+corners = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
+
 # Port budgets, from the top's registers across the partition boundary
 [[timing.port]]
 name = ["smp_*", "nco_phase", "cfg_*", "sched_bp_load", "sched_advance", "sched_frac", "sched_frame", "sched_restart"]
@@ -47,10 +54,10 @@ name = ["scan_out"]
 modes = ["func"]
 output_ns = [0.0, 6.5]
 
-# every port at the top's scan budget while shifting
+# every port at the top's scan budget while shifting and in the capture cycle
 [[timing.port]]
 name = ["*"]
-modes = ["scan_shift"]
+modes = ["scan_shift", "scan_capture"]
 input_ns = [0.5, 20.0]
 output_ns = [0.0, 20.0]
 

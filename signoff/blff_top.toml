@@ -19,6 +19,13 @@ name = "scan_shift"
 sdc = ["constraints/blff_top.sdc"]
 vars = { MODE = "scan_shift" }
 
+# capture cycle of scan test: scan_en low, the clk_core and clk_reg flops on one test clock, at every corner
+[[mode]]
+name = "scan_capture"
+sdc = ["constraints/blff_top.sdc"]
+vars = { MODE = "scan_capture" }
+corners = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
+
 # PLL black box, views written from its data sheet
 [[macro]]
 name = "blff_pll"
@@ -56,6 +63,13 @@ from = ["core_rst_n", "reg_rst_n", "u_pll.locked"]
 modes = ["func"]
 reason = "asynchronous resets, asserted at once and released through blff_reset_sync, the core reset by u_core_reset_sync in the west region, whose output each port-0 station and the summer release again through a clk_core synchronizer of their own; the lock is part of the core reset, and reaches STATUS through a blff_sync chain"
 
+# the PLL lock in the capture cycle, where test_mode keeps it out of the core reset
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pll.locked"]
+modes = ["scan_capture"]
+reason = "the lock changes at no clock edge and reaches the STATUS register only through the two-flop blff_sync chain u_regs.u_lock_sync, clocked by the test clock in capture; test_mode masks it from the core reset"
+
 # register port handshake between clk_reg and clk_core
 [[crossing]]
 scheme = "synchroniser"
@@ -87,3 +101,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's flops are swapped for scan flops before placement and stitched after global placement"
+
+# every port at the scan ports' 20 ns budgets in the capture cycle, on the test clock
+[[timing.port]]
+name = ["*"]
+modes = ["scan_capture"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
