@@ -73,14 +73,18 @@ $(TB)/5_grt.odb: $(call hash,$(TB)/4_cts.odb $(TOP_FLOW)/global_route.tcl $(TOP_
 $(TB)/5_shift.odb: $(call hash,$(TB)/5_grt.odb $(TOP_FLOW)/shift_hold.tcl $(TOP_COMMON))
 	$(call top_stage,shift_hold,5_shift)
 
+# Hold repair of the capture cycle, with func's bounds loaded
+$(TB)/5_capture.odb: $(call hash,$(TB)/5_shift.odb $(TOP_FLOW)/capture_hold.tcl $(TOP_FLOW)/capture.tcl $(TOP_COMMON))
+	$(call top_stage,capture_hold,5_capture)
+
 # Cells whose NPC shapes come too close to a neighbour's, found on the kit's cell layouts
-$(TB)/reports/npc_cells.txt: $(call hash,$(TB)/5_shift.odb flow/harmonic/npc_pairs.py)
+$(TB)/reports/npc_cells.txt: $(call hash,$(TB)/5_capture.odb flow/harmonic/npc_pairs.py)
 	mkdir -p $(TB)/reports $(TB)/logs
-	klayout -zz -r flow/harmonic/npc_pairs.py -rd def_file=$(TB)/5_shift.def -rd out_file=$@ \
+	klayout -zz -r flow/harmonic/npc_pairs.py -rd def_file=$(TB)/5_capture.def -rd out_file=$@ \
 	  > $(TB)/logs/npc_pairs.log 2>&1 || { tail -20 $(TB)/logs/npc_pairs.log; exit 1; }
 	tail -2 $(TB)/logs/npc_pairs.log
 
-$(TB)/6_route.odb: $(call hash,$(TB)/5_shift.odb $(TB)/reports/npc_cells.txt $(TOP_FLOW)/detailed_route.tcl $(TOP_COMMON))
+$(TB)/6_route.odb: $(call hash,$(TB)/5_capture.odb $(TB)/reports/npc_cells.txt $(TOP_FLOW)/detailed_route.tcl $(TOP_COMMON))
 	$(call top_stage,detailed_route,6_route)
 
 # Hold ECO on the routed top at the fast corner alone, then route and slew repair at both
@@ -102,7 +106,11 @@ $(TB)/6_eco_final.odb: $(call hash,$(TB)/6_eco.odb $(TB)/reports/npc_cells.txt $
   $(TOP_FLOW)/eco_hold_final.tcl $(TOP_COMMON))
 	$(call top_stage,eco_hold_final,6_eco_final)
 
-$(TB)/7_fill.odb: $(call hash,$(TB)/6_eco_final.odb $(TOP_FLOW)/fill.tcl $(TOP_COMMON))
+# Capture's hold repair once more on the routed top, with func's bounds loaded
+$(TB)/6_eco_capture.odb: $(call hash,$(TB)/6_eco_final.odb $(TOP_FLOW)/eco_capture.tcl $(TOP_FLOW)/capture.tcl $(TOP_COMMON) tools/hooks/eco_capture.tcl)
+	$(call top_stage,eco_capture,6_eco_capture)
+
+$(TB)/7_fill.odb: $(call hash,$(TB)/6_eco_capture.odb $(TOP_FLOW)/fill.tcl $(TOP_COMMON))
 	$(call top_stage,fill,7_fill)
 
 $(TB)/final/$(TOP).def: $(TB)/7_fill.odb
@@ -148,8 +156,9 @@ doc/images/blff_top_placed.png: $(call hash,$(TB)/3_place.def $(TOP_FLOW)/image.
 top-cts: $(TB)/4_cts.odb
 top-grt: $(TB)/5_grt.odb
 top-shift-hold: $(TB)/5_shift.odb
+top-capture-hold: $(TB)/5_capture.odb
 top-route: $(TB)/6_route.odb
-top-eco: $(TB)/6_eco_final.odb
+top-eco: $(TB)/6_eco_capture.odb
 top-fill: $(TB)/7_fill.odb
 top-gds: $(TB)/final/$(TOP).gds
 top-final-timing: $(TB)/reports/final_timing.txt $(TOP_PARTITION_BUILD)/reports/final_timing.txt
@@ -157,7 +166,7 @@ top-final-timing: $(TB)/reports/final_timing.txt $(TOP_PARTITION_BUILD)/reports/
 	@echo "routed netlists and SPEF: $(TB)/final/$(TOP).v $(TB)/final/$(TOP).spef (slow rules; $(TOP)_fast.spef fast)" \
 	  "$(TOP_PARTITION_BUILD)/final/blff_harmonic.v $(TOP_PARTITION_BUILD)/final/blff_harmonic.spef"
 
-.PHONY: top-cts top-shift-hold top-grt top-route top-eco top-fill top-gds top-final-timing top-synth top-floorplan top-pdn top-place top-timing top-congestion top-check top-image top-early top
+.PHONY: top-cts top-shift-hold top-capture-hold top-grt top-route top-eco top-fill top-gds top-final-timing top-synth top-floorplan top-pdn top-place top-timing top-congestion top-check top-image top-early top
 top-synth: $(TB)/synth/$(TOP).v
 top-floorplan: $(TB)/1_floorplan.odb
 top-pdn: $(TB)/2_pdn.odb
@@ -174,7 +183,7 @@ top-early: $(TB)/3_place.def
 top: top-timing top-congestion top-check top-final-timing top-gds top-views
 
 # Views of the routed top: abstract, Liberty per corner, constraints per mode
-TOP_MODES := func scan_shift
+TOP_MODES := func scan_shift scan_capture
 TOP_VIEWS := $(TB)/views/$(TOP).lef $(foreach corner,$(TOP_CORNERS),$(TB)/views/$(TOP)_$(corner).lib) \
   $(foreach mode,$(TOP_MODES),$(TB)/views/$(TOP)_$(mode).sdc)
 

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 read_abstracts
-load_stage_corners 5_shift
+load_stage_corners 5_capture
 
 set report_dir $build_dir/reports
 file mkdir $report_dir

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 read_abstracts
-load_stage_corners 6_eco_final
+load_stage_corners 6_eco_capture
 
 # Fill the rows
 filler_placement $fill_cells

@@ -267,6 +267,25 @@ set congestion_bin 100
 set eco_corner ff_n40C_1v95
 set eco_hold_margin 0.05
 
+# Hold repair of the capture cycle, with func's bounds loaded (doc/floorplan.rst, Capture cycle)
+# In capture the test clock reaches the clk_core flops 0.3 to 0.4 ns after the
+# clk_reg flops, so the register port's crossings into clk_core miss hold by
+# up to 0.14 ns (sign-off of release 1.2's layout in scan_capture). Sign-off's
+# extraction read 0.024 ns less hold there than the global route's estimate;
+# func hold at the fast corner stands at 0.17 ns, above this margin, so the
+# global route's repair pads only the capture ends.
+set capture_hold_margin 0.10
+# On the routed top the flow's sessions read capture's port hold up to 0.15 ns
+# below sign-off's (reg_rdata[1]: 0.045 ns against 0.198 ns at ff_n40C_1v95),
+# and a margin of 0.05 ns there padded 195 port and register paths that
+# sign-off finds met. The routed repair takes only what misses are left, at no
+# margin; the router's own option for that stands in its hook for the stage.
+set capture_eco_margin 0.0
+# Crossing paths within this capture hold slack go into the stage's report
+set capture_report_slack 0.30
+# Paths of the two domains: registers by their func clock
+set capture_domains {clk_reg clk_core}
+
 # Antennas and fill
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_margin 50
