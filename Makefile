@@ -240,10 +240,10 @@ SCAN_TRACE_top := --partition $(SCAN_PARTITION)
 SCAN_FILES_top := -DLEVEL_TOP $(SCAN_PARTITION) views/pll/blff_pll_model.sv $(SRAM_MODEL)
 
 .PHONY: checks check-registers check-sram-pins check-reset-x check-reset-x-netlist check-utilization \
-  check-flat-timing check-clock-tree check-pll-layout check-scan-capture
+  check-flat-timing check-clock-tree check-pll-layout check-scan-capture check-capture-bounds check-capture-sdc
 checks: check-registers check-sram-pins check-reset-x check-reset-x-netlist check-utilization check-spares \
   check-scan-harmonic check-scan-top check-flat-timing check-clock-tree check-pll-layout check-scan-capture \
-  check-drive-status
+  check-drive-status check-capture-bounds check-capture-sdc
 
 # The clip counter and flags take the drive word's clip without lying on the drive path
 SIDE_REGISTERS := '^u_summer\.clip_(count|high|low)$$'
@@ -330,7 +330,7 @@ flat-spef:
 	  grep '^extracted' $(FLAT_SPEF)/$$level.log; \
 	done
 
-check-flat-timing: check-flat-timing-func check-flat-timing-scan_shift
+check-flat-timing: check-flat-timing-func check-flat-timing-scan_shift check-flat-timing-scan_capture
 
 check-flat-timing-%: $(FLAT_PREREQUISITES)
 	$(call run_check,MODE=$* FLAT_REPORTS=$(FLAT) $(FLAT_ENV) $(PNR) $(PNR_FLAGS) scripts/flat_timing.tcl,$(FLAT)/timing_$*.log)
@@ -355,6 +355,82 @@ check-scan-capture:
 	mkdir -p $(CHECKS)/scan_capture
 	python3 scripts/prove_scan_capture.py $(CHECK_LIBS) --lib $(LIB_TT) --lib $(LIB_FF) \
 	  --netlist $(TB)/final/$(TOP).v --out $(CHECKS)/scan_capture
+
+# The capture cycle's hold repair keeps func's bounds, and its stage fails where one is missed
+# Both runs put a 6 ns hold target on the crossing of finding RL-1 (u_regs.hold_wdata[18]
+# to u_regs.bp_last[3], 10 ns bound in func) in copies of the stage beside the shift-repaired
+# top. With func's bounds loaded the stage must pass; with them taken out of the repair it
+# must fail on a missed func bound.
+CAPTURE_BOUNDS := $(CHECKS)/capture_bounds
+CAPTURE_DEMO_MIN_DELAY := 6.0
+
+# capture_bounds_run NAME BOUNDS
+define capture_bounds_run
+	rm -rf $(CAPTURE_BOUNDS)/$(1) && mkdir -p $(CAPTURE_BOUNDS)/$(1)
+	ln -s $(abspath $(TB)/5_shift.odb) $(CAPTURE_BOUNDS)/$(1)/5_shift.odb
+	ln -s $(abspath $(TB)/kit) $(CAPTURE_BOUNDS)/$(1)/kit
+	TOP_BUILD=$(CAPTURE_BOUNDS)/$(1) BLFF_FLOW=1 CAPTURE_FUNC_BOUNDS=$(2) CAPTURE_DEMO_MIN_DELAY=$(CAPTURE_DEMO_MIN_DELAY) \
+	  $(PNR) $(PNR_FLAGS) $(TOP_FLOW)/capture_hold.tcl > $(CAPTURE_BOUNDS)/$(1).log 2>&1; echo $$? > $(CAPTURE_BOUNDS)/$(1).status
+	@grep -E '^(before|after|demonstration|crossing paths|hold cells added|func)' $(CAPTURE_BOUNDS)/$(1).log | sed 's/^/  $(1): /'
+endef
+
+.PHONY: check-capture-bounds
+check-capture-bounds: $(TB)/5_shift.odb
+	$(call capture_bounds_run,bounds,1)
+	$(call capture_bounds_run,no_bounds,0)
+	@test "$$(cat $(CAPTURE_BOUNDS)/bounds.status)" = 0 || { tail -20 $(CAPTURE_BOUNDS)/bounds.log; \
+	  echo "capture repair with func's bounds: the stage stopped"; exit 1; }
+	@grep -q '^saved 5_capture$$' $(CAPTURE_BOUNDS)/bounds.log || { echo "capture repair with func's bounds: no stage saved"; exit 1; }
+	@test "$$(cat $(CAPTURE_BOUNDS)/no_bounds.status)" != 0 && grep -q 'the capture repair missed [0-9]* func bounds' $(CAPTURE_BOUNDS)/no_bounds.log \
+	  || { tail -20 $(CAPTURE_BOUNDS)/no_bounds.log; echo "capture repair without func's bounds: the stage did not stop on a func bound"; exit 1; }
+	@echo "capture repair without func's bounds: stopped on a missed func bound, as expected"
+	@echo "capture repair and func bounds: PASS"
+
+# The capture cycle's constraints of both levels as the timer writes them
+# Case analysis, the test clock, no exception between registers and the ports'
+# budgets, which sign-off does not judge as such: with scan_en left at 1 in the
+# partition's capture constraints, every sign-off check still passed. The bad
+# inputs are both constraint files with scan_en at 1 in capture, written by the
+# timer in a folder of their own; each must fail on that line.
+CAPTURE_SDC := $(CHECKS)/capture_sdc
+CAPTURE_SDC_ARGS_top := --clock-port test_clk --case test_mode=1 --case scan_en=0 --case core_rst_n=1 --case reg_rst_n=1 \
+  --untimed reg_clk --untimed pll_ref_clk --untimed clk_out_west --untimed clk_out_east --max-delay-from u_pll/locked
+CAPTURE_SDC_ARGS_harmonic := --clock-port clk --case test_mode=1 --case scan_en=0 --case rst_n=1
+CAPTURE_SDC_VIEW_top := $(TB)/views/$(TOP)_scan_capture.sdc
+CAPTURE_SDC_VIEW_harmonic := $(TOP_PARTITION_BUILD)/views/$(HARMONIC)_scan_capture.sdc
+CAPTURE_SDC_DEF_top := $(TB)/final/$(TOP).def
+CAPTURE_SDC_DEF_harmonic := $(PARTITION_FINAL).def
+
+# capture_sdc_check LEVEL LABEL VIEW
+capture_sdc_check = python3 scripts/check_capture_sdc.py --sdc $(3) --def $(CAPTURE_SDC_DEF_$(1)) --label $(2) $(CAPTURE_SDC_ARGS_$(1))
+
+.PHONY: check-capture-sdc
+check-capture-sdc: $(CAPTURE_SDC_VIEW_top) $(CAPTURE_SDC_VIEW_harmonic)
+	$(call run_check,$(call capture_sdc_check,top,top,$(CAPTURE_SDC_VIEW_top)),$(CAPTURE_SDC)/top.log)
+	$(call run_check,$(call capture_sdc_check,harmonic,harmonic,$(CAPTURE_SDC_VIEW_harmonic)),$(CAPTURE_SDC)/harmonic.log)
+	rm -rf $(CAPTURE_SDC)/bad_top $(CAPTURE_SDC)/bad_harmonic
+	mkdir -p $(CAPTURE_SDC)/bad_top $(CAPTURE_SDC)/bad_harmonic
+	python3 tests/capture_sdc/make_bad_sdc.py --sdc $(TOP_SDC) --out $(CAPTURE_SDC)/bad_top/$(TOP).sdc
+	python3 tests/capture_sdc/make_bad_sdc.py --sdc $(HARMONIC_SDC) --out $(CAPTURE_SDC)/bad_harmonic/$(HARMONIC).sdc
+	ln -s $(abspath $(TB)/7_fill.odb) $(CAPTURE_SDC)/bad_top/7_fill.odb
+	ln -s $(abspath $(TB)/kit) $(CAPTURE_SDC)/bad_top/kit
+	ln -s $(abspath $(TOP_PARTITION_BUILD)/10_fill.odb) $(CAPTURE_SDC)/bad_harmonic/10_fill.odb
+	TOP_BUILD=$(CAPTURE_SDC)/bad_top TOP_SDC=$(CAPTURE_SDC)/bad_top/$(TOP).sdc MODE=scan_capture \
+	  $(call pnr,$(TOP_FLOW)/sdc_view.tcl,$(CAPTURE_SDC)/bad_top/sdc_view.log)
+	HARMONIC_BUILD=$(CAPTURE_SDC)/bad_harmonic HARMONIC_SDC=$(CAPTURE_SDC)/bad_harmonic/$(HARMONIC).sdc MODE=scan_capture \
+	  $(call pnr,$(HARMONIC_FLOW)/sdc_view.tcl,$(CAPTURE_SDC)/bad_harmonic/sdc_view.log)
+	$(call capture_sdc_must_fail,top,$(CAPTURE_SDC)/bad_top/views/$(TOP)_scan_capture.sdc)
+	$(call capture_sdc_must_fail,harmonic,$(CAPTURE_SDC)/bad_harmonic/views/$(HARMONIC)_scan_capture.sdc)
+	@echo "capture constraints on bad inputs: PASS"
+
+# capture_sdc_must_fail LEVEL VIEW: scan_en at 1 must fail the check, on that line
+define capture_sdc_must_fail
+	$(call capture_sdc_check,$(1),bad_$(1),$(2)) > $(CAPTURE_SDC)/bad_$(1).log 2>&1; status=$$?; \
+	  grep -E '^FAIL |: (PASS|FAIL)$$' $(CAPTURE_SDC)/bad_$(1).log | sed 's/^/  bad input: /; s/$$/ (expected)/'; \
+	  if [ $$status -ne 0 ] && grep -q 'case analysis: scan_en is 1, capture needs 0' $(CAPTURE_SDC)/bad_$(1).log; \
+	  then echo "bad_$(1): failed as expected"; \
+	  else echo "bad_$(1): the check did not fail on scan_en (exit $$status)"; exit 1; fi
+endef
 
 # Spare cell groups of both levels
 # check-spares reads the routed levels and, like the other routed checks, builds
