@@ -134,6 +134,10 @@ $(TB)/reports/final_timing.txt: $(call hash,$(TB)/7_fill.odb $(TOP_FLOW)/final_t
 
 $(TB)/final/$(TOP).v $(TB)/final/$(TOP).spef $(TB)/final/$(TOP)_fast.spef: $(TB)/reports/final_timing.txt
 
+# Worst paths each way between the domains in the capture cycle, on the filled top
+$(TB)/reports/capture_paths.rpt: $(call hash,$(TB)/7_fill.odb $(TOP_FLOW)/capture_report.tcl $(TOP_FLOW)/capture.tcl $(TOP_COMMON))
+	$(call top_stage,capture_report,capture_report)
+
 $(TB)/reports/timing.txt: $(call hash,$(TB)/3_place.odb $(TOP_FLOW)/timing.tcl $(TOP_COMMON))
 	$(call top_stage,timing,timing)
 
@@ -166,7 +170,7 @@ top-final-timing: $(TB)/reports/final_timing.txt $(TOP_PARTITION_BUILD)/reports/
 	@echo "routed netlists and SPEF: $(TB)/final/$(TOP).v $(TB)/final/$(TOP).spef (slow rules; $(TOP)_fast.spef fast)" \
 	  "$(TOP_PARTITION_BUILD)/final/blff_harmonic.v $(TOP_PARTITION_BUILD)/final/blff_harmonic.spef"
 
-.PHONY: top-cts top-shift-hold top-capture-hold top-grt top-route top-eco top-fill top-gds top-final-timing top-synth top-floorplan top-pdn top-place top-timing top-congestion top-check top-image top-early top
+.PHONY: top-cts top-shift-hold top-capture-hold top-capture-report top-grt top-route top-eco top-fill top-gds top-final-timing top-synth top-floorplan top-pdn top-place top-timing top-congestion top-check top-image top-early top
 top-synth: $(TB)/synth/$(TOP).v
 top-floorplan: $(TB)/1_floorplan.odb
 top-pdn: $(TB)/2_pdn.odb
@@ -180,7 +184,9 @@ top-check: $(TB)/reports/layout_check.txt
 top-image: doc/images/blff_top_placed.png
 top-early: $(TB)/3_place.def
 	signoff run signoff/$(TOP).toml --early $< --out build/flow_top/early
-top: top-timing top-congestion top-check top-final-timing top-gds top-views
+
+top-capture-report: $(TB)/reports/capture_paths.rpt
+top: top-timing top-congestion top-check top-final-timing top-gds top-views top-capture-report
 
 # Views of the routed top: abstract, Liberty per corner, constraints per mode
 TOP_MODES := func scan_shift scan_capture
