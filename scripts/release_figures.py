@@ -223,8 +223,14 @@ def hold_eco(build, final_digest):
             or not re.search(r"^saved 6_eco_final$", final_hold_log, re.M):
         raise FiguresError(f"{build}/logs/6_eco_final.log: the last hold repair did not start from the ECO's route "
                            "or did not finish")
-    if not re.search(rf"^read {re.escape(str(build))}/6_eco_final\.odb", fill_log, re.M):
-        raise FiguresError(f"{build}/logs/7_fill.log: the fill stage did not read the last hold repair's layout")
+    capture_log = (build / "logs" / "6_eco_capture.log").read_text()
+    if not re.search(rf"^read {re.escape(str(build))}/6_eco_final\.odb", capture_log, re.M) \
+            or not re.search(r"^loaded 6_eco_final in modes func scan_capture at corners slow and fast$", capture_log, re.M) \
+            or not re.search(r"^saved 6_eco_capture$", capture_log, re.M):
+        raise FiguresError(f"{build}/logs/6_eco_capture.log: the routed capture repair did not start from the last "
+                           "hold repair or did not finish")
+    if not re.search(rf"^read {re.escape(str(build))}/6_eco_capture\.odb", fill_log, re.M):
+        raise FiguresError(f"{build}/logs/7_fill.log: the fill stage did not read the routed capture repair's layout")
     final = re.search(rf"^wrote {re.escape(str(build))}/final/blff_top\.def sha256=([0-9a-f]+)", fill_log, re.M)
     if not final or final.group(1) != final_digest:
         raise FiguresError(f"{build}/logs/7_fill.log: the fill stage wrote another layout than the hand-off's")
@@ -233,6 +239,52 @@ def hold_eco(build, final_digest):
     if drc.strip() and not violations:
         raise FiguresError(f"{build}/reports/eco_check.rpt: unread router check")
     return corner.group(1), int(antennas.group(1)), violations
+
+
+def capture_repair(build):
+    """Capture hold repair on global routes and on the routed top, from the stages' logs and reports."""
+    rows = []
+    for stage, log_name, report_name, where in (
+            ("5_capture", "5_capture.log", "capture_crossings_grt.txt", "global routes"),
+            ("6_eco_capture", "6_eco_capture.log", "capture_crossings_routed.txt", "routed top")):
+        log = (build / "logs" / log_name).read_text()
+        added = re.search(r"^hold cells added for capture: (\d+)$", log, re.M)
+        crossings = re.search(r"^crossing paths: (\d+), most delay added ([\d.]+) ns at ss, func bounds missed: (\d+)$",
+                              log, re.M)
+        slack = {}
+        for when in ("before", "after"):
+            for mode in ("func", "scan_capture"):
+                for corner in ("slow", "fast"):
+                    match = re.search(rf"^{when}: {mode} {corner} setup (-?[\d.]+) hold (-?[\d.]+)$", log, re.M)
+                    if not match:
+                        raise FiguresError(f"{build}/logs/{log_name}: no {when} line of {mode} at {corner}")
+                    slack[(when, mode, corner)] = (match.group(1), match.group(2))
+        if not added or not crossings or not re.search(rf"^saved {stage}$", log, re.M):
+            raise FiguresError(f"{build}/logs/{log_name}: the capture repair did not finish")
+        report_lines = [line for line in (build / "reports" / report_name).read_text().splitlines()
+                        if not line.startswith("#")]
+        if len(report_lines) != int(crossings.group(1)):
+            raise FiguresError(f"{build}/reports/{report_name}: {len(report_lines)} rows, the log says {crossings.group(1)}")
+        rows.append([f"``{stage}`` ({where})", added.group(1), crossings.group(1), f"{crossings.group(2)} ns",
+                     f"{slack[('before', 'scan_capture', 'fast')][1]} to {slack[('after', 'scan_capture', 'fast')][1]} ns",
+                     f"{slack[('before', 'func', 'slow')][0]} to {slack[('after', 'func', 'slow')][0]} ns",
+                     crossings.group(3)])
+    paths = []
+    text = (build / "reports" / "capture_paths.rpt").read_text()
+    for check in ("setup", "hold"):
+        for source, sink in (("clk_reg", "clk_core"), ("clk_core", "clk_reg")):
+            for corner in ("slow", "fast"):
+                if f"==== {check}, {source} to {sink} registers, scan_capture at {corner} ====" not in text:
+                    raise FiguresError(f"{build}/reports/capture_paths.rpt: no {check} path {source} to {sink} at {corner}")
+    log = (build / "logs" / "capture_report.log").read_text()
+    for match in re.finditer(r"^capture (setup|hold) (\S+) to (\S+) at (slow|fast): (-?[\d.]+) ns, (\S+) to (\S+)$",
+                             log, re.M):
+        paths.append([match.group(1), f"``{match.group(2)}`` to ``{match.group(3)}``",
+                      SLOW if match.group(4) == "slow" else FAST, f"{float(match.group(5)):+.3f} ns",
+                      f"``{match.group(6)}`` to ``{match.group(7)}``"])
+    if len(paths) != 8:
+        raise FiguresError(f"{build}/logs/capture_report.log: {len(paths)} path lines, 8 expected")
+    return rows, paths
 
 
 def list_table(header, rows, widths=None):
@@ -317,6 +369,10 @@ def main():
         [f"Setup slack, ``func`` at {SLOW}"] + [figure(r, f"setup_slack_func_{SLOW}_ns", unit=" ns") for r in (partition, top)],
         [f"Setup slack, ``scan_shift`` at {SLOW}"]
         + [figure(r, f"setup_slack_scan_shift_{SLOW}_ns", unit=" ns") for r in (partition, top)],
+        [f"Setup slack, ``scan_capture`` at {SLOW}"]
+        + [figure(r, f"setup_slack_scan_capture_{SLOW}_ns", unit=" ns") for r in (partition, top)],
+        [f"Hold slack, ``scan_capture`` at {FAST}"]
+        + [figure(r, f"hold_slack_scan_capture_{FAST}_ns", unit=" ns") for r in (partition, top)],
         ["Hold slack, worst mode and corner"] + [figure(r, "hold_slack_ns", unit=" ns") for r in (partition, top)],
         ["Static IR drop, ``VDD``"] + [ir_drop(r, "VDD") for r in (partition, top)],
         ["Static IR drop, ``VSS``"] + [ir_drop(r, "VSS") for r in (partition, top)],
@@ -326,6 +382,8 @@ def main():
         + [arrivals(r, "clk_core", "func") for r in (partition, top)],
         ["The same for ``clk_reg``"] + [arrivals(r, "clk_reg", "func") for r in (partition, top)],
         ["The same for ``clk_scan`` in ``scan_shift``"] + [arrivals(r, "clk_scan", "scan_shift") for r in (partition, top)],
+        ["The same for ``clk_scan`` in ``scan_capture``"]
+        + [arrivals(r, "clk_scan", "scan_capture") for r in (partition, top)],
         ["Power on the workload, tt_025C_1v80"] + [figure(r, "power_mw", 2, " mW") for r in (partition, top)],
         ["Die"] + [f"{figure(r, 'die_width_um', 2)} x {figure(r, 'die_height_um', 2)} um" for r in (partition, top)],
         ["Cell area, macros left out"] + [figure(r, "cell_area_um2", 0, " um2") for r in (partition, top)],
@@ -360,11 +418,15 @@ def main():
          figure(top, f"hold_slack_func_{eco_corner}_ns", unit=" ns")],
         [f"Hold slack at sign-off, ``scan_shift`` at {eco_corner}",
          figure(top, f"hold_slack_scan_shift_{eco_corner}_ns", unit=" ns")],
+        [f"Hold slack at sign-off, ``scan_capture`` at {eco_corner}",
+         figure(top, f"hold_slack_scan_capture_{eco_corner}_ns", unit=" ns")],
     ]
+    print(f"release figures: reading the capture repair of {top_build}")
+    capture_rows, capture_paths = capture_repair(top_build)
 
     # Flat checks of the hand-off
     flat = []
-    for mode in ("func", "scan_shift"):
+    for mode in ("func", "scan_shift", "scan_capture"):
         lines, verdict = verdict_lines(handoff / "flat_timing" / f"timing_{mode}.log", f"flat timing {mode}:")
         for line in lines:
             match = re.match(r"^(PASS|FAIL)  (setup|hold) (\S+) (\S+): worst slack (-?[\d.]+) ns", line)
@@ -441,10 +503,22 @@ def main():
     out += section("Hold ECO")
     out += paragraph(f"The routed top is repaired for hold once more at {eco_corner} alone, routed again and "
                      f"repaired for slew at both corners, repaired for hold at {eco_corner} alone again and routed, "
-                     "and then filled. "
+                     "repaired for capture hold where it misses (Capture cycle, below), and then filled. "
                      "The fill stage read the ECO's layout and wrote the layout of the hand-off. The hold slack "
                      "at that corner is sign-off's.")
     out += list_table(["Figure", "``blff_top``"], eco, "60 40")
+    out += section("Capture cycle")
+    out += paragraph("The top's hold repair of ``scan_capture`` runs in sessions that time ``func`` and "
+                     "``scan_capture`` together at both corners, on global routes and again on the routed top, "
+                     "and stops where a ``func`` bound is missed. The slacks are the flow's own, from the stages' "
+                     "logs; the crossing paths are those between the ``clk_reg`` and ``clk_core`` registers "
+                     "within 0.30 ns of capture hold, each listed in the stage's report.")
+    out += list_table(["Stage", "Cells added", "Crossing paths", "Most delay added at ss",
+                       "Worst capture hold at ff", "Worst ``func`` setup at ss", "``func`` bounds missed"],
+                      capture_rows, "20 10 10 12 16 16 16")
+    out += paragraph("Worst path each way between the domains in ``scan_capture`` on the filled top, with the "
+                     "flow's extraction (``reports/capture_paths.rpt``):")
+    out += list_table(["Check", "Between", "Corner", "Slack", "Path"], capture_paths, "10 25 15 10 40")
     out += section("Flat timing across both levels")
     out += paragraph(f"Both levels' routed netlists with the kit's maximum RC at {SLOW} and minimum RC at {FAST}, "
                      "as the hand-off carries them.")
@@ -484,7 +558,8 @@ def main():
             "``make signoff`` writes them. Give others with ``--signoff-partition`` and",
             "``--signoff-top``, and the partition's own run with ``--partition-run``.", ""]
     Path(arguments.out).write_text("\n".join(out))
-    print(f"release figures: {len(rows)} sign-off rows, {len(misses)} misses, {len(flat)} flat timing rows, "
+    print(f"release figures: {len(rows)} sign-off rows, {len(misses)} misses, {len(capture_rows)} capture stages, "
+          f"{len(flat)} flat timing rows, "
           f"{len(clock)} clock rows, {len(pending)} pending rows, written to {arguments.out}")
 
 
