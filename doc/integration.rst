@@ -44,7 +44,8 @@ since.
        fill cells left out, for LVS and power-aware simulation
    * - ``blff_top/blff_top_max.spef``, ``blff_top_min.spef``
      - parasitics by the kit's maximum and minimum RC rules
-   * - ``blff_top/blff_top_func.sdc``, ``blff_top_scan_shift.sdc``
+   * - ``blff_top/blff_top_func.sdc``, ``blff_top_scan_shift.sdc``,
+       ``blff_top_scan_capture.sdc``
      - constraints of each mode as the timer reads them after the clock tree
    * - ``blff_top/blff_top_scan_chains.txt``
      - length of every scan chain, traced on the routed netlists
@@ -62,9 +63,11 @@ since.
        model, and :doc:`pll` and :doc:`pll_model`, which give the source of
        every figure in them
    * - ``flat_timing/``
-     - flat timing across both levels in both modes, setup at ss_100C_1v60
-       and hold at ss_100C_1v60 and ff_n40C_1v95, the partition boundary by
-       port group, and the clock tree across both levels
+     - flat timing across both levels in ``func``, ``scan_shift`` and
+       ``scan_capture``, a log and the worst paths of each mode, setup at
+       ss_100C_1v60 and hold at ss_100C_1v60 and ff_n40C_1v95, the partition
+       boundary by port group in each mode, and the clock tree across both
+       levels
 
 The flat timing reads both levels' routed netlists with exactly the SPEF
 files of the hand-off. A failing flat check does not stop the hand-off. Its
@@ -255,9 +258,9 @@ The block has full scan with 20 chains. The tester must:
 
 * hold ``test_mode`` high for the whole test, which makes every clock
   ``test_clk``, bypasses the PLL and passes the resets straight to the flops;
-* hold ``core_rst_n`` and ``reg_rst_n`` high while shifting;
+* hold ``core_rst_n`` and ``reg_rst_n`` high while shifting and capturing;
 * clock ``test_clk`` at 20 MHz (50 ns) at most;
-* hold ``scan_en`` high in every shift cycle and low to capture;
+* hold ``scan_en`` high in every shift cycle and low in every capture cycle;
 * drive ``scan_in[19:0]`` within 20 ns and strobe ``scan_out[19:0]`` 20 ns
   before the next edge, counted from the mean arrival of ``clk_scan`` at the
   block's registers (:doc:`release_figures`).
@@ -280,12 +283,54 @@ flop in the routed netlist to ``scan_en`` through buffers only. This is why
 Shifting itself is checked by simulation through every chain of the placed
 and the routed netlists (:doc:`checks`, Scan shift).
 
-Capture is not a timed mode: only ``func`` and ``scan_shift`` are
-constrained. A capture cycle clocks the ``clk_reg`` and ``clk_core`` flops
-from the one test clock, and the paths between them, which ``func`` treats
-as asynchronous crossings, have no setup or hold check there. Have the
-pattern generator mask captures from one of these domains into the other.
-The hand-off holds no test patterns and no fault coverage.
+A capture cycle is one ``test_clk`` pulse with ``scan_en`` low, at up to
+20 MHz like a shift cycle. With ``test_mode`` high both clock muxes pass
+``test_clk``, so the pulse clocks every ``clk_core`` and every ``clk_reg``
+flop, the five SRAMs and the four partitions. Every scan flop takes its
+functional D, every clock gate takes its functional enable, and the resets
+stay high as in shift. The constraints time this cycle as a mode of its own,
+``scan_capture``, at both levels and at the three corners. Every data and
+register port keeps the scan ports' budgets in it: drive ``adc_*`` and
+``reg_*`` like ``scan_in`` within 20 ns, and strobe ``dac_*``, ``reg_ack``
+and ``reg_rdata`` like ``scan_out`` 20 ns before the next edge, both counted
+from the mean arrival of ``clk_scan`` at the block's registers.
+
+In ``func`` the paths between the ``clk_reg`` and the ``clk_core`` flops are
+asynchronous crossings, bounded to 10 ns and without a hold check. In
+``scan_capture`` the two domains share the test clock and no exception
+applies between them, so every such path is checked for setup and hold. A
+pattern generator may therefore capture both domains in one cycle, and no
+domain mask is needed. The only timing exception left at the top in
+capture is a 10 ns bound on the PLL's lock output, which no clock launches.
+The lock reaches ``STATUS`` through its own two-flop synchronizer, and
+``test_mode`` keeps it out of the core reset.
+
+.. list-table:: Capture cycle, worst slack (run ``release_1_3``)
+   :header-rows: 1
+
+   * - Timing
+     - Setup at ss_100C_1v60
+     - Hold at ff_n40C_1v95
+   * - ``blff_top``, sign-off
+     - +9.386 ns, the PLL lock's 10 ns bound
+     - +0.098 ns, ``u_regs.hold_wdata[1]`` to ``u_regs.request_data[1]``
+   * - ``blff_harmonic``, sign-off
+     - +27.734 ns, ``sched_bp_load`` to a clock gate's enable
+     - +0.118 ns, the same path as in ``func``
+   * - both levels flat (``make check-flat-timing``)
+     - +9.389 ns, the PLL lock's 10 ns bound
+     - +0.042 ns, ``u_regs.reg_rdata[1]`` to its port
+
+The flat hold figure is the least margin of the mode. The budget of
+``reg_rdata`` counts from the mean test clock arrival over both domains and
+the partitions, and the ``clk_reg`` flops that drive it are clocked early in
+that spread. Paths into and out of the SRAMs rest on their typical view in
+capture as in the other modes, so their slack is an estimate. Take the
+capture constraints from ``blff_top_scan_capture.sdc`` and
+``blff_harmonic_scan_capture.sdc`` of the hand-off, whose case analysis,
+clock and budgets ``make check-capture-sdc`` checks (:doc:`checks`, Capture
+constraints). The hand-off holds no
+test patterns and no fault coverage.
 
 Spare cells
 -----------
