@@ -932,14 +932,16 @@ Routing and layout
 held back, repairs timing on the routed estimate at both corners, and
 repairs antennas with a margin of 50%. ``flow/top/shift_hold.tcl`` then
 repairs hold once more with the constraints of ``scan_shift``, which the
-functional mode can't show. ``flow/top/detailed_route.tcl`` keeps each cell
+functional mode can't show, and ``flow/top/capture_hold.tcl`` (stage
+``5_capture``) repairs the capture cycle's hold with the bounds of ``func``
+loaded (Capture cycle, below). ``flow/top/detailed_route.tcl`` keeps each cell
 that ``flow/harmonic/npc_pairs.py`` names one site from its west neighbour,
 routes in detail on met1 to met5, and repairs antennas on the routed wires
 in up to four rounds, each followed by another detailed route. The first
 detailed route left over 500 nets above the antenna ratios that the repair
 at global route had met.
 
-Three stages then close hold on the routed wires. ``flow/top/eco.tcl``
+Four stages then close hold on the routed wires. ``flow/top/eco.tcl``
 repairs hold at ff_n40C_1v95 alone on the extracted wires, since sessions
 with both corners loaded time the forwarded clocks with mixed delays.
 ``flow/top/eco_route.tcl`` routes the new cells and repairs slew and
@@ -949,7 +951,9 @@ every routed cell locked but those that the NPC check names on the slew
 repair's layout, and reroutes only the nets of the new and moved cells. On
 the top with ``DRIVE_STATUS`` the slew repair had put a new port buffer in
 front of ``reg_wdata[3]``'s register and left that path 0.059 ns short of
-hold. ``flow/top/fill.tcl`` fills the rows and writes
+hold. ``flow/top/eco_capture.tcl`` (stage ``6_eco_capture``) repairs
+whatever capture hold misses are left in the same way (Capture cycle).
+``flow/top/fill.tcl`` fills the rows and writes
 ``build/top/final/blff_top.def``.
 
 Repair keeps 40% of each slew limit and 20% of each capacitance limit in
@@ -980,6 +984,194 @@ constraint reaches (the partitions' ``rst_n`` and ``scan_in``, which their
 views don't time, the forwarded clocks, and scan data inputs behind
 ``scan_en`` in ``func``) are listed in
 ``build/top/reports/final_unconstrained.txt``.
+
+Capture cycle
+~~~~~~~~~~~~~
+
+In ``scan_capture`` one ``test_clk`` pulse clocks the ``clk_core`` flops
+through the core clock mux and the trunk, and the ``clk_reg`` flops through
+the register clock mux and its delay line. The tree stage pads the two
+domains so that their mean arrivals meet for scan shift (Clock tree), but
+single registers still see the pulse at different times. The register port's
+crossings into ``clk_core`` have no logic between the launching and the
+capturing register, and in ``func`` they are bounded to 10 ns with no hold
+check, so no earlier stage had looked at their hold. Sign-off of the
+routed top of run ``release_1_2`` with the constraints of release 1.3
+(``runs/release_1_3.rst``) found 32 of 3,392 hold endpoints missing in
+``scan_capture`` at ff_n40C_1v95, by 2.729 ns in all, 24 at tt_025C_1v80
+and 21 at ss_100C_1v60. Every miss was a crossing from ``clk_reg`` into ``clk_core``:
+``u_regs.hold_addr``, ``hold_wdata`` and ``hold_we`` into
+``u_regs.request_address``, ``request_data`` and ``request_write``, and
+``u_regs.xfer_req`` into ``u_regs.u_req_sync.stage1``. Setup in capture
+passed by +9.387 ns at ss_100C_1v60, on the PLL lock's 10 ns bound. The
+worst path, −0.144 ns at ff_n40C_1v95, ran as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - Through
+     - At ff_n40C_1v95
+   * - launch clock at ``u_regs.hold_addr[6]``
+     - ``u_reg_clock_mux``, three ``clkdlybuf4s50`` of the register clock's
+       delay line, the hold gate, two ``clkbuf``
+     - 1.72 ns
+   * - capture clock at ``u_regs.request_address[6]``
+     - ``u_core_clock_mux``, the trunk's root, the gate feed, the padding
+       cells of the branch, the request gate, four ``clkbuf`` levels
+     - 2.09 ns
+   * - data
+     - clock-to-Q of ``u_regs.hold_addr[6]``, no logic
+     - 0.21 ns
+
+The capture clock comes 0.37 ns after the launch clock, and the data only
+0.21 ns after it. The two domains' mean arrivals lie closer, 0.25 ns apart
+at ss_100C_1v60 and 0.09 ns at ff_n40C_1v95 (run ``release_1_2``), so a
+repair of tenths of a nanosecond was expected on these paths, and a larger
+one would point at a fault. The repair below stays in that range.
+
+The flow's hold repair sees only the checks of the modes that its session
+has loaded. A repair with ``scan_capture`` alone may pad a crossing past its
+``func`` bound, as an earlier repair in test mode did: it put 6 ns of delay
+cells on ``u_regs.hold_wdata[18]`` to ``u_regs.bp_last[3]``, and ``func``
+setup failed by 2.610 ns (run ``top_read_data_bands``, :doc:`design_review`,
+RL-1). Both capture stages therefore load ``func`` and ``scan_capture``
+together, each at ss_100C_1v60 and ff_n40C_1v95, as four scenes of one
+session (``flow/top/capture.tcl``). The repair then keeps ``func``'s setup
+checks on the same paths while it pads them for capture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Runs on
+     - Hold margin
+     - Reason for the margin
+   * - ``5_capture`` (``flow/top/capture_hold.tcl``)
+     - the shift-repaired top, on global routes with estimated wires
+     - 0.10 ns
+     - The worst crossing reads −0.123 ns on global routes and read
+       −0.144 ns at sign-off on the routed top of release 1.2, and detailed
+       routing also moves the clock arrivals. ``func`` hold at ff_n40C_1v95
+       stands at +0.173 ns on this stage, above the margin, so only capture
+       ends are padded.
+   * - ``6_eco_capture`` (``flow/top/eco_capture.tcl``)
+     - the routed top after ``6_eco_final``, extracted with the kit's
+       maximum and minimum RC rules
+     - 0, ends that miss only
+     - The flow's session reads capture's port hold up to 0.15 ns below
+       sign-off (``reg_rdata[1]``: +0.045 ns against +0.198 ns at
+       ff_n40C_1v95). In trials on the routed top (``runs/release_1_3.rst``)
+       a margin of 0.05 ns padded 195 port and register paths that sign-off
+       finds met, and a margin of 0 without the router's option for missing
+       ends only padded 143.
+
+The routed stage locks every routed cell, places only the new delay cells
+and reroutes only the nets of new and moved cells, as ``6_eco_final`` does,
+and stops on an antenna violation. Each stage writes every crossing path between the two
+domains within 0.30 ns of capture hold slack at either corner, with
+capture hold at ss_100C_1v60 and ff_n40C_1v95 before and after the repair,
+the delay added at both corners and ``func`` setup slack at both corners
+before and after (``build/top/reports/capture_crossings_grt.txt`` and
+``capture_crossings_routed.txt``). The stage stops with an error when
+``func`` setup slack is negative on any crossing or anywhere at either
+corner. It does not stop on a capture hold miss that it leaves, which
+sign-off judges. ``make check-capture-bounds`` shows the stage stopping
+(:doc:`checks`, Capture repair and func bounds).
+
+In run ``release_1_3`` the first stage added 46 delay cells and took the
+worst capture hold from −0.123 ns to +0.126 ns at ff_n40C_1v95, on the
+flow's estimate, with ``func`` setup unchanged at +1.785 ns. Its report
+holds 143 paths, for example the following, in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Capture hold, ss and ff, before
+     - After
+     - Delay added, ss and ff
+     - ``func`` setup, ss and ff, before
+     - After
+   * - ``hold_addr[6]`` to ``request_address[6]``
+     - −0.019, −0.123
+     - 0.660, 0.172
+     - 0.679, 0.255
+     - 8.851, 9.645
+     - 8.100, 9.355
+   * - ``hold_addr[5]`` to ``request_address[5]``
+     - −0.029, −0.117
+     - 0.647, 0.166
+     - 0.684, 0.246
+     - 8.861, 9.649
+     - 8.093, 9.358
+   * - ``xfer_req`` to ``u_req_sync.stage1``
+     - 0.055, −0.082
+     - 0.822, 0.220
+     - 0.799, 0.308
+     - 8.499, 9.564
+     - 7.753, 9.276
+   * - ``hold_wdata[19]`` to ``bp_last[3]``, beside the crossing of RL-1
+     - 0.701, 0.215
+     - unchanged
+     - 0, 0
+     - 5.843, 8.756
+     - 5.843, 8.755
+
+Of the 143 crossings, 45 stood below the margin at ff_n40C_1v95. Each of
+them gained 0.37 to 0.80 ns at ss_100C_1v60 and 0.12 to 0.31 ns at
+ff_n40C_1v95, and a few that share a delay cell with one of them gained
+less. No crossing gained more than 0.80 ns, and every padded crossing kept
+at least 6.88 ns of ``func`` setup slack at ss_100C_1v60 against its 10 ns
+bound. The crossings into ``u_regs.bp_last``, among them that of RL-1,
+keep the least ``func`` slack, +5.33 ns at ss_100C_1v60, and were not
+padded. The routed stage read +0.045 ns as the
+worst capture hold, on ``reg_rdata[1]``'s port path, and added no cell.
+
+``make top-capture-report``, part of ``make top``, writes the worst setup
+and hold path each way between the two domains at both corners on the filled
+top to ``build/top/reports/capture_paths.rpt`` (``flow/top/capture_report.tcl``),
+on wires extracted with the kit's maximum and minimum RC rules. In run
+``release_1_3`` it reads as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ss_100C_1v60
+     - ff_n40C_1v95
+     - Worst path
+   * - setup, ``clk_reg`` to ``clk_core``
+     - +41.442 ns
+     - +46.964 ns
+     - ``hold_addr[10]`` to ``core_rdata[25]``
+   * - setup, ``clk_core`` to ``clk_reg``
+     - +46.737 ns
+     - +48.717 ns
+     - ``core_rdata[31]`` to ``reg_rdata[31]``
+   * - hold, ``clk_reg`` to ``clk_core``
+     - +0.509 ns
+     - +0.097 ns
+     - ``hold_wdata[19]`` to ``bp_last[3]`` at ss, ``hold_wdata[31]`` to
+       ``phase_start[31]`` at ff
+   * - hold, ``clk_core`` to ``clk_reg``
+     - +0.876 ns
+     - +0.235 ns
+     - ``armed`` to ``u_ready_sync.stage1``
+
+Sign-off of the repaired top reads capture hold +0.504 ns at ss_100C_1v60,
++0.200 ns at tt_025C_1v80 and +0.098 ns at ff_n40C_1v95 (``u_regs.hold_wdata[1]``
+to ``u_regs.request_data[1]``), output hold +0.198 ns on ``reg_rdata[1]``
+at ff_n40C_1v95, and capture setup +9.386 ns at ss_100C_1v60. The delay cells and the rerouting around them moved ``func``
+little: setup +1.762 ns (release 1.2: +1.746 ns), recovery +2.246 ns at
+ss_100C_1v60 (+2.276 ns), and the top's cell area grew from 139,874 to
+140,313 um2 (run ``release_1_3``).
+
+The partition needs no capture stage. Its layout is that of release 1.2
+(DEF checksum 478a2254bdd2), and it passes ``scan_capture`` as built, with
+setup +27.734 ns at ss_100C_1v60 from ``sched_bp_load`` to a clock gate's
+enable and hold +0.118 ns at ff_n40C_1v95 on the same path as in ``func``
+(run ``release_1_3``).
 
 Drive status read path
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1019,5 +1211,6 @@ Views and hand-off
      - routed, without physical cells
      - routed, without physical cells
    * - Constraints
-     - ``func`` and ``scan_shift``, as the timer reads them after the tree
+     - ``func``, ``scan_shift`` and ``scan_capture``, as the timer reads
+       them after the tree
      - the same
