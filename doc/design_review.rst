@@ -444,8 +444,15 @@ specification (:doc:`specification`, :doc:`interface`) or the floorplan
      - high
      - The capture repair runs with the ``func`` bounds of the crossing paths
        loaded, or under a delay cap per path from ``func``'s slack, and fails
-       when a ``func`` bound is missed.
-     - not yet run: release 1.3 adds ``scan_capture``
+       when a ``func`` bound is missed. Release 1.3 loads ``func`` and
+       ``scan_capture`` together at both corners in both capture stages
+       (:doc:`floorplan`, Capture cycle).
+     - the stages' crossing reports, with capture hold, delay added and
+       ``func`` slack per path before and after: 46 delay cells, at most
+       0.80 ns added on a crossing, ``func`` setup +1.785 ns unchanged on the
+       flow's estimate; ``make check-capture-bounds`` with a 6 ns hold target
+       on this crossing keeps ``func`` at +0.109 ns with the bounds and stops
+       at −12.273 ns without them (run ``release_1_3``)
    * - RL-2
      - The partition's locked limits bound ``clk_scan`` to ``scan_shift``
        only, so a 50 ns capture clock in ``scan_capture`` would be held to the
@@ -453,9 +460,11 @@ specification (:doc:`specification`, :doc:`interface`) or the floorplan
      - medium
      - Both locked limits hold an optional ``clk_scan`` entry for
        ``scan_capture`` at 50 ns, copied in unchanged in release 1.2. It binds
-       nothing until the mode exists.
-     - sign-off ``lock`` at both levels (run ``release_1_2``); ``sdc`` in
-       ``scan_capture`` is not yet run (release 1.3)
+       nothing until the mode exists, and binds from release 1.3 on.
+     - sign-off ``lock`` at both levels (runs ``release_1_2`` and
+       ``release_1_3``); sign-off ``sdc`` in ``scan_capture`` at both levels
+       passes with ``clk_scan`` at 50 ns, period check included (run
+       ``release_1_3``)
    * - RL-3
      - Plain spare flops fail the project's own layout checks (the
        partition's rejects any plain flop, the top's wants none), and once a
