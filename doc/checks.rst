@@ -7,8 +7,10 @@ count on the sample path, the registers at the SRAM pins, a four-state run
 through reset, the clip counter's hold at its maximum, a scan shift through
 every chain, the top's utilization at the floorplan, the spare cell groups,
 and, on the routed levels, flat timing, clock insertion and skew across both
-levels, the PLL's halo and supply, and the scan flops' capture on which the
-shift mode's hold exception rests. Each script reports
+levels, the PLL's halo and supply, the scan flops' capture on which the
+shift mode's hold exception rests, the capture cycle's constraints as the
+timer writes them, and the capture repair's hold on ``func``'s bounds. Each
+script reports
 its progress, ends with a PASS or FAIL line and exits non-zero on a failure.
 A missing file, an unparsed netlist statement, a missing report line, a net
 without parasitics or a simulation that ends without its PASS line also
@@ -52,7 +54,7 @@ counts as a failure.
    * - ``check-flat-timing``
      - ``scripts/flat_timing.tcl``, ``scripts/flat_design.tcl``
      - setup at ss_100C_1v60 and hold at ss_100C_1v60 and ff_n40C_1v95, in
-       ``func`` and ``scan_shift``, across both levels
+       ``func``, ``scan_shift`` and ``scan_capture``, across both levels
      - routed netlists and SPEF of the top and the partition
    * - ``check-clock-tree``
      - ``scripts/flat_clock_tree.tcl``
@@ -70,6 +72,20 @@ counts as a failure.
        is, and every scan flop's SCE reaches ``scan_en`` through buffers
        only
      - the kit's Liberty at three corners, routed top netlist
+   * - ``check-capture-sdc``
+     - ``scripts/check_capture_sdc.py``,
+       ``tests/capture_sdc/make_bad_sdc.py``
+     - in ``scan_capture`` the test clock alone at 50 ns, the case analysis
+       of capture and no other, no exception between registers, every
+       other data port at 20 ns on the test clock; fails on ``scan_en`` at
+       1 in either level's constraints
+     - capture constraints of both levels as the timer writes them, routed
+       DEF of each level
+   * - ``check-capture-bounds``
+     - ``flow/top/capture_hold.tcl``, run twice
+     - the capture repair keeps ``func``'s bounds when they are loaded, and
+       its stage stops on a missed bound when they are not
+     - shift-repaired top (``build/top/5_shift.odb``)
    * - ``check-spares``, ``check-spares-placed``
      - ``scripts/check_spares.py``
      - complete spare groups with tied inputs, open outputs and spare flops
@@ -80,7 +96,10 @@ counts as a failure.
 Run them all with ``make checks``, or one at a time by its target. The
 netlist checks depend on the flow's outputs, so make builds those first when
 they are out of date. The routed checks have no such prerequisites, because
-their inputs come at the end of both flows. They read the files that the
+their inputs come at the end of both flows, except the two capture checks,
+which depend on the constraint views of the routed levels and on the
+shift-repaired top, and which make builds first like the netlists. The
+routed checks read the files that the
 flows leave in ``build/top/final`` and ``build/harmonic/final`` and fail when
 one is missing, so build both levels first. Logs are written under
 ``build/checks``, and a routed check that runs longer than 15 minutes is
@@ -175,6 +194,107 @@ then traces the SCE pin of every scan flop in the routed top netlist back to
 ``scan_en`` through buffers and inverter pairs only. It failed on a cell
 whose next state leaks D and on a netlist whose SCE passes an AND gate
 (``tests/scan_capture``).
+
+Capture constraints
+-------------------
+
+The capture cycle (``scan_capture``, :doc:`integration`, Test) is timed only
+as well as its constraints state it, and sign-off does not judge their
+content as such. With ``scan_en`` left at 1 in the partition's capture
+constraints, which makes the mode a second shift, every sign-off check of
+the partition still passed (``sdc``, ``constrained``, ``exceptions``,
+``slack`` and ``crossings``). At the top the same slip failed only
+``crossings``, because sign-off then took the mode as a shift mode, did not
+search it, and found nothing for the lock synchronizer's entry in
+``scan_capture`` to match (``runs/release_1_3.rst``). This check is not
+``check-scan-capture`` above, which serves ``scan_shift``.
+
+``scripts/check_capture_sdc.py`` reads the capture constraints of one level
+as the timer writes them after the clock tree
+(``build/top/views/blff_top_scan_capture.sdc`` and
+``build/harmonic/views/blff_harmonic_scan_capture.sdc``, the files of the
+hand-off) and that level's routed DEF for its ports. Every command of the
+file must be one it knows, and an unknown command or an unreadable line
+fails. The file passes when all of the following hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Passes when
+   * - clocks
+     - ``clk_scan`` is the only clock, at 50 ns on ``test_clk`` at the top
+       and on ``clk`` in the partition, and every generated clock has it as
+       master
+   * - case analysis
+     - ``test_mode`` is 1, ``scan_en`` 0, and ``core_rst_n`` and
+       ``reg_rst_n`` 1 at the top or ``rst_n`` 1 in the partition, and no
+       other port is held
+   * - exceptions
+     - no false path, multicycle path, clock group, disabled arc, minimum
+       delay or sense, and a maximum delay only from ``u_pll/locked``
+   * - budgets
+     - every other data port has a maximum delay of at least 20 ns and a
+       minimum delay, both on ``clk_scan``, apart from ``reg_clk``,
+       ``pll_ref_clk`` and the forwarded clocks at the top
+
+``make check-capture-sdc`` checks both levels and then its bad inputs.
+``tests/capture_sdc/make_bad_sdc.py`` copies each level's constraint file
+with the line that holds ``scan_en`` low in ``scan_capture`` set to 1, and
+fails unless exactly one line changes. The timer writes each copy in a
+folder of its own under ``build/checks/capture_sdc`` from the routed
+database, as for the hand-off, and the target passes only when the check
+fails on both with ``case analysis: scan_en is 1, capture needs 0``. In run
+``release_1_3`` both levels pass (161 ports at the top, 151 in the
+partition) and both bad inputs fail on that line.
+
+Capture repair and func bounds
+------------------------------
+
+The capture stages of the top repair hold with ``func`` loaded beside
+``scan_capture`` and stop when a ``func`` bound is missed (:doc:`floorplan`,
+Capture cycle). On the real crossings the repair added at most 0.80 ns
+against a bound of 10 ns (run ``release_1_3``), so neither the loaded bounds
+nor the stop is exercised there. ``make check-capture-bounds`` therefore sets a hold target
+that a crossing can only meet by breaking its bound. It runs
+``flow/top/capture_hold.tcl`` twice on the shift-repaired top
+(``build/top/5_shift.odb``, which make builds first when it is out of date),
+each run in a folder of its own under ``build/checks/capture_bounds``, with
+a 6 ns minimum delay in ``scan_capture`` from ``u_regs.hold_wdata[18]`` to
+``u_regs.bp_last[3]`` (``CAPTURE_DEMO_MIN_DELAY``), the crossing of RL-1
+with its 10 ns bound in ``func``. The first run loads the bounds, and the
+second takes them out of the repair (``CAPTURE_FUNC_BOUNDS=0``, so that the
+repair may break setup). The target passes only when the first run saves
+its stage and the second stops on a missed ``func`` bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run ``release_1_3``
+     - With ``func``'s bounds
+     - Without them
+   * - delay cells added
+     - 51
+     - 62
+   * - delay added on the crossing at ss_100C_1v60
+     - 5.026 ns
+     - 15.681 ns
+   * - capture hold on the crossing at ff_n40C_1v95
+     - −3.679 ns, left unmet
+     - +0.166 ns
+   * - ``func`` setup at ss_100C_1v60, worst
+     - +0.109 ns
+     - −12.273 ns, on the crossing
+   * - stage
+     - saved
+     - stopped, two crossings into ``bp_last`` over their bound
+
+With the bounds loaded the repair pads the crossing only as far as ``func``
+allows and leaves the capture miss for sign-off to report, as the plain
+stage would. Each run takes well under a minute.
+
+Both capture checks run in ``make checks``, and so in ``make signoff``, but
+not in CI, because they need the routed levels.
 
 Four-state reset run
 --------------------
@@ -311,7 +431,9 @@ The constraints are the top's, read once for the mode in ``MODE`` with the
 built tree's clock arrivals, so that the port budgets count from the mean
 arrival at the port registers. They carry the 5% derates, 10% on the SRAMs,
 and the uncertainty of the specification (0.4 ns setup, 0.05 ns hold).
-``make check-flat-timing`` runs ``func`` and ``scan_shift`` in a session each.
+``make check-flat-timing`` runs ``func``, ``scan_shift`` and
+``scan_capture`` in a session each, and ``check-flat-timing-MODE`` runs one
+of them.
 
 Every driver whose net has a load must carry parasitics from one of the two
 SPEF files, and a net that crosses the boundary needs both. A driver with
@@ -321,8 +443,9 @@ ss_100C_1v60 and the worst hold slack at both corners are not negative, and
 it fails when a corner has no constrained path at all. The 20 worst paths of
 each check are written to ``build/checks/flat/MODE_KIND_CORNER.rpt``.
 
-Each flow writes one SPEF, extracted with the router's own rules, and by
-default that file serves both corners. The sign-off command extracts afresh
+By default the flat checks read the SPEF that each flow writes for both
+corners, the top's extracted with the kit's maximum RC rules and the
+partition's with the router's own rules. The sign-off command extracts afresh
 with the kit's maximum RC rules at the slow corner and its minimum RC rules
 at the fast one. To time the flat design the same way, give make
 ``FLAT_RC=kit``. The target ``flat-spef`` then extracts both routed levels
@@ -343,6 +466,37 @@ from their final DEF with ``scripts/extract_level.tcl`` into
        ``FLAT_TOP_SPEF_ss_100C_1v60``
    * - ``FLAT_REPORTS``
      - ``build/checks/flat``
+
+On the routed levels of run ``release_1_3`` the three modes read as follows
+with the default SPEF files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup at ss_100C_1v60
+     - Hold at ss_100C_1v60
+     - Hold at ff_n40C_1v95
+   * - ``func``
+     - +0.650 ns
+     - +0.391 ns
+     - +0.121 ns
+   * - ``scan_shift``
+     - +7.413 ns
+     - +0.606 ns
+     - +0.121 ns
+   * - ``scan_capture``
+     - +9.389 ns
+     - +0.367 ns
+     - +0.042 ns
+
+In ``scan_capture`` the worst setup path is the 10 ns bound on the PLL's
+lock output, and the worst hold path at both corners runs from a
+``u_regs.reg_rdata`` register to its port (``reg_rdata[1]`` at
+ff_n40C_1v95). The port's budget counts from the mean test clock arrival
+over both domains and the partitions, and the ``clk_reg`` flops are clocked
+early in that spread. The hand-off's flat timing, with the kit's minimum RC
+at ff_n40C_1v95, reads +0.076 ns on that path.
 
 Clock insertion and skew
 ------------------------
@@ -674,7 +828,10 @@ to the accumulator at 6.103 ns.
 
 Each check was seen to fail on a bad input, made by editing a copy of a
 netlist, floorplan, layout or SPEF under ``build/checks/bad``, or for the
-drive status hold a copy of the summer's RTL.
+drive status hold a copy of the summer's RTL. The two capture checks make
+their own bad inputs on every run, in ``build/checks/capture_sdc`` and
+``build/checks/capture_bounds``, and pass only when the check fails on them
+(run ``release_1_3``).
 
 .. list-table::
    :header-rows: 1
@@ -730,6 +887,15 @@ drive status hold a copy of the summer's RTL.
        the PLL and the ``VDD_PLL`` strap cut short of the PLL's pin
      - FAIL on the cells, the met1 to met4 shapes, ``VDD`` over the PLL and
        ``VDD_PLL`` on met5, which reaches the PLL pin no more
+   * - ``check-capture-sdc``
+     - each level's constraints with ``scan_en`` held at 1 in
+       ``scan_capture``, written by the timer
+     - FAIL at both levels, ``case analysis: scan_en is 1, capture needs 0``
+   * - ``check-capture-bounds``
+     - a 6 ns hold target on ``u_regs.hold_wdata[18]`` to
+       ``u_regs.bp_last[3]``, repaired without ``func``'s bounds
+     - the stage stops, ``func`` setup −12.273 ns at ss_100C_1v60 on that
+       crossing
 
 Release 1.1 added ``DRIVE_STATUS`` to the routed top of release 1.0.1 by an
 ECO and checked the changed top with targets of its own, which this release
@@ -750,11 +916,20 @@ The drive status hold clips above only, so ``CLIP_COUNT`` is held at its
 maximum by words clipped above and never by words clipped below, and it
 reads the counter at the summer's pins, not through the register port.
 
+The capture constraint check reads the commands that the timer wrote, not
+the timing graph, so it does not see which paths a case analysis turns off.
+The capture bounds check shows the stage stopping only with an artificial
+hold target, since the real crossings need about 0.3 ns at ff_n40C_1v95 and
+can't reach their 10 ns bound. It runs the stage on global routes, and the
+routed stage's own check of the bounds is not run on a bad input.
+
 By default the flat checks read one extraction of each level, the one that
-its flow writes with the router's own rules, at both corners. On the routed
-top of run ``top_routed`` that gave 0.265 ns more setup slack than the kit's
-maximum RC rules, so run them with ``FLAT_RC=kit`` before you compare them
-with sign-off. Neither extraction sees the coupling between the top's wires and
+its flow writes, at both corners: the partition's with the router's own
+rules and the top's with the kit's maximum RC rules, so hold at
+ff_n40C_1v95 is read on maximum RC. On the routed top of run ``top_routed``,
+extracted then with the router's rules, that gave 0.265 ns more setup slack
+than the kit's maximum RC rules, so run them with ``FLAT_RC=kit`` before you
+compare them with sign-off. Neither extraction sees the coupling between the top's wires and
 the partition's, because each level is extracted with the other as an
 abstract or not at all. Paths from the SRAMs rest on their typical view
 and are estimates. The partition's routed netlist leaves out its antenna diodes, whose
