@@ -15,9 +15,146 @@ PLL as a black box. The function is specified in :doc:`specification` and
 the block.
 
 Every measured figure of the latest release is on :doc:`release_figures`,
-which is generated from the release run and names it. These notes give no
-figure of their own, so they stay true when that page is brought to a later
-run.
+which is generated from the release run and names it. These notes quote
+only the figures that explain a change, each with the run that made it.
+
+Release 1.3
+-----------
+
+Release 1.3 times the capture cycle of scan test at both levels. The
+function, the RTL, the ports, the outline, the floorplan, the clock trunk
+and the partition's layout are those of release 1.2. The top's layout gains
+46 delay cells on the register port's crossings between ``clk_reg`` and
+``clk_core``.
+
+``scan_capture``
+   A third mode joins ``func`` and ``scan_shift`` in the constraints and
+   sign-off configurations of both levels: ``test_mode`` high, ``scan_en``
+   low, ``clk_scan`` at 50 ns on ``test_clk`` through both clock muxes, the
+   resets held inactive, and every data and register port at the scan
+   ports' 20 ns budgets. No exception lies between the ``clk_reg`` and
+   ``clk_core`` flops, so every path between the two domains is checked for
+   setup and hold. At the top the PLL lock's 10 ns bound is the only
+   exception left in the mode, and its synchronizer is listed as a crossing
+   there. The partition's reset bound is left out, since its reset is held.
+   The locked limits' ``clk_scan`` entry at 50 ns, optional since release
+   1.2, now binds. A pattern generator may capture both domains in one
+   cycle, and :doc:`integration` (Test) no longer asks for a domain mask.
+Capture hold repair
+   Timed on the routed top of release 1.2, capture missed hold on the
+   register port's crossings from ``clk_reg`` into ``clk_core``, on 32 of
+   them by up to 0.144 ns at ff_n40C_1v95 and by up to 0.157 ns at
+   tt_025C_1v80. On these crossings the test clock reaches the capturing
+   register up to 0.37 ns after the launching one, and no logic lies
+   between them. Two new
+   stages of the top's flow repair it, ``5_capture`` on global routes and
+   ``6_eco_capture`` on the routed top. Both load ``func`` beside
+   ``scan_capture`` at both corners, so the repair keeps ``func``'s bounds
+   on the same paths, write every crossing's hold, added delay and ``func``
+   slack before and after, and stop when a ``func`` bound is missed
+   (:doc:`floorplan`, Capture cycle).
+Checks
+   ``make check-capture-sdc`` checks both levels' capture constraints as
+   the timer writes them, since a capture mode with ``scan_en`` left at 1
+   passed every sign-off check of the partition. ``make
+   check-capture-bounds`` shows the capture stage stopping on a missed
+   ``func`` bound. ``make check-flat-timing`` times ``scan_capture`` across
+   both levels (:doc:`checks`).
+Hand-off
+   ``blff_top_scan_capture.sdc`` and ``blff_harmonic_scan_capture.sdc``
+   join the constraints of each level, and the flat timing holds a log and
+   the boundary paths of each of the three modes.
+
+``make signoff`` from a clean clone of commit c6946f9, beside the locked
+limits, gives SIGNOFF PASS for ``blff_harmonic`` and ``blff_top`` in the
+three modes (run ``release_1_3``, ``runs/release_1_3.rst``). The figures
+that the change moved are below, against run ``release_1_2``, and
+:doc:`release_figures` has the rest. The ``scan_capture`` figures of release
+1.2 come from sign-off of its routed top with the constraints of release
+1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - ``blff_top``, ``scan_capture`` hold at ff_n40C_1v95
+     - −0.144 ns
+     - +0.098 ns
+   * - ``blff_top``, ``scan_capture`` hold at tt_025C_1v80 and ss_100C_1v60
+     - −0.157 ns, −0.136 ns
+     - +0.200 ns, +0.504 ns
+   * - ``blff_top``, ``scan_capture`` setup at ss_100C_1v60
+     - +9.387 ns
+     - +9.386 ns
+   * - ``blff_harmonic``, ``scan_capture`` setup at ss_100C_1v60 and hold
+       at ff_n40C_1v95
+     - not timed
+     - +27.734 ns, +0.118 ns
+   * - ``blff_top``, ``func`` setup at ss_100C_1v60
+     - +1.746 ns
+     - +1.762 ns
+   * - ``blff_top``, ``func`` recovery at ss_100C_1v60
+     - +2.276 ns
+     - +2.246 ns
+   * - ``blff_top``, ``scan_shift`` setup at ss_100C_1v60
+     - +7.436 ns
+     - +7.433 ns
+   * - ``blff_top``, cell area
+     - 139,874 um2
+     - 140,313 um2
+   * - ``blff_top``, power
+     - 88.93 mW
+     - 88.94 mW
+   * - ``blff_top``, timed endpoints
+     - 7,813
+     - 11,279
+   * - flat (``make check-flat-timing``), ``scan_capture`` setup, hold at
+       ss_100C_1v60 and ff_n40C_1v95
+     - not timed
+     - +9.389 ns, +0.367 ns, +0.042 ns
+   * - flat (``make check-flat-timing``), ``func`` setup, hold at
+       ss_100C_1v60 and ff_n40C_1v95
+     - +0.650 ns, +0.391 ns, +0.121 ns
+     - unchanged
+
+The top's recovery margin fell by 0.030 ns on
+``u_core_reset_sync.stage2`` to ``u_summer.u_reset_sync.stage2``, where
+the nets were routed around the new cells. The partition's layout is
+unchanged (DEF checksum 478a2254bdd2), and so are its ``func`` figures.
+
+Known weaknesses of the release
+   * On the routed top the flow's timing reads capture's port hold up to
+     0.15 ns below sign-off's on ``reg_rdata`` (+0.045 ns against +0.198 ns
+     on ``reg_rdata[1]`` at ff_n40C_1v95). A margin there padded paths that
+     sign-off finds met, so the routed stage repairs only what misses, and
+     a miss that the flow does not see reaches sign-off unrepaired.
+   * The capture stages time ss_100C_1v60 and ff_n40C_1v95 only. Sign-off
+     also times capture at tt_025C_1v80, where the layout of release 1.2
+     missed by the most (−0.157 ns), and reads +0.200 ns there after the
+     repair.
+   * Flat timing reads the slimmest margin of the mode, +0.042 ns at
+     ff_n40C_1v95 on the ``reg_rdata`` outputs, because their budget counts
+     from the mean test clock arrival over both domains and the partitions,
+     and the ``clk_reg`` flops are clocked early in that spread.
+   * The partition's capture budget for ``sched_bp_data`` is 20 ns, but the
+     SRAM drives it after the falling edge, about 25 ns into the 50 ns cycle
+     plus its access time. The real path is timed at the top and flat, and
+     the partition's budget is only its own assumption.
+   * The capture stages check ``func`` setup at both corners in their own
+     sessions, on the global route's estimate and on the flow's extraction,
+     so sign-off remains the judge of the bounds.
+   * ``make check-capture-bounds`` shows the stage stopping only with an
+     artificial 6 ns hold target, because the real crossings need about
+     0.3 ns at ff_n40C_1v95 and can't come near their 10 ns bound.
+   * The weaknesses of release 1.2 hold for release 1.3 as well, but for
+     the capture cycle, which is now timed.
+What was not run
+   No simulation with timing runs a capture cycle. The testbench's
+   ``test_mode`` run clocks both domains from ``test_clk`` with ``scan_en``
+   low, but without timing. What release 1.0 left unrun, below, is still
+   unrun.
 
 Release 1.2
 -----------
@@ -275,10 +412,6 @@ What was not run
   The constraints derate its cells by 10% at every corner, so every path
   into or out of an SRAM (the port-1 read data into the partitions and the
   port-0 read data into the stations among them) is an estimate.
-* Timing of the capture cycle in test. Only ``func`` and ``scan_shift`` are
-  constrained, so the paths between ``clk_reg`` and ``clk_core`` flops, which
-  a capture clocks from the one test clock, have no setup or hold check there
-  (:doc:`integration`, Test).
 * Test pattern generation and fault coverage.
 * The PLL's own layout. It is an empty cell in the GDS, so neither DRC nor LVS
   of the block saw it.
