@@ -995,16 +995,17 @@ domains so that their mean arrivals meet for scan shift (Clock tree), but
 single registers still see the pulse at different times. The register port's
 crossings into ``clk_core`` have no logic between the launching and the
 capturing register, and in ``func`` they are bounded to 10 ns with no hold
-check, so no earlier stage had looked at their hold. Sign-off of the
-routed top of run ``release_1_2`` with the constraints of release 1.3
+check, so no earlier stage had looked at their hold. Sign-off of the routed
+top of run ``release_1_2`` with the constraints of release 1.3
 (``runs/release_1_3.rst``) found 32 of 3,392 hold endpoints missing in
 ``scan_capture`` at ff_n40C_1v95, by 2.729 ns in all, 24 at tt_025C_1v80
-and 21 at ss_100C_1v60. Every miss was a crossing from ``clk_reg`` into ``clk_core``:
-``u_regs.hold_addr``, ``hold_wdata`` and ``hold_we`` into
-``u_regs.request_address``, ``request_data`` and ``request_write``, and
-``u_regs.xfer_req`` into ``u_regs.u_req_sync.stage1``. Setup in capture
-passed by +9.387 ns at ss_100C_1v60, on the PLL lock's 10 ns bound. The
-worst path, −0.144 ns at ff_n40C_1v95, ran as follows.
+(worst −0.157 ns) and 21 at ss_100C_1v60 (worst −0.136 ns). Every miss was a
+crossing from ``clk_reg`` into ``clk_core``: ``u_regs.hold_addr``,
+``hold_wdata`` and ``hold_we`` into ``u_regs.request_address``,
+``request_data`` and ``request_write``, and ``u_regs.xfer_req`` into
+``u_regs.u_req_sync.stage1``. Setup in capture passed by +9.387 ns at
+ss_100C_1v60, on the PLL lock's 10 ns bound. The worst path at ff_n40C_1v95,
+−0.144 ns, ran as follows.
 
 .. list-table::
    :header-rows: 1
@@ -1123,10 +1124,10 @@ them gained 0.37 to 0.80 ns at ss_100C_1v60 and 0.12 to 0.31 ns at
 ff_n40C_1v95, and a few that share a delay cell with one of them gained
 less. No crossing gained more than 0.80 ns, and every padded crossing kept
 at least 6.88 ns of ``func`` setup slack at ss_100C_1v60 against its 10 ns
-bound. The crossings into ``u_regs.bp_last``, among them that of RL-1,
-keep the least ``func`` slack, +5.33 ns at ss_100C_1v60, and were not
-padded. The routed stage read +0.045 ns as the
-worst capture hold, on ``reg_rdata[1]``'s port path, and added no cell.
+bound. The crossings into ``u_regs.bp_last``, among them that of RL-1, keep
+the least ``func`` slack, +5.33 ns at ss_100C_1v60, and were not padded. The
+routed stage read +0.045 ns as the worst capture hold, on ``reg_rdata[1]``'s
+port path, and added no cell.
 
 ``make top-capture-report``, part of ``make top``, writes the worst setup
 and hold path each way between the two domains at both corners on the filled
@@ -1160,9 +1161,10 @@ on wires extracted with the kit's maximum and minimum RC rules. In run
      - ``armed`` to ``u_ready_sync.stage1``
 
 Sign-off of the repaired top reads capture hold +0.504 ns at ss_100C_1v60,
-+0.200 ns at tt_025C_1v80 and +0.098 ns at ff_n40C_1v95 (``u_regs.hold_wdata[1]``
-to ``u_regs.request_data[1]``), output hold +0.198 ns on ``reg_rdata[1]``
-at ff_n40C_1v95, and capture setup +9.386 ns at ss_100C_1v60. The delay cells and the rerouting around them moved ``func``
++0.200 ns at tt_025C_1v80 and +0.098 ns at ff_n40C_1v95
+(``u_regs.hold_wdata[1]`` to ``u_regs.request_data[1]``), output hold +0.198
+ns on ``reg_rdata[1]`` at ff_n40C_1v95, and capture setup +9.386 ns at
+ss_100C_1v60. The delay cells and the rerouting around them moved ``func``
 little: setup +1.762 ns (release 1.2: +1.746 ns), recovery +2.246 ns at
 ss_100C_1v60 (+2.276 ns), and the top's cell area grew from 139,874 to
 140,313 um2 (run ``release_1_3``).
