@@ -1124,8 +1124,8 @@ them gained 0.37 to 0.80 ns at ss_100C_1v60 and 0.12 to 0.31 ns at
 ff_n40C_1v95, and a few that share a delay cell with one of them gained
 less. No crossing gained more than 0.80 ns, and every padded crossing kept
 at least 6.88 ns of ``func`` setup slack at ss_100C_1v60 against its 10 ns
-bound. The crossings into ``u_regs.bp_last``, among them that of RL-1, keep
-the least ``func`` slack, +5.33 ns at ss_100C_1v60, and were not padded. The
+bound. The crossings into ``u_regs.bp_last``, beside that of RL-1, keep the
+least ``func`` slack, +5.33 ns at ss_100C_1v60, and gained at most 0.012 ns. The
 routed stage read +0.045 ns as the worst capture hold, on ``reg_rdata[1]``'s
 port path, and added no cell.
 
