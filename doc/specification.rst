@@ -562,7 +562,7 @@ Clocks
    * - ``clk_scan``
      - port ``test_clk`` (port ``clk`` in a partition)
      - 20 MHz
-     - ``scan_shift``
+     - ``scan_shift``, ``scan_capture``
 
 The PLL multiplies ``pll_ref_clk`` by its feedback divider (reset value 3), so
 ``clk_core`` is 75 MHz. Its output passes one ``blff_clock_mux`` at the PLL's
@@ -785,6 +785,11 @@ through and the lock term is masked, so shifting never drives a reset. The
 tester holds ``core_rst_n`` and ``reg_rst_n`` high. Clock gates are
 ``sky130_fd_sc_hd__sdlclkp`` cells behind ``blff_clock_gate``, with
 ``scan_en`` on the test enable. In the RTL the scan outputs are tied low.
+
+A capture cycle is one ``test_clk`` pulse with ``scan_en`` low, which clocks
+the ``clk_core`` and the ``clk_reg`` flops alike. Every path between the two
+domains is therefore timed for setup and hold in the ``scan_capture`` mode,
+with the ports at the scan ports' 20 ns budgets (:doc:`integration`, Test).
 
 Throughput
 ----------
