@@ -7,7 +7,7 @@ import textwrap
 from pathlib import Path
 
 PARTITION = "blff_harmonic"
-MODES = ("func", "scan_shift")
+MODES = ("func", "scan_shift", "scan_capture")
 CHECKS = (("setup", "ss_100C_1v60"), ("hold", "ss_100C_1v60"), ("hold", "ff_n40C_1v95"))
 SLACK = re.compile(r"^\s*(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)")
 
@@ -228,7 +228,7 @@ def main():
                        + f"constraints {constraints}.", 78),
         "",
     ]
-    titles = {"func": "Functional mode", "scan_shift": "Scan shift"}
+    titles = {"func": "Functional mode", "scan_shift": "Scan shift", "scan_capture": "Scan capture"}
     for mode, clock, budgets, groups in sections:
         title = titles[mode]
         lines += [title, "-" * len(title), "",
