@@ -15,41 +15,46 @@ The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 floorplan is in [doc/floorplan.rst](doc/floorplan.rst).
 
-**Status.** This is release 1.2, signed off. It rebuilds both levels from
-RTL that holds the drive saturation monitor `DRIVE_STATUS` (0xA06), which
-release 1.1 had added to the routed top as a layout ECO, and gives both
-levels groups of spare cells for later changes in the metal layers alone
-(16 in the partition, 50 at the top). `make signoff` from a clean clone of
-commit `d966528`, beside the locked limits, gives SIGNOFF PASS for the
-partition `blff_harmonic` and for the top `blff_top`, and every project
-check passes; the commits after it change only documents, run records and
-the generator of the release figures page (run `release_1_2`, [runs/release_1_2.rst](runs/release_1_2.rst),
-with the figures against release 1.0.1 and the ECO of release 1.1). Release
-notes are in [doc/release_notes.rst](doc/release_notes.rst), and the
-hand-over notes for chip integration in
-[doc/integration.rst](doc/integration.rst).
+**Status.** This is release 1.3, signed off. It times the capture cycle of
+scan test as a third mode, `scan_capture`, at both levels: the `clk_reg` and
+`clk_core` flops share the test clock in capture, every path between them
+now has its setup and hold check there, and a pattern generator needs no
+domain mask. The top's register-port crossings missed capture hold by
+0.144 ns on the layout of release 1.2, and a hold repair that sees `func`'s
+bounds on the same paths closed them with 46 delay cells. `make signoff`
+from a clean clone of commit `c6946f9`, beside the locked limits, gives
+SIGNOFF PASS for the partition `blff_harmonic` and for the top `blff_top` in
+all three modes, and every project check passes; the commits after it
+change only documents, run records and the generator of the release figures
+page (run `release_1_3`, [runs/release_1_3.rst](runs/release_1_3.rst), with
+the figures against release 1.2). Release notes are in
+[doc/release_notes.rst](doc/release_notes.rst), and the hand-over notes for
+chip integration in [doc/integration.rst](doc/integration.rst).
 
 Earlier releases are rebuilt from their own commits, in a clean clone beside
 the locked limits, with `make signoff`:
 
 | Release | Commit | What it is |
 |---|---|---|
+| 1.2 | `d966528` | `DRIVE_STATUS` in the RTL and spare cells at both levels, capture not timed (run `release_1_2`) |
 | 1.1 | `44e49dd` | release 1.0.1 with `DRIVE_STATUS` added by a layout ECO (run `release_1_1`) |
 | 1.0.1 | `4040ea5` | release 1.0 with the corrected aspect goal (run `release_1_0_1`) |
 
 ## Targets
 
-Figures from run `release_1_2`.
+Figures from run `release_1_3`.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Setup at ss_100C_1v60, 75 MHz, 0.4 ns uncertainty, 5% OCV | no negative slack | partition +0.819 ns, top +1.746 ns | sign-off `slack` |
-| Setup, flat across both levels with extracted parasitics | no negative slack | +0.650 ns func, +7.416 ns scan shift | `make check-flat-timing` |
-| Hold at ss_100C_1v60, tt and ff_n40C_1v95, 0.05 ns uncertainty, both modes | no negative slack | partition +0.118 ns, top +0.119 ns, flat +0.121 ns | sign-off `slack`, `make check-flat-timing` |
-| Scan shift at 20 MHz | no negative slack | setup +7.436 ns at the top | sign-off `slack` |
+| Setup at ss_100C_1v60, 75 MHz, 0.4 ns uncertainty, 5% OCV | no negative slack | partition +0.819 ns, top +1.762 ns | sign-off `slack` |
+| Setup, flat across both levels with extracted parasitics | no negative slack | +0.650 ns func, +7.413 ns scan shift, +9.389 ns scan capture | `make check-flat-timing` |
+| Hold at ss_100C_1v60, tt and ff_n40C_1v95, 0.05 ns uncertainty, all three modes | no negative slack | partition +0.118 ns, top +0.098 ns, flat +0.042 ns (each in scan capture) | sign-off `slack`, `make check-flat-timing` |
+| Scan shift at 20 MHz | no negative slack | setup +7.433 ns at the top | sign-off `slack` |
+| Scan capture at 20 MHz, both clock domains in one cycle | no negative slack, no domain mask | setup +9.386 ns, hold +0.098 ns at the top; +27.734 ns, +0.118 ns in the partition; flat +9.389 ns, +0.042 ns | sign-off `slack`, `make check-flat-timing` |
+| Capture hold repair within `func` bounds | no `func` bound missed | 46 delay cells, at most 0.80 ns added at ss, `func` slack on the crossings at least 6.9 ns of 10 ns | stages `5_capture`, `6_eco_capture`, `make check-capture-bounds` |
 | Converter budgets from `clk_out_west` and `clk_out_east` at their pins | 6.0 ns in, 5.3 ns out | met at every corner | sign-off `slack` (`against = "pin"`) |
-| Clock insertion from the PLL output pin to any flop or SRAM | at most 5.4 ns | 4.626 ns | `make check-clock-tree` |
-| Clock skew across both levels, the top's own share | at most 0.8 ns, 0.40 ns | 0.322 ns, 0.322 ns | `make check-clock-tree` |
+| Clock insertion from the PLL output pin to any flop or SRAM | at most 5.4 ns | 4.617 ns | `make check-clock-tree` |
+| Clock skew across both levels, the top's own share | at most 0.8 ns, 0.40 ns | 0.295 ns, 0.295 ns | `make check-clock-tree` |
 | Latency from ADC pin to DAC pin, outside the filter | at most 16 cycles | exactly 12 registers | testbench, `make check-registers` |
 | Same register count from the accumulator to every partition | equal | 1 to each | `make check-registers` |
 | Drive words per 1,000 cycles | 1,000 | 1,000 | testbench run `workload` |
@@ -69,7 +74,7 @@ Figures from run `release_1_2`.
 | Cells per partition, top's own | about 17,000, 11,000 | 12,956, 4,309 | sign-off `size` |
 | Coverage, lines and branches | at least 90% | 100% and 99.6% (top), 100% and 99.4% (partition) | sign-off `coverage` |
 | Mutants caught, all and control | 85% and 70% | 96.7% and 90% (top), 100% and 75% (partition) | sign-off `mutants` |
-| Power on the workload | | partition 7.14 mW, top 88.93 mW | sign-off `power` |
+| Power on the workload | | partition 7.14 mW, top 88.94 mW | sign-off `power` |
 | DRC and LVS | clean | clean at both levels | sign-off `drc`, `lvs` |
 
 The SRAM paths rest on the kit's typical-only SRAM view and are estimates.
@@ -104,6 +109,7 @@ Other targets:
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, their spare cell lists and the PLL's views, in `build/handoff` |
 | `make check-flat-timing check-clock-tree check-pll-layout` | flat timing and clock tree across both levels, PLL halo and supply |
 | `make check-spares check-spares-placed check-spares-bad` | spare cell groups on the routed and the placed levels, and on two bad inputs |
+| `make check-capture-sdc check-capture-bounds` | both levels' capture constraints as written, on good and bad inputs, and the capture hold repair with and without `func`'s bounds |
 | `make cases` | the testbench cases, from the reference model |
 | `make checks` | the project's own checks |
 | `make signoff` | both levels from a clean checkout to GDS, their hand-off, the sign-off command at each level and the own checks |
@@ -119,7 +125,7 @@ A stage is redone when the content of its inputs changes.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | bit-accurate reference model and the sine table generator |
 | `tb/`, `tests/` | testbench, generated cases, own check benches |
-| `constraints/` | SDC of each level, both modes |
+| `constraints/` | SDC of each level, three modes |
 | `flow/` | floorplan, power grid, scan, spare cells, placement, clock tree and routing scripts by level |
 | `views/pll/` | the PLL's abstract, Liberty and simulation model |
 | `scripts/` | the project's own checks |
