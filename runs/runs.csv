@@ -39,3 +39,6 @@ spares_top_trunk,blff_top,routed with spare cells and the north strip's trunk no
 release_1_2_trunk_node,blff_top,GDS and sign-off from a clean clone of d913f20 with the north strip trunk node (SIGNOFF PASS at both levels; release runs pass; superseded),1.521,0.000,0.168,not recorded,0,139256,release_1_2.rst
 spares_top_spacing,blff_top,routed with spare cells and the trunk of release 1.0.1 with met5 spacing (SIGNOFF FAIL: record alone; then recorded and SIGNOFF PASS),1.746,0.000,0.119,not recorded,0,139874,release_1_2.rst
 release_1_2,blff_top,GDS and sign-off from a clean clone of d966528 (SIGNOFF PASS at both levels; release runs pass),1.746,0.000,0.119,not recorded,0,139874,release_1_2.rst
+capture_on_release_1_2,blff_top,release 1.2's routed top timed with the scan_capture constraints (slack FAIL: capture hold on the register port's crossings),1.746,0.000,-0.144,not recorded,0,139874,release_1_3.rst
+capture_top,blff_top,routed with the capture hold repair in the working tree (SIGNOFF PASS with --record in three modes),1.762,0.000,0.098,not recorded,0,140313,release_1_3.rst
+release_1_3,blff_top,GDS and sign-off from a clean clone of c6946f9 (SIGNOFF PASS at both levels in three modes; release runs pass),1.762,0.000,0.098,not recorded,0,140313,release_1_3.rst

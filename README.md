@@ -97,7 +97,7 @@ with their layout checks and early sign-off, proves the placed partition equal
 to its RTL, and runs the project's netlist, four-state, scan, utilization and
 spare cell checks ([doc/checks.rst](doc/checks.rst)), with the clip counter's
 hold at its maximum in a run of the summer alone and the spare cell check on
-two bad inputs. On this machine it took 198 s from a clean clone with an
+two bad inputs. On this machine it took 243 s from a clean clone with an
 empty HOME.
 
 Other targets:
