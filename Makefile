@@ -488,3 +488,9 @@ check-spares-bad: $(SPARES_BAD_DEF)
 	$(call spares_must_fail,group_removed,^FAIL  distance: )
 	$(call spares_must_fail,input_floating,^FAIL  tied inputs: .* has no net$$)
 	@echo "spare cell check on bad inputs: PASS"
+
+# Release 1.4: trigger on the edge of the cycle start, a metal-only change of release 1.3's routed top
+include eco/source.mk
+include eco/study.mk
+include flow/trigger_edge.mk
+include eco/checks.mk

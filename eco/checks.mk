@@ -1,0 +1,1 @@
+# Trigger edge change: own checks and hand-off of the changed top

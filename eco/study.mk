@@ -1,0 +1,1 @@
+# Trigger edge change: study of the spare cell mapping on release 1.3
