@@ -48,14 +48,20 @@ define pnr
 	$(PNR) $(PNR_FLAGS) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 endef
 
-# equivalence TOP RTL FOLDER NETLIST STAGES
+# equivalence TOP RTL FOLDER NETLIST STAGES [MACRO_LIBS] [CLOCKS]
 # The checker refuses linked paths and inputs in its own folder: it runs in the real folder, inputs in in/.
 # The scan outputs leave the reference and the netlist (NETLIST with _noscan), and scan_en is held at 0.
+# Macros are read from the Liberty files in MACRO_LIBS, copied into in/. CLOCKS lists every clock port,
+# clk when empty. With several the checker needs control_rule: off, so pulses on clocks and resets and the
+# crossings between the clocks go unchecked.
+equivalence_clocks = $(or $(strip $(1)),clk)
+
 define equivalence
 	rm -rf $(3) && mkdir -p $(3)/in
 	cp $(basename $(4))_noscan.v $(3)/in/netlist.v
 	cp -r $(5) $(3)/in/stages
-	$(SYNTH) ref --top $(1) --lib $(LIB_SS) --remove-port scan_out -o $(3)/in/ref.v \
+	$(if $(strip $(6)),cp $(6) $(3)/in/)
+	$(SYNTH) ref --top $(1) --lib $(LIB_SS) $(addprefix --lib ,$(6)) --remove-port scan_out -o $(3)/in/ref.v \
 	  --findings $(3)/in/ref.found $(2) > $(3)/ref.log 2>&1 || { tail -20 $(3)/ref.log; exit 1; }
 	printf '%s\n' \
 	  "input_paths:" \
@@ -63,11 +69,12 @@ define equivalence
 	  "  - ['in/netlist.v', 'in/ref.v.boxes']" \
 	  "verilog_design1_top: '$(1)'" \
 	  "verilog_design2_top: '$(1)'" \
-	  "liberty_files: ['$(LIB_SS)']" \
+	  "liberty_files: ['$(LIB_SS)'$(foreach lib,$(6),, 'in/$(notdir $(lib))')]" \
 	  "mode: replace" \
 	  "golden_x: free" \
 	  "coarse_cells: true" \
-	  "clock: ['clk']" \
+	  "clock: ['$(firstword $(call equivalence_clocks,$(7)))'$(foreach clock,$(wordlist 2,99,$(call equivalence_clocks,$(7))),, '$(clock)')]" \
+	  $(if $(word 2,$(call equivalence_clocks,$(7))),"control_rule: off") \
 	  "constants: {scan_en: 0, test_mode: 0}" \
 	  "hints: ['in/stages']" \
 	  "budget_wall_s: 1800" \
