@@ -582,8 +582,8 @@ def main():
     study.add_argument("--spares", required=True, help="record of the spare stage")
     study.add_argument("--mapping", required=True, help="mapping of the change onto spare cells")
     study.add_argument("--out", required=True, help="folder of the study")
-    study.add_argument("--corridor", type=float, default=5.0,
-                       help="half-width in um of the strip along a new connection in which other nets count")
+    study.add_argument("--gcell", type=float, default=6.9,
+                       help="global routing cell in um; nets in the cells that a new connection crosses count")
     estimate = commands.add_parser("estimate", help="table of the placement estimate before and after the mapping")
     estimate.add_argument("--reports", required=True, help="folder of the router's reports, estimate_CORNER.tsv")
     estimate.add_argument("--out", required=True, help="table to write")
@@ -852,7 +852,7 @@ def main():
     # neighbours along each new connection
     # Each connection is taken as an L from the spare cell to the nearest point
     # of its net's wires or pins, first along x, then along y. Nets with wires
-    # in a strip of the corridor's half-width about it are counted.
+    # in the routing cells that the L crosses count as neighbours.
     segments = []
     for name, pin, _old, new in moved:
         place = layout.places.get(name)
@@ -868,9 +868,15 @@ def main():
         corner = (target[0], place[1])
         segments.append((place, corner))
         segments.append((corner, target))
-    half = args.corridor
-    boxes = [(min(a[0], b[0]) - half, min(a[1], b[1]) - half, max(a[0], b[0]) + half, max(a[1], b[1]) + half)
-             for a, b in segments]
+    cell = args.gcell
+
+    def snap(low, high):
+        return (int(low // cell) * cell, (int(high // cell) + 1) * cell)
+    boxes = []
+    for a, b in segments:
+        low_x, high_x = snap(min(a[0], b[0]), max(a[0], b[0]))
+        low_y, high_y = snap(min(a[1], b[1]), max(a[1], b[1]))
+        boxes.append((low_x, low_y, high_x, high_y))
     neighbours = set()
     own = set(changed) | set(declared) | set(ties)
     for net, route in layout.routes.items():
@@ -883,11 +889,25 @@ def main():
                 neighbours.add(net)
                 break
     length = sum(abs(a[0] - b[0]) + abs(a[1] - b[1]) for a, b in segments)
+    own_count = len(changed) + len(declared) + len(ties)
+    bound = own_count + len(neighbours)
     with open(os.path.join(args.out, "reroute.txt"), "w") as file:
         file.write(f"changed_nets {len(changed)}\nnew_nets {len(declared)}\ntie_nets {len(ties)}\n"
-                   f"new_wire_um {length:.0f}\ncorridor_um {half:.1f}\nneighbours {len(neighbours)}\n")
+                   f"new_wire_um {length:.0f}\ngcell_um {cell:.1f}\nneighbours {len(neighbours)}\n"
+                   f"nets_rerouted_bound {bound}\n")
+    with open(os.path.join(args.out, "neighbours.txt"), "w") as file:
+        file.write("\n".join(sorted(neighbours)) + "\n")
     print(f"study: {len(changed)} existing nets change pins, {len(declared)} new nets, {len(ties)} tie nets lose pins; "
-          f"about {length:.0f} um of new wire, {len(neighbours)} other nets within {half:.0f} um of it")
+          f"about {length:.0f} um of new wire, {len(neighbours)} other nets in its {cell} um routing cells; "
+          f"bound on nets rerouted {bound}")
+    tables.append(("reroute", list_table(
+        "Nets that the route of the change can touch",
+        ["Nets", "Count"],
+        [["existing nets whose pins move", str(len(changed))], ["new nets", str(len(declared))],
+         ["tie nets that lose pins", str(len(ties))],
+         [f"other nets with wires in the {cell} um routing cells of the new connections ({length:.0f} um)",
+          str(len(neighbours))],
+         ["bound on nets rerouted", str(bound)]])))
 
     # write the tables
     with open(os.path.join(args.out, "tables.rst"), "w") as file:
