@@ -415,9 +415,12 @@ def port_named(owner, pin, port_name):
     return owner == "PIN" and re.match(rf"^{re.escape(port_name)}(\\?\[|$)", pin) is not None
 
 
-def check_flop(connectivity, group, name, arguments, clock_roots, failures, notes):
-    check_tied(connectivity, group, name, "D", failures)
-    check_tied(connectivity, group, name, "RESET_B", failures, level="HI")
+def check_flop(connectivity, group, name, arguments, clock_roots, failures, notes, mapped=None):
+    """Check a spare flop; for a used one, mapped holds the pins that the mapping names."""
+    if mapped is None or "D" not in mapped:
+        check_tied(connectivity, group, name, "D", failures)
+    if mapped is None or "RESET_B" not in mapped:
+        check_tied(connectivity, group, name, "RESET_B", failures, level="HI")
 
     # Trace scan enable to its port
     net = connectivity.net_of.get((name, "SCE"))
@@ -458,6 +461,9 @@ def check_flop(connectivity, group, name, arguments, clock_roots, failures, note
                  or block_pin(connectivity, owner, pin, arguments.scan_in)]
     if not sinks:
         failures.append(("scan chain", f"{name}/Q reaches no scan input or scan_out"))
+    elif mapped is not None:
+        if not chain_out:
+            failures.append(("scan chain", f"{name}/Q no longer reaches a scan input or scan_out"))
     elif len(chain_out) != len(sinks):
         others = [f"{owner}/{pin}" for owner, pin in sinks if (owner, pin) not in chain_out]
         failures.append(("scan chain", f"{name}/Q also drives {len(others)} pins off the chain ({', '.join(others[:4])})"))
@@ -465,8 +471,8 @@ def check_flop(connectivity, group, name, arguments, clock_roots, failures, note
         failures.append(("scan chain", f"{name}/Q feeds {len(chain_out)} chain inputs"))
 
 
-def check_tie_loads(connectivity, groups, failures):
-    """The tie nets of a group hold its own spare inputs and nothing else."""
+def check_tie_loads(connectivity, groups, failures, placed=frozenset()):
+    """The tie nets of a group hold its own spare inputs and nothing else, or pins that the mapping places there."""
     members = {}
     for name in connectivity.design.components:
         match = SPARE_NAME.match(name)
@@ -480,8 +486,164 @@ def check_tie_loads(connectivity, groups, failures):
             if net is None:
                 continue
             for owner, pin in connectivity.loads[net]:
+                if (plain(owner), pin) in placed:
+                    continue
                 if members.get(owner) != group.number and not is_diode(connectivity, owner):
                     failures.append(("tie nets", f"{group.tie}/{output} (net {net}) also drives {owner}/{pin}"))
+
+
+# Spare cells used by a metal-only change
+
+def plain(name):
+    """A name without DEF escapes, as the mapping and the DEF may write it either way."""
+    return name.replace("\\", "")
+
+
+class Mapping:
+    def __init__(self, path):
+        self.path = path
+        self.nets = []
+        self.connections = []
+
+
+def read_mapping(path):
+    """Read 'net NAME' and 'connect INSTANCE PIN NET' lines, '#' starting a comment."""
+    if not os.path.isfile(path):
+        raise CheckError(f"missing mapping {path}")
+    print(f"reading {path}")
+    mapping = Mapping(path)
+    with open(path) as lines:
+        for number, line in enumerate(lines, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if words[0] == "net" and len(words) == 2:
+                mapping.nets.append(plain(words[1]))
+            elif words[0] == "connect" and len(words) == 4:
+                mapping.connections.append((plain(words[1]), words[2], plain(words[3]), number))
+            else:
+                raise CheckError(f"{path}:{number}: cannot read '{line.strip()}'")
+    print(f"  {len(mapping.nets)} new nets, {len(mapping.connections)} connections")
+    return mapping
+
+
+def check_mapping(connectivity, mapping, failures):
+    """Every connection of the mapping stands in the DEF. Returns the pins named, by instance."""
+    design = connectivity.design
+    components = {plain(name): name for name in design.components}
+    nets = {plain(name) for name in design.nets}
+    declared = set(mapping.nets)
+    named = defaultdict(dict)
+    for net in mapping.nets:
+        if net not in nets:
+            failures.append(("mapping", f"new net {net} is not in the DEF"))
+    for instance, pin, net, number in mapping.connections:
+        what = "used spares" if instance.startswith("spare_") else "mapping"
+        if instance not in components:
+            failures.append((what, f"line {number}: {instance} is not in the DEF"))
+            continue
+        if net not in declared and net not in nets:
+            failures.append((what, f"line {number}: net {net} is neither declared nor in the DEF"))
+        name = components[instance]
+        if pin in named[name]:
+            failures.append((what, f"line {number}: {instance}/{pin} is connected twice"))
+        named[name][pin] = net
+        found = connectivity.net_of.get((name, pin))
+        if connectivity.macros[design.components[name].master].pins.get(pin, "missing") == "missing":
+            failures.append((what, f"line {number}: {pin} is not a pin of {instance}"))
+        elif found is None or plain(found) != net:
+            failures.append((what, f"{instance}/{pin} is on {'no net' if found is None else 'net ' + found}, "
+                                   f"the mapping says {net}"))
+    return named
+
+
+def check_used_gate(connectivity, macros, group, name, mapped, failures):
+    """A used gate: inputs that the mapping leaves stay on its tie, an output it leaves stays open."""
+    macro = macros[connectivity.design.components[name].master]
+    for pin, direction in sorted(macro.pins.items()):
+        if pin in mapped:
+            continue
+        if direction == "INPUT":
+            scratch = []
+            check_tied(connectivity, group, name, pin, scratch)
+            for _, detail in scratch:
+                failures.append(("used spares", f"{detail}, and the mapping does not name {name}/{pin}"))
+        elif direction == "OUTPUT":
+            net = connectivity.net_of.get((name, pin))
+            loads = [owner for owner, _ in connectivity.loads.get(net, []) if not is_diode(connectivity, owner)] \
+                if net else []
+            if loads:
+                failures.append(("used spares", f"{name}/{pin} drives {len(loads)} pins on net {net}, "
+                                                "and the mapping does not name it"))
+
+
+def coverage(design, macros, groups, used, counted, limit):
+    """Farthest cell of the function from a group with free cells, for every kind and for a whole set."""
+    free = defaultdict(Counter)
+    for group in groups.values():
+        for (kind, _), name in group.cells.items():
+            if name not in used:
+                free[group.number][kind] += 1
+    centers = {}
+    for name in counted:
+        component = design.components[name]
+        centers[name] = center(component, macros[component.master], design.units)
+
+    def farthest(numbers):
+        worst = None
+        for name, (x, y) in centers.items():
+            distance, number = min((abs(x - groups[n].center[0]) + abs(y - groups[n].center[1]), n) for n in numbers)
+            if worst is None or distance > worst[0]:
+                worst = (distance, name, number)
+        return worst
+
+    print(f"coverage left by {len(used)} used spare cells, limit {limit:g} um")
+    results = []
+    whole = [number for number in groups if groups[number].tie and all(free[number][kind] for kind in GROUP_KINDS)]
+    rows = [("set", whole)] + [(kind, [number for number in groups if groups[number].tie and free[number][kind]])
+                               for kind in GROUP_KINDS]
+    for kind, numbers in rows:
+        what = "a free cell of every kind" if kind == "set" else f"a free {kind}"
+        if not numbers:
+            print(f"OVER  coverage {kind}: no group holds {what}")
+            results.append((kind, len(numbers), None))
+            continue
+        distance, name, number = farthest(numbers)
+        status = "OK  " if distance <= limit else "OVER"
+        print(f"{status}  coverage {kind}: {len(numbers)} groups hold {what}, farthest {distance:.1f} um from "
+              f"{name} ({base(design.components[name].master)}) to group {number:02d}")
+        results.append((kind, len(numbers), distance))
+    return results
+
+
+# DEF orientations by the names that the placement record writes
+RECORD_ORIENTATION = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
+                      "FN": "MY", "FS": "MX", "FW": "MXR90", "FE": "MYR90"}
+
+
+def write_free_list(path, design, used, def_file, mapping_file):
+    """Free spare cells by group, each group's cells in the order of its mix and its tie cell last."""
+    order = {kind: position for position, kind in enumerate(GROUP_KINDS)}
+
+    def rank(name):
+        spare, tie = SPARE_NAME.match(name), TIE_NAME.match(name)
+        if spare and spare.group(2) in order:
+            return int(spare.group(1)), order[spare.group(2)], int(spare.group(3)), name
+        if tie:
+            return int(tie.group(1)), len(order), 0, name
+        return 10 ** 6, 0, 0, name
+
+    spares = sorted((name for name in design.components if name.startswith("spare_") and name not in used), key=rank)
+    with open(path, "w") as listing:
+        listing.write(f"# Spare cells of {design.name}: instance, cell, x and y of the lower left corner in um, "
+                      "orientation\n")
+        listing.write(f"# Generated by scripts/check_spares.py from {def_file}"
+                      f"{', less the cells used by ' + mapping_file if mapping_file else ''}\n")
+        for name in spares:
+            component = design.components[name]
+            listing.write(f"{name} {component.master} {component.x / design.units:.3f} "
+                          f"{component.y / design.units:.3f} {RECORD_ORIENTATION[component.orient]}\n")
+    print(f"wrote {len(spares)} free spare cells to {path}")
 
 
 # Cells that count for the distance
@@ -601,6 +763,10 @@ def main():
     parser.add_argument("--block-clock-pins", default="clk,clk0,clk1",
                         help="block pins that take a clock, since block views do not mark them")
     parser.add_argument("--label", help="name in the FIGURE lines (default: the DEF's design)")
+    parser.add_argument("--used-mapping", help="mapping of a metal-only change, whose spare cells count as used")
+    parser.add_argument("--coverage", action="store_true",
+                        help="report the distance to groups with free cells, by kind (always with --used-mapping)")
+    parser.add_argument("--free-list", help="file to write the spare cells that stay free, tie cells included")
     arguments = parser.parse_args()
 
     cell_lef = arguments.cell_lef
@@ -640,17 +806,41 @@ def main():
     print(f"  area {area:.1f} um2, {100 * area / cell_area:.2f}% of {cell_area:.0f} um2 of standard cells "
           "(taps and diodes included, fill and decap left out)")
 
+    # Read the used cells and check the mapping's connections
+    named, placed = {}, set()
+    if arguments.used_mapping:
+        mapping = read_mapping(arguments.used_mapping)
+        named = check_mapping(connectivity, mapping, failures)
+        placed = {(instance, pin) for instance, pin, _net, _number in mapping.connections}
+        if not any(name.startswith("spare_") for name in named):
+            failures.append(("used spares", "the mapping names no spare cell"))
+    used = {name for name in named if name.startswith("spare_")}
+    if arguments.used_mapping:
+        print(f"  {len(used)} spare cells used: {', '.join(sorted(used))}")
+
     # Check the pins of every spare
+    # A used cell must differ from a free one, and keep whatever the mapping leaves alone.
     roots, tree = clock_tree(connectivity, set(arguments.block_clock_pins.split(",")))
     notes = {"clock roots": Counter()}
     levels = Counter()
     for group in sorted(groups.values(), key=lambda g: g.number):
         for (kind, _), name in sorted(group.cells.items()):
-            if kind == FLOP_KIND:
+            if name in used:
+                scratch = []
+                if kind == FLOP_KIND:
+                    check_flop(connectivity, group, name, arguments, roots, scratch, {"clock roots": Counter()})
+                    check_flop(connectivity, group, name, arguments, roots, failures, notes, named[name])
+                else:
+                    check_gate(connectivity, macros, group, name, scratch, Counter())
+                    check_used_gate(connectivity, macros, group, name, named[name], failures)
+                if not scratch:
+                    failures.append(("used spares", f"{name} is named in the mapping but still tied with its "
+                                                    "output open, as a free spare"))
+            elif kind == FLOP_KIND:
                 check_flop(connectivity, group, name, arguments, roots, failures, notes)
             else:
                 check_gate(connectivity, macros, group, name, failures, levels)
-    check_tie_loads(connectivity, groups, failures)
+    check_tie_loads(connectivity, groups, failures, placed)
     for net, first, second in connectivity.shorts:
         if any(owner.startswith("spare_") for owner, _ in (first, second)):
             failures.append(("open outputs", f"net {net} is driven by {'/'.join(first)} and {'/'.join(second)}"))
@@ -696,7 +886,7 @@ def main():
     if len(complete) < arguments.min_groups:
         failures.append(("group count", f"{len(complete)} complete groups, at least {arguments.min_groups} expected"))
     for kind in ("names", "masters", "groups", "tied inputs", "open outputs", "tie nets", "scan enable",
-                 "flop clocks", "scan chain"):
+                 "flop clocks", "scan chain", "used spares", "mapping"):
         for detail in [detail for what, detail in failures if what == kind]:
             verdict(False, kind, detail)
     if worst is None:
@@ -709,11 +899,21 @@ def main():
             failures.append(("distance", name))
         verdict(ok, "distance", f"{distance:.1f} um from {name} ({base(design.components[name].master)}, "
                 f"center {x:.1f}, {y:.1f}) to group {group:02d}, limit {arguments.max_distance:g} um")
-    pin_kinds = {"tied inputs", "open outputs", "tie nets", "scan enable", "flop clocks", "scan chain"}
+    pin_kinds = {"tied inputs", "open outputs", "tie nets", "scan enable", "flop clocks", "scan chain",
+                 "used spares", "mapping"}
     if not any(kind in pin_kinds for kind, _ in failures):
-        flops = sum(1 for name in spares if base(design.components[name].master) == FLOP_KIND)
-        verdict(True, "pins", f"{len(spares) - flops - len(groups)} gates tied with open outputs, "
-                f"{flops} flops on tie, scan enable, clock and chain")
+        flops = sum(1 for name in spares if base(design.components[name].master) == FLOP_KIND and name not in used)
+        gates = len(spares) - len(used) - flops - len(groups)
+        verdict(True, "pins", f"{gates} gates tied with open outputs, {flops} flops on tie, scan enable, clock and chain"
+                + (f", {len(used)} used cells as the mapping says" if arguments.used_mapping else ""))
+
+    # Coverage by the cells left free
+    reach = []
+    if arguments.coverage or arguments.used_mapping:
+        print()
+        reach = coverage(design, macros, groups, used, counted, arguments.max_distance)
+    if arguments.free_list:
+        write_free_list(arguments.free_list, design, used, arguments.def_file, arguments.used_mapping)
 
     print(f"FIGURE spares_{label}_groups {len(complete)}")
     for kind in list(GROUP_KINDS) + [TIE_KIND]:
@@ -722,6 +922,12 @@ def main():
     print(f"FIGURE spares_{label}_area_percent {100 * area / cell_area:.2f}")
     if worst is not None:
         print(f"FIGURE spares_{label}_worst_distance_um {worst[0]:.1f}")
+    if arguments.used_mapping:
+        print(f"FIGURE spares_{label}_used_cells {len(used)}")
+    for kind, count, distance in reach:
+        print(f"FIGURE spares_{label}_free_groups_{kind} {count}")
+        if distance is not None:
+            print(f"FIGURE spares_{label}_free_distance_{kind}_um {distance:.1f}")
     if failures:
         print(f"spare cells: FAIL")
         sys.exit(1)
