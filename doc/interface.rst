@@ -163,6 +163,17 @@ One sample is taken every cycle. ``adc_valid`` low makes the sample count as
 and ``dac_valid`` the ``adc_valid`` of sample *n*. Every input is taken in the
 first register behind its pin and every output leaves a register.
 
+Release 1.3 and earlier take every sample with ``adc_valid`` and
+``adc_cycle_start`` both high as a trigger. From release 1.4 the converter
+interface block may hold ``adc_cycle_start`` high for several samples, and a
+sample with both high is a trigger unless the last valid sample before it,
+since the core reset, also had ``adc_cycle_start`` high. The first valid
+sample with ``adc_cycle_start`` high after a core reset is therefore a
+trigger. Samples with ``adc_valid`` low neither end nor start a level, so two
+pulses separated only by such samples are one held level and the second pulse
+is no trigger. Every valid sample after the first of a held level sets
+``SEQ_STATUS`` bit 18 (:doc:`specification`, Held cycle start).
+
 Register port
 -------------
 
@@ -237,7 +248,11 @@ Register map
      - core
      - read
      - 0
-     - bits 8:0 current segment, bit 16 ramp running (also in the hold after the last breakpoint), bit 17 load frame
+     - bits 8:0 current segment, bit 16 ramp running (also in the hold after the last breakpoint), bit 17 load frame.
+       From release 1.4, bit 18 ``START_HELD``, set by a valid sample that
+       continues a held ``adc_cycle_start`` and cleared by the next trigger
+       that starts a load frame (read as 0 in release 1.3 and earlier).
+       Bits 31:19 read as 0.
    * - 0xA06
      - ``DRIVE_STATUS``
      - core
@@ -272,6 +287,9 @@ in the same way. ``SEQ_STATUS`` and ``DRIVE_STATUS`` are snapshots taken when
 the read reaches the core. Which drive words a ``DRIVE_STATUS`` clear or read
 takes in, counted in ``clk_core`` edges from the ports, is given in
 :doc:`specification`, Drive status.
+
+From release 1.4, ``SEQ_STATUS`` bit 18 is taken in the same snapshot as
+bits 17:16.
 
 Access time
 ~~~~~~~~~~~
@@ -361,9 +379,22 @@ the next one waits for.
      - The prefetch is cancelled. Its word never enters the pair. The load
        frame reads breakpoints 0 and 1 as usual.
    * - Trigger during a load frame
-     - Ignored. The ramp starts 16 samples after the first trigger.
+     - Ignored. The ramp starts 16 samples after the first trigger. From
+       release 1.4 the ignored trigger also leaves ``SEQ_STATUS`` bit 18 as
+       it is.
    * - Trigger during a running ramp, its first sample included
-     - A new load frame starts at the new trigger, as in Schedule.
+     - A new load frame starts at the new trigger, as in Schedule. From
+       release 1.4 the new load frame clears ``SEQ_STATUS`` bit 18.
+   * - ``adc_cycle_start`` held high over several valid samples
+     - Release 1.3 and earlier: every valid sample of the level is a
+       trigger, those in a load frame are ignored, and the ramp restarts
+       every 16 samples while the level lasts. From release 1.4: only the
+       first valid sample of the level is a trigger, and each later one sets
+       ``SEQ_STATUS`` bit 18.
+   * - Set and clear of ``SEQ_STATUS`` bit 18 by one sample
+     - Never happen together. A sample that sets the bit follows a valid
+       sample with ``adc_cycle_start`` high, and a trigger follows one with
+       it low, or no valid sample since the core reset.
    * - Register write to ``CTRL`` to ``LPF_COEF`` during a ramp or a load frame
      - Stored at once, read back at once, used from the next trigger on.
    * - ``DRIVE_STATUS`` write whose clear takes effect at the edge at which
@@ -398,6 +429,12 @@ the next one waits for.
        request ring is completed, and its result is dropped, so it never
        answers the next request. The next table access starts after it. The
        host starts again after the reset.
+   * - ``SEQ_STATUS`` read while a table read abandoned by ``reg_rst_n`` is
+       still on the request ring
+     - The core side takes the read only after the abandoned read has come
+       back, and the returned word is dropped, as in the row above. The
+       read returns the ``SEQ_STATUS`` snapshot, and from release 1.4 bit 18
+       follows the same rule as the other bits.
    * - First access after ``reg_rst_n`` rises
      - The port takes requests from the third ``clk_reg`` edge after the rise.
        A request raised earlier is held by the host (four-phase) and is served
