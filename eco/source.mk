@@ -52,3 +52,26 @@ te-src: $(TE_SOURCE_STAMP)
 
 te-synth: $(TE_SOURCE_SYNTH)/$(TOP).v
 	@echo "patched top synthesized: $<"
+
+# Cases of the patched generator
+# Written again, they must equal the copy's, and every run of release 1.3
+# must come out as the head's committed cases, the new trigger_edge run aside.
+TE_SOURCE_CASES := build/trigger_edge/cases
+
+.PHONY: te-cases-check
+te-cases-check: $(TE_SOURCE_STAMP)
+	rm -rf $(TE_SOURCE_CASES) && mkdir -p $(TE_SOURCE_CASES)
+	cd $(TE_SOURCE_DIR) && python3 tests/cases/make_cases.py \
+	  --width $$(sed -n 's/.*localparam int TRIG_WIDTH = \([0-9]*\);.*/\1/p' rtl/blff_pkg.sv) \
+	  --out $(CURDIR)/$(TE_SOURCE_CASES) > $(CURDIR)/$(TE_SOURCE_CASES).log 2>&1 \
+	  || { tail -20 $(CURDIR)/$(TE_SOURCE_CASES).log; exit 1; }
+	diff -r -x '*.py' -x '__pycache__' $(TE_SOURCE_DIR)/tests/cases $(TE_SOURCE_CASES)
+	@echo "cases: the patched copy's cases equal the regenerated ones"
+	diff -r -x '*.py' -x '__pycache__' -x trigger_edge tests/cases $(TE_SOURCE_CASES)
+	@test -s $(TE_SOURCE_CASES)/trigger_edge/script.hex || { echo "cases: no trigger_edge run written"; exit 1; }
+	@echo "cases: the runs of release 1.3 are unchanged by the patch"
+
+# Sign-off of the patched function: testbench, design description, coverage and mutants
+.PHONY: function-trigger-edge
+function-trigger-edge: $(TE_SOURCE_STAMP)
+	signoff run signoff/blff_top_trigger_edge.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_trigger_edge
