@@ -957,12 +957,17 @@ the level, all 16 copies of the trigger and of ``start`` fail, and so does
 
 The equivalence of the whole mapped netlist with the patched sources
 (``make te-study-equiv``, through the project's equivalence call with the
-SRAMs, PLL and partitions as boxes and every clock port listed) was not run
-in this record: the patched sources and their synthesis
-(``build/trigger_edge/src``, ``build/trigger_edge/synth``) did not exist yet.
+SRAMs, PLL and partitions as boxes and every clock port listed) was run
+afterwards, at commit ``b26d78b``, once the patched sources and their
+synthesis (``make te-src te-synth`` at ``a594538``) existed. It ends
+equivalent (exit 0) in 17 s, with the scan inputs held at 0 and registers
+free, and with the ten SRAM, PLL and partition instances compared at their
+pins (folder ``build/trigger_edge/study/equiv``).
+
 The same call on the mapped netlist against the unpatched release 1.3
 sources ends not equivalent (exit 1), as it must, and the unchanged routed
-netlist against those sources is proved equivalent (exit 0).
+netlist against those sources is proved equivalent (exit 0). Both of these
+were run before the patched sources existed, at ``117ceca``.
 
 Slack of release 1.3
 --------------------
