@@ -330,10 +330,11 @@
      def check_writes(self, origin, final, actions, samples):
          """Keep timed register and table writes clear of triggers and table reads."""
          triggers = [i for i, s in enumerate(samples) if s[1] and s[2]]
-@@ -1134,6 +1158,141 @@
+@@ -1134,6 +1158,143 @@
      case.read_back(model.DRIVE_STATUS, note="DRIVE_STATUS as the model counts it")
      return case
  
++
 +def hold_level(signal, first, count, invalid=()):
 +    """Hold the cycle start high over count valid samples from first on, and return the sample after it.
 +
@@ -371,7 +372,7 @@
 +
 +def case_trigger_edge():
 +    case = Case("trigger_edge", "cycle start held over valid samples, through invalid samples and through a core "
-+                "reset, START_HELD set, cleared and read beside a returning table read", False)
++                "reset, START_HELD set, cleared and read after an abandoned table read", False)
 +
 +    # Start from a core reset, so that the run may follow another one in the same simulation
 +    case.op(OP_CORE_RESET, 0, note="core_rst_n low")
@@ -423,8 +424,9 @@
 +    # The cycle start high on an invalid sample alone is no trigger
 +    signal.pins[1250] = (0, 1)
 +
-+    # A returning table read beside a SEQ_STATUS read, with START_HELD set, then
-+    # cleared by a trigger and left clear by a rising edge in its load frame
++    # SEQ_STATUS read while an abandoned table read is still on the request ring,
++    # with START_HELD set, then cleared by a trigger and left clear by a rising
++    # edge in its load frame
 +    actions += abandoned_read(1300, 0x600 + 200, "read G2[200] in flight, bit 18 low")
 +    actions.append((1400, "read", (0x600 + 200, held_clear, MASK_ALL)))
 +    hold_level(signal, 1450, 1)
@@ -472,7 +474,7 @@
  # Partition runs, for tb/blff_harmonic_tb.sv
  
  class PartitionCase:
-@@ -1538,7 +1697,7 @@
+@@ -1538,7 +1699,7 @@
  
  CASES = [case_workload, case_registers, case_schedule, case_harmonics, case_saturation, case_filter,
           case_reset_core, case_reset_reg, case_pll_lock, case_collision, case_restart,
