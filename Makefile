@@ -212,13 +212,16 @@ ci: cases-check function-top function-harmonic harmonic-timing harmonic-check eq
 
 all: harmonic top
 
-# Whole sign-off: both levels from a clean checkout to GDS, the command at each level,
-# partition first, then the own checks
+# Whole sign-off: both levels from a clean checkout to GDS, the top with the trigger
+# edge change from the routed top, the command at each level, partition first,
+# then the own checks
 .PHONY: signoff
 signoff: harmonic top handoff
+	$(MAKE) te-synth te-layout
 	signoff run signoff/blff_harmonic.toml --out build/signoff/blff_harmonic
 	signoff run signoff/blff_top.toml --out build/signoff/blff_top
-	$(MAKE) -k checks
+	signoff run signoff/blff_top_trigger_edge.toml --out build/signoff/blff_top_trigger_edge
+	$(MAKE) -k checks checks-trigger-edge handoff-trigger-edge
 
 # Own checks
 include tools/checks.mk
