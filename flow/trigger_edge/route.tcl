@@ -75,24 +75,8 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
   }
 }
 
-# Check antennas, the router's rules and the wiring on the result
-set antennas [check_antennas -report_file $report_dir/antenna_route.rpt]
-puts "antenna violations after routing: $antennas"
-drt::check_drc -output_file $report_dir/route_check.rpt
-set drc [llength [lsearch -all -regexp [read_lines $report_dir/route_check.rpt] {^\s*violation type:}]]
-if {$drc == 0 && [file size $report_dir/route_check.rpt] > 0} {
-  error "route check report $report_dir/route_check.rpt has lines but no violation was read from it"
-}
-puts "route rule violations: $drc"
-if {[info commands wiring_faults] eq ""} {
-  error "no open check: the router's hook trigger_edge_route defines no wiring_faults"
-}
-set opens [wiring_faults]
-puts "wiring faults: $opens"
-check_cells $report_dir/start_cells.txt
-if {$antennas || $drc || $opens} {
-  error "routing left $antennas antenna violations, $drc rule violations and $opens wiring faults"
-}
+# Check antennas, the router's rules, the wiring and the cells on the result
+check_route
 
 restore_dont_touch
 save_stage 2_route

@@ -53,6 +53,21 @@ proc violations {arguments} {
   return [regexp -all {\(VIOLATED\)} $text]
 }
 
+# Worst recovery or removal slack of a scene, or 'none' where no such path is timed
+# The path checks print one slack row per group and no VIOLATED mark, so the
+# rows are read, and anything else stops the stage.
+proc asynchronous_slack {kind scene} {
+  with_output_to_variable text [list report_check_types -$kind -scenes $scene -digits 3]
+  if {[string match "*No paths found.*" $text]} {
+    return none
+  }
+  set slacks [regexp -all -inline -line {^asynchronous\s+(-?[0-9.]+)$} $text]
+  if {![llength $slacks]} {
+    error "no $kind slack read in $scene from: $text"
+  }
+  return [format %.3f [tcl::mathfunc::min {*}[lmap {line slack} $slacks {set slack}]]]
+}
+
 # Slack of a scene, or 'none' where no path is timed
 proc slack_text {kind scene} {
   set slack [worst_slack -$kind -scene $scene]
@@ -74,19 +89,21 @@ foreach mode $modes {
     set scene ${mode}_$corner
     set setup [slack_text max $scene]
     set hold [slack_text min $scene]
-    set asynchronous [violations [list -recovery -removal -scenes $scene]]
+    set recovery [asynchronous_slack recovery $scene]
+    set removal [asynchronous_slack removal $scene]
     set slew [violations [list -max_slew -scenes $scene]]
     set capacitance [violations [list -max_capacitance -scenes $scene]]
     set fanout [violations [list -max_fanout -scenes $scene]]
-    set row [format "%-12s %-12s %8s %8s %6d %6d %6d %6d" $mode $corner $setup $hold $asynchronous $slew $capacitance $fanout]
+    set row [format "%-12s %-12s %8s %8s %8s %8s %6d %6d %6d" $mode $corner $setup $hold $recovery $removal $slew \
+      $capacitance $fanout]
     lappend rows $row
     puts "timing $row"
-    foreach {name value} [list setup $setup hold $hold] {
+    foreach {name value} [list setup $setup hold $hold recovery $recovery removal $removal] {
       if {$value ne "none" && $value < 0} {
         lappend misses "$scene $name $value ns"
       }
     }
-    foreach {name count} [list "recovery or removal" $asynchronous slew $slew capacitance $capacitance fanout $fanout] {
+    foreach {name count} [list slew $slew capacitance $capacitance fanout $fanout] {
       if {$count} {
         lappend misses "$scene $name: $count violations"
       }
@@ -129,8 +146,8 @@ foreach line [read_lines $report_dir/touched_nets.txt] {
 
 # Write the summary
 set file [open $report_dir/timing_report.txt w]
-puts $file "Timing of $stage_db on extracted parasitics, slacks in ns, violation counts"
-puts $file [format "%-12s %-12s %8s %8s %6s %6s %6s %6s" mode corner setup hold async slew cap fanout]
+puts $file "Timing of $stage_db on extracted parasitics: slacks in ns, and the count of slew, capacitance and fanout violations"
+puts $file [format "%-12s %-12s %8s %8s %8s %8s %6s %6s %6s" mode corner setup hold recovery removal slew cap fanout]
 foreach row $rows {
   puts $file $row
 }
