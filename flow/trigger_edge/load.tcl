@@ -130,6 +130,12 @@ proc net_drivers {net} {
   return $drivers
 }
 
+# Count the diode cells of the design
+proc diode_cells {} {
+  global diode_cell
+  llength [lsearch -all -exact [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}] $diode_cell]
+}
+
 # Nets that a mapping touches, as written by the connect stage
 proc touched_nets {} {
   global report_dir

@@ -6,6 +6,7 @@ load_stage_corners 1_connect
 set block [ord::get_db_block]
 check_cells $report_dir/start_cells.txt
 set cell_count [llength [$block getInsts]]
+set diode_count [diode_cells]
 
 # Open an incremental global route with the released layer adjustments
 foreach {layer adjustment} $route_adjustments {
@@ -77,6 +78,11 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
 
 # Check antennas, the router's rules, the wiring and the cells on the result
 check_route
+set diodes_added [expr {[diode_cells] - $diode_count}]
+puts "diode cells added: $diodes_added"
+if {$diodes_added} {
+  error "the route added $diodes_added diode cells"
+}
 
 restore_dont_touch
 save_stage 2_route
