@@ -31,6 +31,18 @@ the figures against release 1.2). Release notes are in
 [doc/release_notes.rst](doc/release_notes.rst), and the hand-over notes for
 chip integration in [doc/integration.rst](doc/integration.rst).
 
+**Release 1.4, in progress.** The trigger on the rising edge of
+`adc_cycle_start` (`cs_last`, `START_HELD` as `SEQ_STATUS` bit 18) is built
+as a metal-only change of release 1.3's routed top from 13 of its spare cells
+(`eco/`, `flow/trigger_edge/`, `make te-synth te-layout`, own checks
+`make checks-trigger-edge`, hand-off `make handoff-trigger-edge`). In the
+working build, `signoff run signoff/blff_top_trigger_edge.toml` passed 31
+checks (0 cells added, removed, moved or resized, 94 nets rerouted against a
+bound of 948, equiv, drc and lvs clean) and failed `record`, because the level
+has no recorded row yet; every own check of the changed top passed. The
+level is not signed off, the clean-clone `make signoff` of release 1.4 has not
+been run, and release 1.3 below stays the signed-off release.
+
 Earlier releases are rebuilt from their own commits, in a clean clone beside
 the locked limits, with `make signoff`:
 
