@@ -55,3 +55,22 @@ blff_top_drive_saturation,setup_slack_ns,0.116107
 blff_top_drive_saturation,synth_cells,4357
 blff_top_drive_saturation,timed_endpoints,7611
 blff_top_drive_saturation,wire_length_um,1.57838e+06
+blff_top_trigger_edge,bench_cycles,12941
+blff_top_trigger_edge,bench_drive_words_per_kcycle,1000
+blff_top_trigger_edge,bench_gain_updates_per_kcycle,62.5
+blff_top_trigger_edge,bench_image_rejection_db,70.4
+blff_top_trigger_edge,bench_neighbour_rejection_db,49.3
+blff_top_trigger_edge,cell_area_um2,140313
+blff_top_trigger_edge,core_area_um2,4.41905e+06
+blff_top_trigger_edge,die_area_um2,4.51095e+06
+blff_top_trigger_edge,die_aspect,1.58616
+blff_top_trigger_edge,excepted_endpoints,2036
+blff_top_trigger_edge,exceptions,24
+blff_top_trigger_edge,hold_slack_ns,0.097944
+blff_top_trigger_edge,max_delays_ns,10
+blff_top_trigger_edge,period_ns,40
+blff_top_trigger_edge,power_mw,88.9413
+blff_top_trigger_edge,setup_slack_ns,1.76181
+blff_top_trigger_edge,synth_cells,4319
+blff_top_trigger_edge,timed_endpoints,11287
+blff_top_trigger_edge,wire_length_um,1.65918e+06
