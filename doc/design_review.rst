@@ -15,7 +15,11 @@ ST-10. The top's sign-off runs after the freeze found SO-1 to SO-9. A later
 review of the stations and the local reset release, by a reviewer who had no
 part in that change, found SR-1 and SR-2. The plan for releases 1.2 and
 1.3 was reviewed against the released design's documents, constraints and
-sign-off configuration, which found RL-1 to RL-5. Each fault below is shown by a
+sign-off configuration, which found RL-1 to RL-5. The plan of release 1.4,
+the trigger on the edge of the cycle start as a change in the metal layers,
+was reviewed against the signed-off release 1.3 (its RTL, register port,
+flow scripts, floorplan and run records) and the ECO of release 1.1, which
+found RE-1 to RE-4. Each fault below is shown by a
 failing case. The fix is in the
 specification (:doc:`specification`, :doc:`interface`) or the floorplan
 (:doc:`floorplan`), and the last column names the test or run that covers it.
@@ -501,3 +505,77 @@ specification (:doc:`specification`, :doc:`interface`) or the floorplan
        README names.
      - CI on the landing of release 1.2 and a clean ``make signoff`` of
        release 1.2 (run ``release_1_2``)
+   * - RE-1
+     - In the register port's read mux ``return_valid`` comes before the
+       address case. A change that ORs ``0xA05 & START_HELD`` into
+       ``core_rdata[18]`` gives another next state than the patched RTL when
+       a table word returns with bit 18 low while the held address is 0xA05
+       and ``START_HELD`` is set, a state that a table read abandoned by
+       ``reg_rst_n`` can reach. ``equiv`` of the changed top fails.
+     - high
+     - ``return_valid`` is among the study's cut nets and in the mapping. Bit
+       18 takes ``START_HELD`` only at 0xA05 and with ``return_valid`` low,
+       from three cells of ``spare_g29`` beside the read path, and the study
+       shows before routing that the mapped cells give the patched next
+       state in every case (run ``trigger_edge_study``).
+     - ``make te-mapping-check``: equal in all 262,144 cases of the 18 nets
+       at the boundary of ``core_rdata[18]``; ``make te-mapping-check-bad``
+       fails without ``return_valid`` in 8 cases, the first this one (run
+       ``trigger_edge_study``); ``make te-study-equiv``; sign-off ``equiv``
+       on the changed top (run ``release_1_4``). Bench run ``trigger_edge``
+       reads ``SEQ_STATUS`` after table reads abandoned by ``reg_rst_n``, with
+       ``START_HELD`` set and the word's bit 18 low, and the reverse, but does
+       not reach the case: the abandoned word comes back before the port takes
+       the request, and where the case arises the read value is loaded again
+       before the acknowledge, so no outcome at the ports shows it.
+   * - RE-2
+     - The router's antenna repair inserts diodes and then legalizes the
+       cells again, no spare group holds a diode, and the top's first
+       detailed route left over 500 nets above the antenna ratios. A long net
+       of the change in the west region would get a diode or a moved cell,
+       which breaks ``base_layers`` and the goals of no cell added or moved,
+       or else fail sign-off's ``antenna``.
+     - high
+     - The layout stage repairs antennas by layer hopping alone, with
+       detailed routing set to bridge them in metal and never to insert a
+       repeater. It counts the diode cells before and after the route and
+       stops on any added, and stops on any antenna violation left. The
+       mapping takes groups that keep the new nets short.
+     - the stage's route log: 3 antenna violations mended by 3 jumpers, none
+       left, no diode added; ``make te-layout-bad`` stops the stage on a
+       2 mm met1 antenna on a free spare input; sign-off ``antenna``,
+       ``frozen`` and the goals of 0 cells added, removed, moved and resized
+       on the changed top (run ``release_1_4``). No bad input adds a diode
+       alone, so the diode count has not been seen to fail.
+   * - RE-3
+     - The plan put the specification into the patch in ``eco/``, while
+       release 1.1 had edited the interface in place. The head's documents
+       would then say that bit 18 reads 0 and that every valid sample with
+       the cycle start high is a trigger, while the README and the hand-off
+       name release 1.4.
+     - high
+     - The specification and the interface are edited in place, with each
+       rule marked "from release 1.4" beside that of release 1.3. The patch
+       holds only the RTL, the model, the case generator and the testbench.
+     - Specification (Held cycle start) and Interface (Converter interface,
+       Register map, Where requests meet); ``eco/trigger_edge.patch`` touches
+       ``rtl/``, ``model/``, ``tb/`` and ``tests/cases/make_cases.py`` only;
+       :doc:`release_notes` (Release 1.4)
+   * - RE-4
+     - Routing the changed nets with every other net locked crosses the top's
+       most congested area, where the west region and the north SRAM
+       channel's west end overflowed by 193 tracks on 174 gcell edges at
+       global route (run ``top_routed``), and the ECO of release 1.1 needed
+       3,161 rerouted nets (run ``release_1_1``).
+     - high
+     - The changed nets are routed incrementally with rip-up and reroute of
+       neighbouring nets allowed, since ``base_layers`` still holds.
+       ``nets_rerouted`` is a goal bounded by the study's estimate, 948: the
+       25 nets of the change and the 923 nets that share a 6.9 um routing
+       cell with its new wire. All three modes are extracted and timed again
+       at every corner.
+     - sign-off ``frozen`` (``base_layers``, ``ports``, ``pins``,
+       ``outline``, ``clock_tree``), ``goals`` with 94 nets rerouted, and
+       ``slack`` in ``func``, ``scan_shift`` and ``scan_capture`` at the three
+       corners on the changed top (run ``release_1_4``); the layout stage's
+       timing in every mode and corner, which stops on any miss

@@ -18,6 +18,224 @@ Every measured figure of the latest release is on :doc:`release_figures`,
 which is generated from the release run and names it. These notes quote
 only the figures that explain a change, each with the run that made it.
 
+Release 1.4
+-----------
+
+Release 1.4 takes the cycle trigger from the rising edge of
+``adc_cycle_start`` over valid samples, and reports a held cycle start in
+``SEQ_STATUS`` bit 18. It is a change in the metal layers of the routed top
+of release 1.3, made from that top's spare cells. The ports, the pins, the
+outline, the floorplan, every cell of the top, those of the clock tree
+among them, and the whole partition are those of release 1.3.
+
+Trigger on the rising edge
+   Release 1.3 takes every valid sample with ``adc_cycle_start`` high as a
+   trigger, so a cycle start held high for 17 valid samples or more restarts
+   the ramp once per load frame. From release 1.4 the register ``cs_last``
+   holds the cycle start of the last valid sample, and a valid sample with
+   the cycle start high is a trigger only when ``cs_last`` is low. Invalid
+   samples leave ``cs_last`` as it is, so two pulses separated only by
+   invalid samples are one held level. A level that is already high at the
+   first valid sample after a core reset is a trigger, and a single pulse
+   behaves as in release 1.3. What a trigger does is unchanged
+   (:doc:`specification`, Held cycle start, and :doc:`interface`, Converter
+   interface).
+``SEQ_STATUS`` bit 18
+   ``START_HELD`` is set by a valid sample that continues a held level, which
+   is no trigger, and cleared by the next trigger that starts a load frame.
+   It reads as ``SEQ_STATUS`` bit 18, taken in the same snapshot as bits
+   17:16, and bits 31:19 still read 0. A core reset clears it, and
+   ``reg_rst_n`` alone leaves it as it is (:doc:`interface`, Register map).
+Views
+   The top's abstract and its constraints of the three modes are the files
+   of release 1.3, with the same checksums, and every view of the partition
+   and of the PLL is unchanged. The top's GDS, netlists and parasitics are
+   new. Its Liberty at each corner is written again from the changed layout
+   and differs from that of release 1.3 by less than a picosecond, on the
+   arcs of the forwarded clocks and of scan chain 19. The top's spare list
+   leaves out the 13 cells that the change uses (:doc:`integration`, Release
+   1.4).
+Spare cells used
+   Thirteen spare cells of three groups carry the change (run
+   ``trigger_edge_study``, ``runs/trigger_edge_study.rst``). Nine stand in
+   ``spare_g20`` beside the input registers: the two spare flops that hold
+   ``cs_last`` and ``START_HELD``, the edge into the trigger NAND, the set and
+   clear of ``START_HELD``, and the first buffer of its 840 um run to the
+   register port's read path. The buffer of ``spare_g26`` splits that run,
+   and three cells of ``spare_g29`` add ``START_HELD`` to bit 18 of the read
+   value at 0xA05 behind ``return_valid``, which keeps its priority over the
+   address case (:doc:`design_review`, RE-1). Both flops stay on their
+   ``clk_core`` leaf, on ``scan_en`` and in their scan chain, and their reset
+   is a buffered copy of ``core_rst_sync_n``, the reset of the input
+   registers. The change adds 11 nets and moves pins on 9 others. No cell is
+   added, removed, moved or resized, and no diode is used.
+Layout stage
+   ``make te-layout`` connects the mapping (``eco/trigger_edge_mapping.txt``)
+   in the routed database of release 1.3 and routes the 25 touched nets
+   incrementally. Neighbouring nets may be ripped up and routed again, and
+   antennas are repaired by layer hopping alone. The stage then extracts and
+   times ``func``, ``scan_shift`` and ``scan_capture`` at the three corners.
+   It stops on any timing, slew, capacitance or fanout miss, on an antenna
+   violation left, on a diode added and on any cell that differs from release
+   1.3. In its reports the router moved 94 nets, the 25 of the change and 69
+   neighbours, and cured 3 antenna violations with 3 jumpers to a higher
+   layer (:doc:`design_review`, RE-2 and RE-4).
+Sources
+   The RTL, the reference model, the case generator and the testbench change
+   as one patch, ``eco/trigger_edge.patch``, which ``make te-src`` applies to
+   a copy in ``build/trigger_edge/src``. The head therefore still builds the
+   routed top of release 1.3 with its DEF checksum (``aadf8ffac9c3``). The
+   specification and the interface are edited in place, with each rule of
+   release 1.4 beside that of release 1.3 (:doc:`design_review`, RE-3).
+Checks and sign-off
+   The changed top is a level of its own, ``blff_top_trigger_edge``, signed
+   off with the top's locked limits (``signoff/blff_top_trigger_edge.toml``).
+   Its ``frozen`` check holds ``base_layers``, ``ports``, ``pins``,
+   ``outline`` and ``clock_tree`` to the routed top of release 1.3, and its
+   goals allow no cell added, removed, moved or resized and at most 948 nets
+   rerouted, the study's bound. ``equiv`` proves the routed netlist against
+   the patched RTL, synthesized. The testbench gains run ``trigger_edge``:
+   levels of 2, 17 and 40 valid samples, pulses across invalid samples, a
+   rising edge in the load frame, a level held through each core reset
+   release, and ``START_HELD`` set, cleared and read after table reads
+   abandoned by ``reg_rst_n``. CI runs the function sign-off of the patched
+   sources (``make function-trigger-edge``) and ``make te-cases-check``,
+   which regenerates the patched cases and finds every run of release 1.3
+   unchanged. ``make checks-trigger-edge`` runs the project's own checks on
+   the changed top, the spare check with the mapping among them
+   (:doc:`checks`, Trigger edge change), and ``make te-layout-bad`` shows the
+   layout stage stopping on bad mappings, on routed layouts with an open, a
+   short, a moved cell or an antenna, and on constraints far too tight.
+Hand-off
+   ``make handoff-trigger-edge`` writes the changed top's hand-off to
+   ``build/handoff/trigger_edge``, with the partition and the PLL of release
+   1.3. Its ``MANIFEST`` names the routed top that the change started from,
+   the mapping and the patch (:doc:`integration`, Release 1.4).
+
+``make signoff`` from a clean clone builds release 1.3 at both levels and
+its hand-off, synthesizes the patched top, lays out the change, runs the
+sign-off command on ``blff_harmonic``, ``blff_top`` and
+``blff_top_trigger_edge`` in that order, and then the own checks and the
+hand-off of both tops. From a clean clone of commit 5eaf457 it gave SIGNOFF
+PASS at the three levels, with their records compared, and every own check
+passed (run ``release_1_4``, ``runs/release_1_4.rst``). The figures that the change moved are
+below, from the changed top's sign-off report and own checks in run
+``release_1_4``, against run ``release_1_3`` (:doc:`release_figures`). The
+partition's layout is that of release 1.3 (DEF checksum 478a2254bdd2), and
+so are its figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - cells added, removed, moved and resized on the routed top
+     - not applicable
+     - 0, 0, 0, 0
+   * - nets rerouted (goal at most 948)
+     - not applicable
+     - 94
+   * - cells after synthesis
+     - 4,309
+     - 4,319
+   * - timed endpoints
+     - 11,279
+     - 11,287
+   * - wire length
+     - 1,657,397 um
+     - 1,659,183 um
+   * - ``func`` setup at ss_100C_1v60
+     - +1.762 ns
+     - +1.762 ns
+   * - hold, worst mode and corner (``scan_capture`` at ff_n40C_1v95)
+     - +0.098 ns
+     - +0.098 ns
+   * - line and branch coverage
+     - 100.0%, 99.6%
+     - 100.0% (905 of 905), 99.6% (498 of 500)
+   * - mutants caught, all and control
+     - 96.7%, 90.0%
+     - 96.7% (29 of 30), 90.0% (18 of 20)
+   * - free spare cells at the top
+     - 800
+     - 787
+   * - groups that hold a free cell of every kind, and the farthest register
+       or gate of the function from one
+     - 50, 235.0 um
+     - 47, 286.7 um
+   * - skew across both levels, flat on the hand-off's files
+     - 0.295 ns
+     - 0.296 ns
+
+The top's cell area, 140,313 um2, is unchanged, because the spare cells were
+counted in it from release 1.2 on. The two new registers, ``cs_last`` and
+``START_HELD``, bring the top's own to 1,263. Flat timing on the hand-off's
+netlists and parasitics gives the worst slack of release 1.3 in every mode
+and corner, and the clock insertion stays at 4.617 ns.
+
+Known weaknesses of the release
+   * ``return_valid``'s priority over ``START_HELD`` in bit 18 (RE-1) rests
+     on proofs alone. The study checks the mapped cells against the patched
+     next state of ``core_rdata[18]`` in all 262,144 cases of the 18 nets at
+     its boundary and fails on a mapping without ``return_valid``
+     (``make te-mapping-check te-mapping-check-bad``), ``make
+     te-study-equiv`` proves the mapped netlist against the patched sources,
+     and sign-off's ``equiv`` proves the routed changed top. No test reaches
+     the case. Run ``trigger_edge`` reads ``SEQ_STATUS`` after two table
+     reads abandoned by ``reg_rst_n``, one that returns bit 18 low while
+     ``START_HELD`` is set and one that returns it high while ``START_HELD``
+     is clear. In both the abandoned word comes back before the port has
+     taken the ``SEQ_STATUS`` request, so the held address is still the
+     table's (seen with a monitor outside the testbench). Where the case does
+     arise, the core side loads ``core_rdata`` again when it takes the read,
+     before it acknowledges, so the value of that cycle never reaches
+     ``reg_rdata`` and no sequence at the ports can show a wrong mapping.
+   * Extra mutant draws on the patched top, with seeds 2 to 9, left 34
+     mutants in logic of release 1.3 that no test catches. None of them has
+     a better test yet, and their build folders were not kept, so they are
+     not listed one by one.
+   * The layout stage's own timing differs from sign-off's by up to
+     0.21 ns. It reads ``func`` setup at ss_100C_1v60 as +1.548 ns against
+     sign-off's +1.762 ns (run ``release_1_4``), and ``scan_capture`` hold
+     at ss_100C_1v60 0.175 ns lower than sign-off, but ``func`` setup at
+     tt_025C_1v80 0.125 ns higher (+4.315 ns against +4.190 ns) and
+     ``scan_shift`` hold at ss_100C_1v60 0.026 ns higher. The stage stops
+     only on a miss that it sees, so a small miss at those corners would
+     reach sign-off unseen.
+   * The route stage stops when the number of diode cells grows, but no bad
+     input adds a diode alone, so that check has not been seen to fail. The
+     antenna case of ``make te-layout-bad`` stops the stage on the
+     violation that it leaves, not on a diode.
+   * The scan shift simulation shifts through the two used flops and finds
+     every chain as in release 1.3, but no run exercises their new D paths,
+     and no test pattern was generated.
+   * The change takes every ``sdfrtp_1``, ``nor2_2``, ``and2_2``,
+     ``mux2_2``, ``a21oi_2`` and ``buf_4`` of ``spare_g20``, the ``buf_4``
+     of ``spare_g26``, and the ``or2_2`` and ``and2_2`` of ``spare_g29``.
+     The spare check of the changed top reports the coverage that is left
+     (run ``release_1_4``). Only 47 of the 50 groups still hold a free cell
+     of every kind, and the farthest register or gate of the function from
+     such a group is 286.7 um away (``adc_cycle_start_q``, from
+     ``spare_g28``), over the top's 250 um target. The nearest free
+     ``sdfrtp_1``, ``nor2_2``, ``and2_2``, ``mux2_2`` and ``a21oi_2`` lie up
+     to 269.1 um from a cell of the function (the trigger NAND), the nearest
+     free ``buf_4`` up to 286.7 um and the nearest free ``or2_2`` up to
+     255.9 um, each marked ``OVER``. Free ``nand2_2``, ``inv_2``, ``xor2_1``
+     and ``o21ai_2`` stay within 235.0 um of every such cell. A later change
+     beside the input registers will need longer wires than this one.
+   * Among the neighbours that the router moved are six nets of the clock
+     tree in the west region, the trunk's west-north segment among them.
+     ``frozen`` passes on ``clock_tree``, and the flat clock tree reads the
+     same insertion and 0.001 ns more skew, but the wires of the tree are no
+     longer exactly those that release 1.3 balanced.
+   * The weaknesses of release 1.3 hold for release 1.4 as well.
+What was not run
+   No simulation with timing runs the new logic. The study's equivalence
+   ran with the pulse rule off, since the top has several clocks, so
+   glitches and the crossings between ``clk_reg`` and ``clk_core`` are left
+   to sign-off's ``crossings``. What release 1.0 left unrun is still unrun.
+
 Release 1.3
 -----------
 

@@ -666,3 +666,247 @@ Not checked
 - The clip direction of the alternate word in a collision window. The
   testbench counts the model's first word there, and no run reads
   ``DRIVE_STATUS`` around a collision.
+
+Trigger edge change (release 1.4)
+---------------------------------
+
+Release 1.4 takes the trigger from the rising edge of ``adc_cycle_start``
+over valid samples and reads a held cycle start as ``START_HELD``,
+``SEQ_STATUS`` bit 18 (:doc:`specification`, Held cycle start, and
+:doc:`interface`, Register map). Its changes to the RTL, the model, the case
+generator and the testbench are one patch, ``eco/trigger_edge.patch``, and
+``rtl/``, ``model/``, ``tb/`` and ``tests/`` stay those of release 1.3. The
+rest of this document describes those folders and holds for the patched copy
+wherever this section does not say otherwise.
+
+``make te-src`` copies the four folders to ``build/trigger_edge/src``,
+applies the patch there and writes the copy's cases with the patched
+generator. It refuses a patch that carries generated case files or does not
+apply cleanly. The patched design has a sign-off level of its own,
+``blff_top_trigger_edge`` (``signoff/blff_top_trigger_edge.toml``), whose
+design description ``designs/blff_top_trigger_edge.json`` names the copy's
+RTL, model, testbench and cases.
+
+Model and cases
+~~~~~~~~~~~~~~~
+
+The model keeps the cycle start of the last valid sample, as ``cs_last``
+does, and ``START_HELD``. A valid sample with the cycle start high is a
+trigger when the kept value is low and sets ``START_HELD`` when it is high.
+An invalid sample leaves the kept value alone. Only a trigger that starts a
+load frame clears the flag, because the model drops a trigger in the load
+frame before it updates ``START_HELD``. The model's ``SEQ_STATUS`` now
+carries bit 18.
+
+The generator can set the valid flag and the cycle start of chosen samples of
+a stream, which places levels, pulses and invalid samples exactly. A
+``SEQ_STATUS`` read written without a value takes the model's value at the
+read's sample. That value must hold for the 80 samples from there on, which
+cover the read and a ``reg_rst_n`` before it, or the generator fails. A new
+script operation (0x14) sets the converter inputs that the testbench drives
+outside streams, with the cycle start in bit 15 and the valid flag in bit 14.
+Release 1.3 drives them low there. While the valid flag is high outside a
+stream the drive checker stops, because those samples have no expected drive
+words.
+
+``make te-cases-check`` writes the patched cases again into
+``build/trigger_edge/cases``. They must equal the copy's, every run of
+release 1.3 must equal the head's committed ``tests/cases``, and run
+``trigger_edge`` must be there.
+
+Run trigger_edge
+~~~~~~~~~~~~~~~~
+
+Sign-off allows twelve runs, so ``trigger_edge`` runs after ``schedule`` in
+one simulation (``+test=schedule +then=trigger_edge`` in
+``designs/blff_top_trigger_edge.json``). It starts with a core reset of its
+own and reads ``SEQ_STATUS`` at its reset value, 0. Its ramps have segments
+of 16 samples and ``BP_LAST`` = 3, and all four harmonics are enabled. The
+input carries a tone at each harmonic with noise, and about nine samples in
+ten are valid. A ramp reaches its last breakpoint 64 samples after its
+trigger, and ``SEQ_STATUS`` then stays still until the next trigger, which is
+where the reads are placed. Every restart moves the phase, so a trigger that
+the design takes and the model does not, or the reverse, changes the drive
+words, which are compared in both streams of the run. Each level and pulse
+is framed by valid samples with the cycle start low.
+
+.. list-table:: Cases of run ``trigger_edge``
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Sample
+     - Input or access
+     - ``SEQ_STATUS`` read and what it shows
+   * - 20
+     - A single pulse
+     - 0x0001_0003 at sample 150. One trigger, as in release 1.3, and
+       ``START_HELD`` clear.
+   * - 300
+     - A level held for 2 valid samples
+     - 0x0005_0003 at sample 400. One trigger, and the second sample sets
+       ``START_HELD``.
+   * - 500
+     - A level held for 17 valid samples, whose last falls on the ramp's
+       first sample, where release 1.3 starts a new load frame
+     - 0x0005_0003 at sample 600
+   * - 700
+     - A single pulse, then an invalid sample with the cycle start high
+     - 0x0001_0003 at sample 800. The pulse clears ``START_HELD``, and the
+       invalid sample sets nothing.
+   * - 900
+     - Two pulses separated only by 20 invalid samples, with the cycle start
+       low and high in turn on them
+     - 0x0005_0003 at sample 1000. One held level, whose second pulse is no
+       trigger and sets ``START_HELD``.
+   * - 1100, 1106
+     - A level held for 2 valid samples, then a rising edge in its load frame
+     - 0x0005_0003 at sample 1200. The ignored trigger leaves ``START_HELD``
+       set.
+   * - 1250
+     - The cycle start high on one invalid sample
+     - None. The drive words show that no trigger was taken.
+   * - 1300
+     - A read of gain table 2, word 200 (0x5A3B_1C2D, bit 18 low), ended by
+       ``reg_rst_n`` while it is on the request ring, with a ``SEQ_STATUS``
+       read as the first access after the reset
+     - 0x0005_0003, ``START_HELD`` set. The word reads back whole at sample
+       1400.
+   * - 1450, 1456
+     - A single pulse, then another in its load frame
+     - None. The first clears ``START_HELD`` and the ignored second leaves it
+       clear.
+   * - 1550
+     - The same abandoned read of word 201 (0x6C47_9E01, bit 18 high)
+     - 0x0001_0003, ``START_HELD`` clear. The word reads back whole at
+       sample 1650.
+   * - 1700
+     - A level held for 40 valid samples, with five invalid samples inside it
+     - 0x0005_0003 at sample 1800
+   * - 1900
+     - A level held for 30 valid samples, still high when ``core_rst_n`` falls
+       at sample 1920 and ends the stream
+     - None
+   * - Outside streams
+     - Both inputs high through the release of the core reset
+     - 0x0005_0000 once the core is ready. The first valid sample after the
+       reset is a trigger, because the reset clears ``cs_last``, and the later
+       ones set ``START_HELD``. With the configuration at its reset values
+       the ramp is in segment 0.
+   * - Outside streams
+     - The cycle start high and the valid flag low through another core reset
+     - 0 once the core is ready. The reset clears ``START_HELD``, and the
+       invalid samples give no trigger.
+   * - 0 of the second stream
+     - A level held for 17 valid samples from the first sample
+     - 0x0005_0003 at sample 150. The first sample is a trigger, because the
+       invalid samples before it left ``cs_last`` clear.
+
+Results
+~~~~~~~
+
+CI runs ``make te-cases-check function-trigger-edge`` on every landing. The
+second target runs ``signoff run signoff/blff_top_trigger_edge.toml --only
+lock,design,bench,coverage,mutants`` on the patched copy. Coverage and
+mutants are therefore measured on the patched RTL with all twelve runs,
+``trigger_edge`` among them. The figures below come from the whole sign-off of
+``blff_top_trigger_edge`` at commit 5eaf457, its report
+``build/signoff/blff_top_trigger_edge/report.json`` and the bench's log of
+``schedule`` and ``trigger_edge``.
+
+.. list-table:: Results on the patched RTL and the changed top
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Check or run
+   * - runs passing on the patched RTL, in Verilator
+     - 12 of 12
+     - ``bench``
+   * - runs passing on the synthesized patched top and on the changed top's
+       routed netlist
+     - 12 of 12 on each, from three random start states and from all ones
+     - ``gatesim``
+   * - ``drive_words_per_kcycle``
+     - 1000.0
+     - ``workload``
+   * - ``gain_updates_per_kcycle``
+     - 62.50
+     - ``workload``
+   * - ``neighbour_rejection_db``
+     - 49.3
+     - ``filter``
+   * - ``image_rejection_db``
+     - 70.4
+     - ``filter``
+   * - latency from the valid pattern
+     - 12 cycles
+     - ``schedule``, last stream of ``trigger_edge``
+   * - longest access, core register and table, over 145 accesses
+     - 6 and 8 ``clk_reg`` cycles
+     - ``schedule`` and ``trigger_edge``
+   * - lines
+     - 905 of 905 (100%)
+     - ``coverage``
+   * - branches
+     - 498 of 500 (99.6%)
+     - ``coverage``
+   * - mutants caught, all modules
+     - 29 of 30 (97%)
+     - ``mutants``
+   * - mutants caught, control logic
+     - 18 of 20 (90%)
+     - ``mutants``
+
+Coverage counts 12 lines and 7 branches more than release 1.3, and every
+line and branch that the patch adds is taken. The two branches not taken are
+the ``else`` of ``else if (busy)`` (``blff_frame_mac.sv`` line 77) and of
+``else if (slot == SLOT_UPDATE)`` (line 224), in logic that the patch leaves
+alone.
+
+Besides the 50 mutants counted, four were proved equivalent, and two were
+set aside by sign-off's rule and drawn again (the hold input of ``gain_q`` in
+``u_harm2`` and ``u_seq.read_address`` never reset). The three survivors are
+those of release 1.3, listed under Surviving mutants: bit 2 of ``fraction``
+in ``u_harm1``, the second stage of ``u_station_freq``'s reset synchronizer
+never reset, and ``restart_clear`` in ``u_harm2``.
+
+Not checked in release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The priority case of :doc:`design_review`, RE-1, is not reached at the
+  ports. It arises when a table word returns while the held address is
+  ``SEQ_STATUS`` (0xA05) and ``START_HELD`` is set, where a mapping without
+  ``return_valid`` would set bit 18 of the word that ``core_rdata`` takes. Run
+  ``trigger_edge`` reads ``SEQ_STATUS`` after two abandoned table reads, once
+  with ``START_HELD`` set and the word's bit 18 low and once the other way
+  round. In both, the abandoned word comes back while the held address is
+  still the table's, before the port takes the ``SEQ_STATUS`` request. A
+  monitor bound into the patched RTL outside the bench showed this, with the
+  run alone and after ``schedule``. Where the case does arise, the core side
+  loads ``core_rdata`` again when it takes the ``SEQ_STATUS`` read, at the
+  edge at which it raises the acknowledge, and ``clk_reg`` takes
+  ``core_rdata`` only after that acknowledge is synchronized. The value taken
+  in the return cycle never reaches ``reg_rdata``, so no test at the ports can
+  show a wrong mapping there.
+- That case rests on proofs alone. The exhaustive check of the mapping finds
+  ``core_rdata[18]`` equal to the patched next state in all 262,144 cases of
+  the 18 nets at its boundary, and fails without ``return_valid`` in 8
+  cases, the first of them this one (run ``trigger_edge_study``, Proof before
+  routing). Sign-off's ``equiv`` proves the changed top's routed netlist
+  equal to the synthesized patched top in all 1,263 registers and 52
+  outputs, with ``scan_en`` at 0. Its ``rtl`` check proves that synthesis
+  against the patched RTL, with 67 compare points, all in the phase
+  accumulator's multiplier, left to random runs.
+- No mutant of the draw above falls in the logic that the patch adds
+  (``cs_last``, ``START_HELD`` and the bit 18 term of the read value). How
+  well run ``trigger_edge`` catches a fault there is not measured.
+- Mutants drawn on the patched RTL with seeds 2 to 9 left 34 survivors, all
+  in logic of release 1.3. None of them has a better test yet. They are not
+  listed here, because their build folders were not kept.
+- While the valid flag is high outside a stream nothing at ``dac_data`` or
+  ``dac_valid`` is checked. The level held through the release of the core
+  reset shows only in the ``SEQ_STATUS`` read that follows, which does not
+  show the sample at which the ramp started.
+- No make target runs the patched testbench in the four-state simulator. The
+  four-state reset run of the patched sources
+  (``check-reset-x-trigger-edge``) reads no ``SEQ_STATUS``.
