@@ -22,7 +22,7 @@ top_clock_trunk_density,blff_top,routed; flat clock check,2.148,0.000,0.161,69,0
 top_builder_tree_seed1,blff_top,routed; flat clock and timing checks,2.134,0.000,0.093,25,0,not recorded,top_clock_trunk.rst
 top_builder_tree_seed2,blff_top,routed; flat clock check,2.585,0.000,0.166,68,0,not recorded,top_clock_trunk.rst
 top_builder_tree_density,blff_top,routed; flat clock check,1.902,0.000,0.167,46,0,not recorded,top_clock_trunk.rst
-top_release,blff_top,GDS and sign-off from a clean clone (SIGNOFF OPEN, goals open),2.197,0.000,0.145,9,0,123674,top_release.rst
+top_release,blff_top,"GDS and sign-off from a clean clone (SIGNOFF OPEN, goals open)",2.197,0.000,0.145,9,0,123674,top_release.rst
 top_release_seed2,blff_top,routed (placement seed 2; own clock check),2.334,0.000,0.139,not recorded,0,not recorded,top_release.rst
 top_release_dens45,blff_top,routed (placement density 0.45; own clock check),2.404,0.000,0.179,not recorded,0,not recorded,top_release.rst
 release_1_0_1,blff_top,GDS and sign-off from a clean clone (SIGNOFF PASS at both levels; release runs pass),2.197,0.000,0.145,9,0,123674,release_1_0_1.rst
@@ -42,3 +42,6 @@ release_1_2,blff_top,GDS and sign-off from a clean clone of d966528 (SIGNOFF PAS
 capture_on_release_1_2,blff_top,release 1.2's routed top timed with the scan_capture constraints (slack FAIL: capture hold on the register port's crossings),1.746,0.000,-0.144,not recorded,0,139874,release_1_3.rst
 capture_top,blff_top,routed with the capture hold repair in the working tree (SIGNOFF PASS with --record in three modes),1.762,0.000,0.098,not recorded,0,140313,release_1_3.rst
 release_1_3,blff_top,GDS and sign-off from a clean clone of c6946f9 (SIGNOFF PASS at both levels in three modes; release runs pass),1.762,0.000,0.098,not recorded,0,140313,release_1_3.rst
+trigger_edge_study,blff_top,"study of the trigger edge change on release 1.3's routed top: 13 spares mapped, the mapping equal to the patched RTL in all 262,144 cases, not routed",1.762,0.000,0.098,not routed,not routed,140313,trigger_edge_study.rst
+trigger_edge_top,blff_top_trigger_edge,"metal-only change routed on release 1.3's top in the working tree (SIGNOFF PASS with --record after the partition's sign-off, commit 5eaf457)",1.762,0.000,0.098,4 at global route; rerouted with 69 neighbours,0,140313,release_1_4.rst
+release_1_4,blff_top_trigger_edge,GDS and sign-off from a clean clone of 5eaf457 (SIGNOFF PASS at three levels in three modes; release runs pass),1.762,0.000,0.098,not recorded,0,140313,release_1_4.rst

@@ -15,46 +15,43 @@ The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 floorplan is in [doc/floorplan.rst](doc/floorplan.rst).
 
-**Status.** This is release 1.3, signed off. It times the capture cycle of
-scan test as a third mode, `scan_capture`, at both levels: the `clk_reg` and
-`clk_core` flops share the test clock in capture, every path between them
-now has its setup and hold check there, and a pattern generator needs no
-domain mask. The top's register-port crossings missed capture hold by
-0.144 ns on the layout of release 1.2, and a hold repair that sees `func`'s
-bounds on the same paths closed them with 46 delay cells. `make signoff`
-from a clean clone of commit `c6946f9`, beside the locked limits, gives
-SIGNOFF PASS for the partition `blff_harmonic` and for the top `blff_top` in
-all three modes, and every project check passes; the commits after it
-change only documents, run records and the generator of the release figures
-page (run `release_1_3`, [runs/release_1_3.rst](runs/release_1_3.rst), with
-the figures against release 1.2). Release notes are in
+**Status.** This is release 1.4, signed off. It takes the trigger from the
+rising edge of `adc_cycle_start` over valid samples, so a cycle start held
+high no longer restarts the ramp, and reports a held level as `SEQ_STATUS`
+bit 18, `START_HELD` ([doc/specification.rst](doc/specification.rst), Held
+cycle start). The change is made in the metal layers of release 1.3's routed
+top, from 13 of its spare cells, with no cell added, removed, moved or
+resized: the changed top is the level `blff_top_trigger_edge`, and the
+partition and every view but the top's GDS, netlists, parasitics and Liberty
+are those of release 1.3. `make signoff` from a clean clone of commit
+`5eaf457`, beside the locked limits, gives SIGNOFF PASS for `blff_harmonic`,
+for release 1.3's top `blff_top` (DEF checksum `aadf8ffac9c3`) and for
+`blff_top_trigger_edge`, in all three modes with their records compared, and
+every project check passes; the commits after it change only documents, run
+records and the generator of the release figures page (run `release_1_4`,
+[runs/release_1_4.rst](runs/release_1_4.rst), with the figures against
+release 1.3). Release notes are in
 [doc/release_notes.rst](doc/release_notes.rst), and the hand-over notes for
-chip integration in [doc/integration.rst](doc/integration.rst).
-
-**Release 1.4, in progress.** The trigger on the rising edge of
-`adc_cycle_start` (`cs_last`, `START_HELD` as `SEQ_STATUS` bit 18) is built
-as a metal-only change of release 1.3's routed top from 13 of its spare cells
-(`eco/`, `flow/trigger_edge/`, `make te-synth te-layout`, own checks
-`make checks-trigger-edge`, hand-off `make handoff-trigger-edge`). In the
-working build, `signoff run signoff/blff_top_trigger_edge.toml` passed 31
-checks (0 cells added, removed, moved or resized, 94 nets rerouted against a
-bound of 948, equiv, drc and lvs clean) and failed `record`, because the level
-has no recorded row yet; every own check of the changed top passed. The
-level is not signed off, the clean-clone `make signoff` of release 1.4 has not
-been run, and release 1.3 below stays the signed-off release.
+chip integration in [doc/integration.rst](doc/integration.rst). The spare
+cells left after the change no longer stand within 250 um of every register
+and gate of the function (286.7 um at worst, beside the input registers),
+and the other known weaknesses are listed in the release notes.
 
 Earlier releases are rebuilt from their own commits, in a clean clone beside
 the locked limits, with `make signoff`:
 
 | Release | Commit | What it is |
 |---|---|---|
+| 1.3 | `c6946f9` | capture cycle of scan test timed at both levels; `make signoff` at a later commit also builds it, as `blff_top` (run `release_1_3`) |
 | 1.2 | `d966528` | `DRIVE_STATUS` in the RTL and spare cells at both levels, capture not timed (run `release_1_2`) |
 | 1.1 | `44e49dd` | release 1.0.1 with `DRIVE_STATUS` added by a layout ECO (run `release_1_1`) |
 | 1.0.1 | `4040ea5` | release 1.0 with the corrected aspect goal (run `release_1_0_1`) |
 
 ## Targets
 
-Figures from run `release_1_3`.
+Figures from run `release_1_4`. The rows above the line of the changed top
+are the partition's and release 1.3's top's, which that run rebuilt with the
+same figures as run `release_1_3`.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -88,6 +85,18 @@ Figures from run `release_1_3`.
 | Mutants caught, all and control | 85% and 70% | 96.7% and 90% (top), 100% and 75% (partition) | sign-off `mutants` |
 | Power on the workload | | partition 7.14 mW, top 88.94 mW | sign-off `power` |
 | DRC and LVS | clean | clean at both levels | sign-off `drc`, `lvs` |
+| **Changed top, release 1.4** | | | |
+| Cells added, removed, moved or resized by the change | none | 0, 0, 0, 0 | sign-off `goals`, `frozen` on `blff_top_trigger_edge` |
+| Base layers, ports, pins, outline and clock tree against release 1.3 | unchanged | 0 changes each | sign-off `frozen` |
+| Nets rerouted | at most 948, the study's estimate | 94 (25 of the change, 69 neighbours) | sign-off `goals` |
+| Setup and hold, three modes at three corners | no negative slack | as release 1.3's top within 0.001 ns (setup +1.762 ns, hold +0.098 ns) | sign-off `slack` |
+| Trigger and `START_HELD` read paths, `func` setup at ss_100C_1v60 | no negative slack | +4.699 ns, +1.773 ns (release 1.3: +5.153 ns, +2.330 ns) | stage `te-timing` |
+| Antennas, diodes | no violation, no diode | 3 jumpers, 0 diodes | sign-off `antenna`, stage `te-route` |
+| Flat timing, clock tree across both levels | no negative slack; 5.4 ns, 0.8 ns | as release 1.3; insertion 4.617 ns, skew 0.296 ns | `make checks-trigger-edge` |
+| Spare cells used, coverage left | reported | 13 used; 47 groups with every kind, farthest 286.7 um | `make check-spares-trigger-edge` |
+| Coverage, lines and branches, of the patched RTL | at least 90% | 100% and 99.6% | sign-off `coverage` |
+| Mutants caught, all and control, of the patched RTL | 85% and 70% | 96.7% and 90% | sign-off `mutants` |
+| Equivalence with the patched RTL, DRC and LVS | proved, clean | proved, clean | sign-off `rtl`, `equiv`, `drc`, `lvs` |
 
 The SRAM paths rest on the kit's typical-only SRAM view and are estimates.
 
@@ -109,8 +118,9 @@ with their layout checks and early sign-off, proves the placed partition equal
 to its RTL, and runs the project's netlist, four-state, scan, utilization and
 spare cell checks ([doc/checks.rst](doc/checks.rst)), with the clip counter's
 hold at its maximum in a run of the summer alone and the spare cell check on
-two bad inputs. On this machine it took 243 s from a clean clone with an
-empty HOME.
+two bad inputs. It then regenerates release 1.4's cases from the patched
+generator and runs the function sign-off of the patched top. On this machine
+it took 406 s from a clean clone with an empty HOME.
 
 Other targets:
 
@@ -124,8 +134,15 @@ Other targets:
 | `make check-capture-sdc check-capture-bounds` | both levels' capture constraints as written, on good and bad inputs, and the capture hold repair with and without `func`'s bounds |
 | `make cases` | the testbench cases, from the reference model |
 | `make checks` | the project's own checks |
-| `make signoff` | both levels from a clean checkout to GDS, their hand-off, the sign-off command at each level and the own checks |
-| `signoff run signoff/blff_harmonic.toml` | the whole sign-off of the partition, then `signoff/blff_top.toml` for the top |
+| `make signoff` | both levels of release 1.3 from a clean checkout to GDS and their hand-off, the change of release 1.4 on the routed top, the sign-off command at the three levels and the own checks |
+| `signoff run signoff/blff_harmonic.toml` | the whole sign-off of the partition, then `signoff/blff_top.toml` for release 1.3's top and `signoff/blff_top_trigger_edge.toml` for the changed top |
+| `make te-src te-synth` | release 1.4's sources, from `eco/trigger_edge.patch` on a copy of the head's, and their synthesis |
+| `make te-cases-check function-trigger-edge` | release 1.4's test cases compared with the patched generator's, and the function sign-off of the patched top |
+| `make te-study te-study-equiv` | the study of the change on release 1.3's routed top and the proof of its mapping |
+| `make te-layout te-image` | the change on the routed top, in the metal layers from its spare cells, timed in three modes at three corners, and its picture |
+| `make te-layout-bad` | the change's layout stage on bad mappings, layouts and constraints |
+| `make checks-trigger-edge handoff-trigger-edge` | the own checks of the changed top, and its hand-off in `build/handoff/trigger_edge` |
+| `make check-spares-trigger-edge check-spares-trigger-edge-bad` | the spares of the changed top against the used-spare mapping, with the coverage left, and on bad inputs |
 
 Build results go to `build/`, which you can make a link to a cache folder.
 A stage is redone when the content of its inputs changes.
