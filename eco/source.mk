@@ -75,3 +75,10 @@ te-cases-check: $(TE_SOURCE_STAMP)
 .PHONY: function-trigger-edge
 function-trigger-edge: $(TE_SOURCE_STAMP)
 	signoff run signoff/blff_top_trigger_edge.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_trigger_edge
+
+# Mutants on the new logic: the default draw has none there, so two more draws
+# run, seed 3 with a mutant on cs_last and seed 4 with two on the trigger AND
+.PHONY: function-trigger-edge-draws
+function-trigger-edge-draws: $(TE_SOURCE_STAMP)
+	signoff run signoff/blff_top_trigger_edge.toml --only lock,design,mutants --seed 3 --out build/signoff/function_trigger_edge_seed3
+	signoff run signoff/blff_top_trigger_edge.toml --only lock,design,mutants --seed 4 --out build/signoff/function_trigger_edge_seed4
