@@ -193,8 +193,10 @@ Known weaknesses of the release
      ``reg_rdata`` and no sequence at the ports can show a wrong mapping.
    * Extra mutant draws on the patched top, with seeds 2 to 9, left 34
      mutants in logic of release 1.3 that no test catches. None of them has
-     a better test yet, and their build folders were not kept, so they are
-     not listed one by one.
+     a better test yet (run ``trigger_edge_mutant_draws``,
+     ``runs/trigger_edge_mutant_draws.rst``, lists them). Every mutant that
+     those draws put on the new logic was caught, and CI runs seeds 3 and 4,
+     which reach it, but no draw puts one on ``START_HELD``.
    * The layout stage's own timing differs from sign-off's by up to
      0.21 ns. It reads ``func`` setup at ss_100C_1v60 as +1.548 ns against
      sign-off's +1.762 ns (run ``release_1_4``), and ``scan_capture`` hold
