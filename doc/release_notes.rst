@@ -191,12 +191,14 @@ Known weaknesses of the release
      arise, the core side loads ``core_rdata`` again when it takes the read,
      before it acknowledges, so the value of that cycle never reaches
      ``reg_rdata`` and no sequence at the ports can show a wrong mapping.
-   * Extra mutant draws on the patched top, with seeds 2 to 9, left 34
-     mutants in logic of release 1.3 that no test catches. None of them has
-     a better test yet (run ``trigger_edge_mutant_draws``,
+   * Extra mutant draws on the patched top, with seeds 2 to 17, left 66
+     mutants in logic of release 1.3 that no test catches, and the draw of
+     seed 15 catches 24 of 30, under the bar of 26. None of the survivors
+     has a better test yet (run ``trigger_edge_mutant_draws``,
      ``runs/trigger_edge_mutant_draws.rst``, lists them). Every mutant that
-     those draws put on the new logic was caught, and CI runs seeds 3 and 4,
-     which reach it, but no draw puts one on ``START_HELD``.
+     those draws put on the new logic, 16 in all, was caught, and CI runs
+     the draws of seeds 3, 4, 12 and 16, which reach it. No draw puts one
+     on bit 18 of the read value.
    * The layout stage's own timing differs from sign-off's by up to
      0.21 ns. It reads ``func`` setup at ss_100C_1v60 as +1.548 ns against
      sign-off's +1.762 ns (run ``release_1_4``), and ``scan_capture`` hold

@@ -806,7 +806,8 @@ Results
 
 CI runs ``make te-cases-check function-trigger-edge
 function-trigger-edge-draws`` on every landing. The last target draws the
-mutants again with seeds 3 and 4, whose draws reach the new trigger logic,
+mutants again with seeds 3, 4, 12 and 16, whose draws reach ``cs_last``,
+the trigger and ``START_HELD``,
 and the second runs ``signoff run signoff/blff_top_trigger_edge.toml --only
 lock,design,bench,coverage,mutants`` on the patched copy. Coverage and
 mutants are therefore measured on the patched RTL with all twelve runs,
@@ -901,15 +902,16 @@ Not checked in release 1.4
   accumulator's multiplier, left to random runs.
 - No mutant of the default draw falls in the logic that the patch adds
   (``cs_last``, ``START_HELD`` and the bit 18 term of the read value). The
-  draws of seeds 3 and 4 put three on ``cs_last`` and the trigger, all
-  caught, but how well run ``trigger_edge`` catches a fault in
-  ``START_HELD`` or bit 18 is not measured by any draw.
-- Mutants drawn on the patched RTL with seeds 2 to 9 left 34 survivors, all
-  in logic of release 1.3. None of them has a better test yet. Run
+  draws of seeds 3, 4, 12 and 16 put five on ``cs_last``, the trigger and
+  ``START_HELD``, all caught, but how well run ``trigger_edge`` catches a
+  fault in bit 18 of the read value is not measured by any draw.
+- Mutants drawn on the patched RTL with seeds 2 to 17 left 66 survivors, all
+  in logic of release 1.3, and the draw of seed 15 catches 24 of 30, under
+  the bar of 26. None of the survivors has a better test yet. Run
   ``trigger_edge_mutant_draws`` (``runs/trigger_edge_mutant_draws.rst``)
-  lists them. Its draws put seven mutants on the new logic, all caught, and
-  CI runs seeds 3 and 4 (``make function-trigger-edge-draws``), which hold
-  three of them. No draw puts a mutant on ``START_HELD`` or bit 18.
+  lists them. Its draws put 16 mutants on the new logic, all caught, and CI
+  runs seeds 3, 4, 12 and 16 (``make function-trigger-edge-draws``), which
+  hold five of them. No draw puts a mutant on bit 18.
 - While the valid flag is high outside a stream nothing at ``dac_data`` or
   ``dac_valid`` is checked. The level held through the release of the core
   reset shows only in the ``SEQ_STATUS`` read that follows, which does not

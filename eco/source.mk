@@ -76,9 +76,13 @@ te-cases-check: $(TE_SOURCE_STAMP)
 function-trigger-edge: $(TE_SOURCE_STAMP)
 	signoff run signoff/blff_top_trigger_edge.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_trigger_edge
 
-# Mutants on the new logic: the default draw has none there, so two more draws
-# run, seed 3 with a mutant on cs_last and seed 4 with two on the trigger AND
+# Mutants on the new logic: the default draw has none there, so four more draws
+# run, seed 3 with one on cs_last, seed 4 two on the trigger AND, and seeds
+# 12 and 16 one each on START_HELD
+TE_MUTANT_SEEDS := 3 4 12 16
 .PHONY: function-trigger-edge-draws
 function-trigger-edge-draws: $(TE_SOURCE_STAMP)
-	signoff run signoff/blff_top_trigger_edge.toml --only lock,design,mutants --seed 3 --out build/signoff/function_trigger_edge_seed3
-	signoff run signoff/blff_top_trigger_edge.toml --only lock,design,mutants --seed 4 --out build/signoff/function_trigger_edge_seed4
+	for seed in $(TE_MUTANT_SEEDS); do \
+	  signoff run signoff/blff_top_trigger_edge.toml --only lock,design,mutants --seed $$seed \
+	    --out build/signoff/function_trigger_edge_seed$$seed || exit 1; \
+	done

@@ -277,9 +277,9 @@ Not checked
   proof of the mapping in all 262,144 cases, on the equivalence of the
   mapped netlist with the patched sources, and on sign-off's ``rtl`` and
   ``equiv`` (doc/verification.rst, Trigger edge change).
-* Extra mutant draws with seeds 2 to 9 on the patched top left 34 mutants
-  in release 1.3's logic alive, with no better test yet (run
-  ``trigger_edge_mutant_draws``).
+* Extra mutant draws with seeds 2 to 17 on the patched top left 66 mutants
+  in release 1.3's logic alive, with no better test yet, and seed 15's draw
+  catches 24 of 30, under the bar (run ``trigger_edge_mutant_draws``).
 * The layout stage's timing differs from sign-off's by up to 0.21 ns
   (``func`` setup at ss_100C_1v60 +1.548 ns against +1.762 ns), so a miss
   smaller than that could pass the stage.
