@@ -86,7 +86,9 @@ Release runs
 CI (``.ci/run`` on a clean clone of ``d6cbc5d`` with an empty HOME) took
 406 s and ended with ``checks: 41 passed, 0 failed``. The changed top's layout and
 own checks need the routed top and run in ``make signoff`` only; CI runs
-the patched cases and the function sign-off of the patched top.
+the patched cases and the function sign-off of the patched top. After the draws of seeds 3, 4, 12
+and 16 were added (run ``trigger_edge_mutant_draws``), CI on a clean clone
+of ``fae69bf`` took 710 s and ended with ``checks: 49 passed, 0 failed``.
 
 The change on the routed top
 ----------------------------

@@ -95,7 +95,7 @@ same figures as run `release_1_3`.
 | Flat timing, clock tree across both levels | no negative slack; 5.4 ns, 0.8 ns | as release 1.3; insertion 4.617 ns, skew 0.296 ns | `make checks-trigger-edge` |
 | Spare cells used, coverage left | reported | 13 used; 47 groups with every kind, farthest 286.7 um | `make check-spares-trigger-edge` |
 | Coverage, lines and branches, of the patched RTL | at least 90% | 100% and 99.6% | sign-off `coverage` |
-| Mutants caught, all and control, of the patched RTL | 85% and 70% | 96.7% and 90% | sign-off `mutants` |
+| Mutants caught, all and control, of the patched RTL | 85% and 70% | 96.7% and 90%; in 16 more draws all 16 mutants on the new logic caught, one draw (seed 15) at 80% | sign-off `mutants`, `make function-trigger-edge-draws`, run `trigger_edge_mutant_draws` |
 | Equivalence with the patched RTL, DRC and LVS | proved, clean | proved, clean | sign-off `rtl`, `equiv`, `drc`, `lvs` |
 
 The SRAM paths rest on the kit's typical-only SRAM view and are estimates.
@@ -119,8 +119,9 @@ to its RTL, and runs the project's netlist, four-state, scan, utilization and
 spare cell checks ([doc/checks.rst](doc/checks.rst)), with the clip counter's
 hold at its maximum in a run of the summer alone and the spare cell check on
 two bad inputs. It then regenerates release 1.4's cases from the patched
-generator and runs the function sign-off of the patched top. On this machine
-it took 406 s from a clean clone with an empty HOME.
+generator and runs the function sign-off of the patched top, with four more
+mutant draws that reach the new trigger logic. On this machine
+it took 710 s from a clean clone with an empty HOME.
 
 Other targets:
 
