@@ -208,21 +208,17 @@ early-top: $(TB)/3_place.def
 .PHONY: ci all
 ci: cases-check function-top function-harmonic harmonic-timing harmonic-check equiv-harmonic early-harmonic \
   top-timing top-check early-top check-registers check-sram-pins check-reset-x check-scan-harmonic check-utilization \
-  check-drive-status check-spares-placed check-spares-bad te-cases-check function-trigger-edge \
-  function-trigger-edge-draws
+  check-drive-status check-spares-placed check-spares-bad
 
 all: harmonic top
 
-# Whole sign-off: both levels from a clean checkout to GDS, the top with the trigger
-# edge change from the routed top, the command at each level, partition first,
-# then the own checks
+# Whole sign-off: both levels from a clean checkout to GDS, the command at each level,
+# partition first, since the top's power takes the partition's from its report, then the own checks
 .PHONY: signoff
 signoff: harmonic top handoff
-	$(MAKE) te-synth te-layout
 	signoff run signoff/blff_harmonic.toml --out build/signoff/blff_harmonic
 	signoff run signoff/blff_top.toml --out build/signoff/blff_top
-	signoff run signoff/blff_top_trigger_edge.toml --out build/signoff/blff_top_trigger_edge
-	$(MAKE) -k checks checks-trigger-edge handoff-trigger-edge
+	$(MAKE) -k checks
 
 # Own checks
 include tools/checks.mk
@@ -492,9 +488,3 @@ check-spares-bad: $(SPARES_BAD_DEF)
 	$(call spares_must_fail,group_removed,^FAIL  distance: )
 	$(call spares_must_fail,input_floating,^FAIL  tied inputs: .* has no net$$)
 	@echo "spare cell check on bad inputs: PASS"
-
-# Release 1.4: trigger on the edge of the cycle start, a metal-only change of release 1.3's routed top
-include eco/source.mk
-include eco/study.mk
-include flow/trigger_edge.mk
-include eco/checks.mk

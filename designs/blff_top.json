@@ -67,7 +67,7 @@
     "plusargs": [
       "+test=workload",
       "+test=registers",
-      "+test=schedule",
+      "+test=schedule +then=trigger_edge",
       "+test=harmonics",
       "+test=saturation +then=drive_status",
       "+test=filter",

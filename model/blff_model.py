@@ -369,6 +369,8 @@ class Model:
         self.ramp = None
         self.load = None
         self.reads = []
+        self.cycle_start_last = False
+        self.start_held = False
         self.clip_count = 0
         self.clip_high = False
         self.clip_low = False
@@ -400,12 +402,13 @@ class Model:
         return 0
 
     def seq_status(self):
+        held = (1 << 18) if self.start_held else 0
         if self.load is not None:
-            return 1 << 17
+            return held | (1 << 17)
         if self.ramp is None or not self.ramp.frames:
-            return 0
+            return held
         segment, _ = self.ramp.position(self.n)
-        return (1 << 16) | segment
+        return held | (1 << 16) | segment
 
     # A write clears each field whose bits it sets. A clear written before a
     # sample's step is done before that sample's drive word is counted.
@@ -448,10 +451,21 @@ class Model:
         n = self.n
         sample = wrap(data, 14) if valid else 0
 
+        # Trigger on the rising edge of the cycle start, over valid samples only
+        trigger = bool(valid and cycle_start and not self.cycle_start_last)
+        held = bool(valid and cycle_start and self.cycle_start_last)
+        if valid:
+            self.cycle_start_last = bool(cycle_start)
+
         # Ignore a trigger inside the load frame
-        trigger = bool(valid and cycle_start)
         if self.load is not None and n < self.load.start:
             trigger = False
+
+        # START_HELD, cleared by a trigger that starts a load frame
+        if trigger:
+            self.start_held = False
+        elif held:
+            self.start_held = True
 
         # Start the ramp
         # A trigger on the ramp's first sample leaves no frame boundary there,

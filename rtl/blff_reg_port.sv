@@ -33,6 +33,7 @@ module blff_reg_port
   input  logic [8:0]       seq_segment,
   input  logic             seq_running,
   input  logic             seq_loading,
+  input  logic             seq_start_held,
   input  logic [25:0]      drive_status,
   output logic             clear_count,
   output logic             clear_high,
@@ -357,7 +358,7 @@ module blff_reg_port
         ADDR_SCHEDULE: core_read_value = {7'h0, bp_last, 11'h0, seg_shift};
         ADDR_PHASE_START: core_read_value = phase_start;
         ADDR_LPF_COEF: core_read_value = {16'h0, lpf_coef};
-        ADDR_SEQ_STATUS: core_read_value = {14'h0, seq_loading, seq_running, 7'h0, seq_segment};
+        ADDR_SEQ_STATUS: core_read_value = {13'h0, seq_start_held, seq_loading, seq_running, 7'h0, seq_segment};
         ADDR_DRIVE_STATUS: core_read_value = {6'h0, drive_status};
         default: core_read_value = 32'h0;
       endcase

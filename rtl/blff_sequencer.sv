@@ -6,8 +6,9 @@ module blff_sequencer
   input  logic        rst_n,
   input  logic        scan_en,
 
-  // trigger sample in the input register
+  // trigger sample in the input register, and a valid sample that holds the cycle start
   input  logic        trigger,
+  input  logic        trigger_held,
 
   // configuration registers
   input  logic [3:0]  reg_enable,
@@ -43,7 +44,8 @@ module blff_sequencer
   // SEQ_STATUS fields
   output logic [8:0]  status_segment,
   output logic        status_running,
-  output logic        status_loading
+  output logic        status_loading,
+  output logic        status_held
 );
 
   // Frame positions count the sample in the input register, 0 at a frame's
@@ -63,6 +65,7 @@ module blff_sequencer
   logic        read_request;
   logic [8:0]  read_address;
   logic        phase_restarted;
+  logic        start_held;
   logic        work_clk;
   logic        cfg_clk;
 
@@ -311,7 +314,19 @@ module blff_sequencer
     end
   end
 
+  // START_HELD, cleared by a trigger that starts a load frame
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_held <= 1'b0;
+    end else if (start) begin
+      start_held <= 1'b0;
+    end else if (trigger_held) begin
+      start_held <= 1'b1;
+    end
+  end
+
   assign status_running = frames_on;
   assign status_loading = loading;
+  assign status_held = start_held;
 
 endmodule

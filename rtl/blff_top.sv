@@ -52,7 +52,9 @@ module blff_top
   logic [13:0] adc_data_q;
   logic adc_valid_q;
   logic adc_cycle_start_q;
+  logic cs_last;
   logic trigger;
+  logic trigger_held;
   logic [13:0] smp_data;
   logic smp_valid;
 
@@ -86,6 +88,7 @@ module blff_top
   logic [8:0] seq_segment;
   logic seq_running;
   logic seq_loading;
+  logic seq_start_held;
 
   // drive status
   logic [25:0] drive_status;
@@ -173,7 +176,18 @@ module blff_top
     end
   end
 
-  assign trigger = adc_valid_q && adc_cycle_start_q;
+  // Keep the cycle start of the previous valid sample. Invalid samples leave
+  // it alone, so two pulses with only invalid samples between them are one level.
+  always_ff @(posedge clk_core or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      cs_last <= 1'b0;
+    end else if (adc_valid_q) begin
+      cs_last <= adc_cycle_start_q;
+    end
+  end
+
+  assign trigger = adc_valid_q && adc_cycle_start_q && !cs_last;
+  assign trigger_held = adc_valid_q && adc_cycle_start_q && cs_last;
 
   // sample distribution register
   always_ff @(posedge clk_core or negedge core_rst_sync_n) begin
@@ -212,6 +226,7 @@ module blff_top
     .seq_segment      (seq_segment),
     .seq_running      (seq_running),
     .seq_loading      (seq_loading),
+    .seq_start_held   (seq_start_held),
     .drive_status     (drive_status),
     .clear_count      (clear_count),
     .clear_high       (clear_high),
@@ -231,6 +246,7 @@ module blff_top
     .rst_n           (core_rst_sync_n),
     .scan_en         (scan_en),
     .trigger         (trigger),
+    .trigger_held    (trigger_held),
     .reg_enable      (ctrl_enable),
     .reg_harmonic    (harmonic),
     .reg_seg_shift   (seg_shift),
@@ -256,7 +272,8 @@ module blff_top
     .cfg_lpf_coef    (cfg_lpf_coef),
     .status_segment  (seq_segment),
     .status_running  (seq_running),
-    .status_loading  (seq_loading)
+    .status_loading  (seq_loading),
+    .status_held     (seq_start_held)
   );
 
   // revolution-phase accumulator

@@ -1,139 +1,0 @@
-# Top level with the trigger edge change (release 1.4): implementation settings for sign-off
-include = "signoff/blff_top.limits.toml"
-design = "designs/blff_top_trigger_edge.json"
-patience = 3
-
-# Patched sources and their synthesis come from eco/source.mk, the layout from flow/trigger_edge.mk
-[files]
-synth = "build/trigger_edge/synth/blff_top.v"
-def = "build/trigger_edge/final/blff_top.def"
-gds = "build/trigger_edge/final/blff_top.gds"
-
-# modes: one SDC, the mode passed as a variable
-[[mode]]
-name = "func"
-sdc = ["constraints/blff_top.sdc"]
-vars = { MODE = "func" }
-
-[[mode]]
-name = "scan_shift"
-sdc = ["constraints/blff_top.sdc"]
-vars = { MODE = "scan_shift" }
-
-# capture cycle of scan test: scan_en low, the clk_core and clk_reg flops on one test clock, at every corner
-[[mode]]
-name = "scan_capture"
-sdc = ["constraints/blff_top.sdc"]
-vars = { MODE = "scan_capture" }
-corners = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
-
-# PLL black box, views written from its data sheet
-[[macro]]
-name = "blff_pll"
-lef = "views/pll/blff_pll.lef"
-lib = { slow = "views/pll/blff_pll_ss_100C_1v60.lib", typical = "views/pll/blff_pll_tt_025C_1v80.lib", fast = "views/pll/blff_pll_ff_n40C_1v95.lib" }
-model = ["views/pll/blff_pll_model.sv"]
-
-[[macro]]
-name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-
-# hardened partition, views from its own flow
-[[macro]]
-name = "blff_harmonic"
-lef = "build/harmonic/views/blff_harmonic.lef"
-gds = "build/harmonic/final/blff_harmonic.gds"
-lib = { slow = "build/harmonic/views/blff_harmonic_ss_100C_1v60.lib", typical = "build/harmonic/views/blff_harmonic_tt_025C_1v80.lib", fast = "build/harmonic/views/blff_harmonic_ff_n40C_1v95.lib" }
-
-# SRAM pins whose 0.04 ns slew limit no cell meets
-[[timing.macro_pin]]
-name = ["u_sram_*.u_macro/addr0", "u_sram_*.u_macro/addr1", "u_sram_*.u_macro/wmask0"]
-reason = "the SRAM view limits its address and mask pins to 0.04 ns, which no cell meets; the constraints hold the design to 0.5 ns, the view's own limit for its other inputs"
-
-# core reset into the partitions, each of which releases it through its own synchronizer
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "u_pll.locked"]
-to = ["u_harm*.rst_n"]
-modes = ["func"]
-reason = "each partition releases its asynchronous reset through its own blff_reset_sync, which the partition's own sign-off judges as a reset crossing"
-
-# asynchronous resets and the PLL lock into the top's synchronizers
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "reg_rst_n", "u_pll.locked"]
-modes = ["func"]
-reason = "asynchronous resets, asserted at once and released through blff_reset_sync, the core reset by u_core_reset_sync in the west region, whose output each port-0 station and the summer release again through a clk_core synchronizer of their own; the lock is part of the core reset, and reaches STATUS through a blff_sync chain"
-
-# the PLL lock in the capture cycle, where test_mode keeps it out of the core reset
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_pll.locked"]
-modes = ["scan_capture"]
-reason = "the lock changes at no clock edge and reaches the STATUS register only through the two-flop blff_sync chain u_regs.u_lock_sync, clocked by the test clock in capture; test_mode masks it from the core reset"
-
-# register port handshake between clk_reg and clk_core
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.xfer_req", "u_regs.xfer_ack", "u_regs.armed"]
-reason = "request, acknowledge and core ready are levels that cross through two-flop blff_sync stages"
-
-# held address, data and read data, stable while the handshake crosses
-# The DRIVE_STATUS clear strobes are decoded from the held address and data in clk_core,
-# as the other core registers are, and its read value reaches clk_reg only through core_rdata.
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.hold_addr", "u_regs.hold_wdata", "u_regs.hold_we"]
-reason = "the host's access is held in registers without reset before the request rises, and the core takes it into the request ring's launch registers, the core registers and the DRIVE_STATUS clear strobes only once the synchronized request is seen"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.core_rdata"]
-reason = "the core's read data, DRIVE_STATUS included, is held before the acknowledge rises, and clk_reg takes it only once the synchronized acknowledge is seen"
-
-[[crossing]]
-scheme = "static"
-from = ["scan_in"]
-modes = ["func"]
-reason = "scan inputs are static in functional operation and reach only scan data inputs"
-
-# scan flops and chains come in during the layout
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the top's flops are swapped for scan flops before placement and stitched after global placement"
-
-# every port at the scan ports' 20 ns budgets in the capture cycle, on the test clock
-[[timing.port]]
-name = ["*"]
-modes = ["scan_capture"]
-input_ns = [0.0, 20.0]
-output_ns = [0.0, 20.0]
-
-# The change is made in the metal layers of the routed release 1.3 top, from its spare cells
-[frozen]
-start = "build/top/final/blff_top.def"
-keep = ["base_layers", "ports", "pins", "outline", "clock_tree"]
-reason = "release 1.4 makes the cycle start's trigger an edge by connecting spare cells of release 1.3's routed top in the metal layers; no cell is added, removed, moved or resized, and the two spare flops keep their clock leaves"
-
-# Targets of the change
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# The study's bound: the 25 nets of the change and the 923 neighbours that share a routing cell with its new wire
-[[goal]]
-figure = "nets_rerouted"
-max = 948
