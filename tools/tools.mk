@@ -86,6 +86,48 @@ define equivalence
 	  if [ $$status -ne 0 ]; then echo "equivalence not proved (exit $$status)"; exit 1; fi
 endef
 
+# equivalence_sources TOP RTL BLACKBOXES FOLDER NETLIST STAGES MACRO_LIBS CLOCKS [SUSPECT]
+# Proves NETLIST, a synthesis of other sources with no scan chain stitched yet, equal to RTL read as
+# the reference, so the scan outputs stay in both. The modules in BLACKBOXES and the macros of MACRO_LIBS
+# are compared at their pins, and CLOCKS lists every clock port. A second RTL can't be the candidate,
+# because the checker refuses the reference's word cells there (exit 3, parameters on an instance).
+# Without SUSPECT only exit 0 passes. With SUSPECT the proof must fail: only exit 1 passes, and only
+# where the checker's diagnosis names the reference's net SUSPECT as the one that mends the difference.
+define equivalence_sources
+	rm -rf $(4) && mkdir -p $(4)/in
+	cp $(5) $(4)/in/netlist.v
+	cp -r $(6) $(4)/in/stages
+	cp $(7) $(4)/in/
+	$(SYNTH) ref --top $(1) --lib $(LIB_SS) $(addprefix --lib ,$(7)) $(addprefix --blackbox ,$(3)) -o $(4)/in/ref.v \
+	  --findings $(4)/in/ref.found $(2) > $(4)/ref.log 2>&1 || { tail -20 $(4)/ref.log; exit 1; }
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/netlist.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$(1)'" \
+	  "verilog_design2_top: '$(1)'" \
+	  "liberty_files: ['$(LIB_SS)'$(foreach lib,$(7),, 'in/$(notdir $(lib))')]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['$(firstword $(8))'$(foreach clock,$(wordlist 2,99,$(8)),, '$(clock)')]" \
+	  $(if $(word 2,$(8)),"control_rule: off") \
+	  "constants: {scan_en: 0, test_mode: 0}" \
+	  "hints: ['in/stages']" \
+	  "budget_wall_s: 1800" \
+	  "threads: 4" \
+	  "report_json: 'report.json'" \
+	  "log_file: 'eqcheck.log'" > $(4)/job.yaml
+	cd $$(realpath $(4)) && { $(EQUIV) $(EQUIV_FLAGS) --config job.yaml > run.log 2>&1; echo $$? > exit.txt; }
+	@status=$$(cat $(4)/exit.txt); \
+	  grep -E 'Verdict:|Found difference|diagnosis: suspect:' $(4)/run.log | sed 's/^\[[^]]*\] \[[a-z]*\] \[[a-z]*\] /  /' | cut -c1-240; \
+	  if [ -z '$(9)' ]; then \
+	    if [ "$$status" = 0 ]; then echo "equivalent (exit 0)"; else echo "equivalence not proved (exit $$status)"; exit 1; fi; \
+	  elif [ "$$status" = 1 ] && grep -q -E "diagnosis: suspect: .* the golden's $(9)[;, ]" $(4)/run.log; then \
+	    echo "not equivalent (exit 1), mended at $(9), as expected"; \
+	  else echo "the proof did not fail at $(9) (exit $$status)"; exit 1; fi
+endef
+
 # Tools the build needs, checked before a build starts
 TOOLS := signoff $(SYNTH) $(PNR) $(SIM) $(EQUIV) openroad verilator klayout
 .PHONY: tools-check
