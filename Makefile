@@ -176,6 +176,61 @@ equiv-harmonic-final: $(HB)/reports/final_timing.txt $(HB)/synth/$(HARMONIC).v
 	$(call equivalence,$(HARMONIC),$(HARMONIC_RTL),$(HB)/equiv_final,$(HB)/final/$(HARMONIC).v,$(HB)/synth/stages)
 
 
+# Equivalence of the head's top with release 1.4
+# Release 1.4 patched a copy of release 1.3's sources in the build. The copy is made again from the
+# signed-off commit, synthesized with the partition as a black box and proved equal to the head's top
+# RTL. Release 1.3's own sources must fail the same proof at the trigger.
+RELEASE_1_4 := 5eaf457448ce4f0618473e481edb7f23f7475abc
+RELEASE_1_4_PATCH := eco/trigger_edge.patch
+RELEASE_1_3 := c6946f97fafac085253d95cbd30c36b89598b666
+FOLD := build/fold
+TOP_DESIGN := designs/blff_top.json
+TOP_DESIGN_RTL := $(shell python3 -c 'import json; print(*json.load(open("$(TOP_DESIGN)"))["files"])')
+TOP_CLOCK_PORTS := $(shell python3 -c 'import json; print(*[clock["port"] for clock in json.load(open("$(TOP_DESIGN)"))["clocks"]])')
+FOLD_BLACKBOXES := blff_harmonic
+FOLD_MACRO_LIBS := $(TOP_SRAM_LIB) views/pll/blff_pll_ss_100C_1v60.lib
+
+# release_sources COMMIT FOLDER [PATCH]: rtl, tb, model and tests of the commit, with the commit's PATCH
+# applied as release 1.4 applied it
+define release_sources
+	@git cat-file -e '$(1)^{commit}' 2> /dev/null \
+	  || { echo "commit $(1) is not in this checkout: a clone with the whole history is needed"; exit 1; }
+	rm -rf $(2) $(2).tar && mkdir -p $(2)
+	git archive -o $(2).tar $(1) rtl tb model tests $(3)
+	tar -x -f $(2).tar -C $(2)
+	$(if $(3),(cd $(2) && patch -p1 --forward --batch --no-backup-if-mismatch < $(3)) > $(2)/patch.log 2>&1 \
+	  || { cat $(2)/patch.log; exit 1; })
+	@if find $(2) -name '*.rej' -o -name '*.orig' | grep .; then echo "$(3) does not apply cleanly"; exit 1; fi
+	@if [ -n '$(3)' ] && grep -i -E 'offset|fuzz' $(2)/patch.log; then echo "$(3) does not apply cleanly"; exit 1; fi
+	@echo "sources of $(1)$(if $(3), with $(3)) in $(2)"
+endef
+
+# fold_proof NAME COMMIT [PATCH] [SUSPECT]: the commit's sources synthesized and proved against the head's
+define fold_proof
+	$(call release_sources,$(2),$(FOLD)/$(1)/src,$(3))
+	rm -rf $(FOLD)/$(1)/synth && mkdir -p $(FOLD)/$(1)/synth
+	$(call synthesize,$(TOP),$(addprefix $(FOLD)/$(1)/src/,$(TOP_DESIGN_RTL)),$(TOP_SDC),$(FOLD)/$(1)/synth,$(FOLD_BLACKBOXES),$(FOLD_MACRO_LIBS))
+	@echo "synthesized: $(FOLD)/$(1)/synth/$(TOP).v"
+	$(call equivalence_sources,$(TOP),$(TOP_DESIGN_RTL),$(FOLD_BLACKBOXES),$(FOLD)/$(1)/equiv,$(FOLD)/$(1)/synth/$(TOP).v,\
+	  $(FOLD)/$(1)/synth/stages,$(FOLD_MACRO_LIBS),$(TOP_CLOCK_PORTS),$(4))
+endef
+
+.PHONY: equiv-release-1-4 equiv-release-1-4-bad
+# Prove the fold, then compare the partition's sources, which the proof sees only at their pins
+equiv-release-1-4: $(FOLD_MACRO_LIBS)
+	@test -n '$(TOP_DESIGN_RTL)' -a -n '$(TOP_CLOCK_PORTS)' || { echo "no RTL files or clocks read from $(TOP_DESIGN)"; exit 1; }
+	$(call fold_proof,release_1_4,$(RELEASE_1_4),$(RELEASE_1_4_PATCH))
+	@for file in $(HARMONIC_RTL); do cmp $$file $(FOLD)/release_1_4/src/$$file || exit 1; done
+	@echo "partition sources, seen by the proof only at their pins: equal to release 1.4's"
+	@echo "head's top RTL against release 1.4's sources: PASS"
+
+# Put release 1.3's level trigger in place of release 1.4's sources
+equiv-release-1-4-bad: $(FOLD_MACRO_LIBS)
+	@test -n '$(TOP_DESIGN_RTL)' -a -n '$(TOP_CLOCK_PORTS)' || { echo "no RTL files or clocks read from $(TOP_DESIGN)"; exit 1; }
+	$(call fold_proof,release_1_3,$(RELEASE_1_3),,trigger)
+	@echo "head's top RTL against release 1.3's sources: failed at the trigger, as expected"
+
+
 # Testbench cases, written by the reference model at the package's TRIG_WIDTH
 TRIG_WIDTH := $(shell sed -n 's/.*localparam int TRIG_WIDTH = \([0-9]*\);.*/\1/p' rtl/blff_pkg.sv)
 CASES_GEN := tests/cases/make_cases.py
