@@ -486,6 +486,34 @@ the ``fraction`` bit in ``u_harm1``, the second stage of
 ``u_station_freq``'s reset synchronizer and ``restart_clear`` in
 ``u_harm2``, each explained below.
 
+Equivalence with release 1.4
+----------------------------
+
+Release 1.4 built its change by applying ``eco/trigger_edge.patch`` to a
+copy of release 1.3's sources, and the head's ``rtl/`` now holds that change.
+``make equiv-release-1-4`` proves the head's top RTL, the files of
+``designs/blff_top.json``, equal to release 1.4's sources. It takes ``rtl/``
+and the patch from the signed-off commit ``5eaf457`` with ``git archive``,
+applies the patch as release 1.4 did (forward, with no offset, fuzz or
+rejected hunk) and synthesizes the patched top with the project's synthesis
+call. The equivalence checker then proves that netlist equal to the head's
+RTL. It cannot take a second RTL as the candidate, so the proof is of
+release 1.4's synthesized sources against the head's RTL, not of one RTL
+against the other.
+
+The partition, the five SRAMs and the PLL are compared at their pins, every
+clock port of the design description is listed, and ``scan_en`` and
+``test_mode`` are held at 0. Because the proof sees the partition only at its
+pins, the target also compares the partition's sources with the commit's
+byte for byte. A checkout without the commit fails the target.
+
+``make equiv-release-1-4-bad`` runs the same proof on release 1.3's sources
+(commit ``c6946f9``), whose trigger is the level of ``adc_cycle_start``. It
+passes only when the proof fails and the checker traces the difference to
+the trigger. Both targets take seconds. Run ``fold_equivalence``
+(``runs/fold_equivalence.rst``) gives the results and what the proof leaves
+out.
+
 Mutants
 -------
 

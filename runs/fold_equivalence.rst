@@ -1,0 +1,124 @@
+Equivalence of the fold with release 1.4
+========================================
+
+The head's ``rtl/`` holds release 1.4's edge trigger and ``START_HELD``,
+which release 1.4 itself built by applying ``eco/trigger_edge.patch`` to a
+copy of release 1.3's sources in the build. This run proves the head's top
+RTL, the 21 files of ``designs/blff_top.json``, equal to those patched
+sources, and shows the same proof failing on release 1.3's sources. It was
+made with ``make equiv-release-1-4 equiv-release-1-4-bad`` in a clean clone
+of commit ``1accc54`` with an empty build folder (folder ``build/fold``).
+
+Form of the proof
+-----------------
+
+The equivalence checker does not take a second RTL, read as a reference, as
+the candidate of a proof, so the two RTL sets are not compared directly.
+Release 1.4's sources are synthesized instead, with the project's synthesis
+call and the head's constraints, and that netlist is proved equal to the
+head's top RTL, using the stages of that synthesis as hints.
+``tools/README.rst`` (Equivalence) gives the job and the checker's own lines.
+
+.. list-table:: What the proof compares
+   :header-rows: 1
+
+   * - Item
+     - Treatment
+   * - Release 1.4's sources
+     - ``rtl/``, ``tb/``, ``model/`` and ``tests/`` of commit ``5eaf457``
+       with that commit's ``eco/trigger_edge.patch``, taken with ``git
+       archive`` and patched forward, with no offset, fuzz or rejected hunk
+   * - Head's top RTL
+     - the files of ``designs/blff_top.json``, read as written
+   * - ``blff_harmonic``
+     - black box, compared at its pins in all four instances
+   * - SRAMs and PLL
+     - compared at their pins through their Liberty views
+   * - Clocks
+     - ``pll_ref_clk``, ``reg_clk`` and ``test_clk``, the clock ports of the
+       design description
+   * - Scan
+     - ``scan_en`` and ``test_mode`` held at 0; the scan outputs are compared,
+       since no chain is stitched in either design
+   * - Registers
+     - free: every start state of the synthesized sources must behave as
+       some start state of the head's RTL
+
+Because the proof sees the partition only at its pins, the target also
+compares the 12 partition files of ``designs/blff_harmonic.json`` with the
+commit's, byte for byte.
+
+Results
+-------
+
+.. list-table:: Both targets from an empty build
+   :header-rows: 1
+
+   * - Target
+     - Sources against the head's top RTL
+     - Registers
+     - Outcome
+     - Time, whole target and proof
+   * - ``equiv-release-1-4``
+     - ``5eaf457`` with the patch
+     - 1,263
+     - equivalent (exit 0), 941 compare points, among them 72 outputs and
+       815 pins of the ten boxes
+     - 3.0 s, 1.1 s
+   * - ``equiv-release-1-4-bad``
+     - ``c6946f9``, release 1.3, no patch
+     - 1,261
+     - not equivalent (exit 1), first difference at ``u_harm0.sched_frame``
+       38 cycles after the start
+     - 8.8 s, 7.3 s
+
+The good target ends with these lines:
+
+.. code-block:: none
+
+   sources of 5eaf457448ce4f0618473e481edb7f23f7475abc with eco/trigger_edge.patch in build/fold/release_1_4/src
+   synthesized: build/fold/release_1_4/synth/blff_top.v
+   equivalent (exit 0)
+   partition sources, seen by the proof only at their pins: equal to release 1.4's
+   head's top RTL against release 1.4's sources: PASS
+
+On release 1.3's sources the checker names two places where one change would
+remove every difference: the register ``adc_cycle_start_q``, which would have
+to become the head's ``trigger``, and the NAND of ``adc_valid_q`` and
+``adc_cycle_start_q`` (release 1.3's trigger, inverted), which would have to
+become the head's ``trigger`` inverted. That is the level trigger, and the
+target passes only on such a failure:
+
+.. code-block:: none
+
+   not equivalent (exit 1), mended at trigger, as expected
+   head's top RTL against release 1.3's sources: failed at the trigger, as expected
+
+The first difference is the frame strobe of ``u_harm0``, because a level held
+on ``adc_cycle_start`` restarts the frame in release 1.3 and not in the
+head. Release 1.3's netlist has two registers fewer, ``cs_last`` and
+``START_HELD``.
+
+The targets were also seen to fail on four bad settings, each given as a
+make variable on the command line: with the patch left
+out of the good target (not equivalent, exit 1), with a commit that the
+checkout lacks (the message that a clone with the whole history is needed),
+with a commit that has no patch file, and with the head's own sources in the
+bad target, whose proof then passes and which stops because the proof did
+not fail at the trigger.
+
+Not checked
+-----------
+
+- The logic inside the partition. Only its pins are compared, and its
+  sources are equal to the commit's byte for byte.
+- Scan mode. ``scan_en`` and ``test_mode`` are held at 0.
+- Glitches on clocks and resets, and the crossings between the three clocks,
+  which the checker leaves unchecked when several clocks are listed.
+- A proof with the registers paired one to one, which ended with no answer
+  (exit 2), because 19 register bits of the RTL have no partner in the
+  netlist, such as the eight lowest bits of ``u_accum.product_low``.
+
+A byte comparison, outside the target, also found every file of the patched
+``rtl/`` equal to the head's. The target does not rely on this, so that it
+still passes on a rewrite of the head's top RTL that keeps its function.
