@@ -228,7 +228,7 @@ equiv-release-1-4: $(FOLD_MACRO_LIBS)
 equiv-release-1-4-bad: $(FOLD_MACRO_LIBS)
 	@test -n '$(TOP_DESIGN_RTL)' -a -n '$(TOP_CLOCK_PORTS)' || { echo "no RTL files or clocks read from $(TOP_DESIGN)"; exit 1; }
 	$(call fold_proof,release_1_3,$(RELEASE_1_3),,trigger)
-	@echo "head's top RTL against release 1.3's sources: failed at the trigger, as expected"
+	@echo "head's top RTL against release 1.3's sources, failing at the trigger as it must: PASS"
 
 
 # Testbench cases, written by the reference model at the package's TRIG_WIDTH
