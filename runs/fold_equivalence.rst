@@ -6,8 +6,9 @@ which release 1.4 itself built by applying ``eco/trigger_edge.patch`` to a
 copy of release 1.3's sources in the build. This run proves the head's top
 RTL, the 21 files of ``designs/blff_top.json``, equal to those patched
 sources, and shows the same proof failing on release 1.3's sources. It was
-made with ``make equiv-release-1-4 equiv-release-1-4-bad`` in a clean clone
-of commit ``1accc54`` with an empty build folder (folder ``build/fold``).
+made with ``make equiv-release-1-4`` and then ``make equiv-release-1-4-bad``
+in a clean clone of commit ``2351a29`` with an empty build folder (folder
+``build/fold``).
 
 Form of the proof
 -----------------
@@ -64,15 +65,17 @@ Results
      - 1,263
      - equivalent (exit 0), 941 compare points, among them 72 outputs and
        815 pins of the ten boxes
-     - 3.0 s, 1.1 s
+     - 3.7 s, 1.5 s
    * - ``equiv-release-1-4-bad``
      - ``c6946f9``, release 1.3, no patch
      - 1,261
      - not equivalent (exit 1), first difference at ``u_harm0.sched_frame``
-       38 cycles after the start
-     - 8.8 s, 7.3 s
+       in step 38 of the counterexample
+     - 10.9 s, 9.1 s
 
-The good target ends with these lines:
+The times were taken while other jobs shared the machine. A first run at
+commit ``1accc54`` took 3.0 s and 8.8 s. The good target ends with these
+lines:
 
 .. code-block:: none
 
@@ -92,11 +95,11 @@ target passes only on such a failure:
 .. code-block:: none
 
    not equivalent (exit 1), mended at trigger, as expected
-   head's top RTL against release 1.3's sources: failed at the trigger, as expected
+   head's top RTL against release 1.3's sources, failing at the trigger as it must: PASS
 
-The first difference is the frame strobe of ``u_harm0``, because a level held
-on ``adc_cycle_start`` restarts the frame in release 1.3 and not in the
-head. Release 1.3's netlist has two registers fewer, ``cs_last`` and
+The first difference is the frame strobe of ``u_harm0``, as expected where a
+level held on ``adc_cycle_start`` restarts the frame in release 1.3 and not
+in the head. Release 1.3's netlist has two registers fewer, ``cs_last`` and
 ``START_HELD``.
 
 The targets were also seen to fail on four bad settings, each given as a
