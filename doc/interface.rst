@@ -158,21 +158,19 @@ Converter interface
 
 One sample is taken every cycle. ``adc_valid`` low makes the sample count as
 0, and ``adc_cycle_start`` counts only together with ``adc_valid``. A trigger
-(both high) starts the load frame and the ramp 16 samples later
-(:doc:`specification`, Schedule). ``dac_data`` carries *y_n* in cycle *n* + 12
-and ``dac_valid`` the ``adc_valid`` of sample *n*. Every input is taken in the
-first register behind its pin and every output leaves a register.
+starts the load frame and the ramp 16 samples later (:doc:`specification`,
+Schedule). ``dac_data`` carries *y_n* in cycle *n* + 12 and ``dac_valid`` the
+``adc_valid`` of sample *n*. Every input is taken in the first register behind
+its pin and every output leaves a register.
 
-Release 1.3 and earlier take every sample with ``adc_valid`` and
-``adc_cycle_start`` both high as a trigger. From release 1.4 the converter
-interface block may hold ``adc_cycle_start`` high for several samples, and a
-sample with both high is a trigger unless the last valid sample before it,
-since the core reset, also had ``adc_cycle_start`` high. The first valid
-sample with ``adc_cycle_start`` high after a core reset is therefore a
-trigger. Samples with ``adc_valid`` low neither end nor start a level, so two
-pulses separated only by such samples are one held level and the second pulse
-is no trigger. Every valid sample after the first of a held level sets
-``SEQ_STATUS`` bit 18 (:doc:`specification`, Held cycle start).
+A trigger is a valid sample with ``adc_cycle_start`` high, unless the last
+valid sample before it, since the core reset, also had ``adc_cycle_start``
+high. The converter interface block may therefore hold ``adc_cycle_start``
+high for several samples, and the first valid sample with it high after a
+core reset is a trigger. Samples with ``adc_valid`` low neither end nor start
+a level, so two pulses separated only by such samples are one held level and
+the second pulse is no trigger. Every valid sample after the first of a held
+level sets ``SEQ_STATUS`` bit 18 (:doc:`specification`, Held cycle start).
 
 Register port
 -------------
@@ -249,10 +247,9 @@ Register map
      - read
      - 0
      - bits 8:0 current segment, bit 16 ramp running (also in the hold after the last breakpoint), bit 17 load frame.
-       From release 1.4, bit 18 ``START_HELD``, set by a valid sample that
-       continues a held ``adc_cycle_start`` and cleared by the next trigger
-       that starts a load frame (read as 0 in release 1.3 and earlier).
-       Bits 31:19 read as 0.
+       Bit 18 ``START_HELD``, set by a valid sample that continues a held
+       ``adc_cycle_start`` and cleared by the next trigger that starts a
+       load frame. Bits 31:19 read as 0.
    * - 0xA06
      - ``DRIVE_STATUS``
      - core
@@ -288,8 +285,7 @@ the read reaches the core. Which drive words a ``DRIVE_STATUS`` clear or read
 takes in, counted in ``clk_core`` edges from the ports, is given in
 :doc:`specification`, Drive status.
 
-From release 1.4, ``SEQ_STATUS`` bit 18 is taken in the same snapshot as
-bits 17:16.
+``SEQ_STATUS`` bit 18 is taken in the same snapshot as bits 17:16.
 
 Access time
 ~~~~~~~~~~~
@@ -379,18 +375,14 @@ the next one waits for.
      - The prefetch is cancelled. Its word never enters the pair. The load
        frame reads breakpoints 0 and 1 as usual.
    * - Trigger during a load frame
-     - Ignored. The ramp starts 16 samples after the first trigger. From
-       release 1.4 the ignored trigger also leaves ``SEQ_STATUS`` bit 18 as
-       it is.
+     - Ignored. The ramp starts 16 samples after the first trigger. The
+       ignored trigger leaves ``SEQ_STATUS`` bit 18 as it is.
    * - Trigger during a running ramp, its first sample included
-     - A new load frame starts at the new trigger, as in Schedule. From
-       release 1.4 the new load frame clears ``SEQ_STATUS`` bit 18.
+     - A new load frame starts at the new trigger, as in Schedule, and the
+       trigger clears ``SEQ_STATUS`` bit 18.
    * - ``adc_cycle_start`` held high over several valid samples
-     - Release 1.3 and earlier: every valid sample of the level is a
-       trigger, those in a load frame are ignored, and the ramp restarts
-       every 16 samples while the level lasts. From release 1.4: only the
-       first valid sample of the level is a trigger, and each later one sets
-       ``SEQ_STATUS`` bit 18.
+     - Only the first valid sample of the level is a trigger, and each
+       later one sets ``SEQ_STATUS`` bit 18.
    * - Set and clear of ``SEQ_STATUS`` bit 18 by one sample
      - Never happen together. A sample that sets the bit follows a valid
        sample with ``adc_cycle_start`` high, and a trigger follows one with
@@ -433,8 +425,7 @@ the next one waits for.
        still on the request ring
      - The core side takes the read only after the abandoned read has come
        back, and the returned word is dropped, as in the row above. The
-       read returns the ``SEQ_STATUS`` snapshot, and from release 1.4 bit 18
-       follows the same rule as the other bits.
+       read returns the ``SEQ_STATUS`` snapshot, bit 18 included.
    * - First access after ``reg_rst_n`` rises
      - The port takes requests from the third ``clk_reg`` edge after the rise.
        A request raised earlier is held by the host (four-phase) and is served

@@ -365,12 +365,11 @@ samples (``SEG_SHIFT`` from 4 to 16), and the last breakpoint used is
 ``BP_LAST`` (1 to 511).
 
 Trigger and ramp start
-  From release 1.4 a trigger is a sample *n_T* with ``adc_valid`` and
-  ``adc_cycle_start`` both high, unless the last valid sample before it since
-  the core reset also had ``adc_cycle_start`` high (Held cycle start, below).
-  Release 1.3 and earlier take every sample with both high as a trigger.
-  The ramp starts at sample ``n_R = n_T + 16``. The 16 samples
-  ``n_T`` to ``n_R − 1`` form the load frame, in which the sequencer reads
+  A trigger is a sample *n_T* with ``adc_valid`` and ``adc_cycle_start``
+  both high, unless the last valid sample before it since the core reset
+  also had ``adc_cycle_start`` high (Held cycle start, below). The ramp
+  starts at sample ``n_R = n_T + 16``. The 16 samples ``n_T`` to ``n_R − 1``
+  form the load frame, in which the sequencer reads
   breakpoints 0 and 1 of all five SRAMs. A trigger in the load frame
   (``n_T < n < n_R``) is ignored, because the ramp-start phase leaves for the
   partitions before the load frame ends. A trigger in a running ramp, from
@@ -431,47 +430,36 @@ Prefetch
 Held cycle start
 ~~~~~~~~~~~~~~~~
 
-From release 1.4 the converter interface block may hold ``adc_cycle_start``
-high for more than one sample, and only the rising edge of the level over
-valid samples is a trigger. The register ``cs_last`` holds the cycle start of
-the last valid sample. At every ``clk_core`` edge with ``adc_valid_q`` high it
-takes ``adc_cycle_start_q`` from the input register, and at every other edge
-it holds.
+The converter interface block may hold ``adc_cycle_start`` high for more
+than one sample, and only the rising edge of the level over valid samples is
+a trigger. The register ``cs_last`` holds the cycle start of the last valid
+sample. At every ``clk_core`` edge with ``adc_valid_q`` high it takes
+``adc_cycle_start_q`` from the input register, and at every other edge it
+holds.
 
 .. code-block:: none
 
    trigger = adc_valid_q & adc_cycle_start_q & !cs_last
 
-In release 1.3 and earlier ``trigger = adc_valid_q & adc_cycle_start_q``.
-A level that is still high on a valid sample at *n_R* then starts a new load
-frame there, so a level held longer restarts the ramp every 16 samples.
-Everything else that this specification says of a trigger (the load frame, a
-trigger ignored in it, a trigger in a running ramp, the working copies) is
-the same in both releases.
+A level held high is therefore one trigger, at its first valid sample,
+however long it lasts.
 
 .. list-table:: Triggers by sequence of samples
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 50 50
 
    * - Samples at ``adc_valid`` and ``adc_cycle_start``
-     - Release 1.3 and earlier
-     - From release 1.4
+     - Outcome
    * - first valid sample with ``adc_cycle_start`` high after a core reset
-     - trigger
      - trigger, because the core reset clears ``cs_last``
    * - valid sample with ``adc_cycle_start`` high after a valid sample with
        it low
      - trigger
-     - trigger
    * - each later valid sample of a level held high
-     - trigger, ignored in the load frame, so the ramp restarts every 16
-       samples while the level lasts
      - no trigger, sets ``START_HELD``
    * - ``adc_cycle_start`` high with ``adc_valid`` low
-     - ignored
      - ignored, and ``cs_last`` holds
    * - two pulses separated only by samples with ``adc_valid`` low
-     - two triggers, the second ignored if it falls in the load frame
      - one held level, whose second pulse is no trigger and sets
        ``START_HELD``
 
@@ -483,14 +471,11 @@ which ``SEQ_STATUS`` bit 17 rises. A trigger ignored in a load frame leaves it
 as it is. The set and the clear never come in the same cycle, because a sample
 that sets ``START_HELD`` has ``cs_last`` high and is therefore no trigger.
 ``START_HELD`` is read as ``SEQ_STATUS`` bit 18 (:doc:`interface`, Register
-map). Release 1.3 and earlier have no such register and read bit 18 as 0.
+map).
 
 A core reset clears ``cs_last`` and ``START_HELD``, and both leave reset with
 the input registers (``u_core_reset_sync``). ``reg_rst_n`` alone leaves them
 unchanged.
-
-Release 1.4 is built as a metal-only change of the routed top of release
-1.3, from its spare cells. The partitions are those of release 1.3.
 
 Table access
 ------------
