@@ -10,9 +10,8 @@ partition ``blff_harmonic``, five SRAMs with a port-0 station in front of
 each, and makes its 75 MHz core clock itself. This page tells you how to
 place it, feed it and connect it. The ports, the register map and the
 protocol are in :doc:`interface`, and every measured figure that this page
-refers to is in :doc:`release_figures`. Release 1.4 changes the top in the
-metal layers alone, and what that changes for you is under Release 1.4, at
-the end of this page.
+refers to is in :doc:`release_figures`. What each release changed at the
+ports is in :doc:`release_notes`.
 
 Hand-off views
 --------------
@@ -23,10 +22,7 @@ them in ``build/handoff``. It stops if any view can't be built or is empty.
 commit, the checksums of both routed layouts and of the constraints.
 ``make handoff-existing`` collects the same views from both levels as they
 stand, remaking no stage of either level even where a flow script has changed
-since. From release 1.4 this is the hand-off of release 1.3, whose routed top
-the change starts from. The top that you integrate has a hand-off of its
-own in ``build/handoff/trigger_edge``, with the same files (Release 1.4,
-below).
+since.
 
 .. list-table::
    :header-rows: 1
@@ -390,7 +386,9 @@ A metal-only change connects spares as follows:
   nets.
 * The changed nets are routed again by an incremental global and detailed
   route, in which the router may rip up and route again the nets beside
-  them, and the level is then signed off again.
+  them, and the level is then signed off again. The clock nets stay fixed
+  in that route, because no clock tree stage follows to answer for the skew
+  that a moved clock wire changes.
 
 No stage of either level's flow resizes, removes or uses a spare cell. The
 spare gates, the tie cells and the tie nets carry ``dont_touch``, which a
@@ -403,166 +401,4 @@ stage wrote and stops the build on any change. ``make check-spares``
 checks the groups, their tie nets, the spare flops' scan and clock pins and
 the distance from every cell of the function to a group on both routed
 levels (:doc:`checks`, Spare cells). It expects every spare tied and open,
-so it fails on a layout in which a change has used a spare. A changed top is
-checked with the change's list of connections instead (Release 1.4, below).
-
-Release 1.4
------------
-
-Release 1.4 is the top of release 1.3 with one change made in its metal
-layers from 13 of its spare cells (:doc:`release_notes`, Release 1.4). You
-place, feed, clock and reset it exactly as above, since the outline, pins,
-abstract, supplies, constraints and budgets are those of release 1.3, and so
-is the partition. Two things change at the ports.
-
-* A trigger is the rising edge of ``adc_cycle_start`` over valid samples. The
-  converter interface block may hold the cycle start high for more than one
-  sample, and only the first valid sample of the level starts a load frame.
-  Samples with ``adc_valid`` low neither end nor start a level, so two pulses
-  separated only by such samples count as one (:doc:`interface`, Converter
-  interface). A level that is already high at the first valid sample after a
-  core reset is a trigger, as in release 1.3.
-* ``SEQ_STATUS`` (0xA05) bit 18, ``START_HELD``, is set by a valid sample that
-  continues a held level and cleared by the next trigger that starts a load
-  frame. It is taken in the same snapshot as bits 17:16, a core reset clears
-  it and ``reg_rst_n`` leaves it as it is. Bits 31:19 still read 0, and
-  release 1.3 reads bit 18 as 0, so software that compares the whole word
-  with an expected value must allow for the new bit.
-
-Hand-off of the changed top
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``make handoff-trigger-edge`` builds it in ``build/handoff/trigger_edge``
-from the changed top's routed database and the partition and PLL of release
-1.3, with the folders and file names of the table under Hand-off views. The
-abstract, the Liberty and the constraints of the top come from the released
-view scripts, and the flat timing and the partition's budget page are made
-again on exactly the hand-off's netlists and parasitics. ``MANIFEST`` names
-the commit on its first line. The lines after it give the checksums of the
-routed top of release 1.3 that the change started from (its DEF and its
-database), of the routed DEF of the changed top and of the partition, of the
-spare mapping, of the patch and of both levels' constraints, and then every
-file with its size and SHA-256 checksum. ``SHA256SUMS`` holds the file
-checksums alone, for ``sha256sum -c``.
-
-.. list-table:: The hand-off of release 1.4 against that of release 1.3 (run ``release_1_4``)
-   :header-rows: 1
-   :widths: 35 65
-
-   * - Files
-     - Against release 1.3
-   * - ``blff_top.lef``
-     - the same file, since the change moves no pin and no cell
-   * - ``blff_top_func.sdc``, ``blff_top_scan_shift.sdc``,
-       ``blff_top_scan_capture.sdc``
-     - the same files
-   * - ``blff_top.gds``
-     - new, with the 13 spare cells connected and the rerouted wires, and
-       the partitions' and SRAMs' layouts merged as before
-   * - ``blff_top.v``, ``blff_top_supply.v``
-     - new, with the same cells, 11 new nets and new pins on 9 others
-   * - ``blff_top_max.spef``, ``blff_top_min.spef``
-     - new, extracted from the changed wiring
-   * - ``blff_top_<corner>.lib``
-     - written again from the changed layout, within a picosecond of release
-       1.3 on the arcs of ``clk_out_west``, ``clk_out_east`` and scan chain 19
-       and equal elsewhere
-   * - ``blff_top_scan_chains.txt``
-     - the same 20 chains and lengths, 7,741 flops
-   * - ``blff_top_spares.txt``
-     - 787 spare cells, those of release 1.3 less the 13 that the change uses
-   * - ``blff_top_pll_layout.log``
-     - the halo and supply check run again on the changed top, PASS
-   * - ``blff_harmonic/``
-     - the same files, except ``blff_harmonic_budgets.rst``, whose slack
-       across the boundary is measured again with the changed top and moves
-       by at most 0.001 ns, and ``blff_harmonic_spares.txt``, which lists the
-       same cells in another order
-   * - ``blff_pll/``
-     - the same files
-   * - ``flat_timing/``
-     - run again with the changed top, which gives the worst slack of
-       release 1.3 in every mode and corner and its clock insertion, and
-       0.296 ns of skew across both levels against 0.295 ns
-
-The capture cycle gives the figures of the table under Test on the changed
-top as well (run ``release_1_4``). The two spare flops that the change uses
-keep their clock leaf, scan enable and chain place, so every chain shifts as
-before. Their D and reset now come from the function, where release 1.3 tied
-them, so patterns made for release 1.3 do not fit release 1.4. Generate
-patterns from the netlist of this hand-off.
-
-Spare cells used
-~~~~~~~~~~~~~~~~
-
-The change is given as a list of connections, ``eco/trigger_edge_mapping.txt``,
-whose lines are ``net NAME`` for a new net and ``connect INSTANCE PIN NET``.
-The layout stage reads it, and so does the spare check. It uses the cells
-below (places from run ``trigger_edge_study``). Every input and output that it
-does not name stays on the group's tie nets or open, as delivered.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 15 55
-
-   * - Cells
-     - Place (um)
-     - Function
-   * - ``spare_g20_sdfrtp_1_0``, ``spare_g20_mux2_2_0``
-     - 35, 545 and 32, 548
-     - ``cs_last``, which takes ``adc_cycle_start_q`` when ``adc_valid_q`` is
-       high and holds otherwise
-   * - ``spare_g20_inv_2_0``, ``spare_g20_nor2_2_0``
-     - 46, 545 and 51, 548
-     - ``adc_cycle_start_q & !cs_last`` into the trigger NAND, in place of
-       the level, whose scan link stays
-   * - ``spare_g20_sdfrtp_1_1``, ``spare_g20_and2_2_0``,
-       ``spare_g20_a21oi_2_0``, ``spare_g20_nor2_2_1``
-     - 58, 545 and 40 to 54, 548
-     - ``START_HELD``, set by a valid sample with ``adc_cycle_start_q`` and
-       ``cs_last`` high, cleared by the sequencer's ``start``
-   * - ``spare_g20_buf_4_0``, ``spare_g26_buf_4_0``
-     - 49, 548 and 119, 858
-     - ``START_HELD`` north to the register port's read path, about 840 um
-   * - ``spare_g29_nand2_2_0``, ``spare_g29_or2_2_0``,
-       ``spare_g29_and2_2_0``
-     - 346 to 356, 1,084 to 1,087
-     - ``START_HELD`` into bit 18 of the read value at 0xA05 unless
-       ``return_valid`` is high, joined with the value of release 1.3
-
-Both flops take ``RESET_B`` from a buffered copy of ``core_rst_sync_n``, the
-reset of the input registers, so a core reset clears ``cs_last`` and
-``START_HELD`` at once and they leave reset with the input registers.
-
-``make check-spares-trigger-edge`` checks the spare cells of the changed top
-with this list. Every cell that a ``connect`` line names counts as used. The
-check passes when every connection of the list stands in the routed DEF,
-each used cell is no longer tied and open like a free one and keeps what the
-list leaves alone (a used flop its clock, scan enable and chain place), and
-every other spare is still tied with its output open, as in release 1.3
-(:doc:`checks`, Spare cells of the changed top). It then reports the
-coverage that the free cells leave, without failing on it: for each kind of
-cell the register or gate of the function farthest from a group that still
-holds a free cell of that kind, and in the row ``set`` the one farthest from
-a group that holds a free cell of every kind. A row starts with ``OVER``
-beyond the top's 250 um target. In run ``release_1_4`` it passed:
-
-.. code-block:: none
-
-   PASS  groups: 50 complete of 50, at least 24 expected
-   PASS  distance: 235.0 um from remap12560 (a21o_1, center 557.1, 1108.4) to group 29, limit 250 um
-   PASS  pins: 639 gates tied with open outputs, 98 flops on tie, scan enable, clock and chain, 13 used cells as the mapping says
-   OVER  coverage set: 47 groups hold a free cell of every kind, farthest 286.7 um from adc_cycle_start_q$_DFF_PP0_ (sdfrtp_1) to group 28
-   OVER  coverage sdfrtp_1: 49 groups hold a free sdfrtp_1, farthest 269.1 um from _03858_ (nand2_2) to group 23
-   OK    coverage nand2_2: 50 groups hold a free nand2_2, farthest 235.0 um from remap12560 (a21o_1) to group 29
-   OVER  coverage or2_2: 49 groups hold a free or2_2, farthest 255.9 um from _05940_ (o221ai_1) to group 27
-   OVER  coverage buf_4: 48 groups hold a free buf_4, farthest 286.7 um from adc_cycle_start_q$_DFF_PP0_ (sdfrtp_1) to group 28
-
-The rows for ``nor2_2``, ``and2_2``, ``mux2_2`` and ``a21oi_2`` read as that
-for ``sdfrtp_1`` (``OVER``, 269.1 um from the trigger NAND), and those for
-``inv_2``, ``xor2_1`` and ``o21ai_2`` as that for ``nand2_2`` (``OK``,
-235.0 um). A later change beside the input registers therefore finds no
-group with a free flop within 250 um of the trigger NAND. Take its cells from
-the spare list of this hand-off, not from that of release 1.3.
-``make check-spares-trigger-edge-bad`` shows the check failing on a free
-gate's input taken off its tie and on a list that names one more free gate.
+so it fails on a layout in which a change has used a spare.
