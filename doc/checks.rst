@@ -732,8 +732,44 @@ finds groups by name, so a spare cell under another name is counted as a
 cell of the function. An inverter of the function that the repair has put
 behind a buffer is set aside as a repeater. A group's extent is printed but not bounded. Once a
 metal-only change uses a spare cell, that cell no longer passes the pin
-checks, so the check of such a layout reads the change's mapping (see
-`Trigger edge change`_).
+checks, so the check of such a layout reads the change's list of
+connections (below).
+
+Spare cells after a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_spares.py --used-mapping FILE`` reads the list of
+connections of a metal-only change, whose lines are ``net NAME`` and
+``connect INSTANCE PIN NET``. Every spare cell that a ``connect`` line names
+is used. The script then checks the items below, in addition to the checks
+above on every free spare.
+
+- Every connection of the list stands in the DEF, and every new net exists.
+  Names are compared without the DEF's backslash escapes.
+- A used cell is no longer tied and open like a free one.
+- An input of a used gate that the list does not name stays on its group's
+  tie, and an output that it does not name stays open.
+- A used flop keeps its clock, scan enable and chain place. Its Q may drive
+  cells of the function, but it must still reach the next scan input.
+- A tie net holds only its own group's spare inputs, or a pin that the list
+  puts there.
+
+The coverage that the free cells leave is reported and does not fail the
+check, because a change must take cells from the groups nearest to it. For
+each kind of cell the script gives the cell of the function farthest from a
+group that still holds a free cell of that kind, and in the row ``set`` the
+one farthest from a group that holds a free cell of every kind. A line starts
+with ``OK`` within the level's limit and with ``OVER`` beyond it.
+``--free-list FILE`` writes the spare cells that stay free, tie cells
+included. ``tests/spares/make_bad_used_inputs.py`` writes two bad inputs
+from a changed layout and its list: a free gate's input taken off its tie,
+which must fail with ``tied inputs: ... has no net``, and a list that names
+one more free gate, which must fail with ``used spares: ... is named in the
+mapping but still tied``.
+
+No make target of this release runs these options or the bad inputs,
+because no spare cell is used. They were last run on the changed top of
+release 1.4, at commit ``5eaf457``.
 
 Results
 -------
@@ -903,152 +939,16 @@ no longer has. Those targets, their results and their bad inputs are
 described in this document at commit ``44e49dd``, from which
 ``make signoff`` rebuilds and checks release 1.1.
 
-Trigger edge change
--------------------
+Release 1.4 made the trigger an edge of ``adc_cycle_start`` by a metal-only
+change of release 1.3's routed top, and checked the changed top with targets
+of its own: the checks above on the patched sources and the changed layout
+(``make checks-trigger-edge``), the spare check with the change's list of
+connections, and the changed top's hand-off. The sources of this release
+hold the change, so those targets are gone and the checks above cover the
+edge trigger. The targets, their results and their bad inputs are
+described in this document at commit ``5eaf457``, from which
+``make signoff`` rebuilds and checks release 1.4.
 
-Release 1.4 makes the trigger a rising edge of ``adc_cycle_start`` by a
-metal-only change of the routed top of release 1.3, built from its spare
-cells. The changed top has its own checks, which ``make checks-trigger-edge``
-runs. They read the patched sources (``build/trigger_edge/src``), the
-synthesized patched top (``build/trigger_edge/synth``), the changed top's
-routed files (``build/trigger_edge/final``), the spare mapping
-(``eco/trigger_edge_mapping.txt``) and the released partition. They build
-nothing. Each one stops with ``missing input`` and the name of the first file
-that is missing or empty, so you build the patched top and its layout first.
-Logs are written under ``build/trigger_edge/checks``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Make target
-     - Reads
-     - Bar
-   * - ``check-scan-top-trigger-edge``
-     - routed changed top and routed partition, released routed top
-     - every flop in one chain, one clock source for each chain's own flops,
-       chain lengths and inversions equal to the released top's, and the
-       shift pattern out of every chain
-   * - ``check-flat-timing-trigger-edge-func``, ``-scan_shift``,
-       ``-scan_capture``
-     - routed netlists and SPEF of the changed top and the partition
-     - as ``check-flat-timing``
-   * - ``check-clock-tree-trigger-edge``
-     - the same files
-     - as ``check-clock-tree``
-   * - ``check-registers-trigger-edge``
-     - synthesized patched top, and routed changed top with SCD and SCE
-       held, each with the synthesized partition
-     - as ``check-registers``
-   * - ``check-sram-pins-trigger-edge``
-     - synthesized patched top, routed changed top
-     - as ``check-sram-pins``
-   * - ``check-reset-x-trigger-edge``
-     - patched sources with the patched copy's file list and testbench
-     - as ``check-reset-x``
-   * - ``check-reset-x-netlist-trigger-edge``
-     - routed changed top and routed partition, patched testbench
-     - as ``check-reset-x-netlist``
-   * - ``check-capture-sdc-trigger-edge``
-     - the changed top's ``scan_capture`` constraints as the timer writes
-       them from its database, the released partition's
-     - as ``check-capture-sdc``, and a failure on ``scan_en`` held at 1 in
-       the top's constraints
-   * - ``check-pll-layout-trigger-edge``
-     - routed changed top DEF
-     - as ``check-pll-layout``
-   * - ``check-scan-capture-trigger-edge``
-     - the kit's Liberty, routed changed top
-     - as ``check-scan-capture``
-   * - ``check-spares-trigger-edge``
-     - routed changed top DEF, spare mapping
-     - used spares connected as the mapping says, every other spare tied as
-       in release 1.3, coverage reported
-   * - ``check-spares-trigger-edge-bad``
-     - the same, and two bad inputs made from them
-     - each bad input fails with its own message
-
-The register count needs no change for the new flops. ``cs_last`` and
-``START_HELD`` take the cycle start and the valid flag, never a sample bit,
-so no trace from ``adc_data`` or ``u_accum.phase`` reaches them. A spare flop
-that a trace did reach would appear among the stages under its spare name,
-which matches no stage, and the check would fail. The free spare flops have D
-tied, so they stay out of every trace.
-
-The scan check traces the released routed top's chains as well and compares
-the chain files. The used spare flops keep their clock leaf, scan enable and
-chain place, so a changed length or inversion is a fault of the layout.
-
-Spare cells of the changed top
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``scripts/check_spares.py --used-mapping`` reads the mapping, whose lines are
-``net NAME`` and ``connect INSTANCE PIN NET``. Every spare cell that a
-``connect`` line names is used. The script then checks the items below, in
-addition to the checks of release 1.3 on every free spare.
-
-- Every connection of the mapping stands in the DEF, and every new net
-  exists. Names are compared without the DEF's backslash escapes.
-- A used cell is no longer tied and open like a free one.
-- An input of a used gate that the mapping does not name stays on its
-  group's tie, and an output that it does not name stays open.
-- A used flop keeps its clock, scan enable and chain place. Its Q may drive
-  cells of the function, but it must still reach the next scan input.
-- A tie net holds only its own group's spare inputs, or a pin that the
-  mapping puts there.
-
-The coverage that the free cells leave is reported and does not fail the
-check, because the change must take cells from the groups nearest to it. For
-each kind of cell the script gives the cell of the function farthest from a
-group that still holds a free cell of that kind, and in the row ``set`` the
-one farthest from a group that holds a free cell of every kind. The distance
-is measured as in the release 1.3 check. A line starts with ``OK`` within the
-top's 250 um target and with ``OVER`` beyond it. The script also writes the
-free spare cells, tie cells included, to ``spares/free_spares.txt`` with
-``--free-list``.
-
-``check-spares-trigger-edge-bad`` first runs the check on the changed top and
-the mapping, which must pass. ``tests/spares/make_bad_used_inputs.py`` then
-writes two bad inputs. In ``tie_taken.def`` the first input of the first free
-spare gate is taken off its tie net, and the check must fail with
-``tied inputs: ... has no net``. In ``unconnected_used.txt`` the mapping names
-one more free spare gate on a new net that the DEF does not hold, and the
-check must fail with ``used spares: ... is named in the mapping but still
-tied``.
-
-Running on the released top
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Every folder of these checks can be set on the make command line
-(``TE_BUILD``, ``TE_DB``, ``TE_SRC``, ``TE_SYNTH``, ``TE_MAPPING``,
-``TE_PATCH``, ``TE_CHECKS`` and ``TE_HANDOFF``). ``make
-checks-trigger-edge-on-release`` runs them all on the released top, with no
-mapping, so that no spare is used, into ``build/trigger_edge/checks/release``.
-Every check passed there with the released figures, in 91 s for the whole set
-on a machine running nothing else.
-
-Hand-off of the changed top
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``make handoff-trigger-edge`` writes ``build/handoff/trigger_edge`` as
-``make handoff`` writes the released hand-off, from the changed top's files
-and the released partition and PLL. The top's abstract, its Liberty at three
-corners and its constraints in three modes come from the released view
-scripts, run in ``build/handoff/trigger_edge/work/top`` on a link to the changed
-top's database. The flat timing, boundary timing and clock reports are made
-on exactly the hand-off's netlists and SPEF. The top's spare list comes from
-the spare check with the mapping and leaves the used cells out, and the
-manifest also gives the checksums of the released layout that the change
-started from, of the mapping and of the patch. Run on the released top, the
-hand-off's flat timing, clock tree and spare lists equal those of the
-released hand-off.
-
-The flat checks read each level's own extraction at both corners, as
-``check-flat-timing`` does, while the hand-off's flat timing reads the
-changed top's fast extraction at ff_n40C_1v95. None of these checks proves the
-function of the change, which the sign-off equivalence and testbench runs
-cover. The scan run shifts through the used flops but does not exercise their
-new D paths, and the mapping's names must survive the layout stage exactly,
-so a net that the router renames fails the spare check.
 
 Limits
 ------
