@@ -19,8 +19,10 @@ sign-off configuration, which found RL-1 to RL-5. The plan of release 1.4,
 the trigger on the edge of the cycle start as a change in the metal layers,
 was reviewed against the signed-off release 1.3 (its RTL, register port,
 flow scripts, floorplan and run records) and the ECO of release 1.1, which
-found RE-1 to RE-4. Each fault below is shown by a
-failing case. The fix is in the
+found RE-1 to RE-4. Their covers name make targets, files and runs of commit
+5eaf457, at which release 1.4 was signed off. The sources of release 1.5
+hold the change, so those targets are not part of later commits. Each fault
+below is shown by a failing case. The fix is in the
 specification (:doc:`specification`, :doc:`interface`) or the floorplan
 (:doc:`floorplan`), and the last column names the test or run that covers it.
 
@@ -560,7 +562,10 @@ specification (:doc:`specification`, :doc:`interface`) or the floorplan
      - Specification (Held cycle start) and Interface (Converter interface,
        Register map, Where requests meet); ``eco/trigger_edge.patch`` touches
        ``rtl/``, ``model/``, ``tb/`` and ``tests/cases/make_cases.py`` only;
-       :doc:`release_notes` (Release 1.4)
+       :doc:`release_notes` (Release 1.4). Release 1.5 applies the patch to
+       the sources, and the specification and the interface then give the
+       edge trigger alone, with release 1.3's level trigger in
+       :doc:`release_notes`.
    * - RE-4
      - Routing the changed nets with every other net locked crosses the top's
        most congested area, where the west region and the north SRAM
