@@ -25,6 +25,13 @@ interpolation, rotation and remodulator, followed by the summer.
 ``TRIG_WIDTH`` is a constructor argument from 14 to 18, and 18 matches this
 release.
 
+The model keeps the cycle start of the last valid sample, as ``cs_last``
+does, and ``START_HELD``. A valid sample with the cycle start high is a
+trigger when the kept value is low and sets ``START_HELD`` when it is high.
+An invalid sample leaves the kept value alone. Only a trigger that starts a
+load frame clears the flag, because the model drops a trigger in the load
+frame before it updates ``START_HELD``.
+
 One case is not stated in :doc:`specification`, and the model takes it as
 follows. A trigger on the first sample of a ramp starts that ramp's phase and
 configuration, but since no frame boundary lies in a load frame, the
@@ -125,6 +132,15 @@ Each stream starts in a core-reset period before its first trigger, since
 only then is the state of the core independent of how long the register
 accesses before it took. A core reset ends a stream.
 
+The generator can set the valid flag and the cycle start of chosen samples of
+a stream, which places levels, pulses and invalid samples exactly. A
+``SEQ_STATUS`` read written without a value takes the model's value at the
+read's sample. That value must hold for the 80 samples from there on, which
+cover the read and a ``reg_rst_n`` before it, or the generator fails. Script
+operation 0x14 sets the converter inputs that the testbench drives outside
+streams, with the cycle start in bit 15 and the valid flag in bit 14. Every
+run but ``trigger_edge`` leaves them low.
+
 Testbench
 ---------
 
@@ -152,6 +168,8 @@ Testbench
 The drive checker compares every drive word from the first sample of a
 stream to its last. Before the first sample, while the core is in reset and
 after it until the next stream, ``dac_data`` and ``dac_valid`` must be 0.
+While script operation 0x14 holds the valid flag high outside a stream, the
+checker stops, because those samples have no expected drive words.
 Every comparison uses four-state equality, so an unknown output fails. In
 runs where ``adc_valid`` varies, the checker also finds the latency from the
 valid pattern alone and fails unless exactly 12 cycles fit.
@@ -360,6 +378,12 @@ Runs
        must give exactly once the drive is back at 0. Every
        ``DRIVE_STATUS`` read in a stream is compared with the testbench's
        own count.
+   * - ``trigger_edge``
+     - Starts with a core reset of its own. Levels of ``adc_cycle_start``
+       over 2, 17, 30 and 40 valid samples, pulses separated by invalid
+       samples, a rising edge in a load frame, a level held through the
+       release of a core reset, and ``SEQ_STATUS`` reads after table reads
+       abandoned by ``reg_rst_n`` (Run trigger_edge, below).
 
 .. list-table:: Partition runs
    :header-rows: 1
@@ -394,6 +418,93 @@ rotation and the contribution, when an aimed rotation in
 moves it by about 2.8), and when a frame of the second ramp misses its
 rounding edge.
 
+Run trigger_edge
+~~~~~~~~~~~~~~~~
+
+Sign-off allows twelve runs, so ``trigger_edge`` runs after ``schedule`` in
+one simulation (``+test=schedule +then=trigger_edge`` in
+``designs/blff_top.json``). It starts with a core reset of its
+own and reads ``SEQ_STATUS`` at its reset value, 0. Its ramps have segments
+of 16 samples and ``BP_LAST`` = 3, and all four harmonics are enabled. The
+input carries a tone at each harmonic with noise, and about nine samples in
+ten are valid. A ramp reaches its last breakpoint 64 samples after its
+trigger, and ``SEQ_STATUS`` then stays still until the next trigger, which is
+where the reads are placed. Every restart moves the phase, so a trigger that
+the design takes and the model does not, or the reverse, changes the drive
+words, which are compared in both streams of the run. Each level and pulse
+is framed by valid samples with the cycle start low.
+
+.. list-table:: Cases of run ``trigger_edge``
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Sample
+     - Input or access
+     - ``SEQ_STATUS`` read and what it shows
+   * - 20
+     - A single pulse
+     - 0x0001_0003 at sample 150. One trigger, and ``START_HELD`` clear.
+   * - 300
+     - A level held for 2 valid samples
+     - 0x0005_0003 at sample 400. One trigger, and the second sample sets
+       ``START_HELD``.
+   * - 500
+     - A level held for 17 valid samples, whose last falls on the ramp's
+       first sample
+     - 0x0005_0003 at sample 600. No load frame starts on the ramp's first
+       sample.
+   * - 700
+     - A single pulse, then an invalid sample with the cycle start high
+     - 0x0001_0003 at sample 800. The pulse clears ``START_HELD``, and the
+       invalid sample sets nothing.
+   * - 900
+     - Two pulses separated only by 20 invalid samples, with the cycle start
+       low and high in turn on them
+     - 0x0005_0003 at sample 1000. One held level, whose second pulse is no
+       trigger and sets ``START_HELD``.
+   * - 1100, 1106
+     - A level held for 2 valid samples, then a rising edge in its load frame
+     - 0x0005_0003 at sample 1200. The ignored trigger leaves ``START_HELD``
+       set.
+   * - 1250
+     - The cycle start high on one invalid sample
+     - None. The drive words show that no trigger was taken.
+   * - 1300
+     - A read of gain table 2, word 200 (0x5A3B_1C2D, bit 18 low), ended by
+       ``reg_rst_n`` while it is on the request ring, with a ``SEQ_STATUS``
+       read as the first access after the reset
+     - 0x0005_0003, ``START_HELD`` set. The word reads back whole at sample
+       1400.
+   * - 1450, 1456
+     - A single pulse, then another in its load frame
+     - None. The first clears ``START_HELD`` and the ignored second leaves it
+       clear.
+   * - 1550
+     - The same abandoned read of word 201 (0x6C47_9E01, bit 18 high)
+     - 0x0001_0003, ``START_HELD`` clear. The word reads back whole at
+       sample 1650.
+   * - 1700
+     - A level held for 40 valid samples, with five invalid samples inside it
+     - 0x0005_0003 at sample 1800
+   * - 1900
+     - A level held for 30 valid samples, still high when ``core_rst_n`` falls
+       at sample 1920 and ends the stream
+     - None
+   * - Outside streams
+     - Both inputs high through the release of the core reset
+     - 0x0005_0000 once the core is ready. The first valid sample after the
+       reset is a trigger, because the reset clears ``cs_last``, and the later
+       ones set ``START_HELD``. With the configuration at its reset values
+       the ramp is in segment 0.
+   * - Outside streams
+     - The cycle start high and the valid flag low through another core reset
+     - 0 once the core is ready. The reset clears ``START_HELD``, and the
+       invalid samples give no trigger.
+   * - 0 of the second stream
+     - A level held for 17 valid samples from the first sample
+     - 0x0005_0003 at sample 150. The first sample is a trigger, because the
+       invalid samples before it left ``cs_last`` clear.
+
 Running
 -------
 
@@ -421,7 +532,7 @@ runs the partition's sign-off configuration lists as an extra bench:
    verilator --binary --timing --top-module blff_harmonic_tb -f tb/blff_harmonic_tb.f -Mdir build/verif/part -o bench
    build/verif/part/bench +test=partition_edges
 
-.. list-table:: Results on the RTL of this release
+.. list-table:: Results on the RTL
    :header-rows: 1
 
    * - Figure
@@ -441,7 +552,8 @@ runs the partition's sign-off configuration lists as an extra bench:
      - ``filter``
    * - latency from the valid pattern
      - 12 cycles
-     - ``schedule``, ``harmonics``, ``reset_reg``
+     - ``schedule``, ``harmonics``, ``reset_reg``, last stream of
+       ``trigger_edge``
    * - contributions compared, not 0, saturated
      - 3900, 2243, 65
      - ``partition_traffic``
@@ -449,8 +561,12 @@ runs the partition's sign-off configuration lists as an extra bench:
      - 3800, 3694, 0
      - ``partition_edges``
 
-Every run of both testbenches passes in Verilator and in four-state
-simulation.
+The top's figures come from the whole sign-off of release 1.4's sources at
+commit 5eaf457 (run ``release_1_4``), which ran ``trigger_edge`` after
+``schedule`` as above and gave the figures of release 1.3. This release's
+sources hold the same change. Every run of both testbenches passed in
+Verilator there. In four-state simulation every run passed on the RTL of
+release 1.3, and ``trigger_edge`` has not been run in it.
 
 Drive status
 ~~~~~~~~~~~~
@@ -475,8 +591,8 @@ applied by make to a copy of the sources and run with a sign-off
 configuration of its own. That mechanism belongs to release 1.1 and is
 rebuilt from its commit, ``44e49dd``.
 
-On the RTL of this release, run ``function_top`` (``make function-top``)
-gave 100% of lines (893 of 893), 99.6% of branches (491 of 493), and
+On the RTL of releases 1.2 and 1.3, run ``function_top`` (``make
+function-top``) gave 100% of lines (893 of 893), 99.6% of branches (491 of 493), and
 caught 29 of 30 mutants (97%) and 18 of 20 in control logic
 (90%). Five of the drawn mutants fell in the drive status logic, two in the
 clip counter's increment and three in the register port's decode of a
@@ -694,151 +810,40 @@ Not checked
 - The clip direction of the alternate word in a collision window. The
   testbench counts the model's first word there, and no run reads
   ``DRIVE_STATUS`` around a collision.
+- ``dac_data`` and ``dac_valid`` while the valid flag is high outside a
+  stream. The level that run ``trigger_edge`` holds through the release of
+  the core reset shows only in the ``SEQ_STATUS`` read that follows, which
+  does not show the sample at which the ramp started.
+- ``START_HELD`` and ``cs_last`` in four-state simulation. The four-state
+  reset run reads no ``SEQ_STATUS``, and run ``trigger_edge`` runs in
+  Verilator only.
 
-Trigger edge change (release 1.4)
----------------------------------
+Release 1.4 (commit 5eaf457)
+----------------------------
 
-Release 1.4 takes the trigger from the rising edge of ``adc_cycle_start``
-over valid samples and reads a held cycle start as ``START_HELD``,
-``SEQ_STATUS`` bit 18 (:doc:`specification`, Held cycle start, and
-:doc:`interface`, Register map). Its changes to the RTL, the model, the case
-generator and the testbench are one patch, ``eco/trigger_edge.patch``, and
-``rtl/``, ``model/``, ``tb/`` and ``tests/`` stay those of release 1.3. The
-rest of this document describes those folders and holds for the patched copy
-wherever this section does not say otherwise.
+Release 1.4 made the trigger an edge of ``adc_cycle_start`` by a metal-only
+change of release 1.3's routed top. Its changes to the RTL, the model, the
+case generator and the testbench were then one patch,
+``eco/trigger_edge.patch``, which ``make te-src`` applied to a copy of the
+sources in ``build/trigger_edge/src``, and the patched design had a sign-off
+level of its own, ``blff_top_trigger_edge``, whose design description named
+the copy's RTL, model, testbench and cases. ``make te-cases-check`` wrote the
+patched cases again and found every run of release 1.3 unchanged. This
+release holds the patch in ``rtl/``, ``model/``, ``tb/`` and ``tests/``, so
+the model, the cases and run ``trigger_edge`` described above are those of
+the patch. The make targets, folders and sign-off level named below are
+those of commit 5eaf457, at which release 1.4 was signed off.
 
-``make te-src`` copies the four folders to ``build/trigger_edge/src``,
-applies the patch there and writes the copy's cases with the patched
-generator. It refuses a patch that carries generated case files or does not
-apply cleanly. The patched design has a sign-off level of its own,
-``blff_top_trigger_edge`` (``signoff/blff_top_trigger_edge.toml``), whose
-design description ``designs/blff_top_trigger_edge.json`` names the copy's
-RTL, model, testbench and cases.
+Results at commit 5eaf457
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Model and cases
-~~~~~~~~~~~~~~~
-
-The model keeps the cycle start of the last valid sample, as ``cs_last``
-does, and ``START_HELD``. A valid sample with the cycle start high is a
-trigger when the kept value is low and sets ``START_HELD`` when it is high.
-An invalid sample leaves the kept value alone. Only a trigger that starts a
-load frame clears the flag, because the model drops a trigger in the load
-frame before it updates ``START_HELD``. The model's ``SEQ_STATUS`` now
-carries bit 18.
-
-The generator can set the valid flag and the cycle start of chosen samples of
-a stream, which places levels, pulses and invalid samples exactly. A
-``SEQ_STATUS`` read written without a value takes the model's value at the
-read's sample. That value must hold for the 80 samples from there on, which
-cover the read and a ``reg_rst_n`` before it, or the generator fails. A new
-script operation (0x14) sets the converter inputs that the testbench drives
-outside streams, with the cycle start in bit 15 and the valid flag in bit 14.
-Release 1.3 drives them low there. While the valid flag is high outside a
-stream the drive checker stops, because those samples have no expected drive
-words.
-
-``make te-cases-check`` writes the patched cases again into
-``build/trigger_edge/cases``. They must equal the copy's, every run of
-release 1.3 must equal the head's committed ``tests/cases``, and run
-``trigger_edge`` must be there.
-
-Run trigger_edge
-~~~~~~~~~~~~~~~~
-
-Sign-off allows twelve runs, so ``trigger_edge`` runs after ``schedule`` in
-one simulation (``+test=schedule +then=trigger_edge`` in
-``designs/blff_top_trigger_edge.json``). It starts with a core reset of its
-own and reads ``SEQ_STATUS`` at its reset value, 0. Its ramps have segments
-of 16 samples and ``BP_LAST`` = 3, and all four harmonics are enabled. The
-input carries a tone at each harmonic with noise, and about nine samples in
-ten are valid. A ramp reaches its last breakpoint 64 samples after its
-trigger, and ``SEQ_STATUS`` then stays still until the next trigger, which is
-where the reads are placed. Every restart moves the phase, so a trigger that
-the design takes and the model does not, or the reverse, changes the drive
-words, which are compared in both streams of the run. Each level and pulse
-is framed by valid samples with the cycle start low.
-
-.. list-table:: Cases of run ``trigger_edge``
-   :header-rows: 1
-   :widths: 14 46 40
-
-   * - Sample
-     - Input or access
-     - ``SEQ_STATUS`` read and what it shows
-   * - 20
-     - A single pulse
-     - 0x0001_0003 at sample 150. One trigger, as in release 1.3, and
-       ``START_HELD`` clear.
-   * - 300
-     - A level held for 2 valid samples
-     - 0x0005_0003 at sample 400. One trigger, and the second sample sets
-       ``START_HELD``.
-   * - 500
-     - A level held for 17 valid samples, whose last falls on the ramp's
-       first sample, where release 1.3 starts a new load frame
-     - 0x0005_0003 at sample 600
-   * - 700
-     - A single pulse, then an invalid sample with the cycle start high
-     - 0x0001_0003 at sample 800. The pulse clears ``START_HELD``, and the
-       invalid sample sets nothing.
-   * - 900
-     - Two pulses separated only by 20 invalid samples, with the cycle start
-       low and high in turn on them
-     - 0x0005_0003 at sample 1000. One held level, whose second pulse is no
-       trigger and sets ``START_HELD``.
-   * - 1100, 1106
-     - A level held for 2 valid samples, then a rising edge in its load frame
-     - 0x0005_0003 at sample 1200. The ignored trigger leaves ``START_HELD``
-       set.
-   * - 1250
-     - The cycle start high on one invalid sample
-     - None. The drive words show that no trigger was taken.
-   * - 1300
-     - A read of gain table 2, word 200 (0x5A3B_1C2D, bit 18 low), ended by
-       ``reg_rst_n`` while it is on the request ring, with a ``SEQ_STATUS``
-       read as the first access after the reset
-     - 0x0005_0003, ``START_HELD`` set. The word reads back whole at sample
-       1400.
-   * - 1450, 1456
-     - A single pulse, then another in its load frame
-     - None. The first clears ``START_HELD`` and the ignored second leaves it
-       clear.
-   * - 1550
-     - The same abandoned read of word 201 (0x6C47_9E01, bit 18 high)
-     - 0x0001_0003, ``START_HELD`` clear. The word reads back whole at
-       sample 1650.
-   * - 1700
-     - A level held for 40 valid samples, with five invalid samples inside it
-     - 0x0005_0003 at sample 1800
-   * - 1900
-     - A level held for 30 valid samples, still high when ``core_rst_n`` falls
-       at sample 1920 and ends the stream
-     - None
-   * - Outside streams
-     - Both inputs high through the release of the core reset
-     - 0x0005_0000 once the core is ready. The first valid sample after the
-       reset is a trigger, because the reset clears ``cs_last``, and the later
-       ones set ``START_HELD``. With the configuration at its reset values
-       the ramp is in segment 0.
-   * - Outside streams
-     - The cycle start high and the valid flag low through another core reset
-     - 0 once the core is ready. The reset clears ``START_HELD``, and the
-       invalid samples give no trigger.
-   * - 0 of the second stream
-     - A level held for 17 valid samples from the first sample
-     - 0x0005_0003 at sample 150. The first sample is a trigger, because the
-       invalid samples before it left ``cs_last`` clear.
-
-Results
-~~~~~~~
-
-CI runs ``make te-cases-check function-trigger-edge
-function-trigger-edge-draws`` on every landing. The last target draws the
+CI ran ``make te-cases-check function-trigger-edge
+function-trigger-edge-draws`` on every landing. The last target drew the
 mutants again with seeds 3, 4, 12 and 16, whose draws reach ``cs_last``,
-the trigger and ``START_HELD``,
-and the second runs ``signoff run signoff/blff_top_trigger_edge.toml --only
-lock,design,bench,coverage,mutants`` on the patched copy. Coverage and
-mutants are therefore measured on the patched RTL with all twelve runs,
+the trigger and ``START_HELD``, and the second ran ``signoff run
+signoff/blff_top_trigger_edge.toml --only lock,design,bench,coverage,mutants``
+on the patched copy. Coverage and
+mutants were therefore measured on the patched RTL with all twelve runs,
 ``trigger_edge`` among them. The figures below come from the whole sign-off of
 ``blff_top_trigger_edge`` at commit 5eaf457, its report
 ``build/signoff/blff_top_trigger_edge/report.json`` and the bench's log of
@@ -935,15 +940,12 @@ Not checked in release 1.4
   fault in bit 18 of the read value is not measured by any draw.
 - Mutants drawn on the patched RTL with seeds 2 to 17 left 66 survivors, all
   in logic of release 1.3, and the draw of seed 15 catches 24 of 30, under
-  the bar of 26. None of the survivors has a better test yet. Run
+  the bar of 26. None of the survivors had a better test in release 1.4. Run
   ``trigger_edge_mutant_draws`` (``runs/trigger_edge_mutant_draws.rst``)
-  lists them. Its draws put 16 mutants on the new logic, all caught, and CI
-  runs seeds 3, 4, 12 and 16 (``make function-trigger-edge-draws``), which
-  hold five of them. No draw puts a mutant on bit 18.
-- While the valid flag is high outside a stream nothing at ``dac_data`` or
-  ``dac_valid`` is checked. The level held through the release of the core
-  reset shows only in the ``SEQ_STATUS`` read that follows, which does not
-  show the sample at which the ramp started.
-- No make target runs the patched testbench in the four-state simulator. The
-  four-state reset run of the patched sources
-  (``check-reset-x-trigger-edge``) reads no ``SEQ_STATUS``.
+  lists them, and runs ``top_mutant_survivors`` and
+  ``partition_mutant_survivors`` give what release 1.5 does with each. The
+  draws put 16 mutants on the new logic, all caught, and CI ran seeds 3, 4,
+  12 and 16 (``make function-trigger-edge-draws``), which hold five of them.
+  No draw puts a mutant on bit 18.
+- The two items on the valid flag outside a stream and on four-state
+  simulation under Not checked, above, held for the patched copy as well.
