@@ -18,6 +18,153 @@ Every measured figure of the latest release is on :doc:`release_figures`,
 which is generated from the release run and names it. These notes quote
 only the figures that explain a change, each with the run that made it.
 
+Release 1.5
+-----------
+
+Release 1.5 builds the top from sources that hold the edge trigger and
+``START_HELD`` of release 1.4, so the function of release 1.4 no longer rests
+on a change in the metal layers of one routed top. The function, the ports,
+the register map and the partition's sources are those of release 1.4. The
+top is laid out again from synthesis on the released floorplan: the same
+outline, pins, macro places, PLL halo, power grid and clock trunk. Release
+1.5 is not signed off yet, and every figure that its release run will give
+is marked (figure from run release_1_5).
+
+Sources
+   The patch of release 1.4 is applied to ``rtl/``, the reference model, the
+   case generator and the testbench. ``tests/cases`` gains run
+   ``trigger_edge``, and every other run is generated unchanged. The
+   testbench runs ``trigger_edge`` after ``schedule`` in one simulation, as
+   ``designs/blff_top.json`` lists it (:doc:`verification`, Run
+   trigger_edge). :doc:`specification` and :doc:`interface` give the edge
+   trigger alone, and the level trigger of release 1.3 is described under
+   Release 1.4, below.
+Proof of the fold
+   The fold is checked by proof as well as by the testbench. ``make
+   equiv-release-1-4`` proves the top's RTL equivalent to release 1.4's
+   patched sources of commit 5eaf457 (run ``fold_equivalence``,
+   ``runs/fold_equivalence.rst``). Result: (figure from run
+   fold_equivalence).
+Surviving mutants
+   Each mutant that survived the extra draws of release 1.4's patched top
+   (seeds 2 to 17, 66 survivors in logic of release 1.3) and of the
+   partition (seeds 2 to 9) gets a better test, or a written reason why no
+   input at the pins can show it, shown on a copy of the RTL that carries it
+   (runs ``top_mutant_survivors`` and ``partition_mutant_survivors``,
+   ``runs/top_mutant_survivors.rst`` and
+   ``runs/partition_mutant_survivors.rst``). Neither the design nor the draw
+   was changed to remove one. Survivors with a better test, with a reason,
+   and left open: (figure from runs top_mutant_survivors and
+   partition_mutant_survivors).
+Layout
+   The top runs again from synthesis to GDS. Its spare groups are placed
+   afresh from the new placement, to bring every register and gate of the
+   function back within the top's 250 um target, where the change of release
+   1.4 had left 286.7 um beside the input registers. Groups and farthest
+   distance: (figure from run release_1_5). The partition's sources do not
+   change, so its rebuilt layout must keep the DEF checksum of release 1.3,
+   478a2254bdd2. Checksum of the rebuilt partition: (figure from run
+   release_1_5).
+Power breakdown
+   A breakdown of both levels' power on the workload comes with the release
+   (run ``power_breakdown``, ``runs/power_breakdown.rst``): power by group
+   (clock network with its clock gates and the flops' clock pins, registers,
+   combinational logic, macros), by unit at the top (sequencer, accumulator,
+   summer, register port, each table station, the clock trunk and tree, the
+   spare cells), the fraction of cycles in which each clock gate is open,
+   the access rate of each SRAM port, and the rise from release 1.0.1 to
+   1.2 split between the spare flops' clock pins, their tree leaves and the
+   rest. It plans the power recovery that follows and changes no design.
+What left the build
+   The patch, the make rules, the layout stage, the study scripts and the
+   sign-off configuration of release 1.4's change are not part of the head,
+   and neither is the level ``blff_top_trigger_edge``. ``make signoff``
+   signs off ``blff_harmonic`` and ``blff_top`` only, and CI no longer runs
+   a patched copy. The spare check keeps its option for a change's list of
+   connections, which no target of this release runs (:doc:`checks`, Spare
+   cells after a metal-only change).
+Later metal-only changes
+   The integration notes now ask a later metal-only change to keep the clock
+   nets fixed in its route. Release 1.4's route moved six nets of the clock
+   tree in the west region, which ``frozen`` passed because the tree's cells
+   and connections were unchanged (:doc:`integration`, Spare cells).
+Hand-off
+   ``make handoff`` writes both levels as before. Its top replaces release
+   1.4's changed top and its hand-off in ``build/handoff/trigger_edge``.
+   The top's spare list holds every spare cell again, since none is used.
+
+Releases 1.3 and 1.4 are rebuilt from their own commits. Check out the
+commit in a clean clone and run ``make signoff`` beside the locked limits:
+c6946f9 for release 1.3, and 5eaf457 for release 1.4, the commit that was
+signed off (run ``release_1_4``). Release 1.4 landed at 408e1ec, and the
+commits between the two add documents, run records, the release figures
+generator and CI's extra mutant draws.
+
+``make signoff`` from a clean clone of the release commit gives (figure from
+run release_1_5) for ``blff_harmonic`` and ``blff_top``, and the project's
+own checks give (figure from run release_1_5). The figures that the rebuild
+moves are below, against release 1.4's changed top (run ``release_1_4``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+   * - ``func`` setup at ss_100C_1v60
+     - +1.762 ns
+     - (figure from run release_1_5)
+   * - hold, worst mode and corner
+     - +0.098 ns
+     - (figure from run release_1_5)
+   * - cells after synthesis
+     - 4,319
+     - (figure from run release_1_5)
+   * - timed endpoints
+     - 11,287
+     - (figure from run release_1_5)
+   * - cell area
+     - 140,313 um2
+     - (figure from run release_1_5)
+   * - wire length
+     - 1,659,183 um
+     - (figure from run release_1_5)
+   * - power on the workload
+     - 88.94 mW
+     - (figure from run release_1_5)
+   * - free spare cells at the top
+     - 787
+     - (figure from run release_1_5)
+   * - groups that hold a free cell of every kind, and the farthest register
+       or gate of the function from one
+     - 47, 286.7 um
+     - (figure from run release_1_5)
+   * - clock insertion and skew across both levels, flat on the hand-off's
+       files
+     - 4.617 ns, 0.296 ns
+     - (figure from run release_1_5)
+   * - line and branch coverage
+     - 100.0% (905 of 905), 99.6% (498 of 500)
+     - (figure from run release_1_5)
+   * - mutants caught, all and control
+     - 96.7% (29 of 30), 90.0% (18 of 20)
+     - (figure from run release_1_5)
+
+Known weaknesses of the release
+   * Run ``trigger_edge`` has not been run in four-state simulation, and the
+     four-state reset run reads no ``SEQ_STATUS`` (:doc:`verification`, Not
+     checked).
+   * The spare check's option for a change's list of connections and its
+     two bad inputs stay in the project, but no target of this release runs
+     them. They were last run at commit 5eaf457.
+   * Further weaknesses: (from run release_1_5).
+   * The weaknesses of release 1.4 that belong to its change in the metal
+     layers (the layout stage's own timing, the diode count, the spare
+     coverage left and the moved clock wires) do not apply to a top laid out
+     again. The others hold for release 1.5 as well.
+What was not run
+   (from run release_1_5). What release 1.0 left unrun is still unrun.
+
 Release 1.4
 -----------
 
@@ -26,7 +173,9 @@ Release 1.4 takes the cycle trigger from the rising edge of
 ``SEQ_STATUS`` bit 18. It is a change in the metal layers of the routed top
 of release 1.3, made from that top's spare cells. The ports, the pins, the
 outline, the floorplan, every cell of the top, those of the clock tree
-among them, and the whole partition are those of release 1.3.
+among them, and the whole partition are those of release 1.3. The make
+targets, files and folders named in this section are those of commit
+5eaf457, from which release 1.4 is rebuilt.
 
 Trigger on the rising edge
    Release 1.3 takes every valid sample with ``adc_cycle_start`` high as a
