@@ -151,9 +151,10 @@ moves are below, against release 1.4's changed top (run ``release_1_4``).
      - (figure from run release_1_5)
 
 Known weaknesses of the release
-   * Run ``trigger_edge`` has not been run in four-state simulation, and the
-     four-state reset run reads no ``SEQ_STATUS`` (:doc:`verification`, Not
-     checked).
+   * No make target runs the testbench in four-state simulation. Every run,
+     ``trigger_edge`` among them, passed there once on the sources of commit
+     37f5540, and the four-state reset run reads no ``SEQ_STATUS``
+     (:doc:`verification`, Running and Not checked).
    * The spare check's option for a change's list of connections and its
      two bad inputs stay in the project, but no target of this release runs
      them. They were last run at commit 5eaf457.

@@ -565,8 +565,11 @@ The top's figures come from the whole sign-off of release 1.4's sources at
 commit 5eaf457 (run ``release_1_4``), which ran ``trigger_edge`` after
 ``schedule`` as above and gave the figures of release 1.3. This release's
 sources hold the same change. Every run of both testbenches passed in
-Verilator there. In four-state simulation every run passed on the RTL of
-release 1.3, and ``trigger_edge`` has not been run in it.
+Verilator there. On the sources of commit 37f5540, which hold the change,
+every run of both testbenches as the design descriptions list them
+(``+test=schedule +then=trigger_edge`` among them) also passes in the
+four-state simulator of ``tools/README.rst``, with ``BENCH PASS`` and exit 0,
+and the partition runs give the figures above.
 
 Drive status
 ~~~~~~~~~~~~
@@ -814,9 +817,10 @@ Not checked
   stream. The level that run ``trigger_edge`` holds through the release of
   the core reset shows only in the ``SEQ_STATUS`` read that follows, which
   does not show the sample at which the ramp started.
-- ``START_HELD`` and ``cs_last`` in four-state simulation. The four-state
-  reset run reads no ``SEQ_STATUS``, and run ``trigger_edge`` runs in
-  Verilator only.
+- Four-state runs of the testbench in CI. No make target runs the
+  testbench in the four-state simulator, so the pass of every run there
+  (Running, above) is not repeated on a later commit, and the four-state
+  reset run reads no ``SEQ_STATUS``.
 
 Release 1.4 (commit 5eaf457)
 ----------------------------
