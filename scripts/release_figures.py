@@ -701,8 +701,9 @@ def main():
         out += section("Against release 1.4")
         out += paragraph(f"Release 1.4 is the top of release 1.3 changed in the metal layers alone, the level "
                          f"``{RELEASE_1_4_LEVEL}``. Its figures are the rows that sign-off recorded for that level "
-                         f"in ``runs/signoff.csv`` at commit {RELEASE_1_4_COMMIT}, to six significant digits, "
-                         f"read from ``{arguments.release_1_4}``. This run's ``blff_top`` is rounded the same way.")
+                         f"at commit {RELEASE_1_4_COMMIT}, to six significant digits, read from "
+                         f"``{arguments.release_1_4}`` and checked against that commit's ``runs/signoff.csv``. "
+                         "This run's ``blff_top`` is rounded the same way.")
         out += against_table(compare)
     out += section("Hold ECO")
     out += paragraph(f"The routed top is repaired for hold once more at {eco_corner} alone, routed again and "
