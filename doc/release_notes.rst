@@ -41,10 +41,15 @@ Sources
    Release 1.4, below.
 Proof of the fold
    The fold is checked by proof as well as by the testbench. ``make
-   equiv-release-1-4`` proves the top's RTL equivalent to release 1.4's
-   patched sources of commit 5eaf457 (run ``fold_equivalence``,
-   ``runs/fold_equivalence.rst``). Result: (figure from run
-   fold_equivalence).
+   equiv-release-1-4`` synthesizes release 1.4's patched sources of commit
+   5eaf457 and proves them equivalent to the top's RTL, with the partition,
+   the SRAMs and the PLL compared at their pins and the partition's sources
+   compared byte for byte. In run ``fold_equivalence``
+   (``runs/fold_equivalence.rst``) it passed over 1,263 registers and 941
+   compare points, and ``make equiv-release-1-4-bad`` showed the same proof
+   failing on release 1.3's sources at the trigger. The proof holds
+   ``scan_en`` and ``test_mode`` at 0 and leaves the crossings between the
+   clocks to sign-off (:doc:`verification`, Equivalence with release 1.4).
 Surviving mutants
    Each mutant that survived the extra draws of release 1.4's patched top
    (seeds 2 to 17, 66 survivors in logic of release 1.3) and of the
