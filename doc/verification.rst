@@ -835,7 +835,8 @@ the copy's RTL, model, testbench and cases. ``make te-cases-check`` wrote the
 patched cases again and found every run of release 1.3 unchanged. This
 release holds the patch in ``rtl/``, ``model/``, ``tb/`` and ``tests/``, so
 the model, the cases and run ``trigger_edge`` described above are those of
-the patch. The make targets, folders and sign-off level named below are
+the patch, and the top's RTL is proved equal to the patched sources
+(Equivalence with release 1.4, above). The make targets, folders and sign-off level named below are
 those of commit 5eaf457, at which release 1.4 was signed off.
 
 Results at commit 5eaf457
