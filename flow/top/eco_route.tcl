@@ -40,6 +40,29 @@ detailed_route -check_only -output_drc $report_dir/eco_check.rpt
 # Report slew, setup and hold on the new wires
 read_extraction final
 report_check_types -max_slew -max_capacitance -violators
+
+# Repair again on the routed wires until no slew or capacitance miss is left
+# The repair above sizes its new buffers on estimated wires. One of them,
+# load_slew17709 onto the scan data pin of u_accum.product_low[31], reached
+# 0.55 ns at ss_100C_1v60 once routed, over the 0.5 ns limit.
+set repair_rounds 3
+set round 0
+while {[set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]] > 0} {
+  incr round
+  puts "slew and capacitance misses on routed wires before round $round: $misses"
+  if {$round > $repair_rounds} {
+    error "$misses slew or capacitance misses left after $repair_rounds repairs on routed wires"
+  }
+  keep_npc_cells
+  repair_design_all
+  detailed_placement
+  check_placement -verbose
+  route_top
+  set antennas [check_antennas -report_file $report_dir/antenna_eco.rpt]
+  puts "antenna violations after repair round $round: $antennas"
+  read_extraction final
+}
+puts "slew and capacitance misses on routed wires: 0 after $round repair rounds"
 report_worst_slack -max
 report_worst_slack -min
 save_stage 6_eco
