@@ -263,7 +263,7 @@ early-top: $(TB)/3_place.def
 .PHONY: ci all
 ci: cases-check function-top function-harmonic harmonic-timing harmonic-check equiv-harmonic early-harmonic \
   top-timing top-check early-top check-registers check-sram-pins check-reset-x check-scan-harmonic check-utilization \
-  check-drive-status check-spares-placed check-spares-bad
+  check-drive-status check-spares-placed check-spares-bad equiv-release-1-4 equiv-release-1-4-bad
 
 all: harmonic top
 
