@@ -245,6 +245,73 @@ checks: check-registers check-sram-pins check-reset-x check-reset-x-netlist chec
   check-scan-harmonic check-scan-top check-flat-timing check-clock-tree check-pll-layout check-scan-capture \
   check-drive-status check-capture-bounds check-capture-sdc
 
+# Power breakdown of both levels on the workload
+# It reads the routed levels and the sign-off reports of this build. Set
+# POWER_HARMONIC_BUILD, POWER_TOP_BUILD and POWER_SIGNOFF_* to read others, or
+# POWER_SIGNOFF_TOP empty while the top has no sign-off report.
+include tools/power.mk
+
+POWER := build/power
+POWER_HARMONIC_BUILD ?= $(HB)
+POWER_TOP_BUILD ?= $(TB)
+POWER_SIGNOFF_HARMONIC ?= build/signoff/blff_harmonic/report.json
+POWER_SIGNOFF_TOP ?= build/signoff/blff_top/report.json
+# The PLL's RTL is a stub for synthesis, so its model takes its place.
+POWER_RTL := $(filter-out rtl/blff_pll.sv,$(shell python3 -c 'import json; print(*json.load(open("designs/blff_top.json"))["files"])'))
+POWER_MODELS := $(SIM_CELL_MODELS) $(SRAM_MODEL) views/pll/blff_pll_model.sv
+POWER_NETLISTS := $(POWER_HARMONIC_BUILD)/final/$(HARMONIC).v $(POWER_TOP_BUILD)/final/$(TOP).v
+POWER_COPIES := 0 1 2 3
+POWER_LEVEL_ENV = HARMONIC_BUILD=$(POWER_HARMONIC_BUILD) HARMONIC_SDC=$(HARMONIC_SDC) TOP_BUILD=$(POWER_TOP_BUILD) \
+  TOP_SDC=$(TOP_SDC) TOP_PARTITION_VIEWS=$(POWER_HARMONIC_BUILD)/views POWER_SAIF=$(POWER)/gate/workload.saif
+
+# Sign-off's power of releases 1.0.1 and 1.2, partition and top (runs/release_1_2.rst)
+POWER_RISE := --rise-harmonic 6.49 7.14 --rise-top 84.36 88.93
+
+POWER_ARGUMENTS = --top $(POWER)/top --harmonic $(foreach copy,$(POWER_COPIES),$(POWER)/harmonic$(copy)) \
+  --netlist $(POWER_TOP_BUILD)/final/$(TOP).v --lib $(LIB_TT) --lib $(POWER_TOP_BUILD)/kit/$(SRAM)_TT_1p8V_25C.lib \
+  --lib views/pll/blff_pll_tt_025C_1v80.lib --lib $(POWER_HARMONIC_BUILD)/views/$(HARMONIC)_tt_025C_1v80.lib \
+  --probe $(POWER)/rtl/sim.log --limits signoff/blff_top.limits.toml $(POWER_RISE) \
+  --signoff-harmonic '$(POWER_SIGNOFF_HARMONIC)' --signoff-top '$(POWER_SIGNOFF_TOP)'
+
+.PHONY: power-breakdown power-breakdown-bad
+power-breakdown: $(POWER)/breakdown.rst
+
+# Count the clock gates' open cycles and the SRAM accesses on the RTL
+$(POWER)/rtl/sim.log: $(POWER_RTL) tb/blff_tb.sv scripts/power_probe.sv
+	mkdir -p $(@D)
+	$(call power_rtl_run,$(POWER_RTL) $(POWER_MODELS) tb/blff_tb.sv scripts/power_probe.sv,$@)
+
+# Record the activity of every cell pin on the routed netlists of both levels
+$(POWER)/gate/workload.saif: $(POWER_NETLISTS) tb/blff_tb.sv scripts/power_probe.sv
+	$(call power_gate_run,$(POWER_MODELS) $(POWER_NETLISTS) tb/blff_tb.sv scripts/power_probe.sv,$(POWER)/gate)
+
+# Report the power of each partition copy and of the top's own cells
+$(POWER)/harmonic%/registers_clock_still.txt: $(POWER)/gate/workload.saif $(POWER_HARMONIC_BUILD)/final/$(HARMONIC).def \
+  scripts/power_level.tcl
+	mkdir -p $(@D)
+	$(POWER_LEVEL_ENV) POWER_LEVEL=$(HARMONIC) POWER_DEF=$(POWER_HARMONIC_BUILD)/final/$(HARMONIC).def \
+	  POWER_SCOPE=blff_tb/dut/u_harm$* POWER_OUT=$(@D) $(call pnr,scripts/power_level.tcl,$(@D).log)
+	@grep '^activity origins' $(@D).log
+
+$(POWER)/top/registers_clock_still.txt: $(POWER)/gate/workload.saif $(POWER_TOP_BUILD)/final/$(TOP).def \
+  $(POWER_HARMONIC_BUILD)/views/$(HARMONIC)_tt_025C_1v80.lib scripts/power_level.tcl
+	mkdir -p $(@D)
+	$(POWER_LEVEL_ENV) POWER_LEVEL=$(TOP) POWER_DEF=$(POWER_TOP_BUILD)/final/$(TOP).def \
+	  POWER_SCOPE=blff_tb/dut POWER_OUT=$(@D) $(call pnr,scripts/power_level.tcl,$(@D).log)
+	@grep '^activity origins' $(@D).log
+
+# Break the reports down by group and unit, and compare with sign-off
+$(POWER)/breakdown.rst: $(POWER)/rtl/sim.log $(POWER)/top/registers_clock_still.txt \
+  $(foreach copy,$(POWER_COPIES),$(POWER)/harmonic$(copy)/registers_clock_still.txt) scripts/power_breakdown.py
+	python3 scripts/power_breakdown.py $(POWER_ARGUMENTS) --out $(POWER)
+
+# Leave the registers out of the breakdown: the sum check must stop it
+power-breakdown-bad: $(POWER)/breakdown.rst
+	if python3 scripts/power_breakdown.py $(POWER_ARGUMENTS) --out $(POWER)/bad --leave-out register \
+	  > $(POWER)/bad.log 2>&1; then cat $(POWER)/bad.log; echo "power breakdown: a group left out passed"; exit 1; fi
+	grep -A1 'power breakdown: .* sum to' $(POWER)/bad.log
+	@echo "power breakdown bad input: PASS"
+
 # The clip counter and flags take the drive word's clip without lying on the drive path
 SIDE_REGISTERS := '^u_summer\.clip_(count|high|low)$$'
 
