@@ -302,7 +302,8 @@ $(POWER)/top/registers_clock_still.txt: $(POWER)/gate/workload.saif $(POWER_TOP_
 
 # Break the reports down by group and unit, and compare with sign-off
 $(POWER)/breakdown.rst: $(POWER)/rtl/sim.log $(POWER)/top/registers_clock_still.txt \
-  $(foreach copy,$(POWER_COPIES),$(POWER)/harmonic$(copy)/registers_clock_still.txt) scripts/power_breakdown.py
+  $(foreach copy,$(POWER_COPIES),$(POWER)/harmonic$(copy)/registers_clock_still.txt) scripts/power_breakdown.py \
+  $(wildcard $(POWER_SIGNOFF_HARMONIC) $(POWER_SIGNOFF_TOP))
 	python3 scripts/power_breakdown.py $(POWER_ARGUMENTS) --out $(POWER)
 
 # Leave the registers out of the breakdown: the sum check must stop it
