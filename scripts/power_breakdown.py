@@ -395,7 +395,7 @@ def main():
                         milliwatts(copy.breakdown().get("register", 0.0)),
                         milliwatts(copy.breakdown().get("logic", 0.0)), f"{share * 100:.2f}%"]
                        for index, (copy, share) in enumerate(zip(copies, copy_shares))]))
-    text.append(table("Top's own cells by group (mW, %)", ["group", "power", "share"],
+    text.append(table("Top by group, its own cells and its macros by their Liberty (mW, %)", ["group", "power", "share"],
                       group_rows(top.breakdown(), top.total())))
     macro_rows = [[name, master, milliwatts(power)] for name, (master, power) in sorted(macros.items())]
     text.append(table("Top's macros by their Liberty at tt_025C_1v80 (mW)", ["instance", "master", "power"],
