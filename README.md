@@ -135,6 +135,7 @@ Other targets:
 | `make check-capture-sdc check-capture-bounds` | both levels' capture constraints as written, on good and bad inputs, and the capture hold repair with and without `func`'s bounds |
 | `make cases` | the testbench cases, from the reference model |
 | `make checks` | the project's own checks |
+| `make power-breakdown power-breakdown-bad` | power of both routed levels on the workload by group and unit, clock gate open fractions and SRAM access rates, in `build/power` (run `power_breakdown`), and its sum check on a breakdown with the registers left out |
 | `make signoff` | both levels of release 1.3 from a clean checkout to GDS and their hand-off, the change of release 1.4 on the routed top, the sign-off command at the three levels and the own checks |
 | `signoff run signoff/blff_harmonic.toml` | the whole sign-off of the partition, then `signoff/blff_top.toml` for release 1.3's top and `signoff/blff_top_trigger_edge.toml` for the changed top |
 | `make te-src te-synth` | release 1.4's sources, from `eco/trigger_edge.patch` on a copy of the head's, and their synthesis |
