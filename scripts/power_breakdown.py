@@ -60,7 +60,7 @@ def read_report(path):
         if match:
             name = match.group(5).replace("\\", "")
             rows[name] = [float(value) for value in match.groups()[:4]]
-        elif line.strip() and not line.startswith(("-", " ")) and "Power" not in line:
+        elif line.strip() and not line.startswith("-") and "Power" not in line and "Internal" not in line:
             fail(f"unparsed line in {path}: {line}")
     if not rows:
         fail(f"no instance rows in {path}")
