@@ -251,7 +251,7 @@ checks: check-registers check-sram-pins check-reset-x check-reset-x-netlist chec
 # POWER_SIGNOFF_TOP empty while the top has no sign-off report.
 include tools/power.mk
 
-POWER := build/power
+POWER ?= build/power
 POWER_HARMONIC_BUILD ?= $(HB)
 POWER_TOP_BUILD ?= $(TB)
 POWER_SIGNOFF_HARMONIC ?= build/signoff/blff_harmonic/report.json
