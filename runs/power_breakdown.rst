@@ -6,26 +6,29 @@ down on the workload run of the top testbench (``tb/blff_tb.sv``,
 ``+test=workload``) at tt_025C_1v80, as the base for the power recovery that
 follows release 1.5. The partition is release 1.3's routed partition, which
 release 1.5 keeps (``blff_harmonic.def`` SHA-256 ``478a2254bdd2148d...``). The
-top is the release 1.5 top routed in the working build at 23:34 UTC on
-22 December (``blff_top.def`` SHA-256 ``25305a08c14016a2...``), the layout
-that the sign-off run of that hour judged. That run failed on slew at two
-pins, on ``levels`` and on ``record``, and its ``power`` check ran. A newer
-top was written at 23:51 and is not measured here.
+top is the release 1.5 top routed in the working build at 23:51 UTC on
+22 December (``blff_top.def`` SHA-256 ``63922c5111ce80cf...``), the layout
+that the next sign-off run judged. That run failed on ``record`` alone, whose
+recorded figures are still release 1.4's, and its ``power`` check ran.
 
-The figures come from ``make power-breakdown`` at commit ``31b0a7b`` of the
+The figures come from ``make power-breakdown`` at commit ``de0bfda`` of the
 power branch, reading copies of those layouts and reports. Its folder is
-``build/power``. The tables below are condensed from
-``build/power/breakdown.rst``, which ``scripts/power_breakdown.py`` writes.
+``build/power_2351``. The tables below are condensed from
+``build/power_2351/breakdown.rst``, which ``scripts/power_breakdown.py``
+writes. The top routed at 23:34 (``25305a08c14016a2...``), which sign-off
+failed on slew at two pins, gave the same figures within 0.01 mW in every
+row (``build/power``).
 
 Commands
 --------
 
 .. code-block:: none
 
-   make power-breakdown POWER_HARMONIC_BUILD=build/snapshot/harmonic \
-     POWER_TOP_BUILD=build/snapshot/top \
+   make power-breakdown POWER=build/power_2351 \
+     POWER_HARMONIC_BUILD=build/snapshot/harmonic \
+     POWER_TOP_BUILD=build/snapshot2351/top \
      POWER_SIGNOFF_HARMONIC=build/snapshot/signoff/blff_harmonic/report.json \
-     POWER_SIGNOFF_TOP=build/snapshot/signoff/blff_top/report.json
+     POWER_SIGNOFF_TOP=build/snapshot2351/signoff/blff_top/report.json
    make power-breakdown-bad   (same variables)
 
 Without the variables the target reads ``build/harmonic``, ``build/top`` and
@@ -79,9 +82,9 @@ from the SAIF and 961 take their clock's own rate, since the timer gives an
 ungated clock pin the rate of its clock ahead of any annotation (the
 simulated rate is the same, 1.5e8 transitions per second). The 128 left are
 antenna diode pins, which the simulated netlist does not hold and which
-draw nothing of their own. At the top 42,629 of 42,717 pins come from the
-SAIF, 9 from the clock and 79 are diode pins. Every driven net of both
-levels is annotated (99.77% and 99.82% of pins).
+draw nothing of their own. At the top 42,693 of 42,782 pins come from the
+SAIF, 9 from the clock and 80 are diode pins. Every driven net of both
+levels is annotated (99.77% and 99.81% of pins).
 
 ``report_power`` counts a flop whole as sequential. To take its clock pin
 apart, the script removes the clocks, so that every pin keeps the simulated
@@ -138,9 +141,9 @@ Top by group and unit
      - Power
      - Source
    * - Clock trunk and tree buffers, inverters and muxes
-     - 4.831
+     - 4.832
      - tool
-   * - Clock gates (16)
+   * - Clock gates (18)
      - 0.038
      - tool
    * - Flop clock pins
@@ -150,13 +153,13 @@ Top by group and unit
      - **7.376**
      - tool
    * - Registers, clock pins aside
-     - 0.084
+     - 0.083
      - tool
    * - Combinational logic
-     - 1.693
+     - 1.695
      - tool
    * - **Top's own cells**
-     - **9.152**
+     - **9.154**
      - tool
    * - Nets of the top driven by the partitions
      - 0.089
@@ -174,7 +177,7 @@ Top by group and unit
      - 29.391
      - tool
    * - **Total**
-     - **89.829**
+     - **89.831**
      - estimate
 
 .. list-table:: Top's own cells by unit (mW)
@@ -184,10 +187,10 @@ Top by group and unit
      - Power
      - Of which clock gates, tree cells and flop clock pins
    * - Sequencer (``u_seq``)
-     - 0.367
+     - 0.366
      - 0.317
    * - Accumulator (``u_accum``)
-     - 1.671
+     - 1.673
      - 1.029
    * - Summer (``u_summer``)
      - 0.753
@@ -199,8 +202,8 @@ Top by group and unit
      - 0.044, 0.037, 0.045, 0.051, 0.059
      - 0.031 each
    * - Clock trunk and tree
-     - 4.831
-     - 4.831
+     - 4.832
+     - 4.832
    * - Spare cells (816 in 51 groups)
      - 0.357
      - 0.357
@@ -211,13 +214,13 @@ Top by group and unit
      - 0.268
      - 0.127
    * - Total
-     - 9.152
+     - 9.154
      -
 
 A cell named after a unit (``u_accum.*``) counts with it. A cell that
 synthesis or repair named (``_03780_``, ``rebuffer106``, ``hold12``) counts
 with the unit that most of its loads belong to, or else most of its drivers.
-That places 1.20 mW of the 9.15 mW, so the unit figures are estimates to
+That places 1.21 mW of the 9.15 mW, so the unit figures are estimates to
 that extent. The tree cells of the trunk and taps are one row, and the
 clock gates stay with their units.
 
@@ -359,12 +362,12 @@ Against sign-off
      - 7.142
      - +1.46%
    * - Top's own cells
-     - 9.152
-     - 9.165
-     - -0.15%
+     - 9.154
+     - 9.167
+     - -0.14%
    * - Top, counted as sign-off counts it
-     - 89.335
-     - 88.932
+     - 89.337
+     - 88.934
      - +0.45%
    * - Final top of release 1.5
      - not run
@@ -377,8 +380,9 @@ their clock pins) and 1.834 mW here. The internal power agrees within 0.2%
 and the switching power is 3.7% higher here. The difference lies in the
 extraction: with sign-off's own tt_025C_1v80 SPEF read in place of the
 router's, the same script gives 7.147 mW (+0.07%), and run in OpenROAD,
-whose extraction sign-off uses, it gives 7.147 mW for the partition and
-9.154 mW for the top's own cells. The router's extraction differs net by
+whose extraction sign-off uses, it gives 7.147 mW for the partition and,
+on the 23:34 top, 9.154 mW for the top's own cells against sign-off's
+9.165 mW. The router's extraction differs net by
 net from OpenROAD's with the same rules: the clock net ``clknet_4_6__f_clk``
 of the partition has 0.070 pF in the router's SPEF and 0.082 pF in
 sign-off's.
@@ -397,7 +401,7 @@ registers out of every breakdown, and the script stops at the top first.
 .. code-block:: none
 
    power breakdown: top breakdown: the parts (tree, gate, clock_pins, logic, macro) sum to
-   29.9541 mW, 0.28% from the total 30.0377 mW (tolerance 0.1%)
+   29.9569 mW, 0.28% from the total 30.0399 mW (tolerance 0.1%)
    power breakdown: FAIL
    power breakdown bad input: PASS
 
@@ -418,6 +422,6 @@ Not measured
 - The unit of 1.20 mW of the top's cells, placed by their loads.
 - The part of the rise that the spare groups caused upstream of the cells
   that feed spare flops alone, in tree buffers that they share.
-- The top written at 23:51 and any later top. Rerun ``make power-breakdown``
+- Any top written after 23:51. Rerun ``make power-breakdown``
   on the final top of release 1.5 once its sign-off has run, and fill in the
   last row of the comparison.
