@@ -246,9 +246,11 @@ checks: check-registers check-sram-pins check-reset-x check-reset-x-netlist chec
   check-drive-status check-capture-bounds check-capture-sdc
 
 # Power breakdown of both levels on the workload
-# It reads the routed levels and the sign-off reports of this build. Set
-# POWER_HARMONIC_BUILD, POWER_TOP_BUILD and POWER_SIGNOFF_* to read others, or
-# POWER_SIGNOFF_TOP empty while the top has no sign-off report.
+# It reads the routed levels and the sign-off reports of this build as the
+# flows and sign-off left them, fails where a file is missing, and runs whole
+# each time, so build both levels first. Set POWER_HARMONIC_BUILD,
+# POWER_TOP_BUILD and POWER_SIGNOFF_* to read others, or POWER_SIGNOFF_TOP
+# empty while the top has no sign-off report.
 include tools/power.mk
 
 POWER ?= build/power
@@ -277,24 +279,22 @@ POWER_ARGUMENTS = --top $(POWER)/top --harmonic $(foreach copy,$(POWER_COPIES),$
 power-breakdown: $(POWER)/breakdown.rst
 
 # Count the clock gates' open cycles and the SRAM accesses on the RTL
-$(POWER)/rtl/sim.log: $(POWER_RTL) tb/blff_tb.sv scripts/power_probe.sv
+$(POWER)/rtl/sim.log: FORCE
 	mkdir -p $(@D)
 	$(call power_rtl_run,$(POWER_RTL) $(POWER_MODELS) tb/blff_tb.sv scripts/power_probe.sv,$@)
 
 # Record the activity of every cell pin on the routed netlists of both levels
-$(POWER)/gate/workload.saif: $(POWER_NETLISTS) tb/blff_tb.sv scripts/power_probe.sv
+$(POWER)/gate/workload.saif: FORCE
 	$(call power_gate_run,$(POWER_MODELS) $(POWER_NETLISTS) tb/blff_tb.sv scripts/power_probe.sv,$(POWER)/gate)
 
 # Report the power of each partition copy and of the top's own cells
-$(POWER)/harmonic%/registers_clock_still.txt: $(POWER)/gate/workload.saif $(POWER_HARMONIC_BUILD)/final/$(HARMONIC).def \
-  scripts/power_level.tcl
+$(POWER)/harmonic%/registers_clock_still.txt: $(POWER)/gate/workload.saif
 	mkdir -p $(@D)
 	$(POWER_LEVEL_ENV) POWER_LEVEL=$(HARMONIC) POWER_DEF=$(POWER_HARMONIC_BUILD)/final/$(HARMONIC).def \
 	  POWER_SCOPE=blff_tb/dut/u_harm$* POWER_OUT=$(@D) $(call pnr,scripts/power_level.tcl,$(@D).log)
 	@grep '^activity origins' $(@D).log
 
-$(POWER)/top/registers_clock_still.txt: $(POWER)/gate/workload.saif $(POWER_TOP_BUILD)/final/$(TOP).def \
-  $(POWER_HARMONIC_BUILD)/views/$(HARMONIC)_tt_025C_1v80.lib scripts/power_level.tcl
+$(POWER)/top/registers_clock_still.txt: $(POWER)/gate/workload.saif
 	mkdir -p $(@D)
 	$(POWER_LEVEL_ENV) POWER_LEVEL=$(TOP) POWER_DEF=$(POWER_TOP_BUILD)/final/$(TOP).def \
 	  POWER_SCOPE=blff_tb/dut POWER_OUT=$(@D) $(call pnr,scripts/power_level.tcl,$(@D).log)
@@ -302,12 +302,11 @@ $(POWER)/top/registers_clock_still.txt: $(POWER)/gate/workload.saif $(POWER_TOP_
 
 # Break the reports down by group and unit, and compare with sign-off
 $(POWER)/breakdown.rst: $(POWER)/rtl/sim.log $(POWER)/top/registers_clock_still.txt \
-  $(foreach copy,$(POWER_COPIES),$(POWER)/harmonic$(copy)/registers_clock_still.txt) scripts/power_breakdown.py \
-  $(wildcard $(POWER_SIGNOFF_HARMONIC) $(POWER_SIGNOFF_TOP))
+  $(foreach copy,$(POWER_COPIES),$(POWER)/harmonic$(copy)/registers_clock_still.txt)
 	python3 scripts/power_breakdown.py $(POWER_ARGUMENTS) --out $(POWER)
 
 # Leave the registers out of the breakdown: the sum check must stop it
-power-breakdown-bad: $(POWER)/breakdown.rst
+power-breakdown-bad:
 	if python3 scripts/power_breakdown.py $(POWER_ARGUMENTS) --out $(POWER)/bad --leave-out register \
 	  > $(POWER)/bad.log 2>&1; then cat $(POWER)/bad.log; echo "power breakdown: a group left out passed"; exit 1; fi
 	grep -A1 'power breakdown: .* sum to' $(POWER)/bad.log

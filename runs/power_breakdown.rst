@@ -8,8 +8,9 @@ follows release 1.5. The partition is release 1.3's routed partition, which
 release 1.5 keeps (``blff_harmonic.def`` SHA-256 ``478a2254bdd2148d...``). The
 top is the release 1.5 top routed in the working build at 23:51 UTC on
 22 December (``blff_top.def`` SHA-256 ``63922c5111ce80cf...``), the layout
-that the next sign-off run judged. That run failed on ``record`` alone, whose
-recorded figures are still release 1.4's, and its ``power`` check ran.
+that the next sign-off run judged. That run failed on ``record`` alone,
+since its figures differ from those in ``runs/signoff.csv``, and its
+``power`` check ran.
 
 The figures come from ``make power-breakdown`` at commit ``de0bfda`` of the
 power branch, reading copies of those layouts and reports. Its folder is
@@ -34,8 +35,9 @@ Commands
 Without the variables the target reads ``build/harmonic``, ``build/top`` and
 ``build/signoff/<level>/report.json``, so you can rerun it on the final top
 with ``make power-breakdown``. While the top has no sign-off report, give
-``POWER_SIGNOFF_TOP=`` and the comparison says so. The whole target took
-7 min on 4 cores, most of it the netlist run.
+``POWER_SIGNOFF_TOP=`` and the comparison says so. The target runs whole
+each time and stops where a file is missing. It took 6 min on 4 cores, most
+of it the netlist run.
 
 How the figures are made
 ------------------------
