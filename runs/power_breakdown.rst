@@ -12,7 +12,7 @@ that the next sign-off run judged. That run failed on ``record`` alone,
 since its figures differ from those in ``runs/signoff.csv``, and its
 ``power`` check ran.
 
-The figures come from ``make power-breakdown`` at commit ``de0bfda`` of the
+The figures come from ``make power-breakdown`` at commit ``23dc140`` of the
 power branch, reading copies of those layouts and reports. Its folder is
 ``build/power_2351``. The tables below are condensed from
 ``build/power_2351/breakdown.rst``, which ``scripts/power_breakdown.py``
@@ -36,7 +36,7 @@ Without the variables the target reads ``build/harmonic``, ``build/top`` and
 ``build/signoff/<level>/report.json``, so you can rerun it on the final top
 with ``make power-breakdown``. While the top has no sign-off report, give
 ``POWER_SIGNOFF_TOP=`` and the comparison says so. The target runs whole
-each time and stops where a file is missing. It took 6 min on 4 cores, most
+each time and stops where a file is missing. It took 5 to 6 min on 4 cores, most
 of it the netlist run.
 
 How the figures are made
