@@ -384,10 +384,9 @@ extraction: with sign-off's own tt_025C_1v80 SPEF read in place of the
 router's, the same script gives 7.147 mW (+0.07%), and run in OpenROAD,
 whose extraction sign-off uses, it gives 7.147 mW for the partition and,
 on the 23:34 top, 9.154 mW for the top's own cells against sign-off's
-9.165 mW. The router's extraction differs net by
-net from OpenROAD's with the same rules: the clock net ``clknet_4_6__f_clk``
-of the partition has 0.070 pF in the router's SPEF and 0.082 pF in
-sign-off's.
+9.165 mW. The router's extraction differs net by net from OpenROAD's with
+the same rules: the clock net ``clknet_4_6__f_clk`` of the partition has
+0.070 pF in the router's SPEF and 0.082 pF in sign-off's.
 
 Sign-off counts the top as its own cells, each SRAM at its Liberty's
 4.16 mW plus the limits' 5 mW, the PLL at 5.4 mW and each partition copy at
@@ -413,15 +412,15 @@ Not measured
 - Glitches. Both simulation runs are zero-delay, so only the final
   transitions of each cycle count, as in sign-off.
 - The SRAMs' own power. Their Liberty is typical-only and gives the same
-  4.16 mW at any access rate, and the limits' 5 mW per SRAM, which the
-  requirements take for IR drop, is added on top of it as sign-off does.
+  4.16 mW at any access rate, and the limits' 5 mW per SRAM, set for the
+  static IR drop, is added on top of it as sign-off does.
   Whether the 5 mW already holds the Liberty's figure is not known, so the
   SRAMs' 45.8 mW of the top's total is an estimate and may count them twice.
 - The PLL, whose Liberty gives 0.002 mW and whose 5.4 mW is the data
   sheet's 3 mA at 1.8 V.
 - Any corner but tt_025C_1v80, and the stream alone without the table
   loading before it.
-- The unit of 1.20 mW of the top's cells, placed by their loads.
+- The unit of 1.21 mW of the top's cells, placed by their loads.
 - The part of the rise that the spare groups caused upstream of the cells
   that feed spare flops alone, in tree buffers that they share.
 - Any top written after 23:51. Rerun ``make power-breakdown``
