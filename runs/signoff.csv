@@ -22,20 +22,20 @@ blff_top,bench_drive_words_per_kcycle,1000
 blff_top,bench_gain_updates_per_kcycle,62.5
 blff_top,bench_image_rejection_db,70.4
 blff_top,bench_neighbour_rejection_db,49.3
-blff_top,cell_area_um2,140313
+blff_top,cell_area_um2,143458
 blff_top,core_area_um2,4.41905e+06
 blff_top,die_area_um2,4.51095e+06
 blff_top,die_aspect,1.58616
-blff_top,excepted_endpoints,2034
+blff_top,excepted_endpoints,2029
 blff_top,exceptions,24
-blff_top,hold_slack_ns,0.097936
+blff_top,hold_slack_ns,0.077226
 blff_top,max_delays_ns,10
 blff_top,period_ns,40
-blff_top,power_mw,88.9408
-blff_top,setup_slack_ns,1.76154
-blff_top,synth_cells,4309
-blff_top,timed_endpoints,11279
-blff_top,wire_length_um,1.6574e+06
+blff_top,power_mw,88.6525
+blff_top,setup_slack_ns,1.17862
+blff_top,synth_cells,4319
+blff_top,timed_endpoints,11294
+blff_top,wire_length_um,1.68839e+06
 blff_top_drive_saturation,bench_cycles,12941
 blff_top_drive_saturation,bench_drive_words_per_kcycle,1000
 blff_top_drive_saturation,bench_gain_updates_per_kcycle,62.5
