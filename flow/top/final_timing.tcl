@@ -43,30 +43,35 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 report_design_area
 
 # Report the paths of the cycle start's edge and the START_HELD read
-# Registers are found by the names that synthesis gives them, so a path
-# whose register is missing stops the stage.
+# Only data inputs (D) count as ends, so scan shift and reset recovery paths
+# stay out. Registers are found by the names that synthesis gives them, and
+# a name that matches nothing stops the stage.
 set edge_paths {
-  trigger           {adc_cycle_start_q cs_last} {}
-  cs_last_d         {} {cs_last}
-  start_held_d      {} {u_seq.start_held}
+  trigger           {adc_cycle_start_q cs_last} *
+  cs_last_d         {} cs_last
+  start_held_d      {} u_seq.start_held
   read_bit_18       {} {u_regs.core_rdata\[18\]}
   start_held_read   {u_seq.start_held} {u_regs.core_rdata\[18\]}
 }
 set lines {}
 foreach {label from to} $edge_paths {
   set arguments {}
-  foreach {option names} [list -from $from -to $to] {
-    if {![llength $names]} continue
+  if {[llength $from]} {
     set cells {}
-    foreach name $names {
+    foreach name $from {
       set found [get_cells -quiet "${name}\$*"]
       if {![llength $found]} {
         error "edge paths: no register $name"
       }
       lappend cells {*}$found
     }
-    lappend arguments $option $cells
+    lappend arguments -from $cells
   }
+  set ends [get_pins -quiet [expr {$to eq "*" ? "*/D" : "${to}\$*/D"}]]
+  if {![llength $ends]} {
+    error "edge paths: no data input of $to"
+  }
+  lappend arguments -to $ends
   set setup [get_property [lindex [find_timing_paths {*}$arguments -path_delay max -corner slow] 0] slack]
   set hold [get_property [lindex [find_timing_paths {*}$arguments -path_delay min -corner fast] 0] slack]
   lappend lines [format "%-16s setup ss %+.3f ns  hold ff %+.3f ns" $label $setup $hold]
