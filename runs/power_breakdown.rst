@@ -6,38 +6,32 @@ down on the workload run of the top testbench (``tb/blff_tb.sv``,
 ``+test=workload``) at tt_025C_1v80, as the base for the power recovery that
 follows release 1.5. The partition is release 1.3's routed partition, which
 release 1.5 keeps (``blff_harmonic.def`` SHA-256 ``478a2254bdd2148d...``). The
-top is the release 1.5 top routed in the working build at 23:51 UTC on
-22 December (``blff_top.def`` SHA-256 ``63922c5111ce80cf...``), the layout
-that the next sign-off run judged. That run failed on ``record`` alone,
-since its figures differ from those in ``runs/signoff.csv``, and its
-``power`` check ran.
+top is the final top of release 1.5 (``blff_top.def`` SHA-256
+``d71dd61ee21f320c...``), routed with the setup repair after the clock tree
+aimed at 2.0 ns (commit ``857fb9c``). Sign-off passed it (SIGNOFF PASS) with
+a power figure of 88.6525 mW, the value in ``runs/signoff.csv``.
 
-The figures come from ``make power-breakdown`` at commit ``23dc140`` of the
-power branch, reading copies of those layouts and reports. Its folder is
-``build/power_2351``. The tables below are condensed from
-``build/power_2351/breakdown.rst``, which ``scripts/power_breakdown.py``
-writes. The top routed at 23:34 (``25305a08c14016a2...``), which sign-off
-failed on slew at two pins, gave the same figures within 0.01 mW in every
-row (``build/power``).
+The figures come from ``make power-breakdown`` at commit ``4cc7546``, run in
+the working build on the layouts and sign-off reports as the flows left
+them. Its folder is ``build/power``. The tables below are condensed from
+``build/power/breakdown.rst``, which ``scripts/power_breakdown.py`` writes.
 
 Commands
 --------
 
 .. code-block:: none
 
-   make power-breakdown POWER=build/power_2351 \
-     POWER_HARMONIC_BUILD=build/snapshot/harmonic \
-     POWER_TOP_BUILD=build/snapshot2351/top \
-     POWER_SIGNOFF_HARMONIC=build/snapshot/signoff/blff_harmonic/report.json \
-     POWER_SIGNOFF_TOP=build/snapshot2351/signoff/blff_top/report.json
-   make power-breakdown-bad   (same variables)
+   make power-breakdown
+   make power-breakdown-bad
 
-Without the variables the target reads ``build/harmonic``, ``build/top`` and
-``build/signoff/<level>/report.json``, so you can rerun it on the final top
-with ``make power-breakdown``. While the top has no sign-off report, give
-``POWER_SIGNOFF_TOP=`` and the comparison says so. The target runs whole
-each time and stops where a file is missing. It took 5 to 6 min on 4 cores, most
-of it the netlist run.
+The target reads ``build/harmonic``, ``build/top`` and
+``build/signoff/<level>/report.json`` and writes ``build/power``. To break
+down another layout beside it, set ``POWER`` to another folder and
+``POWER_HARMONIC_BUILD``, ``POWER_TOP_BUILD``, ``POWER_SIGNOFF_HARMONIC`` and
+``POWER_SIGNOFF_TOP`` to its builds and reports. While a top has no sign-off
+report, give ``POWER_SIGNOFF_TOP=`` and the comparison says so. The target
+runs whole each time and stops where a file is missing. Its runs at commit
+``23dc140`` took 5 to 6 min on 4 cores, most of it the netlist run.
 
 How the figures are made
 ------------------------
@@ -84,9 +78,9 @@ from the SAIF and 961 take their clock's own rate, since the timer gives an
 ungated clock pin the rate of its clock ahead of any annotation (the
 simulated rate is the same, 1.5e8 transitions per second). The 128 left are
 antenna diode pins, which the simulated netlist does not hold and which
-draw nothing of their own. At the top 42,693 of 42,782 pins come from the
-SAIF, 9 from the clock and 80 are diode pins. Every driven net of both
-levels is annotated (99.77% and 99.81% of pins).
+draw nothing of their own. At the top 41,321 of 41,384 pins come from the
+SAIF, 9 from the clock and 54 are diode pins. Every driven net of both
+levels is annotated (99.77% and 99.87% of pins).
 
 ``report_power`` counts a flop whole as sequential. To take its clock pin
 apart, the script removes the clocks, so that every pin keeps the simulated
@@ -143,25 +137,25 @@ Top by group and unit
      - Power
      - Source
    * - Clock trunk and tree buffers, inverters and muxes
-     - 4.832
+     - 4.763
      - tool
    * - Clock gates (18)
      - 0.038
      - tool
    * - Flop clock pins
-     - 2.506
+     - 2.503
      - tool
    * - **Clock network of the top's own cells**
-     - **7.376**
+     - **7.304**
      - tool
    * - Registers, clock pins aside
-     - 0.083
+     - 0.079
      - tool
    * - Combinational logic
-     - 1.695
+     - 1.506
      - tool
    * - **Top's own cells**
-     - **9.154**
+     - **8.890**
      - tool
    * - Nets of the top driven by the partitions
      - 0.089
@@ -179,7 +173,7 @@ Top by group and unit
      - 29.391
      - tool
    * - **Total**
-     - **89.831**
+     - **89.567**
      - estimate
 
 .. list-table:: Top's own cells by unit (mW)
@@ -189,40 +183,40 @@ Top by group and unit
      - Power
      - Of which clock gates, tree cells and flop clock pins
    * - Sequencer (``u_seq``)
-     - 0.366
+     - 0.361
      - 0.317
    * - Accumulator (``u_accum``)
-     - 1.673
-     - 1.029
+     - 1.592
+     - 1.028
    * - Summer (``u_summer``)
-     - 0.753
-     - 0.430
+     - 0.686
+     - 0.429
    * - Register port (``u_regs``)
-     - 0.178
+     - 0.175
      - 0.127
    * - Table stations ``u_station_freq``, ``_gain0`` to ``_gain3``
-     - 0.044, 0.037, 0.045, 0.051, 0.059
-     - 0.031 each
+     - 0.044, 0.037, 0.044, 0.049, 0.055
+     - 0.031, 0.031, 0.032, 0.031, 0.031
    * - Clock trunk and tree
-     - 4.832
-     - 4.832
+     - 4.763
+     - 4.763
    * - Spare cells (816 in 51 groups)
      - 0.357
      - 0.357
    * - Bus repeaters (``broadcast_buffer*``, ``east_feed_repeater*``)
-     - 0.489
+     - 0.473
      - 0
    * - Rest: input and output stages, reset synchronizers, clock mux, ties
-     - 0.268
+     - 0.255
      - 0.127
    * - Total
-     - 9.154
+     - 8.890
      -
 
 A cell named after a unit (``u_accum.*``) counts with it. A cell that
 synthesis or repair named (``_03780_``, ``rebuffer106``, ``hold12``) counts
 with the unit that most of its loads belong to, or else most of its drivers.
-That places 1.21 mW of the 9.15 mW, so the unit figures are estimates to
+That places 1.03 mW of the 8.89 mW, so the unit figures are estimates to
 that extent. The tree cells of the trunk and taps are one row, and the
 clock gates stay with their units.
 
@@ -295,7 +289,7 @@ All five SRAMs see the same counts: the workload writes 43 words into each
 through the register port and the sequencer reads 41 breakpoints, one per
 segment, from all five at once.
 
-The clock network draws 69% of the partition and 80% of the top's own
+The clock network draws 69% of the partition and 82% of the top's own
 cells. No gate is open more than 32% of cycles, so most of that power is
 drawn by the tree above the gates and by flops that no gate feeds, which
 are clocked every cycle. The SRAMs' typical Liberty draws 4.16 mW each from
@@ -331,17 +325,17 @@ or other such cells alone. The rest is the rise less those two parts.
    * - Top's own cells
      - 1.97
      - 0.357 (102 flops)
-     - 0.463 (34 cells)
-     - 1.150
+     - 0.469 (34 cells)
+     - 1.144
    * - Top with partitions
      - 4.57
      - 0.810
-     - 0.667
-     - 3.093
+     - 0.673
+     - 3.087
 
 At the top, 7 of the 34 cells make a whole tap: ``clock_tap_south_strip_middle``
 with its root buffer and five leaves feeds spare flops of the south edge
-strip alone and draws 0.164 mW. The spare flops' clock pins also load
+strip alone and draws 0.163 mW. The spare flops' clock pins also load
 leaves that they share with functional flops. That load, taken as its pin
 capacitance switched at the clock rate, is 0.020 mW in the partition and
 0.062 mW at the top, and stands in the rest. The spare gates, tied, draw
@@ -364,17 +358,13 @@ Against sign-off
      - 7.142
      - +1.46%
    * - Top's own cells
-     - 9.154
-     - 9.167
-     - -0.14%
+     - 8.890
+     - 8.886
+     - +0.05%
    * - Top, counted as sign-off counts it
-     - 89.337
-     - 88.934
-     - +0.45%
-   * - Final top of release 1.5
-     - not run
-     - not run
-     -
+     - 89.073
+     - 88.653
+     - +0.47%
 
 Sign-off's groups for the partition are clock 1.932, sequential 3.429 and
 combinational 1.781 mW, against 1.968 (tree and gates), 3.446 (flops with
@@ -382,11 +372,16 @@ their clock pins) and 1.834 mW here. The internal power agrees within 0.2%
 and the switching power is 3.7% higher here. The difference lies in the
 extraction: with sign-off's own tt_025C_1v80 SPEF read in place of the
 router's, the same script gives 7.147 mW (+0.07%), and run in OpenROAD,
-whose extraction sign-off uses, it gives 7.147 mW for the partition and,
-on the 23:34 top, 9.154 mW for the top's own cells against sign-off's
-9.165 mW. The router's extraction differs net by net from OpenROAD's with
-the same rules: the clock net ``clknet_4_6__f_clk`` of the partition has
-0.070 pF in the router's SPEF and 0.082 pF in sign-off's.
+whose extraction sign-off uses, it gives 7.147 mW as well. The router's
+extraction differs net by net from OpenROAD's with the same rules: the
+clock net ``clknet_4_6__f_clk`` of the partition has 0.070 pF in the
+router's SPEF and 0.082 pF in sign-off's. These extraction trials were made
+on the same partition layout beside the breakdown of the top routed at
+23:34, and were not repeated in this run.
+
+For the top's own cells sign-off gives clock 4.821, sequential 2.580 and
+combinational 1.485 mW, against 4.801 (tree and gates), 2.582 and 1.506 mW
+here.
 
 Sign-off counts the top as its own cells, each SRAM at its Liberty's
 4.16 mW plus the limits' 5 mW, the PLL at 5.4 mW and each partition copy at
@@ -398,6 +393,8 @@ total here takes each copy on its own activity instead (+0.41 mW).
 
 The sum check was seen to fail: ``make power-breakdown-bad`` leaves the
 registers out of every breakdown, and the script stops at the top first.
+The excerpt below is from commit ``23dc140`` on the top routed at 23:51
+(``build/power_2351``). The target was not run again on the final top.
 
 .. code-block:: none
 
@@ -405,6 +402,38 @@ registers out of every breakdown, and the script stops at the top first.
    29.9569 mW, 0.28% from the total 30.0399 mW (tolerance 0.1%)
    power breakdown: FAIL
    power breakdown bad input: PASS
+
+Earlier top
+-----------
+
+The top routed at 23:51 (``blff_top.def`` SHA-256 ``63922c5111ce80cf...``)
+was built while the setup repair after the clock tree aimed at 0.10 ns,
+which left placement's surplus buffers in place. It was broken down in the
+same way at commit ``23dc140`` (``build/power_2351``), with the same
+partition figures, gate fractions and SRAM rates. The buffers outside the
+clock tree are counted from ``top_units.tsv`` of both runs.
+
+.. list-table:: Top routed at 23:51 and final top
+   :header-rows: 1
+
+   * - Figure
+     - 23:51
+     - Final
+   * - Buffers outside the clock tree
+     - 4,737 (0.837 mW)
+     - 4,124 (0.704 mW)
+   * - Combinational logic (mW)
+     - 1.695
+     - 1.506
+   * - Top's own cells (mW)
+     - 9.154
+     - 8.890
+   * - Sign-off's figure (mW)
+     - 88.934
+     - 88.653
+   * - Own cells against sign-off
+     - -0.14%
+     - +0.05%
 
 Not measured
 ------------
@@ -420,9 +449,8 @@ Not measured
   sheet's 3 mA at 1.8 V.
 - Any corner but tt_025C_1v80, and the stream alone without the table
   loading before it.
-- The unit of 1.21 mW of the top's cells, placed by their loads.
+- The unit of 1.03 mW of the top's cells, placed by their loads.
 - The part of the rise that the spare groups caused upstream of the cells
   that feed spare flops alone, in tree buffers that they share.
-- Any top written after 23:51. Rerun ``make power-breakdown``
-  on the final top of release 1.5 once its sign-off has run, and fill in the
-  last row of the comparison.
+- The sum check's bad input and the extraction trials on the final top,
+  which were run on earlier tops only.
