@@ -45,3 +45,8 @@ release_1_3,blff_top,GDS and sign-off from a clean clone of c6946f9 (SIGNOFF PAS
 trigger_edge_study,blff_top,"study of the trigger edge change on release 1.3's routed top: 13 spares mapped, the mapping equal to the patched RTL in all 262,144 cases, not routed",1.762,0.000,0.098,not routed,not routed,140313,trigger_edge_study.rst
 trigger_edge_top,blff_top_trigger_edge,"metal-only change routed on release 1.3's top in the working tree (SIGNOFF PASS with --record after the partition's sign-off, commit 5eaf457)",1.762,0.000,0.098,4 at global route; rerouted with 69 neighbours,0,140313,release_1_4.rst
 release_1_4,blff_top_trigger_edge,GDS and sign-off from a clean clone of 5eaf457 (SIGNOFF PASS at three levels in three modes; release runs pass),1.762,0.000,0.098,not recorded,0,140313,release_1_4.rst
+top_fold_first,blff_top,"routed from the folded RTL in the working tree (SIGNOFF FAIL: electrical, 2 pins over the slew limit; record)",0.425,0.000,0.049,96 at global route; rerouted,0,151270,release_1_5.rst
+top_fold_slew,blff_top,"routed with a second slew repair on the routed wires in the working tree (SIGNOFF FAIL: record only)",0.425,0.000,0.049,96 at global route; rerouted,0,151470,release_1_5.rst
+release_1_3_rebuilt,blff_top,"release 1.3 laid out again from commit c6946f9 in a separate build, DEF aadf8ffac9c3 as released, not signed off",1.762,0.000,0.098,29 at global route; rerouted,not signed off,140313,release_1_5.rst
+top_margin_grt,blff_top,"global route from the first run's placement with the setup repair after the tree aiming at 2.0 ns (estimated slack)",0.830,0.000,0.010,45 at global route; rerouted,not routed,133551,release_1_5.rst
+top_fold_margin,blff_top,"routed with the setup repair after the tree aiming at 2.0 ns in the working tree (SIGNOFF PASS with --record)",1.179,0.000,0.077,45 at global route; rerouted,0,143458,release_1_5.rst
