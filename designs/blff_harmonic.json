@@ -51,7 +51,7 @@
       "+test=workload +period_of=core",
       "+test=registers +period_of=core",
       "+test=schedule +period_of=core",
-      "+test=harmonics +period_of=core",
+      "+test=harmonics +then=limits +period_of=core",
       "+test=saturation +period_of=core",
       "+test=filter +period_of=core",
       "+test=reset_core +period_of=core",

@@ -68,7 +68,7 @@
       "+test=workload",
       "+test=registers",
       "+test=schedule +then=trigger_edge",
-      "+test=harmonics",
+      "+test=harmonics +then=limits",
       "+test=saturation +then=drive_status",
       "+test=filter",
       "+test=reset_core",

@@ -266,9 +266,11 @@ class Partition:
             self.taken_from = c + RELEASE_EDGES
         live = self.taken(c)
         if not live:
-            for name in ("sched_frame", "sched_advance", "sched_bp_load"):
-                if pins[name]:
-                    raise ValueError("%s in cycle %d, before the partition leaves reset" % (name, c))
+            if pins["sched_bp_load"]:
+                raise ValueError("sched_bp_load in cycle %d, before the partition leaves reset" % c)
+
+            # Strobes on pins that are not taken are ignored.
+            pins = dict(pins, sched_frame=0, sched_restart=0, sched_advance=0)
 
         # Phase and configuration, five cycles ahead of the sample
         self.phases[c + PIN_PHASE_LEAD] = (pins["nco_phase"], pins["cfg_harmonic"], bool(pins["cfg_enable"]) and live)
