@@ -198,6 +198,21 @@ function-top:
 function-harmonic:
 	signoff run signoff/blff_harmonic.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_harmonic
 
+# Extra mutant draws of the partition, whose survivors reach the partition's newer tests
+HARMONIC_MUTANT_SEEDS ?= 2 3 5 6
+.PHONY: function-harmonic-draws
+function-harmonic-draws:
+	for seed in $(HARMONIC_MUTANT_SEEDS); do \
+	  signoff run signoff/blff_harmonic.toml --only lock,design,mutants --seed $$seed \
+	    --out build/signoff/function_harmonic_seed$$seed || exit 1; \
+	done
+
+# Partition mutants on copies of the RTL, each expected to be caught or to survive
+PARTITION_MUTANT_LIST ?= tests/mutants/partition/mutants.txt
+.PHONY: partition-mutant-copies
+partition-mutant-copies:
+	python3 tests/mutants/partition/run_copies.py --list $(PARTITION_MUTANT_LIST) --jobs 4
+
 early-harmonic: $(HB)/6_place.def
 	signoff run signoff/blff_harmonic.toml --early $< --out build/signoff/early_harmonic
 
