@@ -244,7 +244,10 @@ class Partition:
         self.in_reset = True
 
     def clear(self):
+        # A reset clears filters, vector and gain, and keeps the coefficient taken at the last restart.
+        coef = self.harmonic.coef if hasattr(self, "harmonic") else RESET_VALUES[LPF_COEF]
         self.harmonic = Harmonic(self.sine)
+        self.harmonic.coef = coef
         self.hold = None
         self.pair = (None, None)
         self.outputs = {}
