@@ -198,8 +198,8 @@ function-top:
 function-harmonic:
 	signoff run signoff/blff_harmonic.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_harmonic
 
-# Extra mutant draws of the partition, whose survivors reach the partition's newer tests
-HARMONIC_MUTANT_SEEDS ?= 2 3 5 6
+# Extra mutant draws of the partition that reach the reset ramps of partition_edges
+HARMONIC_MUTANT_SEEDS ?= 3 5 6
 .PHONY: function-harmonic-draws
 function-harmonic-draws:
 	for seed in $(HARMONIC_MUTANT_SEEDS); do \

@@ -34,12 +34,16 @@ For the partition testbench the model also steps one ``blff_harmonic``
 once per ``clk`` cycle (class ``Partition``). It takes the pins of each cycle
 as the Partition interface timing assigns them to samples, and returns the
 contribution and valid due on ``contrib_data`` and ``contrib_valid`` in that
-cycle. Two rules that :doc:`specification` implies but does not state for the
+cycle. Three rules that :doc:`specification` implies but does not state for the
 partition are taken as follows. The partition leaves reset two ``clk`` edges
 after ``rst_n`` rises, as ``blff_reset_sync`` releases the core, so the pins
-of the first two cycles after the rise are not taken. The pair *A*, *B* is
-undefined after a reset until the two advances of a load frame, and the model
-refuses a frame before them.
+of the first two cycles after the rise are not taken. The model ignores a
+frame, restart or advance strobe there and refuses a load. The pair *A*, *B*
+is undefined after a reset until two advances, and the model refuses a frame
+before them. A reset clears the filters, vector and gain, which
+:doc:`specification` lists, and not the coefficient, which it does not, so a
+frame without a restart after a reset uses the coefficient of the last
+restart.
 
 The model also prints the filter's response figures, which you can compare
 with the Response paragraph of :doc:`specification`:
@@ -118,8 +122,9 @@ committed files byte for byte. For a build with another ``TRIG_WIDTH``, pass
 would land within 60 samples of a trigger or of a table read of the same
 word, when two collision windows overlap, when the saturation run does not
 reach every saturation, when the filter run's third ramp misses a rounding
-edge or saturates the drive, and when a partition run misses its goal
-(below).
+edge or saturates the drive, when the limits run misses a saturation of
+the rotation or the contribution or saturates the drive, and when a
+partition run misses its goal (below).
 
 Each stream starts in a core-reset period before its first trigger, since
 only then is the state of the core independent of how long the register
@@ -272,6 +277,24 @@ Runs
      - Six ramps that set every harmonic number from 0 to 15, with one and
        then two harmonics disabled. The input carries a constant of 600, so
        that harmonic number 0 (θ = 0) demodulates a vector that is not 0.
+   * - ``limits``
+     - Runs after ``harmonics`` and starts with a core reset of its own.
+       Twelve core periods each hold one ramp with a constant input of 8191,
+       harmonic number 1 in every partition and *k* = 0xFFFF. Partitions 1
+       and 3 take the negated gains of partitions 0 and 2, so the drive
+       stays within a few counts of 0 and shows an error of one count in any
+       one partition, saturated or not. Two periods turn the phase at
+       f_rev = 0.4 MHz with the largest gains, which saturate both rotated
+       components and drive every contribution past both of its limits. Four
+       hold the phase still where the cosine or the sine sums to 131070 or
+       −131070, one count inside the clamp, and move the rotated component
+       that the drive shows across both saturation edges (``SEG_SHIFT`` 10,
+       about one count a frame from 48 counts inside the edge to 16 beyond
+       it). Six hold the phase where the cosine or the sine sums to 131072,
+       −131072 or −131073, beyond the clamp, with a rotation of about
+       100,000. A last period turns the phase with four tones and puts one
+       trigger late in a frame and the next on the first sample of its ramp,
+       so that every enabled partition sees no frame strobe for 47 cycles.
    * - ``saturation``
      - A full-scale constant input with the largest gains and a coefficient
        of 0xFFFF saturates the rotation, the contribution and the summer.
@@ -386,7 +409,14 @@ Runs
        the unsaturated output steps one count a frame from 24 counts inside
        the edge to beyond it. A second ramp puts ``c3`` of I and of Q on the
        rounding edges of the shift by 12 in turn, as the ``filter`` run does
-       at the top.
+       at the top. Two more ramps, with ``cfg_enable`` high, are each cut
+       by ``rst_n`` in mid-frame and followed by 160 cycles of input with
+       ``cfg_enable`` still high. After the first reset ``sched_frame`` is
+       high in the two cycles after ``rst_n`` rises, which the partition
+       must not take. After the second, two loads and two advances fill the
+       pair without a load frame, and ten frames follow with no
+       ``sched_restart``, so the filters start from their reset values
+       alone.
 
 The generator fails when ``partition_traffic`` does not saturate both the
 rotation and the contribution, when an aimed rotation in
@@ -446,7 +476,7 @@ runs the partition's sign-off configuration lists as an extra bench:
      - 3900, 2243, 65
      - ``partition_traffic``
    * - contributions compared, not 0, saturated
-     - 3800, 3694, 0
+     - 4800, 4248, 0
      - ``partition_edges``
 
 Every run of both testbenches passes in Verilator and in four-state
@@ -631,6 +661,159 @@ pins. Where a copy of the RTL carrying the change was run, the table says so.
        until the two advances of the next load frame, which come before the
        first frame. ``partition_traffic`` resets in the cycle after an
        advance.
+
+Partition logic in the extra draws
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The extra draws of release 1.5 (seeds 2 to 17 of ``blff_top``, seeds 2 to 9
+of ``blff_harmonic``) left survivors in the partition's logic, listed below
+with seed and number. A top draw runs the top testbench alone, so its
+survivors must be caught there. A partition draw runs both testbenches.
+``make partition-mutant-copies`` applies each patch under
+``tests/mutants/partition`` to a copy of ``rtl/`` in ``build/mutants``,
+builds the testbench named in ``tests/mutants/partition/mutants.txt`` and
+fails unless every copy is caught or passes every run as listed there. A
+patch changes the module, so at the top it reaches all four partitions. Run
+``partition_mutant_survivors`` (``runs/partition_mutant_survivors.rst``)
+holds the draws before and after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Outcome
+   * - Rotation limits: bit 12 (top seed 3 #11, ``u_harm0``, Q) and bit 7
+       (seed 8 #9, ``u_harm3``, I) of ``LIMIT_LOW``, bit 15 of
+       ``LIMIT_HIGH`` (seed 17 #25, ``u_harm1``, I)
+       (``blff_rotator.sv`` lines 64 and 67)
+     - Caught by ``limits``, whose still-phase ramps move each rotated
+       component of every partition across both edges a count at a time.
+   * - Contribution limits: bit 16 of ``LIMIT_HIGH`` (seed 7 #9,
+       ``u_harm3``) and bit 13 of the saturated value 131071 (seed 12 #7,
+       ``u_harm2``) (``blff_remod.sv`` lines 44 and 45)
+     - Caught by ``limits``. Unsaturated contributions reach ±131043, and
+       the turning ramps saturate each contribution both ways
+       while the partner partition's opposite one keeps the drive in range.
+   * - Cosine clamp, bit 1 of ``-LIMIT`` (seed 9 #0, ``u_harm2``,
+       ``blff_sincos.sv`` line 88)
+     - Caught by ``limits``. A still phase gives a cosine sum of −131070,
+       which the mutant clamps to −131071, and a rotated I component near
+       131071 carries the count to the drive.
+   * - ``comb1_previous`` output inverted in bit 16 (top seed 11 #10,
+       ``u_harm3``, Q) and in bit 19 (partition seed 5 #2, I)
+       (``blff_cic.sv`` line 62)
+     - At the top not visible. The register holds on the comb clock's
+       second edge, which writes the inverted bit back, so the next frame
+       reads the correct value. Only the value that a reset leaves is read
+       inverted, and at the top the first frame after a reset is a restart
+       frame, which does not read it. Caught by ``partition_edges``, whose
+       frames after a reset have no restart.
+   * - Bit 7 of ``gain_pending_i`` inverted after its select (seed 15 #0,
+       ``u_harm1``, ``blff_frame_mac.sv`` line 196)
+     - Not visible. The register then inverts the bit at every edge of the
+       frame clock, including the edges on which it holds. It is loaded in
+       slot 6 and read by the vector update in slot 18, twelve edges later,
+       so the gain always takes the correct word. Only frame strobes less
+       than 13 cycles apart would show it.
+   * - ``state_write`` with ``slot <= 19`` (seed 15 #29, ``u_harm2``,
+       ``blff_frame_mac.sv`` line 170)
+     - Not visible. The slot counter returns from 18 to 0 or is set to 4,
+       so it never holds 19.
+   * - ``scaled_q`` never reset (seed 15 #30, ``u_harm1``,
+       ``blff_rotator.sv`` line 52)
+     - Not visible at the top. The rotation clock stays off through a
+       reset until the restart frame of the next ramp. The stale value then
+       reaches ``rotated_q`` for one cycle, in the contribution of the sample
+       before the ramp's first one, and after a core reset ``cfg_enable`` is
+       still 0 there. ``partition_edges`` catches it, since its
+       ``cfg_enable`` stays high from a reset to the next ramp.
+   * - ``enable`` never reset (seed 2 #8, ``u_harm2``, ``blff_harmonic.sv``
+       line 63) and ``enable_delay`` never reset (seed 9 #11, ``u_harm0``,
+       line 281)
+     - Not visible. They gate the contribution, which is 0 from two cycles
+       after the reset until the first vector update of a ramp. That update
+       comes long after the 11 cycles in which the two registers can differ.
+   * - ``frame`` never reset (top seeds 6 #109, ``u_harm1``, and 11 #98,
+       ``u_harm0``, partition seeds 2 #106, 3 #97 and 6 #15,
+       ``blff_harmonic.sv`` line 78)
+     - Not visible. At the top, ``sched_frame`` comes from a distribution
+       register that leaves reset at the partition's edge, so it is 0 when
+       the partition leaves reset. At the partition's pins, a strobe in the
+       cycle before the release starts a frame in the mutant, as in
+       ``partition_edges``. Its CIC dump comes before the first sample after
+       the reset reaches the CIC, so the vector stays 0, and the gain it
+       loads is replaced with the vector at the next frame's update.
+   * - Fraction clock gate enable inverted (top seed 3 #16, ``u_harm0``,
+       ``blff_clock_gate.sv`` line 9)
+     - At the top not visible. The sequencer changes ``sched_frac`` eight
+       cycles after ``sched_frame``, so the fraction loaded in the cycles
+       after the strobe is the same word. Both partition runs catch it,
+       since they drive a random ``sched_frac`` outside frame strobes.
+   * - Reset synchronizer, ``stage1`` stuck at 1 (top seed 14 #100,
+       ``u_harm3``, ``blff_reset_sync.sv`` line 12)
+     - At the top not visible. The partition leaves reset one edge before
+       the west region, whose registers hold its pins at their reset values
+       in that cycle. The partition runs catch it (see above).
+   * - Rotation clock always on: ``update_delayed1`` stuck at 1 in the
+       enable (top seeds 4 #95 and 14 #113), the enable stuck at 1 (top
+       seed 6 #7, partition seed 4 #92), ``update_delayed1`` inverted (top
+       seed 14 #6), ``update_delayed2`` stuck at 1 (partition seed 8 #94),
+       and ``vector_update`` always high (top seed 5 #92, partition seeds
+       6 #18 and 7 #98) (``blff_rotator.sv`` line 38,
+       ``blff_frame_mac.sv`` line 206)
+     - Not visible, as for ``update_delayed1`` stuck at 1 above. The vector
+       registers keep their word when clocked without a load.
+   * - ``update_delayed1`` or ``update_delayed2`` never reset (top seeds
+       5 #2 and 12 #106, partition seeds 4 #107, 4 #110 and 8 #29,
+       ``blff_rotator.sv`` line 26)
+     - Not visible, as for ``update_delayed2`` above.
+   * - ``busy`` with ``slot[0]`` stuck at 1 (top seed 4 #20, ``u_harm0``,
+       ``blff_frame_mac.sv`` line 59)
+     - Caught by ``limits``. The slot counter then runs on between frames
+       and starts an extra frame 17 cycles after the last strobe, which
+       reaches its vector update only when no strobe comes for 35 cycles.
+       The last period of ``limits`` puts a trigger on the first sample of
+       a ramp with every partition enabled, which leaves 47 cycles without
+       a strobe. ``schedule`` has the same case, but with ``u_harm0``
+       disabled.
+   * - ``comb2_previous`` never reset (partition seed 3 #27,
+       ``blff_cic.sv`` line 72)
+     - Caught by ``partition_edges``, whose frames after a reset have no
+       restart.
+   * - ``rotated_i`` never reset (partition seed 6 #24, ``blff_rotator.sv``
+       line 73)
+     - Caught by ``partition_edges``, whose ``cfg_enable`` stays high
+       through a reset and for 160 cycles after it.
+   * - Inputs of the saturation compares: ``scaled[6]`` inverted in
+       ``scaled < LIMIT_LOW`` (partition seed 4 #1, ``blff_remod.sv`` line
+       46), ``scaled_i[9]`` and ``scaled_i[4]`` stuck at 0 in
+       ``value < LIMIT_LOW`` (seeds 4 #15 and 9 #21), ``scaled_i[9]`` stuck
+       at 1 in ``value > LIMIT_HIGH`` (seed 8 #20, ``blff_rotator.sv`` lines
+       64 and 67), ``cosine_sum[12]`` stuck at 0 in ``value > LIMIT``
+       (seed 9 #10, ``blff_sincos.sv`` line 85)
+     - Not visible. ``LIMIT_LOW`` has its 17 low bits at 0 and the positive
+       limits at 1, so changing one low bit of the compared value never moves
+       it across the limit. Clearing bit 4 or 9 of a value at or above
+       −131072 leaves it there, and a value below stays below, likewise for
+       the other cases. The cosine sum never exceeds 131111, whose bit 12 is
+       0.
+   * - ``comb2_previous`` loaded at both comb edges (partition seeds 3 #106
+       and 7 #94) or at the first alone (seed 5 #112, ``blff_cic.sv`` line
+       76)
+     - Not visible, as for ``comb2_previous`` loaded when ``comb_last`` is
+       low above.
+   * - Slot counter wrapping at 26 (partition seed 4 #10) or never (seed
+       5 #98, ``blff_frame_mac.sv`` line 75)
+     - Not visible, as for ``slot == SLOT_UPDATE`` stuck at 0 above.
+   * - Clock inverted at the fraction gate (partition seed 6 #9) and at the
+       coefficient gate (seed 7 #7, ``blff_clock_gate.sv`` line 9)
+     - Not visible. The register then loads at the falling edge in the
+       middle of the strobe cycle, and the pin holds the same word from the
+       rising edge before to the one after.
+   * - ``restart_clear`` stuck at 1 in its slot term (partition seed 7 #18)
+       and ``advance`` never reset (seed 7 #90)
+     - Not visible, as in the rows above.
 
 Not checked
 -----------
