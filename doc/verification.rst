@@ -693,8 +693,8 @@ holds the draws before and after.
        ``u_harm3``) and bit 13 of the saturated value 131071 (seed 12 #7,
        ``u_harm2``) (``blff_remod.sv`` lines 44 and 45)
      - Caught by ``limits``. Unsaturated contributions reach ±131043, and
-       the turning ramps saturate each contribution both ways
-       while the partner partition's opposite one keeps the drive in range.
+       the turning ramps saturate each contribution both ways while the
+       partner partition's opposite one keeps the drive in range.
    * - Cosine clamp, bit 1 of ``-LIMIT`` (seed 9 #0, ``u_harm2``,
        ``blff_sincos.sv`` line 88)
      - Caught by ``limits``. A still phase gives a cosine sum of −131070,
@@ -714,8 +714,8 @@ holds the draws before and after.
      - Not visible. The register then inverts the bit at every edge of the
        frame clock, including the edges on which it holds. It is loaded in
        slot 6 and read by the vector update in slot 18, twelve edges later,
-       so the gain always takes the correct word. Only frame strobes less
-       than 13 cycles apart would show it.
+       so the gain always takes the correct word. Only frame strobes closer
+       than the Partition interface timing allows would show it.
    * - ``state_write`` with ``slot <= 19`` (seed 15 #29, ``u_harm2``,
        ``blff_frame_mac.sv`` line 170)
      - Not visible. The slot counter returns from 18 to 0 or is set to 4,
@@ -796,8 +796,8 @@ holds the draws before and after.
        limits at 1, so changing one low bit of the compared value never moves
        it across the limit. Clearing bit 4 or 9 of a value at or above
        −131072 leaves it there, and a value below stays below, likewise for
-       the other cases. The cosine sum never exceeds 131111, whose bit 12 is
-       0.
+       the other cases. A sine or cosine sum above the limit lies between
+       131072 and 131111, whose bit 12 is 0.
    * - ``comb2_previous`` loaded at both comb edges (partition seeds 3 #106
        and 7 #94) or at the first alone (seed 5 #112, ``blff_cic.sv`` line
        76)
