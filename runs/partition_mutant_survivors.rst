@@ -27,9 +27,9 @@ What was run
   17 at commit ``c02be98`` and ``build/draw_harmonic_after_seedN`` for
   seeds 2 to 9 at ``9f964d8``. The top's cases did not change between the
   two commits.
-- ``make partition-mutant-copies`` at ``9f964d8``: 37 patches under
-  ``tests/mutants/partition`` in 49 entries of patch, testbench and runs,
-  all as listed, in 591 s on a loaded machine.
+- ``make partition-mutant-copies``: 37 patches under
+  ``tests/mutants/partition`` in 51 entries of patch, testbench and runs,
+  all as listed, in 469 s on a loaded machine.
 
 Cause and fix
 -------------
@@ -259,7 +259,7 @@ those three, in 140 s (``build/signoff/function_harmonic_seedN``).
 Copies of the RTL
 -----------------
 
-``make partition-mutant-copies`` ends with ``49 passed, 0 failed``. The
+``make partition-mutant-copies`` ends with ``51 passed, 0 failed``. The
 patches change a whole module, so a copy carries the mutant in all four
 partitions, or in both CIC channels. Where the draw's mutant sits in one
 instance, the draw is the run that shows the outcome. A few lines of the

@@ -134,6 +134,8 @@ Other targets:
 | `make check-spares check-spares-placed check-spares-bad` | spare cell groups on the routed and the placed levels, and on two bad inputs |
 | `make check-capture-sdc check-capture-bounds` | both levels' capture constraints as written, on good and bad inputs, and the capture hold repair with and without `func`'s bounds |
 | `make cases` | the testbench cases, from the reference model |
+| `make partition-mutant-copies` | the testbenches on copies of the RTL that carry one partition mutant each, every copy caught or passing as `tests/mutants/partition/mutants.txt` lists |
+| `make function-harmonic-draws` | mutant draws of the partition with the seeds in `HARMONIC_MUTANT_SEEDS` (3, 5 and 6, about 2.5 min) |
 | `make checks` | the project's own checks |
 | `make signoff` | both levels of release 1.3 from a clean checkout to GDS and their hand-off, the change of release 1.4 on the routed top, the sign-off command at the three levels and the own checks |
 | `signoff run signoff/blff_harmonic.toml` | the whole sign-off of the partition, then `signoff/blff_top.toml` for release 1.3's top and `signoff/blff_top_trigger_edge.toml` for the changed top |
