@@ -679,27 +679,34 @@ holds the draws before and after.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 26 50 24
 
    * - Mutant
      - Outcome
+     - Shown by
    * - Rotation limits: bit 12 (top seed 3 #11, ``u_harm0``, Q) and bit 7
        (seed 8 #9, ``u_harm3``, I) of ``LIMIT_LOW``, bit 15 of
        ``LIMIT_HIGH`` (seed 17 #25, ``u_harm1``, I)
        (``blff_rotator.sv`` lines 64 and 67)
      - Caught by ``limits``, whose still-phase ramps move each rotated
        component of every partition across both edges a count at a time.
+     - Top draws 3, 8 and 17 after the change; copies
+       ``rotator_limit_low_bit12``, ``rotator_limit_low_bit7``,
+       ``rotator_limit_high_bit15``
    * - Contribution limits: bit 16 of ``LIMIT_HIGH`` (seed 7 #9,
        ``u_harm3``) and bit 13 of the saturated value 131071 (seed 12 #7,
        ``u_harm2``) (``blff_remod.sv`` lines 44 and 45)
      - Caught by ``limits``. Unsaturated contributions reach ±131043, and
        the turning ramps saturate each contribution both ways while the
        partner partition's opposite one keeps the drive in range.
+     - Top draws 7 and 12; copies ``remod_limit_high_bit16``,
+       ``remod_saturated_high_bit13``
    * - Cosine clamp, bit 1 of ``-LIMIT`` (seed 9 #0, ``u_harm2``,
        ``blff_sincos.sv`` line 88)
      - Caught by ``limits``. A still phase gives a cosine sum of −131070,
        which the mutant clamps to −131071, and a rotated I component near
        131071 carries the count to the drive.
+     - Top draw 9; copy ``sincos_negative_limit_bit1``
    * - ``comb1_previous`` output inverted in bit 16 (top seed 11 #10,
        ``u_harm3``, Q) and in bit 19 (partition seed 5 #2, I)
        (``blff_cic.sv`` line 62)
@@ -709,6 +716,9 @@ holds the draws before and after.
        inverted, and at the top the first frame after a reset is a restart
        frame, which does not read it. Caught by ``partition_edges``, whose
        frames after a reset have no restart.
+     - Top draw 11, partition draw 5; copies
+       ``cic_comb1_previous_bit16`` (top, partition) and
+       ``cic_comb1_previous_bit19``
    * - Bit 7 of ``gain_pending_i`` inverted after its select (seed 15 #0,
        ``u_harm1``, ``blff_frame_mac.sv`` line 196)
      - Not visible. The register then inverts the bit at every edge of the
@@ -716,10 +726,14 @@ holds the draws before and after.
        slot 6 and read by the vector update in slot 18, twelve edges later,
        so the gain always takes the correct word. Only frame strobes closer
        than the Partition interface timing allows would show it.
+     - Top draw 15; copy ``frame_mac_gain_pending_i_bit7`` (top,
+       partition)
    * - ``state_write`` with ``slot <= 19`` (seed 15 #29, ``u_harm2``,
        ``blff_frame_mac.sv`` line 170)
      - Not visible. The slot counter returns from 18 to 0 or is set to 4,
        so it never holds 19.
+     - Top draw 15; copy ``frame_mac_state_write_slot19`` (top,
+       partition)
    * - ``scaled_q`` never reset (seed 15 #30, ``u_harm1``,
        ``blff_rotator.sv`` line 52)
      - Not visible at the top. The rotation clock stays off through a
@@ -728,12 +742,15 @@ holds the draws before and after.
        before the ramp's first one, and after a core reset ``cfg_enable`` is
        still 0 there. ``partition_edges`` catches it, since its
        ``cfg_enable`` stays high from a reset to the next ramp.
+     - Top draw 15; copy ``rotator_scaled_q_no_reset`` (top, partition)
    * - ``enable`` never reset (seed 2 #8, ``u_harm2``, ``blff_harmonic.sv``
        line 63) and ``enable_delay`` never reset (seed 9 #11, ``u_harm0``,
        line 281)
      - Not visible. They gate the contribution, which is 0 from two cycles
        after the reset until the first vector update of a ramp. That update
        comes long after the 11 cycles in which the two registers can differ.
+     - Top draws 2 and 9; copies ``harmonic_enable_no_reset``,
+       ``harmonic_enable_delay_no_reset`` (top, partition)
    * - ``frame`` never reset (top seeds 6 #109, ``u_harm1``, and 11 #98,
        ``u_harm0``, partition seeds 2 #106, 3 #97 and 6 #15,
        ``blff_harmonic.sv`` line 78)
@@ -744,17 +761,23 @@ holds the draws before and after.
        ``partition_edges``. Its CIC dump comes before the first sample after
        the reset reaches the CIC, so the vector stays 0, and the gain it
        loads is replaced with the vector at the next frame's update.
+     - Top draws 6 and 11, partition draws 2, 3 and 6; copy
+       ``harmonic_frame_no_reset`` (top, partition)
    * - Fraction clock gate enable inverted (top seed 3 #16, ``u_harm0``,
        ``blff_clock_gate.sv`` line 9)
      - At the top not visible. The sequencer changes ``sched_frac`` eight
        cycles after ``sched_frame``, so the fraction loaded in the cycles
        after the strobe is the same word. Both partition runs catch it,
        since they drive a random ``sched_frac`` outside frame strobes.
+     - Top draw 3; copy ``harmonic_fraction_gate_inverted`` (top,
+       partition)
    * - Reset synchronizer, ``stage1`` stuck at 1 (top seed 14 #100,
        ``u_harm3``, ``blff_reset_sync.sv`` line 12)
      - At the top not visible. The partition leaves reset one edge before
        the west region, whose registers hold its pins at their reset values
        in that cycle. The partition runs catch it (see above).
+     - Top draw 14; copy ``harmonic_reset_sync_one_stage`` (top,
+       partition)
    * - Rotation clock always on: ``update_delayed1`` stuck at 1 in the
        enable (top seeds 4 #95 and 14 #113), the enable stuck at 1 (top
        seed 6 #7, partition seed 4 #92), ``update_delayed1`` inverted (top
@@ -764,10 +787,16 @@ holds the draws before and after.
        ``blff_frame_mac.sv`` line 206)
      - Not visible, as for ``update_delayed1`` stuck at 1 above. The vector
        registers keep their word when clocked without a load.
+     - Top draws 4, 5, 6 and 14, partition draws 4, 6, 7 and 8; copies
+       ``rotator_gate_always_on``, ``rotator_update_delayed1_inverted``,
+       ``frame_mac_vector_update_always`` (top, partition)
    * - ``update_delayed1`` or ``update_delayed2`` never reset (top seeds
        5 #2 and 12 #106, partition seeds 4 #107, 4 #110 and 8 #29,
        ``blff_rotator.sv`` line 26)
      - Not visible, as for ``update_delayed2`` above.
+     - Top draws 5 and 12, partition draws 4 and 8; copies
+       ``rotator_update_delayed1_no_reset``,
+       ``rotator_update_delayed2_no_reset`` (top, partition)
    * - ``busy`` with ``slot[0]`` stuck at 1 (top seed 4 #20, ``u_harm0``,
        ``blff_frame_mac.sv`` line 59)
      - Caught by ``limits``. The slot counter then runs on between frames
@@ -777,14 +806,17 @@ holds the draws before and after.
        a ramp with every partition enabled, which leaves 47 cycles without
        a strobe. ``schedule`` has the same case, but with ``u_harm0``
        disabled.
+     - Top draw 4; copy ``frame_mac_busy_always``
    * - ``comb2_previous`` never reset (partition seed 3 #27,
        ``blff_cic.sv`` line 72)
      - Caught by ``partition_edges``, whose frames after a reset have no
        restart.
+     - Partition draw 3; copy ``cic_comb2_previous_no_reset``
    * - ``rotated_i`` never reset (partition seed 6 #24, ``blff_rotator.sv``
        line 73)
      - Caught by ``partition_edges``, whose ``cfg_enable`` stays high
        through a reset and for 160 cycles after it.
+     - Partition draw 6; copy ``rotator_rotated_i_no_reset``
    * - Inputs of the saturation compares: ``scaled[6]`` inverted in
        ``scaled < LIMIT_LOW`` (partition seed 4 #1, ``blff_remod.sv`` line
        46), ``scaled_i[9]`` and ``scaled_i[4]`` stuck at 0 in
@@ -798,22 +830,37 @@ holds the draws before and after.
        −131072 leaves it there, and a value below stays below, likewise for
        the other cases. A sine or cosine sum above the limit lies between
        131072 and 131111, whose bit 12 is 0.
+     - Partition draws 4, 8 and 9; copies ``remod_low_compare_bit6``,
+       ``rotator_low_compare_bit9_low``,
+       ``rotator_low_compare_bit4_low``,
+       ``rotator_high_compare_bit9_high``,
+       ``sincos_high_compare_bit12_low``
    * - ``comb2_previous`` loaded at both comb edges (partition seeds 3 #106
        and 7 #94) or at the first alone (seed 5 #112, ``blff_cic.sv`` line
        76)
      - Not visible, as for ``comb2_previous`` loaded when ``comb_last`` is
        low above.
+     - Partition draws 3, 5 and 7; copies
+       ``cic_comb2_previous_every_comb_edge``,
+       ``cic_comb2_previous_comb_last_inverted``
    * - Slot counter wrapping at 26 (partition seed 4 #10) or never (seed
        5 #98, ``blff_frame_mac.sv`` line 75)
      - Not visible, as for ``slot == SLOT_UPDATE`` stuck at 0 above.
+     - Partition draws 4 and 5; copies ``frame_mac_slot_wrap_26``,
+       ``frame_mac_slot_never_wraps``
    * - Clock inverted at the fraction gate (partition seed 6 #9) and at the
        coefficient gate (seed 7 #7, ``blff_clock_gate.sv`` line 9)
      - Not visible. The register then loads at the falling edge in the
        middle of the strobe cycle, and the pin holds the same word from the
        rising edge before to the one after.
+     - Partition draws 6 and 7; copies
+       ``harmonic_fraction_gate_clock_inverted``,
+       ``harmonic_coefficient_gate_clock_inverted``
    * - ``restart_clear`` stuck at 1 in its slot term (partition seed 7 #18)
        and ``advance`` never reset (seed 7 #90)
      - Not visible, as in the rows above.
+     - Partition draw 7; copies ``frame_mac_restart_clear_every_slot``,
+       ``harmonic_advance_no_reset``
 
 Not checked
 -----------
