@@ -244,7 +244,10 @@ class Partition:
         self.in_reset = True
 
     def clear(self):
+        # A reset clears filters, vector and gain, and keeps the coefficient taken at the last restart.
+        coef = self.harmonic.coef if hasattr(self, "harmonic") else RESET_VALUES[LPF_COEF]
         self.harmonic = Harmonic(self.sine)
+        self.harmonic.coef = coef
         self.hold = None
         self.pair = (None, None)
         self.outputs = {}
@@ -266,9 +269,11 @@ class Partition:
             self.taken_from = c + RELEASE_EDGES
         live = self.taken(c)
         if not live:
-            for name in ("sched_frame", "sched_advance", "sched_bp_load"):
-                if pins[name]:
-                    raise ValueError("%s in cycle %d, before the partition leaves reset" % (name, c))
+            if pins["sched_bp_load"]:
+                raise ValueError("sched_bp_load in cycle %d, before the partition leaves reset" % c)
+
+            # Strobes on pins that are not taken are ignored.
+            pins = dict(pins, sched_frame=0, sched_restart=0, sched_advance=0)
 
         # Phase and configuration, five cycles ahead of the sample
         self.phases[c + PIN_PHASE_LEAD] = (pins["nco_phase"], pins["cfg_harmonic"], bool(pins["cfg_enable"]) and live)
