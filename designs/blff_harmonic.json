@@ -58,7 +58,7 @@
       "+test=reset_reg +period_of=core",
       "+test=pll_lock +period_of=core",
       "+test=collision +period_of=core",
-      "+test=restart +period_of=core",
+      "+test=restart +then=long_ramp +period_of=core",
       "+test=test_mode +period_of=core"
     ]
   },

@@ -75,7 +75,7 @@
       "+test=reset_reg",
       "+test=pll_lock",
       "+test=collision",
-      "+test=restart",
+      "+test=restart +then=long_ramp",
       "+test=test_mode"
     ]
   },
