@@ -198,6 +198,31 @@ function-top:
 function-harmonic:
 	signoff run signoff/blff_harmonic.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_harmonic
 
+# Mutants of the top's own logic that the default draw leaves: these draws put
+# them on the tests that catch them (PLL_CTRL, the working copies, the
+# last frame of a long segment and the PLL's divider pins)
+TOP_MUTANT_SEEDS := 2 15
+.PHONY: function-top-draws
+function-top-draws:
+	for seed in $(TOP_MUTANT_SEEDS); do \
+	  signoff run signoff/blff_top.toml --only lock,design,mutants --seed $$seed \
+	    --out build/signoff/function_top_seed$$seed || exit 1; \
+	done
+
+# Mutants of the top that no bench run can show, each on a patched copy of rtl/,
+# and once on a list with a wrong expectation, which must fail
+MUTANT_OUTCOMES ?= tests/mutants/top/outcomes.txt
+.PHONY: mutants-top mutants-top-bad
+mutants-top:
+	python3 tests/mutants/run_mutants.py --outcomes $(MUTANT_OUTCOMES) --out build/mutants/top
+
+mutants-top-bad:
+	mkdir -p build/mutants
+	python3 tests/mutants/run_mutants.py --outcomes tests/mutants/top/bad_outcomes.txt --out build/mutants/top_bad \
+	  > build/mutants/top_bad.log 2>&1; test $$? -eq 1
+	grep -q '^0 passed, 1 failed$$' build/mutants/top_bad.log
+	@echo "mutants: the list with a wrong expectation fails, as it must"
+
 early-harmonic: $(HB)/6_place.def
 	signoff run signoff/blff_harmonic.toml --early $< --out build/signoff/early_harmonic
 
