@@ -118,8 +118,9 @@ committed files byte for byte. For a build with another ``TRIG_WIDTH``, pass
 would land within 60 samples of a trigger or of a table read of the same
 word, when two collision windows overlap, when the saturation run does not
 reach every saturation, when the filter run's third ramp misses a rounding
-edge or saturates the drive, and when a partition run misses its goal
-(below).
+edge or saturates the drive, when the model's ``SEQ_STATUS`` changes within
+three samples of an aimed read's window or the read is issued less than 24
+samples before it, and when a partition run misses its goal (below).
 
 Each stream starts in a core-reset period before its first trigger, since
 only then is the state of the core independent of how long the register
@@ -189,6 +190,39 @@ word of a run that 48 unclipped words follow, and fails if none comes
 within 700 edges. A clear can also name the direction of the word it must
 meet, and fails if its word is not clipped that way.
 
+The same edge *t* serves four more checks, each of which a script turns on
+where it needs it.
+
+- Exact access edges. While they are on, every core-side access must raise
+  ``reg_ack`` at the third ``reg_clk`` edge after ``clk_core`` edge *t* for a
+  core register, *t* + 7 for a table write and *t* + 9 for a table read. The
+  core-side counts are those of :doc:`specification`, Table access (1, 8 and
+  10 edges, counted from the start of the cycle that ends at *t*). The third
+  ``reg_clk`` edge follows from the simulated access times of
+  :doc:`interface`, Access time, since 5 or 6 cycles for a core register and
+  8 for a table leave room for the two synchronizer stages and the port's
+  own register and nothing more. A write that waits at its station arrives
+  later, so a run turns the check on only where no port-1 read can run, after
+  a core reset and before the first trigger. The usual bounds in ``clk_reg``
+  cycles do not apply then, because the check also runs at core clocks other
+  than 75 MHz.
+- Aimed reads. The host waits for the ``reg_clk`` edge from which a read
+  reaches the core at a *t* within a given window of samples of the stream,
+  fails if none comes, and checks *t* afterwards.
+- Aimed core resets. The host writes a table word and lowers ``core_rst_n``
+  0.3 of a core period after edge *t* + *k*, so that the reset meets the
+  write at a chosen hop of the request ring.
+- Release edges. The host raises ``core_rst_n`` 0.3 of a core period after a
+  ``clk_core`` edge and sets the converter inputs of the samples launched
+  after the next edges one by one.
+
+It also measures the period of ``clk_out_west`` over 64 cycles where a script
+asks, and fails unless it is the reference period over the feedback divider
+within 10 ps. In test mode ``clk_out_west`` and ``clk_out_east`` must follow
+``test_clk`` 1 ns after each of its edges, and ``reg_ack`` and ``reg_rdata``
+may change only within 5 ns after a rising edge of ``test_clk``, since
+``test_clk`` then clocks both domains (:doc:`specification`, Test).
+
 A run passes when its last line is ``BENCH PASS``. On any error it prints
 the first ten with cycle, sample, expected and received words, then
 ``BENCH FAIL`` and an ``$error``.
@@ -254,9 +288,12 @@ Runs
        clamps of ``SEG_SHIFT`` and ``BP_LAST``, read-only ``SEQ_STATUS``,
        a clear of ``DRIVE_STATUS`` before any drive word, ``STATUS`` bits 1
        and 0, unused ``PLL_CTRL`` bits, seven unmapped addresses, every address bit and data bit of all five tables, and
-       ``SEQ_STATUS`` before a trigger, in the last-breakpoint hold and in
-       segment 0. A ``HARMONIC`` and a ``SCHEDULE`` write during a ramp read
-       back at once and take effect at the next trigger.
+       ``SEQ_STATUS`` before a trigger, in the last-breakpoint hold, in
+       segment 0, and aimed into the load frame of a trigger in the hold,
+       where bit 16 is clear. A ``HARMONIC`` and a ``SCHEDULE`` write during a
+       ramp read back at once and take effect at the next trigger, and a
+       ``SCHEDULE`` write in mid-ramp, with another ``SEG_SHIFT`` and
+       ``BP_LAST``, leaves the running ramp as it is.
    * - ``schedule``
      - Eight triggers with 32-sample segments: the first, one in mid-ramp, one
        in a prefetch frame after its read, one in the load frame that follows,
@@ -301,7 +338,15 @@ Runs
        response, the refused bit, refusals while in reset, a table write in
        the first ``clk_reg`` cycle after the core reset ends, which must be
        refused and leave its word unchanged, the reset values, whole table
-       words and kept tables afterwards, and traffic again.
+       words and kept tables afterwards, and traffic again. Then four core
+       resets aimed at a table write: in the cycle in which it waits at
+       ``u_station_gain3`` (the fourth hop, edge *t* + 4) or
+       ``u_station_gain0`` (the first), not yet issued, which must leave the
+       word unchanged, and one edge later, after it was issued, which must
+       write it. Last, two releases of the core reset with the cycle start
+       on the sample launched after the first ``clk_core`` edge, which the
+       west region must not take (``SEQ_STATUS`` 0), and on the one after
+       the second edge, which it must take as a trigger (0x0001_0000).
    * - ``reset_reg``
      - ``reg_rst_n`` alone in mid-traffic, during a table write before it
        crosses, during a read, and with a table write on the request ring.
@@ -313,11 +358,17 @@ Runs
      - Accesses before the PLL locks (refused for the core, served for
        ``PLL_CTRL``), lock loss by ``PLL_CTRL`` with a table write behind it,
        relock, then a reference stopped for 4 us with a table write in
-       flight, then a change of the feedback divider to 2, after which the
-       last stream runs at 50 MHz. Tables must be whole and the configuration
-       at its reset values after each relock.
+       flight, then a change of the feedback divider to 2, after which a
+       stream runs at 50 MHz. Tables must be whole and the configuration
+       at its reset values after each relock. Before that stream, with no
+       trigger yet, 40 table writes, 20 table reads and the configuration
+       writes must raise ``reg_ack`` at their exact edges. After it,
+       ``PLL_CTRL`` is written with the PLL off and divider 42 and read back,
+       written with divider 5, and reset by ``reg_rst_n`` alone, after which
+       it must read 0x301 and the PLL lock again. The period of
+       ``clk_out_west`` is checked at dividers 2, 3, 4 and 3 again.
    * - ``collision``
-     - Thirty-four table writes that meet a port-1 read of their own word:
+     - Forty-eight table writes that meet a port-1 read of their own word:
        prefetches of gain words and the load frame's reads of breakpoints 0
        and 1 of a gain or the frequency table. Eighteen are issued from 3 to
        39 samples ahead of the read. Nine more are issued 15 to 17 samples
@@ -325,20 +376,34 @@ Runs
        some reach it in the cycle before the read and wait there. Seven
        triggers fall one sample into a prefetch frame, so that the cancelled
        prefetch and the trigger's read of word 0 hold a write for two
-       cycles, and their writes to word 0 or 1 reach the station then. The drive stream must
-       match the model with the old or with the new word, the same choice
-       throughout the collision's window, and every word is read back.
+       cycles, and their writes to word 0 or 1 reach the station then.
+       Fourteen more triggers, three, four or five segments apart in turn,
+       each have a frequency-table write to word 0 or 1 issued 12 to 18
+       samples ahead, so that some wait at ``u_station_freq``. The drive
+       stream must match the model with the old or with the new word, the
+       same choice throughout the collision's window, and every word is read
+       back.
    * - ``restart``
      - Three triggers in mid-frame with a large constant input, so that the
        frames after each ramp start show that the CIC and the low-pass
        sections were cleared. A write issued on each trigger's sample, to
        ``LPF_COEF``, ``HARMONIC`` and ``PHASE_START`` in turn, lands in the
        load frame and must not change the ramp that starts.
+   * - ``long_ramp``
+     - Runs after ``restart``, from a core reset of its own. All five tables
+       hold 258 words. A ramp with ``SEG_SHIFT`` = 4 and ``BP_LAST`` = 257
+       prefetches breakpoints 256 and 257, and a second ramp with
+       ``SEG_SHIFT`` = 16 and ``BP_LAST`` = 2 runs its first segment of 65,536
+       samples and 600 samples of the next, whose pair comes from the prefetch
+       of breakpoint 2 in the last frame of the first. Harmonics 15, 11, 7 and
+       3 and a frequency step of 0x00A0_1234 a segment make a phase error of
+       a fraction of a count per sample show in the drive.
    * - ``test_mode``
      - ``test_mode`` high from the start, so that every clock is
        ``test_clk`` at 20 MHz and the lock term is masked. A ramp, a core
        reset that passes straight through the reset synchronizers, and
-       traffic again.
+       traffic again. The converter clock pins and the register port's
+       outputs must follow ``test_clk`` throughout.
    * - ``drive_status``
      - Starts with a core reset of its own, so that it can follow another
        run in the same simulation. Harmonic number 0 in all four partitions
@@ -632,6 +697,163 @@ pins. Where a copy of the RTL carrying the change was run, the table says so.
        first frame. ``partition_traffic`` resets in the cycle after an
        advance.
 
+Mutants of the top's own logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Draws of the top's mutants with seeds 2 to 17 left 42 survivors in the top's
+own logic: the register port, the sequencer, the table stations, the phase
+accumulator, the summer, the clock muxes and the reset synchronizers (run
+``top_mutant_survivors``, ``runs/top_mutant_survivors.rst``). Each row gives
+the mutant with its draws, and either the run that now catches it, shown by
+the draws of the same seeds after the change, or the reason why no input at
+the pins can show it. Each of those reasons was shown on a copy of the RTL
+that carries the mutant as a patch under ``tests/mutants/top``, on which
+every run passes, in Verilator with the RTL's assertions on (``make
+mutants-top``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Outcome
+   * - ``PLL_CTRL`` enable or divider loaded in every port state but the
+       decode (``blff_reg_port.sv`` line 196, seed 2 #6 and #103)
+     - Caught by ``pll_lock``. The port then loads the held access into
+       ``PLL_CTRL`` again whenever it is idle, so a write of ``PLL_CTRL``
+       followed by ``reg_rst_n`` alone leaves the written value instead of
+       0x301.
+   * - Bit 5 of the written divider stuck at 0 (line 203, seed 15 #1)
+     - Caught by ``pll_lock``, which writes divider 42 with the PLL off and
+       reads it back.
+   * - Bit 2 of the divider stuck at 0 at the PLL's pin (``blff_top.sv``
+       line 122, seed 15 #14)
+     - Caught by ``pll_lock``. At divider 4 the PLL then sees 0 and never
+       locks, and the period check of ``clk_out_west`` would show any other
+       bit.
+   * - Working copies loaded in every cycle: the enable of ``u_work_gate``
+       held open (``blff_sequencer.sv`` line 111, seed 2 #112, seed 4 #97,
+       seed 8 #93, seed 16 #109)
+     - Caught by ``registers``, whose ``SCHEDULE`` write in mid-ramp must
+       leave the running ramp as it is.
+   * - ``frames_on`` set by a trigger (line 140, seed 2 #23)
+     - Caught by ``registers``. ``SEQ_STATUS`` bit 16 then stays high in the
+       load frame, where the aimed read must find it clear.
+   * - Bit 2 of the last frame's fraction with ``work_seg_shift[1]`` stuck
+       at 1 (line 157, seed 15 #21)
+     - Caught by ``long_ramp``. With ``SEG_SHIFT`` = 16 the prefetch of
+       breakpoint 2 never comes, so the second segment runs towards the
+       wrong breakpoint.
+   * - Bit 9 of the last frame's fraction with ``work_seg_shift[0]`` stuck
+       at 0 (line 157, seed 8 #23)
+     - Not visible. 9 + *s* ≥ 19 holds exactly when *s* ≥ 10, and 10 is even,
+       so clearing bit 0 of *s* never changes the bit.
+   * - ``read_address_next[8]`` stuck at 0 (line 209, seed 12 #23)
+     - Caught by ``long_ramp``, which prefetches breakpoints 256 and 257.
+   * - ``prefetch_due`` stuck at 1 (line 203, seed 16 #90)
+     - Caught by ``pll_lock``. The sequencer then reads port 1 at the start
+       of every frame, also before any trigger, so some table writes of the
+       idle stretch wait a cycle at their station and raise ``reg_ack`` one
+       ``clk_reg`` edge late at 50 MHz.
+   * - ``ramp_on`` never reset (line 166, seed 8 #106)
+     - Not visible. After a core reset in a ramp the flag moves the
+       fraction and, 65,536 samples later, the accumulator's pair, but
+       ``frames_on`` is reset, so no frame strobe, prefetch or ``SEQ_STATUS``
+       change follows. The drive is 0 until the first ramp, and its trigger
+       clears the flag.
+   * - ``base`` and ``base_q`` of ``u_accum`` never reset (``blff_phase_accum.sv``
+       lines 72 and 85, seed 5 #18, seed 13 #7)
+     - Not visible. Their inputs are held at 0 by the reset, so the first
+       clock edge in it clears them, and the west region stays in reset for
+       two edges after the clock runs again.
+   * - ``phase`` of ``u_accum`` never reset (line 109, seed 14 #7)
+     - Not visible. The increment is 0 from the reset to the first load
+       frame, so the phase keeps its old value, but the drive is 0 until the
+       first ramp, whose start loads ``PHASE_START``.
+   * - ``freq_diff[8]`` stuck at 1 in the low partial product (line 91,
+       seed 7 #8)
+     - Caught by ``long_ramp``. Its frequency step has bit 8 clear and low
+       bits set, and over 65,536 samples with ``SEG_SHIFT`` = 16 the error of
+       the increment moves the phase enough to change the drive.
+   * - ``landed_valid`` never reset (``blff_drive_summer.sv`` line 50, seed 9
+       #2, seed 17 #108)
+     - Not visible. Its input, ``contrib_valid``, is 0 while ``u_harm0`` is
+       in reset, so the first clock edge in the reset clears it, and the
+       summer stays in reset two edges after the west region.
+   * - First stage of ``u_summer.u_reset_sync`` never reset (seed 7 #18)
+     - Not visible. The summer then leaves reset one edge earlier, while
+       every contribution is still 0 (the first reaches its landing register
+       eight cycles after the summer's usual release) and before the register
+       port can reach ``DRIVE_STATUS``.
+   * - ``clip_count != CLIP_COUNT_MAX`` stuck at 1, or bit 11 of the constant
+       inverted in it (line 101, seed 4 #106, seed 8 #26)
+     - Not reached by the bench, since the count must first reach
+       0xFF_F7FF or 0xFF_FFFF. ``make check-drive-status`` catches both on
+       the patched copy.
+   * - First stage of ``u_core_reset_sync`` stuck at 1 (seed 9 #14, seed 14
+       #13), and its ``test_mode`` select inverted (seed 17 #91, named after
+       its output net ``u_station_freq.u_reset_sync.rst_in_n``)
+     - Caught by ``reset_core``. The west region then takes the sample
+       launched after the first edge, whose cycle start the release check
+       puts there.
+   * - Second stage of ``u_station_gain3.u_reset_sync`` stuck at 1 in its
+       output select (seed 17 #17)
+     - Caught by ``reset_core``. The station then never resets, and issues
+       the write that the aimed core reset must drop.
+   * - ``test_clk`` inverted at A1 of ``u_core_clock_mux`` (seed 8 #18) and
+       of ``u_reg_clock_mux`` (seed 16 #16)
+     - Caught by ``test_mode``, through the converter clock pins and the
+       register port's outputs against ``test_clk``.
+   * - Test enable of ``u_regs.u_hold_gate`` stuck at 1 (seed 10 #8)
+     - Not visible at the specified clocks. The held address and data then
+       follow the bus in every ``clk_reg`` cycle, but the host holds them
+       until ``reg_ack`` rises, and the core side takes an access only within
+       a few core cycles of its crossing. Only a ``reg_rst_n`` just after a
+       request crosses, with ``clk_core`` at 25 MHz or slower (feedback
+       divider 1), could let the core side take the host's next bus value.
+   * - ``hold_addr[10]`` stuck at 0 in the ``ADDR_HARMONIC`` match of the
+       register write (``blff_reg_port.sv`` line 321, seed 11 #26)
+     - Not visible. The match then also takes 0xE01, which never crosses to
+       the core side, and the held address does not change while the core
+       side may take an access (:doc:`interface`, Where requests meet).
+   * - ``launch`` stuck at 1 in the logic of ``abandoned`` (line 398, seed 14
+       #29)
+     - Not visible. The flag then never sets, as with ``!abandoned`` stuck at
+       1 above (:doc:`design_review`, ST-4).
+   * - ``request_write`` stuck at 1 in the send-on term of
+       ``u_station_gain3`` (``blff_table_station.sv`` line 127, seed 2 #11)
+     - Caught by ``pll_lock``. A read of gain table 3 is then sent on when it
+       is issued, so its acknowledge comes two core cycles early and
+       ``reg_ack`` one edge early at 50 MHz. Its word follows and replaces
+       the read data before ``clk_reg`` takes it, so at 75 MHz nothing else
+       shows.
+   * - ``pending`` stuck at 0 in the hold term of ``u_station_freq`` (line
+       104, seed 17 #105)
+     - Caught by ``collision``. A frequency-table write that waits at the
+       station is then dropped and never acknowledged.
+   * - ``request_valid`` never reset in ``u_station_freq`` (line 129, seed 10
+       #111) and in ``u_station_gain2`` (seed 13 #101), ``read_landing`` never
+       reset in ``u_station_gain2`` (line 115, seed 15 #100)
+     - Not visible, as ``read_landing`` in ``u_station_gain0`` above. Their
+       inputs are held at 0 by the reset, so the first clock edge in it
+       clears them, before the station leaves reset two edges later.
+   * - ``request_write`` stuck at 0 in the read mark of ``u_station_freq``
+       (line 120, seed 8 #110) and of ``u_station_gain3`` (seed 13 #9)
+     - Not visible. A write is then acknowledged as before, and two cycles
+       later the station sends a second, stale word, which reloads the read
+       data of a write (``reg_rdata`` is 0 for a write) and is back at least
+       two core cycles before the next request can cross.
+   * - ``request_write`` inverted in the hold of ``u_station_gain1`` (line
+       98, seed 5 #109, seed 6 #3), and the hold stuck at 0 in
+       ``u_station_gain3`` (seed 6 #111)
+     - Not visible to the bench, as the hold in ``u_station_gain0`` above.
+       A write then meets the port-1 read in the SRAM, whose model returns
+       the new word, which the bench accepts in a collision window, and a
+       read held for a cycle at ``u_station_gain1`` is acknowledged within
+       its bound. The assertion in ``blff_sram_512x32`` catches both: run
+       ``collision`` on each patched copy stops on it, since the copies are
+       run with the RTL's assertions, which sign-off's draws leave out.
+
 Not checked
 -----------
 
@@ -645,21 +867,29 @@ Not checked
   has this case.
 - Which outcome of a collision the hardware chose in the read slot itself.
   The runs only show that every collision gave exactly the old or the new
-  word. That writes wait one cycle (five of them) and two cycles (two) at
-  their stations in run ``collision``, and that the core resets of run
-  ``reset_core`` find their accesses where its description says, was seen
-  with a monitor bound into the RTL outside the bench, which may not look
-  inside the design.
+  word. That writes wait 14 cycles in all at their stations in run
+  ``collision``, five of them at ``u_station_freq``, was seen with a monitor
+  bound into the RTL outside the bench, which may not look inside the design
+  (run ``top_mutant_survivors``). The core resets of run ``reset_core`` were
+  seen to find their accesses where its description says in the same way,
+  and its four aimed core resets are checked at the ports, through the word
+  that each leaves.
 - An abandoned table access whose result comes back after the next request
   has crossed (:doc:`design_review`, ST-4). With the present ring the next
   request reaches the core at least four core cycles after the abandoned
   access is back, so no sequence at the ports reaches the ``abandoned``
   flag.
 - Scan shift, which the scan shift simulation covers.
-- ``SEQ_STATUS`` in the load frame, whose snapshot time against the frame is
-  not fixed.
+- ``SEQ_STATUS`` in the first and last few samples of a load frame, whose
+  snapshot time against the frame is not fixed. Run ``registers`` reads it
+  once, aimed 6 to 12 samples into a load frame.
 - ``CLIP_COUNT`` at 0xFF_FFFF in the top testbench, which would need 2^24
-  clipped cycles per run. Only the summer's own check reaches it.
+  clipped cycles per run. Only the summer's own check reaches it, and two
+  mutants of the hold survive the bench for this reason (Surviving
+  mutants).
+- Exact access edges outside the idle stretch of run ``pll_lock`` at 50 MHz.
+  Elsewhere accesses are held to their bounds in ``clk_reg`` cycles, and no
+  run checks the edge of a write that waits at its station.
 - A ``DRIVE_STATUS`` access whose synchronizers take the extra cycle that
   silicon may give. The simulation never does, so the testbench holds the
   design to the exact edge *t*.
@@ -907,9 +1137,10 @@ Not checked in release 1.4
   fault in bit 18 of the read value is not measured by any draw.
 - Mutants drawn on the patched RTL with seeds 2 to 17 left 66 survivors, all
   in logic of release 1.3, and the draw of seed 15 catches 24 of 30, under
-  the bar of 26. None of the survivors has a better test yet. Run
-  ``trigger_edge_mutant_draws`` (``runs/trigger_edge_mutant_draws.rst``)
-  lists them. Its draws put 16 mutants on the new logic, all caught, and CI
+  the bar of 26. Run ``trigger_edge_mutant_draws``
+  (``runs/trigger_edge_mutant_draws.rst``) lists them. The 42 in the top's
+  own logic now have better tests or written reasons (Mutants of the top's
+  own logic, run ``top_mutant_survivors``). Its draws put 16 mutants on the new logic, all caught, and CI
   runs seeds 3, 4, 12 and 16 (``make function-trigger-edge-draws``), which
   hold five of them. No draw puts a mutant on bit 18.
 - While the valid flag is high outside a stream nothing at ``dac_data`` or
