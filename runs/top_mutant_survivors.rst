@@ -232,11 +232,14 @@ it must (``0 passed, 1 failed``, 15 s).
 Bench time
 ----------
 
-Every run passes in Verilator and in four-state simulation. The runs that
-changed take at most 0.4 s each in Verilator, except ``restart`` with
-``long_ramp``, 3.2 s for 1.65 ms of simulated time (3 s in four-state
-simulation, compile included). Its core cycles leave 0.35 ms of the 2 ms
-watchdog.
+Every run passes in Verilator and in four-state simulation, at both levels'
+periods. The runs that changed take at most 0.4 s each in Verilator, except
+``restart`` with ``long_ramp``, 3.2 s for 1.65 ms of simulated time (3 s in
+four-state simulation, compile included). Its core cycles leave 0.35 ms of
+the 2 ms watchdog. The changed runs also pass on the top's synthesized
+netlist of the working build, from three random start states and from all
+ones, the longest in 2.6 s. That netlist was built from the same RTL by the
+working build, and sign-off's own ``gatesim`` has not run on this commit.
 
 Function sign-off
 -----------------
