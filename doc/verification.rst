@@ -704,155 +704,270 @@ Draws of the top's mutants with seeds 2 to 17 left 42 survivors in the top's
 own logic: the register port, the sequencer, the table stations, the phase
 accumulator, the summer, the clock muxes and the reset synchronizers (run
 ``top_mutant_survivors``, ``runs/top_mutant_survivors.rst``). Each row gives
-the mutant with its draws, and either the run that now catches it, shown by
-the draws of the same seeds after the change, or the reason why no input at
-the pins can show it. Each of those reasons was shown on a copy of the RTL
-that carries the mutant as a patch under ``tests/mutants/top``, on which
-every run passes, in Verilator with the RTL's assertions on (``make
-mutants-top``).
+one survivor by seed and number, with either the run that now catches it,
+shown by the draw of the same seed after the change, or the reason why no
+input at the pins or in a run's length can show it. Each of those was shown
+on a copy of the RTL that carries the mutant as a patch under
+``tests/mutants/top``, run in Verilator with the RTL's assertions on (``make
+mutants-top``): every run passes on it, except where the row names the
+assertion or the check that catches it. Mutant numbers are those of
+``mutants/mutants.csv`` in each draw's folder.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 26 52 22
 
    * - Mutant
      - Outcome
-   * - ``PLL_CTRL`` enable or divider loaded in every port state but the
-       decode (``blff_reg_port.sv`` line 196, seed 2 #6 and #103)
+     - Shown by
+   * - Seed 2 #6: ``PLL_CTRL`` enable loaded in every port state but the
+       decode (``blff_reg_port.sv`` line 196)
      - Caught by ``pll_lock``. The port then loads the held access into
-       ``PLL_CTRL`` again whenever it is idle, so a write of ``PLL_CTRL``
-       followed by ``reg_rst_n`` alone leaves the written value instead of
-       0x301.
-   * - Bit 5 of the written divider stuck at 0 (line 203, seed 15 #1)
-     - Caught by ``pll_lock``, which writes divider 42 with the PLL off and
-       reads it back.
-   * - Bit 2 of the divider stuck at 0 at the PLL's pin (``blff_top.sv``
-       line 122, seed 15 #14)
-     - Caught by ``pll_lock``. At divider 4 the PLL then sees 0 and never
-       locks, and the period check of ``clk_out_west`` would show any other
-       bit.
-   * - Working copies loaded in every cycle: the enable of ``u_work_gate``
-       held open (``blff_sequencer.sv`` line 111, seed 2 #112, seed 4 #97,
-       seed 8 #93, seed 16 #109)
-     - Caught by ``registers``, whose ``SCHEDULE`` write in mid-ramp must
-       leave the running ramp as it is.
-   * - ``frames_on`` set by a trigger (line 140, seed 2 #23)
-     - Caught by ``registers``. ``SEQ_STATUS`` bit 16 then stays high in the
-       load frame, where the aimed read must find it clear.
-   * - Bit 2 of the last frame's fraction with ``work_seg_shift[1]`` stuck
-       at 1 (line 157, seed 15 #21)
+       ``PLL_CTRL`` again whenever it is idle, so a write of
+       ``PLL_CTRL`` followed by ``reg_rst_n`` alone leaves the PLL off
+       instead of at 0x301.
+     - Draw of seed 2 after the change
+   * - Seed 2 #11: ``request_write`` stuck at 1 in the send-on term of
+       ``u_station_gain3`` (``blff_table_station.sv`` line 127)
+     - Caught by ``pll_lock``. A read of gain table 3 is then sent on
+       when it is issued, so its acknowledge comes two core cycles early
+       and ``reg_ack`` one edge early at 50 MHz. Its word follows and
+       replaces the read data before ``clk_reg`` takes it, so at 75 MHz
+       nothing else shows.
+     - Draw of seed 2 after the change
+   * - Seed 2 #23: ``frames_on`` set by a trigger (``blff_sequencer.sv``
+       line 140)
+     - Caught by ``registers``. ``SEQ_STATUS`` bit 16 then stays high in
+       the load frame, where the aimed read must find it clear.
+     - Draw of seed 2 after the change
+   * - Seed 2 #103: ``PLL_CTRL`` divider loaded in every port state but
+       the decode (``blff_reg_port.sv`` line 196)
+     - Caught by ``pll_lock``, as seed 2 #6: the written divider 5 stays
+       after ``reg_rst_n``.
+     - Draw of seed 2 after the change
+   * - Seed 2 #112: ``!rst_n`` inverted in the enable of
+       ``u_seq.u_work_gate`` (``blff_sequencer.sv`` line 111)
+     - Caught by ``registers``. The working copies then follow the
+       registers in every cycle, and the ``SCHEDULE`` write in mid-ramp
+       must leave the running ramp as it is.
+     - Draw of seed 2 after the change
+   * - Seed 4 #97: ``rst_n`` stuck at 0 in ``!rst_n`` of the enable of
+       ``u_seq.u_work_gate`` (line 111)
+     - Caught by ``registers``, as seed 2 #112.
+     - Draw of seed 4 after the change
+   * - Seed 4 #106: ``clip_count != CLIP_COUNT_MAX`` stuck at 1
+       (``blff_drive_summer.sv`` line 101)
+     - Not reached by the bench: the count must first reach 0xFF_FFFF,
+       2^24 clipped words. ``make check-drive-status`` catches it on the
+       patched copy.
+     - ``make mutants-top``, patch ``summer_clip_count_past_max``
+   * - Seed 5 #18: ``base`` of ``u_accum`` never reset
+       (``blff_phase_accum.sv`` line 72)
+     - Not visible. Its input is held at 0 by the reset, so the first
+       clock edge in it clears the register, and the west region stays
+       in reset for two edges after the clock runs again.
+     - ``make mutants-top``, patch ``accum_base_no_reset``
+   * - Seed 5 #109: ``request_write`` inverted in the hold of
+       ``u_station_gain1`` (``blff_table_station.sv`` line 98)
+     - Not visible to the bench, as the hold in ``u_station_gain0``
+       above. A write then meets the port-1 read in the SRAM, whose
+       model returns the new word, which the bench accepts in a
+       collision window, and a read held for a cycle is acknowledged
+       within its bound. The assertion in ``blff_sram_512x32`` catches
+       it: run ``collision`` on the patched copy stops on it, since the
+       copies keep the RTL's assertions, which sign-off's draws leave
+       out.
+     - ``make mutants-top``, patch ``station_gain1_hold_inverted``
+   * - Seed 6 #3: ``request_write`` inverted in the hold of
+       ``u_station_gain1`` (line 98)
+     - As seed 5 #109, the same mutant.
+     - ``make mutants-top``, patch ``station_gain1_hold_inverted``
+   * - Seed 6 #111: ``request_write && read_next`` stuck at 0 in the
+       hold of ``u_station_gain3`` (line 98)
+     - Not visible to the bench, as seed 5 #109: every write is issued
+       at once, and the assertion in ``blff_sram_512x32`` catches it in
+       run ``collision``.
+     - ``make mutants-top``, patch ``station_gain3_never_held``
+   * - Seed 7 #8: ``freq_diff[8]`` stuck at 1 in the low partial product
+       (``blff_phase_accum.sv`` line 91)
+     - Caught by ``long_ramp``. Its frequency step has bit 8 clear and
+       low bits set, and over 65,536 samples with ``SEG_SHIFT`` = 16 the
+       error of the increment moves the phase enough to change the
+       drive.
+     - Draw of seed 7 after the change
+   * - Seed 7 #18: First stage of ``u_summer.u_reset_sync`` never reset
+       (``blff_reset_sync.sv`` line 12)
+     - Not visible. The summer then leaves reset one edge earlier, while
+       every contribution is still 0 (the first reaches its landing
+       register eight cycles after the summer's usual release) and
+       before the register port can reach ``DRIVE_STATUS``.
+     - ``make mutants-top``, patch ``summer_sync_stage1_no_reset``
+   * - Seed 8 #18: ``test_clk`` inverted at A1 of ``u_core_clock_mux``
+       (``blff_clock_mux.sv`` line 9)
+     - Caught by ``test_mode``, whose converter clock pins must follow
+       ``test_clk``.
+     - Draw of seed 8 after the change
+   * - Seed 8 #23: ``work_seg_shift[0]`` stuck at 0 in the sum of bit 9
+       of the last frame's fraction (``blff_sequencer.sv`` line 157)
+     - Not visible. 9 + *s* ≥ 19 holds exactly when *s* ≥ 10, and 10 is
+       even, so clearing bit 0 of *s* never changes the bit.
+     - ``make mutants-top``, patch ``seq_last_frame_bit9_shift0``
+   * - Seed 8 #26: Bit 11 of ``CLIP_COUNT_MAX`` inverted in
+       ``clip_count != CLIP_COUNT_MAX`` (``blff_drive_summer.sv`` line
+       101)
+     - Not reached by the bench: the count must first reach 0xFF_F7FF.
+       ``make check-drive-status`` catches it on the patched copy.
+     - ``make mutants-top``, patch ``summer_clip_count_max_bit11``
+   * - Seed 8 #93: ``start`` stuck at 1 in the enable of
+       ``u_seq.u_work_gate`` (``blff_sequencer.sv`` line 111)
+     - Caught by ``registers``, as seed 2 #112.
+     - Draw of seed 8 after the change
+   * - Seed 8 #106: ``ramp_on`` never reset (line 166)
+     - Not visible. After a core reset in a ramp the flag moves the
+       fraction and, 65,536 samples later, the accumulator's pair, but
+       ``frames_on`` is reset, so no frame strobe, prefetch or
+       ``SEQ_STATUS`` change follows. The drive is 0 until the first
+       ramp, and its trigger clears the flag.
+     - ``make mutants-top``, patch ``seq_ramp_on_no_reset``
+   * - Seed 8 #110: ``request_write`` stuck at 0 in the read mark of
+       ``u_station_freq`` (``blff_table_station.sv`` line 120)
+     - Not visible. A write is then acknowledged as before, and two
+       cycles later the station sends a second, stale word, which
+       reloads the read data of a write (``reg_rdata`` is 0 for a write)
+       and is back at least two core cycles before the next request can
+       cross.
+     - ``make mutants-top``, patch ``station_freq_write_at_pins``
+   * - Seed 9 #2: ``landed_valid`` never reset (``blff_drive_summer.sv``
+       line 50)
+     - Not visible. Its input, ``contrib_valid``, is 0 while ``u_harm0``
+       is in reset, so the first clock edge in the reset clears it, and
+       the summer stays in reset two edges after the west region.
+     - ``make mutants-top``, patch ``summer_landed_valid_no_reset``
+   * - Seed 9 #14: First stage of ``u_core_reset_sync`` stuck at 1
+       (``blff_reset_sync.sv`` line 12)
+     - Caught by ``reset_core``. The west region then takes the sample
+       launched after the first edge after the release, whose cycle
+       start the release check puts there.
+     - Draw of seed 9 after the change
+   * - Seed 10 #8: Test enable of ``u_regs.u_hold_gate`` stuck at 1
+       (``blff_clock_gate.sv`` line 9)
+     - Not visible at the specified clocks. The held address and data
+       then follow the bus in every ``clk_reg`` cycle, but the host
+       holds them until ``reg_ack`` rises, and the core side takes an
+       access only within a few core cycles of its crossing. Only a
+       ``reg_rst_n`` just after a request crosses, with ``clk_core`` at
+       25 MHz or slower (feedback divider 1), could let the core side
+       take the host's next bus value.
+     - ``make mutants-top``, patch ``regs_hold_gate_test_enable``
+   * - Seed 10 #111: ``request_valid`` never reset in ``u_station_freq``
+       (``blff_table_station.sv`` line 129)
+     - Not visible, as ``read_landing`` in ``u_station_gain0`` above.
+       Its input is held at 0 by the reset, so the first clock edge in
+       it clears the flag, before the station leaves reset two edges
+       later.
+     - ``make mutants-top``, patch
+       ``station_freq_request_valid_no_reset``
+   * - Seed 11 #26: ``hold_addr[10]`` stuck at 0 in the
+       ``ADDR_HARMONIC`` match of the register write
+       (``blff_reg_port.sv`` line 321)
+     - Not visible. The match then also takes 0xE01, which never crosses
+       to the core side, and the held address does not change while the
+       core side may take an access (:doc:`interface`, Where requests
+       meet).
+     - ``make mutants-top``, patch ``regs_harmonic_decode_bit10``
+   * - Seed 12 #23: ``read_address_next[8]`` stuck at 0
+       (``blff_sequencer.sv`` line 209)
+     - Caught by ``long_ramp``, which prefetches breakpoints 256 and
+       257.
+     - Draw of seed 12 after the change
+   * - Seed 13 #7: ``base_q`` of ``u_accum`` never reset
+       (``blff_phase_accum.sv`` line 85)
+     - Not visible, as seed 5 #18.
+     - ``make mutants-top``, patch ``accum_base_q_no_reset``
+   * - Seed 13 #9: ``request_write`` stuck at 0 in the read mark of
+       ``u_station_gain3`` (``blff_table_station.sv`` line 120)
+     - Not visible, as seed 8 #110.
+     - ``make mutants-top``, patch ``station_gain3_write_at_pins``
+   * - Seed 13 #101: ``request_valid`` never reset in
+       ``u_station_gain2`` (line 129)
+     - Not visible, as seed 10 #111. Its flag is the register port's
+       ``return_valid``, and the port's core side is in reset as long.
+     - ``make mutants-top``, patch
+       ``station_gain2_request_valid_no_reset``
+   * - Seed 14 #7: ``phase`` of ``u_accum`` never reset
+       (``blff_phase_accum.sv`` line 109)
+     - Not visible. The increment is 0 from the reset to the first load
+       frame, so the phase keeps its old value, but the drive is 0 until
+       the first ramp, whose start loads ``PHASE_START``.
+     - ``make mutants-top``, patch ``accum_phase_no_reset``
+   * - Seed 14 #13: First stage of ``u_core_reset_sync`` stuck at 1
+       (``blff_reset_sync.sv`` line 12)
+     - Caught by ``reset_core``, as seed 9 #14, the same mutant.
+     - Draw of seed 14 after the change
+   * - Seed 14 #29: ``launch`` stuck at 1 in the logic of ``abandoned``
+       (``blff_reg_port.sv`` line 398)
+     - Not visible. The flag then never sets, as with ``!abandoned``
+       stuck at 1 above (:doc:`design_review`, ST-4).
+     - ``make mutants-top``, patch ``regs_abandoned_never_set``
+   * - Seed 15 #1: Bit 5 of the written divider stuck at 0
+       (``blff_reg_port.sv`` line 203)
+     - Caught by ``pll_lock``, which writes divider 42 with the PLL off
+       and reads it back.
+     - Draw of seed 15 after the change
+   * - Seed 15 #14: Bit 2 of ``pll_fb_div`` stuck at 0 at the PLL's pin
+       (``blff_top.sv`` line 122)
+     - Caught by ``pll_lock``. At divider 4 the PLL then sees 0 and
+       never locks, and the period check of ``clk_out_west`` would show
+       any other bit.
+     - Draw of seed 15 after the change
+   * - Seed 15 #21: ``work_seg_shift[1]`` stuck at 1 in the sum of bit 2
+       of the last frame's fraction (``blff_sequencer.sv`` line 157)
      - Caught by ``long_ramp``. With ``SEG_SHIFT`` = 16 the prefetch of
        breakpoint 2 never comes, so the second segment runs towards the
        wrong breakpoint.
-   * - Bit 9 of the last frame's fraction with ``work_seg_shift[0]`` stuck
-       at 0 (line 157, seed 8 #23)
-     - Not visible. 9 + *s* ≥ 19 holds exactly when *s* ≥ 10, and 10 is even,
-       so clearing bit 0 of *s* never changes the bit.
-   * - ``read_address_next[8]`` stuck at 0 (line 209, seed 12 #23)
-     - Caught by ``long_ramp``, which prefetches breakpoints 256 and 257.
-   * - ``prefetch_due`` stuck at 1 (line 203, seed 16 #90)
-     - Caught by ``pll_lock``. The sequencer then reads port 1 at the start
-       of every frame, also before any trigger, so some table writes of the
-       idle stretch wait a cycle at their station and raise ``reg_ack`` one
-       ``clk_reg`` edge late at 50 MHz.
-   * - ``ramp_on`` never reset (line 166, seed 8 #106)
-     - Not visible. After a core reset in a ramp the flag moves the
-       fraction and, 65,536 samples later, the accumulator's pair, but
-       ``frames_on`` is reset, so no frame strobe, prefetch or ``SEQ_STATUS``
-       change follows. The drive is 0 until the first ramp, and its trigger
-       clears the flag.
-   * - ``base`` and ``base_q`` of ``u_accum`` never reset (``blff_phase_accum.sv``
-       lines 72 and 85, seed 5 #18, seed 13 #7)
-     - Not visible. Their inputs are held at 0 by the reset, so the first
-       clock edge in it clears them, and the west region stays in reset for
-       two edges after the clock runs again.
-   * - ``phase`` of ``u_accum`` never reset (line 109, seed 14 #7)
-     - Not visible. The increment is 0 from the reset to the first load
-       frame, so the phase keeps its old value, but the drive is 0 until the
-       first ramp, whose start loads ``PHASE_START``.
-   * - ``freq_diff[8]`` stuck at 1 in the low partial product (line 91,
-       seed 7 #8)
-     - Caught by ``long_ramp``. Its frequency step has bit 8 clear and low
-       bits set, and over 65,536 samples with ``SEG_SHIFT`` = 16 the error of
-       the increment moves the phase enough to change the drive.
-   * - ``landed_valid`` never reset (``blff_drive_summer.sv`` line 50, seed 9
-       #2, seed 17 #108)
-     - Not visible. Its input, ``contrib_valid``, is 0 while ``u_harm0`` is
-       in reset, so the first clock edge in the reset clears it, and the
-       summer stays in reset two edges after the west region.
-   * - First stage of ``u_summer.u_reset_sync`` never reset (seed 7 #18)
-     - Not visible. The summer then leaves reset one edge earlier, while
-       every contribution is still 0 (the first reaches its landing register
-       eight cycles after the summer's usual release) and before the register
-       port can reach ``DRIVE_STATUS``.
-   * - ``clip_count != CLIP_COUNT_MAX`` stuck at 1, or bit 11 of the constant
-       inverted in it (line 101, seed 4 #106, seed 8 #26)
-     - Not reached by the bench, since the count must first reach
-       0xFF_F7FF or 0xFF_FFFF. ``make check-drive-status`` catches both on
-       the patched copy.
-   * - First stage of ``u_core_reset_sync`` stuck at 1 (seed 9 #14, seed 14
-       #13), and its ``test_mode`` select inverted (seed 17 #91, named after
-       its output net ``u_station_freq.u_reset_sync.rst_in_n``)
-     - Caught by ``reset_core``. The west region then takes the sample
-       launched after the first edge, whose cycle start the release check
-       puts there.
-   * - Second stage of ``u_station_gain3.u_reset_sync`` stuck at 1 in its
-       output select (seed 17 #17)
-     - Caught by ``reset_core``. The station then never resets, and issues
-       the write that the aimed core reset must drop.
-   * - ``test_clk`` inverted at A1 of ``u_core_clock_mux`` (seed 8 #18) and
-       of ``u_reg_clock_mux`` (seed 16 #16)
-     - Caught by ``test_mode``, through the converter clock pins and the
-       register port's outputs against ``test_clk``.
-   * - Test enable of ``u_regs.u_hold_gate`` stuck at 1 (seed 10 #8)
-     - Not visible at the specified clocks. The held address and data then
-       follow the bus in every ``clk_reg`` cycle, but the host holds them
-       until ``reg_ack`` rises, and the core side takes an access only within
-       a few core cycles of its crossing. Only a ``reg_rst_n`` just after a
-       request crosses, with ``clk_core`` at 25 MHz or slower (feedback
-       divider 1), could let the core side take the host's next bus value.
-   * - ``hold_addr[10]`` stuck at 0 in the ``ADDR_HARMONIC`` match of the
-       register write (``blff_reg_port.sv`` line 321, seed 11 #26)
-     - Not visible. The match then also takes 0xE01, which never crosses to
-       the core side, and the held address does not change while the core
-       side may take an access (:doc:`interface`, Where requests meet).
-   * - ``launch`` stuck at 1 in the logic of ``abandoned`` (line 398, seed 14
-       #29)
-     - Not visible. The flag then never sets, as with ``!abandoned`` stuck at
-       1 above (:doc:`design_review`, ST-4).
-   * - ``request_write`` stuck at 1 in the send-on term of
-       ``u_station_gain3`` (``blff_table_station.sv`` line 127, seed 2 #11)
-     - Caught by ``pll_lock``. A read of gain table 3 is then sent on when it
-       is issued, so its acknowledge comes two core cycles early and
-       ``reg_ack`` one edge early at 50 MHz. Its word follows and replaces
-       the read data before ``clk_reg`` takes it, so at 75 MHz nothing else
-       shows.
-   * - ``pending`` stuck at 0 in the hold term of ``u_station_freq`` (line
-       104, seed 17 #105)
-     - Caught by ``collision``. A frequency-table write that waits at the
-       station is then dropped and never acknowledged.
-   * - ``request_valid`` never reset in ``u_station_freq`` (line 129, seed 10
-       #111) and in ``u_station_gain2`` (seed 13 #101), ``read_landing`` never
-       reset in ``u_station_gain2`` (line 115, seed 15 #100)
-     - Not visible, as ``read_landing`` in ``u_station_gain0`` above. Their
-       inputs are held at 0 by the reset, so the first clock edge in it
-       clears them, before the station leaves reset two edges later.
-   * - ``request_write`` stuck at 0 in the read mark of ``u_station_freq``
-       (line 120, seed 8 #110) and of ``u_station_gain3`` (seed 13 #9)
-     - Not visible. A write is then acknowledged as before, and two cycles
-       later the station sends a second, stale word, which reloads the read
-       data of a write (``reg_rdata`` is 0 for a write) and is back at least
-       two core cycles before the next request can cross.
-   * - ``request_write`` inverted in the hold of ``u_station_gain1`` (line
-       98, seed 5 #109, seed 6 #3), and the hold stuck at 0 in
-       ``u_station_gain3`` (seed 6 #111)
-     - Not visible to the bench, as the hold in ``u_station_gain0`` above.
-       A write then meets the port-1 read in the SRAM, whose model returns
-       the new word, which the bench accepts in a collision window, and a
-       read held for a cycle at ``u_station_gain1`` is acknowledged within
-       its bound. The assertion in ``blff_sram_512x32`` catches both: run
-       ``collision`` on each patched copy stops on it, since the copies are
-       run with the RTL's assertions, which sign-off's draws leave out.
+     - Draw of seed 15 after the change
+   * - Seed 15 #100: ``read_landing`` never reset in ``u_station_gain2``
+       (``blff_table_station.sv`` line 115)
+     - Not visible, as ``read_landing`` in ``u_station_gain0`` above.
+     - ``make mutants-top``, patch
+       ``station_gain2_read_landing_no_reset``
+   * - Seed 16 #16: ``test_clk`` inverted at A1 of ``u_reg_clock_mux``
+       (``blff_clock_mux.sv`` line 9)
+     - Caught by ``test_mode``: ``reg_ack`` then changes after the
+       falling edge of ``test_clk``.
+     - Draw of seed 16 after the change
+   * - Seed 16 #90: ``prefetch_due`` stuck at 1 (``blff_sequencer.sv``
+       line 203)
+     - Caught by ``pll_lock``. The sequencer then reads port 1 at the
+       start of every frame, also before any trigger, so some table
+       writes of the idle stretch wait a cycle at their station and
+       raise ``reg_ack`` one ``clk_reg`` edge late at 50 MHz.
+     - Draw of seed 16 after the change
+   * - Seed 16 #109: ``!rst_n`` stuck at 1 in the enable of
+       ``u_seq.u_work_gate`` (line 111)
+     - Caught by ``registers``, as seed 2 #112.
+     - Draw of seed 16 after the change
+   * - Seed 17 #17: Second stage of ``u_station_gain3.u_reset_sync``
+       stuck at 1 in its output select (``blff_reset_sync.sv`` line 23)
+     - Caught by ``reset_core``. The station then never resets, and
+       issues the write that the aimed core reset must drop.
+     - Draw of seed 17 after the change
+   * - Seed 17 #91: ``test_mode`` inverted in the output select of
+       ``u_core_reset_sync``, named after its output net
+       ``u_station_freq.u_reset_sync.rst_in_n`` (line 23)
+     - Caught by ``reset_core``. The west region then leaves reset with
+       ``core_rst_n`` itself, and takes the sample that the release
+       check puts after the first edge.
+     - Draw of seed 17 after the change
+   * - Seed 17 #105: ``pending`` stuck at 0 in the hold term of
+       ``u_station_freq`` (``blff_table_station.sv`` line 104)
+     - Caught by ``collision``. A frequency-table write that waits at
+       the station is then dropped and never acknowledged.
+     - Draw of seed 17 after the change
+   * - Seed 17 #108: ``landed_valid`` never reset
+       (``blff_drive_summer.sv`` line 50)
+     - Not visible, as seed 9 #2, the same mutant.
+     - ``make mutants-top``, patch ``summer_landed_valid_no_reset``
 
 Not checked
 -----------
