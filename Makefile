@@ -176,6 +176,61 @@ equiv-harmonic-final: $(HB)/reports/final_timing.txt $(HB)/synth/$(HARMONIC).v
 	$(call equivalence,$(HARMONIC),$(HARMONIC_RTL),$(HB)/equiv_final,$(HB)/final/$(HARMONIC).v,$(HB)/synth/stages)
 
 
+# Equivalence of the head's top with release 1.4
+# Release 1.4 patched a copy of release 1.3's sources in the build. The copy is made again from the
+# signed-off commit, synthesized with the partition as a black box and proved equal to the head's top
+# RTL. Release 1.3's own sources must fail the same proof at the trigger.
+RELEASE_1_4 := 5eaf457448ce4f0618473e481edb7f23f7475abc
+RELEASE_1_4_PATCH := eco/trigger_edge.patch
+RELEASE_1_3 := c6946f97fafac085253d95cbd30c36b89598b666
+FOLD := build/fold
+TOP_DESIGN := designs/blff_top.json
+TOP_DESIGN_RTL := $(shell python3 -c 'import json; print(*json.load(open("$(TOP_DESIGN)"))["files"])')
+TOP_CLOCK_PORTS := $(shell python3 -c 'import json; print(*[clock["port"] for clock in json.load(open("$(TOP_DESIGN)"))["clocks"]])')
+FOLD_BLACKBOXES := blff_harmonic
+FOLD_MACRO_LIBS := $(TOP_SRAM_LIB) views/pll/blff_pll_ss_100C_1v60.lib
+
+# release_sources COMMIT FOLDER [PATCH]: rtl, tb, model and tests of the commit, with the commit's PATCH
+# applied as release 1.4 applied it
+define release_sources
+	@git cat-file -e '$(1)^{commit}' 2> /dev/null \
+	  || { echo "commit $(1) is not in this checkout: a clone with the whole history is needed"; exit 1; }
+	rm -rf $(2) $(2).tar && mkdir -p $(2)
+	git archive -o $(2).tar $(1) rtl tb model tests $(3)
+	tar -x -f $(2).tar -C $(2)
+	$(if $(3),(cd $(2) && patch -p1 --forward --batch --no-backup-if-mismatch < $(3)) > $(2)/patch.log 2>&1 \
+	  || { cat $(2)/patch.log; exit 1; })
+	@if find $(2) -name '*.rej' -o -name '*.orig' | grep .; then echo "$(3) does not apply cleanly"; exit 1; fi
+	@if [ -n '$(3)' ] && grep -i -E 'offset|fuzz' $(2)/patch.log; then echo "$(3) does not apply cleanly"; exit 1; fi
+	@echo "sources of $(1)$(if $(3), with $(3)) in $(2)"
+endef
+
+# fold_proof NAME COMMIT [PATCH] [SUSPECT]: the commit's sources synthesized and proved against the head's
+define fold_proof
+	$(call release_sources,$(2),$(FOLD)/$(1)/src,$(3))
+	rm -rf $(FOLD)/$(1)/synth && mkdir -p $(FOLD)/$(1)/synth
+	$(call synthesize,$(TOP),$(addprefix $(FOLD)/$(1)/src/,$(TOP_DESIGN_RTL)),$(TOP_SDC),$(FOLD)/$(1)/synth,$(FOLD_BLACKBOXES),$(FOLD_MACRO_LIBS))
+	@echo "synthesized: $(FOLD)/$(1)/synth/$(TOP).v"
+	$(call equivalence_sources,$(TOP),$(TOP_DESIGN_RTL),$(FOLD_BLACKBOXES),$(FOLD)/$(1)/equiv,$(FOLD)/$(1)/synth/$(TOP).v,\
+	  $(FOLD)/$(1)/synth/stages,$(FOLD_MACRO_LIBS),$(TOP_CLOCK_PORTS),$(4))
+endef
+
+.PHONY: equiv-release-1-4 equiv-release-1-4-bad
+# Prove the fold, then compare the partition's sources, which the proof sees only at their pins
+equiv-release-1-4: $(FOLD_MACRO_LIBS)
+	@test -n '$(TOP_DESIGN_RTL)' -a -n '$(TOP_CLOCK_PORTS)' || { echo "no RTL files or clocks read from $(TOP_DESIGN)"; exit 1; }
+	$(call fold_proof,release_1_4,$(RELEASE_1_4),$(RELEASE_1_4_PATCH))
+	@for file in $(HARMONIC_RTL); do cmp $$file $(FOLD)/release_1_4/src/$$file || exit 1; done
+	@echo "partition sources, seen by the proof only at their pins: equal to release 1.4's"
+	@echo "head's top RTL against release 1.4's sources: PASS"
+
+# Put release 1.3's level trigger in place of release 1.4's sources
+equiv-release-1-4-bad: $(FOLD_MACRO_LIBS)
+	@test -n '$(TOP_DESIGN_RTL)' -a -n '$(TOP_CLOCK_PORTS)' || { echo "no RTL files or clocks read from $(TOP_DESIGN)"; exit 1; }
+	$(call fold_proof,release_1_3,$(RELEASE_1_3),,trigger)
+	@echo "head's top RTL against release 1.3's sources, failing at the trigger as it must: PASS"
+
+
 # Testbench cases, written by the reference model at the package's TRIG_WIDTH
 TRIG_WIDTH := $(shell sed -n 's/.*localparam int TRIG_WIDTH = \([0-9]*\);.*/\1/p' rtl/blff_pkg.sv)
 CASES_GEN := tests/cases/make_cases.py
@@ -233,7 +288,7 @@ early-top: $(TB)/3_place.def
 .PHONY: ci all
 ci: cases-check function-top function-harmonic harmonic-timing harmonic-check equiv-harmonic early-harmonic \
   top-timing top-check early-top check-registers check-sram-pins check-reset-x check-scan-harmonic check-utilization \
-  check-drive-status check-spares-placed check-spares-bad
+  check-drive-status check-spares-placed check-spares-bad equiv-release-1-4 equiv-release-1-4-bad
 
 all: harmonic top
 
@@ -269,6 +324,73 @@ SCAN_FILES_top := -DLEVEL_TOP $(SCAN_PARTITION) views/pll/blff_pll_model.sv $(SR
 checks: check-registers check-sram-pins check-reset-x check-reset-x-netlist check-utilization check-spares \
   check-scan-harmonic check-scan-top check-flat-timing check-clock-tree check-pll-layout check-scan-capture \
   check-drive-status check-capture-bounds check-capture-sdc
+
+# Power breakdown of both levels on the workload
+# It reads the routed levels and the sign-off reports of this build as the
+# flows and sign-off left them, fails where a file is missing, and runs whole
+# each time, so build both levels first. Set POWER_HARMONIC_BUILD,
+# POWER_TOP_BUILD and POWER_SIGNOFF_* to read others, or POWER_SIGNOFF_TOP
+# empty while the top has no sign-off report.
+include tools/power.mk
+
+POWER ?= build/power
+POWER_HARMONIC_BUILD ?= $(HB)
+POWER_TOP_BUILD ?= $(TB)
+POWER_SIGNOFF_HARMONIC ?= build/signoff/blff_harmonic/report.json
+POWER_SIGNOFF_TOP ?= build/signoff/blff_top/report.json
+# The PLL's RTL is a stub for synthesis, so its model takes its place.
+POWER_RTL := $(filter-out rtl/blff_pll.sv,$(shell python3 -c 'import json; print(*json.load(open("designs/blff_top.json"))["files"])'))
+POWER_MODELS := $(SIM_CELL_MODELS) $(SRAM_MODEL) views/pll/blff_pll_model.sv
+POWER_NETLISTS := $(POWER_HARMONIC_BUILD)/final/$(HARMONIC).v $(POWER_TOP_BUILD)/final/$(TOP).v
+POWER_COPIES := 0 1 2 3
+POWER_LEVEL_ENV = HARMONIC_BUILD=$(POWER_HARMONIC_BUILD) HARMONIC_SDC=$(HARMONIC_SDC) TOP_BUILD=$(POWER_TOP_BUILD) \
+  TOP_SDC=$(TOP_SDC) TOP_PARTITION_VIEWS=$(POWER_HARMONIC_BUILD)/views POWER_SAIF=$(POWER)/gate/workload.saif
+
+# Sign-off's power of releases 1.0.1 and 1.2, partition and top (runs/release_1_2.rst)
+POWER_RISE := --rise-harmonic 6.49 7.14 --rise-top 84.36 88.93
+
+POWER_ARGUMENTS = --top $(POWER)/top --harmonic $(foreach copy,$(POWER_COPIES),$(POWER)/harmonic$(copy)) \
+  --netlist $(POWER_TOP_BUILD)/final/$(TOP).v --lib $(LIB_TT) --lib $(POWER_TOP_BUILD)/kit/$(SRAM)_TT_1p8V_25C.lib \
+  --lib views/pll/blff_pll_tt_025C_1v80.lib --lib $(POWER_HARMONIC_BUILD)/views/$(HARMONIC)_tt_025C_1v80.lib \
+  --probe $(POWER)/rtl/sim.log --limits signoff/blff_top.limits.toml $(POWER_RISE) \
+  --signoff-harmonic '$(POWER_SIGNOFF_HARMONIC)' --signoff-top '$(POWER_SIGNOFF_TOP)'
+
+.PHONY: power-breakdown power-breakdown-bad
+power-breakdown: $(POWER)/breakdown.rst
+
+# Count the clock gates' open cycles and the SRAM accesses on the RTL
+$(POWER)/rtl/sim.log: FORCE
+	mkdir -p $(@D)
+	$(call power_rtl_run,$(POWER_RTL) $(POWER_MODELS) tb/blff_tb.sv scripts/power_probe.sv,$@)
+
+# Record the activity of every cell pin on the routed netlists of both levels
+$(POWER)/gate/workload.saif: FORCE
+	$(call power_gate_run,$(POWER_MODELS) $(POWER_NETLISTS) tb/blff_tb.sv scripts/power_probe.sv,$(POWER)/gate)
+
+# Report the power of each partition copy and of the top's own cells
+$(POWER)/harmonic%/registers_clock_still.txt: $(POWER)/gate/workload.saif
+	mkdir -p $(@D)
+	$(POWER_LEVEL_ENV) POWER_LEVEL=$(HARMONIC) POWER_DEF=$(POWER_HARMONIC_BUILD)/final/$(HARMONIC).def \
+	  POWER_SCOPE=blff_tb/dut/u_harm$* POWER_OUT=$(@D) $(call pnr,scripts/power_level.tcl,$(@D).log)
+	@grep '^activity origins' $(@D).log
+
+$(POWER)/top/registers_clock_still.txt: $(POWER)/gate/workload.saif
+	mkdir -p $(@D)
+	$(POWER_LEVEL_ENV) POWER_LEVEL=$(TOP) POWER_DEF=$(POWER_TOP_BUILD)/final/$(TOP).def \
+	  POWER_SCOPE=blff_tb/dut POWER_OUT=$(@D) $(call pnr,scripts/power_level.tcl,$(@D).log)
+	@grep '^activity origins' $(@D).log
+
+# Break the reports down by group and unit, and compare with sign-off
+$(POWER)/breakdown.rst: $(POWER)/rtl/sim.log $(POWER)/top/registers_clock_still.txt \
+  $(foreach copy,$(POWER_COPIES),$(POWER)/harmonic$(copy)/registers_clock_still.txt)
+	python3 scripts/power_breakdown.py $(POWER_ARGUMENTS) --out $(POWER)
+
+# Leave the registers out of the breakdown: the sum check must stop it
+power-breakdown-bad:
+	if python3 scripts/power_breakdown.py $(POWER_ARGUMENTS) --out $(POWER)/bad --leave-out register \
+	  > $(POWER)/bad.log 2>&1; then cat $(POWER)/bad.log; echo "power breakdown: a group left out passed"; exit 1; fi
+	grep -A1 'power breakdown: .* sum to' $(POWER)/bad.log
+	@echo "power breakdown bad input: PASS"
 
 # The clip counter and flags take the drive word's clip without lying on the drive path
 SIDE_REGISTERS := '^u_summer\.clip_(count|high|low)$$'
