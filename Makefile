@@ -269,9 +269,10 @@ partition-mutant-copies:
 	python3 tests/mutants/partition/run_copies.py --list $(PARTITION_MUTANT_LIST) --jobs 4
 
 # Mutants of the top's own logic that the default draw leaves: these draws put
-# them on the tests that catch them (PLL_CTRL, the working copies, the
-# last frame of a long segment and the PLL's divider pins)
-TOP_MUTANT_SEEDS := 2 15
+# them on the tests that catch them (seeds 2 and 15: PLL_CTRL, the working
+# copies, the last frame of a long segment and the PLL's divider pins; seed
+# 17: the aimed core resets, the waiting table writes and test mode)
+TOP_MUTANT_SEEDS := 2 15 17
 .PHONY: function-top-draws
 function-top-draws:
 	for seed in $(TOP_MUTANT_SEEDS); do \
@@ -293,6 +294,10 @@ mutants-top-bad:
 	grep -q '^0 passed, 1 failed$$' build/mutants/top_bad.log
 	@echo "mutants: the list with a wrong expectation fails, as it must"
 
+# Every mutant copy of both levels, outside CI for its length (about 20 minutes)
+.PHONY: mutant-copies
+mutant-copies: mutants-top mutants-top-bad partition-mutant-copies
+
 early-harmonic: $(HB)/6_place.def
 	signoff run signoff/blff_harmonic.toml --early $< --out build/signoff/early_harmonic
 
@@ -303,7 +308,8 @@ early-top: $(TB)/3_place.def
 .PHONY: ci all
 ci: cases-check function-top function-harmonic harmonic-timing harmonic-check equiv-harmonic early-harmonic \
   top-timing top-check early-top check-registers check-sram-pins check-reset-x check-scan-harmonic check-utilization \
-  check-drive-status check-spares-placed check-spares-bad equiv-release-1-4 equiv-release-1-4-bad
+  check-drive-status check-spares-placed check-spares-bad equiv-release-1-4 equiv-release-1-4-bad \
+  function-top-draws function-harmonic-draws
 
 all: harmonic top
 
