@@ -27,8 +27,7 @@ on a change in the metal layers of one routed top. The function, the ports,
 the register map and the partition's sources are those of release 1.4. The
 top is laid out again from synthesis on the released floorplan: the same
 outline, pins, macro places, PLL halo, power grid and clock trunk. Release
-1.5 is not signed off yet, and every figure that its release run will give
-is marked (figure from run release_1_5).
+1.5 is signed off (run ``release_1_5``, ``runs/release_1_5.rst``).
 
 Sources
    The patch of release 1.4 is applied to ``rtl/``, the reference model, the
@@ -58,18 +57,24 @@ Surviving mutants
    (runs ``top_mutant_survivors`` and ``partition_mutant_survivors``,
    ``runs/top_mutant_survivors.rst`` and
    ``runs/partition_mutant_survivors.rst``). Neither the design nor the draw
-   was changed to remove one. Survivors with a better test, with a reason,
-   and left open: (figure from runs top_mutant_survivors and
-   partition_mutant_survivors).
+   was changed to remove one. Of the 66 survivors of the top's draws, 28 are
+   now caught by a bench run and 38 have a reason: 33 cannot show at the
+   pins, 3 are caught only by the SRAM wrapper's assertion, which the draws
+   leave out, and 2 need the clip counter's 2^24 clipped words, which only
+   ``make check-drive-status`` reaches. Of the 29 survivors of the
+   partition's draws, 3 are now caught and 26 cannot show at its pins. Every
+   draw now passes both bars, seed 15's at 27 of 30. ``make mutant-copies``
+   runs every patched copy, and CI draws seeds 2, 15 and 17 of the top and
+   3, 5 and 6 of the partition.
 Layout
    The top runs again from synthesis to GDS. Its spare groups are placed
    afresh from the new placement, to bring every register and gate of the
    function back within the top's 250 um target, where the change of release
-   1.4 had left 286.7 um beside the input registers. Groups and farthest
-   distance: (figure from run release_1_5). The partition's sources do not
+   1.4 had left 286.7 um beside the input registers. The top now has 51
+   groups, and the farthest register or gate of the function lies 233.3 um
+   from one. The partition's sources do not
    change, so its rebuilt layout must keep the DEF checksum of release 1.3,
-   478a2254bdd2. Checksum of the rebuilt partition: (figure from run
-   release_1_5).
+   478a2254bdd2. The rebuilt partition has that checksum.
 Power breakdown
    A breakdown of both levels' power on the workload comes with the release
    (run ``power_breakdown``, ``runs/power_breakdown.rst``): power by group
@@ -105,9 +110,9 @@ signed off (run ``release_1_4``). Release 1.4 landed at 408e1ec, and the
 commits between the two add documents, run records, the release figures
 generator and CI's extra mutant draws.
 
-``make signoff`` from a clean clone of the release commit gives (figure from
-run release_1_5) for ``blff_harmonic`` and ``blff_top``, and the project's
-own checks give (figure from run release_1_5). The figures that the rebuild
+``make signoff`` from a clean clone of the release commit gives SIGNOFF PASS
+for ``blff_harmonic`` and ``blff_top`` with their records compared, and every
+project check passes. The figures that the rebuild
 moves are below, against release 1.4's changed top (run ``release_1_4``).
 
 .. list-table::
@@ -118,42 +123,42 @@ moves are below, against release 1.4's changed top (run ``release_1_4``).
      - Release 1.5
    * - ``func`` setup at ss_100C_1v60
      - +1.762 ns
-     - (figure from run release_1_5)
+     - +1.179 ns
    * - hold, worst mode and corner
      - +0.098 ns
-     - (figure from run release_1_5)
+     - +0.077 ns (``scan_capture`` at ff_n40C_1v95)
    * - cells after synthesis
      - 4,319
-     - (figure from run release_1_5)
+     - 4,319
    * - timed endpoints
      - 11,287
-     - (figure from run release_1_5)
+     - 11,294
    * - cell area
      - 140,313 um2
-     - (figure from run release_1_5)
+     - 143,458 um2
    * - wire length
      - 1,659,183 um
-     - (figure from run release_1_5)
+     - 1,688,387 um
    * - power on the workload
      - 88.94 mW
-     - (figure from run release_1_5)
+     - 88.65 mW
    * - free spare cells at the top
      - 787
-     - (figure from run release_1_5)
+     - 816 (51 groups, none used)
    * - groups that hold a free cell of every kind, and the farthest register
        or gate of the function from one
      - 47, 286.7 um
-     - (figure from run release_1_5)
+     - 51, 233.3 um
    * - clock insertion and skew across both levels, flat on the hand-off's
        files
      - 4.617 ns, 0.296 ns
-     - (figure from run release_1_5)
+     - 4.490 ns, 0.257 ns
    * - line and branch coverage
      - 100.0% (905 of 905), 99.6% (498 of 500)
-     - (figure from run release_1_5)
+     - 100.0% (905 of 905), 99.6% (498 of 500)
    * - mutants caught, all and control
      - 96.7% (29 of 30), 90.0% (18 of 20)
-     - (figure from run release_1_5)
+     - 96.7% (29 of 30), 90.0% (18 of 20)
 
 Known weaknesses of the release
    * No make target runs the testbench in four-state simulation. Every run,
@@ -163,13 +168,39 @@ Known weaknesses of the release
    * The spare check's option for a change's list of connections and its
      two bad inputs stay in the project, but no target of this release runs
      them. They were last run at commit 5eaf457.
-   * Further weaknesses: (from run release_1_5).
+   * ``func`` setup at ss_100C_1v60 is now set by the 10 ns bound from
+     ``core_rst_n`` to a station's test-mode reset bypass, +1.179 ns
+     against release 1.4's +1.762 ns on another path. The core reset crosses
+     the die through 35 buffers in series (run ``release_1_5``).
+   * Hold in ``scan_capture`` at ff_n40C_1v95 is +0.077 ns against +0.098
+     ns, and the top has 651 more placed cells, 2.2% more cell area and 1.8%
+     more wire than release 1.4's.
+   * The clock tree stage's setup repair aims at 2.0 ns so that its
+     buffering pass, which takes out placement's surplus buffers, always
+     runs. The pass starts only where an end misses the margin, which is how
+     the router behaves on this top, not a documented rule.
+   * The reasons for the mutants that no pin can show rest on patched copies
+     that pass every run, and on reading the RTL. No copy was proved
+     equivalent. Three write-hold mutants of the table stations are caught
+     only by the SRAM wrapper's assertion, which sign-off's draws leave out,
+     and the hold gate's test enable stuck at 1 (top seed 10) has no test.
+   * Where :doc:`specification` is silent, the new tests take the model's
+     answer: the filter coefficient of a frame without a restart after a
+     reset, the ``clk_reg`` edge of ``reg_ack`` after the core side
+     acknowledges, the ``PLL_CTRL`` divider values other than 3, and
+     ``SEQ_STATUS`` bit 16 in the load frame of a trigger in a running ramp.
+   * Sign-off's power counts each SRAM twice, its Liberty's 4.16 mW and the
+     limits' 5 mW, so the top's 88.65 mW may hold 20.8 mW too much (run
+     ``power_breakdown``).
    * The weaknesses of release 1.4 that belong to its change in the metal
      layers (the layout stage's own timing, the diode count, the spare
      coverage left and the moved clock wires) do not apply to a top laid out
      again. The others hold for release 1.5 as well.
 What was not run
-   (from run release_1_5). What release 1.0 left unrun is still unrun.
+   ``make mutant-copies`` runs outside CI, in the release run only. No
+   test pattern was generated, the power breakdown was taken at
+   tt_025C_1v80 alone, and no equivalence proof covers the mutant copies.
+   What release 1.0 left unrun is still unrun.
 
 Release 1.4
 -----------
@@ -349,7 +380,8 @@ Known weaknesses of the release
    * Extra mutant draws on the patched top, with seeds 2 to 17, left 66
      mutants in logic of release 1.3 that no test catches, and the draw of
      seed 15 catches 24 of 30, under the bar of 26. None of the survivors
-     has a better test yet (run ``trigger_edge_mutant_draws``,
+     had a better test in release 1.4, and release 1.5 gives each one a test
+     or a reason (run ``trigger_edge_mutant_draws``,
      ``runs/trigger_edge_mutant_draws.rst``, lists them). Every mutant that
      those draws put on the new logic, 16 in all, was caught, and CI runs
      the draws of seeds 3, 4, 12 and 16, which reach it. No draw puts one

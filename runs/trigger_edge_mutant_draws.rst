@@ -123,7 +123,10 @@ known weakness of the testbench, and seed 15's draw is a miss of the bar. They a
 (``is never reset``), constants of the saturation limits, the register
 port's ``core_side`` decode of the PLL controls, clock-gate enables, the
 table stations' request terms, the PLL's feedback divider and the frame
-MAC's update slot. Their causes were not analysed one by one.
+MAC's update slot. Their causes were not analysed one by one in this run.
+Release 1.5 gives each one a test that catches it or a reason why no input
+at the pins can show it (runs ``top_mutant_survivors`` and
+``partition_mutant_survivors``).
 
 .. code-block:: none
 
