@@ -736,11 +736,13 @@ Sign-off draws mutants of the RTL and runs every bench against each. The
 partition's draw runs the top testbench and the partition testbench. The
 top's figures come from ``make function-top``, which runs ``signoff run
 signoff/blff_top.toml --only lock,design,bench,coverage,mutants``, on the
-RTL of this release (run ``function_top``). Before ``DRIVE_STATUS``, the RTL
-with one request ring and its cases gave 29 of 30 and 17 of 20 (run
+RTL and cases of release 1.5 (commit 32892e6). Before ``DRIVE_STATUS``, the
+RTL with one request ring and its cases gave 29 of 30 and 17 of 20 (run
 ``port0_stations``). The partition's come from ``make function-harmonic``
-with the partition testbench listed as an extra bench, on the RTL and cases
-of the freeze.
+with the partition testbench listed as an extra bench, on the same commit.
+The default draws of both levels are unchanged by release 1.5's tests. The
+extra draws that reach those tests, and the survivors of every draw, follow
+under Surviving mutants.
 
 .. list-table:: Mutants caught
    :header-rows: 1
