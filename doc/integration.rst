@@ -306,26 +306,26 @@ capture is a 10 ns bound on the PLL's lock output, which no clock launches.
 The lock reaches ``STATUS`` through its own two-flop synchronizer, and
 ``test_mode`` keeps it out of the core reset.
 
-.. list-table:: Capture cycle, worst slack (run ``release_1_3``)
+.. list-table:: Capture cycle, worst slack (run ``release_1_5``)
    :header-rows: 1
 
    * - Timing
      - Setup at ss_100C_1v60
      - Hold at ff_n40C_1v95
    * - ``blff_top``, sign-off
-     - +9.386 ns, the PLL lock's 10 ns bound
-     - +0.098 ns, ``u_regs.hold_wdata[1]`` to ``u_regs.request_data[1]``
+     - +9.380 ns, the PLL lock's 10 ns bound
+     - +0.077 ns, ``u_regs.hold_wdata[9]`` to ``u_regs.request_data[9]``
    * - ``blff_harmonic``, sign-off
      - +27.734 ns, ``sched_bp_load`` to a clock gate's enable
      - +0.118 ns, the same path as in ``func``
    * - both levels flat (``make check-flat-timing``)
-     - +9.389 ns, the PLL lock's 10 ns bound
-     - +0.042 ns, ``u_regs.reg_rdata[1]`` to its port
+     - +9.382 ns, the PLL lock's 10 ns bound
+     - +0.068 ns, ``u_regs.hold_wdata[9]`` to ``u_regs.request_data[9]``
 
-The flat hold figure is the least margin of the mode. The budget of
-``reg_rdata`` counts from the mean test clock arrival over both domains and
-the partitions, and the ``clk_reg`` flops that drive it are clocked early in
-that spread. Paths into and out of the SRAMs rest on their typical view in
+The flat hold figure is the least margin of the mode. In release 1.3's
+layout it lay on ``reg_rdata``, whose budget counts from the mean test clock
+arrival over both domains and the partitions (+0.042 ns on that layout, run
+``release_1_3``). Paths into and out of the SRAMs rest on their typical view in
 capture as in the other modes, so their slack is an estimate. Take the
 capture constraints from ``blff_top_scan_capture.sdc`` and
 ``blff_harmonic_scan_capture.sdc`` of the hand-off, whose case analysis,
