@@ -325,7 +325,7 @@ The lock reaches ``STATUS`` through its own two-flop synchronizer, and
 The flat hold figure is the least margin of the mode. In release 1.3's
 layout it lay on ``reg_rdata``, whose budget counts from the mean test clock
 arrival over both domains and the partitions (+0.042 ns on that layout, run
-``release_1_3``). Paths into and out of the SRAMs rest on their typical view in
+``release_1_4``). Paths into and out of the SRAMs rest on their typical view in
 capture as in the other modes, so their slack is an estimate. Take the
 capture constraints from ``blff_top_scan_capture.sdc`` and
 ``blff_harmonic_scan_capture.sdc`` of the hand-off, whose case analysis,

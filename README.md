@@ -15,88 +15,77 @@ The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 floorplan is in [doc/floorplan.rst](doc/floorplan.rst).
 
-**Status.** This is release 1.4, signed off. It takes the trigger from the
-rising edge of `adc_cycle_start` over valid samples, so a cycle start held
-high no longer restarts the ramp, and reports a held level as `SEQ_STATUS`
-bit 18, `START_HELD` ([doc/specification.rst](doc/specification.rst), Held
-cycle start). The change is made in the metal layers of release 1.3's routed
-top, from 13 of its spare cells, with no cell added, removed, moved or
-resized: the changed top is the level `blff_top_trigger_edge`, and the
-partition and every view but the top's GDS, netlists, parasitics and Liberty
-are those of release 1.3. `make signoff` from a clean clone of commit
-`5eaf457`, beside the locked limits, gives SIGNOFF PASS for `blff_harmonic`,
-for release 1.3's top `blff_top` (DEF checksum `aadf8ffac9c3`) and for
-`blff_top_trigger_edge`, in all three modes with their records compared, and
-every project check passes; the commits after it change only documents, run
-records and the generator of the release figures page (run `release_1_4`,
-[runs/release_1_4.rst](runs/release_1_4.rst), with the figures against
-release 1.3). Release notes are in
+**Status.** This is release 1.5, signed off. It takes the trigger from the
+rising edge of `adc_cycle_start` over valid samples and reports a held level
+as `SEQ_STATUS` bit 18, `START_HELD`
+([doc/specification.rst](doc/specification.rst), Held cycle start), as
+release 1.4 did, but now from the RTL: the top's RTL is proved equal to
+release 1.4's patched sources (`make equiv-release-1-4`, run
+`fold_equivalence`). The partition is release 1.3's, its routed DEF
+unchanged (`478a2254bdd2`), and the top is laid out again from synthesis on
+the released floorplan with its spare groups placed afresh (DEF
+`d71dd61ee21f`). `make signoff` from a clean clone of commit `@COMMIT@`,
+beside the locked limits, gives SIGNOFF PASS for `blff_harmonic` and
+`blff_top` in all three modes with their records compared, and every project
+check passes (run `release_1_5`, [runs/release_1_5.rst](runs/release_1_5.rst),
+with the figures against release 1.4). The testbench has better tests for
+the surviving mutants of the extra draws (runs `top_mutant_survivors` and
+`partition_mutant_survivors`), and the power of both levels is broken down
+by group and unit in run `power_breakdown`. Release notes are in
 [doc/release_notes.rst](doc/release_notes.rst), and the hand-over notes for
-chip integration in [doc/integration.rst](doc/integration.rst). The spare
-cells left after the change no longer stand within 250 um of every register
-and gate of the function (286.7 um at worst, beside the input registers),
-and the other known weaknesses are listed in the release notes.
+chip integration in [doc/integration.rst](doc/integration.rst). Known
+weaknesses are listed in the release notes.
 
 Earlier releases are rebuilt from their own commits, in a clean clone beside
 the locked limits, with `make signoff`:
 
 | Release | Commit | What it is |
 |---|---|---|
-| 1.3 | `c6946f9` | capture cycle of scan test timed at both levels; `make signoff` at a later commit also builds it, as `blff_top` (run `release_1_3`) |
+| 1.4 | `5eaf457` (signed off), landed at `408e1ec` | trigger on the rising edge of `adc_cycle_start` and `START_HELD`, as a change in the metal layers of release 1.3's routed top, level `blff_top_trigger_edge` (run `release_1_4`) |
+| 1.3 | `c6946f9` | capture cycle of scan test timed at both levels; rebuilt in this release's work with its DEF unchanged (runs `release_1_3`, `release_1_5`) |
 | 1.2 | `d966528` | `DRIVE_STATUS` in the RTL and spare cells at both levels, capture not timed (run `release_1_2`) |
 | 1.1 | `44e49dd` | release 1.0.1 with `DRIVE_STATUS` added by a layout ECO (run `release_1_1`) |
 | 1.0.1 | `4040ea5` | release 1.0 with the corrected aspect goal (run `release_1_0_1`) |
 
 ## Targets
 
-Figures from run `release_1_4`. The rows above the line of the changed top
-are the partition's and release 1.3's top's, which that run rebuilt with the
-same figures as run `release_1_3`.
+Figures from run `release_1_5`, and for the mutants from runs
+`top_mutant_survivors` and `partition_mutant_survivors`.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Setup at ss_100C_1v60, 75 MHz, 0.4 ns uncertainty, 5% OCV | no negative slack | partition +0.819 ns, top +1.762 ns | sign-off `slack` |
-| Setup, flat across both levels with extracted parasitics | no negative slack | +0.650 ns func, +7.413 ns scan shift, +9.389 ns scan capture | `make check-flat-timing` |
-| Hold at ss_100C_1v60, tt and ff_n40C_1v95, 0.05 ns uncertainty, all three modes | no negative slack | partition +0.118 ns, top +0.098 ns, flat +0.042 ns (each in scan capture) | sign-off `slack`, `make check-flat-timing` |
-| Scan shift at 20 MHz | no negative slack | setup +7.433 ns at the top | sign-off `slack` |
-| Scan capture at 20 MHz, both clock domains in one cycle | no negative slack, no domain mask | setup +9.386 ns, hold +0.098 ns at the top; +27.734 ns, +0.118 ns in the partition; flat +9.389 ns, +0.042 ns | sign-off `slack`, `make check-flat-timing` |
-| Capture hold repair within `func` bounds | no `func` bound missed | 46 delay cells, at most 0.80 ns added at ss, `func` slack on the crossings at least 6.9 ns of 10 ns | stages `5_capture`, `6_eco_capture`, `make check-capture-bounds` |
+| Setup at ss_100C_1v60, 75 MHz, 0.4 ns uncertainty, 5% OCV | no negative slack | partition +0.819 ns, top +1.179 ns | sign-off `slack` |
+| Setup, flat across both levels with extracted parasitics | no negative slack | +0.650 ns func, +7.420 ns scan shift, +9.382 ns scan capture | `make check-flat-timing` |
+| Hold at ss_100C_1v60, tt and ff_n40C_1v95, 0.05 ns uncertainty, all three modes | no negative slack | partition +0.118 ns, top +0.077 ns, flat +0.068 ns (each in scan capture) | sign-off `slack`, `make check-flat-timing` |
+| Scan shift at 20 MHz | no negative slack | setup +7.447 ns at the top | sign-off `slack` |
+| Scan capture at 20 MHz, both clock domains in one cycle | no negative slack, no domain mask | setup +9.380 ns, hold +0.077 ns at the top; +27.734 ns, +0.118 ns in the partition; flat +9.382 ns, +0.068 ns | sign-off `slack`, `make check-flat-timing` |
+| Capture hold repair within `func` bounds | no `func` bound missed | 49 delay cells, at most 0.793 ns added at ss on 134 crossing paths, no `func` bound missed | stages `5_capture`, `6_eco_capture`, `make check-capture-bounds` |
 | Converter budgets from `clk_out_west` and `clk_out_east` at their pins | 6.0 ns in, 5.3 ns out | met at every corner | sign-off `slack` (`against = "pin"`) |
-| Clock insertion from the PLL output pin to any flop or SRAM | at most 5.4 ns | 4.617 ns | `make check-clock-tree` |
-| Clock skew across both levels, the top's own share | at most 0.8 ns, 0.40 ns | 0.295 ns, 0.295 ns | `make check-clock-tree` |
+| Clock insertion from the PLL output pin to any flop or SRAM | at most 5.4 ns | 4.490 ns | `make check-clock-tree` |
+| Clock skew across both levels, the top's own share | at most 0.8 ns, 0.40 ns | 0.257 ns, 0.257 ns | `make check-clock-tree` |
 | Latency from ADC pin to DAC pin, outside the filter | at most 16 cycles | exactly 12 registers | testbench, `make check-registers` |
 | Same register count from the accumulator to every partition | equal | 1 to each | `make check-registers` |
 | Drive words per 1,000 cycles | 1,000 | 1,000 | testbench run `workload` |
 | Gain updates per harmonic per 1,000 cycles | 62.5 | 62.5 | testbench run `workload` |
 | Rejection of a harmonic 0.4 MHz away, of the image | at least 40 dB | 49.3 dB, 70.4 dB | testbench run `filter` |
 | `DRIVE_STATUS` count held at 0xFF_FFFF | holds, clears by write of 1 | holds | `make check-drive-status` |
+| Equivalence of the top's RTL with release 1.4's patched sources | proved | proved, 1,263 registers, 941 compare points; release 1.3's sources fail at the trigger | `make equiv-release-1-4 equiv-release-1-4-bad` (run `fold_equivalence`) |
+| Trigger and `SEQ_STATUS` bit 18 read, `func` setup at ss_100C_1v60 | no negative slack | +5.872 ns, +3.196 ns (release 1.4: +4.699 ns, +1.773 ns) | `build/top/reports/edge_paths.txt` |
 | Outline | about 1.6:1 (goal 1.5 to 1.7) | 1.59:1, 2,674.90 x 1,686.40 um | sign-off `goals`, `make top-check` |
 | Die area | partition at most 274,000 um2, top at most 4,556,000 um2 | 271,300 um2, 4,510,951 um2 | sign-off `goals` |
 | Starting utilization, partition and top | 50%, 46% | 50.0%, 45.9% | floorplans, `make check-utilization` |
-| Spare cell groups, farthest register or gate from a group | partition 150 um, top 250 um | 16 groups, 126.0 um; 50 groups, 235.0 um | `make check-spares` |
+| Spare cell groups, farthest register or gate from a group | partition 150 um, top 250 um | 16 groups, 126.0 um; 51 groups, 233.3 um | `make check-spares` |
 | Plain channels between partitions | at most 25 um | 24.48 um and 24.84 um | `make top-check` |
 | Routing layers | met1-met4 partition, met1-met5 top | as limited | sign-off `routing` |
-| Static IR drop, core rail | 1% partition + 2% top | 0.006% + 0.331% | sign-off `ir` |
+| Static IR drop, core rail | 1% partition + 2% top | 0.006% + 0.329% | sign-off `ir` |
 | Static IR drop, PLL rail | at most 2% | 0.003% | sign-off `ir` |
 | PLL halo and supply on the routed top | no cell or met1-met4 shape in the halo, rail on met5 from the north | met | `make check-pll-layout` |
 | Slew, capacitance and fanout | Liberty's and the SDC's limits | no miss at either level | sign-off `electrical` |
-| Cells per partition, top's own | about 17,000, 11,000 | 12,956, 4,309 | sign-off `size` |
+| Cells per partition, top's own | about 17,000, 11,000 | 12,956, 4,319 | sign-off `size` |
 | Coverage, lines and branches | at least 90% | 100% and 99.6% (top), 100% and 99.4% (partition) | sign-off `coverage` |
-| Mutants caught, all and control | 85% and 70% | 96.7% and 90% (top), 100% and 75% (partition) | sign-off `mutants` |
-| Power on the workload | | partition 7.14 mW, top 88.94 mW | sign-off `power` |
+| Mutants caught, all and control | 85% and 70% | 96.7% and 90% (top), 100% and 75% (partition); extra draws: top seeds 2 to 17 and partition seeds 2 to 9 all at or over 26 of 30 and 14 of 20 | sign-off `mutants`, `make function-top-draws function-harmonic-draws` |
+| Power on the workload | | partition 7.14 mW, top 88.65 mW | sign-off `power`, `make power-breakdown` (run `power_breakdown`) |
 | DRC and LVS | clean | clean at both levels | sign-off `drc`, `lvs` |
-| **Changed top, release 1.4** | | | |
-| Cells added, removed, moved or resized by the change | none | 0, 0, 0, 0 | sign-off `goals`, `frozen` on `blff_top_trigger_edge` |
-| Base layers, ports, pins, outline and clock tree against release 1.3 | unchanged | 0 changes each | sign-off `frozen` |
-| Nets rerouted | at most 948, the study's estimate | 94 (25 of the change, 69 neighbours) | sign-off `goals` |
-| Setup and hold, three modes at three corners | no negative slack | as release 1.3's top within 0.001 ns (setup +1.762 ns, hold +0.098 ns) | sign-off `slack` |
-| Trigger and `START_HELD` read paths, `func` setup at ss_100C_1v60 | no negative slack | +4.699 ns, +1.773 ns (release 1.3: +5.153 ns, +2.330 ns) | stage `te-timing` |
-| Antennas, diodes | no violation, no diode | 3 jumpers, 0 diodes | sign-off `antenna`, stage `te-route` |
-| Flat timing, clock tree across both levels | no negative slack; 5.4 ns, 0.8 ns | as release 1.3; insertion 4.617 ns, skew 0.296 ns | `make checks-trigger-edge` |
-| Spare cells used, coverage left | reported | 13 used; 47 groups with every kind, farthest 286.7 um | `make check-spares-trigger-edge` |
-| Coverage, lines and branches, of the patched RTL | at least 90% | 100% and 99.6% | sign-off `coverage` |
-| Mutants caught, all and control, of the patched RTL | 85% and 70% | 96.7% and 90%; in 16 more draws all 16 mutants on the new logic caught, one draw (seed 15) at 80% | sign-off `mutants`, `make function-trigger-edge-draws`, run `trigger_edge_mutant_draws` |
-| Equivalence with the patched RTL, DRC and LVS | proved, clean | proved, clean | sign-off `rtl`, `equiv`, `drc`, `lvs` |
 
 The SRAM paths rest on the kit's typical-only SRAM view and are estimates.
 
@@ -118,10 +107,11 @@ with their layout checks and early sign-off, proves the placed partition equal
 to its RTL, and runs the project's netlist, four-state, scan, utilization and
 spare cell checks ([doc/checks.rst](doc/checks.rst)), with the clip counter's
 hold at its maximum in a run of the summer alone and the spare cell check on
-two bad inputs. It then regenerates release 1.4's cases from the patched
-generator and runs the function sign-off of the patched top, with four more
-mutant draws that reach the new trigger logic. On this machine
-it took 710 s from a clean clone with an empty HOME.
+two bad inputs. It then proves the top's RTL equal to release 1.4's patched
+sources and sees that proof fail on release 1.3's, and draws the mutants of
+the top with seeds 2, 15 and 17 and of the partition with seeds 3, 5 and 6,
+which reach the tests written for the survivors of earlier draws. On this
+machine it took @CI_TIME@ from a clean clone with an empty HOME.
 
 Other targets:
 
@@ -136,17 +126,14 @@ Other targets:
 | `make cases` | the testbench cases, from the reference model |
 | `make partition-mutant-copies` | the testbenches on copies of the RTL that carry one partition mutant each, every copy caught or passing as `tests/mutants/partition/mutants.txt` lists |
 | `make function-harmonic-draws` | mutant draws of the partition with the seeds in `HARMONIC_MUTANT_SEEDS` (3, 5 and 6, about 2.5 min) |
+| `make function-top-draws` | mutant draws of the top with the seeds in `TOP_MUTANT_SEEDS` (2, 15 and 17) |
+| `make mutants-top mutants-top-bad` | the top testbench on copies of the RTL that carry one mutant of the top's own logic each, against the outcomes in `tests/mutants/top/outcomes.txt`, and once on a list with a wrong outcome, which must fail |
+| `make mutant-copies` | every patched copy of both levels (about 20 minutes) |
+| `make equiv-release-1-4 equiv-release-1-4-bad` | release 1.4's patched sources of commit `5eaf457`, synthesized and proved equivalent to the top's RTL, and the same proof failing at the trigger on release 1.3's sources (needs the clone's whole history) |
 | `make checks` | the project's own checks |
 | `make power-breakdown power-breakdown-bad` | power of both routed levels on the workload by group and unit, clock gate open fractions and SRAM access rates, in `build/power` (run `power_breakdown`), and its sum check on a breakdown with the registers left out |
-| `make signoff` | both levels of release 1.3 from a clean checkout to GDS and their hand-off, the change of release 1.4 on the routed top, the sign-off command at the three levels and the own checks |
-| `signoff run signoff/blff_harmonic.toml` | the whole sign-off of the partition, then `signoff/blff_top.toml` for release 1.3's top and `signoff/blff_top_trigger_edge.toml` for the changed top |
-| `make te-src te-synth` | release 1.4's sources, from `eco/trigger_edge.patch` on a copy of the head's, and their synthesis |
-| `make te-cases-check function-trigger-edge` | release 1.4's test cases compared with the patched generator's, and the function sign-off of the patched top |
-| `make te-study te-study-equiv` | the study of the change on release 1.3's routed top and the proof of its mapping |
-| `make te-layout te-image` | the change on the routed top, in the metal layers from its spare cells, timed in three modes at three corners, and its picture |
-| `make te-layout-bad` | the change's layout stage on bad mappings, layouts and constraints |
-| `make checks-trigger-edge handoff-trigger-edge` | the own checks of the changed top, and its hand-off in `build/handoff/trigger_edge` |
-| `make check-spares-trigger-edge check-spares-trigger-edge-bad` | the spares of the changed top against the used-spare mapping, with the coverage left, and on bad inputs |
+| `make signoff` | both levels from a clean checkout to GDS and their hand-off, the sign-off command at both levels, partition first, and the own checks |
+| `signoff run signoff/blff_harmonic.toml` | the whole sign-off of the partition, then `signoff/blff_top.toml` for the top |
 
 Build results go to `build/`, which you can make a link to a cache folder.
 A stage is redone when the content of its inputs changes.
