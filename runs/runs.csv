@@ -50,3 +50,4 @@ top_fold_slew,blff_top,"routed with a second slew repair on the routed wires in 
 release_1_3_rebuilt,blff_top,"release 1.3 laid out again from commit c6946f9 in a separate build, DEF aadf8ffac9c3 as released, not signed off",1.762,0.000,0.098,29 at global route; rerouted,not signed off,140313,release_1_5.rst
 top_margin_grt,blff_top,"global route from the first run's placement with the setup repair after the tree aiming at 2.0 ns (estimated slack)",0.830,0.000,0.010,45 at global route; rerouted,not routed,133551,release_1_5.rst
 top_fold_margin,blff_top,"routed with the setup repair after the tree aiming at 2.0 ns in the working tree (SIGNOFF PASS with --record)",1.179,0.000,0.077,45 at global route; rerouted,0,143458,release_1_5.rst
+release_1_5,blff_top,"GDS and sign-off from a clean clone of 32892e6 (SIGNOFF PASS at both levels in three modes, records compared; release runs pass)",1.179,0.000,0.077,45 at global route; rerouted,0,143458,release_1_5.rst

@@ -24,11 +24,12 @@ release 1.4's patched sources (`make equiv-release-1-4`, run
 `fold_equivalence`). The partition is release 1.3's, its routed DEF
 unchanged (`478a2254bdd2`), and the top is laid out again from synthesis on
 the released floorplan with its spare groups placed afresh (DEF
-`d71dd61ee21f`). `make signoff` from a clean clone of commit `@COMMIT@`,
+`d71dd61ee21f`). `make signoff` from a clean clone of commit `32892e6`,
 beside the locked limits, gives SIGNOFF PASS for `blff_harmonic` and
 `blff_top` in all three modes with their records compared, and every project
 check passes (run `release_1_5`, [runs/release_1_5.rst](runs/release_1_5.rst),
-with the figures against release 1.4). The testbench has better tests for
+with the figures against release 1.4; the commits after it change only documents
+and run records). The testbench has better tests for
 the surviving mutants of the extra draws (runs `top_mutant_survivors` and
 `partition_mutant_survivors`), and the power of both levels is broken down
 by group and unit in run `power_breakdown`. Release notes are in
@@ -111,7 +112,8 @@ two bad inputs. It then proves the top's RTL equal to release 1.4's patched
 sources and sees that proof fail on release 1.3's, and draws the mutants of
 the top with seeds 2, 15 and 17 and of the partition with seeds 3, 5 and 6,
 which reach the tests written for the survivors of earlier draws. On this
-machine it took @CI_TIME@ from a clean clone with an empty HOME.
+machine it took 835 s from a clean clone of `32892e6` with an empty HOME,
+and ended with 51 checks passing.
 
 Other targets:
 
