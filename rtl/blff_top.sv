@@ -295,6 +295,7 @@ module blff_top
   blff_sram_512x32 u_sram_freq (
     .clk      (clk_core),
     .rst_n    (core_rst_sync_n),
+    .scan_en  (scan_en),
     .p0_en    (table_en[0]),
     .p0_we    (table_we[0]),
     .p0_addr  (table_addr[0]),
@@ -308,6 +309,7 @@ module blff_top
   blff_sram_512x32 u_sram_gain0 (
     .clk      (clk_core),
     .rst_n    (core_rst_sync_n),
+    .scan_en  (scan_en),
     .p0_en    (table_en[1]),
     .p0_we    (table_we[1]),
     .p0_addr  (table_addr[1]),
@@ -321,6 +323,7 @@ module blff_top
   blff_sram_512x32 u_sram_gain1 (
     .clk      (clk_core),
     .rst_n    (core_rst_sync_n),
+    .scan_en  (scan_en),
     .p0_en    (table_en[2]),
     .p0_we    (table_we[2]),
     .p0_addr  (table_addr[2]),
@@ -334,6 +337,7 @@ module blff_top
   blff_sram_512x32 u_sram_gain2 (
     .clk      (clk_core),
     .rst_n    (core_rst_sync_n),
+    .scan_en  (scan_en),
     .p0_en    (table_en[3]),
     .p0_we    (table_we[3]),
     .p0_addr  (table_addr[3]),
@@ -347,6 +351,7 @@ module blff_top
   blff_sram_512x32 u_sram_gain3 (
     .clk      (clk_core),
     .rst_n    (core_rst_sync_n),
+    .scan_en  (scan_en),
     .p0_en    (table_en[4]),
     .p0_we    (table_we[4]),
     .p0_addr  (table_addr[4]),
