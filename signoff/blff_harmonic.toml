@@ -102,3 +102,8 @@ model = ["views/pll/blff_pll_model.sv"]
 top = "blff_harmonic_tb"
 files = ["tb/blff_harmonic_tb.sv"]
 plusargs = ["+test=partition_traffic", "+test=partition_edges"]
+
+# power recovery of release 1.6: the partition's workload power
+[[goal]]
+figure = "power_mw"
+max = 6.75

@@ -108,3 +108,14 @@ name = ["*"]
 modes = ["scan_capture"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
+
+# power recovery of release 1.6: the top's own cells, and the top with its
+# partitions at their goal, the SRAMs gated and the macros' fixed figures
+[[goal]]
+figure = "own_cells_power_mw"
+value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max = 7.90
+
+[[goal]]
+figure = "power_mw"
+max = 65.5
