@@ -71,13 +71,69 @@ puts "activity origins of pins: $pin_origins; of driven nets: $net_origins"
 report_power -digits 6 > $out_dir/groups.txt
 report_power -instances [get_cells *] -digits 9 > $out_dir/instances.txt
 
-# List each cell with its master and its place in the clock network
-# A spare leaf is a clock buffer or inverter whose loads are spare flops or
-# other spare leaves alone.
+# Find the clock gates whose GATE is on a tie cell
+# The layout adds spare clock gates with GATE on a spare group's tie net,
+# so they are found by that net's driver, whatever their names.
 set block [ord::get_db_block]
+set gate_ties [dict create]
+foreach inst [$block getInsts] {
+  if {![string match *dlclkp* [[$inst getMaster] getName]]} continue
+  set gate_pin [$inst findITerm GATE]
+  if {$gate_pin eq "NULL" || [$gate_pin getNet] eq "NULL"} {
+    error "power: clock gate [$inst getName] has no net on GATE"
+  }
+  foreach iterm [[$gate_pin getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match *__conb_* [[[$iterm getInst] getMaster] getName]]} {
+      dict set gate_ties [$inst getName] [[$iterm getMTerm] getName]
+    }
+  }
+}
+puts "clock gates on a tie net: [dict size $gate_ties]"
+
+# Mark the cells and flops below the tied gates
+set register_clock_pins [all_registers -edge_triggered -clock_pins]
+set register_cells {}
+foreach pin $register_clock_pins {
+  lappend register_cells [get_full_name [get_cells -of_objects $pin]]
+}
+set registers [dict create]
+foreach name $register_cells { dict set registers $name 1 }
+set spare_subtree [dict create]
+set spare_flops [dict create]
+proc mark_subtree {inst} {
+  global spare_subtree spare_flops registers
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set load_inst [$load getInst]
+      set load_name [$load_inst getName]
+      if {[dict exists $registers $load_name]} {
+        dict set spare_flops $load_name 1
+      } elseif {![dict exists $spare_subtree $load_name]} {
+        dict set spare_subtree $load_name 1
+        mark_subtree $load_inst
+      }
+    }
+  }
+}
+dict for {name tie} $gate_ties {
+  dict set spare_subtree $name 1
+  mark_subtree [$block findInst $name]
+}
+foreach name $register_cells {
+  if {[string match spare_g* $name]} { dict set spare_flops $name 1 }
+}
+
+# A spare leaf is a tied gate, a cell below one, or a clock buffer or
+# inverter whose loads are spare flops or other spare leaves alone. A tied
+# gate's output may carry no clock for the timer, so its subtree counts
+# whatever its clock flag says. Release 1.5's layouts have no spare gates,
+# and the last rule finds their spare part of the tree.
 proc spare_leaf {inst} {
-  global spare_leaf_memo
+  global spare_leaf_memo spare_flops spare_subtree
   set name [$inst getName]
+  if {[dict exists $spare_subtree $name]} { return 1 }
   if {[info exists spare_leaf_memo($name)]} { return $spare_leaf_memo($name) }
   set spare_leaf_memo($name) 0
   set master [[$inst getMaster] getName]
@@ -89,7 +145,7 @@ proc spare_leaf {inst} {
       if {![$load isInputSignal]} continue
       set load_inst [$load getInst]
       incr loads
-      if {[string match spare_g* [$load_inst getName]] && [$load getMTerm] ne "NULL" && [[$load getMTerm] getName] eq "CLK"} continue
+      if {[dict exists $spare_flops [$load_inst getName]] && [$load getMTerm] ne "NULL" && [[$load getMTerm] getName] eq "CLK"} continue
       if {[spare_leaf $load_inst]} continue
       return 0
     }
@@ -97,15 +153,10 @@ proc spare_leaf {inst} {
   set spare_leaf_memo($name) [expr {$loads > 0}]
   return $spare_leaf_memo($name)
 }
-set register_clock_pins [all_registers -edge_triggered -clock_pins]
-set register_cells {}
-foreach pin $register_clock_pins {
-  lappend register_cells [get_full_name [get_cells -of_objects $pin]]
-}
-set registers [dict create]
-foreach name $register_cells { dict set registers $name 1 }
+
+# List each cell with its master and its place in the clock network
 set file [open $out_dir/cells.tsv w]
-puts $file "instance\tmaster\tclock_network\tregister\tspare_leaf"
+puts $file "instance\tmaster\tclock_network\tregister\tspare_leaf\tspare_flop"
 foreach inst [get_cells *] {
   set name [get_full_name $inst]
   set clock_network 0
@@ -113,18 +164,31 @@ foreach inst [get_cells *] {
     if {[llength [get_property $pin clocks]]} { set clock_network 1; break }
   }
   set db_inst [$block findInst $name]
-  set leaf [expr {$db_inst ne "NULL" && $clock_network ? [spare_leaf $db_inst] : 0}]
-  puts $file [join [list $name [get_property $inst ref_name] $clock_network [dict exists $registers $name] $leaf] \t]
+  set leaf [expr {[dict exists $spare_subtree $name] || ($db_inst ne "NULL" && $clock_network && [spare_leaf $db_inst])}]
+  puts $file [join [list $name [get_property $inst ref_name] $clock_network [dict exists $registers $name] $leaf \
+    [dict exists $spare_flops $name]] \t]
+}
+close $file
+
+# List each macro clock pin with its activity
+set file [open $out_dir/macro_clock_pins.tsv w]
+puts $file "pin\tmaster\ttransitions_per_s\torigin"
+foreach pin $register_clock_pins {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match sky130_fd_sc_hd__* $master]} continue
+  set activity [get_property $pin activity]
+  puts $file [join [list [get_full_name $pin] $master [lindex $activity 0] [lindex $activity 2]] \t]
 }
 close $file
 
 # List each clock gate's clock and gated clock activity
 set file [open $out_dir/clock_gates.tsv w]
-puts $file "instance\tclock_per_s\tgated_per_s"
+puts $file "instance\tclock_per_s\tgated_per_s\tgate_tie"
 foreach inst [get_cells -quiet -filter "ref_name =~ *dlclkp*" *] {
   set name [get_full_name $inst]
+  set tie [expr {[dict exists $gate_ties $name] ? [dict get $gate_ties $name] : ""}]
   puts $file [join [list $name [lindex [get_property [get_pins $name/CLK] activity] 0] \
-    [lindex [get_property [get_pins $name/GCLK] activity] 0]] \t]
+    [lindex [get_property [get_pins $name/GCLK] activity] 0] $tie] \t]
 }
 close $file
 
@@ -133,7 +197,7 @@ set file [open $out_dir/spare_clock_pins.tsv w]
 puts $file "pin\tcapacitance_pf\ttransitions_per_s"
 foreach pin $register_clock_pins {
   set name [get_full_name $pin]
-  if {![string match spare_g* $name]} continue
+  if {![dict exists $spare_flops [get_full_name [get_cells -of_objects $pin]]]} continue
   set port [get_lib_pins */[get_property [get_cells -of_objects $pin] ref_name]/[get_property $pin lib_pin_name]]
   puts $file [join [list $name [get_property $port capacitance] [lindex [get_property $pin activity] 0]] \t]
 }
