@@ -348,7 +348,7 @@ checks: check-registers check-sram-pins check-reset-x check-reset-x-netlist chec
 
 # Power breakdown of both levels on the workload
 # It reads the routed levels and the sign-off reports of this build as the
-# flows and sign-off left them, fails where a file is missing, and runs whole
+# flows and sign-off left them, stops where a file is missing, and runs whole
 # each time, so build both levels first. Set POWER_HARMONIC_BUILD,
 # POWER_TOP_BUILD and POWER_SIGNOFF_* to read others, or POWER_SIGNOFF_TOP
 # empty while the top has no sign-off report.
@@ -359,51 +359,73 @@ POWER_HARMONIC_BUILD ?= $(HB)
 POWER_TOP_BUILD ?= $(TB)
 POWER_SIGNOFF_HARMONIC ?= build/signoff/blff_harmonic/report.json
 POWER_SIGNOFF_TOP ?= build/signoff/blff_top/report.json
+# Release 1.5's figures, against which the tables compare this build
+POWER_BEFORE ?= runs/power_breakdown_1_5.json
+# RTL clock gates that layouts older than the RTL lack (give 'u_sram_*' for release 1.5's layouts)
+POWER_RTL_ONLY_GATES ?=
 # The PLL's RTL is a stub for synthesis, so its model takes its place.
 POWER_RTL := $(filter-out rtl/blff_pll.sv,$(shell python3 -c 'import json; print(*json.load(open("designs/blff_top.json"))["files"])'))
 POWER_MODELS := $(SIM_CELL_MODELS) $(SRAM_MODEL) views/pll/blff_pll_model.sv
 POWER_NETLISTS := $(POWER_HARMONIC_BUILD)/final/$(HARMONIC).v $(POWER_TOP_BUILD)/final/$(TOP).v
+POWER_DEFS := $(POWER_HARMONIC_BUILD)/final/$(HARMONIC).def $(POWER_TOP_BUILD)/final/$(TOP).def
+POWER_LIBS := $(LIB_TT) $(POWER_TOP_BUILD)/kit/$(SRAM)_TT_1p8V_25C.lib views/pll/blff_pll_tt_025C_1v80.lib \
+  $(POWER_HARMONIC_BUILD)/views/$(HARMONIC)_tt_025C_1v80.lib
 POWER_COPIES := 0 1 2 3
 POWER_LEVEL_ENV = HARMONIC_BUILD=$(POWER_HARMONIC_BUILD) HARMONIC_SDC=$(HARMONIC_SDC) TOP_BUILD=$(POWER_TOP_BUILD) \
   TOP_SDC=$(TOP_SDC) TOP_PARTITION_VIEWS=$(POWER_HARMONIC_BUILD)/views POWER_SAIF=$(POWER)/gate/workload.saif
+POWER_INPUTS = $(POWER_NETLISTS) $(POWER_DEFS) $(POWER_LIBS) $(POWER_HARMONIC_BUILD)/views/$(HARMONIC).lef \
+  $(HARMONIC_SDC) $(TOP_SDC) signoff/blff_top.limits.toml $(POWER_SIGNOFF_HARMONIC) $(POWER_SIGNOFF_TOP) $(POWER_BEFORE)
 
 # Sign-off's power of releases 1.0.1 and 1.2, partition and top (runs/release_1_2.rst)
 POWER_RISE := --rise-harmonic 6.49 7.14 --rise-top 84.36 88.93
 
 POWER_ARGUMENTS = --top $(POWER)/top --harmonic $(foreach copy,$(POWER_COPIES),$(POWER)/harmonic$(copy)) \
-  --netlist $(POWER_TOP_BUILD)/final/$(TOP).v --lib $(LIB_TT) --lib $(POWER_TOP_BUILD)/kit/$(SRAM)_TT_1p8V_25C.lib \
-  --lib views/pll/blff_pll_tt_025C_1v80.lib --lib $(POWER_HARMONIC_BUILD)/views/$(HARMONIC)_tt_025C_1v80.lib \
+  --netlist $(POWER_TOP_BUILD)/final/$(TOP).v --def-top $(POWER_TOP_BUILD)/final/$(TOP).def \
+  --def-harmonic $(POWER_HARMONIC_BUILD)/final/$(HARMONIC).def $(addprefix --lib ,$(POWER_LIBS)) \
   --probe $(POWER)/rtl/sim.log --limits signoff/blff_top.limits.toml $(POWER_RISE) \
-  --signoff-harmonic '$(POWER_SIGNOFF_HARMONIC)' --signoff-top '$(POWER_SIGNOFF_TOP)'
+  --goals signoff/blff_harmonic.toml signoff/blff_top.toml \
+  --signoff-harmonic '$(POWER_SIGNOFF_HARMONIC)' --signoff-top '$(POWER_SIGNOFF_TOP)' --before '$(POWER_BEFORE)' \
+  $(foreach pattern,$(POWER_RTL_ONLY_GATES),--rtl-only-gates '$(pattern)')
 
 .PHONY: power-breakdown power-breakdown-bad
 power-breakdown: $(POWER)/breakdown.rst
 
-# Count the clock gates' open cycles and the SRAM accesses on the RTL
-$(POWER)/rtl/sim.log: FORCE
+# List the inputs with their checksums, and stop at the first one missing
+$(POWER)/inputs.txt: FORCE
 	mkdir -p $(@D)
+	rm -f $@
+	@for file in $(POWER_INPUTS); do test -r $$file || { echo "power breakdown: missing input $$file"; exit 1; }; done
+	sha256sum $(POWER_INPUTS) > $@
+	@echo "power breakdown: $$(wc -l < $@) inputs listed in $@"
+
+# Count the clock gates' open cycles and the SRAM accesses on the RTL
+$(POWER)/rtl/sim.log: $(POWER)/inputs.txt
+	mkdir -p $(@D)
+	rm -f $@
 	$(call power_rtl_run,$(POWER_RTL) $(POWER_MODELS) tb/blff_tb.sv scripts/power_probe.sv,$@)
 
 # Record the activity of every cell pin on the routed netlists of both levels
-$(POWER)/gate/workload.saif: FORCE
+$(POWER)/gate/workload.saif: $(POWER)/inputs.txt
 	$(call power_gate_run,$(POWER_MODELS) $(POWER_NETLISTS) tb/blff_tb.sv scripts/power_probe.sv,$(POWER)/gate)
 
 # Report the power of each partition copy and of the top's own cells
+# Each folder is emptied first, so that no report of an earlier run is read.
 $(POWER)/harmonic%/registers_clock_still.txt: $(POWER)/gate/workload.saif
-	mkdir -p $(@D)
+	rm -rf $(@D) && mkdir -p $(@D)
 	$(POWER_LEVEL_ENV) POWER_LEVEL=$(HARMONIC) POWER_DEF=$(POWER_HARMONIC_BUILD)/final/$(HARMONIC).def \
 	  POWER_SCOPE=blff_tb/dut/u_harm$* POWER_OUT=$(@D) $(call pnr,scripts/power_level.tcl,$(@D).log)
-	@grep '^activity origins' $(@D).log
+	@grep '^activity origins\|^clock gates on a tie net' $(@D).log
 
 $(POWER)/top/registers_clock_still.txt: $(POWER)/gate/workload.saif
-	mkdir -p $(@D)
+	rm -rf $(@D) && mkdir -p $(@D)
 	$(POWER_LEVEL_ENV) POWER_LEVEL=$(TOP) POWER_DEF=$(POWER_TOP_BUILD)/final/$(TOP).def \
 	  POWER_SCOPE=blff_tb/dut POWER_OUT=$(@D) $(call pnr,scripts/power_level.tcl,$(@D).log)
-	@grep '^activity origins' $(@D).log
+	@grep '^activity origins\|^clock gates on a tie net' $(@D).log
 
-# Break the reports down by group and unit, and compare with sign-off
+# Break the reports down by group and unit, and compare with release 1.5 and sign-off
 $(POWER)/breakdown.rst: $(POWER)/rtl/sim.log $(POWER)/top/registers_clock_still.txt \
   $(foreach copy,$(POWER_COPIES),$(POWER)/harmonic$(copy)/registers_clock_still.txt)
+	rm -f $(POWER)/breakdown.rst $(POWER)/breakdown.json $(POWER)/top_units.tsv
 	python3 scripts/power_breakdown.py $(POWER_ARGUMENTS) --out $(POWER)
 
 # Leave the registers out of the breakdown: the sum check must stop it
