@@ -10,7 +10,7 @@ endef
 # power_gate_run FILES DIR: compiled workload run on the routed netlists, its activity written as DIR/workload.saif
 # The compiled form writes SAIF, where the four-state run writes only a whole VCD of the design.
 define power_gate_run
-	rm -rf $(2)/obj && mkdir -p $(2)
+	rm -rf $(2)/obj $(2)/workload.saif && mkdir -p $(2)
 	$(SIM) verilate --binary --timing --trace-saif --trace-underscore --x-initial unique --x-assign unique \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD --timescale 1ns/1ps \
 	  --top-module blff_tb -j 4 --Mdir $(2)/obj -o bench $(1) > $(2)/build.log 2>&1 \
