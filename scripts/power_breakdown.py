@@ -40,6 +40,7 @@ NUMBER = r"([-+0-9.eE]+)"
 REPORT_ROW = re.compile(rf"^\s*{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+(\S+)\s*$")
 GROUP_ROW = re.compile(rf"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}")
 SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
+SRAM_PORT_GATES = {"clk0": "u_port0_gate", "clk1": "u_port1_gate"}
 GROUPS = ["tree", "gate", "clock_pins", "register", "logic", "spare_clock", "macro"]
 GROUP_TITLES = [("tree", "clock buffers, inverters and muxes"), ("gate", "clock gates"),
                 ("clock_pins", "flop clock pins"), ("register", "registers, clock pins aside"),
@@ -597,6 +598,11 @@ def main():
         pins = sram_pins.get(instance, {})
         if set(pins) != set(energy):
             fail(f"{instance}: clock pins {sorted(pins)} in the report, {sorted(energy)} in the Liberty")
+        for pin, (rate, origin) in pins.items():
+            gate = netlist_gates.get(f"{sram}.{SRAM_PORT_GATES.get(pin)}")
+            if gate and abs(rate / core_clock - gate["open"]) > GATE_TOLERANCE:
+                fail(f"{instance}/{pin}: {rate / core_clock:.4f} pulses per cycle ({origin}), where its gate is "
+                     f"open {gate['open']:.4f} of cycles")
         clock_pins = sum(energy[pin] * rate for pin, (rate, _origin) in pins.items())
         tool = macros[instance][1]
         estimate = clock_pins + leakage
