@@ -98,9 +98,9 @@ set clock_root_cell sky130_fd_sc_hd__clkbuf_16
 # Without clkbuf_4 the tree is one level shallower and its insertion 0.27 ns shorter. With it the
 # tree draws no less, since a buffer's internal power grows with its drive.
 set clock_buffer_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-# Leaves aim at 200 ps at ss_100C_1v60, which reads about 130 ps at tt_025C_1v80 against the
-# specification's 150 ps there. Clusters of about 30 flops then replace those of 15, and the tree
-# has half its buffers.
+# Leaves aim at 200 ps at ss_100C_1v60, which reads about 125 ps at tt_025C_1v80 against the
+# specification's 150 ps there. Leaves then carry about 30 flops instead of 15, and the tree needs
+# 78 buffers instead of 136.
 set clock_sink_slew 0.200
 # The skew bound leaves 0.05 ns of the partition's 0.25 ns to routing.
 set clock_skew_bound 0.20
