@@ -48,6 +48,8 @@ define pnr
 	$(PNR) $(PNR_FLAGS) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 endef
 
+comma := ,
+
 # equivalence TOP RTL FOLDER NETLIST STAGES [MACRO_LIBS] [CLOCKS]
 # The checker refuses linked paths and inputs in its own folder: it runs in the real folder, inputs in in/.
 # The scan outputs leave the reference and the netlist (NETLIST with _noscan), and scan_en is held at 0.
@@ -86,13 +88,16 @@ define equivalence
 	  if [ $$status -ne 0 ]; then echo "equivalence not proved (exit $$status)"; exit 1; fi
 endef
 
-# equivalence_sources TOP RTL BLACKBOXES FOLDER NETLIST STAGES MACRO_LIBS CLOCKS [SUSPECT]
+# equivalence_sources TOP RTL BLACKBOXES FOLDER NETLIST STAGES MACRO_LIBS CLOCKS [SUSPECT] [HELD] [SETTLE]
 # Proves NETLIST, a synthesis of other sources with no scan chain stitched yet, equal to RTL read as
 # the reference, so the scan outputs stay in both. The modules in BLACKBOXES and the macros of MACRO_LIBS
-# are compared at their pins, and CLOCKS lists every clock port. A second RTL can't be the candidate,
+# are compared at their pins, and CLOCKS lists every clock port. HELD gives the inputs held constant
+# (scan_en: 0, test_mode: 0 when empty). SETTLE ticks of the first clock pass after power-up before the
+# pins count (settle_ticks), for a reference whose clock gates load their latch on the first low phase. A second RTL can't be the candidate,
 # because the checker refuses the reference's word cells there (exit 3, parameters on an instance).
 # Without SUSPECT only exit 0 passes. With SUSPECT the proof must fail: only exit 1 passes, and only
-# where the checker's diagnosis names the reference's net SUSPECT as the one that mends the difference.
+# where the checker's diagnosis names the reference's net SUSPECT, or its complement, as what one of the
+# candidate's nets would have to be. The report is read, since the log prints only the first five suspects.
 define equivalence_sources
 	rm -rf $(4) && mkdir -p $(4)/in
 	cp $(5) $(4)/in/netlist.v
@@ -112,7 +117,8 @@ define equivalence_sources
 	  "coarse_cells: true" \
 	  "clock: ['$(firstword $(8))'$(foreach clock,$(wordlist 2,99,$(8)),, '$(clock)')]" \
 	  $(if $(word 2,$(8)),"control_rule: off") \
-	  "constants: {scan_en: 0, test_mode: 0}" \
+	  "constants: {$(or $(strip $(10)),scan_en: 0$(comma) test_mode: 0)}" \
+	  $(if $(strip $(11)),"settle_ticks: $(strip $(11))") \
 	  "hints: ['in/stages']" \
 	  "budget_wall_s: 1800" \
 	  "threads: 4" \
@@ -123,7 +129,7 @@ define equivalence_sources
 	  grep -E 'Verdict:|Found difference|diagnosis: suspect:' $(4)/run.log | sed 's/^\[[^]]*\] \[[a-z]*\] \[[a-z]*\] /  /' | cut -c1-240; \
 	  if [ -z '$(9)' ]; then \
 	    if [ "$$status" = 0 ]; then echo "equivalent (exit 0)"; else echo "equivalence not proved (exit $$status)"; exit 1; fi; \
-	  elif [ "$$status" = 1 ] && grep -q -E "diagnosis: suspect: .* the golden's $(9)[;, ]" $(4)/run.log; then \
+	  elif [ "$$status" = 1 ] && grep -q -E "\"should_be\": ?\"(the complement of )?the golden's $(9)\"" $(4)/report.json; then \
 	    echo "not equivalent (exit 1), mended at $(9), as expected"; \
 	  else echo "the proof did not fail at $(9) (exit $$status)"; exit 1; fi
 endef
