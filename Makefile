@@ -190,6 +190,20 @@ TOP_CLOCK_PORTS := $(shell python3 -c 'import json; print(*[clock["port"] for cl
 FOLD_BLACKBOXES := blff_harmonic
 FOLD_MACRO_LIBS := $(TOP_SRAM_LIB) views/pll/blff_pll_ss_100C_1v60.lib
 
+# Release 1.6 gates the SRAM macros' clock pins in the wrapper, which no earlier release did. Each
+# release's sources take FOLD_SRAM_GATING before synthesis, so that the proof of the top holds
+# everything outside the wrapper against the release. The wrapper is proved apart against release
+# 1.4's own with its test enable held on, where every macro pin must be equal. Release 1.4's wrapper
+# takes the test enable port alone (FOLD_WRAPPER_PORT), since the checker wants the same ports. The
+# pins count from the second clock, once the gates' latches have loaded the test enable.
+FOLD_SRAM_GATING ?= tests/fold/sram_clock_gating.patch
+FOLD_WRAPPER_PORT := tests/fold/sram_scan_en_port.patch
+FOLD_WRAPPER := blff_sram_512x32
+FOLD_WRAPPER_RTL := rtl/blff_clock_gate.sv rtl/blff_sram_512x32.sv
+FOLD_WRAPPER_SDC := tests/fold/blff_sram_512x32.sdc
+FOLD_WRAPPER_SYNTH := $(FOLD)/wrapper/synth
+FOLD_WRAPPER_HELD ?= scan_en: 1
+
 # release_sources COMMIT FOLDER [PATCH]: rtl, tb, model and tests of the commit, with the commit's PATCH
 # applied as release 1.4 applied it
 define release_sources
@@ -205,9 +219,20 @@ define release_sources
 	@echo "sources of $(1)$(if $(3), with $(3)) in $(2)"
 endef
 
+# sram_gating FOLDER: FOLD_SRAM_GATING applied to the sources in FOLDER
+# The hunks of blff_top.sv may move, since the releases differ above the SRAMs, but none may need fuzz.
+define sram_gating
+	$(if $(strip $(FOLD_SRAM_GATING)),(cd $(1) && patch -p1 --forward --batch --no-backup-if-mismatch \
+	  < $(CURDIR)/$(FOLD_SRAM_GATING)) > $(1)/gating.log 2>&1 || { cat $(1)/gating.log; exit 1; })
+	@if find $(1) -name '*.rej' -o -name '*.orig' | grep . || grep -i fuzz $(1)/gating.log; then \
+	  echo "$(FOLD_SRAM_GATING) does not apply cleanly"; exit 1; fi
+	@echo "$(if $(strip $(FOLD_SRAM_GATING)),SRAM clock gating of $(FOLD_SRAM_GATING) applied,no SRAM clock gating applied) in $(1)"
+endef
+
 # fold_proof NAME COMMIT [PATCH] [SUSPECT]: the commit's sources synthesized and proved against the head's
 define fold_proof
 	$(call release_sources,$(2),$(FOLD)/$(1)/src,$(3))
+	$(call sram_gating,$(FOLD)/$(1)/src)
 	rm -rf $(FOLD)/$(1)/synth && mkdir -p $(FOLD)/$(1)/synth
 	$(call synthesize,$(TOP),$(addprefix $(FOLD)/$(1)/src/,$(TOP_DESIGN_RTL)),$(TOP_SDC),$(FOLD)/$(1)/synth,$(FOLD_BLACKBOXES),$(FOLD_MACRO_LIBS))
 	@echo "synthesized: $(FOLD)/$(1)/synth/$(TOP).v"
@@ -222,6 +247,15 @@ equiv-release-1-4: $(FOLD_MACRO_LIBS)
 	$(call fold_proof,release_1_4,$(RELEASE_1_4),$(RELEASE_1_4_PATCH))
 	@for file in $(HARMONIC_RTL); do cmp $$file $(FOLD)/release_1_4/src/$$file || exit 1; done
 	@echo "partition sources, seen by the proof only at their pins: equal to release 1.4's"
+	$(call release_sources,$(RELEASE_1_4),$(FOLD)/wrapper/src,$(RELEASE_1_4_PATCH))
+	(cd $(FOLD)/wrapper/src && patch -p1 --forward --batch --no-backup-if-mismatch < $(CURDIR)/$(FOLD_WRAPPER_PORT)) \
+	  > $(FOLD)/wrapper/src/port.log 2>&1 || { cat $(FOLD)/wrapper/src/port.log; exit 1; }
+	rm -rf $(FOLD_WRAPPER_SYNTH) && mkdir -p $(FOLD_WRAPPER_SYNTH)
+	$(call synthesize,$(FOLD_WRAPPER),$(addprefix $(FOLD)/wrapper/src/,$(FOLD_WRAPPER_RTL)),$(FOLD_WRAPPER_SDC),$(FOLD_WRAPPER_SYNTH),,$(TOP_SRAM_LIB))
+	@echo "synthesized: $(FOLD_WRAPPER_SYNTH)/$(FOLD_WRAPPER).v"
+	$(call equivalence_sources,$(FOLD_WRAPPER),$(FOLD_WRAPPER_RTL),,$(FOLD)/wrapper/equiv,$(FOLD_WRAPPER_SYNTH)/$(FOLD_WRAPPER).v,\
+	  $(FOLD_WRAPPER_SYNTH)/stages,$(TOP_SRAM_LIB),clk,,$(FOLD_WRAPPER_HELD),1)
+	@echo "head's SRAM wrapper against release 1.4's, $(FOLD_WRAPPER_HELD): PASS"
 	@echo "head's top RTL against release 1.4's sources: PASS"
 
 # Put release 1.3's level trigger in place of release 1.4's sources

@@ -125,3 +125,104 @@ Not checked
 A byte comparison, outside the target, also found every file of the patched
 ``rtl/`` equal to the head's. The target does not rely on this, so that it
 still passes on a rewrite of the head's top RTL that keeps its function.
+
+SRAM clock gating
+-----------------
+
+Release 1.6 feeds each clock pin of the five SRAM macros through a clock
+gate in ``blff_sram_512x32``, opened by the port's enable, with its test
+enable on ``scan_en``, which the top now connects to each wrapper. On the
+proof above the head then failed, as it must, at the ten macro clock pins
+(exit 1, first difference at ``u_sram_freq.u_macro.clk0``, where the head's
+pin stays low in an idle cycle and release 1.4's follows the clock). The
+targets were changed as follows:
+
+#. ``tests/fold/sram_clock_gating.patch`` holds the change of release 1.6 to
+   the wrapper and the top's five ``scan_en`` connections. The targets
+   apply it to each release's sources after that release's own patch, so
+   that the proof of the top compares everything outside the wrapper with
+   the release. The top's hunks move by 17 lines on release 1.3's sources,
+   which is allowed, but a hunk that needs fuzz or is rejected stops the
+   target.
+#. ``make equiv-release-1-4`` then proves the wrapper alone. The reference
+   is the head's ``blff_sram_512x32`` with ``scan_en`` held at 1. The
+   candidate is release 1.4's wrapper, synthesized with
+   ``tests/fold/blff_sram_512x32.sdc`` after
+   ``tests/fold/sram_scan_en_port.patch`` has given it the ``scan_en`` port
+   alone, unused, because the checker refuses a port that one side lacks.
+   Every macro pin, the clock pins included, and every wrapper output must
+   be equal. The pins count from the second clock edge (``settle_ticks:
+   1``), because a gate's latch loads its test enable in the first low phase
+   of the clock. Without that tick the checker gave no answer (exit 2).
+#. ``make equiv-release-1-4-bad`` reads the checker's suspects from its
+   report, which lists all of them, where the log prints only the first
+   five. With the gating on both sides, release 1.3's sources now differ in
+   four groups of suspects. Two of them name the complement of the head's
+   ``trigger``, and one names the complement of ``u_seq.start``, which is
+   ``trigger`` and not ``loading``.
+
+.. list-table:: Targets at the head of branch ``rtl``, in the working build
+   :header-rows: 1
+
+   * - Proof
+     - Compare points
+     - Outcome
+     - Time, whole target
+   * - Head's top against release 1.4's sources with the gating patch
+     - 971: 72 outputs, 815 pins of the ten boxes, 84 others
+     - equivalent (exit 0), 1.4 s in the checker
+     - 12.1 s, both proofs
+   * - Head's wrapper against release 1.4's, ``scan_en`` at 1
+     - 129: 64 outputs, 59 macro pins, 6 others
+     - equivalent (exit 0), 5.5 s in the checker
+     -
+   * - Head's top against release 1.3's sources with the gating patch
+     - 971
+     - not equivalent (exit 1), first difference at ``u_harm0.sched_frame``
+       in frame 38, suspects at ``trigger``
+     - 13.6 s
+
+.. code-block:: none
+
+   SRAM clock gating of tests/fold/sram_clock_gating.patch applied in build/fold/release_1_4/src
+   equivalent (exit 0)
+   partition sources, seen by the proof only at their pins: equal to release 1.4's
+   equivalent (exit 0)
+   head's SRAM wrapper against release 1.4's, scan_en: 1: PASS
+   head's top RTL against release 1.4's sources: PASS
+   not equivalent (exit 1), mended at trigger, as expected
+   head's top RTL against release 1.3's sources, failing at the trigger as it must: PASS
+
+Each target was also seen to fail on a bad setting given on the command
+line. With ``FOLD_SRAM_GATING=`` the proof of the top fails at the ten
+macro clock pins (exit 1). With ``FOLD_WRAPPER_HELD='scan_en: 0'`` the
+wrapper's proof fails at ``u_macro.clk0`` and ``u_macro.clk1`` (exit 1).
+With ``RELEASE_1_3`` set to release 1.5's commit ``bf60750``, whose top
+holds the edge trigger, the bad target's proof passes and the target stops
+because it did not fail at the trigger.
+
+What the proofs cover
+~~~~~~~~~~~~~~~~~~~~~
+
+The two proofs together show that the head's top differs from release 1.4
+only inside the wrapper, and that the wrapper gives every macro pin the
+value of release 1.4's while ``scan_en`` is high. In the head's wrapper
+``scan_en`` reaches only the two gates' test enables, so the select,
+write, mask, address and data pins are the same functions of the wrapper's
+inputs in every mode. ``make check-sram-pins`` holds the synthesized top to
+the same wiring: each clock pin on a gate whose enable comes from the flop
+of the port's select and whose test enable is ``scan_en``.
+
+Not covered by a proof:
+
+- The clock pins while ``scan_en`` is low. The head's pin rises at an edge
+  only when the port's enable is high before it, which is exactly when the
+  select that the macro samples at that edge is low, and the macro does
+  nothing at an edge with its select high. That the macro's read data holds
+  while its clock stops rests on the macro's model. The top's testbench
+  passes on this RTL, and the held read word of ``u_sram_freq`` lets the
+  mutant of ``u_seq.acc_load`` stuck at 1 survive (run
+  ``top_mutant_survivors``, section Release 1.6).
+- The wrapper's first clock edge after power-up, which the wrapper's proof
+  lets pass.
+- Everything listed under Not checked above.
