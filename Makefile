@@ -341,7 +341,8 @@ early-top: $(TB)/3_place.def
 # Continuous integration: function, partition and top to placement, equivalence, early sign-off, layout targets
 .PHONY: ci all
 ci: cases-check function-top function-harmonic harmonic-timing harmonic-check equiv-harmonic early-harmonic \
-  top-timing top-check early-top check-registers check-sram-pins check-reset-x check-scan-harmonic check-utilization \
+  top-timing top-check early-top check-registers check-sram-pins check-sram-pins-bad check-reset-x check-scan-harmonic \
+  check-utilization \
   check-drive-status check-spares-placed check-spares-bad equiv-release-1-4 equiv-release-1-4-bad \
   function-top-draws function-harmonic-draws
 
@@ -456,6 +457,27 @@ check-registers: $(HB)/synth/$(HARMONIC).v $(TB)/synth/$(TOP).v $(TOP_SRAM_LIB)
 
 check-sram-pins: $(TB)/synth/$(TOP).v $(TOP_SRAM_LIB)
 	python3 scripts/check_sram_pins.py --top $(TB)/synth/$(TOP).v $(CHECK_LIBS)
+
+# Bad inputs: copies of the synthesized top with one SRAM clock pin ungated, a gate opened by the
+# other port's enable, and a gate's test enable tied low. Each must fail for its own reason.
+SRAM_PINS_BAD := $(CHECKS)/sram_pins_bad
+
+# sram_pins_must_fail NAME REASON
+define sram_pins_must_fail
+	python3 scripts/check_sram_pins.py --top $(SRAM_PINS_BAD)/$(1).v $(CHECK_LIBS) > $(SRAM_PINS_BAD)/$(1).log 2>&1; \
+	  status=$$?; grep -E '^  fail: |: (PASS|FAIL)' $(SRAM_PINS_BAD)/$(1).log | sed 's/^/  bad input: /; s/$$/ (expected)/'; \
+	  if [ $$status -ne 0 ] && grep -q -E '$(2)' $(SRAM_PINS_BAD)/$(1).log; then echo "$(1): failed as expected"; \
+	  else echo "$(1): the check did not fail on '$(2)' (exit $$status)"; exit 1; fi
+endef
+
+.PHONY: check-sram-pins-bad
+check-sram-pins-bad: $(TB)/synth/$(TOP).v $(TOP_SRAM_LIB)
+	rm -rf $(SRAM_PINS_BAD) && mkdir -p $(SRAM_PINS_BAD)
+	python3 tests/sram_pins/make_bad_netlists.py --netlist $(TB)/synth/$(TOP).v --out $(SRAM_PINS_BAD)
+	$(call sram_pins_must_fail,ungated,^  fail: u_sram_gain2.u_macro/clk1: not on a clock gate)
+	$(call sram_pins_must_fail,other_enable,^  fail: u_sram_gain2.u_macro/clk0: enable of .* from u_seq.bp_read_en)
+	$(call sram_pins_must_fail,test_low,^  fail: u_sram_freq.u_macro/clk1: test enable of .* is not scan_en)
+	@echo "SRAM pin check on bad inputs: PASS"
 
 check-reset-x:
 	mkdir -p $(CHECKS)/reset_x_rtl

@@ -32,7 +32,8 @@ counts as a failure.
      - ``scripts/check_sram_pins.py``
      - every SRAM address, data and control pin driven by a flop without
        reset or set, port 0 from the matching register of its own station
-       and port 1 from the sequencer
+       and port 1 from the sequencer, and each clock pin on its port's
+       clock gate
      - synthesized top
    * - ``check-reset-x``, ``check-reset-x-netlist``
      - ``tests/reset_x/blff_reset_x_tb.sv``
@@ -178,6 +179,18 @@ while ``test_mode`` is low, so that one synchronizer decides whether the
 core resets. It failed on the old two-ring netlist, on a netlist with two
 address bits swapped, and on the netlist before that reset rule, whose
 synchronizers took the asynchronous reset.
+
+Each macro's clock pins are gated from release 1.6 on. Through buffers,
+``clk0`` and ``clk1`` must each reach the output of a clock gate whose
+enable comes from the same flop as the port's select (``csb0`` or
+``csb1``), which carries its complement. The gate's test enable must be the
+``scan_en`` port, and its clock must be the clock of that flop. A pin
+reached through an inverter fails, as does any other driver. ``make
+check-sram-pins-bad`` writes three copies of the synthesized top and passes
+only when the check fails on each for its own reason: ``clk1`` of
+``u_sram_gain2`` on the free-running core clock, as release 1.5 wired it,
+port 0's gate of ``u_sram_gain2`` opened by the sequencer's ``bp_read_en``,
+and the test enable of port 1's gate of ``u_sram_freq`` tied low.
 
 Scan capture
 ------------

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# SRAM pin registers and station resets
+# SRAM pins, clock gates and station resets
 import argparse
 import itertools
 import re
@@ -23,6 +23,15 @@ TIED_PINS = {"wmask0"}
 # from the enables. A one-input cell carries one flop's value and cannot glitch.
 PASS_FUNCTIONS = {"A", "(A)", "!A", "(!A)"}
 INVERTING_FUNCTIONS = {"!A", "(!A)"}
+
+# Each port's clock pin is on a clock gate of its own, opened by the flop that drives the
+# port's select and with its test enable on scan_en, so that the macro sees the edges of its
+# accesses and every edge in shift. The gate takes the clock of that flop.
+CLOCK_SELECTS = {"clk0": "csb0", "clk1": "csb1"}
+GATE_ENABLE = "GATE"
+GATE_TEST = "SCE"
+GATE_CLOCK = "CLK"
+SCAN_ENABLE = "scan_en"
 
 # Each station and the summer take the core reset from u_core_reset_sync's
 # output, so that one synchronizer decides whether the core resets.
@@ -172,6 +181,56 @@ def check_station_resets(netlist, cells):
     return failures
 
 
+def check_clock_pins(netlist, cells, sram):
+    """Each clock pin of a macro is on its port's clock gate. Returns the failures and a line for each pin."""
+    failures = []
+    lines = []
+    for clock_pin, select_pin in CLOCK_SELECTS.items():
+        if clock_pin not in sram.connections or select_pin not in sram.connections:
+            failures.append(f"{sram.name}/{clock_pin}: pin or {select_pin} not connected")
+            continue
+        where = f"{sram.name}/{clock_pin}"
+        net, inversions = through_buffers(netlist, sram.connections[clock_pin][0])
+        driver = netlist.driver.get(net)
+        gate = netlist.instances.get(driver[0]) if driver else None
+        if gate is None or netlist.kind(gate) != "clock_gate":
+            source = "nothing" if driver is None else (f"port {driver[1]}" if driver[0] == "port" else driver[0])
+            failures.append(f"{where}: not on a clock gate, driven by {source}")
+            continue
+        if inversions:
+            failures.append(f"{where}: clock gate {gate.name} reached through {inversions} inverters")
+        missing = [pin for pin in (GATE_ENABLE, GATE_TEST, GATE_CLOCK) if pin not in gate.connections]
+        if missing:
+            failures.append(f"{where}: clock gate {gate.name} has no {', '.join(missing)}")
+            continue
+
+        # enable and select from one flop, the select inverted
+        enable_net, enable_inversions = through_buffers(netlist, gate.connections[GATE_ENABLE][0])
+        select_net, select_inversions = through_buffers(netlist, sram.connections[select_pin][0])
+        enable_driver = netlist.driver.get(enable_net)
+        flop = netlist.instances.get(enable_driver[0]) if enable_driver else None
+        if flop is None or netlist.kind(flop) != "flop":
+            failures.append(f"{where}: enable of {gate.name} is not a flop's output ({enable_net})")
+            continue
+        if enable_net != select_net:
+            failures.append(f"{where}: enable of {gate.name} from {flop.name}, {select_pin} from {select_net}")
+        elif (enable_inversions + 1) % 2 != select_inversions % 2:
+            failures.append(f"{where}: enable of {gate.name} is not the complement of {select_pin}")
+
+        # test enable on scan_en
+        test_net, test_inversions = through_buffers(netlist, gate.connections[GATE_TEST][0])
+        if netlist.driver.get(test_net) != ("port", SCAN_ENABLE) or test_inversions % 2:
+            failures.append(f"{where}: test enable of {gate.name} is not {SCAN_ENABLE} ({test_net})")
+
+        # gate clock as the enable flop's clock
+        flop_clocks = [pin for pin in cells[flop.cell].clock_pins if pin in flop.connections]
+        gate_clock, _ = through_buffers(netlist, gate.connections[GATE_CLOCK][0])
+        if [through_buffers(netlist, flop.connections[pin][0])[0] for pin in flop_clocks] != [gate_clock]:
+            failures.append(f"{where}: clock of {gate.name} ({gate_clock}) is not the clock of {flop.name}")
+        lines.append(f"{clock_pin} on {gate.name}, opened by {flop.name.split('$')[0]}")
+    return failures, lines
+
+
 def owner_of(sram_name, pin):
     """Return the instance prefix whose registers must drive this pin, or None for a tied pin."""
     if pin in PORT0_REGISTERS:
@@ -190,8 +249,9 @@ def register_of(flop_name, owner):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="check that registers without reset drive the SRAM pins, "
-                                     "and that the stations and the summer take the west synchronizer's reset")
+    parser = argparse.ArgumentParser(description="check that registers without reset drive the SRAM pins, that "
+                                     "each clock pin is on its port's clock gate, and that the stations and the "
+                                     "summer take the west synchronizer's reset")
     parser.add_argument("--top", required=True, help="synthesized top netlist")
     parser.add_argument("--lib", action="append", required=True, help="Liberty file, repeated")
     arguments = parser.parse_args()
@@ -243,10 +303,14 @@ def main():
                 tally[(kind, buffers)] += 1
         summary = ", ".join(f"{count} {kind} {buffers}" for (kind, buffers), count in sorted(tally.items()))
         print(f"  {sram.name}: {sum(tally.values())} pins: {summary}")
+        clock_failures, clock_lines = check_clock_pins(netlist, cells, sram)
+        failures.extend(clock_failures)
+        for line in clock_lines:
+            print(f"  {sram.name}: {line}")
 
     print("tracing the resets of the stations' and the summer's synchronizers")
     failures.extend(check_station_resets(netlist, cells))
-    report(failures, "SRAM pin registers and station resets")
+    report(failures, "SRAM pin registers, clock gates and station resets")
 
 
 if __name__ == "__main__":
@@ -254,5 +318,5 @@ if __name__ == "__main__":
         main()
     except CheckError as error:
         print(f"  error: {error}")
-        print("SRAM pin registers and station resets: FAIL (could not run)")
+        print("SRAM pin registers, clock gates and station resets: FAIL (could not run)")
         sys.exit(1)
