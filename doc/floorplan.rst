@@ -849,6 +849,15 @@ met4, the east partitions' feed 1.38 mm on met3, at 0.42 and 0.41 ns (run
 ``release_1_2``). In an earlier layout the same spacing took the
 partitions' nets along the center channel on met1.
 
+From release 1.6 each SRAM clock pin lies behind a clock gate of its own,
+``u_port0_gate`` for ``clk0`` and ``u_port1_gate`` for ``clk1`` in every
+``blff_sram_512x32``, ten gates in all. They hang on the gate feeds of their
+nodes like the other clock gates, which may add feeds to the trunk. The
+gate's delay lies inside the SRAM branch (:doc:`budgets`, Clock insertion).
+Because the feeds tap the trunk ahead of their node's other sinks, the
+gated pins can land within the top's skew share without padding the other
+branches.
+
 The builder balances each tree it builds but not the trees against each
 other, and a gated branch comes a gate later than a free one. The stage
 therefore pads the branches. It routes the design globally, estimates the

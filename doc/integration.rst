@@ -266,6 +266,15 @@ The block has full scan with 20 chains. The tester must:
   before the next edge, counted from the mean arrival of ``clk_scan`` at the
   block's registers (:doc:`release_figures`).
 
+Shifting can overwrite any word of the five SRAM tables. Each SRAM port's
+clock is gated by the port's enable, but the gate's test enable is on
+``scan_en``, so in shift the SRAM clocks run on every ``test_clk`` pulse
+while the chains drive the macros' select, write, address and data pins.
+After a scan test, reset the core and load every table through the
+register port before the first trigger. The SRAM enables are not masked by
+``test_mode``: with ``test_mode`` high and ``scan_en`` low the block takes
+table accesses and runs ramps on ``test_clk`` as in ``func``.
+
 Chains ``4j`` to ``4j+3`` run through ``u_harmj``, and chains 16 to 19
 through the top's own flops, chain 19 holding the ``clk_reg`` flops. The
 spare flops of both levels (Spare cells, below) are stitched into the
@@ -287,8 +296,9 @@ and the routed netlists (:doc:`checks`, Scan shift).
 A capture cycle is one ``test_clk`` pulse with ``scan_en`` low, at up to
 20 MHz like a shift cycle. With ``test_mode`` high both clock muxes pass
 ``test_clk``, so the pulse clocks every ``clk_core`` and every ``clk_reg``
-flop, the five SRAMs and the four partitions. Every scan flop takes its
-functional D, every clock gate takes its functional enable, and the resets
+flop, the four partitions and every SRAM port whose enable is set. Every
+scan flop takes its functional D, every clock gate takes its functional
+enable, the SRAM gates included, and the resets
 stay high as in shift. The constraints time this cycle as a mode of its own,
 ``scan_capture``, at both levels and at the three corners. Every data and
 register port keeps the scan ports' budgets in it: drive ``adc_*`` and

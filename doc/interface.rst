@@ -338,7 +338,9 @@ Where requests meet
 -------------------
 
 Port 0 of each SRAM is driven by its station, and port 1 by the sequencer.
-A table write reaches the SRAM pins only in a cycle in which port 1 of that
+Each port's clock runs only in the cycles in which that port is accessed,
+which changes nothing that is seen at the ports (:doc:`specification`, SRAM
+clocks). A table write reaches the SRAM pins only in a cycle in which port 1 of that
 SRAM does not read: the station holds a write in every cycle in which
 ``bp_read_next`` is high and issues it in the first cycle in which it is low.
 Reads of both ports may meet, on one address or two, and each returns the
@@ -443,3 +445,11 @@ the next one waits for.
    * - ``PLL_CTRL`` write
      - Performed in the ``clk_reg`` domain. Disabling the PLL or changing its
        divider drops lock, which resets the core.
+   * - Scan shift (``scan_en`` high) with the tables loaded
+     - The SRAM clocks run in every shift cycle, and the chains drive the
+       SRAMs' select, write, address and data pins, so any word of any
+       table may be overwritten. After a scan test, load all five tables
+       through the register port before the next trigger.
+   * - Table access or ramp with ``test_mode`` high and ``scan_en`` low
+     - Performed as in ``func``, on ``test_clk``. Each SRAM port's clock
+       runs in the cycles of its own accesses, whatever ``test_mode`` is.

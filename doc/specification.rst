@@ -52,7 +52,8 @@ copies of the hardened partition ``blff_harmonic``.
      - one harmonic each
    * - ``u_sram_freq``, ``u_sram_gain0`` to ``u_sram_gain3``
      - ``blff_sram_512x32``
-     - frequency schedule and one gain schedule per harmonic
+     - frequency schedule and one gain schedule per harmonic, each port's
+       clock gated by its enable
    * - ``u_pll``
      - ``blff_pll``
      - 25 MHz reference times 3
@@ -630,12 +631,51 @@ so the core never clocks its own PLL control. They are static in operation. The
 lock output is asynchronous and is synchronized into ``clk_reg`` for
 ``STATUS``.
 
+SRAM clocks
+~~~~~~~~~~~
+
+Each SRAM macro draws power on every edge of its clock pins, whether the
+port is selected or not, while each port of the workload is accessed in about 0.3% of
+cycles. ``blff_sram_512x32`` therefore feeds each of the macro's two clock
+pins through a ``blff_clock_gate`` of its own, opened by that port's enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Macro pin
+     - Enable
+     - Test enable
+   * - ``u_port0_gate``
+     - ``clk0``
+     - ``p0_en``, the station's ``sram_en`` register
+     - ``scan_en``
+   * - ``u_port1_gate``
+     - ``clk1``
+     - ``p1_en``, the sequencer's ``bp_read_en`` register
+     - ``scan_en``
+
+Both enables are registers, and the macro's selects ``csb0`` and ``csb1``
+are the same registers inverted, so the gate's enable has the same
+one-cycle path as the select. The gate passes the whole clock pulse of
+every cycle in which the port is enabled and no edge in any other cycle. A
+read's word still appears after the falling edge of its pin cycle and is
+taken at the end of the next cycle, as in Table access. While the clock is
+stopped the macro's outputs hold the last word read on that port.
+
+The test enable is on ``scan_en``, as for every other clock gate. The
+enables are not masked by ``test_mode``, because the block also carries
+functional traffic on ``test_clk`` with ``test_mode`` high and ``scan_en``
+low, and the SRAMs must then take their accesses as in ``func``. Test
+describes what scan shift does to the tables.
+
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``clk_core`` reaches every flop and SRAM clock pin at most 5.4 ns after the
 PLL output pin, and the latest of these arrivals comes at most 0.8 ns after
-the earliest, across both levels. Both are read at ss_100C_1v60 from
+the earliest, across both levels. An SRAM clock pin is counted at the
+macro, behind its gate. Both are read at ss_100C_1v60 from
 propagated arrivals on extracted wires, without derate, which stays in the
 slack. The limits are shared as follows.
 
@@ -837,6 +877,13 @@ through and the lock term is masked, so shifting never drives a reset. The
 tester holds ``core_rst_n`` and ``reg_rst_n`` high. Clock gates are
 ``sky130_fd_sc_hd__sdlclkp`` cells behind ``blff_clock_gate``, with
 ``scan_en`` on the test enable. In the RTL the scan outputs are tied low.
+
+In shift the SRAM clocks run on every ``test_clk`` pulse, as every other
+gated clock does. The macros' select, write, address and data pins are
+driven by scan flops, so shifting can read and write the SRAMs at whatever
+addresses the chains hold. The five tables are therefore undefined after a
+scan test, and must be loaded through the register port before the next
+trigger.
 
 A capture cycle is one ``test_clk`` pulse with ``scan_en`` low, which clocks
 the ``clk_core`` and the ``clk_reg`` flops alike. Every path between the two

@@ -131,7 +131,8 @@ Other targets:
 | `make function-top-draws` | mutant draws of the top with the seeds in `TOP_MUTANT_SEEDS` (2, 15 and 17) |
 | `make mutants-top mutants-top-bad` | the top testbench on copies of the RTL that carry one mutant of the top's own logic each, against the outcomes in `tests/mutants/top/outcomes.txt`, and once on a list with a wrong outcome, which must fail |
 | `make mutant-copies` | every patched copy of both levels (about 20 minutes) |
-| `make equiv-release-1-4 equiv-release-1-4-bad` | release 1.4's patched sources of commit `5eaf457`, synthesized and proved equivalent to the top's RTL, and the same proof failing at the trigger on release 1.3's sources (needs the clone's whole history) |
+| `make equiv-release-1-4 equiv-release-1-4-bad` | release 1.4's patched sources of commit `5eaf457` with release 1.6's SRAM clock gating applied, synthesized and proved equivalent to the top's RTL, the SRAM wrapper proved equal to release 1.4's with `scan_en` high, and the same proof of the top failing at the trigger on release 1.3's sources (needs the clone's whole history) |
+| `make check-sram-pins-bad` | the SRAM pin check on three copies of the synthesized top with one SRAM clock pin wired wrong, each of which must fail |
 | `make checks` | the project's own checks |
 | `make power-breakdown power-breakdown-bad` | power of both routed levels on the workload by group and unit, clock gate open fractions and SRAM access rates, in `build/power` (run `power_breakdown`), and its sum check on a breakdown with the registers left out |
 | `make signoff` | both levels from a clean checkout to GDS and their hand-off, the sign-off command at both levels, partition first, and the own checks |
