@@ -729,6 +729,15 @@ the trigger. Both targets take seconds. Run ``fold_equivalence``
 (``runs/fold_equivalence.rst``) gives the results and what the proof leaves
 out.
 
+Release 1.6 gates the SRAM macros' clock pins inside ``blff_sram_512x32``
+and connects ``scan_en`` to each wrapper, which no earlier release did. Both
+targets apply that change, ``tests/fold/sram_clock_gating.patch``, to the
+release's sources before synthesis, so that the proof of the top covers
+everything outside the wrapper. ``make equiv-release-1-4`` then proves the
+head's wrapper equal to release 1.4's at every macro pin and output with
+``scan_en`` held at 1, where the gates pass every edge. The macro's clock
+pins with ``scan_en`` low are the one part that no proof compares.
+
 Mutants
 -------
 
@@ -740,7 +749,9 @@ RTL and cases of release 1.5 (commit 32892e6). Before ``DRIVE_STATUS``, the
 RTL with one request ring and its cases gave 29 of 30 and 17 of 20 (run
 ``port0_stations``). The partition's come from ``make function-harmonic``
 with the partition testbench listed as an extra bench, on the same commit.
-The default draws of both levels are unchanged by release 1.5's tests. The
+The default draws of both levels are unchanged by release 1.5's tests, and
+the top's by release 1.6's SRAM clock gating, which moved one catch from
+``reset_reg`` to ``test_mode``. The
 extra draws that reach those tests, and the survivors of every draw, follow
 under Surviving mutants.
 
@@ -1348,10 +1359,29 @@ assertion or the check that catches it. Mutant numbers are those of
        (``blff_drive_summer.sv`` line 50)
      - Not visible, as seed 9 #2, the same mutant.
      - ``make mutants-top``, patch ``summer_landed_valid_no_reset``
+   * - Seed 17 #92, from release 1.6: ``u_seq.acc_load`` stuck at 1
+       (``blff_sequencer.sv`` line 239)
+     - Survives every run since the SRAM clocks are gated, listed as a
+       miss. The accumulator's holding register then takes port 1 of
+       ``u_sram_freq`` in every cycle. That port now holds its last word
+       while its clock is stopped, where the macro's model gave an unknown
+       word after every idle edge before, which ``reset_reg`` caught. By
+       reading of the sequencer, the only word that reaches the register
+       in the mutant alone is a prefetch that a trigger cancels, and the
+       trigger's read of word 0 replaces it before the pair advances, so
+       no test at the pins may show it. No proof of that was run. The
+       bench is locked in this release.
+     - ``make mutants-top``, patch ``seq_acc_load_stuck_high``
+
+The SRAM clock gating of release 1.6 left every other outcome of the draws
+of seeds 2, 15 and 17 and of the default draw as release 1.5's (run
+``top_mutant_survivors``, section Release 1.6).
 
 Not checked
 -----------
 
+- What scan shift leaves in the SRAM tables. The specification calls them
+  undefined after a scan test, and no run shifts with the tables loaded.
 - Any input with ``scan_en`` high outside scan shift, and any sequence at the
   partition's pins that the Partition interface timing rules out, such as
   frame strobes closer than 16 cycles or a frame before two advances after a

@@ -297,3 +297,96 @@ Open
 - Equivalence was not proved for any patched copy. The reasons rest on the
   bench runs of ``make mutants-top`` and on the reading in
   ``doc/verification.rst``.
+
+Release 1.6
+-----------
+
+The SRAM clock gating of commit ``b6d712e`` changes the top's RTL in the
+SRAM wrapper and in the top's ``scan_en`` connections alone. The default
+draw (``make function-top``) and the extra draws of seeds 2, 15 and 17
+(``make function-top-draws``) ran again on it, each in a folder of its own
+under ``build/signoff``, and were compared mutant by mutant with release
+1.5's draws of the same seeds, whose RTL is that of commit ``32892e6``.
+
+.. list-table:: Mutants caught of 30 over all modules and of 20 in control logic
+   :header-rows: 1
+
+   * - Draw
+     - All, release 1.5
+     - All, release 1.6
+     - Control, release 1.5
+     - Control, release 1.6
+     - Time, release 1.6
+   * - default
+     - 29
+     - 29
+     - 18
+     - 18
+     - 127 s
+   * - seed 2
+     - 29
+     - 29
+     - 20
+     - 20
+     - 92 s
+   * - seed 15
+     - 27
+     - 27
+     - 19
+     - 19
+     - 154 s
+   * - seed 17
+     - 30
+     - 30
+     - 19
+     - 18
+     - 140 s
+
+Every draw passes both bars. ``make function-top`` also passed the bench
+(17 of 17) and coverage (3 of 3). No draw put a mutant on the new gates or
+on the wrappers' ``scan_en``, since the gates are kit cells. The same
+mutants were drawn in the same places, with three changes:
+
+- The five mutants on the wrapper's macro pins moved 22 lines down and
+  kept their verdicts: seed 2 #13 and control #105 and seed 15 #13 set
+  aside as changing only a RAM's idle pins or unused reads, default draw
+  #16 and seed 17 #16 caught.
+- Default draw #16 (``u_station_gain1.request_address[0]`` stuck at 1 at
+  ``addr0`` of ``u_sram_gain1``) is now caught by ``test_mode`` rather than
+  ``reset_reg``.
+- Seed 17 #92, ``u_seq.acc_load`` stuck at 1 (``blff_sequencer.sv`` line
+  239), survives. Release 1.5 caught it in ``reset_reg``.
+
+.. code-block:: none
+
+   release 1.5  #92  control  caught    test=reset_reg  rtl/blff_sequencer.sv:239: u_seq.acc_load stuck at 1
+   release 1.6  #92  control  survived                  rtl/blff_sequencer.sv:239: u_seq.acc_load stuck at 1
+
+The mutant opens ``u_accum.u_hold_gate`` in every cycle, so the holding
+register ``freq_next`` takes ``dout1`` of ``u_sram_freq`` at every edge
+rather than in the data cycle of a breakpoint read. The SRAM's model sets
+its read data unknown after every clock edge and drives a word only after a
+read. With the clock running in every cycle the register took that unknown
+word, and ``reset_reg`` failed. With the port's clock gated, ``dout1`` holds
+the last word read, which the register already holds. The only word that
+the mutant alone takes is that of a prefetch cancelled by a trigger, and the
+trigger's read of word 0 then replaces it before the pair advances. The
+mutant thus changes no drive word in any run, and sign-off's proof did not
+decide it within its time. It is listed as a miss, since the bench is locked
+in this release: ``tests/mutants/top/seq_acc_load_stuck_high.patch``,
+expected to survive every run in ``tests/mutants/top/outcomes.txt``, and a
+row of ``doc/verification.rst`` (Mutants of the top's own logic). Whether a
+test at the pins can show it is open. The reading above suggests not, and
+no proof of it was run.
+
+``make mutants-top`` passed on the gated RTL with 24 of 24 as expected, in
+565 s beside no other run, the new patch among them, and every earlier
+patch kept its outcome. ``make mutants-top-bad`` failed its wrong list as it
+must (``0 passed, 1 failed``, 23 s).
+
+.. code-block:: none
+
+   mutant seq_acc_load_stuck_high, bench: survives, as expected
+   mutant station_gain1_hold_inverted, bench: caught, as expected
+   mutant station_gain3_never_held, bench: caught, as expected
+   24 passed, 0 failed
