@@ -151,9 +151,10 @@ targets were changed as follows:
    ``tests/fold/sram_scan_en_port.patch`` has given it the ``scan_en`` port
    alone, unused, because the checker refuses a port that one side lacks.
    Every macro pin, the clock pins included, and every wrapper output must
-   be equal. The pins count from the second clock edge (``settle_ticks:
-   1``), because a gate's latch loads its test enable in the first low phase
-   of the clock. Without that tick the checker gave no answer (exit 2).
+   be equal. The pins count from the second clock edge, because a gate's
+   latch loads its test enable in the first low phase of the clock. Without
+   that tick the checker gave no answer (exit 2). ``tools/README.rst``
+   (Equivalence) gives the job.
 #. ``make equiv-release-1-4-bad`` reads the checker's suspects from its
    report, which lists all of them, where the log prints only the first
    five. With the gating on both sides, release 1.3's sources now differ in
