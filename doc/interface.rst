@@ -340,8 +340,8 @@ Where requests meet
 Port 0 of each SRAM is driven by its station, and port 1 by the sequencer.
 Each port's clock runs only in the cycles in which that port is accessed,
 which changes nothing that is seen at the ports (:doc:`specification`, SRAM
-clocks). A table write reaches the SRAM pins only in a cycle in which port 1 of that
-SRAM does not read: the station holds a write in every cycle in which
+clocks). A table write reaches the SRAM pins only in a cycle in which port 1
+of that SRAM does not read: the station holds a write in every cycle in which
 ``bp_read_next`` is high and issues it in the first cycle in which it is low.
 Reads of both ports may meet, on one address or two, and each returns the
 stored word.

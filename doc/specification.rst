@@ -635,9 +635,10 @@ SRAM clocks
 ~~~~~~~~~~~
 
 Each SRAM macro draws power on every edge of its clock pins, whether the
-port is selected or not, while each port of the workload is accessed in about 0.3% of
-cycles. ``blff_sram_512x32`` therefore feeds each of the macro's two clock
-pins through a ``blff_clock_gate`` of its own, opened by that port's enable.
+port is selected or not, while the workload accesses each port in about
+0.3% of cycles (run ``power_breakdown``). ``blff_sram_512x32`` therefore
+feeds each of the macro's two clock pins through a ``blff_clock_gate`` of
+its own, opened by that port's enable.
 
 .. list-table::
    :header-rows: 1
@@ -660,8 +661,8 @@ are the same registers inverted, so the gate's enable has the same
 one-cycle path as the select. The gate passes the whole clock pulse of
 every cycle in which the port is enabled and no edge in any other cycle. A
 read's word still appears after the falling edge of its pin cycle and is
-taken at the end of the next cycle, as in Table access. While the clock is
-stopped the macro's outputs hold the last word read on that port.
+taken at the end of the next cycle, as in Table access. While a port's
+clock is stopped its outputs do not change.
 
 The test enable is on ``scan_en``, as for every other clock gate. The
 enables are not masked by ``test_mode``, because the block also carries
