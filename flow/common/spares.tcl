@@ -21,6 +21,7 @@ set spare_mix {
 }
 set spare_tie_master conb_1
 set spare_flop sdfrtp_1
+set spare_gate_master sdlclkp_2
 
 # Cells that the groups are measured against
 # Repeaters, clock cells, taps, ties, fill, diodes and blocks are left out.
@@ -529,12 +530,46 @@ proc spare_free_clock {inst} {
   error "no free clock found behind [$inst getName]"
 }
 
+# Name of a clock domain by the mux that drives its free clock, or by the net
+proc spare_clock_name {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] || ![info exists ::scan_clock_muxes]} continue
+    foreach {domain pattern} $::scan_clock_muxes {
+      if {[string match $pattern [[$iterm getInst] getName]]} { return $domain }
+    }
+  }
+  regsub -all {[^A-Za-z0-9]+} [$net getName] _ name
+  return [string trim $name _]
+}
+
+# Free site for one cell near a point, nearest rows first
+# Returns x, y and orientation, or an empty list.
+proc spare_place_cell {master x y} {
+  global spare_rows
+  set width [$master getWidth]
+  foreach distance {0 1 2 3 4 5 6 7 8} {
+    foreach step [expr {$distance ? [list $distance -$distance] : 0}] {
+      set index [spare_row_of $x [expr {$y + $step * $::spare_row_height}]]
+      if {$index < 0} continue
+      set places [spare_pack_row $index [expr {$x - $width / 2}] [list [list cell $width 0 0]]]
+      if {![llength $places]} continue
+      set cell_x [lindex $places 1]
+      if {abs($cell_x - $x) > round(40.0 * $::spare_dbu)} continue
+      lassign $spare_rows($index) row_x1 row_x2 row_y orient
+      spare_take_sites [list [list cell $cell_x $row_y $orient $width 0]]
+      return [list $cell_x $row_y $orient]
+    }
+  }
+  return {}
+}
+
 # Build the planned groups, numbered from south-west to north-east
 # Gate inputs alternate between the tie cell's two nets; each flop adds one
 # load to each, D on the low net and RESET_B on the high one. SCE joins the
-# scan enable, CLK the free clock of the nearest register, and stitching
-# later takes SCD and Q into the nearest chain.
-proc spare_build {scan_enable_net registers} {
+# scan enable, CLK the spare clock gate of its region and of the free clock
+# of the nearest register, and stitching later takes SCD and Q into the
+# nearest chain.
+proc spare_build {scan_enable_net registers region_proc} {
   global spare_prefix spare_tie_master spare_flop
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -544,6 +579,8 @@ proc spare_build {scan_enable_net registers} {
   }]]
   set number 0
   set table {}
+  set key_groups [dict create]
+  set key_clocks [dict create]
   foreach group $plan {
     lassign $group x band y label places
     set prefix [format spare_g%02d $number]
@@ -561,6 +598,9 @@ proc spare_build {scan_enable_net registers} {
       }
     }
     set clock [spare_free_clock $best]
+    set key [list [$region_proc $x $y] [spare_clock_name $clock]]
+    dict lappend key_groups $key [list $prefix $x $y]
+    dict set key_clocks $key $clock
 
     set tied 0
     set cells {}
@@ -577,7 +617,6 @@ proc spare_build {scan_enable_net registers} {
           [$inst findITerm D] connect $zero
           [$inst findITerm RESET_B] connect $one
           [$inst findITerm SCE] connect $scan_enable_net
-          [$inst findITerm CLK] connect $clock
         } else {
           foreach iterm [$inst getITerms] {
             if {![$iterm isInputSignal]} continue
@@ -594,6 +633,84 @@ proc spare_build {scan_enable_net registers} {
     lappend table [list $prefix $x $y $label [$clock getName] $cells]
     incr number
   }
+
+  # Split the regions that spare_gate_parts names along their long side
+  # A gated subtree across the whole south strip came 0.44 ns after the
+  # latest branch of the function, and the pads that balanced it ran on every
+  # other branch. A region split further than needed only adds early
+  # branches, whose pads stand ahead of their gates and run.
+  set gate_flops [dict create]
+  set gate_clocks [dict create]
+  dict for {key groups} $key_groups {
+    lassign $key region domain
+    set xs [lmap group $groups {lindex $group 1}]
+    set ys [lmap group $groups {lindex $group 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set extent [expr {max($width, $height)}]
+    set low [tcl::mathfunc::min {*}[expr {$axis == 1 ? $xs : $ys}]]
+    set parts [expr {[dict exists $::spare_gate_parts $region] ? [dict get $::spare_gate_parts $region] : 1}]
+    set names [dict get {1 {{west east} {west middle east}} 2 {{south north} {south middle north}}} $axis]
+    foreach group $groups {
+      set part [expr {$parts == 1 ? 0 : min($parts - 1, int(($parts * ([lindex $group $axis] - $low)) / $extent))}]
+      set gate_name spare_gate_${region}_$domain
+      if {$parts > 1} {
+        set side [expr {$parts <= 3 ? [lindex $names $parts-2 $part] : $part}]
+        set gate_name spare_gate_${region}_${side}_$domain
+      }
+      dict lappend gate_flops $gate_name [lindex $group 0]
+      dict set gate_clocks $gate_name [dict get $key_clocks $key]
+    }
+  }
+
+  # Put each clock gate amid its flops, on the tie-low of its nearest group
+  # GATE stays on the tie-low, so the flops below shift in their chains
+  # through SCE and never clock in function. A metal-only change that uses
+  # one of them moves GATE to a tie-high net.
+  set master [$db findMaster $spare_prefix$::spare_gate_master]
+  set ::spare_gates {}
+  dict for {gate_name prefixes} $gate_flops {
+    set flops {}
+    foreach prefix $prefixes {
+      for {set i 0} {[$block findInst ${prefix}_${spare_flop}_$i] ne "NULL"} {incr i} {
+        lappend flops [$block findInst ${prefix}_${spare_flop}_$i]
+      }
+    }
+    foreach inst $flops {
+      [$inst findITerm CLK] connect [spare_net ${gate_name}_clock]
+    }
+    set xs [lmap inst $flops {lindex [spare_center $inst] 0}]
+    set ys [lmap inst $flops {lindex [spare_center $inst] 1}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set place [spare_place_cell $master $x $y]
+    if {![llength $place]} {
+      error [format "no site for %s near %.1f %.1f um" $gate_name [expr {$x / double($::spare_dbu)}] \
+        [expr {$y / double($::spare_dbu)}]]
+    }
+    lassign $place gate_x gate_y orient
+
+    set tie_prefix ""
+    foreach prefix [lsort -unique $prefixes] {
+      lassign [spare_center [$block findInst ${prefix}_tie]] tie_x tie_y
+      set distance [expr {abs($tie_x - $gate_x) + abs($tie_y - $gate_y)}]
+      if {$tie_prefix eq "" || $distance < $tie_distance} {
+        set tie_prefix $prefix
+        set tie_distance $distance
+      }
+    }
+
+    set inst [odb::dbInst_create $block $master $gate_name]
+    [$inst findITerm CLK] connect [dict get $gate_clocks $gate_name]
+    [$inst findITerm GATE] connect [spare_net ${tie_prefix}_zero]
+    [$inst findITerm SCE] connect $scan_enable_net
+    [$inst findITerm GCLK] connect [spare_net ${gate_name}_clock]
+    $inst setOrient $orient
+    $inst setLocation $gate_x $gate_y
+    $inst setPlacementStatus LOCKED
+    lappend ::spare_gates [list $inst [llength $flops] $tie_prefix]
+  }
   global_connect
   return $table
 }
@@ -601,7 +718,8 @@ proc spare_build {scan_enable_net registers} {
 # Keep the groups out of every repair
 # The gates, tie cells and tie nets are held as they are. The flops stay
 # free: a held flop stops the clock tree builder, which must connect its
-# clock pin.
+# clock pin. The spare clock gates stay free too, as the builder drives the
+# subtree below each of them.
 proc spare_hold {table} {
   foreach group $table {
     lassign $group prefix x y label clock cells
@@ -635,8 +753,20 @@ proc spare_report {table record_file} {
       set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     }
   }
+  puts [format "%-36s %10s %10s %6s  %-10s %s" gate "x (um)" "y (um)" flops GATE CLK]
+  foreach gate $::spare_gates {
+    lassign $gate inst flops tie_prefix
+    set master [$inst getMaster]
+    lassign [$inst getLocation] cell_x cell_y
+    puts $file [list [$inst getName] [$master getName] $cell_x $cell_y [$inst getOrient]]
+    puts [format "%-36s %10.2f %10.2f %6d  %-10s %s" [$inst getName] [expr {$cell_x / double($dbu)}] \
+      [expr {$cell_y / double($dbu)}] $flops ${tie_prefix}_zero [[[$inst findITerm CLK] getNet] getName]]
+    incr count
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
   close $file
-  puts [format "spare groups: %d, %d cells, %.1f um2" [llength $table] $count $area]
+  puts [format "spare groups: %d and %d clock gates, %d cells, %.1f um2" [llength $table] [llength $::spare_gates] \
+    $count $area]
 }
 
 # Measure the farthest function cell from its nearest group

@@ -78,6 +78,10 @@ set spare_radius 130.0
 set spare_bin 10.0
 set spare_lattice 1
 
+# Spare clock gates
+# The spare flops of each quarter of the core hang below a gate of their own.
+set spare_gate_parts {}
+
 # Port buffers
 # The outputs drive the top's wires to the summer's landing registers and the scan pins, up to
 # 450 um in a channel without rows, so they get a strong buffer.

@@ -22,12 +22,22 @@ for {set x [expr {[$core xMin] + $step / 2}]} {$x < [$core xMax]} {incr x $step}
 }
 spare_cover [spare_function_cells] $spare_radius $spare_bin partition_label $area
 
+# Name the quarter of the core that holds a point
+# Each quarter's spare flops hang below a clock gate of their own, so that a
+# gated subtree spans some 450 by 150 um, as the function's branches do.
+proc partition_quarter {x y} {
+  set core [[ord::get_db_block] getCoreArea]
+  set north [expr {2 * $y > [$core yMin] + [$core yMax]}]
+  set east [expr {2 * $x > [$core xMin] + [$core xMax]}]
+  return [expr {$north ? "north" : "south"}]_[expr {$east ? "east" : "west"}]
+}
+
 # Build the groups on the scan enable and the clocks of their nearest registers
 set registers {}
 foreach inst [spare_function_cells] {
   if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL"} { lappend registers $inst }
 }
-set table [spare_build [[$block findBTerm $scan_enable_port] getNet] $registers]
+set table [spare_build [[$block findBTerm $scan_enable_port] getNet] $registers partition_quarter]
 spare_hold $table
 
 file mkdir $build_dir/reports

@@ -175,6 +175,12 @@ set spare_channel_step 450.0
 set spare_bin 10.0
 set spare_lattice 0
 
+# Spare clock gates
+# The spare flops of a region hang below a gate for each clock. The south
+# strip and the east region, whose trunk nodes come last, are split along
+# their length, so that no gated branch comes after the function's latest.
+set spare_gate_parts {south_strip 3 east 2}
+
 # Scan
 # Chains by clock domain, at ports 16 to 19: three chains of clk_core flops,
 # split west to east, and one of clk_reg flops.

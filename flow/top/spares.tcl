@@ -109,12 +109,32 @@ foreach {station sram} $port0_stations {
   }
 }
 
+# Name the region of spare groups that holds a point
+# The regions follow the floorplan's table of groups. The spare widths
+# beside the partitions join the west and east regions, and the center
+# channel, which holds no group, is a region of its own.
+proc top_spare_region {x y} {
+  global north_partition_top south_partition_bottom north_sram_bottom north_sram_top south_sram_top
+  global south_sram_bottom sram_west sram_east partition_west partition_east
+  if {$x < $sram_west} { return west }
+  if {$x > $sram_east} { return east }
+  if {$y > $north_sram_top} { return north_strip }
+  if {$y < $south_sram_bottom} { return south_strip }
+  if {$y >= $north_sram_bottom} { return north_gaps }
+  if {$y <= $south_sram_top} { return south_gaps }
+  if {$y >= $north_partition_top} { return north_channel }
+  if {$y <= $south_partition_bottom} { return south_channel }
+  if {$x < $partition_west} { return west }
+  if {$x > $partition_east} { return east }
+  return center_channel
+}
+
 # Build the groups on the scan enable and the free clocks of their nearest registers
 set registers {}
 foreach inst [spare_function_cells] {
   if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL"} { lappend registers $inst }
 }
-set spare_table [spare_build [[$block findBTerm $scan_enable_port] getNet] $registers]
+set spare_table [spare_build [[$block findBTerm $scan_enable_port] getNet] $registers top_spare_region]
 spare_hold $spare_table
 
 file mkdir $build_dir/reports
