@@ -609,7 +609,7 @@ SPARES_LEFS_harmonic := --cell-lef $(SPARES_CELL_LEF)
 SPARES_LEFS_top := --cell-lef $(SPARES_CELL_LEF) --lef $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef \
   --lef views/pll/blff_pll.lef --lef $(TOP_PARTITION_VIEWS)/blff_harmonic.lef
 SPARES_TARGETS_harmonic := --max-distance 150 --min-groups 12
-SPARES_TARGETS_top := --max-distance 250 --min-groups 24 --ungated-clock
+SPARES_TARGETS_top := --max-distance 250 --min-groups 24
 SPARES_PLACED_harmonic ?= $(HB)/6_place.def
 SPARES_PLACED_top ?= $(TB)/3_place.def
 SPARES_ROUTED_harmonic ?= $(HB)/final/$(HARMONIC).def
@@ -634,16 +634,17 @@ check-spares-placed-%:
 	$(call spares_check,$*,placed,$(SPARES_PLACED_$*))
 
 # Bad inputs, made from the placed partition, or from the DEF in SPARES_BAD_DEF of the level in
-# SPARES_BAD_LEVEL: one group removed, one spare input on no net. Each must fail for its own
-# reason, and the unedited DEF must pass.
+# SPARES_BAD_LEVEL: one group removed, one spare input on no net, a spare flop clocked ahead of
+# its gate, and a used spare flop below a gate left on the tie-low. Each must fail for its own
+# reason, and the unedited DEF and the used flop below its opened gate must pass.
 SPARES_BAD_LEVEL ?= harmonic
 SPARES_BAD_DEF ?= $(SPARES_PLACED_$(SPARES_BAD_LEVEL))
 SPARES_BAD := $(SPARES)/bad_$(SPARES_BAD_LEVEL)
 
-# spares_must_fail NAME REASON
+# spares_must_fail NAME REASON [OPTIONS]
 define spares_must_fail
 	python3 scripts/check_spares.py --def $(SPARES_BAD)/$(1).def $(SPARES_LEFS_$(SPARES_BAD_LEVEL)) \
-	  $(SPARES_TARGETS_$(SPARES_BAD_LEVEL)) > $(SPARES_BAD)/$(1).log 2>&1; status=$$?; \
+	  $(SPARES_TARGETS_$(SPARES_BAD_LEVEL)) $(3) > $(SPARES_BAD)/$(1).log 2>&1; status=$$?; \
 	  grep -E '^FAIL |: (PASS|FAIL)$$' $(SPARES_BAD)/$(1).log | sed 's/^/  bad input: /; s/$$/ (expected)/'; \
 	  if [ $$status -ne 0 ] && grep -q -E '$(2)' $(SPARES_BAD)/$(1).log; then echo "$(1): failed as expected"; \
 	  else echo "$(1): the check did not fail on '$(2)' (exit $$status)"; exit 1; fi
@@ -655,4 +656,7 @@ check-spares-bad: $(SPARES_BAD_DEF)
 	python3 tests/spares/make_bad_inputs.py --def $(SPARES_BAD_DEF) $(SPARES_LEFS_$(SPARES_BAD_LEVEL)) --out $(SPARES_BAD)
 	$(call spares_must_fail,group_removed,^FAIL  distance: )
 	$(call spares_must_fail,input_floating,^FAIL  tied inputs: .* has no net$$)
+	$(call spares_must_fail,flop_clock_free,^FAIL  flop clocks: .* not the GCLK of a spare clock gate$$)
+	$(call spares_must_fail,used_flop_gate_low,^FAIL  spare gates: .*GATE is on the tie.s LO with 1 used spare flops,--used-mapping $(SPARES_BAD)/used_flop_gate_low.txt)
+	$(call spares_check,$(SPARES_BAD_LEVEL),used_flop_gate_high,$(SPARES_BAD)/used_flop_gate_high.def --used-mapping $(SPARES_BAD)/used_flop_gate_high.txt)
 	@echo "spare cell check on bad inputs: PASS"

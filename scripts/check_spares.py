@@ -15,8 +15,10 @@ GROUP_KINDS = {
 }
 FLOP_KIND = "sdfrtp_1"
 TIE_KIND = "conb_1"
+GATE_KIND = "sdlclkp_2"
 SPARE_NAME = re.compile(r"^spare_g(\d+)_(.+)_(\d+)$")
 TIE_NAME = re.compile(r"^spare_g(\d+)_tie$")
+GATE_NAME = re.compile(r"^spare_gate_(.+)$")
 
 # Single-input cells that pass a signal on
 BUFFER_PREFIXES = ("buf_", "bufbuf_", "clkbuf_", "dlygate", "clkdlybuf", "dlymetal")
@@ -327,7 +329,7 @@ class Group:
 def find_groups(design, failures):
     groups = {}
     for name, component in design.components.items():
-        if not name.startswith("spare_"):
+        if not name.startswith("spare_") or GATE_NAME.match(name):
             continue
         tie = TIE_NAME.match(name)
         spare = SPARE_NAME.match(name)
@@ -350,6 +352,90 @@ def find_groups(design, failures):
         else:
             failures.append(("names", f"{name} ({base(component.master)}) is no cell of a spare group"))
     return groups
+
+
+# Spare clock gates
+
+class SpareGate:
+    def __init__(self, name):
+        self.name = name
+        self.level = None
+        self.flops = []
+
+
+def find_gates(design, failures):
+    gates = {}
+    for name, component in design.components.items():
+        if not GATE_NAME.match(name):
+            continue
+        if base(component.master) != GATE_KIND:
+            failures.append(("masters", f"{name} is {component.master}, not {CELL_PREFIX}{GATE_KIND}"))
+            continue
+        gates[name] = SpareGate(name)
+    return gates
+
+
+def check_spare_gates(connectivity, gates, clock_roots, arguments, failures):
+    """A spare gate: GATE on a group's tie, SCE on the scan enable, CLK on a free clock, GCLK to spare flops only."""
+    for name, gate in sorted(gates.items()):
+        net = connectivity.net_of.get((name, "GATE"))
+        driver = connectivity.driver.get(net) if net else None
+        if driver is None or driver[0] == "PIN" or not TIE_NAME.match(driver[0]):
+            origin = "no net" if net is None else ("/".join(driver) if driver else f"net {net} without driver")
+            failures.append(("spare gates", f"{name}/GATE is on {origin}, not on the tie of a spare group"))
+        else:
+            gate.level = driver[1]
+
+        net = connectivity.net_of.get((name, "SCE"))
+        driver, passed, inverted = connectivity.source(net) if net else (None, [], False)
+        if not port_named(*(driver or ("", "")), arguments.scan_enable) or inverted:
+            origin = "no net" if net is None else f"{'/'.join(driver) if driver else 'no driver'}{' inverted' if inverted else ''}"
+            failures.append(("spare gates", f"{name}/SCE reaches {origin}, not port {arguments.scan_enable}"))
+
+        # Trace the clock to a free root of the function's tree
+        net = connectivity.net_of.get((name, "CLK"))
+        driver, passed, inverted = connectivity.source(net) if net else (None, [], False)
+        if driver is None or driver not in clock_roots:
+            origin = "no net" if net is None else ("/".join(driver) if driver else "no driver")
+            failures.append(("spare gates", f"{name}/CLK reaches {origin}, which clocks no register of the function"))
+        elif inverted:
+            failures.append(("spare gates", f"{name}/CLK is an inverted clock of {'/'.join(driver)}"))
+        elif driver[0] != "PIN" and connectivity.master(driver[0]).startswith(CLOCK_GATE_PREFIXES):
+            failures.append(("spare gates", f"{name}/CLK is gated by {driver[0]}, not a free clock"))
+        else:
+            gate.root = "/".join(driver)
+
+        # Follow the gated clock to its sinks
+        net = connectivity.net_of.get((name, "GCLK"))
+        sinks, passed = connectivity.sinks(net) if net else ([], [])
+        sinks = [(owner, pin) for owner, pin in sinks if not is_diode(connectivity, owner)]
+        others = []
+        for owner, pin in sinks:
+            match = SPARE_NAME.match(owner) if owner != "PIN" else None
+            if match and match.group(2) == FLOP_KIND and pin == "CLK":
+                gate.flops.append(owner)
+            else:
+                others.append(f"{owner}/{pin}")
+        if others:
+            failures.append(("spare gates", f"{name}/GCLK also clocks {len(others)} pins that are no spare flop's "
+                                            f"clock ({', '.join(others[:4])})"))
+        if not gate.flops:
+            failures.append(("spare gates", f"{name}/GCLK clocks no spare flop"))
+        gate.tree = len(passed)
+
+
+def check_gate_levels(gates, used, failures):
+    """A gate with a used flop below is on its tie's HI, every other gate on LO."""
+    for name, gate in sorted(gates.items()):
+        if gate.level is None:
+            continue
+        used_flops = [flop for flop in gate.flops if flop in used]
+        if used_flops and gate.level != "HI":
+            failures.append(("spare gates", f"{name}/GATE is on the tie's {gate.level} with {len(used_flops)} used "
+                                            f"spare flops below ({', '.join(used_flops[:4])}), expected HI"))
+        elif not used_flops and gate.level != "LO":
+            failures.append(("spare gates", f"{name}/GATE is on the tie's {gate.level} with no used spare flop "
+                                            "below, expected LO"))
 
 
 def check_tied(connectivity, group, name, pin, failures, level=None):
@@ -415,7 +501,7 @@ def port_named(owner, pin, port_name):
     return owner == "PIN" and re.match(rf"^{re.escape(port_name)}(\\?\[|$)", pin) is not None
 
 
-def check_flop(connectivity, group, name, arguments, clock_roots, failures, notes, mapped=None):
+def check_flop(connectivity, group, name, arguments, gates, failures, notes, mapped=None):
     """Check a spare flop; for a used one, mapped holds the pins that the mapping names."""
     if mapped is None or "D" not in mapped:
         check_tied(connectivity, group, name, "D", failures)
@@ -429,18 +515,16 @@ def check_flop(connectivity, group, name, arguments, clock_roots, failures, note
         origin = "no net" if net is None else f"{'/'.join(driver) if driver else 'no driver'}{' inverted' if inverted else ''}"
         failures.append(("scan enable", f"{name}/SCE reaches {origin}, not port {arguments.scan_enable}"))
 
-    # Trace the clock to a root of the function's tree
+    # Trace the clock to a spare clock gate
     net = connectivity.net_of.get((name, "CLK"))
     driver, passed, inverted = connectivity.source(net) if net else (None, [], False)
-    if driver is None or driver not in clock_roots:
+    if driver is None or driver[0] not in gates or driver[1] != "GCLK":
         origin = "no net" if net is None else ("/".join(driver) if driver else "no driver")
-        failures.append(("flop clocks", f"{name}/CLK reaches {origin}, which clocks no register of the function"))
+        failures.append(("flop clocks", f"{name}/CLK reaches {origin}, not the GCLK of a spare clock gate"))
     elif inverted:
         failures.append(("flop clocks", f"{name}/CLK is an inverted clock of {'/'.join(driver)}"))
-    elif arguments.ungated_clock and driver[0] != "PIN" and connectivity.master(driver[0]).startswith(CLOCK_GATE_PREFIXES):
-        failures.append(("flop clocks", f"{name}/CLK is gated by {driver[0]}"))
     else:
-        notes["clock roots"][f"{'/'.join(driver)}"] += 1
+        notes["clock roots"][driver[0]] += 1
 
     # Follow the chain into SCD and out of Q
     net = connectivity.net_of.get((name, "SCD"))
@@ -486,7 +570,7 @@ def check_tie_loads(connectivity, groups, failures, placed=frozenset()):
             if net is None:
                 continue
             for owner, pin in connectivity.loads[net]:
-                if (plain(owner), pin) in placed:
+                if (plain(owner), pin) in placed or (GATE_NAME.match(owner) and pin == "GATE"):
                     continue
                 if members.get(owner) != group.number and not is_diode(connectivity, owner):
                     failures.append(("tie nets", f"{group.tie}/{output} (net {net}) also drives {owner}/{pin}"))
@@ -756,7 +840,6 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF of a block at this level")
     parser.add_argument("--max-distance", type=float, required=True, help="um, cell center to nearest complete group")
     parser.add_argument("--min-groups", type=int, required=True, help="complete groups expected at least")
-    parser.add_argument("--ungated-clock", action="store_true", help="spare flops must not sit behind a clock gate")
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
@@ -788,11 +871,14 @@ def main():
     groups = find_groups(design, failures)
     if not groups:
         raise CheckError("no spare cell in the DEF")
+    gates = find_gates(design, failures)
+    if not gates:
+        raise CheckError("no spare clock gate in the DEF")
     spares = [name for name in design.components if name.startswith("spare_")]
     unplaced = [name for name in spares if design.components[name].status not in ("PLACED", "FIXED", "COVER")]
     if unplaced:
         raise CheckError(f"{len(unplaced)} spare cells are not placed, {unplaced[0]} first")
-    print(f"{len(spares)} spare cells in {len(groups)} groups")
+    print(f"{len(spares)} spare cells in {len(groups)} groups and {len(gates)} spare clock gates")
 
     # Count cells by kind and group
     kinds = Counter(base(design.components[name].master) for name in spares)
@@ -823,13 +909,14 @@ def main():
     roots, tree = clock_tree(connectivity, set(arguments.block_clock_pins.split(",")))
     notes = {"clock roots": Counter()}
     levels = Counter()
+    check_spare_gates(connectivity, gates, roots, arguments, failures)
     for group in sorted(groups.values(), key=lambda g: g.number):
         for (kind, _), name in sorted(group.cells.items()):
             if name in used:
                 scratch = []
                 if kind == FLOP_KIND:
-                    check_flop(connectivity, group, name, arguments, roots, scratch, {"clock roots": Counter()})
-                    check_flop(connectivity, group, name, arguments, roots, failures, notes, named[name])
+                    check_flop(connectivity, group, name, arguments, gates, scratch, {"clock roots": Counter()})
+                    check_flop(connectivity, group, name, arguments, gates, failures, notes, named[name])
                 else:
                     check_gate(connectivity, macros, group, name, scratch, Counter())
                     check_used_gate(connectivity, macros, group, name, named[name], failures)
@@ -837,7 +924,7 @@ def main():
                     failures.append(("used spares", f"{name} is named in the mapping but still tied with its "
                                                     "output open, as a free spare"))
             elif kind == FLOP_KIND:
-                check_flop(connectivity, group, name, arguments, roots, failures, notes)
+                check_flop(connectivity, group, name, arguments, gates, failures, notes)
             else:
                 check_gate(connectivity, macros, group, name, failures, levels)
     check_tie_loads(connectivity, groups, failures, placed)
@@ -847,8 +934,16 @@ def main():
     if connectivity.shorts:
         print(f"  {len(connectivity.shorts)} nets with two drivers, such as {connectivity.shorts[0][0]}")
     print(f"  gate inputs on the ties: {levels['HI']} on HI, {levels['LO']} on LO")
-    for root, count in sorted(notes["clock roots"].items()):
-        print(f"  {count} spare flops clocked from {root}")
+    check_gate_levels(gates, used, failures)
+    print("spare gate                           GATE  flops  used  tree cells  clock")
+    for name, gate in sorted(gates.items()):
+        used_flops = sum(1 for flop in gate.flops if flop in used)
+        print(f"  {name:34s} {gate.level or '-':4s} {len(gate.flops):6d} {used_flops:5d} {gate.tree:11d}  "
+              f"{getattr(gate, 'root', '-')}")
+    for gate, count in sorted(notes["clock roots"].items()):
+        if count != len(gates[gate].flops):
+            failures.append(("flop clocks", f"{count} spare flops trace to {gate}, whose GCLK reaches "
+                                            f"{len(gates[gate].flops)}"))
 
     # Places of the groups
     complete = []
@@ -886,7 +981,7 @@ def main():
     if len(complete) < arguments.min_groups:
         failures.append(("group count", f"{len(complete)} complete groups, at least {arguments.min_groups} expected"))
     for kind in ("names", "masters", "groups", "tied inputs", "open outputs", "tie nets", "scan enable",
-                 "flop clocks", "scan chain", "used spares", "mapping"):
+                 "spare gates", "flop clocks", "scan chain", "used spares", "mapping"):
         for detail in [detail for what, detail in failures if what == kind]:
             verdict(False, kind, detail)
     if worst is None:
@@ -899,12 +994,14 @@ def main():
             failures.append(("distance", name))
         verdict(ok, "distance", f"{distance:.1f} um from {name} ({base(design.components[name].master)}, "
                 f"center {x:.1f}, {y:.1f}) to group {group:02d}, limit {arguments.max_distance:g} um")
-    pin_kinds = {"tied inputs", "open outputs", "tie nets", "scan enable", "flop clocks", "scan chain",
+    pin_kinds = {"tied inputs", "open outputs", "tie nets", "scan enable", "spare gates", "flop clocks", "scan chain",
                  "used spares", "mapping"}
     if not any(kind in pin_kinds for kind, _ in failures):
         flops = sum(1 for name in spares if base(design.components[name].master) == FLOP_KIND and name not in used)
-        gates = len(spares) - len(used) - flops - len(groups)
-        verdict(True, "pins", f"{gates} gates tied with open outputs, {flops} flops on tie, scan enable, clock and chain"
+        logic = len(spares) - len(used) - flops - len(groups) - len([name for name in gates if name not in used])
+        opened = sum(1 for gate in gates.values() if gate.level == "HI")
+        verdict(True, "pins", f"{logic} gates tied with open outputs, {flops} flops on tie, scan enable, clock and chain, "
+                f"{len(gates)} spare clock gates on tie, scan enable and free clock ({opened} on HI)"
                 + (f", {len(used)} used cells as the mapping says" if arguments.used_mapping else ""))
 
     # Coverage by the cells left free
@@ -916,6 +1013,9 @@ def main():
         write_free_list(arguments.free_list, design, used, arguments.def_file, arguments.used_mapping)
 
     print(f"FIGURE spares_{label}_groups {len(complete)}")
+    print(f"FIGURE spares_{label}_clock_gates {len(gates)}")
+    print(f"FIGURE spares_{label}_clock_gates_open {sum(1 for gate in gates.values() if gate.level == 'HI')}")
+    print(f"FIGURE spares_{label}_gated_tree_cells {sum(gate.tree for gate in gates.values())}")
     for kind in list(GROUP_KINDS) + [TIE_KIND]:
         print(f"FIGURE spares_{label}_cells_{kind} {kinds.get(kind, 0)}")
     print(f"FIGURE spares_{label}_area_um2 {area:.1f}")

@@ -46,8 +46,56 @@ def float_input(text, name, pin):
     return text[:body] + nets.replace(connection + " ", "", 1).replace(connection, "", 1) + text[end:]
 
 
+def move_connection(text, name, pin, net):
+    """Take a pin off its net and put it on another net of the DEF."""
+    text = float_input(text, name, pin)
+    head, body, end = sections(text, "NETS")
+    nets = text[body:end]
+    start = re.search(rf"^\s*- {re.escape(net)}\s", nets, re.M)
+    if start is None:
+        raise check_spares.CheckError(f"net {net} not found in NETS")
+    nets = nets[:start.end()] + f"( {name} {pin} ) " + nets[start.end():]
+    return text[:body] + nets + text[end:]
+
+
+def used_flop_inputs(text, design, connectivity, gates, out):
+    """A spare flop used on a function net below its gate, the gate left on LO and then moved to HI."""
+    gate = sorted(name for name in gates if gates[name].flops)[0]
+    flop = sorted(gates[gate].flops)[0]
+    net = next(net for net in sorted(connectivity.driver)
+               if re.fullmatch(r"[A-Za-z0-9_]+", net) and not net.startswith("spare_")
+               and connectivity.driver[net][0] != "PIN"
+               and check_spares.is_scan_flop(connectivity, connectivity.driver[net][0])
+               and connectivity.driver[net][1] == "Q")
+    low = connectivity.net_of[(gate, "GATE")]
+    tie = connectivity.driver[low][0]
+    high = connectivity.net_of[(tie, "HI")]
+    used = move_connection(text, flop, "D", net)
+    mapping = f"# {flop} takes D from {net}\nconnect {flop} D {net}\n"
+    for suffix, layout, lines in (
+            ("low", used, mapping),
+            ("high", move_connection(used, gate, "GATE", high), mapping + f"connect {gate} GATE {high}\n")):
+        with open(os.path.join(out, f"used_flop_gate_{suffix}.def"), "w") as file:
+            file.write(layout)
+        with open(os.path.join(out, f"used_flop_gate_{suffix}.txt"), "w") as file:
+            file.write(lines)
+    print(f"wrote used_flop_gate_low.def and .txt with {flop}/D on {net} below {gate}, GATE left on {low}, "
+          f"and used_flop_gate_high with GATE on {high}")
+
+    # Take a spare flop's clock from its gate to the free clock ahead of the gate
+    free = connectivity.net_of[(gate, "CLK")]
+    gclk = connectivity.net_of[(gate, "GCLK")]
+    if connectivity.net_of.get((flop, "CLK")) != gclk:
+        raise check_spares.CheckError(f"{flop}/CLK is not on {gate}/GCLK itself, as on a placed DEF")
+    with open(os.path.join(out, "flop_clock_free.def"), "w") as file:
+        file.write(move_connection(text, flop, "CLK", free))
+    print(f"wrote flop_clock_free.def with {flop}/CLK on {free}, ahead of {gate}")
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Write a DEF without one spare group and one with a floating spare input")
+    parser = argparse.ArgumentParser(description="Write a DEF without one spare group, one with a floating spare "
+                                     "input, one with a spare flop ahead of its gate, and a used spare flop below a "
+                                     "closed and an opened gate")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--cell-lef", required=True)
     parser.add_argument("--lef", action="append", default=[])
@@ -98,6 +146,14 @@ def main():
     with open(path, "w") as layout:
         layout.write(float_input(text, gate, pin))
     print(f"wrote {path} with {gate}/{pin} on no net")
+
+    # Use a spare flop, with and without opening its gate
+    gates = check_spares.find_gates(design, failures)
+    roots, _ = check_spares.clock_tree(connectivity, {"clk", "clk0", "clk1"})
+    check_spares.check_spare_gates(connectivity, gates, roots, argparse.Namespace(scan_enable="scan_en"), failures)
+    if failures:
+        raise check_spares.CheckError(f"the input's spare gates fail: {failures[:2]}")
+    used_flop_inputs(text, design, connectivity, gates, arguments.out)
 
 
 if __name__ == "__main__":
