@@ -74,6 +74,17 @@ if {$mode eq "scan_shift"} {
   }
 }
 
+# Spare clock gates, timed open
+# Each spare gate holds GATE on a group's tie-low until a metal-only change
+# moves it to a tie-high. The timer takes that 0 through the gate as a
+# stopped clock even with SCE held high in shift, which left the scan inputs
+# after every spare flop unconstrained, so GATE is taken as 1 and the subtree
+# below is timed as it will run once opened.
+set spare_gate_enables [get_pins -quiet spare_gate_*/GATE]
+if {[llength $spare_gate_enables]} {
+  set_logic_one $spare_gate_enables
+}
+
 # Drivers and loads
 if {!$views} {
   set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]

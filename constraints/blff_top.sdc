@@ -76,6 +76,17 @@ if {$sdc_mode eq "func"} {
     set_case_analysis 1 [get_ports reg_rst_n]
 }
 
+# spare clock gates, timed open
+# Each spare gate holds GATE on a group's tie-low until a metal-only change
+# moves it to a tie-high. The timer takes that 0 through the gate as a
+# stopped clock even with SCE held high in shift, which left the scan inputs
+# after every spare flop unconstrained, so GATE is taken as 1 and the subtree
+# below is timed as it will run once opened.
+set spare_gate_enables [get_pins -quiet spare_gate_*/GATE]
+if {[llength $spare_gate_enables]} {
+    set_logic_one $spare_gate_enables
+}
+
 # clock uncertainty
 set_clock_uncertainty -setup 0.4 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
