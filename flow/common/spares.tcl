@@ -577,27 +577,61 @@ proc spare_build {scan_enable_net registers region_proc} {
   set plan [lsort -integer -index 1 [lmap group $plan {
     lreplace $group 1 1 [expr {[lindex $group 1] / (10 * $::spare_row_height)}] [lindex $group 1]
   }]]
+
+  # Take the free clock of each group's nearest register
+  set register_places {}
+  foreach register $registers {
+    lappend register_places [list {*}[spare_center $register] [spare_free_clock $register]]
+  }
+  set clocks {}
+  foreach group $plan {
+    lassign $group x band y
+    set best ""
+    foreach place $register_places {
+      lassign $place register_x register_y clock
+      set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $clock
+        set best_distance $distance
+      }
+    }
+    lappend clocks $best
+  }
+
+  # Give every clock of the registers one group at least
+  # At the top the clk_reg registers can be nearest to no group, and the
+  # group nearest to one of them then takes clk_reg.
+  foreach clock [lsort -unique [lmap place $register_places {lindex $place 2}]] {
+    if {$clock in $clocks} continue
+    set best ""
+    set index 0
+    foreach group $plan {
+      lassign $group x band y
+      foreach place $register_places {
+        lassign $place register_x register_y register_clock
+        if {$register_clock ne $clock} continue
+        set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      incr index
+    }
+    lset clocks $best $clock
+    puts [format "spare group %d takes %s, %.1f um from its nearest register" $best [$clock getName] \
+      [expr {$best_distance / double($::spare_dbu)}]]
+  }
+
   set number 0
   set table {}
   set key_groups [dict create]
   set key_clocks [dict create]
-  foreach group $plan {
+  foreach group $plan clock $clocks {
     lassign $group x band y label places
     set prefix [format spare_g%02d $number]
     set one [spare_net ${prefix}_one]
     set zero [spare_net ${prefix}_zero]
-
-    # nearest register of the function
-    set best ""
-    foreach register $registers {
-      lassign [spare_center $register] register_x register_y
-      set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $register
-        set best_distance $distance
-      }
-    }
-    set clock [spare_free_clock $best]
     set key [list [$region_proc $x $y] [spare_clock_name $clock]]
     dict lappend key_groups $key [list $prefix $x $y]
     dict set key_clocks $key $clock
