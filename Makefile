@@ -660,3 +660,35 @@ check-spares-bad: $(SPARES_BAD_DEF)
 	$(call spares_must_fail,used_flop_gate_low,^FAIL  spare gates: .*GATE is on the tie.s LO with 1 used spare flops,--used-mapping $(SPARES_BAD)/used_flop_gate_low.txt)
 	$(call spares_check,$(SPARES_BAD_LEVEL),used_flop_gate_high,$(SPARES_BAD)/used_flop_gate_high.def --used-mapping $(SPARES_BAD)/used_flop_gate_high.txt)
 	@echo "spare cell check on bad inputs: PASS"
+
+# Trial metal-only change on a copy of a routed top
+# One region's spare gate moves from its tie-low to the tie-high and one of its
+# spare flops samples the nearest register; the touched nets are routed
+# incrementally, the start and the changed top are timed in every mode at the
+# slow and fast corners, and the spare check must pass on the change and fail
+# with the gate put back on the tie-low. For the released top, set
+# TRIAL_START_DB to its filled database and TOP_PARTITION_VIEWS to its
+# partition's views.
+TRIAL ?= build/spare_gate_trial
+TRIAL_START_DB ?= $(TB)/7_fill.odb
+TRIAL_GATE ?= spare_gate_east_south_core
+TRIAL_ENV = TRIAL_START_DB=$(TRIAL_START_DB) TRIAL_GATE=$(TRIAL_GATE) TRIAL_DIR=$(TRIAL)
+
+.PHONY: spare-gate-trial
+spare-gate-trial:
+	@test -s $(TRIAL_START_DB) || { echo "spare gate trial: missing $(TRIAL_START_DB)"; exit 1; }
+	mkdir -p $(TRIAL)
+	$(TRIAL_ENV) $(call pnr,flow/spare_trial/route.tcl,$(TRIAL)/route.log)
+	cat $(TRIAL)/route.txt
+	$(TRIAL_ENV) TRIAL_TIMING_DB=$(TRIAL_START_DB) TRIAL_LABEL=start $(call pnr,flow/spare_trial/timing.tcl,$(TRIAL)/timing_start.log)
+	$(TRIAL_ENV) TRIAL_TIMING_DB=$(TRIAL)/trial.odb TRIAL_LABEL=trial $(call pnr,flow/spare_trial/timing.tcl,$(TRIAL)/timing_trial.log)
+	cat $(TRIAL)/timing_start.txt $(TRIAL)/timing_trial.txt
+	$(call spares_check,top,trial,$(TRIAL)/trial.def --used-mapping $(TRIAL)/mapping.txt)
+	python3 tests/spares/make_gate_left_low.py --def $(TRIAL)/trial.def --mapping $(TRIAL)/mapping.txt \
+	  $(SPARES_LEFS_top) --out $(TRIAL)
+	$(MAKE) --no-print-directory spares-must-fail-trial SPARES_BAD=$(TRIAL) SPARES_BAD_LEVEL=top
+	@echo "spare gate trial: PASS"
+
+.PHONY: spares-must-fail-trial
+spares-must-fail-trial:
+	$(call spares_must_fail,gate_left_low,^FAIL  spare gates: .*GATE is on the tie.s LO with 1 used spare flops,--used-mapping $(SPARES_BAD)/gate_left_low.txt)
