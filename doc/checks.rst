@@ -590,7 +590,10 @@ Both levels carry groups of spare cells for later metal-only changes. A
 group is placed as one block of fixed cells on the logic rows, and its cells
 are named ``spare_gNN_CELL_I`` after the group number, the cell without the
 library prefix and an index from 0 (``spare_g03_nand2_2_1``). Its tie cell
-is ``spare_gNN_tie``.
+is ``spare_gNN_tie``. The spare flops of a region of groups hang below a
+spare clock gate, an ``sdlclkp_2`` named ``spare_gate_REGION_CLOCK``
+(``spare_gate_west_reg``), whose GATE stays on a group's tie-low until a
+metal-only change uses one of its flops.
 
 .. list-table::
    :header-rows: 1
@@ -601,7 +604,8 @@ is ``spare_gNN_tie``.
    * - ``sdfrtp_1``
      - 2
      - D on a tie net, RESET_B on the tie's HI net, SCE on the scan enable
-       tree, CLK on the clock tree, SCD and Q in a scan chain
+       tree, CLK below its region's spare clock gate, SCD and Q in a scan
+       chain
    * - ``nand2_2``, ``nor2_2``, ``inv_2``
      - 2 each
      - every input on a tie net, output open
@@ -635,17 +639,24 @@ not placed each stop the check with a FAIL line.
      - each input of a spare gate, and D and RESET_B of a spare flop, is on
        a net driven by HI or LO of its own group's tie cell, RESET_B on HI
    * - tie nets
-     - the tie cell's nets reach spare cells of its own group only
+     - the tie cell's nets reach spare cells of its own group only, and the
+       GATE pins of spare clock gates
    * - open outputs
      - each output of a spare gate has no net, or a net with no other pin,
        and no net has a spare among two drivers
    * - scan enable
      - SCE reaches the ``scan_en`` port through buffers and an even number
        of inverters
+   * - spare gates
+     - each spare clock gate has GATE on HI or LO of a group's tie cell,
+       SCE on the ``scan_en`` port as above, and CLK on a free clock, which
+       is the clock port or a clock mux that also clocks registers of the
+       function, never a clock gate. Its GCLK reaches spare flops' clock
+       pins alone, at least one. GATE is on LO, and after a metal-only
+       change on HI where a used flop hangs below the gate.
    * - flop clocks
      - CLK reaches, through buffers and an even number of inverters, the
-       clock port, a clock mux or a clock gate that also clocks registers of
-       the function, and at the top never a clock gate
+       GCLK of a spare clock gate
    * - scan chain
      - SCD comes from a scan flop's Q, a ``scan_in`` port or a partition's
        ``scan_out`` pin, and Q reaches exactly one scan flop's SCD, a
@@ -696,9 +707,12 @@ The script lists the groups with their cell count, center, extent and
 whether they are complete. It then prints a PASS or FAIL line for the groups
 and for the distance, with the worst cell and its nearest group, and a FAIL
 line for every failure under the name of its check, or one PASS line for the
-pins when none fails. It ends with ``spare cells: PASS`` or
+pins when none fails. Each spare clock gate is listed with its tie output,
+its flops, the used ones among them, the tree cells between GCLK and the
+flops and its clock root. It ends with ``spare cells: PASS`` or
 ``spare cells: FAIL``. Its FIGURE lines
-give the complete groups, the spare cells by kind, their area in um2 and as
+give the complete groups, the spare clock gates, those on HI and the tree
+cells below them, the spare cells by kind, their area in um2 and as
 a share of the level's standard-cell area (taps and diodes included, fill
 and decap left out), and the largest distance.
 
@@ -715,14 +729,37 @@ or ``SPARES_PLACED_top``. Logs are written to ``build/checks/spares``.
 
 ``make check-spares-bad`` shows the check failing. It first checks the
 placed partition, which must pass. ``tests/spares/make_bad_inputs.py`` then
-writes two copies of it into ``build/checks/spares/bad_harmonic``. In the
-first it removes the group whose loss leaves some cell farthest from the
-remaining groups, and in the second it takes the first input of a spare gate
-of the lowest group off its tie net. The target passes only when the check
-fails on the first with a FAIL line on the distance and on the second with a
-FAIL line on that input, which has no net. The removed group's flops leave a
-gap in their chain, which the check reports too when the flop that follows
-is a spare. To make the bad inputs from another DEF, set ``SPARES_BAD_DEF``
+writes the copies below into ``build/checks/spares/bad_harmonic``, and the
+target passes only when each fails or passes as the table says. The removed
+group's flops leave a gap in their chain, which the check reports too when
+the flop that follows is a spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Change
+     - Expected
+   * - ``group_removed``
+     - the group whose loss leaves some cell farthest from the others is
+       removed
+     - FAIL on the distance
+   * - ``input_floating``
+     - the first input of a spare gate of the lowest group is taken off its
+       tie net
+     - FAIL on that input, which has no net
+   * - ``flop_clock_free``
+     - a spare flop's CLK is moved from its gate's GCLK to the free clock
+       ahead of the gate
+     - FAIL on the flop's clock
+   * - ``used_flop_gate_low``
+     - a spare flop's D is moved to a register's Q and the mapping names it,
+       while its gate stays on the tie-low
+     - FAIL on the gate, which must be on HI
+   * - ``used_flop_gate_high``
+     - as ``used_flop_gate_low``, with the gate moved to its tie's HI and
+       named in the mapping
+     - PASS To make the bad inputs from another DEF, set ``SPARES_BAD_DEF``
 to it and ``SPARES_BAD_LEVEL`` to its level (``top``, for the routed top).
 
 The check reads connectivity and places only. It does not simulate the
@@ -753,6 +790,9 @@ above on every free spare.
   cells of the function, but it must still reach the next scan input.
 - A tie net holds only its own group's spare inputs, or a pin that the list
   puts there.
+- Every spare clock gate with a used flop below has GATE on its tie's HI,
+  and every other spare clock gate stays on LO. The list moves a gate with
+  a line such as ``connect spare_gate_east_south_core GATE spare_g24_one``.
 
 The coverage that the free cells leave is reported and does not fail the
 check, because a change must take cells from the groups nearest to it. For
@@ -767,8 +807,11 @@ which must fail with ``tied inputs: ... has no net``, and a list that names
 one more free gate, which must fail with ``used spares: ... is named in the
 mapping but still tied``.
 
-No make target of this release runs these options or the bad inputs,
-because no spare cell is used. They were last run on the changed top of
+``make spare-gate-trial`` runs ``--used-mapping`` on a trial change of the
+routed top and on a copy of it with the opened gate put back on its
+tie-low (``tests/spares/make_gate_left_low.py``), which must fail on the
+gate (:doc:`integration`, Opening a spare clock gate). No make target runs
+``make_bad_used_inputs.py``, which was last run on the changed top of
 release 1.4, at commit ``5eaf457``.
 
 Results

@@ -155,11 +155,23 @@ as fixed cells on free sites, and before scan stitching and the clock tree.
 
 Every gate input is tied to the group's tie cell and every gate output is
 left open. The spare flops are full members of the scan design: D is tied
-low, RESET_B high, SCE is on ``scan_en``, the clock comes from the nearest
-leaf of the tree, and the stitching puts them into the nearest chain. The
+low, RESET_B high, SCE is on ``scan_en``, and the stitching puts them into
+the nearest chain. Their clock is stopped. The spare flops of each quarter
+of the core hang below a spare clock gate of their own, an ``sdlclkp_2``
+named ``spare_gate_QUARTER_clk`` (``spare_gate_south_west_clk``), which the
+spare stage places amid its 8 flops. Its CLK is on ``clk``, the net that
+the tree starts from, its SCE on ``scan_en``, so that the flops shift in
+their chains, and its GATE on the tie-low of its nearest group. A
+metal-only change that uses one of the flops moves GATE to that tie's HI net
+(:doc:`integration`). The tree stage builds through the spare gates as
+through the function's, and gives each a subtree of 3 to 5 buffers that is
+balanced with the rest of the tree. The constraints take GATE as 1, so that
+the subtrees and the shift paths through the spare flops are timed as
+they will run once opened, because the timer otherwise takes the tie-low
+through the gate as a stopped clock in every mode. The
 gates, the tie cells and their two nets are ``dont_touch``, so no repair
-sizes, removes or uses them. The flops are left free for the tree builder,
-which stops on a ``dont_touch`` flop. The fill stage compares every spare
+sizes, removes or uses them. The flops and the spare clock gates are left
+free for the tree builder, which stops on a ``dont_touch`` cell. The fill stage compares every spare
 cell's master, place and orientation with the spare stage's record
 (``build/harmonic/reports/spares.txt``) and stops the build on any change.
 
@@ -195,7 +207,9 @@ give.
 
 The groups cost 256 cells and 2,522.4 um2, 1.7% of the partition's
 standard-cell area, and the 32 spare flops lengthen the four chains to 400,
-399, 399 and 397 flops. On the routed partition of run ``release_1_2``
+399, 399 and 397 flops. The four spare clock gates add 80.1 um2 (run
+``spare_gate_trial``). With the spare flops' clock stopped, the partition's
+sign-off power fell from 7.142 to 6.929 mW in that run. On the routed partition of run ``release_1_2``
 the farthest register or gate lies 126.0 um from its nearest group
 (``make check-spares``, :doc:`checks`). The routed picture above marks the
 groups.
@@ -702,8 +716,63 @@ with the tie cell), built by ``flow/top/spares.tcl`` inside the placement
 stage, after the first global placement and the port registers' moves and
 before scan stitching. Their pins, their exclusion from repair and the fill
 stage's comparison with the spare stage's record are as in the partition. A
-spare flop takes the ungated clock of its nearest register, so 98 flops are
-on ``clk_core`` and 2 on ``clk_reg``, and it joins a chain of that domain.
+group takes the free clock of its nearest register, and each clock gets one
+group at least, the one nearest to one of its registers, so that the
+register port keeps a ``clk_reg`` spare. Its flops join a chain of that
+domain.
+
+The spare flops of each region of groups and each clock in it hang below one
+spare clock gate, ``spare_gate_REGION_CLOCK``, with GATE on the tie-low of
+the group nearest to it, SCE on ``scan_en`` and CLK on the domain's free
+clock, the clock mux output that the tree starts from. The regions follow
+the table below. The south strip is split into three parts and the east
+region into two along their length, set by ``spare_gate_parts`` in
+``flow/top/settings.tcl``. A single gate across the south strip gave a
+branch 0.44 ns later than the function's latest, and the pads that balance
+every branch to the latest then ran on all the others. The tree stage hangs
+each spare gate on the gate feed of its nearest trunk node, as it does the
+function's gates, and builds a subtree below it. The figures are those of
+run ``spare_gate_trial``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare clock gate
+     - Flops
+     - Tree cells below
+   * - ``spare_gate_west_core``
+     - 32
+     - 13
+   * - ``spare_gate_west_reg``
+     - 2
+     - 1
+   * - ``spare_gate_north_strip_core``
+     - 14
+     - 11
+   * - ``spare_gate_north_channel_core``
+     - 10
+     - 8
+   * - ``spare_gate_south_channel_core``
+     - 8
+     - 11
+   * - ``spare_gate_south_gaps_core``
+     - 10
+     - 7
+   * - ``spare_gate_south_strip_west_core``, ``_middle_core``,
+       ``_east_core``
+     - 4, 2, 6
+     - 3, 1, 4
+   * - ``spare_gate_east_south_core``, ``spare_gate_east_north_core``
+     - 8, 6
+     - 6, 6
+
+Each spare branch arrives earlier than the latest branch of the function,
+so the pad step puts pads ahead of its gate, where they run with the clock.
+In that run 22 pads stand ahead of the 11 spare gates. On the workload at
+tt_025C_1v80, estimated on the placed tree (``scripts/clock_power_estimate.tcl``),
+the spare clock network of the top draws 0.131 mW (pads 0.098, gates 0.022,
+stopped subtrees 0.010), against 0.889 mW for the spare flops' clock pins
+and the tree cells that fed spares alone in release 1.5.
 
 Each register and gate of the top's logic, repeaters and the clock tree
 aside, should lie within 250 um of a group, from cell center to group center

@@ -348,9 +348,9 @@ fixed cells on free sites of the logic rows.
      - As delivered
    * - ``sdfrtp_1``
      - 2
-     - CLK on a leaf of the clock of the nearest register, ahead of any
-       clock gate, SCE on ``scan_en``, SCD and Q in a scan chain, D on the
-       tie's LO net, RESET_B on its HI net
+     - CLK below the spare clock gate of its region, SCE on ``scan_en``,
+       SCD and Q in a scan chain, D on the tie's LO net, RESET_B on its HI
+       net
    * - ``nand2_2``, ``nor2_2``, ``inv_2``
      - 2 each
      - every input on a tie net, output open
@@ -363,9 +363,31 @@ fixed cells on free sites of the logic rows.
      - the group's tie cell, HI on ``spare_gNN_one`` and LO on
        ``spare_gNN_zero``
 
+The spare flops of a region of groups hang below a spare clock gate of
+their own, one for each clock in the region. The regions are the partition's
+four quarters and, at the top, those of the floorplan's table of groups
+(:doc:`floorplan`, Top, Spare cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin of a spare clock gate (``sdlclkp_2``)
+     - As delivered
+   * - CLK
+     - the domain's free clock, the net that the clock tree starts from
+   * - GATE
+     - the LO net of a group's tie cell, so the flops below never clock in
+       function
+   * - SCE
+     - ``scan_en``, so the flops below shift in their chains
+   * - GCLK
+     - the subtree to the region's spare flops, built and balanced by the
+       tree stage
+
 A spare cell is named ``spare_gNN_CELL_I``, after the group number, the
 cell without the library prefix and an index from 0 (``spare_g07_nor2_2_1``),
-and a group's tie cell ``spare_gNN_tie``. The hand-off lists every spare
+and a group's tie cell ``spare_gNN_tie``. A spare clock gate is named
+``spare_gate_REGION_CLOCK`` (``spare_gate_west_reg``, ``spare_gate_north_east_clk``). The hand-off lists every spare
 cell of a level that no change uses in ``blff_top_spares.txt`` and
 ``blff_harmonic_spares.txt``, with its cell, the x and y of its lower left
 corner in um and its orientation. :doc:`release_figures` (Spare cell
@@ -382,6 +404,10 @@ A metal-only change connects spares as follows:
   of the unit that the flop joins. Q keeps its link in the chain and is
   also wired to the new loads. Full scan is kept and no clock wire is
   added.
+* The spare clock gate above a used flop has its GATE moved from the
+  tie-low to the HI net of the same tie cell, a signal wire. Its subtree
+  then runs with the clock. Every other spare clock gate stays on its
+  tie-low.
 * Every spare that the change does not use is left as it is, on its tie
   nets.
 * The changed nets are routed again by an incremental global and detailed
@@ -400,5 +426,39 @@ spare cell's cell, place and orientation with the record that the spare
 stage wrote and stops the build on any change. ``make check-spares``
 checks the groups, their tie nets, the spare flops' scan and clock pins and
 the distance from every cell of the function to a group on both routed
-levels (:doc:`checks`, Spare cells). It expects every spare tied and open,
-so it fails on a layout in which a change has used a spare.
+levels (:doc:`checks`, Spare cells). It expects every spare tied and open
+and every spare clock gate on its tie-low. A layout changed by a metal-only
+change is checked with the change's list of connections, and then a gate
+with a used flop below must be on its tie's HI.
+
+Opening a spare clock gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make spare-gate-trial`` makes a trial metal-only change on a copy of the
+routed top, so that you can see what opening a gate costs before a real
+change needs it. It runs these steps in ``build/spare_gate_trial``.
+
+#. ``flow/spare_trial/route.tcl`` reads the filled top, moves the GATE of
+   ``TRIAL_GATE`` (default ``spare_gate_east_south_core``) from its tie-low
+   to the HI net of the same tie cell, and lets the spare flop below it that
+   stands nearest to a register of the function take that register's Q on
+   D. The flop's Q stays in its chain alone, so the function does not
+   change. The list of connections is written to ``mapping.txt``.
+#. The touched nets lose their wires and are routed again by an
+   incremental global route and a detailed route. The step stops on an
+   unrouted net, a rule or antenna violation, a cell that was added,
+   removed, moved or resized, or a clock net whose wire length or bounding
+   box changed.
+#. ``flow/spare_trial/timing.tcl`` times the start and the changed top on
+   extracted wires in func, scan_shift and scan_capture at ss_100C_1v60 and
+   ff_n40C_1v95, with the paths into the gate's flops and their clock
+   arrival, and stops on any setup, hold, slew, capacitance or fanout
+   miss (``timing_start.txt``, ``timing_trial.txt``).
+#. The spare check must pass on the changed top with the list, and fail on
+   a copy whose gate is put back on its tie-low.
+
+To run the trial on another routed top, such as a release's, set
+``TRIAL_START_DB`` to its filled database and ``TOP_PARTITION_VIEWS`` to the
+views of its partition, and ``TRIAL`` to a folder of its own. A real change
+follows the same steps with its own list of connections. The results of the
+trial are in ``runs/spare_gate_trial.rst``.
