@@ -81,8 +81,9 @@ if {$sdc_mode eq "func"} {
 # moves it to a tie-high. The timer takes that 0 through the gate as a
 # stopped clock even with SCE held high in shift, which left the scan inputs
 # after every spare flop unconstrained, so GATE is taken as 1 and the subtree
-# below is timed as it will run once opened.
-set spare_gate_enables [get_pins -quiet spare_gate_*/GATE]
+# below is timed as it will run once opened. The search reaches the
+# partitions' gates where their netlists are read flat.
+set spare_gate_enables [get_pins -quiet -hierarchical spare_gate_*/GATE]
 if {[llength $spare_gate_enables]} {
     set_logic_one $spare_gate_enables
 }
