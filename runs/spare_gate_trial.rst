@@ -214,10 +214,12 @@ The trial opened ``spare_gate_east_south_core`` of the routed top
 
 No slew, capacitance or fanout violation stands in either top. The new
 path into the used flop's D is the top's worst hold in func and capture, at
-0.076 ns at ff_n40C_1v95. The gate's eight flops take the clock at 5.598 to
-5.612 ns in func at ss_100C_1v60, within the 3.433 to 5.672 ns of the other
-``clk_core`` flops, as on the start top, since the constraints time the
-gates open on both. The spare check passes on the changed top with the
+0.076 ns at ff_n40C_1v95. By the trial's timer the gate's eight flops take
+the clock at 5.598 to 5.612 ns in func at ss_100C_1v60, inside the range
+that it gives every ``clk_core`` flop (3.433 to 5.672 ns), and the same on
+the start top, since the constraints time the gates open on both. The flat
+clock tree check, which times the spare flops open too, holds the top's
+1,274 clock pins within 0.208 ns. The spare check passes on the changed top with the
 trial's list and fails on the copy with the gate put back on its tie-low:
 
 .. code-block:: none
