@@ -109,13 +109,9 @@ proc report_sink_arrivals {report} {
       dict lappend groups "SRAM clock pins" $pin
     }
   }
-  # Leave out the flops that no clock reaches
-  # In func the spare flops sit below spare clock gates that the tie and
-  # scan_en hold closed.
   foreach clock {clk_core clk_reg} {
     foreach pin [get_pins -hierarchical */CLK] {
-      set clocks [get_property $pin clocks]
-      if {[get_property $pin is_register_clock] && [llength $clocks] && [lsearch -exact [get_name $clocks] $clock] >= 0} {
+      if {[get_property $pin is_register_clock] && [lsearch -exact [get_name [get_property $pin clocks]] $clock] >= 0} {
         dict lappend groups "top flops on $clock" $pin
       }
     }
