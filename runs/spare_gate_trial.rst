@@ -5,7 +5,9 @@ These runs put the spare flops of both levels below spare clock gates held
 closed by a tie-low, built both levels with them, and opened one gate of the
 routed top by a trial metal-only change. They start from release 1.5 with
 the SRAM wrapper's clock gates (commit ``b6d712e``), and the figures are
-those of commit ``062b6a3`` unless a paragraph names another. Release 1.5's
+those of commit ``062b6a3`` unless a paragraph names another. The later
+commits of the constraints and of ``flow/top/load.tcl`` left the routed top
+unchanged (same DEF apart from its header). Release 1.5's
 figures come from its own build of both levels (placed trees
 ``7_cts.odb`` and ``4_cts.odb``).
 
@@ -78,10 +80,12 @@ Tie-low taken as a stopped clock in shift
    rests on the simulated activity, stayed at 6.929 mW.
 
 The top's final timing stopped
-   The sink arrival report of ``flow/top/load.tcl`` read the clock list of
-   every register clock pin, and in func, where the case analysis holds
-   ``scan_en`` low, the flow's timer gives the spare flops none. The report
-   now leaves out flops that no clock reaches.
+   Before the constraints took GATE as 1, the sink arrival report of
+   ``flow/top/load.tcl`` stopped on the empty clock list of the spare flops
+   in func. It was guarded for a while and the guard was taken back once
+   the constraints time the gates open: the final timing now counts the 102
+   spare flops among the 1,264 ``clk_core`` and 101 ``clk_reg`` sinks
+   (4.366 to 4.574 ns and 4.373 to 4.450 ns at ss_100C_1v60).
 
 No clk_reg spare
    A group takes the free clock of its nearest register, and in the first
