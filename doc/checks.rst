@@ -765,6 +765,10 @@ to it and ``SPARES_BAD_LEVEL`` to its level (``top``, for the routed top).
 The check reads connectivity and places only. It does not simulate the
 spare flops in their chains (the scan shift run does), nor does it check
 that a spare flop shares the clock domain of the chain that it joins. It
+does not know the regions either: a spare flop must reach some spare
+clock gate, not the gate of its own region, and a gate's flops are only
+listed. It cannot tell whether a gate's CLK is the free clock of the
+domain that the flops' chain shifts on. It
 finds groups by name, so a spare cell under another name is counted as a
 cell of the function. An inverter of the function that the repair has put
 behind a buffer is set aside as a repeater. A group's extent is printed but not bounded. Once a
