@@ -79,7 +79,7 @@ set spare_bin 10.0
 set spare_lattice 1
 
 # Spare clock gates
-# The spare flops of each quarter of the core hang below a gate of their own.
+# The spare flops of the whole core hang below one gate.
 set spare_gate_parts {}
 
 # Port buffers

@@ -22,22 +22,18 @@ for {set x [expr {[$core xMin] + $step / 2}]} {$x < [$core xMax]} {incr x $step}
 }
 spare_cover [spare_function_cells] $spare_radius $spare_bin partition_label $area
 
-# Name the quarter of the core that holds a point
-# Each quarter's spare flops hang below a clock gate of their own, so that a
-# gated subtree spans some 450 by 150 um, as the function's branches do.
-proc partition_quarter {x y} {
-  set core [[ord::get_db_block] getCoreArea]
-  set north [expr {2 * $y > [$core yMin] + [$core yMax]}]
-  set east [expr {2 * $x > [$core xMin] + [$core xMax]}]
-  return [expr {$north ? "north" : "south"}]_[expr {$east ? "east" : "west"}]
-}
+# Hang every spare flop below one clock gate
+# With a gate for each quarter of the core the tree came out with 20 more
+# clock cells, 0.2 mW more on the workload and 0.08 ns more insertion than
+# with one gate in the middle (run spare_gate_trial).
+proc partition_region {x y} { return core }
 
 # Build the groups on the scan enable and the clocks of their nearest registers
 set registers {}
 foreach inst [spare_function_cells] {
   if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL"} { lappend registers $inst }
 }
-set table [spare_build [[$block findBTerm $scan_enable_port] getNet] $registers partition_quarter]
+set table [spare_build [[$block findBTerm $scan_enable_port] getNet] $registers partition_region]
 spare_hold $table
 
 file mkdir $build_dir/reports
