@@ -56,11 +56,17 @@ puts "spare gate $gate_name: [llength $flops] spare flops below, GATE on [$low g
 
 # Let the spare flop nearest to a register of the function sample that register
 # Its Q stays in the chain alone, so the function is unchanged, while its D
-# and its clock now carry a real path.
+# and its clock now carry a real path. A synchronizer's first stage, which
+# may be metastable, is never sampled.
 set registers {}
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]] || [$inst findITerm Q] eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
   if {[[$inst findITerm Q] getNet] eq "NULL"} continue
+  set first_stage 0
+  foreach pattern $sync_first_stage_patterns {
+    if {[string match $pattern [$inst getName]]} { set first_stage 1 }
+  }
+  if {$first_stage} continue
   lappend registers [list $inst {*}[$inst getLocation]]
 }
 set best ""
@@ -175,8 +181,8 @@ dict for {name wire} $clocks_before {
 set lines [list \
   "start database: $start_db" \
   "opened gate: $gate_name, GATE from [$low getName] to [$high getName]" \
-  "used spare flop: [$flop getName], D from [$flop_low getName] to [$sampled getName],\
- [format %.1f [expr {$best_distance / double($dbu)}]] um from its register" \
+  "used spare flop: [$flop getName], D from [$flop_low getName] to [$sampled getName] ([$best getName]/Q),\
+ [format %.1f [expr {$best_distance / double($dbu)}]] um away" \
   "spare flops below the gate: [llength $flops]" \
   "touched nets: [join [lmap net [lsort -unique $touched] {$net getName}] {, }]" \
   "touched nets without a wire: [llength $unrouted]" \
