@@ -796,7 +796,7 @@ above on every free spare.
   puts there.
 - Every spare clock gate with a used flop below has GATE on its tie's HI,
   and every other spare clock gate stays on LO. The list moves a gate with
-  a line such as ``connect spare_gate_east_south_core GATE spare_g24_one``.
+  a line such as ``connect spare_gate_east_south_core GATE spare_g23_one``.
 
 The coverage that the free cells leave is reported and does not fail the
 check, because a change must take cells from the groups nearest to it. For

@@ -156,16 +156,17 @@ as fixed cells on free sites, and before scan stitching and the clock tree.
 Every gate input is tied to the group's tie cell and every gate output is
 left open. The spare flops are full members of the scan design: D is tied
 low, RESET_B high, SCE is on ``scan_en``, and the stitching puts them into
-the nearest chain. Their clock is stopped. The spare flops of each quarter
-of the core hang below a spare clock gate of their own, an ``sdlclkp_2``
-named ``spare_gate_QUARTER_clk`` (``spare_gate_south_west_clk``), which the
-spare stage places amid its 8 flops. Its CLK is on ``clk``, the net that
-the tree starts from, its SCE on ``scan_en``, so that the flops shift in
-their chains, and its GATE on the tie-low of its nearest group. A
-metal-only change that uses one of the flops moves GATE to that tie's HI net
-(:doc:`integration`). The tree stage builds through the spare gates as
-through the function's, and gives each a subtree of 3 to 5 buffers that is
-balanced with the rest of the tree. The constraints take GATE as 1, so that
+the nearest chain. Their clock is stopped. All 32 spare flops hang below
+one spare clock gate, an ``sdlclkp_2`` named ``spare_gate_core_clk``, which
+the spare stage places amid them. Its CLK is on ``clk``, the net that the
+tree starts from, its SCE on ``scan_en``, so that the flops shift in their
+chains, and its GATE on the tie-low of its nearest group. A metal-only
+change that uses one of the flops moves GATE to that tie's HI net
+(:doc:`integration`). The tree stage builds through the spare gate as
+through the function's, and gives it a subtree of 9 buffers that is
+balanced with the rest of the tree. A gate for each quarter of the core
+was tried first and left the tree 20 clock cells and 0.19 mW more (run
+``spare_gate_trial``). The constraints take GATE as 1, so that
 the subtrees and the shift paths through the spare flops are timed as
 they will run once opened, because the timer otherwise takes the tie-low
 through the gate as a stopped clock in every mode. The
@@ -207,9 +208,9 @@ give.
 
 The groups cost 256 cells and 2,522.4 um2, 1.7% of the partition's
 standard-cell area, and the 32 spare flops lengthen the four chains to 400,
-399, 399 and 397 flops. The four spare clock gates add 80.1 um2 (run
+399, 399 and 397 flops. The spare clock gate adds 20.0 um2 (run
 ``spare_gate_trial``). With the spare flops' clock stopped, the partition's
-sign-off power fell from 7.142 to 6.929 mW in that run. On the routed partition of run ``release_1_2``
+sign-off power fell from 7.142 to 6.738 mW in that run. On the routed partition of run ``release_1_2``
 the farthest register or gate lies 126.0 um from its nearest group
 (``make check-spares``, :doc:`checks`). The routed picture above marks the
 groups.
@@ -742,36 +743,36 @@ run ``spare_gate_trial``.
      - Tree cells below
    * - ``spare_gate_west_core``
      - 32
-     - 13
+     - 19
    * - ``spare_gate_west_reg``
      - 2
      - 1
    * - ``spare_gate_north_strip_core``
      - 14
-     - 11
+     - 17
    * - ``spare_gate_north_channel_core``
      - 10
      - 8
    * - ``spare_gate_south_channel_core``
-     - 8
-     - 11
+     - 10
+     - 13
    * - ``spare_gate_south_gaps_core``
      - 10
-     - 7
+     - 15
    * - ``spare_gate_south_strip_west_core``, ``_middle_core``,
        ``_east_core``
-     - 4, 2, 6
-     - 3, 1, 4
+     - 4, 2, 4
+     - 3, 1, 3
    * - ``spare_gate_east_south_core``, ``spare_gate_east_north_core``
-     - 8, 6
-     - 6, 6
+     - 8, 8
+     - 5, 7
 
 Each spare branch arrives earlier than the latest branch of the function,
 so the pad step puts pads ahead of its gate, where they run with the clock.
-In that run 22 pads stand ahead of the 11 spare gates. On the workload at
+In that run 23 pads stand ahead of the 11 spare gates. On the workload at
 tt_025C_1v80, estimated on the placed tree (``scripts/clock_power_estimate.tcl``),
-the spare clock network of the top draws 0.131 mW (pads 0.098, gates 0.022,
-stopped subtrees 0.010), against 0.889 mW for the spare flops' clock pins
+the spare clock network of the top draws 0.127 mW (pads 0.102, gates 0.022,
+stopped subtrees 0.003), against 0.889 mW for the spare flops' clock pins
 and the tree cells that fed spares alone in release 1.5.
 
 Each register and gate of the top's logic, repeaters and the clock tree

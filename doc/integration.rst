@@ -364,8 +364,8 @@ fixed cells on free sites of the logic rows.
        ``spare_gNN_zero``
 
 The spare flops of a region of groups hang below a spare clock gate of
-their own, one for each clock in the region. The regions are the partition's
-four quarters and, at the top, those of the floorplan's table of groups
+their own, one for each clock in the region. The partition is one region,
+and the top's regions are those of the floorplan's table of groups
 (:doc:`floorplan`, Top, Spare cells).
 
 .. list-table::
@@ -387,7 +387,7 @@ four quarters and, at the top, those of the floorplan's table of groups
 A spare cell is named ``spare_gNN_CELL_I``, after the group number, the
 cell without the library prefix and an index from 0 (``spare_g07_nor2_2_1``),
 and a group's tie cell ``spare_gNN_tie``. A spare clock gate is named
-``spare_gate_REGION_CLOCK`` (``spare_gate_west_reg``, ``spare_gate_north_east_clk``). The hand-off lists every spare
+``spare_gate_REGION_CLOCK`` (``spare_gate_west_reg``, ``spare_gate_core_clk``). The hand-off lists every spare
 cell of a level that no change uses in ``blff_top_spares.txt`` and
 ``blff_harmonic_spares.txt``, with its cell, the x and y of its lower left
 corner in um and its orientation. :doc:`release_figures` (Spare cell
