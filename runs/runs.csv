@@ -51,6 +51,6 @@ release_1_3_rebuilt,blff_top,"release 1.3 laid out again from commit c6946f9 in 
 top_margin_grt,blff_top,"global route from the first run's placement with the setup repair after the tree aiming at 2.0 ns (estimated slack)",0.830,0.000,0.010,45 at global route; rerouted,not routed,133551,release_1_5.rst
 top_fold_margin,blff_top,"routed with the setup repair after the tree aiming at 2.0 ns in the working tree (SIGNOFF PASS with --record)",1.179,0.000,0.077,45 at global route; rerouted,0,143458,release_1_5.rst
 release_1_5,blff_top,"GDS and sign-off from a clean clone of 32892e6 (SIGNOFF PASS at both levels in three modes, records compared; release runs pass)",1.179,0.000,0.077,45 at global route; rerouted,0,143458,release_1_5.rst
-spare_gates_harmonic,blff_harmonic,"routed with the spare flops below spare clock gates, commit 062b6a3 (SIGNOFF FAIL: record alone, on power_mw and exceptions)",0.712,0.000,0.110,0,0,146719,spare_gate_trial.rst
-spare_gates_top,blff_top,"routed with the spare clock gates and the SRAM gates of b6d712e, commit 062b6a3 (SIGNOFF FAIL: record, and levels on the partition's record)",2.244,0.000,0.093,104 at global route; rerouted,0,141890,spare_gate_trial.rst
-spare_gate_trial,blff_top,"trial metal-only change on spare_gates_top opening spare_gate_east_south_core, 4 nets routed again, timed in three modes at ss and ff, not signed off",2.036,0.000,0.076,not global routed again,0,141890,spare_gate_trial.rst
+spare_gates_harmonic,blff_harmonic,"routed with the spare flops below one spare clock gate, commit 2e6d70a (SIGNOFF FAIL: record alone, on power_mw and exceptions)",0.876,0.000,0.102,0,0,146485,spare_gate_trial.rst
+spare_gates_top,blff_top,"routed with 11 spare clock gates and the SRAM gates of b6d712e, commit 2e6d70a (SIGNOFF FAIL: record, and levels on the partition's record)",2.740,0.000,0.090,50 at global route; rerouted,0,147012,spare_gate_trial.rst
+spare_gate_trial,blff_top,"trial metal-only change on spare_gates_top opening spare_gate_east_south_core, 4 nets routed again, timed in three modes at ss and ff, not signed off",2.605,0.000,0.099,not global routed again,0,147012,spare_gate_trial.rst
