@@ -365,6 +365,105 @@ foreach repeater $feed_repeaters {
 global_connect
 puts [format "chained feeds: %d nets, %d repeaters along the south SRAM channel" $feeds [llength $feed_repeaters]]
 
+# Find the synchronized core reset
+# Synthesis merges the synchronizer's test bypass into the muxes behind its
+# last stage, so the reset is the widest net driven from that stage.
+set reset_stage [$block findNet $core_reset_stage]
+if {$reset_stage eq "NULL"} {
+  error "no net $core_reset_stage"
+}
+set reset_net ""
+foreach iterm [$reset_stage getITerms] {
+  if {![$iterm isInputSignal]} continue
+  foreach output [[$iterm getInst] getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    if {$reset_net eq "" || [llength [[$output getNet] getITerms]] > [llength [$reset_net getITerms]]} {
+      set reset_net [$output getNet]
+    }
+  }
+}
+if {$reset_net eq ""} {
+  error "no net driven from $core_reset_stage"
+}
+
+# Feed the core reset to the stations and the summer along planned lines
+# Left to repair, the reset crossed the die through 35 buffers in series.
+# Each line leaves the west region beside the reset's own registers, runs
+# up or down the west region and along an edge strip, and stops at each
+# unit's region, whose reset loads it drives from a repeater there. Between
+# stops a repeater stands at least every feed_repeater_step. The west
+# region's own loads stay on the synchronizer's net for repair.
+set reset_region [lindex [[$block findRegion $reset_feed_start_region] getBoundaries] 0]
+set start_x [expr {[$reset_region xMax] - round($reset_feed_setback * $dbu)}]
+set start_y [expr {([$reset_region yMin] + [$reset_region yMax]) / 2}]
+set step [expr {round($feed_repeater_step * $dbu)}]
+set reset_repeaters {}
+foreach {line units} $reset_feeds {
+  set previous $reset_net
+  set from [list $start_x $start_y]
+  set vertical_first 1
+  set index 0
+  foreach {unit region_name} $units {
+    set region [$block findRegion $region_name]
+    if {$region eq "NULL"} { error "no region $region_name for $unit" }
+    set box [lindex [$region getBoundaries] 0]
+    set to [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lassign $from x1 y1
+    lassign $to x2 y2
+    set corner [expr {$vertical_first ? [list $x1 $y2] : [list $x2 $y1]}]
+    set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    set hops [expr {max(1, int(ceil(double($length) / $step)))}]
+    set first [expr {$index == 0 ? 0 : 1}]
+    for {set hop $first} {$hop <= $hops} {incr hop} {
+      # Walk the distance along the line, the corner first
+      set distance [expr {double($length) * $hop / $hops}]
+      lassign $corner cx cy
+      set leg [expr {abs($cx - $x1) + abs($cy - $y1)}]
+      if {$distance <= $leg} {
+        set share [expr {$leg ? $distance / $leg : 0.0}]
+        set x [expr {round($x1 + ($cx - $x1) * $share)}]
+        set y [expr {round($y1 + ($cy - $y1) * $share)}]
+      } else {
+        set rest [expr {$length - $leg}]
+        set share [expr {$rest ? ($distance - $leg) / $rest : 0.0}]
+        set x [expr {round($cx + ($x2 - $cx) * $share)}]
+        set y [expr {round($cy + ($y2 - $cy) * $share)}]
+      }
+      set repeater [odb::dbInst_create $block $repeater_master "reset_feed_${line}_$index"]
+      set net [odb::dbNet_create $block "reset_feed_net_${line}_$index"]
+      [$repeater findITerm A] connect $previous
+      [$repeater findITerm X] connect $net
+      $repeater setLocation [on_sites [expr {min($x, [$core xMax] - $repeater_width)}] down] \
+        [on_rows [expr {max([$core yMin], min($y, [$core yMax] - $row_height))}] down]
+      $repeater setPlacementStatus FIRM
+      lappend reset_repeaters $repeater
+      set previous $net
+      incr index
+    }
+
+    # Move the unit's reset loads onto the line
+    set moved 0
+    foreach iterm [$reset_net getITerms] {
+      if {[$iterm isInputSignal] && [string match "${unit}.*" [[$iterm getInst] getName]]} {
+        $iterm disconnect
+        $iterm connect $previous
+        incr moved
+      }
+    }
+    if {$moved == 0} { error "no reset loads of $unit on [$reset_net getName]" }
+    puts [format "reset feed %s: %s, %d loads after %d repeaters" $line $unit $moved $index]
+    set from $to
+    set vertical_first 0
+  }
+}
+foreach repeater $reset_repeaters {
+  set_dont_touch [[[$repeater findITerm X] getNet] getName]
+  set_dont_touch [get_cells [$repeater getName]]
+}
+global_connect
+puts [format "core reset %s: %d loads left to repair, %d repeaters on its lines" [$reset_net getName] \
+  [llength [$reset_net getITerms]] [llength $reset_repeaters]]
+
 # Leave the contributions to the router
 # Their buffers belong at the partitions' output pins, inside the partitions.
 set contribution_nets 0
@@ -380,7 +479,7 @@ puts "contribution nets left to the router: $contribution_nets"
 
 # Spread the cells, timing-driven
 global_placement -timing_driven -density $place_density -random_seed $place_seed
-foreach repeater $feed_repeaters {
+foreach repeater [concat $feed_repeaters $reset_repeaters] {
   $repeater setPlacementStatus PLACED
 }
 

@@ -221,6 +221,18 @@ set broadcast_buffer_setback 15.0
 set feed_repeater sky130_fd_sc_hd__buf_8
 set feed_repeater_step 450.0
 
+# Lines of the core reset to the units outside the west region
+# Each line: name, then unit and region in the order that the line reaches
+# them. The north line serves the north stations along the north edge strip,
+# the south line the south stations and, up the east region, the summer.
+set core_reset_stage u_core_reset_sync.stage2
+set reset_feed_start_region core_region
+set reset_feed_setback 30.0
+set reset_feeds {
+  north {u_station_gain0 u_station_gain0_region u_station_freq u_station_freq_region u_station_gain1 u_station_gain1_region}
+  south {u_station_gain2 u_station_gain2_region u_station_gain3 u_station_gain3_region u_summer summer_region}
+}
+
 # Repair
 set max_utilization 70
 # Ports that case analysis holds in the layout's sessions (func), and their values
