@@ -430,6 +430,38 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_sink_arrivals $report_dir/clock_sinks_cts_tree.txt
 
+# Remove placement's repair buffer strings
+# Placement's repair buffers long nets and strings them for its ideal clock,
+# and the later repair only sizes what it finds. A buffer that drives or is
+# driven by another repair buffer goes, and repair below buffers afresh on
+# the built tree. The list is never empty when passed, since remove_buffers
+# without instances strips every buffer, the clock tree too.
+set repair_buffers [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] || ![regexp {__buf_\d+$} [[$inst getMaster] getName]]} continue
+  foreach pattern $repair_buffer_patterns {
+    if {[string match $pattern [$inst getName]]} {
+      dict set repair_buffers [$inst getName] $inst
+      break
+    }
+  }
+}
+set strings {}
+dict for {name inst} $repair_buffers {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  set chained 0
+  foreach iterm [concat [$input getITerms] [$output getITerms]] {
+    set other [[$iterm getInst] getName]
+    if {$other ne $name && [dict exists $repair_buffers $other]} { set chained 1 }
+  }
+  if {$chained} { lappend strings $name }
+}
+puts "repair buffers of placement: [dict size $repair_buffers], in strings: [llength $strings]"
+if {[llength $strings]} {
+  remove_buffers {*}$strings
+}
+
 # Repair setup and hold at both corners
 repair_design -max_utilization $max_utilization -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin_after_tree -max_utilization $max_utilization

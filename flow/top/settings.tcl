@@ -262,12 +262,9 @@ set forwarded_clocks {
   clk_out_west adc_*_q*
   clk_out_east u_summer.dac_*
 }
-# The repair after the tree takes out placement's surplus buffers only in a
-# pass that has ends to repair. At 0.10 ns the top of release 1.5 had none and
-# kept about 700 buffers that release 1.3's top, with one SRAM address below
-# the margin, had removed (7% more cell area, 1 ns less setup slack at global
-# route). At 2.0 ns every top has ends to repair.
-set setup_margin_after_tree 2.0
+# Repair buffers of placement that the stage removes before its own repair
+set repair_buffer_patterns {rebuffer* load_slew* max_cap* wire*}
+set setup_margin_after_tree 0.10
 # Sign-off's extraction read 0.07 ns less hold at ff_n40C_1v95 than the flow's with a margin of 0.10.
 set hold_margin 0.20
 
