@@ -169,20 +169,40 @@ proc pad_chain {pads gap} {
   return $chain
 }
 
-# Put a pad cell in front of a root pin and keep it
-proc add_pad {root master} {
+# Net at the end of the pad cells behind a clock gate, and those cells in order
+proc gated_chain {root} {
+  set pads {}
+  set net [[[$root getInst] findITerm GCLK] getNet]
+  while {1} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1 || ![string match clock_pad* [[[lindex $loads 0] getInst] getName]]} break
+    set pad [[lindex $loads 0] getInst]
+    lappend pads $pad
+    set net [[$pad findITerm X] getNet]
+  }
+  list $net $pads
+}
+
+# Put a pad cell in front of a root pin, or behind the clock gate that the pin clocks, and keep it
+proc add_pad {root master {behind 0}} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set feed [$root getNet]
+  if {$behind} {
+    set feed [lindex [gated_chain $root] 0]
+    set loads [lmap iterm [$feed getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  } else {
+    set feed [$root getNet]
+    set loads [list $root]
+  }
   set feed_held [$feed isDoNotTouch]
-  set load_held [[$root getInst] isDoNotTouch]
+  set load_held [lmap iterm $loads {[$iterm getInst] isDoNotTouch}]
   $feed setDoNotTouch 0
-  [$root getInst] setDoNotTouch 0
+  foreach iterm $loads { [$iterm getInst] setDoNotTouch 0 }
   lassign [center_of $root] x y
-  set pad [insert_buffer -buffer_cell $master -load_pins [timing_pin $root] -buffer_name clock_pad \
+  set pad [insert_buffer -buffer_cell $master -load_pins [lmap iterm $loads {timing_pin $iterm}] -buffer_name clock_pad \
     -net_name clock_pad_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
   $feed setDoNotTouch $feed_held
-  [$root getInst] setDoNotTouch $load_held
+  foreach iterm $loads held $load_held { [$iterm getInst] setDoNotTouch $held }
   set pad [$block findInst [get_name $pad]]
   $pad setDoNotTouch 1
   [[$pad findITerm X] getNet] setDoNotTouch 1
@@ -220,6 +240,9 @@ proc branch_pads {root} {
     lappend pads $driver
     set iterm [$driver findITerm A]
   }
+  if {[[$root getInst] findITerm GCLK] ne "NULL"} {
+    lappend pads {*}[lindex [gated_chain $root] 1]
+  }
   return $pads
 }
 
@@ -228,11 +251,15 @@ proc branch_pads {root} {
 # middle arrival among them is their target, on global routes and without
 # derate. A branch that lies early gets a chain of pad cells (pads: cell and
 # delay, longest first) in front of its root pin, whose delays add up closest
-# to the gap, in up to four rounds. Then each of its pads, and its tap where
+# to the gap, in up to four rounds. A clock gate's branch takes its pads
+# behind the gate where the gate's enable keeps gate_pad_reserve of setup
+# slack after the gap, since there they switch only while the gate is open.
+# Then each of its pads, and its tap where
 # tap_pattern names it, takes the master among the pads or the tap sizes
 # that brings the branch closest to the target.
 proc pad_branches {groups pads tap_pattern tap_sizes tree_path} {
   set targets [dict create]
+  set behind [dict create]
   set count 0
   for {set round 1} {$round <= 4} {incr round} {
     time_on_routes
@@ -248,8 +275,15 @@ proc pad_branches {groups pads tap_pattern tap_sizes tree_path} {
         }
       }
       foreach root $roots {
-        foreach master [pad_chain $pads [expr {[dict get $targets $root] - [dict get $middles $root]}]] {
-          add_pad $root $master
+        set gap [expr {[dict get $targets $root] - [dict get $middles $root]}]
+        set chain [pad_chain $pads $gap]
+        if {![llength $chain]} continue
+        if {![dict exists $behind $root]} {
+          dict set behind $root [expr {[[$root getInst] findITerm GATE] ne "NULL" &&
+            [get_property [timing_pin [[$root getInst] findITerm GATE]] slack_max] - $gap > $::gate_pad_reserve}]
+        }
+        foreach master $chain {
+          add_pad $root $master [dict get $behind $root]
           incr added
         }
       }
@@ -272,7 +306,8 @@ proc pad_branches {groups pads tap_pattern tap_sizes tree_path} {
     }
   }
   detailed_placement
-  puts "clock pads: $count added on [dict size $targets] branches"
+  set gated [llength [lmap {root side} $behind {expr {$side ? $root : [continue]}}]]
+  puts "clock pads: $count added on [dict size $targets] branches, behind the gate on $gated"
 }
 
 # Report the core clock's arrival at each group of sinks, slow corner, no derate

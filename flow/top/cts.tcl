@@ -37,6 +37,43 @@ if {$core_clock eq ""} {
 }
 set tap_master [$db findMaster $clock_tap_cell]
 
+# Stand each SRAM clock gate beside the clock pin that it drives
+# The placer sees the gate only through its enable, which port 1 shares
+# across all five SRAMs, and put two of them 1.5 mm from their SRAM, where
+# their gated clock became the latest branch. Beside the pin the gated net
+# needs no tree, and the gate hangs on the feed of the node nearest its SRAM.
+# The gate keeps two rows clear of the macro for the router's pin access.
+set sram_gated_nets {}
+foreach inst [$block getInsts] {
+  set output [$inst findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set loads [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1 || [[[[lindex $loads 0] getInst] getMaster] getName] ne $sram_master} continue
+  set pin [lindex $loads 0]
+  set macro [[$pin getInst] getBBox]
+  lassign [center_of $pin] pin_x pin_y
+  set gap [expr {2 * $row_height}]
+  set width [[$inst getMaster] getWidth]
+  set sides [list \
+    [expr {$pin_y - [$macro yMin]}] [list $pin_x [expr {[$macro yMin] - $gap - $row_height}]] \
+    [expr {[$macro yMax] - $pin_y}] [list $pin_x [expr {[$macro yMax] + $gap}]] \
+    [expr {$pin_x - [$macro xMin]}] [list [expr {[$macro xMin] - $gap - $width}] $pin_y] \
+    [expr {[$macro xMax] - $pin_x}] [list [expr {[$macro xMax] + $gap}] $pin_y]]
+  set best ""
+  foreach {distance point} $sides {
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      lassign $point x y
+    }
+  }
+  $inst setLocation [expr {max([$core xMin], min([$core xMax] - $width, $x))}] \
+    [expr {max([$core yMin], min([$core yMax] - $row_height, $y))}]
+  $inst setPlacementStatus PLACED
+  lappend sram_gated_nets [$output getNet]
+  puts [format "SRAM clock gate %s beside %s/%s at %.1f %.1f" [$inst getName] [[$pin getInst] getName] \
+    [[$pin getMTerm] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
 # Put a buffer of its own at each clock input
 foreach port $clock_ports {
   set bterm [$block findBTerm $port]
@@ -229,7 +266,10 @@ dict for {name pins} $gate_pins {
   foreach iterm $pins {
     $iterm disconnect
     $iterm connect $feed
-    lappend builder_nets [[[$iterm getInst] findITerm GCLK] getNet]
+    set gated [[[$iterm getInst] findITerm GCLK] getNet]
+    if {$gated ni $sram_gated_nets} {
+      lappend builder_nets $gated
+    }
     lappend core_roots $iterm
   }
   puts [format "gate feed %-12s %4d gates" $name [llength $pins]]

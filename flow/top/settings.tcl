@@ -251,6 +251,9 @@ set tie_low_pin LO
 set clock_root_cell sky130_fd_sc_hd__clkbuf_16
 set clock_buffer_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_skew_bound 0.20
+# Setup slack that a clock gate's enable keeps once the pads of its branch
+# stand behind the gate, which moves the gate's own clock earlier
+set gate_pad_reserve 1.5
 set core_clock_mux u_core_clock_mux*
 set clock_tap_cell sky130_fd_sc_hd__clkbuf_8
 set reg_clock_mux u_reg_clock_mux*
