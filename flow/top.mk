@@ -64,7 +64,7 @@ $(TB)/3_place.odb: $(call hash,$(TB)/2_pdn.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)
 $(TB)/3_place.def: $(TB)/3_place.odb
 
 # Clock tree, routing and fill
-$(TB)/4_cts.odb: $(call hash,$(TB)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_trunk.tcl $(TOP_COMMON) tools/hooks/cts.tcl tools/hooks/cts_tree.tcl)
+$(TB)/4_cts.odb: $(call hash,$(TB)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_trunk.tcl $(TOP_COMMON) tools/hooks/cts.tcl tools/hooks/cts_top.tcl tools/hooks/cts_tree.tcl)
 	$(call top_stage,cts,4_cts)
 
 $(TB)/5_grt.odb: $(call hash,$(TB)/4_cts.odb $(TOP_FLOW)/global_route.tcl $(TOP_COMMON))

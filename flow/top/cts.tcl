@@ -344,6 +344,7 @@ foreach buffer $trunk_buffers {
 # unbuffered.
 set cts_options {}
 step_hook cts
+step_hook cts_top
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [lmap net $builder_nets {$net getName}] -root_buf $clock_root_cell \
   -buf_list $clock_buffer_cells {*}$cts_options
