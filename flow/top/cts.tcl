@@ -507,6 +507,32 @@ if {[llength $strings]} {
 repair_design -max_utilization $max_utilization -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin_after_tree -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+
+# Take upsized flops back to the smallest size
+# Repair sizes flops up for slack that the built tree no longer needs, and a
+# larger flop draws more on every clock edge. A flop keeps its smaller size
+# where its output still has flop_size_reserve of setup slack and drives its
+# net within the slew limit less the repair's margin.
+set slew_limit [expr {0.5 * (1.0 - $slew_margin / 100.0)}]
+set downsized 0
+set kept 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[$inst isDoNotTouch] || ![regexp {^(sky130_fd_sc_hd__s?df\w+)_([2-9])$} $master -> family size]} continue
+  set smallest [$db findMaster ${family}_1]
+  if {$smallest eq "NULL" || [$inst findITerm Q] eq "NULL" || [[$inst findITerm Q] getNet] eq "NULL"} continue
+  $inst swapMaster $smallest
+  set output [timing_pin [$inst findITerm Q]]
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+  set slew [tcl::mathfunc::max 0.0 {*}[lmap pin $loads {get_property $pin slew_max}]]
+  if {[get_property $output slack_max] < $flop_size_reserve || $slew > $slew_limit} {
+    $inst swapMaster [$db findMaster $master]
+    incr kept
+  } else {
+    incr downsized
+  }
+}
+puts "upsized flops taken back to size 1: $downsized, kept: $kept"
 detailed_placement
 optimize_mirroring
 

@@ -268,6 +268,8 @@ set forwarded_clocks {
 # Repair buffers of placement that the stage removes before its own repair
 set repair_buffer_patterns {rebuffer* load_slew* max_cap* wire*}
 set setup_margin_after_tree 0.10
+# Setup slack that a flop taken back to its smallest size keeps at its output
+set flop_size_reserve 1.0
 # Sign-off's extraction read 0.07 ns less hold at ff_n40C_1v95 than the flow's with a margin of 0.10.
 set hold_margin 0.20
 
