@@ -40,10 +40,11 @@ set tap_master [$db findMaster $clock_tap_cell]
 # Stand each SRAM clock gate beside the clock pin that it drives
 # The placer sees the gate only through its enable, which port 1 shares
 # across all five SRAMs, and put two of them 1.5 mm from their SRAM, where
-# their gated clock became the latest branch. Beside the pin the gated net
-# needs no tree, and the gate hangs on the feed of the node nearest its SRAM.
-# The gate keeps two rows clear of the macro for the router's pin access.
-set sram_gated_nets {}
+# their gated clock became the latest branch. Beside the pin the gate hangs
+# on the feed of the node nearest its SRAM, and the gated net keeps its one
+# clock buffer, which drives the macro's clock pin at the clock slew limit
+# when the branch's pads stand behind the gate. The gate keeps two rows clear
+# of the macro for the router's pin access.
 foreach inst [$block getInsts] {
   set output [$inst findITerm GCLK]
   if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
@@ -69,7 +70,6 @@ foreach inst [$block getInsts] {
   $inst setLocation [expr {max([$core xMin], min([$core xMax] - $width, $x))}] \
     [expr {max([$core yMin], min([$core yMax] - $row_height, $y))}]
   $inst setPlacementStatus PLACED
-  lappend sram_gated_nets [$output getNet]
   puts [format "SRAM clock gate %s beside %s/%s at %.1f %.1f" [$inst getName] [[$pin getInst] getName] \
     [[$pin getMTerm] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
@@ -259,17 +259,14 @@ dict for {name pins} $gate_pins {
   set xs [lmap iterm $pins {lindex [center_of $iterm] 0}]
   set ys [lmap iterm $pins {lindex [center_of $iterm] 1}]
   set parent [lindex $trunk_plan [expr {[lsearch -exact $trunk_plan $name] + 1}]]
-  set feed [add_clock_buffer $clock_root_cell clock_gate_feed_$name [dict get $trunk_nets [expr {$parent eq "" ? $name : $parent}]] \
+  set feed [add_clock_buffer $clock_feed_cell clock_gate_feed_$name [dict get $trunk_nets [expr {$parent eq "" ? $name : $parent}]] \
     [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
   dict set trunk_nets gate_feed_$name $feed
   lappend trunk_buffers [$block findInst clock_gate_feed_$name]
   foreach iterm $pins {
     $iterm disconnect
     $iterm connect $feed
-    set gated [[[$iterm getInst] findITerm GCLK] getNet]
-    if {$gated ni $sram_gated_nets} {
-      lappend builder_nets $gated
-    }
+    lappend builder_nets [[[$iterm getInst] findITerm GCLK] getNet]
     lappend core_roots $iterm
   }
   puts [format "gate feed %-12s %4d gates" $name [llength $pins]]

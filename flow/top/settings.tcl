@@ -256,6 +256,7 @@ set clock_skew_bound 0.20
 set gate_pad_reserve 1.5
 set core_clock_mux u_core_clock_mux*
 set clock_tap_cell sky130_fd_sc_hd__clkbuf_8
+set clock_feed_cell sky130_fd_sc_hd__clkbuf_8
 set reg_clock_mux u_reg_clock_mux*
 # Most delay cells in the register clock's delay line
 set clock_delay_limit 16
