@@ -60,5 +60,17 @@ dict for {kind count} $counts { puts $file [format "cells %-16s %5d" $kind $coun
 close $file
 puts "power of $odb_file written into $out_file"
 
+# Report the slew at the registers' clock pins, which sign-off bounds at this corner
+# The partitions' clock pins are left out: their own trees follow.
+set pins [lmap pin [all_registers -edge_triggered -clock_pins] {
+  expr {[get_property [get_cells -of_objects $pin] ref_name] eq $partition_master ? [continue] : $pin}
+}]
+set slews [lmap pin $pins {get_property $pin slew_max_rise}]
+set over [llength [lmap slew $slews {expr {$slew > 0.150 ? $slew : [continue]}}]]
+set file [open $out_file a]
+puts $file [format "clock pin slew at %s: up to %.3f ns, %d of %d pins over 0.150 ns" $power_corner \
+  [tcl::mathfunc::max {*}$slews] $over [llength $slews]]
+close $file
+
 # List the power of every cell for the breakdown by name
 report_power -instances [get_cells *] -digits 9 > $out_file.instances
