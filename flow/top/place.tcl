@@ -365,41 +365,80 @@ foreach repeater $feed_repeaters {
 global_connect
 puts [format "chained feeds: %d nets, %d repeaters along the south SRAM channel" $feeds [llength $feed_repeaters]]
 
-# Find the synchronized core reset
-# Synthesis merges the synchronizer's test bypass into the muxes behind its
-# last stage, so the reset is the widest net driven from that stage.
+# Find the core reset's two nets
+# The asynchronous net (core_rst_n with the lock term) clears the
+# synchronizer and reaches every unit's own synchronizer at its test bypass
+# mux, since synthesis folds the top synchronizer's bypass into those muxes.
+# The synchronized net is the widest net driven from the last stage.
 set reset_stage [$block findNet $core_reset_stage]
 if {$reset_stage eq "NULL"} {
   error "no net $core_reset_stage"
 }
-set reset_net ""
+set stage_driver ""
+foreach iterm [$reset_stage getITerms] {
+  if {[$iterm isOutputSignal]} { set stage_driver [$iterm getInst] }
+}
+set reset_nets [dict create]
+foreach iterm [$stage_driver getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] eq "RESET_B"} {
+    dict set reset_nets async [$iterm getNet]
+  }
+}
 foreach iterm [$reset_stage getITerms] {
   if {![$iterm isInputSignal]} continue
   foreach output [[$iterm getInst] getITerms] {
     if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-    if {$reset_net eq "" || [llength [[$output getNet] getITerms]] > [llength [$reset_net getITerms]]} {
-      set reset_net [$output getNet]
+    if {![dict exists $reset_nets sync] || [llength [[$output getNet] getITerms]] > [llength [[dict get $reset_nets sync] getITerms]]} {
+      dict set reset_nets sync [$output getNet]
     }
   }
 }
-if {$reset_net eq ""} {
-  error "no net driven from $core_reset_stage"
+foreach kind {async sync} {
+  if {![dict exists $reset_nets $kind]} { error "no $kind core reset net at $core_reset_stage" }
+}
+
+# Pins of a reset net that belong to a unit
+# A pin counts where its cell is the unit's own, or where its cell is no
+# register and drives the unit's cells alone, as the folded bypass muxes do.
+proc unit_reset_loads {net unit} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match "${unit}.*" [$inst getName]]} {
+      lappend loads $iterm
+      continue
+    }
+    if {[$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]} continue
+    set own 0
+    set other 0
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach load [[$output getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        if {[string match "${unit}.*" [[$load getInst] getName]]} { incr own } else { incr other }
+      }
+    }
+    if {$own && !$other} { lappend loads $iterm }
+  }
+  return $loads
 }
 
 # Feed the core reset to the stations and the summer along planned lines
-# Left to repair, the reset crossed the die through 35 buffers in series.
-# Each line leaves the west region beside the reset's own registers, runs
-# up or down the west region and along an edge strip, and stops at each
+# Left to repair, the asynchronous net crossed the die through 35 buffers in
+# series. Each line leaves the west region beside the reset's own registers,
+# runs up or down the west region and along an edge strip, and stops at each
 # unit's region, whose reset loads it drives from a repeater there. Between
-# stops a repeater stands at least every feed_repeater_step. The west
-# region's own loads stay on the synchronizer's net for repair.
+# stops a repeater stands at least every feed_repeater_step. Both nets run
+# along each line, their repeaters side by side. The west region's own loads
+# and the partitions' pins stay on their nets for repair.
 set reset_region [lindex [[$block findRegion $reset_feed_start_region] getBoundaries] 0]
 set start_x [expr {[$reset_region xMax] - round($reset_feed_setback * $dbu)}]
 set start_y [expr {([$reset_region yMin] + [$reset_region yMax]) / 2}]
 set step [expr {round($feed_repeater_step * $dbu)}]
 set reset_repeaters {}
 foreach {line units} $reset_feeds {
-  set previous $reset_net
+  set previous $reset_nets
   set from [list $start_x $start_y]
   set vertical_first 1
   set index 0
@@ -429,29 +468,32 @@ foreach {line units} $reset_feeds {
         set x [expr {round($cx + ($x2 - $cx) * $share)}]
         set y [expr {round($cy + ($y2 - $cy) * $share)}]
       }
-      set repeater [odb::dbInst_create $block $repeater_master "reset_feed_${line}_$index"]
-      set net [odb::dbNet_create $block "reset_feed_net_${line}_$index"]
-      [$repeater findITerm A] connect $previous
-      [$repeater findITerm X] connect $net
-      $repeater setLocation [on_sites [expr {min($x, [$core xMax] - $repeater_width)}] down] \
-        [on_rows [expr {max([$core yMin], min($y, [$core yMax] - $row_height))}] down]
-      $repeater setPlacementStatus FIRM
-      lappend reset_repeaters $repeater
-      set previous $net
+      set offset 0
+      dict for {kind input} $previous {
+        set repeater [odb::dbInst_create $block $repeater_master "reset_feed_${kind}_${line}_$index"]
+        set net [odb::dbNet_create $block "reset_feed_net_${kind}_${line}_$index"]
+        [$repeater findITerm A] connect $input
+        [$repeater findITerm X] connect $net
+        $repeater setLocation [on_sites [expr {min($x + $offset, [$core xMax] - $repeater_width)}] down] \
+          [on_rows [expr {max([$core yMin], min($y, [$core yMax] - $row_height))}] down]
+        $repeater setPlacementStatus FIRM
+        lappend reset_repeaters $repeater
+        dict set previous $kind $net
+        incr offset $repeater_width
+      }
       incr index
     }
 
     # Move the unit's reset loads onto the line
-    set moved 0
-    foreach iterm [$reset_net getITerms] {
-      if {[$iterm isInputSignal] && [string match "${unit}.*" [[$iterm getInst] getName]]} {
+    dict for {kind net} $reset_nets {
+      set loads [unit_reset_loads $net $unit]
+      if {![llength $loads]} { error "no $kind reset loads of $unit on [$net getName]" }
+      foreach iterm $loads {
         $iterm disconnect
-        $iterm connect $previous
-        incr moved
+        $iterm connect [dict get $previous $kind]
       }
+      puts [format "reset feed %s: %s, %d %s loads after %d repeaters" $line $unit [llength $loads] $kind $index]
     }
-    if {$moved == 0} { error "no reset loads of $unit on [$reset_net getName]" }
-    puts [format "reset feed %s: %s, %d loads after %d repeaters" $line $unit $moved $index]
     set from $to
     set vertical_first 0
   }
@@ -461,8 +503,10 @@ foreach repeater $reset_repeaters {
   set_dont_touch [get_cells [$repeater getName]]
 }
 global_connect
-puts [format "core reset %s: %d loads left to repair, %d repeaters on its lines" [$reset_net getName] \
-  [llength [$reset_net getITerms]] [llength $reset_repeaters]]
+dict for {kind net} $reset_nets {
+  puts [format "core reset, %s net %s: %d loads left to repair" $kind [$net getName] [llength [$net getITerms]]]
+}
+puts "core reset lines: [llength $reset_repeaters] repeaters"
 
 # Leave the contributions to the router
 # Their buffers belong at the partitions' output pins, inside the partitions.
