@@ -51,3 +51,4 @@ release_1_3_rebuilt,blff_top,"release 1.3 laid out again from commit c6946f9 in 
 top_margin_grt,blff_top,"global route from the first run's placement with the setup repair after the tree aiming at 2.0 ns (estimated slack)",0.830,0.000,0.010,45 at global route; rerouted,not routed,133551,release_1_5.rst
 top_fold_margin,blff_top,"routed with the setup repair after the tree aiming at 2.0 ns in the working tree (SIGNOFF PASS with --record)",1.179,0.000,0.077,45 at global route; rerouted,0,143458,release_1_5.rst
 release_1_5,blff_top,"GDS and sign-off from a clean clone of 32892e6 (SIGNOFF PASS at both levels in three modes, records compared; release runs pass)",1.179,0.000,0.077,45 at global route; rerouted,0,143458,release_1_5.rst
+top_clock_power,blff_top,"routed and signed off in the working tree: SRAM gates beside their pins with pads behind the gates, repair buffer strings removed, planned core reset lines, leaf slew aim 0.19 ns (SIGNOFF FAIL on record alone; own cells 8.187 mW, power_mw 67.315)",2.541,0.000,0.085,97 at global route; rerouted,0,145608,top_clock_power.rst
