@@ -123,15 +123,12 @@ empty call strips every buffer, the tree included. The repair then aims at
 .. code-block:: none
 
    repair buffers of placement: 1999, in strings: 815
-   [INFO RSZ-0026] Removed 801 buffers.
-   [INFO RSZ-0038] Inserted 992 buffers in 502 nets.
-   [INFO RSZ-0059] Removed 959 buffers.
-   [INFO RSZ-0040] Inserted 679 buffers.
 
-Fourteen of the 815 were refused as port or constrained buffers. The slew
-repair put 992 buffers back on 502 of the opened nets, and the setup repair
-still takes buffers out and in, but fewer than before. Combinational power
-at sign-off is 1.478 mW against 1.485 mW, so the step gained little there.
+The removal took out 801 of them. Fourteen were refused as port or
+constrained buffers. The slew repair then put 992 buffers back on 502 of the
+opened nets, and the setup repair took out 959 buffers and put in 679,
+against 1,074 and 734 in release 1.5. Combinational power at sign-off is
+1.478 mW against 1.485 mW, so the step gained little there.
 
 Core reset
 ----------
