@@ -54,3 +54,4 @@ release_1_5,blff_top,"GDS and sign-off from a clean clone of 32892e6 (SIGNOFF PA
 spare_gates_harmonic,blff_harmonic,"routed with the spare flops below one spare clock gate, commit 2e6d70a (SIGNOFF FAIL: record alone, on power_mw and exceptions)",0.876,0.000,0.102,0,0,146485,spare_gate_trial.rst
 spare_gates_top,blff_top,"routed with 11 spare clock gates and the SRAM gates of b6d712e, commit 2e6d70a (SIGNOFF FAIL: record, and levels on the partition's record)",2.740,0.000,0.090,50 at global route; rerouted,0,147012,spare_gate_trial.rst
 spare_gate_trial,blff_top,"trial metal-only change on spare_gates_top opening spare_gate_east_south_core, 4 nets routed again, timed in three modes at ss and ff, not signed off",2.605,0.000,0.099,not global routed again,0,147012,spare_gate_trial.rst
+top_clock_power,blff_top,"routed and signed off in the working tree: SRAM gates beside their pins with pads behind the gates, repair buffer strings removed, planned core reset lines, leaf slew aim 0.19 ns (SIGNOFF FAIL on record alone; own cells 8.187 mW, power_mw 67.315)",2.541,0.000,0.085,97 at global route; rerouted,0,145608,top_clock_power.rst

@@ -37,6 +37,43 @@ if {$core_clock eq ""} {
 }
 set tap_master [$db findMaster $clock_tap_cell]
 
+# Stand each SRAM clock gate beside the clock pin that it drives
+# The placer sees the gate only through its enable, which port 1 shares
+# across all five SRAMs, and put two of them 1.5 mm from their SRAM, where
+# their gated clock became the latest branch. Beside the pin the gate hangs
+# on the feed of the node nearest its SRAM, and the gated net keeps its one
+# clock buffer, which drives the macro's clock pin at the clock slew limit
+# when the branch's pads stand behind the gate. The gate keeps two rows clear
+# of the macro for the router's pin access.
+foreach inst [$block getInsts] {
+  set output [$inst findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set loads [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1 || [[[[lindex $loads 0] getInst] getMaster] getName] ne $sram_master} continue
+  set pin [lindex $loads 0]
+  set macro [[$pin getInst] getBBox]
+  lassign [center_of $pin] pin_x pin_y
+  set gap [expr {2 * $row_height}]
+  set width [[$inst getMaster] getWidth]
+  set sides [list \
+    [expr {$pin_y - [$macro yMin]}] [list $pin_x [expr {[$macro yMin] - $gap - $row_height}]] \
+    [expr {[$macro yMax] - $pin_y}] [list $pin_x [expr {[$macro yMax] + $gap}]] \
+    [expr {$pin_x - [$macro xMin]}] [list [expr {[$macro xMin] - $gap - $width}] $pin_y] \
+    [expr {[$macro xMax] - $pin_x}] [list [expr {[$macro xMax] + $gap}] $pin_y]]
+  set best ""
+  foreach {distance point} $sides {
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      lassign $point x y
+    }
+  }
+  $inst setLocation [expr {max([$core xMin], min([$core xMax] - $width, $x))}] \
+    [expr {max([$core yMin], min([$core yMax] - $row_height, $y))}]
+  $inst setPlacementStatus PLACED
+  puts [format "SRAM clock gate %s beside %s/%s at %.1f %.1f" [$inst getName] [[$pin getInst] getName] \
+    [[$pin getMTerm] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
 # Put a buffer of its own at each clock input
 foreach port $clock_ports {
   set bterm [$block findBTerm $port]
@@ -222,7 +259,7 @@ dict for {name pins} $gate_pins {
   set xs [lmap iterm $pins {lindex [center_of $iterm] 0}]
   set ys [lmap iterm $pins {lindex [center_of $iterm] 1}]
   set parent [lindex $trunk_plan [expr {[lsearch -exact $trunk_plan $name] + 1}]]
-  set feed [add_clock_buffer $clock_root_cell clock_gate_feed_$name [dict get $trunk_nets [expr {$parent eq "" ? $name : $parent}]] \
+  set feed [add_clock_buffer $clock_feed_cell clock_gate_feed_$name [dict get $trunk_nets [expr {$parent eq "" ? $name : $parent}]] \
     [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
   dict set trunk_nets gate_feed_$name $feed
   lappend trunk_buffers [$block findInst clock_gate_feed_$name]
@@ -304,6 +341,7 @@ foreach buffer $trunk_buffers {
 # unbuffered.
 set cts_options {}
 step_hook cts
+step_hook cts_top
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [lmap net $builder_nets {$net getName}] -root_buf $clock_root_cell \
   -buf_list $clock_buffer_cells {*}$cts_options
@@ -430,10 +468,68 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_sink_arrivals $report_dir/clock_sinks_cts_tree.txt
 
+# Remove placement's repair buffer strings
+# Placement's repair buffers long nets and strings them for its ideal clock,
+# and the later repair only sizes what it finds. A buffer that drives or is
+# driven by another repair buffer goes, and repair below buffers afresh on
+# the built tree. The list is never empty when passed, since remove_buffers
+# without instances strips every buffer, the clock tree too.
+set repair_buffers [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] || ![regexp {__buf_\d+$} [[$inst getMaster] getName]]} continue
+  foreach pattern $repair_buffer_patterns {
+    if {[string match $pattern [$inst getName]]} {
+      dict set repair_buffers [$inst getName] $inst
+      break
+    }
+  }
+}
+set strings {}
+dict for {name inst} $repair_buffers {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  set chained 0
+  foreach iterm [concat [$input getITerms] [$output getITerms]] {
+    set other [[$iterm getInst] getName]
+    if {$other ne $name && [dict exists $repair_buffers $other]} { set chained 1 }
+  }
+  if {$chained} { lappend strings $name }
+}
+puts "repair buffers of placement: [dict size $repair_buffers], in strings: [llength $strings]"
+if {[llength $strings]} {
+  remove_buffers {*}$strings
+}
+
 # Repair setup and hold at both corners
 repair_design -max_utilization $max_utilization -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin_after_tree -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+
+# Take upsized flops back to the smallest size
+# Repair sizes flops up for slack that the built tree no longer needs, and a
+# larger flop draws more on every clock edge. A flop keeps its smaller size
+# where its output still has flop_size_reserve of setup slack and drives its
+# net within the slew limit less the repair's margin.
+set slew_limit [expr {0.5 * (1.0 - $slew_margin / 100.0)}]
+set downsized 0
+set kept 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[$inst isDoNotTouch] || ![regexp {^(sky130_fd_sc_hd__s?df\w+)_([2-9])$} $master -> family size]} continue
+  set smallest [$db findMaster ${family}_1]
+  if {$smallest eq "NULL" || [$inst findITerm Q] eq "NULL" || [[$inst findITerm Q] getNet] eq "NULL"} continue
+  $inst swapMaster $smallest
+  set output [timing_pin [$inst findITerm Q]]
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+  set slew [tcl::mathfunc::max 0.0 {*}[lmap pin $loads {get_property $pin slew_max}]]
+  if {[get_property $output slack_max] < $flop_size_reserve || $slew > $slew_limit} {
+    $inst swapMaster [$db findMaster $master]
+    incr kept
+  } else {
+    incr downsized
+  }
+}
+puts "upsized flops taken back to size 1: $downsized, kept: $kept"
 detailed_placement
 optimize_mirroring
 

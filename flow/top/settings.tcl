@@ -227,6 +227,18 @@ set broadcast_buffer_setback 15.0
 set feed_repeater sky130_fd_sc_hd__buf_8
 set feed_repeater_step 450.0
 
+# Lines of the core reset to the units outside the west region
+# Each line: name, then unit and region in the order that the line reaches
+# them. The north line serves the north stations along the north edge strip,
+# the south line the south stations and, up the east region, the summer.
+set core_reset_stage u_core_reset_sync.stage2
+set reset_feed_start_region core_region
+set reset_feed_setback 30.0
+set reset_feeds {
+  north {u_station_gain0 u_station_gain0_region u_station_freq u_station_freq_region u_station_gain1 u_station_gain1_region}
+  south {u_station_gain2 u_station_gain2_region u_station_gain3 u_station_gain3_region u_summer summer_region}
+}
+
 # Repair
 set max_utilization 70
 # Ports that case analysis holds in the layout's sessions (func), and their values
@@ -245,8 +257,12 @@ set tie_low_pin LO
 set clock_root_cell sky130_fd_sc_hd__clkbuf_16
 set clock_buffer_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_skew_bound 0.20
+# Setup slack that a clock gate's enable keeps once the pads of its branch
+# stand behind the gate, which moves the gate's own clock earlier
+set gate_pad_reserve 1.5
 set core_clock_mux u_core_clock_mux*
 set clock_tap_cell sky130_fd_sc_hd__clkbuf_8
+set clock_feed_cell sky130_fd_sc_hd__clkbuf_8
 set reg_clock_mux u_reg_clock_mux*
 # Most delay cells in the register clock's delay line
 set clock_delay_limit 16
@@ -256,12 +272,11 @@ set forwarded_clocks {
   clk_out_west adc_*_q*
   clk_out_east u_summer.dac_*
 }
-# The repair after the tree takes out placement's surplus buffers only in a
-# pass that has ends to repair. At 0.10 ns the top of release 1.5 had none and
-# kept about 700 buffers that release 1.3's top, with one SRAM address below
-# the margin, had removed (7% more cell area, 1 ns less setup slack at global
-# route). At 2.0 ns every top has ends to repair.
-set setup_margin_after_tree 2.0
+# Repair buffers of placement that the stage removes before its own repair
+set repair_buffer_patterns {rebuffer* load_slew* max_cap* wire*}
+set setup_margin_after_tree 0.10
+# Setup slack that a flop taken back to its smallest size keeps at its output
+set flop_size_reserve 1.0
 # Sign-off's extraction read 0.07 ns less hold at ff_n40C_1v95 than the flow's with a margin of 0.10.
 set hold_margin 0.20
 
