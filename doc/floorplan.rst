@@ -163,9 +163,9 @@ tree starts from, its SCE on ``scan_en``, so that the flops shift in their
 chains, and its GATE on the tie-low of its nearest group. A metal-only
 change that uses one of the flops moves GATE to that tie's HI net
 (:doc:`integration`). The tree stage builds through the spare gate as
-through the function's, and gives it a subtree of 9 buffers that is
-balanced with the rest of the tree. A gate for each quarter of the core
-was tried first and left the tree 20 clock cells and 0.19 mW more (run
+through the function's, and gives it a subtree that is balanced with the
+rest of the tree (9 buffers in run ``spare_gate_trial``). A gate for each
+quarter of the core was tried first and left the tree 20 clock cells and 0.19 mW more (run
 ``spare_gate_trial``). The constraints take GATE as 1, so that
 the subtrees and the shift paths through the spare flops are timed as
 they will run once opened, because the timer otherwise takes the tie-low
@@ -210,8 +210,9 @@ The groups cost 256 cells and 2,522.4 um2, 1.7% of the partition's
 standard-cell area, and the 32 spare flops lengthen the four chains to 400,
 399, 399 and 397 flops. The spare clock gate adds 20.0 um2 (run
 ``spare_gate_trial``). With the spare flops' clock stopped, the partition's
-sign-off power fell from 7.142 to 6.738 mW in that run. On the routed partition of run ``release_1_2``
-the farthest register or gate lies 126.0 um from its nearest group
+sign-off power fell from 7.142 to 6.738 mW in that run, whose tree kept
+release 1.5's slew aim. On the routed partition of run ``release_1_2`` the
+farthest register or gate lies 126.0 um from its nearest group
 (``make check-spares``, :doc:`checks`). The routed picture above marks the
 groups.
 
@@ -221,31 +222,82 @@ Clock tree
 The tree is built by ``flow/harmonic/cts.tcl`` from the clock pin, with a
 ``clkbuf_16`` root and ``clkbuf_8`` and ``clkbuf_16`` buffers, and with its
 skew bounded to 0.20 ns. That leaves 0.05 ns of the partition's 0.25 ns skew
-budget to routing. The eight clock gates sit inside the tree, and the
-branches behind them are balanced against the free ones. With ``clkbuf_4``
-among the buffers the tree had one more level and 0.27 ns more insertion,
-close to the 2.0 ns limit.
+budget to routing. The eight clock gates of the function and the spare clock
+gate sit inside the tree, and the branches behind them are balanced against
+the free ones.
+
+The leaves aim at a clock slew of 200 ps at ss_100C_1v60
+(``clock_sink_slew`` in ``flow/harmonic/settings.tcl``, which the router hook
+of the tree step passes to the builder). Without an aim the builder takes
+162.8 ps from the library, which reads 106.7 ps at tt_025C_1v80 against the
+specification's 150 ps there, so the leaves were held to a slew that no
+limit asked for. At 200 ps a leaf drives about 30 flops instead of 15, and
+the tree has five levels and 78 buffers instead of six levels and 136. The
+aim reads about 122 to 130 ps at tt_025C_1v80 on the placed estimate and
+122.1 ps at sign-off, within the 150 ps limit. An aim of 215 ps saved 0.024 mW more on the routed estimate and
+reached 147 ps, and 240 ps broke the limit already on the placed tree (run
+``partition_clock_power``).
+
+The buffer list stays as it is. With ``clkbuf_4`` added the builder sized
+leaves to smaller loads but needed more buffers, and the tree drew as much
+or more, because a buffer's internal energy grows with its drive. A tree of
+clock inverters, a smaller or larger cluster diameter and a tree without its
+non-default routing rule gave nothing that held. Flops that repair sized up
+are not taken back in the partition. Every size of the scan flops carries
+the same clock pin energy in the typical Liberty, and taking all 222 back to
+size 1 saved 0.078 mW in the flops, while the repair at global route added
+0.085 mW of logic to win back the slack (run ``partition_clock_power``).
 
 After the tree the constraints are read again with ``clock_tree_built`` set,
 so that the port budgets count from the mean clock arrival of the built tree.
 Setup and hold are then repaired at both corners, ss_100C_1v60 and
 ff_n40C_1v95, with 0.10 ns of margin on each.
 
-Insertion and skew are read at ss_100C_1v60 from propagated arrivals, without
-derate, in ``build/harmonic/reports/clock_tree_final.txt``.
+Insertion is read at ss_100C_1v60 from propagated arrivals, without derate,
+in ``build/harmonic/reports/clock_tree_final.txt``, and sign-off gives the
+mean arrival at the port registers, the skew and the slew. The slew aim and
+the single spare clock gate were built in separate runs, so each column
+below holds one of the two changes. Both together are first built in run
+``release_1_6``.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Limit
-     - Routed partition
-   * - Insertion, clock pin to any flop
+     - Limit or share
+     - Release 1.5 (run ``release_1_5``)
+     - Slew aim 200 ps (run ``partition_clock_power``)
+     - One spare clock gate, no slew aim (run ``spare_gate_trial``)
+   * - Insertion, clock pin to any flop (flow's report)
      - 2.0 ns
-     - 1.557 to 1.676 ns
-   * - Skew, latest less earliest flop
+     - 1.826 to 1.904 ns
+     - 1.638 to 1.721 ns
+     - 1.792 to 1.958 ns
+   * - Mean arrival at the port registers (sign-off)
+     - 2.0 ns
+     - 1.909 ns
+     - 1.743 ns
+     - 1.991 ns
+   * - Skew (sign-off)
      - 0.25 ns
-     - 0.118 ns
+     - 0.069 ns
+     - 0.067 ns
+     - 0.056 ns
+   * - Clock slew at the flops, tt_025C_1v80 (sign-off)
+     - 150 ps
+     - 106.7 ps
+     - 122.1 ps
+     - 98.0 ps
+   * - Clock power on the workload (sign-off)
+     -
+     - 1.932 mW
+     - 1.586 mW
+     - 1.644 mW
+
+With the spare gate alone the partition's tree comes within 0.01 ns of its
+2.0 ns share at sign-off, and its latest port register reads 2.022 ns. The
+slew aim took about 0.17 ns off the insertion in its own run, so the share
+is expected to hold with both changes, which run ``release_1_6`` will show.
 
 Routing and layout
 ~~~~~~~~~~~~~~~~~~
@@ -661,6 +713,41 @@ placement rose from +2.27 to +2.72 ns at the same overflow (run
 ``top_station_trial``). The east region carries the summer and the DAC port
 registers, and nothing else in the data flow lies near it.
 
+The core reset reaches the units outside the west region along two planned
+lines of repeaters, which placement lays out before global placement.
+Release 1.5 left the reset to repair, and the asynchronous net crossed the
+die through 35 buffers in series. Its path from ``core_rst_n`` was then
+the top's worst setup, at +1.179 ns against its 10 ns bound. Two nets leave the west region. The synchronized net, from
+``u_core_reset_sync``, reaches the stations' and the summer's own
+synchronizers. The asynchronous net, ``core_rst_n`` with the lock term,
+reaches their test bypass muxes, because synthesis folds the top
+synchronizer's bypass into them. Both nets run side by side along each line
+on ``buf_8`` repeaters, at least one every 450 um (``reset_feeds`` in
+``flow/top/settings.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Path
+     - Units served
+   * - north
+     - up the west region and east along the north edge strip
+     - ``u_station_gain0``, ``u_station_freq``, ``u_station_gain1``
+   * - south
+     - down the west region, east along the south edge strip and up the
+       east region
+     - ``u_station_gain2``, ``u_station_gain3``, ``u_summer``
+
+A unit's reset loads hang on the repeater in its region. The repeaters are
+held in place through global placement, and repair leaves them and their
+nets alone. The west region's own loads and the partitions' ``rst_n`` pins
+stay on the nets for repair. In run
+``top_clock_power`` the lines hold 38 repeaters, and the worst path from
+``core_rst_n`` reads +4.584 ns at sign-off. A layout that planned only the
+synchronized net still read +1.628 ns there, through 31 repair buffers in
+series on the asynchronous net.
+
 The regions steer global placement only. The clock tree stage releases them,
 because the cells that the tree, repair and antenna repair add would join
 their groups and break them. The placer aims at a density of 40%. Soft blockages cover the gaps between
@@ -716,7 +803,10 @@ The top carries 50 groups of spare cells, of the partition's mix (16 cells
 with the tie cell), built by ``flow/top/spares.tcl`` inside the placement
 stage, after the first global placement and the port registers' moves and
 before scan stitching. Their pins, their exclusion from repair and the fill
-stage's comparison with the spare stage's record are as in the partition. A
+stage's comparison with the spare stage's record are as in the partition.
+The constraints take the GATE of every spare clock gate as 1, as the
+partition's do, and find the gates through the hierarchy, so that flat
+timing across both levels also times the partitions' spare gates open. A
 group takes the free clock of its nearest register, and each clock gets one
 group at least, the one nearest to one of its registers, so that the
 register port keeps a ``clk_reg`` spare. Its flops join a chain of that
@@ -767,13 +857,18 @@ run ``spare_gate_trial``.
      - 8, 8
      - 5, 7
 
-Each spare branch arrives earlier than the latest branch of the function,
-so the pad step puts pads ahead of its gate, where they run with the clock.
-In that run 23 pads stand ahead of the 11 spare gates. On the workload at
-tt_025C_1v80, estimated on the placed tree (``scripts/clock_power_estimate.tcl``),
-the spare clock network of the top draws 0.127 mW (pads 0.102, gates 0.022,
-stopped subtrees 0.003), against 0.889 mW for the spare flops' clock pins
-and the tree cells that fed spares alone in release 1.5.
+Each spare branch arrives earlier than the latest branch of the function
+and is padded. Run ``spare_gate_trial`` was made before the pad step could
+put pads behind a gate, and its 23 pads stand ahead of the 11 spare gates,
+where they run with the clock. On the workload at tt_025C_1v80, estimated on
+the placed tree (``scripts/clock_power_estimate.tcl``), the spare clock
+network of that top draws 0.127 mW (pads 0.102, gates 0.022, stopped
+subtrees 0.003), against 0.889 mW for the spare flops' clock pins and the
+tree cells that fed spares alone in release 1.5. The pad step now puts a
+gated branch's pads behind its gate where the gate's enable keeps 1.5 ns of
+setup slack (Clock tree, below). A spare gate's GATE has no timed path,
+since the constraints take it as 1, so where the spare branches' pads stand
+in this flow, and what they draw, is first seen in run ``release_1_6``.
 
 Each register and gate of the top's logic, repeaters and the clock tree
 aside, should lie within 250 um of a group, from cell center to group center
@@ -904,11 +999,15 @@ segments, 1.9 to 2.1 mm, reached 0.54 to 0.67 ns of slew at sign-off (run
      - the four partitions' clock pins
 
 A node is left out with the rest of its line where no row lies under it, and
-only the nodes that lead to a sink are built. Every flop and SRAM clock pin
-joins the tap of its nearest node, and the builder builds a tree on each tap
-and on the net behind each clock gate, with its skew bounded to 0.20 ns.
-Each node's clock gates hang together on a feed buffer beside the node, on
-the net that drives the node, so that their branches start early. The trunk
+only the nodes that lead to a sink are built. Every flop joins the tap of
+its nearest node, and every clock gate the gate feed of its nearest node.
+The builder builds a tree on each tap and on the net behind each clock gate
+but the SRAM gates' (below), with its skew bounded to 0.20 ns. Each node's
+clock gates hang together on a feed buffer beside the node, on the net that
+drives the node, so that their branches start early. A feed drives one to
+five gates, so it is a ``clkbuf_8`` (``clock_feed_cell``), which took the
+clock group from 4.536 to 4.381 mW in the tree stage's estimate against
+``clkbuf_16`` (run ``top_clock_power``). The trunk
 nets have twice the width and spacing on met1 to met4, and twice the
 spacing on met5, whose own width of 1.6 um they keep. With met5 at its
 minimum spacing the long runs went on met5 beside other wires, and the north
@@ -919,25 +1018,51 @@ met4, the east partitions' feed 1.38 mm on met3, at 0.42 and 0.41 ns (run
 ``release_1_2``). In an earlier layout the same spacing took the
 partitions' nets along the center channel on met1.
 
+The leaves aim at 0.19 ns of clock slew at ss_100C_1v60, an option of the
+top's tree step (``tools/hooks/cts_top.tcl``). The builder's own aim,
+0.163 ns from the library, made leaves of about a dozen flops. An aim of
+0.30 ns halved the tree buffers but broke sign-off's clock pin slew of
+150 ps at tt_025C_1v80 on the routed top (181.4 ps, 371 of 1,373 pins over).
+The stage's estimate reads about 10% above the routed slew, so the aim was
+lowered until the estimate stayed below 150 ps. At 0.19 ns the tree keeps
+156 buffers against 229 at the library's aim, and the routed top reads
+125.2 ps (run ``top_clock_power``).
+
 From release 1.6 each SRAM clock pin lies behind a clock gate of its own,
 ``u_port0_gate`` for ``clk0`` and ``u_port1_gate`` for ``clk1`` in every
-``blff_sram_512x32``, ten gates in all. They hang on the gate feeds of their
-nodes like the other clock gates, which may add feeds to the trunk. The
-gate's delay lies inside the SRAM branch (:doc:`budgets`, Clock insertion).
-Because the feeds tap the trunk ahead of their node's other sinks, the
-gated pins can land within the top's skew share without padding the other
-branches.
+``blff_sram_512x32``, ten gates in all. The stage stands each of them two
+rows outside its macro, beside the clock pin that it drives, and hangs it on
+the gate feed of the node nearest its SRAM, which may add a feed to the
+trunk. The placer sees an SRAM gate only through its enable, and port 1's
+enable is shared by all five SRAMs. It had put two port 1 gates 1.5 mm from
+their macros, where their branches came last, set the padding target of
+all 47 branches and drove the macro pins at 0.40 ns of slew. The gated net
+of an SRAM gate has one pin and gets no tree, but it keeps one clock
+buffer. Without it a ``clkbuf_2`` pad behind the gate drove the macro pin
+at 166 ps at tt_025C_1v80. The gates stand early in the tree, so their
+delay (about 0.3 ns at ss_100C_1v60) takes no part of the insertion split
+(:doc:`budgets`, Clock insertion). In run ``top_clock_power`` the gates
+delay the clock by 0.256 to 0.390 ns, their CLK pins see it at 1.589 to
+3.062 ns, and the macros' clock pins at 4.375 to 4.498 ns with at most
+0.082 ns of slew, at ss_100C_1v60 without derate.
 
 The builder balances each tree it builds but not the trees against each
 other, and a gated branch comes a gate later than a free one. The stage
 therefore pads the branches. It routes the design globally, estimates the
 wires with the kit's slow extraction rules, and times each branch's middle
 arrival at ss_100C_1v60 without derate. A partition's branch counts the
-clock tree path of its timing view at the pin's slew (1.56 to 1.67 ns at
-0.2 ns). Every branch earlier than the latest gets a chain of delay cells in
-front of its root (``clkdlybuf4s50_2``, ``clkdlybuf4s25_2``,
-``clkdlybuf4s18_2``, ``clkbuf_2``), and each tap buffer and delay cell then
-takes the size that brings its branch closest to the latest. The register
+clock tree path of its timing view at the pin's slew. Every branch earlier
+than the latest gets a chain of delay cells in front of its root
+(``clkdlybuf4s50_2``, ``clkdlybuf4s25_2``, ``clkdlybuf4s18_2``,
+``clkbuf_2``), and each tap buffer and delay cell then takes the size that
+brings its branch closest to the latest. A clock gate's branch takes its
+chain behind the gate instead, where the pads switch only while the gate is
+open, if the gate's enable keeps 1.5 ns of setup slack once the gate's own
+clock comes earlier by the chain's delay (``gate_pad_reserve``). Standing
+beside their macros, the SRAM branches come early and need the most padding
+of all. With their pads behind the gates, the pads' estimate fell from
+0.717 to 0.331 mW, and 25 of the 27 gated branches took their pads behind
+the gate (run ``top_clock_power``). The register
 clock is padded the same way, with its one gate against its tap. The stage
 pads once after the trees are built and again after setup and hold repair,
 which moved some branches by up to 0.24 ns. With the flow's own wire values
@@ -953,7 +1078,33 @@ same delay cells, the longest that fits each time, until the two domains'
 mean arrivals lie within 0.11 ns. It taps ``clk_out_west`` and
 ``clk_out_east`` with a ``clkbuf_8`` each on the leaf net of one of their
 edge's port registers. The constraints are then read again with
-``clock_tree_built`` set, and setup and hold are repaired at both corners.
+``clock_tree_built`` set.
+
+Before its repair the stage removes placement's repair buffer strings by
+name. A string is every ``buf`` cell named ``rebuffer*``, ``load_slew*``,
+``max_cap*`` or ``wire*`` (``repair_buffer_patterns``) that drives or is
+driven by another such cell. Placement's repair buffered the long nets for
+its ideal clock, and the later repair only sizes what it finds. The names
+are passed to ``remove_buffers`` only when the list holds any, because the
+command without instances strips every buffer, the clock tree included.
+Setup and hold are then repaired at both corners with margins of 0.10 and
+0.20 ns. Release 1.5 aimed the repair at 2.0 ns of setup instead, only to
+make it run its buffering pass, which took out 1,074 of placement's buffers
+and put in 734. In run ``top_clock_power`` 815 of placement's 1,999 repair
+buffers stood in strings and 801 were removed, 14 being refused as port or
+constrained buffers. The slew repair then put 992 buffers on 502 of the
+opened nets, and the setup repair took out 959 and put in 679.
+Combinational power at sign-off moved only from 1.485 to 1.478 mW.
+
+After the repair, flops that repair sized up are taken back to size 1 where
+the output keeps 1.0 ns of setup slack (``flop_size_reserve``) and drives
+its net within the slew limit less repair's margin. Repair sized them up
+for slack that the built tree no longer needs. The reserve, ten times the
+repair's setup margin, keeps the step off the paths that repair works on.
+On a trial placement it took 109 of 309 flops back with the worst setup
+slack unchanged, and in run ``top_clock_power`` 105 flops, about 0.02 mW in
+the stage's estimate. The partition does not
+take this step (Partition, Clock tree).
 
 ``build/top/reports/clock_trunk_built.txt``, ``clock_trunk_padded.txt`` and
 ``clock_trunk_cts.txt`` give the arrivals after the builder, after the first
@@ -1003,6 +1154,56 @@ its port registers (run ``top_release``). The builder's own tree had read
 6.256 and 5.863 ns of insertion on such placements (run
 ``top_clock_trunk``). The top's skew share is 0.40 ns, derived in
 :doc:`specification` (Clock insertion and skew).
+
+Release 1.6's changes to the tree were built in two runs, each on its own
+part of the release. Run ``top_clock_power`` holds the SRAM gates beside
+their pins, the pads behind the gates, the leaf slew aim, the repair step
+and the flop sizing, with release 1.3's partition and the spare flops on
+the free clock. Run ``spare_gate_trial`` holds the spare clock gates of both
+levels and the SRAM gates as the placer had put them, with release 1.5's
+tree stage otherwise. Both are routed and read by the flat clock check at
+ss_100C_1v60 without derate. The whole flow is first built in run
+``release_1_6``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit or share
+     - Release 1.5 (run ``release_1_5``)
+     - Run ``top_clock_power``
+     - Run ``spare_gate_trial``
+   * - Insertion to the partitions' clock pins
+     - 3.0 ns
+     -
+     - 2.448 to 2.552 ns
+     -
+   * - Insertion to any flop or SRAM, across both levels
+     - 5.4 ns
+     - 4.490 ns
+     - 4.523 ns
+     - 4.617 ns
+   * - Skew across both levels
+     - 0.8 ns
+     - 0.257 ns
+     - 0.207 ns
+     - 0.275 ns
+   * - Clock pin slew at tt_025C_1v80 (sign-off)
+     - 150 ps
+     - 118.1 ps
+     - 125.2 ps
+     - 108.6 ps
+   * - Clock power of the top's own cells (sign-off)
+     -
+     - 4.821 mW
+     - 4.120 mW
+     - 3.887 mW
+
+In run ``top_clock_power`` the latest branch is the gated tree of
+``u_station_gain3``'s data gate, which comes about 0.5 ns after every other
+branch before padding and sets the padding target. Its feed hangs on the
+south strip line, and moving an existing gate's feed would change the
+trunk's route, which release 1.6 keeps.
 
 The ADC input registers stand beside their pins on the west edge: the flow
 moves them there after global placement. From 200 um or more inside the west
