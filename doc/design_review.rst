@@ -584,3 +584,136 @@ specification (:doc:`specification`, :doc:`interface`) or the floorplan
        ``slack`` in ``func``, ``scan_shift`` and ``scan_capture`` at the three
        corners on the changed top (run ``release_1_4``); the layout stage's
        timing in every mode and corner, which stops on any miss
+
+Release 1.6
+-----------
+
+The plan of release 1.6, the power recovery, was reviewed against the whole
+plan, the requirements, release 1.5's RTL (the SRAM wrapper, the clock
+gate, the stations and the top), flow scripts, specification and run
+records (``power_breakdown``, ``release_1_5``), and the SRAM's Liberty and
+model. Station reads and writes, a held-back write, a prefetch cancelled by
+a trigger, a reset during an access, PLL relock and the first access after
+reset all behave with the SRAM gates as in release 1.5. The review found two
+serious faults, RP-1 and RP-2, and three minor ones, RP-3 to RP-5. The
+release's changes were built in separate runs (``partition_clock_power``,
+``top_clock_power``, ``spare_gate_trial``), and run ``release_1_6`` is the
+first to build and sign off all of them together. Where a cover names it,
+that run has still to be made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RP-1
+     - The plan held the top to one power goal of 66.5 mW, which did not
+       test the top's own work. With every partition at its goal and the
+       SRAMs gated (20.64 mW less at the workload's access rates), the top
+       passed with its own cells at 9.14 mW, 0.26 mW above release 1.5's
+       8.886 mW. With the partitions unchanged, the top's own cells had to
+       fall by 1.51 mW, more than its spares (0.83 mW at most) and buffers
+       (0.23 mW at most) can give. The plan's table also quoted release
+       1.3's count of buffers removed after the tree.
+     - high
+     - Three goals, each derived item by item: the partition's
+       ``power_mw`` at most 6.75 mW, the top's own cells (sign-off's clock,
+       sequential and combinational figures together) at most 7.90 mW, and
+       the top's ``power_mw`` at most 65.5 mW, the sum of its parts. They
+       stand as goals in each level's sign-off configuration, and are not
+       locked limits. The SRAMs' Liberty part is reported apart, as an
+       estimate. The table gives release 1.5's own counts (1,074 buffers
+       removed, 734 inserted).
+     - sign-off ``goals`` at both levels, and the before-and-after table by
+       group and unit of ``make power-breakdown`` (run ``release_1_6``).
+       Neither has run on a layout of this release: the three runs above
+       were made before the goals were in the configuration, and the
+       breakdown was not run on their layouts. Read by hand, run
+       ``spare_gate_trial`` (6.738, 7.513 and 65.02 mW) lies within all
+       three goals and run ``top_clock_power`` (own cells 8.187 mW) does
+       not, and neither layout holds every change.
+   * - RP-2
+     - Spare flops below a spare clock gate fail the project's spare check,
+       which wants a spare flop's clock to reach a clock port, a mux or a
+       gate that also clocks registers of the function. Nothing checks that
+       a metal-only change opens the gate: a change like release 1.4's
+       could wire ``cs_last`` to a spare flop whose region's gate stays on
+       its tie-low, the flop would never be clocked, and the check of used
+       spares would pass it.
+     - high
+     - The spare rules and the check change together. A spare flop's clock
+       reaches a spare gate's GCLK, and the gate has GATE on a group's tie,
+       SCE on ``scan_en``, CLK on a free clock and only spare flops below.
+       With a metal-only change's list of connections, every gate with a
+       used flop below must be on its tie's HI and every other gate on LO
+       (:doc:`floorplan`, Spare cells, and :doc:`checks`, Spare cells).
+     - ``make check-spares`` on the rebuilt levels, with 1 spare gate in the
+       partition and 11 at the top; ``make check-spares-bad``, whose copy
+       with a used flop below a gate left on its tie-low fails on the gate
+       and whose copy with that gate on HI passes; ``make
+       spare-gate-trial``, which opened ``spare_gate_east_south_core`` on a
+       copy of the routed top with no cell added, moved or resized and no
+       clock wire moved, timed ``func``, ``scan_shift`` and
+       ``scan_capture`` at ss_100C_1v60 and ff_n40C_1v95 with no worst
+       slack moved, passed the spare check and failed it with the gate put
+       back on LO (run ``spare_gate_trial``). Not covered: the trial's
+       changed top was not signed off, and the check does not hold a flop
+       to its own region's gate nor a gate's CLK to the domain of the
+       flops' chain. The check and the trial on the layouts of the whole
+       flow: run ``release_1_6``.
+   * - RP-3
+     - The plan's regions of spare gates left out the north strip and the
+       gaps between the south SRAMs, and the west region's ``clk_reg``
+       spares cannot share a ``clk_core`` gate.
+     - low
+     - Regions follow the floorplan's table of spare groups, with a gate
+       for each clock in a region. The top has 11 gates: the south strip in
+       three parts, the east region in two and the west region's
+       ``clk_reg`` spares on ``spare_gate_west_reg``. Each clock also gets
+       the group nearest to one of its registers, so the register port
+       keeps a ``clk_reg`` spare.
+     - the spare regions' gates in :doc:`floorplan` (Top, Spare cells),
+       with their flops and subtrees on the rebuilt top of run
+       ``spare_gate_trial``; ``make check-spares`` lists each gate with its
+       flops. No check compares the regions with the floorplan's table.
+   * - RP-4
+     - The SRAM gates at the top hang on gate feeds, which add to the
+       trunk whose route the plan froze, and add about 0.3 ns to the latest
+       sink.
+     - low
+     - Feeds of new clock gates are allowed. The gate's delay is budgeted
+       in the insertion split, and the SRAM branches tap the trunk early.
+       Each SRAM gate stands beside its macro pin, on the gate feed of the
+       node nearest its SRAM, and its branch is padded behind the gate
+       (:doc:`floorplan`, Top, Clock tree, and :doc:`budgets`, Clock
+       insertion).
+     - the clock reports of the top's tree stage and ``make
+       check-clock-tree`` on the routed top: gate delay 0.256 to 0.390 ns,
+       macro clock pins at 4.375 to 4.498 ns, latest sink 4.523 ns against
+       5.4 ns and 0.207 ns of skew across both levels (run
+       ``top_clock_power``); with the spare gates as well, run
+       ``release_1_6``. No check compares the trunk's route with release
+       1.5's. The same script builds it from the same floorplan.
+   * - RP-5
+     - Tying the SRAM gates' test enable low broke the stated rule that
+       every clock gate has ``scan_en`` on its test enable, and hid that
+       shifting writes the tables.
+     - low
+     - The test enable is on ``scan_en``. Masking the enables by
+       ``test_mode`` is ruled out, because the testbench carries functional
+       traffic in test mode. The specification says that the tables are
+       undefined after a scan test and must be loaded through the register
+       port before the next trigger (:doc:`specification`, SRAM clocks and
+       Test).
+     - ``make check-sram-pins``, which requires each macro clock pin on a
+       gate opened by its port's select flop with ``scan_en`` on the test
+       enable, and ``make check-sram-pins-bad`` (in CI), which fails it on
+       a test enable tied low (run ``sram_clock_gating``);
+       :doc:`specification`, SRAM clocks and Test; :doc:`interface` and
+       :doc:`integration` (load the tables after a scan test). No scan
+       shift was simulated with the tables loaded, so which words a shift
+       overwrites is not shown.
