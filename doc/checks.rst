@@ -90,8 +90,8 @@ counts as a failure.
    * - ``check-spares``, ``check-spares-placed``
      - ``scripts/check_spares.py``
      - complete spare groups with tied inputs, open outputs and spare flops
-       in the scan chains, and a complete group near every cell of the
-       function
+       in the scan chains, each spare flop below a spare clock gate held on
+       its tie, and a complete group near every cell of the function
      - routed or placed DEF of each level
 
 Run them all with ``make checks``, or one at a time by its target. The
@@ -772,8 +772,10 @@ the flop that follows is a spare.
    * - ``used_flop_gate_high``
      - as ``used_flop_gate_low``, with the gate moved to its tie's HI and
        named in the mapping
-     - PASS To make the bad inputs from another DEF, set ``SPARES_BAD_DEF``
-to it and ``SPARES_BAD_LEVEL`` to its level (``top``, for the routed top).
+     - PASS
+
+To make the bad inputs from another DEF, set ``SPARES_BAD_DEF`` to it and
+``SPARES_BAD_LEVEL`` to its level (``top``, for the routed top).
 
 The check reads connectivity and places only. It does not simulate the
 spare flops in their chains (the scan shift run does), nor does it check
