@@ -1007,16 +1007,15 @@ clock gates hang together on a feed buffer beside the node, on the net that
 drives the node, so that their branches start early. A feed drives one to
 five gates, so it is a ``clkbuf_8`` (``clock_feed_cell``), which took the
 clock group from 4.536 to 4.381 mW in the tree stage's estimate against
-``clkbuf_16`` (run ``top_clock_power``). The trunk
-nets have twice the width and spacing on met1 to met4, and twice the
-spacing on met5, whose own width of 1.6 um they keep. With met5 at its
-minimum spacing the long runs went on met5 beside other wires, and the north
-strip's first segment (1.2 mm) and the east partitions' feed (1.4 mm)
-reached 0.53 and 0.52 ns of slew at sign-off, over the 0.5 ns limit (run
-``spares_top``). With the spacing the router takes them on wide met3 and
-met4, the east partitions' feed 1.38 mm on met3, at 0.42 and 0.41 ns (run
-``release_1_2``). In an earlier layout the same spacing took the
-partitions' nets along the center channel on met1.
+``clkbuf_16`` (run ``top_clock_power``). The trunk nets have twice the width
+and spacing on met1 to met4, and twice the spacing on met5, whose own width
+of 1.6 um they keep. With met5 at its minimum spacing the long runs went on
+met5 beside other wires, and the north strip's first segment (1.2 mm) and
+the east partitions' feed (1.4 mm) reached 0.53 and 0.52 ns of slew at
+sign-off, over the 0.5 ns limit (run ``spares_top``). With the spacing the
+router takes them on wide met3 and met4, the east partitions' feed 1.38 mm
+on met3, at 0.42 and 0.41 ns (run ``release_1_2``). In an earlier layout the
+same spacing took the partitions' nets along the center channel on met1.
 
 The leaves aim at 0.19 ns of clock slew at ss_100C_1v60, an option of the
 top's tree step (``tools/hooks/cts_top.tcl``). The builder's own aim,
@@ -1060,15 +1059,15 @@ chain behind the gate instead, where the pads switch only while the gate is
 open, if the gate's enable keeps 1.5 ns of setup slack once the gate's own
 clock comes earlier by the chain's delay (``gate_pad_reserve``). Standing
 beside their macros, the SRAM branches come early and need the most padding
-of all. With their pads behind the gates, the pads' estimate fell from
-0.717 to 0.331 mW, and 25 of the 27 gated branches took their pads behind
-the gate (run ``top_clock_power``). The register
-clock is padded the same way, with its one gate against its tap. The stage
-pads once after the trees are built and again after setup and hold repair,
-which moved some branches by up to 0.24 ns. With the flow's own wire values
-the estimates missed the routed arrivals by up to 0.24 ns; with the kit's
-rules (``tools/hooks/cts_tree.tcl``) by up to 0.12 ns. The saved database
-keeps no global routes.
+of all. With their pads behind the gates, the pads' estimate fell from 0.717
+to 0.331 mW, and 25 of the 27 gated branches took their pads behind the gate
+(run ``top_clock_power``). The register clock is padded the same way, with
+its one gate against its tap. The stage pads once after the trees are built
+and again after setup and hold repair, which moved some branches by up to
+0.24 ns. With the flow's own wire values the estimates missed the routed
+arrivals by up to 0.24 ns; with the kit's rules
+(``tools/hooks/cts_tree.tcl``) by up to 0.12 ns. The saved database keeps no
+global routes.
 
 Around the trunk the stage keeps its other steps. It releases the placement
 regions, gives ``reg_clk``, ``pll_ref_clk`` and ``test_clk`` a buffer each,
@@ -1098,13 +1097,13 @@ Combinational power at sign-off moved only from 1.485 to 1.478 mW.
 
 After the repair, flops that repair sized up are taken back to size 1 where
 the output keeps 1.0 ns of setup slack (``flop_size_reserve``) and drives
-its net within the slew limit less repair's margin. Repair sized them up
-for slack that the built tree no longer needs. The reserve, ten times the
-repair's setup margin, keeps the step off the paths that repair works on.
-On a trial placement it took 109 of 309 flops back with the worst setup
-slack unchanged, and in run ``top_clock_power`` 105 flops, about 0.02 mW in
-the stage's estimate. The partition does not
-take this step (Partition, Clock tree).
+its net within the slew limit less repair's margin. Repair sized them up for
+slack that the built tree no longer needs. The reserve, ten times the
+repair's setup margin, keeps the step off the paths that repair works on. On
+a trial placement it took 109 of 309 flops back with the worst setup slack
+unchanged, and in run ``top_clock_power`` 105 flops, about 0.02 mW in the
+stage's estimate. The partition does not take this step (Partition, Clock
+tree).
 
 ``build/top/reports/clock_trunk_built.txt``, ``clock_trunk_padded.txt`` and
 ``clock_trunk_cts.txt`` give the arrivals after the builder, after the first
