@@ -667,6 +667,12 @@ check-capture-sdc: $(CAPTURE_SDC_VIEW_top) $(CAPTURE_SDC_VIEW_harmonic)
 	  $(call pnr,$(HARMONIC_FLOW)/sdc_view.tcl,$(CAPTURE_SDC)/bad_harmonic/sdc_view.log)
 	$(call capture_sdc_must_fail,top,$(CAPTURE_SDC)/bad_top/views/$(TOP)_scan_capture.sdc)
 	$(call capture_sdc_must_fail,harmonic,$(CAPTURE_SDC)/bad_harmonic/views/$(HARMONIC)_scan_capture.sdc)
+	@# a set_logic_one on a functional clock gate's GATE must fail as well
+	(cat $(CAPTURE_SDC_VIEW_top); echo 'set_logic_one [get_pins {u_seq.u_work_gate.u_cell/GATE}]') > $(CAPTURE_SDC)/bad_logic_one.sdc
+	$(call capture_sdc_check,top,bad_logic_one,$(CAPTURE_SDC)/bad_logic_one.sdc) > $(CAPTURE_SDC)/bad_logic_one.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "set_logic_one on other than a spare gate's GATE: get_pins u_seq.u_work_gate.u_cell/GATE" $(CAPTURE_SDC)/bad_logic_one.log; \
+	  then echo "bad_logic_one: failed as expected"; \
+	  else cat $(CAPTURE_SDC)/bad_logic_one.log; echo "bad_logic_one: the check did not fail on the functional gate (exit $$status)"; exit 1; fi
 	@echo "capture constraints on bad inputs: PASS"
 
 # capture_sdc_must_fail LEVEL VIEW: scan_en at 1 must fail the check, on that line

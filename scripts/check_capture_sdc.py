@@ -7,8 +7,9 @@ the test clock alone at its period on the level's clock port, each case
 analysis at the value that capture needs (test_mode high, scan_en low, the
 resets inactive) and no other, no false path, multicycle path, clock group,
 disabled arc or minimum delay between any registers, set_max_delay only from
-the pins named, and every other data port timed on the test clock at the
-budget. Every line of the file must be read: an unknown command fails.
+the pins named, set_logic_one only on a spare clock gate's GATE pin (the spare
+subtrees are timed open), and every other data port timed on the test clock at
+the budget. Every line of the file must be read: an unknown command fails.
 
 Exit 0 with 'capture constraints LABEL: PASS', else 1 with one 'FAIL' line per fault.
 """
@@ -21,8 +22,9 @@ KNOWN = {
     "current_design", "create_clock", "create_generated_clock", "set_clock_uncertainty",
     "set_propagated_clock", "set_input_delay", "set_output_delay", "set_max_delay",
     "set_case_analysis", "set_load", "set_driving_cell", "set_timing_derate",
-    "set_max_transition", "set_max_fanout", "set_max_capacitance",
+    "set_max_transition", "set_max_fanout", "set_max_capacitance", "set_logic_one",
 }
+SPARE_GATE_ENABLE = re.compile(r"(^|/)spare_gate_\w+/GATE$")
 FORBIDDEN = {
     "set_false_path", "set_multicycle_path", "set_clock_groups", "set_disable_timing",
     "set_min_delay", "set_sense", "set_clock_sense",
@@ -144,6 +146,12 @@ def main():
             for kind, port in targets:
                 if kind == "get_ports":
                     table.setdefault(port, []).append((side, delay, clock))
+        elif name == "set_logic_one":
+            for kind, pin in targets:
+                if kind != "get_pins" or not SPARE_GATE_ENABLE.search(pin):
+                    faults.append(f"{where}: set_logic_one on other than a spare gate's GATE: {kind} {pin}")
+            if not targets:
+                faults.append(f"{where}: set_logic_one on nothing read: {command}")
         elif name == "set_max_delay":
             start = re.search(r"-from\s+\[get_pins\s+(?:\{([^}]*)\}|([^\]\s]+))\s*\]", command)
             if not start or (start.group(1) or start.group(2)).strip() not in args.max_delay_from:
