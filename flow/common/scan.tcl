@@ -116,3 +116,25 @@ proc remove_dead_drivers {names} {
     odb::dbInst_destroy $inst
   }
 }
+
+# Keep spare flops off the end of a chain
+# A spare flop sits below a stopped clock gate in functional operation and
+# keeps the unknown it powers up with, so a chain that ends on one leaves its
+# scan output unknown after reset. Spares at the tail move ahead of the last
+# flop of the function, or ahead of its first stage where it is a
+# synchronizer's second stage.
+proc end_on_function {order second_stage} {
+  set last [llength $order]
+  while {$last > 0 && [regexp {^spare_g[0-9]+_} [[lindex $order [expr {$last - 1}]] getName]]} {
+    incr last -1
+  }
+  if {$last == 0 || $last == [llength $order]} { return $order }
+  set keep [expr {$last - 1}]
+  if {$keep > 0} {
+    set previous [[lindex $order [expr {$keep - 1}]] getName]
+    if {[dict exists $second_stage $previous] && [dict get $second_stage $previous] eq [lindex $order $keep]} {
+      incr keep -1
+    }
+  }
+  concat [lrange $order 0 [expr {$keep - 1}]] [lrange $order $last end] [lrange $order $keep [expr {$last - 1}]]
+}

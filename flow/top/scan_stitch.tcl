@@ -135,7 +135,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       lappend chained [dict get $second_stage [$inst getName]]
     }
   }
-  set chain_order($chain) $chained
+  set chain_order($chain) [end_on_function $chained $second_stage]
 }
 
 # Stitch each chain from its scan input to its scan output
