@@ -15,24 +15,24 @@ The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 floorplan is in [doc/floorplan.rst](doc/floorplan.rst).
 
-**Status.** This is release 1.5, signed off. It takes the trigger from the
-rising edge of `adc_cycle_start` over valid samples and reports a held level
-as `SEQ_STATUS` bit 18, `START_HELD`
-([doc/specification.rst](doc/specification.rst), Held cycle start), as
-release 1.4 did, but now from the RTL: the top's RTL is proved equal to
-release 1.4's patched sources (`make equiv-release-1-4`, run
-`fold_equivalence`). The partition is release 1.3's, its routed DEF
-unchanged (`478a2254bdd2`), and the top is laid out again from synthesis on
-the released floorplan with its spare groups placed afresh (DEF
-`d71dd61ee21f`). `make signoff` from a clean clone of commit `32892e6`,
-beside the locked limits, gives SIGNOFF PASS for `blff_harmonic` and
-`blff_top` in all three modes with their records compared, and every project
-check passes (run `release_1_5`, [runs/release_1_5.rst](runs/release_1_5.rst),
-with the figures against release 1.4; the commits after it change only documents
-and run records). The testbench has better tests for
-the surviving mutants of the extra draws (runs `top_mutant_survivors` and
-`partition_mutant_survivors`), and the power of both levels is broken down
-by group and unit in run `power_breakdown`. Release notes are in
+**Status.** This is release 1.6, signed off. It is release 1.5's function,
+floorplan, 75 MHz clock and limits with its workload power cut: each SRAM
+clock pin is gated by its port's enable, the spare flops of both levels run
+below spare clock gates held closed by a tie-low, both levels' clock trees
+are built for power, placement's repair buffer strings are removed by a
+plain step and the core resets run along planned lines of repeaters.
+Sign-off's workload power is 6.632 mW for the partition (goal 6.75 mW,
+release 1.5: 7.142 mW), 6.976 mW for the top's own cells (goal 7.90 mW,
+8.886 mW) and 64.06 mW for the top (goal 65.5 mW, 88.65 mW), with the goals
+judged by sign-off at each level. Both levels are laid out again from
+synthesis (partition DEF `5eab8e539936`, top DEF `f5c6e43c847d`). `make
+signoff` from a clean clone of commit `534a57f`, beside the locked limits,
+gives SIGNOFF PASS for `blff_harmonic` and `blff_top` in all three modes
+with their records compared, and every project check passes (run
+`release_1_6`, [runs/release_1_6.rst](runs/release_1_6.rst), with the
+figures against release 1.5; the commits after it change only documents and
+run records). The power of both levels is broken down against release 1.5 in
+run `power_breakdown_1_6`. Release notes are in
 [doc/release_notes.rst](doc/release_notes.rst), and the hand-over notes for
 chip integration in [doc/integration.rst](doc/integration.rst). Known
 weaknesses are listed in the release notes.
@@ -42,6 +42,7 @@ the locked limits, with `make signoff`:
 
 | Release | Commit | What it is |
 |---|---|---|
+| 1.5 | `32892e6` (signed off), landed at `bf60750` | release 1.4's trigger edge and `START_HELD` in the RTL, the top laid out again, a power breakdown (run `release_1_5`) |
 | 1.4 | `5eaf457` (signed off), landed at `408e1ec` | trigger on the rising edge of `adc_cycle_start` and `START_HELD`, as a change in the metal layers of release 1.3's routed top, level `blff_top_trigger_edge` (run `release_1_4`) |
 | 1.3 | `c6946f9` | capture cycle of scan test timed at both levels; rebuilt in this release's work with its DEF unchanged (runs `release_1_3`, `release_1_5`) |
 | 1.2 | `d966528` | `DRIVE_STATUS` in the RTL and spare cells at both levels, capture not timed (run `release_1_2`) |
@@ -50,42 +51,42 @@ the locked limits, with `make signoff`:
 
 ## Targets
 
-Figures from run `release_1_5`, and for the mutants from runs
+Figures from run `release_1_6`, and for the mutants from runs
 `top_mutant_survivors` and `partition_mutant_survivors`.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Setup at ss_100C_1v60, 75 MHz, 0.4 ns uncertainty, 5% OCV | no negative slack | partition +0.819 ns, top +1.179 ns | sign-off `slack` |
-| Setup, flat across both levels with extracted parasitics | no negative slack | +0.650 ns func, +7.420 ns scan shift, +9.382 ns scan capture | `make check-flat-timing` |
-| Hold at ss_100C_1v60, tt and ff_n40C_1v95, 0.05 ns uncertainty, all three modes | no negative slack | partition +0.118 ns, top +0.077 ns, flat +0.068 ns (each in scan capture) | sign-off `slack`, `make check-flat-timing` |
-| Scan shift at 20 MHz | no negative slack | setup +7.447 ns at the top | sign-off `slack` |
-| Scan capture at 20 MHz, both clock domains in one cycle | no negative slack, no domain mask | setup +9.380 ns, hold +0.077 ns at the top; +27.734 ns, +0.118 ns in the partition; flat +9.382 ns, +0.068 ns | sign-off `slack`, `make check-flat-timing` |
-| Capture hold repair within `func` bounds | no `func` bound missed | 49 delay cells, at most 0.793 ns added at ss on 134 crossing paths, no `func` bound missed | stages `5_capture`, `6_eco_capture`, `make check-capture-bounds` |
+| Setup at ss_100C_1v60, 75 MHz, 0.4 ns uncertainty, 5% OCV | no negative slack | partition +1.268 ns, top +2.416 ns | sign-off `slack` |
+| Setup, flat across both levels with extracted parasitics | no negative slack | +1.103 ns func, +7.404 ns scan shift, +9.385 ns scan capture | `make check-flat-timing` |
+| Hold at ss_100C_1v60, tt and ff_n40C_1v95, 0.05 ns uncertainty, all three modes | no negative slack | partition +0.104 ns (every mode at ff_n40C_1v95), top +0.035 ns, flat +0.068 ns (each in scan shift and capture) | sign-off `slack`, `make check-flat-timing` |
+| Scan shift at 20 MHz | no negative slack | setup +7.414 ns at the top | sign-off `slack` |
+| Scan capture at 20 MHz, both clock domains in one cycle | no negative slack, no domain mask | setup +9.383 ns, hold +0.035 ns at the top; +27.223 ns, +0.104 ns in the partition; flat +9.385 ns, +0.068 ns | sign-off `slack`, `make check-flat-timing` |
+| Capture hold repair within `func` bounds | no `func` bound missed | 81 delay cells, at most 0.707 ns added at ss on 131 crossing paths, no `func` bound missed | stages `5_capture`, `6_eco_capture`, `make check-capture-bounds` |
 | Converter budgets from `clk_out_west` and `clk_out_east` at their pins | 6.0 ns in, 5.3 ns out | met at every corner | sign-off `slack` (`against = "pin"`) |
-| Clock insertion from the PLL output pin to any flop or SRAM | at most 5.4 ns | 4.490 ns | `make check-clock-tree` |
-| Clock skew across both levels, the top's own share | at most 0.8 ns, 0.40 ns | 0.257 ns, 0.257 ns | `make check-clock-tree` |
+| Clock insertion from the PLL output pin to any flop or SRAM | at most 5.4 ns | 4.897 ns | `make check-clock-tree` |
+| Clock skew across both levels, the top's own share | at most 0.8 ns, 0.40 ns | 0.339 ns, 0.339 ns | `make check-clock-tree` |
 | Latency from ADC pin to DAC pin, outside the filter | at most 16 cycles | exactly 12 registers | testbench, `make check-registers` |
 | Same register count from the accumulator to every partition | equal | 1 to each | `make check-registers` |
 | Drive words per 1,000 cycles | 1,000 | 1,000 | testbench run `workload` |
 | Gain updates per harmonic per 1,000 cycles | 62.5 | 62.5 | testbench run `workload` |
 | Rejection of a harmonic 0.4 MHz away, of the image | at least 40 dB | 49.3 dB, 70.4 dB | testbench run `filter` |
 | `DRIVE_STATUS` count held at 0xFF_FFFF | holds, clears by write of 1 | holds | `make check-drive-status` |
-| Equivalence of the top's RTL with release 1.4's patched sources | proved | proved, 1,263 registers, 941 compare points; release 1.3's sources fail at the trigger | `make equiv-release-1-4 equiv-release-1-4-bad` (run `fold_equivalence`) |
-| Trigger and `SEQ_STATUS` bit 18 read, `func` setup at ss_100C_1v60 | no negative slack | +5.872 ns, +3.196 ns (release 1.4: +4.699 ns, +1.773 ns) | `build/top/reports/edge_paths.txt` |
+| Equivalence of the top's RTL with release 1.4's patched sources, the SRAM gating applied to both | proved | proved, 971 compare points, and the wrapper alone with `scan_en` at 1, 129; release 1.3's sources fail at the trigger | `make equiv-release-1-4 equiv-release-1-4-bad` (run `fold_equivalence`, section SRAM clock gating) |
+| Trigger and `SEQ_STATUS` bit 18 read, `func` setup at ss_100C_1v60 | no negative slack | +4.622 ns, +2.559 ns (release 1.5: +5.872 ns, +3.196 ns) | `build/top/reports/edge_paths.txt` |
 | Outline | about 1.6:1 (goal 1.5 to 1.7) | 1.59:1, 2,674.90 x 1,686.40 um | sign-off `goals`, `make top-check` |
 | Die area | partition at most 274,000 um2, top at most 4,556,000 um2 | 271,300 um2, 4,510,951 um2 | sign-off `goals` |
 | Starting utilization, partition and top | 50%, 46% | 50.0%, 45.9% | floorplans, `make check-utilization` |
-| Spare cell groups, farthest register or gate from a group | partition 150 um, top 250 um | 16 groups, 126.0 um; 51 groups, 233.3 um | `make check-spares` |
+| Spare cell groups, farthest register or gate from a group | partition 150 um, top 250 um | 16 groups, 129.2 um; 54 groups, 238.4 um | `make check-spares` |
 | Plain channels between partitions | at most 25 um | 24.48 um and 24.84 um | `make top-check` |
 | Routing layers | met1-met4 partition, met1-met5 top | as limited | sign-off `routing` |
-| Static IR drop, core rail | 1% partition + 2% top | 0.006% + 0.329% | sign-off `ir` |
+| Static IR drop, core rail | 1% partition + 2% top | 0.007% + 0.186% | sign-off `ir` |
 | Static IR drop, PLL rail | at most 2% | 0.003% | sign-off `ir` |
 | PLL halo and supply on the routed top | no cell or met1-met4 shape in the halo, rail on met5 from the north | met | `make check-pll-layout` |
 | Slew, capacitance and fanout | Liberty's and the SDC's limits | no miss at either level | sign-off `electrical` |
-| Cells per partition, top's own | about 17,000, 11,000 | 12,956, 4,319 | sign-off `size` |
+| Cells per partition, top's own | about 17,000, 11,000 | 12,956, 4,338 | sign-off `size` |
 | Coverage, lines and branches | at least 90% | 100% and 99.6% (top), 100% and 99.4% (partition) | sign-off `coverage` |
-| Mutants caught, all and control | 85% and 70% | 96.7% and 90% (top), 100% and 75% (partition); extra draws: top seeds 2 to 17 and partition seeds 2 to 9 all at or over 26 of 30 and 14 of 20 | sign-off `mutants`, `make function-top-draws function-harmonic-draws` |
-| Power on the workload | | partition 7.14 mW, top 88.65 mW | sign-off `power`, `make power-breakdown` (run `power_breakdown`) |
+| Mutants caught, all and control | 85% and 70% | 96.7% and 90% (top), 100% and 75% (partition); extra draws: top seeds 2, 15 and 17 on the SRAM-gated RTL and seeds 2 to 17 and partition seeds 2 to 9 of release 1.5, all at or over 26 of 30 and 14 of 20 | sign-off `mutants`, `make function-top-draws function-harmonic-draws` |
+| Power on the workload | partition at most 6.75 mW, top's own cells 7.90 mW, top 65.5 mW (goals) | partition 6.632 mW, top's own cells 6.976 mW, top 64.06 mW (release 1.5: 7.142, 8.886, 88.65 mW) | sign-off `power` and `goals`, `make power-breakdown` (run `power_breakdown_1_6`) |
 | DRC and LVS | clean | clean at both levels | sign-off `drc`, `lvs` |
 
 The SRAM paths rest on the kit's typical-only SRAM view and are estimates.
