@@ -1,6 +1,8 @@
 Power breakdown of both levels on the workload
 ==============================================
 
+Release 1.6's breakdown is recorded in ``runs/power_breakdown_1_6.rst``.
+
 This run breaks the power of the routed partition and of the routed top
 down on the workload run of the top testbench (``tb/blff_tb.sv``,
 ``+test=workload``) at tt_025C_1v80, as the base for the power recovery that
