@@ -598,8 +598,7 @@ reset all behave with the SRAM gates as in release 1.5. The review found two
 serious faults, RP-1 and RP-2, and three minor ones, RP-3 to RP-5. The
 release's changes were built in separate runs (``partition_clock_power``,
 ``top_clock_power``, ``spare_gate_trial``), and run ``release_1_6`` is the
-first to build and sign off all of them together. Where a cover names it,
-that run has still to be made.
+first to build and sign off all of them together.
 
 .. list-table::
    :header-rows: 1
@@ -628,14 +627,12 @@ that run has still to be made.
        locked limits. The SRAMs' Liberty part is reported apart, as an
        estimate. The table gives release 1.5's own counts (1,074 buffers
        removed, 734 inserted).
-     - sign-off ``goals`` at both levels, and the before-and-after table by
-       group and unit of ``make power-breakdown`` (run ``release_1_6``).
-       Neither has run on a layout of this release: the three runs above
-       were made before the goals were in the configuration, and the
-       breakdown was not run on their layouts. Read by hand, run
-       ``spare_gate_trial`` (6.738, 7.513 and 65.02 mW) lies within all
-       three goals and run ``top_clock_power`` (own cells 8.187 mW) does
-       not, and neither layout holds every change.
+     - sign-off ``goals`` at both levels, passed with the partition at
+       6.632 mW, the top's own cells at 6.976 mW and the top at 64.06 mW
+       (run ``release_1_6``), and the before-and-after table by group and
+       unit of ``make power-breakdown`` on the same layouts, with the SRAMs'
+       Liberty part apart as an estimate, 0.157 mW (run
+       ``power_breakdown_1_6``).
    * - RP-2
      - Spare flops below a spare clock gate fail the project's spare check,
        which wants a spare flop's clock to reach a clock port, a mux or a
@@ -663,8 +660,10 @@ that run has still to be made.
        back on LO (run ``spare_gate_trial``). Not covered: the trial's
        changed top was not signed off, and the check does not hold a flop
        to its own region's gate nor a gate's CLK to the domain of the
-       flops' chain. The check and the trial on the layouts of the whole
-       flow: run ``release_1_6``.
+       flops' chain. On the layouts of run ``release_1_6`` the check passes
+       with the same gates, and ``make spare-gate-trial`` on its routed top
+       opened ``spare_gate_east_south_core`` for ``spare_g25_sdfrtp_1_0``
+       sampling ``u_summer.dac_data[10]``, with no miss in any mode.
    * - RP-3
      - The plan's regions of spare gates left out the north strip and the
        gaps between the south SRAMs, and the west region's ``clk_reg``
@@ -695,9 +694,11 @@ that run has still to be made.
        check-clock-tree`` on the routed top: gate delay 0.256 to 0.390 ns,
        macro clock pins at 4.375 to 4.498 ns, latest sink 4.523 ns against
        5.4 ns and 0.207 ns of skew across both levels (run
-       ``top_clock_power``); with the spare gates as well, run
-       ``release_1_6``. No check compares the trunk's route with release
-       1.5's. The same script builds it from the same floorplan.
+       ``top_clock_power``); with the spare gates as well, the tree stage's
+       latest sink at 4.722 ns and, flat, 4.897 ns at a spare flop and
+       0.339 ns of skew (run ``release_1_6``). No check compares the
+       trunk's route with release 1.5's. The same script builds it from the
+       same floorplan.
    * - RP-5
      - Tying the SRAM gates' test enable low broke the stated rule that
        every clock gate has ``scan_en`` on its test enable, and hid that

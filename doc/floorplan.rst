@@ -256,9 +256,9 @@ ff_n40C_1v95, with 0.10 ns of margin on each.
 Insertion is read at ss_100C_1v60 from propagated arrivals, without derate,
 in ``build/harmonic/reports/clock_tree_final.txt``, and sign-off gives the
 mean arrival at the port registers, the skew and the slew. The slew aim and
-the single spare clock gate were built in separate runs, so each column
-below holds one of the two changes. Both together are first built in run
-``release_1_6``.
+the single spare clock gate were first built in separate runs, each column
+of those runs holding one of the two changes, and run ``release_1_6`` holds
+both.
 
 .. list-table::
    :header-rows: 1
@@ -268,36 +268,42 @@ below holds one of the two changes. Both together are first built in run
      - Release 1.5 (run ``release_1_5``)
      - Slew aim 200 ps (run ``partition_clock_power``)
      - One spare clock gate, no slew aim (run ``spare_gate_trial``)
+     - Both, release 1.6 (run ``release_1_6``)
    * - Insertion, clock pin to any flop (flow's report)
      - 2.0 ns
      - 1.826 to 1.904 ns
      - 1.638 to 1.721 ns
      - 1.792 to 1.958 ns
+     - 1.751 to 1.831 ns
    * - Mean arrival at the port registers (sign-off)
      - 2.0 ns
      - 1.909 ns
      - 1.743 ns
      - 1.991 ns
+     - 1.856 ns
    * - Skew (sign-off)
      - 0.25 ns
      - 0.069 ns
      - 0.067 ns
      - 0.056 ns
+     - 0.072 ns
    * - Clock slew at the flops, tt_025C_1v80 (sign-off)
      - 150 ps
      - 106.7 ps
      - 122.1 ps
      - 98.0 ps
+     - 130.6 ps
    * - Clock power on the workload (sign-off)
      -
      - 1.932 mW
      - 1.586 mW
      - 1.644 mW
+     - 1.502 mW
 
 With the spare gate alone the partition's tree comes within 0.01 ns of its
 2.0 ns share at sign-off, and its latest port register reads 2.022 ns. The
-slew aim took about 0.17 ns off the insertion in its own run, so the share
-is expected to hold with both changes, which run ``release_1_6`` will show.
+slew aim took about 0.17 ns off the insertion in its own run, and with both
+changes the mean arrival is 1.856 ns (run ``release_1_6``).
 
 Routing and layout
 ~~~~~~~~~~~~~~~~~~
@@ -867,8 +873,10 @@ subtrees 0.003), against 0.889 mW for the spare flops' clock pins and the
 tree cells that fed spares alone in release 1.5. The pad step now puts a
 gated branch's pads behind its gate where the gate's enable keeps 1.5 ns of
 setup slack (Clock tree, below). A spare gate's GATE has no timed path,
-since the constraints take it as 1, so where the spare branches' pads stand
-in this flow, and what they draw, is first seen in run ``release_1_6``.
+since the constraints take it as 1, so the spare branches' pads stand behind
+their gates and stop with them. In run ``release_1_6`` the spare clock
+network of the top draws 0.050 mW on the workload (run
+``power_breakdown_1_6``).
 
 Each register and gate of the top's logic, repeaters and the clock tree
 aside, should lie within 250 um of a group, from cell center to group center
@@ -1161,8 +1169,10 @@ and the flop sizing, with release 1.3's partition and the spare flops on
 the free clock. Run ``spare_gate_trial`` holds the spare clock gates of both
 levels and the SRAM gates as the placer had put them, with release 1.5's
 tree stage otherwise. Both are routed and read by the flat clock check at
-ss_100C_1v60 without derate. The whole flow is first built in run
-``release_1_6``.
+ss_100C_1v60 without derate. Run ``release_1_6`` builds the whole flow: its
+tree stage puts the latest sink at 4.722 ns, and the flat check reads
+4.897 ns at a spare flop of the south strip and 0.339 ns of skew, with the
+spare subtrees timed open.
 
 .. list-table::
    :header-rows: 1

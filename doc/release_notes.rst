@@ -18,6 +18,168 @@ Every measured figure of the latest release is on :doc:`release_figures`,
 which is generated from the release run and names it. These notes quote
 only the figures that explain a change, each with the run that made it.
 
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5's design at the same function, floorplan, clock
+and limits, with the workload power cut where run ``power_breakdown`` showed
+it goes. The RTL changes only in the SRAM wrapper, and the testbench and its
+cases are those of release 1.5. Both levels are laid out again from
+synthesis. Release 1.6 is signed off with its power goals (run
+``release_1_6``, ``runs/release_1_6.rst``).
+
+SRAM clocks
+   Each of the macro's two clock pins is fed through its own
+   ``blff_clock_gate`` in ``blff_sram_512x32`` (``u_port0_gate``,
+   ``u_port1_gate``), opened by that port's enable, with the test enable on
+   ``scan_en``. The SRAM's typical Liberty charges its clock pins on every
+   edge whether the port is selected or not, and each port is selected in
+   about 0.3% of the workload's cycles. In shift the SRAM clocks run, so
+   shifting can write the tables, and you must load the tables after a scan
+   test (:doc:`specification`, SRAM clocks; :doc:`integration`). The enables
+   are not masked by ``test_mode``. At the top each gate stands beside the
+   macro pin it drives and hangs on the gate feed of its nearest trunk node
+   (:doc:`floorplan`, Clock tree). The proofs against release 1.4's sources
+   now take the gating as a patch and prove the wrapper apart (run
+   ``fold_equivalence``, section SRAM clock gating), and the SRAM pin check
+   also judges the macro clock pins (``make check-sram-pins-bad``).
+Spare flops on a stopped clock
+   In each region of spare groups and for each clock in it, the spare flops
+   hang below a spare clock gate whose ``GATE`` is on a group's tie-low,
+   whose test enable is on ``scan_en`` and whose clock is the domain's free
+   clock: one gate in the partition and eleven at the top. The spares still
+   shift in their chains, and no chain ends on a spare flop, since a spare
+   keeps its power-up unknown in functional operation. A metal-only change
+   that uses a spare flop moves its region's gate to a tie-high, and the
+   spare check requires that (:doc:`checks`, Spare cells;
+   :doc:`integration`, Spare cells). A trial on a copy of the routed top
+   opened one gate and was timed in every mode (run ``spare_gate_trial``,
+   ``make spare-gate-trial``). The constraints take the spare gates' ``GATE``
+   as 1, so that the stopped subtrees are timed as they run once opened.
+Clock trees and buffers
+   The partition's tree aims its leaves at 200 ps of clock slew in place of
+   the library's 163 ps, which halves its leaf buffers (run
+   ``partition_clock_power``). At the top the leaves aim at 0.19 ns, gate
+   feeds are ``clkbuf_8``, a gated branch takes its pads behind its gate
+   where the enable has 1.5 ns of setup slack, placement's repair buffer
+   strings are removed by name before the tree stage's repair, which aims at
+   0.10 ns in place of release 1.5's 2.0 ns, and flops that repair sized up
+   go back to size 1 where 1.0 ns of setup slack is left. Both core resets
+   reach the stations and the summer along two planned lines of repeaters
+   (run ``top_clock_power``).
+Power
+   Sign-off's workload power is 6.632 mW for the partition (release 1.5:
+   7.142 mW, goal 6.75 mW), 6.976 mW for the top's own cells (8.886 mW, goal
+   7.90 mW) and 64.06 mW for the top (88.65 mW, goal 65.5 mW), with the
+   goals held in each level's sign-off configuration. ``make
+   power-breakdown`` compares both levels with release 1.5 by group and unit
+   (run ``power_breakdown_1_6``, ``runs/power_breakdown_1_6.rst``).
+
+The figures that the release moves are below, against release 1.5 (run
+``release_1_5``). Every figure of the release is on :doc:`release_figures`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5
+     - Release 1.6
+   * - power on the workload, partition
+     - 7.142 mW
+     - 6.632 mW (goal 6.75 mW)
+   * - power of the top's own cells (clock, sequential and combinational)
+     - 8.886 mW (4.821, 2.580, 1.485)
+     - 6.976 mW (3.281, 2.222, 1.473; goal 7.90 mW)
+   * - power on the workload, top
+     - 88.65 mW
+     - 64.06 mW (goal 65.5 mW)
+   * - SRAMs by their typical Liberty, an estimate (run ``power_breakdown_1_6``)
+     - 20.795 mW
+     - 0.157 mW
+   * - ``func`` setup at ss_100C_1v60, partition and top
+     - +0.819 ns, +1.179 ns
+     - +1.268 ns, +2.416 ns
+   * - hold, worst mode and corner, partition and top
+     - +0.118 ns, +0.077 ns (``scan_capture`` at ff_n40C_1v95)
+     - +0.104 ns, +0.035 ns (``scan_shift`` and ``scan_capture`` at ff_n40C_1v95)
+   * - ``scan_shift`` setup at ss_100C_1v60, partition
+     - +5.967 ns
+     - +4.057 ns
+   * - clock insertion and skew across both levels, flat
+     - 4.490 ns, 0.257 ns
+     - 4.897 ns, 0.339 ns
+   * - partition's insertion and skew at sign-off, ss_100C_1v60
+     - 1.909 ns, 0.069 ns
+     - 1.856 ns, 0.072 ns
+   * - spare groups and the farthest register or gate of the function from one, partition and top
+     - 16, 126.0 um; 51, 233.3 um
+     - 16, 129.2 um; 54, 238.4 um
+   * - spare clock gates, partition and top
+     - none
+     - 1, 11
+   * - cells after synthesis, top
+     - 4,319
+     - 4,338
+   * - cell area, partition and top
+     - 146,073 um2, 143,458 um2
+     - 147,822 um2, 144,348 um2
+   * - wire length, partition and top
+     - 471,831 um, 1,688,387 um
+     - 481,714 um, 1,667,391 um
+   * - static IR drop of the top's core rail
+     - 0.329%
+     - 0.186%
+   * - mutants caught at the top, all and control
+     - 96.7% (29 of 30), 90.0% (18 of 20)
+     - 96.7% (29 of 30), 90.0% (18 of 20)
+
+Known weaknesses of the release
+   * Top seed 17's mutant #92 (``u_seq.acc_load`` stuck at 1), which release
+     1.5's bench caught through the SRAM model's unknown word after an idle
+     clock edge, survives now that the gated port holds its outputs. It is
+     listed as a miss with a patched copy, and its test is left for the next
+     functional release, since the testbench is locked (run
+     ``top_mutant_survivors``, section Release 1.6).
+   * No proof compares the macro clock pins while ``scan_en`` is low, and the
+     wrapper's first clock edge after power-up lies outside the wrapper's
+     proof (run ``fold_equivalence``, section SRAM clock gating). No run
+     shifts with the tables loaded, so that shifting can write the tables
+     rests on the gate's test enable and on reading the RTL.
+   * The spare check does not tie a spare flop to its own region's gate or
+     match a gate's clock to its flops' chain domain, and no check compares
+     the spare regions with the floorplan's table or the trunk's route with
+     release 1.5's. The trial's changed top was timed by the project's own
+     stage, not signed off (run ``spare_gate_trial``).
+   * The constraints take every spare gate's ``GATE`` as 1, so the stopped
+     subtrees are timed as if open. Their flops set the flat insertion
+     (4.897 ns at a spare flop of the south strip) and the top's skew
+     (0.339 ns of its 0.40 ns share), and the top's worst hold (+0.035 ns,
+     ``scan_in[16]`` into the first spare flop of its chain, whose subtree
+     comes 0.2 ns after the port registers' mean arrival).
+   * Worse than release 1.5, within every limit: the partition's hold
+     (+0.104 against +0.118 ns), its scan-shift setup (+4.057 against +5.967
+     ns, the recovery path from ``rst_n`` through changed repair buffers),
+     its cell area (+1.2%) and wire (+2.1%), the top's trigger and bit 18
+     read paths (+4.622 and +2.559 ns against +5.872 and +3.196 ns), and the
+     capture hold repair (81 delay cells against 49). The run record gives
+     their causes (run ``release_1_6``).
+   * The power estimates by which each idea was judged before routing took
+     release 1.5's workload activity, so only the sign-off figures rest on
+     the new netlists' simulation. The repair buffer step and the reset lines
+     saved about 0.003 mW, far below the 0.23 mW that the plan allowed (run
+     ``power_breakdown_1_6``).
+   * Sign-off still counts each SRAM at its Liberty figure plus the limits'
+     5 mW, so 25 mW of the top's 64.06 mW is the fixed SRAM figure.
+   * The weaknesses of release 1.5 that do not concern the changes above
+     (no four-state bench target, the model's answer where the
+     specification is silent, no proof of the mutant copies) hold for
+     release 1.6 as well.
+What was not run
+   ``make mutant-copies`` ran in the working build at commit ``534a57f``'s
+   sources, outside CI. No test pattern was generated, the power breakdown
+   was taken at tt_025C_1v80 alone, and ``make power-breakdown-bad`` was not
+   run on the new layouts. What release 1.0 left unrun is still unrun.
+
 Release 1.5
 -----------
 
