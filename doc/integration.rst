@@ -316,24 +316,29 @@ capture is a 10 ns bound on the PLL's lock output, which no clock launches.
 The lock reaches ``STATUS`` through its own two-flop synchronizer, and
 ``test_mode`` keeps it out of the core reset.
 
-.. list-table:: Capture cycle, worst slack (run ``release_1_5``)
+.. list-table:: Capture cycle, worst slack (run ``release_1_6``)
    :header-rows: 1
 
    * - Timing
      - Setup at ss_100C_1v60
      - Hold at ff_n40C_1v95
    * - ``blff_top``, sign-off
-     - +9.380 ns, the PLL lock's 10 ns bound
-     - +0.077 ns, ``u_regs.hold_wdata[9]`` to ``u_regs.request_data[9]``
+     - +9.383 ns, the PLL lock's 10 ns bound
+     - +0.035 ns, ``scan_in[16]`` to the scan input of spare flop
+       ``spare_g00_sdfrtp_1_1``
    * - ``blff_harmonic``, sign-off
-     - +27.734 ns, ``sched_bp_load`` to a clock gate's enable
-     - +0.118 ns, the same path as in ``func``
+     - +27.223 ns, ``u_frame_mac.gain_q[10]`` to ``scan_out[3]``
+     - +0.104 ns, spare flop ``spare_g00_sdfrtp_1_1`` to the scan input of
+       ``phase[31]``
    * - both levels flat (``make check-flat-timing``)
-     - +9.382 ns, the PLL lock's 10 ns bound
-     - +0.068 ns, ``u_regs.hold_wdata[9]`` to ``u_regs.request_data[9]``
+     - +9.385 ns, the PLL lock's 10 ns bound
+     - +0.068 ns, ``scan_in[16]`` to ``spare_g00_sdfrtp_1_1``
 
-The flat hold figure is the least margin of the mode. In release 1.3's
-layout it lay on ``reg_rdata``, whose budget counts from the mean test clock
+The flat hold figure is the least margin of the mode. The spare flops'
+subtrees are timed as if their gates were open, and the one that takes
+``scan_in[16]`` comes about 0.2 ns after the mean arrival that the scan
+inputs' budget counts from. In release 1.3's layout the least margin lay on
+``reg_rdata``, whose budget counts from the mean test clock
 arrival over both domains and the partitions (+0.042 ns on that layout, run
 ``release_1_4``). Paths into and out of the SRAMs rest on their typical view in
 capture as in the other modes, so their slack is an estimate. Take the
