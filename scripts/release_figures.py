@@ -9,11 +9,15 @@ import re
 import subprocess
 import sys
 import textwrap
+import tomllib
 from pathlib import Path
 
 LEVELS = ("blff_harmonic", "blff_top")
-RELEASE_1_4_LEVEL = "blff_top_trigger_edge"
-RELEASE_1_4_COMMIT = "5eaf457"
+RELEASE_1_5_COMMIT = "bf60750"
+RELEASE_1_5_POWER = "runs/power_breakdown_1_5.json"
+SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
+PLL = "blff_pll"
+ABSENT_CLOCKS = {("blff_harmonic", "clk_reg")}
 PARTITIONS = ("u_harm0", "u_harm1", "u_harm2", "u_harm3")
 MODES = ("func", "scan_shift", "scan_capture")
 SLOW = "ss_100C_1v60"
@@ -25,6 +29,17 @@ STATUSES = ("pass", "fail", "error", "open", "n/a")
 
 class FiguresError(Exception):
     pass
+
+
+build_folder = Path("build")
+
+
+def located(name):
+    """Where a path that the flow recorded from the checkout's root now lies, build/ being the given build folder."""
+    path = Path(name)
+    if path.parts[:1] == ("build",):
+        return build_folder.joinpath(*path.parts[1:])
+    return path
 
 
 def read_report(path, level):
@@ -60,6 +75,8 @@ def check_counts(report):
 
 
 def item_text(report, check, pattern):
+    if check not in report["checks"]:
+        raise FiguresError(f"sign-off report of {report['name']} has no check {check}")
     for item in report["checks"][check]["items"]:
         if re.fullmatch(pattern, item["name"]):
             return item["text"]
@@ -84,7 +101,9 @@ def coverage(report, item):
 
 def arrivals(report, clock, mode):
     names = [f"clock_arrival_{clock}_{mode}_{corner}_ns" for corner in CORNERS]
-    if not any(name in report["figures"] for name in names):
+    if (report["name"], clock) in ABSENT_CLOCKS:
+        if any(name in report["figures"] for name in names):
+            raise FiguresError(f"sign-off report of {report['name']} has arrivals of {clock}, which it should not have")
         return "no such clock"
     return ", ".join(figure(report, name) for name in names) + " ns"
 
@@ -145,16 +164,11 @@ def recorded_rows(text, level, where):
     return figures
 
 
-def release_1_4_figures(path):
-    """The changed top's figures of release 1.4, which must be those recorded at its signed-off commit."""
-    figures = recorded_rows(Path(path).read_text(), RELEASE_1_4_LEVEL, path)
-    shown = subprocess.run(["git", "show", f"{RELEASE_1_4_COMMIT}:runs/signoff.csv"], capture_output=True, text=True)
+def git_show(commit, name):
+    shown = subprocess.run(["git", "show", f"{commit}:{name}"], capture_output=True, text=True)
     if shown.returncode != 0:
-        raise FiguresError(f"git can't show runs/signoff.csv at commit {RELEASE_1_4_COMMIT}: {shown.stderr.strip()}")
-    if figures != recorded_rows(shown.stdout, RELEASE_1_4_LEVEL, f"runs/signoff.csv at {RELEASE_1_4_COMMIT}"):
-        raise FiguresError(f"{path}: the rows of {RELEASE_1_4_LEVEL} differ from those recorded at commit "
-                           f"{RELEASE_1_4_COMMIT}")
-    return figures
+        raise FiguresError(f"git can't show {name} at commit {commit}: {shown.stderr.strip()}")
+    return shown.stdout
 
 
 def significant(value):
@@ -167,22 +181,79 @@ def significant(value):
     return text.rstrip("0").rstrip(".") if "." in text else text
 
 
-def against_release_1_4(top, before):
-    """Each figure that release 1.4's changed top recorded, beside this run's top."""
+def against_record(report, before):
+    """Each figure that release 1.5 recorded for a level, beside this run's figure, both to six digits."""
     rows = []
     for name, value in before.items():
-        if name not in top["figures"]:
-            raise FiguresError(f"sign-off report of blff_top has no figure {name}, which release 1.4 recorded")
-        now = top["figures"][name]
-        change = float(f"{now:.6g}") - value
-        rows.append([f"``{name}``", significant(value), significant(now),
+        if name not in report["figures"]:
+            raise FiguresError(f"sign-off report of {report['name']} has no figure {name}, which release 1.5 recorded")
+        change = float(f"{report['figures'][name]:.6g}") - value
+        rows.append([f"``{name}``", significant(value), significant(report["figures"][name]),
                      "none" if change == 0 else f"{'+' if change > 0 else '-'}{significant(abs(change))}"])
     return rows
 
 
-def against_table(rows):
-    return list_table(["Figure", f"Release 1.4, ``{RELEASE_1_4_LEVEL}``", "This run, ``blff_top``", "Change"],
-                      rows, "34 22 22 22")
+def page_tables(text, where):
+    """Rows of every list table of a generated page by section title, and the spare group counts."""
+    lines = text.splitlines()
+    tables, spares = {}, {}
+    title, rows = None, None
+    for number, line in enumerate(lines):
+        if number + 1 < len(lines) and line and re.fullmatch(r"-+", lines[number + 1]) \
+                and len(lines[number + 1]) == len(line):
+            title = line
+        match = re.fullmatch(r"``(\w+)``, (\d+) groups:", line)
+        if match:
+            spares[match.group(1)] = int(match.group(2))
+        if line == ".. list-table::":
+            rows = []
+            tables.setdefault(title, []).append(rows)
+        elif rows is not None and line.startswith("   * - "):
+            rows.append([line[7:]])
+        elif rows is not None and line.startswith("     - ") and rows:
+            rows[-1].append(line[7:])
+        elif rows is not None and line.startswith("     -") and line.strip() == "-" and rows:
+            rows[-1].append("")
+        elif rows is not None and line and not line.startswith("   "):
+            rows = None
+    for name in ("Sources", "Sign-off", "Flat timing across both levels", "Clock tree across both levels",
+                 "Scan chains"):
+        if name not in tables:
+            raise FiguresError(f"{where}: no table in section {name}")
+    if set(spares) != set(LEVELS):
+        raise FiguresError(f"{where}: spare groups of {sorted(spares)}, not of both levels")
+    return {name: [table[1:] for table in found] for name, found in tables.items()}, spares
+
+
+def page_row(tables, section, label, where):
+    """The cells after the label of the one row so labelled in the section's first table."""
+    found = [row[1:] for row in tables[section][0] if row[0] == label]
+    if len(found) != 1:
+        raise FiguresError(f"{where}: {len(found)} rows '{label}' in section {section}")
+    return found[0]
+
+
+def release_1_5():
+    """Release 1.5's recorded figures, its page and its power groups, each read by git at its commit."""
+    where = f"runs/signoff.csv at {RELEASE_1_5_COMMIT}"
+    record = git_show(RELEASE_1_5_COMMIT, "runs/signoff.csv")
+    recorded = {level: recorded_rows(record, level, where) for level in LEVELS}
+    where = f"doc/release_figures.rst at {RELEASE_1_5_COMMIT}"
+    text = git_show(RELEASE_1_5_COMMIT, "doc/release_figures.rst")
+    if "come from run ``release_1_5``" not in " ".join(text.split()):
+        raise FiguresError(f"{where}: not the page of run release_1_5")
+    tables, spares = page_tables(text, where)
+    where = RELEASE_1_5_POWER
+    power = json.loads(Path(RELEASE_1_5_POWER).read_text()).get("signoff")
+    if not power or set(power) != {"partition", "top"}:
+        raise FiguresError(f"{RELEASE_1_5_POWER}: no sign-off power of both levels")
+    for level, key in zip(LEVELS, ("partition", "top")):
+        checksum = page_row(tables, "Sources", f"``{level}`` layout", where)[1].strip("`")
+        if not power[key].get("def_sha256", "").startswith(checksum):
+            raise FiguresError(f"{RELEASE_1_5_POWER}: the {key}'s layout is not release 1.5's {checksum}")
+        if float(f"{power[key]['power_mw']:.6g}") != recorded[level]["power_mw"]:
+            raise FiguresError(f"{RELEASE_1_5_POWER}: the {key}'s power_mw differs from release 1.5's record")
+    return recorded, tables, spares, {"blff_harmonic": power["partition"], "blff_top": power["top"]}
 
 
 def read_pending(path):
@@ -284,7 +355,7 @@ def listed(handoff, sums, name):
 
 
 def same_file(named, expected):
-    return Path(named).resolve() == Path(expected).resolve()
+    return located(named).resolve() == located(expected).resolve()
 
 
 def linked(path, top_netlist, partition_netlist):
@@ -347,19 +418,23 @@ def scan_chains(path, netlist):
 
 
 def spare_list(path):
-    """Spare cells of a hand-off's list by name, with their group, cell and place."""
-    cells = {}
+    """Spare cells of a hand-off's list by name, with their group, cell and place, and the spare clock gates."""
+    cells, gates = {}, {}
     for line in path.read_text().splitlines():
         if line.startswith("#"):
             continue
         fields = line.split()
         match = re.fullmatch(r"spare_g(\d+)_\S+", fields[0]) if len(fields) == 5 else None
-        if not match or fields[0] in cells:
+        gate = re.fullmatch(r"spare_gate_\w+", fields[0]) if len(fields) == 5 else None
+        if not (match or gate) or fields[0] in cells or fields[0] in gates:
             raise FiguresError(f"{path}: unread line {line!r}")
-        cells[fields[0]] = (int(match.group(1)), fields[1], float(fields[2]), float(fields[3]))
-    if not cells:
-        raise FiguresError(f"{path}: no spare cell")
-    return cells
+        if gate:
+            gates[fields[0]] = (fields[1], float(fields[2]), float(fields[3]))
+        else:
+            cells[fields[0]] = (int(match.group(1)), fields[1], float(fields[2]), float(fields[3]))
+    if not cells or not gates:
+        raise FiguresError(f"{path}: {len(cells)} spare cells and {len(gates)} spare clock gates")
+    return cells, gates
 
 
 def spare_groups(cells):
@@ -371,6 +446,8 @@ def spare_groups(cells):
 
 def partition_power(report, partition):
     """The partition power that a top's power took, which must be the partition's own sign-off figure."""
+    if "power" not in report["checks"]:
+        raise FiguresError(f"sign-off report of {report['name']} has no power check")
     notes = report["checks"]["power"].get("notes", [])
     taken = [re.fullmatch(r"each blff_harmonic counts with the ([\d.]+) mW of its own run", note) for note in notes]
     taken = [match.group(1) for match in taken if match]
@@ -405,9 +482,10 @@ def handoff_checks(handoff, paths):
 
 def hold_eco(build, final_digest):
     """Hold ECO stage of the routed top, tied to the hand-off's layout through the fill stage."""
-    hold_log = (build / "logs" / "6_eco_hold.log").read_text()
-    eco_log = (build / "logs" / "6_eco.log").read_text()
-    fill_log = (build / "logs" / "7_fill.log").read_text()
+    folder = located(build)
+    hold_log = (folder / "logs" / "6_eco_hold.log").read_text()
+    eco_log = (folder / "logs" / "6_eco.log").read_text()
+    fill_log = (folder / "logs" / "7_fill.log").read_text()
     corner = re.search(r"^loaded 6_route at (\S+)$", hold_log, re.M)
     if not corner or not re.search(r"^saved 6_eco_hold$", hold_log, re.M):
         raise FiguresError(f"{build}/logs/6_eco_hold.log: the hold repair of the ECO did not finish")
@@ -417,15 +495,15 @@ def hold_eco(build, final_digest):
     written = re.search(rf"^wrote {re.escape(str(build))}/6_eco\.def sha256=([0-9a-f]+)", eco_log, re.M)
     if not antennas or not written or not re.search(r"^saved 6_eco$", eco_log, re.M):
         raise FiguresError(f"{build}/logs/6_eco.log: the ECO's route did not finish")
-    if hashlib.sha256((build / "6_eco.def").read_bytes()).hexdigest() != written.group(1):
+    if hashlib.sha256((folder / "6_eco.def").read_bytes()).hexdigest() != written.group(1):
         raise FiguresError(f"{build}/6_eco.def is not the layout that the hold ECO wrote")
-    final_hold_log = (build / "logs" / "6_eco_final.log").read_text()
+    final_hold_log = (folder / "logs" / "6_eco_final.log").read_text()
     if not re.search(rf"^read {re.escape(str(build))}/6_eco\.odb", final_hold_log, re.M) \
             or not re.search(rf"^loaded 6_eco at {re.escape(corner.group(1))}$", final_hold_log, re.M) \
             or not re.search(r"^saved 6_eco_final$", final_hold_log, re.M):
         raise FiguresError(f"{build}/logs/6_eco_final.log: the last hold repair did not start from the ECO's route "
                            "or did not finish")
-    capture_log = (build / "logs" / "6_eco_capture.log").read_text()
+    capture_log = (folder / "logs" / "6_eco_capture.log").read_text()
     if not re.search(rf"^read {re.escape(str(build))}/6_eco_final\.odb", capture_log, re.M) \
             or not re.search(r"^loaded 6_eco_final in modes func scan_capture at corners slow and fast$", capture_log, re.M) \
             or not re.search(r"^saved 6_eco_capture$", capture_log, re.M):
@@ -436,15 +514,16 @@ def hold_eco(build, final_digest):
     final = re.search(rf"^wrote {re.escape(str(build))}/final/blff_top\.def sha256=([0-9a-f]+)", fill_log, re.M)
     if not final or final.group(1) != final_digest:
         raise FiguresError(f"{build}/logs/7_fill.log: the fill stage wrote another layout than the hand-off's")
-    drc = (build / "reports" / "eco_check.rpt").read_text()
+    drc = (folder / "reports" / "eco_check.rpt").read_text()
     violations = drc.count("violation type:")
     if drc.strip() and not violations:
         raise FiguresError(f"{build}/reports/eco_check.rpt: unread router check")
     return corner.group(1), int(antennas.group(1)), violations
 
 
-def capture_repair(build):
+def capture_repair(recorded):
     """Capture hold repair on global routes and on the routed top, from the stages' logs and reports."""
+    build = located(recorded)
     rows = []
     for stage, log_name, report_name, where in (
             ("5_capture", "5_capture.log", "capture_crossings_grt.txt", "global routes"),
@@ -496,16 +575,9 @@ def list_table(header, rows, widths=None):
     lines.append("")
     for row in [header] + rows:
         lines.append(f"   * - {row[0]}")
-        lines += [f"     - {cell}" for cell in row[1:]]
+        lines += [f"     - {cell}" if cell else "     -" for cell in row[1:]]
     lines.append("")
     return lines
-
-
-def write_against(path, rows):
-    Path(path).write_text("\n".join([".. Written by scripts/release_figures.py --compare-table from the sign-off report",
-                                     f"   of blff_top and the rows of {RELEASE_1_4_LEVEL} recorded at commit "
-                                     f"{RELEASE_1_4_COMMIT}.", ""] + against_table(rows)))
-    print(f"release figures: {len(rows)} rows against release 1.4, written to {path}")
 
 
 def section(title):
@@ -524,48 +596,103 @@ def item_result(item):
     return text if item["status"] == "fail" else f"could not judge: {text}"
 
 
+def power_goals(level, report):
+    """Goals of a level's own sign-off configuration, each with the result that its report gives."""
+    config = tomllib.loads(Path(f"signoff/{level}.toml").read_text())
+    if "goals" not in report["checks"]:
+        raise FiguresError(f"sign-off report of {level} has no goals check")
+    items = {item["name"]: item for item in report["checks"]["goals"]["items"]}
+    goals = {}
+    for goal in config.get("goal", []):
+        if set(goal) - {"figure", "value", "max"} or "max" not in goal:
+            raise FiguresError(f"signoff/{level}.toml: a goal other than an upper bound: {goal}")
+        item = items.get(goal["figure"])
+        match = re.fullmatch(r"\S+ \(at most ([\d.e+]+)\)", item["text"]) if item else None
+        if not match or float(match.group(1)) != goal["max"]:
+            raise FiguresError(f"sign-off report of {level} does not judge the goal {goal['figure']} at most "
+                               f"{goal['max']:g}")
+        goals[goal["figure"]] = f"at most {goal['max']:.2f} mW, {item['status']}"
+    if not goals:
+        raise FiguresError(f"signoff/{level}.toml: no goal")
+    return goals
+
+
+def power_split(partition, top, copies, srams, macro_mw, where):
+    """Power by group of both levels, the top's macro part split as sign-off counts it."""
+    names = [f"{group}_power_mw" for group in ("clock", "sequential", "combinational", "macro", "internal",
+                                                "switching", "leakage")] + ["power_mw"]
+    for level, figures in (("blff_harmonic", partition), ("blff_top", top)):
+        missing = [name for name in names if name not in figures]
+        if missing:
+            raise FiguresError(f"{where}: no {', '.join(missing)} of {level}")
+
+    def own(figures):
+        return sum(figures[f"{group}_power_mw"] for group in ("clock", "sequential", "combinational"))
+
+    if abs(own(partition) - partition["power_mw"]) > 0.0005 or partition["macro_power_mw"] != 0:
+        raise FiguresError("the partition's groups do not add up to its power_mw")
+    if abs(own(top) + top["macro_power_mw"] - top["power_mw"]) > 0.0005:
+        raise FiguresError("the top's own cells and macro part do not add up to its power_mw")
+    if "own_cells_power_mw" in top and abs(top["own_cells_power_mw"] - own(top)) > 0.0005:
+        raise FiguresError("the top's own_cells_power_mw is not its clock, sequential and combinational groups")
+    fixed = copies * partition["power_mw"] + srams * macro_mw[SRAM] + macro_mw[PLL]
+    liberty = top["macro_power_mw"] - fixed
+    cells = top["internal_power_mw"] + top["switching_power_mw"] + top["leakage_power_mw"]
+    if liberty < 0 or abs(liberty - (cells - own(top))) > 0.001:
+        raise FiguresError(f"the top's macro part of {top['macro_power_mw']:.3f} mW does not split into "
+                           f"{fixed:.3f} mW counted and the macros' Liberty part")
+    return [
+        ("``blff_harmonic`` clock network", "blff_harmonic", partition["clock_power_mw"]),
+        ("``blff_harmonic`` sequential", "blff_harmonic", partition["sequential_power_mw"]),
+        ("``blff_harmonic`` combinational", "blff_harmonic", partition["combinational_power_mw"]),
+        ("``blff_harmonic`` ``power_mw``", "blff_harmonic:power_mw", partition["power_mw"]),
+        ("``blff_top`` clock network", "blff_top", top["clock_power_mw"]),
+        ("``blff_top`` sequential", "blff_top", top["sequential_power_mw"]),
+        ("``blff_top`` combinational", "blff_top", top["combinational_power_mw"]),
+        ("``blff_top`` own cells, ``own_cells_power_mw``", "blff_top:own_cells_power_mw", own(top)),
+        (f"{copies} partition copies at the partition's ``power_mw``", "blff_top", copies * partition["power_mw"]),
+        (f"{srams} SRAMs at the limits' {macro_mw[SRAM]:g} mW each", "blff_top", srams * macro_mw[SRAM]),
+        (f"PLL at the limits' {macro_mw[PLL]:g} mW", "blff_top", macro_mw[PLL]),
+        ("SRAMs' Liberty part (estimate)", "blff_top", liberty),
+        ("``blff_top`` macro part, ``macro_power_mw``", "blff_top", top["macro_power_mw"]),
+        ("``blff_top`` ``power_mw``", "blff_top:power_mw", top["power_mw"]),
+    ]
+
+
+def instances(netlist, cell):
+    return len(re.findall(rf"^\s*{re.escape(cell)}\s+\S+\s*\(", netlist.read_text(), re.M))
+
+
 def main():
+    global build_folder
     parser = argparse.ArgumentParser()
-    parser.add_argument("--run", help="name of the run the figures come from, needed with --out")
+    parser.add_argument("--run", required=True, help="name of the run the figures come from")
     parser.add_argument("--partition-run", help="run of the partition's layout, where it differs")
-    parser.add_argument("--handoff", default="build/handoff")
-    parser.add_argument("--signoff-partition", default="build/signoff/blff_harmonic/report.json")
-    parser.add_argument("--signoff-top", default="build/signoff/blff_top/report.json")
-    parser.add_argument("--release-1-4", metavar="CSV",
-                        help=f"a runs/signoff.csv whose {RELEASE_1_4_LEVEL} rows, those of commit "
-                             f"{RELEASE_1_4_COMMIT}, give release 1.4's changed top beside this run's top")
+    parser.add_argument("--build", default="build",
+                        help="build folder of the run's checkout, for the paths that its logs record under build/")
+    parser.add_argument("--handoff", help="hand-off folder, by default BUILD/handoff")
+    parser.add_argument("--signoff-partition", help="by default BUILD/signoff/blff_harmonic/report.json")
+    parser.add_argument("--signoff-top", help="by default BUILD/signoff/blff_top/report.json")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--note-source-changes", action="store_true",
                         help="list sources that differ from the hand-off's commit instead of failing on them")
-    parser.add_argument("--out", help="the page")
-    parser.add_argument("--compare-table", help="rst fragment with the table of this run's top against release 1.4")
+    parser.add_argument("--out", required=True, help="the page")
     arguments = parser.parse_args()
-    if not arguments.out and not arguments.compare_table:
-        parser.error("give --out, --compare-table or both")
-    if arguments.out and not arguments.run:
-        parser.error("--out needs --run")
-    if arguments.compare_table and not arguments.release_1_4:
-        parser.error("--compare-table needs --release-1-4")
-    handoff = Path(arguments.handoff)
+    build_folder = Path(arguments.build)
+    handoff = Path(arguments.handoff or build_folder / "handoff")
+    signoff_partition = arguments.signoff_partition or build_folder / "signoff" / "blff_harmonic" / "report.json"
+    signoff_top = arguments.signoff_top or build_folder / "signoff" / "blff_top" / "report.json"
 
-    # Release 1.4's changed top, as recorded at its commit
-    before = None
-    if arguments.release_1_4:
-        print(f"release figures: reading the rows of {RELEASE_1_4_LEVEL} in {arguments.release_1_4}")
-        before = release_1_4_figures(arguments.release_1_4)
-
-    # Table against release 1.4 alone
-    if not arguments.out:
-        print(f"release figures: reading {arguments.signoff_top}")
-        compare = against_release_1_4(read_report(arguments.signoff_top, "blff_top"), before)
-        write_against(arguments.compare_table, compare)
-        return
+    # Release 1.5, read by git at its commit
+    print(f"release figures: reading release 1.5's record and page at commit {RELEASE_1_5_COMMIT} "
+          f"and its power in {RELEASE_1_5_POWER}")
+    before, before_page, before_spares, before_power = release_1_5()
 
     # Sign-off reports and the hand-off, which must hold the same layouts
-    print(f"release figures: reading {arguments.signoff_partition} and {arguments.signoff_top}")
+    print(f"release figures: reading {signoff_partition} and {signoff_top}")
     reports = {
-        "blff_harmonic": read_report(arguments.signoff_partition, "blff_harmonic"),
-        "blff_top": read_report(arguments.signoff_top, "blff_top"),
+        "blff_harmonic": read_report(signoff_partition, "blff_harmonic"),
+        "blff_top": read_report(signoff_top, "blff_top"),
     }
     partition_power(reports["blff_top"], reports["blff_harmonic"])
     print(f"release figures: reading {handoff}")
@@ -638,7 +765,6 @@ def main():
                 if item["status"] in ("fail", "error"):
                     misses.append([f"``{level}``", f"``{name}``", f"``{item['name']}``", item_result(item),
                                    pending_key(pending, level, name, item["name"])])
-    compare = against_release_1_4(top, before) if before else None
 
     # Hold ECO of the routed top
     top_build = layout_paths["blff_top"].parent.parent
@@ -669,13 +795,63 @@ def main():
                   for label, first in [(f"``u_harm{j}``", 4 * j) for j in range(4)] + [("top's own", 16)]]
     spare_rows = {level: [[f"{number:02d}", f"{min(x for x, _ in cells):.2f}", f"{min(y for _, y in cells):.2f}",
                            str(len(cells))]
-                          for number, cells in sorted(spare_groups(released["spares"][level]).items())]
+                          for number, cells in sorted(spare_groups(released["spares"][level][0]).items())]
                   for level in LEVELS}
+    gate_rows = {level: [[f"``{name}``", cell, f"{x:.2f}", f"{y:.2f}"]
+                         for name, (cell, x, y) in sorted(released["spares"][level][1].items())]
+                 for level in LEVELS}
+
+    # Power by group, the macro part as sign-off counts it
+    netlist = listed(handoff, handoff_checksums(handoff), "blff_top/blff_top.v")
+    copies, srams = instances(netlist, "blff_harmonic"), instances(netlist, SRAM)
+    if copies != len(PARTITIONS) or not srams:
+        raise FiguresError(f"{netlist}: {copies} partition copies and {srams} SRAMs")
+    macro_mw = tomllib.loads(Path("signoff/blff_top.limits.toml").read_text()).get("power", {}).get("macro_mw", {})
+    if set(macro_mw) != {SRAM, PLL}:
+        raise FiguresError(f"signoff/blff_top.limits.toml: macro power of {sorted(macro_mw)}")
+    goals = {level: power_goals(level, report) for level, report in reports.items()}
+    now = power_split(partition["figures"], top["figures"], copies, srams, macro_mw, "the sign-off reports")
+    then = power_split(before_power["blff_harmonic"], before_power["blff_top"], copies, srams, macro_mw,
+                       RELEASE_1_5_POWER)
+    power = []
+    for (label, key, value), (_, _, old) in zip(now, then):
+        level, _, name = key.partition(":")
+        goal = goals[level].pop(name) if name else ""
+        change = round(value, 3) - round(old, 3)
+        power.append([label, f"{old:.3f}", f"{value:.3f}", "none" if abs(change) < 0.0005 else f"{change:+.3f}",
+                      goal])
+    left = [f"{level} {name}" for level, names in goals.items() for name in names]
+    if left:
+        raise FiguresError(f"goals on no row of the power table: {', '.join(left)}")
+
+    # Against release 1.5
+    recorded = {level: against_record(report, before[level]) for level, report in reports.items()}
+    where = f"doc/release_figures.rst at {RELEASE_1_5_COMMIT}"
+    page_rows = [[row[0]] + [cell for pair in zip(page_row(before_page, "Sign-off", row[0], where), row[1:])
+                             for cell in pair] for row in rows]
+    flat_before = {tuple(row[:3]): row[3] for row in before_page["Flat timing across both levels"][0]}
+    flat_rows = []
+    for key, (slack, _) in released["flat"].items():
+        old = flat_before.get((f"``{key[0]}``", key[1], key[2]))
+        if old is None:
+            raise FiguresError(f"{where}: no flat timing row of {key[0]} {key[1]} at {key[2]}")
+        flat_rows.append([f"``{key[0]}``", key[1], key[2], old, f"{slack:+.3f} ns"])
+    clock_rows = [[row[0], page_row(before_page, "Clock tree across both levels", row[0], where)[0], row[1]]
+                  for row in released["clock"]]
+    for row in chain_rows:
+        owner = "the top" if row[0] == "top's own" else row[0]
+        before_chains = page_row(before_page, "Scan chains", row[0], where)[1]
+        clock_rows.append([f"Flops in the scan chains of {owner}", before_chains, row[2]])
+    clock_rows += [[f"Spare cell groups of ``{level}``", str(before_spares[level]), str(len(spare_rows[level]))]
+                   for level in LEVELS]
+    if "Spare clock gates" in before_page:
+        raise FiguresError(f"{where}: spare clock gates, which release 1.5 did not have")
+    clock_rows += [[f"Spare clock gates of ``{level}``", "none", str(len(gate_rows[level]))] for level in LEVELS]
 
     # Page
     out = [
-        ".. Generated by scripts/release_figures.py from the sign-off reports and the hand-off folder;",
-        "   edit the script, not this file.",
+        ".. Generated by scripts/release_figures.py from the sign-off reports and the hand-off folder,",
+        f"   with release 1.5's figures read by git at commit {RELEASE_1_5_COMMIT}; edit the script, not this file.",
         "",
         "Release figures",
         "===============",
@@ -697,14 +873,37 @@ def main():
         out += paragraph("The items that failed or could not be judged, with the row of ``signoff/pending`` "
                          "that lists each:")
         out += list_table(["Level", "Check", "Item", "Result", "Pending row"], misses, "10 10 18 47 15")
-    if compare:
-        out += section("Against release 1.4")
-        out += paragraph(f"Release 1.4 is the top of release 1.3 changed in the metal layers alone, the level "
-                         f"``{RELEASE_1_4_LEVEL}``. Its figures are the rows that sign-off recorded for that level "
-                         f"at commit {RELEASE_1_4_COMMIT}, to six significant digits, read from "
-                         f"``{arguments.release_1_4}`` and checked against that commit's ``runs/signoff.csv``. "
-                         "This run's ``blff_top`` is rounded the same way.")
-        out += against_table(compare)
+    out += section("Power")
+    out += paragraph(f"Sign-off measures each level on the testbench's workload in ``func`` at {TYPICAL}. The "
+                     "top counts its own cells, each partition copy at the partition's own figure, each SRAM at "
+                     f"its Liberty's figure plus the limits' {macro_mw[SRAM]:g} mW, and the PLL at the limits' "
+                     f"{macro_mw[PLL]:g} mW. The SRAMs' Liberty part is the macro part less the figures that are "
+                     "counted, and it equals the top's internal, switching and leakage power less its own cells. "
+                     "It rests on the SRAMs' typical-only view, so it is an estimate, and so are the totals that "
+                     "hold it.")
+    out += paragraph("The goals are those of each level's own sign-off configuration (``signoff/blff_harmonic.toml`` "
+                     "and ``signoff/blff_top.toml``), which are not locked limits, with the result that sign-off "
+                     f"gave. Release 1.5's figures are those of its sign-off reports as ``{RELEASE_1_5_POWER}`` "
+                     "keeps them. Its layouts are checked against release 1.5's page and its ``power_mw`` against "
+                     "release 1.5's record (Against release 1.5, below).")
+    out += list_table(["Figure (mW)", "Release 1.5", "This run", "Change", "Goal"], power, "36 14 14 14 22")
+    out += section("Against release 1.5")
+    out += paragraph(f"Release 1.5 is commit {RELEASE_1_5_COMMIT} (run ``release_1_5``). Its figures are read by "
+                     "git from that commit, so the clone needs its whole history. The first two tables hold the "
+                     "rows that sign-off recorded for each level in ``runs/signoff.csv``, to six significant "
+                     "digits, with this run's figures rounded the same way. The others set this page's rows "
+                     "beside those of ``doc/release_figures.rst`` at that commit, which this script generated "
+                     "from run ``release_1_5``.")
+    for level in LEVELS:
+        out += [f"``{level}``, as recorded:", ""]
+        out += list_table(["Figure", "Release 1.5", "This run", "Change"], recorded[level], "34 22 22 22")
+    out += ["Sign-off:", ""]
+    out += list_table(["Figure", "``blff_harmonic``, release 1.5", "``blff_harmonic``, this run",
+                       "``blff_top``, release 1.5", "``blff_top``, this run"], page_rows, "28 18 18 18 18")
+    out += ["Flat timing across both levels:", ""]
+    out += list_table(["Mode", "Check", "Corner", "Release 1.5", "This run"], flat_rows)
+    out += ["Clock tree, scan chains and spare cells:", ""]
+    out += list_table(["Figure", "Release 1.5", "This run"], clock_rows, "40 30 30")
     out += section("Hold ECO")
     out += paragraph(f"The routed top is repaired for hold once more at {eco_corner} alone, routed again and "
                      f"repaired for slew at both corners, repaired for hold at {eco_corner} alone again and routed, "
@@ -747,6 +946,13 @@ def main():
     for level in LEVELS:
         out += [f"``{level}``, {len(spare_rows[level])} groups:", ""]
         out += list_table(["Group", "x (um)", "y (um)", "Cells"], spare_rows[level], "20 30 30 20")
+    out += section("Spare clock gates")
+    out += paragraph("The spare flops of each region hang below the region's own spare clock gate, whose ``GATE`` "
+                     "is on the tie-low net until a metal-only change uses one of its flops. The gates and the "
+                     "south-west corners of their cells, from the same lists:")
+    for level in LEVELS:
+        out += [f"``{level}``, {len(gate_rows[level])} {'gate' if len(gate_rows[level]) == 1 else 'gates'}:", ""]
+        out += list_table(["Gate", "Cell", "x (um)", "y (um)"], gate_rows[level], "40 30 15 15")
     out += section("Open items")
     out += [f"The rows of ``{arguments.pending}`` when the page was generated.", ""]
     if pending:
@@ -757,8 +963,7 @@ def main():
     out += paragraph("Run the whole sign-off of both levels and the hand-off on one routed database, then "
                      "generate this page and the budgets page, naming the run::")
     out += ["   make signoff",
-            "   python3 scripts/release_figures.py --run RUN --release-1-4 runs/signoff.csv "
-            "--out doc/release_figures.rst",
+            "   python3 scripts/release_figures.py --run RUN --out doc/release_figures.rst",
             "   python3 scripts/budget_table.py --handoff build/handoff --run RUN --out doc/budgets.rst", ""]
     out += paragraph("``make signoff`` signs off ``blff_harmonic`` before ``blff_top``. The partition's sign-off "
                      "report must exist before the top is signed off, because the top's power counts each "
@@ -766,17 +971,15 @@ def main():
                      "script stops when the top's report counts the partition with any other figure.")
     out += paragraph("The sign-off reports default to ``build/signoff/NAME/report.json``, where ``make signoff`` "
                      "writes them. Give others with ``--signoff-partition`` and ``--signoff-top``, and the "
-                     "partition's own run with ``--partition-run``. ``--release-1-4`` adds the table against "
-                     f"release 1.4 and stops unless the file's rows of ``{RELEASE_1_4_LEVEL}`` are those of commit "
-                     f"{RELEASE_1_4_COMMIT}. ``--compare-table FILE`` also writes that table as an rst fragment, "
-                     "and alone it reads only the top's sign-off report.")
+                     "partition's own run with ``--partition-run``. To read another checkout's run, give its build "
+                     "folder with ``--build``, which also stands for ``build/`` in the paths that its logs and "
+                     "hand-off record. The script stops at a missing report, figure, log line or section, and at "
+                     "a release 1.5 figure that it cannot read at that release's commit.")
     Path(arguments.out).write_text("\n".join(out))
+    compared = sum(len(table) for table in recorded.values()) + len(page_rows) + len(flat_rows) + len(clock_rows)
     print(f"release figures: {len(rows)} sign-off rows, {len(misses)} misses, {len(capture_rows)} capture stages, "
           f"{len(flat)} flat timing rows, {len(released['clock'])} clock rows, {len(pending)} pending rows"
-          + (f", {len(compare)} rows against release 1.4" if compare else ", no table against release 1.4")
-          + f", written to {arguments.out}")
-    if arguments.compare_table:
-        write_against(arguments.compare_table, compare)
+          + f", {len(power)} power rows, {compared} rows against release 1.5, written to {arguments.out}")
 
 
 if __name__ == "__main__":
