@@ -437,6 +437,34 @@ def spare_list(path):
     return cells, gates
 
 
+def layout_spares(path, digest, spares):
+    """Hold a hand-off's spare list to the spare cells of the routed layout whose checksum the hand-off gives."""
+    layout = located(path)
+    text = layout.read_text()
+    if hashlib.sha256(text.encode()).hexdigest() != digest:
+        raise FiguresError(f"{layout} is not the routed layout that the hand-off names")
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;$", text, re.M)
+    section = re.search(r"^COMPONENTS \d+ ;$(.*?)^END COMPONENTS$", text, re.M | re.S)
+    if not units or not section:
+        raise FiguresError(f"{layout}: no units or no components")
+    placed = {}
+    for match in re.finditer(r"^\s*- (spare_(?:g\d+|gate)_\S+) (\S+) .*?\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)",
+                             section.group(1), re.M):
+        placed[match.group(1)] = (match.group(2), int(match.group(3)) / int(units.group(1)),
+                                  int(match.group(4)) / int(units.group(1)))
+    cells, gates = spares
+    listed_cells = {name: (cell, x, y) for name, (_, cell, x, y) in cells.items()} | gates
+    if set(placed) != set(listed_cells):
+        raise FiguresError(f"the hand-off's spare list of {Path(path).stem} has {len(listed_cells)} cells, the layout "
+                           f"{len(placed)}, {len(set(placed) ^ set(listed_cells))} of them in one alone")
+    moved = [name for name, (cell, x, y) in placed.items()
+             if listed_cells[name][0] != cell or abs(listed_cells[name][1] - x) > 0.0005
+             or abs(listed_cells[name][2] - y) > 0.0005]
+    if moved:
+        raise FiguresError(f"the hand-off's spare list of {Path(path).stem} places {len(moved)} cells other than "
+                           f"the layout, {moved[0]} among them")
+
+
 def spare_groups(cells):
     groups = {}
     for number, _, x, y in cells.values():
@@ -458,7 +486,7 @@ def partition_power(report, partition):
                            + f", where the partition's report gives {own:.3f} mW, so sign off blff_harmonic first")
 
 
-def handoff_checks(handoff, paths):
+def handoff_checks(handoff, paths, layouts):
     """Flat timing, clock tree, PLL check, scan chains and spare lists of one hand-off, on its own layouts."""
     sums = handoff_checksums(handoff)
     for name in ([f"flat_timing/timing_{mode}.log" for mode in MODES] + ["flat_timing/clock_tree.log"]
@@ -470,13 +498,16 @@ def handoff_checks(handoff, paths):
     flat, _ = flat_timing(handoff / "flat_timing", top_netlist, partition_netlist)
     clock_log = handoff / "flat_timing" / "clock_tree.log"
     linked(clock_log, top_netlist, partition_netlist)
+    spares = {level: spare_list(handoff / level / f"{level}_spares.txt") for level in LEVELS}
+    for level in LEVELS:
+        layout_spares(paths[level], layouts[level], spares[level])
     return {
         "flat": flat,
         "clock": clock_tree(clock_log),
         "clock_verdict": verdict_lines(clock_log, "flat clock tree:")[1],
         "pll": pll_layout(handoff / "blff_top" / "blff_top_pll_layout.log", paths["blff_top"]),
         "chains": scan_chains(handoff / "blff_top" / "blff_top_scan_chains.txt", top_netlist),
-        "spares": {level: spare_list(handoff / level / f"{level}_spares.txt") for level in LEVELS},
+        "spares": spares,
     }
 
 
@@ -786,7 +817,7 @@ def main():
 
     # Flat checks, PLL check, scan chains and spare lists of the hand-off
     print(f"release figures: reading the flat checks, PLL check, scan chains and spare lists of {handoff}")
-    released = handoff_checks(handoff, layout_paths)
+    released = handoff_checks(handoff, layout_paths, layouts)
     flat = [[f"``{key[0]}``", key[1], key[2], f"{slack:+.3f} ns", verdict]
             for key, (slack, verdict) in released["flat"].items()]
     pll_items, pll_verdict = released["pll"]
@@ -942,7 +973,8 @@ def main():
     out += section("Spare cell groups")
     out += paragraph("Each group's number, the south-west corner of its cells and its cell count, tie cell "
                      "included, from the hand-off's lists of spare cells (``blff_harmonic_spares.txt`` and "
-                     "``blff_top_spares.txt``), which give every cell's place.")
+                     "``blff_top_spares.txt``), which give every cell's place. The script holds each list to the "
+                     "spare cells of its level's routed layout, names, cells and places alike.")
     for level in LEVELS:
         out += [f"``{level}``, {len(spare_rows[level])} groups:", ""]
         out += list_table(["Group", "x (um)", "y (um)", "Cells"], spare_rows[level], "20 30 30 20")
