@@ -175,8 +175,8 @@ Known weaknesses of the release
      specification is silent, no proof of the mutant copies) hold for
      release 1.6 as well.
 What was not run
-   ``make mutant-copies`` ran in the working build at commit ``534a57f``'s
-   sources, outside CI. No test pattern was generated, the power breakdown
+   ``make mutant-copies`` ran in the release clone, outside CI (run
+   ``release_1_6``). No test pattern was generated, the power breakdown
    was taken at tt_025C_1v80 alone, and ``make power-breakdown-bad`` was not
    run on the new layouts. What release 1.0 left unrun is still unrun.
 
@@ -468,7 +468,7 @@ hand-off of both tops. From a clean clone of commit 5eaf457 it gave SIGNOFF
 PASS at the three levels, with their records compared, and every own check
 passed (run ``release_1_4``, ``runs/release_1_4.rst``). The figures that the change moved are
 below, from the changed top's sign-off report and own checks in run
-``release_1_4``, against run ``release_1_3`` (:doc:`release_figures`). The
+``release_1_4``, against run ``release_1_3`` (``runs/release_1_3.rst``). The
 partition's layout is that of release 1.3 (DEF checksum 478a2254bdd2), and
 so are its figures.
 

@@ -30,8 +30,10 @@ signoff` from a clean clone of commit `534a57f`, beside the locked limits,
 gives SIGNOFF PASS for `blff_harmonic` and `blff_top` in all three modes
 with their records compared, and every project check passes (run
 `release_1_6`, [runs/release_1_6.rst](runs/release_1_6.rst), with the
-figures against release 1.5; the commits after it change only documents and
-run records). The power of both levels is broken down against release 1.5 in
+figures against release 1.5; the commits after it change documents, run
+records, the release figures generator and the make rule of the hand-off's
+spare lists, which a working build had left stale and a clean build writes
+right). The power of both levels is broken down against release 1.5 in
 run `power_breakdown_1_6`. Release notes are in
 [doc/release_notes.rst](doc/release_notes.rst), and the hand-over notes for
 chip integration in [doc/integration.rst](doc/integration.rst). Known
