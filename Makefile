@@ -5,6 +5,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
+include flow/common/mode.mk
 include flow/top.mk
 
 # Content stamps
@@ -30,15 +31,15 @@ endif
 HARMONIC_SDC := constraints/blff_harmonic.sdc
 HARMONIC_FLOW := flow/harmonic
 HARMONIC_COMMON := $(HARMONIC_FLOW)/settings.tcl $(HARMONIC_FLOW)/load.tcl $(HARMONIC_SDC) flow/common/scan.tcl \
-  flow/common/spares.tcl
+  flow/common/spares.tcl flow/common/mode.mk
 
 export HARMONIC_BUILD := $(HB)
 export HARMONIC_SDC
-harmonic_stage = mkdir -p $(HB)/logs && BLFF_FLOW=1 $(call pnr,$(HARMONIC_FLOW)/$(1).tcl,$(HB)/logs/$(2).log)
+harmonic_stage = mkdir -p $(HB)/logs && BLFF_FLOW=1 MODE=$(FLOW_MODE) $(call pnr,$(HARMONIC_FLOW)/$(1).tcl,$(HB)/logs/$(2).log)
 
-$(HB)/synth/$(HARMONIC).v: $(call hash,$(HARMONIC_RTL) $(HARMONIC_SDC) $(SYNTH_SCRIPT) tools/tools.mk)
+$(HB)/synth/$(HARMONIC).v: $(call hash,$(HARMONIC_RTL) $(HARMONIC_SDC) $(SYNTH_SCRIPT) tools/tools.mk flow/common/mode.mk)
 	mkdir -p $(HB)/synth
-	$(call synthesize,$(HARMONIC),$(HARMONIC_RTL),$(HARMONIC_SDC),$(HB)/synth)
+	MODE=$(FLOW_MODE) $(call synthesize,$(HARMONIC),$(HARMONIC_RTL),$(HARMONIC_SDC),$(HB)/synth)
 
 $(HB)/1_floorplan.odb: $(call hash,$(HB)/synth/$(HARMONIC).v $(HARMONIC_FLOW)/floorplan.tcl $(HARMONIC_COMMON))
 	$(call harmonic_stage,floorplan,1_floorplan)
@@ -615,7 +616,7 @@ define capture_bounds_run
 	rm -rf $(CAPTURE_BOUNDS)/$(1) && mkdir -p $(CAPTURE_BOUNDS)/$(1)
 	ln -s $(abspath $(TB)/5_shift.odb) $(CAPTURE_BOUNDS)/$(1)/5_shift.odb
 	ln -s $(abspath $(TB)/kit) $(CAPTURE_BOUNDS)/$(1)/kit
-	TOP_BUILD=$(CAPTURE_BOUNDS)/$(1) BLFF_FLOW=1 CAPTURE_FUNC_BOUNDS=$(2) CAPTURE_DEMO_MIN_DELAY=$(CAPTURE_DEMO_MIN_DELAY) \
+	TOP_BUILD=$(CAPTURE_BOUNDS)/$(1) BLFF_FLOW=1 MODE=$(FLOW_MODE) CAPTURE_FUNC_BOUNDS=$(2) CAPTURE_DEMO_MIN_DELAY=$(CAPTURE_DEMO_MIN_DELAY) \
 	  $(PNR) $(PNR_FLAGS) $(TOP_FLOW)/capture_hold.tcl > $(CAPTURE_BOUNDS)/$(1).log 2>&1; echo $$? > $(CAPTURE_BOUNDS)/$(1).status
 	@grep -E '^(before|after|demonstration|crossing paths|hold cells added|func)' $(CAPTURE_BOUNDS)/$(1).log | sed 's/^/  $(1): /'
 endef

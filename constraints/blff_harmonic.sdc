@@ -1,13 +1,13 @@
 # Harmonic partition constraints
 
-# Select the mode by MODE (func, scan_shift or scan_capture), as a Tcl or an environment variable.
+# Select the mode by MODE (func, func_fast, scan_shift or scan_capture), as a Tcl or an environment variable.
 set mode func
 if {[info exists ::MODE]} {
   set mode $::MODE
 } elseif {[info exists ::env(MODE)]} {
   set mode $::env(MODE)
 }
-if {$mode ni {func scan_shift scan_capture}} {
+if {$mode ni {func func_fast scan_shift scan_capture}} {
   error "blff_harmonic.sdc: unknown mode $mode"
 }
 
@@ -35,13 +35,17 @@ set scan_input_ports [get_ports {scan_in[*] scan_en}]
 set scan_output_ports [get_ports {scan_out[*]}]
 set test_port [get_ports test_mode]
 
-# Clock clk_core in func, clk_scan, the top's test clock, in scan_shift and scan_capture
-if {$mode ne "func"} {
-  set clock clk_scan
-  set period 50.0
-} else {
+# Clock clk_core in func and in the 100 MHz grade func_fast, clk_scan, the top's test clock, in scan_shift and scan_capture
+set functional [expr {$mode in {func func_fast}}]
+if {$mode eq "func_fast"} {
+  set clock clk_core
+  set period 10.0
+} elseif {$functional} {
   set clock clk_core
   set period 13.333
+} else {
+  set clock clk_scan
+  set period 50.0
 }
 create_clock -name $clock -period $period $clock_port
 set_clock_uncertainty -setup 0.4 [get_clocks $clock]
@@ -66,7 +70,7 @@ if {$mode eq "scan_shift"} {
   # The tester holds the reset inactive, and with test_mode high it would reach the flops' resets directly.
   set_case_analysis 1 $reset_port
 } else {
-  # Hold test_mode low in func, where the reset synchronizer drives the resets.
+  # Hold test_mode low in func and func_fast, where the reset synchronizer drives the resets.
   set_case_analysis 0 $test_port
   if {!$flow} {
     # Hold scan_en low in func; the flow leaves it free so that shift paths are repaired too.
@@ -116,32 +120,45 @@ if {$mode eq "scan_shift"} {
   set_output_delay {*}$outside -max 20.0 [concat $contrib_ports $scan_output_ports]
   set_output_delay {*}$outside -min 0.0 [concat $contrib_ports $scan_output_ports]
 } else {
+  # Functional budgets at 13.333 ns, and at 10.0 ns in func_fast (doc/budgets.rst)
+  if {$mode eq "func_fast"} {
+    set top_share 4.5
+    set read_late 7.4
+    set read_early 4.8
+  } else {
+    set top_share 6.5
+    set read_late 9.0
+    set read_early 6.5
+  }
+
   # Sample, phase, configuration and schedule control from the top's distribution registers
   set data_inputs [concat $sample_ports $config_ports $schedule_ports]
-  set_input_delay {*}$outside -max 6.5 $data_inputs
+  set_input_delay {*}$outside -max $top_share $data_inputs
   set_input_delay {*}$outside -min 0.5 $data_inputs
 
   # Breakpoint data straight from the gain SRAM, which drives it after the falling edge;
   # the earliest change is half a period less the skew between the levels.
-  set_input_delay {*}$outside -max 9.0 $breakpoint_ports
-  set_input_delay {*}$outside -min 6.5 $breakpoint_ports
+  set_input_delay {*}$outside -max $read_late $breakpoint_ports
+  set_input_delay {*}$outside -min $read_early $breakpoint_ports
 
   # Contribution to the summer's landing register
-  set_output_delay {*}$outside -max 6.5 $contrib_ports
+  set_output_delay {*}$outside -max $top_share $contrib_ports
   set_output_delay {*}$outside -min 0.0 $contrib_ports
 
   # Scan ports carry functional data in func, at the functional budgets
-  set_input_delay {*}$outside -max 6.5 $scan_input_ports
+  set_input_delay {*}$outside -max $top_share $scan_input_ports
   set_input_delay {*}$outside -min 0.5 $scan_input_ports
-  set_output_delay {*}$outside -max 6.5 $scan_output_ports
+  set_output_delay {*}$outside -max $top_share $scan_output_ports
   set_output_delay {*}$outside -min 0.0 $scan_output_ports
 }
 
 # Asynchronous reset
 # rst_n is asserted without a clock and released through the partition's reset synchronizer,
 # so it has no clock of its own: bound its delay and leave out hold. In the capture cycle
-# the tester holds it inactive by case analysis above.
+# the tester holds it inactive by case analysis above. At 10 ns the bound is 7.5 ns, so that
+# the release reaches every partition within one period of the west region's.
 if {$mode ne "scan_capture"} {
-  set_max_delay -ignore_clock_latency 10.0 -from $reset_port
+  set reset_bound [expr {$mode eq "func_fast" ? 7.5 : 10.0}]
+  set_max_delay -ignore_clock_latency $reset_bound -from $reset_port
   set_false_path -hold -from $reset_port
 }

@@ -1,7 +1,8 @@
 # Haapsalu-BLFF top constraints
 
 # mode from MODE, func when unset
-# func: clk_core from the PLL and clk_reg from reg_clk.
+# func: clk_core from the PLL at 75 MHz and clk_reg from reg_clk.
+# func_fast: the same at the 100 MHz grade, the PLL's feedback divider at 4.
 # scan_shift and scan_capture: clk_scan on test_clk through both clock muxes,
 # scan_en high while shifting and low in the capture cycle.
 set sdc_mode func
@@ -10,16 +11,24 @@ if {[info exists ::MODE]} {
 } elseif {[info exists ::env(MODE)]} {
     set sdc_mode $::env(MODE)
 }
-if {$sdc_mode ni {func scan_shift scan_capture}} {
+if {$sdc_mode ni {func func_fast scan_shift scan_capture}} {
     error "blff_top.sdc: unknown mode $sdc_mode"
 }
 
-if {$sdc_mode eq "func"} {
+set functional [expr {$sdc_mode in {func func_fast}}]
+set core_period [expr {$sdc_mode eq "func_fast" ? 10.0 : 13.333}]
+
+# bound on the core reset and the lock
+# At 10 ns the bound is 7.5 ns, so that the release reaches the west region
+# and every partition's synchronizer within one period of one another.
+set core_reset_bound [expr {$sdc_mode eq "func_fast" ? 7.5 : 10.0}]
+
+if {$functional} {
 
     # core clock on the PLL output
     # The PLL is a black box, so clk_core starts at its output pin and the
     # insertion delay is counted from there.
-    create_clock -name clk_core -period 13.333 [get_pins u_pll/clk_out]
+    create_clock -name clk_core -period $core_period [get_pins u_pll/clk_out]
 
     # register port clock and PLL reference
     create_clock -name clk_reg -period 40.0 [get_ports reg_clk]
@@ -113,7 +122,7 @@ set_load 0.020 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-if {$sdc_mode eq "func"} {
+if {$functional} {
 
     # converter clocks
     # The ADC launches adc_* on clk_out_west and the DAC captures dac_* on
@@ -175,7 +184,9 @@ if {$sdc_mode eq "func"} {
     # asynchronous resets
     # Both resets assert without a clock and release through reset
     # synchronizers, so only their delay is bounded.
-    set_max_delay 10.0 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
+    set_max_delay $core_reset_bound -ignore_clock_latency -from [get_ports core_rst_n]
+    # the register port's reset likewise
+    set_max_delay 10.0 -ignore_clock_latency -from [get_ports reg_rst_n]
     # no hold check from the asynchronous resets
     set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
@@ -233,4 +244,4 @@ if {$sdc_mode eq "func"} {
 # The lock output changes at no clock edge. It reaches the core reset
 # asynchronously and the status register through a synchronizer, so only its
 # delay is bounded.
-set_max_delay 10.0 -ignore_clock_latency -from [get_pins u_pll/locked]
+set_max_delay $core_reset_bound -ignore_clock_latency -from [get_pins u_pll/locked]

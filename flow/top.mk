@@ -22,12 +22,12 @@ SRAM_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_
 TOP_SRAM_LIB := $(TB)/kit/$(SRAM)_TT_1p8V_25C.lib
 
 TOP_COMMON := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/load.tcl flow/common/scan.tcl flow/common/spares.tcl $(TOP_SDC) $(PLL_VIEWS) $(PARTITION_VIEWS) $(TOP_SRAM_LIB) \
-  $(TB)/partition_views.txt
+  $(TB)/partition_views.txt flow/common/mode.mk
 
 export TOP_BUILD := $(TB)
 export TOP_SDC
 export TOP_PARTITION_VIEWS
-top_stage = mkdir -p $(TB)/logs && BLFF_FLOW=1 $(call pnr,$(TOP_FLOW)/$(1).tcl,$(TB)/logs/$(2).log)
+top_stage = mkdir -p $(TB)/logs && BLFF_FLOW=1 MODE=$(FLOW_MODE) $(call pnr,$(TOP_FLOW)/$(1).tcl,$(TB)/logs/$(2).log)
 
 # Folder of the partition's views
 # The content stamps follow files by name, so views read from another folder
@@ -46,9 +46,9 @@ $(TOP_SRAM_LIB): $(SRAM_LIB)
 # The partition's views come first by name: make can't reach a view through
 # its content stamp, because both the stamp and the view's own inputs would
 # need the stamp rule in one chain.
-$(TB)/synth/$(TOP).v: $(PARTITION_VIEWS) $(call hash,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(TOP_SRAM_LIB) $(PLL_VIEWS) $(PARTITION_VIEWS))
+$(TB)/synth/$(TOP).v: $(PARTITION_VIEWS) $(call hash,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk flow/common/mode.mk $(TOP_SRAM_LIB) $(PLL_VIEWS) $(PARTITION_VIEWS))
 	mkdir -p $(TB)/synth
-	$(call synthesize,$(TOP),$(TOP_RTL),$(TOP_SDC),$(TB)/synth,,$(TOP_SRAM_LIB) views/pll/blff_pll_ss_100C_1v60.lib $(TOP_PARTITION_VIEWS)/blff_harmonic_ss_100C_1v60.lib)
+	MODE=$(FLOW_MODE) $(call synthesize,$(TOP),$(TOP_RTL),$(TOP_SDC),$(TB)/synth,,$(TOP_SRAM_LIB) views/pll/blff_pll_ss_100C_1v60.lib $(TOP_PARTITION_VIEWS)/blff_harmonic_ss_100C_1v60.lib)
 
 # Floorplan, power grid, placement
 $(TB)/1_floorplan.odb: $(call hash,$(TB)/synth/$(TOP).v $(TOP_FLOW)/floorplan.tcl $(TOP_COMMON))
@@ -189,7 +189,7 @@ top-capture-report: $(TB)/reports/capture_paths.rpt
 top: top-timing top-congestion top-check top-final-timing top-gds top-views top-capture-report
 
 # Views of the routed top: abstract, Liberty per corner, constraints per mode
-TOP_MODES := func scan_shift scan_capture
+TOP_MODES := func func_fast scan_shift scan_capture
 TOP_VIEWS := $(TB)/views/$(TOP).lef $(foreach corner,$(TOP_CORNERS),$(TB)/views/$(TOP)_$(corner).lib) \
   $(foreach mode,$(TOP_MODES),$(TB)/views/$(TOP)_$(mode).sdc)
 

@@ -13,6 +13,12 @@ name = "func"
 sdc = ["constraints/blff_harmonic.sdc"]
 vars = { MODE = "func" }
 
+# 100 MHz grade: the same constraints with clk_core at 10.0 ns
+[[mode]]
+name = "func_fast"
+sdc = ["constraints/blff_harmonic.sdc"]
+vars = { MODE = "func_fast" }
+
 [[mode]]
 name = "scan_shift"
 sdc = ["constraints/blff_harmonic.sdc"]
@@ -54,6 +60,32 @@ name = ["scan_out"]
 modes = ["func"]
 output_ns = [0.0, 6.5]
 
+# the same budgets at 10.0 ns in the 100 MHz grade
+[[timing.port]]
+name = ["smp_*", "nco_phase", "cfg_*", "sched_bp_load", "sched_advance", "sched_frac", "sched_frame", "sched_restart"]
+modes = ["func_fast"]
+input_ns = [0.5, 4.5]
+
+[[timing.port]]
+name = ["sched_bp_data"]
+modes = ["func_fast"]
+input_ns = [4.8, 7.4]
+
+[[timing.port]]
+name = ["contrib_*"]
+modes = ["func_fast"]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["scan_in", "scan_en"]
+modes = ["func_fast"]
+input_ns = [0.5, 4.5]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func_fast"]
+output_ns = [0.0, 4.5]
+
 # every port at the top's scan budget while shifting and in the capture cycle
 [[timing.port]]
 name = ["*"]
@@ -78,7 +110,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
+modes = ["func", "func_fast"]
 reason = "the top's core reset, asserted without a clock and released by blff_reset_sync"
 
 [[crossing]]

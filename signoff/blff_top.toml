@@ -14,6 +14,12 @@ name = "func"
 sdc = ["constraints/blff_top.sdc"]
 vars = { MODE = "func" }
 
+# 100 MHz grade: the same constraints with clk_core at 10.0 ns
+[[mode]]
+name = "func_fast"
+sdc = ["constraints/blff_top.sdc"]
+vars = { MODE = "func_fast" }
+
 [[mode]]
 name = "scan_shift"
 sdc = ["constraints/blff_top.sdc"]
@@ -53,14 +59,14 @@ reason = "the SRAM view limits its address and mask pins to 0.04 ns, which no ce
 scheme = "other"
 from = ["core_rst_n", "u_pll.locked"]
 to = ["u_harm*.rst_n"]
-modes = ["func"]
+modes = ["func", "func_fast"]
 reason = "each partition releases its asynchronous reset through its own blff_reset_sync, which the partition's own sign-off judges as a reset crossing"
 
 # asynchronous resets and the PLL lock into the top's synchronizers
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n", "u_pll.locked"]
-modes = ["func"]
+modes = ["func", "func_fast"]
 reason = "asynchronous resets, asserted at once and released through blff_reset_sync, the core reset by u_core_reset_sync in the west region, whose output each port-0 station and the summer release again through a clk_core synchronizer of their own; the lock is part of the core reset, and reaches STATUS through a blff_sync chain"
 
 # the PLL lock in the capture cycle, where test_mode keeps it out of the core reset
@@ -92,7 +98,7 @@ reason = "the core's read data, DRIVE_STATUS included, is held before the acknow
 [[crossing]]
 scheme = "static"
 from = ["scan_in"]
-modes = ["func"]
+modes = ["func", "func_fast"]
 reason = "scan inputs are static in functional operation and reach only scan data inputs"
 
 # scan flops and chains come in during the layout

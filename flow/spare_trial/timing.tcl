@@ -12,7 +12,7 @@ set label $::env(TRIAL_LABEL)
 set gate_name $::env(TRIAL_GATE)
 set build_dir [file dirname $timing_db]
 set stage [file rootname [file tail $timing_db]]
-set modes {func scan_shift scan_capture}
+set modes {func func_fast scan_shift scan_capture}
 load_stage_modes $stage $modes 1
 
 # Count the failing rows of a check report

@@ -6,6 +6,10 @@
 # on the same paths and keeps them (finding RL-1 of doc/design_review.rst).
 # On a routed stage the wires are extracted with each corner's rules first,
 # so that the SDC's port budgets count from the routed clock arrivals.
+# Functional mode whose setup bounds the capture repair keeps
+# The flow builds in func_fast, whose bounds hold func's too on a shorter period.
+set ::functional_mode [expr {[info exists ::env(MODE)] && $::env(MODE) in {func func_fast} ? $::env(MODE) : "func"}]
+
 proc load_stage_modes {stage modes routed} {
   global lib_by_corner sram_lib pll_lib_pattern partition_lib_pattern build_dir sdc_file wire_rc_file
   global dont_use_cells min_layer max_layer min_clock_layer tie_cell rcx_rules_by_corner report_dir
@@ -60,7 +64,7 @@ proc add_mode {mode libs spef} {
 # The registers of each domain, by their clock in func
 proc domain_registers {} {
   global capture_domains
-  set_mode func
+  set_mode $::functional_mode
   set registers [dict create]
   foreach clock $capture_domains {
     dict set registers $clock [all_registers -cells -clock $clock]
@@ -91,7 +95,7 @@ proc path_figures {paths} {
   foreach pair $paths {
     lassign $pair start end
     set row {}
-    foreach mode {scan_capture func} kind {min max} {
+    foreach mode [list scan_capture $::functional_mode] kind {min max} {
       set_mode $mode
       foreach name {slow fast} {
         set path [find_timing_paths -path_delay $kind -from [get_pins $start] -to [get_pins $end] -scene ${mode}_$name]
@@ -148,7 +152,7 @@ proc mode_slack {mode name kind} {
 # CAPTURE_DEMO_MIN_DELAY puts a hold target of that many ns on the crossing of
 # finding RL-1, to show the stage failing on a func bound.
 proc prepare_capture_repair {stage margin routed} {
-  load_stage_modes $stage {func scan_capture} $routed
+  load_stage_modes $stage [list $::functional_mode scan_capture] $routed
   if {[info exists ::env(CAPTURE_DEMO_MIN_DELAY)]} {
     set_mode scan_capture
     # the crossing of finding RL-1 held to a long hold target, only to show the stage failing
@@ -159,7 +163,7 @@ proc prepare_capture_repair {stage margin routed} {
   set registers [domain_registers]
   set paths [crossing_paths $registers [expr {max($margin, $::capture_report_slack)}]]
   set before [path_figures $paths]
-  foreach mode {func scan_capture} {
+  foreach mode [list $::functional_mode scan_capture] {
     foreach name {slow fast} {
       puts [format "before: %s %s setup %.3f hold %.3f" $mode $name [mode_slack $mode $name max] [mode_slack $mode $name min]]
     }
@@ -188,12 +192,12 @@ proc run_capture_repair {margin} {
 proc check_capture_repair {report paths before} {
   set after [path_figures $paths]
   set missed [report_crossings $report $before $after]
-  foreach mode {func scan_capture} {
+  foreach mode [list $::functional_mode scan_capture] {
     foreach name {slow fast} {
       set setup [mode_slack $mode $name max]
       puts [format "after: %s %s setup %.3f hold %.3f" $mode $name $setup [mode_slack $mode $name min]]
-      if {$mode eq "func" && $setup < 0} {
-        lappend missed [format "func setup slack %.3f ns at %s" $setup $name]
+      if {$mode eq $::functional_mode && $setup < 0} {
+        lappend missed [format "%s setup slack %.3f ns at %s" $mode $setup $name]
       }
     }
   }

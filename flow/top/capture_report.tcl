@@ -7,7 +7,7 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 
 # Load the filled top in func and scan_capture at both corners, on extracted wires
-load_stage_modes 7_fill {func scan_capture} 1
+load_stage_modes 7_fill [list $::functional_mode scan_capture] 1
 set registers [domain_registers]
 
 # Report the worst setup and hold path each way between the domains at each corner
