@@ -118,11 +118,13 @@ the rising edge of ``clk_out_west``, and the DAC captures ``dac_data`` and
 make each forwarded clock a generated clock on its port, so every timed path
 of the two interfaces starts or ends at the pin's edge, and the tree's delay
 to the pin is timed at each corner. Neither port is valid while the PLL is
-unlocked, since ``clk_core`` then stops.
+unlocked, since ``clk_core`` then stops. In the 100 MHz grade the forwarded
+clocks run at 10.0 ns and the budgets stay at 6.0 ns in and 5.3 ns out,
+timed in the mode ``func_fast``.
 
 Sign-off times both interfaces in this way, one corner at a time. The table
-gives the worst slack over the ports of each interface on the routed top of
-run ``top_routed`` (run ``top_forwarded_clocks``).
+gives the worst slack over the ports of each interface at 75 MHz on the
+routed top of run ``top_routed`` (run ``top_forwarded_clocks``).
 
 .. list-table::
    :header-rows: 1
@@ -274,7 +276,8 @@ Register map
      - reg
      - read, write
      - 0x0000_0301
-     - bit 0 PLL enable, bits 13:8 feedback divider
+     - bit 0 PLL enable, bits 13:8 feedback divider, 3 for 75 MHz and 4 for
+       the 100 MHz grade (PLL control, below)
 
 Unused bits read as 0 and ignore writes. ``SEG_SHIFT`` is stored clamped to 4
 to 16 and ``BP_LAST`` to 1 to 511. Address 0xA07 and addresses from 0xA0A to
@@ -323,7 +326,9 @@ synchronizer whose input changes at its clock edge may take one more cycle
 in silicon, so allow up to two ``clk_reg`` cycles more than the table gives.
 A request raised before the third ``clk_reg`` edge after ``reg_rst_n`` rises
 is taken at that edge, which adds up to two cycles to the first access after
-the reset.
+the reset. The table's ``clk_reg`` cycles are those simulated at 75 MHz. In
+the 100 MHz grade the core-side part of an access is shorter and the rest is
+unchanged, so no access takes more ``clk_reg`` cycles.
 
 Refused accesses
 ~~~~~~~~~~~~~~~~
@@ -333,6 +338,61 @@ includes the whole time the PLL is unlocked or disabled), an access to the
 tables or to a ``core`` register is refused: it is acknowledged at once
 without being performed, a read returns 0, and ``STATUS`` bit 2 is set. The
 host can read ``STATUS`` bit 1 to learn whether the core is ready.
+
+PLL control
+~~~~~~~~~~~
+
+``PLL_CTRL`` drives the PLL's enable and feedback divider, which must stay
+static while the PLL runs. From the 25 MHz reference the block runs at
+75 MHz with the reset value, divider 3, and at 100 MHz with divider 4. A
+core clock faster than 100 MHz is not supported. Disabling the PLL or
+changing its divider drops the lock, and the core is in reset until the
+lock rises again. Change the divider only while the PLL is disabled. The
+host enters the 100 MHz grade in these steps, each a register access or a
+port level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Step
+     - Host
+     - Block
+   * - 1
+     - ``core_rst_n`` low
+     - The core is reset. ``STATUS`` bit 1 clears, and core-side accesses
+       are refused.
+   * - 2
+     - ``PLL_CTRL`` write 0x0000_0300
+     - The PLL stops and ``STATUS`` bit 0 clears.
+   * - 3
+     - ``PLL_CTRL`` write 0x0000_0400
+     - The divider is 4, with the PLL still stopped.
+   * - 4
+     - ``PLL_CTRL`` write 0x0000_0401
+     - The PLL starts at divider 4.
+   * - 5
+     - ``STATUS`` reads until bit 0 is set
+     - The PLL is locked at 100 MHz. The core stays in reset, because
+       ``core_rst_n`` is low.
+   * - 6
+     - ``core_rst_n`` high
+     - The core leaves reset at 100 MHz.
+   * - 7
+     - ``STATUS`` reads until bit 1 is set
+     - The core is ready. Write the tables and the configuration.
+
+One write from 0x0000_0301 to 0x0000_0401 would change three divider bits
+under the running PLL, which is not allowed. To return to 75 MHz, take the
+same steps with 0x0000_0400, 0x0000_0300 and 0x0000_0301.
+
+``reg_rst_n`` returns ``PLL_CTRL`` to 0x0000_0301. At the reset value it
+changes nothing at the PLL. In the 100 MHz grade it moves the divider from
+4 to 3 under the running PLL, so the lock falls and the core is reset while
+the PLL locks again at 75 MHz. The core then leaves reset at 75 MHz by
+itself, and you must take the steps above again to return to the grade
+(Where requests meet). A grade that survives ``reg_rst_n`` is not part of
+this release.
 
 Where requests meet
 -------------------
@@ -414,15 +474,28 @@ the next one waits for.
        not sent on. A write not yet issued is dropped. The SRAM keeps every
        other word. The access is refused as above.
    * - Core reset, or ``reg_rst_n`` alone, while ``DRIVE_STATUS`` counts
-     - A core reset clears it at once. ``reg_rst_n`` alone leaves it
-       unchanged, and it goes on counting.
+     - A core reset clears it at once. ``reg_rst_n`` alone at the default
+       PLL setting leaves it unchanged, and it goes on counting. In the
+       100 MHz grade ``reg_rst_n`` alone resets the core, which clears it.
    * - ``reg_rst_n`` during an access
      - ``reg_ack`` falls at once and the access ends without a response. A
        table or core write that had crossed is performed whole or not at all,
        never with other address or data. A table access already on the
        request ring is completed, and its result is dropped, so it never
        answers the next request. The next table access starts after it. The
-       host starts again after the reset.
+       host starts again after the reset. In the 100 MHz grade the core is
+       reset as well, as the next row gives.
+   * - ``reg_rst_n`` alone in the 100 MHz grade, in mid-traffic or during an
+       access
+     - ``PLL_CTRL`` returns to 0x0000_0301, the divider changes under the
+       running PLL and the lock falls. The core is reset at once, as for a
+       lock loss. An access in flight ends without a response, as in the
+       row above, and a table write in flight is performed whole or not at
+       all. ``STATUS`` bits 0 and 1 read 0, and core-side accesses are
+       refused, until the PLL has locked again at 75 MHz and the core is
+       ready. The core then runs at 75 MHz with its configuration at its
+       reset values and the tables kept, until the host enters the grade
+       again (PLL control).
    * - ``SEQ_STATUS`` read while a table read abandoned by ``reg_rst_n`` is
        still on the request ring
      - The core side takes the read only after the abandoned read has come
@@ -444,7 +517,8 @@ the next one waits for.
        values and the next trigger starts a ramp.
    * - ``PLL_CTRL`` write
      - Performed in the ``clk_reg`` domain. Disabling the PLL or changing its
-       divider drops lock, which resets the core.
+       divider drops lock, which resets the core. The divider is changed
+       only while the PLL is disabled (PLL control).
    * - Scan shift (``scan_en`` high) with the tables loaded
      - The SRAM clocks run in every shift cycle, and the chains drive the
        SRAMs' select, write, address and data pins, so any word of any

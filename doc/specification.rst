@@ -2,12 +2,14 @@ Haapsalu-BLFF specification
 ============================
 
 Haapsalu-BLFF is the multiharmonic beam-loading feedforward block of one
-LLRF cavity controller. Every cycle of the 75 MHz core clock it takes one
+LLRF cavity controller. Every cycle of the core clock it takes one
 14-bit wall-current sample, demodulates it at four programmable harmonics of
 the revolution frequency, filters and decimates each harmonic by 16, applies a
 scheduled complex gain, remodulates, and sums the four contributions into one
 16-bit drive word. Every harmonic phase is a multiple of one revolution phase,
-so the harmonics stay coherent through the frequency sweep.
+so the harmonics stay coherent through the frequency sweep. The core clock
+is 75 MHz by default, and 100 MHz in a second speed grade for a faster ring
+(Clocks, 100 MHz grade).
 
 This document is the specification from which the RTL, the reference model
 (``model/blff_model.py``) and the testbench are written. The ports, registers
@@ -56,7 +58,8 @@ copies of the hardened partition ``blff_harmonic``.
        clock gated by its enable
    * - ``u_pll``
      - ``blff_pll``
-     - 25 MHz reference times 3
+     - 25 MHz reference times the feedback divider, 3 by default and 4 in
+       the 100 MHz grade
 
 The size parameter ``TRIG_WIDTH`` (written *W* below) is the width of the sine
 and cosine values and of the multiplier operands that take them. It is a
@@ -199,7 +202,8 @@ Filter and decimator
 --------------------
 
 Each channel (I and Q) has a third-order CIC decimator by 16 followed by four
-first-order low-pass sections at the decimated rate (4.6875 MHz).
+first-order low-pass sections at the decimated rate (4.6875 MHz, or 6.25 MHz
+in the 100 MHz grade).
 
 CIC
   Integrators, 30 bits wide and wrapping, run on every sample:
@@ -232,7 +236,8 @@ Response
   nearest neighbouring harmonic and the demodulation image (at 2 *h* f_rev)
   are both 0.4 MHz or more away. A smaller *k* narrows the passband and
   increases rejection. The figures are computed by
-  ``model/blff_model.py --response``.
+  ``model/blff_model.py --response`` at 75 MHz. In the 100 MHz grade they
+  scale with the sample rate (Clocks, 100 MHz grade).
 
 Gain and rotation
 -----------------
@@ -329,8 +334,10 @@ Finding *t* at the ports
 Resets
   A core reset (``core_rst_n``, or the PLL's lock falling) clears
   ``DRIVE_STATUS`` at once with the summer's other registers. ``reg_rst_n``
-  alone leaves it unchanged. While the core is in reset an access to it is
-  refused, as for every core register. The summer leaves reset two edges
+  alone leaves it unchanged at the default PLL setting. In the 100 MHz
+  grade ``reg_rst_n`` alone resets the core and so clears it (Resets).
+  While the core is in reset an access to it is refused, as for every core
+  register. The summer leaves reset two edges
   after the west region and six before the register port arms, so the first
   access that the port serves after a core reset finds the count running.
 
@@ -476,7 +483,8 @@ map).
 
 A core reset clears ``cs_last`` and ``START_HELD``, and both leave reset with
 the input registers (``u_core_reset_sync``). ``reg_rst_n`` alone leaves them
-unchanged.
+unchanged at the default PLL setting, and clears them in the 100 MHz grade,
+where it resets the core (Resets).
 
 Table access
 ------------
@@ -602,34 +610,106 @@ Clocks
    * - ``clk_core``
      - PLL output pin (``u_pll/clk_out``) at the top, port ``clk`` in a
        partition
-     - 75 MHz
-     - ``func``
+     - 75 MHz (13.333 ns), or 100 MHz (10.0 ns) in the 100 MHz grade
+     - ``func``, or ``func_fast`` in the 100 MHz grade
    * - ``clk_reg``
      - port ``reg_clk``
      - 25 MHz
-     - ``func``
+     - ``func``, ``func_fast``
    * - ``clk_ref``
      - port ``pll_ref_clk``
      - 25 MHz
-     - ``func``
+     - ``func``, ``func_fast``
    * - ``clk_scan``
      - port ``test_clk`` (port ``clk`` in a partition)
      - 20 MHz
      - ``scan_shift``, ``scan_capture``
 
 The PLL multiplies ``pll_ref_clk`` by its feedback divider (reset value 3), so
-``clk_core`` is 75 MHz. Its output passes one ``blff_clock_mux`` at the PLL's
-east pins, which selects ``test_clk`` when ``test_mode`` is high. A second mux
-does the same for ``reg_clk``. ``clk_reg`` and ``clk_core`` are asynchronous.
+``clk_core`` is 75 MHz by default and 100 MHz at divider 4. Its output
+passes one ``blff_clock_mux`` at the PLL's east pins, which selects
+``test_clk`` when ``test_mode`` is high. A second mux does the same for
+``reg_clk``. ``clk_reg`` and ``clk_core`` are asynchronous.
 ``clk_core`` leaves the block again on ``clk_out_west`` and ``clk_out_east``,
 tapped from the tree at the insertion delay of the port registers, so the
 converter blocks launch and capture against the same phase as the budgets of
 :doc:`interface` (see there for the figures).
 
 The PLL's enable and divider come from ``PLL_CTRL`` in the ``clk_reg`` domain,
-so the core never clocks its own PLL control. They are static in operation. The
-lock output is asynchronous and is synchronized into ``clk_reg`` for
-``STATUS``.
+so the core never clocks its own PLL control. They are static while the PLL
+runs, so the divider is changed only with the PLL disabled (100 MHz grade,
+below). The lock output is asynchronous and is synchronized into ``clk_reg``
+for ``STATUS``.
+
+100 MHz grade
+~~~~~~~~~~~~~
+
+The block is built once and runs in either of two speed grades, which
+differ only in the PLL's feedback divider. Both take the same 25 MHz
+reference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Divider
+     - ``clk_core``
+     - Timing mode
+     - Revolution frequency
+     - Highest harmonic frequency
+   * - 75 MHz, the default
+     - 3
+     - 13.333 ns
+     - ``func``
+     - 0.4 to 2.0 MHz
+     - below 30 MHz
+   * - 100 MHz
+     - 4
+     - 10.0 ns
+     - ``func_fast``
+     - 0.533 to 2.667 MHz
+     - below 40 MHz
+
+The 100 MHz grade serves a faster ring, whose revolution frequency scales
+with the sample rate. Every figure of this specification that counts in
+cycles, or in fractions of the sample rate, therefore holds in the grade as
+at 75 MHz. At the reset coefficient the filter's response is −3 dB at
+about 58 kHz, and every input 0.533 MHz or more from the harmonic is
+rejected by at least 49 dB, so the neighbouring harmonics and the image,
+one revolution frequency or more away, are rejected as at 75 MHz. These are
+the figures of ``model/blff_model.py --response`` scaled by 4/3. The pins
+show the same values in both grades, ``clk_core`` cycle for cycle.
+
+Because the divider and the enable must not change while the PLL runs, you
+enter the grade with the PLL stopped and the core held in reset:
+
+#. Hold ``core_rst_n`` low.
+#. Write ``PLL_CTRL`` 0x0000_0300 (PLL disabled, divider 3).
+#. Write ``PLL_CTRL`` 0x0000_0400 (divider 4, still disabled).
+#. Write ``PLL_CTRL`` 0x0000_0401 (PLL enabled).
+#. Poll ``STATUS`` until bit 0 (PLL locked) is set.
+#. Release ``core_rst_n``.
+#. Poll ``STATUS`` until bit 1 (core ready) is set, then write the tables
+   and the configuration.
+
+A single write from 0x0000_0301 to 0x0000_0401 is not allowed. It changes
+three divider bits under a running PLL, which can see intermediate dividers
+up to 7 while its lock is still high and clock the core faster than
+100 MHz. Holding ``core_rst_n`` low keeps the core in reset after the lock
+rises, so that it leaves reset only once you have seen the lock at divider
+4. To return to 75 MHz, run the same sequence with 0x0000_0400, 0x0000_0300
+and 0x0000_0301.
+
+``reg_rst_n`` returns ``PLL_CTRL`` to its reset value, 0x0000_0301. A
+``reg_rst_n`` alone in the 100 MHz grade therefore changes the divider from
+4 to 3 under the running PLL. The lock falls and the core is reset while the
+PLL is unlocked, the PLL locks again at 75 MHz, and the core then leaves
+reset by itself at 75 MHz with every register at its reset value and the
+tables kept. The converter clocks come back at 13.333 ns. To return to the
+grade you must run the sequence above again. A grade that survives
+``reg_rst_n`` is a change of function, left to a later release. This
+outcome rests on the PLL dropping its lock at once when its divider
+changes, which is an assumed figure of the PLL views (:doc:`pll`).
 
 SRAM clocks
 ~~~~~~~~~~~
@@ -734,9 +814,11 @@ Resets
    * - ``reg_rst_n``
      - ``clk_reg``
      - The register-port handshake, ``STATUS`` and ``PLL_CTRL``. Release is two
-       ``clk_reg`` edges after it rises. The reset values of ``PLL_CTRL`` are
-       the running defaults, so this reset alone leaves a PLL at the default
-       setting running and the core undisturbed.
+       ``clk_reg`` edges after it rises. ``PLL_CTRL`` returns to 0x0000_0301,
+       the default setting, so this reset alone leaves the PLL running and
+       the core undisturbed only while ``PLL_CTRL`` holds that value. In the
+       100 MHz grade it changes the divider, and the core is reset while the
+       PLL locks again at 75 MHz (Clocks, 100 MHz grade).
 
 A core reset clears the core registers (``CTRL`` to ``DRIVE_STATUS``), the
 schedule's counters, the phase, all filters, vector and gain, the valid
@@ -822,7 +904,8 @@ Recovery and removal
 ~~~~~~~~~~~~~~~~~~~~
 
 Every path from a synchronizer's output to the reset pins that it drives is
-timed as a ``clk_core`` recovery and removal path of one cycle (13.3 ns).
+timed as a ``clk_core`` recovery and removal path of one cycle (13.333 ns in
+``func``, 10.0 ns in ``func_fast``).
 They are these.
 
 .. list-table::
@@ -863,7 +946,10 @@ flops in each unit. The summer's path to the far landing registers had
 ``u_core_reset_sync``, the partitions' ``rst_n`` and the register port's
 core-ready synchronizer, and only its delay is bounded. Its timing moves
 nothing but the release edge of the west region and of each partition, by
-one cycle at most.
+one cycle at most. The delay of ``core_rst_n`` and of the PLL's lock is
+bounded at 10 ns in ``func``. That bound equals the period at 100 MHz, so in
+``func_fast`` the constraints bound both at 7.5 ns, and the west region and
+every partition still leave reset on the same edge or one cycle apart.
 
 Test
 ----
