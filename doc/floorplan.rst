@@ -1507,6 +1507,6 @@ Views and hand-off
      - routed, without physical cells
      - routed, without physical cells
    * - Constraints
-     - ``func``, ``scan_shift`` and ``scan_capture``, as the timer reads
-       them after the tree
+     - ``func``, ``func_fast``, ``scan_shift`` and ``scan_capture``, as the
+       timer reads them after the tree
      - the same

@@ -7,11 +7,12 @@ interface block on its east edge. The host's register port and the PLL's
 reference and supply enter at the north edge, and the tester's scan ports at
 the south edge. The macro holds its own PLL, four copies of the hardened
 partition ``blff_harmonic``, five SRAMs with a port-0 station in front of
-each, and makes its 75 MHz core clock itself. This page tells you how to
-place it, feed it and connect it. The ports, the register map and the
-protocol are in :doc:`interface`, and every measured figure that this page
-refers to is in :doc:`release_figures`. What each release changed at the
-ports is in :doc:`release_notes`.
+each, and makes its core clock itself, at 75 MHz by default or at 100 MHz
+in its faster speed grade. This page tells you how to place it, feed it and
+connect it. The ports, the register map and the protocol are in
+:doc:`interface`, and every measured figure that this page refers to is in
+:doc:`release_figures`. What each release changed at the ports is in
+:doc:`release_notes`.
 
 Hand-off views
 --------------
@@ -45,9 +46,10 @@ since.
        fill cells left out, for LVS and power-aware simulation
    * - ``blff_top/blff_top_max.spef``, ``blff_top_min.spef``
      - parasitics by the kit's maximum and minimum RC rules
-   * - ``blff_top/blff_top_func.sdc``, ``blff_top_scan_shift.sdc``,
-       ``blff_top_scan_capture.sdc``
-     - constraints of each mode as the timer reads them after the clock tree
+   * - ``blff_top/blff_top_func.sdc``, ``blff_top_func_fast.sdc``,
+       ``blff_top_scan_shift.sdc``, ``blff_top_scan_capture.sdc``
+     - constraints of each mode (Timing modes, below) as the timer reads
+       them after the clock tree
    * - ``blff_top/blff_top_scan_chains.txt``
      - length of every scan chain, traced on the routed netlists
    * - ``blff_top/blff_top_pll_layout.log``
@@ -64,17 +66,49 @@ since.
        model, and :doc:`pll` and :doc:`pll_model`, which give the source of
        every figure in them
    * - ``flat_timing/``
-     - flat timing across both levels in ``func``, ``scan_shift`` and
-       ``scan_capture``, a log and the worst paths of each mode, setup at
-       ss_100C_1v60 and hold at ss_100C_1v60 and ff_n40C_1v95, the partition
-       boundary by port group in each mode, and the clock tree across both
-       levels
+     - flat timing across both levels in ``func``, ``func_fast``,
+       ``scan_shift`` and ``scan_capture``, a log and the worst paths of
+       each mode, setup at ss_100C_1v60 and hold at ss_100C_1v60 and
+       ff_n40C_1v95, the partition boundary by port group in each mode, and
+       the clock tree across both levels
 
 The flat timing reads both levels' routed netlists with exactly the SPEF
 files of the hand-off. A failing flat check does not stop the hand-off. Its
 verdict is printed at the end and stands in its log. Each level is extracted
 alone, so no file of the hand-off holds the coupling between the top's met5
 wires and the partitions' wires below them.
+
+Timing modes
+------------
+
+Both levels are signed off in four modes, with one layout for both speed
+grades. ``func`` is the main mode, in which sign-off also takes the
+workload power and the static IR drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Mode
+     - Clocks
+     - Use
+   * - ``func``
+     - ``clk_core`` 13.333 ns, ``clk_reg`` and ``clk_ref`` 40 ns
+     - the default grade, 75 MHz
+   * - ``func_fast``
+     - ``clk_core`` 10.0 ns, the rest as in ``func``
+     - the 100 MHz grade (100 MHz grade, below)
+   * - ``scan_shift``
+     - ``clk_scan`` 50 ns on ``test_clk``
+     - scan shift
+   * - ``scan_capture``
+     - ``clk_scan`` 50 ns on ``test_clk``, both domains on it
+     - the capture cycle (Test, below)
+
+``func_fast`` uses the constraints of ``func`` with ``clk_core`` at 10.0 ns.
+Every port budget, the insertion and skew limits and the hold uncertainty
+are the same, and only the bound on ``core_rst_n`` and the PLL's lock is
+tighter (Resets, below).
 
 Placement
 ---------
@@ -141,11 +175,12 @@ PLL
 
 Give the block a 25 MHz reference on ``pll_ref_clk``. It need not be in phase
 with ``reg_clk``. After ``reg_rst_n`` the PLL runs with ``PLL_CTRL`` at its
-reset value, enabled with a feedback divider of 3, which makes the 75 MHz at
-which the block is timed. Keep that setting: the block is signed off at
-75 MHz only, so a reference or divider that makes a faster core clock is not
-supported. Disabling the PLL or changing its divider drops lock, and lock low
-holds the core in reset until the PLL locks again.
+reset value, enabled with a feedback divider of 3, which makes the 75 MHz of
+the default grade. The block is also signed off at 100 MHz, with divider 4
+from the same reference (100 MHz grade, below). A reference or divider that
+makes a core clock faster than 100 MHz is not supported. Disabling the PLL
+or changing its divider drops lock, and lock low holds the core in reset
+until the PLL locks again.
 
 The data sheet gives no lock time. Read ``STATUS`` bit 0 (locked) and bit 1
 (core ready) instead of waiting a fixed time. The PLL's views rest partly on
@@ -234,11 +269,19 @@ core-side accesses, and ``STATUS`` bit 1 (core ready) is set only once every
 station has left reset.
 
 ``reg_rst_n`` resets the register port's handshake, ``STATUS`` and
-``PLL_CTRL``. Their reset values are the running defaults, so ``reg_rst_n``
-alone leaves a PLL at the default setting running and the core undisturbed.
-An access in flight when it asserts ends without a response, and the host
-starts it again after the reset. Each case is in :doc:`interface` (Where
-requests meet).
+``PLL_CTRL``. ``PLL_CTRL`` returns to the default setting, so ``reg_rst_n``
+alone leaves the PLL running and the core undisturbed in the default grade
+only. In the 100 MHz grade it resets the core and brings it back at 75 MHz
+(100 MHz grade, below). An access in flight when it asserts ends without a
+response, and the host starts it again after the reset. Each case is in
+:doc:`interface` (Where requests meet).
+
+Inside the block the delay from ``core_rst_n`` and from the PLL's lock to
+the reset synchronizers is bounded at 10 ns in ``func`` and at 7.5 ns in
+``func_fast``. At 100 MHz the 10 ns bound would equal the period, and a
+partition could then leave reset two cycles after the west region, one more
+than :doc:`specification` allows. These bounds lie inside the block, so
+your reset still needs no timing relation to any clock.
 
 Start-up
 --------
@@ -251,6 +294,61 @@ Start-up
    refused.
 4. Write the tables and the configuration, then give the first cycle trigger
    on ``adc_cycle_start``.
+
+For the 100 MHz grade, release only ``reg_rst_n`` in step 2, and enter the
+grade as below before you release ``core_rst_n``.
+
+100 MHz grade
+-------------
+
+The 100 MHz grade runs the same layout with ``clk_core`` at 10.0 ns, from
+the same 25 MHz reference with the PLL's feedback divider at 4, for a ring
+whose revolution frequency is 0.533 to 2.667 MHz (:doc:`specification`,
+Clocks, 100 MHz grade). Sign-off times it in ``func_fast``. The divider and
+enable must stay static while the PLL runs, so you enter the grade with the
+PLL stopped and the core held in reset:
+
+1. Hold ``core_rst_n`` low.
+2. Write ``PLL_CTRL`` 0x0000_0300, then 0x0000_0400, then 0x0000_0401.
+3. Poll ``STATUS`` until bit 0 (locked) is set.
+4. Release ``core_rst_n``.
+5. Poll ``STATUS`` until bit 1 (core ready) is set, then write the tables and
+   the configuration.
+
+Never go from 0x0000_0301 to 0x0000_0401 in one write, which changes three
+divider bits under a running PLL. To return to 75 MHz, take the same steps
+with 0x0000_0400, 0x0000_0300 and 0x0000_0301.
+
+``reg_rst_n`` returns ``PLL_CTRL`` to 0x0000_0301. A ``reg_rst_n`` alone in
+this grade therefore changes the divider under the running PLL. The lock
+falls and the core is reset while the PLL is unlocked. The PLL locks again
+at 75 MHz, and the core leaves reset by itself at 75 MHz with its
+configuration at its reset values. Both converter clocks are invalid while
+the PLL is unlocked and come back at 13.333 ns. Your host must run the
+sequence above again after every ``reg_rst_n``, and the converter blocks
+must accept the change of clock. A grade that survives ``reg_rst_n`` would
+be a change of function, and is left to a later release.
+
+The grade rests on two assumptions that no data sheet or characterization
+in the project confirms:
+
+* The PLL at 100 MHz. The PLL's views come from the analog team's data
+  sheet, which gives 75 MHz. That the PLL runs at 100 MHz with divider 4,
+  and that its lock falls at once when its enable or divider changes, are
+  the analog team's figures and not the data sheet's, and :doc:`pll` lists
+  both as assumed. The outcome of ``reg_rst_n`` in the grade rests on the
+  second. Confirm both with the analog team.
+* The SRAM read time. Each SRAM port drives its read word after the falling
+  edge of its clock, and the word is taken at the next rising edge, so a
+  read has half a cycle, 6.667 ns at 75 MHz and 5.0 ns at 100 MHz. The
+  SRAM's timing view is typical-only. Its read time of 0.38 to 0.53 ns after
+  the falling edge is the only characterized figure, and the macro's
+  simulation model delays its output by a placeholder 3 ns. The latest read
+  time after the falling edge at which every read path still holds at
+  ss_100C_1v60 and 100 MHz is [[SRAM_READ_FIGURE]] (run ``release_1_7``,
+  SRAM read paths), an estimate on the typical view. Confirm from the
+  memory's characterization that the macro reads within that time at
+  ss_100C_1v60 before you use the grade.
 
 Test
 ----
