@@ -19,7 +19,8 @@ lists every figure in the views and the model, and where it comes from:
 * project: chosen by this project, the pin places to fit the floorplan
   (:doc:`floorplan`);
 * kit: taken from the sky130_fd_sc_hd library of the PDK;
-* assumed: chosen by this project where the data sheet is silent.
+* assumed: chosen by this project where the data sheet is silent, or given
+  by the analog team outside the data sheet and not yet confirmed by it.
 
 .. list-table::
    :header-rows: 1
@@ -50,6 +51,15 @@ lists every figure in the views and the model, and where it comes from:
      - reference frequency times the feedback divider
      - data sheet
      - model
+   * - Operating point of the default grade
+     - 75 MHz at divider 3 from the 25 MHz reference
+     - data sheet
+     - constraints, ``func`` (``clk_core`` at 13.333 ns)
+   * - Operating point of the 100 MHz grade
+     - 100 MHz at divider 4 from the 25 MHz reference
+     - assumed: the analog team's figure, which the data sheet does not
+       give
+     - constraints, ``func_fast`` (``clk_core`` at 10.0 ns); model
    * - Reference pin to output
      - 1.2 ns
      - data sheet
@@ -62,6 +72,12 @@ lists every figure in the views and the model, and where it comes from:
      - static while the PLL runs
      - data sheet
      - Liberty: no timing check on ``enable`` and ``fb_div``
+   * - Lock on a change of enable or divider
+     - falls at once, with the output stopped
+     - assumed: the analog team's figure, which the data sheet does not
+       give
+     - model only; the core reset on a ``PLL_CTRL`` change, and so the
+       outcome of ``reg_rst_n`` in the 100 MHz grade, rests on it
    * - Scan shift
      - the PLL is bypassed
      - data sheet
@@ -196,15 +212,16 @@ wire is checked only against the view's load limit.
 Constraints
 -----------
 
-``clk_core`` is created on ``u_pll/clk_out`` with the 13.333 ns period, so
-the insertion delay of the core tree counts from the PLL's output pin. The
-constraints stop ``clk_ref`` at that pin, because the arc from ``ref_clk``
-would otherwise carry it into every core register. ``locked`` is bounded by
-a maximum delay of 10 ns from the pin, ignoring clock latency, since it
-reaches the core reset asynchronously and the status register through a
-synchronizer. ``enable`` and ``fb_div`` come from ``PLL_CTRL`` in the
-``clk_reg`` domain and are static, so their paths end at the PLL without a
-check. In ``scan_shift`` the clock muxes select ``test_clk`` and the PLL's
+``clk_core`` is created on ``u_pll/clk_out`` with the 13.333 ns period in
+``func`` and the 10.0 ns period in ``func_fast``, so the insertion delay of
+the core tree counts from the PLL's output pin. The constraints stop
+``clk_ref`` at that pin, because the arc from ``ref_clk`` would otherwise
+carry it into every core register. ``locked`` is bounded by a maximum delay
+of 10 ns from the pin (7.5 ns in ``func_fast``), ignoring clock latency,
+since it reaches the core reset asynchronously and the status register
+through a synchronizer. ``enable`` and ``fb_div`` come from ``PLL_CTRL`` in
+the ``clk_reg`` domain and are static, so their paths end at the PLL
+without a check. In ``scan_shift`` the clock muxes select ``test_clk`` and the PLL's
 output is not used.
 
 Power

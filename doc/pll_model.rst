@@ -15,7 +15,8 @@ The model measures the period of ``ref_clk`` between two rising edges and
 emits ``fb_div`` output periods per reference period. Each output burst
 starts 1.2 ns after a rising edge of the reference, so the output stays phase
 aligned to the reference pin. With the reset value of ``PLL_CTRL`` (enable 1,
-divider 3) and a 25 MHz reference, ``clk_out`` runs at 75 MHz.
+divider 3) and a 25 MHz reference, ``clk_out`` runs at 75 MHz, and at
+divider 4, the 100 MHz grade, it runs at 100 MHz.
 
 The output starts at the second reference edge after the enable rises, since
 the first edge only starts the period measurement. ``locked`` rises at the
@@ -42,8 +43,9 @@ edge after the enable, a divider change or a restart of the reference.
 Loss of lock
 ------------
 
-The model drops ``locked`` and stops ``clk_out`` at once when ``enable``
-falls or ``fb_div`` changes. A stopped output ends in the middle of a high
+The model drops ``locked`` and stops ``clk_out`` at once when ``enable`` falls
+or ``fb_div`` changes. That the PLL does so is an assumed figure (:doc:`pll`,
+Figures and their sources). A stopped output ends in the middle of a high
 phase if the change falls there, so expect one short last pulse. When the
 reference stops, the model notices within 1.75 to 1.875 reference periods
 after the last rising edge (70 to 75 ns at 25 MHz) and then drops lock and
@@ -60,4 +62,8 @@ Limits of the model
 The model has no frequency ramp, jitter or lock-in transient. Its output runs
 at the final frequency from the first burst, while ``locked`` is still low.
 A reference whose period changes takes effect one reference period later,
-because each burst uses the period measured at its own edge.
+because each burst uses the period measured at its own edge. The model takes
+``fb_div`` as one value and never shows the intermediate dividers that a
+PLL may see while several divider bits change under it, so a testbench
+cannot show that hazard. The 100 MHz grade avoids it by changing the
+divider only with the PLL disabled (:doc:`interface`, PLL control).
