@@ -718,3 +718,141 @@ first to build and sign off all of them together.
        :doc:`integration` (load the tables after a scan test). No scan
        shift was simulated with the tables loaded, so which words a shift
        overwrites is not shown.
+
+Release 1.7
+-----------
+
+The plan of release 1.7, the 100 MHz speed grade, and its change to the
+locked limits were reviewed against the whole plan, the requirements and
+release 1.6's specification, interface, PLL views, budgets, constraints,
+sign-off configurations, RTL, testbench and run records. The plan's setup
+arithmetic holds against release 1.6's figures (at 10 ns the ADC input keeps
++0.44 ns, the DAC output +2.83 ns and the SRAM gate enables +2.97 ns), and
+the register port's handshake holds at a 4:1 ratio of ``clk_core`` to
+``reg_clk``. The review found five serious faults, RS-1 to RS-5, and three
+minor ones, RS-6 to RS-8. The fixes are in the documents, the constraints,
+the locked limits and the tests. The last column gives the cover that the
+release plans for each fix, which the release's run record is to show. No
+cover of this table had run when its fix was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Planned cover
+   * - RS-1
+     - In the 100 MHz grade, with ``PLL_CTRL`` at 0x0401, a ``reg_rst_n``
+       alone returns the divider to 3 with the enable high. The PLL drops
+       its lock, the core is reset, the converter clocks are lost for the
+       lock time and come back at 13.333 ns, and a host that only
+       reconfigures runs tables written for 100 MHz at 75 MHz. The
+       specification, the interface and the integration notes said that
+       this reset alone leaves the core undisturbed, which holds only at
+       the default divider.
+     - high
+     - The documents state the grade's outcome: the PLL relocks at 75 MHz,
+       the core is reset while it is unlocked, and the start-up sequence
+       must be run again (:doc:`specification`, Clocks, 100 MHz grade, and
+       Resets; :doc:`interface`, PLL control and Where requests meet;
+       :doc:`integration`, Resets and 100 MHz grade). A grade that survives
+       ``reg_rst_n`` is left to a later change of function.
+     - the ``speed_grade`` case, which asserts ``reg_rst_n`` alone at
+       divider 4 in mid-traffic with an access in the first cycle after it,
+       in sign-off's ``bench`` at the RTL and both netlists
+   * - RS-2
+     - Entering the grade by one write from 0x0301 to 0x0401 changes three
+       divider bits under a running PLL, whose inputs the data sheet gives
+       as static and the constraints leave untimed. The PLL can see
+       intermediate dividers up to 7 while its lock is still high, and
+       clock a core closed at 10 ns faster than that. That the lock falls
+       at once on a divider change was an assumption of the PLL model
+       alone, missing from the views' table of figures.
+     - high
+     - The grade is entered with the PLL stopped and the core held in
+       reset: ``core_rst_n`` low, ``PLL_CTRL`` 0x0300, 0x0400 and 0x0401,
+       the lock awaited in ``STATUS``, ``core_rst_n`` released. The PLL
+       views list the 100 MHz operating point and the lock's fall on a
+       change of enable or divider as assumed figures (:doc:`pll`, Figures
+       and their sources).
+     - the ``speed_grade`` case, which enters the grade by this sequence at
+       the 40 ns reference; :doc:`integration`, 100 MHz grade, which gives
+       the sequence and both assumptions
+   * - RS-3
+     - The planned 100 MHz bench run (``+period_of=core +period_ns=10.0``)
+       runs a 33.3 MHz reference at divider 3. No run then carries traffic
+       after a switch to divider 4 at the 25 MHz reference, and
+       ``reg_rst_n`` leaves a 100 MHz core running there, the opposite of
+       the chip. The bench already holds the twelve runs that sign-off
+       allows, so that run could only be an extra bench, which a release
+       does not judge.
+     - high
+     - A new case, ``speed_grade``, from a generator of its own in
+       ``tests/speed_grade/``, since the case generator is locked. It is
+       chained with ``+then`` onto one of the sign-off bench runs. At the
+       40 ns reference it enters the grade and carries tables, triggers,
+       collisions, ``DRIVE_STATUS`` reads and clears, each reset alone and
+       a lock loss at divider 4. The run at the 4:1 ratio stays as an extra
+       bench over every case.
+     - the case in sign-off's ``bench`` at the RTL and both netlists; the
+       extra bench at the 4:1 ratio, which counts for coverage and mutants
+       but is not judged at a release
+   * - RS-4
+     - Every new entry of the locked limits was optional, so a level whose
+       fourth mode was named otherwise, timed another clock name or was
+       dropped after a missed closure matched nothing and still gave
+       SIGNOFF PASS at 75 MHz. The ``scan_capture`` entries, whose mode has
+       existed since release 1.3, were optional as well.
+     - high
+     - No ``func_fast`` or ``scan_capture`` entry of the locked limits is
+       optional, and the commit that takes the new limits adds the mode at
+       both levels.
+     - sign-off's ``sdc`` and ``slack`` checks in ``func_fast`` and
+       ``scan_capture`` at both levels
+   * - RS-5
+     - Whether the SRAM reads hold at 100 MHz depends on which figure for
+       the macro's read time is right. Run ``top_clock_power`` gives
+       +3.449 ns on the read data into its registers at 75 MHz with the
+       typical view's 0.53 ns after the falling edge (0.58 ns derated),
+       which leaves about +1.78 ns at 100 MHz, so a read of 2.15 ns or more
+       would fail. The view is typical-only, and the macro's simulation
+       model carries a placeholder 3 ns.
+     - high
+     - The read time is the grade's second assumption. The release's run
+       record gives, for each SRAM read path, the latest read time after
+       the falling edge at which the path holds at ss_100C_1v60, and the
+       integration and release notes list that figure as an estimate to be
+       confirmed from the memory's characterization (:doc:`integration`,
+       100 MHz grade).
+     - the table of SRAM read paths in the run record of release 1.7 (run
+       ``release_1_7``)
+   * - RS-6
+     - The 10 ns bound on ``core_rst_n`` and the PLL's lock equals the
+       period at 100 MHz, so a partition could leave reset two cycles after
+       the west region, against the specification's one.
+     - low
+     - In ``func_fast`` the constraints bound ``core_rst_n`` and the lock
+       at 7.5 ns (:doc:`specification`, Recovery and removal).
+     - sign-off's ``slack`` in ``func_fast`` at both levels, with the
+       7.5 ns bounds in its constraints
+   * - RS-7
+     - The partition's power goal of 6.75 mW leaves 0.118 mW over release
+       1.6's 6.632 mW (run ``release_1_6``), so the cells sized for 10 ns
+       are the most likely to miss it.
+     - low
+     - The goal stays, so timing is closed by structure before size. A miss
+       after three well-founded attempts stays listed with its best figure
+       and its cause.
+     - sign-off's ``goals`` at both levels
+   * - RS-8
+     - Sign-off takes the workload power and the static IR drop in the main
+       mode only, so the 100 MHz power and drop are not judged.
+     - low
+     - None. ``func`` stays the main mode, and the power breakdown at 10 ns
+       reports the 100 MHz workload power and the IR drop at that power.
+       Release 1.6's drop of 0.186% on the top's core rail against its 2%
+       share (run ``release_1_6``) scales to about 0.25%.
+     - the power breakdown at 10 ns, reported and not judged
