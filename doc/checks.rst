@@ -446,7 +446,9 @@ arrival at the port registers. They carry the 5% derates, 10% on the SRAMs,
 and the uncertainty of the specification (0.4 ns setup, 0.05 ns hold).
 ``make check-flat-timing`` runs ``func``, ``scan_shift`` and
 ``scan_capture`` in a session each, and ``check-flat-timing-MODE`` runs one
-of them.
+of them. The fourth mode of release 1.7, ``func_fast``, uses the constraints
+of ``func`` with ``clk_core`` at 10.0 ns, and ``check-flat-timing-func_fast``
+times it in the same way.
 
 Every driver whose net has a load must carry parasitics from one of the two
 SPEF files, and a net that crosses the boundary needs both. A driver with

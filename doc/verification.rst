@@ -123,6 +123,11 @@ configuration with the phase of the ramp's first sample, a frame strobe every
 16 cycles with the restart on the first, an advance with the frame that starts
 a segment and a load in a segment's last frame.
 
+The case ``speed_grade`` of release 1.7 comes from a generator of its own in
+``tests/speed_grade/``, because ``make_cases.py`` is locked. It writes its
+folder into ``tests/cases`` beside the others, since the testbench reads both
+tests of a run from one ``+cases`` folder.
+
 Rebuild them with ``make cases``, which runs the generator and gives the
 committed files byte for byte. For a build with another ``TRIG_WIDTH``, pass
 ``--width``. The generator checks its own plans. It fails when a timed write
@@ -257,7 +262,13 @@ simulation.
 
 With ``+period_of=core`` the period given by ``+period_ns`` is taken as
 ``clk_core``'s and the reference runs three times slower. The partition's
-design description uses this, because its first clock is ``clk``.
+design description uses this, because its first clock is ``clk``. An extra
+bench of the top's sign-off configuration runs every case at the 4:1 ratio
+of ``clk_core`` to ``reg_clk`` (``+period_of=core +period_ns=10.0``). Its
+reference then runs at 30 ns with divider 3, so it shows the register port
+at the grade's ratio but not the PLL at divider 4, which ``speed_grade``
+takes. Sign-off counts an extra bench for coverage and mutants, and a
+release does not judge it.
 
 Partition testbench
 ~~~~~~~~~~~~~~~~~~~
@@ -473,6 +484,17 @@ Runs
        samples, a rising edge in a load frame, a level held through the
        release of a core reset, and ``SEQ_STATUS`` reads after table reads
        abandoned by ``reg_rst_n`` (Run trigger_edge, below).
+   * - ``speed_grade``
+     - The 100 MHz grade as the chip runs it, at the 40 ns reference. It
+       enters the grade by the sequence of :doc:`interface`, PLL control,
+       with ``core_rst_n`` held low, then loads the tables and carries
+       triggers, collisions and ``DRIVE_STATUS`` reads and clears at
+       divider 4. ``core_rst_n`` alone and ``reg_rst_n`` alone fall in
+       mid-traffic, each followed by an access in the first cycle after
+       it, and after ``reg_rst_n`` the PLL must lock again at 75 MHz with
+       the core reset. The lock is lost and regained at divider 4. It runs
+       after another run in one simulation (``+then=speed_grade``), since
+       sign-off allows twelve runs.
 
 .. list-table:: Partition runs
    :header-rows: 1
