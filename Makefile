@@ -577,7 +577,7 @@ flat-spef:
 	  grep '^extracted' $(FLAT_SPEF)/$$level.log; \
 	done
 
-check-flat-timing: check-flat-timing-func check-flat-timing-scan_shift check-flat-timing-scan_capture
+check-flat-timing: check-flat-timing-func check-flat-timing-func_fast check-flat-timing-scan_shift check-flat-timing-scan_capture
 
 check-flat-timing-%: $(FLAT_PREREQUISITES)
 	$(call run_check,MODE=$* FLAT_REPORTS=$(FLAT) $(FLAT_ENV) $(PNR) $(PNR_FLAGS) scripts/flat_timing.tcl,$(FLAT)/timing_$*.log)
