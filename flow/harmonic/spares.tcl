@@ -38,6 +38,7 @@ spare_hold $table
 
 file mkdir $build_dir/reports
 spare_report $table $build_dir/reports/spares.txt
+spare_write_regions $build_dir/reports/spare_regions.txt
 spare_reach
 
 save_stage 4_spare

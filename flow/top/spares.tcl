@@ -139,4 +139,5 @@ spare_hold $spare_table
 
 file mkdir $build_dir/reports
 spare_report $spare_table $build_dir/reports/spares.txt
+spare_write_regions $build_dir/reports/spare_regions.txt
 spare_reach
