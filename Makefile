@@ -698,10 +698,12 @@ SPARES_PLACED_harmonic ?= $(HB)/6_place.def
 SPARES_PLACED_top ?= $(TB)/3_place.def
 SPARES_ROUTED_harmonic ?= $(HB)/final/$(HARMONIC).def
 SPARES_ROUTED_top ?= $(TB)/final/$(TOP).def
+SPARES_REGIONS_harmonic ?= $(HB)/reports/spare_regions.txt
+SPARES_REGIONS_top ?= $(TB)/reports/spare_regions.txt
 
 # spares_check LEVEL STAGE DEF
 spares_check = $(call run_check,python3 scripts/check_spares.py --def $(3) $(SPARES_LEFS_$(1)) $(SPARES_TARGETS_$(1)) \
-  --label $(1)_$(2),$(SPARES)/$(1)_$(2).log)
+  --regions $(SPARES_REGIONS_$(1)) --label $(1)_$(2),$(SPARES)/$(1)_$(2).log)
 
 .PHONY: check-spares check-spares-placed check-spares-bad
 check-spares: check-spares-routed-harmonic check-spares-routed-top
@@ -720,21 +722,23 @@ check-spares-placed-%:
 # Bad inputs, made from the placed partition, or from the DEF in SPARES_BAD_DEF of the level in
 # SPARES_BAD_LEVEL: one group removed, one spare input on no net, a spare flop clocked ahead of
 # its gate, and a used spare flop below a gate left on the tie-low. Each must fail for its own
-# reason, and the unedited DEF and the used flop below its opened gate must pass.
+# reason, and the unedited DEF and the used flop below its opened gate must pass. The region
+# inputs below run first.
 SPARES_BAD_LEVEL ?= harmonic
 SPARES_BAD_DEF ?= $(SPARES_PLACED_$(SPARES_BAD_LEVEL))
 SPARES_BAD := $(SPARES)/bad_$(SPARES_BAD_LEVEL)
 
-# spares_must_fail NAME REASON [OPTIONS]
+# spares_must_fail NAME REASON [OPTIONS] [REGION TABLE]
 define spares_must_fail
 	python3 scripts/check_spares.py --def $(SPARES_BAD)/$(1).def $(SPARES_LEFS_$(SPARES_BAD_LEVEL)) \
-	  $(SPARES_TARGETS_$(SPARES_BAD_LEVEL)) $(3) > $(SPARES_BAD)/$(1).log 2>&1; status=$$?; \
+	  $(SPARES_TARGETS_$(SPARES_BAD_LEVEL)) --regions $(or $(4),$(SPARES_REGIONS_$(SPARES_BAD_LEVEL))) $(3) \
+	  > $(SPARES_BAD)/$(1).log 2>&1; status=$$?; \
 	  grep -E '^FAIL |: (PASS|FAIL)$$' $(SPARES_BAD)/$(1).log | sed 's/^/  bad input: /; s/$$/ (expected)/'; \
 	  if [ $$status -ne 0 ] && grep -q -E '$(2)' $(SPARES_BAD)/$(1).log; then echo "$(1): failed as expected"; \
 	  else echo "$(1): the check did not fail on '$(2)' (exit $$status)"; exit 1; fi
 endef
 
-check-spares-bad: $(SPARES_BAD_DEF)
+check-spares-bad: check-spares-bad-regions $(SPARES_BAD_DEF)
 	$(call spares_check,$(SPARES_BAD_LEVEL),unedited,$(SPARES_BAD_DEF))
 	mkdir -p $(SPARES_BAD)
 	python3 tests/spares/make_bad_inputs.py --def $(SPARES_BAD_DEF) $(SPARES_LEFS_$(SPARES_BAD_LEVEL)) --out $(SPARES_BAD)
@@ -744,6 +748,27 @@ check-spares-bad: $(SPARES_BAD_DEF)
 	$(call spares_must_fail,used_flop_gate_low,^FAIL  spare gates: .*GATE is on the tie.s LO with 1 used spare flops,--used-mapping $(SPARES_BAD)/used_flop_gate_low.txt)
 	$(call spares_check,$(SPARES_BAD_LEVEL),used_flop_gate_high,$(SPARES_BAD)/used_flop_gate_high.def --used-mapping $(SPARES_BAD)/used_flop_gate_high.txt)
 	@echo "spare cell check on bad inputs: PASS"
+
+# Bad inputs for the regions, made from the placed top, the level with more than one region and domain:
+# a spare flop moved below the gate of a neighbouring region of its domain, the clk_reg spare gate
+# moved onto the free clock of clk_core, and the region table of another layout, each tie cell one
+# site away. Each must fail for its own reason.
+SPARES_REGIONS_BAD_DEF ?= $(SPARES_PLACED_top)
+SPARES_REGIONS_BAD := $(SPARES)/bad_regions_top
+
+.PHONY: check-spares-bad-regions spares-must-fail-regions
+check-spares-bad-regions: $(SPARES_REGIONS_BAD_DEF)
+	$(call spares_check,top,regions_unedited,$(SPARES_REGIONS_BAD_DEF))
+	mkdir -p $(SPARES_REGIONS_BAD)
+	python3 tests/spares/make_bad_region_inputs.py --def $(SPARES_REGIONS_BAD_DEF) --regions $(SPARES_REGIONS_top) \
+	  $(SPARES_LEFS_top) --out $(SPARES_REGIONS_BAD)
+	$(MAKE) --no-print-directory spares-must-fail-regions SPARES_BAD=$(SPARES_REGIONS_BAD) SPARES_BAD_LEVEL=top
+	@echo "spare region check on bad inputs: PASS"
+
+spares-must-fail-regions:
+	$(call spares_must_fail,flop_neighbour_gate,^FAIL  regions: spare_g[0-9]+_sdfrtp_1_[0-9]+ of .* hangs below .* not below spare_gate_)
+	$(call spares_must_fail,gate_other_domain,^FAIL  clock domains: spare_gate_\S+/CLK is on the free clock of domain core .* of groups of domain reg)
+	$(call spares_must_fail,regions_stale,^FAIL  region table: [0-9]+ of [0-9]+ tie cells stand elsewhere,,$(SPARES_BAD)/regions_stale.txt)
 
 # Trial metal-only change on a copy of a routed top
 # One region's spare gate moves from its tie-low to the tie-high and one of its

@@ -360,6 +360,8 @@ class SpareGate:
     def __init__(self, name):
         self.name = name
         self.level = None
+        self.driver = None
+        self.domain = None
         self.flops = []
 
 
@@ -404,6 +406,7 @@ def check_spare_gates(connectivity, gates, clock_roots, arguments, failures):
             failures.append(("spare gates", f"{name}/CLK is gated by {driver[0]}, not a free clock"))
         else:
             gate.root = "/".join(driver)
+            gate.driver = driver
 
         # Follow the gated clock to its sinks
         net = connectivity.net_of.get((name, "GCLK"))
@@ -436,6 +439,124 @@ def check_gate_levels(gates, used, failures):
         elif not used_flops and gate.level != "LO":
             failures.append(("spare gates", f"{name}/GATE is on the tie's {gate.level} with no used spare flop "
                                             "below, expected LO"))
+
+
+# Regions of groups and clock domains
+
+class Regions:
+    def __init__(self, path):
+        self.path = path
+        self.groups = {}
+        self.domains = {}
+        self.gates = {}
+
+
+def read_regions(path):
+    """Read the spare stage's 'group' and 'domain' lines, '#' starting a comment."""
+    if not os.path.isfile(path):
+        raise CheckError(f"missing region table {path}")
+    print(f"reading {path}")
+    regions = Regions(path)
+    with open(path) as lines:
+        for number, line in enumerate(lines, 1):
+            words = [word[1:-1] if word.startswith("{") and word.endswith("}") else word
+                     for word in line.split("#", 1)[0].split()]
+            if not words:
+                continue
+            if words[0] == "group" and len(words) == 7 and TIE_NAME.match(words[1] + "_tie"):
+                try:
+                    place = int(words[2]), int(words[3])
+                except ValueError:
+                    raise CheckError(f"{path}:{number}: cannot read the tie place in '{line.strip()}'")
+                if words[1] in regions.groups:
+                    raise CheckError(f"{path}:{number}: group {words[1]} listed twice")
+                regions.groups[words[1]] = (place, words[4], words[5], words[6])
+            elif words[0] == "domain" and len(words) == 4:
+                regions.domains[words[1]] = (plain(words[2]), plain(words[3]))
+            else:
+                raise CheckError(f"{path}:{number}: cannot read '{line.strip()}'")
+    if not regions.groups or not regions.domains:
+        raise CheckError(f"{path}: no group or no clock domain listed")
+    for prefix, (_, region, domain, gate) in sorted(regions.groups.items()):
+        if domain not in regions.domains:
+            raise CheckError(f"{path}: {prefix} is of domain {domain}, which has no free clock listed")
+        first = regions.gates.setdefault(gate, (region, domain))
+        if first != (region, domain):
+            raise CheckError(f"{path}: {gate} serves groups of region {first[0]}, domain {first[1]} and of region "
+                             f"{region}, domain {domain}")
+    names = sorted({region for _, region, _, _ in regions.groups.values()})
+    print(f"  {len(regions.groups)} groups in {len(names)} regions ({', '.join(names)}), "
+          f"{len(regions.gates)} spare clock gates, domains "
+          + ", ".join(f"{domain} on {'/'.join(driver)}" for domain, driver in sorted(regions.domains.items())))
+    return regions
+
+
+def check_region_table(design, groups, gates, regions, failures):
+    """The table names the groups and gates of this layout, each tie cell where the table puts it."""
+    moved = []
+    for prefix, (place, _, _, _) in sorted(regions.groups.items()):
+        number = int(prefix[len("spare_g"):])
+        if number not in groups:
+            failures.append(("region table", f"{prefix} of the region table is not in the DEF"))
+            continue
+        tie = groups[number].tie
+        if tie is None:
+            failures.append(("region table", f"{prefix} of the region table has no tie cell in the DEF"))
+            continue
+        component = design.components[tie]
+        if (component.x, component.y) != place:
+            moved.append(f"{tie} at {component.x} {component.y}, table {place[0]} {place[1]}")
+    if moved:
+        failures.append(("region table", f"{len(moved)} of {len(regions.groups)} tie cells stand elsewhere than the "
+                                         f"table says, so it was written for another layout ({moved[0]})"))
+    for number in sorted(groups):
+        if f"spare_g{number:02d}" not in regions.groups:
+            failures.append(("region table", f"group {number:02d} is in no region of {regions.path}"))
+    for name in sorted(set(regions.gates) - set(gates)):
+        failures.append(("region table", f"{name} of the region table is not in the DEF"))
+    for name in sorted(set(gates) - set(regions.gates)):
+        failures.append(("region table", f"{name} is in the DEF and serves no region of the table"))
+
+
+def group_prefix(flop):
+    return f"spare_g{SPARE_NAME.match(flop).group(1)}"
+
+
+def check_regions(gates, regions, failures):
+    """Every spare flop below its own region's gate, every gate on the free clock of its flops' domain."""
+    for name, gate in sorted(gates.items()):
+        for flop in sorted(gate.flops):
+            entry = regions.groups.get(group_prefix(flop))
+            if entry is None or entry[3] == name:
+                continue
+            _, region, domain, expected = entry
+            held = regions.gates.get(name)
+            where = f"of region {held[0]}" if held else "of no region"
+            failures.append(("regions", f"{flop} of {group_prefix(flop)} (region {region}, domain {domain}) hangs "
+                                        f"below {name} {where}, not below {expected}, the gate of its group"))
+
+        if gate.driver is None:
+            continue
+        root = (plain(gate.driver[0]), plain(gate.driver[1]))
+        found = [domain for domain, driver in regions.domains.items() if driver == root]
+        if not found:
+            failures.append(("clock domains", f"{name}/CLK is on {gate.root}, the free clock of no domain of "
+                                              f"{regions.path}"))
+            continue
+        gate.domain = found[0]
+        others = defaultdict(list)
+        for flop in sorted(gate.flops):
+            entry = regions.groups.get(group_prefix(flop))
+            if entry is not None and entry[2] != gate.domain:
+                others[entry[2]].append(flop)
+        for domain, flops in sorted(others.items()):
+            failures.append(("clock domains", f"{name}/CLK is on the free clock of domain {gate.domain} "
+                                              f"({gate.root}), but {len(flops)} spare flops below are of groups "
+                                              f"of domain {domain} ({', '.join(flops[:4])})"))
+        held = regions.gates.get(name)
+        if held and held[1] != gate.domain and not others:
+            failures.append(("clock domains", f"{name}/CLK is on the free clock of domain {gate.domain} "
+                                              f"({gate.root}), and the table gives it the groups of domain {held[1]}"))
 
 
 def check_tied(connectivity, group, name, pin, failures, level=None):
@@ -845,6 +966,8 @@ def main():
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--block-clock-pins", default="clk,clk0,clk1",
                         help="block pins that take a clock, since block views do not mark them")
+    parser.add_argument("--regions", required=True,
+                        help="the spare stage's table of each group's region, clock domain and spare clock gate")
     parser.add_argument("--label", help="name in the FIGURE lines (default: the DEF's design)")
     parser.add_argument("--used-mapping", help="mapping of a metal-only change, whose spare cells count as used")
     parser.add_argument("--coverage", action="store_true",
@@ -860,6 +983,7 @@ def main():
     macros = {}
     read_lef([cell_lef] + arguments.lef, macros)
     design = read_def(arguments.def_file)
+    regions = read_regions(arguments.regions)
     label = arguments.label or design.name
     unknown = sorted({component.master for component in design.components.values() if component.master not in macros})
     if unknown:
@@ -910,6 +1034,8 @@ def main():
     notes = {"clock roots": Counter()}
     levels = Counter()
     check_spare_gates(connectivity, gates, roots, arguments, failures)
+    check_region_table(design, groups, gates, regions, failures)
+    check_regions(gates, regions, failures)
     for group in sorted(groups.values(), key=lambda g: g.number):
         for (kind, _), name in sorted(group.cells.items()):
             if name in used:
@@ -935,11 +1061,12 @@ def main():
         print(f"  {len(connectivity.shorts)} nets with two drivers, such as {connectivity.shorts[0][0]}")
     print(f"  gate inputs on the ties: {levels['HI']} on HI, {levels['LO']} on LO")
     check_gate_levels(gates, used, failures)
-    print("spare gate                           GATE  flops  used  tree cells  clock")
+    print("spare gate                           GATE  flops  used  tree cells  region          domain  clock")
     for name, gate in sorted(gates.items()):
         used_flops = sum(1 for flop in gate.flops if flop in used)
+        region = regions.gates.get(name, ("-", "-"))[0]
         print(f"  {name:34s} {gate.level or '-':4s} {len(gate.flops):6d} {used_flops:5d} {gate.tree:11d}  "
-              f"{getattr(gate, 'root', '-')}")
+              f"{region:15s} {gate.domain or '-':7s} {getattr(gate, 'root', '-')}")
     for gate, count in sorted(notes["clock roots"].items()):
         if count != len(gates[gate].flops):
             failures.append(("flop clocks", f"{count} spare flops trace to {gate}, whose GCLK reaches "
@@ -981,7 +1108,8 @@ def main():
     if len(complete) < arguments.min_groups:
         failures.append(("group count", f"{len(complete)} complete groups, at least {arguments.min_groups} expected"))
     for kind in ("names", "masters", "groups", "tied inputs", "open outputs", "tie nets", "scan enable",
-                 "spare gates", "flop clocks", "scan chain", "used spares", "mapping"):
+                 "spare gates", "flop clocks", "region table", "regions", "clock domains", "scan chain", "used spares",
+                 "mapping"):
         for detail in [detail for what, detail in failures if what == kind]:
             verdict(False, kind, detail)
     if worst is None:
@@ -994,6 +1122,14 @@ def main():
             failures.append(("distance", name))
         verdict(ok, "distance", f"{distance:.1f} um from {name} ({base(design.components[name].master)}, "
                 f"center {x:.1f}, {y:.1f}) to group {group:02d}, limit {arguments.max_distance:g} um")
+    region_kinds = {"region table", "regions", "clock domains"}
+    if not any(kind in region_kinds for kind, _ in failures) and all(gate.domain for gate in gates.values()):
+        below = sum(len(gate.flops) for gate in gates.values())
+        names = {region for _, region, _, _ in regions.groups.values()}
+        verdict(True, "regions", f"{below} spare flops below their own region's gate in {len(names)} "
+                f"region{'s' if len(names) != 1 else ''}, "
+                f"{len(gates)} spare clock gates each on the free clock of its flops' domain "
+                f"({', '.join(sorted(regions.domains))})")
     pin_kinds = {"tied inputs", "open outputs", "tie nets", "scan enable", "spare gates", "flop clocks", "scan chain",
                  "used spares", "mapping"}
     if not any(kind in pin_kinds for kind, _ in failures):
@@ -1014,6 +1150,8 @@ def main():
 
     print(f"FIGURE spares_{label}_groups {len(complete)}")
     print(f"FIGURE spares_{label}_clock_gates {len(gates)}")
+    print(f"FIGURE spares_{label}_regions {len({region for _, region, _, _ in regions.groups.values()})}")
+    print(f"FIGURE spares_{label}_clock_domains {len(regions.domains)}")
     print(f"FIGURE spares_{label}_clock_gates_open {sum(1 for gate in gates.values() if gate.level == 'HI')}")
     print(f"FIGURE spares_{label}_gated_tree_cells {sum(gate.tree for gate in gates.values())}")
     for kind in list(GROUP_KINDS) + [TIE_KIND]:
