@@ -606,7 +606,8 @@ library prefix and an index from 0 (``spare_g03_nand2_2_1``). Its tie cell
 is ``spare_gNN_tie``. The spare flops of a region of groups hang below a
 spare clock gate, an ``sdlclkp_2`` named ``spare_gate_REGION_CLOCK``
 (``spare_gate_west_reg``), whose GATE stays on a group's tie-low until a
-metal-only change uses one of its flops.
+metal-only change uses one of its flops. A region that is split along its
+length has a gate for each part (``spare_gate_east_north_core``).
 
 .. list-table::
    :header-rows: 1
@@ -639,6 +640,43 @@ holds fewer statements than it declares, a statement it cannot read, a
 master found in no LEF, a level without any spare cell and a spare that is
 not placed each stop the check with a FAIL line.
 
+The check also reads the region table that the spare stage of the same
+build writes (``--regions``, ``build/harmonic/reports/spare_regions.txt``
+and ``build/top/reports/spare_regions.txt``). The stage takes each group's
+region from the region rules of ``flow/harmonic/spares.tcl`` or
+``flow/top/spares.tcl`` and its clock domain from its nearest register, and
+wires the flops to their gates from the same result, so the check holds the
+layout to the rules that built it rather than to a second copy of them. A
+``group`` line gives a group, the place of its tie cell in database units,
+its region, its clock domain and its spare clock gate. A ``domain`` line
+gives a clock domain and the pin that drives its free clock (the clock mux
+output at the top, the ``clk`` port in the partition). A missing table, a
+line that cannot be read, a group listed twice, a group whose domain has no
+``domain`` line and a gate listed with two regions or domains each stop the
+check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Regions
+     - Spare clock gates
+     - Clock domains
+   * - partition
+     - ``core``
+     - ``spare_gate_core_clk``
+     - ``clk`` on port ``clk``
+   * - top
+     - ``west``, ``north_strip``, ``north_channel``, ``south_channel``,
+       ``south_gaps``, ``south_strip`` (three parts), ``east`` (two parts)
+     - one for each region or part of ``core``, and
+       ``spare_gate_west_reg`` for ``reg``
+     - ``core`` on ``u_core_clock_mux.u_cell/X``, ``reg`` on
+       ``u_reg_clock_mux.u_cell/X``
+
+The top's rules also name ``north_gaps`` and ``center_channel``, which get
+a gate only when the cover puts a group there.
+
 .. list-table::
    :header-rows: 1
 
@@ -670,6 +708,18 @@ not placed each stop the check with a FAIL line.
    * - flop clocks
      - CLK reaches, through buffers and an even number of inverters, the
        GCLK of a spare clock gate
+   * - region table
+     - the table lists every group and every spare clock gate of the DEF
+       and nothing else, with each tie cell where the DEF places it
+   * - regions
+     - every spare flop hangs below the gate that the table gives its
+       group, which is its own region's gate, or its part's in a split
+       region
+   * - clock domains
+     - each spare clock gate's CLK reaches the free clock of exactly the
+       domain of the groups whose flops hang below it, so that a gate on
+       ``clk_core``'s free clock feeds no ``clk_reg`` spare flop and the
+       other way round
    * - scan chain
      - SCD comes from a scan flop's Q, a ``scan_in`` port or a partition's
        ``scan_out`` pin, and Q reaches exactly one scan flop's SCD, a
@@ -720,14 +770,16 @@ The script lists the groups with their cell count, center, extent and
 whether they are complete. It then prints a PASS or FAIL line for the groups
 and for the distance, with the worst cell and its nearest group, and a FAIL
 line for every failure under the name of its check, or one PASS line for the
-pins when none fails. Each spare clock gate is listed with its tie output,
-its flops, the used ones among them, the tree cells between GCLK and the
-flops and its clock root. It ends with ``spare cells: PASS`` or
-``spare cells: FAIL``. Its FIGURE lines
-give the complete groups, the spare clock gates, those on HI and the tree
-cells below them, the spare cells by kind, their area in um2 and as
-a share of the level's standard-cell area (taps and diodes included, fill
-and decap left out), and the largest distance.
+pins when none fails, and one PASS line for the regions and clock domains
+when none of their rows fails. Each spare clock gate is listed with its tie
+output, its flops, the used ones among them, the tree cells between GCLK and
+the flops, its region, the domain of its clock root and the root. It ends
+with ``spare cells: PASS`` or ``spare cells: FAIL``. Its FIGURE lines give
+the complete groups, the spare clock gates, the regions and clock domains
+of the table, the gates on HI and the tree cells below them, the spare
+cells by kind, their area in um2 and as a share of the level's
+standard-cell area (taps and diodes included, fill and decap left out), and
+the largest distance.
 
 ``make check-spares`` reads ``build/harmonic/final/blff_harmonic.def`` and
 ``build/top/final/blff_top.def`` and builds nothing, as the other routed
@@ -738,14 +790,19 @@ own, such as ``check-spares-routed-top`` or ``check-spares-placed-harmonic``,
 so that ``make -k`` checks the second level when the first fails. To check
 another DEF, set
 ``SPARES_ROUTED_harmonic``, ``SPARES_ROUTED_top``, ``SPARES_PLACED_harmonic``
-or ``SPARES_PLACED_top``. Logs are written to ``build/checks/spares``.
+or ``SPARES_PLACED_top``, and set ``SPARES_REGIONS_harmonic`` or
+``SPARES_REGIONS_top`` to the region table of the build that made it. A
+layout built before the spare stage wrote this table cannot be checked, and
+the check fails on the missing file. Logs are written to
+``build/checks/spares``.
 
 ``make check-spares-bad`` shows the check failing. It first checks the
 placed partition, which must pass. ``tests/spares/make_bad_inputs.py`` then
 writes the copies below into ``build/checks/spares/bad_harmonic``, and the
 target passes only when each fails or passes as the table says. The removed
 group's flops leave a gap in their chain, which the check reports too when
-the flop that follows is a spare.
+the flop that follows is a spare, and the group is then missing from the
+DEF but not from the region table.
 
 .. list-table::
    :header-rows: 1
@@ -777,13 +834,43 @@ the flop that follows is a spare.
 To make the bad inputs from another DEF, set ``SPARES_BAD_DEF`` to it and
 ``SPARES_BAD_LEVEL`` to its level (``top``, for the routed top).
 
+The partition has one region and one domain, so the region rules are shown
+failing on the top. ``make check-spares-bad`` first runs
+``check-spares-bad-regions``, which checks the placed top (it must pass)
+and then the copies below, written by
+``tests/spares/make_bad_region_inputs.py`` into
+``build/checks/spares/bad_regions_top``. To make them from another top DEF,
+set ``SPARES_REGIONS_BAD_DEF`` to it and ``SPARES_REGIONS_top`` to its
+region table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Change
+     - Expected
+   * - ``flop_neighbour_gate``
+     - of the ``core`` spare flops, the one nearest to the gate of another
+       region of its domain is moved onto that gate's GCLK
+     - FAIL on the regions, naming the flop, the gate it hangs below and
+       its own gate
+   * - ``gate_other_domain``
+     - the CLK of ``spare_gate_west_reg``, the gate of the domain with the
+       fewest groups, is moved onto the free clock of ``core``
+     - FAIL on the clock domains, naming the gate and its ``reg`` flops
+   * - ``regions_stale``
+     - the unedited DEF, checked with a copy of the table in which every
+       tie cell stands one site (0.46 um) east, as a table of another
+       layout would place it
+     - FAIL on the region table
+
 The check reads connectivity and places only. It does not simulate the
 spare flops in their chains (the scan shift run does), nor does it check
-that a spare flop shares the clock domain of the chain that it joins. It
-does not know the regions either: a spare flop must reach some spare
-clock gate, not the gate of its own region, and a gate's flops are only
-listed. It cannot tell whether a gate's CLK is the free clock of the
-domain that the flops' chain shifts on. It
+that a spare flop shares the clock domain of the chain that it joins. The
+regions and domains are those that the spare stage assigned, so a fault in
+the region rules themselves, or a region that differs from the floorplan's
+table of groups (:doc:`floorplan`, Spare cells), passes. A gate's GATE may
+be on the tie of any group, not only of a group of its own region. It
 finds groups by name, so a spare cell under another name is counted as a
 cell of the function. An inverter of the function that the repair has put
 behind a buffer is set aside as a repeater. A group's extent is printed but not bounded. Once a

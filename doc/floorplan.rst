@@ -828,8 +828,12 @@ region into two along their length, set by ``spare_gate_parts`` in
 branch 0.44 ns later than the function's latest, and the pads that balance
 every branch to the latest then ran on all the others. The tree stage hangs
 each spare gate on the gate feed of its nearest trunk node, as it does the
-function's gates, and builds a subtree below it. The figures are those of
-run ``spare_gate_trial``.
+function's gates, and builds a subtree below it. The spare stage writes
+each group's region, clock domain and gate to
+``build/top/reports/spare_regions.txt`` (the partition's to
+``build/harmonic/reports/spare_regions.txt``), and the spare check holds
+the layout to that table (:doc:`checks`, Spare cells). The figures below
+are those of run ``spare_gate_trial``.
 
 .. list-table::
    :header-rows: 1

@@ -441,7 +441,9 @@ spare cell's cell, place and orientation with the record that the spare
 stage wrote and stops the build on any change. ``make check-spares``
 checks the groups, their tie nets, the spare flops' scan and clock pins and
 the distance from every cell of the function to a group on both routed
-levels (:doc:`checks`, Spare cells). It expects every spare tied and open
+levels (:doc:`checks`, Spare cells). It holds every spare flop to its own
+region's gate and every gate to the free clock of its flops' domain, as the
+spare stage's region table gives them. It expects every spare tied and open
 and every spare clock gate on its tie-low. A layout changed by a metal-only
 change is checked with the change's list of connections, and then a gate
 with a used flop below must be on its tie's HI.
