@@ -268,14 +268,17 @@ equiv-release-1-4-bad: $(FOLD_MACRO_LIBS)
 # Testbench cases, written by the reference model at the package's TRIG_WIDTH
 TRIG_WIDTH := $(shell sed -n 's/.*localparam int TRIG_WIDTH = \([0-9]*\);.*/\1/p' rtl/blff_pkg.sv)
 CASES_GEN := tests/cases/make_cases.py
+SPEED_GRADE_GEN := tests/speed_grade/make_speed_grade.py
 
 .PHONY: cases cases-check
 cases:
 	python3 $(CASES_GEN) --width $(TRIG_WIDTH) --out tests/cases
+	python3 $(SPEED_GRADE_GEN) --width $(TRIG_WIDTH) --out tests/cases
 
 cases-check:
 	rm -rf build/cases && mkdir -p build/cases
 	python3 $(CASES_GEN) --width $(TRIG_WIDTH) --out build/cases
+	python3 $(SPEED_GRADE_GEN) --width $(TRIG_WIDTH) --out build/cases
 	diff -r -x '*.py' -x '__pycache__' tests/cases build/cases
 	@echo "cases: committed cases equal the regenerated ones"
 
