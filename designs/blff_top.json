@@ -73,7 +73,7 @@
       "+test=filter",
       "+test=reset_core",
       "+test=reset_reg",
-      "+test=pll_lock",
+      "+test=pll_lock +then=speed_grade",
       "+test=collision",
       "+test=restart +then=long_ramp",
       "+test=test_mode"
