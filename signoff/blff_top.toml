@@ -109,6 +109,30 @@ modes = ["scan_capture"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 
+# every case at the 4:1 ratio of the 100 MHz grade, clk_core at 10.0 ns against reg_clk at 40 ns
+# registers is left out, and drive_status runs alone: their aimed accesses are planned for three
+# core cycles to one clk_reg cycle. At 4:1 the aimed SEQ_STATUS read of registers comes too late,
+# and the ends of the drive_status bursts share one phase against clk_reg, so its aimed clears
+# meet a last clipped word only at some phases (alone they do, after saturation they do not).
+# speed_grade makes both kinds of aimed access at 4:1.
+[[extra_bench]]
+top = "blff_tb"
+files = ["tb/blff_tb.sv"]
+plusargs = [
+  "+test=workload +period_of=core +period_ns=10.0",
+  "+test=schedule +then=trigger_edge +period_of=core +period_ns=10.0",
+  "+test=harmonics +then=limits +period_of=core +period_ns=10.0",
+  "+test=saturation +period_of=core +period_ns=10.0",
+  "+test=drive_status +period_of=core +period_ns=10.0",
+  "+test=filter +period_of=core +period_ns=10.0",
+  "+test=reset_core +period_of=core +period_ns=10.0",
+  "+test=reset_reg +period_of=core +period_ns=10.0",
+  "+test=pll_lock +then=speed_grade +period_of=core +period_ns=10.0",
+  "+test=collision +period_of=core +period_ns=10.0",
+  "+test=restart +then=long_ramp +period_of=core +period_ns=10.0",
+  "+test=test_mode +period_of=core +period_ns=10.0",
+]
+
 # power recovery of release 1.6: the top's own cells, and the top with its
 # partitions at their goal, the SRAMs gated and the macros' fixed figures
 [[goal]]
