@@ -12,3 +12,11 @@ define simulate
 	@grep -q ', PASS$$' $(3) || { grep -v 'warning' $(3) | tail -30; echo "no PASS line in $(3)"; exit 1; }
 	@grep -v 'warning' $(3) | tail -4
 endef
+
+# simulate_miss TOP FILE_LIST PLUSARGS LOG MESSAGE: a run listed as a miss, which must still fail with MESSAGE
+define simulate_miss
+	$(SIM) sim -f $(2) --top $(1) $(3) > $(4) 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '$(5)' $(4); then echo "listed miss, failing as listed: $(3)"; \
+	elif [ $$status -eq 0 ]; then echo "listed miss now passes: $(3)"; exit 1; \
+	else grep -v 'warning' $(4) | tail -20; echo "listed miss failed otherwise: $(3)"; exit 1; fi
+endef
