@@ -344,13 +344,25 @@ early-top: $(TB)/3_place.def
 
 # Continuous integration: function, partition and top to placement, equivalence, early sign-off, layout targets
 .PHONY: ci all
-ci: cases-check function-top function-harmonic harmonic-timing harmonic-check equiv-harmonic early-harmonic \
+ci: cases-check bench-ratio-misses function-top function-harmonic harmonic-timing harmonic-check equiv-harmonic early-harmonic \
   top-timing top-check early-top check-registers check-sram-pins check-sram-pins-bad check-reset-x check-scan-harmonic \
   check-utilization \
   check-drive-status check-spares-placed check-spares-bad equiv-release-1-4 equiv-release-1-4-bad \
   function-top-draws function-harmonic-draws
 
 all: harmonic top
+
+# Locked cases that fail at the 4:1 ratio of the 100 MHz grade (tests/speed_grade/misses.rst)
+# Their aimed accesses are planned for 3:1, so they stay out of the extra bench. Each must still
+# fail with its listed message; one that passes belongs in the extra bench again.
+RATIO_MISSES = $(CHECKS)/ratio_misses
+.PHONY: bench-ratio-misses
+bench-ratio-misses:
+	mkdir -p $(RATIO_MISSES)
+	$(call simulate_miss,blff_tb,tb/blff_tb.f,+test=registers +period_of=core +period_ns=10.0,\
+	  $(RATIO_MISSES)/registers.log,no clk_reg edge puts a read of 0xa05 between samples 406 and 412)
+	$(call simulate_miss,blff_tb,tb/blff_tb.f,+test=saturation +then=drive_status +period_of=core +period_ns=10.0,\
+	  $(RATIO_MISSES)/saturation.log,no clk_reg edge within 700 puts a DRIVE_STATUS clear on the last clipped word of a run)
 
 # Whole sign-off: both levels from a clean checkout to GDS, the command at each level,
 # partition first, since the top's power takes the partition's from its report, then the own checks
