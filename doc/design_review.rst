@@ -796,7 +796,8 @@ cover of this table had run when its fix was written.
        40 ns reference it enters the grade and carries tables, triggers,
        collisions, ``DRIVE_STATUS`` reads and clears, each reset alone and
        a lock loss at divider 4. The run at the 4:1 ratio stays as an extra
-       bench over every case.
+       bench over the cases, of which two locked runs fail at 4:1 and are
+       listed misses (``make bench-ratio-misses``).
      - the case in sign-off's ``bench`` at the RTL and both netlists; the
        extra bench at the 4:1 ratio, which counts for coverage and mutants
        but is not judged at a release

@@ -263,12 +263,17 @@ simulation.
 With ``+period_of=core`` the period given by ``+period_ns`` is taken as
 ``clk_core``'s and the reference runs three times slower. The partition's
 design description uses this, because its first clock is ``clk``. An extra
-bench of the top's sign-off configuration runs every case at the 4:1 ratio
+bench of the top's sign-off configuration runs the cases at the 4:1 ratio
 of ``clk_core`` to ``reg_clk`` (``+period_of=core +period_ns=10.0``). Its
 reference then runs at 30 ns with divider 3, so it shows the register port
 at the grade's ratio but not the PLL at divider 4, which ``speed_grade``
 takes. Sign-off counts an extra bench for coverage and mutants, and a
-release does not judge it.
+release does not judge it. Two locked runs fail at 4:1, because their aimed
+accesses are planned for 3:1: ``registers``, and ``saturation`` followed by
+``drive_status`` (``drive_status`` alone passes and is in the extra bench).
+They are listed as misses in ``tests/speed_grade/misses.rst`` and run by
+``make bench-ratio-misses``, which passes only while each fails with its
+listed message.
 
 Partition testbench
 ~~~~~~~~~~~~~~~~~~~
