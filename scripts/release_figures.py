@@ -13,13 +13,18 @@ import tomllib
 from pathlib import Path
 
 LEVELS = ("blff_harmonic", "blff_top")
-RELEASE_1_5_COMMIT = "bf60750"
-RELEASE_1_5_POWER = "runs/power_breakdown_1_5.json"
+BEFORE = "release 1.6"
+BEFORE_RUN = "release_1_6"
+BEFORE_SIGNED_OFF = "534a57f"
+BEFORE_COMMIT = "dab1cf1"
+BEFORE_POWER = "runs/power_breakdown_1_6.json"
 SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
 PLL = "blff_pll"
 ABSENT_CLOCKS = {("blff_harmonic", "clk_reg")}
 PARTITIONS = ("u_harm0", "u_harm1", "u_harm2", "u_harm3")
-MODES = ("func", "scan_shift", "scan_capture")
+MODES = ("func", "func_fast", "scan_shift", "scan_capture")
+MAIN_MODE = "func"
+FAST_MODE = "func_fast"
 SLOW = "ss_100C_1v60"
 TYPICAL = "tt_025C_1v80"
 FAST = "ff_n40C_1v95"
@@ -182,11 +187,11 @@ def significant(value):
 
 
 def against_record(report, before):
-    """Each figure that release 1.5 recorded for a level, beside this run's figure, both to six digits."""
+    """Each figure that the earlier release recorded for a level, beside this run's figure, both to six digits."""
     rows = []
     for name, value in before.items():
         if name not in report["figures"]:
-            raise FiguresError(f"sign-off report of {report['name']} has no figure {name}, which release 1.5 recorded")
+            raise FiguresError(f"sign-off report of {report['name']} has no figure {name}, which {BEFORE} recorded")
         change = float(f"{report['figures'][name]:.6g}") - value
         rows.append([f"``{name}``", significant(value), significant(report["figures"][name]),
                      "none" if change == 0 else f"{'+' if change > 0 else '-'}{significant(abs(change))}"])
@@ -194,9 +199,9 @@ def against_record(report, before):
 
 
 def page_tables(text, where):
-    """Rows of every list table of a generated page by section title, and the spare group counts."""
+    """Rows of every list table of a generated page by section title, and the spare group and gate counts."""
     lines = text.splitlines()
-    tables, spares = {}, {}
+    tables, spares, gates = {}, {}, {}
     title, rows = None, None
     for number, line in enumerate(lines):
         if number + 1 < len(lines) and line and re.fullmatch(r"-+", lines[number + 1]) \
@@ -205,6 +210,9 @@ def page_tables(text, where):
         match = re.fullmatch(r"``(\w+)``, (\d+) groups:", line)
         if match:
             spares[match.group(1)] = int(match.group(2))
+        match = re.fullmatch(r"``(\w+)``, (\d+) gates?:", line)
+        if match:
+            gates[match.group(1)] = int(match.group(2))
         if line == ".. list-table::":
             rows = []
             tables.setdefault(title, []).append(rows)
@@ -216,13 +224,14 @@ def page_tables(text, where):
             rows[-1].append("")
         elif rows is not None and line and not line.startswith("   "):
             rows = None
-    for name in ("Sources", "Sign-off", "Flat timing across both levels", "Clock tree across both levels",
-                 "Scan chains"):
+    for name in ("Sources", "Sign-off", "Power", "Flat timing across both levels", "Clock tree across both levels",
+                 "Scan chains", "Spare clock gates"):
         if name not in tables:
             raise FiguresError(f"{where}: no table in section {name}")
-    if set(spares) != set(LEVELS):
-        raise FiguresError(f"{where}: spare groups of {sorted(spares)}, not of both levels")
-    return {name: [table[1:] for table in found] for name, found in tables.items()}, spares
+    for kind, counts in (("spare groups", spares), ("spare clock gates", gates)):
+        if set(counts) != set(LEVELS):
+            raise FiguresError(f"{where}: {kind} of {sorted(counts)}, not of both levels")
+    return {name: [table[1:] for table in found] for name, found in tables.items()}, spares, gates
 
 
 def page_row(tables, section, label, where):
@@ -233,27 +242,35 @@ def page_row(tables, section, label, where):
     return found[0]
 
 
-def release_1_5():
-    """Release 1.5's recorded figures, its page and its power groups, each read by git at its commit."""
-    where = f"runs/signoff.csv at {RELEASE_1_5_COMMIT}"
-    record = git_show(RELEASE_1_5_COMMIT, "runs/signoff.csv")
+def earlier_row(tables, section, label, where, cells=1):
+    """The earlier page's row, or 'not timed' for a row of the mode that the earlier release did not have."""
+    if f"``{FAST_MODE}``" not in label:
+        return page_row(tables, section, label, where)
+    if any(row[0] == label for row in tables[section][0]):
+        raise FiguresError(f"{where}: a row '{label}', although {BEFORE} did not time {FAST_MODE}")
+    return ["not timed"] * cells
+
+
+def previous_release():
+    """The earlier release's recorded figures, its page and its power groups, each read by git at its commit."""
+    where = f"runs/signoff.csv at {BEFORE_COMMIT}"
+    record = git_show(BEFORE_COMMIT, "runs/signoff.csv")
     recorded = {level: recorded_rows(record, level, where) for level in LEVELS}
-    where = f"doc/release_figures.rst at {RELEASE_1_5_COMMIT}"
-    text = git_show(RELEASE_1_5_COMMIT, "doc/release_figures.rst")
-    if "come from run ``release_1_5``" not in " ".join(text.split()):
-        raise FiguresError(f"{where}: not the page of run release_1_5")
-    tables, spares = page_tables(text, where)
-    where = RELEASE_1_5_POWER
-    power = json.loads(Path(RELEASE_1_5_POWER).read_text()).get("signoff")
+    where = f"doc/release_figures.rst at {BEFORE_COMMIT}"
+    text = git_show(BEFORE_COMMIT, "doc/release_figures.rst")
+    if f"come from run ``{BEFORE_RUN}``" not in " ".join(text.split()):
+        raise FiguresError(f"{where}: not the page of run {BEFORE_RUN}")
+    tables, spares, gates = page_tables(text, where)
+    power = json.loads(Path(BEFORE_POWER).read_text()).get("signoff")
     if not power or set(power) != {"partition", "top"}:
-        raise FiguresError(f"{RELEASE_1_5_POWER}: no sign-off power of both levels")
+        raise FiguresError(f"{BEFORE_POWER}: no sign-off power of both levels")
     for level, key in zip(LEVELS, ("partition", "top")):
         checksum = page_row(tables, "Sources", f"``{level}`` layout", where)[1].strip("`")
         if not power[key].get("def_sha256", "").startswith(checksum):
-            raise FiguresError(f"{RELEASE_1_5_POWER}: the {key}'s layout is not release 1.5's {checksum}")
+            raise FiguresError(f"{BEFORE_POWER}: the {key}'s layout is not {BEFORE}'s {checksum}")
         if float(f"{power[key]['power_mw']:.6g}") != recorded[level]["power_mw"]:
-            raise FiguresError(f"{RELEASE_1_5_POWER}: the {key}'s power_mw differs from release 1.5's record")
-    return recorded, tables, spares, {"blff_harmonic": power["partition"], "blff_top": power["top"]}
+            raise FiguresError(f"{BEFORE_POWER}: the {key}'s power_mw differs from {BEFORE}'s record")
+    return recorded, tables, spares, gates, {"blff_harmonic": power["partition"], "blff_top": power["top"]}
 
 
 def read_pending(path):
@@ -536,7 +553,8 @@ def hold_eco(build, final_digest):
                            "or did not finish")
     capture_log = (folder / "logs" / "6_eco_capture.log").read_text()
     if not re.search(rf"^read {re.escape(str(build))}/6_eco_final\.odb", capture_log, re.M) \
-            or not re.search(r"^loaded 6_eco_final in modes func scan_capture at corners slow and fast$", capture_log, re.M) \
+            or not re.search(rf"^loaded 6_eco_final in modes ({MAIN_MODE}|{FAST_MODE}) scan_capture at corners slow "
+                             r"and fast$", capture_log, re.M) \
             or not re.search(r"^saved 6_eco_capture$", capture_log, re.M):
         raise FiguresError(f"{build}/logs/6_eco_capture.log: the routed capture repair did not start from the last "
                            "hold repair or did not finish")
@@ -556,16 +574,24 @@ def capture_repair(recorded):
     """Capture hold repair on global routes and on the routed top, from the stages' logs and reports."""
     build = located(recorded)
     rows = []
+    functional = set()
     for stage, log_name, report_name, where in (
             ("5_capture", "5_capture.log", "capture_crossings_grt.txt", "global routes"),
             ("6_eco_capture", "6_eco_capture.log", "capture_crossings_routed.txt", "routed top")):
         log = (build / "logs" / log_name).read_text()
+        loaded = re.search(rf"^loaded \S+ in modes ({MAIN_MODE}|{FAST_MODE}) scan_capture at corners slow and fast$",
+                           log, re.M)
+        if not loaded:
+            raise FiguresError(f"{build}/logs/{log_name}: the capture repair did not load a functional mode beside "
+                               "scan_capture")
+        bounds = loaded.group(1)
+        functional.add(bounds)
         added = re.search(r"^hold cells added for capture: (\d+)$", log, re.M)
         crossings = re.search(r"^crossing paths: (\d+), most delay added ([\d.]+) ns at ss, func bounds missed: (\d+)$",
                               log, re.M)
         slack = {}
         for when in ("before", "after"):
-            for mode in ("func", "scan_capture"):
+            for mode in (bounds, "scan_capture"):
                 for corner in ("slow", "fast"):
                     match = re.search(rf"^{when}: {mode} {corner} setup (-?[\d.]+) hold (-?[\d.]+)$", log, re.M)
                     if not match:
@@ -579,8 +605,10 @@ def capture_repair(recorded):
             raise FiguresError(f"{build}/reports/{report_name}: {len(report_lines)} rows, the log says {crossings.group(1)}")
         rows.append([f"``{stage}`` ({where})", added.group(1), crossings.group(1), f"{crossings.group(2)} ns",
                      f"{slack[('before', 'scan_capture', 'fast')][1]} to {slack[('after', 'scan_capture', 'fast')][1]} ns",
-                     f"{slack[('before', 'func', 'slow')][0]} to {slack[('after', 'func', 'slow')][0]} ns",
+                     f"{slack[('before', bounds, 'slow')][0]} to {slack[('after', bounds, 'slow')][0]} ns",
                      crossings.group(3)])
+    if len(functional) != 1:
+        raise FiguresError(f"{build}/logs: the capture repairs kept the bounds of {' and '.join(sorted(functional))}")
     paths = []
     text = (build / "reports" / "capture_paths.rpt").read_text()
     for check in ("setup", "hold"):
@@ -596,7 +624,7 @@ def capture_repair(recorded):
                       f"``{match.group(6)}`` to ``{match.group(7)}``"])
     if len(paths) != 8:
         raise FiguresError(f"{build}/logs/capture_report.log: {len(paths)} path lines, 8 expected")
-    return rows, paths
+    return rows, paths, functional.pop()
 
 
 def list_table(header, rows, widths=None):
@@ -714,10 +742,10 @@ def main():
     signoff_partition = arguments.signoff_partition or build_folder / "signoff" / "blff_harmonic" / "report.json"
     signoff_top = arguments.signoff_top or build_folder / "signoff" / "blff_top" / "report.json"
 
-    # Release 1.5, read by git at its commit
-    print(f"release figures: reading release 1.5's record and page at commit {RELEASE_1_5_COMMIT} "
-          f"and its power in {RELEASE_1_5_POWER}")
-    before, before_page, before_spares, before_power = release_1_5()
+    # The earlier release, read by git at its commit
+    print(f"release figures: reading {BEFORE}'s record and page at commit {BEFORE_COMMIT} "
+          f"and its power in {BEFORE_POWER}")
+    before, before_page, before_spares, before_gates, before_power = previous_release()
 
     # Sign-off reports and the hand-off, which must hold the same layouts
     print(f"release figures: reading {signoff_partition} and {signoff_top}")
@@ -758,11 +786,8 @@ def main():
     rows = [
         ["Verdict"] + [f"SIGNOFF {report['verdict']}" for report in levels],
         ["Checks"] + [check_counts(report) for report in levels],
-        [f"Setup slack, ``func`` at {SLOW}"] + [figure(r, f"setup_slack_func_{SLOW}_ns", unit=" ns") for r in levels],
-        [f"Setup slack, ``scan_shift`` at {SLOW}"]
-        + [figure(r, f"setup_slack_scan_shift_{SLOW}_ns", unit=" ns") for r in levels],
-        [f"Setup slack, ``scan_capture`` at {SLOW}"]
-        + [figure(r, f"setup_slack_scan_capture_{SLOW}_ns", unit=" ns") for r in levels],
+        *[[f"Setup slack, ``{mode}`` at {SLOW}"]
+          + [figure(r, f"setup_slack_{mode}_{SLOW}_ns", unit=" ns") for r in levels] for mode in MODES],
         [f"Hold slack, ``scan_capture`` at {FAST}"]
         + [figure(r, f"hold_slack_scan_capture_{FAST}_ns", unit=" ns") for r in levels],
         ["Hold slack, worst mode and corner"] + [figure(r, "hold_slack_ns", unit=" ns") for r in levels],
@@ -772,6 +797,8 @@ def main():
         ["Mean clock arrival at the registers, ``clk_core``, at ss, tt and ff"]
         + [arrivals(r, "clk_core", "func") for r in levels],
         ["The same for ``clk_reg``"] + [arrivals(r, "clk_reg", "func") for r in levels],
+        [f"The same for ``clk_core`` in ``{FAST_MODE}``"] + [arrivals(r, "clk_core", FAST_MODE) for r in levels],
+        [f"The same for ``clk_reg`` in ``{FAST_MODE}``"] + [arrivals(r, "clk_reg", FAST_MODE) for r in levels],
         ["The same for ``clk_scan`` in ``scan_shift``"] + [arrivals(r, "clk_scan", "scan_shift") for r in levels],
         ["The same for ``clk_scan`` in ``scan_capture``"]
         + [arrivals(r, "clk_scan", "scan_capture") for r in levels],
@@ -789,6 +816,9 @@ def main():
         + [f"{figure(r, 'bench_neighbour_rejection_db', 1, ' dB')}, {figure(r, 'bench_image_rejection_db', 1, ' dB')}"
            for r in levels],
     ]
+    corner_rows = {level: [[f"``{mode}``"] + [figure(report, f"{check}_slack_{mode}_{corner}_ns", unit=" ns")
+                            for check in ("setup", "hold") for corner in CORNERS] for mode in MODES]
+                   for level, report in reports.items()}
     misses = []
     for level, report in reports.items():
         for name, check in sorted(report["checks"].items()):
@@ -805,15 +835,11 @@ def main():
         ["Corner", eco_corner],
         ["Antenna violations after the ECO", str(eco_antennas)],
         ["Router violations after the ECO", str(eco_violations)],
-        [f"Hold slack at sign-off, ``func`` at {eco_corner}",
-         figure(top, f"hold_slack_func_{eco_corner}_ns", unit=" ns")],
-        [f"Hold slack at sign-off, ``scan_shift`` at {eco_corner}",
-         figure(top, f"hold_slack_scan_shift_{eco_corner}_ns", unit=" ns")],
-        [f"Hold slack at sign-off, ``scan_capture`` at {eco_corner}",
-         figure(top, f"hold_slack_scan_capture_{eco_corner}_ns", unit=" ns")],
+        *[[f"Hold slack at sign-off, ``{mode}`` at {eco_corner}",
+           figure(top, f"hold_slack_{mode}_{eco_corner}_ns", unit=" ns")] for mode in MODES],
     ]
     print(f"release figures: reading the capture repair of {top_build}")
-    capture_rows, capture_paths = capture_repair(top_build)
+    capture_rows, capture_paths, capture_bounds = capture_repair(top_build)
 
     # Flat checks, PLL check, scan chains and spare lists of the hand-off
     print(f"release figures: reading the flat checks, PLL check, scan chains and spare lists of {handoff}")
@@ -843,9 +869,13 @@ def main():
     goals = {level: power_goals(level, report) for level, report in reports.items()}
     now = power_split(partition["figures"], top["figures"], copies, srams, macro_mw, "the sign-off reports")
     then = power_split(before_power["blff_harmonic"], before_power["blff_top"], copies, srams, macro_mw,
-                       RELEASE_1_5_POWER)
+                       BEFORE_POWER)
+    where = f"doc/release_figures.rst at {BEFORE_COMMIT}"
     power = []
     for (label, key, value), (_, _, old) in zip(now, then):
+        if page_row(before_page, "Power", label, where)[1] != f"{old:.3f}":
+            raise FiguresError(f"{BEFORE_POWER}: {label} is {old:.3f} mW, {BEFORE}'s page gives "
+                               f"{page_row(before_page, 'Power', label, where)[1]}")
         level, _, name = key.partition(":")
         goal = goals[level].pop(name) if name else ""
         change = round(value, 3) - round(old, 3)
@@ -855,17 +885,19 @@ def main():
     if left:
         raise FiguresError(f"goals on no row of the power table: {', '.join(left)}")
 
-    # Against release 1.5
+    # Against the earlier release
     recorded = {level: against_record(report, before[level]) for level, report in reports.items()}
-    where = f"doc/release_figures.rst at {RELEASE_1_5_COMMIT}"
-    page_rows = [[row[0]] + [cell for pair in zip(page_row(before_page, "Sign-off", row[0], where), row[1:])
+    page_rows = [[row[0]] + [cell for pair in zip(earlier_row(before_page, "Sign-off", row[0], where, 2), row[1:])
                              for cell in pair] for row in rows]
     flat_before = {tuple(row[:3]): row[3] for row in before_page["Flat timing across both levels"][0]}
     flat_rows = []
     for key, (slack, _) in released["flat"].items():
         old = flat_before.get((f"``{key[0]}``", key[1], key[2]))
-        if old is None:
-            raise FiguresError(f"{where}: no flat timing row of {key[0]} {key[1]} at {key[2]}")
+        if key[0] == FAST_MODE and old is None:
+            old = "not timed"
+        elif old is None or key[0] == FAST_MODE:
+            raise FiguresError(f"{where}: {'no' if old is None else 'a'} flat timing row of {key[0]} {key[1]} "
+                               f"at {key[2]}")
         flat_rows.append([f"``{key[0]}``", key[1], key[2], old, f"{slack:+.3f} ns"])
     clock_rows = [[row[0], page_row(before_page, "Clock tree across both levels", row[0], where)[0], row[1]]
                   for row in released["clock"]]
@@ -875,14 +907,13 @@ def main():
         clock_rows.append([f"Flops in the scan chains of {owner}", before_chains, row[2]])
     clock_rows += [[f"Spare cell groups of ``{level}``", str(before_spares[level]), str(len(spare_rows[level]))]
                    for level in LEVELS]
-    if "Spare clock gates" in before_page:
-        raise FiguresError(f"{where}: spare clock gates, which release 1.5 did not have")
-    clock_rows += [[f"Spare clock gates of ``{level}``", "none", str(len(gate_rows[level]))] for level in LEVELS]
+    clock_rows += [[f"Spare clock gates of ``{level}``", str(before_gates[level]), str(len(gate_rows[level]))]
+                   for level in LEVELS]
 
     # Page
     out = [
         ".. Generated by scripts/release_figures.py from the sign-off reports and the hand-off folder,",
-        f"   with release 1.5's figures read by git at commit {RELEASE_1_5_COMMIT}; edit the script, not this file.",
+        f"   with {BEFORE}'s figures read by git at commit {BEFORE_COMMIT}; edit the script, not this file.",
         "",
         "Release figures",
         "===============",
@@ -893,6 +924,10 @@ def main():
                       if arguments.partition_run else "")
                    + ": the whole sign-off of each level and the hand-off built from the same routed layouts "
                    + f"at commit {commit}."),
+        *paragraph(f"One layout of each level serves both grades. ``{MAIN_MODE}`` times ``clk_core`` at "
+                   f"13.333 ns (75 MHz) and is the main mode, in which sign-off also takes the workload power and "
+                   f"the IR drop, and ``{FAST_MODE}`` times it at 10.0 ns (100 MHz). ``scan_shift`` and "
+                   "``scan_capture`` time the scan test at 20 MHz."),
     ]
     out += section("Sources")
     out += list_table(["Input", "Sign-off read", "Checksum", "Hand-off"], sources)
@@ -904,8 +939,17 @@ def main():
         out += paragraph("The items that failed or could not be judged, with the row of ``signoff/pending`` "
                          "that lists each:")
         out += list_table(["Level", "Check", "Item", "Result", "Pending row"], misses, "10 10 18 47 15")
+    out += section("Setup and hold by mode and corner")
+    out += paragraph("The worst slack of each mode at each corner, as sign-off's ``slack`` check gives it, with "
+                     "extracted parasitics, 5% OCV and the specification's setup and hold uncertainty. Paths "
+                     "through an SRAM are estimates, since its timing view is typical only.")
+    for level in LEVELS:
+        out += [f"``{level}``:", ""]
+        out += list_table(["Mode"] + [f"{check.capitalize()}, {corner}" for check in ("setup", "hold")
+                                      for corner in CORNERS], corner_rows[level], "16 14 14 14 14 14 14")
     out += section("Power")
-    out += paragraph(f"Sign-off measures each level on the testbench's workload in ``func`` at {TYPICAL}. The "
+    out += paragraph(f"Sign-off measures each level on the testbench's workload in ``{MAIN_MODE}`` at {TYPICAL}, "
+                     f"so every figure here is at 75 MHz, and ``{FAST_MODE}`` has none. The "
                      "top counts its own cells, each partition copy at the partition's own figure, each SRAM at "
                      f"its Liberty's figure plus the limits' {macro_mw[SRAM]:g} mW, and the PLL at the limits' "
                      f"{macro_mw[PLL]:g} mW. The SRAMs' Liberty part is the macro part less the figures that are "
@@ -914,27 +958,30 @@ def main():
                      "hold it.")
     out += paragraph("The goals are those of each level's own sign-off configuration (``signoff/blff_harmonic.toml`` "
                      "and ``signoff/blff_top.toml``), which are not locked limits, with the result that sign-off "
-                     f"gave. Release 1.5's figures are those of its sign-off reports as ``{RELEASE_1_5_POWER}`` "
-                     "keeps them. Its layouts are checked against release 1.5's page and its ``power_mw`` against "
-                     "release 1.5's record (Against release 1.5, below).")
-    out += list_table(["Figure (mW)", "Release 1.5", "This run", "Change", "Goal"], power, "36 14 14 14 22")
-    out += section("Against release 1.5")
-    out += paragraph(f"Release 1.5 is commit {RELEASE_1_5_COMMIT} (run ``release_1_5``). Its figures are read by "
-                     "git from that commit, so the clone needs its whole history. The first two tables hold the "
-                     "rows that sign-off recorded for each level in ``runs/signoff.csv``, to six significant "
-                     "digits, with this run's figures rounded the same way. The others set this page's rows "
-                     "beside those of ``doc/release_figures.rst`` at that commit, which this script generated "
-                     "from run ``release_1_5``.")
+                     f"gave. {BEFORE.capitalize()}'s figures are those of its sign-off reports as "
+                     f"``{BEFORE_POWER}`` keeps them. Its layouts are checked against {BEFORE}'s page, its "
+                     f"``power_mw`` against {BEFORE}'s record and every row against that page's power table "
+                     f"(Against {BEFORE}, below).")
+    out += list_table(["Figure (mW)", BEFORE.capitalize(), "This run", "Change", "Goal"], power, "36 14 14 14 22")
+    out += section(f"Against {BEFORE}")
+    out += paragraph(f"{BEFORE.capitalize()} was signed off at commit {BEFORE_SIGNED_OFF} (run ``{BEFORE_RUN}``) "
+                     f"and landed at commit {BEFORE_COMMIT}. Its figures are read by git from the landing commit, "
+                     "so the clone needs its whole history. The first two tables hold the rows that sign-off "
+                     "recorded for each level in ``runs/signoff.csv``, to six significant digits, with this run's "
+                     "figures rounded the same way. The others set this page's rows beside those of "
+                     "``doc/release_figures.rst`` at that commit, which this script generated from run "
+                     f"``{BEFORE_RUN}``. {BEFORE.capitalize()} had no ``{FAST_MODE}``, so its rows of that mode "
+                     "read \"not timed\".")
     for level in LEVELS:
         out += [f"``{level}``, as recorded:", ""]
-        out += list_table(["Figure", "Release 1.5", "This run", "Change"], recorded[level], "34 22 22 22")
+        out += list_table(["Figure", BEFORE.capitalize(), "This run", "Change"], recorded[level], "34 22 22 22")
     out += ["Sign-off:", ""]
-    out += list_table(["Figure", "``blff_harmonic``, release 1.5", "``blff_harmonic``, this run",
-                       "``blff_top``, release 1.5", "``blff_top``, this run"], page_rows, "28 18 18 18 18")
+    out += list_table(["Figure", f"``blff_harmonic``, {BEFORE}", "``blff_harmonic``, this run",
+                       f"``blff_top``, {BEFORE}", "``blff_top``, this run"], page_rows, "28 18 18 18 18")
     out += ["Flat timing across both levels:", ""]
-    out += list_table(["Mode", "Check", "Corner", "Release 1.5", "This run"], flat_rows)
+    out += list_table(["Mode", "Check", "Corner", BEFORE.capitalize(), "This run"], flat_rows)
     out += ["Clock tree, scan chains and spare cells:", ""]
-    out += list_table(["Figure", "Release 1.5", "This run"], clock_rows, "40 30 30")
+    out += list_table(["Figure", BEFORE.capitalize(), "This run"], clock_rows, "40 30 30")
     out += section("Hold ECO")
     out += paragraph(f"The routed top is repaired for hold once more at {eco_corner} alone, routed again and "
                      f"repaired for slew at both corners, repaired for hold at {eco_corner} alone again and routed, "
@@ -943,13 +990,15 @@ def main():
                      "at that corner is sign-off's.")
     out += list_table(["Figure", "``blff_top``"], eco, "60 40")
     out += section("Capture cycle")
-    out += paragraph("The top's hold repair of ``scan_capture`` runs in sessions that time ``func`` and "
-                     "``scan_capture`` together at both corners, on global routes and again on the routed top, "
-                     "and stops where a ``func`` bound is missed. The slacks are the flow's own, from the stages' "
-                     "logs; the crossing paths are those between the ``clk_reg`` and ``clk_core`` registers "
-                     "within 0.30 ns of capture hold, each listed in the stage's report.")
+    out += paragraph(f"The top's hold repair of ``scan_capture`` runs in sessions that time ``{capture_bounds}``, "
+                     "the mode that the layout flow builds in, and ``scan_capture`` together at both corners, on "
+                     f"global routes and again on the routed top, and stops where a ``{capture_bounds}`` bound is "
+                     "missed. The slacks are the flow's own, from the stages' logs. The crossing paths are those "
+                     "between the ``clk_reg`` and ``clk_core`` registers within 0.30 ns of capture hold, each "
+                     "listed in the stage's report.")
     out += list_table(["Stage", "Cells added", "Crossing paths", "Most delay added at ss",
-                       "Worst capture hold at ff", "Worst ``func`` setup at ss", "``func`` bounds missed"],
+                       "Worst capture hold at ff", f"Worst ``{capture_bounds}`` setup at ss",
+                       f"``{capture_bounds}`` bounds missed"],
                       capture_rows, "20 10 10 12 16 16 16")
     out += paragraph("Worst path each way between the domains in ``scan_capture`` on the filled top, with the "
                      "flow's extraction (``reports/capture_paths.rpt``):")
@@ -1005,13 +1054,14 @@ def main():
                      "writes them. Give others with ``--signoff-partition`` and ``--signoff-top``, and the "
                      "partition's own run with ``--partition-run``. To read another checkout's run, give its build "
                      "folder with ``--build``, which also stands for ``build/`` in the paths that its logs and "
-                     "hand-off record. The script stops at a missing report, figure, log line or section, and at "
-                     "a release 1.5 figure that it cannot read at that release's commit.")
+                     "hand-off record. The script stops at a missing report, figure, mode, log line or section, "
+                     f"and at a figure of {BEFORE} that it cannot read at that release's commit or that disagrees "
+                     "with that release's page.")
     Path(arguments.out).write_text("\n".join(out))
     compared = sum(len(table) for table in recorded.values()) + len(page_rows) + len(flat_rows) + len(clock_rows)
     print(f"release figures: {len(rows)} sign-off rows, {len(misses)} misses, {len(capture_rows)} capture stages, "
           f"{len(flat)} flat timing rows, {len(released['clock'])} clock rows, {len(pending)} pending rows"
-          + f", {len(power)} power rows, {compared} rows against release 1.5, written to {arguments.out}")
+          + f", {len(power)} power rows, {compared} rows against {BEFORE}, written to {arguments.out}")
 
 
 if __name__ == "__main__":
