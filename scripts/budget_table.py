@@ -1,13 +1,26 @@
 #!/usr/bin/env python3
 # Partition budgets table
 import argparse
+import math
 import re
 import sys
 import textwrap
+import tomllib
 from pathlib import Path
 
 PARTITION = "blff_harmonic"
-MODES = ("func", "scan_shift", "scan_capture")
+LIMITS = Path("signoff/blff_harmonic.limits.toml")
+MODES = ("func", "func_fast", "scan_shift", "scan_capture")
+FUNCTIONAL = ("func", "func_fast")
+COPIES = 4
+
+# Rules of the functional budgets, in ns
+SETUP_UNCERTAINTY = 0.4
+LEVEL_OFFSET = 0.15
+READ_AFTER_FALL = 2.333
+RESET_CEILING = 10.0
+EARLIEST_INPUT = 0.5
+EARLIEST_OUTPUT = 0.0
 CHECKS = (("setup", "ss_100C_1v60"), ("hold", "ss_100C_1v60"), ("hold", "ff_n40C_1v95"))
 SLACK = re.compile(r"^\s*(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)")
 
@@ -157,32 +170,168 @@ def slack_text(value):
     return "no path" if value is None else f"{value:+.3f} ns"
 
 
-def table(mode, clock, budgets, groups):
-    rows = [
-        ".. list-table::",
-        "   :header-rows: 1",
-        "",
-        "   * - Port group",
-        "     - Dir",
-        "     - Pins",
-        "     - Budget",
-        "     - Setup, ss",
-        "     - Hold, ss",
-        "     - Hold, ff",
-    ]
-    copies = 4
+def wrap(text):
+    return textwrap.wrap(text, 78, break_on_hyphens=False)
+
+
+def list_table(header, rows):
+    lines = [".. list-table::", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines += [f"     - {cell}" for cell in row[1:]]
+    return lines
+
+
+def port_groups(mode, budgets, groups):
+    """Name, direction and pins of one copy of every port group, each in the boundary report."""
+    found = []
     for name in sorted(set(groups) | (set(budgets) - {"clk"})):
         group = groups.get(name)
         if group is None:
             raise TableError(f"mode {mode}: port group {name} is constrained but not in the boundary report")
-        if group["pins"] % copies:
-            raise TableError(f"mode {mode}: {group['pins']} pins of {name} on {copies} copies")
-        cells = [f"``{name}``", "in" if group["direction"] == "input" else "out", str(group["pins"] // copies),
-                 budget_text(budgets.get(name))]
-        cells += [slack_text(group["checks"][check]) for check in CHECKS]
-        rows.append(f"   * - {cells[0]}")
-        rows += [f"     - {cell}" for cell in cells[1:]]
-    return rows
+        if group["pins"] % COPIES:
+            raise TableError(f"mode {mode}: {group['pins']} pins of {name} on {COPIES} copies")
+        found.append((name, "in" if group["direction"] == "input" else "out", str(group["pins"] // COPIES)))
+    return found
+
+
+def table(mode, budgets, groups):
+    rows = []
+    for name, direction, pins in port_groups(mode, budgets, groups):
+        rows.append([f"``{name}``", direction, pins, budget_text(budgets.get(name))]
+                    + [slack_text(groups[name]["checks"][check]) for check in CHECKS])
+    return list_table(["Port group", "Dir", "Pins", "Budget", "Setup, ss", "Hold, ss", "Hold, ff"], rows)
+
+
+def step_down(value, step):
+    return round(math.floor(value / step + 1e-6) * step, 3)
+
+
+def step_up(value, step):
+    return round(math.ceil(value / step - 1e-6) * step, 3)
+
+
+def derived(period):
+    """Functional budgets that the rules give at one period."""
+    half = period / 2
+    share = step_down(half - LEVEL_OFFSET, 0.5)
+    return {
+        "share": share,
+        "partition": round(period - share - SETUP_UNCERTAINTY, 3),
+        "read_late": step_up(half + READ_AFTER_FALL, 0.1),
+        "read_early": step_down(half - LEVEL_OFFSET, 0.1),
+        "reset": min(RESET_CEILING, round(0.75 * period, 1)),
+    }
+
+
+def limit_period(mode, clock):
+    entries = [entry for entry in tomllib.loads(LIMITS.read_text()).get("timing", {}).get("clock", [])
+               if entry.get("name") == clock and mode in entry.get("modes", [])]
+    if len(entries) != 1:
+        raise TableError(f"{LIMITS}: {len(entries)} entries of {clock} in {mode}")
+    return entries[0]["period_ns"]
+
+
+def check_rules(mode, clock, budgets):
+    """Hold every functional budget of a mode's constraints to the rules at its period."""
+    if abs(limit_period(mode, clock[0]) - clock[1]) > 1e-6:
+        raise TableError(f"mode {mode}: {clock[0]} at {clock[1]:g} ns in the constraints, "
+                         f"{limit_period(mode, clock[0]):g} ns in {LIMITS}")
+    rule = derived(clock[1])
+    expected = {}
+    for name, entry in budgets.items():
+        if name == "sched_bp_data":
+            expected[name] = {("input", "max"): rule["read_late"], ("input", "min"): rule["read_early"]}
+        elif name == "rst_n":
+            expected[name] = {("max_delay", ""): rule["reset"]}
+        else:
+            expected[name] = {(kind, limit): value for kind in ("input", "output")
+                              for limit, value in (("max", rule["share"]),
+                                                   ("min", EARLIEST_INPUT if kind == "input" else EARLIEST_OUTPUT))
+                              if (kind, limit) in entry}
+    for name, wanted in sorted(expected.items()):
+        entry = budgets[name]
+        if not wanted and ("held", "") not in entry:
+            raise TableError(f"mode {mode}: port group {name} has no budget that the rules cover")
+        for key, value in wanted.items():
+            found = entry.get(key, set())
+            if len(found) != 1 or abs(next(iter(found)) - value) > 1e-6:
+                given = " and ".join(f"{figure:g} ns" for figure in sorted(found)) or "none"
+                raise TableError(f"mode {mode}: {name} {key[0]} {key[1] or 'bound'} is {given} in the constraints, "
+                                 f"the rules give {value:g} ns at {clock[1]:g} ns")
+    return rule
+
+
+def functional_section(sections):
+    """Derivation, budgets and slacks of both functional modes."""
+    functional = {mode: (clock, budgets, groups) for mode, clock, budgets, groups in sections if mode in FUNCTIONAL}
+    clocks = {clock[0] for clock, _, _ in functional.values()}
+    if list(functional) != list(FUNCTIONAL) or len(clocks) != 1:
+        raise TableError(f"functional modes {list(functional)} on clocks {sorted(clocks)}")
+    clock = clocks.pop()
+    periods = {mode: entry[0][1] for mode, entry in functional.items()}
+    rules = {mode: check_rules(mode, *entry[:2]) for mode, entry in functional.items()}
+    groups = {mode: port_groups(mode, entry[1], entry[2]) for mode, entry in functional.items()}
+    if groups["func"] != groups["func_fast"]:
+        raise TableError("func and func_fast constrain different port groups")
+
+    def column(key):
+        return [f"{rules[mode][key]:g} ns" for mode in FUNCTIONAL]
+
+    lines = ["Functional modes", "----------------", ""]
+    lines += wrap(f"The partition's clock ``{clock}`` has a period of {periods['func']:g} ns on port ``clk`` in "
+                  f"``func``, the 75 MHz grade, and of {periods['func_fast']:g} ns in ``func_fast``, the 100 MHz "
+                  "grade. One layout serves both grades, so build the partition against both columns.")
+    lines += [""]
+    lines += wrap("Every functional budget follows from the period T by the rules below, which give the figures "
+                  "of both grades. The script holds each budget of the hand-off's constraints to these rules and "
+                  "stops where one differs.")
+    lines += [""]
+
+    # Rules
+    rows = [
+        ["top's share, on every input from the top and every output to it",
+         f"T/2 less {LEVEL_OFFSET:g} ns, rounded down to 0.5 ns", *column("share")],
+        ["left to the partition's own part of such a path",
+         f"T less the top's share and the {SETUP_UNCERTAINTY:g} ns setup uncertainty", *column("partition")],
+        ["``sched_bp_data``, latest", f"T/2 plus {READ_AFTER_FALL:g} ns, rounded up to 0.1 ns", *column("read_late")],
+        ["``sched_bp_data``, earliest", f"T/2 less {LEVEL_OFFSET:g} ns, rounded down to 0.1 ns",
+         *column("read_early")],
+        ["``rst_n``, at most", f"three quarters of T, and at most {RESET_CEILING:g} ns", *column("reset")],
+        ["earliest input and output", "the same in every grade",
+         *[f"{EARLIEST_INPUT:g} ns and {EARLIEST_OUTPUT:g} ns"] * 2],
+    ]
+    lines += list_table(["Budget", "Rule"] + [f"``{mode}``, {periods[mode]:g} ns" for mode in FUNCTIONAL], rows)
+    lines += [""]
+    lines += wrap(
+        "A path across the boundary gives half of the period to the top and half to the partition. Every budget "
+        "counts from the mean clock arrival at the partition's own registers, and the top's half gives up "
+        f"{LEVEL_OFFSET:g} ns for the offset of the top's flops against that mean. Rounding down leaves the "
+        "remainder with the partition. The gain SRAM drives ``sched_bp_data`` after the falling edge of its "
+        f"clock, at T/2. The {READ_AFTER_FALL:g} ns after that edge hold the read (the typical view's 0.53 ns, "
+        "0.58 ns with its 10% derate), a late SRAM clock with its derate (0.76 ns) and about 1 ns for the wire "
+        "across the channel (:doc:`design_review`, DR-13). None of these scales with the period, so both bounds "
+        "of ``sched_bp_data`` keep their place against the falling edge. The bound on ``rst_n`` is "
+        f"{RESET_CEILING:g} ns in ``func``, the longest that the limits allow, and three quarters of the period in "
+        "``func_fast``, so that the release of the reset reaches every partition's synchronizer within one period "
+        "of the west region's (:doc:`specification`, Resets).")
+    lines += [""]
+
+    # Budgets and slacks by port group
+    rows = [[f"``{name}``", direction, pins] + [budget_text(functional[mode][1].get(name)) for mode in FUNCTIONAL]
+            for name, direction, pins in groups["func"]]
+    lines += list_table(["Port group", "Dir", "Pins"] + [f"Budget, ``{mode}``" for mode in FUNCTIONAL], rows)
+    lines += [""]
+    lines += wrap("The slack that the top measured across the boundary in each functional mode, each at its own "
+                  "period:")
+    lines += [""]
+    rows = [[f"``{name}``"] + [slack_text(functional[mode][2][name]["checks"][check])
+                               for mode in FUNCTIONAL for check in CHECKS]
+            for name, _, _ in groups["func"]]
+    lines += list_table(["Port group"] + [f"{kind}, ``{mode}``" for mode in FUNCTIONAL
+                                          for kind in ("Setup ss", "Hold ss", "Hold ff")], rows)
+    lines.append("")
+    return lines
 
 
 def main():
@@ -273,12 +422,15 @@ def main():
         "release is in its run record and in :doc:`release_figures`.",
         "",
     ]
-    titles = {"func": "Functional mode", "scan_shift": "Scan shift", "scan_capture": "Scan capture"}
+    lines += functional_section(sections)
+    titles = {"scan_shift": "Scan shift", "scan_capture": "Scan capture"}
     for mode, clock, budgets, groups in sections:
+        if mode in FUNCTIONAL:
+            continue
         title = titles[mode]
         lines += [title, "-" * len(title), "",
                   f"The partition's clock ``{clock[0]}`` has a period of {clock[1]:g} ns on port ``clk``.", ""]
-        lines += table(mode, clock, budgets, groups)
+        lines += table(mode, budgets, groups)
         lines.append("")
     lines += [
         "Regenerating",
