@@ -294,6 +294,10 @@ $(HANDOFF_WORK)/$(TOP)_scan_chains.txt: $(TB)/reports/final_timing.txt $(TOP_PAR
 # Spare cells of each level in um, from the spare stage's record, which the fill stage held them to
 # The lists follow the DEF and the record by content: with the DEF's date alone,
 # a list written from an earlier top survived a rebuild of the whole top.
+# The spare records come with each level's spare stage, so that an empty build reaches them
+$(TOP_PARTITION_BUILD)/reports/spares.txt: $(TOP_PARTITION_BUILD)/4_spare.odb
+$(TB)/reports/spares.txt: $(TB)/3_place.odb
+
 $(HANDOFF_WORK)/$(PARTITION)_spares.txt: SPARES_DEF := $(PARTITION_FINAL).def
 $(HANDOFF_WORK)/$(TOP)_spares.txt: SPARES_DEF := $(TB)/final/$(TOP).def
 $(HANDOFF_WORK)/$(PARTITION)_spares.txt: $(call hash,$(PARTITION_FINAL).def $(TOP_PARTITION_BUILD)/reports/spares.txt)
