@@ -10,10 +10,12 @@ module blff_sincos
 );
 
   localparam int ANGLE_WIDTH = 15;
-  localparam int CORRECTION_WIDTH = TRIG_WIDTH - 3;
   localparam int SUM_WIDTH = TRIG_WIDTH + 2;
+  localparam int CORRECTION_SHIFT = 20;
+  localparam int TOTAL_WIDTH = SUM_WIDTH + CORRECTION_SHIFT;
   localparam logic [12:0] RADIANS_PER_TURN = 13'd6434;
   localparam logic signed [SUM_WIDTH-1:0] LIMIT = SUM_WIDTH'((1 << (TRIG_WIDTH - 1)) - 1);
+  localparam logic signed [TOTAL_WIDTH-1:0] FLOOR_BIAS = TOTAL_WIDTH'((1 << CORRECTION_SHIFT) - 1);
 
   // multiply the revolution phase by the harmonic number
   logic [PHASE_WIDTH-1:0] harmonic_phase;
@@ -53,31 +55,26 @@ module blff_sincos
     angle <= residual_product[24:10];
   end
 
-  // multiply by the residual angle
-  logic signed [TRIG_WIDTH+16:0]       sine_product;
-  logic signed [TRIG_WIDTH+16:0]       cosine_product;
-  logic signed [TRIG_WIDTH:0]          table_sine_delayed;
-  logic signed [TRIG_WIDTH:0]          table_cosine_delayed;
-  logic signed [CORRECTION_WIDTH-1:0]  sine_correction;
-  logic signed [CORRECTION_WIDTH-1:0]  cosine_correction;
+  // multiply by the residual angle and add the first-order correction
+  // The coarse value joins the product ahead of the shift, since floor(x / 2^20) + y equals
+  // floor((x + y * 2^20) / 2^20) and y - floor(x / 2^20) equals
+  // floor((y * 2^20 - x + 2^20 - 1) / 2^20), so one stage holds the multiply and the add.
+  logic signed [TRIG_WIDTH+16:0]    sine_product;
+  logic signed [TRIG_WIDTH+16:0]    cosine_product;
+  logic signed [TOTAL_WIDTH-1:0]    sine_total;
+  logic signed [TOTAL_WIDTH-1:0]    cosine_total;
+  logic signed [SUM_WIDTH-1:0]      sine_sum;
+  logic signed [SUM_WIDTH-1:0]      cosine_sum;
 
   assign sine_product = table_cosine * $signed({1'b0, angle});
   assign cosine_product = table_sine * $signed({1'b0, angle});
+  assign sine_total = TOTAL_WIDTH'(sine_product) + (TOTAL_WIDTH'(table_sine) <<< CORRECTION_SHIFT);
+  assign cosine_total = (TOTAL_WIDTH'(table_cosine) <<< CORRECTION_SHIFT) - TOTAL_WIDTH'(cosine_product)
+                        + FLOOR_BIAS;
 
   always_ff @(posedge clk) begin
-    table_sine_delayed <= table_sine;
-    table_cosine_delayed <= table_cosine;
-    sine_correction <= sine_product[TRIG_WIDTH+16:20];
-    cosine_correction <= cosine_product[TRIG_WIDTH+16:20];
-  end
-
-  // add the first-order correction
-  logic signed [SUM_WIDTH-1:0] sine_sum;
-  logic signed [SUM_WIDTH-1:0] cosine_sum;
-
-  always_ff @(posedge clk) begin
-    sine_sum <= SUM_WIDTH'(table_sine_delayed) + SUM_WIDTH'(sine_correction);
-    cosine_sum <= SUM_WIDTH'(table_cosine_delayed) - SUM_WIDTH'(cosine_correction);
+    sine_sum <= sine_total[TOTAL_WIDTH-1:CORRECTION_SHIFT];
+    cosine_sum <= cosine_total[TOTAL_WIDTH-1:CORRECTION_SHIFT];
   end
 
   // clamp to the symmetric range
@@ -91,9 +88,18 @@ module blff_sincos
     return value[TRIG_WIDTH-1:0];
   endfunction
 
+  logic signed [TRIG_WIDTH-1:0] sine_clamped;
+  logic signed [TRIG_WIDTH-1:0] cosine_clamped;
+
   always_ff @(posedge clk) begin
-    sine <= clamp(sine_sum);
-    cosine <= clamp(cosine_sum);
+    sine_clamped <= clamp(sine_sum);
+    cosine_clamped <= clamp(cosine_sum);
+  end
+
+  // hand over to the demodulator and remodulator
+  always_ff @(posedge clk) begin
+    sine <= sine_clamped;
+    cosine <= cosine_clamped;
   end
 
 endmodule
