@@ -55,6 +55,7 @@ module blff_frame_mac
   logic       busy;
   logic       frame_clk;
   logic [4:0] slot;
+  logic [4:0] slot_next;
 
   assign busy = (slot != 5'd0);
 
@@ -65,17 +66,43 @@ module blff_frame_mac
     .gated_clk   (frame_clk)
   );
 
+  // pick the next slot
+  always_comb begin
+    if (frame) begin
+      slot_next = SLOT_FIRST;
+    end else if (slot == SLOT_UPDATE) begin
+      slot_next = '0;
+    end else if (busy) begin
+      slot_next = slot + 5'd1;
+    end else begin
+      slot_next = slot;
+    end
+  end
+
   always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot <= '0;
       restart_frame <= 1'b0;
-    end else if (frame) begin
-      slot <= SLOT_FIRST;
-      restart_frame <= restart;
-    end else if (slot == SLOT_UPDATE) begin
-      slot <= '0;
-    end else if (busy) begin
-      slot <= slot + 5'd1;
+    end else begin
+      slot <= slot_next;
+      if (frame) begin
+        restart_frame <= restart;
+      end
+    end
+  end
+
+  // Decode the multiplier's selects a cycle early from the next slot, so that the slot
+  // decode and its fanout stay off the multiply and the state read.
+  logic       gain_multiply;
+  logic [2:0] multiply_index;
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_multiply <= 1'b0;
+      multiply_index <= 3'(5'd0 - (SLOT_ERROR_I + 5'd1));
+    end else begin
+      gain_multiply <= (slot_next == SLOT_GAIN_I + 5'd1) || (slot_next == SLOT_GAIN_Q + 5'd1);
+      multiply_index <= 3'(slot_next - (SLOT_ERROR_I + 5'd1));
     end
   end
 
@@ -120,31 +147,23 @@ module blff_frame_mac
   end
 
   // multiply and pick the accumulator
-  logic                          gain_multiply;
   logic [15:0]                   multiplier;
   logic signed [PRODUCT_WIDTH-1:0] product;
-  logic [2:0]                    multiply_index;
   logic                          multiply_channel;
   logic [1:0]                    multiply_section;
   logic signed [STATE_WIDTH-1:0] state_current;
-  logic signed [STATE_WIDTH-1:0] state_following;
   logic signed [ERROR_WIDTH-1:0] product_scaled;
   logic signed [STATE_WIDTH-1:0] accumulator;
-  logic signed [ERROR_WIDTH-1:0] difference;
 
-  assign gain_multiply = (slot == SLOT_GAIN_I + 5'd1) || (slot == SLOT_GAIN_Q + 5'd1);
   assign multiplier = gain_multiply ? fraction : coefficient;
   assign product = operand * $signed({1'b0, multiplier});
 
-  assign multiply_index = 3'(slot - (SLOT_ERROR_I + 5'd1));
   assign multiply_channel = multiply_index[0];
   assign multiply_section = multiply_index[2:1];
   assign state_current = state[multiply_channel][multiply_section];
-  assign state_following = state[multiply_channel][multiply_section + 2'd1];
 
   always_ff @(posedge frame_clk) begin
     product_scaled <= product[PRODUCT_WIDTH-1:16];
-    difference <= ERROR_WIDTH'(state_current) - ERROR_WIDTH'(state_following);
     if (slot == SLOT_GAIN_I + 5'd1) begin
       accumulator <= STATE_WIDTH'($signed(pair_a[15:0]));
     end else if (slot == SLOT_GAIN_Q + 5'd1) begin
@@ -161,12 +180,15 @@ module blff_frame_mac
   logic [1:0]                    write_section;
   logic                          state_write;
 
-  assign sum = ERROR_WIDTH'(accumulator) + product_scaled;
-  assign error_next = difference + product_scaled;
-
   assign write_index = 3'(slot - (SLOT_ERROR_I + 5'd2));
   assign write_channel = write_index[0];
   assign write_section = write_index[2:1];
+
+  // The next section's error is taken from the two states themselves, which no write changes
+  // between the multiply and the accumulate, since the slots alternate the channels.
+  assign sum = ERROR_WIDTH'(accumulator) + product_scaled;
+  assign error_next = ERROR_WIDTH'(state[write_channel][write_section])
+                      - ERROR_WIDTH'(state[write_channel][write_section + 2'd1]) + product_scaled;
   assign state_write = (slot >= SLOT_ERROR_I + 5'd2) && (slot <= SLOT_UPDATE);
 
   always_ff @(posedge frame_clk or negedge rst_n) begin
