@@ -40,24 +40,54 @@ module blff_rotator (
     .gated_clk   (rotation_clk)
   );
 
-  // multiply and add
-  logic signed [PRODUCT_WIDTH-1:0] product_i;
-  logic signed [PRODUCT_WIDTH-1:0] product_q;
-  logic signed [SCALED_WIDTH-1:0]  scaled_i;
-  logic signed [SCALED_WIDTH-1:0]  scaled_q;
+  // multiply, by three products in place of four
+  // With k1 = gI (vI + vQ), k2 = vI (gQ - gI) and k3 = vQ (gI + gQ), the rotation is
+  // rI = k1 - k3 and rQ = k1 + k2. The first stage holds each product above bit 15 and the
+  // carries of the parts below, and the second adds them.
+  logic signed [18:0]              vector_sum;
+  logic signed [16:0]              gain_difference;
+  logic signed [16:0]              gain_sum;
+  logic signed [PRODUCT_WIDTH-1:0] common;
+  logic signed [PRODUCT_WIDTH-1:0] cross_i;
+  logic signed [PRODUCT_WIDTH-1:0] cross_q;
+  logic [15:0]                     low_sum_q;
+  logic                            borrow_i;
+  logic                            carry_q;
+  logic [2*SCALED_WIDTH:0]         scaled_i;
+  logic [SCALED_WIDTH:0]           scaled_q;
 
-  assign product_i = vector_i * gain_i - vector_q * gain_q;
-  assign product_q = vector_i * gain_q + vector_q * gain_i;
+  assign vector_sum = 19'(vector_i) + 19'(vector_q);
+  assign gain_difference = 17'(gain_q) - 17'(gain_i);
+  assign gain_sum = 17'(gain_i) + 17'(gain_q);
+  assign common = vector_sum * gain_i;
+  assign cross_i = vector_q * gain_sum;
+  assign cross_q = vector_i * gain_difference;
+  assign low_sum_q = {1'b0, common[14:0]} + {1'b0, cross_q[14:0]};
+  assign borrow_i = common[14:0] < cross_i[14:0];
+  assign carry_q = low_sum_q[15];
 
   always_ff @(posedge rotation_clk or negedge rst_n) begin
     if (!rst_n) begin
       scaled_i <= '0;
       scaled_q <= '0;
     end else begin
-      scaled_i <= product_i[PRODUCT_WIDTH-1:15];
-      scaled_q <= product_q[PRODUCT_WIDTH-1:15];
+      scaled_i <= {common[PRODUCT_WIDTH-1:15], cross_i[PRODUCT_WIDTH-1:15], borrow_i};
+      scaled_q <= {cross_q[PRODUCT_WIDTH-1:15], carry_q};
     end
   end
+
+  // add the parts
+  logic signed [SCALED_WIDTH-1:0] common_high;
+  logic signed [SCALED_WIDTH-1:0] cross_i_high;
+  logic signed [SCALED_WIDTH-1:0] cross_q_high;
+  logic signed [SCALED_WIDTH-1:0] sum_i;
+  logic signed [SCALED_WIDTH-1:0] sum_q;
+
+  assign common_high = scaled_i[2*SCALED_WIDTH:SCALED_WIDTH+1];
+  assign cross_i_high = scaled_i[SCALED_WIDTH:1];
+  assign cross_q_high = scaled_q[SCALED_WIDTH:1];
+  assign sum_i = common_high - cross_i_high - SCALED_WIDTH'(scaled_i[0]);
+  assign sum_q = common_high + cross_q_high + SCALED_WIDTH'(scaled_q[0]);
 
   // saturate to 18 bits
   function automatic logic signed [17:0] saturate(input logic signed [SCALED_WIDTH-1:0] value);
@@ -75,8 +105,8 @@ module blff_rotator (
       rotated_i <= '0;
       rotated_q <= '0;
     end else begin
-      rotated_i <= saturate(scaled_i);
-      rotated_q <= saturate(scaled_q);
+      rotated_i <= saturate(sum_i);
+      rotated_q <= saturate(sum_q);
     end
   end
 
