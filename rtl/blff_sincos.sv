@@ -10,7 +10,7 @@ module blff_sincos
 );
 
   localparam int ANGLE_WIDTH = 15;
-  localparam int SUM_WIDTH = TRIG_WIDTH + 2;
+  localparam int SUM_WIDTH = TRIG_WIDTH + 1;
   localparam int CORRECTION_SHIFT = 20;
   localparam int TOTAL_WIDTH = SUM_WIDTH + CORRECTION_SHIFT;
   localparam logic [12:0] RADIANS_PER_TURN = 13'd6434;
