@@ -91,18 +91,18 @@ module blff_frame_mac
     end
   end
 
-  // Decode the multiplier's selects a cycle early from the next slot, so that the slot
-  // decode and its fanout stay off the multiply and the state read.
+  // Decode the multiplier's select and the state index a cycle early from the next slot, so
+  // that the slot decode and its fanout stay off the multiply and the state read.
   logic       gain_multiply;
-  logic [2:0] multiply_index;
+  logic [2:0] write_index;
 
   always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       gain_multiply <= 1'b0;
-      multiply_index <= 3'(5'd0 - (SLOT_ERROR_I + 5'd1));
+      write_index <= 3'(5'd0 - (SLOT_ERROR_I + 5'd2));
     end else begin
       gain_multiply <= (slot_next == SLOT_GAIN_I + 5'd1) || (slot_next == SLOT_GAIN_Q + 5'd1);
-      multiply_index <= 3'(slot_next - (SLOT_ERROR_I + 5'd1));
+      write_index <= 3'(slot_next - (SLOT_ERROR_I + 5'd2));
     end
   end
 
@@ -146,49 +146,47 @@ module blff_frame_mac
     endcase
   end
 
-  // multiply and pick the accumulator
+  // multiply and hold the gain's base
+  // The breakpoint pair can advance between a gain's multiply and its accumulate, so the
+  // base is held. The states are read in the accumulate slot itself.
   logic [15:0]                   multiplier;
   logic signed [PRODUCT_WIDTH-1:0] product;
-  logic                          multiply_channel;
-  logic [1:0]                    multiply_section;
-  logic signed [STATE_WIDTH-1:0] state_current;
   logic signed [ERROR_WIDTH-1:0] product_scaled;
-  logic signed [STATE_WIDTH-1:0] accumulator;
+  logic signed [15:0]            gain_base;
 
   assign multiplier = gain_multiply ? fraction : coefficient;
   assign product = operand * $signed({1'b0, multiplier});
 
-  assign multiply_channel = multiply_index[0];
-  assign multiply_section = multiply_index[2:1];
-  assign state_current = state[multiply_channel][multiply_section];
-
   always_ff @(posedge frame_clk) begin
     product_scaled <= product[PRODUCT_WIDTH-1:16];
     if (slot == SLOT_GAIN_I + 5'd1) begin
-      accumulator <= STATE_WIDTH'($signed(pair_a[15:0]));
+      gain_base <= pair_a[15:0];
     end else if (slot == SLOT_GAIN_Q + 5'd1) begin
-      accumulator <= STATE_WIDTH'($signed(pair_a[31:16]));
-    end else begin
-      accumulator <= state_current;
+      gain_base <= pair_a[31:16];
     end
   end
 
   // accumulate
   logic signed [ERROR_WIDTH-1:0] sum;
-  logic [2:0]                    write_index;
   logic                          write_channel;
   logic [1:0]                    write_section;
+  logic                          gain_accumulate;
+  logic signed [STATE_WIDTH-1:0] state_current;
+  logic signed [STATE_WIDTH-1:0] state_following;
+  logic signed [STATE_WIDTH-1:0] accumulator;
   logic                          state_write;
 
-  assign write_index = 3'(slot - (SLOT_ERROR_I + 5'd2));
   assign write_channel = write_index[0];
   assign write_section = write_index[2:1];
+  assign gain_accumulate = (slot == SLOT_GAIN_I + 5'd2) || (slot == SLOT_GAIN_Q + 5'd2);
 
-  // The next section's error is taken from the two states themselves, which no write changes
-  // between the multiply and the accumulate, since the slots alternate the channels.
+  // Read the section's state and the next one in the accumulate slot, since no write changes
+  // them after the multiply: the slots alternate the channels.
+  assign state_current = state[write_channel][write_section];
+  assign state_following = state[write_channel][write_section + 2'd1];
+  assign accumulator = gain_accumulate ? STATE_WIDTH'(gain_base) : state_current;
   assign sum = ERROR_WIDTH'(accumulator) + product_scaled;
-  assign error_next = ERROR_WIDTH'(state[write_channel][write_section])
-                      - ERROR_WIDTH'(state[write_channel][write_section + 2'd1]) + product_scaled;
+  assign error_next = ERROR_WIDTH'(state_current) - ERROR_WIDTH'(state_following) + product_scaled;
   assign state_write = (slot >= SLOT_ERROR_I + 5'd2) && (slot <= SLOT_UPDATE);
 
   always_ff @(posedge frame_clk or negedge rst_n) begin
