@@ -106,14 +106,30 @@ module blff_frame_mac
     end
   end
 
-  // decode the CIC steps
+  // decode the state clear
   logic restart_clear;
 
   assign restart_clear = restart_frame && (slot == SLOT_FIRST);
-  assign restart_first = restart_frame && (slot == SLOT_RESTART_FIRST);
-  assign restart_second = restart_frame && (slot == SLOT_RESTART_SECOND);
-  assign frame_dump = (slot == SLOT_DUMP);
-  assign comb_last = (slot == SLOT_COMB_LAST);
+
+  // Register the CIC steps from the next slot, so that the integrators' loads and the comb
+  // gate start at a register.
+  logic restart_next;
+
+  assign restart_next = frame ? restart : restart_frame;
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart_first <= 1'b0;
+      restart_second <= 1'b0;
+      frame_dump <= 1'b0;
+      comb_last <= 1'b0;
+    end else begin
+      restart_first <= restart_next && (slot_next == SLOT_RESTART_FIRST);
+      restart_second <= restart_next && (slot_next == SLOT_RESTART_SECOND);
+      frame_dump <= (slot_next == SLOT_DUMP);
+      comb_last <= (slot_next == SLOT_COMB_LAST);
+    end
+  end
 
   blff_clock_gate u_comb_gate (
     .clk         (clk),
