@@ -39,10 +39,11 @@ Changes
 
 Each change was judged by synthesis, then by the whole partition
 (``make harmonic``, about 40 s here) and by sign-off's ``power`` and ``slack``
-on its routed layout. Each unit was also compared with its release 1.6
-source in the simulator on random inputs (sine generator 400,000 phases,
-frame MAC 300,000 cycles with frames, restarts and resets, rotator 400,000
-vectors with 20,836 saturated words), with no difference at the outputs.
+on its routed layout. Each changed unit was also compared with its release
+1.6 source in the simulator on random inputs (sine generator 400,000 phases,
+frame MAC 300,000 cycles with frames, restarts, resets and pair changes,
+rotator 400,000 vectors with 20,836 saturated words), with no difference at
+its outputs.
 
 .. list-table::
    :header-rows: 1
@@ -52,25 +53,16 @@ vectors with 20,836 saturated words), with no difference at the outputs.
      - Path, placed slack
      - What limited it
      - Change (commit)
-     - After
+     - After (placed)
    * - ``u_sincos``
      - ``angle`` to ``cosine_correction``, +0.612 ns
      - the correction multiply, followed by a stage that only added and
        one that only clamped, with 68 registers between them
      - the coarse value joins the product ahead of the 20-bit shift, so the
        add sits in the multiply stage, the clamp one stage earlier and a
-       hand-over register feeds both multipliers (``87ad252``)
-     - +0.597 ns (``harmonic`` to ``coarse_index``), 32 fewer registers
-   * - ``u_frame_mac``
-     - ``product_scaled`` to ``operand``, +0.600 ns, and the slot decode
-       (a 48-load select) into ``product_scaled`` and ``difference``
-     - the slot decode in front of the multiplier's select and the state
-       read
-     - ``gain_multiply`` and the state index registered from the next slot,
-       the difference of two states read in the accumulate slot, without
-       its register (``bd5f3db``)
-     - +0.547 ns (``gain_multiply`` to ``product_scaled``), 21 fewer
-       registers
+       hand-over register feeds both multipliers (``87ad252``); the sums
+       take W + 1 bits (``78830f8``)
+     - +0.526 ns (``angle`` to ``sine_sum``), 34 fewer registers
    * - ``u_rotator``
      - ``gain_i`` to ``scaled_q``, +0.542 ns
      - four 18 x 16 products and their sums in one stage, the saturation
@@ -79,10 +71,28 @@ vectors with 20,836 saturated words), with no difference at the outputs.
        k3 = vQ (gI + gQ)), with their parts above bit 15 and the carries
        below it held in ``scaled_i`` and ``scaled_q`` and added in front of
        the saturation (``d638137``)
-     - +0.566 ns, 26,163 um2 placed, 22 more gated registers
+     - +0.537 ns, 26,696 um2 (29,168), 22 more gated registers
+   * - ``u_frame_mac``
+     - ``product_scaled`` to ``operand``, +0.600 ns, and the slot decode
+       (a 48-load select) into ``product_scaled`` and ``difference``
+     - the slot decode in front of the multiplier's select and the state
+       read
+     - ``gain_multiply`` and the state index registered from the next slot,
+       the states read in the accumulate slot without the difference and
+       accumulator registers, a 16-bit gain base held for the gain slots
+       (``bd5f3db``, ``05d39e4``)
+     - +0.558 ns (``state`` to ``operand``), 29 fewer registers
+   * - ``u_cic``
+     - ``u_frame_mac.slot`` to ``u_cic_i.integrator2``, +0.641 ns
+     - four slot decodes steering 30-bit loads in both channels
+     - ``restart_first``, ``restart_second``, ``frame_dump`` and
+       ``comb_last`` registered in the frame MAC from the next slot
+       (``4a639d0``)
+     - +0.574 ns (from ``restart_second``), 4 more registers
 
-``u_demod``, ``u_remod`` and ``u_cic`` are unchanged. Their worst placed
-paths are now +0.555, +0.603 and +0.641 ns.
+``u_demod`` and ``u_remod`` are unchanged. Their worst placed paths are now
++0.607 and +0.567 ns. The rotator's path stays the partition's worst in
+synthesis (+0.010 ns by its estimate).
 
 Results
 -------
@@ -102,13 +112,13 @@ Results
      - 53.2% (fails)
      - 6.881 (1.518, 3.287, 2.076)
      - +0.376 ns
-   * - sine generator
+   * - sine generator stages (``87ad252``)
      - 16,194, 133,708, 1,531
      - +0.51 ns
      - 53.3% (fails)
      - 6.774 (1.482, 3.189, 2.104)
      - +0.351 ns
-   * - frame MAC
+   * - frame MAC selects (``bd5f3db``)
      - 15,976, 133,318, 1,510
      - +0.54 ns
      - 53.1% (fails)
@@ -120,24 +130,47 @@ Results
      - 52.9%
      - 6.749 (1.450, 3.168, 2.131)
      - +0.376 ns
+   * - sum width (``78830f8``)
+     - 15,973, 132,186, 1,530
+     - +0.58 ns
+     - 52.7%
+     - 6.805 (1.505, 3.148, 2.152)
+     - +0.407 ns
+   * - frame MAC state read (``05d39e4``)
+     - 16,151, 132,063, 1,522
+     - +0.56 ns
+     - 52.6%
+     - 6.754 (1.502, 3.123, 2.129)
+     - +0.549 ns
+   * - CIC steps (``4a639d0``)
+     - 15,239, 130,855, 1,526
+     - +0.53 ns
+     - 52.2%
+     - 6.658 (1.421, 3.120, 2.117)
+     - +0.290 ns
 
-At ``d638137`` the partition routes with no router violation (an overflow
-of 34 at global routing, cleared by rerouting). Sign-off's worst hold slack
-is +0.112 ns, and its setup slack is +2.820 ns in ``func``, +7.590 ns in
-``scan_shift`` and +27.201 ns in ``scan_capture``. ``make check-registers``
+At ``4a639d0`` the partition routes with no router violation (an overflow
+of 24 at global routing, cleared by rerouting). Sign-off's worst hold slack
+is +0.099 ns, and its setup slack is +3.078 ns in ``func``, +4.821 ns in
+``scan_shift`` and +27.326 ns in ``scan_capture``. ``make check-registers``
 passes (2 + 3 + 5 + 2 = 12, and 1 register from the accumulator to every
 partition), ``make equiv-harmonic`` proves the placed netlist equal to the
 RTL, and ``make function-harmonic`` and ``make function-top`` pass with the
 locked bench: lines 100.0% and branches 99.7% in the partition, the
-partition's mutant draw at 100.0% (control 65.0%) and the top's draw passing.
+partition's mutant draw at 100.0% (control 75.0%) and the top's draw
+passing. The six partition mutant patches whose context moved are made
+again on the new sources, and ``make partition-mutant-copies`` gives all 51
+copies their listed outcome.
 
-The power goal is met by 0.001 mW, so it holds for this layout only. The
-clock tree moves the figure more than the changes do. The number of tree
-buffers is set by where placement puts the free-running registers, and
-between steps it went from 101 to 130 buffers on 5 to 7 levels at the same
-714 free-running sinks, which moved the clock part from 1.45 to 1.64 mW.
-Any change of the partition's netlist or flow can therefore move the power
-by about 0.1 mW either way.
+The clock tree moves the power more than most single changes do. The
+number of tree buffers is set by where placement puts the free-running
+registers, and between steps it went from 86 to 130 buffers on 5 to 7
+levels at about the same 714 free-running sinks, which moved the clock part
+between 1.42 and 1.64 mW. The sum width and the state read each lowered the
+sequential part and the area, yet each measured more power alone, through a
+tree of 111 and 117 buffers. The 0.092 mW left under the goal can therefore
+move by about 0.1 mW either way with any later change of the partition's
+netlist or flow.
 
 Tried and not kept
 ------------------
@@ -157,15 +190,6 @@ Tried and not kept
    * - the frame MAC's early decode without the state read change
      - 132,727 um2, 52.9%, 7.005 mW, func_fast +0.291 ns
      - its placement led to 130 tree buffers on 7 levels
-   * - sine and cosine sums one bit narrower (19 bits suffice)
-     - 132,186 um2, 6.805 mW (clock 1.505)
-     - power rose through the tree
-   * - the frame MAC's accumulator register replaced by a 16-bit gain base
-     - 132,605 um2, 52.8%, 6.797 mW (clock 1.540), func_fast +0.342 ns
-     - power rose through the tree, and setup slack fell
-   * - both of the last two
-     - 132,063 um2, 52.6%, 6.754 mW (sequential 3.123), func_fast +0.549 ns
-     - misses the power goal by 0.004 mW
    * - the remodulator's operands swapped
      - the same netlist
      - synthesis already recodes the rotated vector, which holds still for
@@ -176,7 +200,7 @@ Not done
 
 The whole sign-off was not run, only its ``power`` and ``slack`` checks and
 the function checks. The top was not laid out again with the new partition.
-The remodulator and demodulator keep their growth (0.407 and 0.365 mW of
+The remodulator and demodulator keep their growth (0.405 and 0.359 mW of
 combinational power against release 1.6's 0.291 and 0.299 mW): splitting
 their multiplies across their two stages needs at least 21 more free-running
 registers, which cost more than the sizing saves.
@@ -185,7 +209,7 @@ Weaknesses
 ----------
 
 The top's mutant draw left one survivor in changed code:
-``rtl/blff_frame_mac.sv`` line 158, ``fraction[2]`` stuck at 0 in the
+``rtl/blff_frame_mac.sv`` line 173, ``fraction[2]`` stuck at 0 in the
 multiplier's select. Bit 2 of the fraction moves a gain by
 (B - A) x 4 / 65536, which no locked case makes visible. It is listed as a
 miss, since the bench is locked. The other survivors lie in unchanged

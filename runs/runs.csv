@@ -57,4 +57,4 @@ spare_gate_trial,blff_top,"trial metal-only change on spare_gates_top opening sp
 top_clock_power,blff_top,"routed and signed off in the working tree: SRAM gates beside their pins with pads behind the gates, repair buffer strings removed, planned core reset lines, leaf slew aim 0.19 ns (SIGNOFF FAIL on record alone; own cells 8.187 mW, power_mw 67.315)",2.541,0.000,0.085,97 at global route; rerouted,0,145608,top_clock_power.rst
 power_breakdown_1_6,blff_top,"power breakdown of run release_1_6's routed levels (partition DEF 5eab8e539936, top DEF f5c6e43c847d) on the workload at tt_025C_1v80, commit 534a57f; own cells 7.020 mW against sign-off's 6.975, partition 6.739 against 6.632, not a layout run",2.416,0.000,0.035,not recorded,0,144348,power_breakdown_1_6.rst
 release_1_6,blff_top,"GDS and sign-off from a clean clone of 534a57f (SIGNOFF PASS at both levels in three modes with the power goals, records compared; release runs pass)",2.416,0.000,0.035,86 at global route; rerouted,0,144348,release_1_6.rst
-rtl_10ns,blff_harmonic,"routed at 10 ns with the RTL of commit d638137, sign-off power and slack only (power_mw 6.749, func_fast setup at ss_100C_1v60)",0.376,0.000,0.112,34 at global route; rerouted,0,161495,rtl_10ns.rst
+rtl_10ns,blff_harmonic,"routed at 10 ns with the RTL of commit 4a639d0, sign-off power and slack only (power_mw 6.658, func_fast setup at ss_100C_1v60)",0.290,0.000,0.099,24 at global route; rerouted,0,159562,rtl_10ns.rst
