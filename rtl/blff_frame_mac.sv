@@ -55,6 +55,7 @@ module blff_frame_mac
   logic       busy;
   logic       frame_clk;
   logic [4:0] slot;
+  logic [4:0] slot_next;
 
   assign busy = (slot != 5'd0);
 
@@ -65,28 +66,70 @@ module blff_frame_mac
     .gated_clk   (frame_clk)
   );
 
+  // pick the next slot
+  always_comb begin
+    if (frame) begin
+      slot_next = SLOT_FIRST;
+    end else if (slot == SLOT_UPDATE) begin
+      slot_next = '0;
+    end else if (busy) begin
+      slot_next = slot + 5'd1;
+    end else begin
+      slot_next = slot;
+    end
+  end
+
   always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot <= '0;
       restart_frame <= 1'b0;
-    end else if (frame) begin
-      slot <= SLOT_FIRST;
-      restart_frame <= restart;
-    end else if (slot == SLOT_UPDATE) begin
-      slot <= '0;
-    end else if (busy) begin
-      slot <= slot + 5'd1;
+    end else begin
+      slot <= slot_next;
+      if (frame) begin
+        restart_frame <= restart;
+      end
     end
   end
 
-  // decode the CIC steps
+  // Decode the multiplier's select and the state index a cycle early from the next slot, so
+  // that the slot decode and its fanout stay off the multiply and the state read.
+  logic       gain_multiply;
+  logic [2:0] write_index;
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_multiply <= 1'b0;
+      write_index <= 3'(5'd0 - (SLOT_ERROR_I + 5'd2));
+    end else begin
+      gain_multiply <= (slot_next == SLOT_GAIN_I + 5'd1) || (slot_next == SLOT_GAIN_Q + 5'd1);
+      write_index <= 3'(slot_next - (SLOT_ERROR_I + 5'd2));
+    end
+  end
+
+  // decode the state clear
   logic restart_clear;
 
   assign restart_clear = restart_frame && (slot == SLOT_FIRST);
-  assign restart_first = restart_frame && (slot == SLOT_RESTART_FIRST);
-  assign restart_second = restart_frame && (slot == SLOT_RESTART_SECOND);
-  assign frame_dump = (slot == SLOT_DUMP);
-  assign comb_last = (slot == SLOT_COMB_LAST);
+
+  // Register the CIC steps from the next slot, so that the integrators' loads and the comb
+  // gate start at a register.
+  logic restart_next;
+
+  assign restart_next = frame ? restart : restart_frame;
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart_first <= 1'b0;
+      restart_second <= 1'b0;
+      frame_dump <= 1'b0;
+      comb_last <= 1'b0;
+    end else begin
+      restart_first <= restart_next && (slot_next == SLOT_RESTART_FIRST);
+      restart_second <= restart_next && (slot_next == SLOT_RESTART_SECOND);
+      frame_dump <= (slot_next == SLOT_DUMP);
+      comb_last <= (slot_next == SLOT_COMB_LAST);
+    end
+  end
 
   blff_clock_gate u_comb_gate (
     .clk         (clk),
@@ -119,54 +162,47 @@ module blff_frame_mac
     endcase
   end
 
-  // multiply and pick the accumulator
-  logic                          gain_multiply;
+  // multiply and hold the gain's base
+  // The breakpoint pair can advance between a gain's multiply and its accumulate, so the
+  // base is held. The states are read in the accumulate slot itself.
   logic [15:0]                   multiplier;
   logic signed [PRODUCT_WIDTH-1:0] product;
-  logic [2:0]                    multiply_index;
-  logic                          multiply_channel;
-  logic [1:0]                    multiply_section;
-  logic signed [STATE_WIDTH-1:0] state_current;
-  logic signed [STATE_WIDTH-1:0] state_following;
   logic signed [ERROR_WIDTH-1:0] product_scaled;
-  logic signed [STATE_WIDTH-1:0] accumulator;
-  logic signed [ERROR_WIDTH-1:0] difference;
+  logic signed [15:0]            gain_base;
 
-  assign gain_multiply = (slot == SLOT_GAIN_I + 5'd1) || (slot == SLOT_GAIN_Q + 5'd1);
   assign multiplier = gain_multiply ? fraction : coefficient;
   assign product = operand * $signed({1'b0, multiplier});
 
-  assign multiply_index = 3'(slot - (SLOT_ERROR_I + 5'd1));
-  assign multiply_channel = multiply_index[0];
-  assign multiply_section = multiply_index[2:1];
-  assign state_current = state[multiply_channel][multiply_section];
-  assign state_following = state[multiply_channel][multiply_section + 2'd1];
-
   always_ff @(posedge frame_clk) begin
     product_scaled <= product[PRODUCT_WIDTH-1:16];
-    difference <= ERROR_WIDTH'(state_current) - ERROR_WIDTH'(state_following);
     if (slot == SLOT_GAIN_I + 5'd1) begin
-      accumulator <= STATE_WIDTH'($signed(pair_a[15:0]));
+      gain_base <= pair_a[15:0];
     end else if (slot == SLOT_GAIN_Q + 5'd1) begin
-      accumulator <= STATE_WIDTH'($signed(pair_a[31:16]));
-    end else begin
-      accumulator <= state_current;
+      gain_base <= pair_a[31:16];
     end
   end
 
   // accumulate
   logic signed [ERROR_WIDTH-1:0] sum;
-  logic [2:0]                    write_index;
   logic                          write_channel;
   logic [1:0]                    write_section;
+  logic                          gain_accumulate;
+  logic signed [STATE_WIDTH-1:0] state_current;
+  logic signed [STATE_WIDTH-1:0] state_following;
+  logic signed [STATE_WIDTH-1:0] accumulator;
   logic                          state_write;
 
-  assign sum = ERROR_WIDTH'(accumulator) + product_scaled;
-  assign error_next = difference + product_scaled;
-
-  assign write_index = 3'(slot - (SLOT_ERROR_I + 5'd2));
   assign write_channel = write_index[0];
   assign write_section = write_index[2:1];
+  assign gain_accumulate = (slot == SLOT_GAIN_I + 5'd2) || (slot == SLOT_GAIN_Q + 5'd2);
+
+  // Read the section's state and the next one in the accumulate slot, since no write changes
+  // them after the multiply: the slots alternate the channels.
+  assign state_current = state[write_channel][write_section];
+  assign state_following = state[write_channel][write_section + 2'd1];
+  assign accumulator = gain_accumulate ? STATE_WIDTH'(gain_base) : state_current;
+  assign sum = ERROR_WIDTH'(accumulator) + product_scaled;
+  assign error_next = ERROR_WIDTH'(state_current) - ERROR_WIDTH'(state_following) + product_scaled;
   assign state_write = (slot >= SLOT_ERROR_I + 5'd2) && (slot <= SLOT_UPDATE);
 
   always_ff @(posedge frame_clk or negedge rst_n) begin
