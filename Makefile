@@ -399,6 +399,11 @@ POWER_SIGNOFF_TOP ?= build/signoff/blff_top/report.json
 POWER_BEFORE ?= runs/power_breakdown_1_5.json
 # RTL clock gates that layouts older than the RTL lack (give 'u_sram_*' for release 1.5's layouts)
 POWER_RTL_ONLY_GATES ?=
+# Timing mode of the power reports and the testbench's clock settings, which must agree
+POWER_MODE ?= func
+POWER_PLUSARGS ?=
+POWER_BEFORE_LABEL ?= release 1.5
+POWER_NOTE ?= workload in $(POWER_MODE)$(if $(POWER_PLUSARGS), with $(POWER_PLUSARGS)) on the layouts of this build
 # The PLL's RTL is a stub for synthesis, so its model takes its place.
 POWER_RTL := $(filter-out rtl/blff_pll.sv,$(shell python3 -c 'import json; print(*json.load(open("designs/blff_top.json"))["files"])'))
 POWER_MODELS := $(SIM_CELL_MODELS) $(SRAM_MODEL) views/pll/blff_pll_model.sv
@@ -408,7 +413,8 @@ POWER_LIBS := $(LIB_TT) $(POWER_TOP_BUILD)/kit/$(SRAM)_TT_1p8V_25C.lib views/pll
   $(POWER_HARMONIC_BUILD)/views/$(HARMONIC)_tt_025C_1v80.lib
 POWER_COPIES := 0 1 2 3
 POWER_LEVEL_ENV = HARMONIC_BUILD=$(POWER_HARMONIC_BUILD) HARMONIC_SDC=$(HARMONIC_SDC) TOP_BUILD=$(POWER_TOP_BUILD) \
-  TOP_SDC=$(TOP_SDC) TOP_PARTITION_VIEWS=$(POWER_HARMONIC_BUILD)/views POWER_SAIF=$(POWER)/gate/workload.saif
+  TOP_SDC=$(TOP_SDC) TOP_PARTITION_VIEWS=$(POWER_HARMONIC_BUILD)/views POWER_SAIF=$(POWER)/gate/workload.saif \
+  POWER_MODE=$(POWER_MODE)
 POWER_INPUTS = $(POWER_NETLISTS) $(POWER_DEFS) $(POWER_LIBS) $(POWER_HARMONIC_BUILD)/views/$(HARMONIC).lef \
   $(HARMONIC_SDC) $(TOP_SDC) signoff/blff_top.limits.toml $(POWER_SIGNOFF_HARMONIC) $(POWER_SIGNOFF_TOP) $(POWER_BEFORE)
 
@@ -421,6 +427,8 @@ POWER_ARGUMENTS = --top $(POWER)/top --harmonic $(foreach copy,$(POWER_COPIES),$
   --probe $(POWER)/rtl/sim.log --limits signoff/blff_top.limits.toml $(POWER_RISE) \
   --goals signoff/blff_harmonic.toml signoff/blff_top.toml \
   --signoff-harmonic '$(POWER_SIGNOFF_HARMONIC)' --signoff-top '$(POWER_SIGNOFF_TOP)' --before '$(POWER_BEFORE)' \
+  --before-label '$(POWER_BEFORE_LABEL)' --mode $(POWER_MODE) --plusargs '$(POWER_PLUSARGS)' \
+  --saif $(POWER)/gate/workload.saif --note '$(POWER_NOTE)' \
   $(foreach pattern,$(POWER_RTL_ONLY_GATES),--rtl-only-gates '$(pattern)')
 
 .PHONY: power-breakdown power-breakdown-bad
@@ -438,11 +446,11 @@ $(POWER)/inputs.txt: FORCE
 $(POWER)/rtl/sim.log: $(POWER)/inputs.txt
 	mkdir -p $(@D)
 	rm -f $@
-	$(call power_rtl_run,$(POWER_RTL) $(POWER_MODELS) tb/blff_tb.sv scripts/power_probe.sv,$@)
+	$(call power_rtl_run,$(POWER_RTL) $(POWER_MODELS) tb/blff_tb.sv scripts/power_probe.sv,$@,$(POWER_PLUSARGS))
 
 # Record the activity of every cell pin on the routed netlists of both levels
 $(POWER)/gate/workload.saif: $(POWER)/inputs.txt
-	$(call power_gate_run,$(POWER_MODELS) $(POWER_NETLISTS) tb/blff_tb.sv scripts/power_probe.sv,$(POWER)/gate)
+	$(call power_gate_run,$(POWER_MODELS) $(POWER_NETLISTS) tb/blff_tb.sv scripts/power_probe.sv,$(POWER)/gate,$(POWER_PLUSARGS))
 
 # Report the power of each partition copy and of the top's own cells
 # Each folder is emptied first, so that no report of an earlier run is read.
@@ -462,7 +470,7 @@ $(POWER)/top/registers_clock_still.txt: $(POWER)/gate/workload.saif
 $(POWER)/breakdown.rst: $(POWER)/rtl/sim.log $(POWER)/top/registers_clock_still.txt \
   $(foreach copy,$(POWER_COPIES),$(POWER)/harmonic$(copy)/registers_clock_still.txt)
 	rm -f $(POWER)/breakdown.rst $(POWER)/breakdown.json $(POWER)/top_units.tsv
-	python3 scripts/power_breakdown.py $(POWER_ARGUMENTS) --out $(POWER)
+	set -o pipefail; python3 scripts/power_breakdown.py $(POWER_ARGUMENTS) --out $(POWER) | tee $(POWER)/breakdown.log
 
 # Leave the registers out of the breakdown: the sum check must stop it
 power-breakdown-bad:
@@ -470,6 +478,36 @@ power-breakdown-bad:
 	  > $(POWER)/bad.log 2>&1; then cat $(POWER)/bad.log; echo "power breakdown: a group left out passed"; exit 1; fi
 	grep -A1 'power breakdown: .* sum to' $(POWER)/bad.log
 	@echo "power breakdown bad input: PASS"
+
+# Power breakdown at the 100 MHz grade
+# The workload case never writes PLL_CTRL, so the testbench reaches a 10 ns
+# clk_core only through +period_of=core, which runs the reference at 30 ns
+# with the reset divider of 3. reg_clk stays at 40 ns, the grade's 4:1 ratio.
+# The 75 MHz breakdown of the same layouts is made first, and every table of
+# this one compares with it. Sign-off judges power at 75 MHz alone, so no
+# sign-off report is read here.
+POWER_FAST ?= build/power_fast
+POWER_FAST_PLUSARGS := +period_of=core +period_ns=10.0
+
+.PHONY: power-breakdown-fast
+power-breakdown-fast: $(POWER)/breakdown.rst
+	$(MAKE) --no-print-directory power-breakdown POWER=$(POWER_FAST) POWER_MODE=func_fast \
+	  POWER_PLUSARGS='$(POWER_FAST_PLUSARGS)' POWER_BEFORE=$(POWER)/breakdown.json POWER_BEFORE_LABEL='75 MHz' \
+	  POWER_SIGNOFF_HARMONIC= POWER_SIGNOFF_TOP= POWER_RISE=
+	@grep -h '^check workload clock' $(POWER)/breakdown.log $(POWER_FAST)/breakdown.log
+
+# Take the 100 MHz run as if it were of func: the clock check must stop it
+.PHONY: power-breakdown-fast-bad
+power-breakdown-fast-bad: POWER = $(POWER_FAST)
+power-breakdown-fast-bad: POWER_MODE = func
+power-breakdown-fast-bad: POWER_SIGNOFF_HARMONIC =
+power-breakdown-fast-bad: POWER_SIGNOFF_TOP =
+power-breakdown-fast-bad: POWER_BEFORE =
+power-breakdown-fast-bad:
+	if python3 scripts/power_breakdown.py $(POWER_ARGUMENTS) --out $(POWER)/bad > $(POWER)/bad.log 2>&1; then \
+	  cat $(POWER)/bad.log; echo "power breakdown: a 10 ns run passed as func"; exit 1; fi
+	grep 'clk_core ran at 10.000 ns, where func times it at 13.333 ns' $(POWER)/bad.log
+	@echo "power breakdown of a 10 ns run taken as func: FAIL, as it must"
 
 # The clip counter and flags take the drive word's clip without lying on the drive path
 SIDE_REGISTERS := '^u_summer\.clip_(count|high|low)$$'

@@ -20,6 +20,9 @@ GROUP_TOLERANCE = 0.002
 GATE_TOLERANCE = 0.01
 CLOCKLESS_TOLERANCE = 0.01
 MIN_ANNOTATED = 0.95
+PERIOD_TOLERANCE = 0.01
+MODE_PERIODS_NS = {"func": 13.333, "func_fast": 10.0}
+before_label = "release 1.5"
 TOP_UNITS = ["u_seq", "u_accum", "u_summer", "u_regs", "u_station_freq", "u_station_gain0",
              "u_station_gain1", "u_station_gain2", "u_station_gain3"]
 OTHER_UNITS = ["sram_gates", "tree", "spare_clock", "spares", "repeaters", "rest", "physical"]
@@ -331,6 +334,29 @@ def top_units(top, netlist):
     return label
 
 
+def core_period_of_saif(path):
+    # Take the period from the high time and the toggle count of the forwarded core clock
+    units = {"fs": 1e-6, "ps": 1e-3, "ns": 1.0, "us": 1e3}
+    scale = None
+    try:
+        with open(path) as file:
+            for line in file:
+                match = re.match(r"^\(TIMESCALE\s+(\d+)\s*(fs|ps|ns|us)\)", line)
+                if match:
+                    scale = int(match.group(1)) * units[match.group(2)]
+                match = re.match(r"^\s*\(clk_out_west \(T0 \d+\) \(T1 (\d+)\) .*\(TC (\d+)\)\)", line)
+                if match:
+                    if scale is None:
+                        fail(f"{path}: no TIMESCALE before the first net")
+                    high, toggles = int(match.group(1)), int(match.group(2))
+                    if toggles < 2:
+                        fail(f"{path}: clk_out_west toggles {toggles} times")
+                    return 4.0 * high * scale / toggles
+    except OSError as error:
+        fail(f"missing input {path}: {error}")
+    fail(f"{path}: no net clk_out_west")
+
+
 def parse_probe(path):
     gates = {}
     srams = {}
@@ -447,7 +473,7 @@ def compare_rows(items, before, after, section, before_counts=None, after_counts
     rows = []
     for key, title in items:
         if key not in before or key not in after:
-            fail(f"{section}: no figure {key} in {'release 1.5' if key not in before else 'this build'}'s breakdown")
+            fail(f"{section}: no figure {key} in {before_label if key not in before else 'this build'}'s breakdown")
         row = [title, milliwatts(before[key]), milliwatts(after[key])] + difference(before[key], after[key])
         if before_counts is not None:
             row += [str(before_counts.get(key, "")), str(after_counts.get(key, ""))]
@@ -459,7 +485,7 @@ def before_section(before, *keys):
     value = before
     for key in keys:
         if not isinstance(value, dict) or key not in value:
-            fail(f"release 1.5's breakdown lacks the section {'.'.join(keys)}")
+            fail(f"the breakdown of {before_label} lacks the section {'.'.join(keys)}")
         value = value[key]
     return value
 
@@ -477,7 +503,12 @@ def main():
     parser.add_argument("--goals", nargs="*", default=[], help="sign-off configurations whose goals the table shows")
     parser.add_argument("--signoff-harmonic", default="")
     parser.add_argument("--signoff-top", default="")
-    parser.add_argument("--before", default="", help="breakdown.json of release 1.5, for the before-and-after tables")
+    parser.add_argument("--before", default="", help="breakdown.json to compare with, for the before-and-after tables")
+    parser.add_argument("--before-label", default="release 1.5", help="what the --before figures are, for the headers")
+    parser.add_argument("--mode", default="func", choices=sorted(MODE_PERIODS_NS),
+                        help="timing mode of the level reports")
+    parser.add_argument("--plusargs", default="", help="testbench settings of the workload runs")
+    parser.add_argument("--saif", default="", help="activity of the netlist run, for its clk_core period")
     parser.add_argument("--rtl-only-gates", action="append", default=[],
                         help="name pattern of RTL clock gates that the layouts may lack (layouts older than the RTL)")
     parser.add_argument("--rise-harmonic", nargs=2, type=float)
@@ -487,6 +518,17 @@ def main():
     parser.add_argument("--leave-out", action="append", default=[],
                         help="drop a group from the breakdowns, to see the sum check fail")
     arguments = parser.parse_args()
+    global before_label
+    before_label = arguments.before_label
+
+    # Check the simulated clk_core period against the mode's
+    simulated_ns = core_period_of_saif(arguments.saif) if arguments.saif else None
+    if simulated_ns is not None:
+        expected = MODE_PERIODS_NS[arguments.mode]
+        print(f"check workload clock: clk_core at {simulated_ns:.3f} ns in the run, {expected:.3f} ns in {arguments.mode}")
+        if abs(simulated_ns - expected) > PERIOD_TOLERANCE * expected:
+            fail(f"{arguments.saif}: clk_core ran at {simulated_ns:.3f} ns, where {arguments.mode} times it at "
+                 f"{expected:.3f} ns")
 
     # Read the level reports
     print("power breakdown: reading the reports")
@@ -651,6 +693,9 @@ def main():
         "format": FORMAT,
         "written_by": "scripts/power_breakdown.py",
         "note": arguments.note,
+        "mode": arguments.mode,
+        "plusargs": arguments.plusargs,
+        "core_period_ns": simulated_ns,
         "layouts": {"blff_harmonic_def_sha256": sha256(arguments.def_harmonic),
                     "blff_top_def_sha256": sha256(arguments.def_top)},
         "partition": {"total_mw": harmonic.total() * 1e3,
@@ -675,7 +720,9 @@ def main():
     # Write the tables of this build
     os.makedirs(arguments.out, exist_ok=True)
     text = ["Power breakdown tables", "======================", "",
-            "Generated by scripts/power_breakdown.py from the reports in this folder.", ""]
+            "Generated by scripts/power_breakdown.py from the reports in this folder.", "",
+            f"Timing mode {arguments.mode}, workload run with {arguments.plusargs or 'the testbench defaults'}"
+            + (f", clk_core at {simulated_ns:.3f} ns in the run." if simulated_ns is not None else "."), ""]
     text.append(table("Partition by group, u_harm0 (mW, %)", ["group", "power", "share"],
                       group_rows(harmonic.breakdown(), harmonic.total())))
     text.append(table("Partition copies (mW)", ["copy", "total", "clock network", "registers", "combinational",
@@ -718,7 +765,7 @@ def main():
                        milliwatts(top_total_signoff_way), "estimate"])
     text.append(table("Whole top (mW)", ["part", "power", "source"], whole_rows))
 
-    # Clock gates with their ports' access rates and release 1.5's fractions
+    # Clock gates with their ports' access rates and the earlier fractions
     before_gates = before_section(before, "gates") if before else {}
     gate_rows = []
     for name, entry in gate_figures.items():
@@ -736,7 +783,7 @@ def main():
                           port, f"{earlier * 100:.2f}" if earlier is not None else "none" if before else ""])
     text.append(table("Clock gates open on the workload",
                       ["gate", "kind", "clock cycles", "open cycles", "open % (RTL)", "open % (netlist)",
-                       "port accesses per cycle", "open % in release 1.5 (RTL)"], gate_rows))
+                       "port accesses per cycle", f"open % in {before_label} (RTL)"], gate_rows))
     port_rows = [[name, str(values[0]), f"{values[1] / values[0]:.5f}", f"{values[2] / values[0]:.5f}",
                   f"{values[3] / values[0]:.5f}"] for name, values in sorted(srams.items())]
     text.append(table("SRAM accesses per clk_core cycle", ["SRAM", "cycles", "port 0 reads", "port 0 writes",
@@ -810,11 +857,12 @@ def main():
 
 
 def compare_tables(before, after, goals):
-    text = ["Against release 1.5", "-------------------", ""]
+    heading = f"Against {before_label}"
+    text = [heading, "-" * len(heading), ""]
     same = before_section(before, "layouts") == after["layouts"]
-    text.append(f"Release 1.5's figures: {before.get('note') or 'no note'}. "
-                + ("These layouts are release 1.5's own (same DEF checksums)." if same else
-                   "These layouts differ from release 1.5's (DEF checksums).") + "\n")
+    text.append(f"Figures of {before_label}: {before.get('note') or 'no note'}. "
+                + (f"These layouts are those of {before_label} (same DEF checksums)." if same else
+                   f"These layouts differ from those of {before_label} (DEF checksums).") + "\n")
     mw = 1e-3
 
     def scaled(values):
@@ -837,8 +885,8 @@ def compare_tables(before, after, goals):
         new_total = after[level]["total_mw" if level == "partition" else "own_mw"] * mw
         rows.append(["total", milliwatts(old_total), milliwatts(new_total)] + difference(old_total, new_total)
                     + ["", ""])
-        text.append(table(title, ["group", "release 1.5", "this build", "difference", "change",
-                                  "cells in release 1.5", "cells in this build"], rows))
+        text.append(table(title, ["group", before_label, "this build", "difference", "change",
+                                  f"cells in {before_label}", "cells in this build"], rows))
 
     items = [(unit, UNIT_TITLES.get(unit, unit)) for unit in TOP_UNITS + OTHER_UNITS]
     old = scaled(before_section(before, "top", "units_mw"))
@@ -850,8 +898,8 @@ def compare_tables(before, after, goals):
     for row, (unit, _title) in zip(rows, items):
         row[5:5] = [milliwatts(old_clock[unit]), milliwatts(new_clock[unit])]
     text.append(table("Top's own cells by unit (mW)",
-                      ["unit", "release 1.5", "this build", "difference", "change",
-                       "clock part in release 1.5", "clock part in this build", "cells in release 1.5",
+                      ["unit", before_label, "this build", "difference", "change",
+                       f"clock part in {before_label}", "clock part in this build", f"cells in {before_label}",
                        "cells in this build"], rows))
 
     items = [("own_mw", "top's own cells"), ("partition_nets_mw", "top's nets driven by the partitions"),
@@ -861,13 +909,13 @@ def compare_tables(before, after, goals):
              ("total_signoff_way_mw", "total as sign-off counts it (estimate)")]
     rows = compare_rows(items, scaled(before_section(before, "top", "whole_mw")),
                         scaled(after["top"]["whole_mw"]), "whole top")
-    text.append(table("Whole top (mW)", ["part", "release 1.5", "this build", "difference", "change"], rows))
+    text.append(table("Whole top (mW)", ["part", before_label, "this build", "difference", "change"], rows))
 
     old_srams = before_section(before, "top", "srams")
     rows = []
     for sram, entry in after["top"]["srams"].items():
         if sram not in old_srams:
-            fail(f"release 1.5's breakdown has no SRAM {sram}")
+            fail(f"the breakdown of {before_label} has no SRAM {sram}")
         rows.append([sram, f"{old_srams[sram]['liberty_mw']:.3f}", f"{entry['liberty_mw']:.3f}"]
                     + difference(old_srams[sram]["liberty_mw"] * mw, entry["liberty_mw"] * mw)
                     + [f"{old_srams[sram]['clk0_pulses_per_cycle']:.5f}, {old_srams[sram]['clk1_pulses_per_cycle']:.5f}",
@@ -876,10 +924,14 @@ def compare_tables(before, after, goals):
     new_all = sum(entry["liberty_mw"] for entry in after["top"]["srams"].values()) * mw
     rows.append(["all SRAMs", milliwatts(old_all), milliwatts(new_all)] + difference(old_all, new_all) + ["", ""])
     text.append(table("SRAMs by their typical Liberty, an estimate (mW)",
-                      ["SRAM", "release 1.5", "this build", "difference", "change",
-                       "clk0, clk1 pulses per cycle in release 1.5", "in this build"], rows))
+                      ["SRAM", before_label, "this build", "difference", "change",
+                       f"clk0, clk1 pulses per cycle in {before_label}", "in this build"], rows))
 
+    # Sign-off judges the main mode alone, so a breakdown of another grade may have no report on either side
     old_signoff = before_section(before, "signoff")
+    if not any(old_signoff.values()) and not any(after["signoff"].values()):
+        text.append(f"Neither this breakdown nor that of {before_label} was given a sign-off report.\n")
+        return text
     rows = []
     for level, key, title, goal in (("partition", "power_mw", "partition power_mw", ("blff_harmonic", "power_mw")),
                                     ("top", "own", "top's own cells (clock + sequential + combinational)",
@@ -896,12 +948,12 @@ def compare_tables(before, after, goals):
             else:
                 values.append(report[key] * mw)
         if values[0] is None:
-            fail(f"release 1.5's breakdown holds no sign-off figures of the {level}")
+            fail(f"the breakdown of {before_label} holds no sign-off figures of the {level}")
         limit = goals.get(goal) if goal else None
         rows.append([title, milliwatts(values[0]), milliwatts(values[1]) if values[1] is not None else
                      "no sign-off report given"] + difference(*values)
                     + [f"{limit:.2f}" if limit is not None else "none"])
-    text.append(table("Sign-off's power figures (mW)", ["figure", "release 1.5", "this build", "difference",
+    text.append(table("Sign-off's power figures (mW)", ["figure", before_label, "this build", "difference",
                                                         "change", "goal (at most)"], rows))
     return text
 

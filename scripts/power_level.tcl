@@ -33,9 +33,15 @@ foreach lef $lefs {
 read_def $def_file
 
 # Take the functional mode's clocks through the built tree
-set ::MODE func
+# POWER_MODE picks the grade, func (75 MHz) unless set, and must match the
+# clock period that the workload ran at.
+set ::MODE [expr {[info exists ::env(POWER_MODE)] ? $::env(POWER_MODE) : "func"}]
+if {$::MODE ni {func func_fast}} {
+  error "power: $::MODE is not a functional mode"
+}
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+puts "power of $level in mode $::MODE"
 
 # Extract the routed wires with the kit's nominal rules
 file mkdir $out_dir
