@@ -626,6 +626,42 @@ check-clock-tree: $(FLAT_PREREQUISITES)
 check-pll-layout:
 	$(call run_check,openroad -exit -no_init -no_splash scripts/check_pll_layout.tcl,$(CHECKS)/pll_layout.log)
 
+# Static IR drop of both levels at a power breakdown's instance powers
+# ir-drop takes the 75 MHz breakdown in POWER and ir-drop-fast the 100 MHz one
+# in POWER_FAST, so run the breakdown first. Each net is fed at its block pins.
+IR_DROP := $(CHECKS)/ir_drop
+IR_LEVEL_ENV = HARMONIC_BUILD=$(HB) HARMONIC_SDC=$(HARMONIC_SDC) TOP_BUILD=$(TB) TOP_SDC=$(TOP_SDC) \
+  TOP_PARTITION_VIEWS=$(HB)/views
+
+# ir_drop POWER_FOLDER OUT
+define ir_drop
+	rm -rf $(2) && mkdir -p $(2)
+	$(call run_check,$(IR_LEVEL_ENV) IR_LEVEL=$(TOP) IR_DEF=$(TB)/final/$(TOP).def IR_POWER=$(1) IR_OUT=$(2)/$(TOP) \
+	  openroad -exit -no_init -no_splash -threads 4 scripts/ir_drop.tcl,$(2)/$(TOP).log)
+	$(call run_check,$(IR_LEVEL_ENV) IR_LEVEL=$(HARMONIC) IR_DEF=$(HB)/final/$(HARMONIC).def IR_POWER=$(1) \
+	  IR_OUT=$(2)/$(HARMONIC) openroad -exit -no_init -no_splash -threads 4 scripts/ir_drop.tcl,$(2)/$(HARMONIC).log)
+	@grep -h '^IR drop .*: worst' $(2)/$(TOP).log $(2)/$(HARMONIC).log
+endef
+
+.PHONY: ir-drop ir-drop-fast ir-drop-bad
+ir-drop:
+	$(call ir_drop,$(POWER),$(IR_DROP)/func)
+
+ir-drop-fast:
+	$(call ir_drop,$(POWER_FAST),$(IR_DROP)/func_fast)
+
+# Leave one cell out of a copy of the 100 MHz top report: the run must stop on it
+ir-drop-bad:
+	rm -rf $(IR_DROP)/bad && mkdir -p $(IR_DROP)/bad/power/top
+	cp -r $(POWER_FAST)/harmonic0 $(POWER_FAST)/harmonic1 $(POWER_FAST)/harmonic2 $(POWER_FAST)/harmonic3 \
+	  $(POWER_FAST)/breakdown.json $(IR_DROP)/bad/power/
+	grep -v ' u_summer\.' $(POWER_FAST)/top/instances.txt > $(IR_DROP)/bad/power/top/instances.txt
+	if $(IR_LEVEL_ENV) IR_LEVEL=$(TOP) IR_DEF=$(TB)/final/$(TOP).def IR_POWER=$(IR_DROP)/bad/power IR_OUT=$(IR_DROP)/bad/out \
+	  openroad -exit -no_init -no_splash -threads 4 scripts/ir_drop.tcl > $(IR_DROP)/bad/run.log 2>&1; then \
+	  echo "IR drop: a report without the summer's cells passed"; exit 1; fi
+	grep 'IR drop: u_summer\..* is not in' $(IR_DROP)/bad/run.log
+	@echo "IR drop on a report with cells left out: FAIL, as it must"
+
 # Hold of CLIP_COUNT at its maximum, 2^24 clipped words, which the top's runs are far too short to reach
 DRIVE_STATUS_FILES := rtl/blff_pkg.sv rtl/blff_reset_sync.sv rtl/blff_drive_summer.sv \
   tests/drive_status/blff_drive_status_tb.sv
