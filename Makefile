@@ -626,6 +626,38 @@ check-clock-tree: $(FLAT_PREREQUISITES)
 check-pll-layout:
 	$(call run_check,openroad -exit -no_init -no_splash scripts/check_pll_layout.tcl,$(CHECKS)/pll_layout.log)
 
+# SRAM read paths, flat across both levels at ss_100C_1v60, in both grades
+# Each read port's worst slack from its read data, the SRAM's read delay on
+# that path and the latest read at which it still holds. Both levels are
+# extracted afresh with the kit's maximum RC rules, as sign-off times them.
+SRAM_READ := $(CHECKS)/sram_read
+SRAM_READ_MODES := func_fast func
+SRAM_READ_ENV := FLAT_TOP_SPEF_ss_100C_1v60=$(FLAT_SPEF)/$(TOP)_max.spef \
+  FLAT_PARTITION_SPEF_ss_100C_1v60=$(FLAT_SPEF)/$(HARMONIC)_max.spef
+
+.PHONY: sram-read-times sram-read-times-bad
+sram_read_run = $(call run_check,MODE=$(1) FLAT_REPORTS=$(SRAM_READ) $(SRAM_READ_ENV) $(PNR) $(PNR_FLAGS) \
+  scripts/sram_read_times.tcl,$(SRAM_READ)/$(1).log)
+
+sram-read-times: flat-spef
+	rm -rf $(SRAM_READ) && mkdir -p $(SRAM_READ)
+	$(call sram_read_run,func_fast)
+	$(call sram_read_run,func)
+	python3 scripts/sram_read_table.py $(foreach mode,$(SRAM_READ_MODES),--tsv $(SRAM_READ)/sram_read_$(mode).tsv) \
+	  --out $(SRAM_READ)/sram_read_times.rst
+
+# Cut u_sram_gain2's port-1 read data in a copy of the top's netlist: its read path must be missed
+SRAM_READ_BAD := $(CHECKS)/sram_read_bad
+sram-read-times-bad:
+	rm -rf $(SRAM_READ_BAD) && mkdir -p $(SRAM_READ_BAD)
+	python3 tests/sram_read/cut_read_data.py --netlist $(TB)/final/$(TOP).v --instance 'u_sram_gain2.u_macro' \
+	  --pin dout1 --out $(SRAM_READ_BAD)/$(TOP).v
+	if MODE=func_fast FLAT_REPORTS=$(SRAM_READ_BAD) FLAT_TOP_NETLIST=$(SRAM_READ_BAD)/$(TOP).v \
+	  timeout $(CHECK_TIME_LIMIT) $(PNR) $(PNR_FLAGS) scripts/sram_read_times.tcl > $(SRAM_READ_BAD)/run.log 2>&1; then \
+	  echo "SRAM read times: a cut read port passed"; exit 1; fi
+	grep 'SRAM read: no timed path from u_sram_gain2.u_macro/dout1' $(SRAM_READ_BAD)/run.log
+	@echo "SRAM read times on a cut read port: FAIL, as it must"
+
 # Static IR drop of both levels at a power breakdown's instance powers
 # ir-drop takes the 75 MHz breakdown in POWER and ir-drop-fast the 100 MHz one
 # in POWER_FAST, so run the breakdown first. Each net is fed at its block pins.
