@@ -93,6 +93,17 @@ counts as a failure.
        in the scan chains, each spare flop below a spare clock gate held on
        its tie, and a complete group near every cell of the function
      - routed or placed DEF of each level
+   * - ``sram-read-times``
+     - ``scripts/sram_read_times.tcl``, ``scripts/sram_read_table.py``
+     - every read port of the five SRAMs reaches its registers, with the
+       latest read time at which each path holds, in ``func_fast`` and
+       ``func`` (a report, not judged)
+     - routed netlists of both levels, extracted afresh
+   * - ``ir-drop``, ``ir-drop-fast``
+     - ``scripts/ir_drop.tcl``
+     - static drop of every supply net of both levels at the power of the
+       75 MHz or the 100 MHz breakdown (a report, not judged)
+     - routed DEF of each level, the breakdown's instance reports
 
 Run them all with ``make checks``, or one at a time by its target. The
 netlist checks depend on the flow's outputs, so make builds those first when
@@ -597,6 +608,73 @@ The static drop of the PLL rail needs no script of its own. The sign-off
 command's ``ir`` check judges every supply net, ``VDD_PLL`` among them,
 against the top's limit of 2%, which is also the PLL rail's limit, with the
 PLL counted at 5.4 mW (3 mA at 1.8 V).
+
+Reports of the 100 MHz grade
+----------------------------
+
+Sign-off judges power and static drop in ``func`` alone, at 75 MHz. Three
+targets report the same figures at the 100 MHz grade on the same layouts,
+together with the SRAM read time that the grade rests on. They are not part
+of ``make checks``, and no limit is applied to their figures, but each of
+them fails when an input, a path or a figure is missing.
+
+``make power-breakdown-fast`` first runs ``make power-breakdown`` in
+``build/power`` and then the same breakdown in ``build/power_fast`` with the
+workload at ``+period_of=core +period_ns=10.0`` and the level reports in
+``func_fast``. The workload case never writes ``PLL_CTRL``, so the testbench
+cannot run it at divider 4 from the 25 MHz reference. With these settings
+the reference runs at 30 ns and the PLL at its reset divider of 3, which
+gives ``clk_core`` at 10.0 ns, while ``reg_clk`` stays at 40 ns, the grade's
+4:1 ratio. The reference input buffer takes the rate of ``clk_ref`` in the
+constraints (40 ns), so the breakdown counts it as the chip runs it. The
+script reads the simulated ``clk_core`` period from the SAIF and stops when it
+differs from the mode's by more than 1%. Every table of the 100 MHz breakdown
+stands beside the 75 MHz one, and no sign-off report is read for it. While
+no sign-off report of this build exists, give ``POWER_SIGNOFF_HARMONIC=`` and
+``POWER_SIGNOFF_TOP=`` empty.
+
+``make ir-drop`` and ``make ir-drop-fast`` analyse the static drop of
+``VDD``, ``VSS``, ``VDD_PLL`` and ``VSS_PLL`` on the routed top and of
+``VDD`` and ``VSS`` in the routed partition, from the breakdown in
+``build/power`` or ``build/power_fast``, so run the breakdown first. Every
+instance carries the power that the breakdown reported for it. Each SRAM
+adds the limits' 5 mW, the PLL its 5.4 mW and each partition copy its own
+run's power, as sign-off counts them, and the partition level takes
+``u_harm0``. Each net is fed at its block pins, the sheet and via
+resistances are the kit's, and the worst drop is read at the instance pins.
+The run stops when the breakdown was made on another layout, when a cell of
+the layout is missing from it or when the instances do not add up to its
+total. Results are in ``build/checks/ir_drop/MODE/LEVEL/ir_drop.tsv``.
+
+``make sram-read-times`` extracts both levels with the kit's maximum RC rules
+(``make flat-spef``), reads them flat as the flat timing does and times every
+read data pin of the five SRAMs at ss_100C_1v60, with the constraints'
+derates. For each SRAM and port it gives the endpoints by unit, the worst
+slack, the SRAM's clock-to-read-data delay on that path and the latest read
+time after the falling edge at which the path still holds (that delay plus
+the slack), also divided by the 10% derate on the SRAM's typical view. It
+fails when a port has no timed path, when a read data pin starts none or
+when a path is launched on the rising edge. The table is
+``build/checks/sram_read/sram_read_times.rst``.
+
+.. list-table:: Bad inputs
+   :header-rows: 1
+
+   * - Target
+     - Bad input
+     - Outcome
+   * - ``power-breakdown-fast-bad``
+     - the 100 MHz reports and SAIF taken as ``func``
+     - FAIL, ``clk_core ran at 10.000 ns, where func times it at 13.333 ns``
+   * - ``ir-drop-bad``
+     - the 100 MHz top report without the summer's cells
+     - FAIL, the first cell of ``u_summer`` is not in the report
+   * - ``sram-read-times-bad``
+     - the top's netlist with ``u_sram_gain2``'s ``dout1`` cut
+     - FAIL, ``no timed path from u_sram_gain2.u_macro/dout1``
+
+The figures of these targets on the layouts of run ``power_100mhz`` are in
+``runs/power_100mhz.rst``.
 
 Spare cells
 -----------
