@@ -57,3 +57,4 @@ spare_gate_trial,blff_top,"trial metal-only change on spare_gates_top opening sp
 top_clock_power,blff_top,"routed and signed off in the working tree: SRAM gates beside their pins with pads behind the gates, repair buffer strings removed, planned core reset lines, leaf slew aim 0.19 ns (SIGNOFF FAIL on record alone; own cells 8.187 mW, power_mw 67.315)",2.541,0.000,0.085,97 at global route; rerouted,0,145608,top_clock_power.rst
 power_breakdown_1_6,blff_top,"power breakdown of run release_1_6's routed levels (partition DEF 5eab8e539936, top DEF f5c6e43c847d) on the workload at tt_025C_1v80, commit 534a57f; own cells 7.020 mW against sign-off's 6.975, partition 6.739 against 6.632, not a layout run",2.416,0.000,0.035,not recorded,0,144348,power_breakdown_1_6.rst
 release_1_6,blff_top,"GDS and sign-off from a clean clone of 534a57f (SIGNOFF PASS at both levels in three modes with the power goals, records compared; release runs pass)",2.416,0.000,0.035,86 at global route; rerouted,0,144348,release_1_6.rst
+power_100mhz,blff_top,"power breakdown at 100 MHz beside 75 MHz, static drop at both and SRAM read times on the func_fast layouts of 648c31c (partition DEF 55045d6ee19a, top DEF 5f25921201a4), commit 7b38431; top 75.225 mW at 100 MHz, 66.130 at 75 MHz, core drop 0.216%, latest SRAM read 2.193 ns; not a layout run, not signed off",0.231,0.000,0.180,not recorded,not recorded,not recorded,power_100mhz.rst
