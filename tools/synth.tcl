@@ -8,6 +8,8 @@ set sdc $env(SYNTH_SDC)
 set blackboxes [expr {[info exists env(SYNTH_BLACKBOXES)] ? $env(SYNTH_BLACKBOXES) : ""}]
 set macro_libs [expr {[info exists env(SYNTH_MACRO_LIBS)] ? $env(SYNTH_MACRO_LIBS) : ""}]
 set threads [expr {[info exists env(SYNTH_THREADS)] ? $env(SYNTH_THREADS) : 4}]
+set parameters [expr {[info exists env(SYNTH_PARAMETERS)] ? $env(SYNTH_PARAMETERS) : ""}]
+set words [expr {[info exists env(SYNTH_WORDS)] ? $env(SYNTH_WORDS) : ""}]
 file mkdir $out
 puts "synthesis of $top into $out"
 
@@ -33,6 +35,21 @@ set_keep_registers
 foreach box $blackboxes {
   read_rtl -blackbox $box
 }
+foreach parameter $parameters {
+  read_rtl -parameter $parameter
+}
+
+# Name each black box by its parameters, so that a module with several sets stays apart
+if {[info exists env(SYNTH_BOXES_BY_PARAMETERS)] && $env(SYNTH_BOXES_BY_PARAMETERS)} {
+  read_rtl -boxes_by_parameters
+}
+
+# Fix the values that the text leaves open when the word-level reference is written
+if {$words ne ""} {
+  read_rtl -undefined fixed
+}
+
+# Read and link the design
 read_rtl -top $top {*}$rtl
 link_design $top
 
@@ -46,8 +63,12 @@ if {[llength $gates]} {
 # Constraints of the main mode
 read_sdc -read_dir /opt/signoff $sdc
 
-# Build
-synthesize -effort medium -stages $out/stages
+# Build, with the word-level reference of the design as read where one is asked for
+if {$words ne ""} {
+  synthesize -effort medium -stages $out/stages -words $words
+} else {
+  synthesize -effort medium -stages $out/stages
+}
 report_results > $out/results.txt
 report_estimate -path_count 4 > $out/estimate.txt
 report_cell_usage > $out/cells.txt

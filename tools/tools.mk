@@ -134,6 +134,57 @@ define equivalence_sources
 	  else echo "the proof did not fail at $(9) (exit $$status)"; exit 1; fi
 endef
 
+# paired_proof TOP GOLDEN_RTL CANDIDATE_RTL SDC FOLDER CLOCKS CONTROLS [PARAMETERS] [BOXES] [MACRO_LIBS] [DIFFERS_AT]
+# Proves a synthesis of CANDIDATE_RTL equal to GOLDEN_RTL with the registers paired one to one by name
+# (mode strict, no_guess), and no input held. The golden is the word-level reference that synthesis of
+# GOLDEN_RTL writes (-words), whose flip-flops carry the names that a netlist of that text would have,
+# since the checker refuses a second RTL as the candidate and the reference of gatesyn ref names no
+# register. The modules of BOXES are black boxes, compared at their pins, and boxes are named by their
+# parameters on both sides. CONTROLS plain keeps the control rule with controls: plain. Any other value
+# turns it off (control_rule: off), for a design whose clock or reset passes a test-mode multiplexer,
+# which the rule does not take as plain, even with test_mode held. The result is one line in
+# FOLDER/result.txt, "pass: .." or "fail: ..", and a failed setup or proof never stops the caller. With
+# DIFFERS_AT only exit 1 passes, and only where every point that differs is that register of the golden.
+define paired_proof
+	@rm -rf $(5) && mkdir -p $(5)/golden $(5)/candidate $(5)/job/in
+	@( set -e; \
+	  SYNTH_WORDS=$(5)/golden/words.v SYNTH_PARAMETERS='$(8)' SYNTH_BOXES_BY_PARAMETERS=1 \
+	  $(call synthesize,$(1),$(2),$(4),$(5)/golden,$(9),$(10)); \
+	  test -s $(5)/golden/words.v || { echo "no word-level reference in $(5)/golden"; exit 1; }; \
+	  SYNTH_PARAMETERS='$(8)' SYNTH_BOXES_BY_PARAMETERS=1 \
+	  $(call synthesize,$(1),$(3),$(4),$(5)/candidate,$(9),$(10)); \
+	  cp $(5)/golden/words.v $(5)/job/in/golden.v; \
+	  cp $(5)/candidate/$(1).v $(5)/job/in/netlist.v; \
+	  cp -r $(5)/candidate/stages $(5)/job/in/stages; \
+	  $(if $(strip $(10)),cp $(10) $(5)/job/in/;) \
+	  awk '/^\(\* blackbox \*\)/ { box = 1 } box { print } /^endmodule/ { box = 0 }' $(5)/golden/words.v \
+	    > $(5)/job/in/boxes.v; \
+	  printf '%s\n' \
+	    "input_paths:" \
+	    "  - 'in/golden.v'" \
+	    "  - ['in/netlist.v', 'in/boxes.v']" \
+	    "verilog_design1_top: '$(1)'" \
+	    "verilog_design2_top: '$(1)'" \
+	    "liberty_files: ['$(LIB_SS)'$(foreach lib,$(10),, 'in/$(notdir $(lib))')]" \
+	    "registers: paired" \
+	    "mode: strict" \
+	    "coarse_cells: words" \
+	    "golden_x: free" \
+	    $(if $(filter plain,$(7)),"controls: plain","controls: any" "control_rule: off") \
+	    "clock: ['$(firstword $(6))'$(foreach clock,$(wordlist 2,99,$(6)),, '$(clock)')]" \
+	    "hints: ['in/stages']" \
+	    "no_guess: true" \
+	    "budget_wall_s: 1800" \
+	    "threads: 4" \
+	    "report_json: 'report.json'" \
+	    "log_file: 'eqcheck.log'" > $(5)/job/job.yaml \
+	) > $(5)/setup.log 2>&1 || echo "fail: the proof could not be set up, see $(5)/setup.log" > $(5)/result.txt
+	@if [ ! -e $(5)/result.txt ]; then \
+	  cd $$(realpath $(5)/job) && { $(EQUIV) $(EQUIV_FLAGS) --config job.yaml > run.log 2>&1; echo $$? > exit.txt; }; fi
+	@if [ ! -e $(5)/result.txt ]; then python3 tools/proof_result.py $(5)/job '$(11)' > $(5)/result.txt; fi
+	@echo "  $(notdir $(5)): $$(cat $(5)/result.txt)"
+endef
+
 # Tools the build needs, checked before a build starts
 TOOLS := signoff $(SYNTH) $(PNR) $(SIM) $(EQUIV) openroad verilator klayout
 .PHONY: tools-check
