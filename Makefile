@@ -265,6 +265,82 @@ equiv-release-1-4-bad: $(FOLD_MACRO_LIBS)
 	@echo "head's top RTL against release 1.3's sources, failing at the trigger as it must: PASS"
 
 
+# Equivalence of the head's units with release 1.6
+# Each proof of FOLD_UNITS synthesizes the unit from the signed-off commit's sources and proves it
+# equal to the head's RTL with the registers paired by name, every input free. A unit whose
+# registers moved is taken off in the list with its reason, and the target names it.
+RELEASE_1_6 := 534a57f557c5c23796cabcc9eb6e950f36f46365
+FOLD_UNITS ?= tests/fold/release_1_6_units.txt
+FOLD_1_6 := $(FOLD)/release_1_6
+FOLD_1_6_BAD := $(FOLD)/release_1_6_bad
+
+# Every clock of a unit is timed at the core's period, which shapes the synthesis and not the proof.
+FOLD_CLOCK_PERIOD := 13.333
+
+# One gate of release 1.6's summer changed, which the proof of that unit must find at that register
+FOLD_BAD_PATCH ?= tests/fold/clip_low_gate.patch
+FOLD_BAD_UNIT ?= blff_drive_summer
+FOLD_BAD_REGISTER ?= clip_low
+
+define newline
+
+
+endef
+
+# Proofs of the list, one word each: NAME|MODULE|CLOCKS|CONTROLS|PARAMETERS|BOXES
+fold_proofs = $(shell python3 scripts/fold_units.py proofs $(FOLD_UNITS))
+fold_field = $(filter-out -,$(subst $(comma), ,$(word $(1),$(subst |, ,$(2)))))
+
+# commit_sources COMMIT FOLDER [PATCH]: rtl and designs of the commit, with PATCH of the head applied
+define commit_sources
+	@git cat-file -e '$(1)^{commit}' 2> /dev/null \
+	  || { echo "commit $(1) is not in this checkout: a clone with the whole history is needed"; exit 1; }
+	@rm -rf $(2) $(2).tar && mkdir -p $(2)
+	@git archive -o $(2).tar $(1) rtl designs && tar -x -f $(2).tar -C $(2)
+	$(if $(3),@(cd $(2) && patch -p1 --forward --batch --no-backup-if-mismatch < $(CURDIR)/$(3)) > $(2)/patch.log 2>&1 \
+	  || { cat $(2)/patch.log; exit 1; })
+	@if find $(2) -name '*.rej' -o -name '*.orig' | grep . || grep -i -E 'offset|fuzz' $(2)/patch.log 2> /dev/null; then \
+	  echo "$(3) does not apply cleanly"; exit 1; fi
+	@echo "sources of $(1)$(if $(3), with $(3)) in $(2)"
+endef
+
+# Files of the top's design description in the sources of FOLDER, read once they are there
+fold_release_rtl = $(addprefix $(1)/,$(shell python3 -c 'import json; print(*json.load(open("$(1)/designs/blff_top.json"))["files"])'))
+
+# fold_unit FOLDER SOURCES PROOF [DIFFERS_AT]: one proof of the list against the sources in SOURCES
+fold_sdc = $(1)/clocks/$(call fold_field,1,$(2)).sdc
+
+define fold_unit
+	@mkdir -p $(1)/clocks && printf 'create_clock -name %s -period $(FOLD_CLOCK_PERIOD) [get_ports %s]\n' \
+	  $(foreach clock,$(call fold_field,3,$(3)),$(clock) $(clock)) > $(call fold_sdc,$(1),$(3))
+	$(call paired_proof,$(call fold_field,2,$(3)),$(TOP_DESIGN_RTL),$(call fold_release_rtl,$(2)),$(call fold_sdc,$(1),$(3)),$(1)/$(call fold_field,1,$(3)),$(call fold_field,3,$(3)),$(call fold_field,4,$(3)),$(call fold_field,5,$(3)),$(call fold_field,6,$(3)),$(FOLD_MACRO_LIBS),$(4))
+endef
+
+$(FOLD_1_6)/src/designs/blff_top.json: FORCE
+	$(call commit_sources,$(RELEASE_1_6),$(FOLD_1_6)/src)
+
+$(FOLD_1_6_BAD)/src/designs/blff_top.json: FORCE
+	$(call commit_sources,$(RELEASE_1_6),$(FOLD_1_6_BAD)/src,$(FOLD_BAD_PATCH))
+
+.PHONY: equiv-release-1-6 equiv-release-1-6-bad
+# Prove every unit of the list, then report and judge them all
+equiv-release-1-6: $(FOLD_MACRO_LIBS) $(FOLD_1_6)/src/designs/blff_top.json
+	@python3 scripts/fold_units.py proofs $(FOLD_UNITS) > /dev/null
+	@test -n '$(TOP_DESIGN_RTL)' || { echo "no RTL files read from $(TOP_DESIGN)"; exit 1; }
+	@find $(FOLD_1_6) -mindepth 2 -maxdepth 2 -name result.txt -delete
+	@echo "proving the units of $(FOLD_UNITS) against release 1.6 ($(RELEASE_1_6))"
+	$(foreach proof,$(fold_proofs),$(call fold_unit,$(FOLD_1_6),$(FOLD_1_6)/src,$(proof))$(newline))
+	@python3 scripts/fold_units.py report $(FOLD_UNITS) $(FOLD_1_6)
+	@echo "head's units against release 1.6, registers paired by name: PASS"
+
+# Put one changed gate into the commit's summer, which the proof of that unit must find
+equiv-release-1-6-bad: $(FOLD_MACRO_LIBS) $(FOLD_1_6_BAD)/src/designs/blff_top.json
+	@test -n '$(filter $(FOLD_BAD_UNIT)|%,$(fold_proofs))' || { echo "$(FOLD_BAD_UNIT) is not on $(FOLD_UNITS)"; exit 1; }
+	$(call fold_unit,$(FOLD_1_6_BAD),$(FOLD_1_6_BAD)/src,$(filter $(FOLD_BAD_UNIT)|%,$(fold_proofs)),$(FOLD_BAD_REGISTER))
+	@grep -q '^pass:' $(FOLD_1_6_BAD)/$(FOLD_BAD_UNIT)/result.txt
+	@echo "$(FOLD_BAD_UNIT) with $(FOLD_BAD_PATCH) against the head, failing at $(FOLD_BAD_REGISTER) as it must: PASS"
+
+
 # Testbench cases, written by the reference model at the package's TRIG_WIDTH
 TRIG_WIDTH := $(shell sed -n 's/.*localparam int TRIG_WIDTH = \([0-9]*\);.*/\1/p' rtl/blff_pkg.sv)
 CASES_GEN := tests/cases/make_cases.py
@@ -344,6 +420,7 @@ ci: cases-check function-top function-harmonic harmonic-timing harmonic-check eq
   top-timing top-check early-top check-registers check-sram-pins check-sram-pins-bad check-reset-x check-scan-harmonic \
   check-utilization \
   check-drive-status check-spares-placed check-spares-bad equiv-release-1-4 equiv-release-1-4-bad \
+  equiv-release-1-6 equiv-release-1-6-bad \
   function-top-draws function-harmonic-draws
 
 all: harmonic top
