@@ -738,6 +738,45 @@ head's wrapper equal to release 1.4's at every macro pin and output with
 ``scan_en`` held at 1, where the gates pass every edge. The macro's clock
 pins with ``scan_en`` low are the one part that no proof compares.
 
+Equivalence with release 1.6
+----------------------------
+
+``make equiv-release-1-6`` proves each unit of the head's RTL equal to its
+version in release 1.6 (commit ``534a57f``), with the registers paired one to
+one by name, so that it stays useful while release 1.7 changes the RTL for
+the 10 ns clock. It takes ``rtl/`` and ``designs/`` of the commit with ``git
+archive``, so you need a clone with the whole history. For each proof the
+commit's unit is synthesized, and the equivalence checker proves that
+netlist equal to the head's unit as synthesis reads it. No input is held.
+The other units inside a unit are black boxes compared at their pins, and
+the SRAM and PLL macros are compared at their pins too. Two whole proofs
+cover each level flattened: the partition, and the top level with the
+partition as a black box.
+
+The proofs are listed in ``tests/fold/release_1_6_units.txt``, one a line,
+with the module, its clock ports, whether a clock or reset passes a
+test-mode multiplexer (``muxed``, for which pulses on clocks and resets are
+not checked) and any parameters. The target prints one line for each proof
+as it runs, then the units proved and those left out with their reasons,
+and fails when a listed proof fails or ends without an answer. When a
+change moves a unit's registers, for instance by moving logic across a
+register or by duplicating one for fanout, you take that unit off by ending
+its line with ``off:`` and the reason, and leave the line in place. A unit
+taken off is then covered only by the testbench and by sign-off's netlist
+proofs against the head's RTL, and the whole proofs take it as a black box.
+A unit whose arithmetic is recoded can also end without an answer (a radix-4
+Booth form of the demodulator's product did, where carry-save sums in the
+summer proved at once), and it is taken off in the same way, with that
+reason.
+
+``make equiv-release-1-6-bad`` runs the summer's proof on the commit's
+sources with ``tests/fold/clip_low_gate.patch``, which turns one OR of the
+low clip flag into an AND. It passes only when the proof fails and every
+point that differs is ``clip_low``. Both targets run in ``make ci`` and take
+about a minute together. Run ``fold_release_1_6``
+(``runs/fold_release_1_6.rst``) gives the figures of each proof and what
+the proofs leave out.
+
 Mutants
 -------
 

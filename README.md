@@ -74,6 +74,7 @@ Figures from run `release_1_6`, and for the mutants from runs
 | Rejection of a harmonic 0.4 MHz away, of the image | at least 40 dB | 49.3 dB, 70.4 dB | testbench run `filter` |
 | `DRIVE_STATUS` count held at 0xFF_FFFF | holds, clears by write of 1 | holds | `make check-drive-status` |
 | Equivalence of the top's RTL with release 1.4's patched sources, the SRAM gating applied to both | proved | proved, 971 compare points, and the wrapper alone with `scan_en` at 1, 129; release 1.3's sources fail at the trigger | `make equiv-release-1-4 equiv-release-1-4-bad` (run `fold_equivalence`, section SRAM clock gating) |
+| Equivalence of each unit and each level of the RTL with release 1.6, registers paired by name | proved for every unit listed | 20 of 20 proofs, no unit taken off; the summer with one changed gate fails at `clip_low` | `make equiv-release-1-6 equiv-release-1-6-bad` (run `fold_release_1_6`) |
 | Trigger and `SEQ_STATUS` bit 18 read, `func` setup at ss_100C_1v60 | no negative slack | +4.622 ns, +2.559 ns (release 1.5: +5.872 ns, +3.196 ns) | `build/top/reports/edge_paths.txt` |
 | Outline | about 1.6:1 (goal 1.5 to 1.7) | 1.59:1, 2,674.90 x 1,686.40 um | sign-off `goals`, `make top-check` |
 | Die area | partition at most 274,000 um2, top at most 4,556,000 um2 | 271,300 um2, 4,510,951 um2 | sign-off `goals` |
@@ -112,8 +113,9 @@ to its RTL, and runs the project's netlist, four-state, scan, utilization and
 spare cell checks ([doc/checks.rst](doc/checks.rst)), with the clip counter's
 hold at its maximum in a run of the summer alone and the spare cell check on
 two bad inputs. It then proves the top's RTL equal to release 1.4's patched
-sources and sees that proof fail on release 1.3's, and draws the mutants of
-the top with seeds 2, 15 and 17 and of the partition with seeds 3, 5 and 6,
+sources and sees that proof fail on release 1.3's, proves each unit equal to
+release 1.6's and sees one unit's proof fail on a changed gate, and draws the
+mutants of the top with seeds 2, 15 and 17 and of the partition with seeds 3, 5 and 6,
 which reach the tests written for the survivors of earlier draws. On this
 machine it took 835 s from a clean clone of `32892e6` with an empty HOME,
 and ended with 51 checks passing.
@@ -135,6 +137,7 @@ Other targets:
 | `make mutants-top mutants-top-bad` | the top testbench on copies of the RTL that carry one mutant of the top's own logic each, against the outcomes in `tests/mutants/top/outcomes.txt`, and once on a list with a wrong outcome, which must fail |
 | `make mutant-copies` | every patched copy of both levels (about 20 minutes) |
 | `make equiv-release-1-4 equiv-release-1-4-bad` | release 1.4's patched sources of commit `5eaf457` with release 1.6's SRAM clock gating applied, synthesized and proved equivalent to the top's RTL, the SRAM wrapper proved equal to release 1.4's with `scan_en` high, and the same proof of the top failing at the trigger on release 1.3's sources (needs the clone's whole history) |
+| `make equiv-release-1-6 equiv-release-1-6-bad` | each unit of `tests/fold/release_1_6_units.txt` and each level whole, synthesized from commit `534a57f` and proved equal to the RTL with registers paired by name, listing the units proved and those taken off with their reasons, and the summer's proof failing at `clip_low` on one changed gate (needs the clone's whole history) |
 | `make check-sram-pins-bad` | the SRAM pin check on three copies of the synthesized top with one SRAM clock pin wired wrong, each of which must fail |
 | `make checks` | the project's own checks |
 | `make power-breakdown power-breakdown-bad` | power of both routed levels on the workload by group and unit, clock gate open fractions and SRAM access rates, in `build/power` (run `power_breakdown`), and its sum check on a breakdown with the registers left out |
