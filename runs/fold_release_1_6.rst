@@ -62,7 +62,8 @@ Results
 
 Every one of the 20 proofs passed. The whole target took 64.3 s, and the
 checker's share of each proof is in the table. The rest is synthesis, two
-runs of each unit.
+runs of each unit. A clean clone of commit ``7ffb2a9`` with an empty build
+folder then ran both targets, with the same results, in 61.8 s.
 
 .. list-table:: ``make equiv-release-1-6`` from an empty ``build/fold``
    :header-rows: 1
