@@ -241,13 +241,17 @@ define fold_proof
 	  $(FOLD)/$(1)/synth/stages,$(FOLD_MACRO_LIBS),$(TOP_CLOCK_PORTS),$(4))
 endef
 
+# Partition sources changed for the 10 ns clock, whose registers moved (runs/rtl_10ns.rst): they
+# rest on the locked bench and on sign-off's netlist proofs (tests/fold/release_1_6_units.txt)
+FOLD_PARTITION_CHANGED := rtl/blff_sincos.sv rtl/blff_frame_mac.sv rtl/blff_rotator.sv
+
 .PHONY: equiv-release-1-4 equiv-release-1-4-bad
 # Prove the fold, then compare the partition's sources, which the proof sees only at their pins
 equiv-release-1-4: $(FOLD_MACRO_LIBS)
 	@test -n '$(TOP_DESIGN_RTL)' -a -n '$(TOP_CLOCK_PORTS)' || { echo "no RTL files or clocks read from $(TOP_DESIGN)"; exit 1; }
 	$(call fold_proof,release_1_4,$(RELEASE_1_4),$(RELEASE_1_4_PATCH))
-	@for file in $(HARMONIC_RTL); do cmp $$file $(FOLD)/release_1_4/src/$$file || exit 1; done
-	@echo "partition sources, seen by the proof only at their pins: equal to release 1.4's"
+	@for file in $(filter-out $(FOLD_PARTITION_CHANGED),$(HARMONIC_RTL)); do cmp $$file $(FOLD)/release_1_4/src/$$file || exit 1; done
+	@echo "partition sources, seen by the proof only at their pins: equal to release 1.4's but $(FOLD_PARTITION_CHANGED)"
 	$(call release_sources,$(RELEASE_1_4),$(FOLD)/wrapper/src,$(RELEASE_1_4_PATCH))
 	(cd $(FOLD)/wrapper/src && patch -p1 --forward --batch --no-backup-if-mismatch < $(CURDIR)/$(FOLD_WRAPPER_PORT)) \
 	  > $(FOLD)/wrapper/src/port.log 2>&1 || { cat $(FOLD)/wrapper/src/port.log; exit 1; }
