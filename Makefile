@@ -476,7 +476,7 @@ SCAN_FILES_top := -DLEVEL_TOP $(SCAN_PARTITION) views/pll/blff_pll_model.sv $(SR
   check-flat-timing check-clock-tree check-pll-layout check-scan-capture check-capture-bounds check-capture-sdc
 checks: check-registers check-sram-pins check-reset-x check-reset-x-netlist check-utilization check-spares \
   check-scan-harmonic check-scan-top check-flat-timing check-clock-tree check-pll-layout check-scan-capture \
-  check-drive-status check-capture-bounds check-capture-sdc
+  check-drive-status check-capture-bounds check-capture-sdc sram-read-times
 
 # Power breakdown of both levels on the workload
 # It reads the routed levels and the sign-off reports of this build as the

@@ -345,8 +345,11 @@ in the project confirms:
   the falling edge is the only characterized figure, and the macro's
   simulation model delays its output by a placeholder 3 ns. The latest read
   time after the falling edge at which every read path still holds at
-  ss_100C_1v60 and 100 MHz is [[SRAM_READ_FIGURE]] (run ``release_1_7``,
-  SRAM read paths), an estimate on the typical view. Confirm from the
+  ss_100C_1v60 and 100 MHz is 2.017 ns as the timing view gives it, which
+  sign-off derates by 10% to 2.218 ns. The path that sets it is port 1 of
+  ``u_sram_gain2`` into the partitions' breakpoint registers. At 75 MHz the
+  same figure is 3.532 ns (run ``release_1_7``, SRAM read paths, and
+  ``make sram-read-times``). Both are estimates on the typical view. Confirm from the
   memory's characterization that the macro reads within that time at
   ss_100C_1v60 before you use the grade.
 

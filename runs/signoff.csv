@@ -4,39 +4,39 @@ blff_harmonic,bench_drive_words_per_kcycle,1000
 blff_harmonic,bench_gain_updates_per_kcycle,62.5
 blff_harmonic,bench_image_rejection_db,70.4
 blff_harmonic,bench_neighbour_rejection_db,49.3
-blff_harmonic,cell_area_um2,147822
+blff_harmonic,cell_area_um2,155226
 blff_harmonic,core_area_um2,259179
 blff_harmonic,die_area_um2,271300
-blff_harmonic,excepted_endpoints,1576
+blff_harmonic,excepted_endpoints,1644
 blff_harmonic,exceptions,10
-blff_harmonic,hold_slack_ns,0.10429
-blff_harmonic,max_delays_ns,10
+blff_harmonic,hold_slack_ns,0.098872
+blff_harmonic,max_delays_ns,17.5
 blff_harmonic,period_ns,13.333
-blff_harmonic,power_mw,6.63157
-blff_harmonic,setup_slack_ns,1.26778
-blff_harmonic,synth_cells,12956
-blff_harmonic,timed_endpoints,11133
-blff_harmonic,wire_length_um,481714
+blff_harmonic,power_mw,6.65813
+blff_harmonic,setup_slack_ns,0.290407
+blff_harmonic,synth_cells,15239
+blff_harmonic,timed_endpoints,14908
+blff_harmonic,wire_length_um,481933
 blff_top,bench_cycles,12941
 blff_top,bench_drive_words_per_kcycle,1000
 blff_top,bench_gain_updates_per_kcycle,62.5
 blff_top,bench_image_rejection_db,70.4
 blff_top,bench_neighbour_rejection_db,49.3
-blff_top,cell_area_um2,144348
+blff_top,cell_area_um2,150345
 blff_top,core_area_um2,4.41905e+06
 blff_top,die_area_um2,4.51095e+06
 blff_top,die_aspect,1.58616
-blff_top,excepted_endpoints,2034
-blff_top,exceptions,25
-blff_top,hold_slack_ns,0.035478
-blff_top,max_delays_ns,10
-blff_top,own_cells_power_mw,6.97545
+blff_top,excepted_endpoints,2583
+blff_top,exceptions,26
+blff_top,hold_slack_ns,0.09169
+blff_top,max_delays_ns,17.5
+blff_top,own_cells_power_mw,7.10255
 blff_top,period_ns,40
-blff_top,power_mw,64.0598
-blff_top,setup_slack_ns,2.4156
-blff_top,synth_cells,4338
-blff_top,timed_endpoints,11346
-blff_top,wire_length_um,1.66739e+06
+blff_top,power_mw,64.293
+blff_top,setup_slack_ns,0.707113
+blff_top,synth_cells,4639
+blff_top,timed_endpoints,15710
+blff_top,wire_length_um,1.71749e+06
 blff_top_drive_saturation,bench_cycles,12941
 blff_top_drive_saturation,bench_drive_words_per_kcycle,1000
 blff_top_drive_saturation,bench_gain_updates_per_kcycle,62.5
