@@ -491,14 +491,14 @@ POWER_HARMONIC_BUILD ?= $(HB)
 POWER_TOP_BUILD ?= $(TB)
 POWER_SIGNOFF_HARMONIC ?= build/signoff/blff_harmonic/report.json
 POWER_SIGNOFF_TOP ?= build/signoff/blff_top/report.json
-# Release 1.5's figures, against which the tables compare this build
-POWER_BEFORE ?= runs/power_breakdown_1_5.json
+# Release 1.6's figures, against which the tables compare this build (runs/power_breakdown_1_5.json for release 1.5's)
+POWER_BEFORE ?= runs/power_breakdown_1_6.json
 # RTL clock gates that layouts older than the RTL lack (give 'u_sram_*' for release 1.5's layouts)
 POWER_RTL_ONLY_GATES ?=
 # Timing mode of the power reports and the testbench's clock settings, which must agree
 POWER_MODE ?= func
 POWER_PLUSARGS ?=
-POWER_BEFORE_LABEL ?= release 1.5
+POWER_BEFORE_LABEL ?= release 1.6
 POWER_NOTE ?= workload in $(POWER_MODE)$(if $(POWER_PLUSARGS), with $(POWER_PLUSARGS)) on the layouts of this build
 # The PLL's RTL is a stub for synthesis, so its model takes its place.
 POWER_RTL := $(filter-out rtl/blff_pll.sv,$(shell python3 -c 'import json; print(*json.load(open("designs/blff_top.json"))["files"])'))
