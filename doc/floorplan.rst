@@ -14,10 +14,10 @@ edge faces north there.
 Size
 ~~~~
 
-The core is sized so that the synthesized cells and the tap cells fill 50% of
-it. Utilization counts standard-cell area with the taps and without fill, over
-the core. The height comes from the top's outline, and the width follows
-from the area.
+The core was sized so that the synthesized cells and the tap cells of the
+partition at 13.333 ns fill 50% of it. Utilization counts standard-cell area with the taps and
+without fill, over the core. The height comes from the top's outline, and the
+width follows from the area.
 
 The top's north SRAM row (three SRAMs of 683.1 um, with 60 um for side pins
 between them and beyond each end, 2,289 um) sets the width of the die between a west region of about 250 um and
@@ -32,33 +32,62 @@ margins.
    :header-rows: 1
 
    * - Quantity
-     - Value
-   * - Synthesized cell area (12,956 cells, 1,563 flops, ``TRIG_WIDTH`` 18)
+     - Synthesis at 13.333 ns, run ``harmonic_routed`` to release 1.6
+     - Synthesis at 10.0 ns, release 1.7
+   * - Synthesized cells, flops (``TRIG_WIDTH`` 18)
+     - 12,956, 1,563
+     - 15,239, 1,526
+   * - Synthesized cell area
      - 125,137.5 um2
+     - 130,855.5 um2
    * - Tap cells (3,465 of ``tapvpwrvgnd_1``, 1.25 um2 each, every 14 um)
+     - 4,335.4 um2
      - 4,335.4 um2
    * - Cell area at the floorplan
      - 129,472.9 um2
+     - 135,190.9 um2
    * - Core needed at 50%
      - 258,946 um2
+     - 270,382 um2
    * - Core height (108 rows of 2.72 um)
+     - 293.76 um
      - 293.76 um
    * - Core width (1,918 sites of 0.46 um)
      - 882.28 um
-   * - Core area, utilization
+     - 882.28 um
+   * - Core area, utilization at the floorplan
      - 259,179 um2, 50.0%
+     - 259,179 um2, 52.2%
    * - Die, with 4.14 um at the sides and 5.44 um at the ends
      - 890.56 x 304.64 um
+     - 890.56 x 304.64 um
 
-The figures come from ``make harmonic-floorplan`` on the synthesis of run
-``harmonic_routed`` in ``runs/``. Two partitions side by side with the 25 um
-channel span 1,806 um, less than the SRAM row, so the SRAM row and not the
-partition sets the die's width. With a partition die of 304.64 um the top's
-height is 1,647.4 um. When the RTL changes, you derive the core again from
-``build/harmonic/synth/results.txt`` and set ``core_width`` and
-``core_rows`` in the settings. Scan flops, port buffers, the clock tree and
-repair come after the floorplan and raise the utilization to 57% in the
-routed partition.
+The core was derived with ``make harmonic-floorplan`` on the synthesis of
+run ``harmonic_routed``, which the partition's RTL gave unchanged up to
+release 1.6. Release 1.7 synthesizes the partition for the 10 ns clock of
+``func_fast``, which takes more and larger cells, and keeps that core. Its synthesis
+(``build/harmonic/synth/results.txt``) therefore fills 52.2% of the core at
+the floorplan against the 50% target, which the layout check
+(``build/harmonic/reports/layout_check.txt``) accepts within its 3 points
+(run ``release_1_7``, commit a751795). A core at 50% would need 2,001 sites,
+a die 928.74 um wide, and the two partitions with the middle channel would
+span 1,882 um. That still fits under the north SRAM row, but it would move
+the partitions and their pins at the top, take about 38 um from the spare
+width on either side, and move the trunk's taps to the partitions, all of
+which release 1.7 keeps as release 1.6 has them. The sizing cost of the
+10 ns clock was brought down in the RTL instead: release 1.6's RTL
+synthesized at 10 ns reached 53.2%, outside the check's band (runs
+``trial_10ns`` and ``rtl_10ns``).
+
+Two partitions side by side with the 25 um channel span 1,806 um, less than
+the SRAM row, so the SRAM row and not the partition sets the die's width.
+With a partition die of 304.64 um the top's height is 1,647.4 um. When the
+RTL changes, you compare the new synthesis with the core and derive it again
+from ``build/harmonic/synth/results.txt`` only when the floorplan leaves the
+layout check's band, by setting ``core_width`` and ``core_rows`` in the
+settings. Scan flops, port buffers, the clock tree and repair come after the
+floorplan. In the routed partition of release 1.7 sign-off reads
+155,226 um2 of cells, 59.9% of the core (release 1.6: 147,822 um2, 57.0%).
 
 Pins
 ~~~~
@@ -144,7 +173,7 @@ buffers into some shift paths, which the chains keep.
 Spare cells
 ~~~~~~~~~~~
 
-The partition carries 16 groups of spare cells for later changes in the
+The partition carries 17 groups of spare cells for later changes in the
 metal layers alone. A group holds 2 ``sdfrtp_1`` scan flops, 2 each of
 ``nand2_2``, ``nor2_2`` and ``inv_2``, 1 each of ``and2_2``, ``or2_2``,
 ``xor2_1``, ``mux2_2``, ``a21oi_2``, ``o21ai_2`` and ``buf_4``, and one
@@ -156,7 +185,7 @@ as fixed cells on free sites, and before scan stitching and the clock tree.
 Every gate input is tied to the group's tie cell and every gate output is
 left open. The spare flops are full members of the scan design: D is tied
 low, RESET_B high, SCE is on ``scan_en``, and the stitching puts them into
-the nearest chain. Their clock is stopped. All 32 spare flops hang below
+the nearest chain. Their clock is stopped. All 34 spare flops hang below
 one spare clock gate, an ``sdlclkp_2`` named ``spare_gate_core_clk``, which
 the spare stage places amid them. Its CLK is on ``clk``, the net that the
 tree starts from, its SCE on ``scan_en``, so that the flops shift in their
@@ -185,7 +214,14 @@ cover every site of the core within a planning radius of 130 um, not only the
 cells where they stand at the spare stage. The core's 294 um height needs
 four rows of groups at that radius, so the cover is a staggered lattice of
 16 groups rather than the 12 that one group per 150 x 150 um of logic would
-give.
+give. The spare stage then adds a group wherever a cell of the placed logic
+lies out of the lattice's reach. In release 1.7 one cell near the south
+edge, between the lattice's groups at 504.9 and 756.2 um, was out of reach,
+and group 03 was added for it, so the partition has 17 groups. The table
+gives the group centers as the spare check reads them on the routed
+partition of release 1.7 (``build/checks/spares/harmonic_routed.log``). The
+spare stage writes the groups' places to ``build/harmonic/logs/4_spare.log``
+and the cells' places to ``build/harmonic/reports/spares.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -193,28 +229,30 @@ give.
    * - Groups
      - x of the group centers (um)
      - y (um)
-   * - 00 to 03
-     - 19.6, 250.2, 500.7, 750.5
-     - 10.9
-   * - 04 to 07
-     - 125.1, 376.1, 625.6, 870.3
-     - 125.1
-   * - 08 to 11
-     - 19.6, 250.2, 500.7, 750.5
-     - 250.2
-   * - 12 to 15
-     - 124.9, 375.6, 625.4, 870.1
+   * - 00 to 04
+     - 19.5, 255.3, 504.9, 625.6, 756.2
+     - 16.3
+   * - 05 to 08
+     - 130.6, 380.4, 630.0, 870.3
+     - 141.4
+   * - 09 to 12
+     - 19.5, 255.3, 504.9, 756.2
+     - 266.6
+   * - 13 to 16
+     - 129.9, 380.4, 631.6, 870.1
      - 296.5
 
-The groups cost 256 cells and 2,522.4 um2, 1.7% of the partition's
-standard-cell area, and the 32 spare flops lengthen the four chains to 400,
-399, 399 and 397 flops. The spare clock gate adds 20.0 um2 (run
-``spare_gate_trial``). With the spare flops' clock stopped, the partition's
-sign-off power fell from 7.142 to 6.738 mW in that run, whose tree kept
-release 1.5's slew aim. On the routed partition of run ``release_1_2`` the
-farthest register or gate lies 126.0 um from its nearest group
-(``make check-spares``, :doc:`checks`). The routed picture above marks the
-groups.
+The 17 groups and the spare clock gate cost 273 cells and 2,700.1 um2, 1.69%
+of the partition's standard-cell area (taps and diodes included), of which
+the gate takes 20.0 um2 (run ``spare_gate_trial``). The 34 spare flops stand
+in the four chains of 390, 391, 390 and 389 flops. With the spare flops'
+clock stopped, the partition's sign-off power fell from 7.142 to 6.738 mW in
+run ``spare_gate_trial``, whose tree kept release 1.5's slew aim. On the
+routed partition of release 1.7 the farthest register or gate, an
+``xor2_1`` at the east end of the south edge, lies 132.7 um from its nearest
+group, group 04 (``make check-spares``, :doc:`checks`, run ``release_1_7``).
+Release 1.6 read 129.2 um with 16 groups and release 1.2 126.0 um. The
+routed picture above, of release 1.2, marks the groups.
 
 Clock tree
 ~~~~~~~~~~
@@ -444,7 +482,7 @@ the rows in front of them, and the partitions are put on the row grid.
      - 2,674.90 x 1,686.40 (1.59:1)
    * - Utilization
      - own cells, taps, SRAMs and PLL over the core less the partitions
-     - 45.9% (1,529,966 um2 over 3,333,852 um2)
+     - 46.0% (1,532,780 um2 over 3,333,852 um2, release 1.7)
 
 The height is fixed by the rows: 56.00 + 416.54 + 55.14 + 304.64 + 24.48 +
 304.64 + 58.12 + 416.54 + 50.30 = 1,686.40 um. The south SRAMs stand at
@@ -462,8 +500,9 @@ partitions, and the regions were set at 380 um and 125 um, which gives
 3.33 mm2 and 45.7%. The PLL and its halo reach 210 um from the die's west
 edge, which leaves 170 um of width beside the halo for the register port's
 pins and its logic. Scan flops,
-buffers and repair then add about 73,000 um2, so the placed top stands at
-47.7%.
+buffers and repair then add about 79,000 um2, so the placed top of release
+1.7 stands at 48.3% (``build/top/reports/layout_check.txt``, run
+``release_1_7``).
 
 Macros
 ~~~~~~
@@ -805,7 +844,7 @@ buffers.
 Spare cells
 ~~~~~~~~~~~
 
-The top carries 50 groups of spare cells, of the partition's mix (16 cells
+The top carries 53 groups of spare cells, of the partition's mix (16 cells
 with the tie cell), built by ``flow/top/spares.tcl`` inside the placement
 stage, after the first global placement and the port registers' moves and
 before scan stitching. Their pins, their exclusion from repair and the fill
@@ -906,23 +945,29 @@ into the south SRAM row drew 3 groups there.
 
    * - Place
      - Groups
-   * - west region (accumulator 4, core 1, broadcast 1, the rest 10)
-     - 16
-   * - east region and the spare width east of the partitions (summer 2)
-     - 7
+   * - west region (accumulator 4, core 2, broadcast 1, the rest 10)
+     - 17
+   * - east region and the spare width east of the partitions (summer 1,
+       landing 2, the rest 6)
+     - 9
    * - north and south SRAM channels, landing regions included
      - 10
-   * - north and south edge strips, port-0 stations included
+   * - north and south edge strips (port-0 stations 6, the rest 8)
      - 14
    * - between the south SRAMs
      - 3
 
-The plan expected about 24 groups. The 50 groups cost 800 cells and
-7,883 um2, 4.6% of the top's standard-cell area, against the partition's
-1.7%: covering whole regions, which keeps cells that move later within
-reach, takes more groups than covering the cells where they first stand.
-On the routed top of run ``release_1_2`` the farthest register or gate lies
-235.0 um from its nearest group (``make check-spares``). The exact places
+The table gives the groups of release 1.7, by the region that the spare
+stage names for each (``build/top/logs/3_place.log``). The plan expected
+about 24 groups. The 53 groups and the 11 spare clock gates cost 859 cells
+and 8,575.7 um2, 4.75% of the top's standard-cell area (taps and diodes
+included), against the partition's 1.69%: covering whole regions, which
+keeps cells that move later within reach, takes more groups than covering
+the cells where they first stand. On the routed top of release 1.7 the
+farthest register or gate, an ``xor2_1`` in the spare width east of the
+partitions, lies 242.8 um from its nearest group, group 25 of the summer
+(``make check-spares``, run ``release_1_7``). Release 1.6 read 238.4 um
+with 54 groups and release 1.2 235.0 um with 50. The exact places
 of every spare cell of both levels are in the hand-off,
 ``blff_harmonic_spares.txt`` and ``blff_top_spares.txt``
 (:doc:`integration`).
