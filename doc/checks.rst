@@ -55,7 +55,8 @@ counts as a failure.
    * - ``check-flat-timing``
      - ``scripts/flat_timing.tcl``, ``scripts/flat_design.tcl``
      - setup at ss_100C_1v60 and hold at ss_100C_1v60 and ff_n40C_1v95, in
-       ``func``, ``scan_shift`` and ``scan_capture``, across both levels
+       ``func``, ``func_fast``, ``scan_shift`` and ``scan_capture``, across
+       both levels
      - routed netlists and SPEF of the top and the partition
    * - ``check-clock-tree``
      - ``scripts/flat_clock_tree.tcl``
@@ -105,7 +106,12 @@ counts as a failure.
        75 MHz or the 100 MHz breakdown (a report, not judged)
      - routed DEF of each level, the breakdown's instance reports
 
-Run them all with ``make checks``, or one at a time by its target. The
+Run them all with ``make checks``, or one at a time by its target.
+``make checks`` runs the table's targets but three: ``check-spares-placed``,
+which CI runs on the placed levels, and ``ir-drop`` and ``ir-drop-fast``,
+which need a power breakdown first (Reports of the 100 MHz grade). The targets that hold the testbench and the RTL to earlier releases
+in CI, ``make bench-ratio-misses``, ``make equiv-release-1-4`` and ``make
+equiv-release-1-6``, are described in :doc:`verification`. The
 netlist checks depend on the flow's outputs, so make builds those first when
 they are out of date. The routed checks have no such prerequisites, because
 their inputs come at the end of both flows, except the two capture checks,
@@ -455,11 +461,12 @@ The constraints are the top's, read once for the mode in ``MODE`` with the
 built tree's clock arrivals, so that the port budgets count from the mean
 arrival at the port registers. They carry the 5% derates, 10% on the SRAMs,
 and the uncertainty of the specification (0.4 ns setup, 0.05 ns hold).
-``make check-flat-timing`` runs ``func``, ``scan_shift`` and
+``make check-flat-timing`` runs ``func``, ``func_fast``, ``scan_shift`` and
 ``scan_capture`` in a session each, and ``check-flat-timing-MODE`` runs one
-of them. The fourth mode of release 1.7, ``func_fast``, uses the constraints
-of ``func`` with ``clk_core`` at 10.0 ns, and ``check-flat-timing-func_fast``
-times it in the same way.
+of them. ``func_fast``, the mode of the 100 MHz grade from release 1.7, uses
+the constraints of ``func`` with ``clk_core`` at 10.0 ns, so
+``check-flat-timing-func_fast`` holds the paths that cross the boundary to
+the 10 ns period.
 
 Every driver whose net has a load must carry parasitics from one of the two
 SPEF files, and a net that crosses the boundary needs both. A driver with
@@ -523,6 +530,43 @@ ff_n40C_1v95). The port's budget counts from the mean test clock arrival
 over both domains and the partitions, and the ``clk_reg`` flops are clocked
 early in that spread. The hand-off's flat timing, with the kit's minimum RC
 at ff_n40C_1v95, reads +0.076 ns on that path.
+
+On the routed levels of release 1.7 (partition DEF 6e6357a2f4a7, top DEF
+a180ac799085, commit a751795, run ``release_1_7``) the four modes read as
+follows with the default SPEF files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup at ss_100C_1v60
+     - Hold at ss_100C_1v60
+     - Hold at ff_n40C_1v95
+   * - ``func``
+     - +1.322 ns
+     - +0.566 ns
+     - +0.101 ns
+   * - ``func_fast``
+     - +0.148 ns
+     - +0.566 ns
+     - +0.101 ns
+   * - ``scan_shift``
+     - +7.721 ns
+     - +0.220 ns
+     - +0.091 ns
+   * - ``scan_capture``
+     - +9.380 ns
+     - +0.220 ns
+     - +0.070 ns
+
+The worst ``func_fast`` setup path lies inside ``u_harm0``, from a filter
+state of the frame MAC (``u_frame_mac.state[1][0][1]``) to the multiplier's
+operand (``operand[23]``). In ``func`` the worst path is the register
+port's read crossing from ``u_regs.hold_addr[0]`` to ``core_rdata[2]``,
+which its 10 ns bound times alike in both modes. Hold reads the same in both
+modes. The worst capture hold at
+ff_n40C_1v95 is now the crossing from ``u_regs.hold_addr[5]`` to
+``request_address[5]`` (:doc:`floorplan`, Capture cycle).
 
 Clock insertion and skew
 ------------------------
@@ -614,9 +658,11 @@ Reports of the 100 MHz grade
 
 Sign-off judges power and static drop in ``func`` alone, at 75 MHz. Three
 targets report the same figures at the 100 MHz grade on the same layouts,
-together with the SRAM read time that the grade rests on. They are not part
-of ``make checks``, and no limit is applied to their figures, but each of
-them fails when an input, a path or a figure is missing.
+together with the SRAM read time that the grade rests on. No limit is
+applied to their figures, but each of them fails when an input, a path or a
+figure is missing. ``sram-read-times`` is part of ``make checks``, and so of
+``make signoff``. The power breakdown and the drop are not, and you run them
+by hand.
 
 ``make power-breakdown-fast`` first runs ``make power-breakdown`` in
 ``build/power`` and then the same breakdown in ``build/power_fast`` with the
@@ -673,8 +719,14 @@ when a path is launched on the rising edge. The table is
      - the top's netlist with ``u_sram_gain2``'s ``dout1`` cut
      - FAIL, ``no timed path from u_sram_gain2.u_macro/dout1``
 
-The figures of these targets on the layouts of run ``power_100mhz`` are in
-``runs/power_100mhz.rst``.
+The figures of these targets on the layouts of run ``power_100mhz``, built
+before the RTL changes of run ``rtl_10ns``, are in ``runs/power_100mhz.rst``.
+On the signed-off layouts of release 1.7 (commit a751795, run
+``release_1_7``) ``sram-read-times`` gives the least latest read before the
+derate as 2.017 ns at 100 MHz (2.218 ns derated) and 3.532 ns at 75 MHz,
+both on port 1 of ``u_sram_gain2`` into ``u_harm2``'s breakpoint registers.
+The power and drop figures at 100 MHz have not been taken again on these
+layouts.
 
 Spare cells
 -----------
@@ -845,6 +897,15 @@ only. A cell that is not placed stops the check.
    * - top
      - 250 um
      - 24
+
+On the routed levels of release 1.7 (run ``release_1_7``) the check finds
+17 complete groups in the partition, with the farthest cell of the function
+132.7 um from a group, and 53 at the top, with the farthest 242.8 um from
+one. The partition's one spare clock gate holds 34 flops and the top's 11
+gates hold 106, every gate on LO. The spare cells take 1.69% of the
+partition's standard-cell area and 4.75% of the top's (:doc:`floorplan`,
+Spare cells, gives the groups' places). Release 1.6 read 16 groups and
+129.2 um, and 54 groups and 238.4 um.
 
 The script lists the groups with their cell count, center, extent and
 whether they are complete. It then prints a PASS or FAIL line for the groups
