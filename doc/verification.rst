@@ -747,7 +747,11 @@ The partition, the five SRAMs and the PLL are compared at their pins, every
 clock port of the design description is listed, and ``scan_en`` and
 ``test_mode`` are held at 0. Because the proof sees the partition only at its
 pins, the target also compares the partition's sources with the commit's
-byte for byte. A checkout without the commit fails the target.
+byte for byte, all but ``blff_sincos.sv``, ``blff_frame_mac.sv`` and
+``blff_rotator.sv``, which release 1.7 changed for the 10 ns clock
+(``FOLD_PARTITION_CHANGED`` in the Makefile). Those three rest on the
+testbench and on sign-off's netlist proofs, as under Equivalence with
+release 1.6. A checkout without the commit fails the target.
 
 ``make equiv-release-1-4-bad`` runs the same proof on release 1.3's sources
 (commit ``c6946f9``), whose trigger is the level of ``adc_cycle_start``. It
@@ -796,6 +800,17 @@ Booth form of the demodulator's product did, where carry-save sums in the
 summer proved at once), and it is taken off in the same way, with that
 reason.
 
+Release 1.7 moved registers in three units for the 10 ns clock (run
+``rtl_10ns``), so the list takes off ``blff_sincos``, ``blff_frame_mac``,
+``blff_rotator`` and the whole partition, which flattens them, each with its
+reason. The other 16 proofs must pass. The pins of those three units show
+release 1.6's values cycle for cycle, which the locked testbench checks on
+the RTL and both netlists. Each was also compared with its release 1.6
+source in the simulator on random inputs (run ``rtl_10ns``), and sign-off's
+``equiv`` proves each level's netlist equal to its RTL. No proof compares
+the three units with release 1.6. The partition's proof takes them as black
+boxes, and the top's proof takes the partition as one.
+
 ``make equiv-release-1-6-bad`` runs the summer's proof on the commit's
 sources with ``tests/fold/clip_low_gate.patch``, which turns one OR of the
 low clip flag into an AND. It passes only when the proof fails and every
@@ -837,6 +852,20 @@ under Surviving mutants.
 At the freeze, the top testbench alone caught 29 of 30 and 14 of
 20, which is what a release counts. The bars are 85% and 70%.
 
+Release 1.7 changed the sine generator, the frame MAC and the rotator for the
+10 ns clock, which moved the draws in those files. In the sign-off of commit
+a751795 (run ``release_1_7``) the top's default draw caught 29 of 30 (97%)
+and 19 of 20 in control logic (95%), and the partition's 30 of 30 (100%)
+and 16 of 20 (80%), 15 of 20 (75%) by the top testbench alone. The top's
+draw put 14 mutants into the three changed files: 9 caught, 3 proved
+equivalent, 1 set aside and 1 survivor, the ``fraction`` bit of
+``u_harm1`` that release 1.5's draw had left too, now at line 173 (below).
+Its other survivor, in control logic, is the second stage of
+``u_station_freq``'s reset synchronizer. Every survivor of the partition's
+draw lies in lines that release 1.7 left as they were: ``comb2_previous``
+loaded when ``comb_last`` is low (I and Q), the rotation clock enable
+(``blff_rotator.sv`` line 38) and ``advance`` never reset.
+
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
@@ -844,6 +873,10 @@ Each mutant that survived a draw is listed here with the test that now
 catches it, or with the reason why no input at the pins can show it. Those
 reasons were found by reading the RTL line and following the change to the
 pins. Where a copy of the RTL carrying the change was run, the table says so.
+Line numbers are those of the current sources. In ``blff_sincos.sv``,
+``blff_frame_mac.sv`` and ``blff_rotator.sv`` they differ from those of the
+draws made before release 1.7, whose ``mutants.csv`` gives the earlier line
+(line 136 for the ``fraction`` bit below, for instance).
 
 .. list-table::
    :header-rows: 1
@@ -857,7 +890,7 @@ pins. Where a copy of the RTL carrying the change was run, the table says so.
        ``c3`` by a few counts, which the shift by 12 removes unless ``c3``
        lies on a rounding edge. The ramp puts it there in every frame.
    * - Rotation, bit 4 of the constant in ``value < LIMIT_LOW``
-       (``blff_rotator.sv`` line 67)
+       (``blff_rotator.sv`` line 97)
      - Caught by ``partition_edges``. It saturates outputs from −131071 to
        −131057, which only an aimed gain reaches.
    * - ``blff_reset_sync`` first stage stuck at 1, in the partition
@@ -865,21 +898,23 @@ pins. Where a copy of the RTL carrying the change was run, the table says so.
        early, so the first ``contrib_valid`` after ``rst_n`` rises comes one
        cycle early.
    * - Gain interpolation, bit 2 of ``fraction`` stuck at 0 in the
-       multiplier select (``blff_frame_mac.sv`` line 136, ``u_harm1``)
+       multiplier select (``blff_frame_mac.sv`` line 173, ``u_harm1``),
+       drawn by the top's default draw in releases 1.5 and 1.7
      - Not visible at the top. Frames start a multiple of 16 samples after
        the ramp start, so a frame's fraction ``p << (16 − SEG_SHIFT)`` has
        bits 3 to 0 clear for every ``SEG_SHIFT`` from 4 to 16. Both
        partition runs catch the same change at the partition's pins (run
-       on a copy of the RTL that carries it).
+       on a copy of the RTL that carries it, on release 1.5's frame MAC and
+       again on release 1.7's).
    * - ``gain_q`` bit 7 stuck at 1 on the hold input of the
-       ``slot == SLOT_UPDATE`` select (``blff_frame_mac.sv`` line 224,
+       ``slot == SLOT_UPDATE`` select (``blff_frame_mac.sv`` line 260,
        ``u_harm2``)
      - Not visible in function. The hold input is selected only when the
        vector clock gate opens with neither ``restart_clear`` nor slot 18,
        which only ``scan_en`` does. Sign-off now sets it aside for that
        reason and draws another.
    * - ``restart_clear``, ``slot == SLOT_FIRST`` stuck at 1
-       (``blff_frame_mac.sv`` line 85)
+       (``blff_frame_mac.sv`` line 112)
      - Not visible. ``restart_clear`` then stays high through the restart
        frame. The states it holds at 0 are 0 anyway, since the CIC gives 0
        in that frame, and the vector stays 0 as it should. Only the gain of
@@ -887,7 +922,7 @@ pins. Where a copy of the RTL carrying the change was run, the table says so.
        until the next frame replaces vector and gain together. Both
        partition runs pass on a copy of the RTL that carries it.
    * - Slot counter, ``slot == SLOT_UPDATE`` stuck at 0
-       (``blff_frame_mac.sv`` line 75)
+       (``blff_frame_mac.sv`` line 73)
      - Not visible. The counter runs on from 18 to 31 and wraps to 0
        instead of stopping. Slots 19 to 31 decode nothing, and the next
        frame strobe sets slot 4 in the same cycle either way. Only the frame
@@ -979,7 +1014,7 @@ holds the draws before and after.
    * - Rotation limits: bit 12 (top seed 3 #11, ``u_harm0``, Q) and bit 7
        (seed 8 #9, ``u_harm3``, I) of ``LIMIT_LOW``, bit 15 of
        ``LIMIT_HIGH`` (seed 17 #25, ``u_harm1``, I)
-       (``blff_rotator.sv`` lines 64 and 67)
+       (``blff_rotator.sv`` lines 94 and 97)
      - Caught by ``limits``, whose still-phase ramps move each rotated
        component of every partition across both edges a count at a time.
      - Top draws 3, 8 and 17 after the change; copies
@@ -994,7 +1029,7 @@ holds the draws before and after.
      - Top draws 7 and 12; copies ``remod_limit_high_bit16``,
        ``remod_saturated_high_bit13``
    * - Cosine clamp, bit 1 of ``-LIMIT`` (seed 9 #0, ``u_harm2``,
-       ``blff_sincos.sv`` line 88)
+       ``blff_sincos.sv`` line 85)
      - Caught by ``limits``. A still phase gives a cosine sum of −131070,
        which the mutant clamps to −131071, and a rotated I component near
        131071 carries the count to the drive.
@@ -1012,7 +1047,7 @@ holds the draws before and after.
        ``cic_comb1_previous_bit16`` (top, partition) and
        ``cic_comb1_previous_bit19``
    * - Bit 7 of ``gain_pending_i`` inverted after its select (seed 15 #0,
-       ``u_harm1``, ``blff_frame_mac.sv`` line 196)
+       ``u_harm1``, ``blff_frame_mac.sv`` line 232)
      - Not visible. The register then inverts the bit at every edge of the
        frame clock, including the edges on which it holds. It is loaded in
        slot 6 and read by the vector update in slot 18, twelve edges later,
@@ -1021,13 +1056,13 @@ holds the draws before and after.
      - Top draw 15; copy ``frame_mac_gain_pending_i_bit7`` (top,
        partition)
    * - ``state_write`` with ``slot <= 19`` (seed 15 #29, ``u_harm2``,
-       ``blff_frame_mac.sv`` line 170)
+       ``blff_frame_mac.sv`` line 206)
      - Not visible. The slot counter returns from 18 to 0 or is set to 4,
        so it never holds 19.
      - Top draw 15; copy ``frame_mac_state_write_slot19`` (top,
        partition)
    * - ``scaled_q`` never reset (seed 15 #30, ``u_harm1``,
-       ``blff_rotator.sv`` line 52)
+       ``blff_rotator.sv`` line 69)
      - Not visible at the top. The rotation clock stays off through a
        reset until the restart frame of the next ramp. The stale value then
        reaches ``rotated_q`` for one cycle, in the contribution of the sample
@@ -1076,7 +1111,7 @@ holds the draws before and after.
        seed 14 #6), ``update_delayed2`` stuck at 1 (partition seed 8 #94),
        and ``vector_update`` always high (top seed 5 #92, partition seeds
        6 #18 and 7 #98) (``blff_rotator.sv`` line 38,
-       ``blff_frame_mac.sv`` line 206)
+       ``blff_frame_mac.sv`` line 242)
      - Not visible, as for ``update_delayed1`` stuck at 1 above. The vector
        registers keep their word when clocked without a load.
      - Top draws 4, 5, 6 and 14, partition draws 4, 6, 7 and 8; copies
@@ -1090,7 +1125,7 @@ holds the draws before and after.
        ``rotator_update_delayed1_no_reset``,
        ``rotator_update_delayed2_no_reset`` (top, partition)
    * - ``busy`` with ``slot[0]`` stuck at 1 (top seed 4 #20, ``u_harm0``,
-       ``blff_frame_mac.sv`` line 59)
+       ``blff_frame_mac.sv`` line 60)
      - Caught by ``limits``. The slot counter then runs on between frames
        and starts an extra frame 17 cycles after the last strobe, which
        reaches its vector update only when no strobe comes for 35 cycles.
@@ -1105,17 +1140,17 @@ holds the draws before and after.
        restart.
      - Partition draw 3; copy ``cic_comb2_previous_no_reset``
    * - ``rotated_i`` never reset (partition seed 6 #24, ``blff_rotator.sv``
-       line 73)
+       line 103)
      - Caught by ``partition_edges``, whose ``cfg_enable`` stays high
        through a reset and for 160 cycles after it.
      - Partition draw 6; copy ``rotator_rotated_i_no_reset``
    * - Inputs of the saturation compares: ``scaled[6]`` inverted in
        ``scaled < LIMIT_LOW`` (partition seed 4 #1, ``blff_remod.sv`` line
-       46), ``scaled_i[9]`` and ``scaled_i[4]`` stuck at 0 in
-       ``value < LIMIT_LOW`` (seeds 4 #15 and 9 #21), ``scaled_i[9]`` stuck
-       at 1 in ``value > LIMIT_HIGH`` (seed 8 #20, ``blff_rotator.sv`` lines
-       64 and 67), ``cosine_sum[12]`` stuck at 0 in ``value > LIMIT``
-       (seed 9 #10, ``blff_sincos.sv`` line 85)
+       46), ``scaled_i[9]`` and ``scaled_i[4]`` (``sum_i`` from release
+       1.7) stuck at 0 in ``value < LIMIT_LOW`` (seeds 4 #15 and 9 #21),
+       ``scaled_i[9]`` stuck at 1 in ``value > LIMIT_HIGH`` (seed 8 #20,
+       ``blff_rotator.sv`` lines 94 and 97), ``cosine_sum[12]`` stuck at 0
+       in ``value > LIMIT`` (seed 9 #10, ``blff_sincos.sv`` line 82)
      - Not visible. ``LIMIT_LOW`` has its 17 low bits at 0 and the positive
        limits at 1, so changing one low bit of the compared value never moves
        it across the limit. Clearing bit 4 or 9 of a value at or above
@@ -1136,7 +1171,7 @@ holds the draws before and after.
        ``cic_comb2_previous_every_comb_edge``,
        ``cic_comb2_previous_comb_last_inverted``
    * - Slot counter wrapping at 26 (partition seed 4 #10) or never (seed
-       5 #98, ``blff_frame_mac.sv`` line 75)
+       5 #98, ``blff_frame_mac.sv`` line 73)
      - Not visible, as for ``slot == SLOT_UPDATE`` stuck at 0 above.
      - Partition draws 4 and 5; copies ``frame_mac_slot_wrap_26``,
        ``frame_mac_slot_never_wraps``
@@ -1495,6 +1530,15 @@ Not checked
   testbench in the four-state simulator, so the pass of every run there
   (Running, above) is not repeated on a later commit, and the four-state
   reset run reads no ``SEQ_STATUS``.
+- The outcome of the extra mutant draws (top seeds 2, 15 and 17, partition
+  seeds 3, 5 and 6) on release 1.7's sine generator, frame MAC and rotator.
+  CI runs them (``make function-top-draws function-harmonic-draws``), but no
+  run record holds their figures on this RTL. Their survivors in those
+  units are listed above as drawn from the earlier text, and the module-wide
+  copies of ``make partition-mutant-copies`` carry each of them on the new
+  text.
+- A proof of the sine generator, the frame MAC and the rotator against
+  their release 1.6 versions (Equivalence with release 1.6).
 
 Release 1.4 (commit 5eaf457)
 ----------------------------

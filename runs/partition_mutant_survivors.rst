@@ -347,3 +347,35 @@ Left open
   ``rtl/`` was not run.
 - Only the survivors in the partition's logic were treated. Those in the
   top's own logic stand in the tables as counts.
+
+Release 1.7
+-----------
+
+Release 1.7 changed the sine generator, the frame MAC and the rotator for
+the 10 ns clock (run ``rtl_10ns``). The partition's default draw ran in the
+sign-off of commit ``a751795`` (``build/signoff/blff_harmonic``, run
+``release_1_7``) and caught 30 of 30 and 16 of 20 in control logic, 15 of
+20 by the top testbench alone. Its four survivors lie in lines that the
+release left as they were, and each is listed as not visible in
+``doc/verification.rst`` (Surviving mutants):
+
+.. code-block:: none
+
+   #90   control  rtl/blff_cic.sv:76: u_frame_mac.comb_last inverted as the condition of 'end else if (comb_last) begin', in the logic of u_cic_i.comb2_previous
+   #95   control  rtl/blff_rotator.sv:38: u_rotator.update_delayed1 stuck at 1 in 'update_delayed1 | update_delayed2'
+   #100  control  rtl/blff_harmonic.sv:78: advance is never reset
+   #102  control  rtl/blff_cic.sv:76: u_frame_mac.comb_last inverted as the condition of 'end else if (comb_last) begin', in the logic of u_cic_q.comb2_previous
+
+``comb_last`` now comes from a register of the frame MAC, loaded from the
+next slot, where it was a decode of the slot before. It is high in the same
+cycles, so the reason given for ``comb2_previous`` stands. The top's draw
+left one survivor in the partition's logic, the ``fraction`` bit of
+``u_harm1`` at ``blff_frame_mac.sv`` line 173, which run
+``top_mutant_survivors`` (section Release 1.7) treats.
+
+Nine patches under ``tests/mutants/partition`` were made again with the
+RTL changes (commits ``87ad252`` to ``4a639d0``), where their context had
+moved, and ``make partition-mutant-copies`` gave all 51 entries their listed
+outcome at ``4a639d0`` (run ``rtl_10ns``). The partition's extra draws (seeds 2 to 9, and
+``make function-harmonic-draws`` with seeds 3, 5 and 6) were not run on
+release 1.7's RTL for this record.

@@ -390,3 +390,82 @@ must (``0 passed, 1 failed``, 23 s).
    mutant station_gain1_hold_inverted, bench: caught, as expected
    mutant station_gain3_never_held, bench: caught, as expected
    24 passed, 0 failed
+
+Release 1.7
+-----------
+
+Release 1.7 changes the partition's RTL in the sine generator, the frame MAC
+and the rotator for the 10 ns clock (run ``rtl_10ns``), and the top's own
+RTL not at all. The default draw of the top ran in the sign-off of commit
+``a751795`` (``build/signoff/blff_top/mutants/mutants.csv``, run
+``release_1_7``). A draw follows each expression's text, so the changed
+files drew other mutants than before.
+
+.. list-table:: Default draw of the top, mutants caught of 30 over all modules and of 20 in control logic
+   :header-rows: 1
+
+   * - Draw
+     - All, release 1.6
+     - All, release 1.7
+     - Control, release 1.6
+     - Control, release 1.7
+   * - default
+     - 29
+     - 29
+     - 18
+     - 19
+
+Fourteen of the mutants fall in the three changed files: 9 caught, 3 proved
+equivalent, 1 set aside and 1 survivor. The set-aside one is ``gain_q[7]``
+stuck at 1 on the hold input of the ``slot == SLOT_UPDATE`` select, now at
+``blff_frame_mac.sv`` line 260, which only ``scan_en`` selects. The control
+survivor is #107, the second stage of ``u_station_freq``'s reset
+synchronizer never reset, which earlier draws left as well and
+``doc/verification.rst`` lists as not visible. ``restart_clear`` in its
+slot term, a control survivor of the default draws of releases 1.5 and 1.6
+(``blff_frame_mac.sv`` line 85 then), is no longer drawn, which accounts for
+the extra control catch.
+
+.. code-block:: none
+
+   release 1.5  #0    all      survived  rtl/blff_frame_mac.sv:136: u_harm1.fraction[2] stuck at 0 in 'gain_multiply ? fraction : coefficient'
+   release 1.7  #1    all      survived  rtl/blff_frame_mac.sv:173: u_harm1.fraction[2] stuck at 0 in 'gain_multiply ? fraction : coefficient'
+   release 1.7  #107  control  survived  rtl/blff_reset_sync.sv:12: u_station_freq.u_reset_sync.stage2 is never reset
+
+The survivor in changed code, #1, is the same mutant as #0 of the earlier
+default draws. The multiplier's select moved from line 136 to line 173 when
+``gain_multiply`` became a register decoded from the next slot, and the
+select itself did not change. Run ``rtl_10ns`` lists it as a miss of the
+locked bench. It is not one: no input at the top's pins can show it while
+the sequencer hands over the fraction as below, so no test at the top is
+owed in a later functional release either. The sequencer
+clears its fraction at a ramp start, in slot 7 of the load frame, adds
+2^(16 − ``SEG_SHIFT``) in every cycle and hands it to ``sched_frac`` in
+slot 8 of every frame, 16 cycles apart (``blff_sequencer.sv`` lines 96,
+161, 163 and 270). Bits 3 to 0 of the fraction that a partition takes are
+therefore 0 for every ``SEG_SHIFT`` from 4 to 16, and a bit 2 stuck at 0
+changes nothing. A trigger in a running ramp stops the fraction at any
+count, but the load frame that follows clears it in slot 7, before its
+slot 8 hands it on.
+
+The partition testbench catches the mutant, since it drives
+``sched_frac`` at random. A copy of the release 1.7 RTL with bit 2 of
+``fraction`` forced to 0 in that select
+(``{fraction[15:3], 1'b0, fraction[1:0]}``) was built in Verilator with
+``tb/blff_harmonic_tb.sv`` outside the repository, as
+``make partition-mutant-copies`` builds its copies, and failed both runs
+at 13.333 ns, while the unchanged copy passed both:
+
+.. code-block:: none
+
+   partition_traffic  BENCH FAIL: 417 errors   first: ERROR cycle 208: expected contribution 02694 valid 1, got 02691 valid 1
+   partition_edges    BENCH FAIL: 878 errors   first: ERROR cycle 188: expected contribution 16a11 valid 1, got 16a0f valid 1
+
+The copy is not a patch under ``tests/mutants/partition``, so ``make
+partition-mutant-copies`` does not repeat it. The top testbench was not run
+on the copy. The draw, which runs every run of the bench and the extra
+bench at 4:1, is the record that it survives there.
+
+Not run for this section: the extra draws of seeds 2, 15 and 17 (``make
+function-top-draws``) on release 1.7's RTL. The draws of those seeds found
+in the working build were made on release 1.6's frame MAC.
