@@ -210,10 +210,12 @@ Weaknesses
 
 The top's mutant draw left one survivor in changed code:
 ``rtl/blff_frame_mac.sv`` line 173, ``fraction[2]`` stuck at 0 in the
-multiplier's select. Bit 2 of the fraction moves a gain by
-(B - A) x 4 / 65536, which no locked case makes visible. It is listed as a
-miss, since the bench is locked. The other survivors lie in unchanged
-logic. The proof that compares registers by name with release 1.4 cannot
+multiplier's select. It is the mutant that release 1.5's draw left at line
+136, moved with the code. The sequencer hands the fraction on every 16
+cycles with bits 3 to 0 at 0, so no input of the top can make it visible;
+the partition testbench catches it on a copy of this RTL (417 and 878
+errors in its two runs), and ``runs/top_mutant_survivors.rst``, section
+Release 1.7, records it. The other survivors lie in unchanged logic. The proof that compares registers by name with release 1.4 cannot
 cover ``u_sincos``, ``u_frame_mac`` and ``u_rotator`` any more, whose
 registers moved, so these units rest on the locked bench and on sign-off's
 netlist proofs.
