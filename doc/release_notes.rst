@@ -2,7 +2,7 @@ Release notes
 =============
 
 Haapsalu-BLFF is the multiharmonic beam-loading feedforward block of one LLRF
-cavity controller. Every cycle of its 75 MHz core clock it takes a 14-bit
+cavity controller. Every cycle of its 75 MHz core clock (100 MHz in the faster grade) it takes a 14-bit
 wall-current sample, demodulates it at four harmonics of the revolution
 frequency, each set by register from 1 to 15, filters and decimates each by
 16, applies a gain interpolated from a ramp schedule, remodulates, and sums the
@@ -17,6 +17,114 @@ the block.
 Every measured figure of the latest release is on :doc:`release_figures`,
 which is generated from the release run and names it. These notes quote
 only the figures that explain a change, each with the run that made it.
+
+Release 1.7
+-----------
+
+Release 1.7 is release 1.6's function, floorplan, outline, pins and SRAMs,
+signed off in a second speed grade: ``clk_core`` at 100 MHz (10.0 ns) from
+the same 25 MHz reference with the PLL's feedback divider at 4. One layout
+per level serves both grades, and the 75 MHz grade stays the default and the
+main mode, in which the power goals of release 1.6 are kept. The testbench
+and its cases are those of release 1.5, and the pins show release 1.6's
+values cycle for cycle (run ``release_1_7``, ``runs/release_1_7.rst``).
+
+The 100 MHz grade
+   A fourth timing mode, ``func_fast``, times ``clk_core`` at 10.0 ns in the
+   same constraints, with ``core_rst_n`` and the lock bounded at 7.5 ns so
+   that the partitions still leave reset on the west region's edge or one
+   cycle apart. The partition's port budgets have a ``func_fast`` column
+   (:doc:`budgets`). You enter the grade with the PLL stopped and the core
+   held in reset (``PLL_CTRL`` 0x0300, 0x0400, 0x0401, wait for lock,
+   release ``core_rst_n``). In this grade ``reg_rst_n`` alone returns
+   ``PLL_CTRL`` to 0x0301, so the PLL relocks at 75 MHz, the core is reset
+   while it is unlocked, and you must run the start-up sequence again
+   (:doc:`specification`, 100 MHz grade; :doc:`integration`).
+Layout at 10 ns
+   Both levels are synthesized, placed, repaired and given their trees in
+   ``func_fast`` (``flow/common/mode.mk``). Release 1.6's RTL closed 10 ns
+   by sizing alone but cost the partition 0.25 mW and 3 points of
+   utilization (run ``trial_10ns``). The sine generator, the frame MAC and
+   the rotator were restructured between their own registers, with the
+   register count from ADC pin to DAC pin still 12 (run ``rtl_10ns``).
+Assumptions
+   The PLL at 100 MHz and its lock falling at once on a change of enable or
+   divider are the analog team's figures, listed as assumed in :doc:`pll`.
+   The SRAM read time after the falling edge is the grade's second
+   assumption: every read path holds at ss at 100 MHz up to 2.017 ns by the
+   typical view (port 1 of ``u_sram_gain2``), an estimate to be confirmed
+   from the memory's characterization.
+Tests and checks
+   The case ``speed_grade`` (``tests/speed_grade/``) runs the grade as the
+   chip runs it and is chained onto the ``pll_lock`` run. An extra bench runs
+   the cases at the 4:1 ratio. The spare check now holds each spare flop to
+   its own region's gate and each gate to its flops' clock domain. The
+   register-name proof is carried to release 1.6's RTL, unit by unit
+   (``make equiv-release-1-6``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.6
+     - Release 1.7
+   * - ``func_fast`` setup at ss_100C_1v60, partition and top
+     - not timed
+     - +0.290 ns, +0.707 ns
+   * - ``func`` setup at ss_100C_1v60, partition and top
+     - +1.268 ns, +2.416 ns
+     - +3.078 ns, +1.280 ns
+   * - flat ``func_fast`` setup, flow's extraction and kit's maximum RC
+     - not timed
+     - +0.148 ns, +0.019 ns
+   * - hold, worst mode and corner, partition and top
+     - +0.104 ns, +0.035 ns
+     - +0.099 ns, +0.092 ns
+   * - clock insertion and skew across both levels
+     - 4.897 ns, 0.339 ns
+     - 4.699 ns, 0.329 ns
+   * - power at 75 MHz: partition, top's own cells, top
+     - 6.632, 6.976, 64.06 mW
+     - 6.658, 7.103, 64.29 mW (goals 6.75, 7.90, 65.5 mW)
+   * - power at 100 MHz: partition, top's own cells, top (breakdown, estimate)
+     - none
+     - 8.438, 9.138, 74.0 mW
+   * - static IR drop of the top's core rail, 75 and 100 MHz
+     - 0.186%
+     - 0.187%, 0.208%
+   * - cells after synthesis, partition and top
+     - 12,956, 4,338
+     - 15,239, 4,639
+   * - partition utilization at the floorplan
+     - 50.0%
+     - 52.2%
+
+Known weaknesses of the release
+   * The SRAM read time and the PLL's behaviour at 100 MHz are assumptions.
+     No run carries the workload at divider 4 from the 25 MHz reference, so
+     the 100 MHz power comes from a run at a 30 ns reference and divider 3
+     (run ``power_100mhz``).
+   * The locked bench cannot poll the lock bit with the core held in reset,
+     so ``speed_grade`` waits a fixed 3.2 us for lock. Two locked runs fail
+     at the 4:1 ratio (``registers``, and ``saturation`` then
+     ``drive_status``), because their aimed accesses are planned for 3:1;
+     they stay in as listed misses (``tests/speed_grade/misses.rst``, ``make
+     bench-ratio-misses``).
+   * The sine generator, the frame MAC and the rotator rest on the locked
+     bench and sign-off's netlist proofs, since their registers no longer
+     pair with release 1.6's.
+   * The partition's power goal holds by 0.092 mW, and its tree's buffer
+     count moved its clock power by up to 0.2 mW between placements (run
+     ``rtl_10ns``). The flat ``func_fast`` setup on the kit's maximum RC is
+     +0.019 ns, in a partition's rotator.
+   * The spare check's regions are the spare stage's own assignment, and
+     where a gate's ``GATE`` is tied and a spare flop's chain domain are not
+     checked.
+   * Worse than release 1.6, within every limit: the top's ``func`` setup
+     (+1.280 against +2.416 ns), the partition's hold (+0.099 against +0.104
+     ns), the top's clock network (+0.099 mW) and wire (+3%), and the capture
+     hold repair (88 delay cells against 81). Run ``release_1_7`` gives their
+     causes.
 
 Release 1.6
 -----------
