@@ -731,9 +731,11 @@ arithmetic holds against release 1.6's figures (at 10 ns the ADC input keeps
 the register port's handshake holds at a 4:1 ratio of ``clk_core`` to
 ``reg_clk``. The review found five serious faults, RS-1 to RS-5, and three
 minor ones, RS-6 to RS-8. The fixes are in the documents, the constraints,
-the locked limits and the tests. The last column gives the cover that the
-release plans for each fix, which the release's run record is to show. No
-cover of this table had run when its fix was written.
+the locked limits and the tests. The last column gives each fix's cover.
+Every cover ran in run ``release_1_7`` and passed: sign-off's ``bench``,
+``sdc`` and ``slack`` at both levels in all four modes, the
+``speed_grade`` case on the RTL and both netlists, the extra bench at 4:1
+with its two listed misses, and the run record's table of SRAM read paths.
 
 .. list-table::
    :header-rows: 1
@@ -743,7 +745,7 @@ cover of this table had run when its fix was written.
      - Failing case
      - Severity
      - Fix
-     - Planned cover
+     - Cover
    * - RS-1
      - In the 100 MHz grade, with ``PLL_CTRL`` at 0x0401, a ``reg_rst_n``
        alone returns the divider to 3 with the enable high. The PLL drops
