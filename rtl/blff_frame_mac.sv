@@ -31,7 +31,8 @@ module blff_frame_mac
   output logic signed [17:0]           vector_i,
   output logic signed [17:0]           vector_q,
   output logic signed [15:0]           gain_i,
-  output logic signed [15:0]           gain_q
+  output logic signed [15:0]           gain_q,
+  output logic signed [34:0]           cross_q
 );
 
   localparam int STATE_WIDTH = 24;
@@ -49,6 +50,7 @@ module blff_frame_mac
   localparam logic [4:0] SLOT_COMB_LAST = 5'd8;
   localparam logic [4:0] SLOT_ERROR_I = 5'd9;
   localparam logic [4:0] SLOT_ERROR_Q = 5'd10;
+  localparam logic [4:0] SLOT_CROSS = 5'd17;
   localparam logic [4:0] SLOT_UPDATE = 5'd18;
 
   // count the frame slots
@@ -94,20 +96,25 @@ module blff_frame_mac
   // Decode the multiplier's select and the state index a cycle early from the next slot, so
   // that the slot decode and its fanout stay off the multiply and the state read.
   logic       gain_multiply;
+  logic       cross_multiply;
   logic [2:0] write_index;
 
   always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       gain_multiply <= 1'b0;
+      cross_multiply <= 1'b0;
       write_index <= 3'(5'd0 - (SLOT_ERROR_I + 5'd2));
     end else begin
       gain_multiply <= (slot_next == SLOT_GAIN_I + 5'd1) || (slot_next == SLOT_GAIN_Q + 5'd1);
+      cross_multiply <= (slot_next == SLOT_CROSS + 5'd1);
       write_index <= 3'(slot_next - (SLOT_ERROR_I + 5'd2));
     end
   end
 
   // decode the state clear
-  logic restart_clear;
+  logic               restart_clear;
+  logic signed [15:0] gain_pending_i;
+  logic signed [15:0] gain_pending_q;
 
   assign restart_clear = restart_frame && (slot == SLOT_FIRST);
 
@@ -145,6 +152,7 @@ module blff_frame_mac
   logic signed [ERROR_WIDTH-1:0] first_error_i;
   logic signed [ERROR_WIDTH-1:0] first_error_q;
   logic signed [ERROR_WIDTH-1:0] error_next;
+  logic signed [ERROR_WIDTH-1:0] sum;
   logic signed [ERROR_WIDTH-1:0] operand;
 
   assign gain_step_i = 17'($signed(pair_b[15:0])) - 17'($signed(pair_a[15:0]));
@@ -158,6 +166,7 @@ module blff_frame_mac
       SLOT_GAIN_Q: operand <= ERROR_WIDTH'(gain_step_q);
       SLOT_ERROR_I: operand <= first_error_i;
       SLOT_ERROR_Q: operand <= first_error_q;
+      SLOT_CROSS: operand <= ERROR_WIDTH'($signed(sum[STATE_WIDTH-1:6]));
       default: operand <= error_next;
     endcase
   end
@@ -165,13 +174,28 @@ module blff_frame_mac
   // multiply and hold the gain's base
   // The breakpoint pair can advance between a gain's multiply and its accumulate, so the
   // base is held. The states are read in the accumulate slot itself.
-  logic [15:0]                   multiplier;
+  logic signed [16:0]              gain_difference;
+  logic signed [16:0]              multiplier;
   logic signed [PRODUCT_WIDTH-1:0] product;
-  logic signed [ERROR_WIDTH-1:0] product_scaled;
-  logic signed [15:0]            gain_base;
+  logic signed [ERROR_WIDTH-1:0]   product_scaled;
+  logic signed [15:0]              gain_base;
 
-  assign multiplier = gain_multiply ? fraction : coefficient;
-  assign product = operand * $signed({1'b0, multiplier});
+  // Register the gain difference, so that its subtraction stays off the multiply.
+  always_ff @(posedge frame_clk) begin
+    gain_difference <= 17'(gain_pending_q) - 17'(gain_pending_i);
+  end
+
+  always_comb begin
+    if (cross_multiply) begin
+      multiplier = gain_difference;
+    end else if (gain_multiply) begin
+      multiplier = {1'b0, fraction};
+    end else begin
+      multiplier = {1'b0, coefficient};
+    end
+  end
+
+  assign product = operand * multiplier;
 
   always_ff @(posedge frame_clk) begin
     product_scaled <= product[PRODUCT_WIDTH-1:16];
@@ -183,7 +207,6 @@ module blff_frame_mac
   end
 
   // accumulate
-  logic signed [ERROR_WIDTH-1:0] sum;
   logic                          write_channel;
   logic [1:0]                    write_section;
   logic                          gain_accumulate;
@@ -224,9 +247,6 @@ module blff_frame_mac
   end
 
   // hold the new gain until the vector is ready
-  logic signed [15:0] gain_pending_i;
-  logic signed [15:0] gain_pending_q;
-
   always_ff @(posedge frame_clk) begin
     if (slot == SLOT_GAIN_I + 5'd2) begin
       gain_pending_i <= sum[15:0];
@@ -236,7 +256,9 @@ module blff_frame_mac
     end
   end
 
-  // update vector and gain together
+  // update vector, gain and cross term together
+  // The update slot multiplies vI, loaded as the operand in the slot before, by gQ - gI, so the
+  // rotator's term k2 = vI (gQ - gI) is held with the vector and cleared with it on a restart.
   logic vector_clk;
 
   assign vector_update = restart_clear || (slot == SLOT_UPDATE);
@@ -254,14 +276,17 @@ module blff_frame_mac
       vector_q <= '0;
       gain_i <= '0;
       gain_q <= '0;
+      cross_q <= '0;
     end else if (restart_clear) begin
       vector_i <= '0;
       vector_q <= '0;
+      cross_q <= '0;
     end else if (slot == SLOT_UPDATE) begin
       vector_i <= state[0][3][STATE_WIDTH-1:6];
       vector_q <= sum[STATE_WIDTH-1:6];
       gain_i <= gain_pending_i;
       gain_q <= gain_pending_q;
+      cross_q <= product[34:0];
     end
   end
 

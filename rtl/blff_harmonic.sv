@@ -216,6 +216,7 @@ module blff_harmonic
   logic signed [17:0] vector_q;
   logic signed [15:0] gain_i;
   logic signed [15:0] gain_q;
+  logic signed [34:0] cross_q;
 
   blff_frame_mac u_frame_mac (
     .clk            (clk),
@@ -239,7 +240,8 @@ module blff_harmonic
     .vector_i       (vector_i),
     .vector_q       (vector_q),
     .gain_i         (gain_i),
-    .gain_q         (gain_q)
+    .gain_q         (gain_q),
+    .cross_q        (cross_q)
   );
 
   // rotate
@@ -255,6 +257,7 @@ module blff_harmonic
     .vector_q      (vector_q),
     .gain_i        (gain_i),
     .gain_q        (gain_q),
+    .cross_q       (cross_q),
     .rotated_i     (rotated_i),
     .rotated_q     (rotated_q)
   );
