@@ -11,10 +11,12 @@ TRACE_LIMIT = 40
 # The filter and decimator are not counted. The count into a partition stops at the
 # demodulator's output register, which the first CIC integrator reads (the CIC input
 # register, so d_n enters the filter in cycle n + 5). The count out of it starts behind
-# the vector and gain registers of the frame MAC, which the rotator reads. Both are the
-# last registers that hold one value per sample or per frame outside the filter's loops.
+# the vector, gain and cross term registers of the frame MAC, which the rotator reads. All
+# are the last registers that hold one value per sample or per frame outside the filter's
+# loops. The cross term is the rotator's product k2, which the frame MAC forms on its own
+# multiplier and writes with the vector.
 FILTER_INPUT = r"^u_demod\.demod_[iq]\["
-ROTATOR_INPUT = r"^u_frame_mac\.(vector|gain)_[iq]\["
+ROTATOR_INPUT = r"^u_frame_mac\.((vector|gain)_[iq]|cross_q)\["
 
 # Stages in the specification's order, with the registers that form them
 TOP_WEST = [("input register at the west pins", r"^adc_data_q$"),
