@@ -199,11 +199,20 @@ module blff_frame_mac
 
   always_ff @(posedge frame_clk) begin
     product_scaled <= product[PRODUCT_WIDTH-1:16];
-    if (slot == SLOT_GAIN_I + 5'd1) begin
-      gain_base <= pair_a[15:0];
-    end else if (slot == SLOT_GAIN_Q + 5'd1) begin
-      gain_base <= pair_a[31:16];
-    end
+  end
+
+  // The base is taken in the gains' multiply slots, which gain_multiply marks.
+  logic base_clk;
+
+  blff_clock_gate u_base_gate (
+    .clk         (clk),
+    .enable      (gain_multiply),
+    .test_enable (scan_en),
+    .gated_clk   (base_clk)
+  );
+
+  always_ff @(posedge base_clk) begin
+    gain_base <= (slot == SLOT_GAIN_I + 5'd1) ? pair_a[15:0] : pair_a[31:16];
   end
 
   // accumulate
@@ -228,32 +237,57 @@ module blff_frame_mac
   assign error_next = ERROR_WIDTH'(state_current) - ERROR_WIDTH'(state_following) + product_scaled;
   assign state_write = (slot >= SLOT_ERROR_I + 5'd2) && (slot <= SLOT_UPDATE);
 
-  always_ff @(posedge frame_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int channel = 0; channel < 2; channel++) begin
-        for (int section = 0; section < 4; section++) begin
+  // Clock each state word through its own gate, opened by its write or by the restart's
+  // clear, so that the words need no select to hold.
+  logic signed [STATE_WIDTH-1:0] state_next;
+
+  assign state_next = restart_clear ? '0 : sum[STATE_WIDTH-1:0];
+
+  for (genvar channel = 0; channel < 2; channel++) begin : g_channel
+    for (genvar section = 0; section < 4; section++) begin : g_section
+      logic state_clk;
+
+      blff_clock_gate u_state_gate (
+        .clk         (clk),
+        .enable      (restart_clear || (state_write && write_index == 3'(2 * section + channel))),
+        .test_enable (scan_en),
+        .gated_clk   (state_clk)
+      );
+
+      always_ff @(posedge state_clk or negedge rst_n) begin
+        if (!rst_n) begin
           state[channel][section] <= '0;
+        end else begin
+          state[channel][section] <= state_next;
         end
       end
-    end else if (restart_clear) begin
-      for (int channel = 0; channel < 2; channel++) begin
-        for (int section = 0; section < 4; section++) begin
-          state[channel][section] <= '0;
-        end
-      end
-    end else if (state_write) begin
-      state[write_channel][write_section] <= sum[STATE_WIDTH-1:0];
     end
   end
 
   // hold the new gain until the vector is ready
-  always_ff @(posedge frame_clk) begin
-    if (slot == SLOT_GAIN_I + 5'd2) begin
-      gain_pending_i <= sum[15:0];
-    end
-    if (slot == SLOT_GAIN_Q + 5'd2) begin
-      gain_pending_q <= sum[15:0];
-    end
+  logic pending_i_clk;
+  logic pending_q_clk;
+
+  blff_clock_gate u_pending_i_gate (
+    .clk         (clk),
+    .enable      (slot == SLOT_GAIN_I + 5'd2),
+    .test_enable (scan_en),
+    .gated_clk   (pending_i_clk)
+  );
+
+  blff_clock_gate u_pending_q_gate (
+    .clk         (clk),
+    .enable      (slot == SLOT_GAIN_Q + 5'd2),
+    .test_enable (scan_en),
+    .gated_clk   (pending_q_clk)
+  );
+
+  always_ff @(posedge pending_i_clk) begin
+    gain_pending_i <= sum[15:0];
+  end
+
+  always_ff @(posedge pending_q_clk) begin
+    gain_pending_q <= sum[15:0];
   end
 
   // update vector, gain and cross term together
