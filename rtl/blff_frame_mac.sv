@@ -28,10 +28,10 @@ module blff_frame_mac
 
   // vector and gain for the rotation
   output logic                         vector_update,
-  output logic signed [17:0]           vector_i,
+  output logic signed [18:0]           vector_sum,
   output logic signed [17:0]           vector_q,
   output logic signed [15:0]           gain_i,
-  output logic signed [15:0]           gain_q,
+  output logic signed [16:0]           gain_sum,
   output logic signed [34:0]           cross_q
 );
 
@@ -291,8 +291,10 @@ module blff_frame_mac
   end
 
   // update vector, gain and cross term together
-  // The update slot multiplies vI, loaded as the operand in the slot before, by gQ - gI, so the
-  // rotator's term k2 = vI (gQ - gI) is held with the vector and cleared with it on a restart.
+  // The rotator's terms are k1 = gI (vI + vQ), k2 = vI (gQ - gI) and k3 = vQ (gI + gQ), so the
+  // vector and gain are held as the sums that it multiplies. The update slot multiplies vI,
+  // loaded as the operand in the slot before, by gQ - gI, and k2 is held with the vector and
+  // cleared with it on a restart.
   logic vector_clk;
 
   assign vector_update = restart_clear || (slot == SLOT_UPDATE);
@@ -306,20 +308,20 @@ module blff_frame_mac
 
   always_ff @(posedge vector_clk or negedge rst_n) begin
     if (!rst_n) begin
-      vector_i <= '0;
+      vector_sum <= '0;
       vector_q <= '0;
       gain_i <= '0;
-      gain_q <= '0;
+      gain_sum <= '0;
       cross_q <= '0;
     end else if (restart_clear) begin
-      vector_i <= '0;
+      vector_sum <= '0;
       vector_q <= '0;
       cross_q <= '0;
     end else if (slot == SLOT_UPDATE) begin
-      vector_i <= state[0][3][STATE_WIDTH-1:6];
+      vector_sum <= 19'($signed(state[0][3][STATE_WIDTH-1:6])) + 19'($signed(sum[STATE_WIDTH-1:6]));
       vector_q <= sum[STATE_WIDTH-1:6];
       gain_i <= gain_pending_i;
-      gain_q <= gain_pending_q;
+      gain_sum <= 17'(gain_pending_i) + 17'(gain_pending_q);
       cross_q <= product[34:0];
     end
   end

@@ -212,10 +212,10 @@ module blff_harmonic
 
   // filter and interpolate the gain
   logic               vector_update;
-  logic signed [17:0] vector_i;
+  logic signed [18:0] vector_sum;
   logic signed [17:0] vector_q;
   logic signed [15:0] gain_i;
-  logic signed [15:0] gain_q;
+  logic signed [16:0] gain_sum;
   logic signed [34:0] cross_q;
 
   blff_frame_mac u_frame_mac (
@@ -237,10 +237,10 @@ module blff_harmonic
     .filtered_i     (filtered_i),
     .filtered_q     (filtered_q),
     .vector_update  (vector_update),
-    .vector_i       (vector_i),
+    .vector_sum     (vector_sum),
     .vector_q       (vector_q),
     .gain_i         (gain_i),
-    .gain_q         (gain_q),
+    .gain_sum       (gain_sum),
     .cross_q        (cross_q)
   );
 
@@ -253,10 +253,10 @@ module blff_harmonic
     .rst_n         (reset_n),
     .scan_en       (scan_en),
     .vector_update (vector_update),
-    .vector_i      (vector_i),
+    .vector_sum    (vector_sum),
     .vector_q      (vector_q),
     .gain_i        (gain_i),
-    .gain_q        (gain_q),
+    .gain_sum      (gain_sum),
     .cross_q       (cross_q),
     .rotated_i     (rotated_i),
     .rotated_q     (rotated_q)

@@ -4,10 +4,10 @@ module blff_rotator (
   input  logic               rst_n,
   input  logic               scan_en,
   input  logic               vector_update,
-  input  logic signed [17:0] vector_i,
+  input  logic signed [18:0] vector_sum,
   input  logic signed [17:0] vector_q,
   input  logic signed [15:0] gain_i,
-  input  logic signed [15:0] gain_q,
+  input  logic signed [16:0] gain_sum,
   input  logic signed [34:0] cross_q,
   output logic signed [17:0] rotated_i,
   output logic signed [17:0] rotated_q
@@ -43,11 +43,9 @@ module blff_rotator (
 
   // multiply, by three products in place of four
   // With k1 = gI (vI + vQ), k2 = vI (gQ - gI) and k3 = vQ (gI + gQ), the rotation is
-  // rI = k1 - k3 and rQ = k1 + k2. The frame MAC forms k2 (cross_q) on its own multiplier, a
-  // slot ahead of the vector. The first stage holds each product above bit 15 and the carries of
-  // the parts below, and the second adds them.
-  logic signed [18:0]              vector_sum;
-  logic signed [16:0]              gain_sum;
+  // rI = k1 - k3 and rQ = k1 + k2. The frame MAC holds vI + vQ and gI + gQ and forms k2
+  // (cross_q) on its own multiplier. The first stage holds each product above bit 15 and the
+  // carries of the parts below, and the second adds them.
   logic signed [PRODUCT_WIDTH-1:0] common;
   logic signed [PRODUCT_WIDTH-1:0] cross_i;
   logic [15:0]                     low_sum_q;
@@ -56,8 +54,6 @@ module blff_rotator (
   logic [2*SCALED_WIDTH:0]         scaled_i;
   logic [SCALED_WIDTH:0]           scaled_q;
 
-  assign vector_sum = 19'(vector_i) + 19'(vector_q);
-  assign gain_sum = 17'(gain_i) + 17'(gain_q);
   assign common = vector_sum * gain_i;
   assign cross_i = vector_q * gain_sum;
   assign low_sum_q = {1'b0, common[14:0]} + {1'b0, cross_q[14:0]};

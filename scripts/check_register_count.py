@@ -13,10 +13,11 @@ TRACE_LIMIT = 40
 # register, so d_n enters the filter in cycle n + 5). The count out of it starts behind
 # the vector, gain and cross term registers of the frame MAC, which the rotator reads. All
 # are the last registers that hold one value per sample or per frame outside the filter's
-# loops. The cross term is the rotator's product k2, which the frame MAC forms on its own
-# multiplier and writes with the vector.
+# loops. The frame MAC holds the vector and gain as the sums that the rotator multiplies
+# (vector_sum, gain_sum), and the cross term is the rotator's product k2, which the frame MAC
+# forms on its own multiplier and writes with the vector.
 FILTER_INPUT = r"^u_demod\.demod_[iq]\["
-ROTATOR_INPUT = r"^u_frame_mac\.((vector|gain)_[iq]|cross_q)\["
+ROTATOR_INPUT = r"^u_frame_mac\.(vector_(sum|q)|gain_(i|sum)|cross_q)\["
 
 # Stages in the specification's order, with the registers that form them
 TOP_WEST = [("input register at the west pins", r"^adc_data_q$"),
