@@ -13,28 +13,26 @@ module blff_demod
 
   localparam int PRODUCT_WIDTH = SAMPLE_WIDTH + TRIG_WIDTH;
 
-  // multiply, taking an invalid sample as 0
-  logic signed [SAMPLE_WIDTH-1:0]  sample_used;
+  // Take an invalid sample as 0 and register it ahead of the multiply, where the path is
+  // 14 bits wide and not 36.
+  logic signed [SAMPLE_WIDTH-1:0] sample_used;
+
+  always_ff @(posedge clk) begin
+    sample_used <= sample_valid ? sample : '0;
+  end
+
+  // multiply
   logic signed [TRIG_WIDTH:0]      sine_negated;
   logic signed [PRODUCT_WIDTH-1:0] product_i;
   logic signed [PRODUCT_WIDTH-1:0] product_q;
-  logic signed [17:0]              scaled_i;
-  logic signed [17:0]              scaled_q;
 
-  assign sample_used = sample_valid ? sample : '0;
   assign product_i = sample_used * cosine;
   assign sine_negated = -$signed({sine[TRIG_WIDTH-1], sine});
   assign product_q = sample_used * sine_negated;
 
   always_ff @(posedge clk) begin
-    scaled_i <= product_i[TRIG_WIDTH+12:TRIG_WIDTH-5];
-    scaled_q <= product_q[TRIG_WIDTH+12:TRIG_WIDTH-5];
-  end
-
-  // hand over to the filter
-  always_ff @(posedge clk) begin
-    demod_i <= scaled_i;
-    demod_q <= scaled_q;
+    demod_i <= product_i[TRIG_WIDTH+12:TRIG_WIDTH-5];
+    demod_q <= product_q[TRIG_WIDTH+12:TRIG_WIDTH-5];
   end
 
 endmodule

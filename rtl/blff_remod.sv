@@ -10,7 +10,7 @@ module blff_remod
   output logic signed [CONTRIB_WIDTH-1:0] contribution
 );
 
-  localparam int TRIG_DELAY = 4;
+  localparam int TRIG_DELAY = 3;
   localparam int PRODUCT_WIDTH = TRIG_WIDTH + 19;
   localparam int SCALED_WIDTH = PRODUCT_WIDTH - (TRIG_WIDTH - 1);
   localparam logic signed [SCALED_WIDTH-1:0] LIMIT_HIGH = SCALED_WIDTH'(131071);

@@ -9,6 +9,7 @@ module blff_sincos
   output logic signed [TRIG_WIDTH-1:0] cosine
 );
 
+  localparam int PHASE_DELAY = 3;
   localparam int ANGLE_WIDTH = 15;
   localparam int SUM_WIDTH = TRIG_WIDTH + 1;
   localparam int CORRECTION_SHIFT = 20;
@@ -19,15 +20,23 @@ module blff_sincos
 
   // multiply the revolution phase by the harmonic number
   logic [PHASE_WIDTH-1:0] harmonic_phase;
+  logic [19:0]            phase_delay [PHASE_DELAY];
   logic [7:0]             coarse_index;
   logic [11:0]            residual;
 
   assign harmonic_phase = phase * PHASE_WIDTH'(harmonic);
 
+  // Delay the phase where it is narrowest, in its 20 upper bits, so that the sine and cosine
+  // reach the demodulator's multiply with the sample of their phase.
   always_ff @(posedge clk) begin
-    coarse_index <= harmonic_phase[31:24];
-    residual <= harmonic_phase[23:12];
+    phase_delay[0] <= harmonic_phase[31:12];
+    for (int stage = 1; stage < PHASE_DELAY; stage++) begin
+      phase_delay[stage] <= phase_delay[stage-1];
+    end
   end
+
+  assign coarse_index = phase_delay[PHASE_DELAY-1][19:12];
+  assign residual = phase_delay[PHASE_DELAY-1][11:0];
 
   // look up the coarse values and scale the residual to radians
   logic signed [TRIG_WIDTH:0] coarse_sine;
@@ -88,18 +97,9 @@ module blff_sincos
     return value[TRIG_WIDTH-1:0];
   endfunction
 
-  logic signed [TRIG_WIDTH-1:0] sine_clamped;
-  logic signed [TRIG_WIDTH-1:0] cosine_clamped;
-
   always_ff @(posedge clk) begin
-    sine_clamped <= clamp(sine_sum);
-    cosine_clamped <= clamp(cosine_sum);
-  end
-
-  // hand over to the demodulator and remodulator
-  always_ff @(posedge clk) begin
-    sine <= sine_clamped;
-    cosine <= cosine_clamped;
+    sine <= clamp(sine_sum);
+    cosine <= clamp(cosine_sum);
   end
 
 endmodule

@@ -14,8 +14,8 @@ TRACE_LIMIT = 40
 # the vector, gain and cross term registers of the frame MAC, which the rotator reads. All
 # are the last registers that hold one value per sample or per frame outside the filter's
 # loops. The frame MAC holds the vector and gain as the sums that the rotator multiplies
-# (vector_sum, gain_sum), and the cross term is the rotator's product k2, which the frame MAC
-# forms on its own multiplier and writes with the vector.
+# (vector_sum, gain_sum) and forms the rotator's product k2 on its own multiplier
+# (cross_q), each written with the vector.
 FILTER_INPUT = r"^u_demod\.demod_[iq]\["
 ROTATOR_INPUT = r"^u_frame_mac\.(vector_(sum|q)|gain_(i|sum)|cross_q)\["
 
@@ -23,7 +23,7 @@ ROTATOR_INPUT = r"^u_frame_mac\.(vector_(sum|q)|gain_(i|sum)|cross_q)\["
 TOP_WEST = [("input register at the west pins", r"^adc_data_q$"),
             ("distribution register", r"^smp_data$")]
 PARTITION_IN = [("partition input register", r"^sample$"),
-                ("demodulator multiply", r"^u_demod\.scaled_[iq]$"),
+                ("demodulator multiply", r"^u_demod\.sample_used$"),
                 ("demodulator multiply", r"^u_demod\.demod_[iq]$")]
 PARTITION_OUT = [("gain rotation", r"^u_rotator\.scaled_[iq]$"),
                  ("gain rotation", r"^u_rotator\.rotated_[iq]$"),
