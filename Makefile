@@ -799,6 +799,73 @@ check-drive-status:
 	mkdir -p $(CHECKS)/drive_status
 	$(call simulate,blff_drive_status_tb,$(DRIVE_STATUS_FILES),$(CHECKS)/drive_status/sim.log)
 
+# Partition units against release 1.7 in the simulator
+# Release 1.7's sources are taken from its commit and their modules renamed with the prefix r17_, so
+# that both stand in one simulation. The pair bench drives the frame MAC and rotator directly, the
+# partition bench the whole partition at its pins; both compare every unit's outputs every cycle.
+RELEASE_1_7 ?= a7517954d454c27a7c5129044c6af1d1cc1d256e
+COMPARE := $(CHECKS)/compare
+COMPARE_SEEDS ?= 1 2 3
+COMPARE_CYCLES ?= 300000
+COMPARE_OLD = $(addprefix $(COMPARE)/release_1_7/,$(notdir $(HARMONIC_RTL)))
+COMPARE_PAIR_RTL := blff_pkg.sv blff_clock_gate.sv blff_frame_mac.sv blff_rotator.sv
+
+# One gate taken out: the cross term is no longer cleared on a restart
+COMPARE_BAD_PATCH ?= tests/unit_compare/cross_clear_dropped.patch
+
+$(COMPARE)/release_1_7/sources.txt: FORCE
+	$(call commit_sources,$(RELEASE_1_7),$(COMPARE)/release_1_7/src)
+	@for file in $(HARMONIC_RTL); do \
+	  sed -E 's/\<blff_/r17_blff_/g' $(COMPARE)/release_1_7/src/$$file > $(COMPARE)/release_1_7/$$(basename $$file) || exit 1; \
+	done
+	@echo "$(COMPARE_OLD)" > $@
+	@echo "release 1.7's partition sources renamed in $(COMPARE)/release_1_7"
+
+# compare_runs HEAD_FOLDER LOG_FOLDER: both benches at every seed on the partition sources in HEAD_FOLDER
+define compare_runs
+	@mkdir -p $(2)
+	@for seed in $(COMPARE_SEEDS); do \
+	  echo "pair bench, seed $$seed"; \
+	  $(SIM) sim --top blff_pair_compare_tb $(SIM_CELL_MODELS) $(addprefix $(1)/,$(COMPARE_PAIR_RTL)) \
+	    $(addprefix $(COMPARE)/release_1_7/,$(COMPARE_PAIR_RTL)) tests/unit_compare/blff_pair_compare_tb.sv \
+	    +seed=$$seed +cycles=$(COMPARE_CYCLES) > $(2)/pair_$$seed.log 2>&1 \
+	    && grep -q ', PASS$$' $(2)/pair_$$seed.log || { grep -v warning $(2)/pair_$$seed.log | tail -15; exit 1; }; \
+	  grep -v warning $(2)/pair_$$seed.log | tail -2; \
+	  echo "partition bench, seed $$seed"; \
+	  $(SIM) sim --top blff_partition_compare_tb $(SIM_CELL_MODELS) $(addprefix $(1)/,$(notdir $(HARMONIC_RTL))) \
+	    $(COMPARE_OLD) tests/unit_compare/blff_partition_compare_tb.sv \
+	    +seed=$$seed +cycles=$(COMPARE_CYCLES) > $(2)/partition_$$seed.log 2>&1 \
+	    && grep -q ', PASS$$' $(2)/partition_$$seed.log || { grep -v warning $(2)/partition_$$seed.log | tail -15; exit 1; }; \
+	  grep -v warning $(2)/partition_$$seed.log | tail -2; \
+	done
+endef
+
+.PHONY: compare-release-1-7 compare-release-1-7-bad
+compare-release-1-7: $(COMPARE)/release_1_7/sources.txt
+	$(call compare_runs,rtl,$(COMPARE)/head)
+	@echo "head's partition units equal to release 1.7's at every output, seeds $(COMPARE_SEEDS): PASS"
+
+compare-release-1-7-bad: $(COMPARE)/release_1_7/sources.txt
+	@rm -rf $(COMPARE)/bad && mkdir -p $(COMPARE)/bad && cp -r rtl $(COMPARE)/bad/
+	(cd $(COMPARE)/bad && patch -p1 --forward --batch --no-backup-if-mismatch < $(CURDIR)/$(COMPARE_BAD_PATCH)) \
+	  > $(COMPARE)/bad/patch.log 2>&1 || { cat $(COMPARE)/bad/patch.log; exit 1; }
+	@if grep -i -E 'offset|fuzz' $(COMPARE)/bad/patch.log; then echo "$(COMPARE_BAD_PATCH) does not apply cleanly"; exit 1; fi
+	@mkdir -p $(COMPARE)/bad/logs
+	@$(SIM) sim --top blff_pair_compare_tb $(SIM_CELL_MODELS) $(addprefix $(COMPARE)/bad/rtl/,$(COMPARE_PAIR_RTL)) \
+	  $(addprefix $(COMPARE)/release_1_7/,$(COMPARE_PAIR_RTL)) tests/unit_compare/blff_pair_compare_tb.sv \
+	  +seed=1 +cycles=$(COMPARE_CYCLES) > $(COMPARE)/bad/logs/pair.log 2>&1; status=$$?; \
+	  grep -v warning $(COMPARE)/bad/logs/pair.log | grep -E 'ERROR|FAIL' | head -3; \
+	  if [ $$status -ne 0 ] && grep -q 'differ from release 1.7 .*, FAIL$$' $(COMPARE)/bad/logs/pair.log; then \
+	    echo "pair bench on $(COMPARE_BAD_PATCH): FAIL, as it must"; \
+	  else echo "pair bench passed $(COMPARE_BAD_PATCH) or failed otherwise"; exit 1; fi
+	@$(SIM) sim --top blff_partition_compare_tb $(SIM_CELL_MODELS) $(addprefix $(COMPARE)/bad/rtl/,$(notdir $(HARMONIC_RTL))) \
+	  $(COMPARE_OLD) tests/unit_compare/blff_partition_compare_tb.sv \
+	  +seed=1 +cycles=$(COMPARE_CYCLES) > $(COMPARE)/bad/logs/partition.log 2>&1; status=$$?; \
+	  grep -v warning $(COMPARE)/bad/logs/partition.log | grep -E 'ERROR|FAIL' | head -3; \
+	  if [ $$status -ne 0 ] && grep -q 'differs from release 1.7 .*, FAIL$$' $(COMPARE)/bad/logs/partition.log; then \
+	    echo "partition bench on $(COMPARE_BAD_PATCH): FAIL, as it must"; \
+	  else echo "partition bench passed $(COMPARE_BAD_PATCH) or failed otherwise"; exit 1; fi
+
 # Scan flops take SCD whatever D is while scan_en is high, which the shift mode's hold exception rests on
 check-scan-capture:
 	mkdir -p $(CHECKS)/scan_capture
