@@ -801,17 +801,21 @@ check-drive-status:
 
 # Partition units against release 1.7 in the simulator
 # Release 1.7's sources are taken from its commit and their modules renamed with the prefix r17_, so
-# that both stand in one simulation. The pair bench drives the frame MAC and rotator directly, the
-# partition bench the whole partition at its pins; both compare every unit's outputs every cycle.
+# that both stand in one simulation. The sine generator bench takes every value of the harmonic
+# phase's 20 upper bits, the pair bench drives the frame MAC and rotator directly and the partition
+# bench the whole partition at its pins; each compares every output every cycle.
 RELEASE_1_7 ?= a7517954d454c27a7c5129044c6af1d1cc1d256e
 COMPARE := $(CHECKS)/compare
 COMPARE_SEEDS ?= 1 2 3
 COMPARE_CYCLES ?= 300000
 COMPARE_OLD = $(addprefix $(COMPARE)/release_1_7/,$(notdir $(HARMONIC_RTL)))
 COMPARE_PAIR_RTL := blff_pkg.sv blff_clock_gate.sv blff_frame_mac.sv blff_rotator.sv
+COMPARE_SINCOS_RTL := blff_pkg.sv blff_sine_table.sv blff_sincos.sv
 
 # One gate taken out: the cross term is no longer cleared on a restart
 COMPARE_BAD_PATCH ?= tests/unit_compare/cross_clear_dropped.patch
+# One inverter put in: the residual's lowest bit
+COMPARE_BAD_SINCOS_PATCH ?= tests/unit_compare/residual_bit_inverted.patch
 
 $(COMPARE)/release_1_7/sources.txt: FORCE
 	$(call commit_sources,$(RELEASE_1_7),$(COMPARE)/release_1_7/src)
@@ -821,9 +825,17 @@ $(COMPARE)/release_1_7/sources.txt: FORCE
 	@echo "$(COMPARE_OLD)" > $@
 	@echo "release 1.7's partition sources renamed in $(COMPARE)/release_1_7"
 
-# compare_runs HEAD_FOLDER LOG_FOLDER: both benches at every seed on the partition sources in HEAD_FOLDER
+# compare_sincos HEAD_FOLDER LOG: the sine generator bench on the sources in HEAD_FOLDER
+compare_sincos = $(SIM) sim --top blff_sincos_compare_tb $(addprefix $(1)/,$(COMPARE_SINCOS_RTL)) \
+  $(addprefix $(COMPARE)/release_1_7/,$(COMPARE_SINCOS_RTL)) tests/unit_compare/blff_sincos_compare_tb.sv > $(2) 2>&1
+
+# compare_runs HEAD_FOLDER LOG_FOLDER: the sine generator bench, then the other two at every seed
 define compare_runs
 	@mkdir -p $(2)
+	@echo "sine generator bench"
+	@$(call compare_sincos,$(1),$(2)/sincos.log) && grep -q ', PASS$$' $(2)/sincos.log \
+	  || { grep -v warning $(2)/sincos.log | tail -15; exit 1; }
+	@grep -v warning $(2)/sincos.log | tail -2
 	@for seed in $(COMPARE_SEEDS); do \
 	  echo "pair bench, seed $$seed"; \
 	  $(SIM) sim --top blff_pair_compare_tb $(SIM_CELL_MODELS) $(addprefix $(1)/,$(COMPARE_PAIR_RTL)) \
@@ -865,6 +877,15 @@ compare-release-1-7-bad: $(COMPARE)/release_1_7/sources.txt
 	  if [ $$status -ne 0 ] && grep -q 'differs from release 1.7 .*, FAIL$$' $(COMPARE)/bad/logs/partition.log; then \
 	    echo "partition bench on $(COMPARE_BAD_PATCH): FAIL, as it must"; \
 	  else echo "partition bench passed $(COMPARE_BAD_PATCH) or failed otherwise"; exit 1; fi
+	@rm -rf $(COMPARE)/bad_sincos && mkdir -p $(COMPARE)/bad_sincos && cp -r rtl $(COMPARE)/bad_sincos/
+	(cd $(COMPARE)/bad_sincos && patch -p1 --forward --batch --no-backup-if-mismatch < $(CURDIR)/$(COMPARE_BAD_SINCOS_PATCH)) \
+	  > $(COMPARE)/bad_sincos/patch.log 2>&1 || { cat $(COMPARE)/bad_sincos/patch.log; exit 1; }
+	@if grep -i -E 'offset|fuzz' $(COMPARE)/bad_sincos/patch.log; then echo "$(COMPARE_BAD_SINCOS_PATCH) does not apply cleanly"; exit 1; fi
+	@$(call compare_sincos,$(COMPARE)/bad_sincos/rtl,$(COMPARE)/bad_sincos/sincos.log); status=$$?; \
+	  grep -v warning $(COMPARE)/bad_sincos/sincos.log | grep -E 'ERROR|FAIL' | head -3; \
+	  if [ $$status -ne 0 ] && grep -q 'differs from release 1.7 .*, FAIL$$' $(COMPARE)/bad_sincos/sincos.log; then \
+	    echo "sine generator bench on $(COMPARE_BAD_SINCOS_PATCH): FAIL, as it must"; \
+	  else echo "sine generator bench passed $(COMPARE_BAD_SINCOS_PATCH) or failed otherwise"; exit 1; fi
 
 # Scan flops take SCD whatever D is while scan_en is high, which the shift mode's hold exception rests on
 check-scan-capture:
