@@ -150,9 +150,12 @@ The filter and decimator are not counted. The count into a partition ends at
 the demodulator's output register ``u_demod.demod_i`` and ``demod_q``, which
 is the CIC input register that the first integrator reads, so that the
 demodulated value enters the filter in cycle *n* + 5. The count out of a
-partition starts behind ``u_frame_mac.vector_*`` and ``gain_*``, the
-registers that the rotator reads. These are the last registers outside the
-filter's loops on either side.
+partition starts behind the registers that the rotator reads: the vector
+and gain, held as ``u_frame_mac.vector_sum``, ``vector_q``, ``gain_i`` and
+``gain_sum``, and the cross term ``u_frame_mac.cross_q``, the rotator's
+product k2 that the frame MAC forms on its own multiplier and writes with
+the vector. These are the last registers outside the filter's loops on
+either side.
 
 .. list-table::
    :header-rows: 1
@@ -162,7 +165,7 @@ filter's loops on either side.
    * - ``adc_data`` to each partition's ``smp_data`` (top)
      - 2: ``adc_data_q``, ``smp_data``
    * - ``smp_data`` to the CIC input register (partition)
-     - 3: ``sample``, ``u_demod.scaled_*``, ``u_demod.demod_*``
+     - 3: ``sample``, ``u_demod.sample_used``, ``u_demod.demod_*``
    * - rotator input register to ``contrib_data`` (partition)
      - 5: ``u_rotator.scaled_*``, ``u_rotator.rotated_*``, ``u_remod.scaled``,
        ``u_remod.contribution``, ``contrib_data``

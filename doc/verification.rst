@@ -819,6 +819,57 @@ about a minute together. Run ``fold_release_1_6``
 (``runs/fold_release_1_6.rst``) gives the figures of each proof and what
 the proofs leave out.
 
+Comparison with release 1.7
+---------------------------
+
+Release 1.8 changed five partition units for area (run ``rtl_area``). The
+frame MAC forms the rotator's product k2 = vI (gQ − gI) on its own
+multiplier and holds the vector and gain as the sums vI + vQ and gI + gQ,
+its state words and pending gains are loaded through clock gates, and the
+delays of the sine generator, demodulator and remodulator sit where the
+paths are narrowest. Their registers no longer pair by name with release
+1.7's, so no register-name proof covers them. ``make compare-release-1-7``
+compares them with release 1.7 in the simulator instead. It takes release
+1.7's partition sources from commit ``a751795`` with ``git archive`` (a clone
+with the whole history is needed), renames their modules with the prefix
+``r17_`` and runs three benches in ``tests/unit_compare`` side by side with
+the head's sources:
+
+- ``blff_sincos_compare_tb`` gives both sine generators every value of the
+  harmonic phase's 20 upper bits, the only bits that reach their outputs,
+  then 100,000 random phases and harmonics, and compares the head's sine
+  and cosine with release 1.7's of a cycle earlier. Over the harmonic
+  phase this comparison is exhaustive.
+- ``blff_pair_compare_tb`` drives the frame MAC and rotator of both releases
+  with the same random inputs and compares every output of the frame MAC,
+  the sums and cross term that the head holds against those formed from
+  release 1.7's vector and gain, and the rotated vector, every cycle.
+- ``blff_partition_compare_tb`` drives both partitions at their pins and
+  compares the pins and every unit's outputs every cycle: the sine and
+  cosine (the head's a cycle later), the demodulator, the filter, the frame
+  MAC, the rotator and the remodulator.
+
+The last two run at seeds 1 to 3 for 300,000 cycles each. Frames come every
+16 cycles with one gap in eight drawn from 1 to 40 cycles, restarts come
+with frames and between them, the reset is asserted in mid-traffic, the
+breakpoint pair changes at random, gains and filter words go to full scale,
+and every run must see saturated words. The runs take about 9 s in all.
+``make compare-release-1-7-bad`` applies
+``tests/unit_compare/cross_clear_dropped.patch``, which leaves the cross
+term uncleared on a restart, and ``residual_bit_inverted.patch``, which
+inverts the lowest bit of the sine generator's residual, and passes only
+when the benches fail on each.
+
+The comparison is a simulation and not a proof. Apart from the sine
+generator's harmonic phase, it shows equal outputs on the inputs that it
+draws and leaves unproved every input sequence it does not reach, among them
+frame gaps longer than 40 cycles, the reset asserted on other cycles of a
+frame than those drawn, and the states whose words the random filter inputs
+and breakpoints do not reach. The sweep does not cover the harmonic
+multiply, which both releases write alike. It runs with ``scan_en`` and
+``test_mode`` low, so the clock gates' test enable is not compared. Each
+level's netlist is proved equal to its own RTL by sign-off's ``equiv``.
+
 Mutants
 -------
 
@@ -875,8 +926,9 @@ reasons were found by reading the RTL line and following the change to the
 pins. Where a copy of the RTL carrying the change was run, the table says so.
 Line numbers are those of the current sources. In ``blff_sincos.sv``,
 ``blff_frame_mac.sv`` and ``blff_rotator.sv`` they differ from those of the
-draws made before release 1.7, whose ``mutants.csv`` gives the earlier line
-(line 136 for the ``fraction`` bit below, for instance).
+draws made before release 1.8, whose ``mutants.csv`` gives the earlier line
+(line 136 in release 1.5 and 173 in release 1.7 for the ``fraction`` bit
+below, for instance).
 
 .. list-table::
    :header-rows: 1
@@ -890,7 +942,7 @@ draws made before release 1.7, whose ``mutants.csv`` gives the earlier line
        ``c3`` by a few counts, which the shift by 12 removes unless ``c3``
        lies on a rounding edge. The ramp puts it there in every frame.
    * - Rotation, bit 4 of the constant in ``value < LIMIT_LOW``
-       (``blff_rotator.sv`` line 97)
+       (``blff_rotator.sv`` line 91)
      - Caught by ``partition_edges``. It saturates outputs from −131071 to
        −131057, which only an aimed gain reaches.
    * - ``blff_reset_sync`` first stage stuck at 1, in the partition
@@ -898,7 +950,7 @@ draws made before release 1.7, whose ``mutants.csv`` gives the earlier line
        early, so the first ``contrib_valid`` after ``rst_n`` rises comes one
        cycle early.
    * - Gain interpolation, bit 2 of ``fraction`` stuck at 0 in the
-       multiplier select (``blff_frame_mac.sv`` line 173, ``u_harm1``),
+       multiplier select (``blff_frame_mac.sv`` line 192, ``u_harm1``),
        drawn by the top's default draw in releases 1.5 and 1.7
      - Not visible at the top. Frames start a multiple of 16 samples after
        the ramp start, so a frame's fraction ``p << (16 − SEG_SHIFT)`` has
@@ -907,14 +959,15 @@ draws made before release 1.7, whose ``mutants.csv`` gives the earlier line
        on a copy of the RTL that carries it, on release 1.5's frame MAC and
        again on release 1.7's).
    * - ``gain_q`` bit 7 stuck at 1 on the hold input of the
-       ``slot == SLOT_UPDATE`` select (``blff_frame_mac.sv`` line 260,
-       ``u_harm2``)
+       ``slot == SLOT_UPDATE`` select (``blff_frame_mac.sv`` line 320,
+       ``u_harm2``), drawn on release 1.7's ``gain_q``, whose hold input
+       now feeds ``gain_sum``
      - Not visible in function. The hold input is selected only when the
        vector clock gate opens with neither ``restart_clear`` nor slot 18,
        which only ``scan_en`` does. Sign-off now sets it aside for that
        reason and draws another.
    * - ``restart_clear``, ``slot == SLOT_FIRST`` stuck at 1
-       (``blff_frame_mac.sv`` line 112)
+       (``blff_frame_mac.sv`` line 119)
      - Not visible. ``restart_clear`` then stays high through the restart
        frame. The states it holds at 0 are 0 anyway, since the CIC gives 0
        in that frame, and the vector stays 0 as it should. Only the gain of
@@ -922,7 +975,7 @@ draws made before release 1.7, whose ``mutants.csv`` gives the earlier line
        until the next frame replaces vector and gain together. Both
        partition runs pass on a copy of the RTL that carries it.
    * - Slot counter, ``slot == SLOT_UPDATE`` stuck at 0
-       (``blff_frame_mac.sv`` line 73)
+       (``blff_frame_mac.sv`` line 75)
      - Not visible. The counter runs on from 18 to 31 and wraps to 0
        instead of stopping. Slots 19 to 31 decode nothing, and the next
        frame strobe sets slot 4 in the same cycle either way. Only the frame
@@ -937,11 +990,11 @@ draws made before release 1.7, whose ``mutants.csv`` gives the earlier line
        slot 8 is the same. Only frame strobes less than two cycles apart or
        ``scan_en`` show it.
    * - Rotation clock enable, ``update_delayed1`` stuck at 1
-       (``blff_rotator.sv`` line 38)
+       (``blff_rotator.sv`` line 39)
      - Not visible. It is a power-saving enable. The rotation's registers are
        clocked every cycle, but their inputs change only with a vector
        update, which opens the gate in any case.
-   * - ``update_delayed2`` never reset (``blff_rotator.sv`` line 26)
+   * - ``update_delayed2`` never reset (``blff_rotator.sv`` line 27)
      - Not visible. A reset with it high leaves the rotation clock on for
        one more edge, when vector and gain are already reset to 0, so the
        registers take the 0 that the reset gave them. ``partition_traffic``
@@ -1014,7 +1067,7 @@ holds the draws before and after.
    * - Rotation limits: bit 12 (top seed 3 #11, ``u_harm0``, Q) and bit 7
        (seed 8 #9, ``u_harm3``, I) of ``LIMIT_LOW``, bit 15 of
        ``LIMIT_HIGH`` (seed 17 #25, ``u_harm1``, I)
-       (``blff_rotator.sv`` lines 94 and 97)
+       (``blff_rotator.sv`` lines 88 and 91)
      - Caught by ``limits``, whose still-phase ramps move each rotated
        component of every partition across both edges a count at a time.
      - Top draws 3, 8 and 17 after the change; copies
@@ -1029,7 +1082,7 @@ holds the draws before and after.
      - Top draws 7 and 12; copies ``remod_limit_high_bit16``,
        ``remod_saturated_high_bit13``
    * - Cosine clamp, bit 1 of ``-LIMIT`` (seed 9 #0, ``u_harm2``,
-       ``blff_sincos.sv`` line 85)
+       ``blff_sincos.sv`` line 94)
      - Caught by ``limits``. A still phase gives a cosine sum of −131070,
        which the mutant clamps to −131071, and a rotated I component near
        131071 carries the count to the drive.
@@ -1047,22 +1100,25 @@ holds the draws before and after.
        ``cic_comb1_previous_bit16`` (top, partition) and
        ``cic_comb1_previous_bit19``
    * - Bit 7 of ``gain_pending_i`` inverted after its select (seed 15 #0,
-       ``u_harm1``, ``blff_frame_mac.sv`` line 232)
-     - Not visible. The register then inverts the bit at every edge of the
-       frame clock, including the edges on which it holds. It is loaded in
-       slot 6 and read by the vector update in slot 18, twelve edges later,
-       so the gain always takes the correct word. Only frame strobes closer
-       than the Partition interface timing allows would show it.
+       ``u_harm1``, drawn on release 1.7's frame MAC)
+     - Not visible in release 1.7. The register then inverted the bit at
+       every edge of the frame clock, including the edges on which it held.
+       It was loaded in slot 6 and read by the vector update in slot 18,
+       twelve edges later, so the gain always took the correct word. From
+       release 1.8 the register has a clock gate of its own and no hold
+       select, so the copy inverts the bit as it is loaded
+       (``blff_frame_mac.sv`` line 286). ``workload`` at the top and
+       ``partition_traffic`` catch it.
      - Top draw 15; copy ``frame_mac_gain_pending_i_bit7`` (top,
        partition)
    * - ``state_write`` with ``slot <= 19`` (seed 15 #29, ``u_harm2``,
-       ``blff_frame_mac.sv`` line 206)
+       ``blff_frame_mac.sv`` line 238)
      - Not visible. The slot counter returns from 18 to 0 or is set to 4,
        so it never holds 19.
      - Top draw 15; copy ``frame_mac_state_write_slot19`` (top,
        partition)
    * - ``scaled_q`` never reset (seed 15 #30, ``u_harm1``,
-       ``blff_rotator.sv`` line 69)
+       ``blff_rotator.sv`` line 63)
      - Not visible at the top. The rotation clock stays off through a
        reset until the restart frame of the next ramp. The stale value then
        reaches ``rotated_q`` for one cycle, in the contribution of the sample
@@ -1110,8 +1166,8 @@ holds the draws before and after.
        seed 6 #7, partition seed 4 #92), ``update_delayed1`` inverted (top
        seed 14 #6), ``update_delayed2`` stuck at 1 (partition seed 8 #94),
        and ``vector_update`` always high (top seed 5 #92, partition seeds
-       6 #18 and 7 #98) (``blff_rotator.sv`` line 38,
-       ``blff_frame_mac.sv`` line 242)
+       6 #18 and 7 #98) (``blff_rotator.sv`` line 39,
+       ``blff_frame_mac.sv`` line 300)
      - Not visible, as for ``update_delayed1`` stuck at 1 above. The vector
        registers keep their word when clocked without a load.
      - Top draws 4, 5, 6 and 14, partition draws 4, 6, 7 and 8; copies
@@ -1119,13 +1175,13 @@ holds the draws before and after.
        ``frame_mac_vector_update_always`` (top, partition)
    * - ``update_delayed1`` or ``update_delayed2`` never reset (top seeds
        5 #2 and 12 #106, partition seeds 4 #107, 4 #110 and 8 #29,
-       ``blff_rotator.sv`` line 26)
+       ``blff_rotator.sv`` line 27)
      - Not visible, as for ``update_delayed2`` above.
      - Top draws 5 and 12, partition draws 4 and 8; copies
        ``rotator_update_delayed1_no_reset``,
        ``rotator_update_delayed2_no_reset`` (top, partition)
    * - ``busy`` with ``slot[0]`` stuck at 1 (top seed 4 #20, ``u_harm0``,
-       ``blff_frame_mac.sv`` line 60)
+       ``blff_frame_mac.sv`` line 62)
      - Caught by ``limits``. The slot counter then runs on between frames
        and starts an extra frame 17 cycles after the last strobe, which
        reaches its vector update only when no strobe comes for 35 cycles.
@@ -1149,8 +1205,8 @@ holds the draws before and after.
        46), ``scaled_i[9]`` and ``scaled_i[4]`` (``sum_i`` from release
        1.7) stuck at 0 in ``value < LIMIT_LOW`` (seeds 4 #15 and 9 #21),
        ``scaled_i[9]`` stuck at 1 in ``value > LIMIT_HIGH`` (seed 8 #20,
-       ``blff_rotator.sv`` lines 94 and 97), ``cosine_sum[12]`` stuck at 0
-       in ``value > LIMIT`` (seed 9 #10, ``blff_sincos.sv`` line 82)
+       ``blff_rotator.sv`` lines 88 and 91), ``cosine_sum[12]`` stuck at 0
+       in ``value > LIMIT`` (seed 9 #10, ``blff_sincos.sv`` line 91)
      - Not visible. ``LIMIT_LOW`` has its 17 low bits at 0 and the positive
        limits at 1, so changing one low bit of the compared value never moves
        it across the limit. Clearing bit 4 or 9 of a value at or above
@@ -1171,7 +1227,7 @@ holds the draws before and after.
        ``cic_comb2_previous_every_comb_edge``,
        ``cic_comb2_previous_comb_last_inverted``
    * - Slot counter wrapping at 26 (partition seed 4 #10) or never (seed
-       5 #98, ``blff_frame_mac.sv`` line 73)
+       5 #98, ``blff_frame_mac.sv`` line 75)
      - Not visible, as for ``slot == SLOT_UPDATE`` stuck at 0 above.
      - Partition draws 4 and 5; copies ``frame_mac_slot_wrap_26``,
        ``frame_mac_slot_never_wraps``

@@ -60,3 +60,5 @@ release_1_6,blff_top,"GDS and sign-off from a clean clone of 534a57f (SIGNOFF PA
 rtl_10ns,blff_harmonic,"routed at 10 ns with the RTL of commit 4a639d0, sign-off power and slack only (power_mw 6.658, func_fast setup at ss_100C_1v60)",0.290,0.000,0.099,24 at global route; rerouted,0,159562,rtl_10ns.rst
 power_100mhz,blff_top,"power breakdown at 100 MHz beside 75 MHz, static drop at both and SRAM read times on the func_fast layouts of 648c31c (partition DEF 55045d6ee19a, top DEF 5f25921201a4), commit 7b38431; top 75.225 mW at 100 MHz, 66.130 at 75 MHz, core drop 0.216%, latest SRAM read 2.193 ns; not a layout run, not signed off",0.231,0.000,0.180,not recorded,not recorded,not recorded,power_100mhz.rst
 release_1_7,blff_top,"GDS and sign-off from a clean clone of a751795 (SIGNOFF PASS at both levels in four modes with the power goals, records compared; release runs pass; 100 MHz power, IR and SRAM read times reported)",0.707,0.000,0.092,66 at global route; rerouted,0,150345,release_1_7.rst
+rtl_area,blff_harmonic,"routed at 10 ns with the RTL of commit da2659e, synthesized 124,313.0 um2 (49.6% at the floorplan), repair margin 0.10 ns after the tree; sign-off power only (power_mw 6.568), flat func_fast at the maximum RC -0.063 ns",0.096,0.000,0.111,39 at global route; rerouted,0,152306,rtl_area.rst
+rtl_area_margin,blff_harmonic,"routed at 10 ns with the RTL of commit da2659e and a 0.30 ns repair margin after the tree in an uncommitted copy of the settings; sign-off slack and electrical only (func_fast setup at ss +0.474 ns), flat func_fast at the maximum RC +0.240 ns",0.337,0.000,0.117,not recorded,0,153073,rtl_area.rst
