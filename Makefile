@@ -270,19 +270,28 @@ equiv-release-1-4-bad: $(FOLD_MACRO_LIBS)
 	@echo "head's top RTL against release 1.3's sources, failing at the trigger as it must: PASS"
 
 
-# Equivalence of the head's units with release 1.6
-# Each proof of FOLD_UNITS synthesizes the unit from the signed-off commit's sources and proves it
+# Equivalence of the head's units with releases 1.6 and 1.7
+# Each proof of a release's list synthesizes the unit from that release's sources and proves it
 # equal to the head's RTL with the registers paired by name, every input free. A unit whose
 # registers moved is taken off in the list with its reason, and the target names it.
 RELEASE_1_6 := 534a57f557c5c23796cabcc9eb6e950f36f46365
-FOLD_UNITS ?= tests/fold/release_1_6_units.txt
-FOLD_1_6 := $(FOLD)/release_1_6
-FOLD_1_6_BAD := $(FOLD)/release_1_6_bad
+RELEASE_1_7 := a7517954d454c27a7c5129044c6af1d1cc1d256e
 
-# Every clock of a unit is timed at the core's period, which shapes the synthesis and not the proof.
-FOLD_CLOCK_PERIOD := 13.333
+# Release of each target, with its list and the clock period its units are synthesized at. The
+# period is the one the release builds at (13.333 ns for release 1.6, the 10.0 ns of func_fast for
+# release 1.7). It shapes the candidate's synthesis and not the proof.
+equiv-release-1-6 equiv-release-1-6-bad: FOLD_RELEASE = 1.6
+equiv-release-1-6 equiv-release-1-6-bad: FOLD_COMMIT = $(RELEASE_1_6)
+equiv-release-1-6 equiv-release-1-6-bad: FOLD_UNITS = tests/fold/release_1_6_units.txt
+equiv-release-1-6 equiv-release-1-6-bad: FOLD_CLOCK_PERIOD = 13.333
+equiv-release-1-7 equiv-release-1-7-bad: FOLD_RELEASE = 1.7
+equiv-release-1-7 equiv-release-1-7-bad: FOLD_COMMIT = $(RELEASE_1_7)
+equiv-release-1-7 equiv-release-1-7-bad: FOLD_UNITS = tests/fold/release_1_7_units.txt
+equiv-release-1-7 equiv-release-1-7-bad: FOLD_CLOCK_PERIOD = 10.0
+fold_release_folder = $(FOLD)/release_$(subst .,_,$(FOLD_RELEASE))
 
-# One gate of release 1.6's summer changed, which the proof of that unit must find at that register
+# One gate of the release's summer changed, which the proof of that unit must find at that register.
+# The summer is the same in releases 1.6 and 1.7, so one patch serves both.
 FOLD_BAD_PATCH ?= tests/fold/clip_low_gate.patch
 FOLD_BAD_UNIT ?= blff_drive_summer
 FOLD_BAD_REGISTER ?= clip_low
@@ -321,29 +330,36 @@ define fold_unit
 	$(call paired_proof,$(call fold_field,2,$(3)),$(TOP_DESIGN_RTL),$(call fold_release_rtl,$(2)),$(call fold_sdc,$(1),$(3)),$(1)/$(call fold_field,1,$(3)),$(call fold_field,3,$(3)),$(call fold_field,4,$(3)),$(call fold_field,5,$(3)),$(call fold_field,6,$(3)),$(FOLD_MACRO_LIBS),$(4))
 endef
 
-$(FOLD_1_6)/src/designs/blff_top.json: FORCE
-	$(call commit_sources,$(RELEASE_1_6),$(FOLD_1_6)/src)
+# Take the release's sources before its recipe, whose proofs read the release's file list as make
+# expands them. The shorter stem picks the second rule for a folder ending in _bad.
+$(FOLD)/release_%/src/designs/blff_top.json: FORCE
+	$(call commit_sources,$(RELEASE_$*),$(FOLD)/release_$*/src)
 
-$(FOLD_1_6_BAD)/src/designs/blff_top.json: FORCE
-	$(call commit_sources,$(RELEASE_1_6),$(FOLD_1_6_BAD)/src,$(FOLD_BAD_PATCH))
+$(FOLD)/release_%_bad/src/designs/blff_top.json: FORCE
+	$(call commit_sources,$(RELEASE_$*),$(FOLD)/release_$*_bad/src,$(FOLD_BAD_PATCH))
 
-.PHONY: equiv-release-1-6 equiv-release-1-6-bad
-# Prove every unit of the list, then report and judge them all
-equiv-release-1-6: $(FOLD_MACRO_LIBS) $(FOLD_1_6)/src/designs/blff_top.json
+.PHONY: equiv-release-1-6 equiv-release-1-6-bad equiv-release-1-7 equiv-release-1-7-bad
+equiv-release-1-6: $(FOLD)/release_1_6/src/designs/blff_top.json
+equiv-release-1-6-bad: $(FOLD)/release_1_6_bad/src/designs/blff_top.json
+equiv-release-1-7: $(FOLD)/release_1_7/src/designs/blff_top.json
+equiv-release-1-7-bad: $(FOLD)/release_1_7_bad/src/designs/blff_top.json
+
+# Prove every unit of the release's list, then report and judge them all
+equiv-release-1-6 equiv-release-1-7: $(FOLD_MACRO_LIBS)
 	@python3 scripts/fold_units.py proofs $(FOLD_UNITS) > /dev/null
 	@test -n '$(TOP_DESIGN_RTL)' || { echo "no RTL files read from $(TOP_DESIGN)"; exit 1; }
-	@find $(FOLD_1_6) -mindepth 2 -maxdepth 2 -name result.txt -delete
-	@echo "proving the units of $(FOLD_UNITS) against release 1.6 ($(RELEASE_1_6))"
-	$(foreach proof,$(fold_proofs),$(call fold_unit,$(FOLD_1_6),$(FOLD_1_6)/src,$(proof))$(newline))
-	@python3 scripts/fold_units.py report $(FOLD_UNITS) $(FOLD_1_6)
-	@echo "head's units against release 1.6, registers paired by name: PASS"
+	@find $(fold_release_folder) -mindepth 2 -maxdepth 2 -name result.txt -delete
+	@echo "proving the units of $(FOLD_UNITS) against release $(FOLD_RELEASE) ($(FOLD_COMMIT)), clocks at $(FOLD_CLOCK_PERIOD) ns"
+	$(foreach proof,$(fold_proofs),$(call fold_unit,$(fold_release_folder),$(fold_release_folder)/src,$(proof))$(newline))
+	@python3 scripts/fold_units.py report $(FOLD_UNITS) $(fold_release_folder)
+	@echo "head's units against release $(FOLD_RELEASE), registers paired by name: PASS"
 
-# Put one changed gate into the commit's summer, which the proof of that unit must find
-equiv-release-1-6-bad: $(FOLD_MACRO_LIBS) $(FOLD_1_6_BAD)/src/designs/blff_top.json
+# Put one changed gate into the release's summer, which the proof of that unit must find
+equiv-release-1-6-bad equiv-release-1-7-bad: $(FOLD_MACRO_LIBS)
 	@test -n '$(filter $(FOLD_BAD_UNIT)|%,$(fold_proofs))' || { echo "$(FOLD_BAD_UNIT) is not on $(FOLD_UNITS)"; exit 1; }
-	$(call fold_unit,$(FOLD_1_6_BAD),$(FOLD_1_6_BAD)/src,$(filter $(FOLD_BAD_UNIT)|%,$(fold_proofs)),$(FOLD_BAD_REGISTER))
-	@grep -q '^pass:' $(FOLD_1_6_BAD)/$(FOLD_BAD_UNIT)/result.txt
-	@echo "$(FOLD_BAD_UNIT) with $(FOLD_BAD_PATCH) against the head, failing at $(FOLD_BAD_REGISTER) as it must: PASS"
+	$(call fold_unit,$(fold_release_folder)_bad,$(fold_release_folder)_bad/src,$(filter $(FOLD_BAD_UNIT)|%,$(fold_proofs)),$(FOLD_BAD_REGISTER))
+	@grep -q '^pass:' $(fold_release_folder)_bad/$(FOLD_BAD_UNIT)/result.txt
+	@echo "$(FOLD_BAD_UNIT) of release $(FOLD_RELEASE) with $(FOLD_BAD_PATCH) against the head, failing at $(FOLD_BAD_REGISTER) as it must: PASS"
 
 
 # Testbench cases, written by the reference model at the package's TRIG_WIDTH
@@ -428,7 +444,7 @@ ci: cases-check bench-ratio-misses function-top function-harmonic harmonic-timin
   top-timing top-check early-top check-registers check-sram-pins check-sram-pins-bad check-reset-x check-scan-harmonic \
   check-utilization \
   check-drive-status check-spares-placed check-spares-bad equiv-release-1-4 equiv-release-1-4-bad \
-  equiv-release-1-6 equiv-release-1-6-bad \
+  equiv-release-1-6 equiv-release-1-6-bad equiv-release-1-7 equiv-release-1-7-bad \
   function-top-draws function-harmonic-draws
 
 all: harmonic top
