@@ -110,8 +110,9 @@ Run them all with ``make checks``, or one at a time by its target.
 ``make checks`` runs the table's targets but three: ``check-spares-placed``,
 which CI runs on the placed levels, and ``ir-drop`` and ``ir-drop-fast``,
 which need a power breakdown first (Reports of the 100 MHz grade). The targets that hold the testbench and the RTL to earlier releases
-in CI, ``make bench-ratio-misses``, ``make equiv-release-1-4`` and ``make
-equiv-release-1-6``, are described in :doc:`verification`. The
+in CI, ``make bench-ratio-misses``, ``make equiv-release-1-4``, ``make
+equiv-release-1-6`` and ``make equiv-release-1-7``, are described in
+:doc:`verification`. The
 netlist checks depend on the flow's outputs, so make builds those first when
 they are out of date. The routed checks have no such prerequisites, because
 their inputs come at the end of both flows, except the two capture checks,

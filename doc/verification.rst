@@ -819,6 +819,28 @@ about a minute together. Run ``fold_release_1_6``
 (``runs/fold_release_1_6.rst``) gives the figures of each proof and what
 the proofs leave out.
 
+Equivalence with release 1.7
+----------------------------
+
+``make equiv-release-1-7`` runs the same proofs against release 1.7 (commit
+``a751795``), with the units listed in ``tests/fold/release_1_7_units.txt``.
+The list has the same lines as release 1.6's and holds every unit of both
+levels. Release 1.7's units are synthesized at the 10.0 ns clock that the
+release is built at, where release 1.6's are synthesized at 13.333 ns. The
+period shapes the candidate netlist and not what is proved. While the head's
+RTL equals release 1.7's, every one of the 20 proofs must pass, so the sine
+generator, the frame MAC, the rotator and the whole partition, which the
+release 1.6 list takes off, are proved here. When a change moves a unit's
+registers, you take the unit off this list with ``off:`` and the reason, as
+above, and the list is the only file to edit.
+
+``make equiv-release-1-7-bad`` runs the summer's proof on release 1.7's
+sources with ``tests/fold/clip_low_gate.patch``. The summer is the same in
+both releases, so the patch applies unchanged, and the target passes only
+when the proof fails at ``clip_low`` alone. Both targets run in ``make ci``
+beside the release 1.6 pair and take about 70 s together. Run
+``fold_release_1_7`` (``runs/fold_release_1_7.rst``) gives the figures.
+
 Mutants
 -------
 
