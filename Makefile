@@ -706,7 +706,7 @@ endif
 flat-spef:
 	mkdir -p $(FLAT_SPEF)
 	for level in $(TOP) $(HARMONIC); do \
-	  EXTRACT_LEVEL=$$level EXTRACT_OUT=$(FLAT_SPEF) timeout $(CHECK_TIME_LIMIT) $(PNR) $(PNR_FLAGS) scripts/extract_level.tcl \
+	  EXTRACT_LEVEL=$$level EXTRACT_OUT=$(FLAT_SPEF) timeout $(CHECK_TIME_LIMIT) $(EXTRACT) scripts/extract_level.tcl \
 	    > $(FLAT_SPEF)/$$level.log 2>&1 || { tail -5 $(FLAT_SPEF)/$$level.log; exit 1; }; \
 	  grep '^extracted' $(FLAT_SPEF)/$$level.log; \
 	done

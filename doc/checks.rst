@@ -484,6 +484,17 @@ at the fast one. To time the flat design the same way, give make
 ``FLAT_RC=kit``. The target ``flat-spef`` then extracts both routed levels
 from their final DEF with ``scripts/extract_level.tcl`` into
 ``build/checks/flat/spef``, and the flat checks read those files by corner.
+The hand-off's flat timing and clock tree read the same extraction.
+
+``scripts/extract_level.tcl`` runs OpenROAD's extractor, for which the kit's
+rules are written, and takes each via's resistance from the kit's technology
+LEF, because the platform's technology LEF that both levels are routed with
+gives none. Its SPEF equal sign-off's own, net for net. The flows' SPEF come
+from the router's extractor, which counts the vias as shorts and reads about
+13% more wire capacitance from the same rules. The default check therefore
+reads the partition's worst paths slower than sign-off does (0.11 ns on
+``u_frame_mac.vector_q`` to ``u_rotator.scaled_i``) and the clock skew
+smaller (run ``flat_gap``).
 
 .. list-table::
    :header-rows: 1

@@ -208,8 +208,8 @@ $(TOP_PARTITION_BUILD)/views/blff_harmonic_%.sdc: $(call hash,$(TOP_PARTITION_BU
 
 # Hand-off views of both levels and of the PLL, collected in one folder
 # Views that the level flows don't write are made in HANDOFF_WORK from the
-# routed databases: netlists with supply pins, the partition's SPEF at the
-# kit's maximum and minimum RC, and flat timing on exactly these SPEF files.
+# routed databases: netlists with supply pins, both levels' SPEF at the kit's
+# maximum and minimum RC, and flat timing on exactly these SPEF files.
 HANDOFF := build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_FLAT := $(HANDOFF_WORK)/flat
@@ -219,17 +219,29 @@ PARTITION_FINAL := $(TOP_PARTITION_BUILD)/final/$(PARTITION)
 # The partition flow writes its routed netlist with its timing report
 $(PARTITION_FINAL).v: $(TOP_PARTITION_BUILD)/reports/final_timing.txt
 
-# Partition parasitics by the kit's maximum and minimum RC rules
-# The top's come from its own timing stage, which extracts with the same rules.
-# The extraction script reads the partition from build/harmonic alone, so
-# another partition folder would pair its netlist with foreign parasitics.
+# Parasitics of both levels by the kit's maximum and minimum RC rules
+# OpenROAD's extractor, for which the kit's rules are written, extracts them as
+# sign-off does. The router's own extractor takes the vias without resistance
+# and read 13% more capacitance in the partition from the same rules, which
+# timed its paths up to 0.27 ns slower. The extraction script reads the partition
+# from build/harmonic alone, so another partition folder would pair its
+# netlist with foreign parasitics.
+EXTRACT := openroad -exit -no_init -no_splash -threads 4
+
 $(HANDOFF_WORK)/spef/$(PARTITION)_max.spef $(HANDOFF_WORK)/spef/$(PARTITION)_min.spef &: \
   $(call hash,$(PARTITION_FINAL).def scripts/extract_level.tcl)
 	@test "$(TOP_PARTITION_BUILD)" = build/harmonic || { echo "hand-off: partition SPEF only from build/harmonic"; exit 1; }
 	mkdir -p $(HANDOFF_WORK)/spef $(HANDOFF_WORK)/logs
-	EXTRACT_LEVEL=$(PARTITION) EXTRACT_OUT=$(HANDOFF_WORK)/spef \
-	  $(call pnr,scripts/extract_level.tcl,$(HANDOFF_WORK)/logs/extract_$(PARTITION).log)
+	EXTRACT_LEVEL=$(PARTITION) EXTRACT_OUT=$(HANDOFF_WORK)/spef $(EXTRACT) scripts/extract_level.tcl \
+	  > $(HANDOFF_WORK)/logs/extract_$(PARTITION).log 2>&1 || { tail -20 $(HANDOFF_WORK)/logs/extract_$(PARTITION).log; exit 1; }
 	grep '^extracted' $(HANDOFF_WORK)/logs/extract_$(PARTITION).log
+
+$(HANDOFF_WORK)/spef/$(TOP)_max.spef $(HANDOFF_WORK)/spef/$(TOP)_min.spef &: \
+  $(call hash,$(TB)/final/$(TOP).def $(TOP_PARTITION_VIEWS)/$(PARTITION).lef scripts/extract_level.tcl)
+	mkdir -p $(HANDOFF_WORK)/spef $(HANDOFF_WORK)/logs
+	EXTRACT_LEVEL=$(TOP) EXTRACT_OUT=$(HANDOFF_WORK)/spef $(EXTRACT) scripts/extract_level.tcl \
+	  > $(HANDOFF_WORK)/logs/extract_$(TOP).log 2>&1 || { tail -20 $(HANDOFF_WORK)/logs/extract_$(TOP).log; exit 1; }
+	grep '^extracted' $(HANDOFF_WORK)/logs/extract_$(TOP).log
 
 # Routed netlists with supply pins
 $(HANDOFF_WORK)/netlist/$(PARTITION)_supply.v: $(call hash,$(TOP_PARTITION_BUILD)/10_fill.odb flow/supply_netlist.tcl)
@@ -244,11 +256,12 @@ $(HANDOFF_WORK)/netlist/$(TOP)_supply.v: $(call hash,$(TB)/7_fill.odb flow/suppl
 
 # Flat timing across both levels on the hand-off's netlists and SPEF
 HANDOFF_FLAT_INPUTS := $(TB)/reports/final_timing.txt $(TOP_PARTITION_BUILD)/reports/final_timing.txt \
-  $(HANDOFF_WORK)/spef/$(PARTITION)_max.spef $(HANDOFF_WORK)/spef/$(PARTITION)_min.spef $(TOP_SRAM_LIB) $(PLL_VIEWS) \
+  $(HANDOFF_WORK)/spef/$(PARTITION)_max.spef $(HANDOFF_WORK)/spef/$(PARTITION)_min.spef \
+  $(HANDOFF_WORK)/spef/$(TOP)_max.spef $(HANDOFF_WORK)/spef/$(TOP)_min.spef $(TOP_SRAM_LIB) $(PLL_VIEWS) \
   $(TOP_SDC) scripts/flat_design.tcl
 HANDOFF_FLAT_ENV := FLAT_REPORTS=$(HANDOFF_FLAT) FLAT_SRAM_LIB=$(TOP_SRAM_LIB) \
   FLAT_TOP_NETLIST=$(TB)/final/$(TOP).v FLAT_PARTITION_NETLIST=$(PARTITION_FINAL).v \
-  FLAT_TOP_SPEF=$(TB)/final/$(TOP).spef FLAT_TOP_SPEF_ff_n40C_1v95=$(TB)/final/$(TOP)_fast.spef \
+  FLAT_TOP_SPEF=$(HANDOFF_WORK)/spef/$(TOP)_max.spef FLAT_TOP_SPEF_ff_n40C_1v95=$(HANDOFF_WORK)/spef/$(TOP)_min.spef \
   FLAT_PARTITION_SPEF=$(HANDOFF_WORK)/spef/$(PARTITION)_max.spef \
   FLAT_PARTITION_SPEF_ff_n40C_1v95=$(HANDOFF_WORK)/spef/$(PARTITION)_min.spef
 
@@ -328,8 +341,8 @@ HANDOFF_FILES := \
   $(foreach corner,$(TOP_CORNERS),$(TB)/views/$(TOP)_$(corner).lib:$(TOP)/$(TOP)_$(corner).lib) \
   $(TB)/final/$(TOP).v:$(TOP)/$(TOP).v \
   $(HANDOFF_WORK)/netlist/$(TOP)_supply.v:$(TOP)/$(TOP)_supply.v \
-  $(TB)/final/$(TOP).spef:$(TOP)/$(TOP)_max.spef \
-  $(TB)/final/$(TOP)_fast.spef:$(TOP)/$(TOP)_min.spef \
+  $(HANDOFF_WORK)/spef/$(TOP)_max.spef:$(TOP)/$(TOP)_max.spef \
+  $(HANDOFF_WORK)/spef/$(TOP)_min.spef:$(TOP)/$(TOP)_min.spef \
   $(foreach mode,$(TOP_MODES),$(TB)/views/$(TOP)_$(mode).sdc:$(TOP)/$(TOP)_$(mode).sdc) \
   $(HANDOFF_WORK)/$(TOP)_scan_chains.txt:$(TOP)/$(TOP)_scan_chains.txt \
   $(HANDOFF_WORK)/$(PARTITION)_spares.txt:$(PARTITION)/$(PARTITION)_spares.txt \

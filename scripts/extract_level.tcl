@@ -8,6 +8,7 @@ source flow/top/settings.tcl
 set level $::env(EXTRACT_LEVEL)
 set out_dir $::env(EXTRACT_OUT)
 set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set kit_tech_lef $kit_dir/techlef/sky130_fd_sc_hd__nom.tlef
 
 # Read the routed layout of the level
 if {$level eq "blff_top"} {
@@ -19,7 +20,7 @@ if {$level eq "blff_top"} {
 } else {
   error "extraction: unknown level $level"
 }
-foreach file [list {*}$lefs $def_file] {
+foreach file [list {*}$lefs $def_file $kit_tech_lef] {
   if {![file readable $file]} { error "extraction: missing $file" }
 }
 foreach lef $lefs {
@@ -27,7 +28,33 @@ foreach lef $lefs {
 }
 read_def $def_file
 
+# Take each cut layer's resistance from the kit's technology LEF
+# The platform's technology LEF, which the level was routed with, gives none,
+# and the extractor would then take every via as a short.
+set file [open $kit_tech_lef]
+set tech [ord::get_db_tech]
+set name ""
+set cut 0
+set cuts 0
+while {[gets $file line] >= 0} {
+  if {[regexp {^\s*LAYER (\S+)\s*$} $line -> name]} {
+    set cut 0
+  } elseif {[regexp {^\s*TYPE CUT ;} $line]} {
+    set cut 1
+  } elseif {$cut && [regexp {^\s*RESISTANCE ([0-9.]+) ;} $line -> ohms]} {
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} { error "extraction: cut layer $name is not in $tech_lef" }
+    $layer setResistance $ohms
+    puts "cut layer $name: $ohms ohms"
+    incr cuts
+    set cut 0
+  }
+}
+close $file
+if {$cuts != 5} { error "extraction: $cuts cut resistances read from $kit_tech_lef, 5 expected" }
+
 # Extract with the maximum and the minimum rules
+define_process_corner -ext_model_index 0 X
 file mkdir $out_dir
 foreach rc {max min} {
   extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rc.calibre
