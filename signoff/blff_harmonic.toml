@@ -139,3 +139,8 @@ plusargs = ["+test=partition_traffic", "+test=partition_edges"]
 [[goal]]
 figure = "power_mw"
 max = 6.75
+
+# setup margin at 100 MHz that covers the flat run on the kit's maximum RC
+[[goal]]
+figure = "setup_slack_func_fast_ss_100C_1v60_ns"
+min = 0.30

@@ -109,7 +109,10 @@ set clock_sink_slew 0.200
 # The skew bound leaves 0.05 ns of the partition's 0.25 ns to routing.
 set clock_skew_bound 0.20
 set hold_margin 0.10
-set setup_margin_after_tree 0.10
+# Setup repair after the tree aims 0.30 ns past the check at ss. It covers the
+# 0.27 ns by which the router's extraction timed the partition's paths slower
+# than sign-off's, while area changes are judged on the flat run.
+set setup_margin_after_tree 0.30
 
 # Routing
 # Capacity kept back on each layer for pin access and the detailed router.
