@@ -60,3 +60,4 @@ release_1_6,blff_top,"GDS and sign-off from a clean clone of 534a57f (SIGNOFF PA
 rtl_10ns,blff_harmonic,"routed at 10 ns with the RTL of commit 4a639d0, sign-off power and slack only (power_mw 6.658, func_fast setup at ss_100C_1v60)",0.290,0.000,0.099,24 at global route; rerouted,0,159562,rtl_10ns.rst
 power_100mhz,blff_top,"power breakdown at 100 MHz beside 75 MHz, static drop at both and SRAM read times on the func_fast layouts of 648c31c (partition DEF 55045d6ee19a, top DEF 5f25921201a4), commit 7b38431; top 75.225 mW at 100 MHz, 66.130 at 75 MHz, core drop 0.216%, latest SRAM read 2.193 ns; not a layout run, not signed off",0.231,0.000,0.180,not recorded,not recorded,not recorded,power_100mhz.rst
 release_1_7,blff_top,"GDS and sign-off from a clean clone of a751795 (SIGNOFF PASS at both levels in four modes with the power goals, records compared; release runs pass; 100 MHz power, IR and SRAM read times reported)",0.707,0.000,0.092,66 at global route; rerouted,0,150345,release_1_7.rst
+flat_gap,blff_harmonic,"flat timing of u_harm2 vector_q to scaled_i three ways on release 1.7's layouts (the gap is the extractor, not the context); flat and hand-off extraction made as sign-off's; partition rebuilt from the floorplan with a 0.30 ns repair margin, sign-off slack and placement only",0.548,0.000,0.100,8 at global route; rerouted,0,158180,flat_gap.rst
