@@ -10,6 +10,7 @@ set macro_libs [expr {[info exists env(SYNTH_MACRO_LIBS)] ? $env(SYNTH_MACRO_LIB
 set threads [expr {[info exists env(SYNTH_THREADS)] ? $env(SYNTH_THREADS) : 4}]
 set parameters [expr {[info exists env(SYNTH_PARAMETERS)] ? $env(SYNTH_PARAMETERS) : ""}]
 set words [expr {[info exists env(SYNTH_WORDS)] ? $env(SYNTH_WORDS) : ""}]
+set effort [expr {[info exists env(SYNTH_EFFORT)] ? $env(SYNTH_EFFORT) : "medium"}]
 file mkdir $out
 puts "synthesis of $top into $out"
 
@@ -65,9 +66,9 @@ read_sdc -read_dir /opt/signoff $sdc
 
 # Build, with the word-level reference of the design as read where one is asked for
 if {$words ne ""} {
-  synthesize -effort medium -stages $out/stages -words $words
+  synthesize -effort $effort -stages $out/stages -words $words
 } else {
-  synthesize -effort medium -stages $out/stages
+  synthesize -effort $effort -stages $out/stages
 }
 report_results > $out/results.txt
 report_estimate -path_count 4 > $out/estimate.txt

@@ -5,6 +5,9 @@ SYNTH := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_THREADS := 4
 
+# Effort by level: the partition's area sets its starting utilization, so it takes the longest search
+SYNTH_EFFORT_blff_harmonic := max
+
 # Place and route
 PNR := laypnr
 PNR_FLAGS := -exit -no_init -threads 4
@@ -38,7 +41,7 @@ define synthesize
 	SYNTH_TOP='$(1)' SYNTH_RTL='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)' \
 	SYNTH_BLACKBOXES='$(5)' SYNTH_MACRO_LIBS='$(6)' SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_LIB='$(LIB_SS)' SYNTH_TECH_LEF='$(TECH_LEF)' SYNTH_CELL_LEF='$(CELL_LEF)' \
-	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_EFFORT='$(or $(SYNTH_EFFORT_$(1)),medium)' \
 	$(SYNTH) --run-record $(4)/run.json $(SYNTH_SCRIPT) > $(4)/synth.log 2>&1 \
 	  || { tail -30 $(4)/synth.log; exit 1; }
 endef
