@@ -1020,3 +1020,6 @@ spare-gate-trial:
 .PHONY: spares-must-fail-trial
 spares-must-fail-trial:
 	$(call spares_must_fail,gate_left_low,^FAIL  spare gates: .*GATE is on the tie.s LO with 1 used spare flops,--used-mapping $(SPARES_BAD)/gate_left_low.txt)
+
+# Area breakdown of the partition
+include flow/area.mk

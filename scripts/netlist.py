@@ -19,6 +19,7 @@ class Cell:
         self.async_pins = set()
         self.sequential = False
         self.clock_gate = False
+        self.area = None
 
     @property
     def kind(self):
@@ -72,6 +73,8 @@ def read_liberty(paths):
                             cell.functions[pin] = value
                         elif key == "clock" and value == "true":
                             cell.clock_pins.add(pin)
+                    elif key == "area" and kind == "cell":
+                        cell.area = float(value)
                     elif key == "clock_gating_integrated_cell":
                         cell.clock_gate = True
                     elif kind in ("ff", "latch") and key in ("next_state", "data_in"):
