@@ -442,7 +442,7 @@ early-top: $(TB)/3_place.def
 .PHONY: ci all
 ci: cases-check bench-ratio-misses function-top function-harmonic harmonic-timing harmonic-check equiv-harmonic early-harmonic \
   top-timing top-check early-top check-registers check-sram-pins check-sram-pins-bad check-reset-x check-scan-harmonic \
-  check-utilization \
+  check-utilization area-breakdown-synthesis area-breakdown-bad \
   check-drive-status check-spares-placed check-spares-bad equiv-release-1-4 equiv-release-1-4-bad \
   equiv-release-1-6 equiv-release-1-6-bad equiv-release-1-7 equiv-release-1-7-bad \
   function-top-draws function-harmonic-draws

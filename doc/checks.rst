@@ -740,6 +740,72 @@ both on port 1 of ``u_sram_gain2`` into ``u_harm2``'s breakpoint registers.
 The power and drop figures at 100 MHz have not been taken again on these
 layouts.
 
+Area breakdown
+--------------
+
+``scripts/area_breakdown.py`` splits the partition's cell area by unit and
+by kind, on the synthesized netlist and on the routed layout, so that you
+can see which units and which kinds of logic hold the area. It applies no
+limit, but it fails when its table does not add up to the level's total.
+
+A register or clock gate belongs to the unit in its name (the sine and
+cosine tables are a row of their own, by their output registers
+``u_sincos.table_sine`` and ``table_cosine``). A combinational cell belongs
+to the unit that holds more than half of the registers and output ports
+that it reaches first through logic, and otherwise to the shared row. Clock
+buffers are followed through the clock gates to the registers they clock.
+Spare cells, antenna diodes, taps and fill are rows of their own. Kinds are
+registers and clock gates, products, adders and comparators, selects,
+buffers and inverters, and other logic. Products are found as
+partial-product arrays, which are cells that combine widely read signals,
+joined by those signals, in which every multiplicand bit meets many
+recoded rows and whose outputs feed sum cells. The product includes its
+recode, compression and final adder. A separate column gives each cell's
+area above the smallest drive of its family, and it overlaps the kinds.
+The script prints its rules with every table.
+
+The synthesized netlist is held to the ``area`` and ``cells`` lines of the
+synthesis report to 0.1 um2, and the floorplan's core and taps give its
+utilization and the area left at 50%. The routed netlist is read with the
+routed DEF, whose every component must be a netlist cell, a tap, a fill, a
+decap or an antenna diode. The table is held to the Liberty area of the
+DEF's components to 0.1 um2 and, with the taps, to the design area that the
+final timing step reports in whole um2. A cell without a Liberty area, a
+component of another kind, a netlist cell that is not placed and a netlist
+statement that the reader does not know all stop the run.
+
+``make area-breakdown`` writes ``build/area/head_synthesis`` and
+``build/area/head_routed`` (``.txt`` and ``.json``), and ``make
+area-breakdown-synthesis`` the first alone. ``make area-release-1-6`` takes
+release 1.6's RTL from its commit into ``build/area/release_1_6/src`` and
+builds it with this checkout's synthesis script, constraints and partition
+flow in ``build/area/release_1_6_func`` (13.333 ns) and
+``build/area/release_1_6_func_fast`` (10 ns), one after the other, and
+breaks both down. ``make area-tables`` runs all three and writes
+``runs/area_breakdown_tables.rst``.
+
+.. list-table:: Bad inputs of ``make area-breakdown-bad``
+   :header-rows: 1
+
+   * - Copy
+     - Bad input
+     - Outcome
+   * - ``dropped_cell``
+     - the synthesized netlist with its first ``nand2_1`` left out
+     - FAIL, the table sums to 3.752 um2 less than the synthesis report,
+       and the cell counts differ
+   * - ``unparsed_line``
+     - one wire declaration turned into a statement of no known form
+     - FAIL, ``unparsed statement``
+   * - ``no_area``
+     - a copy of the Liberty without the area of that ``nand2_1``
+     - FAIL, ``which has no area in the Liberty``
+
+``tests/area/make_bad_inputs.py`` writes the copies into
+``build/area/bad``, and the target passes only when each run fails with its
+own message. CI runs ``area-breakdown-synthesis`` and ``area-breakdown-bad``,
+which take about 10 s together.
+
 Spare cells
 -----------
 

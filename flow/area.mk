@@ -12,20 +12,20 @@ AREA_SCRIPT := scripts/area_breakdown.py
 
 $(HB)/1_floorplan.def: $(HB)/1_floorplan.odb
 
-# area_synthesis BUILD LABEL TITLE: the synthesized netlist, held to the synthesis report
+# area_synthesis BUILD LABEL TITLE SHORT: the synthesized netlist, held to the synthesis report
 area_synthesis = python3 $(AREA_SCRIPT) level --netlist $(1)/synth/$(HARMONIC).v --results $(1)/synth/results.txt \
-  --floorplan $(1)/1_floorplan.def $(AREA_KIT) $(AREA_UNITS) --label $(2) --title '$(3)' --out $(AREA)
+  --floorplan $(1)/1_floorplan.def $(AREA_KIT) $(AREA_UNITS) --label $(2) --title '$(3)' --short '$(4)' --out $(AREA)
 
-# area_routed BUILD LABEL TITLE: the routed netlist with every placed cell of the DEF, held to the router's area
+# area_routed BUILD LABEL TITLE SHORT: the routed netlist with every placed cell of the DEF, held to the router's area
 area_routed = python3 $(AREA_SCRIPT) level --netlist $(1)/final/$(HARMONIC).v --def $(1)/final/$(HARMONIC).def \
-  --design-area $(1)/logs/final_timing.log $(AREA_KIT) $(AREA_UNITS) --label $(2) --title '$(3)' --out $(AREA)
+  --design-area $(1)/logs/final_timing.log $(AREA_KIT) $(AREA_UNITS) --label $(2) --title '$(3)' --short '$(4)' --out $(AREA)
 
 .PHONY: area-breakdown area-breakdown-synthesis area-breakdown-bad area-release-1-6 area-tables
 area-breakdown-synthesis: $(HB)/synth/$(HARMONIC).v $(HB)/1_floorplan.def
-	$(call area_synthesis,$(HB),head_synthesis,Release 1.7 RTL synthesized at 10 ns)
+	$(call area_synthesis,$(HB),head_synthesis,Release 1.7 RTL synthesized at 10 ns,1.7 at 10 ns)
 
 area-breakdown: area-breakdown-synthesis $(HB)/reports/final_timing.txt
-	$(call area_routed,$(HB),head_routed,Release 1.7 RTL routed at 10 ns)
+	$(call area_routed,$(HB),head_routed,Release 1.7 RTL routed at 10 ns,1.7 at 10 ns)
 
 # Bad inputs from the synthesized netlist: one cell dropped, a line that can't be read, and a
 # Liberty without the area of a cell that the netlist uses. Each must fail for its own reason.
@@ -66,10 +66,10 @@ area-release-1-6: $(AREA_1_6_SOURCES)/designs/blff_harmonic.json
 	    $(AREA)/release_1_6_$$mode/1_floorplan.def $(AREA)/release_1_6_$$mode/reports/final_timing.txt || exit 1; \
 	  cat $(AREA)/release_1_6_$$mode/reports/final_timing.txt; \
 	done
-	$(call area_synthesis,$(call area_1_6_build,func),release_1_6_synthesis_13ns,Release 1.6 RTL synthesized at 13.333 ns)
-	$(call area_routed,$(call area_1_6_build,func),release_1_6_routed_13ns,Release 1.6 RTL routed at 13.333 ns)
-	$(call area_synthesis,$(call area_1_6_build,func_fast),release_1_6_synthesis_10ns,Release 1.6 RTL synthesized at 10 ns)
-	$(call area_routed,$(call area_1_6_build,func_fast),release_1_6_routed_10ns,Release 1.6 RTL routed at 10 ns)
+	$(call area_synthesis,$(call area_1_6_build,func),release_1_6_synthesis_13ns,Release 1.6 RTL synthesized at 13.333 ns,1.6 at 13.333 ns)
+	$(call area_routed,$(call area_1_6_build,func),release_1_6_routed_13ns,Release 1.6 RTL routed at 13.333 ns,1.6 at 13.333 ns)
+	$(call area_synthesis,$(call area_1_6_build,func_fast),release_1_6_synthesis_10ns,Release 1.6 RTL synthesized at 10 ns,1.6 at 10 ns)
+	$(call area_routed,$(call area_1_6_build,func_fast),release_1_6_routed_10ns,Release 1.6 RTL routed at 10 ns,1.6 at 10 ns)
 
 # Tables of the run record, from the six breakdowns
 AREA_SYNTHESIS_RESULTS := release_1_6_synthesis_13ns release_1_6_synthesis_10ns head_synthesis

@@ -666,7 +666,8 @@ def breakdown(arguments):
                      "budget_um2": 0.5 * core - tap_area, "over_budget_um2": table_total + tap_area - 0.5 * core}
 
     result = {
-        "label": arguments.label, "title": arguments.title, "netlist": arguments.netlist,
+        "label": arguments.label, "title": arguments.title, "short": arguments.short or arguments.label,
+        "netlist": arguments.netlist, "order": [name for name in order if name in rows],
         "def": arguments.def_file, "cells": len(design.instances) + physical_cells["decap"]
         + physical_cells["antenna diodes"], "total_um2": table_total,
         "units": {name: dict(rows[name], cells=counts[name]) for name in order if name in rows},
@@ -709,14 +710,15 @@ def number(value):
 
 def level_rows(result):
     rows = []
-    for name, row in result["units"].items():
+    for name in result["order"]:
+        row = result["units"][name]
         rows.append([name] + [number(row[kind]) for kind in KINDS]
-                    + [number(sum(row[kind] for kind in KINDS)), number(row["sizing"]), str(row["cells"])])
+                    + [number(sum(row[kind] for kind in KINDS)), number(row["sizing"]), f"{row['cells']:,}"])
     for name, row in result["physical"].items():
         if name in ("decap", "antenna diodes"):
-            rows.append([name] + [""] * len(KINDS) + [number(row["um2"]), "", str(row["cells"])])
+            rows.append([name] + [""] * len(KINDS) + [number(row["um2"]), "", f"{row['cells']:,}"])
     rows.append(["total"] + [number(result["kinds"][kind]) for kind in KINDS]
-                + [number(result["total_um2"]), number(result["sizing_um2"]), str(result["cells"])])
+                + [number(result["total_um2"]), number(result["sizing_um2"]), f"{result['cells']:,}"])
     return rows
 
 
@@ -754,15 +756,15 @@ def difference_rows(names, results, value):
 def compare_group(title, results):
     names = []
     for result in results:
-        for name in result["units"]:
+        for name in result["order"]:
             if name not in names:
                 names.append(name)
-    labels = [result["label"] for result in results]
+    labels = [result["short"] for result in results]
     header = ["unit"] + labels + [f"{second} - {first}" for first, second in zip(labels, labels[1:])]
     lines = [title, "-" * len(title), ""]
     for result in results:
         heading = result["title"]
-        lines += [heading, "~" * len(heading), "", f"Run ``{result['label']}``, {result['cells']:,} cells, um2.", ""]
+        lines += [heading, "~" * len(heading), "", f"Breakdown ``{result['label']}``, {result['cells']:,} cells, um2.", ""]
         lines += [grid(["unit"] + [KIND_TITLES[kind] for kind in KINDS] + ["total", "sizing above smallest drive",
                                                                               "cells"], level_rows(result)), ""]
         for name, row in result["physical"].items():
@@ -774,12 +776,19 @@ def compare_group(title, results):
         if floorplan:
             lines += [f"Floorplan: {floorplan['utilization_pct']:.2f}% of the {floorplan['core_um2']:,.1f} um2 core "
                       f"with {floorplan['taps']:,} taps of {floorplan['tap_um2']:,.1f} um2. At 50.0% the synthesized "
-                      f"cells may take {floorplan['budget_um2']:,.1f} um2, so this netlist is "
-                      f"{floorplan['over_budget_um2']:+,.1f} um2 from it.", ""]
+                      f"cells may take {floorplan['budget_um2']:,.1f} um2, and this netlist lies "
+                      f"{abs(floorplan['over_budget_um2']):,.1f} um2 "
+                      f"{'above' if floorplan['over_budget_um2'] > 0 else 'below'} that.", ""]
     heading = "Differences by unit"
     lines += [heading, "~" * len(heading), "", "Area by unit, um2.", ""]
-    lines += [grid(header, difference_rows(names, results, lambda result, name: sum(
-        result["units"].get(name, {}).get(kind, 0.0) for kind in KINDS))), ""]
+    placed = [name for name in ("decap", "antenna diodes") if any(name in result["physical"] for result in results)]
+
+    def unit_area(result, name):
+        if name in placed:
+            return result["physical"].get(name, {}).get("um2", 0.0)
+        return sum(result["units"].get(name, {}).get(kind, 0.0) for kind in KINDS)
+
+    lines += [grid(header, difference_rows(names + placed, results, unit_area)), ""]
     lines += ["Sizing above the smallest drive by unit, um2.", ""]
     lines += [grid(header, difference_rows(names, results, lambda result, name: result["units"].get(
         name, {}).get("sizing", 0.0))), ""]
@@ -827,6 +836,7 @@ def main():
     level.add_argument("--spares", default=r"^spare_")
     level.add_argument("--label", required=True)
     level.add_argument("--title", required=True)
+    level.add_argument("--short", help="a short name for the columns of a comparison")
     level.add_argument("--out", required=True)
     table = commands.add_parser("compare", help="units and kinds of several breakdowns side by side")
     table.add_argument("--group", nargs="+", action="append", required=True, metavar="TITLE JSON",
