@@ -77,5 +77,5 @@ AREA_ROUTED_RESULTS := release_1_6_routed_13ns release_1_6_routed_10ns head_rout
 
 area-tables: area-breakdown area-release-1-6
 	python3 $(AREA_SCRIPT) compare --source 'the builds of run area_breakdown' \
-	  --group Synthesis $(foreach name,$(AREA_SYNTHESIS_RESULTS),$(AREA)/$(name).json) \
-	  --group 'Routed layout' $(foreach name,$(AREA_ROUTED_RESULTS),$(AREA)/$(name).json) --out runs/area_breakdown_tables.rst
+	  --group 'Tables at synthesis' $(foreach name,$(AREA_SYNTHESIS_RESULTS),$(AREA)/$(name).json) \
+	  --group 'Tables of the routed layouts' $(foreach name,$(AREA_ROUTED_RESULTS),$(AREA)/$(name).json) --out runs/area_breakdown_tables.rst
