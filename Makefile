@@ -82,6 +82,7 @@ $(HB)/10_fill.odb: $(call hash,$(HB)/9_route.odb $(HARMONIC_FLOW)/fill.tcl $(HAR
 	$(call harmonic_stage,fill,10_fill)
 
 $(HB)/final/$(HARMONIC).def: $(HB)/10_fill.odb
+	@test -f $@
 
 # Stream the routed layout with the kit's cells
 $(HB)/final/$(HARMONIC).gds: $(call hash,$(HB)/final/$(HARMONIC).def $(HARMONIC_FLOW)/gds.py)
@@ -130,6 +131,7 @@ $(HB)/reports/layout_check.txt: $(HB)/6_place.def $(call hash,scripts/check_part
 	mv $@.log $@
 
 $(HB)/6_place.def: $(HB)/6_place.odb
+	@test -f $@
 
 $(HB)/reports/layout_check_final.txt: $(HB)/final/$(HARMONIC).def $(call hash,scripts/check_partition_layout.tcl $(HARMONIC_COMMON))
 	mkdir -p $(HB)/reports
@@ -669,6 +671,7 @@ check-utilization: $(TB)/1_floorplan.def
 	  status=$$?; grep -v '^\[\|LEFPARS\|NOWIREEXTENSION\|^$$' $(CHECKS)/utilization.log; exit $$status
 
 $(TB)/1_floorplan.def: $(TB)/1_floorplan.odb
+	@test -f $@
 
 # A level's placed netlist is a prerequisite where the flow has a rule for it
 check-scan-harmonic: $(HB)/6_place.v

@@ -11,6 +11,7 @@ AREA_KIT := --lib $(LIB_SS) --lef $(TECH_LEF) --lef $(CELL_LEF)
 AREA_SCRIPT := scripts/area_breakdown.py
 
 $(HB)/1_floorplan.def: $(HB)/1_floorplan.odb
+	@test -f $@
 
 # area_synthesis BUILD LABEL TITLE SHORT: the synthesized netlist, held to the synthesis report
 area_synthesis = python3 $(AREA_SCRIPT) level --netlist $(1)/synth/$(HARMONIC).v --results $(1)/synth/results.txt \

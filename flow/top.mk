@@ -62,6 +62,7 @@ $(TB)/3_place.odb: $(call hash,$(TB)/2_pdn.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)
 	$(call top_stage,place,3_place)
 
 $(TB)/3_place.def: $(TB)/3_place.odb
+	@test -f $@
 
 # Clock tree, routing and fill
 $(TB)/4_cts.odb: $(call hash,$(TB)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_trunk.tcl $(TOP_COMMON) tools/hooks/cts.tcl tools/hooks/cts_top.tcl tools/hooks/cts_tree.tcl)
@@ -114,6 +115,7 @@ $(TB)/7_fill.odb: $(call hash,$(TB)/6_eco_capture.odb $(TOP_FLOW)/fill.tcl $(TOP
 	$(call top_stage,fill,7_fill)
 
 $(TB)/final/$(TOP).def: $(TB)/7_fill.odb
+	@test -f $@
 
 # Stream the routed top with the partitions' and SRAMs' layouts; the PLL stays a black box
 $(TB)/final/$(TOP).gds: $(call hash,$(TB)/final/$(TOP).def $(TOP_FLOW)/gds.py) $(TOP_PARTITION_BUILD)/final/blff_harmonic.gds
