@@ -28,10 +28,11 @@ module blff_frame_mac
 
   // vector and gain for the rotation
   output logic                         vector_update,
-  output logic signed [17:0]           vector_i,
+  output logic signed [18:0]           vector_sum,
   output logic signed [17:0]           vector_q,
   output logic signed [15:0]           gain_i,
-  output logic signed [15:0]           gain_q
+  output logic signed [16:0]           gain_sum,
+  output logic signed [34:0]           cross_q
 );
 
   localparam int STATE_WIDTH = 24;
@@ -49,6 +50,7 @@ module blff_frame_mac
   localparam logic [4:0] SLOT_COMB_LAST = 5'd8;
   localparam logic [4:0] SLOT_ERROR_I = 5'd9;
   localparam logic [4:0] SLOT_ERROR_Q = 5'd10;
+  localparam logic [4:0] SLOT_CROSS = 5'd17;
   localparam logic [4:0] SLOT_UPDATE = 5'd18;
 
   // count the frame slots
@@ -94,20 +96,25 @@ module blff_frame_mac
   // Decode the multiplier's select and the state index a cycle early from the next slot, so
   // that the slot decode and its fanout stay off the multiply and the state read.
   logic       gain_multiply;
+  logic       cross_multiply;
   logic [2:0] write_index;
 
   always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       gain_multiply <= 1'b0;
+      cross_multiply <= 1'b0;
       write_index <= 3'(5'd0 - (SLOT_ERROR_I + 5'd2));
     end else begin
       gain_multiply <= (slot_next == SLOT_GAIN_I + 5'd1) || (slot_next == SLOT_GAIN_Q + 5'd1);
+      cross_multiply <= (slot_next == SLOT_CROSS + 5'd1);
       write_index <= 3'(slot_next - (SLOT_ERROR_I + 5'd2));
     end
   end
 
   // decode the state clear
-  logic restart_clear;
+  logic               restart_clear;
+  logic signed [15:0] gain_pending_i;
+  logic signed [15:0] gain_pending_q;
 
   assign restart_clear = restart_frame && (slot == SLOT_FIRST);
 
@@ -145,6 +152,7 @@ module blff_frame_mac
   logic signed [ERROR_WIDTH-1:0] first_error_i;
   logic signed [ERROR_WIDTH-1:0] first_error_q;
   logic signed [ERROR_WIDTH-1:0] error_next;
+  logic signed [ERROR_WIDTH-1:0] sum;
   logic signed [ERROR_WIDTH-1:0] operand;
 
   assign gain_step_i = 17'($signed(pair_b[15:0])) - 17'($signed(pair_a[15:0]));
@@ -158,6 +166,7 @@ module blff_frame_mac
       SLOT_GAIN_Q: operand <= ERROR_WIDTH'(gain_step_q);
       SLOT_ERROR_I: operand <= first_error_i;
       SLOT_ERROR_Q: operand <= first_error_q;
+      SLOT_CROSS: operand <= ERROR_WIDTH'($signed(sum[STATE_WIDTH-1:6]));
       default: operand <= error_next;
     endcase
   end
@@ -165,25 +174,48 @@ module blff_frame_mac
   // multiply and hold the gain's base
   // The breakpoint pair can advance between a gain's multiply and its accumulate, so the
   // base is held. The states are read in the accumulate slot itself.
-  logic [15:0]                   multiplier;
+  logic signed [16:0]              gain_difference;
+  logic signed [16:0]              multiplier;
   logic signed [PRODUCT_WIDTH-1:0] product;
-  logic signed [ERROR_WIDTH-1:0] product_scaled;
-  logic signed [15:0]            gain_base;
+  logic signed [ERROR_WIDTH-1:0]   product_scaled;
+  logic signed [15:0]              gain_base;
 
-  assign multiplier = gain_multiply ? fraction : coefficient;
-  assign product = operand * $signed({1'b0, multiplier});
-
+  // Register the gain difference, so that its subtraction stays off the multiply.
   always_ff @(posedge frame_clk) begin
-    product_scaled <= product[PRODUCT_WIDTH-1:16];
-    if (slot == SLOT_GAIN_I + 5'd1) begin
-      gain_base <= pair_a[15:0];
-    end else if (slot == SLOT_GAIN_Q + 5'd1) begin
-      gain_base <= pair_a[31:16];
+    gain_difference <= 17'(gain_pending_q) - 17'(gain_pending_i);
+  end
+
+  always_comb begin
+    if (cross_multiply) begin
+      multiplier = gain_difference;
+    end else if (gain_multiply) begin
+      multiplier = {1'b0, fraction};
+    end else begin
+      multiplier = {1'b0, coefficient};
     end
   end
 
+  assign product = operand * multiplier;
+
+  always_ff @(posedge frame_clk) begin
+    product_scaled <= product[PRODUCT_WIDTH-1:16];
+  end
+
+  // The base is taken in the gains' multiply slots, which gain_multiply marks.
+  logic base_clk;
+
+  blff_clock_gate u_base_gate (
+    .clk         (clk),
+    .enable      (gain_multiply),
+    .test_enable (scan_en),
+    .gated_clk   (base_clk)
+  );
+
+  always_ff @(posedge base_clk) begin
+    gain_base <= (slot == SLOT_GAIN_I + 5'd1) ? pair_a[15:0] : pair_a[31:16];
+  end
+
   // accumulate
-  logic signed [ERROR_WIDTH-1:0] sum;
   logic                          write_channel;
   logic [1:0]                    write_section;
   logic                          gain_accumulate;
@@ -205,38 +237,64 @@ module blff_frame_mac
   assign error_next = ERROR_WIDTH'(state_current) - ERROR_WIDTH'(state_following) + product_scaled;
   assign state_write = (slot >= SLOT_ERROR_I + 5'd2) && (slot <= SLOT_UPDATE);
 
-  always_ff @(posedge frame_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int channel = 0; channel < 2; channel++) begin
-        for (int section = 0; section < 4; section++) begin
+  // Clock each state word through its own gate, opened by its write or by the restart's
+  // clear, so that the words need no select to hold.
+  logic signed [STATE_WIDTH-1:0] state_next;
+
+  assign state_next = restart_clear ? '0 : sum[STATE_WIDTH-1:0];
+
+  for (genvar channel = 0; channel < 2; channel++) begin : g_channel
+    for (genvar section = 0; section < 4; section++) begin : g_section
+      logic state_clk;
+
+      blff_clock_gate u_state_gate (
+        .clk         (clk),
+        .enable      (restart_clear || (state_write && write_index == 3'(2 * section + channel))),
+        .test_enable (scan_en),
+        .gated_clk   (state_clk)
+      );
+
+      always_ff @(posedge state_clk or negedge rst_n) begin
+        if (!rst_n) begin
           state[channel][section] <= '0;
+        end else begin
+          state[channel][section] <= state_next;
         end
       end
-    end else if (restart_clear) begin
-      for (int channel = 0; channel < 2; channel++) begin
-        for (int section = 0; section < 4; section++) begin
-          state[channel][section] <= '0;
-        end
-      end
-    end else if (state_write) begin
-      state[write_channel][write_section] <= sum[STATE_WIDTH-1:0];
     end
   end
 
   // hold the new gain until the vector is ready
-  logic signed [15:0] gain_pending_i;
-  logic signed [15:0] gain_pending_q;
+  logic pending_i_clk;
+  logic pending_q_clk;
 
-  always_ff @(posedge frame_clk) begin
-    if (slot == SLOT_GAIN_I + 5'd2) begin
-      gain_pending_i <= sum[15:0];
-    end
-    if (slot == SLOT_GAIN_Q + 5'd2) begin
-      gain_pending_q <= sum[15:0];
-    end
+  blff_clock_gate u_pending_i_gate (
+    .clk         (clk),
+    .enable      (slot == SLOT_GAIN_I + 5'd2),
+    .test_enable (scan_en),
+    .gated_clk   (pending_i_clk)
+  );
+
+  blff_clock_gate u_pending_q_gate (
+    .clk         (clk),
+    .enable      (slot == SLOT_GAIN_Q + 5'd2),
+    .test_enable (scan_en),
+    .gated_clk   (pending_q_clk)
+  );
+
+  always_ff @(posedge pending_i_clk) begin
+    gain_pending_i <= sum[15:0];
   end
 
-  // update vector and gain together
+  always_ff @(posedge pending_q_clk) begin
+    gain_pending_q <= sum[15:0];
+  end
+
+  // update vector, gain and cross term together
+  // The rotator's terms are k1 = gI (vI + vQ), k2 = vI (gQ - gI) and k3 = vQ (gI + gQ), so the
+  // vector and gain are held as the sums that it multiplies. The update slot multiplies vI,
+  // loaded as the operand in the slot before, by gQ - gI, and k2 is held with the vector and
+  // cleared with it on a restart.
   logic vector_clk;
 
   assign vector_update = restart_clear || (slot == SLOT_UPDATE);
@@ -250,18 +308,21 @@ module blff_frame_mac
 
   always_ff @(posedge vector_clk or negedge rst_n) begin
     if (!rst_n) begin
-      vector_i <= '0;
+      vector_sum <= '0;
       vector_q <= '0;
       gain_i <= '0;
-      gain_q <= '0;
+      gain_sum <= '0;
+      cross_q <= '0;
     end else if (restart_clear) begin
-      vector_i <= '0;
+      vector_sum <= '0;
       vector_q <= '0;
+      cross_q <= '0;
     end else if (slot == SLOT_UPDATE) begin
-      vector_i <= state[0][3][STATE_WIDTH-1:6];
+      vector_sum <= 19'($signed(state[0][3][STATE_WIDTH-1:6])) + 19'($signed(sum[STATE_WIDTH-1:6]));
       vector_q <= sum[STATE_WIDTH-1:6];
       gain_i <= gain_pending_i;
-      gain_q <= gain_pending_q;
+      gain_sum <= 17'(gain_pending_i) + 17'(gain_pending_q);
+      cross_q <= product[34:0];
     end
   end
 
