@@ -442,7 +442,8 @@ early-top: $(TB)/3_place.def
 
 # Continuous integration: function, partition and top to placement, equivalence, early sign-off, layout targets
 .PHONY: ci all
-ci: cases-check bench-ratio-misses function-top function-harmonic harmonic-timing harmonic-check equiv-harmonic early-harmonic \
+ci: cases-check bench-ratio-misses function-top function-harmonic harmonic-timing harmonic-check-bad harmonic-check \
+  equiv-harmonic early-harmonic \
   top-timing top-check early-top check-registers check-sram-pins check-sram-pins-bad check-reset-x check-scan-harmonic \
   check-utilization area-breakdown-synthesis area-breakdown-bad \
   check-drive-status check-spares-placed check-spares-bad equiv-release-1-4 equiv-release-1-4-bad \
@@ -672,6 +673,27 @@ check-utilization: $(TB)/1_floorplan.def
 
 $(TB)/1_floorplan.def: $(TB)/1_floorplan.odb
 	@test -f $@
+
+# Partition utilization in the layout check, on floorplan copies just outside and just inside 47.0% to 50.0%
+# Each copy lies within one tap's area (0.0005 points) below its figure, so the copies outside
+# the band show that the check does not round.
+UTILIZATION_BAD := $(CHECKS)/bad/utilization
+UTILIZATION_CASES := 50.01:FAIL 46.99:FAIL 49.99:pass 47.01:pass
+.PHONY: harmonic-check-bad
+harmonic-check-bad: $(HB)/6_place.def $(HB)/1_floorplan.odb
+	mkdir -p $(UTILIZATION_BAD)
+	@for case in $(UTILIZATION_CASES); do \
+	  utilization=$${case%:*}; verdict=$${case#*:}; copy=$(UTILIZATION_BAD)/floorplan_$$utilization.def; \
+	  UTILIZATION=$$utilization COPY_DEF=$$copy openroad -exit -no_init -no_splash \
+	    tests/utilization/make_floorplan_copy.tcl > $$copy.log 2>&1 || { tail -5 $$copy.log; exit 1; }; \
+	  CHECK_FLOORPLAN_DEF=$$copy openroad -exit -no_init -no_splash scripts/check_partition_layout.tcl \
+	    > $(UTILIZATION_BAD)/check_$$utilization.log 2>&1; \
+	  line=$$(grep -E '^(pass|FAIL) floorplan utilization' $(UTILIZATION_BAD)/check_$$utilization.log); \
+	  echo "copy at $$utilization%: $${line:-no utilization line}"; \
+	  case "$$line" in "$$verdict "*) ;; \
+	    *) echo "partition utilization on floorplan copies: FAIL, the copy at $$utilization% must give $$verdict"; exit 1;; esac; \
+	done
+	@echo "partition utilization on floorplan copies: PASS"
 
 # A level's placed netlist is a prerequisite where the flow has a rule for it
 check-scan-harmonic: $(HB)/6_place.v

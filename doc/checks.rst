@@ -52,6 +52,12 @@ counts as a failure.
      - ``scripts/check_top_utilization.tcl``
      - the top's utilization at the floorplan against 46%
      - top floorplan DEF
+   * - ``harmonic-check-bad``
+     - ``tests/utilization/make_floorplan_copy.tcl``,
+       ``scripts/check_partition_layout.tcl``
+     - the partition's layout check fails on floorplan copies at 50.01% and
+       46.99% and passes their utilization at 49.99% and 47.01%
+     - partition floorplan and placed DEF
    * - ``check-flat-timing``
      - ``scripts/flat_timing.tcl``, ``scripts/flat_design.tcl``
      - setup at ss_100C_1v60 and hold at ss_100C_1v60 and ff_n40C_1v95, in
@@ -437,8 +443,19 @@ Utilization
 Utilization is taken at the floorplan as standard-cell area, taps included
 and fill excluded (Floorplan). For the partition,
 ``scripts/check_partition_layout.tcl`` in ``make harmonic-check`` already
-computes it this way from the floorplan DEF and compares it with 50% within
-3 points, so no second script does it. For the top,
+computes it this way from the floorplan DEF, so no second script does it. It
+divides the synthesized cells and taps by the core (259,178.6 um2) and fails
+unless the result lies within 47.0% to 50.0%. The figure is compared
+unrounded, so 50.01% fails although it prints as 50.0% at one decimal.
+
+``make harmonic-check-bad`` shows both edges of the band.
+``tests/utilization/make_floorplan_copy.tcl`` writes copies of the
+partition's floorplan DEF at a given utilization. It removes cells of the
+function until the area is at or below the figure, then adds unplaced taps
+up to it, so each copy lies within one tap's area (0.0005 points) below its
+figure. The target runs the layout check on copies at 50.01%, 46.99%, 49.99%
+and 47.01%, with ``CHECK_FLOORPLAN_DEF`` pointing at each, and passes only
+when the first two fail the utilization and the other two pass it. For the top,
 ``scripts/check_top_utilization.tcl`` adds the area of the top's own cells,
 taps, SRAMs and PLL and divides it by the core less the partitions'
 outlines. It compares the result with 46% within 2 points. Fill and decap
@@ -1189,8 +1206,9 @@ on both routed netlists with ``SCAN_NETLIST_top`` and ``SCAN_PARTITION`` set.
      - PASS
      - 47.5% against 46% within 2 points
    * - partition utilization (``harmonic-check``)
-     - PASS
-     - 50.0% against 50% within 3 points
+     - FAIL
+     - 52.161% (135,190.9 um2 of 259,178.6 um2, 3,465 taps) against 47.0%
+       to 50.0%, on release 1.7's floorplan (run ``release_1_7``)
    * - ``check-flat-timing-func``
      - PASS
      - setup 0.361 ns at ss_100C_1v60 (SRAM read data), hold 0.311 ns at
@@ -1266,6 +1284,12 @@ their own bad inputs on every run, in ``build/checks/capture_sdc`` and
    * - ``check-utilization``
      - three copies of every tap added to the floorplan
      - FAIL at 50.1%
+   * - partition utilization (``harmonic-check-bad``)
+     - copies of release 1.7's floorplan at 50.01% and 46.99%, cells removed
+       and taps added
+     - FAIL at 50.010% and 46.990%, and the copies at 49.99% and 47.01% pass
+       the utilization; release 1.7's band of 3 points passes the copy at
+       50.01%
    * - ``check-scan-top``
      - the select of the top's core reset synchronizer mux tied to 1, so it
        is not bypassed in ``test_mode``

@@ -67,9 +67,10 @@ run ``harmonic_routed``, which the partition's RTL gave unchanged up to
 release 1.6. Release 1.7 synthesizes the partition for the 10 ns clock of
 ``func_fast``, which takes more and larger cells, and keeps that core. Its synthesis
 (``build/harmonic/synth/results.txt``) therefore fills 52.2% of the core at
-the floorplan against the 50% target, which the layout check
-(``build/harmonic/reports/layout_check.txt``) accepts within its 3 points
-(run ``release_1_7``, commit a751795). A core at 50% would need 2,001 sites,
+the floorplan against the 50% target (run ``release_1_7``, commit a751795).
+Release 1.7's layout check accepted that within 3 points of 50%. The layout
+check (``build/harmonic/reports/layout_check.txt``) now holds the partition
+to 47.0% to 50.0%, so release 1.7's floorplan fails it. A core at 50% would need 2,001 sites,
 a die 928.74 um wide, and the two partitions with the middle channel would
 span 1,882 um. That still fits under the north SRAM row, but it would move
 the partitions and their pins at the top, take about 38 um from the spare
@@ -393,7 +394,8 @@ Checks
 
 ``make harmonic-check`` runs ``scripts/check_partition_layout.tcl`` on the
 placed partition, and ``make harmonic-check-final`` on the final DEF. It
-fails unless the floorplan is within 3 points of 50%, each pin lies on its
+fails unless the floorplan's utilization lies within 47.0% to 50.0%
+(unrounded), each pin lies on its
 edge and stretch in its group's order, the clock pin lies within 20 um of the
 middle of the south edge, no shape or routed wire lies above met4, the supply
 pins are on met4 alone, and the four chains hold every flop, all of them scan

@@ -7,8 +7,8 @@ if {![info exists ::env(HARMONIC_SDC)]} { set ::env(HARMONIC_SDC) constraints/bl
 source [file join $flow_dir settings.tcl]
 set placed_def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build_dir/6_place.def"}]
 set floorplan_def [expr {[info exists ::env(CHECK_FLOORPLAN_DEF)] ? $::env(CHECK_FLOORPLAN_DEF) : "$build_dir/1_floorplan.def"}]
-set utilization_target 50.0
-set utilization_tolerance 3.0
+set utilization_low 47.0
+set utilization_high 50.0
 set clock_pin_tolerance 20.0
 
 set failures 0
@@ -59,9 +59,11 @@ while {[gets $file line] >= 0} {
   if {$master_name eq $tap_cell} { incr taps }
 }
 close $file
+# Compare unrounded, so that 50.02% fails although it prints as 50.0% at one decimal
 set utilization [expr {100.0 * $cell_area / $core_area}]
-set text [format "floorplan utilization %.1f%% (target %.0f%%, %d taps)" $utilization $utilization_target $taps]
-if {$taps == 0 || abs($utilization - $utilization_target) > $utilization_tolerance} { fail $text } else { pass $text }
+set text [format "floorplan utilization %.3f%% (%.1f to %.1f%%), %.1f of %.1f um2, %d taps" \
+  $utilization $utilization_low $utilization_high $cell_area $core_area $taps]
+if {$taps == 0 || $utilization < $utilization_low || $utilization > $utilization_high} { fail $text } else { pass $text }
 
 # Check the routing layers against met1 to met4
 if {$min_layer ne "met1" || $max_layer ne "met4"} {

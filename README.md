@@ -77,7 +77,7 @@ Figures from run `release_1_7`, and for the mutants from runs
 | Trigger and `SEQ_STATUS` bit 18 read, `func_fast` setup at ss_100C_1v60 | no negative slack | +2.211 ns, +1.431 ns | `build/top/reports/edge_paths.txt` |
 | Outline | about 1.6:1 (goal 1.5 to 1.7) | 1.59:1, 2,674.90 x 1,686.40 um | sign-off `goals`, `make top-check` |
 | Die area | partition at most 274,000 um2, top at most 4,556,000 um2 | 271,300 um2, 4,510,951 um2 | sign-off `goals` |
-| Starting utilization, partition and top | 50%, 46% | 52.2% (the 10 ns synthesis in release 1.6's core), 46.0% | floorplans, `make check-utilization` |
+| Starting utilization, partition and top | 50%, 46% | 52.2% (the 10 ns synthesis in release 1.6's core), 46.0% | floorplans, `make harmonic-check check-utilization` |
 | Spare cell groups, farthest register or gate from a group | partition 150 um, top 250 um | 17 groups, 132.7 um; 53 groups, 242.8 um | `make check-spares` |
 | Plain channels between partitions | at most 25 um | 24.48 um and 24.84 um | `make top-check` |
 | Routing layers | met1-met4 partition, met1-met5 top | as limited | sign-off `routing` |
