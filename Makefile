@@ -82,6 +82,7 @@ $(HB)/10_fill.odb: $(call hash,$(HB)/9_route.odb $(HARMONIC_FLOW)/fill.tcl $(HAR
 	$(call harmonic_stage,fill,10_fill)
 
 $(HB)/final/$(HARMONIC).def: $(HB)/10_fill.odb
+	@test -f $@
 
 # Stream the routed layout with the kit's cells
 $(HB)/final/$(HARMONIC).gds: $(call hash,$(HB)/final/$(HARMONIC).def $(HARMONIC_FLOW)/gds.py)
@@ -130,6 +131,7 @@ $(HB)/reports/layout_check.txt: $(HB)/6_place.def $(call hash,scripts/check_part
 	mv $@.log $@
 
 $(HB)/6_place.def: $(HB)/6_place.odb
+	@test -f $@
 
 $(HB)/reports/layout_check_final.txt: $(HB)/final/$(HARMONIC).def $(call hash,scripts/check_partition_layout.tcl $(HARMONIC_COMMON))
 	mkdir -p $(HB)/reports
@@ -270,19 +272,28 @@ equiv-release-1-4-bad: $(FOLD_MACRO_LIBS)
 	@echo "head's top RTL against release 1.3's sources, failing at the trigger as it must: PASS"
 
 
-# Equivalence of the head's units with release 1.6
-# Each proof of FOLD_UNITS synthesizes the unit from the signed-off commit's sources and proves it
+# Equivalence of the head's units with releases 1.6 and 1.7
+# Each proof of a release's list synthesizes the unit from that release's sources and proves it
 # equal to the head's RTL with the registers paired by name, every input free. A unit whose
 # registers moved is taken off in the list with its reason, and the target names it.
 RELEASE_1_6 := 534a57f557c5c23796cabcc9eb6e950f36f46365
-FOLD_UNITS ?= tests/fold/release_1_6_units.txt
-FOLD_1_6 := $(FOLD)/release_1_6
-FOLD_1_6_BAD := $(FOLD)/release_1_6_bad
+RELEASE_1_7 := a7517954d454c27a7c5129044c6af1d1cc1d256e
 
-# Every clock of a unit is timed at the core's period, which shapes the synthesis and not the proof.
-FOLD_CLOCK_PERIOD := 13.333
+# Release of each target, with its list and the clock period its units are synthesized at. The
+# period is the one the release builds at (13.333 ns for release 1.6, the 10.0 ns of func_fast for
+# release 1.7). It shapes the candidate's synthesis and not the proof.
+equiv-release-1-6 equiv-release-1-6-bad: FOLD_RELEASE = 1.6
+equiv-release-1-6 equiv-release-1-6-bad: FOLD_COMMIT = $(RELEASE_1_6)
+equiv-release-1-6 equiv-release-1-6-bad: FOLD_UNITS = tests/fold/release_1_6_units.txt
+equiv-release-1-6 equiv-release-1-6-bad: FOLD_CLOCK_PERIOD = 13.333
+equiv-release-1-7 equiv-release-1-7-bad: FOLD_RELEASE = 1.7
+equiv-release-1-7 equiv-release-1-7-bad: FOLD_COMMIT = $(RELEASE_1_7)
+equiv-release-1-7 equiv-release-1-7-bad: FOLD_UNITS = tests/fold/release_1_7_units.txt
+equiv-release-1-7 equiv-release-1-7-bad: FOLD_CLOCK_PERIOD = 10.0
+fold_release_folder = $(FOLD)/release_$(subst .,_,$(FOLD_RELEASE))
 
-# One gate of release 1.6's summer changed, which the proof of that unit must find at that register
+# One gate of the release's summer changed, which the proof of that unit must find at that register.
+# The summer is the same in releases 1.6 and 1.7, so one patch serves both.
 FOLD_BAD_PATCH ?= tests/fold/clip_low_gate.patch
 FOLD_BAD_UNIT ?= blff_drive_summer
 FOLD_BAD_REGISTER ?= clip_low
@@ -321,29 +332,36 @@ define fold_unit
 	$(call paired_proof,$(call fold_field,2,$(3)),$(TOP_DESIGN_RTL),$(call fold_release_rtl,$(2)),$(call fold_sdc,$(1),$(3)),$(1)/$(call fold_field,1,$(3)),$(call fold_field,3,$(3)),$(call fold_field,4,$(3)),$(call fold_field,5,$(3)),$(call fold_field,6,$(3)),$(FOLD_MACRO_LIBS),$(4))
 endef
 
-$(FOLD_1_6)/src/designs/blff_top.json: FORCE
-	$(call commit_sources,$(RELEASE_1_6),$(FOLD_1_6)/src)
+# Take the release's sources before its recipe, whose proofs read the release's file list as make
+# expands them. The shorter stem picks the second rule for a folder ending in _bad.
+$(FOLD)/release_%/src/designs/blff_top.json: FORCE
+	$(call commit_sources,$(RELEASE_$*),$(FOLD)/release_$*/src)
 
-$(FOLD_1_6_BAD)/src/designs/blff_top.json: FORCE
-	$(call commit_sources,$(RELEASE_1_6),$(FOLD_1_6_BAD)/src,$(FOLD_BAD_PATCH))
+$(FOLD)/release_%_bad/src/designs/blff_top.json: FORCE
+	$(call commit_sources,$(RELEASE_$*),$(FOLD)/release_$*_bad/src,$(FOLD_BAD_PATCH))
 
-.PHONY: equiv-release-1-6 equiv-release-1-6-bad
-# Prove every unit of the list, then report and judge them all
-equiv-release-1-6: $(FOLD_MACRO_LIBS) $(FOLD_1_6)/src/designs/blff_top.json
+.PHONY: equiv-release-1-6 equiv-release-1-6-bad equiv-release-1-7 equiv-release-1-7-bad
+equiv-release-1-6: $(FOLD)/release_1_6/src/designs/blff_top.json
+equiv-release-1-6-bad: $(FOLD)/release_1_6_bad/src/designs/blff_top.json
+equiv-release-1-7: $(FOLD)/release_1_7/src/designs/blff_top.json
+equiv-release-1-7-bad: $(FOLD)/release_1_7_bad/src/designs/blff_top.json
+
+# Prove every unit of the release's list, then report and judge them all
+equiv-release-1-6 equiv-release-1-7: $(FOLD_MACRO_LIBS)
 	@python3 scripts/fold_units.py proofs $(FOLD_UNITS) > /dev/null
 	@test -n '$(TOP_DESIGN_RTL)' || { echo "no RTL files read from $(TOP_DESIGN)"; exit 1; }
-	@find $(FOLD_1_6) -mindepth 2 -maxdepth 2 -name result.txt -delete
-	@echo "proving the units of $(FOLD_UNITS) against release 1.6 ($(RELEASE_1_6))"
-	$(foreach proof,$(fold_proofs),$(call fold_unit,$(FOLD_1_6),$(FOLD_1_6)/src,$(proof))$(newline))
-	@python3 scripts/fold_units.py report $(FOLD_UNITS) $(FOLD_1_6)
-	@echo "head's units against release 1.6, registers paired by name: PASS"
+	@find $(fold_release_folder) -mindepth 2 -maxdepth 2 -name result.txt -delete
+	@echo "proving the units of $(FOLD_UNITS) against release $(FOLD_RELEASE) ($(FOLD_COMMIT)), clocks at $(FOLD_CLOCK_PERIOD) ns"
+	$(foreach proof,$(fold_proofs),$(call fold_unit,$(fold_release_folder),$(fold_release_folder)/src,$(proof))$(newline))
+	@python3 scripts/fold_units.py report $(FOLD_UNITS) $(fold_release_folder)
+	@echo "head's units against release $(FOLD_RELEASE), registers paired by name: PASS"
 
-# Put one changed gate into the commit's summer, which the proof of that unit must find
-equiv-release-1-6-bad: $(FOLD_MACRO_LIBS) $(FOLD_1_6_BAD)/src/designs/blff_top.json
+# Put one changed gate into the release's summer, which the proof of that unit must find
+equiv-release-1-6-bad equiv-release-1-7-bad: $(FOLD_MACRO_LIBS)
 	@test -n '$(filter $(FOLD_BAD_UNIT)|%,$(fold_proofs))' || { echo "$(FOLD_BAD_UNIT) is not on $(FOLD_UNITS)"; exit 1; }
-	$(call fold_unit,$(FOLD_1_6_BAD),$(FOLD_1_6_BAD)/src,$(filter $(FOLD_BAD_UNIT)|%,$(fold_proofs)),$(FOLD_BAD_REGISTER))
-	@grep -q '^pass:' $(FOLD_1_6_BAD)/$(FOLD_BAD_UNIT)/result.txt
-	@echo "$(FOLD_BAD_UNIT) with $(FOLD_BAD_PATCH) against the head, failing at $(FOLD_BAD_REGISTER) as it must: PASS"
+	$(call fold_unit,$(fold_release_folder)_bad,$(fold_release_folder)_bad/src,$(filter $(FOLD_BAD_UNIT)|%,$(fold_proofs)),$(FOLD_BAD_REGISTER))
+	@grep -q '^pass:' $(fold_release_folder)_bad/$(FOLD_BAD_UNIT)/result.txt
+	@echo "$(FOLD_BAD_UNIT) of release $(FOLD_RELEASE) with $(FOLD_BAD_PATCH) against the head, failing at $(FOLD_BAD_REGISTER) as it must: PASS"
 
 
 # Testbench cases, written by the reference model at the package's TRIG_WIDTH
@@ -424,11 +442,12 @@ early-top: $(TB)/3_place.def
 
 # Continuous integration: function, partition and top to placement, equivalence, early sign-off, layout targets
 .PHONY: ci all
-ci: cases-check bench-ratio-misses function-top function-harmonic harmonic-timing harmonic-check equiv-harmonic early-harmonic \
+ci: cases-check bench-ratio-misses function-top function-harmonic harmonic-timing harmonic-check-bad harmonic-check \
+  equiv-harmonic early-harmonic \
   top-timing top-check early-top check-registers check-sram-pins check-sram-pins-bad check-reset-x check-scan-harmonic \
-  check-utilization \
+  check-utilization area-breakdown-synthesis area-breakdown-bad \
   check-drive-status check-spares-placed check-spares-bad equiv-release-1-4 equiv-release-1-4-bad \
-  equiv-release-1-6 equiv-release-1-6-bad \
+  equiv-release-1-6 equiv-release-1-6-bad equiv-release-1-7 equiv-release-1-7-bad \
   function-top-draws function-harmonic-draws
 
 all: harmonic top
@@ -653,6 +672,28 @@ check-utilization: $(TB)/1_floorplan.def
 	  status=$$?; grep -v '^\[\|LEFPARS\|NOWIREEXTENSION\|^$$' $(CHECKS)/utilization.log; exit $$status
 
 $(TB)/1_floorplan.def: $(TB)/1_floorplan.odb
+	@test -f $@
+
+# Partition utilization in the layout check, on floorplan copies just outside and just inside 47.0% to 50.0%
+# Each copy lies within one tap's area (0.0005 points) below its figure, so the copies outside
+# the band show that the check does not round.
+UTILIZATION_BAD := $(CHECKS)/bad/utilization
+UTILIZATION_CASES := 50.01:FAIL 46.99:FAIL 49.99:pass 47.01:pass
+.PHONY: harmonic-check-bad
+harmonic-check-bad: $(HB)/6_place.def $(HB)/1_floorplan.odb
+	mkdir -p $(UTILIZATION_BAD)
+	@for case in $(UTILIZATION_CASES); do \
+	  utilization=$${case%:*}; verdict=$${case#*:}; copy=$(UTILIZATION_BAD)/floorplan_$$utilization.def; \
+	  UTILIZATION=$$utilization COPY_DEF=$$copy openroad -exit -no_init -no_splash \
+	    tests/utilization/make_floorplan_copy.tcl > $$copy.log 2>&1 || { tail -5 $$copy.log; exit 1; }; \
+	  CHECK_FLOORPLAN_DEF=$$copy openroad -exit -no_init -no_splash scripts/check_partition_layout.tcl \
+	    > $(UTILIZATION_BAD)/check_$$utilization.log 2>&1; \
+	  line=$$(grep -E '^(pass|FAIL) floorplan utilization' $(UTILIZATION_BAD)/check_$$utilization.log); \
+	  echo "copy at $$utilization%: $${line:-no utilization line}"; \
+	  case "$$line" in "$$verdict "*) ;; \
+	    *) echo "partition utilization on floorplan copies: FAIL, the copy at $$utilization% must give $$verdict"; exit 1;; esac; \
+	done
+	@echo "partition utilization on floorplan copies: PASS"
 
 # A level's placed netlist is a prerequisite where the flow has a rule for it
 check-scan-harmonic: $(HB)/6_place.v
@@ -706,7 +747,7 @@ endif
 flat-spef:
 	mkdir -p $(FLAT_SPEF)
 	for level in $(TOP) $(HARMONIC); do \
-	  EXTRACT_LEVEL=$$level EXTRACT_OUT=$(FLAT_SPEF) timeout $(CHECK_TIME_LIMIT) $(PNR) $(PNR_FLAGS) scripts/extract_level.tcl \
+	  EXTRACT_LEVEL=$$level EXTRACT_OUT=$(FLAT_SPEF) timeout $(CHECK_TIME_LIMIT) $(EXTRACT) scripts/extract_level.tcl \
 	    > $(FLAT_SPEF)/$$level.log 2>&1 || { tail -5 $(FLAT_SPEF)/$$level.log; exit 1; }; \
 	  grep '^extracted' $(FLAT_SPEF)/$$level.log; \
 	done
@@ -804,7 +845,6 @@ check-drive-status:
 # that both stand in one simulation. The sine generator bench takes every value of the harmonic
 # phase's 20 upper bits, the pair bench drives the frame MAC and rotator directly and the partition
 # bench the whole partition at its pins; each compares every output every cycle.
-RELEASE_1_7 ?= a7517954d454c27a7c5129044c6af1d1cc1d256e
 COMPARE := $(CHECKS)/compare
 COMPARE_SEEDS ?= 1 2 3
 COMPARE_CYCLES ?= 300000
@@ -1092,3 +1132,6 @@ spare-gate-trial:
 .PHONY: spares-must-fail-trial
 spares-must-fail-trial:
 	$(call spares_must_fail,gate_left_low,^FAIL  spare gates: .*GATE is on the tie.s LO with 1 used spare flops,--used-mapping $(SPARES_BAD)/gate_left_low.txt)
+
+# Area breakdown of the partition
+include flow/area.mk

@@ -52,6 +52,12 @@ counts as a failure.
      - ``scripts/check_top_utilization.tcl``
      - the top's utilization at the floorplan against 46%
      - top floorplan DEF
+   * - ``harmonic-check-bad``
+     - ``tests/utilization/make_floorplan_copy.tcl``,
+       ``scripts/check_partition_layout.tcl``
+     - the partition's layout check fails on floorplan copies at 50.01% and
+       46.99% and passes their utilization at 49.99% and 47.01%
+     - partition floorplan and placed DEF
    * - ``check-flat-timing``
      - ``scripts/flat_timing.tcl``, ``scripts/flat_design.tcl``
      - setup at ss_100C_1v60 and hold at ss_100C_1v60 and ff_n40C_1v95, in
@@ -110,8 +116,9 @@ Run them all with ``make checks``, or one at a time by its target.
 ``make checks`` runs the table's targets but three: ``check-spares-placed``,
 which CI runs on the placed levels, and ``ir-drop`` and ``ir-drop-fast``,
 which need a power breakdown first (Reports of the 100 MHz grade). The targets that hold the testbench and the RTL to earlier releases
-in CI, ``make bench-ratio-misses``, ``make equiv-release-1-4`` and ``make
-equiv-release-1-6``, are described in :doc:`verification`. The
+in CI, ``make bench-ratio-misses``, ``make equiv-release-1-4``, ``make
+equiv-release-1-6`` and ``make equiv-release-1-7``, are described in
+:doc:`verification`. The
 netlist checks depend on the flow's outputs, so make builds those first when
 they are out of date. The routed checks have no such prerequisites, because
 their inputs come at the end of both flows, except the two capture checks,
@@ -439,8 +446,19 @@ Utilization
 Utilization is taken at the floorplan as standard-cell area, taps included
 and fill excluded (Floorplan). For the partition,
 ``scripts/check_partition_layout.tcl`` in ``make harmonic-check`` already
-computes it this way from the floorplan DEF and compares it with 50% within
-3 points, so no second script does it. For the top,
+computes it this way from the floorplan DEF, so no second script does it. It
+divides the synthesized cells and taps by the core (259,178.6 um2) and fails
+unless the result lies within 47.0% to 50.0%. The figure is compared
+unrounded, so 50.01% fails although it prints as 50.0% at one decimal.
+
+``make harmonic-check-bad`` shows both edges of the band.
+``tests/utilization/make_floorplan_copy.tcl`` writes copies of the
+partition's floorplan DEF at a given utilization. It removes cells of the
+function until the area is at or below the figure, then adds unplaced taps
+up to it, so each copy lies within one tap's area (0.0005 points) below its
+figure. The target runs the layout check on copies at 50.01%, 46.99%, 49.99%
+and 47.01%, with ``CHECK_FLOORPLAN_DEF`` pointing at each, and passes only
+when the first two fail the utilization and the other two pass it. For the top,
 ``scripts/check_top_utilization.tcl`` adds the area of the top's own cells,
 taps, SRAMs and PLL and divides it by the core less the partitions'
 outlines. It compares the result with 46% within 2 points. Fill and decap
@@ -487,6 +505,17 @@ at the fast one. To time the flat design the same way, give make
 ``FLAT_RC=kit``. The target ``flat-spef`` then extracts both routed levels
 from their final DEF with ``scripts/extract_level.tcl`` into
 ``build/checks/flat/spef``, and the flat checks read those files by corner.
+The hand-off's flat timing and clock tree read the same extraction.
+
+``scripts/extract_level.tcl`` runs OpenROAD's extractor, for which the kit's
+rules are written, and takes each via's resistance from the kit's technology
+LEF, because the platform's technology LEF that both levels are routed with
+gives none. Its SPEF equal sign-off's own, net for net. The flows' SPEF come
+from the router's extractor, which counts the vias as shorts and reads about
+13% more wire capacitance from the same rules. The default check therefore
+reads the partition's worst paths slower than sign-off does (0.11 ns on
+``u_frame_mac.vector_q`` to ``u_rotator.scaled_i``) and the clock skew
+smaller (run ``flat_gap``).
 
 .. list-table::
    :header-rows: 1
@@ -730,6 +759,72 @@ derate as 2.017 ns at 100 MHz (2.218 ns derated) and 3.532 ns at 75 MHz,
 both on port 1 of ``u_sram_gain2`` into ``u_harm2``'s breakpoint registers.
 The power and drop figures at 100 MHz have not been taken again on these
 layouts.
+
+Area breakdown
+--------------
+
+``scripts/area_breakdown.py`` splits the partition's cell area by unit and
+by kind, on the synthesized netlist and on the routed layout, so that you
+can see which units and which kinds of logic hold the area. It applies no
+limit, but it fails when its table does not add up to the level's total.
+
+A register or clock gate belongs to the unit in its name (the sine and
+cosine tables are a row of their own, by their output registers
+``u_sincos.table_sine`` and ``table_cosine``). A combinational cell belongs
+to the unit that holds more than half of the registers and output ports
+that it reaches first through logic, and otherwise to the shared row. Clock
+buffers are followed through the clock gates to the registers they clock.
+Spare cells, antenna diodes, taps and fill are rows of their own. Kinds are
+registers and clock gates, products, adders and comparators, selects,
+buffers and inverters, and other logic. Products are found as
+partial-product arrays, which are cells that combine widely read signals,
+joined by those signals, in which every multiplicand bit meets many
+recoded rows and whose outputs feed sum cells. The product includes its
+recode, compression and final adder. A separate column gives each cell's
+area above the smallest drive of its family, and it overlaps the kinds.
+The script prints its rules with every table.
+
+The synthesized netlist is held to the ``area`` and ``cells`` lines of the
+synthesis report to 0.1 um2, and the floorplan's core and taps give its
+utilization and the area left at 50%. The routed netlist is read with the
+routed DEF, whose every component must be a netlist cell, a tap, a fill, a
+decap or an antenna diode. The table is held to the Liberty area of the
+DEF's components to 0.1 um2 and, with the taps, to the design area that the
+final timing step reports in whole um2. A cell without a Liberty area, a
+component of another kind, a netlist cell that is not placed and a netlist
+statement that the reader does not know all stop the run.
+
+``make area-breakdown`` writes ``build/area/head_synthesis`` and
+``build/area/head_routed`` (``.txt`` and ``.json``), and ``make
+area-breakdown-synthesis`` the first alone. ``make area-release-1-6`` takes
+release 1.6's RTL from its commit into ``build/area/release_1_6/src`` and
+builds it with this checkout's synthesis script, constraints and partition
+flow in ``build/area/release_1_6_func`` (13.333 ns) and
+``build/area/release_1_6_func_fast`` (10 ns), one after the other, and
+breaks both down. ``make area-tables`` runs all three and writes
+``runs/area_breakdown_tables.rst``.
+
+.. list-table:: Bad inputs of ``make area-breakdown-bad``
+   :header-rows: 1
+
+   * - Copy
+     - Bad input
+     - Outcome
+   * - ``dropped_cell``
+     - the synthesized netlist with its first ``nand2_1`` left out
+     - FAIL, the table sums to 3.752 um2 less than the synthesis report,
+       and the cell counts differ
+   * - ``unparsed_line``
+     - one wire declaration turned into a statement of no known form
+     - FAIL, ``unparsed statement``
+   * - ``no_area``
+     - a copy of the Liberty without the area of that ``nand2_1``
+     - FAIL, ``which has no area in the Liberty``
+
+``tests/area/make_bad_inputs.py`` writes the copies into
+``build/area/bad``, and the target passes only when each run fails with its
+own message. CI runs ``area-breakdown-synthesis`` and ``area-breakdown-bad``,
+which take about 10 s together.
 
 Spare cells
 -----------
@@ -1114,8 +1209,9 @@ on both routed netlists with ``SCAN_NETLIST_top`` and ``SCAN_PARTITION`` set.
      - PASS
      - 47.5% against 46% within 2 points
    * - partition utilization (``harmonic-check``)
-     - PASS
-     - 50.0% against 50% within 3 points
+     - FAIL
+     - 52.161% (135,190.9 um2 of 259,178.6 um2, 3,465 taps) against 47.0%
+       to 50.0%, on release 1.7's floorplan (run ``release_1_7``)
    * - ``check-flat-timing-func``
      - PASS
      - setup 0.361 ns at ss_100C_1v60 (SRAM read data), hold 0.311 ns at
@@ -1191,6 +1287,12 @@ their own bad inputs on every run, in ``build/checks/capture_sdc`` and
    * - ``check-utilization``
      - three copies of every tap added to the floorplan
      - FAIL at 50.1%
+   * - partition utilization (``harmonic-check-bad``)
+     - copies of release 1.7's floorplan at 50.01% and 46.99%, cells removed
+       and taps added
+     - FAIL at 50.010% and 46.990%, and the copies at 49.99% and 47.01% pass
+       the utilization; release 1.7's band of 3 points passes the copy at
+       50.01%
    * - ``check-scan-top``
      - the select of the top's core reset synchronizer mux tied to 1, so it
        is not bypassed in ``test_mode``
