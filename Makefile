@@ -243,9 +243,11 @@ define fold_proof
 	  $(FOLD)/$(1)/synth/stages,$(FOLD_MACRO_LIBS),$(TOP_CLOCK_PORTS),$(4))
 endef
 
-# Partition sources changed for the 10 ns clock, whose registers moved (runs/rtl_10ns.rst): they
-# rest on the locked bench and on sign-off's netlist proofs (tests/fold/release_1_6_units.txt)
-FOLD_PARTITION_CHANGED := rtl/blff_sincos.sv rtl/blff_frame_mac.sv rtl/blff_rotator.sv
+# Partition sources changed for the 10 ns clock and for area, whose registers moved (runs/rtl_10ns.rst,
+# runs/rtl_area.rst): they rest on the locked bench, on sign-off's netlist proofs and on the comparison
+# with release 1.7 (tests/fold/release_1_6_units.txt, tests/fold/release_1_7_units.txt)
+FOLD_PARTITION_CHANGED := rtl/blff_sincos.sv rtl/blff_frame_mac.sv rtl/blff_rotator.sv rtl/blff_demod.sv \
+  rtl/blff_remod.sv rtl/blff_harmonic.sv
 
 .PHONY: equiv-release-1-4 equiv-release-1-4-bad
 # Prove the fold, then compare the partition's sources, which the proof sees only at their pins

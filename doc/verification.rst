@@ -748,10 +748,11 @@ clock port of the design description is listed, and ``scan_en`` and
 ``test_mode`` are held at 0. Because the proof sees the partition only at its
 pins, the target also compares the partition's sources with the commit's
 byte for byte, all but ``blff_sincos.sv``, ``blff_frame_mac.sv`` and
-``blff_rotator.sv``, which release 1.7 changed for the 10 ns clock
-(``FOLD_PARTITION_CHANGED`` in the Makefile). Those three rest on the
-testbench and on sign-off's netlist proofs, as under Equivalence with
-release 1.6. A checkout without the commit fails the target.
+``blff_rotator.sv``, which release 1.7 changed for the 10 ns clock, and
+``blff_demod.sv``, ``blff_remod.sv`` and ``blff_harmonic.sv``, which release
+1.8 changed for area (``FOLD_PARTITION_CHANGED`` in the Makefile). Those six
+rest on the testbench, on sign-off's netlist proofs and on the comparison
+with release 1.7, as under Equivalence with release 1.6. A checkout without the commit fails the target.
 
 ``make equiv-release-1-4-bad`` runs the same proof on release 1.3's sources
 (commit ``c6946f9``), whose trigger is the level of ``adc_cycle_start``. It
@@ -803,7 +804,8 @@ reason.
 Release 1.7 moved registers in three units for the 10 ns clock (run
 ``rtl_10ns``), so the list takes off ``blff_sincos``, ``blff_frame_mac``,
 ``blff_rotator`` and the whole partition, which flattens them, each with its
-reason. The other 16 proofs must pass. The pins of those three units show
+reason. The other 16 proofs had to pass until release 1.8 took off three
+more (see Equivalence with release 1.7). The pins of those three units show
 release 1.6's values cycle for cycle, which the locked testbench checks on
 the RTL and both netlists. Each was also compared with its release 1.6
 source in the simulator on random inputs (run ``rtl_10ns``), and sign-off's
@@ -833,6 +835,13 @@ generator, the frame MAC, the rotator and the whole partition, which the
 release 1.6 list takes off, are proved here. When a change moves a unit's
 registers, you take the unit off this list with ``off:`` and the reason, as
 above, and the list is the only file to edit.
+
+Release 1.8 changed the sine generator, demodulator, frame MAC, rotator and
+remodulator for area (run ``rtl_area``), so both lists take them off with
+their reasons, together with the partition's own proof, whose frame MAC and
+rotator changed their ports, and the whole partition. The other 13 proofs
+of each list must pass, and they do in about 40 s each. These units rest on
+the comparison with release 1.7 below.
 
 ``make equiv-release-1-7-bad`` runs the summer's proof on release 1.7's
 sources with ``tests/fold/clip_low_gate.patch``. The summer is the same in
