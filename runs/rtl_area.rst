@@ -241,6 +241,45 @@ more, as RA-3 found on release 1.7. With 0.30 ns the flat run passes at
    PASS  electrical   25 of 25 items passed
    PASS  power        3 of 3 items passed   power_mw=6.5678   (0.10 ns margin)
 
+With the release's settings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same RTL was built again after the branch took in the release's other
+changes (commit ``1073db6``): the partition synthesized at the highest
+effort and repaired to 0.30 ns after the tree. ``make -j4 harmonic
+harmonic-views top``, both flat runs, ``make area-breakdown-synthesis
+check-registers harmonic-check-bad`` and sign-off's ``slack``,
+``electrical`` and ``power`` on the partition gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - synthesized cells, registers, area
+     - 14,086, 1,527, 122,017.0 um2
+   * - floorplan utilization, taps included (layout check)
+     - 48.751% (126,352.4 of 259,178.6 um2)
+   * - placed and routed worst ``func_fast`` setup, ss (flow)
+     - +0.509 ns, +0.458 ns
+   * - sign-off ``func_fast`` setup at ss, tt, ff
+     - +0.635, +1.707, +1.881 ns
+   * - sign-off ``func`` setup at ss, worst hold
+     - +2.968 ns, +0.120 ns
+   * - flat ``func_fast`` setup, flow's extraction and kit's maximum RC
+     - +0.458 ns, +0.634 ns
+   * - routed cell area, utilization
+     - 152,330 um2, 58.8%
+   * - partition workload power at 75 MHz (sign-off ``power``)
+     - 6.373 mW (clock 1.433, sequential 2.735, combinational 2.205)
+
+The sign-off's worst ``func_fast`` path is ``u_frame_mac.gain_multiply`` to
+``u_frame_mac.cross_q[34]`` (+0.635 ns), the multiply of k2, and the next is
+the remodulator's (``u_rotator.rotated_i[7]`` to ``u_remod.scaled[11]``,
++0.642 ns). The area breakdown holds its sum to the 122,017.0 um2 of the
+report, and the layout check passes at 48.751% and fails on its copies at
+50.01% and 46.99%.
+
 Function
 --------
 
@@ -333,9 +372,9 @@ Not done
 --------
 
 No whole sign-off was run at either level, and the top was not signed off
-with the new partition. The 0.30 ns repair margin was tried in a copy of
-the settings and is not part of these commits. With the branch's 0.10 ns
-margin the flat run at the maximum RC fails (−0.063 ns). The power at
+with the new partition. The 0.30 ns repair margin came in from the release's
+flat-margin work; with the 0.10 ns margin that these RTL commits were first
+built with, the flat run at the maximum RC fails (−0.063 ns). The power at
 100 MHz and the IR drop were not measured. Synthesis's draw moves the area
 by about 0.3% with any change of text, so a later change elsewhere can move
 the 124,313.0 um2 by a few hundred um2 either way.

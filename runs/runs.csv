@@ -67,3 +67,4 @@ area_breakdown_1_6_13ns_max,blff_harmonic,"routed: release 1.6's RTL at 13.333 n
 area_breakdown_1_6_10ns_max,blff_harmonic,"routed: release 1.6's RTL at 10 ns through the flow of commit 9b22e32 in func_fast, highest synthesis effort and 0.30 ns repair margin, no sign-off",0.394,0.000,0.105,100 at global route; rerouted,0,161262,area_breakdown.rst
 rtl_area,blff_harmonic,"routed at 10 ns with the RTL of commit da2659e, synthesized 124,313.0 um2 (49.6% at the floorplan), repair margin 0.10 ns after the tree; sign-off power only (power_mw 6.568), flat func_fast at the maximum RC -0.063 ns",0.096,0.000,0.111,39 at global route; rerouted,0,152306,rtl_area.rst
 rtl_area_margin,blff_harmonic,"routed at 10 ns with the RTL of commit da2659e and a 0.30 ns repair margin after the tree in an uncommitted copy of the settings; sign-off slack and electrical only (func_fast setup at ss +0.474 ns), flat func_fast at the maximum RC +0.240 ns",0.337,0.000,0.117,not recorded,0,153073,rtl_area.rst
+rtl_area_release_settings,blff_harmonic,"routed at 10 ns with the RTL of commit da2659e at commit 1073db6 (highest synthesis effort, 0.30 ns repair margin after the tree), synthesized 122,017.0 um2 (48.751% at the floorplan); sign-off slack, electrical and power only (func_fast setup at ss +0.635 ns, power_mw 6.373), flat func_fast +0.458 ns and +0.634 ns at the maximum RC",0.458,0.000,0.121,none reported,0,152330,rtl_area.rst
