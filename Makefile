@@ -449,7 +449,7 @@ ci: cases-check bench-ratio-misses function-top function-harmonic harmonic-timin
   top-timing top-check early-top check-registers check-sram-pins check-sram-pins-bad check-reset-x check-scan-harmonic \
   check-utilization area-breakdown-synthesis area-breakdown-bad \
   check-drive-status check-spares-placed check-spares-bad equiv-release-1-4 equiv-release-1-4-bad \
-  equiv-release-1-6 equiv-release-1-6-bad equiv-release-1-7 equiv-release-1-7-bad \
+  equiv-release-1-6 equiv-release-1-6-bad equiv-release-1-7 equiv-release-1-7-bad compare-release-1-7 compare-release-1-7-bad \
   function-top-draws function-harmonic-draws
 
 all: harmonic top
