@@ -4,19 +4,19 @@ blff_harmonic,bench_drive_words_per_kcycle,1000
 blff_harmonic,bench_gain_updates_per_kcycle,62.5
 blff_harmonic,bench_image_rejection_db,70.4
 blff_harmonic,bench_neighbour_rejection_db,49.3
-blff_harmonic,cell_area_um2,155226
+blff_harmonic,cell_area_um2,147994
 blff_harmonic,core_area_um2,259179
 blff_harmonic,die_area_um2,271300
-blff_harmonic,excepted_endpoints,1644
+blff_harmonic,excepted_endpoints,1720
 blff_harmonic,exceptions,10
-blff_harmonic,hold_slack_ns,0.098872
+blff_harmonic,hold_slack_ns,0.12002
 blff_harmonic,max_delays_ns,17.5
 blff_harmonic,period_ns,13.333
-blff_harmonic,power_mw,6.65813
-blff_harmonic,setup_slack_ns,0.290407
-blff_harmonic,synth_cells,15239
-blff_harmonic,timed_endpoints,14908
-blff_harmonic,wire_length_um,481933
+blff_harmonic,power_mw,6.37339
+blff_harmonic,setup_slack_ns,0.63487
+blff_harmonic,synth_cells,14086
+blff_harmonic,timed_endpoints,15066
+blff_harmonic,wire_length_um,478172
 blff_top,bench_cycles,12941
 blff_top,bench_drive_words_per_kcycle,1000
 blff_top,bench_gain_updates_per_kcycle,62.5
