@@ -859,3 +859,153 @@ with its two listed misses, and the run record's table of SRAM read paths.
        Release 1.6's drop of 0.186% on the top's core rail against its 2%
        share (run ``release_1_6``) scales to about 0.25%.
      - the power breakdown at 10 ns, reported and not judged
+
+Release 1.8
+-----------
+
+The plan of release 1.8, area recovery in the partition, was reviewed
+against the whole plan, the requirements and release 1.7's RTL (rotator,
+frame MAC, partition), partition constraints, layout check, flow settings,
+specification and run records (``trial_10ns``, ``rtl_10ns``,
+``release_1_7``). The review found four serious faults, RA-1 to RA-4, and
+three minor ones, RA-5 to RA-7. The release's changes were built in runs
+``area_breakdown``, ``flat_gap`` and ``rtl_area``, and run ``release_1_8``
+is the first to build and sign off all of them together. The last column
+says in which run each cover ran.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - RA-1
+     - The plan offered the rotator's three products for sharing over more
+       cycles of the frame, with a multicycle exception between registers
+       enabled once per frame. The rotator has no spare cycle. ``vector_q``
+       is the frame MAC's last accumulate, final at the edge that ends slot
+       18, and the rotated vector changes two edges later, so k1 and k3,
+       which both hold vQ, stay in that cycle. A multicycle path from the
+       vector and gain registers to the rotated vector would take
+       ``scaled_i`` and ``scaled_q`` out of the counted path, and the count
+       from ADC pin to DAC pin would fall to 11.
+     - high
+     - No multicycle exception in this release. The frame MAC forms k2 =
+       vI (gQ − gI) on its multiplier in slot 18, whose product no
+       accumulate used, and holds it in ``cross_q``, written with the
+       vector and cleared with it on a restart. The rotator keeps two
+       products. The move was taken because the area breakdown showed a
+       net gain at 10 ns: with every module kept the rotator fell by
+       8,033 um2 and the frame MAC grew by 4,033 um2, and the partition at
+       the highest synthesis effort fell from 128,468.2 to 124,572.0 um2
+       (runs ``area_breakdown`` and ``rtl_area``).
+     - ``make check-registers`` counts 2 + 3 + 5 + 2 = 12 registers and 1
+       from the accumulator to every partition, with ``cross_q`` among the
+       rotator's inputs, and fails on a copy whose rotator takes ``cross_q``
+       through one more register. Sign-off's ``bench`` passed on the
+       partition's RTL (15 of 15 runs) and on the top's RTL, and its
+       ``gatesim`` on the partition's netlist (24 of 24) (run
+       ``rtl_area``). The locked bench on the RTL and both netlists in the
+       whole sign-off: TBD (run ``release_1_8``).
+   * - RA-2
+     - A multicycle exception in the partition's constraints is not seen by
+       flat timing, whose run reads the top's constraints alone, so the
+       path would be timed at 10 ns there and either fail the flat target
+       or be sized for one cycle. Naming the partition's inner pins in the
+       top's constraints matches nothing in the top's own sign-off, where
+       the partition is a macro, and fails sign-off's ``sdc`` check.
+     - high
+     - No multicycle exception in this release (RA-1). Both levels keep
+       release 1.7's constraints.
+     - ``git diff a751795 -- constraints/`` shows no change to either
+       level's constraints since release 1.7, and neither file holds a
+       multicycle path. Sign-off's ``sdc`` check at both levels in all four
+       modes: TBD (run ``release_1_8``).
+   * - RA-3
+     - The area work spends the margin that keeps flat timing positive at
+       the kit's maximum RC. In release 1.7 ``u_harm2``'s
+       ``u_frame_mac.vector_q`` to ``u_rotator.scaled_i`` read +0.290 ns in
+       the partition's sign-off and +0.019 ns flat on the maximum RC. The
+       partition's repair aimed at 0.10 ns after the tree, so a netlist
+       with less sizing that closed at its aim passed the partition's
+       sign-off and read about −0.17 ns flat.
+     - high
+     - Run ``flat_gap`` timed that path in the partition's sign-off, flat
+       on the flows' SPEF and flat on the hand-off's. The context adds
+       nothing at one extraction. The whole gap is the router's
+       extraction, which read 13% more capacitance from the kit's rules
+       than sign-off's extractor and took every via as a short. The flat
+       side was wrong, and the flat checks with ``FLAT_RC=kit`` and the
+       hand-off now extract both levels as sign-off does, each via's
+       resistance included. The partition's repair after the tree aims at
+       0.30 ns, held by the goal ``setup_slack_func_fast_ss_100C_1v60_ns``
+       of at least 0.30 in ``signoff/blff_harmonic.toml``, and each kept
+       area change was judged on the flat run at the maximum RC.
+     - On release 1.7's layouts the flat ``func_fast`` setup with
+       sign-off's extraction reads +0.290 ns, the partition's own figure,
+       and the goal passed at 0.548 ns (run ``flat_gap``, sign-off's
+       ``slack``, ``placement`` and ``goals`` only). With the release's
+       settings sign-off's ``slack`` reads +0.635 ns at ss, and the flat
+       ``func_fast`` setup +0.458 ns on the flows' SPEF and +0.634 ns at
+       the kit's maximum RC. The same RTL with the 0.10 ns margin read
+       −0.063 ns flat at the maximum RC (run ``rtl_area``). The goal in the
+       whole sign-off and the hand-off's flat run: TBD (run
+       ``release_1_8``).
+   * - RA-4
+     - Dropping register bits that the specification's ranges fix would
+       fail the partition's own bench. The low fraction bits that the top
+       always sends as 0 are driven with random values by the locked
+       partition bench, which caught a ``fraction[2]`` mutant with 417 and
+       878 errors (run ``rtl_10ns``). A dropped register also has no
+       partner in the register-name proof.
+     - high
+     - A value that the partition's ports can carry is never narrowed. A
+       bit may be dropped only where it is constant by the unit's own
+       structure and a proof with free inputs shows it, and no area is
+       counted on it in advance. Release 1.8 narrows no port value (run
+       ``rtl_area``).
+     - Sign-off's ``bench`` with the partition testbench, and coverage of
+       100.0% of the partition's lines and 99.7% of its branches (run
+       ``rtl_area``). ``tests/fold/release_1_7_units.txt`` takes 7 of the
+       20 register-name proofs off with their reasons (sine generator,
+       demodulator, frame MAC, rotator, remodulator, the partition's own
+       proof and the whole partition), and ``make equiv-release-1-7`` must
+       prove the other 13. ``make compare-release-1-7``, which
+       compares those units with release 1.7 in the simulator, passed and
+       failed on both its bad inputs (run ``rtl_area``). All three in the
+       release run: TBD (run ``release_1_8``).
+   * - RA-5
+     - The bound was taken from release 1.6's synthesized area, not from
+       the core and its taps.
+     - low
+     - The bound is 125,254 um2 of synthesized cells, 50.0% of the
+       259,179 um2 core less 4,335.4 um2 of taps, a cut of 5,601 um2
+       (4.3%) from release 1.7, compared unrounded. The layout check holds
+       the floorplan's utilization, taps included, within 47.0% to 50.0%.
+     - ``make harmonic-check`` passes at 48.751% (126,352.4 of
+       259,178.6 um2), and ``make harmonic-check-bad`` fails copies of the
+       floorplan at 50.01% and 46.99% and passes copies at 49.99% and
+       47.01% (run ``rtl_area``). Release 1.7's floorplan fails at
+       52.161%. Both run in ``make ci``.
+   * - RA-6
+     - The plan put a third of the partition's area in its registers, and
+       gave the rotator's products other shapes than release 1.7's RTL
+       has.
+     - low
+     - The figures come from the area breakdown by unit and kind. Registers
+       and clock gates take 26.5% to 29.1% of the synthesized area in its
+       six builds, and the rotator's products are one 19 x 16 and two
+       18 x 17.
+     - ``make area-breakdown`` with each table held to the synthesis
+       report or the routed DEF, and ``make area-breakdown-bad``, which
+       fails on each of its three bad inputs (run ``area_breakdown``). CI
+       runs ``area-breakdown-synthesis`` and ``area-breakdown-bad``.
+   * - RA-7
+     - A proof that a start register holds over a multicycle path needs the
+       sequencer's frame spacing as its assumption.
+     - low
+     - None needed, since the release adds no multicycle path (RA-1).
+     - as RA-2
