@@ -18,6 +18,168 @@ Every measured figure of the latest release is on :doc:`release_figures`,
 which is generated from the release run and names it. These notes quote
 only the figures that explain a change, each with the run that made it.
 
+Release 1.8
+-----------
+
+Release 1.8 is release 1.7's function, pins, speed grades and floorplan,
+with the partition brought back within the specification's starting
+utilization of 50%. Release 1.7 synthesized the partition at 10 ns into
+release 1.6's core and filled it to 52.2% at the floorplan. Release 1.8
+changes five partition units for area and synthesizes the partition at the
+highest effort, still at 10 ns, and fills the same core to 48.751% (run
+``rtl_area``). The outline, macro places, PLL halo, power grid, the trunk's
+route, every locked limit and release 1.6's power goals are unchanged. The
+testbench and its cases, ``speed_grade`` among them, are those of release
+1.7, and the pins show release 1.7's values cycle for cycle at both grades
+(run ``release_1_8``, ``runs/release_1_8.rst``: TBD).
+
+Partition RTL for area
+   The frame MAC forms the rotator's term k2 = vI (gQ − gI) on its
+   multiplier in slot 18, whose product no accumulate used, and holds it in
+   ``cross_q`` with the vector, so the rotator keeps two products in place
+   of three. The frame MAC's state words, pending gains and gain base each
+   load through a clock gate of their own, in place of a hold select in
+   front of every flop. The frame MAC also hands the vector and gain over
+   as the sums vI + vQ and gI + gQ that the rotator multiplies, so the
+   rotator's products start at a register. The demodulator registers its
+   14-bit sample ahead of its multiply in place of the 36 flops behind it,
+   the sine generator delays the harmonic phase in its 20 upper bits in
+   place of the 36 flops behind its clamp, and the remodulator's trig delay
+   falls from 4 to 3 stages. The register count is still 12 from ADC pin
+   to DAC pin and 1 from the accumulator to every partition,
+   ``TRIG_WIDTH`` is 18, no port value is narrowed and no multicycle
+   exception is added (run ``rtl_area``, :doc:`design_review`, RA-1 to
+   RA-4).
+Synthesis
+   The partition is synthesized at the highest effort, the top still at
+   the medium one. Synthesis keeps ``func_fast``'s 10 ns clock and 0.4 ns
+   uncertainty, so the starting utilization describes the netlist that the
+   flow places. On release 1.7's RTL the highest effort alone gives
+   128,468.2 um2 in place of 130,855.5 um2, mostly in the rotator's buffers
+   and sizing and in the adders of the CICs and the remodulator, and not in
+   the products (run ``area_breakdown``).
+Flat timing and the repair margin
+   The flat checks with ``FLAT_RC=kit`` and the hand-off extract both
+   levels as sign-off does, with OpenROAD's extractor and each via's
+   resistance from the kit's technology LEF. The hand-off's SPEF come from
+   the same extraction. The router's extraction that they read before took
+   every via as a short and read 13% more capacitance from the same rules,
+   and put release 1.7's flat ``func_fast`` setup at +0.019 ns where
+   sign-off's extraction gives +0.290 ns (run ``flat_gap``). The
+   partition's repair after the tree aims at 0.30 ns of setup margin in
+   place of 0.10 ns, and the partition's sign-off configuration holds
+   ``func_fast`` setup at ss_100C_1v60 to at least 0.30 ns as a goal. The
+   default ``make check-flat-timing`` still reads the flows' own SPEF.
+Top's clock tree
+   TBD (run ``top_skew_share``): the top's spare clock gates, the clock
+   balance stage on the routed top, and the top's own skew on sign-off's
+   extraction against its 0.40 ns share.
+Checks and make
+   The layout check holds the partition's floorplan utilization, taps
+   included and unrounded, within 47.0% to 50.0%, in place of 50% within 3
+   points, which had let release 1.7's 52.2% pass. ``make
+   harmonic-check-bad`` shows that copies of the floorplan at 50.01% and
+   46.99% fail. ``make area-breakdown`` splits the partition's area by unit
+   and kind at synthesis and on the routed layout, and ``make
+   area-release-1-6`` builds release 1.6's RTL beside it at both clocks
+   (run ``area_breakdown``, :doc:`checks`, Area breakdown). ``make
+   equiv-release-1-7`` carries the register-name proof to release 1.7, and
+   ``make compare-release-1-7`` compares the five changed units with
+   release 1.7's in the simulator (:doc:`verification`). Every DEF that a
+   stage writes beside its database now has a recipe of its own, so make
+   sees its new date and runs again the layout checks and streams that
+   read it. Before, a placement rebuilt under ``make -j4`` could leave the
+   layout check of the earlier placement in place.
+
+The figures that the release moves are below, against release 1.7 (run
+``release_1_7``). Every figure of the release is on :doc:`release_figures`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.7
+     - Release 1.8
+   * - cells, registers and area after synthesis, partition
+     - 15,239, 1,526, 130,855.5 um2
+     - TBD
+   * - partition utilization at the floorplan, taps included
+     - 52.161%
+     - TBD
+   * - routed cell area and share of the core, partition
+     - 155,226 um2, 59.9%
+     - TBD
+   * - ``func_fast`` setup at ss_100C_1v60, partition and top
+     - +0.290 ns, +0.707 ns
+     - TBD
+   * - ``func`` setup at ss_100C_1v60, partition and top
+     - +3.078 ns, +1.280 ns
+     - TBD
+   * - flat ``func_fast`` setup, flow's extraction and kit's maximum RC
+     - +0.148 ns, +0.019 ns (router's extraction)
+     - TBD
+   * - hold, worst mode and corner, partition and top
+     - +0.099 ns, +0.092 ns
+     - TBD
+   * - clock insertion and skew across both levels, top's own skew
+     - 4.699 ns, 0.329 ns, 0.288 ns (router's extraction)
+     - TBD
+   * - power at 75 MHz: partition, top's own cells, top
+     - 6.658, 7.103, 64.29 mW
+     - TBD (goals 6.75, 7.90, 65.5 mW)
+   * - power at 100 MHz: partition, top's own cells, top (breakdown, estimate)
+     - 8.438, 9.138, 74.0 mW
+     - TBD
+   * - static IR drop of the top's core rail, 75 and 100 MHz
+     - 0.187%, 0.208%
+     - TBD
+   * - latest SRAM read at 100 MHz before the derate (estimate)
+     - 2.017 ns
+     - TBD
+   * - coverage, lines and branches, partition
+     - 100.0%, 99.7%
+     - TBD
+   * - mutants caught, all and control, partition and top
+     - 100%, 80%; 96.7%, 95%
+     - TBD
+
+Known weaknesses of the release
+   * The five changed units rest on the locked benches, on sign-off's
+     proofs of each netlist against its own RTL and on ``make
+     compare-release-1-7``. That comparison is a simulation. It is
+     exhaustive only over the sine generator's harmonic phase, and leaves
+     unproved the inputs that it does not draw: frame gaps longer than 40
+     cycles, resets on other cycles of a frame, filter states that its
+     random inputs do not reach, and the clock gates' test enable, since it
+     runs with ``scan_en`` and ``test_mode`` low (run ``rtl_area``). The
+     register-name proofs against releases 1.6 and 1.7 take off 7 of their
+     20 proofs each.
+   * Synthesis's area moves with the order in which it draws its cells, by
+     about 0.3% either way (a standard deviation of 245 to 522 um2 over 16
+     seeds at the medium effort, run ``rtl_area``). A change of text
+     elsewhere can therefore move the partition's area by a few hundred
+     um2. The margin to 50.0% is 3,237 um2 of synthesized cells.
+   * The flows' own final timing and the power scripts still extract with
+     the router's extractor and without via resistance. No extraction
+     outside the two extractors says which one's capacitance is closer to
+     silicon, and the project follows the kit and sign-off (run
+     ``flat_gap``).
+   * The 0.30 ns repair margin costs routed cell area (2,954 um2 on release
+     1.7's RTL, run ``flat_gap``) without changing the starting
+     utilization.
+   * A function sign-off in CI (a draw of the top's mutants at commit
+     ``fb7876c``) stopped once with "Text file busy" on a bench script that
+     the sign-off command writes and starts in its own output folder. It is
+     a fault of the command and stands as a ``tool:`` row in
+     ``signoff/pending``. No check of the project's own can stand in
+     for it, since it is a start failure of the command's own bench
+     script. Reruns of the same commit passed.
+   * The weaknesses of release 1.7 remain: the SRAM read time and the
+     PLL's behaviour at 100 MHz are assumptions, ``speed_grade`` waits a
+     fixed time for lock, and two locked runs fail at the 4:1 ratio as
+     listed misses.
+   * Worse than release 1.7: TBD (run ``release_1_8``).
+
 Release 1.7
 -----------
 
