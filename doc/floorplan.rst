@@ -34,51 +34,65 @@ margins.
    * - Quantity
      - Synthesis at 13.333 ns, run ``harmonic_routed`` to release 1.6
      - Synthesis at 10.0 ns, release 1.7
+     - Synthesis at 10.0 ns, highest effort, release 1.8 (run ``rtl_area``)
    * - Synthesized cells, flops (``TRIG_WIDTH`` 18)
      - 12,956, 1,563
      - 15,239, 1,526
+     - 14,086, 1,527
    * - Synthesized cell area
      - 125,137.5 um2
      - 130,855.5 um2
+     - 122,017.0 um2
    * - Tap cells (3,465 of ``tapvpwrvgnd_1``, 1.25 um2 each, every 14 um)
+     - 4,335.4 um2
      - 4,335.4 um2
      - 4,335.4 um2
    * - Cell area at the floorplan
      - 129,472.9 um2
      - 135,190.9 um2
+     - 126,352.4 um2
    * - Core needed at 50%
      - 258,946 um2
      - 270,382 um2
+     - 252,705 um2
    * - Core height (108 rows of 2.72 um)
+     - 293.76 um
      - 293.76 um
      - 293.76 um
    * - Core width (1,918 sites of 0.46 um)
      - 882.28 um
      - 882.28 um
+     - 882.28 um
    * - Core area, utilization at the floorplan
      - 259,179 um2, 50.0%
      - 259,179 um2, 52.2%
+     - 259,179 um2, 48.751%
    * - Die, with 4.14 um at the sides and 5.44 um at the ends
+     - 890.56 x 304.64 um
      - 890.56 x 304.64 um
      - 890.56 x 304.64 um
 
 The core was derived with ``make harmonic-floorplan`` on the synthesis of
 run ``harmonic_routed``, which the partition's RTL gave unchanged up to
-release 1.6. Release 1.7 synthesizes the partition for the 10 ns clock of
-``func_fast``, which takes more and larger cells, and keeps that core. Its synthesis
-(``build/harmonic/synth/results.txt``) therefore fills 52.2% of the core at
-the floorplan against the 50% target (run ``release_1_7``, commit a751795).
-Release 1.7's layout check accepted that within 3 points of 50%. The layout
-check (``build/harmonic/reports/layout_check.txt``) now holds the partition
-to 47.0% to 50.0%, so release 1.7's floorplan fails it. A core at 50% would need 2,001 sites,
-a die 928.74 um wide, and the two partitions with the middle channel would
-span 1,882 um. That still fits under the north SRAM row, but it would move
-the partitions and their pins at the top, take about 38 um from the spare
-width on either side, and move the trunk's taps to the partitions, all of
-which release 1.7 keeps as release 1.6 has them. The sizing cost of the
-10 ns clock was brought down in the RTL instead: release 1.6's RTL
-synthesized at 10 ns reached 53.2%, outside the check's band (runs
-``trial_10ns`` and ``rtl_10ns``).
+release 1.6. From release 1.7 the partition is synthesized for the 10 ns
+clock of ``func_fast``, which takes more and larger cells, and the core is
+kept. Release 1.7's synthesis filled 52.2% of it at the floorplan against
+the 50% target (run ``release_1_7``, commit a751795), which its layout
+check accepted within 3 points of 50%. The layout check
+(``build/harmonic/reports/layout_check.txt``) now holds the partition to
+47.0% to 50.0%, so release 1.7's floorplan fails it. Release 1.8 comes back
+within the band by structure, still at 10 ns. It changes five units for
+area and synthesizes the partition at the highest effort, and its
+122,017.0 um2 of synthesized cells fill 48.751% of the core, 3,237 um2
+under the 125,254 um2 that 50.0% leaves beside the taps (run ``rtl_area``).
+
+The core stays as it is because a core at 50% of release 1.7's netlist
+would need 2,001 sites, a die 928.74 um wide, and the two partitions with
+the middle channel would span 1,882 um. That still fits under the north
+SRAM row, but it would move the partitions and their pins at the top, take
+about 38 um from the spare width on either side, and move the trunk's taps
+to the partitions, all of which releases 1.7 and 1.8 keep as release 1.6
+has them.
 
 Two partitions side by side with the 25 um channel span 1,806 um, less than
 the SRAM row, so the SRAM row and not the partition sets the die's width.
@@ -87,8 +101,9 @@ RTL changes, you compare the new synthesis with the core and derive it again
 from ``build/harmonic/synth/results.txt`` only when the floorplan leaves the
 layout check's band, by setting ``core_width`` and ``core_rows`` in the
 settings. Scan flops, port buffers, the clock tree and repair come after the
-floorplan. In the routed partition of release 1.7 sign-off reads
-155,226 um2 of cells, 59.9% of the core (release 1.6: 147,822 um2, 57.0%).
+floorplan. In the routed partition of release 1.8 sign-off reads TBD um2 of
+cells, TBD% of the core (run ``release_1_8``), against 155,226 um2 and
+59.9% in release 1.7 and 147,822 um2 and 57.0% in release 1.6.
 
 Pins
 ~~~~
@@ -290,7 +305,16 @@ size 1 saved 0.078 mW in the flops, while the repair at global route added
 After the tree the constraints are read again with ``clock_tree_built`` set,
 so that the port budgets count from the mean clock arrival of the built tree.
 Setup and hold are then repaired at both corners, ss_100C_1v60 and
-ff_n40C_1v95, with 0.10 ns of margin on each.
+ff_n40C_1v95, with 0.30 ns of setup margin (``setup_margin_after_tree``)
+and 0.10 ns of hold margin. Up to release 1.7 the setup margin was
+0.10 ns, and the flat run on the kit's maximum RC then read 0.27 ns less
+than the partition's sign-off on the rotator's input path. The 0.30 ns
+margin covers that gap, and the partition's sign-off configuration holds
+``func_fast`` setup at ss_100C_1v60 to at least 0.30 ns as a goal. The gap
+was the router's extraction, and the flat checks with ``FLAT_RC=kit`` and
+the hand-off now extract as sign-off does (run ``flat_gap``). The margin
+cost 2,954 um2 of routed cells on release 1.7's RTL and does not change
+the utilization at the floorplan.
 
 Insertion is read at ss_100C_1v60 from propagated arrivals, without derate,
 in ``build/harmonic/reports/clock_tree_final.txt``, and sign-off gives the
