@@ -45,7 +45,8 @@ since.
      - routed netlist with the supply connection of every cell and macro,
        fill cells left out, for LVS and power-aware simulation
    * - ``blff_top/blff_top_max.spef``, ``blff_top_min.spef``
-     - parasitics by the kit's maximum and minimum RC rules
+     - parasitics by the kit's maximum and minimum RC rules, extracted as
+       sign-off extracts them, each via's resistance included
    * - ``blff_top/blff_top_func.sdc``, ``blff_top_func_fast.sdc``,
        ``blff_top_scan_shift.sdc``, ``blff_top_scan_capture.sdc``
      - constraints of each mode (Timing modes, below) as the timer reads
@@ -77,6 +78,14 @@ files of the hand-off. A failing flat check does not stop the hand-off. Its
 verdict is printed at the end and stands in its log. Each level is extracted
 alone, so no file of the hand-off holds the coupling between the top's met5
 wires and the partitions' wires below them.
+
+From release 1.8 both levels' SPEF come from OpenROAD's extractor, for which
+the kit's rules are written, with each via's resistance from the kit's
+technology LEF, and the partition's equal those that its sign-off reads.
+Release 1.7's came from the router's extractor, which read about 13% more
+wire capacitance from the same rules and took every via as a short (run
+``flat_gap``). Release 1.8 changes nothing at the ports of either level, and
+the partition's outline and pins are those of release 1.7.
 
 Timing modes
 ------------
@@ -345,11 +354,10 @@ in the project confirms:
   the falling edge is the only characterized figure, and the macro's
   simulation model delays its output by a placeholder 3 ns. The latest read
   time after the falling edge at which every read path still holds at
-  ss_100C_1v60 and 100 MHz is 2.017 ns as the timing view gives it, which
-  sign-off derates by 10% to 2.218 ns. The path that sets it is port 1 of
-  ``u_sram_gain2`` into the partitions' breakpoint registers. At 75 MHz the
-  same figure is 3.532 ns (run ``release_1_7``, SRAM read paths, and
-  ``make sram-read-times``). Both are estimates on the typical view. Confirm from the
+  ss_100C_1v60 and 100 MHz is TBD ns as the timing view gives it, which
+  sign-off derates by 10% to TBD ns. The path that sets it is TBD. At
+  75 MHz the same figure is TBD ns (run ``release_1_8``, SRAM read paths,
+  and ``make sram-read-times``). Both are estimates on the typical view. Confirm from the
   memory's characterization that the macro reads within that time at
   ss_100C_1v60 before you use the grade.
 
