@@ -948,6 +948,19 @@ draw lies in lines that release 1.7 left as they were: ``comb2_previous``
 loaded when ``comb_last`` is low (I and Q), the rotation clock enable
 (``blff_rotator.sv`` line 38) and ``advance`` never reset.
 
+Release 1.8 changed the sine generator, demodulator, frame MAC, rotator and
+remodulator for area. On its RTL, with sign-off's function checks alone
+(run ``rtl_area``), the partition's default draw caught 30 of 30 and 16 of
+20 in control logic (15 of 20 by the top testbench alone, as in release
+1.7), and the top's 30 of 30 and 19 of 20. The extra draws caught 96.7%,
+100% and 93.3% of all mutants and 90%, 95% and 100% of control mutants at
+partition seeds 3, 5 and 6, and 96.7%, 93.3% and 96.7% with 100%, 90% and
+90% at top seeds 2, 15 and 17. No survivor lies in a line that release 1.8
+changed. The survivors in the changed units lie in lines that it left as
+they were and are listed below, with one that is new, bit 2 of
+``sine_product``. The figures of the release's whole sign-off are TBD (run
+``release_1_8``).
+
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
@@ -1275,6 +1288,14 @@ holds the draws before and after.
      - Not visible, as in the rows above.
      - Partition draw 7; copies ``frame_mac_restart_clear_every_slot``,
        ``harmonic_advance_no_reset``
+   * - Bit 2 of ``sine_product`` inverted in the sine sum (partition seed 3
+       on release 1.8's RTL, ``blff_sincos.sv`` line 80)
+     - Not visible. The table word is added at bit 20, so the sum's bits
+       below 20 are the product's own and no bit of the product below bit
+       20 can carry into the upper bits that the sum keeps.
+     - Partition draw 3 (run ``rtl_area``); the sine generator's comparison
+       with release 1.7, on a copy that carries it, finds no difference
+       over every harmonic phase
 
 Mutants of the top's own logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1617,15 +1638,14 @@ Not checked
   testbench in the four-state simulator, so the pass of every run there
   (Running, above) is not repeated on a later commit, and the four-state
   reset run reads no ``SEQ_STATUS``.
-- The outcome of the extra mutant draws (top seeds 2, 15 and 17, partition
-  seeds 3, 5 and 6) on release 1.7's sine generator, frame MAC and rotator.
-  CI runs them (``make function-top-draws function-harmonic-draws``), but no
-  run record holds their figures on this RTL. Their survivors in those
-  units are listed above as drawn from the earlier text, and the module-wide
-  copies of ``make partition-mutant-copies`` carry each of them on the new
-  text.
-- A proof of the sine generator, the frame MAC and the rotator against
-  their release 1.6 versions (Equivalence with release 1.6).
+- Survivors of the extra draws that were drawn on the text of earlier
+  releases. Their rows above give the earlier text, and the module-wide
+  copies of ``make partition-mutant-copies`` carry each of them on the
+  current text. The extra draws on release 1.8's RTL are given under
+  Mutants (run ``rtl_area``).
+- A proof of the sine generator, demodulator, frame MAC, rotator and
+  remodulator against their release 1.6 or 1.7 versions. The comparison
+  with release 1.7 is a simulation (Comparison with release 1.7).
 
 Release 1.4 (commit 5eaf457)
 ----------------------------
