@@ -1209,9 +1209,10 @@ on both routed netlists with ``SCAN_NETLIST_top`` and ``SCAN_PARTITION`` set.
      - PASS
      - 47.5% against 46% within 2 points
    * - partition utilization (``harmonic-check``)
-     - FAIL
-     - 52.161% (135,190.9 um2 of 259,178.6 um2, 3,465 taps) against 47.0%
-       to 50.0%, on release 1.7's floorplan (run ``release_1_7``)
+     - PASS
+     - 48.751% (126,352.4 um2 of 259,178.6 um2, 3,465 taps) against 47.0%
+       to 50.0%, on release 1.8's floorplan (run ``rtl_area``); FAIL at
+       52.161% (135,190.9 um2) on release 1.7's (run ``release_1_7``)
    * - ``check-flat-timing-func``
      - PASS
      - setup 0.361 ns at ss_100C_1v60 (SRAM read data), hold 0.311 ns at
