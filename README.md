@@ -15,33 +15,43 @@ The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 floorplan is in [doc/floorplan.rst](doc/floorplan.rst).
 
-**Status.** This is release 1.7, signed off. It is release 1.6's function,
-floorplan, outline, pins and SRAMs in two speed grades on one layout per
+**Status.** This is release 1.8. It is release 1.7's function, pins,
+floorplan, outline and SRAMs in the same two speed grades on one layout per
 level: the 75 MHz grade (`func`, the PLL's feedback divider at 3, the
-default) and a 100 MHz grade (`func_fast`, divider 4 from the same 25 MHz
+default) and the 100 MHz grade (`func_fast`, divider 4 from the same 25 MHz
 reference, entered with the PLL stopped as
-[doc/integration.rst](doc/integration.rst) gives). Both levels are built at
-10 ns, with the partition's sine generator, frame MAC and rotator
-restructured so that the 75 MHz power goals still hold (partition DEF
-`6e6357a2f4a7`, top DEF `a180ac799085`). `make signoff` from a clean clone
-of commit `a751795`, beside the locked limits, gives SIGNOFF PASS for
-`blff_harmonic` and `blff_top` in all four modes with the power goals and
-records compared, `--release` passes at both levels, and every project
-check passes (run `release_1_7`, [runs/release_1_7.rst](runs/release_1_7.rst),
-with the figures against release 1.6; the commits after it change
-documents, run records, generated pages and the power breakdown's default
-comparison). The SRAM read paths at 100 MHz, the PLL at 100 MHz and the
-lock's fall on a change of its control are assumptions, listed in the
-integration notes. Release notes are in
+[doc/integration.rst](doc/integration.rst) gives). Release 1.7's partition,
+synthesized at 10 ns into release 1.6's core, fills 52.2% of it at the
+floorplan, which exceeds the specification's starting utilization of 50%.
+Release 1.8 changes five partition units for area and synthesizes the
+partition at the highest effort, still at 10 ns, and fills the same core to
+48.751% (run `rtl_area`). `make signoff` from a clean clone of commit `TBD`,
+beside the locked limits, gives TBD for `blff_harmonic` and `blff_top` in all
+four modes with the power goals and records compared, and every project
+check TBD (run `release_1_8`, [runs/release_1_8.rst](runs/release_1_8.rst),
+with the figures against release 1.7). The SRAM read paths at 100 MHz, the
+PLL at 100 MHz and the lock's fall on a change of its control are
+assumptions, listed in the integration notes. Release notes are in
 [doc/release_notes.rst](doc/release_notes.rst), and the hand-over notes for
 chip integration in [doc/integration.rst](doc/integration.rst). Known
 weaknesses are listed in the release notes.
+
+**Pending.** `signoff/pending` holds one row, `mutants_bench_script_busy`,
+a `tool:` row for a fault of the sign-off command. A function sign-off in
+CI (commit `fb7876c`, a draw of the top's mutants, with other builds loading
+the machine) stopped once with "Text file busy" on a bench script that the
+command writes and starts in its own output folder. No other job of
+`make ci` writes that folder, and `make ci` runs one target at a time, so no
+folder of the project's can avoid it. No check of the project's own can
+stand in for it, because it is a start failure of the command's own bench
+script. Reruns of the same commit passed.
 
 Earlier releases are rebuilt from their own commits, in a clean clone beside
 the locked limits, with `make signoff`:
 
 | Release | Commit | What it is |
 |---|---|---|
+| 1.7 | `a751795` (signed off), landed at `270b97d` | release 1.6's design with a second speed grade at 100 MHz on one layout per level built at 10 ns, the partition at 52.2% of its core (run `release_1_7`) |
 | 1.6 | `534a57f` (signed off), landed at `dab1cf1` | release 1.5 with the SRAM clocks gated, spare flops on stopped clocks and clock trees built for power, 75 MHz only (run `release_1_6`) |
 | 1.5 | `32892e6` (signed off), landed at `bf60750` | release 1.4's trigger edge and `START_HELD` in the RTL, the top laid out again, a power breakdown (run `release_1_5`) |
 | 1.4 | `5eaf457` (signed off), landed at `408e1ec` | trigger on the rising edge of `adc_cycle_start` and `START_HELD`, as a change in the metal layers of release 1.3's routed top, level `blff_top_trigger_edge` (run `release_1_4`) |
@@ -52,46 +62,51 @@ the locked limits, with `make signoff`:
 
 ## Targets
 
-Figures from run `release_1_7`, and for the mutants from runs
-`top_mutant_survivors` and `partition_mutant_survivors`.
+Figures from run `release_1_8`, and for the mutants from runs
+`top_mutant_survivors` and `partition_mutant_survivors`. A figure that names
+another run comes from that run.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Setup at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV: 75 MHz (`func`) and 100 MHz (`func_fast`) | no negative slack | `func` partition +3.078 ns, top +1.280 ns; `func_fast` partition +0.290 ns, top +0.707 ns | sign-off `slack` |
-| Setup, flat across both levels with extracted parasitics | no negative slack | +1.322 ns func, +0.148 ns func_fast (+0.019 ns on the kit's maximum RC in the hand-off), +7.721 ns scan shift, +9.380 ns scan capture | `make check-flat-timing`, `make handoff` |
-| Hold at ss_100C_1v60, tt and ff_n40C_1v95, 0.05 ns uncertainty, all four modes | no negative slack | partition +0.099 ns (ff_n40C_1v95), top +0.092 ns (scan modes at ff_n40C_1v95), flat +0.070 ns (scan capture) | sign-off `slack`, `make check-flat-timing` |
-| Scan shift at 20 MHz | no negative slack | setup +7.745 ns at the top | sign-off `slack` |
-| Scan capture at 20 MHz, both clock domains in one cycle | no negative slack, no domain mask | setup +9.378 ns, hold +0.092 ns at the top; +27.326 ns, +0.099 ns in the partition; flat +9.380 ns, +0.070 ns | sign-off `slack`, `make check-flat-timing` |
-| Capture hold repair within the functional bounds | no `func_fast` bound missed | 88 delay cells, no bound missed | stages `5_capture`, `6_eco_capture`, `make check-capture-bounds` |
-| Converter budgets from `clk_out_west` and `clk_out_east` at their pins | 6.0 ns in, 5.3 ns out | met at every corner | sign-off `slack` (`against = "pin"`) |
-| Clock insertion from the PLL output pin to any flop or SRAM | at most 5.4 ns | 4.699 ns | `make check-clock-tree` |
-| Clock skew across both levels, the top's own share | at most 0.8 ns, 0.40 ns | 0.329 ns, 0.288 ns | `make check-clock-tree` |
-| Latency from ADC pin to DAC pin, outside the filter | at most 16 cycles | exactly 12 registers | testbench, `make check-registers` |
-| Same register count from the accumulator to every partition | equal | 1 to each | `make check-registers` |
-| Drive words per 1,000 cycles | 1,000 | 1,000 | testbench run `workload` |
-| Gain updates per harmonic per 1,000 cycles | 62.5 | 62.5 | testbench run `workload` |
-| Rejection of a harmonic 0.4 MHz away, of the image | at least 40 dB | 49.3 dB, 70.4 dB | testbench run `filter` |
-| `DRIVE_STATUS` count held at 0xFF_FFFF | holds, clears by write of 1 | holds | `make check-drive-status` |
-| Equivalence of the top's RTL with release 1.4's patched sources, the SRAM gating applied to both | proved | proved, and the wrapper alone with `scan_en` at 1; the partition sources changed for 10 ns left out of the byte comparison; release 1.3's sources fail at the trigger | `make equiv-release-1-4 equiv-release-1-4-bad` (run `fold_equivalence`) |
-| Equivalence of each unit and each level of the RTL with release 1.6, registers paired by name | proved for every unit listed | 16 proofs, 4 taken off with their reasons (sine generator, frame MAC, rotator and the flattened partition, whose registers moved); the summer with one changed gate fails at `clip_low` | `make equiv-release-1-6 equiv-release-1-6-bad` (run `fold_release_1_6`) |
-| Trigger and `SEQ_STATUS` bit 18 read, `func_fast` setup at ss_100C_1v60 | no negative slack | +2.211 ns, +1.431 ns | `build/top/reports/edge_paths.txt` |
-| Outline | about 1.6:1 (goal 1.5 to 1.7) | 1.59:1, 2,674.90 x 1,686.40 um | sign-off `goals`, `make top-check` |
-| Die area | partition at most 274,000 um2, top at most 4,556,000 um2 | 271,300 um2, 4,510,951 um2 | sign-off `goals` |
-| Starting utilization, partition and top | 50%, 46% | 52.2% (the 10 ns synthesis in release 1.6's core), 46.0% | floorplans, `make harmonic-check check-utilization` |
-| Spare cell groups, farthest register or gate from a group | partition 150 um, top 250 um | 17 groups, 132.7 um; 53 groups, 242.8 um | `make check-spares` |
-| Plain channels between partitions | at most 25 um | 24.48 um and 24.84 um | `make top-check` |
-| Routing layers | met1-met4 partition, met1-met5 top | as limited | sign-off `routing` |
-| Static IR drop, core rail | 1% partition + 2% top | 0.007% + 0.187% at 75 MHz; 0.010% + 0.208% at 100 MHz (own run) | sign-off `ir`, `make ir-drop-fast` |
-| Static IR drop, PLL rail | at most 2% | 0.003% | sign-off `ir` |
-| PLL halo and supply on the routed top | no cell or met1-met4 shape in the halo, rail on met5 from the north | met | `make check-pll-layout` |
-| Slew, capacitance and fanout | Liberty's and the SDC's limits | no miss at either level | sign-off `electrical` |
-| Cells per partition, top's own | about 17,000, 11,000 | 15,239, 4,639 | sign-off `size` |
-| Coverage, lines and branches | at least 90% | 100% and 99.8% (top), 100% and 99.7% (partition) | sign-off `coverage` |
-| Mutants caught, all and control | 85% and 70% | 96.7% and 95% (top), 100% and 80% (partition); extra draws in CI: top seeds 2, 15 and 17, partition seeds 3, 5 and 6 | sign-off `mutants`, `make function-top-draws function-harmonic-draws` |
-| Power on the workload at 75 MHz | partition at most 6.75 mW, top's own cells 7.90 mW, top 65.5 mW (goals) | partition 6.658 mW, top's own cells 7.103 mW, top 64.29 mW (release 1.6: 6.632, 6.976, 64.06 mW) | sign-off `power` and `goals` |
-| Power and IR drop at 100 MHz (reported, not a goal) | none | partition 8.438 mW, top's own cells 9.138 mW, top 74.0 mW (estimate) | `make power-breakdown-fast ir-drop-fast` (run `power_100mhz`) |
-| SRAM read time after the falling edge at which every read path holds at ss | estimate, to be confirmed | 2.017 ns at 100 MHz, 3.532 ns at 75 MHz (view's figure, before the 10% derate) | `make sram-read-times` |
-| DRC and LVS | clean | clean at both levels | sign-off `drc`, `lvs` |
+| Setup at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV: 75 MHz (`func`) and 100 MHz (`func_fast`) | no negative slack; partition `func_fast` at least 0.30 ns (goal) | `func` partition TBD, top TBD; `func_fast` partition TBD, top TBD | sign-off `slack` and `goals` |
+| Setup, flat across both levels with extracted parasitics | no negative slack | TBD func, TBD func_fast (TBD on the kit's maximum RC in the hand-off), TBD scan shift, TBD scan capture | `make check-flat-timing`, `make handoff` |
+| Hold at ss_100C_1v60, tt and ff_n40C_1v95, 0.05 ns uncertainty, all four modes | no negative slack | partition TBD, top TBD, flat TBD | sign-off `slack`, `make check-flat-timing` |
+| Scan shift at 20 MHz | no negative slack | setup TBD at the top | sign-off `slack` |
+| Scan capture at 20 MHz, both clock domains in one cycle | no negative slack, no domain mask | setup TBD, hold TBD at the top; TBD, TBD in the partition; flat TBD, TBD | sign-off `slack`, `make check-flat-timing` |
+| Capture hold repair within the functional bounds | no `func_fast` bound missed | TBD delay cells, TBD | stages `5_capture`, `6_eco_capture`, `make check-capture-bounds` |
+| Converter budgets from `clk_out_west` and `clk_out_east` at their pins | 6.0 ns in, 5.3 ns out | TBD | sign-off `slack` (`against = "pin"`) |
+| Clock insertion from the PLL output pin to any flop or SRAM | at most 5.4 ns | TBD | `make check-clock-tree` |
+| Clock skew across both levels, the top's own share | at most 0.8 ns, 0.40 ns | TBD, TBD | `make check-clock-tree` |
+| Latency from ADC pin to DAC pin, outside the filter | at most 16 cycles | exactly 12 registers (run `rtl_area`) | testbench, `make check-registers` |
+| Same register count from the accumulator to every partition | equal | 1 to each (run `rtl_area`) | `make check-registers` |
+| Drive words per 1,000 cycles | 1,000 | TBD | testbench run `workload` |
+| Gain updates per harmonic per 1,000 cycles | 62.5 | TBD | testbench run `workload` |
+| Rejection of a harmonic 0.4 MHz away, of the image | at least 40 dB | TBD, TBD | testbench run `filter` |
+| `DRIVE_STATUS` count held at 0xFF_FFFF | holds, clears by write of 1 | TBD | `make check-drive-status` |
+| Equivalence of the top's RTL with release 1.4's patched sources, the SRAM gating applied to both | proved | TBD; the six partition sources changed for 10 ns and for area are left out of the byte comparison, and release 1.3's sources must fail at the trigger | `make equiv-release-1-4 equiv-release-1-4-bad` (run `fold_equivalence`) |
+| Equivalence of each unit and each level of the RTL with release 1.6, registers paired by name | proved for every unit listed | 13 proofs, 7 taken off with their reasons (sine generator, demodulator, frame MAC, rotator, remodulator, the partition's own proof and the flattened partition, whose registers or ports moved); the summer with one changed gate must fail at `clip_low`; TBD | `make equiv-release-1-6 equiv-release-1-6-bad` (run `fold_release_1_6`) |
+| Equivalence of each unit and each level of the RTL with release 1.7, registers paired by name | proved for every unit listed | 13 proofs, 7 taken off as for release 1.6; the summer with one changed gate must fail at `clip_low`; TBD | `make equiv-release-1-7 equiv-release-1-7-bad` (run `fold_release_1_7`) |
+| Changed partition units against release 1.7 in the simulator | equal outputs every cycle | equal over every harmonic phase of the sine generator and on 300,000 cycles at each of 3 seeds of the frame MAC with rotator and of the whole partition; both bad inputs fail (run `rtl_area`) | `make compare-release-1-7 compare-release-1-7-bad` |
+| Partition area by unit and kind, held to the synthesis report | sum equal to the report | 122,017.0 um2 (run `rtl_area`); each of three bad inputs fails (run `area_breakdown`) | `make area-breakdown area-breakdown-bad` |
+| Trigger and `SEQ_STATUS` bit 18 read, `func_fast` setup at ss_100C_1v60 | no negative slack | TBD, TBD | `build/top/reports/edge_paths.txt` |
+| Outline | about 1.6:1 (goal 1.5 to 1.7) | TBD | sign-off `goals`, `make top-check` |
+| Die area | partition at most 274,000 um2, top at most 4,556,000 um2 | TBD, TBD | sign-off `goals` |
+| Starting utilization, partition and top | 50%, 46% | 48.751% (the 10 ns synthesis at the highest effort in release 1.6's core, run `rtl_area`; release 1.7: 52.2%), 46.0% (run `release_1_7`, the top's synthesis unchanged) | floorplans, `make harmonic-check check-utilization` |
+| Routed partition cell area and share of the core | not above release 1.7's 155,226 um2 and 59.9% | TBD (release 1.6: 147,822 um2, 57.0%) | sign-off |
+| Spare cell groups, farthest register or gate from a group | partition 150 um, top 250 um | TBD | `make check-spares` |
+| Plain channels between partitions | at most 25 um | TBD | `make top-check` |
+| Routing layers | met1-met4 partition, met1-met5 top | TBD | sign-off `routing` |
+| Static IR drop, core rail | 1% partition + 2% top | TBD at 75 MHz; TBD at 100 MHz (own run) | sign-off `ir`, `make ir-drop-fast` |
+| Static IR drop, PLL rail | at most 2% | TBD | sign-off `ir` |
+| PLL halo and supply on the routed top | no cell or met1-met4 shape in the halo, rail on met5 from the north | TBD | `make check-pll-layout` |
+| Slew, capacitance and fanout | Liberty's and the SDC's limits | TBD | sign-off `electrical` |
+| Cells per partition, top's own | about 17,000, 11,000 | TBD | sign-off `size` |
+| Coverage, lines and branches | at least 90% | TBD | sign-off `coverage` |
+| Mutants caught, all and control | 85% and 70% | TBD; extra draws in CI: top seeds 2, 15 and 17, partition seeds 3, 5 and 6 | sign-off `mutants`, `make function-top-draws function-harmonic-draws` |
+| Power on the workload at 75 MHz | partition at most 6.75 mW, top's own cells 7.90 mW, top 65.5 mW (goals) | TBD (release 1.7: 6.658, 7.103, 64.29 mW) | sign-off `power` and `goals` |
+| Power and IR drop at 100 MHz (reported, not a goal) | none | TBD (estimate) | `make power-breakdown-fast ir-drop-fast` |
+| SRAM read time after the falling edge at which every read path holds at ss | estimate, to be confirmed | TBD at 100 MHz, TBD at 75 MHz (view's figure, before the 10% derate) | `make sram-read-times` |
+| DRC and LVS | clean | TBD | sign-off `drc`, `lvs` |
 
 The SRAM paths rest on the kit's typical-only SRAM view and are estimates.
 
@@ -106,20 +121,29 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It regenerates the test cases (`speed_grade` from its own generator) and compares them with the committed ones, runs the two locked runs that fail at the 100 MHz grade's 4:1 clock ratio as listed misses, runs
-the sign-off of the function at both levels (testbench, design descriptions,
-coverage, mutants), takes the partition through placement and the top through placement
-with their layout checks and early sign-off, proves the placed partition equal
-to its RTL, and runs the project's netlist, four-state, scan, utilization and
-spare cell checks ([doc/checks.rst](doc/checks.rst)), with the clip counter's
-hold at its maximum in a run of the summer alone and the spare cell check on
-two bad inputs. It then proves the top's RTL equal to release 1.4's patched
+It regenerates the test cases (`speed_grade` from its own generator) and
+compares them with the committed ones, runs the two locked runs that fail at
+the 100 MHz grade's 4:1 clock ratio as listed misses, runs the sign-off of
+the function at both levels (testbench, design descriptions, coverage,
+mutants), takes the partition through placement and the top through
+placement with their layout checks and early sign-off, proves the placed
+partition equal to its RTL, and runs the project's netlist, four-state,
+scan, utilization and spare cell checks ([doc/checks.rst](doc/checks.rst)),
+with the clip counter's hold at its maximum in a run of the summer alone and
+the spare cell check on two bad inputs. Before the partition's layout check
+it sees that check fail on copies of the floorplan at 50.01% and 46.99% and
+pass on copies at 49.99% and 47.01%. It breaks the synthesized partition's
+area down by unit and kind and sees the breakdown fail on its three bad
+inputs. It then proves the top's RTL equal to release 1.4's patched
 sources and sees that proof fail on release 1.3's, proves each unit equal to
-release 1.6's and sees one unit's proof fail on a changed gate, and draws the
-mutants of the top with seeds 2, 15 and 17 and of the partition with seeds 3, 5 and 6,
-which reach the tests written for the survivors of earlier draws. On this
-machine it took 791 s from a clean clone of `f04cc98` with an empty HOME,
-and ended with 69 checks passing (run `release_1_7`).
+release 1.6's and to release 1.7's and sees the summer's proof fail on a
+changed gate in both, compares the partition units changed for area with
+release 1.7's in the simulator and sees that comparison fail on its two bad
+inputs, and draws the mutants of the top with seeds 2, 15 and 17 and of the
+partition with seeds 3, 5 and 6, which reach the tests written for the
+survivors of earlier draws. On this machine it took TBD s from a clean
+clone of `TBD` with an empty HOME, and ended with TBD checks passing (run
+`release_1_8`).
 
 Other targets:
 
@@ -142,6 +166,12 @@ Other targets:
 | `make power-breakdown-fast ir-drop ir-drop-fast` | the power breakdown with `clk_core` at 10 ns beside 75 MHz, and the static IR drop of both levels at either power (run `power_100mhz`) |
 | `make sram-read-times` | the latest SRAM read time at which every read path holds at ss, at 100 and 75 MHz |
 | `make equiv-release-1-6 equiv-release-1-6-bad` | each unit of `tests/fold/release_1_6_units.txt` and each level whole, synthesized from commit `534a57f` and proved equal to the RTL with registers paired by name, listing the units proved and those taken off with their reasons, and the summer's proof failing at `clip_low` on one changed gate (needs the clone's whole history) |
+| `make equiv-release-1-7 equiv-release-1-7-bad` | the same proofs against release 1.7 (commit `a751795`), with the units of `tests/fold/release_1_7_units.txt` (needs the clone's whole history) |
+| `make compare-release-1-7 compare-release-1-7-bad` | the sine generator, the frame MAC with the rotator, and the whole partition compared with release 1.7's sources in the simulator, every cycle, and the same benches failing on two changed copies (about 9 s; needs the clone's whole history) |
+| `make harmonic-check-bad` | the partition's layout check on floorplan copies at 50.01%, 46.99%, 49.99% and 47.01%, of which the first two must fail |
+| `make area-breakdown area-breakdown-bad` | the partition's area by unit and kind at synthesis and on the routed layout, in `build/area`, and the breakdown on three bad inputs, each of which must fail |
+| `make area-release-1-6 area-tables` | release 1.6's RTL built by this checkout's synthesis and partition flow at 13.333 and 10 ns, and the generated tables of run `area_breakdown` |
+| `make check-flat-timing FLAT_RC=kit` | flat timing on both levels extracted as sign-off extracts them, via resistance included, as the hand-off does |
 | `make check-sram-pins-bad` | the SRAM pin check on three copies of the synthesized top with one SRAM clock pin wired wrong, each of which must fail |
 | `make checks` | the project's own checks |
 | `make power-breakdown power-breakdown-bad` | power of both routed levels on the workload by group and unit, clock gate open fractions and SRAM access rates, in `build/power` (run `power_breakdown`), and its sum check on a breakdown with the registers left out |
