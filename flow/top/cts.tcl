@@ -205,6 +205,7 @@ foreach {name parent x y} $planned {
 # Partition pins get a tap for each column. Every other sink joins its
 # nearest node, clock gates on a feed of their own and the rest on a tap.
 set partition_pins {}
+set spare_gate_pins {}
 set gate_pins [dict create]
 set tap_sinks [dict create]
 foreach iterm [$core_clock getITerms] {
@@ -212,14 +213,16 @@ foreach iterm [$core_clock getITerms] {
   set inst [$iterm getInst]
   if {[[$inst getMaster] getName] eq $partition_master} {
     lappend partition_pins $iterm
+  } elseif {[string match $spare_gate_pattern [$inst getName]]} {
+    lappend spare_gate_pins $iterm
   } elseif {[$inst findITerm GCLK] ne "NULL"} {
     dict lappend gate_pins [nearest_node $iterm $trunk_plan] $iterm
   } else {
     dict lappend tap_sinks [nearest_node $iterm $trunk_plan] $iterm
   }
 }
-puts [format "core clock: %d partition pins, %d clock gates, %d other sinks" [llength $partition_pins] \
-  [llength [concat {*}[dict values $gate_pins]]] [llength [concat {*}[dict values $tap_sinks]]]]
+puts [format "core clock: %d partition pins, %d clock gates, %d spare clock gates, %d other sinks" [llength $partition_pins] \
+  [llength [concat {*}[dict values $gate_pins]]] [llength $spare_gate_pins] [llength [concat {*}[dict values $tap_sinks]]]]
 
 # Build the nodes that lead to a tap
 set needed [list {*}[dict keys $tap_sinks] {*}[dict keys $gate_pins]]
@@ -270,6 +273,43 @@ dict for {name pins} $gate_pins {
     lappend core_roots $iterm
   }
   puts [format "gate feed %-12s %4d gates" $name [llength $pins]]
+}
+
+# Feed each spare clock gate from the trunk segment that passes nearest
+# A spare gate stands amid the flops of its part of a strip or channel, often
+# halfway between two nodes. On the shared feed of its nearest node it
+# stretched that feed's net by up to 530 um, to 0.56 ns of slew on the routed
+# top, and the mux's nodes all lie at one point, so that a north strip gate
+# went to the west region's line. A feed of its own beside the gate puts only
+# a stub on the trunk wire that runs past it.
+set node_places [dict create]
+foreach {name parent x y} $trunk_plan {
+  dict set node_places $name [list $x $y]
+}
+foreach iterm $spare_gate_pins {
+  lassign [center_of $iterm] x y
+  set best ""
+  foreach {name parent node_x node_y} $trunk_plan {
+    if {$parent eq "" || ![dict exists $trunk_nets $name]} continue
+    lassign [dict get $node_places $parent] parent_x parent_y
+    set dx [expr {max(0, min($node_x, $parent_x) - $x, $x - max($node_x, $parent_x))}]
+    set dy [expr {max(0, min($node_y, $parent_y) - $y, $y - max($node_y, $parent_y))}]
+    if {$best eq "" || $dx + $dy < $best_distance} {
+      set best $parent
+      set best_distance [expr {$dx + $dy}]
+    }
+  }
+  set gate [$iterm getInst]
+  set feed [add_clock_buffer $clock_feed_cell clock_spare_feed_[$gate getName] [dict get $trunk_nets $best] $x \
+    [expr {$y + $row_height}]]
+  dict set trunk_nets spare_feed_[$gate getName] $feed
+  lappend trunk_buffers [$block findInst clock_spare_feed_[$gate getName]]
+  $iterm disconnect
+  $iterm connect $feed
+  lappend builder_nets [[$gate findITerm GCLK] getNet]
+  lappend core_roots $iterm
+  puts [format "spare gate feed %-40s on %-18s %6.1f um from its segment" [$gate getName] $best \
+    [expr {$best_distance / double($dbu)}]]
 }
 
 # Drive each partition column from the center channel's west end

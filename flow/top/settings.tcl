@@ -176,10 +176,13 @@ set spare_bin 10.0
 set spare_lattice 0
 
 # Spare clock gates
-# The spare flops of a region hang below a gate for each clock. The south
-# strip and the east region, whose trunk nodes come last, are split along
-# their length, so that no gated branch comes after the function's latest.
-set spare_gate_parts {south_strip 3 east 2}
+# The spare flops of a region hang below a gate for each clock. The edge
+# strips, the east region and the north SRAM channel are split along their
+# length, so that no gated branch comes after the function's latest. The
+# north strip's one gate and the north channel's drove trees across 1.9 and
+# 1.5 mm of wire, whose flops came 0.09 ns after every other sink on the
+# kit's extraction.
+set spare_gate_parts {south_strip 3 east 2 north_strip 3 north_channel 3}
 
 # Scan
 # Chains by clock domain, at ports 16 to 19: three chains of clk_core flops,
@@ -260,6 +263,8 @@ set clock_skew_bound 0.20
 # Setup slack that a clock gate's enable keeps once the pads of its branch
 # stand behind the gate, which moves the gate's own clock earlier
 set gate_pad_reserve 1.5
+# Spare clock gates, which get a feed of their own on the trunk
+set spare_gate_pattern spare_gate_*
 set core_clock_mux u_core_clock_mux*
 set clock_tap_cell sky130_fd_sc_hd__clkbuf_8
 set clock_feed_cell sky130_fd_sc_hd__clkbuf_8
