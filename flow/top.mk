@@ -87,8 +87,23 @@ $(TB)/reports/npc_cells.txt: $(call hash,$(TB)/5_capture.odb flow/harmonic/npc_p
 $(TB)/6_route.odb: $(call hash,$(TB)/5_capture.odb $(TB)/reports/npc_cells.txt $(TOP_FLOW)/detailed_route.tcl $(TOP_COMMON))
 	$(call top_stage,detailed_route,6_route)
 
+$(TB)/6_route.def: $(TB)/6_route.odb
+
+# Parasitics of the routed top by sign-off's extraction, for the clock balance
+$(TB)/clock_balance/$(TOP)_max.spef: $(call hash,$(TB)/6_route.def $(TOP_PARTITION_VIEWS)/blff_harmonic.lef scripts/extract_level.tcl)
+	mkdir -p $(TB)/clock_balance $(TB)/logs
+	EXTRACT_LEVEL=$(TOP) EXTRACT_DEF=$(TB)/6_route.def EXTRACT_RC=max EXTRACT_OUT=$(TB)/clock_balance \
+	  $(EXTRACT) scripts/extract_level.tcl > $(TB)/logs/clock_balance_extract.log 2>&1 \
+	  || { tail -20 $(TB)/logs/clock_balance_extract.log; exit 1; }
+	grep '^extracted' $(TB)/logs/clock_balance_extract.log
+
+# Branches of the core clock trimmed to the latest on those parasitics
+$(TB)/6_clock.odb: $(call hash,$(TB)/6_route.odb $(TB)/clock_balance/$(TOP)_max.spef $(TB)/reports/npc_cells.txt \
+  $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/clock_trunk.tcl $(TOP_COMMON))
+	$(call top_stage,clock_balance,6_clock)
+
 # Hold ECO on the routed top at the fast corner alone, then route and slew repair at both
-$(TB)/6_eco_hold.odb: $(call hash,$(TB)/6_route.odb $(TB)/reports/npc_cells.txt $(TOP_FLOW)/eco.tcl $(TOP_COMMON))
+$(TB)/6_eco_hold.odb: $(call hash,$(TB)/6_clock.odb $(TB)/reports/npc_cells.txt $(TOP_FLOW)/eco.tcl $(TOP_COMMON))
 	$(call top_stage,eco,6_eco_hold)
 
 $(TB)/6_eco.odb: $(call hash,$(TB)/6_eco_hold.odb $(TOP_FLOW)/eco_route.tcl $(TOP_COMMON))
@@ -162,6 +177,7 @@ top-grt: $(TB)/5_grt.odb
 top-shift-hold: $(TB)/5_shift.odb
 top-capture-hold: $(TB)/5_capture.odb
 top-route: $(TB)/6_route.odb
+top-clock-balance: $(TB)/6_clock.odb
 top-eco: $(TB)/6_eco_capture.odb
 top-fill: $(TB)/7_fill.odb
 top-gds: $(TB)/final/$(TOP).gds
@@ -170,7 +186,7 @@ top-final-timing: $(TB)/reports/final_timing.txt $(TOP_PARTITION_BUILD)/reports/
 	@echo "routed netlists and SPEF: $(TB)/final/$(TOP).v $(TB)/final/$(TOP).spef (slow rules; $(TOP)_fast.spef fast)" \
 	  "$(TOP_PARTITION_BUILD)/final/blff_harmonic.v $(TOP_PARTITION_BUILD)/final/blff_harmonic.spef"
 
-.PHONY: top-cts top-shift-hold top-capture-hold top-capture-report top-grt top-route top-eco top-fill top-gds top-final-timing top-synth top-floorplan top-pdn top-place top-timing top-congestion top-check top-image top-early top
+.PHONY: top-cts top-shift-hold top-capture-hold top-capture-report top-grt top-route top-clock-balance top-eco top-fill top-gds top-final-timing top-synth top-floorplan top-pdn top-place top-timing top-congestion top-check top-image top-early top
 top-synth: $(TB)/synth/$(TOP).v
 top-floorplan: $(TB)/1_floorplan.odb
 top-pdn: $(TB)/2_pdn.odb

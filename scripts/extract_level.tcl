@@ -20,6 +20,13 @@ if {$level eq "blff_top"} {
 } else {
   error "extraction: unknown level $level"
 }
+
+# Take another layout of the level, or fewer rule sets, where make names them
+if {[info exists ::env(EXTRACT_DEF)]} { set def_file $::env(EXTRACT_DEF) }
+set rc_sets [expr {[info exists ::env(EXTRACT_RC)] ? $::env(EXTRACT_RC) : {max min}}]
+foreach rc $rc_sets {
+  if {$rc ni {max nom min}} { error "extraction: unknown rule set $rc" }
+}
 foreach file [list {*}$lefs $def_file $kit_tech_lef] {
   if {![file readable $file]} { error "extraction: missing $file" }
 }
@@ -53,10 +60,10 @@ while {[gets $file line] >= 0} {
 close $file
 if {$cuts != 5} { error "extraction: $cuts cut resistances read from $kit_tech_lef, 5 expected" }
 
-# Extract with the maximum and the minimum rules
+# Extract with each set of rules
 define_process_corner -ext_model_index 0 X
 file mkdir $out_dir
-foreach rc {max min} {
+foreach rc $rc_sets {
   extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rc.calibre
   write_spef $out_dir/${level}_$rc.spef
   puts "extracted $level with $rc RC into $out_dir/${level}_$rc.spef"

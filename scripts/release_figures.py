@@ -534,7 +534,7 @@ def hold_eco(build, final_digest):
     hold_log = (folder / "logs" / "6_eco_hold.log").read_text()
     eco_log = (folder / "logs" / "6_eco.log").read_text()
     fill_log = (folder / "logs" / "7_fill.log").read_text()
-    corner = re.search(r"^loaded 6_route at (\S+)$", hold_log, re.M)
+    corner = re.search(r"^loaded 6_clock at (\S+)$", hold_log, re.M)
     if not corner or not re.search(r"^saved 6_eco_hold$", hold_log, re.M):
         raise FiguresError(f"{build}/logs/6_eco_hold.log: the hold repair of the ECO did not finish")
     if not re.search(r"^loaded 6_eco_hold at corners", eco_log, re.M):

@@ -227,6 +227,93 @@ proc trim_cell {inst masters root target tree_path} {
   $inst setDoNotTouch $held
 }
 
+# Trim a branch by one swap at a time, each the one that brings it closest to the target
+# Choices list each cell with its masters and the slew limit at its loads,
+# which a cell's own master may exceed. Trimming the cells one after the
+# other left a branch 0.16 ns past the target, where the first cell took the
+# slowest master and the next had none fast enough left.
+proc trim_branch {root choices target tree_path} {
+  set db [ord::get_db]
+  set swaps 0
+  while {$swaps < 3 * [llength $choices]} {
+    set best ""
+    set best_error [expr {abs($target - [dict get [branch_middles [list $root] $tree_path] $root])}]
+    foreach {inst masters slew_limit} $choices {
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      set own [[$inst getMaster] getName]
+      set slew_limit [expr {max($slew_limit, [output_slew $inst])}]
+      foreach master $masters {
+        if {$master eq $own} continue
+        $inst swapMaster [$db findMaster $master]
+        set error [expr {abs($target - [dict get [branch_middles [list $root] $tree_path] $root])}]
+        if {$error < $best_error - 0.002 && [output_slew $inst] <= $slew_limit} {
+          set best [list $inst $master]
+          set best_error $error
+        }
+      }
+      $inst swapMaster [$db findMaster $own]
+      $inst setDoNotTouch $held
+    }
+    if {$best eq ""} break
+    lassign $best inst master
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [$db findMaster $master]
+    $inst setDoNotTouch $held
+    incr swaps
+  }
+  return $swaps
+}
+
+# Mean arrival of a clock at its flops
+proc mean_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin is_register_clock] && [lsearch -exact [get_name [get_property $pin clocks]] $clock] >= 0} {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  expr {$sum / $count}
+}
+
+# Latest rising slew at the loads of a cell's output
+proc output_slew {inst} {
+  set slews {0.0}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend slews [get_property [timing_pin $iterm] slew_max_rise] }
+  }
+  tcl::mathfunc::max {*}$slews
+}
+
+# Whether an instance belongs to the core clock's trunk or its feeds
+proc trunk_cell {name} {
+  regexp {^(clock_trunk_|clock_gate_feed_|clock_spare_feed_)} $name
+}
+
+# Root pins of the core clock's branches in a built tree
+# A root is the first cell past the trunk's buffers and feeds and the pad
+# cells in front of it: a tap, a clock gate or a partition column's buffer.
+proc core_branch_roots {} {
+  set roots {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![trunk_cell [$inst getName]]} continue
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      while {[string match clock_pad* [[$iterm getInst] getName]]} {
+        set next [[[$iterm getInst] findITerm X] getNet]
+        set iterm [lindex [lmap other [$next getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}] 0]
+      }
+      set master_name [[[$iterm getInst] getMaster] getName]
+      if {[trunk_cell [[$iterm getInst] getName]] || [string match *diode* $master_name]} continue
+      lappend roots $iterm
+    }
+  }
+  return $roots
+}
+
 # Pad cells in front of a root pin, nearest first
 proc branch_pads {root} {
   set pads {}

@@ -416,17 +416,6 @@ report_core_clock $report_dir/clock_trunk_padded.txt
 # clk_core in func, where the extra latency costs nothing.
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-proc mean_arrival {clock} {
-  set sum 0.0
-  set count 0
-  foreach pin [get_pins -hierarchical */CLK] {
-    if {[get_property $pin is_register_clock] && [lsearch -exact [get_name [get_property $pin clocks]] $clock] >= 0} {
-      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-      incr count
-    }
-  }
-  expr {$sum / $count}
-}
 
 # Find the register clock muxes
 # The tree builder may copy the mux, so every copy gets its own line.

@@ -8,7 +8,7 @@ read_abstracts
 # top_station_trial still missed hold at ff_n40C_1v95 by 0.043 ns on
 # reg_wdata[2], which its estimate before detailed routing read as met.
 read_views $eco_corner
-read_db $build_dir/6_route.odb
+read_db $build_dir/6_clock.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
@@ -16,7 +16,7 @@ source $wire_rc_file
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 set_placement_padding -masters $tie_cell -left 1 -right 1
-puts "loaded 6_route at $eco_corner"
+puts "loaded 6_clock at $eco_corner"
 
 set report_dir $build_dir/reports
 file mkdir $report_dir

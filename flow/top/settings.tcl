@@ -277,6 +277,23 @@ set forwarded_clocks {
   clk_out_west adc_*_q*
   clk_out_east u_summer.dac_*
 }
+# Clock balance on the routed top, with sign-off's extraction of it
+# The pads take every delay cell of the kit and the three smallest clock
+# buffers, for steps of 0.01 to 0.05 ns where the tree stage's four pad cells
+# step by 0.15 ns or more. A tap may drive flops, so it keeps the leaves'
+# slew aim; a pad drives a tap, a gate or a tree's first buffer.
+set clock_balance_spef $build_dir/clock_balance/blff_top_max.spef
+set clock_balance_rounds 4
+set clock_balance_pads {
+  sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s50_1
+  sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s25_1
+  sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s18_1
+  sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s15_1
+  sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+}
+set clock_balance_taps {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
+set clock_balance_pad_slew 0.30
+set clock_balance_tap_slew 0.19
 # Repair buffers of placement that the stage removes before its own repair
 set repair_buffer_patterns {rebuffer* load_slew* max_cap* wire*}
 set setup_margin_after_tree 0.10
