@@ -38,14 +38,20 @@ foreach inst [$block getInsts] {
     dict set trunk_nets [[[$inst findITerm X] getNet] getName] 1
   }
 }
+set cells [dict create]
+foreach root $roots {
+  set branch_cells [branch_pads $root]
+  if {[string match clock_tap_* [[$root getInst] getName]]} { lappend branch_cells [$root getInst] }
+  dict set cells $root [lmap inst $branch_cells {
+    expr {[dict exists $trunk_nets [[[$inst findITerm A] getNet] getName]] ? [continue] : $inst}
+  }]
+}
+
 set choices [dict create]
 set masters [dict create]
 foreach root $roots {
-  set cells [branch_pads $root]
-  if {[string match clock_tap_* [[$root getInst] getName]]} { lappend cells [$root getInst] }
   dict set choices $root {}
-  foreach inst $cells {
-    if {[dict exists $trunk_nets [[[$inst findITerm A] getNet] getName]]} continue
+  foreach inst [dict get $cells $root] {
     if {[string match clock_tap_* [$inst getName]]} {
       dict lappend choices $root $inst $clock_balance_taps $clock_balance_tap_slew
     } else {
@@ -66,24 +72,37 @@ proc restore_branch {cells masters} {
   }
 }
 
-# Aim at the latest of the branches' earliest middles
-# Each branch is trimmed as early as its cells allow and put back. Aimed at
-# the latest branch as it stood, the trim delayed all others by up to
-# 0.35 ns, where the latest could have lost 0.2 ns of its pads' delay.
+# Aim between the branches' reachable middles
+# Each branch is trimmed as early and as late as its cells allow and put
+# back. The target is the latest of the earliest middles where every branch
+# can still reach it, else halfway between that and the earliest of the
+# latest middles. Aimed at the latest branch as it stood, the trim delayed
+# all others by up to 0.35 ns, where the latest could have lost 0.2 ns of
+# its pads' delay.
 unset_timing_derate
-set target 0.0
+set earliest {}
+set latest {}
 foreach root $roots {
   trim_branch $root [dict get $choices $root] 0.0 $tree_path
-  set target [expr {max($target, [dict get [branch_middles [list $root] $tree_path] $root])}]
+  lappend earliest [dict get [branch_middles [list $root] $tree_path] $root]
   restore_branch [dict get $choices $root] $masters
+  trim_branch $root [dict get $choices $root] 100.0 $tree_path
+  lappend latest [dict get [branch_middles [list $root] $tree_path] $root]
+  restore_branch [dict get $choices $root] $masters
+  puts [format "branch %-48s %.3f ns, reachable %.3f to %.3f ns with %d cells" \
+    "[[$root getInst] getName]/[[$root getMTerm] getName]" [dict get [branch_middles [list $root] $tree_path] $root] \
+    [lindex $earliest end] [lindex $latest end] [llength [dict get $cells $root]]]
 }
+set floor [tcl::mathfunc::max {*}$earliest]
+set ceiling [tcl::mathfunc::min {*}$latest]
+set target [expr {$floor <= $ceiling ? $floor : ($floor + $ceiling) / 2}]
 
 # Trim each branch towards the target
 # Branches that share a feed move each other, so the trim goes round until
 # no cell changes.
 set middles [branch_middles $roots $tree_path]
-puts [format "clock balance: middles %.3f to %.3f ns, target %.3f ns" [tcl::mathfunc::min {*}[dict values $middles]] \
-  [tcl::mathfunc::max {*}[dict values $middles]] $target]
+puts [format "clock balance: middles %.3f to %.3f ns, reachable from %.3f and up to %.3f ns, target %.3f ns" \
+  [tcl::mathfunc::min {*}[dict values $middles]] [tcl::mathfunc::max {*}[dict values $middles]] $floor $ceiling $target]
 for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
   set swapped 0
   foreach root $roots {
@@ -95,7 +114,7 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
   if {!$swapped} break
 }
 dict for {root middle} $middles {
-  puts [format "branch %-48s %.3f ns" "[[$root getInst] getName]/[[$root getMTerm] getName]" $middle]
+  puts [format "trimmed %-48s %.3f ns" "[[$root getInst] getName]/[[$root getMTerm] getName]" $middle]
 }
 report_core_clock $report_dir/clock_balance_trimmed.txt
 
@@ -141,21 +160,28 @@ for {set swaps 0} {$swaps < 3 * [llength $line]} {incr swaps} {
 puts [format "register clock delay line of %d cells: clk_reg flops %.3f ns before clk_core flops after %d swaps" \
   [llength $line] [expr {$core_mean - [mean_arrival clk_reg]}] $swaps]
 
-# Legalize the swapped cells alone
+# Legalize the swapped cells, with the cells on the trunk held
+# The cells around a wider one give way to it. Locked around it, a delay
+# cell had to move 24 um to find room and drove its longer wire 0.17 ns
+# later than the trim had timed it.
 set changed {}
 dict for {name master} $masters {
   set inst [$block findInst $name]
   if {[[$inst getMaster] getName] ne $master} { lappend changed $inst }
 }
 puts "clock balance: [llength $changed] cells of another size"
-set npc_names [keep_npc_cells]
+keep_npc_cells
 set before [dict create]
 set locked {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
-  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed && [$inst getName] ni $npc_names} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [dict exists $trunk_nets [[$iterm getNet] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+      break
+    }
   }
 }
 foreach {layer adjustment} $route_adjustments {
@@ -169,9 +195,17 @@ foreach inst $locked {
 }
 
 # Take the wires off the nets of the swapped and moved cells and route them
+# A pad in front of a tap took the trunk's wide spacing with its net, which
+# runs a few microns to the next cell. Routed again with it, one such net
+# went round 70 um of wire and came 0.09 ns later than the trim had timed it.
 set touched [dict create]
+set moved 0
 foreach inst [$block getInsts] {
-  if {$inst ni $changed && [dict get $before [$inst getName]] eq [$inst getLocation]} continue
+  if {[dict get $before [$inst getName]] ne [$inst getLocation]} {
+    incr moved
+  } elseif {$inst ni $changed} {
+    continue
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
@@ -182,13 +216,20 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set narrowed 0
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr narrowed
+  }
 }
+puts "clock balance: trunk's wide spacing taken off $narrowed nets"
+
 global_route -end_incremental
-puts "clock balance: nets rerouted: [dict size $touched]"
+puts "clock balance: cells moved: $moved, nets rerouted: [dict size $touched]"
 detailed_route -output_drc $report_dir/clock_balance_drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
   -verbose 1
 set antennas [check_antennas]

@@ -227,43 +227,81 @@ proc trim_cell {inst masters root target tree_path} {
   $inst setDoNotTouch $held
 }
 
-# Trim a branch by one swap at a time, each the one that brings it closest to the target
-# Choices list each cell with its masters and the slew limit at its loads,
-# which a cell's own master may exceed. Trimming the cells one after the
-# other left a branch 0.16 ns past the target, where the first cell took the
-# slowest master and the next had none fast enough left.
-proc trim_branch {root choices target tree_path} {
-  set db [ord::get_db]
-  set swaps 0
-  while {$swaps < 3 * [llength $choices]} {
-    set best ""
-    set best_error [expr {abs($target - [dict get [branch_middles [list $root] $tree_path] $root])}]
-    foreach {inst masters slew_limit} $choices {
-      set held [$inst isDoNotTouch]
-      $inst setDoNotTouch 0
-      set own [[$inst getMaster] getName]
-      set slew_limit [expr {max($slew_limit, [output_slew $inst])}]
-      foreach master $masters {
-        if {$master eq $own} continue
-        $inst swapMaster [$db findMaster $master]
-        set error [expr {abs($target - [dict get [branch_middles [list $root] $tree_path] $root])}]
-        if {$error < $best_error - 0.002 && [output_slew $inst] <= $slew_limit} {
-          set best [list $inst $master]
-          set best_error $error
-        }
-      }
-      $inst swapMaster [$db findMaster $own]
-      $inst setDoNotTouch $held
-    }
-    if {$best eq ""} break
-    lassign $best inst master
+# Give cells other masters, and return the masters they had
+proc swap_masters {swaps} {
+  set own {}
+  foreach {inst master} $swaps {
+    lappend own $inst [[$inst getMaster] getName]
     set held [$inst isDoNotTouch]
     $inst setDoNotTouch 0
-    $inst swapMaster [$db findMaster $master]
+    $inst swapMaster [[ord::get_db] findMaster $master]
     $inst setDoNotTouch $held
-    incr swaps
   }
-  return $swaps
+  return $own
+}
+
+# The move, of those given, that brings a branch closest to the target within the cells' slew limits
+proc best_move {root moves limits target tree_path error} {
+  set best ""
+  foreach move $moves {
+    set own [swap_masters $move]
+    set move_error [expr {abs($target - [dict get [branch_middles [list $root] $tree_path] $root])}]
+    set fits 1
+    foreach {inst master} $move {
+      if {[output_slew $inst] > [dict get $limits [$inst getName]]} { set fits 0 }
+    }
+    swap_masters $own
+    if {$fits && $move_error < $error - 0.002} {
+      set best $move
+      set error $move_error
+    }
+  }
+  return $best
+}
+
+# Trim a branch towards a target, one move at a time
+# Choices list each cell with its masters and the slew limit at its loads,
+# which a cell's own master may exceed. Each move is the swap of one cell that brings the branch
+# closest to the target, or of two cells where no single swap does, since a
+# branch whose cells only had steps longer than its gap stayed 0.13 ns off.
+# Trimming the cells one after the other instead left a branch 0.16 ns past
+# the target, where the first cell took the slowest master and the next had
+# none fast enough left.
+proc trim_branch {root choices target tree_path} {
+  set options {}
+  set limits [dict create]
+  foreach {inst masters slew_limit} $choices {
+    dict set limits [$inst getName] [expr {max($slew_limit, [output_slew $inst])}]
+    lappend options $inst $masters
+  }
+  set moves 0
+  while {$moves < [llength $choices]} {
+    set error [expr {abs($target - [dict get [branch_middles [list $root] $tree_path] $root])}]
+    set singles {}
+    foreach {inst masters} $options {
+      foreach master $masters {
+        if {$master ne [[$inst getMaster] getName]} { lappend singles [list $inst $master] }
+      }
+    }
+    set best [best_move $root $singles $limits $target $tree_path $error]
+    if {$best eq ""} {
+      set pairs {}
+      foreach {inst masters} $options {
+        foreach {other other_masters} [lrange $options [expr {[lsearch -exact $options $inst] + 2}] end] {
+          foreach single [lsearch -all -inline -index 0 $singles $inst] {
+            foreach other_single [lsearch -all -inline -index 0 $singles $other] {
+              lappend pairs [concat $single $other_single]
+            }
+          }
+        }
+      }
+      set best [best_move $root $pairs $limits $target $tree_path $error]
+    }
+    if {$best eq ""} break
+    swap_masters $best
+    incr moves
+  }
+  return $moves
 }
 
 # Mean arrival of a clock at its flops
