@@ -861,13 +861,18 @@ The spare flops of each region of groups and each clock in it hang below one
 spare clock gate, ``spare_gate_REGION_CLOCK``, with GATE on the tie-low of
 the group nearest to it, SCE on ``scan_en`` and CLK on the domain's free
 clock, the clock mux output that the tree starts from. The regions follow
-the table below. The south strip is split into three parts and the east
-region into two along their length, set by ``spare_gate_parts`` in
-``flow/top/settings.tcl``. A single gate across the south strip gave a
-branch 0.44 ns later than the function's latest, and the pads that balance
-every branch to the latest then ran on all the others. The tree stage hangs
-each spare gate on the gate feed of its nearest trunk node, as it does the
-function's gates, and builds a subtree below it. The spare stage writes
+the table below. Both edge strips and the north SRAM channel are split into
+three parts and the east region into two along their length, set by
+``spare_gate_parts`` in ``flow/top/settings.tcl``. A single gate across the
+south strip gave a branch 0.44 ns later than the function's latest, and the
+pads that balance every branch to the latest then ran on all the others.
+Single gates across the north strip and the north channel drove trees over
+1.9 and 1.5 mm of wire, whose flops came 0.09 ns after every other sink on
+the kit's extraction (run ``top_skew_share``). The tree stage gives each
+spare gate a ``clkbuf_8`` feed of its own beside it, on the trunk segment
+that passes nearest, and builds a subtree below the gate. On the shared feed
+of its nearest node a gate halfway between two nodes stretched that feed's
+net to 0.56 ns of slew. The spare stage writes
 each group's region, clock domain and gate to
 ``build/top/reports/spare_regions.txt`` (the partition's to
 ``build/harmonic/reports/spare_regions.txt``), and the spare check holds
@@ -1057,7 +1062,8 @@ segments, 1.9 to 2.1 mm, reached 0.54 to 0.67 ns of slew at sign-off (run
 
 A node is left out with the rest of its line where no row lies under it, and
 only the nodes that lead to a sink are built. Every flop joins the tap of
-its nearest node, and every clock gate the gate feed of its nearest node.
+its nearest node, and every clock gate but the spare gates the gate feed of
+its nearest node.
 The builder builds a tree on each tap and on the net behind each clock gate
 but the SRAM gates' (below), with its skew bounded to 0.20 ns. Each node's
 clock gates hang together on a feed buffer beside the node, on the net that
@@ -1125,6 +1131,38 @@ and again after setup and hold repair, which moved some branches by up to
 arrivals by up to 0.24 ns; with the kit's rules
 (``tools/hooks/cts_tree.tcl``) by up to 0.12 ns. The saved database keeps no
 global routes.
+
+The estimates fall short on the trunk's long met3 runs. The router steps
+them between tracks through 50 to 84 single-cut vias each, and the kit's
+extraction of the routed wires, which sign-off takes, reads 15 to 24% more
+capacitance on them than the estimate on global routes. The branches down
+the edge strips and the north SRAM channel came up to 0.24 ns later than the
+west region's, so that branches padded to within 0.15 ns of each other
+spread over 0.36 ns on the routed top (run ``top_skew_share``). A clock
+balance stage (``flow/top/clock_balance.tcl``) therefore follows the
+detailed route. It reads the routed top with its DEF extracted as sign-off
+extracts it, by OpenROAD's extractor with the kit's maximum rules and cut
+resistances (``scripts/extract_level.tcl``), and trims each branch of
+``clk_core`` by swapping its pad cells and its tap for other sizes. Each
+move swaps one cell, or two where no single swap helps, and is the move that
+brings the branch's middle arrival closest to the target. The pads may take
+every delay cell of the kit and the three smallest clock buffers, in steps
+of 0.01 to 0.05 ns, at no more than 0.30 ns of slew at their loads, and a
+tap keeps the leaves' aim of 0.19 ns. A cell whose input lies on the trunk
+keeps its size, so the trunk's wires stay as routed. Each branch is first
+trimmed as early and as late as its cells allow and put back, and the
+target is the latest of the earliest middles, or halfway between that and
+the earliest of the latest ones where these cross. The stage then brings
+the register clock's delay line back to the core's mean arrival, since the
+trim moves the core later. It legalizes the swapped cells with only the
+cells on the trunk held, so that their neighbours give way, and routes the
+nets of the swapped and moved cells again without the trunk's wide spacing,
+which the pads had taken with their nets. The hold ECO follows on this
+database. ``build/top/reports/clock_balance_before.txt`` and
+``clock_balance_trimmed.txt`` give the arrivals before and after the trim on
+the extracted top. In run ``top_skew_share`` the top's own skew on the
+kit's extraction reads 0.127 ns, against 0.360 ns without the stage, and
+0.165 ns on a second placement.
 
 Around the trunk the stage keeps its other steps. It releases the placement
 regions, gives ``reg_clk``, ``pll_ref_clk`` and ``test_clk`` a buffer each,

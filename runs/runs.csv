@@ -61,3 +61,4 @@ rtl_10ns,blff_harmonic,"routed at 10 ns with the RTL of commit 4a639d0, sign-off
 power_100mhz,blff_top,"power breakdown at 100 MHz beside 75 MHz, static drop at both and SRAM read times on the func_fast layouts of 648c31c (partition DEF 55045d6ee19a, top DEF 5f25921201a4), commit 7b38431; top 75.225 mW at 100 MHz, 66.130 at 75 MHz, core drop 0.216%, latest SRAM read 2.193 ns; not a layout run, not signed off",0.231,0.000,0.180,not recorded,not recorded,not recorded,power_100mhz.rst
 release_1_7,blff_top,"GDS and sign-off from a clean clone of a751795 (SIGNOFF PASS at both levels in four modes with the power goals, records compared; release runs pass; 100 MHz power, IR and SRAM read times reported)",0.707,0.000,0.092,66 at global route; rerouted,0,150345,release_1_7.rst
 flat_gap,blff_harmonic,"flat timing of u_harm2 vector_q to scaled_i three ways on release 1.7's layouts (the gap is the extractor, not the context); flat and hand-off extraction made as sign-off's; partition rebuilt from the floorplan with a 0.30 ns repair margin, sign-off slack and placement only",0.548,0.000,0.100,8 at global route; rerouted,0,158180,flat_gap.rst
+top_skew_share,blff_top,"top rebuilt on 9b22e32 with the spare gates split and fed from the trunk and a clock balance stage on the routed top; top skew 0.127 ns on the kit extraction (0.491 before), sign-off slack, electrical and clocks only; second placement 0.165 ns; not signed off whole",0.519,0.000,0.101,57 at global route; rerouted,0,not recorded,top_skew_share.rst
