@@ -227,6 +227,131 @@ proc trim_cell {inst masters root target tree_path} {
   $inst setDoNotTouch $held
 }
 
+# Give cells other masters, and return the masters they had
+proc swap_masters {swaps} {
+  set own {}
+  foreach {inst master} $swaps {
+    lappend own $inst [[$inst getMaster] getName]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setDoNotTouch $held
+  }
+  return $own
+}
+
+# The move, of those given, that brings a branch closest to the target within the cells' slew limits
+proc best_move {root moves limits target tree_path error} {
+  set best ""
+  foreach move $moves {
+    set own [swap_masters $move]
+    set move_error [expr {abs($target - [dict get [branch_middles [list $root] $tree_path] $root])}]
+    set fits 1
+    foreach {inst master} $move {
+      if {[output_slew $inst] > [dict get $limits [$inst getName]]} { set fits 0 }
+    }
+    swap_masters $own
+    if {$fits && $move_error < $error - 0.002} {
+      set best $move
+      set error $move_error
+    }
+  }
+  return $best
+}
+
+# Trim a branch towards a target, one move at a time
+# Choices list each cell with its masters and the slew limit at its loads,
+# which a cell's own master may exceed. Each move is the swap of one cell that brings the branch
+# closest to the target, or of two cells where no single swap does, since a
+# branch whose cells only had steps longer than its gap stayed 0.13 ns off.
+# Trimming the cells one after the other instead left a branch 0.16 ns past
+# the target, where the first cell took the slowest master and the next had
+# none fast enough left.
+proc trim_branch {root choices target tree_path} {
+  set options {}
+  set limits [dict create]
+  foreach {inst masters slew_limit} $choices {
+    dict set limits [$inst getName] [expr {max($slew_limit, [output_slew $inst])}]
+    lappend options $inst $masters
+  }
+  set moves 0
+  while {$moves < [llength $choices]} {
+    set error [expr {abs($target - [dict get [branch_middles [list $root] $tree_path] $root])}]
+    set singles {}
+    foreach {inst masters} $options {
+      foreach master $masters {
+        if {$master ne [[$inst getMaster] getName]} { lappend singles [list $inst $master] }
+      }
+    }
+    set best [best_move $root $singles $limits $target $tree_path $error]
+    if {$best eq ""} {
+      set pairs {}
+      foreach {inst masters} $options {
+        foreach {other other_masters} [lrange $options [expr {[lsearch -exact $options $inst] + 2}] end] {
+          foreach single [lsearch -all -inline -index 0 $singles $inst] {
+            foreach other_single [lsearch -all -inline -index 0 $singles $other] {
+              lappend pairs [concat $single $other_single]
+            }
+          }
+        }
+      }
+      set best [best_move $root $pairs $limits $target $tree_path $error]
+    }
+    if {$best eq ""} break
+    swap_masters $best
+    incr moves
+  }
+  return $moves
+}
+
+# Mean arrival of a clock at its flops
+proc mean_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin is_register_clock] && [lsearch -exact [get_name [get_property $pin clocks]] $clock] >= 0} {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  expr {$sum / $count}
+}
+
+# Latest rising slew at the loads of a cell's output
+proc output_slew {inst} {
+  set slews {0.0}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend slews [get_property [timing_pin $iterm] slew_max_rise] }
+  }
+  tcl::mathfunc::max {*}$slews
+}
+
+# Whether an instance belongs to the core clock's trunk or its feeds
+proc trunk_cell {name} {
+  regexp {^(clock_trunk_|clock_gate_feed_|clock_spare_feed_)} $name
+}
+
+# Root pins of the core clock's branches in a built tree
+# A root is the first cell past the trunk's buffers and feeds and the pad
+# cells in front of it: a tap, a clock gate or a partition column's buffer.
+proc core_branch_roots {} {
+  set roots {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![trunk_cell [$inst getName]]} continue
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      while {[string match clock_pad* [[$iterm getInst] getName]]} {
+        set next [[[$iterm getInst] findITerm X] getNet]
+        set iterm [lindex [lmap other [$next getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}] 0]
+      }
+      set master_name [[[$iterm getInst] getMaster] getName]
+      if {[trunk_cell [[$iterm getInst] getName]] || [string match *diode* $master_name]} continue
+      lappend roots $iterm
+    }
+  }
+  return $roots
+}
+
 # Pad cells in front of a root pin, nearest first
 proc branch_pads {root} {
   set pads {}

@@ -176,10 +176,13 @@ set spare_bin 10.0
 set spare_lattice 0
 
 # Spare clock gates
-# The spare flops of a region hang below a gate for each clock. The south
-# strip and the east region, whose trunk nodes come last, are split along
-# their length, so that no gated branch comes after the function's latest.
-set spare_gate_parts {south_strip 3 east 2}
+# The spare flops of a region hang below a gate for each clock. The edge
+# strips, the east region and the north SRAM channel are split along their
+# length, so that no gated branch comes after the function's latest. The
+# north strip's one gate and the north channel's drove trees across 1.9 and
+# 1.5 mm of wire, whose flops came 0.09 ns after every other sink on the
+# kit's extraction.
+set spare_gate_parts {south_strip 3 east 2 north_strip 3 north_channel 3}
 
 # Scan
 # Chains by clock domain, at ports 16 to 19: three chains of clk_core flops,
@@ -260,6 +263,8 @@ set clock_skew_bound 0.20
 # Setup slack that a clock gate's enable keeps once the pads of its branch
 # stand behind the gate, which moves the gate's own clock earlier
 set gate_pad_reserve 1.5
+# Spare clock gates, which get a feed of their own on the trunk
+set spare_gate_pattern spare_gate_*
 set core_clock_mux u_core_clock_mux*
 set clock_tap_cell sky130_fd_sc_hd__clkbuf_8
 set clock_feed_cell sky130_fd_sc_hd__clkbuf_8
@@ -272,6 +277,23 @@ set forwarded_clocks {
   clk_out_west adc_*_q*
   clk_out_east u_summer.dac_*
 }
+# Clock balance on the routed top, with sign-off's extraction of it
+# The pads take every delay cell of the kit and the three smallest clock
+# buffers, for steps of 0.01 to 0.05 ns where the tree stage's four pad cells
+# step by 0.15 ns or more. A tap may drive flops, so it keeps the leaves'
+# slew aim; a pad drives a tap, a gate or a tree's first buffer.
+set clock_balance_spef $build_dir/clock_balance/blff_top_max.spef
+set clock_balance_rounds 4
+set clock_balance_pads {
+  sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s50_1
+  sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s25_1
+  sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s18_1
+  sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s15_1
+  sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+}
+set clock_balance_taps {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
+set clock_balance_pad_slew 0.30
+set clock_balance_tap_slew 0.19
 # Repair buffers of placement that the stage removes before its own repair
 set repair_buffer_patterns {rebuffer* load_slew* max_cap* wire*}
 set setup_margin_after_tree 0.10
