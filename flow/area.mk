@@ -23,10 +23,10 @@ area_routed = python3 $(AREA_SCRIPT) level --netlist $(1)/final/$(HARMONIC).v --
 
 .PHONY: area-breakdown area-breakdown-synthesis area-breakdown-bad area-release-1-6 area-tables
 area-breakdown-synthesis: $(HB)/synth/$(HARMONIC).v $(HB)/1_floorplan.def
-	$(call area_synthesis,$(HB),head_synthesis,Release 1.7 RTL synthesized at 10 ns,1.7 at 10 ns)
+	$(call area_synthesis,$(HB),head_synthesis,Release 1.8 RTL synthesized at 10 ns,1.8 at 10 ns)
 
 area-breakdown: area-breakdown-synthesis $(HB)/reports/final_timing.txt
-	$(call area_routed,$(HB),head_routed,Release 1.7 RTL routed at 10 ns,1.7 at 10 ns)
+	$(call area_routed,$(HB),head_routed,Release 1.8 RTL routed at 10 ns,1.8 at 10 ns)
 
 # Bad inputs from the synthesized netlist: one cell dropped, a line that can't be read, and a
 # Liberty without the area of a cell that the netlist uses. Each must fail for its own reason.
