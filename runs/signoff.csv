@@ -22,21 +22,21 @@ blff_top,bench_drive_words_per_kcycle,1000
 blff_top,bench_gain_updates_per_kcycle,62.5
 blff_top,bench_image_rejection_db,70.4
 blff_top,bench_neighbour_rejection_db,49.3
-blff_top,cell_area_um2,150345
+blff_top,cell_area_um2,152511
 blff_top,core_area_um2,4.41905e+06
 blff_top,die_area_um2,4.51095e+06
 blff_top,die_aspect,1.58616
 blff_top,excepted_endpoints,2583
 blff_top,exceptions,26
-blff_top,hold_slack_ns,0.09169
+blff_top,hold_slack_ns,0.089368
 blff_top,max_delays_ns,17.5
-blff_top,own_cells_power_mw,7.10255
+blff_top,own_cells_power_mw,7.15602
 blff_top,period_ns,40
-blff_top,power_mw,64.293
-blff_top,setup_slack_ns,0.707113
-blff_top,synth_cells,4639
-blff_top,timed_endpoints,15710
-blff_top,wire_length_um,1.71749e+06
+blff_top,power_mw,63.2074
+blff_top,setup_slack_ns,0.986352
+blff_top,synth_cells,4624
+blff_top,timed_endpoints,15702
+blff_top,wire_length_um,1.68059e+06
 blff_top_drive_saturation,bench_cycles,12941
 blff_top_drive_saturation,bench_drive_words_per_kcycle,1000
 blff_top_drive_saturation,bench_gain_updates_per_kcycle,62.5
