@@ -101,9 +101,10 @@ RTL changes, you compare the new synthesis with the core and derive it again
 from ``build/harmonic/synth/results.txt`` only when the floorplan leaves the
 layout check's band, by setting ``core_width`` and ``core_rows`` in the
 settings. Scan flops, port buffers, the clock tree and repair come after the
-floorplan. In the routed partition of release 1.8 sign-off reads TBD um2 of
-cells, TBD% of the core (run ``release_1_8``), against 155,226 um2 and
-59.9% in release 1.7 and 147,822 um2 and 57.0% in release 1.6.
+floorplan. In the routed partition of release 1.8 sign-off reads 147,994 um2
+of cells, 57.1% of the core (run ``release_1_8``), against 155,226 um2 and
+59.9% in release 1.7 and 147,822 um2 and 57.0% in release 1.6. With the
+taps counted, sign-off's utilization reads 58.77%.
 
 Pins
 ~~~~

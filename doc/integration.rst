@@ -354,9 +354,10 @@ in the project confirms:
   the falling edge is the only characterized figure, and the macro's
   simulation model delays its output by a placeholder 3 ns. The latest read
   time after the falling edge at which every read path still holds at
-  ss_100C_1v60 and 100 MHz is TBD ns as the timing view gives it, which
-  sign-off derates by 10% to TBD ns. The path that sets it is TBD. At
-  75 MHz the same figure is TBD ns (run ``release_1_8``, SRAM read paths,
+  ss_100C_1v60 and 100 MHz is 2.224 ns as the timing view gives it, which
+  sign-off derates by 10% to 2.447 ns. The path that sets it runs from
+  ``dout1`` of ``u_sram_freq`` to ``u_accum.freq_next[22]``. At
+  75 MHz the same figure is 3.739 ns (run ``release_1_8``, SRAM read paths,
   and ``make sram-read-times``). Both are estimates on the typical view. Confirm from the
   memory's characterization that the macro reads within that time at
   ss_100C_1v60 before you use the grade.

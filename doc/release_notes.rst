@@ -31,7 +31,10 @@ highest effort, still at 10 ns, and fills the same core to 48.751% (run
 route, every locked limit and release 1.6's power goals are unchanged. The
 testbench and its cases, ``speed_grade`` among them, are those of release
 1.7, and the pins show release 1.7's values cycle for cycle at both grades
-(run ``release_1_8``, ``runs/release_1_8.rst``: TBD).
+(run ``release_1_8``, ``runs/release_1_8.rst``). ``make signoff`` from a
+clean clone of commit ``7eb6fba`` gives SIGNOFF PASS at both levels
+(partition DEF ``00ce20133fba``, top DEF ``7040f685cac6``), and every
+project check passes.
 
 Partition RTL for area
    The frame MAC forms the rotator's term k2 = vI (gQ − gI) on its
@@ -71,9 +74,19 @@ Flat timing and the repair margin
    ``func_fast`` setup at ss_100C_1v60 to at least 0.30 ns as a goal. The
    default ``make check-flat-timing`` still reads the flows' own SPEF.
 Top's clock tree
-   TBD (run ``top_skew_share``): the top's spare clock gates, the clock
-   balance stage on the routed top, and the top's own skew on sign-off's
-   extraction against its 0.40 ns share.
+   On sign-off's extraction the top's own skew had read 0.491 ns against
+   its 0.40 ns share. The latest sinks were the spare flops of the north
+   strip and of the north SRAM channel, each group behind one clock gate
+   across 1.5 to 1.9 mm, and the trunk's long met3 runs read more
+   capacitance on that extraction than in the tree stage's estimate. The
+   spare clock gates of both edge strips, the north SRAM channel and the
+   east region are split, 15 in place of 11, and each gate is fed by a
+   ``clkbuf_8`` of its own from the nearest trunk segment. A clock balance stage, ``6_clock``, follows the detailed route
+   of the top, extracts it as sign-off does and trims each branch of
+   ``clk_core`` by swapping the sizes of its pad cells and tap, before the
+   hold ECO (run ``top_skew_share``). In the release run the top's own
+   skew reads 0.165 ns on the kit's extraction and 0.315 ns on the flow's
+   (run ``release_1_8``).
 Checks and make
    The layout check holds the partition's floorplan utilization, taps
    included and unrounded, within 47.0% to 50.0%, in place of 50% within 3
@@ -102,46 +115,47 @@ The figures that the release moves are below, against release 1.7 (run
      - Release 1.8
    * - cells, registers and area after synthesis, partition
      - 15,239, 1,526, 130,855.5 um2
-     - TBD
+     - 14,086, 1,527, 122,017.0 um2
    * - partition utilization at the floorplan, taps included
      - 52.161%
-     - TBD
+     - 48.751%
    * - routed cell area and share of the core, partition
      - 155,226 um2, 59.9%
-     - TBD
+     - 147,994 um2, 57.1%
    * - ``func_fast`` setup at ss_100C_1v60, partition and top
      - +0.290 ns, +0.707 ns
-     - TBD
+     - +0.635 ns, +0.986 ns
    * - ``func`` setup at ss_100C_1v60, partition and top
      - +3.078 ns, +1.280 ns
-     - TBD
+     - +2.968 ns, +1.438 ns
    * - flat ``func_fast`` setup, flow's extraction and kit's maximum RC
      - +0.148 ns, +0.019 ns (router's extraction)
-     - TBD
+     - +0.458 ns, +0.634 ns (the latter as sign-off extracts)
    * - hold, worst mode and corner, partition and top
      - +0.099 ns, +0.092 ns
-     - TBD
+     - +0.120 ns, +0.089 ns
    * - clock insertion and skew across both levels, top's own skew
      - 4.699 ns, 0.329 ns, 0.288 ns (router's extraction)
-     - TBD
+     - 4.753 ns, 0.315 ns, 0.315 ns (router's extraction); 4.716 ns,
+       0.202 ns, 0.165 ns (sign-off's extraction)
    * - power at 75 MHz: partition, top's own cells, top
      - 6.658, 7.103, 64.29 mW
-     - TBD (goals 6.75, 7.90, 65.5 mW)
+     - 6.373, 7.156, 63.207 mW (goals 6.75, 7.90, 65.5 mW)
    * - power at 100 MHz: partition, top's own cells, top (breakdown, estimate)
      - 8.438, 9.138, 74.0 mW
-     - TBD
+     - 8.086, 9.252, 72.7 mW
    * - static IR drop of the top's core rail, 75 and 100 MHz
      - 0.187%, 0.208%
-     - TBD
+     - 0.186%, 0.201%
    * - latest SRAM read at 100 MHz before the derate (estimate)
      - 2.017 ns
-     - TBD
+     - 2.224 ns
    * - coverage, lines and branches, partition
      - 100.0%, 99.7%
-     - TBD
+     - 100.0%, 99.7%
    * - mutants caught, all and control, partition and top
      - 100%, 80%; 96.7%, 95%
-     - TBD
+     - 100%, 80%; 100%, 95%
 
 Known weaknesses of the release
    * The five changed units rest on the locked benches, on sign-off's
@@ -178,7 +192,22 @@ Known weaknesses of the release
      PLL's behaviour at 100 MHz are assumptions, ``speed_grade`` waits a
      fixed time for lock, and two locked runs fail at the 4:1 ratio as
      listed misses.
-   * Worse than release 1.7: TBD (run ``release_1_8``).
+   * Worse than release 1.7 (run ``release_1_8``):
+
+     - The partition's ``func`` setup reads +2.968 ns against +3.078 ns,
+       because the netlist of the highest synthesis effort trades away
+       ``func`` slack.
+     - The top's hold in ``scan_capture`` at ff_n40C_1v95 reads +0.089 ns
+       against +0.092 ns.
+     - The top's own cells draw 7.156 mW against 7.103 mW at 75 MHz. The
+       four added spare clock gates each have a ``clkbuf_8`` feed (run
+       ``top_skew_share``).
+     - The trigger's ``func_fast`` setup reads +1.837 ns against
+       +2.211 ns.
+     - The capture hold repair inserts 90 buffers against 88.
+     - CI took 1,168 s with 82 checks, where release 1.7's took 791 s with
+       69. The release run's builds ran beside it, and release 1.7's CI
+       ran alone.
 
 Release 1.7
 -----------

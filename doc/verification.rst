@@ -958,8 +958,9 @@ partition seeds 3, 5 and 6, and 96.7%, 93.3% and 96.7% with 100%, 90% and
 90% at top seeds 2, 15 and 17. No survivor lies in a line that release 1.8
 changed. The survivors in the changed units lie in lines that it left as
 they were and are listed below, with one that is new, bit 2 of
-``sine_product``. The figures of the release's whole sign-off are TBD (run
-``release_1_8``).
+``sine_product``. In the release's whole sign-off the partition's draw
+caught 100% of all mutants and 80% of control mutants, and the top's 100%
+and 95% (run ``release_1_8``).
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~

@@ -25,13 +25,15 @@ synthesized at 10 ns into release 1.6's core, fills 52.2% of it at the
 floorplan, which exceeds the specification's starting utilization of 50%.
 Release 1.8 changes five partition units for area and synthesizes the
 partition at the highest effort, still at 10 ns, and fills the same core to
-48.751% (run `rtl_area`). `make signoff` from a clean clone of commit `TBD`,
-beside the locked limits, gives TBD for `blff_harmonic` and `blff_top` in all
-four modes with the power goals and records compared, and every project
-check TBD (run `release_1_8`, [runs/release_1_8.rst](runs/release_1_8.rst),
-with the figures against release 1.7). The SRAM read paths at 100 MHz, the
-PLL at 100 MHz and the lock's fall on a change of its control are
-assumptions, listed in the integration notes. Release notes are in
+48.751%, below that 50% (runs `rtl_area` and `release_1_8`). `make signoff`
+from a clean clone of commit `7eb6fba`, beside the locked limits, gives
+SIGNOFF PASS for `blff_harmonic` and `blff_top` in all four modes with the
+power goals and records compared, and every project check passes (partition
+DEF `00ce20133fba`, top DEF `7040f685cac6`; run `release_1_8`,
+[runs/release_1_8.rst](runs/release_1_8.rst), with the figures against
+release 1.7). The SRAM read paths at 100 MHz, the PLL at 100 MHz and the
+lock's fall on a change of its control are assumptions, listed in the
+integration notes. Release notes are in
 [doc/release_notes.rst](doc/release_notes.rst), and the hand-over notes for
 chip integration in [doc/integration.rst](doc/integration.rst). Known
 weaknesses are listed in the release notes.
@@ -68,45 +70,45 @@ another run comes from that run.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Setup at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV: 75 MHz (`func`) and 100 MHz (`func_fast`) | no negative slack; partition `func_fast` at least 0.30 ns (goal) | `func` partition TBD, top TBD; `func_fast` partition TBD, top TBD | sign-off `slack` and `goals` |
-| Setup, flat across both levels with extracted parasitics | no negative slack | TBD func, TBD func_fast (TBD on the kit's maximum RC in the hand-off), TBD scan shift, TBD scan capture | `make check-flat-timing`, `make handoff` |
-| Hold at ss_100C_1v60, tt and ff_n40C_1v95, 0.05 ns uncertainty, all four modes | no negative slack | partition TBD, top TBD, flat TBD | sign-off `slack`, `make check-flat-timing` |
-| Scan shift at 20 MHz | no negative slack | setup TBD at the top | sign-off `slack` |
-| Scan capture at 20 MHz, both clock domains in one cycle | no negative slack, no domain mask | setup TBD, hold TBD at the top; TBD, TBD in the partition; flat TBD, TBD | sign-off `slack`, `make check-flat-timing` |
-| Capture hold repair within the functional bounds | no `func_fast` bound missed | TBD delay cells, TBD | stages `5_capture`, `6_eco_capture`, `make check-capture-bounds` |
-| Converter budgets from `clk_out_west` and `clk_out_east` at their pins | 6.0 ns in, 5.3 ns out | TBD | sign-off `slack` (`against = "pin"`) |
-| Clock insertion from the PLL output pin to any flop or SRAM | at most 5.4 ns | TBD | `make check-clock-tree` |
-| Clock skew across both levels, the top's own share | at most 0.8 ns, 0.40 ns | TBD, TBD | `make check-clock-tree` |
+| Setup at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV: 75 MHz (`func`) and 100 MHz (`func_fast`) | no negative slack; partition `func_fast` at least 0.30 ns (goal) | `func` partition +2.968 ns, top +1.438 ns; `func_fast` partition +0.635 ns (goal met), top +0.986 ns | sign-off `slack` and `goals` |
+| Setup, flat across both levels with extracted parasitics | no negative slack | +1.431 ns func, +0.458 ns func_fast (+0.634 ns on the kit's maximum RC in the hand-off), +7.826 ns scan shift, +9.379 ns scan capture | `make check-flat-timing`, `make handoff` |
+| Hold at ss_100C_1v60, tt and ff_n40C_1v95, 0.05 ns uncertainty, all four modes | no negative slack | partition +0.120 ns (every mode at ff_n40C_1v95), top +0.089 ns (scan capture at ff_n40C_1v95), flat +0.107 ns (scan capture) | sign-off `slack`, `make check-flat-timing` |
+| Scan shift at 20 MHz | no negative slack | setup +7.839 ns at the top | sign-off `slack` |
+| Scan capture at 20 MHz, both clock domains in one cycle | no negative slack, no domain mask | setup +9.378 ns, hold +0.089 ns at the top; +26.727 ns, +0.120 ns in the partition; flat +9.379 ns, +0.107 ns | sign-off `slack`, `make check-flat-timing` |
+| Capture hold repair within the functional bounds | no `func_fast` bound missed | 90 hold buffers, no bound missed | stages `5_capture`, `6_eco_capture`, `make check-capture-bounds` |
+| Converter budgets from `clk_out_west` and `clk_out_east` at their pins | 6.0 ns in, 5.3 ns out | met | sign-off `slack` (`against = "pin"`) |
+| Clock insertion from the PLL output pin to any flop or SRAM | at most 5.4 ns | 4.753 ns (4.716 ns on the kit's extraction) | `make check-clock-tree` |
+| Clock skew across both levels, the top's own share | at most 0.8 ns, 0.40 ns | 0.315 ns, 0.315 ns; on the kit's extraction 0.202 ns, 0.165 ns | `make check-clock-tree` |
 | Latency from ADC pin to DAC pin, outside the filter | at most 16 cycles | exactly 12 registers (run `rtl_area`) | testbench, `make check-registers` |
 | Same register count from the accumulator to every partition | equal | 1 to each (run `rtl_area`) | `make check-registers` |
-| Drive words per 1,000 cycles | 1,000 | TBD | testbench run `workload` |
-| Gain updates per harmonic per 1,000 cycles | 62.5 | TBD | testbench run `workload` |
-| Rejection of a harmonic 0.4 MHz away, of the image | at least 40 dB | TBD, TBD | testbench run `filter` |
-| `DRIVE_STATUS` count held at 0xFF_FFFF | holds, clears by write of 1 | TBD | `make check-drive-status` |
-| Equivalence of the top's RTL with release 1.4's patched sources, the SRAM gating applied to both | proved | TBD; the six partition sources changed for 10 ns and for area are left out of the byte comparison, and release 1.3's sources must fail at the trigger | `make equiv-release-1-4 equiv-release-1-4-bad` (run `fold_equivalence`) |
-| Equivalence of each unit and each level of the RTL with release 1.6, registers paired by name | proved for every unit listed | 13 proofs, 7 taken off with their reasons (sine generator, demodulator, frame MAC, rotator, remodulator, the partition's own proof and the flattened partition, whose registers or ports moved); the summer with one changed gate must fail at `clip_low`; TBD | `make equiv-release-1-6 equiv-release-1-6-bad` (run `fold_release_1_6`) |
-| Equivalence of each unit and each level of the RTL with release 1.7, registers paired by name | proved for every unit listed | 13 proofs, 7 taken off as for release 1.6; the summer with one changed gate must fail at `clip_low`; TBD | `make equiv-release-1-7 equiv-release-1-7-bad` (run `fold_release_1_7`) |
+| Drive words per 1,000 cycles | 1,000 | 1,000 | testbench run `workload` |
+| Gain updates per harmonic per 1,000 cycles | 62.5 | 62.5 | testbench run `workload` |
+| Rejection of a harmonic 0.4 MHz away, of the image | at least 40 dB | 49.3 dB, 70.4 dB | testbench run `filter` |
+| `DRIVE_STATUS` count held at 0xFF_FFFF | holds, clears by write of 1 | holds | `make check-drive-status` |
+| Equivalence of the top's RTL with release 1.4's patched sources, the SRAM gating applied to both | proved; the six partition sources changed for 10 ns and for area are left out of the byte comparison, and release 1.3's sources fail at the trigger as they must | `make equiv-release-1-4 equiv-release-1-4-bad` (run `fold_equivalence`) |
+| Equivalence of each unit and each level of the RTL with release 1.6, registers paired by name | proved for every unit listed | 13 proofs, 7 taken off with their reasons (sine generator, demodulator, frame MAC, rotator, remodulator, the partition's own proof and the flattened partition, whose registers or ports moved); the summer with one changed gate must fail at `clip_low`, and both targets passed | `make equiv-release-1-6 equiv-release-1-6-bad` (run `fold_release_1_6`) |
+| Equivalence of each unit and each level of the RTL with release 1.7, registers paired by name | proved for every unit listed | 13 proofs, 7 taken off as for release 1.6; the summer with one changed gate must fail at `clip_low`, and both targets passed | `make equiv-release-1-7 equiv-release-1-7-bad` (run `fold_release_1_7`) |
 | Changed partition units against release 1.7 in the simulator | equal outputs every cycle | equal over every harmonic phase of the sine generator and on 300,000 cycles at each of 3 seeds of the frame MAC with rotator and of the whole partition; both bad inputs fail (run `rtl_area`) | `make compare-release-1-7 compare-release-1-7-bad` |
 | Partition area by unit and kind, held to the synthesis report | sum equal to the report | 122,017.0 um2 (run `rtl_area`); each of three bad inputs fails (run `area_breakdown`) | `make area-breakdown area-breakdown-bad` |
-| Trigger and `SEQ_STATUS` bit 18 read, `func_fast` setup at ss_100C_1v60 | no negative slack | TBD, TBD | `build/top/reports/edge_paths.txt` |
-| Outline | about 1.6:1 (goal 1.5 to 1.7) | TBD | sign-off `goals`, `make top-check` |
-| Die area | partition at most 274,000 um2, top at most 4,556,000 um2 | TBD, TBD | sign-off `goals` |
+| Trigger and `SEQ_STATUS` bit 18 read, `func_fast` setup at ss_100C_1v60 | no negative slack | +1.837 ns, +2.212 ns | `build/top/reports/edge_paths.txt` |
+| Outline | about 1.6:1 (goal 1.5 to 1.7) | 1.586:1, 2,674.90 x 1,686.40 um | sign-off `goals`, `make top-check` |
+| Die area | partition at most 274,000 um2, top at most 4,556,000 um2 | 271,300 um2, 4,510,951 um2 | sign-off `goals` |
 | Starting utilization, partition and top | 50%, 46% | 48.751% (the 10 ns synthesis at the highest effort in release 1.6's core, run `rtl_area`; release 1.7: 52.2%), 46.0% (run `release_1_7`, the top's synthesis unchanged) | floorplans, `make harmonic-check check-utilization` |
-| Routed partition cell area and share of the core | not above release 1.7's 155,226 um2 and 59.9% | TBD (release 1.6: 147,822 um2, 57.0%) | sign-off |
-| Spare cell groups, farthest register or gate from a group | partition 150 um, top 250 um | TBD | `make check-spares` |
-| Plain channels between partitions | at most 25 um | TBD | `make top-check` |
-| Routing layers | met1-met4 partition, met1-met5 top | TBD | sign-off `routing` |
-| Static IR drop, core rail | 1% partition + 2% top | TBD at 75 MHz; TBD at 100 MHz (own run) | sign-off `ir`, `make ir-drop-fast` |
-| Static IR drop, PLL rail | at most 2% | TBD | sign-off `ir` |
-| PLL halo and supply on the routed top | no cell or met1-met4 shape in the halo, rail on met5 from the north | TBD | `make check-pll-layout` |
-| Slew, capacitance and fanout | Liberty's and the SDC's limits | TBD | sign-off `electrical` |
-| Cells per partition, top's own | about 17,000, 11,000 | TBD | sign-off `size` |
-| Coverage, lines and branches | at least 90% | TBD | sign-off `coverage` |
-| Mutants caught, all and control | 85% and 70% | TBD; extra draws in CI: top seeds 2, 15 and 17, partition seeds 3, 5 and 6 | sign-off `mutants`, `make function-top-draws function-harmonic-draws` |
-| Power on the workload at 75 MHz | partition at most 6.75 mW, top's own cells 7.90 mW, top 65.5 mW (goals) | TBD (release 1.7: 6.658, 7.103, 64.29 mW) | sign-off `power` and `goals` |
-| Power and IR drop at 100 MHz (reported, not a goal) | none | TBD (estimate) | `make power-breakdown-fast ir-drop-fast` |
-| SRAM read time after the falling edge at which every read path holds at ss | estimate, to be confirmed | TBD at 100 MHz, TBD at 75 MHz (view's figure, before the 10% derate) | `make sram-read-times` |
-| DRC and LVS | clean | TBD | sign-off `drc`, `lvs` |
+| Routed partition cell area and share of the core | not above release 1.7's 155,226 um2 and 59.9% | 147,994 um2, 57.1% (58.77% with the taps, as sign-off reads it; release 1.6: 147,822 um2, 57.0%) | sign-off |
+| Spare cell groups, farthest register or gate from a group | partition 150 um, top 250 um | 16 groups, 127.8 um; 52 groups, 234.4 um | `make check-spares` |
+| Plain channels between partitions | at most 25 um | 24.48 um and 24.84 um | `make top-check` |
+| Routing layers | met1-met4 partition, met1-met5 top | as limited | sign-off `routing` |
+| Static IR drop, core rail | 1% partition + 2% top | 0.006% + 0.186% at 75 MHz; 0.008% + 0.201% at 100 MHz (own run, ground rail; supply 0.193%) | sign-off `ir`, `make ir-drop-fast` |
+| Static IR drop, PLL rail | at most 2% | 0.003% | sign-off `ir` |
+| PLL halo and supply on the routed top | no cell or met1-met4 shape in the halo, rail on met5 from the north | met | `make check-pll-layout` |
+| Slew, capacitance and fanout | Liberty's and the SDC's limits | no miss at either level (25 of 25 and 37 of 37 items) | sign-off `electrical` |
+| Cells per partition, top's own | about 17,000, 11,000 | 14,086, 4,624 | sign-off `size` |
+| Coverage, lines and branches | at least 90% | 100% and 99.80% (top), 100% and 99.71% (partition) | sign-off `coverage` |
+| Mutants caught, all and control | 85% and 70% | 100% and 95% (top), 100% and 80% (partition) in run `release_1_8`; extra draws in CI: top seeds 2, 15 and 17, partition seeds 3, 5 and 6 | sign-off `mutants`, `make function-top-draws function-harmonic-draws` |
+| Power on the workload at 75 MHz | partition at most 6.75 mW, top's own cells 7.90 mW, top 65.5 mW (goals) | partition 6.373 mW, top's own cells 7.156 mW, top 63.207 mW (release 1.7: 6.658, 7.103, 64.29 mW) | sign-off `power` and `goals` |
+| Power and IR drop at 100 MHz (reported, not a goal) | none | partition 8.086 mW, top's own cells 9.252 mW, top 72.746 mW (estimate) | `make power-breakdown-fast ir-drop-fast` |
+| SRAM read time after the falling edge at which every read path holds at ss | estimate, to be confirmed | 2.224 ns at 100 MHz, 3.739 ns at 75 MHz (view's figure, before the 10% derate) | `make sram-read-times` |
+| DRC and LVS | clean | clean at both levels | sign-off `drc`, `lvs` |
 
 The SRAM paths rest on the kit's typical-only SRAM view and are estimates.
 
@@ -141,9 +143,10 @@ changed gate in both, compares the partition units changed for area with
 release 1.7's in the simulator and sees that comparison fail on its two bad
 inputs, and draws the mutants of the top with seeds 2, 15 and 17 and of the
 partition with seeds 3, 5 and 6, which reach the tests written for the
-survivors of earlier draws. On this machine it took TBD s from a clean
-clone of `TBD` with an empty HOME, and ended with TBD checks passing (run
-`release_1_8`).
+survivors of earlier draws. On this machine it took 1,168 s from a clean
+clone of `7eb6fba` with an empty HOME, with the release run's builds beside
+it, and ended with 82 checks passing and none failing (run `release_1_8`).
+Release 1.7's 69 checks had taken 791 s when CI ran alone.
 
 Other targets:
 
