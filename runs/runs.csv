@@ -69,3 +69,4 @@ rtl_area,blff_harmonic,"routed at 10 ns with the RTL of commit da2659e, synthesi
 rtl_area_margin,blff_harmonic,"routed at 10 ns with the RTL of commit da2659e and a 0.30 ns repair margin after the tree in an uncommitted copy of the settings; sign-off slack and electrical only (func_fast setup at ss +0.474 ns), flat func_fast at the maximum RC +0.240 ns",0.337,0.000,0.117,not recorded,0,153073,rtl_area.rst
 rtl_area_release_settings,blff_harmonic,"routed at 10 ns with the RTL of commit da2659e at commit 1073db6 (highest synthesis effort, 0.30 ns repair margin after the tree), synthesized 122,017.0 um2 (48.751% at the floorplan); sign-off slack, electrical and power only (func_fast setup at ss +0.635 ns, power_mw 6.373), flat func_fast +0.458 ns and +0.634 ns at the maximum RC",0.458,0.000,0.121,none reported,0,152330,rtl_area.rst
 top_skew_share,blff_top,"top rebuilt on 9b22e32 with the spare gates split and fed from the trunk and a clock balance stage on the routed top; top skew 0.127 ns on the kit extraction (0.491 before), sign-off slack, electrical and clocks only; second placement 0.165 ns; not signed off whole",0.519,0.000,0.101,57 at global route; rerouted,0,not recorded,top_skew_share.rst
+release_1_8,blff_top,"GDS and sign-off from a clean clone of 7eb6fba (SIGNOFF PASS at both levels in four modes with the power goals and the partition's func_fast goal, records compared; release runs pass; partition at 48.751% starting utilization; 100 MHz power, IR and SRAM read times reported)",0.986,0.000,0.089,n/a,0,152511,release_1_8.rst
