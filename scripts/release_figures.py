@@ -663,6 +663,9 @@ def power_goals(level, report):
     items = {item["name"]: item for item in report["checks"]["goals"]["items"]}
     goals = {}
     for goal in config.get("goal", []):
+        # Goals on figures other than power, such as a slack's lower bound, stand in the sign-off table
+        if not goal.get("figure", "").endswith("power_mw"):
+            continue
         if set(goal) - {"figure", "value", "max"} or "max" not in goal:
             raise FiguresError(f"signoff/{level}.toml: a goal other than an upper bound: {goal}")
         item = items.get(goal["figure"])
