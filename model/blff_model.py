@@ -6,6 +6,8 @@ import math
 import sys
 
 FRAME = 16
+WINDOW_WORDS = 512
+DEPTHS = (512, 256)
 TABLE_WORDS = 512
 UPDATE_DELAY = 14
 INC_HOLD_DELAY = 6
@@ -23,13 +25,32 @@ DRIVE_STATUS = 0xA06
 STATUS = 0xA08
 PLL_CTRL = 0xA09
 
-RESET_VALUES = {
-    CTRL: 0x0000_0000,
-    HARMONIC: 0x0000_4321,
-    SCHEDULE: 0x01FF_0010,
-    PHASE_START: 0x0000_0000,
-    LPF_COEF: 0x0000_2000,
-}
+
+def reset_values(depth):
+    return {
+        CTRL: 0x0000_0000,
+        HARMONIC: 0x0000_4321,
+        SCHEDULE: ((depth - 1) << 16) | 0x10,
+        PHASE_START: 0x0000_0000,
+        LPF_COEF: 0x0000_2000,
+    }
+
+
+RESET_VALUES = reset_values(TABLE_WORDS)
+
+
+def use_depth(words):
+    """Set the schedule depth that the model takes where a caller gives none.
+
+    The reset values are updated in place, so a module that holds the
+    dictionary sees the new ones.
+    """
+    global TABLE_WORDS
+    if words not in DEPTHS:
+        raise ValueError("schedule depth must be one of %s" % (DEPTHS,))
+    TABLE_WORDS = words
+    RESET_VALUES.clear()
+    RESET_VALUES.update(reset_values(words))
 
 # Table read slots, in samples after the trigger and after the frame start.
 # Only their order against a table write matters to the model, since a
@@ -76,16 +97,21 @@ def split_gain(word):
     return wrap(word, 16), wrap(word >> 16, 16)
 
 
-def table_index(address):
-    """Return (table, word) of an SRAM address, table 0 for frequency."""
-    if address < 0xA00:
-        return address >> 9, address & 0x1FF
+def table_index(address, depth=None):
+    """Return (table, word) of an SRAM address, table 0 for frequency.
+
+    Words of a window from the depth up are unmapped and give None.
+    """
+    depth = depth or TABLE_WORDS
+    if address < 0xA00 and address % WINDOW_WORDS < depth:
+        return address // WINDOW_WORDS, address % WINDOW_WORDS
     return None
 
 
 # Register storage
 
-def store_register(address, value):
+def store_register(address, value, depth=None):
+    depth = depth or TABLE_WORDS
     value &= 0xFFFF_FFFF
     if address == CTRL:
         return value & 0xF
@@ -93,7 +119,7 @@ def store_register(address, value):
         return value & 0xFFFF
     if address == SCHEDULE:
         shift = min(16, max(4, value & 0x1F))
-        last = min(511, max(1, (value >> 16) & 0x1FF))
+        last = min(depth - 1, max(1, (value >> 16) & 0x1FF))
         return (last << 16) | shift
     if address in (PHASE_START,):
         return value
@@ -359,14 +385,17 @@ class Ramp:
 class Model:
     """One core-reset period of blff_top, stepped once per sample."""
 
-    def __init__(self, width=16):
+    def __init__(self, width=16, depth=None):
         if not 14 <= width <= 18:
             raise ValueError("TRIG_WIDTH must be 14 to 18")
+        self.depth = depth or TABLE_WORDS
+        if self.depth not in DEPTHS:
+            raise ValueError("schedule depth must be one of %s" % (DEPTHS,))
         self.width = width
         self.sine = SineGenerator(width)
         self.harmonics = [Harmonic(self.sine) for _ in range(4)]
-        self.tables = [[None] * TABLE_WORDS for _ in range(5)]
-        self.registers = dict(RESET_VALUES)
+        self.tables = [[None] * self.depth for _ in range(5)]
+        self.registers = reset_values(self.depth)
         self.n = 0
         self.phase = 0
         self.increment = 0
@@ -383,19 +412,19 @@ class Model:
     # Register port, as seen by the core
 
     def write(self, address, value):
-        located = table_index(address)
+        located = table_index(address, self.depth)
         if located is not None:
             self.tables[located[0]][located[1]] = value & 0xFFFF_FFFF
             return
         if address == DRIVE_STATUS:
             self.clear_drive_status(value)
             return
-        stored = store_register(address, value)
+        stored = store_register(address, value, self.depth)
         if stored is not None:
             self.registers[address] = stored
 
     def read(self, address):
-        located = table_index(address)
+        located = table_index(address, self.depth)
         if located is not None:
             return self.tables[located[0]][located[1]]
         if address in self.registers:
@@ -542,13 +571,13 @@ class Model:
         return drive, int(bool(valid)), updates, clip
 
 
-def run(stimulus, width=16, writes=(), tables=None):
+def run(stimulus, width=16, writes=(), tables=None, depth=None):
     """Run (data, valid, cycle_start) samples and return (drive, valid, updates, clip).
 
     writes holds (sample, address, value) register-port writes, applied
     before the step of that sample.
     """
-    model = Model(width)
+    model = Model(width, depth)
     if tables is not None:
         for table in range(5):
             for k, word in enumerate(tables[table]):
