@@ -383,6 +383,19 @@ cases-check:
 	diff -r -x '*.py' -x '__pycache__' tests/cases build/cases
 	@echo "cases: committed cases equal the regenerated ones"
 
+# Cases of the 256-word derivative, from the same model at 256 words
+CASES_256_GEN := tests/cases_256/make_cases_256.py
+
+.PHONY: cases-256 cases-256-check
+cases-256:
+	python3 $(CASES_256_GEN) --width $(TRIG_WIDTH) --out tests/cases_256
+
+cases-256-check:
+	rm -rf build/cases_256 && mkdir -p build/cases_256
+	python3 $(CASES_256_GEN) --width $(TRIG_WIDTH) --out build/cases_256
+	diff -r -x '*.py' -x '__pycache__' tests/cases_256 build/cases_256
+	@echo "cases-256: committed cases equal the regenerated ones"
+
 # Sign-off of the function: testbench, design description, coverage and mutants
 .PHONY: function-top function-harmonic early-top early-harmonic
 function-top:
@@ -444,7 +457,7 @@ early-top: $(TB)/3_place.def
 
 # Continuous integration: function, partition and top to placement, equivalence, early sign-off, layout targets
 .PHONY: ci all
-ci: cases-check bench-ratio-misses function-top function-harmonic harmonic-timing harmonic-check-bad harmonic-check \
+ci: cases-check cases-256-check bench-ratio-misses function-top function-harmonic harmonic-timing harmonic-check-bad harmonic-check \
   equiv-harmonic early-harmonic \
   top-timing top-check early-top check-registers check-sram-pins check-sram-pins-bad check-reset-x check-scan-harmonic \
   check-utilization area-breakdown-synthesis area-breakdown-bad \
