@@ -11,6 +11,7 @@ set threads [expr {[info exists env(SYNTH_THREADS)] ? $env(SYNTH_THREADS) : 4}]
 set parameters [expr {[info exists env(SYNTH_PARAMETERS)] ? $env(SYNTH_PARAMETERS) : ""}]
 set words [expr {[info exists env(SYNTH_WORDS)] ? $env(SYNTH_WORDS) : ""}]
 set effort [expr {[info exists env(SYNTH_EFFORT)] ? $env(SYNTH_EFFORT) : "medium"}]
+set includes [expr {[info exists env(SYNTH_INCLUDES)] ? $env(SYNTH_INCLUDES) : ""}]
 file mkdir $out
 puts "synthesis of $top into $out"
 
@@ -48,6 +49,11 @@ if {[info exists env(SYNTH_BOXES_BY_PARAMETERS)] && $env(SYNTH_BOXES_BY_PARAMETE
 # Fix the values that the text leaves open when the word-level reference is written
 if {$words ne ""} {
   read_rtl -undefined fixed
+}
+
+# Include folders of the level
+foreach folder $includes {
+  read_rtl -include $folder
 }
 
 # Read and link the design

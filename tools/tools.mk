@@ -36,10 +36,10 @@ SYNTH_DONT_USE := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* \
   sky130_fd_sc_hd__edf* sky130_fd_sc_hd__dfbb* sky130_fd_sc_hd__dfrbp* sky130_fd_sc_hd__dfsbp* \
   sky130_fd_sc_hd__dfxbp* sky130_fd_sc_hd__dfrtn* sky130_fd_sc_hd__dl*
 
-# synthesize TOP RTL SDC OUT [BLACKBOXES] [MACRO_LIBS]
+# synthesize TOP RTL SDC OUT [BLACKBOXES] [MACRO_LIBS] [INCLUDES]
 define synthesize
 	SYNTH_TOP='$(1)' SYNTH_RTL='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)' \
-	SYNTH_BLACKBOXES='$(5)' SYNTH_MACRO_LIBS='$(6)' SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_BLACKBOXES='$(5)' SYNTH_MACRO_LIBS='$(6)' SYNTH_INCLUDES='$(7)' SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_LIB='$(LIB_SS)' SYNTH_TECH_LEF='$(TECH_LEF)' SYNTH_CELL_LEF='$(CELL_LEF)' \
 	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_EFFORT='$(or $(SYNTH_EFFORT_$(1)),medium)' \
 	$(SYNTH) --run-record $(4)/run.json $(SYNTH_SCRIPT) > $(4)/synth.log 2>&1 \
@@ -137,7 +137,7 @@ define equivalence_sources
 	  else echo "the proof did not fail at $(9) (exit $$status)"; exit 1; fi
 endef
 
-# paired_proof TOP GOLDEN_RTL CANDIDATE_RTL SDC FOLDER CLOCKS CONTROLS [PARAMETERS] [BOXES] [MACRO_LIBS] [DIFFERS_AT]
+# paired_proof TOP GOLDEN_RTL CANDIDATE_RTL SDC FOLDER CLOCKS CONTROLS [PARAMETERS] [BOXES] [MACRO_LIBS] [DIFFERS_AT] [INCLUDES]
 # Proves a synthesis of CANDIDATE_RTL equal to GOLDEN_RTL with the registers paired one to one by name
 # (mode strict, no_guess), and no input held. The golden is the word-level reference that synthesis of
 # GOLDEN_RTL writes (-words), whose flip-flops carry the names that a netlist of that text would have,
@@ -148,14 +148,15 @@ endef
 # which the rule does not take as plain, even with test_mode held. The result is one line in
 # FOLDER/result.txt, "pass: .." or "fail: ..", and a failed setup or proof never stops the caller. With
 # DIFFERS_AT only exit 1 passes, and only where every point that differs is that register of the golden.
+# INCLUDES are the include folders of both sources.
 define paired_proof
 	@rm -rf $(5) && mkdir -p $(5)/golden $(5)/candidate $(5)/job/in
 	@( set -e; \
 	  SYNTH_WORDS=$(5)/golden/words.v SYNTH_PARAMETERS='$(8)' SYNTH_BOXES_BY_PARAMETERS=1 \
-	  $(call synthesize,$(1),$(2),$(4),$(5)/golden,$(9),$(10)); \
+	  $(call synthesize,$(1),$(2),$(4),$(5)/golden,$(9),$(10),$(12)); \
 	  test -s $(5)/golden/words.v || { echo "no word-level reference in $(5)/golden"; exit 1; }; \
 	  SYNTH_PARAMETERS='$(8)' SYNTH_BOXES_BY_PARAMETERS=1 \
-	  $(call synthesize,$(1),$(3),$(4),$(5)/candidate,$(9),$(10)); \
+	  $(call synthesize,$(1),$(3),$(4),$(5)/candidate,$(9),$(10),$(12)); \
 	  cp $(5)/golden/words.v $(5)/job/in/golden.v; \
 	  cp $(5)/candidate/$(1).v $(5)/job/in/netlist.v; \
 	  cp -r $(5)/candidate/stages $(5)/job/in/stages; \
