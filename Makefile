@@ -187,8 +187,6 @@ RELEASE_1_4 := 5eaf457448ce4f0618473e481edb7f23f7475abc
 RELEASE_1_4_PATCH := eco/trigger_edge.patch
 RELEASE_1_3 := c6946f97fafac085253d95cbd30c36b89598b666
 FOLD := build/fold
-TOP_DESIGN := designs/blff_top.json
-TOP_DESIGN_RTL := $(shell python3 -c 'import json; print(*json.load(open("$(TOP_DESIGN)"))["files"])')
 TOP_CLOCK_PORTS := $(shell python3 -c 'import json; print(*[clock["port"] for clock in json.load(open("$(TOP_DESIGN)"))["clocks"]])')
 FOLD_BLACKBOXES := blff_harmonic
 FOLD_MACRO_LIBS := $(TOP_SRAM_LIB) views/pll/blff_pll_ss_100C_1v60.lib
@@ -239,7 +237,7 @@ define fold_proof
 	rm -rf $(FOLD)/$(1)/synth && mkdir -p $(FOLD)/$(1)/synth
 	$(call synthesize,$(TOP),$(addprefix $(FOLD)/$(1)/src/,$(TOP_DESIGN_RTL)),$(TOP_SDC),$(FOLD)/$(1)/synth,$(FOLD_BLACKBOXES),$(FOLD_MACRO_LIBS))
 	@echo "synthesized: $(FOLD)/$(1)/synth/$(TOP).v"
-	$(call equivalence_sources,$(TOP),$(TOP_DESIGN_RTL),$(FOLD_BLACKBOXES),$(FOLD)/$(1)/equiv,$(FOLD)/$(1)/synth/$(TOP).v,\
+	$(call equivalence_sources,$(TOP),$(addprefix -I ,$(TOP_INC)) $(TOP_DESIGN_RTL),$(FOLD_BLACKBOXES),$(FOLD)/$(1)/equiv,$(FOLD)/$(1)/synth/$(TOP).v,\
 	  $(FOLD)/$(1)/synth/stages,$(FOLD_MACRO_LIBS),$(TOP_CLOCK_PORTS),$(4))
 endef
 
@@ -331,7 +329,7 @@ fold_sdc = $(1)/clocks/$(call fold_field,1,$(2)).sdc
 define fold_unit
 	@mkdir -p $(1)/clocks && printf 'create_clock -name %s -period $(FOLD_CLOCK_PERIOD) [get_ports %s]\n' \
 	  $(foreach clock,$(call fold_field,3,$(3)),$(clock) $(clock)) > $(call fold_sdc,$(1),$(3))
-	$(call paired_proof,$(call fold_field,2,$(3)),$(TOP_DESIGN_RTL),$(call fold_release_rtl,$(2)),$(call fold_sdc,$(1),$(3)),$(1)/$(call fold_field,1,$(3)),$(call fold_field,3,$(3)),$(call fold_field,4,$(3)),$(call fold_field,5,$(3)),$(call fold_field,6,$(3)),$(FOLD_MACRO_LIBS),$(4))
+	$(call paired_proof,$(call fold_field,2,$(3)),$(TOP_DESIGN_RTL),$(call fold_release_rtl,$(2)),$(call fold_sdc,$(1),$(3)),$(1)/$(call fold_field,1,$(3)),$(call fold_field,3,$(3)),$(call fold_field,4,$(3)),$(call fold_field,5,$(3)),$(call fold_field,6,$(3)),$(FOLD_MACRO_LIBS),$(4),$(TOP_INC))
 endef
 
 # Take the release's sources before its recipe, whose proofs read the release's file list as make
@@ -461,9 +459,9 @@ RATIO_MISSES = $(CHECKS)/ratio_misses
 .PHONY: bench-ratio-misses
 bench-ratio-misses:
 	mkdir -p $(RATIO_MISSES)
-	$(call simulate_miss,blff_tb,tb/blff_tb.f,+test=registers +period_of=core +period_ns=10.0,\
+	$(call simulate_miss,blff_tb,designs/blff_top.f,+test=registers +period_of=core +period_ns=10.0,\
 	  $(RATIO_MISSES)/registers.log,no clk_reg edge puts a read of 0xa05 between samples 406 and 412)
-	$(call simulate_miss,blff_tb,tb/blff_tb.f,+test=saturation +then=drive_status +period_of=core +period_ns=10.0,\
+	$(call simulate_miss,blff_tb,designs/blff_top.f,+test=saturation +then=drive_status +period_of=core +period_ns=10.0,\
 	  $(RATIO_MISSES)/saturation.log,no clk_reg edge within 700 puts a DRIVE_STATUS clear on the last clipped word of a run)
 
 # Whole sign-off: both levels from a clean checkout to GDS, the command at each level,
@@ -522,7 +520,8 @@ POWER_PLUSARGS ?=
 POWER_BEFORE_LABEL ?= release 1.6
 POWER_NOTE ?= workload in $(POWER_MODE)$(if $(POWER_PLUSARGS), with $(POWER_PLUSARGS)) on the layouts of this build
 # The PLL's RTL is a stub for synthesis, so its model takes its place.
-POWER_RTL := $(filter-out rtl/blff_pll.sv,$(shell python3 -c 'import json; print(*json.load(open("designs/blff_top.json"))["files"])'))
+POWER_RTL := $(filter-out rtl/blff_pll.sv,$(call design_entry,designs/blff_top.json,files)) \
+  $(addprefix +incdir+,$(call design_entry,designs/blff_top.json,inc))
 POWER_MODELS := $(SIM_CELL_MODELS) $(SRAM_MODEL) views/pll/blff_pll_model.sv
 POWER_NETLISTS := $(POWER_HARMONIC_BUILD)/final/$(HARMONIC).v $(POWER_TOP_BUILD)/final/$(TOP).v
 POWER_DEFS := $(POWER_HARMONIC_BUILD)/final/$(HARMONIC).def $(POWER_TOP_BUILD)/final/$(TOP).def

@@ -41,7 +41,9 @@
       "rtl/blff_top.sv",
       "tb/blff_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "rtl/schedule_512"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -23,7 +23,9 @@
     "rtl/blff_reg_port.sv",
     "rtl/blff_top.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl/schedule_512"
+  ],
   "clocks": [
     {
       "port": "pll_ref_clk",

@@ -12,12 +12,22 @@ TOP_PARTITION_VIEWS ?= build/harmonic/views
 TOP_PARTITION_BUILD ?= build/harmonic
 TOP_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
+# Sources, include folders and SRAM of the level, from its design description
+TOP_DESIGN ?= designs/blff_top.json
+design_entry = $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))[sys.argv[2]])' $(1) $(2))
+TOP_DESIGN_RTL := $(call design_entry,$(TOP_DESIGN),files)
+TOP_INC := $(call design_entry,$(TOP_DESIGN),inc)
+ifeq ($(strip $(TOP_DESIGN_RTL)),)
+$(error no RTL files read from $(TOP_DESIGN))
+endif
+
 # The partitions and the PLL are known to synthesis by their Liberty only
-TOP_RTL := rtl/blff_pkg.sv $(sort $(filter-out rtl/blff_pkg.sv rtl/blff_harmonic.sv rtl/blff_pll.sv,$(wildcard rtl/*.sv)))
+TOP_RTL := rtl/blff_pkg.sv $(sort $(filter-out rtl/blff_pkg.sv rtl/blff_harmonic.sv rtl/blff_pll.sv,$(TOP_DESIGN_RTL)))
+TOP_HEADERS := $(wildcard $(addsuffix /*.svh,$(TOP_INC)))
 PLL_VIEWS := views/pll/blff_pll.lef $(foreach corner,$(TOP_CORNERS),views/pll/blff_pll_$(corner).lib)
 PARTITION_VIEWS := $(TOP_PARTITION_VIEWS)/blff_harmonic.lef $(foreach corner,$(TOP_CORNERS),$(TOP_PARTITION_VIEWS)/blff_harmonic_$(corner).lib)
 
-SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM := $(filter sky130_sram_%,$(call design_entry,$(TOP_DESIGN),macros))
 SRAM_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
 TOP_SRAM_LIB := $(TB)/kit/$(SRAM)_TT_1p8V_25C.lib
 
@@ -46,9 +56,9 @@ $(TOP_SRAM_LIB): $(SRAM_LIB)
 # The partition's views come first by name: make can't reach a view through
 # its content stamp, because both the stamp and the view's own inputs would
 # need the stamp rule in one chain.
-$(TB)/synth/$(TOP).v: $(PARTITION_VIEWS) $(call hash,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk flow/common/mode.mk $(TOP_SRAM_LIB) $(PLL_VIEWS) $(PARTITION_VIEWS))
+$(TB)/synth/$(TOP).v: $(PARTITION_VIEWS) $(call hash,$(TOP_RTL) $(TOP_HEADERS) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk flow/common/mode.mk $(TOP_SRAM_LIB) $(PLL_VIEWS) $(PARTITION_VIEWS))
 	mkdir -p $(TB)/synth
-	MODE=$(FLOW_MODE) $(call synthesize,$(TOP),$(TOP_RTL),$(TOP_SDC),$(TB)/synth,,$(TOP_SRAM_LIB) views/pll/blff_pll_ss_100C_1v60.lib $(TOP_PARTITION_VIEWS)/blff_harmonic_ss_100C_1v60.lib)
+	MODE=$(FLOW_MODE) $(call synthesize,$(TOP),$(TOP_RTL),$(TOP_SDC),$(TB)/synth,,$(TOP_SRAM_LIB) views/pll/blff_pll_ss_100C_1v60.lib $(TOP_PARTITION_VIEWS)/blff_harmonic_ss_100C_1v60.lib,$(TOP_INC))
 
 # Floorplan, power grid, placement
 $(TB)/1_floorplan.odb: $(call hash,$(TB)/synth/$(TOP).v $(TOP_FLOW)/floorplan.tcl $(TOP_COMMON))

@@ -1,7 +1,12 @@
 // Register port and table access
+`include "blff_schedule.svh"
+
 module blff_reg_port
   import blff_pkg::*;
-(
+#(
+  localparam int SCHEDULE_WORDS = `BLFF_SCHEDULE_WORDS,
+  localparam int ADDRESS_BITS = $clog2(SCHEDULE_WORDS)
+) (
   // register port, clk_reg
   input  logic             clk_reg,
   input  logic             reg_rst_n,
@@ -27,10 +32,10 @@ module blff_reg_port
   output logic [3:0]       ctrl_enable,
   output logic [15:0]      harmonic,
   output logic [4:0]       seg_shift,
-  output logic [8:0]       bp_last,
+  output logic [ADDRESS_BITS-1:0] bp_last,
   output logic [31:0]      phase_start,
   output logic [15:0]      lpf_coef,
-  input  logic [8:0]       seq_segment,
+  input  logic [ADDRESS_BITS-1:0] seq_segment,
   input  logic             seq_running,
   input  logic             seq_loading,
   input  logic             seq_start_held,
@@ -43,7 +48,7 @@ module blff_reg_port
   output logic             request_valid,
   output logic             request_write,
   output logic [4:0]       request_select,
-  output logic [8:0]       request_address,
+  output logic [ADDRESS_BITS-1:0] request_address,
   output logic [31:0]      request_data,
 
   // request ring, back from the last station with the result
@@ -81,6 +86,7 @@ module blff_reg_port
   logic        lock_sync;
   logic        refused;
   logic        core_side;
+  logic        window_gap;
   logic [31:0] reg_read_value;
   logic        accept;
   logic        hold_clk;
@@ -99,7 +105,7 @@ module blff_reg_port
   logic [4:0]  table_select;
   logic [31:0] core_read_value;
   logic [4:0]  seg_shift_written;
-  logic [8:0]  bp_last_written;
+  logic [ADDRESS_BITS-1:0] bp_last_written;
   logic        register_write;
   logic        status_write;
   logic        rdata_load;
@@ -107,8 +113,11 @@ module blff_reg_port
   logic        rdata_clk;
   logic        request_clk;
 
-  // Addresses 0x000 to 0xA06 lie behind the crossing, all others are served here
-  assign core_side = hold_addr < 12'hA07;
+  // Addresses 0x000 to 0xA06 lie behind the crossing, all others are served
+  // here. So are the words of a table window past the schedule depth, which
+  // answer as unmapped addresses do.
+  assign window_gap = hold_addr < 12'hA00 && int'(hold_addr[8:0]) >= SCHEDULE_WORDS;
+  assign core_side = hold_addr < 12'hA07 && !window_gap;
 
   // capture the request at the north pins
   always_ff @(posedge clk_reg or negedge reg_rst_n) begin
@@ -283,7 +292,9 @@ module blff_reg_port
   assign start = armed && req_sync && !xfer_ack && !busy;
   assign launch = start && table_access;
 
-  // clamp the schedule fields
+  // Clamp the schedule fields. BP_LAST keeps bits 24:16 at every depth, and a
+  // value past the last word stores the last word, so a ramp written for a
+  // deeper table runs as far as this one holds.
   always_comb begin
     seg_shift_written = hold_wdata[4:0];
     if (hold_wdata[4:0] < 5'd4) begin
@@ -291,9 +302,11 @@ module blff_reg_port
     end else if (hold_wdata[4:0] > 5'd16) begin
       seg_shift_written = 5'd16;
     end
-    bp_last_written = hold_wdata[24:16];
+    bp_last_written = hold_wdata[16 +: ADDRESS_BITS];
     if (hold_wdata[24:16] == 9'd0) begin
-      bp_last_written = 9'd1;
+      bp_last_written = ADDRESS_BITS'(1);
+    end else if (int'(hold_wdata[24:16]) >= SCHEDULE_WORDS) begin
+      bp_last_written = ADDRESS_BITS'(SCHEDULE_WORDS - 1);
     end
   end
 
@@ -312,7 +325,7 @@ module blff_reg_port
       ctrl_enable <= 4'h0;
       harmonic <= 16'h4321;
       seg_shift <= 5'd16;
-      bp_last <= 9'd511;
+      bp_last <= ADDRESS_BITS'(SCHEDULE_WORDS - 1);
       phase_start <= 32'h0;
       lpf_coef <= 16'h2000;
     end else begin
@@ -355,10 +368,10 @@ module blff_reg_port
       case (hold_addr)
         ADDR_CTRL: core_read_value = {28'h0, ctrl_enable};
         ADDR_HARMONIC: core_read_value = {16'h0, harmonic};
-        ADDR_SCHEDULE: core_read_value = {7'h0, bp_last, 11'h0, seg_shift};
+        ADDR_SCHEDULE: core_read_value = {7'h0, 9'(bp_last), 11'h0, seg_shift};
         ADDR_PHASE_START: core_read_value = phase_start;
         ADDR_LPF_COEF: core_read_value = {16'h0, lpf_coef};
-        ADDR_SEQ_STATUS: core_read_value = {13'h0, seq_start_held, seq_loading, seq_running, 7'h0, seq_segment};
+        ADDR_SEQ_STATUS: core_read_value = {13'h0, seq_start_held, seq_loading, seq_running, 7'h0, 9'(seq_segment)};
         ADDR_DRIVE_STATUS: core_read_value = {6'h0, drive_status};
         default: core_read_value = 32'h0;
       endcase
@@ -384,7 +397,7 @@ module blff_reg_port
   always_ff @(posedge request_clk) begin
     request_write <= hold_we;
     request_select <= table_select;
-    request_address <= hold_addr[8:0];
+    request_address <= hold_addr[ADDRESS_BITS-1:0];
     request_data <= hold_wdata;
   end
 

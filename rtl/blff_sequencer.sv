@@ -1,7 +1,12 @@
 // Schedule sequencer
+`include "blff_schedule.svh"
+
 module blff_sequencer
   import blff_pkg::*;
-(
+#(
+  localparam int SCHEDULE_WORDS = `BLFF_SCHEDULE_WORDS,
+  localparam int ADDRESS_BITS = $clog2(SCHEDULE_WORDS)
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -14,13 +19,13 @@ module blff_sequencer
   input  logic [3:0]  reg_enable,
   input  logic [15:0] reg_harmonic,
   input  logic [4:0]  reg_seg_shift,
-  input  logic [8:0]  reg_bp_last,
+  input  logic [ADDRESS_BITS-1:0] reg_bp_last,
   input  logic [31:0] reg_phase_start,
   input  logic [15:0] reg_lpf_coef,
 
   // SRAM port 1, shared by all five SRAMs
   output logic        bp_read_en,
-  output logic [8:0]  bp_read_addr,
+  output logic [ADDRESS_BITS-1:0] bp_read_addr,
   output logic        bp_read_next,
 
   // phase accumulator control
@@ -42,7 +47,7 @@ module blff_sequencer
   output logic [15:0] cfg_lpf_coef,
 
   // SEQ_STATUS fields
-  output logic [8:0]  status_segment,
+  output logic [ADDRESS_BITS-1:0] status_segment,
   output logic        status_running,
   output logic        status_loading,
   output logic        status_held
@@ -61,9 +66,9 @@ module blff_sequencer
   logic        ramp_on;
   logic        last_bp;
   logic [15:0] frac;
-  logic [8:0]  segment;
+  logic [ADDRESS_BITS-1:0] segment;
   logic        read_request;
-  logic [8:0]  read_address;
+  logic [ADDRESS_BITS-1:0] read_address;
   logic        phase_restarted;
   logic        start_held;
   logic        work_clk;
@@ -72,7 +77,7 @@ module blff_sequencer
   logic [3:0]  work_enable;
   logic [15:0] work_harmonic;
   logic [4:0]  work_seg_shift;
-  logic [8:0]  work_bp_last;
+  logic [ADDRESS_BITS-1:0] work_bp_last;
   logic [31:0] work_phase_start;
   logic [15:0] work_lpf_coef;
 
@@ -86,7 +91,7 @@ module blff_sequencer
   logic        start;
   logic        ramp_start;
   logic        read_request_next;
-  logic [8:0]  read_address_next;
+  logic [ADDRESS_BITS-1:0] read_address_next;
 
   // Ignore a trigger inside the load frame. The ramp-start phase may already
   // be on its way to the partitions, so the load frame cannot begin again.
@@ -118,7 +123,7 @@ module blff_sequencer
       work_enable <= 4'h0;
       work_harmonic <= 16'h4321;
       work_seg_shift <= 5'd16;
-      work_bp_last <= 9'd511;
+      work_bp_last <= ADDRESS_BITS'(SCHEDULE_WORDS - 1);
       work_phase_start <= 32'h0;
       work_lpf_coef <= 16'h2000;
     end else begin
@@ -168,19 +173,19 @@ module blff_sequencer
       ramp_on <= 1'b0;
       last_bp <= 1'b0;
       frac <= 16'h0;
-      segment <= 9'd0;
+      segment <= '0;
     end else if (start) begin
       ramp_on <= 1'b0;
     end else if (ramp_start) begin
       ramp_on <= 1'b1;
       last_bp <= 1'b0;
       frac <= 16'h0;
-      segment <= 9'd0;
+      segment <= '0;
     end else if (ramp_on && !last_bp) begin
       frac <= frac_sum[15:0];
       if (seg_end) begin
-        segment <= segment + 9'd1;
-        last_bp <= (segment + 9'd1) == work_bp_last;
+        segment <= segment + ADDRESS_BITS'(1);
+        last_bp <= (segment + ADDRESS_BITS'(1)) == work_bp_last;
       end
     end
   end
@@ -201,17 +206,17 @@ module blff_sequencer
   // port-1 reads: breakpoints 0 and 1 in the load frame, one prefetch per segment
   assign last_frame = frac == last_frame_frac;
   assign prefetch_due = frames_on && ramp_on && !last_bp && last_frame
-                        && ({1'b0, segment} + 10'd2) <= {1'b0, work_bp_last};
+                        && ({1'b0, segment} + (ADDRESS_BITS + 1)'(2)) <= {1'b0, work_bp_last};
 
   always_comb begin
     read_request_next = 1'b0;
-    read_address_next = segment + 9'd2;
+    read_address_next = segment + ADDRESS_BITS'(2);
     if (start) begin
       read_request_next = 1'b1;
-      read_address_next = 9'd0;
+      read_address_next = '0;
     end else if (loading) begin
       read_request_next = frame_pos == 4'd2;
-      read_address_next = 9'd1;
+      read_address_next = ADDRESS_BITS'(1);
     end else if (frame_pos == 4'd0) begin
       read_request_next = prefetch_due;
     end
@@ -220,7 +225,7 @@ module blff_sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_request <= 1'b0;
-      read_address <= 9'd0;
+      read_address <= '0;
     end else begin
       read_request <= read_request_next;
       read_address <= read_address_next;
@@ -306,11 +311,11 @@ module blff_sequencer
   // segment of the sample in the input register, for SEQ_STATUS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      status_segment <= 9'd0;
+      status_segment <= '0;
     end else if (start) begin
-      status_segment <= 9'd0;
+      status_segment <= '0;
     end else if (frame_strobe && advance_pending) begin
-      status_segment <= status_segment + 9'd1;
+      status_segment <= status_segment + ADDRESS_BITS'(1);
     end
   end
 

@@ -1,6 +1,9 @@
 // SRAM port-0 station
+`include "blff_schedule.svh"
+
 module blff_table_station #(
-  parameter int TABLE = 0
+  parameter int TABLE = 0,
+  localparam int ADDRESS_BITS = $clog2(`BLFF_SCHEDULE_WORDS)
 ) (
   input  logic        clk,
   input  logic        rst_in_n,
@@ -11,14 +14,14 @@ module blff_table_station #(
   input  logic        request_valid_in,
   input  logic        request_write_in,
   input  logic [4:0]  request_select_in,
-  input  logic [8:0]  request_address_in,
+  input  logic [ADDRESS_BITS-1:0] request_address_in,
   input  logic [31:0] request_data_in,
 
   // request ring, to the hop after
   output logic        request_valid,
   output logic        request_write,
   output logic [4:0]  request_select,
-  output logic [8:0]  request_address,
+  output logic [ADDRESS_BITS-1:0] request_address,
   output logic [31:0] request_data,
 
   // port 1 of the SRAMs reads in the next cycle
@@ -27,7 +30,7 @@ module blff_table_station #(
   // SRAM port 0
   output logic        sram_en,
   output logic        sram_we,
-  output logic [8:0]  sram_addr,
+  output logic [ADDRESS_BITS-1:0] sram_addr,
   output logic [31:0] sram_wdata,
   input  logic [31:0] sram_rdata
 );

@@ -1,7 +1,11 @@
 // Haapsalu-BLFF top
+`include "blff_schedule.svh"
+
 module blff_top
   import blff_pkg::*;
-(
+#(
+  localparam int ADDRESS_BITS = $clog2(`BLFF_SCHEDULE_WORDS)
+) (
   // PLL reference and resets, north
   input  logic        pll_ref_clk,
   input  logic        core_rst_n,
@@ -62,13 +66,13 @@ module blff_top
   logic [3:0] ctrl_enable;
   logic [15:0] harmonic;
   logic [4:0] seg_shift;
-  logic [8:0] bp_last;
+  logic [ADDRESS_BITS-1:0] bp_last;
   logic [31:0] phase_start;
   logic [15:0] lpf_coef;
 
   // schedule
   logic bp_read_en;
-  logic [8:0] bp_read_addr;
+  logic [ADDRESS_BITS-1:0] bp_read_addr;
   logic bp_read_next;
   logic [15:0] acc_frac;
   logic acc_load;
@@ -85,7 +89,7 @@ module blff_top
   logic [3:0] cfg_enable;
   logic [15:0] cfg_harmonic;
   logic [15:0] cfg_lpf_coef;
-  logic [8:0] seq_segment;
+  logic [ADDRESS_BITS-1:0] seq_segment;
   logic seq_running;
   logic seq_loading;
   logic seq_start_held;
@@ -101,7 +105,7 @@ module blff_top
   logic [3:0][31:0] gain_bp_data;
   logic [4:0] table_en;
   logic [4:0] table_we;
-  logic [4:0][8:0] table_addr;
+  logic [4:0][ADDRESS_BITS-1:0] table_addr;
   logic [4:0][31:0] table_wdata;
   logic [4:0][31:0] table_rdata;
 
@@ -111,7 +115,7 @@ module blff_top
   logic [5:0] ring_request_valid;
   logic [4:0] ring_request_write;
   logic [4:0][4:0] ring_request_select;
-  logic [4:0][8:0] ring_request_address;
+  logic [4:0][ADDRESS_BITS-1:0] ring_request_address;
   logic [5:0][31:0] ring_request_data;
 
   // contributions
@@ -292,7 +296,7 @@ module blff_top
   );
 
   // frequency and gain tables
-  blff_sram_512x32 u_sram_freq (
+  `BLFF_SCHEDULE_SRAM u_sram_freq (
     .clk      (clk_core),
     .rst_n    (core_rst_sync_n),
     .scan_en  (scan_en),
@@ -306,7 +310,7 @@ module blff_top
     .p1_rdata (freq_bp_data)
   );
 
-  blff_sram_512x32 u_sram_gain0 (
+  `BLFF_SCHEDULE_SRAM u_sram_gain0 (
     .clk      (clk_core),
     .rst_n    (core_rst_sync_n),
     .scan_en  (scan_en),
@@ -320,7 +324,7 @@ module blff_top
     .p1_rdata (gain_bp_data[0])
   );
 
-  blff_sram_512x32 u_sram_gain1 (
+  `BLFF_SCHEDULE_SRAM u_sram_gain1 (
     .clk      (clk_core),
     .rst_n    (core_rst_sync_n),
     .scan_en  (scan_en),
@@ -334,7 +338,7 @@ module blff_top
     .p1_rdata (gain_bp_data[1])
   );
 
-  blff_sram_512x32 u_sram_gain2 (
+  `BLFF_SCHEDULE_SRAM u_sram_gain2 (
     .clk      (clk_core),
     .rst_n    (core_rst_sync_n),
     .scan_en  (scan_en),
@@ -348,7 +352,7 @@ module blff_top
     .p1_rdata (gain_bp_data[2])
   );
 
-  blff_sram_512x32 u_sram_gain3 (
+  `BLFF_SCHEDULE_SRAM u_sram_gain3 (
     .clk      (clk_core),
     .rst_n    (core_rst_sync_n),
     .scan_en  (scan_en),

@@ -38,7 +38,7 @@ def read_outcomes(path):
 
 
 def prepare(name, folder):
-    """Copy rtl/ beside links to the testbench, views and cases, and apply the mutant's patch."""
+    """Copy rtl/ beside links to the testbench, views, cases and file list, and apply the mutant's patch."""
     patch = os.path.join(ROOT, "tests", "mutants", "top", name + ".patch")
     if not os.path.isfile(patch):
         raise FileNotFoundError(patch)
@@ -46,7 +46,7 @@ def prepare(name, folder):
         shutil.rmtree(folder)
     os.makedirs(folder)
     shutil.copytree(os.path.join(ROOT, "rtl"), os.path.join(folder, "rtl"))
-    for link in ("tb", "views", "tests"):
+    for link in ("tb", "views", "tests", "designs"):
         os.symlink(os.path.join(ROOT, link), os.path.join(folder, link))
     applied = subprocess.run(["patch", "-p1", "--forward", "--batch", "-d", folder, "-i", patch],
                              capture_output=True, text=True, stdin=subprocess.DEVNULL)
@@ -57,7 +57,7 @@ def prepare(name, folder):
 def build_bench(folder, jobs):
     log = os.path.join(folder, "build.log")
     with open(log, "w") as out:
-        built = subprocess.run(["verilator", "--binary", "--timing", "--top-module", "blff_tb", "-f", "tb/blff_tb.f",
+        built = subprocess.run(["verilator", "--binary", "--timing", "--top-module", "blff_tb", "-f", "designs/blff_top.f",
                                 "-Mdir", "obj", "-o", "bench", "-j", str(jobs), "-Wno-fatal", "-Wno-lint",
                                 "-Wno-style"], cwd=folder, stdout=out, stderr=subprocess.STDOUT)
     if built.returncode != 0 or not os.path.isfile(os.path.join(folder, "obj", "bench")):

@@ -1,6 +1,7 @@
 -DFUNCTIONAL
 -DUNIT_DELAY=
 rtl/blff_pkg.sv
++incdir+rtl/schedule_512
 -y rtl
 +libext+.sv
 views/pll/blff_pll_model.sv

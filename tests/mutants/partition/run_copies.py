@@ -13,7 +13,7 @@ import time
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
 BENCHES = {
-    "top": ("blff_tb", "tb/blff_tb.f", "+period_ns=40"),
+    "top": ("blff_tb", "designs/blff_top.f", "+period_ns=40"),
     "partition": ("blff_harmonic_tb", "tb/blff_harmonic_tb.f", "+period_ns=13.333"),
 }
 WARNINGS = ["-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD",
