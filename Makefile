@@ -278,6 +278,7 @@ equiv-release-1-4-bad: $(FOLD_MACRO_LIBS)
 # registers moved is taken off in the list with its reason, and the target names it.
 RELEASE_1_6 := 534a57f557c5c23796cabcc9eb6e950f36f46365
 RELEASE_1_7 := a7517954d454c27a7c5129044c6af1d1cc1d256e
+RELEASE_1_8 := 7eb6fba358edd2a046909fa88cdb0ec29ae0ac5c
 
 # Release of each target, with its list and the clock period its units are synthesized at. The
 # period is the one the release builds at (13.333 ns for release 1.6, the 10.0 ns of func_fast for
@@ -290,10 +291,15 @@ equiv-release-1-7 equiv-release-1-7-bad: FOLD_RELEASE = 1.7
 equiv-release-1-7 equiv-release-1-7-bad: FOLD_COMMIT = $(RELEASE_1_7)
 equiv-release-1-7 equiv-release-1-7-bad: FOLD_UNITS = tests/fold/release_1_7_units.txt
 equiv-release-1-7 equiv-release-1-7-bad: FOLD_CLOCK_PERIOD = 10.0
+equiv-release-1-8 equiv-release-1-8-bad: FOLD_RELEASE = 1.8
+equiv-release-1-8 equiv-release-1-8-bad: FOLD_COMMIT = $(RELEASE_1_8)
+equiv-release-1-8 equiv-release-1-8-bad: FOLD_UNITS = tests/fold/release_1_8_units.txt
+equiv-release-1-8 equiv-release-1-8-bad: FOLD_CLOCK_PERIOD = 10.0
+equiv-release-1-8: FOLD_PARTITION_UNCHANGED = yes
 fold_release_folder = $(FOLD)/release_$(subst .,_,$(FOLD_RELEASE))
 
 # One gate of the release's summer changed, which the proof of that unit must find at that register.
-# The summer is the same in releases 1.6 and 1.7, so one patch serves both.
+# The summer is the same in releases 1.6, 1.7 and 1.8, so one patch serves all three.
 FOLD_BAD_PATCH ?= tests/fold/clip_low_gate.patch
 FOLD_BAD_UNIT ?= blff_drive_summer
 FOLD_BAD_REGISTER ?= clip_low
@@ -340,24 +346,28 @@ $(FOLD)/release_%/src/designs/blff_top.json: FORCE
 $(FOLD)/release_%_bad/src/designs/blff_top.json: FORCE
 	$(call commit_sources,$(RELEASE_$*),$(FOLD)/release_$*_bad/src,$(FOLD_BAD_PATCH))
 
-.PHONY: equiv-release-1-6 equiv-release-1-6-bad equiv-release-1-7 equiv-release-1-7-bad
+.PHONY: equiv-release-1-6 equiv-release-1-6-bad equiv-release-1-7 equiv-release-1-7-bad equiv-release-1-8 equiv-release-1-8-bad
 equiv-release-1-6: $(FOLD)/release_1_6/src/designs/blff_top.json
 equiv-release-1-6-bad: $(FOLD)/release_1_6_bad/src/designs/blff_top.json
 equiv-release-1-7: $(FOLD)/release_1_7/src/designs/blff_top.json
 equiv-release-1-7-bad: $(FOLD)/release_1_7_bad/src/designs/blff_top.json
+equiv-release-1-8: $(FOLD)/release_1_8/src/designs/blff_top.json
+equiv-release-1-8-bad: $(FOLD)/release_1_8_bad/src/designs/blff_top.json
 
 # Prove every unit of the release's list, then report and judge them all
-equiv-release-1-6 equiv-release-1-7: $(FOLD_MACRO_LIBS)
+equiv-release-1-6 equiv-release-1-7 equiv-release-1-8: $(FOLD_MACRO_LIBS)
 	@python3 scripts/fold_units.py proofs $(FOLD_UNITS) > /dev/null
 	@test -n '$(TOP_DESIGN_RTL)' || { echo "no RTL files read from $(TOP_DESIGN)"; exit 1; }
 	@find $(fold_release_folder) -mindepth 2 -maxdepth 2 -name result.txt -delete
 	@echo "proving the units of $(FOLD_UNITS) against release $(FOLD_RELEASE) ($(FOLD_COMMIT)), clocks at $(FOLD_CLOCK_PERIOD) ns"
 	$(foreach proof,$(fold_proofs),$(call fold_unit,$(fold_release_folder),$(fold_release_folder)/src,$(proof))$(newline))
 	@python3 scripts/fold_units.py report $(FOLD_UNITS) $(fold_release_folder)
+	$(if $(FOLD_PARTITION_UNCHANGED),@for file in $(HARMONIC_RTL); do cmp $$file $(fold_release_folder)/src/$$file || exit 1; done; \
+	  echo "partition sources boxed in every proof: equal to release $(FOLD_RELEASE)'s")
 	@echo "head's units against release $(FOLD_RELEASE), registers paired by name: PASS"
 
 # Put one changed gate into the release's summer, which the proof of that unit must find
-equiv-release-1-6-bad equiv-release-1-7-bad: $(FOLD_MACRO_LIBS)
+equiv-release-1-6-bad equiv-release-1-7-bad equiv-release-1-8-bad: $(FOLD_MACRO_LIBS)
 	@test -n '$(filter $(FOLD_BAD_UNIT)|%,$(fold_proofs))' || { echo "$(FOLD_BAD_UNIT) is not on $(FOLD_UNITS)"; exit 1; }
 	$(call fold_unit,$(fold_release_folder)_bad,$(fold_release_folder)_bad/src,$(filter $(FOLD_BAD_UNIT)|%,$(fold_proofs)),$(FOLD_BAD_REGISTER))
 	@grep -q '^pass:' $(fold_release_folder)_bad/$(FOLD_BAD_UNIT)/result.txt
@@ -447,7 +457,8 @@ ci: cases-check bench-ratio-misses function-top function-harmonic harmonic-timin
   top-timing top-check early-top check-registers check-sram-pins check-sram-pins-bad check-reset-x check-scan-harmonic \
   check-utilization area-breakdown-synthesis area-breakdown-bad \
   check-drive-status check-spares-placed check-spares-bad equiv-release-1-4 equiv-release-1-4-bad \
-  equiv-release-1-6 equiv-release-1-6-bad equiv-release-1-7 equiv-release-1-7-bad compare-release-1-7 compare-release-1-7-bad \
+  equiv-release-1-6 equiv-release-1-6-bad equiv-release-1-7 equiv-release-1-7-bad equiv-release-1-8 equiv-release-1-8-bad \
+  compare-release-1-7 compare-release-1-7-bad \
   function-top-draws function-harmonic-draws
 
 all: harmonic top
