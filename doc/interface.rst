@@ -201,7 +201,7 @@ Register map
      - Access
      - Reset
      - Contents
-   * - 0x000 to 0x1FF
+   * - 0x000 + k
      - frequency table
      - SRAM
      - read, write
@@ -229,7 +229,7 @@ Register map
      - ``SCHEDULE``
      - core
      - read, write
-     - 0x01FF_0010
+     - 0x01FF_0010 (0x00FF_0010 in ``blff_top_256``)
      - bits 4:0 ``SEG_SHIFT``, bits 24:16 ``BP_LAST``
    * - 0xA03
      - ``PHASE_START``
@@ -248,7 +248,7 @@ Register map
      - core
      - read
      - 0
-     - bits 8:0 current segment, bit 16 ramp running (also in the hold after the last breakpoint), bit 17 load frame.
+     - bits 8:0 current segment (bit 8 reads 0 in ``blff_top_256``), bit 16 ramp running (also in the hold after the last breakpoint), bit 17 load frame.
        Bit 18 ``START_HELD``, set by a valid sample that continues a held
        ``adc_cycle_start`` and cleared by the next trigger that starts a
        load frame. Bits 31:19 read as 0.
@@ -280,8 +280,9 @@ Register map
        the 100 MHz grade (PLL control, below)
 
 Unused bits read as 0 and ignore writes. ``SEG_SHIFT`` is stored clamped to 4
-to 16 and ``BP_LAST`` to 1 to 511. Address 0xA07 and addresses from 0xA0A to
-0xFFF read as 0, ignore writes and are acknowledged normally. Release 1.1
+to 16 and ``BP_LAST`` to 1 to *D* − 1 (Schedule depth, below). Address 0xA07
+and addresses from 0xA0A to 0xFFF read as 0, ignore writes and are
+acknowledged normally. Release 1.1
 adds ``DRIVE_STATUS`` at 0xA06, and release 1.0.1 and earlier read 0xA06 as 0
 in the same way. ``SEQ_STATUS`` and ``DRIVE_STATUS`` are snapshots taken when
 the read reaches the core. Which drive words a ``DRIVE_STATUS`` clear or read
@@ -289,6 +290,41 @@ takes in, counted in ``clk_core`` edges from the ports, is given in
 :doc:`specification`, Drive status.
 
 ``SEQ_STATUS`` bit 18 is taken in the same snapshot as bits 17:16.
+
+Schedule depth
+~~~~~~~~~~~~~~
+
+Each table has a window of 0x200 words at the same base in both levels, and
+*k* runs from 0 to *D* − 1, where *D* is the level's schedule depth
+(:doc:`specification`, Schedule depth). In ``blff_top_256`` words 256 to 511
+of every window are unmapped. They read as 0, ignore writes and are
+acknowledged as an unmapped address is, in two ``clk_reg`` cycles and never
+refused. A write there leaves word *k* − 256 unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``blff_top``
+     - ``blff_top_256``
+   * - table words *k* in each window
+     - 0 to 511
+     - 0 to 255, with 256 to 511 unmapped
+   * - ``BP_LAST`` (``SCHEDULE`` bits 24:16) written 0
+     - stores 1
+     - stores 1
+   * - ``BP_LAST`` written 256 to 511
+     - stores the value
+     - stores 255
+   * - ``BP_LAST`` reset value
+     - 511
+     - 255
+   * - ``SCHEDULE`` bit 24 on a read
+     - bit 8 of ``BP_LAST``
+     - 0
+   * - ``SEQ_STATUS`` segment
+     - bits 8:0
+     - bits 7:0, bit 8 reads 0
 
 Access time
 ~~~~~~~~~~~
@@ -308,7 +344,8 @@ Table access).
    * - Access
      - Core cycles from the core side taking the request to its acknowledge
      - ``clk_reg`` cycles, as simulated
-   * - ``STATUS``, ``PLL_CTRL``, unmapped addresses, refused accesses
+   * - ``STATUS``, ``PLL_CTRL``, unmapped addresses and table words past
+       the depth, refused accesses
      - none
      - 2
    * - ``CTRL`` to ``DRIVE_STATUS``

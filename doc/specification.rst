@@ -53,13 +53,18 @@ copies of the hardened partition ``blff_harmonic``.
      - ``blff_harmonic``
      - one harmonic each
    * - ``u_sram_freq``, ``u_sram_gain0`` to ``u_sram_gain3``
-     - ``blff_sram_512x32``
+     - ``blff_sram_512x32``, or ``blff_sram_256x32`` in ``blff_top_256``
      - frequency schedule and one gain schedule per harmonic, each port's
        clock gated by its enable
    * - ``u_pll``
      - ``blff_pll``
      - 25 MHz reference times the feedback divider, 3 by default and 4 in
        the 100 MHz grade
+
+The block is built at two schedule depths (Schedule depth, below). The
+sign-off level ``blff_top`` holds 512 breakpoints per schedule and
+``blff_top_256`` holds 256. Both have the top module ``blff_top`` with the
+same instances, and everything but the depth is the same at both.
 
 The size parameter ``TRIG_WIDTH`` (written *W* below) is the width of the sine
 and cosine values and of the multiplier operands that take them. It is a
@@ -367,10 +372,10 @@ vector and gain are 0, so every drive word is 0.
 Schedule
 --------
 
-The frequency SRAM holds frequency breakpoints ``F[0..511]`` and gain SRAM *j*
-holds gain breakpoints ``G_j[0..511]``. Each segment lasts ``2^SEG_SHIFT``
-samples (``SEG_SHIFT`` from 4 to 16), and the last breakpoint used is
-``BP_LAST`` (1 to 511).
+The frequency SRAM holds frequency breakpoints ``F[0..D−1]`` and gain SRAM *j*
+holds gain breakpoints ``G_j[0..D−1]``, where *D* is the level's schedule
+depth. Each segment lasts ``2^SEG_SHIFT`` samples (``SEG_SHIFT`` from 4 to
+16), and the last breakpoint used is ``BP_LAST`` (1 to *D* − 1).
 
 Trigger and ramp start
   A trigger is a sample *n_T* with ``adc_valid`` and ``adc_cycle_start``
@@ -434,6 +439,39 @@ Prefetch
   breakpoints 0 and 1. A trigger cancels a prefetch of the old ramp. None of
   this is visible at the ports, except through the rule on table writes in
   :doc:`interface`.
+
+Schedule depth
+~~~~~~~~~~~~~~
+
+The depth *D* is one constant for each level, set by the include folder
+that the level's design description names (``rtl/schedule_512`` or
+``rtl/schedule_256``). The table addresses, the ``BP_LAST`` clamp, the
+segment counter and the decode of the table windows all follow from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``blff_top``
+     - ``blff_top_256``
+   * - schedule words *D*, address bits
+     - 512, 9
+     - 256, 8
+   * - SRAM macro
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+   * - ``BP_LAST`` stored, reset value
+     - 1 to 511, 511
+     - 1 to 255, 255
+   * - segment *s* and ``SEQ_STATUS`` segment field
+     - 0 to 511, 9 bits
+     - 0 to 255, 8 bits
+
+``BP_LAST`` is written in ``SCHEDULE`` bits 24:16 at both depths. A written
+value of 0 is stored as 1, and a value from *D* to 511 is stored as *D* − 1,
+so a schedule written for 512 words runs on ``blff_top_256`` as far as its
+tables reach instead of wrapping to a short ramp. The table windows and
+their reads past the depth are in :doc:`interface`, Register map.
 
 Held cycle start
 ~~~~~~~~~~~~~~~~
