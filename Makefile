@@ -405,9 +405,12 @@ cases-256-check:
 	@echo "cases-256: committed cases equal the regenerated ones"
 
 # Sign-off of the function: testbench, design description, coverage and mutants
-.PHONY: function-top function-harmonic early-top early-harmonic
+.PHONY: function-top function-top-256 function-harmonic early-top early-harmonic
 function-top:
 	signoff run signoff/blff_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_top
+
+function-top-256:
+	signoff run signoff/blff_top_256.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_top_256
 
 function-harmonic:
 	signoff run signoff/blff_harmonic.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_harmonic
@@ -465,7 +468,7 @@ early-top: $(TB)/3_place.def
 
 # Continuous integration: function, partition and top to placement, equivalence, early sign-off, layout targets
 .PHONY: ci all
-ci: cases-check cases-256-check bench-ratio-misses function-top function-harmonic harmonic-timing harmonic-check-bad harmonic-check \
+ci: cases-check cases-256-check bench-ratio-misses bench-ratio-misses-256 function-top function-top-256 function-harmonic harmonic-timing harmonic-check-bad harmonic-check \
   equiv-harmonic early-harmonic \
   top-timing top-check early-top check-registers check-sram-pins check-sram-pins-bad check-reset-x check-scan-harmonic \
   check-utilization area-breakdown-synthesis area-breakdown-bad \
@@ -487,6 +490,16 @@ bench-ratio-misses:
 	  $(RATIO_MISSES)/registers.log,no clk_reg edge puts a read of 0xa05 between samples 406 and 412)
 	$(call simulate_miss,blff_tb,designs/blff_top.f,+test=saturation +then=drive_status +period_of=core +period_ns=10.0,\
 	  $(RATIO_MISSES)/saturation.log,no clk_reg edge within 700 puts a DRIVE_STATUS clear on the last clipped word of a run)
+
+# The same two runs on the derivative's cases, listed misses of its extra bench as well
+RATIO_MISSES_256 = $(CHECKS)/ratio_misses_256
+.PHONY: bench-ratio-misses-256
+bench-ratio-misses-256:
+	mkdir -p $(RATIO_MISSES_256)
+	$(call simulate_miss,blff_tb,designs/blff_top_256.f,+test=registers +period_of=core +period_ns=10.0 +cases=tests/cases_256,\
+	  $(RATIO_MISSES_256)/registers.log,no clk_reg edge puts a read of 0xa05 between samples 406 and 412)
+	$(call simulate_miss,blff_tb,designs/blff_top_256.f,+test=saturation +then=drive_status +period_of=core +period_ns=10.0 +cases=tests/cases_256,\
+	  $(RATIO_MISSES_256)/saturation.log,no clk_reg edge within 700 puts a DRIVE_STATUS clear on the last clipped word of a run)
 
 # Whole sign-off: both levels from a clean checkout to GDS, the command at each level,
 # partition first, since the top's power takes the partition's from its report, then the own checks

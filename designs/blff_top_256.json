@@ -67,12 +67,12 @@
     "seconds": 30,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +cases=tests/cases_256",
-      "+test=registers +cases=tests/cases_256",
+      "+test=workload +then=ramp_end +cases=tests/cases_256",
+      "+test=registers +then=bp_last +cases=tests/cases_256",
       "+test=schedule +then=trigger_edge +cases=tests/cases_256",
       "+test=harmonics +then=limits +cases=tests/cases_256",
       "+test=saturation +then=drive_status +cases=tests/cases_256",
-      "+test=filter +cases=tests/cases_256",
+      "+test=filter +then=window_edges +cases=tests/cases_256",
       "+test=reset_core +cases=tests/cases_256",
       "+test=reset_reg +cases=tests/cases_256",
       "+test=pll_lock +then=speed_grade +cases=tests/cases_256",

@@ -120,17 +120,18 @@ output_ns = [0.0, 20.0]
 # core cycles to one clk_reg cycle. At 4:1 the aimed SEQ_STATUS read of registers comes too late,
 # and the ends of the drive_status bursts share one phase against clk_reg, so its aimed clears
 # meet a last clipped word only at some phases (alone they do, after saturation they do not).
-# speed_grade makes both kinds of aimed access at 4:1.
+# speed_grade makes both kinds of aimed access at 4:1. The derivative's own cases follow
+# runs that have no second test here, bp_last after saturation since registers is left out.
 [[extra_bench]]
 top = "blff_tb"
 files = ["tb/blff_tb.sv"]
 plusargs = [
-  "+test=workload +period_of=core +period_ns=10.0 +cases=tests/cases_256",
+  "+test=workload +then=ramp_end +period_of=core +period_ns=10.0 +cases=tests/cases_256",
   "+test=schedule +then=trigger_edge +period_of=core +period_ns=10.0 +cases=tests/cases_256",
   "+test=harmonics +then=limits +period_of=core +period_ns=10.0 +cases=tests/cases_256",
-  "+test=saturation +period_of=core +period_ns=10.0 +cases=tests/cases_256",
+  "+test=saturation +then=bp_last +period_of=core +period_ns=10.0 +cases=tests/cases_256",
   "+test=drive_status +period_of=core +period_ns=10.0 +cases=tests/cases_256",
-  "+test=filter +period_of=core +period_ns=10.0 +cases=tests/cases_256",
+  "+test=filter +then=window_edges +period_of=core +period_ns=10.0 +cases=tests/cases_256",
   "+test=reset_core +period_of=core +period_ns=10.0 +cases=tests/cases_256",
   "+test=reset_reg +period_of=core +period_ns=10.0 +cases=tests/cases_256",
   "+test=pll_lock +then=speed_grade +period_of=core +period_ns=10.0 +cases=tests/cases_256",
