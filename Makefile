@@ -442,6 +442,14 @@ function-top-draws:
 	    --out build/signoff/function_top_seed$$seed || exit 1; \
 	done
 
+# The same draws on the derivative, outside CI for their length (about 25 minutes at four cores)
+.PHONY: function-top-256-draws
+function-top-256-draws:
+	for seed in $(TOP_MUTANT_SEEDS); do \
+	  signoff run signoff/blff_top_256.toml --only lock,design,mutants --seed $$seed \
+	    --out build/signoff/function_top_256_seed$$seed || exit 1; \
+	done
+
 # Mutants of the top that no bench run can show, each on a patched copy of rtl/,
 # and once on a list with a wrong expectation, which must fail
 MUTANT_OUTCOMES ?= tests/mutants/top/outcomes.txt
@@ -456,9 +464,23 @@ mutants-top-bad:
 	grep -q '^0 passed, 1 failed$$' build/mutants/top_bad.log
 	@echo "mutants: the list with a wrong expectation fails, as it must"
 
-# Every mutant copy of both levels, outside CI for its length (about 20 minutes)
+# The same on the derivative's runs and cases
+MUTANT_OUTCOMES_256 ?= tests/mutants/top_256/outcomes.txt
+.PHONY: mutants-top-256 mutants-top-256-bad
+mutants-top-256:
+	python3 tests/mutants/run_mutants.py --design designs/blff_top_256.json --outcomes $(MUTANT_OUTCOMES_256) \
+	  --out build/mutants/top_256
+
+mutants-top-256-bad:
+	mkdir -p build/mutants
+	python3 tests/mutants/run_mutants.py --design designs/blff_top_256.json --outcomes tests/mutants/top/bad_outcomes.txt \
+	  --out build/mutants/top_256_bad > build/mutants/top_256_bad.log 2>&1; test $$? -eq 1
+	grep -q '^0 passed, 1 failed$$' build/mutants/top_256_bad.log
+	@echo "mutants: the derivative's list with a wrong expectation fails, as it must"
+
+# Every mutant copy of both levels, outside CI for its length (about 22 minutes)
 .PHONY: mutant-copies
-mutant-copies: mutants-top mutants-top-bad partition-mutant-copies
+mutant-copies: mutants-top mutants-top-bad mutants-top-256 mutants-top-256-bad partition-mutant-copies
 
 early-harmonic: $(HB)/6_place.def
 	signoff run signoff/blff_harmonic.toml --early $< --out build/signoff/early_harmonic

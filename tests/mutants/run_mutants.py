@@ -13,8 +13,8 @@ DESIGN = os.path.join(ROOT, "designs", "blff_top.json")
 RUN_SECONDS = 120
 
 
-def bench_runs():
-    with open(DESIGN) as source:
+def bench_runs(design):
+    with open(design) as source:
         return [" ".join(a.split()) for a in json.load(source)["bench"]["plusargs"]]
 
 
@@ -54,10 +54,10 @@ def prepare(name, folder):
         raise RuntimeError("%s does not apply:\n%s%s" % (patch, applied.stdout, applied.stderr))
 
 
-def build_bench(folder, jobs):
+def build_bench(folder, jobs, file_list):
     log = os.path.join(folder, "build.log")
     with open(log, "w") as out:
-        built = subprocess.run(["verilator", "--binary", "--timing", "--top-module", "blff_tb", "-f", "designs/blff_top.f",
+        built = subprocess.run(["verilator", "--binary", "--timing", "--top-module", "blff_tb", "-f", file_list,
                                 "-Mdir", "obj", "-o", "bench", "-j", str(jobs), "-Wno-fatal", "-Wno-lint",
                                 "-Wno-style"], cwd=folder, stdout=out, stderr=subprocess.STDOUT)
     if built.returncode != 0 or not os.path.isfile(os.path.join(folder, "obj", "bench")):
@@ -66,7 +66,7 @@ def build_bench(folder, jobs):
 
 def run_bench(folder, plusargs):
     """Run one bench run and return whether it passed."""
-    log = os.path.join(folder, run_name(plusargs) + ".log")
+    log = os.path.join(folder, run_name(plusargs).replace("/", "_") + ".log")
     command = [os.path.join(folder, "obj", "bench"), "+verilator+seed+1", "+verilator+rand+reset+2"]
     command += plusargs.split() + ["+period_ns=40"]
     with open(log, "w") as out:
@@ -100,10 +100,14 @@ def main():
     parser.add_argument("--outcomes", required=True, help="list of mutants and their expected outcomes")
     parser.add_argument("--out", required=True, help="folder for the patched copies and logs")
     parser.add_argument("--jobs", type=int, default=4, help="compile jobs")
+    parser.add_argument("--design", default=DESIGN, help="design description whose bench runs are taken")
     args = parser.parse_args()
 
+    # The level's testbench file list stands beside its design description
+    design = os.path.abspath(args.design)
+    file_list = os.path.relpath(os.path.splitext(design)[0] + ".f", ROOT)
     entries = read_outcomes(args.outcomes)
-    everything = bench_runs()
+    everything = bench_runs(design)
     built = set()
     matched = 0
     missed = 0
@@ -112,7 +116,7 @@ def main():
         if name not in built:
             print("mutant %s: patching a copy of rtl/ and building the bench" % name, flush=True)
             prepare(name, folder)
-            build_bench(folder, args.jobs)
+            build_bench(folder, args.jobs, file_list)
             built.add(name)
         if check == "bench":
             if runs == ["all"]:
@@ -120,7 +124,7 @@ def main():
             else:
                 chosen = [r for r in everything if run_name(r).split(",")[0] in ["test=" + n for n in runs]]
                 if len(chosen) != len(runs):
-                    raise ValueError("%s: runs %s are not all in %s" % (name, " ".join(runs), DESIGN))
+                    raise ValueError("%s: runs %s are not all in %s" % (name, " ".join(runs), design))
             failed = []
             for plusargs in chosen:
                 passed, log = run_bench(folder, plusargs)
