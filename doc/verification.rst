@@ -23,7 +23,12 @@ and fraction, the phase accumulator, the sine table and its first-order
 correction, and per partition the demodulator, CIC, low-pass sections, gain
 interpolation, rotation and remodulator, followed by the summer.
 ``TRIG_WIDTH`` is a constructor argument from 14 to 18, and 18 matches this
-release.
+release. The schedule depth is a second one, 512 words by default and 256 for
+``blff_top_256``. It sets the ``BP_LAST`` clamp and reset value and the words
+of each table window that are mapped, while the windows keep their 0x200
+spacing (:doc:`interface`, Schedule depth). ``use_depth`` sets the depth that
+a caller gets when it gives none, which is how the derivative's case
+generator runs the base's case functions at 256 words.
 
 The model keeps the cycle start of the last valid sample, as ``cs_last``
 does, and ``START_HELD``. A valid sample with the cycle start high is a
@@ -1647,6 +1652,271 @@ Not checked
 - A proof of the sine generator, demodulator, frame MAC, rotator and
   remodulator against their release 1.6 or 1.7 versions. The comparison
   with release 1.7 is a simulation (Comparison with release 1.7).
+
+Derivative with 256-word schedules
+----------------------------------
+
+``blff_top_256`` runs the same locked testbench and the same model as
+``blff_top``. Its design description points every run at
+``tests/cases_256`` with ``+cases``, and ``designs/blff_top_256.f`` lists its
+sources for a run by hand, with the 256-word include folder and the 32x256
+SRAM model:
+
+.. code-block:: none
+
+   verilator --binary --timing --top-module blff_tb -f designs/blff_top_256.f -Mdir build/verif/obj_256 -o blff_tb
+   build/verif/obj_256/blff_tb +test=window_edges +cases=tests/cases_256
+
+Cases
+~~~~~
+
+``tests/cases_256/make_cases_256.py`` writes the derivative's cases. It
+imports ``tests/cases/make_cases.py`` and
+``tests/speed_grade/make_speed_grade.py`` without changing them, sets the
+model's depth to 256 and writes one folder per run into ``tests/cases_256``,
+with the same three files as the base's. ``make cases-256`` rebuilds them,
+and ``make cases-256-check``, which CI runs, writes them again into
+``build/cases_256`` and fails on any difference. It was seen failing once,
+on a committed ``bp_last`` script with one expected value changed. The base's
+cases still regenerate byte for byte from the changed model
+(``make cases-check``).
+
+.. list-table:: Base runs carried to 256 words
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - At 256 words
+   * - ``workload``, ``schedule``, ``harmonics``, ``saturation``,
+       ``filter``, ``reset_core``, ``reset_reg``, ``pll_lock``,
+       ``collision``, ``restart``, ``test_mode``, ``drive_status``,
+       ``trigger_edge``, ``limits``, ``speed_grade``
+     - The base's own functions. They use no word above 201 and a
+       ``BP_LAST`` of at most 40, so only the reads of the ``SCHEDULE``
+       reset value change, to 0x00FF_0010.
+   * - ``registers``
+     - ``SCHEDULE`` written 0xFFFF_FFFF reads 0x00FF_0010 and 0x0155_0009
+       reads 0x00FF_0009. The table walk covers words 0, 255 and 2^b for
+       b from 0 to 7.
+   * - ``long_ramp``
+     - 256 breakpoints with ``BP_LAST`` 255, so the first ramp prefetches
+       breakpoints 254 and 255 and holds at 255. The second ramp keeps its
+       segment of 65,536 samples.
+   * - ``partition_traffic``, ``partition_edges``
+     - Not carried. They drive the partition's pins, and the partition is
+       the same at both levels.
+
+Three runs check the derivative's edges.
+
+.. list-table:: Runs at the derivative's edges
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it checks
+   * - ``bp_last``
+     - The ``SCHEDULE`` reset value 0x00FF_0010. ``BP_LAST`` written 0, 1,
+       2, 127, 128, 254, 255, 256, 257, 300, 383, 384 and 511 reads back 1,
+       1, 2, 127, 128, 254, 255, 255, 255, 255, 255, 255 and 255, with
+       ``SEG_SHIFT`` changed at every write and bits 31:25 set in two of
+       them. A ramp from ``BP_LAST`` written 0 runs one segment and holds
+       breakpoint 1, with ``SEQ_STATUS`` 0x0001_0001 in the hold, and never
+       reads breakpoint 2.
+   * - ``ramp_end``
+     - All 256 words of the five tables are written and ``BP_LAST`` is
+       written 256, which reads 255. The ramp runs 255 segments of 32
+       samples, with an aimed ``SEQ_STATUS`` read in segment 200
+       (0x0001_00C8). It then holds breakpoint 255 for 900 samples,
+       compared word for word, with ``SEQ_STATUS`` 0x0001_00FF read twice
+       and ``SCHEDULE`` written for the next ramp. The next trigger starts a
+       ramp of three segments from breakpoint 0.
+   * - ``window_edges``
+     - Words 0, 1, 127, 128 and 255 of every window are written, then words
+       256, 257, 383, 384 and 511. The high words read 0, and the low words
+       keep their values, so no write aliases. During a ramp of 11
+       breakpoints, word 256 + *k* is written in one table after another
+       at least 90 samples before the ramp reads word *k*, and the drive is
+       compared throughout. In a core reset a read of G2[300] returns 0 and
+       a write of F[511] is acknowledged without setting the refused bit,
+       while a read of G2[44] is refused. Both high words still read 0
+       afterwards.
+
+The bench has twelve runs at most, so the three runs follow other runs as
+their second test. A case that can follow another starts with a core reset,
+as the base's do.
+
+.. list-table:: Runs of the derivative's testbench
+   :header-rows: 1
+
+   * - Bench
+     - Runs that differ from the base's
+   * - design description (``bench``)
+     - ``+test=workload +then=ramp_end``, ``+test=registers +then=bp_last``,
+       ``+test=filter +then=window_edges``, every run with
+       ``+cases=tests/cases_256``
+   * - extra bench at 4:1 (``signoff/blff_top_256.toml``)
+     - ``+test=workload +then=ramp_end``, ``+test=saturation +then=bp_last``,
+       ``+test=filter +then=window_edges``. ``registers`` is left out as in
+       the base, so ``bp_last`` follows ``saturation`` there.
+
+Results
+~~~~~~~
+
+``make function-top-256`` runs ``signoff run signoff/blff_top_256.toml --only
+lock,design,bench,coverage,mutants``. On the sources of commit ad4c731 every
+check passed (run ``function_top_256``). The figures come from that run.
+
+.. list-table:: Function sign-off of ``blff_top_256``
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``lock``, ``design``
+     - 3 of 3, 14 of 14
+   * - ``bench``
+     - 17 of 17: the twelve runs, the instance, the three clocks and the
+       reset. The extra bench's twelve runs at 4:1 also pass, in the
+       mutants check's runs without a mutant.
+   * - ``coverage``
+     - 100.0% of lines and 99.8% of branches by the design's own bench
+   * - ``mutants``
+     - 30 of 30 of all modules and 19 of 20 in control logic (3 proved
+       equivalent)
+   * - figures
+     - ``drive_words_per_kcycle`` 1000.0, ``gain_updates_per_kcycle``
+       62.50, ``neighbour_rejection_db`` 49.3, ``image_rejection_db`` 70.4,
+       ``cycles`` 72,608 (``workload`` with ``ramp_end``)
+
+One mutant of the window decode was drawn, ``!window_gap`` stuck at 1 in the
+register port's ``core_side`` (``blff_reg_port.sv`` line 120), and
+``window_edges`` caught it. The only survivor is the one of the base's draw,
+``u_station_freq.u_reset_sync.stage2`` never reset (``blff_reset_sync.sv``
+line 12). It is not visible, for the reason given under Surviving mutants
+(``blff_reset_sync`` second stage never reset, in ``u_station_freq``), which
+holds at both depths because the station is the same. ``make
+mutants-top-256`` puts it on a patched copy of ``rtl/``
+(``tests/mutants/top/station_freq_sync_stage2_no_reset.patch``), where all
+twelve runs of the derivative pass, and puts a mutant that ``registers``
+catches on another copy, so that the list is seen failing a run.
+``make mutants-top-256-bad`` runs a list with a wrong expectation and passes
+only while the script fails on it. Both ran on the sources of commit 5b80741.
+
+The base's extra seeds 2, 15 and 17 were drawn on the derivative too, by
+``make function-top-256-draws``, which is not in CI for its length (runs
+``function_top_256_seed2``, ``function_top_256_seed15`` and
+``function_top_256_seed17`` on the sources of commit ad4c731). Every mutant
+drawn in the lines that the derivative changed was caught, among them a
+second one of the window decode, ``window_gap`` inverted (seed 15 #102).
+Every survivor lies in logic that both levels share. The draw of seed 15 on
+``blff_top`` with the same sources (run ``function_top_seed15``) leaves the
+same five. It catches 85% of its control mutants there, against the 90%
+that run ``rtl_area`` gave on release 1.8's sources, since a draw follows
+the text of the lines that the depth change touched.
+
+.. list-table:: Extra draws of ``blff_top_256``
+   :header-rows: 1
+
+   * - Seed
+     - All modules
+     - Control logic
+   * - 2
+     - 96.7%
+     - 100%
+   * - 15
+     - 93.3%
+     - 85%
+   * - 17
+     - 96.7%
+     - 90%
+
+.. list-table:: Survivors of the extra draws
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Outcome
+   * - ``enable`` never reset, ``u_harm2`` (seed 2 #7)
+     - Not visible, as under Partition logic in the extra draws, copy
+       ``harmonic_enable_no_reset``.
+   * - ``restart_first`` never reset, ``u_harm3`` (seed 15 #26,
+       ``blff_frame_mac.sv`` line 127), and ``restart_frame`` never reset,
+       ``u_harm1`` (seed 15 #106, line 84)
+     - Not visible. The slot counter leaves reset at 0 with the frame clock
+       stopped, and the next frame strobe loads both flags before any slot
+       reads them. A flag left high by the reset only makes the first
+       integrator load samples until then, and the top's first frame after
+       a reset is a restart frame, which loads the integrators again. Every
+       run of both levels passes on copies that carry them, module-wide
+       (``make mutants-top-256`` and ``make mutants-top``, patches
+       ``frame_mac_restart_first_no_reset`` and
+       ``frame_mac_restart_frame_no_reset``).
+   * - ``slot <= SLOT_UPDATE`` with bit 0 of the constant inverted in
+       ``state_write``, ``u_harm2`` (seed 15 #32)
+     - Not visible, as ``state_write`` with ``slot <= 19`` under Partition
+       logic in the extra draws.
+   * - ``slot == SLOT_UPDATE`` stuck at 0 in the slot counter, ``u_harm1``
+       (seed 15 #109)
+     - Not visible, as under Surviving mutants (Slot counter).
+   * - ``read_landing`` never reset, ``u_station_gain2`` (seed 15 #98)
+     - Not visible, as seed 15 #100 of the base, copy
+       ``station_gain2_read_landing_no_reset``.
+   * - ``update_delayed1`` never reset, ``u_harm0`` (seed 17 #30)
+     - Not visible, as under Partition logic in the extra draws, copy
+       ``rotator_update_delayed1_no_reset``.
+   * - ``acc_load`` stuck at 1 (seed 17 #92)
+     - Listed miss, as seed 17 #92 of the base, copy
+       ``seq_acc_load_stuck_high``.
+   * - ``landed_valid`` never reset (seed 17 #108)
+     - Not visible, as seed 17 #108 of the base, copy
+       ``summer_landed_valid_no_reset``.
+
+Listed misses at 4:1
+~~~~~~~~~~~~~~~~~~~~
+
+The derivative's cases fail at the 4:1 ratio exactly where the base's do,
+since the carried runs keep the base's aimed accesses. ``make
+bench-ratio-misses-256``, which CI runs, runs each on the derivative's RTL
+and cases and passes only while it fails with its listed message. It was
+seen failing on a list in which ``drive_status`` alone, which passes at 4:1,
+stood in place of the second miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Outcome at 4:1
+   * - ``+test=registers``
+     - ``ERROR no clk_reg edge puts a read of 0xa05 between samples 406 and
+       412``
+   * - ``+test=saturation +then=drive_status``
+     - ``ERROR no clk_reg edge within 700 puts a DRIVE_STATUS clear on the
+       last clipped word of a run``, then three errors that follow from it
+
+The derivative's own runs pass at 4:1, the aimed read of ``ramp_end``
+included.
+
+Not checked at 256 words
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The access time of words 256 to 511. The testbench holds every address
+  below 0xA00 to the bound of a table access (eight ``clk_reg`` cycles), and
+  its exact-edge check expects a table's edge, so it cannot hold these words
+  to the two cycles of an unmapped address. Only the core-reset part of
+  ``window_edges`` shows that the answer comes from the ``clk_reg`` side,
+  since a table access would be refused there.
+- Aliasing by words above 255 other than those written. ``window_edges``
+  writes words 256, 257, 383, 384 and 511 of every window and words 258 to
+  266 of one table each, and ``registers`` reads back every table's words
+  0, 255 and 2^b.
+- The sequencer's use of a clamped ``BP_LAST`` other than 255 (written 256)
+  and 1 (written 0). The other written values are only read back.
+- The partition's own runs on the derivative, since the partition is built
+  once for both tops and is the same there.
+- The derivative's netlists. ``gatesim`` and the other checks on the
+  synthesized and routed derivative belong to its whole sign-off, which
+  this section does not cover.
+- The restart flags' reasons above, and the frequency station's, rest on
+  reading the RTL and on the patched copies passing. No proof was run.
 
 Release 1.4 (commit 5eaf457)
 ----------------------------
