@@ -672,7 +672,8 @@ proc spare_build {scan_enable_net registers region_proc} {
   # A gated subtree across the whole south strip came 0.44 ns after the
   # latest branch of the function, and the pads that balanced it ran on every
   # other branch. A region split further than needed only adds early
-  # branches, whose pads stand ahead of their gates and run.
+  # branches, whose pads stand ahead of their gates and run. A clock with a
+  # single group in a split region keeps one gate.
   set gate_flops [dict create]
   set gate_clocks [dict create]
   set ::spare_regions {}
@@ -689,7 +690,7 @@ proc spare_build {scan_enable_net registers region_proc} {
     set parts [expr {[dict exists $::spare_gate_parts $region] ? [dict get $::spare_gate_parts $region] : 1}]
     set names [dict get {1 {{west east} {west middle east}} 2 {{south north} {south middle north}}} $axis]
     foreach group $groups {
-      set part [expr {$parts == 1 ? 0 : min($parts - 1, int(($parts * ([lindex $group $axis] - $low)) / $extent))}]
+      set part [expr {$parts == 1 || $extent == 0 ? 0 : min($parts - 1, int(($parts * ([lindex $group $axis] - $low)) / $extent))}]
       set gate_name spare_gate_${region}_$domain
       if {$parts > 1} {
         set side [expr {$parts <= 3 ? [lindex $names $parts-2 $part] : $part}]

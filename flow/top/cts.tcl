@@ -141,13 +141,20 @@ set north_strip_y [expr {([outer_edge $north_srams yMax] + [$core yMax]) / 2}]
 set south_strip_y [expr {([$core yMin] + [outer_edge $south_srams yMin]) / 2}]
 
 # Place the lines' columns
-# The west column runs in the west region close to the SRAM rows, the east
-# one in the spare width east of the partitions, and the edge strips' nodes
-# stand in front of the outer SRAMs. The partitions' taps stand back from
-# the center channel's west end, clear of its feed buffers.
-set west_x [expr {[outer_edge $sram_boxes xMin] - round(12.0 * $dbu)}]
+# The columns come from the outer edges of the SRAM rows and the partitions
+# together, so that they stand on rows whichever of the two is wider. The
+# west column runs in the west region close to the outer west edge. The east
+# one runs halfway across the spare width east of the partitions, or in the
+# east region as far from the partitions as the west column is from the
+# outer west edge where that width is narrower. The edge strips' nodes stand
+# in front of the outer SRAMs. The partitions' taps stand back from the
+# center channel's west end, clear of its feed buffers.
+set setback [expr {round($trunk_column_setback * $dbu)}]
+set outer_west [expr {min([outer_edge $sram_boxes xMin], $partition_west)}]
+set outer_east [expr {max([outer_edge $sram_boxes xMax], $partition_east)}]
+set west_x [expr {$outer_west - $setback}]
 set strip_drop_x [expr {$west_x - round(24.0 * $dbu)}]
-set east_x [expr {($partition_east + [outer_edge $sram_boxes xMax]) / 2}]
+set east_x [expr {max(($partition_east + $outer_east) / 2, $partition_east + $setback)}]
 set west_sram_x [expr {[outer_edge $sram_boxes xMin] + [[lindex $sram_boxes 0] dx] / 2}]
 set east_sram_x [expr {[outer_edge $sram_boxes xMax] - [[lindex $sram_boxes 0] dx] / 2}]
 set channel_west_x [expr {$partition_west - round(30.0 * $dbu)}]
@@ -168,7 +175,6 @@ set mux_x [expr {$mux_x + [[$mux getMaster] getWidth]}]
 # channel's length to the east spare width (1.9 mm), which has no rows for a
 # buffer, and a node that drove 1.9 mm of the south lines reached 0.54 to
 # 0.67 ns of slew at sign-off.
-# Nodes off the rows are left out with the rest of their line.
 set planned [list \
   root               {}                 $mux_x          $mux_y \
   west_north         root               $west_x         $north_channel_y \
@@ -190,16 +196,7 @@ set planned [list \
   center_root        {}                 $mux_x          $mux_y \
   center_west        center_root        $channel_west_x $center_y \
   east               north_east         $east_x         $center_y]
-set trunk_plan {}
-set kept {}
-foreach {name parent x y} $planned {
-  if {($parent eq "" || $parent in $kept) && [on_row $x $y]} {
-    lappend trunk_plan $name $parent $x $y
-    lappend kept $name
-  } else {
-    puts "trunk node $name left out: no rows"
-  }
-}
+set trunk_plan $planned
 
 # Sort the sinks of the core clock
 # Partition pins get a tap for each column. Every other sink joins its
@@ -224,11 +221,35 @@ foreach iterm [$core_clock getITerms] {
 puts [format "core clock: %d partition pins, %d clock gates, %d spare clock gates, %d other sinks" [llength $partition_pins] \
   [llength [concat {*}[dict values $gate_pins]]] [llength $spare_gate_pins] [llength [concat {*}[dict values $tap_sinks]]]]
 
-# Build the nodes that lead to a tap
+# Find the nodes that lead to a tap
 set needed [list {*}[dict keys $tap_sinks] {*}[dict keys $gate_pins]]
 foreach {y x parent name} [lreverse $trunk_plan] {
   if {$name in $needed && $parent ne "" && $parent ni $needed} { lappend needed $parent }
 }
+
+# Report every planned node, and stop where a node of a line with sinks lies on no row
+# A node off the rows would be legalized far from its place, and its sinks
+# would hang on a wire across the partitions or the channels.
+set node_report [open $report_dir/clock_trunk_nodes.txt w]
+puts $node_report [format "%-18s %-18s %9s %9s %-6s %5s %5s %s" node parent "x (um)" "y (um)" row taps gates built]
+set off_rows {}
+foreach {name parent x y} $trunk_plan {
+  set row [on_row $x $y]
+  set taps [expr {[dict exists $tap_sinks $name] ? [llength [dict get $tap_sinks $name]] : 0}]
+  set gates [expr {[dict exists $gate_pins $name] ? [llength [dict get $gate_pins $name]] : 0}]
+  set built [expr {$name in $needed ? "yes" : "no"}]
+  set line [format "%-18s %-18s %9.2f %9.2f %-6s %5d %5d %s" $name [expr {$parent eq "" ? "-" : $parent}] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$row ? "yes" : "no"}] $taps $gates $built]
+  puts $node_report $line
+  puts "trunk plan: $line"
+  if {!$row && $name in $needed} { lappend off_rows $name }
+}
+close $node_report
+if {[llength $off_rows]} {
+  error "trunk nodes of lines with sinks lie on no row: [join $off_rows {, }] (see $report_dir/clock_trunk_nodes.txt)"
+}
+
+# Build the nodes that lead to a tap
 set trunk_nets [dict create]
 set trunk_buffers {}
 foreach {name parent x y} $trunk_plan {

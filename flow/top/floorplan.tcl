@@ -49,10 +49,12 @@ puts [format "partition %.2f x %.2f, SRAM %.2f x %.2f, PLL %.2f x %.2f, row %.2f
   $partition_width $partition_height $sram_width $sram_height $pll_width $pll_height $row_height $site_width]
 
 # Derive the die from the macros and the regions
-# Columns, west to east: west region, the north SRAM row with the partitions
-# centred under it, east region. The SRAM row is wider than two partitions
-# and the middle channel, so it sets the width, and the spare width on either
-# side of the partitions takes the broadcast registers and the summer. Rows,
+# Columns, west to east: west region, the span of the north SRAM row and the
+# partitions, east region. The wider of the two sets the span. Where the
+# SRAM row is wider, the partitions stand in it by partition_west_share and
+# the spare width on either side of them takes the broadcast registers and
+# the landing registers. Where the partitions are wider, the SRAM rows stand
+# over them by sram_west_share. Rows,
 # south to north: edge strip, SRAM row, SRAM channel, u_harm2/u_harm3, center
 # channel, u_harm0/u_harm1, SRAM channel, SRAM row, edge strip. Each SRAM row
 # moves outwards until its port-0 edge lies on the SRAM grid.
@@ -104,11 +106,11 @@ place_macro -macro_name [lindex $partition_instances 2] -location [list $west_pa
 place_macro -macro_name [lindex $partition_instances 3] -location [list $east_partition_x $south_partition_y] -orientation MX -exact
 
 # Place the SRAMs, port 1 facing the partitions
-# The SRAM row is centred in the span, with a gap between neighbours for
-# their side pins, and the frequency SRAM lies across the join of u_harm0
-# and u_harm1.
+# The SRAM row stands in the span by its share of the spare width, with a
+# gap between neighbours for their side pins, and the frequency SRAM lies
+# across the join of u_harm0 and u_harm1.
 set join_x [expr {$west_partition_x + $partition_width + $center_channel_x / 2}]
-set sram_row_x [expr {$margin_x + [snap_down [expr {$span_x + ($span_width - $sram_row_width) / 2 - $margin_x}] $site_width]}]
+set sram_row_x [expr {$margin_x + [snap_down [expr {$span_x + ($span_width - $sram_row_width) * $sram_west_share - $margin_x}] $site_width]}]
 set sram_x [list \
   $sram_row_x \
   [expr {$sram_row_x + $sram_width + $sram_gap}] \
@@ -219,6 +221,7 @@ soft_blockage [expr {[lindex $sram_x 1] + $sram_width}] $north_sram_y [lindex $s
 # Keep the placer out of the edge strips but in front of the port-0 pins
 # The stations' registers are placed there by region, and repair may put the
 # ring bus's buffers anywhere in the strips.
+set station_span [station_span]
 set strip_boxes [list \
   north $north_strip_y1 [expr {$die_height - $margin_y}] \
   south $margin_y $south_strip_y2]

@@ -1,6 +1,6 @@
 # Picture of the placed top
 
-source [file join [file dirname [info script]] settings.tcl]
+source [expr {[info exists ::env(TOP_SETTINGS)] ? $::env(TOP_SETTINGS) : [file join [file dirname [info script]] settings.tcl]}]
 
 # Read the abstracts and the placed design
 read_lef $tech_lef

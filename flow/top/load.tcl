@@ -1,6 +1,7 @@
 # Open a saved stage of the top
 
-source [file join [file dirname [info script]] settings.tcl]
+# Read the settings of the level, the base's unless the environment names another file
+source [expr {[info exists ::env(TOP_SETTINGS)] ? $::env(TOP_SETTINGS) : [file join [file dirname [info script]] settings.tcl]}]
 
 # Read the views of one corner
 proc read_views {corner} {
@@ -9,6 +10,27 @@ proc read_views {corner} {
   read_liberty $sram_lib
   read_liberty [format $pll_lib_pattern $corner]
   read_liberty [format $partition_lib_pattern $corner]
+}
+
+# Span of a port-0 station east of its SRAM's west edge, from the abstract's last dout0 pin
+proc station_span {} {
+  global sram_master station_pin_clearance station_span_step
+  set master [[ord::get_db] findMaster $sram_master]
+  if {$master eq "NULL"} { error "no SRAM master $sram_master" }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set last ""
+  foreach mterm [$master getMTerms] {
+    if {![string match {dout0\[*\]} [$mterm getName]]} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {$last eq "" || [$box xMax] > $last} { set last [$box xMax] }
+      }
+    }
+  }
+  if {$last eq ""} { error "no dout0 pin on $sram_master" }
+  set end [expr {ceil(($last / double($dbu) + $station_pin_clearance) / $station_span_step - 1e-9) * $station_span_step}]
+  puts [format "port-0 station span 0 to %.2f um, last dout0 pin of %s at %.2f um" $end $sram_master [expr {$last / double($dbu)}]]
+  list 0.0 $end
 }
 
 # Read the technology, cells and macros

@@ -58,11 +58,18 @@ set partition_west [tcl::mathfunc::min {*}$partition_xs]
 set partition_east [tcl::mathfunc::max {*}$partition_xs]
 set sram_west [tcl::mathfunc::min {*}$sram_xs]
 set sram_east [tcl::mathfunc::max {*}$sram_xs]
+
+# Find the sides from the outer edges of the SRAM rows and the partitions together
+# The west and east regions lie beyond both. The spare widths beside the
+# partitions lie under the SRAM rows where those are wider, and have no width
+# where the partitions are.
+set outer_west [expr {min($sram_west, $partition_west)}]
+set outer_east [expr {max($sram_east, $partition_east)}]
 set side_x [dict create \
-  west [list [$core xMin] $sram_west] \
-  west_spare [list $sram_west $partition_west] \
-  east_spare [list $partition_east $sram_east] \
-  east [list $sram_east [$core xMax]]]
+  west [list [$core xMin] $outer_west] \
+  west_spare [list $outer_west $partition_west] \
+  east_spare [list $partition_east $outer_east] \
+  east [list $outer_east [$core xMax]]]
 set die_height [[$block getDieArea] yMax]
 
 # Snap a box edge onto the site or row grid, inwards
@@ -75,6 +82,25 @@ proc on_rows {y direction} {
   set origin [$::core yMin]
   set steps [expr {double($y - $origin) / $::row_height}]
   expr {$origin + int($direction eq "up" ? ceil($steps) : floor($steps)) * $::row_height}
+}
+
+# Stop where a region of registers has no row to place them on
+proc require_rows {name x1 y1 x2 y2 members} {
+  set sites 0
+  if {$x2 > $x1 && $y2 > $y1} {
+    foreach row [$::block getRows] {
+      set box [$row getBBox]
+      set width [expr {min($x2, [$box xMax]) - max($x1, [$box xMin])}]
+      if {$width > 0 && [$box yMin] >= $y1 && [$box yMax] <= $y2} {
+        incr sites [expr {$width / $::site_width}]
+      }
+    }
+  }
+  if {$members > 0 && $sites == 0} {
+    error [format "the %s region %.2f %.2f %.2f %.2f holds %d cells and lies on no row" $name \
+      [expr {$x1 / double($::dbu)}] [expr {$y1 / double($::dbu)}] [expr {$x2 / double($::dbu)}] [expr {$y2 / double($::dbu)}] $members]
+  }
+  return $sites
 }
 
 # Land the west partitions' contributions at the middle channel's ends
@@ -121,14 +147,21 @@ foreach {name side} $landing_partitions {
       }
     }
   }
+  require_rows ${name}_landing $x1 $y1 $x2 $y2 $members
   puts [format "%s landing region %.0f-%.0f x %.0f-%.0f: %d registers" $name [expr {$x1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$y2 / double($dbu)}] $members]
 }
 
 # Each register joins the first group whose pattern it matches
 # The legalizer gives each site to one region alone, so regions on the same
-# side must not nest: the spare width beside the partitions is a side of its own.
+# side must not nest: the spare width beside the partitions is a side of its
+# own. A side may come with the shares of its width that the region takes,
+# west to east.
 foreach {name side bottom top patterns} $region_groups {
-  lassign [dict get $side_x $side] x1 x2
+  lassign [dict get $side_x [lindex $side 0]] x1 x2
+  if {[llength $side] == 3} {
+    lassign $side side_name west_share east_share
+    lassign [list [expr {round($x1 + ($x2 - $x1) * $west_share)}] [expr {round($x1 + ($x2 - $x1) * $east_share)}]] x1 x2
+  }
   set x1 [on_sites $x1 up]
   set x2 [on_sites $x2 down]
   set y1 [on_rows [expr {max([$core yMin], $bottom * $die_height)}] up]
@@ -148,6 +181,7 @@ foreach {name side bottom top patterns} $region_groups {
       }
     }
   }
+  require_rows $name $x1 $y1 $x2 $y2 $members
   puts [format "%s region on the %s, %.0f to %.0f um high: %d registers" $name $side [expr {$y1 / double($dbu)}] [expr {$y2 / double($dbu)}] $members]
 }
 
@@ -156,7 +190,7 @@ foreach {name side bottom top patterns} $region_groups {
 # pin register stands within a few tens of um of its pin.
 set core_y1 [$core yMin]
 set core_y2 [$core yMax]
-lassign $station_span span_x1 span_x2
+lassign [station_span] span_x1 span_x2
 foreach {station sram} $port0_stations {
   set box ""
   foreach inst [$block getInsts] {
@@ -219,6 +253,7 @@ foreach {station sram} $port0_stations {
       }
     }
   }
+  require_rows $station $x1 $y1 $x2 $y2 $members
   puts [format "%s region %.0f-%.0f x %.0f-%.0f: %d registers" $station [expr {$x1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$y2 / double($dbu)}] $members]
 }
 
@@ -317,8 +352,8 @@ foreach inst [$block getInsts] {
 }
 set feed_y1 [on_rows [expr {$south_sram_top + round(2.0 * $dbu)}] up]
 set feed_y2 [on_rows [expr {$south_partition_y - round(2.0 * $dbu)}] down]
-set feed_x1 [expr {($sram_west + $partition_west) / 2}]
-set feed_x2 [expr {($partition_east + $sram_east) / 2}]
+set feed_x1 [expr {($outer_west + $partition_west) / 2}]
+set feed_x2 [expr {($partition_east + $outer_east) / 2}]
 set hops [expr {int(ceil(double($feed_x2 - $feed_x1) / ($feed_repeater_step * $dbu)))}]
 set repeater_master [$db findMaster $feed_repeater]
 set repeater_width [$repeater_master getWidth]

@@ -1,6 +1,7 @@
 # Top level flow settings
 
 # Design and folders
+set level blff_top
 set design blff_top
 set build_dir $::env(TOP_BUILD)
 set netlist $build_dir/synth/$design.v
@@ -43,6 +44,9 @@ set east_region 125.0
 # Share of the SRAM row's spare width that lies west of the partitions.
 # Shifted west (0.17), the SRAM channels crowded at their west ends.
 set partition_west_share 0.5
+# Share of the partitions' spare width that lies west of the SRAM rows, where
+# the partitions are the wider
+set sram_west_share 0.5
 set edge_strip 50.0
 set sram_channel 54.0
 set center_channel_rows 9
@@ -87,7 +91,8 @@ set port0_stations {
   u_station_gain2 u_sram_gain2
   u_station_gain3 u_sram_gain3
 }
-set station_span {0.0 545.0}
+set station_pin_clearance 10.0
+set station_span_step 5.0
 set station_clear_rows 1
 
 # Routing layers
@@ -260,6 +265,9 @@ set tie_low_pin LO
 set clock_root_cell sky130_fd_sc_hd__clkbuf_16
 set clock_buffer_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_skew_bound 0.20
+# Distance of the trunk's west column from the outer west edge of the SRAM
+# rows and the partitions
+set trunk_column_setback 12.0
 # Setup slack that a clock gate's enable keeps once the pads of its branch
 # stand behind the gate, which moves the gate's own clock earlier
 set gate_pad_reserve 1.5

@@ -25,7 +25,7 @@ set south_sram_bottom [tcl::mathfunc::min {*}[lmap box $sram_boxes {$box yMin}]]
 # Name the part of the floorplan that holds a point
 proc top_label {x y} {
   global block north_partition_top south_partition_bottom north_sram_bottom north_sram_top south_sram_top
-  global south_sram_bottom sram_west sram_east partition_west partition_east
+  global south_sram_bottom outer_west outer_east partition_west partition_east sram_west sram_east
   foreach region [$block getRegions] {
     foreach box [$region getBoundaries] {
       if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
@@ -33,14 +33,17 @@ proc top_label {x y} {
       }
     }
   }
-  if {$x < $sram_west} { return "west region" }
-  if {$x > $sram_east} { return "east region" }
+  if {$x < $outer_west} { return "west region" }
+  if {$x > $outer_east} { return "east region" }
   if {$y > $north_sram_top} { return "north edge strip" }
   if {$y < $south_sram_bottom} { return "south edge strip" }
   if {$y > $north_partition_top && $y < $north_sram_bottom} { return "north SRAM channel" }
   if {$y > $south_sram_top && $y < $south_partition_bottom} { return "south SRAM channel" }
-  if {$y >= $north_sram_bottom} { return "north SRAM row" }
-  if {$y <= $south_sram_top} { return "south SRAM row" }
+  if {$y >= $north_sram_bottom || $y <= $south_sram_top} {
+    if {$x < $sram_west} { return "west region" }
+    if {$x > $sram_east} { return "east region" }
+    return [expr {$y >= $north_sram_bottom ? "north SRAM row" : "south SRAM row"}]
+  }
   if {$x < $partition_west} { return "west spare width" }
   if {$x > $partition_east} { return "east spare width" }
   return "center channel"
@@ -87,11 +90,32 @@ set step [expr {round($spare_bin * $dbu)}]
 set area {}
 for {set x [expr {[$core xMin] + $step / 2}]} {$x < [$core xMax]} {incr x $step} {
   for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step} {
-    if {$x >= $sram_west && $x <= $sram_east && $y >= $south_sram_bottom && $y <= $north_sram_top} continue
+    if {$x >= $outer_west && $x <= $outer_east && $y >= $south_sram_bottom && $y <= $north_sram_top} continue
     if {[spare_row_of $x $y] >= 0} { lappend area [list $x $y] }
   }
 }
-spare_cover [spare_function_cells] $spare_radius $spare_bin top_label $area
+if {[catch {spare_cover [spare_function_cells] $spare_radius $spare_bin top_label $area} message]} {
+  if {![string match "spare groups leave cells beyond*" $message]} { error $message }
+
+  # Give a group of its own to each cell that the cover can't reach
+  # Global placement can leave a cell over a macro, where it counts at the
+  # nearest end of a row. Where the bin of that point lies over the macro,
+  # no place that the cover weighs reaches it.
+  set limit [expr {round($spare_radius * $dbu)}]
+  foreach point [concat [lmap inst [spare_function_cells] {spare_point $inst}] $area] {
+    lassign $point x y
+    set near 0
+    foreach group $spare_plan {
+      if {abs($x - [lindex $group 0]) + abs($y - [lindex $group 1]) <= $limit} { set near 1; break }
+    }
+    if {$near} continue
+    if {![llength [spare_plan_group $x $y [top_label $x $y]]]} {
+      error [format "no place for a spare group at %.1f %.1f" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+    puts [format "spare cover: group of its own for the point at %.1f %.1f" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  spare_cover [spare_function_cells] $spare_radius $spare_bin top_label $area
+}
 
 # Add a group to each port-0 station that the cover left without one
 foreach {station sram} $port0_stations {
@@ -111,17 +135,21 @@ foreach {station sram} $port0_stations {
 
 # Name the region of spare groups that holds a point
 # The regions follow the floorplan's table of groups. The spare widths
-# beside the partitions join the west and east regions, and the center
-# channel, which holds no group, is a region of its own.
+# beside the partitions join the west and east regions, and so do the rows
+# beyond the ends of the SRAM rows where the partitions are the wider. The
+# center channel, which holds no group, is a region of its own.
 proc top_spare_region {x y} {
   global north_partition_top south_partition_bottom north_sram_bottom north_sram_top south_sram_top
-  global south_sram_bottom sram_west sram_east partition_west partition_east
-  if {$x < $sram_west} { return west }
-  if {$x > $sram_east} { return east }
+  global south_sram_bottom outer_west outer_east partition_west partition_east sram_west sram_east
+  if {$x < $outer_west} { return west }
+  if {$x > $outer_east} { return east }
   if {$y > $north_sram_top} { return north_strip }
   if {$y < $south_sram_bottom} { return south_strip }
-  if {$y >= $north_sram_bottom} { return north_gaps }
-  if {$y <= $south_sram_top} { return south_gaps }
+  if {$y >= $north_sram_bottom || $y <= $south_sram_top} {
+    if {$x < $sram_west} { return west }
+    if {$x > $sram_east} { return east }
+    return [expr {$y >= $north_sram_bottom ? "north_gaps" : "south_gaps"}]
+  }
   if {$y >= $north_partition_top} { return north_channel }
   if {$y <= $south_partition_bottom} { return south_channel }
   if {$x < $partition_west} { return west }
