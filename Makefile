@@ -187,8 +187,6 @@ RELEASE_1_4 := 5eaf457448ce4f0618473e481edb7f23f7475abc
 RELEASE_1_4_PATCH := eco/trigger_edge.patch
 RELEASE_1_3 := c6946f97fafac085253d95cbd30c36b89598b666
 FOLD := build/fold
-TOP_DESIGN := designs/blff_top.json
-TOP_DESIGN_RTL := $(shell python3 -c 'import json; print(*json.load(open("$(TOP_DESIGN)"))["files"])')
 TOP_CLOCK_PORTS := $(shell python3 -c 'import json; print(*[clock["port"] for clock in json.load(open("$(TOP_DESIGN)"))["clocks"]])')
 FOLD_BLACKBOXES := blff_harmonic
 FOLD_MACRO_LIBS := $(TOP_SRAM_LIB) views/pll/blff_pll_ss_100C_1v60.lib
@@ -239,7 +237,7 @@ define fold_proof
 	rm -rf $(FOLD)/$(1)/synth && mkdir -p $(FOLD)/$(1)/synth
 	$(call synthesize,$(TOP),$(addprefix $(FOLD)/$(1)/src/,$(TOP_DESIGN_RTL)),$(TOP_SDC),$(FOLD)/$(1)/synth,$(FOLD_BLACKBOXES),$(FOLD_MACRO_LIBS))
 	@echo "synthesized: $(FOLD)/$(1)/synth/$(TOP).v"
-	$(call equivalence_sources,$(TOP),$(TOP_DESIGN_RTL),$(FOLD_BLACKBOXES),$(FOLD)/$(1)/equiv,$(FOLD)/$(1)/synth/$(TOP).v,\
+	$(call equivalence_sources,$(TOP),$(addprefix -I ,$(TOP_INC)) $(TOP_DESIGN_RTL),$(FOLD_BLACKBOXES),$(FOLD)/$(1)/equiv,$(FOLD)/$(1)/synth/$(TOP).v,\
 	  $(FOLD)/$(1)/synth/stages,$(FOLD_MACRO_LIBS),$(TOP_CLOCK_PORTS),$(4))
 endef
 
@@ -280,6 +278,7 @@ equiv-release-1-4-bad: $(FOLD_MACRO_LIBS)
 # registers moved is taken off in the list with its reason, and the target names it.
 RELEASE_1_6 := 534a57f557c5c23796cabcc9eb6e950f36f46365
 RELEASE_1_7 := a7517954d454c27a7c5129044c6af1d1cc1d256e
+RELEASE_1_8 := 7eb6fba358edd2a046909fa88cdb0ec29ae0ac5c
 
 # Release of each target, with its list and the clock period its units are synthesized at. The
 # period is the one the release builds at (13.333 ns for release 1.6, the 10.0 ns of func_fast for
@@ -292,10 +291,15 @@ equiv-release-1-7 equiv-release-1-7-bad: FOLD_RELEASE = 1.7
 equiv-release-1-7 equiv-release-1-7-bad: FOLD_COMMIT = $(RELEASE_1_7)
 equiv-release-1-7 equiv-release-1-7-bad: FOLD_UNITS = tests/fold/release_1_7_units.txt
 equiv-release-1-7 equiv-release-1-7-bad: FOLD_CLOCK_PERIOD = 10.0
+equiv-release-1-8 equiv-release-1-8-bad: FOLD_RELEASE = 1.8
+equiv-release-1-8 equiv-release-1-8-bad: FOLD_COMMIT = $(RELEASE_1_8)
+equiv-release-1-8 equiv-release-1-8-bad: FOLD_UNITS = tests/fold/release_1_8_units.txt
+equiv-release-1-8 equiv-release-1-8-bad: FOLD_CLOCK_PERIOD = 10.0
+equiv-release-1-8: FOLD_PARTITION_UNCHANGED = yes
 fold_release_folder = $(FOLD)/release_$(subst .,_,$(FOLD_RELEASE))
 
 # One gate of the release's summer changed, which the proof of that unit must find at that register.
-# The summer is the same in releases 1.6 and 1.7, so one patch serves both.
+# The summer is the same in releases 1.6, 1.7 and 1.8, so one patch serves all three.
 FOLD_BAD_PATCH ?= tests/fold/clip_low_gate.patch
 FOLD_BAD_UNIT ?= blff_drive_summer
 FOLD_BAD_REGISTER ?= clip_low
@@ -331,7 +335,7 @@ fold_sdc = $(1)/clocks/$(call fold_field,1,$(2)).sdc
 define fold_unit
 	@mkdir -p $(1)/clocks && printf 'create_clock -name %s -period $(FOLD_CLOCK_PERIOD) [get_ports %s]\n' \
 	  $(foreach clock,$(call fold_field,3,$(3)),$(clock) $(clock)) > $(call fold_sdc,$(1),$(3))
-	$(call paired_proof,$(call fold_field,2,$(3)),$(TOP_DESIGN_RTL),$(call fold_release_rtl,$(2)),$(call fold_sdc,$(1),$(3)),$(1)/$(call fold_field,1,$(3)),$(call fold_field,3,$(3)),$(call fold_field,4,$(3)),$(call fold_field,5,$(3)),$(call fold_field,6,$(3)),$(FOLD_MACRO_LIBS),$(4))
+	$(call paired_proof,$(call fold_field,2,$(3)),$(TOP_DESIGN_RTL),$(call fold_release_rtl,$(2)),$(call fold_sdc,$(1),$(3)),$(1)/$(call fold_field,1,$(3)),$(call fold_field,3,$(3)),$(call fold_field,4,$(3)),$(call fold_field,5,$(3)),$(call fold_field,6,$(3)),$(FOLD_MACRO_LIBS),$(4),$(TOP_INC))
 endef
 
 # Take the release's sources before its recipe, whose proofs read the release's file list as make
@@ -342,24 +346,28 @@ $(FOLD)/release_%/src/designs/blff_top.json: FORCE
 $(FOLD)/release_%_bad/src/designs/blff_top.json: FORCE
 	$(call commit_sources,$(RELEASE_$*),$(FOLD)/release_$*_bad/src,$(FOLD_BAD_PATCH))
 
-.PHONY: equiv-release-1-6 equiv-release-1-6-bad equiv-release-1-7 equiv-release-1-7-bad
+.PHONY: equiv-release-1-6 equiv-release-1-6-bad equiv-release-1-7 equiv-release-1-7-bad equiv-release-1-8 equiv-release-1-8-bad
 equiv-release-1-6: $(FOLD)/release_1_6/src/designs/blff_top.json
 equiv-release-1-6-bad: $(FOLD)/release_1_6_bad/src/designs/blff_top.json
 equiv-release-1-7: $(FOLD)/release_1_7/src/designs/blff_top.json
 equiv-release-1-7-bad: $(FOLD)/release_1_7_bad/src/designs/blff_top.json
+equiv-release-1-8: $(FOLD)/release_1_8/src/designs/blff_top.json
+equiv-release-1-8-bad: $(FOLD)/release_1_8_bad/src/designs/blff_top.json
 
 # Prove every unit of the release's list, then report and judge them all
-equiv-release-1-6 equiv-release-1-7: $(FOLD_MACRO_LIBS)
+equiv-release-1-6 equiv-release-1-7 equiv-release-1-8: $(FOLD_MACRO_LIBS)
 	@python3 scripts/fold_units.py proofs $(FOLD_UNITS) > /dev/null
 	@test -n '$(TOP_DESIGN_RTL)' || { echo "no RTL files read from $(TOP_DESIGN)"; exit 1; }
 	@find $(fold_release_folder) -mindepth 2 -maxdepth 2 -name result.txt -delete
 	@echo "proving the units of $(FOLD_UNITS) against release $(FOLD_RELEASE) ($(FOLD_COMMIT)), clocks at $(FOLD_CLOCK_PERIOD) ns"
 	$(foreach proof,$(fold_proofs),$(call fold_unit,$(fold_release_folder),$(fold_release_folder)/src,$(proof))$(newline))
 	@python3 scripts/fold_units.py report $(FOLD_UNITS) $(fold_release_folder)
+	$(if $(FOLD_PARTITION_UNCHANGED),@for file in $(HARMONIC_RTL); do cmp $$file $(fold_release_folder)/src/$$file || exit 1; done; \
+	  echo "partition sources boxed in every proof: equal to release $(FOLD_RELEASE)'s")
 	@echo "head's units against release $(FOLD_RELEASE), registers paired by name: PASS"
 
 # Put one changed gate into the release's summer, which the proof of that unit must find
-equiv-release-1-6-bad equiv-release-1-7-bad: $(FOLD_MACRO_LIBS)
+equiv-release-1-6-bad equiv-release-1-7-bad equiv-release-1-8-bad: $(FOLD_MACRO_LIBS)
 	@test -n '$(filter $(FOLD_BAD_UNIT)|%,$(fold_proofs))' || { echo "$(FOLD_BAD_UNIT) is not on $(FOLD_UNITS)"; exit 1; }
 	$(call fold_unit,$(fold_release_folder)_bad,$(fold_release_folder)_bad/src,$(filter $(FOLD_BAD_UNIT)|%,$(fold_proofs)),$(FOLD_BAD_REGISTER))
 	@grep -q '^pass:' $(fold_release_folder)_bad/$(FOLD_BAD_UNIT)/result.txt
@@ -449,7 +457,8 @@ ci: cases-check bench-ratio-misses function-top function-harmonic harmonic-timin
   top-timing top-check early-top check-registers check-sram-pins check-sram-pins-bad check-reset-x check-scan-harmonic \
   check-utilization area-breakdown-synthesis area-breakdown-bad \
   check-drive-status check-spares-placed check-spares-bad equiv-release-1-4 equiv-release-1-4-bad \
-  equiv-release-1-6 equiv-release-1-6-bad equiv-release-1-7 equiv-release-1-7-bad compare-release-1-7 compare-release-1-7-bad \
+  equiv-release-1-6 equiv-release-1-6-bad equiv-release-1-7 equiv-release-1-7-bad equiv-release-1-8 equiv-release-1-8-bad \
+  compare-release-1-7 compare-release-1-7-bad \
   function-top-draws function-harmonic-draws
 
 all: harmonic top
@@ -461,9 +470,9 @@ RATIO_MISSES = $(CHECKS)/ratio_misses
 .PHONY: bench-ratio-misses
 bench-ratio-misses:
 	mkdir -p $(RATIO_MISSES)
-	$(call simulate_miss,blff_tb,tb/blff_tb.f,+test=registers +period_of=core +period_ns=10.0,\
+	$(call simulate_miss,blff_tb,designs/blff_top.f,+test=registers +period_of=core +period_ns=10.0,\
 	  $(RATIO_MISSES)/registers.log,no clk_reg edge puts a read of 0xa05 between samples 406 and 412)
-	$(call simulate_miss,blff_tb,tb/blff_tb.f,+test=saturation +then=drive_status +period_of=core +period_ns=10.0,\
+	$(call simulate_miss,blff_tb,designs/blff_top.f,+test=saturation +then=drive_status +period_of=core +period_ns=10.0,\
 	  $(RATIO_MISSES)/saturation.log,no clk_reg edge within 700 puts a DRIVE_STATUS clear on the last clipped word of a run)
 
 # Whole sign-off: both levels from a clean checkout to GDS, the command at each level,
@@ -522,7 +531,8 @@ POWER_PLUSARGS ?=
 POWER_BEFORE_LABEL ?= release 1.6
 POWER_NOTE ?= workload in $(POWER_MODE)$(if $(POWER_PLUSARGS), with $(POWER_PLUSARGS)) on the layouts of this build
 # The PLL's RTL is a stub for synthesis, so its model takes its place.
-POWER_RTL := $(filter-out rtl/blff_pll.sv,$(shell python3 -c 'import json; print(*json.load(open("designs/blff_top.json"))["files"])'))
+POWER_RTL := $(filter-out rtl/blff_pll.sv,$(call design_entry,designs/blff_top.json,files)) \
+  $(addprefix +incdir+,$(call design_entry,designs/blff_top.json,inc))
 POWER_MODELS := $(SIM_CELL_MODELS) $(SRAM_MODEL) views/pll/blff_pll_model.sv
 POWER_NETLISTS := $(POWER_HARMONIC_BUILD)/final/$(HARMONIC).v $(POWER_TOP_BUILD)/final/$(TOP).v
 POWER_DEFS := $(POWER_HARMONIC_BUILD)/final/$(HARMONIC).def $(POWER_TOP_BUILD)/final/$(TOP).def
