@@ -450,6 +450,12 @@ early-harmonic: $(HB)/6_place.def
 early-top: $(TB)/3_place.def
 	signoff run signoff/blff_top.toml --early $< --out build/signoff/early_top
 
+# Early sign-off of the placed derivative
+.PHONY: early-top-256
+early-top-256:
+	$(MAKE) TOP_LEVEL=blff_top_256 build/top_256/3_place.def
+	signoff run signoff/blff_top_256.toml --early build/top_256/3_place.def --out build/signoff/early_top_256
+
 # Continuous integration: function, partition and top to placement, equivalence, early sign-off, layout targets
 .PHONY: ci all
 ci: cases-check bench-ratio-misses function-top function-harmonic harmonic-timing harmonic-check-bad harmonic-check \
@@ -459,7 +465,8 @@ ci: cases-check bench-ratio-misses function-top function-harmonic harmonic-timin
   check-drive-status check-spares-placed check-spares-bad equiv-release-1-4 equiv-release-1-4-bad \
   equiv-release-1-6 equiv-release-1-6-bad equiv-release-1-7 equiv-release-1-7-bad equiv-release-1-8 equiv-release-1-8-bad \
   compare-release-1-7 compare-release-1-7-bad \
-  function-top-draws function-harmonic-draws
+  function-top-draws function-harmonic-draws \
+  early-top-256 top-256-check check-utilization-256 check-utilization-256-bad top-256-trunk-bad top-256-region-bad
 
 all: harmonic top
 
@@ -680,8 +687,35 @@ check-reset-x-netlist: $(TB)/synth/$(TOP).v $(RESET_X_PARTITION)
 
 check-utilization: $(TB)/1_floorplan.def
 	mkdir -p $(CHECKS)
-	CHECK_DEF=$< openroad -exit -no_init -no_splash scripts/check_top_utilization.tcl > $(CHECKS)/utilization.log 2>&1; \
-	  status=$$?; grep -v '^\[\|LEFPARS\|NOWIREEXTENSION\|^$$' $(CHECKS)/utilization.log; exit $$status
+	CHECK_DEF=$< openroad -exit -no_init -no_splash scripts/check_top_utilization.tcl > $(CHECKS)/utilization$(TOP_SUFFIX).log 2>&1; \
+	  status=$$?; grep -v '^\[\|LEFPARS\|NOWIREEXTENSION\|^$$' $(CHECKS)/utilization$(TOP_SUFFIX).log; exit $$status
+
+# Utilization of the derivative at its floorplan
+.PHONY: check-utilization-256 check-utilization-256-bad
+check-utilization-256:
+	$(MAKE) TOP_LEVEL=blff_top_256 check-utilization
+
+# Derivative utilization on floorplan copies just outside and just inside 45.0% to 46.0%
+# Each copy lies within one tap's area (0.00006 points) below its figure, so
+# the copies 0.001 points outside the band show that the check does not round.
+TOP_UTILIZATION_BAD := $(CHECKS)/bad/utilization_256
+TOP_UTILIZATION_CASES := 46.001:FAIL 44.999:FAIL 45.999:PASS 45.001:PASS
+check-utilization-256-bad:
+	$(MAKE) TOP_LEVEL=blff_top_256 build/top_256/1_floorplan.def
+	mkdir -p $(TOP_UTILIZATION_BAD)
+	@for case in $(TOP_UTILIZATION_CASES); do \
+	  utilization=$${case%:*}; verdict=$${case#*:}; copy=$(TOP_UTILIZATION_BAD)/floorplan_$$utilization.def; \
+	  TOP_BUILD=build/top_256 TOP_SETTINGS=$(TOP_FLOW)/settings_256.tcl UTILIZATION=$$utilization COPY_DEF=$$copy \
+	    openroad -exit -no_init -no_splash tests/utilization/make_top_floorplan_copy.tcl > $$copy.log 2>&1 \
+	    || { tail -5 $$copy.log; exit 1; }; \
+	  TOP_BUILD=build/top_256 TOP_SETTINGS=$(TOP_FLOW)/settings_256.tcl CHECK_DEF=$$copy \
+	    openroad -exit -no_init -no_splash scripts/check_top_utilization.tcl > $(TOP_UTILIZATION_BAD)/check_$$utilization.log 2>&1; \
+	  line=$$(grep -E '^top utilization of blff_top_256 ' $(TOP_UTILIZATION_BAD)/check_$$utilization.log); \
+	  echo "copy at $$utilization%: $${line:-no utilization line}" | sed 's/: \(PASS\|FAIL\)$$/, verdict \1/'; \
+	  case "$$line" in *": $$verdict") ;; \
+	    *) echo "derivative utilization on floorplan copies: FAIL, the copy at $$utilization% must give $$verdict"; exit 1;; esac; \
+	done
+	@echo "derivative utilization on floorplan copies: PASS"
 
 $(TB)/1_floorplan.def: $(TB)/1_floorplan.odb
 	@test -f $@

@@ -5,15 +5,28 @@ TOP := blff_top
 # Content stamps, as the Makefile defines them, for the rules below that are read before it does
 HASH_DIR ?= build/hash
 hash ?= $(patsubst %,$(HASH_DIR)/%.sha256,$(1))
-TB ?= build/top
 TOP_FLOW := flow/top
+
+# Level: release 1.8's top or the derivative with 256-word schedules, whose module is also blff_top
+TOP_LEVEL ?= blff_top
+ifeq ($(TOP_LEVEL),blff_top_256)
+TB := build/top_256
+TOP_SETTINGS := $(TOP_FLOW)/settings_256.tcl
+else ifeq ($(TOP_LEVEL),blff_top)
+TB ?= build/top
+TOP_SETTINGS := $(TOP_FLOW)/settings.tcl
+else
+$(error TOP_LEVEL must be blff_top or blff_top_256, not $(TOP_LEVEL))
+endif
+export TOP_SETTINGS
+TOP_SUFFIX := $(if $(filter blff_top_256,$(TOP_LEVEL)),_256)
 TOP_SDC := constraints/blff_top.sdc
 TOP_PARTITION_VIEWS ?= build/harmonic/views
 TOP_PARTITION_BUILD ?= build/harmonic
 TOP_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 # Sources, include folders and SRAM of the level, from its design description
-TOP_DESIGN ?= designs/blff_top.json
+TOP_DESIGN ?= designs/$(TOP_LEVEL).json
 design_entry = $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))[sys.argv[2]])' $(1) $(2))
 TOP_DESIGN_RTL := $(call design_entry,$(TOP_DESIGN),files)
 TOP_INC := $(call design_entry,$(TOP_DESIGN),inc)
@@ -31,7 +44,7 @@ SRAM := $(filter sky130_sram_%,$(call design_entry,$(TOP_DESIGN),macros))
 SRAM_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
 TOP_SRAM_LIB := $(TB)/kit/$(SRAM)_TT_1p8V_25C.lib
 
-TOP_COMMON := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/load.tcl flow/common/scan.tcl flow/common/spares.tcl $(TOP_SDC) $(PLL_VIEWS) $(PARTITION_VIEWS) $(TOP_SRAM_LIB) \
+TOP_COMMON := $(sort $(TOP_FLOW)/settings.tcl $(TOP_SETTINGS)) $(TOP_FLOW)/load.tcl flow/common/scan.tcl flow/common/spares.tcl $(TOP_SDC) $(PLL_VIEWS) $(PARTITION_VIEWS) $(TOP_SRAM_LIB) \
   $(TB)/partition_views.txt flow/common/mode.mk
 
 export TOP_BUILD := $(TB)
@@ -179,7 +192,7 @@ $(TB)/reports/layout_check.txt: $(call hash,$(TB)/3_place.def scripts/check_top_
 	mv $@.log $@
 
 # Picture of the placed top
-doc/images/blff_top_placed.png: $(call hash,$(TB)/3_place.def $(TOP_FLOW)/image.tcl)
+doc/images/blff_top$(TOP_SUFFIX)_placed.png: $(call hash,$(TB)/3_place.def $(TOP_FLOW)/image.tcl)
 	mkdir -p $(TB)/logs doc/images
 	QT_QPA_PLATFORM=offscreen TOP_IMAGE=$@ openroad -exit -no_init -no_splash $(TOP_FLOW)/image.tcl \
 	  > $(TB)/logs/image.log 2>&1 || { tail -20 $(TB)/logs/image.log; exit 1; }
@@ -209,9 +222,9 @@ top-congestion: $(TB)/reports/congestion.txt
 	head -12 $<
 top-check: $(TB)/reports/layout_check.txt
 	tail -3 $<
-top-image: doc/images/blff_top_placed.png
+top-image: doc/images/blff_top$(TOP_SUFFIX)_placed.png
 top-early: $(TB)/3_place.def
-	signoff run signoff/$(TOP).toml --early $< --out build/flow_top/early
+	signoff run signoff/$(TOP_LEVEL).toml --early $< --out build/flow_top$(TOP_SUFFIX)/early
 
 top-capture-report: $(TB)/reports/capture_paths.rpt
 top: top-timing top-congestion top-check top-final-timing top-gds top-views top-capture-report
@@ -238,7 +251,7 @@ $(TOP_PARTITION_BUILD)/views/blff_harmonic_%.sdc: $(call hash,$(TOP_PARTITION_BU
 # Views that the level flows don't write are made in HANDOFF_WORK from the
 # routed databases: netlists with supply pins, both levels' SPEF at the kit's
 # maximum and minimum RC, and flat timing on exactly these SPEF files.
-HANDOFF := build/handoff
+HANDOFF := build/handoff$(TOP_SUFFIX)
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_FLAT := $(HANDOFF_WORK)/flat
 PARTITION := blff_harmonic
@@ -430,10 +443,60 @@ handoff: $(HANDOFF_SOURCES)
 	@echo "hand-off: $$(wc -l < $(HANDOFF)/SHA256SUMS) files in $(HANDOFF)"
 
 # Picture of the routed top
-doc/images/blff_top_routed.png: $(call hash,$(TB)/final/$(TOP).def $(TOP_FLOW)/image_routed.tcl)
+doc/images/blff_top$(TOP_SUFFIX)_routed.png: $(call hash,$(TB)/final/$(TOP).def $(TOP_FLOW)/image_routed.tcl)
 	mkdir -p $(TB)/logs doc/images
 	QT_QPA_PLATFORM=offscreen TOP_IMAGE=$@ openroad -exit -no_init -no_splash $(TOP_FLOW)/image_routed.tcl \
 	  > $(TB)/logs/image_routed.log 2>&1 || { tail -20 $(TB)/logs/image_routed.log; exit 1; }
 
 .PHONY: top-image-routed
-top-image-routed: doc/images/blff_top_routed.png
+top-image-routed: doc/images/blff_top$(TOP_SUFFIX)_routed.png
+
+# Derivative with 256-word schedules
+# Each target makes the derivative's stages in build/top_256 in a make of its own.
+TOP_256 := build/top_256
+.PHONY: top-256 top-256-place top-256-check top-256-congestion top-256-timing top-256-image top-256-image-routed \
+  top-256-trunk-bad top-256-region-bad
+top-256:
+	$(MAKE) TOP_LEVEL=blff_top_256 top
+top-256-place:
+	$(MAKE) TOP_LEVEL=blff_top_256 top-place
+top-256-check:
+	$(MAKE) TOP_LEVEL=blff_top_256 top-check
+top-256-congestion:
+	$(MAKE) TOP_LEVEL=blff_top_256 top-congestion
+top-256-timing:
+	$(MAKE) TOP_LEVEL=blff_top_256 top-timing
+top-256-image:
+	$(MAKE) TOP_LEVEL=blff_top_256 top-image
+top-256-image-routed:
+	$(MAKE) TOP_LEVEL=blff_top_256 top-image-routed
+
+# Stages of the derivative on bad copies of its settings, which must stop on the rows
+# Each copy sources the derivative's settings and changes one line. The stage
+# runs on the derivative's own database in a folder of its own, and passes
+# only when it exits with the error named.
+TOP_256_BAD := build/checks/bad/top_256
+# bad_stage NAME STAGE DATABASE SETTING ERROR
+define bad_stage
+	rm -rf $(TOP_256_BAD)/$(1) && mkdir -p $(TOP_256_BAD)/$(1)/reports
+	ln -s $(abspath $(TOP_256)/$(3).odb) $(TOP_256_BAD)/$(1)/$(3).odb
+	ln -s $(abspath $(TOP_256)/kit) $(TOP_256_BAD)/$(1)/kit
+	printf '%s\n' '# Bad copy of the derivative settings' 'source $(abspath $(TOP_FLOW)/settings_256.tcl)' '$(4)' \
+	  > $(TOP_256_BAD)/$(1)/settings.tcl
+	TOP_BUILD=$(TOP_256_BAD)/$(1) TOP_SETTINGS=$(TOP_256_BAD)/$(1)/settings.tcl BLFF_FLOW=1 MODE=$(FLOW_MODE) \
+	  $(PNR) $(PNR_FLAGS) $(TOP_FLOW)/$(2).tcl > $(TOP_256_BAD)/$(1)/stage.log 2>&1; \
+	  status=$$?; grep -m1 -o '$(5).*' $(TOP_256_BAD)/$(1)/stage.log | sed 's/^/  stage stopped: /'; \
+	  if [ $$status -ne 0 ] && grep -q '$(5)' $(TOP_256_BAD)/$(1)/stage.log; then \
+	    echo "$(2) stage on the bad copy $(1): stopped as it must"; \
+	  else tail -5 $(TOP_256_BAD)/$(1)/stage.log; echo "$(2) stage on the bad copy $(1): did not stop on the rows"; exit 1; fi
+endef
+
+# The trunk's columns 100 um inside the partitions' outer edges put the center line's nodes over the channels
+top-256-trunk-bad:
+	$(MAKE) TOP_LEVEL=blff_top_256 $(TOP_256)/3_place.odb
+	$(call bad_stage,trunk,cts,3_place,set trunk_column_setback -100.0,trunk nodes of lines with sinks lie on no row)
+
+# The broadcast region in the spare width west of the partitions, which the derivative does not have
+top-256-region-bad:
+	$(MAKE) TOP_LEVEL=blff_top_256 $(TOP_256)/2_pdn.odb
+	$(call bad_stage,region,place,2_pdn,set region_groups [lreplace [set region_groups] 1 1 west_spare],the broadcast region .* lies on no row)

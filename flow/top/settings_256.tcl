@@ -1,0 +1,36 @@
+# Derivative top level flow settings
+
+# Start from release 1.8's settings
+source [file join [file dirname [info script]] settings.tcl]
+set level blff_top_256
+
+# Macros
+set sram_master sky130_sram_1kbyte_1rw1r_32x256_8
+set sram_lef $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$sram_master.lef
+set sram_lib $build_dir/kit/${sram_master}_TT_1p8V_25C.lib
+
+# Floorplan (doc/floorplan.rst, Derivative with 256-word schedules)
+# The two partitions and the middle channel are wider than the north SRAM
+# row, so they set the span. The SRAM rows stand east of the span's middle,
+# so that the register port keeps about 170 um beside the PLL halo, as in
+# release 1.8.
+set west_region 185.0
+set east_region 125.0
+set sram_west_share 0.8
+
+# Regions of the top's own registers, by instance name
+# The partitions leave no spare width beside them, so the broadcast
+# registers take the east part of the west region at the center channel's
+# west end, and the landing registers of u_harm1 and u_harm3 the west half
+# of the east region at its east end. The accumulator and core regions
+# stand one above the other in the west part, since the legalizer gives
+# sites where two regions overlap to one of them alone, and the column
+# between them and the broadcast region is left to the logic between the
+# registers.
+set region_groups {
+  broadcast   {west 0.7 1.0} 0.42 0.58 {smp_* u_accum.nco_phase* u_seq.sched_* u_seq.cfg_*}
+  landing     {east 0.0 0.5} 0.42 0.58 {u_summer.landed_*}
+  accumulator {west 0.0 0.45} 0.48 0.72 {u_accum.*}
+  core        {west 0.0 0.45} 0.30 0.48 {u_seq.* adc_*_q* u_core_reset*}
+  summer      {east 0.5 1.0} 0.40 0.60 {u_summer.*}
+}
