@@ -4,13 +4,20 @@
 foreach {name value} {TOP_BUILD build/top TOP_SDC constraints/blff_top.sdc TOP_PARTITION_VIEWS build/harmonic/views} {
   if {![info exists ::env($name)]} { set ::env($name) $value }
 }
-source flow/top/settings.tcl
+source [expr {[info exists ::env(TOP_SETTINGS)] ? $::env(TOP_SETTINGS) : "flow/top/settings.tcl"}]
 set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build_dir/3_place.def"}]
 
 # Targets
+# The derivative's outline follows from its rows and the 46% target, and
+# its SRAM rows stand within the partitions' span.
 set utilization_target 46.0
 set utilization_band 4.0
-set aspect_range {1.5 1.7}
+set level_targets {
+  blff_top     {aspect {1.5 1.7} srams_over_partitions 0}
+  blff_top_256 {aspect {1.2 1.4} srams_over_partitions 1}
+}
+if {![dict exists $level_targets $level]} { error "no targets for level $level" }
+set aspect_range [dict get $level_targets $level aspect]
 set max_plain_channel 25.0
 set min_sram_channel 40.0
 set min_sram_gap 60.0
@@ -158,12 +165,23 @@ foreach {west east} {u_sram_gain0 u_sram_freq u_sram_freq u_sram_gain1} {
 }
 lassign [bbox_um u_sram_freq] fx1 fy1 fx2 fy2
 verdict "frequency SRAM over the join" [expr {$fx1 < $h0x2 && $fx2 > $h1x1}] [format "%.2f to %.2f across %.2f to %.2f" $fx1 $fx2 $h0x2 $h1x1]
+if {[dict get $level_targets $level srams_over_partitions]} {
+  foreach {sram partition} {u_sram_gain0 u_harm0 u_sram_gain1 u_harm1 u_sram_gain2 u_harm2 u_sram_gain3 u_harm3} {
+    lassign [bbox_um $sram] sx1 sy1 sx2 sy2
+    lassign [bbox_um $partition] px1 py1 px2 py2
+    verdict "SRAM over its partition $sram" [expr {$sx1 >= $px1 && $sx2 <= $px2}] \
+      [format "%.2f to %.2f within %s's %.2f to %.2f" $sx1 $sx2 $partition $px1 $px2]
+  }
+}
 
 # Check the PLL corner and halo
 set pll [find_macro $pll_instance]
 lassign [lmap value [box_of [$pll getBBox]] {um $value}] px1 py1 px2 py2
 verdict "PLL corner" [expr {$px1 - [um [$core xMin]] < 5.0 && [um [$core yMax]] - $py2 < 5.0}] \
   [format "at %.2f %.2f, core corner %.2f %.2f" $px1 $py2 [um [$core xMin]] [um [$core yMax]]]
+set gain0_west [lindex [bbox_um u_sram_gain0] 0]
+verdict "PLL west of u_sram_gain0" [expr {$px2 + $halo_target < $gain0_west}] \
+  [format "halo to %.2f, u_sram_gain0 from %.2f" [expr {$px2 + $halo_target}] $gain0_west]
 set halo_dbu [expr {round($halo_target * $dbu)}]
 set halo [list [expr {max([$die xMin], round($px1 * $dbu) - $halo_dbu)}] [expr {round($py1 * $dbu) - $halo_dbu}] \
   [expr {round($px2 * $dbu) + $halo_dbu}] [expr {min([$die yMax], round($py2 * $dbu) + $halo_dbu)}]]

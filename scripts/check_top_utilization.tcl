@@ -4,10 +4,19 @@
 foreach {name value} {TOP_BUILD build/top TOP_SDC constraints/blff_top.sdc TOP_PARTITION_VIEWS build/harmonic/views} {
   if {![info exists ::env($name)]} { set ::env($name) $value }
 }
-source flow/top/settings.tcl
+source [expr {[info exists ::env(TOP_SETTINGS)] ? $::env(TOP_SETTINGS) : "flow/top/settings.tcl"}]
 set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build_dir/1_floorplan.def"}]
-set target 46.0
-set tolerance 2.0
+
+# Band of each level, compared unrounded
+# The derivative's die is at most 3,530,000 um2, which its rows reach at
+# 45.0%, so its band lies between that and the 46% target.
+set bands {blff_top {44.0 48.0} blff_top_256 {45.0 46.0}}
+if {![dict exists $bands $level]} {
+  puts "error: no utilization band for $level"
+  puts "top utilization: FAIL (could not run)"
+  exit 1
+}
+lassign [dict get $bands $level] low high
 
 proc give_up {text} {
   puts "error: $text"
@@ -67,7 +76,8 @@ set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
 set free_area [expr {$core_area - [dict get $area partitions]}]
 set own_area [expr {[dict get $area cells] + [dict get $area taps] + [dict get $area srams] + [dict get $area pll]}]
 set utilization [expr {100.0 * $own_area / $free_area}]
-puts [format "  core %.0f um2, less the partitions %.0f um2" $core_area $free_area]
-puts [format "top utilization %.1f%% (target %.0f%%, tolerance %.0f points): %s" $utilization $target $tolerance \
-  [expr {abs($utilization - $target) <= $tolerance ? "PASS" : "FAIL"}]]
-exit [expr {abs($utilization - $target) <= $tolerance ? 0 : 1}]
+set passed [expr {$utilization >= $low && $utilization <= $high}]
+puts [format "  core %.0f um2, less the partitions %.0f um2, own area %.1f um2" $core_area $free_area $own_area]
+puts [format "top utilization of %s %.4f%% (band %.1f%% to %.1f%%): %s" $level $utilization $low $high \
+  [expr {$passed ? "PASS" : "FAIL"}]]
+exit [expr {$passed ? 0 : 1}]
