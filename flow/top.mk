@@ -158,10 +158,11 @@ $(TB)/final/$(TOP).def: $(TB)/7_fill.odb
 # Stream the routed top with the partitions' and SRAMs' layouts; the PLL stays a black box
 $(TB)/final/$(TOP).gds: $(call hash,$(TB)/final/$(TOP).def $(TOP_FLOW)/gds.py) $(TOP_PARTITION_BUILD)/final/blff_harmonic.gds
 	mkdir -p $(TB)/logs
-	klayout -zz -r $(TOP_FLOW)/gds.py -rd def_file=$(TB)/final/$(TOP).def -rd out_file=$@ \
+	klayout -zz -r $(TOP_FLOW)/gds.py -rd def_file=$(TB)/final/$(TOP).def -rd out_file=$@ -rd sram_master=$(SRAM) \
 	  -rd partition_gds_file=$(TOP_PARTITION_BUILD)/final/blff_harmonic.gds -rd partition_lef_file=$(TOP_PARTITION_VIEWS)/blff_harmonic.lef \
 	  > $(TB)/logs/gds.log 2>&1 || { tail -20 $(TB)/logs/gds.log; exit 1; }
 	tail -2 $(TB)/logs/gds.log
+	@test -s $@ || { echo "no GDS written to $@"; exit 1; }
 	klayout -zz -r flow/harmonic/npc_pairs.py -rd def_file=$(TB)/final/$(TOP).def \
 	  -rd out_file=$(TB)/reports/npc_cells_final.txt > $(TB)/logs/npc_final.log 2>&1 \
 	  || { tail -20 $(TB)/logs/npc_final.log; exit 1; }

@@ -10,7 +10,7 @@ partition_gds = partition_gds_file
 partition_lef = partition_lef_file
 kit = os.path.join(os.environ["PDK_ROOT"], "sky130A", "libs.ref")
 cells = os.path.join(kit, "sky130_fd_sc_hd")
-sram = "sky130_sram_2kbyte_1rw1r_32x512_8"
+sram = sram_master
 black_boxes = {"blff_pll"}
 tech_file = os.path.join(os.environ["FLOW_HOME"], "platforms", "sky130hd", "sky130hd.lyt")
 print(f"streaming {def_path} into {out_path}")
@@ -38,7 +38,8 @@ layout.read(partition_gds)
 empty = [cell.name for cell in layout.each_cell()
          if cell.cell_index() != top.cell_index() and cell.bbox().empty() and cell.name not in black_boxes]
 if empty:
-    sys.exit(f"cells without a layout: {empty[:10]}")
+    print(f"cells without a layout: {empty[:10]}")
+    sys.exit(1)
 
 # Copy the top's pin shapes from datatype 16 to 20, so that they count as metal
 for index in layout.layer_indexes():
