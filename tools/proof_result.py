@@ -35,9 +35,9 @@ def main():
         return 0
     why = " ".join(str(report.get("why", "")).split())[:300]
 
-    # A difference expected at one register: every point that differs is that register's pin
+    # A difference expected at one register: every point that differs is that register, or its pin
     if differs_at:
-        register = re.compile(re.escape(differs_at) + r"(\[\d+\])?\$")
+        register = re.compile(re.escape(differs_at) + r"(\[\d+\])?(\$|$)")
         points = [item.get("golden", "") for item in report.get("comparison", {}).get("differences", [])]
         if status == 1 and points and all(register.match(point) for point in points):
             print(f"pass: differs at {differs_at} alone, as it must ({', '.join(points)}; exit 1)")
