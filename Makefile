@@ -296,10 +296,16 @@ equiv-release-1-8 equiv-release-1-8-bad: FOLD_COMMIT = $(RELEASE_1_8)
 equiv-release-1-8 equiv-release-1-8-bad: FOLD_UNITS = tests/fold/release_1_8_units.txt
 equiv-release-1-8 equiv-release-1-8-bad: FOLD_CLOCK_PERIOD = 10.0
 equiv-release-1-8: FOLD_PARTITION_UNCHANGED = yes
+
+# Release 1.8's register port with the 256-word level's BP_LAST reset value, which the proof of that
+# unit at the 512-word depth must find at bp_last
+equiv-release-1-8-bad: FOLD_BAD_PATCH = tests/fold/bp_last_reset_255.patch
+equiv-release-1-8-bad: FOLD_BAD_UNIT = blff_reg_port
+equiv-release-1-8-bad: FOLD_BAD_REGISTER = bp_last
 fold_release_folder = $(FOLD)/release_$(subst .,_,$(FOLD_RELEASE))
 
 # One gate of the release's summer changed, which the proof of that unit must find at that register.
-# The summer is the same in releases 1.6, 1.7 and 1.8, so one patch serves all three.
+# The summer is the same in releases 1.6 and 1.7, so one patch serves both.
 FOLD_BAD_PATCH ?= tests/fold/clip_low_gate.patch
 FOLD_BAD_UNIT ?= blff_drive_summer
 FOLD_BAD_REGISTER ?= clip_low
@@ -366,7 +372,7 @@ equiv-release-1-6 equiv-release-1-7 equiv-release-1-8: $(FOLD_MACRO_LIBS)
 	  echo "partition sources boxed in every proof: equal to release $(FOLD_RELEASE)'s")
 	@echo "head's units against release $(FOLD_RELEASE), registers paired by name: PASS"
 
-# Put one changed gate into the release's summer, which the proof of that unit must find
+# Put the bad patch into the release's unit, whose proof must find it
 equiv-release-1-6-bad equiv-release-1-7-bad equiv-release-1-8-bad: $(FOLD_MACRO_LIBS)
 	@test -n '$(filter $(FOLD_BAD_UNIT)|%,$(fold_proofs))' || { echo "$(FOLD_BAD_UNIT) is not on $(FOLD_UNITS)"; exit 1; }
 	$(call fold_unit,$(fold_release_folder)_bad,$(fold_release_folder)_bad/src,$(filter $(FOLD_BAD_UNIT)|%,$(fold_proofs)),$(FOLD_BAD_REGISTER))
