@@ -535,7 +535,7 @@ is the register port in the west region, then ``u_station_gain0``
 (north-east), ``u_station_gain3`` (south-east) and ``u_station_gain2``
 (south-west), and from ``u_station_gain2`` back to the register port.
 
-.. list-table:: Request ring, 48 nets a hop
+.. list-table:: Request ring, 48 nets a hop (47 in ``blff_top_256``)
    :header-rows: 1
 
    * - Signal
@@ -548,12 +548,13 @@ is the register port in the west region, then ``u_station_gain0``
      - one-hot table select, bit 0 the frequency table and bit *j* + 1 gain
        table *j*
    * - ``request_address[8:0]``
-     - word address
+     - word address (``[7:0]`` in ``blff_top_256``)
    * - ``request_data[31:0]``
      - the word to write, or the word read once a read is done
 
 The register port launches a table access once, from registers, in the cycle
-after its core side takes the request. Every station loads each request that
+after its core side takes the request. A word past the schedule depth never
+reaches the core side, so it never enters the ring. Every station loads each request that
 reaches it into its request registers, which have no reset and drive its
 SRAM's address, write data and write enable pins directly. A station passes a
 request for another table on in the next cycle. The addressed station holds
