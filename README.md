@@ -170,6 +170,7 @@ Other targets:
 | `make sram-read-times` | the latest SRAM read time at which every read path holds at ss, at 100 and 75 MHz |
 | `make equiv-release-1-6 equiv-release-1-6-bad` | each unit of `tests/fold/release_1_6_units.txt` and each level whole, synthesized from commit `534a57f` and proved equal to the RTL with registers paired by name, listing the units proved and those taken off with their reasons, and the summer's proof failing at `clip_low` on one changed gate (needs the clone's whole history) |
 | `make equiv-release-1-7 equiv-release-1-7-bad` | the same proofs against release 1.7 (commit `a751795`), with the units of `tests/fold/release_1_7_units.txt` (needs the clone's whole history) |
+| `make equiv-release-1-8 equiv-release-1-8-bad` | the same proofs against release 1.8 (commit `7eb6fba`) at the 512-word depth, with the units of `tests/fold/release_1_8_units.txt`, the partition boxed and its sources compared with the release's byte for byte, and the register port's proof failing at `bp_last` on the 256-word reset value (needs the clone's whole history) |
 | `make compare-release-1-7 compare-release-1-7-bad` | the sine generator, the frame MAC with the rotator, and the whole partition compared with release 1.7's sources in the simulator, every cycle, and the same benches failing on two changed copies (about 9 s; needs the clone's whole history) |
 | `make harmonic-check-bad` | the partition's layout check on floorplan copies at 50.01%, 46.99%, 49.99% and 47.01%, of which the first two must fail |
 | `make area-breakdown area-breakdown-bad` | the partition's area by unit and kind at synthesis and on the routed layout, in `build/area`, and the breakdown on three bad inputs, each of which must fail |
