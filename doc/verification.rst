@@ -638,13 +638,16 @@ and sign-off runs them in Verilator:
 
    signoff run signoff/blff_top.toml --only design,bench
 
-``tb/blff_tb.f`` lists the sources, the kit's SRAM and cell models and the
-PLL's behavioural model, so that you can run one case by hand, in Verilator
-or in the four-state simulator of ``tools/README.rst``:
+``designs/blff_top.f`` lists the sources with the 512-word include folder,
+the kit's SRAM and cell models and the PLL's behavioural model, so that you
+can run one case by hand, in Verilator or in the four-state simulator of
+``tools/README.rst``. ``designs/blff_top_256.f`` does the same for
+``blff_top_256``. The locked ``tb/blff_tb.f`` names no include folder, so the
+top no longer builds from it alone.
 
 .. code-block:: none
 
-   verilator --binary --timing --top-module blff_tb -f tb/blff_tb.f -Mdir build/verif/obj -o blff_tb
+   verilator --binary --timing --top-module blff_tb -f designs/blff_top.f -Mdir build/verif/obj -o blff_tb
    build/verif/obj/blff_tb +test=schedule
 
 ``tb/blff_harmonic_tb.f`` does the same for the partition testbench, whose
