@@ -474,14 +474,60 @@ signoff: harmonic top handoff
 	signoff run signoff/blff_top.toml --out build/signoff/blff_top
 	$(MAKE) -k checks
 
+# Level of the top that the own checks read
+# TOP_LEVEL picks the top, and the flow's variables follow it (TB, SRAM). The derivative's checks stop here where
+# they would read the base's layout.
+TOP_LEVEL ?= blff_top
+ifeq ($(TOP_LEVEL),blff_top)
+LEVEL_SUFFIX :=
+LEVEL_TB := build/top
+LEVEL_SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+else ifeq ($(TOP_LEVEL),blff_top_256)
+LEVEL_SUFFIX := _256
+LEVEL_TB := build/top_256
+LEVEL_SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
+else
+$(error TOP_LEVEL is $(TOP_LEVEL), where blff_top or blff_top_256 is known)
+endif
+ifneq ($(TB) $(SRAM),$(LEVEL_TB) $(LEVEL_SRAM))
+$(error level $(TOP_LEVEL) needs TB=$(LEVEL_TB) and SRAM=$(LEVEL_SRAM), the flow gives TB=$(TB) and SRAM=$(SRAM))
+endif
+LEVEL_DESIGN := designs/$(TOP_LEVEL).json
+LEVEL_CONFIG := signoff/$(TOP_LEVEL).toml
+LEVEL_LIMITS := signoff/$(TOP_LEVEL).limits.toml
+LEVEL_SIGNOFF := build/signoff/$(TOP_LEVEL)
+export TOP_SETTINGS := $(TOP_FLOW)/settings$(LEVEL_SUFFIX).tcl
+
+# RTL of the level, its include folders and its SRAM wrapper, from the design description
+LEVEL_RTL := $(shell python3 -c 'import json; print(*json.load(open("$(LEVEL_DESIGN)"))["files"])' 2> /dev/null)
+LEVEL_INCLUDES := $(shell python3 -c 'import json; print(*json.load(open("$(LEVEL_DESIGN)")).get("inc", []))' 2> /dev/null)
+LEVEL_INCDIRS := $(addprefix +incdir+,$(LEVEL_INCLUDES))
+SRAM_WRAPPER := $(basename $(notdir $(filter rtl/blff_sram_%x32.sv,$(LEVEL_RTL))))
+
+# Own checks of the derivative, each in the derivative's own folders
+LEVEL_256_TARGETS := checks power-breakdown power-breakdown-bad power-breakdown-fast power-breakdown-fast-bad \
+  ir-drop ir-drop-fast ir-drop-bad sram-read-times sram-read-times-bad check-flat-timing check-flat-kit \
+  check-clock-tree check-pll-layout check-spares check-spares-placed check-spares-bad-regions check-capture-bounds \
+  check-capture-sdc check-scan-top check-scan-capture check-registers check-sram-pins check-sram-pins-bad \
+  check-reset-x check-reset-x-netlist check-utilization spare-gate-trial
+.PHONY: $(addsuffix -256,$(LEVEL_256_TARGETS))
+$(addsuffix -256,$(LEVEL_256_TARGETS)):
+	$(MAKE) --no-print-directory TOP_LEVEL=blff_top_256 HANDOFF=build/handoff_256 $(patsubst %-256,%,$@)
+
 # Own checks
 include tools/checks.mk
 
-CHECKS := build/checks
+CHECKS := build/checks$(LEVEL_SUFFIX)
 CHECK_LIBS := --lib $(LIB_SS) --lib $(TOP_SRAM_LIB) --lib views/pll/blff_pll_ss_100C_1v60.lib \
   --lib $(TOP_PARTITION_VIEWS)/blff_harmonic_ss_100C_1v60.lib
 SRAM_MODEL := -v $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$(SRAM).v
 RESET_X_TB := tests/reset_x/blff_reset_x_tb.sv
+
+# Stop a run on the level's RTL where the design description gave no files or no SRAM wrapper
+define level_rtl_present
+	@test -n '$(LEVEL_RTL)' || { echo "no RTL files read from $(LEVEL_DESIGN)"; exit 1; }
+	@test -n '$(SRAM_WRAPPER)' || { echo "no SRAM wrapper rtl/blff_sram_*x32.sv among the files of $(LEVEL_DESIGN)"; exit 1; }
+endef
 
 # Scan levels: placed netlist, chain count, and what the chain trace and the run add
 # The top's chains run through the partition netlist in SCAN_PARTITION.
@@ -496,8 +542,8 @@ SCAN_FILES_top := -DLEVEL_TOP $(SCAN_PARTITION) views/pll/blff_pll_model.sv $(SR
 .PHONY: checks check-registers check-sram-pins check-reset-x check-reset-x-netlist check-utilization \
   check-flat-timing check-clock-tree check-pll-layout check-scan-capture check-capture-bounds check-capture-sdc
 checks: check-registers check-sram-pins check-reset-x check-reset-x-netlist check-utilization check-spares \
-  check-scan-harmonic check-scan-top check-flat-timing check-clock-tree check-pll-layout check-scan-capture \
-  check-drive-status check-capture-bounds check-capture-sdc sram-read-times
+  check-scan-harmonic check-scan-top check-flat-timing check-clock-tree check-flat-kit check-pll-layout \
+  check-scan-capture check-drive-status check-capture-bounds check-capture-sdc sram-read-times
 
 # Power breakdown of both levels on the workload
 # It reads the routed levels and the sign-off reports of this build as the
@@ -507,11 +553,11 @@ checks: check-registers check-sram-pins check-reset-x check-reset-x-netlist chec
 # empty while the top has no sign-off report.
 include tools/power.mk
 
-POWER ?= build/power
+POWER ?= build/power$(LEVEL_SUFFIX)
 POWER_HARMONIC_BUILD ?= $(HB)
 POWER_TOP_BUILD ?= $(TB)
 POWER_SIGNOFF_HARMONIC ?= build/signoff/blff_harmonic/report.json
-POWER_SIGNOFF_TOP ?= build/signoff/blff_top/report.json
+POWER_SIGNOFF_TOP ?= $(LEVEL_SIGNOFF)/report.json
 # Release 1.6's figures, against which the tables compare this build (runs/power_breakdown_1_5.json for release 1.5's)
 POWER_BEFORE ?= runs/power_breakdown_1_6.json
 # RTL clock gates that layouts older than the RTL lack (give 'u_sram_*' for release 1.5's layouts)
@@ -521,8 +567,11 @@ POWER_MODE ?= func
 POWER_PLUSARGS ?=
 POWER_BEFORE_LABEL ?= release 1.6
 POWER_NOTE ?= workload in $(POWER_MODE)$(if $(POWER_PLUSARGS), with $(POWER_PLUSARGS)) on the layouts of this build
-# The PLL's RTL is a stub for synthesis, so its model takes its place.
-POWER_RTL := $(filter-out rtl/blff_pll.sv,$(shell python3 -c 'import json; print(*json.load(open("designs/blff_top.json"))["files"])'))
+# The PLL's RTL is a stub for synthesis, so its model takes its place. The probe binds to the level's SRAM wrapper.
+POWER_RTL := $(filter-out rtl/blff_pll.sv,$(LEVEL_RTL))
+POWER_PROBE := +define+BLFF_SRAM_WRAPPER=$(SRAM_WRAPPER) scripts/power_probe.sv
+# The derivative's testbench cases stand in a folder of their own
+POWER_CASES := $(if $(LEVEL_SUFFIX),+cases=tests/cases$(LEVEL_SUFFIX))
 POWER_MODELS := $(SIM_CELL_MODELS) $(SRAM_MODEL) views/pll/blff_pll_model.sv
 POWER_NETLISTS := $(POWER_HARMONIC_BUILD)/final/$(HARMONIC).v $(POWER_TOP_BUILD)/final/$(TOP).v
 POWER_DEFS := $(POWER_HARMONIC_BUILD)/final/$(HARMONIC).def $(POWER_TOP_BUILD)/final/$(TOP).def
@@ -533,7 +582,7 @@ POWER_LEVEL_ENV = HARMONIC_BUILD=$(POWER_HARMONIC_BUILD) HARMONIC_SDC=$(HARMONIC
   TOP_SDC=$(TOP_SDC) TOP_PARTITION_VIEWS=$(POWER_HARMONIC_BUILD)/views POWER_SAIF=$(POWER)/gate/workload.saif \
   POWER_MODE=$(POWER_MODE)
 POWER_INPUTS = $(POWER_NETLISTS) $(POWER_DEFS) $(POWER_LIBS) $(POWER_HARMONIC_BUILD)/views/$(HARMONIC).lef \
-  $(HARMONIC_SDC) $(TOP_SDC) signoff/blff_top.limits.toml $(POWER_SIGNOFF_HARMONIC) $(POWER_SIGNOFF_TOP) $(POWER_BEFORE)
+  $(HARMONIC_SDC) $(TOP_SDC) $(LEVEL_LIMITS) $(LEVEL_CONFIG) $(POWER_SIGNOFF_HARMONIC) $(POWER_SIGNOFF_TOP) $(POWER_BEFORE)
 
 # Sign-off's power of releases 1.0.1 and 1.2, partition and top (runs/release_1_2.rst)
 POWER_RISE := --rise-harmonic 6.49 7.14 --rise-top 84.36 88.93
@@ -541,8 +590,8 @@ POWER_RISE := --rise-harmonic 6.49 7.14 --rise-top 84.36 88.93
 POWER_ARGUMENTS = --top $(POWER)/top --harmonic $(foreach copy,$(POWER_COPIES),$(POWER)/harmonic$(copy)) \
   --netlist $(POWER_TOP_BUILD)/final/$(TOP).v --def-top $(POWER_TOP_BUILD)/final/$(TOP).def \
   --def-harmonic $(POWER_HARMONIC_BUILD)/final/$(HARMONIC).def $(addprefix --lib ,$(POWER_LIBS)) \
-  --probe $(POWER)/rtl/sim.log --limits signoff/blff_top.limits.toml $(POWER_RISE) \
-  --goals signoff/blff_harmonic.toml signoff/blff_top.toml \
+  --probe $(POWER)/rtl/sim.log --limits $(LEVEL_LIMITS) --sram $(SRAM) --top-level $(TOP_LEVEL) $(POWER_RISE) \
+  --goals signoff/blff_harmonic.toml $(LEVEL_CONFIG) \
   --signoff-harmonic '$(POWER_SIGNOFF_HARMONIC)' --signoff-top '$(POWER_SIGNOFF_TOP)' --before '$(POWER_BEFORE)' \
   --before-label '$(POWER_BEFORE_LABEL)' --mode $(POWER_MODE) --plusargs '$(POWER_PLUSARGS)' \
   --saif $(POWER)/gate/workload.saif --note '$(POWER_NOTE)' \
@@ -561,13 +610,14 @@ $(POWER)/inputs.txt: FORCE
 
 # Count the clock gates' open cycles and the SRAM accesses on the RTL
 $(POWER)/rtl/sim.log: $(POWER)/inputs.txt
+	$(level_rtl_present)
 	mkdir -p $(@D)
 	rm -f $@
-	$(call power_rtl_run,$(POWER_RTL) $(POWER_MODELS) tb/blff_tb.sv scripts/power_probe.sv,$@,$(POWER_PLUSARGS))
+	$(call power_rtl_run,$(LEVEL_INCDIRS) $(POWER_RTL) $(POWER_MODELS) tb/blff_tb.sv $(POWER_PROBE),$@,$(POWER_PLUSARGS) $(POWER_CASES))
 
 # Record the activity of every cell pin on the routed netlists of both levels
 $(POWER)/gate/workload.saif: $(POWER)/inputs.txt
-	$(call power_gate_run,$(POWER_MODELS) $(POWER_NETLISTS) tb/blff_tb.sv scripts/power_probe.sv,$(POWER)/gate,$(POWER_PLUSARGS))
+	$(call power_gate_run,$(POWER_MODELS) $(POWER_NETLISTS) tb/blff_tb.sv $(POWER_PROBE),$(POWER)/gate,$(POWER_PLUSARGS) $(POWER_CASES))
 
 # Report the power of each partition copy and of the top's own cells
 # Each folder is emptied first, so that no report of an earlier run is read.
@@ -603,7 +653,7 @@ power-breakdown-bad:
 # The 75 MHz breakdown of the same layouts is made first, and every table of
 # this one compares with it. Sign-off judges power at 75 MHz alone, so no
 # sign-off report is read here.
-POWER_FAST ?= build/power_fast
+POWER_FAST ?= build/power_fast$(LEVEL_SUFFIX)
 POWER_FAST_PLUSARGS := +period_of=core +period_ns=10.0
 
 .PHONY: power-breakdown-fast
@@ -658,8 +708,9 @@ check-sram-pins-bad: $(TB)/synth/$(TOP).v $(TOP_SRAM_LIB)
 	@echo "SRAM pin check on bad inputs: PASS"
 
 check-reset-x:
+	$(level_rtl_present)
 	mkdir -p $(CHECKS)/reset_x_rtl
-	$(call simulate,blff_reset_x_tb,-f tests/reset_x/blff_reset_x_tb.f,$(CHECKS)/reset_x_rtl/sim.log)
+	$(call simulate,blff_reset_x_tb,$(LEVEL_INCDIRS) -f tests/reset_x/blff_reset_x_tb.f $(SRAM_MODEL),$(CHECKS)/reset_x_rtl/sim.log)
 
 RESET_X_PARTITION ?= $(HB)/6_place.v
 
@@ -722,6 +773,9 @@ check-scan-%:
 # missing, so build both levels first. Each session is stopped after 15 minutes.
 FLAT := $(CHECKS)/flat
 CHECK_TIME_LIMIT := 900
+FLAT_LEVEL_ENV := FLAT_TOP_NETLIST=$(TB)/final/$(TOP).v FLAT_TOP_SPEF=$(TB)/final/$(TOP).spef \
+  FLAT_PARTITION_NETLIST=$(HB)/final/$(HARMONIC).v FLAT_PARTITION_SPEF=$(HB)/final/$(HARMONIC).spef \
+  FLAT_SRAM_LIB=$(TOP_SRAM_LIB)
 
 # run_check COMMAND LOG: passed only on exit 0 and the script's PASS line
 define run_check
@@ -757,13 +811,18 @@ flat-spef:
 check-flat-timing: check-flat-timing-func check-flat-timing-func_fast check-flat-timing-scan_shift check-flat-timing-scan_capture
 
 check-flat-timing-%: $(FLAT_PREREQUISITES)
-	$(call run_check,MODE=$* FLAT_REPORTS=$(FLAT) $(FLAT_ENV) $(PNR) $(PNR_FLAGS) scripts/flat_timing.tcl,$(FLAT)/timing_$*.log)
+	$(call run_check,MODE=$* FLAT_REPORTS=$(FLAT) $(FLAT_LEVEL_ENV) $(FLAT_ENV) $(PNR) $(PNR_FLAGS) scripts/flat_timing.tcl,$(FLAT)/timing_$*.log)
 
 check-clock-tree: $(FLAT_PREREQUISITES)
-	$(call run_check,FLAT_REPORTS=$(FLAT) $(FLAT_ENV) $(PNR) $(PNR_FLAGS) scripts/flat_clock_tree.tcl,$(FLAT)/clock_tree.log)
+	$(call run_check,FLAT_REPORTS=$(FLAT) $(FLAT_LEVEL_ENV) $(FLAT_ENV) $(PNR) $(PNR_FLAGS) scripts/flat_clock_tree.tcl,$(FLAT)/clock_tree.log)
+
+# The flat timing and clock checks once more on both levels extracted with the kit's rules, in a folder of their own
+.PHONY: check-flat-kit
+check-flat-kit:
+	$(MAKE) --no-print-directory -k FLAT_RC=kit FLAT=$(CHECKS)/flat_kit check-flat-timing check-clock-tree
 
 check-pll-layout:
-	$(call run_check,openroad -exit -no_init -no_splash scripts/check_pll_layout.tcl,$(CHECKS)/pll_layout.log)
+	$(call run_check,CHECK_DEF=$(TB)/final/$(TOP).def openroad -exit -no_init -no_splash scripts/check_pll_layout.tcl,$(CHECKS)/pll_layout.log)
 
 # SRAM read paths, flat across both levels at ss_100C_1v60, in both grades
 # Each read port's worst slack from its read data, the SRAM's read delay on
@@ -771,7 +830,7 @@ check-pll-layout:
 # extracted afresh with the kit's maximum RC rules, as sign-off times them.
 SRAM_READ := $(CHECKS)/sram_read
 SRAM_READ_MODES := func_fast func
-SRAM_READ_ENV := FLAT_TOP_SPEF_ss_100C_1v60=$(FLAT_SPEF)/$(TOP)_max.spef \
+SRAM_READ_ENV := $(FLAT_LEVEL_ENV) FLAT_TOP_SPEF_ss_100C_1v60=$(FLAT_SPEF)/$(TOP)_max.spef \
   FLAT_PARTITION_SPEF_ss_100C_1v60=$(FLAT_SPEF)/$(HARMONIC)_max.spef
 
 .PHONY: sram-read-times sram-read-times-bad
@@ -791,7 +850,7 @@ sram-read-times-bad:
 	rm -rf $(SRAM_READ_BAD) && mkdir -p $(SRAM_READ_BAD)
 	python3 tests/sram_read/cut_read_data.py --netlist $(TB)/final/$(TOP).v --instance 'u_sram_gain2.u_macro' \
 	  --pin dout1 --out $(SRAM_READ_BAD)/$(TOP).v
-	if MODE=func_fast FLAT_REPORTS=$(SRAM_READ_BAD) FLAT_TOP_NETLIST=$(SRAM_READ_BAD)/$(TOP).v \
+	if MODE=func_fast FLAT_REPORTS=$(SRAM_READ_BAD) $(FLAT_LEVEL_ENV) FLAT_TOP_NETLIST=$(SRAM_READ_BAD)/$(TOP).v \
 	  timeout $(CHECK_TIME_LIMIT) $(PNR) $(PNR_FLAGS) scripts/sram_read_times.tcl > $(SRAM_READ_BAD)/run.log 2>&1; then \
 	  echo "SRAM read times: a cut read port passed"; exit 1; fi
 	grep 'SRAM read: no timed path from u_sram_gain2.u_macro/dout1' $(SRAM_READ_BAD)/run.log
@@ -802,7 +861,7 @@ sram-read-times-bad:
 # in POWER_FAST, so run the breakdown first. Each net is fed at its block pins.
 IR_DROP := $(CHECKS)/ir_drop
 IR_LEVEL_ENV = HARMONIC_BUILD=$(HB) HARMONIC_SDC=$(HARMONIC_SDC) TOP_BUILD=$(TB) TOP_SDC=$(TOP_SDC) \
-  TOP_PARTITION_VIEWS=$(HB)/views
+  TOP_PARTITION_VIEWS=$(HB)/views IR_LIMITS=$(LEVEL_LIMITS)
 
 # ir_drop POWER_FOLDER OUT
 define ir_drop
@@ -1111,7 +1170,7 @@ spares-must-fail-regions:
 # with the gate put back on the tie-low. For the released top, set
 # TRIAL_START_DB to its filled database and TOP_PARTITION_VIEWS to its
 # partition's views.
-TRIAL ?= build/spare_gate_trial
+TRIAL ?= build/spare_gate_trial$(LEVEL_SUFFIX)
 TRIAL_START_DB ?= $(TB)/7_fill.odb
 TRIAL_GATE ?= spare_gate_east_south_core
 TRIAL_ENV = TRIAL_START_DB=$(TRIAL_START_DB) TRIAL_GATE=$(TRIAL_GATE) TRIAL_DIR=$(TRIAL)

@@ -166,6 +166,14 @@ def read_manifest(path):
     return header
 
 
+def sram_wrapper(netlist):
+    """SRAM wrapper of the handed-off top, named by the depth of the macros in its netlist."""
+    depths = set(re.findall(r"^\s*sky130_sram_\w+_32x(\d+)_8\s", netlist.read_text(), re.M))
+    if len(depths) != 1:
+        raise TableError(f"{netlist}: SRAM depths {sorted(depths)}, one expected")
+    return f"blff_sram_{depths.pop()}x32"
+
+
 def slack_text(value):
     return "no path" if value is None else f"{value:+.3f} ns"
 
@@ -344,6 +352,7 @@ def main():
 
     print(f"budget table: reading {handoff}")
     manifest = read_manifest(handoff / "MANIFEST")
+    wrapper = sram_wrapper(handoff / "blff_top" / "blff_top.v")
     sections = []
     for mode in MODES:
         clock, budgets = read_budgets(handoff / PARTITION / f"{PARTITION}_{mode}.sdc")
@@ -411,7 +420,7 @@ def main():
         "own flops and SRAM clock pins must lie within 0.40 ns of one another.",
         "",
         "Each SRAM clock pin lies behind its port's clock gate (``u_port0_gate`` and",
-        "``u_port1_gate`` of every ``blff_sram_512x32``). The gate's delay, about",
+        f"``u_port1_gate`` of every ``{wrapper}``). The gate's delay, about",
         "0.3 ns at ss_100C_1v60, is part of the SRAM branch. Each SRAM gate stands",
         "beside the macro pin that it drives and hangs on the gate feed of the node",
         "nearest its SRAM. The feeds tap the trunk ahead of the other sinks, so an",

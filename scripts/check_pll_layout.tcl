@@ -4,7 +4,7 @@
 foreach {name value} {TOP_BUILD build/top TOP_SDC constraints/blff_top.sdc TOP_PARTITION_VIEWS build/harmonic/views} {
   if {![info exists ::env($name)]} { set ::env($name) $value }
 }
-source flow/top/settings.tcl
+source [expr {[info exists ::env(TOP_SETTINGS)] ? $::env(TOP_SETTINGS) : "flow/top/settings.tcl"}]
 set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build_dir/final/blff_top.def"}]
 set halo_layers {met1 met2 met3 met4}
 set feed_layer met5

@@ -8,7 +8,11 @@ set out_dir $::env(POWER_OUT)
 if {$level ni {blff_top blff_harmonic}} {
   error "clock power: unknown level $level"
 }
-source flow/[expr {$level eq "blff_top" ? "top" : "harmonic"}]/settings.tcl
+if {$level eq "blff_top"} {
+  source [expr {[info exists ::env(TOP_SETTINGS)] ? $::env(TOP_SETTINGS) : "flow/top/settings.tcl"}]
+} else {
+  source flow/harmonic/settings.tcl
+}
 foreach file [list $db_file $saif_file $sdc_file] {
   if {![file readable $file]} { error "clock power: missing input $file" }
 }

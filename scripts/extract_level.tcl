@@ -4,7 +4,7 @@
 foreach {name value} {TOP_BUILD build/top TOP_SDC constraints/blff_top.sdc TOP_PARTITION_VIEWS build/harmonic/views} {
   if {![info exists ::env($name)]} { set ::env($name) $value }
 }
-source flow/top/settings.tcl
+source [expr {[info exists ::env(TOP_SETTINGS)] ? $::env(TOP_SETTINGS) : "flow/top/settings.tcl"}]
 set level $::env(EXTRACT_LEVEL)
 set out_dir $::env(EXTRACT_OUT)
 set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane

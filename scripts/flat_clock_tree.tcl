@@ -6,7 +6,6 @@ set corner ss_100C_1v60
 set flat_mode func
 set clock clk_core
 set source_pin u_pll/clk_out
-set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set failed 0
 
 # Limits and plan figures, in ns
@@ -22,6 +21,7 @@ set forwarded_window 0.5
 # Insertion and skew are read without derate, which stays in the slack.
 read_flat_design [list $corner]
 set partitions [read_flat_parasitics [list $corner]]
+set sram_master [flat_sram_master]
 if {[check_annotation] > 0} { incr failed }
 unset_timing_derate
 
@@ -100,11 +100,11 @@ dict for {group entries} $groups {
       [lindex $first 0] [lindex $last 0] $limit]
 }
 
-# Report the insertion to each partition's clock pin against the plan
+# Check the insertion to each partition's clock pin against the top's share
 foreach partition $partitions {
   set value [arrival [get_pins $partition/clk]]
-  puts [format "%-4s  insertion to %s/clk: %.3f ns (plan %.1f ns)" \
-    [expr {$value <= $partition_pin_plan ? "OK" : "OVER"}] $partition $value $partition_pin_plan]
+  verdict "insertion to $partition/clk" [expr {$value <= $partition_pin_plan}] \
+    [format "%.3f ns (plan %.1f ns)" $value $partition_pin_plan]
 }
 
 # Check each forwarded clock against its edge's port registers

@@ -44,6 +44,18 @@ proc read_flat_design {corners} {
   puts "read $flat_sdc in mode $flat_mode"
 }
 
+# Master of the top's SRAMs, which must all be of one kind and be the master of the SRAM view read
+proc flat_sram_master {} {
+  global flat
+  set masters [lsort -unique [lmap cell [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] {
+    get_property $cell ref_name
+  }]]
+  if {[llength $masters] != 1} { error "flat design: SRAM masters [join $masters {, }], one expected" }
+  set master [lindex $masters 0]
+  if {[llength [get_lib_cells -quiet */$master]] == 0} { error "flat design: $master is not in $flat(FLAT_SRAM_LIB)" }
+  return $master
+}
+
 # SPEF of a level at a corner
 # A level's one extraction serves every corner, unless FLAT_TOP_SPEF_CORNER or
 # FLAT_PARTITION_SPEF_CORNER names a file of that corner's own.

@@ -4,13 +4,13 @@ set level $::env(IR_LEVEL)
 set def_file $::env(IR_DEF)
 set power_dir $::env(IR_POWER)
 set out_dir $::env(IR_OUT)
-set limits_file signoff/blff_top.limits.toml
+set limits_file $::env(IR_LIMITS)
 set kit_tech_lef $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 set supply_v 1.8
 
 # Read the level's layout
 if {$level eq "blff_top"} {
-  source flow/top/settings.tcl
+  source [expr {[info exists ::env(TOP_SETTINGS)] ? $::env(TOP_SETTINGS) : "flow/top/settings.tcl"}]
   set lefs [list $tech_lef $cell_lef $sram_lef $pll_lef $partition_lef]
   set nets {VDD VSS VDD_PLL VSS_PLL}
   set report_dir $power_dir/top
@@ -96,8 +96,10 @@ set fixed_w [dict create]
 foreach {line master value} [regexp -all -inline -line {^macro_mw\.(\w+)\s*=\s*([0-9.]+)} $text] {
   dict set fixed_w $master [expr {$value * 1e-3}]
 }
-foreach master {sky130_sram_2kbyte_1rw1r_32x512_8 blff_pll} {
-  if {$level eq "blff_top" && ![dict exists $fixed_w $master]} { error "IR drop: no macro_mw.$master in $limits_file" }
+if {$level eq "blff_top"} {
+  foreach master [list $sram_master $pll_master] {
+    if {![dict exists $fixed_w $master]} { error "IR drop: no macro_mw.$master in $limits_file" }
+  }
 }
 
 # Read each instance's power from the breakdown's report

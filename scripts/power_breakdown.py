@@ -42,7 +42,6 @@ UNIT_TITLES = {
 NUMBER = r"([-+0-9.eE]+)"
 REPORT_ROW = re.compile(rf"^\s*{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+(\S+)\s*$")
 GROUP_ROW = re.compile(rf"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}")
-SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
 SRAM_PORT_GATES = {"clk0": "u_port0_gate", "clk1": "u_port1_gate"}
 GROUPS = ["tree", "gate", "clock_pins", "register", "logic", "spare_clock", "macro"]
 GROUP_TITLES = [("tree", "clock buffers, inverters and muxes"), ("gate", "clock gates"),
@@ -500,6 +499,8 @@ def main():
     parser.add_argument("--lib", action="append", required=True, help="Liberty files of the top's cells")
     parser.add_argument("--probe", required=True, help="log of the RTL run with the probe counters")
     parser.add_argument("--limits", required=True, help="the top's limits, for the fixed macro power")
+    parser.add_argument("--sram", required=True, help="master of the top's SRAMs")
+    parser.add_argument("--top-level", required=True, help="sign-off name of the top, whose goals the tables show")
     parser.add_argument("--goals", nargs="*", default=[], help="sign-off configurations whose goals the table shows")
     parser.add_argument("--signoff-harmonic", default="")
     parser.add_argument("--signoff-top", default="")
@@ -520,6 +521,7 @@ def main():
     arguments = parser.parse_args()
     global before_label
     before_label = arguments.before_label
+    sram_master = arguments.sram
 
     # Check the simulated clk_core period against the mode's
     simulated_ns = core_period_of_saif(arguments.saif) if arguments.saif else None
@@ -544,7 +546,7 @@ def main():
     # Fixed macro figures of the limits
     limits = read_text(arguments.limits)
     fixed = {}
-    for name in (SRAM, "blff_pll"):
+    for name in (sram_master, "blff_pll"):
         match = re.search(rf"^macro_mw\.{name}\s*=\s*([0-9.]+)", limits, re.M)
         if not match:
             fail(f"{arguments.limits}: no macro_mw for {name}")
@@ -611,7 +613,8 @@ def main():
     print(f"check spare clock gates: {len(spare_gates)} gates on a tie net, each open as its tie says")
 
     # SRAM ports from the RTL run against the SRAM macros and their gates
-    sram_instances = {name.rsplit(".", 1)[0]: name for name, (master, _power) in macros.items() if master == SRAM}
+    sram_instances = {name.rsplit(".", 1)[0]: name for name, (master, _power) in macros.items()
+                      if master == sram_master}
     if set(srams) != set(sram_instances):
         fail(f"SRAMs differ between the RTL run {sorted(srams)} and the top's layout {sorted(sram_instances)}")
     for sram, (cycles, port0_reads, port0_writes, port1_reads) in sorted(srams.items()):
@@ -624,14 +627,14 @@ def main():
     print(f"check SRAM clock gates: {sram_gate_count} gates in the RTL, each open exactly in its port's access cycles")
 
     # SRAMs' Liberty part from their clock pins' activity
-    energy, leakage = sram_liberty(arguments.lib, SRAM)
+    energy, leakage = sram_liberty(arguments.lib, sram_master)
     top_clocks = [gate["clock_per_s"] for name, gate in netlist_gates.items() if not name.startswith("u_harm")]
     if not top_clocks:
         fail("the top holds no clock gate, from which the core clock's rate is taken")
     core_clock = max(top_clocks)
     sram_pins = {}
     for row in top.macro_pins:
-        if row["master"] != SRAM:
+        if row["master"] != sram_master:
             continue
         instance, pin = row["pin"].rsplit("/", 1)
         sram_pins.setdefault(instance, {})[pin] = (float(row["transitions_per_s"]), row["origin"])
@@ -663,15 +666,15 @@ def main():
     goals = read_goals(arguments.goals)
 
     # Totals as sign-off counts them: the SRAMs' fixed figure on top of their Liberty, the partition's own run
-    srams_liberty = sum(power for master, power in macros.values() if master == SRAM)
+    srams_liberty = sum(power for master, power in macros.values() if master == sram_master)
     sram_count = len(sram_instances)
     pll_liberty = sum(power for master, power in macros.values() if master == "blff_pll")
     partition_nets = sum(power for master, power in macros.values() if master == "blff_harmonic")
-    top_total = (own + partition_nets + srams_liberty + pll_liberty + sram_count * fixed[SRAM] + fixed["blff_pll"]
-                 + sum(partitions.values()))
+    top_total = (own + partition_nets + srams_liberty + pll_liberty + sram_count * fixed[sram_master]
+                 + fixed["blff_pll"] + sum(partitions.values()))
     top_total_signoff_way = top_total - partition_nets - sum(partitions.values()) + 4 * harmonic.total()
     whole = {"own_mw": own, "partition_nets_mw": partition_nets, "srams_liberty_mw": srams_liberty,
-             "srams_fixed_mw": sram_count * fixed[SRAM], "pll_liberty_mw": pll_liberty,
+             "srams_fixed_mw": sram_count * fixed[sram_master], "pll_liberty_mw": pll_liberty,
              "pll_fixed_mw": fixed["blff_pll"], "partitions_mw": sum(partitions.values()),
              "total_mw": top_total, "total_signoff_way_mw": top_total_signoff_way}
 
@@ -694,6 +697,8 @@ def main():
         "written_by": "scripts/power_breakdown.py",
         "note": arguments.note,
         "mode": arguments.mode,
+        "level": arguments.top_level,
+        "sram": sram_master,
         "plusargs": arguments.plusargs,
         "core_period_ns": simulated_ns,
         "layouts": {"blff_harmonic_def_sha256": sha256(arguments.def_harmonic),
@@ -755,8 +760,8 @@ def main():
                   ["top's nets driven by the partitions", milliwatts(partition_nets), "tool"],
                   [f"SRAMs by their Liberty ({sram_count})", milliwatts(srams_liberty),
                    "tool, typical-only model: estimate"],
-                  ["SRAMs at the fixed figure (%d x %.1f mW)" % (sram_count, fixed[SRAM] * 1e3),
-                   milliwatts(sram_count * fixed[SRAM]), "limits: estimate"],
+                  ["SRAMs at the fixed figure (%d x %.1f mW)" % (sram_count, fixed[sram_master] * 1e3),
+                   milliwatts(sram_count * fixed[sram_master]), "limits: estimate"],
                   ["PLL by its Liberty", milliwatts(pll_liberty), "tool"],
                   ["PLL at the fixed figure", milliwatts(fixed["blff_pll"]), "limits: estimate"]]
     whole_rows += [[f"{name}, its own run", milliwatts(value), "tool"] for name, value in partitions.items()]
@@ -839,7 +844,7 @@ def main():
 
     # Before and after
     if before:
-        text += compare_tables(before, figures, goals)
+        text += compare_tables(before, figures, goals, arguments.top_level)
 
     with open(f"{arguments.out}/top_units.tsv", "w") as file:
         file.write("instance\tmaster\tunit\ttotal_w\tclock_pin_w\n")
@@ -856,7 +861,7 @@ def main():
     print("power breakdown: PASS")
 
 
-def compare_tables(before, after, goals):
+def compare_tables(before, after, goals, top_level):
     heading = f"Against {before_label}"
     text = [heading, "-" * len(heading), ""]
     same = before_section(before, "layouts") == after["layouts"]
@@ -935,8 +940,8 @@ def compare_tables(before, after, goals):
     rows = []
     for level, key, title, goal in (("partition", "power_mw", "partition power_mw", ("blff_harmonic", "power_mw")),
                                     ("top", "own", "top's own cells (clock + sequential + combinational)",
-                                     ("blff_top", "own_cells_power_mw")),
-                                    ("top", "power_mw", "top power_mw", ("blff_top", "power_mw")),
+                                     (top_level, "own_cells_power_mw")),
+                                    ("top", "power_mw", "top power_mw", (top_level, "power_mw")),
                                     ("top", "macro_power_mw", "top macro_power_mw (SRAMs, PLL, partitions)", None)):
         values = []
         for report in (old_signoff.get(level), after["signoff"].get(level)):

@@ -13,7 +13,11 @@ set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.
 if {$level ni {blff_top blff_harmonic}} {
   error "power: unknown level $level"
 }
-source flow/[expr {$level eq "blff_top" ? "top" : "harmonic"}]/settings.tcl
+if {$level eq "blff_top"} {
+  source [expr {[info exists ::env(TOP_SETTINGS)] ? $::env(TOP_SETTINGS) : "flow/top/settings.tcl"}]
+} else {
+  source flow/harmonic/settings.tcl
+}
 set power_corner tt_025C_1v80
 set libs [list [dict get $lib_by_corner $power_corner]]
 set lefs [list $tech_lef $cell_lef]

@@ -47,8 +47,13 @@ module blff_sram_probe (
 
 endmodule
 
+// The SRAM wrapper of the level, release 1.8's unless the build names another
+`ifndef BLFF_SRAM_WRAPPER
+`define BLFF_SRAM_WRAPPER blff_sram_512x32
+`endif
+
 bind blff_clock_gate blff_gate_probe u_power_probe (.clk(clk), .enable(enable), .test_enable(test_enable));
-bind blff_sram_512x32 blff_sram_probe u_power_probe (.clk(clk), .p0_en(p0_en), .p0_we(p0_we), .p1_en(p1_en));
+bind `BLFF_SRAM_WRAPPER blff_sram_probe u_power_probe (.clk(clk), .p0_en(p0_en), .p0_we(p0_we), .p1_en(p1_en));
 
 // Dump the activity into the file named by +activity_file
 module blff_activity_dump;

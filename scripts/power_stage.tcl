@@ -2,7 +2,7 @@
 
 # Read the stage at the typical corner
 # The stage's database and the output file come from the environment.
-source flow/top/settings.tcl
+source [expr {[info exists ::env(TOP_SETTINGS)] ? $::env(TOP_SETTINGS) : "flow/top/settings.tcl"}]
 set odb_file $::env(POWER_ODB)
 set saif_file $::env(POWER_SAIF)
 set out_file $::env(POWER_OUT)

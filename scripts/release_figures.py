@@ -301,6 +301,14 @@ def verdict_lines(path, final):
         next(line for line in lines if line.startswith(final)).split(": ")[-1]
 
 
+def pin_verdict(verdicts):
+    """One verdict for the partition pins: OK and OVER of older logs, PASS and FAIL since the share is judged."""
+    verdicts = set(verdicts)
+    if verdicts <= {"OK"} or verdicts <= {"PASS"}:
+        return verdicts.pop()
+    return "FAIL" if "FAIL" in verdicts else "OVER"
+
+
 def clock_tree(path):
     """Rows of the flat clock check: figure, result, limit or share, verdict."""
     text = path.read_text()
@@ -343,7 +351,7 @@ def clock_tree(path):
     rows.append(["Insertion to the partitions' clock pins",
                  f"{min(value for value, _, _ in pins):.3f} to {max(value for value, _, _ in pins):.3f} ns",
                  f"{shares.pop()} ns (share)",
-                 "OK" if all(verdict == "OK" for _, _, verdict in pins) else "OVER"])
+                 pin_verdict(verdict for _, _, verdict in pins)])
     for port in ("clk_out_west", "clk_out_east"):
         match = line(rf"forwarded {port}: ([\d.]+) ns at the pin, ([\d.]+) ns mean over (\d+) port registers, "
                      r"([+-][\d.]+) ns \(window ([\d.]+) ns\)", f"forwarded {port}")

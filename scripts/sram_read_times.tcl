@@ -3,7 +3,6 @@
 source [file join [file dirname [info script]] flat_design.tcl]
 
 set setup_corner ss_100C_1v60
-set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set sram_derate 1.10
 set out_file $flat_reports/sram_read_$flat_mode.tsv
 
@@ -11,6 +10,7 @@ set out_file $flat_reports/sram_read_$flat_mode.tsv
 read_flat_design $setup_corner
 read_flat_parasitics $setup_corner
 if {[check_annotation] > 0} { error "SRAM read: parasitics missing" }
+set sram_master [flat_sram_master]
 
 # Find the SRAMs
 set srams [lsort [lmap cell [get_cells -hierarchical -filter "ref_name == $sram_master"] {get_full_name $cell}]]

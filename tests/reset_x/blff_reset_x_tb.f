@@ -4,7 +4,6 @@ rtl/blff_pkg.sv
 -y rtl
 +libext+.sv
 views/pll/blff_pll_model.sv
--v ${PDK_ROOT}/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 -v ${PDK_ROOT}/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v
 -v ${PDK_ROOT}/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 tests/reset_x/blff_reset_x_tb.sv
