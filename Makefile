@@ -510,9 +510,49 @@ LEVEL_256_TARGETS := checks power-breakdown power-breakdown-bad power-breakdown-
   check-clock-tree check-pll-layout check-spares check-spares-placed check-spares-bad-regions check-capture-bounds \
   check-capture-sdc check-scan-top check-scan-capture check-registers check-sram-pins check-sram-pins-bad \
   check-reset-x check-reset-x-netlist check-utilization spare-gate-trial
-.PHONY: $(addsuffix -256,$(LEVEL_256_TARGETS))
-$(addsuffix -256,$(LEVEL_256_TARGETS)):
+.PHONY: $(addsuffix -256,$(LEVEL_256_TARGETS)) handoff-256 handoff-notes-bad-256
+$(addsuffix -256,$(LEVEL_256_TARGETS)) handoff-256 handoff-notes-bad-256:
 	$(MAKE) --no-print-directory TOP_LEVEL=blff_top_256 HANDOFF=build/handoff_256 $(patsubst %-256,%,$@)
+
+# Hand-off of the derivative
+# The base's hand-off rules collect it in a folder of its own, with notes on its views, whose design is named
+# blff_top as the base's is.
+.PHONY: handoff-folder
+handoff handoff-existing: handoff-folder
+handoff-folder:
+	@test "$(HANDOFF)" != build/handoff -o "$(TOP_LEVEL)" = blff_top || \
+	  { echo "the hand-off of $(TOP_LEVEL) would overwrite the base's in build/handoff: run make handoff-256"; exit 1; }
+HANDOFF_NOTES := $(HANDOFF_WORK)/$(TOP_LEVEL)_notes.rst
+HANDOFF_NOTES_VIEWS := --gds $(TB)/final/$(TOP).gds --netlist $(TB)/final/$(TOP).v \
+  --netlist $(HANDOFF_WORK)/netlist/$(TOP)_supply.v --lef $(TB)/views/$(TOP).lef \
+  $(foreach corner,$(TOP_CORNERS),--liberty $(TB)/views/$(TOP)_$(corner).lib) \
+  --spef $(HANDOFF_WORK)/spef/$(TOP)_max.spef --spef $(HANDOFF_WORK)/spef/$(TOP)_min.spef
+handoff_notes = python3 scripts/handoff_notes.py --level $(TOP_LEVEL) --module $(TOP) --base-level blff_top \
+  --sram $(SRAM) --description 'the derivative with 256-word schedules' $(1) --out $(2)
+
+ifeq ($(TOP_LEVEL),blff_top_256)
+HANDOFF_FILES += $(HANDOFF_NOTES):$(TOP)/$(TOP_LEVEL)_notes.rst
+handoff: $(HANDOFF_NOTES)
+endif
+
+$(HANDOFF_NOTES): $(TB)/final/$(TOP).gds $(TB)/reports/final_timing.txt $(HANDOFF_WORK)/netlist/$(TOP)_supply.v \
+  $(TOP_VIEWS) $(HANDOFF_WORK)/spef/$(TOP)_max.spef scripts/handoff_notes.py
+	mkdir -p $(HANDOFF_WORK)/logs
+	$(call handoff_notes,$(HANDOFF_NOTES_VIEWS),$@.tmp) > $(HANDOFF_WORK)/logs/notes.log 2>&1 \
+	  || { cat $(HANDOFF_WORK)/logs/notes.log; exit 1; }
+	mv $@.tmp $@
+	tail -1 $(HANDOFF_WORK)/logs/notes.log
+
+# A LEF of another name among the views: the notes must not be written
+handoff-notes-bad: $(HANDOFF_NOTES)
+	rm -rf $(HANDOFF_WORK)/notes_bad && mkdir -p $(HANDOFF_WORK)/notes_bad
+	sed 's/^MACRO $(TOP)$$/MACRO $(TOP)_renamed/' $(TB)/views/$(TOP).lef > $(HANDOFF_WORK)/notes_bad/$(TOP).lef
+	$(call handoff_notes,--lef $(HANDOFF_WORK)/notes_bad/$(TOP).lef $(HANDOFF_NOTES_VIEWS),$(HANDOFF_WORK)/notes_bad/notes.rst) \
+	  > $(HANDOFF_WORK)/notes_bad/run.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL  .*lef names .*$(TOP)_renamed' $(HANDOFF_WORK)/notes_bad/run.log \
+	    && [ ! -e $(HANDOFF_WORK)/notes_bad/notes.rst ]; then grep '^FAIL' $(HANDOFF_WORK)/notes_bad/run.log; \
+	  else cat $(HANDOFF_WORK)/notes_bad/run.log; echo "hand-off notes: the renamed LEF passed (exit $$status)"; exit 1; fi
+	@echo "hand-off notes on a renamed LEF: FAIL, as it must"
 
 # Own checks
 include tools/checks.mk
