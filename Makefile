@@ -466,13 +466,26 @@ bench-ratio-misses:
 	$(call simulate_miss,blff_tb,tb/blff_tb.f,+test=saturation +then=drive_status +period_of=core +period_ns=10.0,\
 	  $(RATIO_MISSES)/saturation.log,no clk_reg edge within 700 puts a DRIVE_STATUS clear on the last clipped word of a run)
 
-# Whole sign-off: both levels from a clean checkout to GDS, the command at each level,
-# partition first, since the top's power takes the partition's from its report, then the own checks
+# Whole sign-off: the partition and both tops from a clean checkout to GDS, the command at each level, then the
+# own checks of both tops
+# The partition goes first, since each top's power takes the partition's from its report. A level whose sign-off
+# fails does not stop the others, and the run fails at its end. The tops' checks run one after the other.
+SIGNOFF_LEVELS := blff_harmonic blff_top blff_top_256
+
 .PHONY: signoff
-signoff: harmonic top handoff
-	signoff run signoff/blff_harmonic.toml --out build/signoff/blff_harmonic
-	signoff run signoff/blff_top.toml --out build/signoff/blff_top
-	$(MAKE) -k checks
+signoff:
+	$(MAKE) harmonic
+	$(MAKE) top handoff
+	$(MAKE) top-256 handoff-256
+	@failed=; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  echo "sign-off of $$level"; \
+	  signoff run signoff/$$level.toml --out build/signoff/$$level || failed="$$failed $$level"; \
+	done; \
+	$(MAKE) -k checks || failed="$$failed checks"; \
+	$(MAKE) -k checks-256 || failed="$$failed checks-256"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed at$$failed"; exit 1; fi; \
+	echo "make signoff: every level and every own check passed"
 
 # Level of the top that the own checks read
 # TOP_LEVEL picks the top, and the flow's variables follow it (TB, SRAM). The derivative's checks stop here where
