@@ -187,8 +187,6 @@ RELEASE_1_4 := 5eaf457448ce4f0618473e481edb7f23f7475abc
 RELEASE_1_4_PATCH := eco/trigger_edge.patch
 RELEASE_1_3 := c6946f97fafac085253d95cbd30c36b89598b666
 FOLD := build/fold
-TOP_DESIGN := designs/blff_top.json
-TOP_DESIGN_RTL := $(shell python3 -c 'import json; print(*json.load(open("$(TOP_DESIGN)"))["files"])')
 TOP_CLOCK_PORTS := $(shell python3 -c 'import json; print(*[clock["port"] for clock in json.load(open("$(TOP_DESIGN)"))["clocks"]])')
 FOLD_BLACKBOXES := blff_harmonic
 FOLD_MACRO_LIBS := $(TOP_SRAM_LIB) views/pll/blff_pll_ss_100C_1v60.lib
@@ -239,7 +237,7 @@ define fold_proof
 	rm -rf $(FOLD)/$(1)/synth && mkdir -p $(FOLD)/$(1)/synth
 	$(call synthesize,$(TOP),$(addprefix $(FOLD)/$(1)/src/,$(TOP_DESIGN_RTL)),$(TOP_SDC),$(FOLD)/$(1)/synth,$(FOLD_BLACKBOXES),$(FOLD_MACRO_LIBS))
 	@echo "synthesized: $(FOLD)/$(1)/synth/$(TOP).v"
-	$(call equivalence_sources,$(TOP),$(TOP_DESIGN_RTL),$(FOLD_BLACKBOXES),$(FOLD)/$(1)/equiv,$(FOLD)/$(1)/synth/$(TOP).v,\
+	$(call equivalence_sources,$(TOP),$(addprefix -I ,$(TOP_INC)) $(TOP_DESIGN_RTL),$(FOLD_BLACKBOXES),$(FOLD)/$(1)/equiv,$(FOLD)/$(1)/synth/$(TOP).v,\
 	  $(FOLD)/$(1)/synth/stages,$(FOLD_MACRO_LIBS),$(TOP_CLOCK_PORTS),$(4))
 endef
 
@@ -280,6 +278,7 @@ equiv-release-1-4-bad: $(FOLD_MACRO_LIBS)
 # registers moved is taken off in the list with its reason, and the target names it.
 RELEASE_1_6 := 534a57f557c5c23796cabcc9eb6e950f36f46365
 RELEASE_1_7 := a7517954d454c27a7c5129044c6af1d1cc1d256e
+RELEASE_1_8 := 7eb6fba358edd2a046909fa88cdb0ec29ae0ac5c
 
 # Release of each target, with its list and the clock period its units are synthesized at. The
 # period is the one the release builds at (13.333 ns for release 1.6, the 10.0 ns of func_fast for
@@ -292,10 +291,15 @@ equiv-release-1-7 equiv-release-1-7-bad: FOLD_RELEASE = 1.7
 equiv-release-1-7 equiv-release-1-7-bad: FOLD_COMMIT = $(RELEASE_1_7)
 equiv-release-1-7 equiv-release-1-7-bad: FOLD_UNITS = tests/fold/release_1_7_units.txt
 equiv-release-1-7 equiv-release-1-7-bad: FOLD_CLOCK_PERIOD = 10.0
+equiv-release-1-8 equiv-release-1-8-bad: FOLD_RELEASE = 1.8
+equiv-release-1-8 equiv-release-1-8-bad: FOLD_COMMIT = $(RELEASE_1_8)
+equiv-release-1-8 equiv-release-1-8-bad: FOLD_UNITS = tests/fold/release_1_8_units.txt
+equiv-release-1-8 equiv-release-1-8-bad: FOLD_CLOCK_PERIOD = 10.0
+equiv-release-1-8: FOLD_PARTITION_UNCHANGED = yes
 fold_release_folder = $(FOLD)/release_$(subst .,_,$(FOLD_RELEASE))
 
 # One gate of the release's summer changed, which the proof of that unit must find at that register.
-# The summer is the same in releases 1.6 and 1.7, so one patch serves both.
+# The summer is the same in releases 1.6, 1.7 and 1.8, so one patch serves all three.
 FOLD_BAD_PATCH ?= tests/fold/clip_low_gate.patch
 FOLD_BAD_UNIT ?= blff_drive_summer
 FOLD_BAD_REGISTER ?= clip_low
@@ -331,7 +335,7 @@ fold_sdc = $(1)/clocks/$(call fold_field,1,$(2)).sdc
 define fold_unit
 	@mkdir -p $(1)/clocks && printf 'create_clock -name %s -period $(FOLD_CLOCK_PERIOD) [get_ports %s]\n' \
 	  $(foreach clock,$(call fold_field,3,$(3)),$(clock) $(clock)) > $(call fold_sdc,$(1),$(3))
-	$(call paired_proof,$(call fold_field,2,$(3)),$(TOP_DESIGN_RTL),$(call fold_release_rtl,$(2)),$(call fold_sdc,$(1),$(3)),$(1)/$(call fold_field,1,$(3)),$(call fold_field,3,$(3)),$(call fold_field,4,$(3)),$(call fold_field,5,$(3)),$(call fold_field,6,$(3)),$(FOLD_MACRO_LIBS),$(4))
+	$(call paired_proof,$(call fold_field,2,$(3)),$(TOP_DESIGN_RTL),$(call fold_release_rtl,$(2)),$(call fold_sdc,$(1),$(3)),$(1)/$(call fold_field,1,$(3)),$(call fold_field,3,$(3)),$(call fold_field,4,$(3)),$(call fold_field,5,$(3)),$(call fold_field,6,$(3)),$(FOLD_MACRO_LIBS),$(4),$(TOP_INC))
 endef
 
 # Take the release's sources before its recipe, whose proofs read the release's file list as make
@@ -342,24 +346,28 @@ $(FOLD)/release_%/src/designs/blff_top.json: FORCE
 $(FOLD)/release_%_bad/src/designs/blff_top.json: FORCE
 	$(call commit_sources,$(RELEASE_$*),$(FOLD)/release_$*_bad/src,$(FOLD_BAD_PATCH))
 
-.PHONY: equiv-release-1-6 equiv-release-1-6-bad equiv-release-1-7 equiv-release-1-7-bad
+.PHONY: equiv-release-1-6 equiv-release-1-6-bad equiv-release-1-7 equiv-release-1-7-bad equiv-release-1-8 equiv-release-1-8-bad
 equiv-release-1-6: $(FOLD)/release_1_6/src/designs/blff_top.json
 equiv-release-1-6-bad: $(FOLD)/release_1_6_bad/src/designs/blff_top.json
 equiv-release-1-7: $(FOLD)/release_1_7/src/designs/blff_top.json
 equiv-release-1-7-bad: $(FOLD)/release_1_7_bad/src/designs/blff_top.json
+equiv-release-1-8: $(FOLD)/release_1_8/src/designs/blff_top.json
+equiv-release-1-8-bad: $(FOLD)/release_1_8_bad/src/designs/blff_top.json
 
 # Prove every unit of the release's list, then report and judge them all
-equiv-release-1-6 equiv-release-1-7: $(FOLD_MACRO_LIBS)
+equiv-release-1-6 equiv-release-1-7 equiv-release-1-8: $(FOLD_MACRO_LIBS)
 	@python3 scripts/fold_units.py proofs $(FOLD_UNITS) > /dev/null
 	@test -n '$(TOP_DESIGN_RTL)' || { echo "no RTL files read from $(TOP_DESIGN)"; exit 1; }
 	@find $(fold_release_folder) -mindepth 2 -maxdepth 2 -name result.txt -delete
 	@echo "proving the units of $(FOLD_UNITS) against release $(FOLD_RELEASE) ($(FOLD_COMMIT)), clocks at $(FOLD_CLOCK_PERIOD) ns"
 	$(foreach proof,$(fold_proofs),$(call fold_unit,$(fold_release_folder),$(fold_release_folder)/src,$(proof))$(newline))
 	@python3 scripts/fold_units.py report $(FOLD_UNITS) $(fold_release_folder)
+	$(if $(FOLD_PARTITION_UNCHANGED),@for file in $(HARMONIC_RTL); do cmp $$file $(fold_release_folder)/src/$$file || exit 1; done; \
+	  echo "partition sources boxed in every proof: equal to release $(FOLD_RELEASE)'s")
 	@echo "head's units against release $(FOLD_RELEASE), registers paired by name: PASS"
 
 # Put one changed gate into the release's summer, which the proof of that unit must find
-equiv-release-1-6-bad equiv-release-1-7-bad: $(FOLD_MACRO_LIBS)
+equiv-release-1-6-bad equiv-release-1-7-bad equiv-release-1-8-bad: $(FOLD_MACRO_LIBS)
 	@test -n '$(filter $(FOLD_BAD_UNIT)|%,$(fold_proofs))' || { echo "$(FOLD_BAD_UNIT) is not on $(FOLD_UNITS)"; exit 1; }
 	$(call fold_unit,$(fold_release_folder)_bad,$(fold_release_folder)_bad/src,$(filter $(FOLD_BAD_UNIT)|%,$(fold_proofs)),$(FOLD_BAD_REGISTER))
 	@grep -q '^pass:' $(fold_release_folder)_bad/$(FOLD_BAD_UNIT)/result.txt
@@ -383,10 +391,26 @@ cases-check:
 	diff -r -x '*.py' -x '__pycache__' tests/cases build/cases
 	@echo "cases: committed cases equal the regenerated ones"
 
+# Cases of the 256-word derivative, from the same model at 256 words
+CASES_256_GEN := tests/cases_256/make_cases_256.py
+
+.PHONY: cases-256 cases-256-check
+cases-256:
+	python3 $(CASES_256_GEN) --width $(TRIG_WIDTH) --out tests/cases_256
+
+cases-256-check:
+	rm -rf build/cases_256 && mkdir -p build/cases_256
+	python3 $(CASES_256_GEN) --width $(TRIG_WIDTH) --out build/cases_256
+	diff -r -x '*.py' -x '__pycache__' tests/cases_256 build/cases_256
+	@echo "cases-256: committed cases equal the regenerated ones"
+
 # Sign-off of the function: testbench, design description, coverage and mutants
-.PHONY: function-top function-harmonic early-top early-harmonic
+.PHONY: function-top function-top-256 function-harmonic early-top early-harmonic
 function-top:
 	signoff run signoff/blff_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_top
+
+function-top-256:
+	signoff run signoff/blff_top_256.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_top_256
 
 function-harmonic:
 	signoff run signoff/blff_harmonic.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_harmonic
@@ -442,15 +466,23 @@ early-harmonic: $(HB)/6_place.def
 early-top: $(TB)/3_place.def
 	signoff run signoff/blff_top.toml --early $< --out build/signoff/early_top
 
+# Early sign-off of the placed derivative
+.PHONY: early-top-256
+early-top-256:
+	$(MAKE) TOP_LEVEL=blff_top_256 build/top_256/3_place.def
+	signoff run signoff/blff_top_256.toml --early build/top_256/3_place.def --out build/signoff/early_top_256
+
 # Continuous integration: function, partition and top to placement, equivalence, early sign-off, layout targets
 .PHONY: ci all
-ci: cases-check bench-ratio-misses function-top function-harmonic harmonic-timing harmonic-check-bad harmonic-check \
+ci: cases-check cases-256-check bench-ratio-misses bench-ratio-misses-256 function-top function-top-256 function-harmonic harmonic-timing harmonic-check-bad harmonic-check \
   equiv-harmonic early-harmonic \
   top-timing top-check early-top check-registers check-sram-pins check-sram-pins-bad check-reset-x check-scan-harmonic \
   check-utilization area-breakdown-synthesis area-breakdown-bad \
   check-drive-status check-spares-placed check-spares-bad equiv-release-1-4 equiv-release-1-4-bad \
-  equiv-release-1-6 equiv-release-1-6-bad equiv-release-1-7 equiv-release-1-7-bad compare-release-1-7 compare-release-1-7-bad \
-  function-top-draws function-harmonic-draws
+  equiv-release-1-6 equiv-release-1-6-bad equiv-release-1-7 equiv-release-1-7-bad equiv-release-1-8 equiv-release-1-8-bad \
+  compare-release-1-7 compare-release-1-7-bad \
+  function-top-draws function-harmonic-draws \
+  early-top-256 top-256-check check-utilization-256 check-utilization-256-bad top-256-trunk-bad top-256-region-bad
 
 all: harmonic top
 
@@ -461,10 +493,20 @@ RATIO_MISSES = $(CHECKS)/ratio_misses
 .PHONY: bench-ratio-misses
 bench-ratio-misses:
 	mkdir -p $(RATIO_MISSES)
-	$(call simulate_miss,blff_tb,tb/blff_tb.f,+test=registers +period_of=core +period_ns=10.0,\
+	$(call simulate_miss,blff_tb,designs/blff_top.f,+test=registers +period_of=core +period_ns=10.0,\
 	  $(RATIO_MISSES)/registers.log,no clk_reg edge puts a read of 0xa05 between samples 406 and 412)
-	$(call simulate_miss,blff_tb,tb/blff_tb.f,+test=saturation +then=drive_status +period_of=core +period_ns=10.0,\
+	$(call simulate_miss,blff_tb,designs/blff_top.f,+test=saturation +then=drive_status +period_of=core +period_ns=10.0,\
 	  $(RATIO_MISSES)/saturation.log,no clk_reg edge within 700 puts a DRIVE_STATUS clear on the last clipped word of a run)
+
+# The same two runs on the derivative's cases, listed misses of its extra bench as well
+RATIO_MISSES_256 = $(CHECKS)/ratio_misses_256
+.PHONY: bench-ratio-misses-256
+bench-ratio-misses-256:
+	mkdir -p $(RATIO_MISSES_256)
+	$(call simulate_miss,blff_tb,designs/blff_top_256.f,+test=registers +period_of=core +period_ns=10.0 +cases=tests/cases_256,\
+	  $(RATIO_MISSES_256)/registers.log,no clk_reg edge puts a read of 0xa05 between samples 406 and 412)
+	$(call simulate_miss,blff_tb,designs/blff_top_256.f,+test=saturation +then=drive_status +period_of=core +period_ns=10.0 +cases=tests/cases_256,\
+	  $(RATIO_MISSES_256)/saturation.log,no clk_reg edge within 700 puts a DRIVE_STATUS clear on the last clipped word of a run)
 
 # Whole sign-off: the partition and both tops from a clean checkout to GDS, the command at each level, then the
 # own checks of both tops
@@ -488,53 +530,37 @@ signoff:
 	echo "make signoff: every level and every own check passed"
 
 # Level of the top that the own checks read
-# TOP_LEVEL picks the top, and the flow's variables follow it (TB, SRAM). The derivative's checks stop here where
-# they would read the base's layout.
-TOP_LEVEL ?= blff_top
+# The flow's variables follow TOP_LEVEL (TB, SRAM, TOP_DESIGN, TOP_SETTINGS). The derivative's checks stop here
+# where they would read the base's layout or sources.
 ifeq ($(TOP_LEVEL),blff_top)
-LEVEL_SUFFIX :=
 LEVEL_TB := build/top
 LEVEL_SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
-else ifeq ($(TOP_LEVEL),blff_top_256)
-LEVEL_SUFFIX := _256
+else
 LEVEL_TB := build/top_256
 LEVEL_SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
-else
-$(error TOP_LEVEL is $(TOP_LEVEL), where blff_top or blff_top_256 is known)
 endif
-ifneq ($(TB) $(SRAM),$(LEVEL_TB) $(LEVEL_SRAM))
-$(error level $(TOP_LEVEL) needs TB=$(LEVEL_TB) and SRAM=$(LEVEL_SRAM), the flow gives TB=$(TB) and SRAM=$(SRAM))
+ifneq ($(TB) $(SRAM) $(TOP_DESIGN),$(LEVEL_TB) $(LEVEL_SRAM) designs/$(TOP_LEVEL).json)
+$(error level $(TOP_LEVEL) needs TB=$(LEVEL_TB), SRAM=$(LEVEL_SRAM) and TOP_DESIGN=designs/$(TOP_LEVEL).json, \
+  the flow gives $(TB), $(SRAM) and $(TOP_DESIGN))
 endif
-LEVEL_DESIGN := designs/$(TOP_LEVEL).json
 LEVEL_CONFIG := signoff/$(TOP_LEVEL).toml
 LEVEL_LIMITS := signoff/$(TOP_LEVEL).limits.toml
 LEVEL_SIGNOFF := build/signoff/$(TOP_LEVEL)
-export TOP_SETTINGS := $(TOP_FLOW)/settings$(LEVEL_SUFFIX).tcl
-
-# RTL of the level, its include folders and its SRAM wrapper, from the design description
-LEVEL_RTL := $(shell python3 -c 'import json; print(*json.load(open("$(LEVEL_DESIGN)"))["files"])' 2> /dev/null)
-LEVEL_INCLUDES := $(shell python3 -c 'import json; print(*json.load(open("$(LEVEL_DESIGN)")).get("inc", []))' 2> /dev/null)
-LEVEL_INCDIRS := $(addprefix +incdir+,$(LEVEL_INCLUDES))
-SRAM_WRAPPER := $(basename $(notdir $(filter rtl/blff_sram_%x32.sv,$(LEVEL_RTL))))
+LEVEL_INCDIRS := $(addprefix +incdir+,$(TOP_INC))
+SRAM_WRAPPER := $(basename $(notdir $(filter rtl/blff_sram_%x32.sv,$(TOP_DESIGN_RTL))))
 
 # Own checks of the derivative, each in the derivative's own folders
 LEVEL_256_TARGETS := checks power-breakdown power-breakdown-bad power-breakdown-fast power-breakdown-fast-bad \
   ir-drop ir-drop-fast ir-drop-bad sram-read-times sram-read-times-bad check-flat-timing check-flat-kit \
   check-clock-tree check-pll-layout check-spares check-spares-placed check-spares-bad-regions check-capture-bounds \
   check-capture-sdc check-scan-top check-scan-capture check-registers check-sram-pins check-sram-pins-bad \
-  check-reset-x check-reset-x-netlist check-utilization spare-gate-trial
-.PHONY: $(addsuffix -256,$(LEVEL_256_TARGETS)) handoff-256 handoff-notes-bad-256
-$(addsuffix -256,$(LEVEL_256_TARGETS)) handoff-256 handoff-notes-bad-256:
-	$(MAKE) --no-print-directory TOP_LEVEL=blff_top_256 HANDOFF=build/handoff_256 $(patsubst %-256,%,$@)
+  check-reset-x check-reset-x-netlist spare-gate-trial handoff handoff-notes-bad
+.PHONY: $(addsuffix -256,$(LEVEL_256_TARGETS))
+$(addsuffix -256,$(LEVEL_256_TARGETS)):
+	$(MAKE) --no-print-directory TOP_LEVEL=blff_top_256 $(patsubst %-256,%,$@)
 
-# Hand-off of the derivative
-# The base's hand-off rules collect it in a folder of its own, with notes on its views, whose design is named
-# blff_top as the base's is.
-.PHONY: handoff-folder
-handoff handoff-existing: handoff-folder
-handoff-folder:
-	@test "$(HANDOFF)" != build/handoff -o "$(TOP_LEVEL)" = blff_top || \
-	  { echo "the hand-off of $(TOP_LEVEL) would overwrite the base's in build/handoff: run make handoff-256"; exit 1; }
+# Notes of the derivative's hand-off
+# Its views name the design blff_top, as the base's do.
 HANDOFF_NOTES := $(HANDOFF_WORK)/$(TOP_LEVEL)_notes.rst
 HANDOFF_NOTES_VIEWS := --gds $(TB)/final/$(TOP).gds --netlist $(TB)/final/$(TOP).v \
   --netlist $(HANDOFF_WORK)/netlist/$(TOP)_supply.v --lef $(TB)/views/$(TOP).lef \
@@ -570,7 +596,7 @@ handoff-notes-bad: $(HANDOFF_NOTES)
 # Own checks
 include tools/checks.mk
 
-CHECKS := build/checks$(LEVEL_SUFFIX)
+CHECKS := build/checks$(TOP_SUFFIX)
 CHECK_LIBS := --lib $(LIB_SS) --lib $(TOP_SRAM_LIB) --lib views/pll/blff_pll_ss_100C_1v60.lib \
   --lib $(TOP_PARTITION_VIEWS)/blff_harmonic_ss_100C_1v60.lib
 SRAM_MODEL := -v $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$(SRAM).v
@@ -578,8 +604,8 @@ RESET_X_TB := tests/reset_x/blff_reset_x_tb.sv
 
 # Stop a run on the level's RTL where the design description gave no files or no SRAM wrapper
 define level_rtl_present
-	@test -n '$(LEVEL_RTL)' || { echo "no RTL files read from $(LEVEL_DESIGN)"; exit 1; }
-	@test -n '$(SRAM_WRAPPER)' || { echo "no SRAM wrapper rtl/blff_sram_*x32.sv among the files of $(LEVEL_DESIGN)"; exit 1; }
+	@test -n '$(TOP_DESIGN_RTL)' || { echo "no RTL files read from $(TOP_DESIGN)"; exit 1; }
+	@test -n '$(SRAM_WRAPPER)' || { echo "no SRAM wrapper rtl/blff_sram_*x32.sv among the files of $(TOP_DESIGN)"; exit 1; }
 endef
 
 # Scan levels: placed netlist, chain count, and what the chain trace and the run add
@@ -606,7 +632,7 @@ checks: check-registers check-sram-pins check-reset-x check-reset-x-netlist chec
 # empty while the top has no sign-off report.
 include tools/power.mk
 
-POWER ?= build/power$(LEVEL_SUFFIX)
+POWER ?= build/power$(TOP_SUFFIX)
 POWER_HARMONIC_BUILD ?= $(HB)
 POWER_TOP_BUILD ?= $(TB)
 POWER_SIGNOFF_HARMONIC ?= build/signoff/blff_harmonic/report.json
@@ -621,10 +647,10 @@ POWER_PLUSARGS ?=
 POWER_BEFORE_LABEL ?= release 1.6
 POWER_NOTE ?= workload in $(POWER_MODE)$(if $(POWER_PLUSARGS), with $(POWER_PLUSARGS)) on the layouts of this build
 # The PLL's RTL is a stub for synthesis, so its model takes its place. The probe binds to the level's SRAM wrapper.
-POWER_RTL := $(filter-out rtl/blff_pll.sv,$(LEVEL_RTL))
+POWER_RTL := $(filter-out rtl/blff_pll.sv,$(TOP_DESIGN_RTL))
 POWER_PROBE := +define+BLFF_SRAM_WRAPPER=$(SRAM_WRAPPER) scripts/power_probe.sv
 # The derivative's testbench cases stand in a folder of their own
-POWER_CASES := $(if $(LEVEL_SUFFIX),+cases=tests/cases$(LEVEL_SUFFIX))
+POWER_CASES := $(if $(TOP_SUFFIX),+cases=tests/cases$(TOP_SUFFIX))
 POWER_MODELS := $(SIM_CELL_MODELS) $(SRAM_MODEL) views/pll/blff_pll_model.sv
 POWER_NETLISTS := $(POWER_HARMONIC_BUILD)/final/$(HARMONIC).v $(POWER_TOP_BUILD)/final/$(TOP).v
 POWER_DEFS := $(POWER_HARMONIC_BUILD)/final/$(HARMONIC).def $(POWER_TOP_BUILD)/final/$(TOP).def
@@ -706,7 +732,7 @@ power-breakdown-bad:
 # The 75 MHz breakdown of the same layouts is made first, and every table of
 # this one compares with it. Sign-off judges power at 75 MHz alone, so no
 # sign-off report is read here.
-POWER_FAST ?= build/power_fast$(LEVEL_SUFFIX)
+POWER_FAST ?= build/power_fast$(TOP_SUFFIX)
 POWER_FAST_PLUSARGS := +period_of=core +period_ns=10.0
 
 .PHONY: power-breakdown-fast
@@ -776,6 +802,33 @@ check-utilization: $(TB)/1_floorplan.def
 	mkdir -p $(CHECKS)
 	CHECK_DEF=$< openroad -exit -no_init -no_splash scripts/check_top_utilization.tcl > $(CHECKS)/utilization.log 2>&1; \
 	  status=$$?; grep -v '^\[\|LEFPARS\|NOWIREEXTENSION\|^$$' $(CHECKS)/utilization.log; exit $$status
+
+# Utilization of the derivative at its floorplan
+.PHONY: check-utilization-256 check-utilization-256-bad
+check-utilization-256:
+	$(MAKE) TOP_LEVEL=blff_top_256 check-utilization
+
+# Derivative utilization on floorplan copies just outside and just inside 45.0% to 46.0%
+# Each copy lies within one tap's area (0.00006 points) below its figure, so
+# the copies 0.001 points outside the band show that the check does not round.
+TOP_UTILIZATION_BAD := $(CHECKS)/bad/utilization_256
+TOP_UTILIZATION_CASES := 46.001:FAIL 44.999:FAIL 45.999:PASS 45.001:PASS
+check-utilization-256-bad:
+	$(MAKE) TOP_LEVEL=blff_top_256 build/top_256/1_floorplan.def
+	mkdir -p $(TOP_UTILIZATION_BAD)
+	@for case in $(TOP_UTILIZATION_CASES); do \
+	  utilization=$${case%:*}; verdict=$${case#*:}; copy=$(TOP_UTILIZATION_BAD)/floorplan_$$utilization.def; \
+	  TOP_BUILD=build/top_256 TOP_SETTINGS=$(TOP_FLOW)/settings_256.tcl UTILIZATION=$$utilization COPY_DEF=$$copy \
+	    openroad -exit -no_init -no_splash tests/utilization/make_top_floorplan_copy.tcl > $$copy.log 2>&1 \
+	    || { tail -5 $$copy.log; exit 1; }; \
+	  TOP_BUILD=build/top_256 TOP_SETTINGS=$(TOP_FLOW)/settings_256.tcl CHECK_DEF=$$copy \
+	    openroad -exit -no_init -no_splash scripts/check_top_utilization.tcl > $(TOP_UTILIZATION_BAD)/check_$$utilization.log 2>&1; \
+	  line=$$(grep -E '^top utilization of blff_top_256 ' $(TOP_UTILIZATION_BAD)/check_$$utilization.log); \
+	  echo "copy at $$utilization%: $${line:-no utilization line}" | sed 's/: \(PASS\|FAIL\)$$/, verdict \1/'; \
+	  case "$$line" in *": $$verdict") ;; \
+	    *) echo "derivative utilization on floorplan copies: FAIL, the copy at $$utilization% must give $$verdict"; exit 1;; esac; \
+	done
+	@echo "derivative utilization on floorplan copies: PASS"
 
 $(TB)/1_floorplan.def: $(TB)/1_floorplan.odb
 	@test -f $@
@@ -1223,7 +1276,7 @@ spares-must-fail-regions:
 # with the gate put back on the tie-low. For the released top, set
 # TRIAL_START_DB to its filled database and TOP_PARTITION_VIEWS to its
 # partition's views.
-TRIAL ?= build/spare_gate_trial$(LEVEL_SUFFIX)
+TRIAL ?= build/spare_gate_trial$(TOP_SUFFIX)
 TRIAL_START_DB ?= $(TB)/7_fill.odb
 TRIAL_GATE ?= spare_gate_east_south_core
 TRIAL_ENV = TRIAL_START_DB=$(TRIAL_START_DB) TRIAL_GATE=$(TRIAL_GATE) TRIAL_DIR=$(TRIAL)
