@@ -67,8 +67,15 @@ counts as a failure.
    * - ``check-clock-tree``
      - ``scripts/flat_clock_tree.tcl``
      - insertion and skew of ``clk_core`` from ``u_pll/clk_out`` to every
-       flop and SRAM clock pin, and the forwarded clocks
+       flop and SRAM clock pin, the insertion to each partition's clock pin
+       against the top's 3.0 ns share, and the forwarded clocks
      - routed netlists and SPEF of the top and the partition
+   * - ``check-flat-kit``
+     - ``scripts/extract_level.tcl``, then the two scripts above
+     - ``check-flat-timing`` and ``check-clock-tree`` on both levels
+       extracted with the kit's maximum and minimum RC rules, as sign-off
+       extracts them
+     - routed DEF of the top and the partition
    * - ``check-pll-layout``
      - ``scripts/check_pll_layout.tcl``
      - no cell and no met1 to met4 shape in the PLL halo, no core grid over
@@ -115,7 +122,9 @@ counts as a failure.
 Run them all with ``make checks``, or one at a time by its target.
 ``make checks`` runs the table's targets but three: ``check-spares-placed``,
 which CI runs on the placed levels, and ``ir-drop`` and ``ir-drop-fast``,
-which need a power breakdown first (Reports of the 100 MHz grade). The targets that hold the testbench and the RTL to earlier releases
+which need a power breakdown first (Reports of the 100 MHz grade).
+``make signoff`` runs ``make -k checks`` and then ``make -k checks-256``
+once the three levels are signed off (The derivative, below). The targets that hold the testbench and the RTL to earlier releases
 in CI, ``make bench-ratio-misses``, ``make equiv-release-1-4``, ``make
 equiv-release-1-6`` and ``make equiv-release-1-7``, are described in
 :doc:`verification`. The
@@ -129,6 +138,71 @@ flows leave in ``build/top/final`` and ``build/harmonic/final`` and fail when
 one is missing, so build both levels first. Logs are written under
 ``build/checks``, and a routed check that runs longer than 15 minutes is
 stopped and fails.
+
+The derivative
+--------------
+
+The derivative with 256-word schedules (``blff_top_256``) is checked by the
+same targets, each with ``-256`` appended (``make checks-256``, ``make
+power-breakdown-256``, ``make handoff-256``). Such a target runs the base's
+target with ``TOP_LEVEL=blff_top_256``, so that the flow gives the
+derivative's build folder and SRAM, and the checks read the derivative's
+design description, limits, settings and sign-off report. Every folder that
+a check writes carries the suffix ``_256``, so you can run the checks of both
+tops side by side. The partition is the one build in ``build/harmonic``, and
+its checks run again into each top's folders.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``blff_top``
+     - ``blff_top_256``
+   * - routed and placed top read
+     - ``build/top``
+     - ``build/top_256``
+   * - SRAM macro
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+   * - layout settings read by the check scripts
+     - ``flow/top/settings.tcl``
+     - ``flow/top/settings_256.tcl``
+   * - check logs and reports
+     - ``build/checks``
+     - ``build/checks_256``
+   * - power breakdown at 75 and at 100 MHz
+     - ``build/power``, ``build/power_fast``
+     - ``build/power_256``, ``build/power_fast_256``
+   * - sign-off report and goals that the power breakdown shows
+     - ``build/signoff/blff_top``, ``signoff/blff_top.toml``
+     - ``build/signoff/blff_top_256``, ``signoff/blff_top_256.toml``
+   * - fixed macro figures of the power breakdown and the IR drop
+     - ``signoff/blff_top.limits.toml``
+     - ``signoff/blff_top_256.limits.toml``
+   * - testbench cases of the power workload
+     - ``tests/cases``
+     - ``tests/cases_256``
+   * - spare gate trial
+     - ``build/spare_gate_trial``
+     - ``build/spare_gate_trial_256``
+   * - hand-off
+     - ``build/handoff``
+     - ``build/handoff_256``
+
+A target of the derivative stops before it runs when the flow does not give
+``build/top_256``, the 32x256 SRAM and ``designs/blff_top_256.json`` for
+``TOP_LEVEL=blff_top_256``, so that it never reads the base's layout or
+sources.
+
+The derivative's top module is named ``blff_top``, as the base's is, so that
+the locked testbench instantiates it unchanged, and so are its GDS top cell,
+LEF macro, Liberty cell and SPEF design. Its hand-off therefore holds
+``blff_top/blff_top_256_notes.rst``, which says so.
+``scripts/handoff_notes.py`` reads the design name in the GDS (its top
+cell), in both netlists, the LEF, the three Liberty files and both SPEF
+files, and writes the notes only when each of them names ``blff_top`` alone.
+``make handoff-notes-bad-256`` gives the script a copy of the LEF whose macro
+is renamed, and passes only when the script fails on it and writes no notes.
 
 Register count
 --------------
@@ -1313,6 +1387,16 @@ their own bad inputs on every run, in ``build/checks/capture_sdc`` and
    * - ``check-clock-tree``
      - a top SPEF that does not exist
      - FAIL, the run stops at the missing file
+   * - ``check-clock-tree``
+     - release 1.8's top SPEF with the resistance of the trunk net
+       ``clock_partition_west_net`` multiplied by 400
+     - FAIL, 4.864 and 4.936 ns to ``u_harm0/clk`` and ``u_harm2/clk``
+       against the 3.0 ns share, 7.691 ns of insertion, where the unedited
+       SPEF gives 2.807 to 2.881 ns
+   * - ``check-clock-tree``, ``sram-read-times``
+     - the 32x256 SRAM's view given for release 1.8's top, which places the
+       32x512
+     - FAIL, the run stops: the SRAM master is not in the view read
    * - ``check-pll-layout``
      - the placed top's DEF with a buffer moved into the halo, a met3 wire
        and a met2 patch of two signal nets in it, a met5 ``VDD`` strap over
