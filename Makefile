@@ -482,7 +482,8 @@ ci: cases-check cases-256-check bench-ratio-misses bench-ratio-misses-256 functi
   equiv-release-1-6 equiv-release-1-6-bad equiv-release-1-7 equiv-release-1-7-bad equiv-release-1-8 equiv-release-1-8-bad \
   compare-release-1-7 compare-release-1-7-bad \
   function-top-draws function-harmonic-draws \
-  early-top-256 top-256-check check-utilization-256 check-utilization-256-bad top-256-trunk-bad top-256-region-bad
+  early-top-256 top-256-check check-utilization-256 check-utilization-256-bad top-256-trunk-bad top-256-region-bad \
+  check-registers-256 check-sram-pins-256 check-reset-x-256 check-spares-placed-256
 
 all: harmonic top
 
