@@ -296,10 +296,16 @@ equiv-release-1-8 equiv-release-1-8-bad: FOLD_COMMIT = $(RELEASE_1_8)
 equiv-release-1-8 equiv-release-1-8-bad: FOLD_UNITS = tests/fold/release_1_8_units.txt
 equiv-release-1-8 equiv-release-1-8-bad: FOLD_CLOCK_PERIOD = 10.0
 equiv-release-1-8: FOLD_PARTITION_UNCHANGED = yes
+
+# Release 1.8's register port with the 256-word level's BP_LAST reset value, which the proof of that
+# unit at the 512-word depth must find at bp_last
+equiv-release-1-8-bad: FOLD_BAD_PATCH = tests/fold/bp_last_reset_255.patch
+equiv-release-1-8-bad: FOLD_BAD_UNIT = blff_reg_port
+equiv-release-1-8-bad: FOLD_BAD_REGISTER = bp_last
 fold_release_folder = $(FOLD)/release_$(subst .,_,$(FOLD_RELEASE))
 
 # One gate of the release's summer changed, which the proof of that unit must find at that register.
-# The summer is the same in releases 1.6, 1.7 and 1.8, so one patch serves all three.
+# The summer is the same in releases 1.6 and 1.7, so one patch serves both.
 FOLD_BAD_PATCH ?= tests/fold/clip_low_gate.patch
 FOLD_BAD_UNIT ?= blff_drive_summer
 FOLD_BAD_REGISTER ?= clip_low
@@ -366,7 +372,7 @@ equiv-release-1-6 equiv-release-1-7 equiv-release-1-8: $(FOLD_MACRO_LIBS)
 	  echo "partition sources boxed in every proof: equal to release $(FOLD_RELEASE)'s")
 	@echo "head's units against release $(FOLD_RELEASE), registers paired by name: PASS"
 
-# Put one changed gate into the release's summer, which the proof of that unit must find
+# Put the bad patch into the release's unit, whose proof must find it
 equiv-release-1-6-bad equiv-release-1-7-bad equiv-release-1-8-bad: $(FOLD_MACRO_LIBS)
 	@test -n '$(filter $(FOLD_BAD_UNIT)|%,$(fold_proofs))' || { echo "$(FOLD_BAD_UNIT) is not on $(FOLD_UNITS)"; exit 1; }
 	$(call fold_unit,$(fold_release_folder)_bad,$(fold_release_folder)_bad/src,$(filter $(FOLD_BAD_UNIT)|%,$(fold_proofs)),$(FOLD_BAD_REGISTER))
@@ -442,6 +448,14 @@ function-top-draws:
 	    --out build/signoff/function_top_seed$$seed || exit 1; \
 	done
 
+# The same draws on the derivative, outside CI for their length (about 25 minutes at four cores)
+.PHONY: function-top-256-draws
+function-top-256-draws:
+	for seed in $(TOP_MUTANT_SEEDS); do \
+	  signoff run signoff/blff_top_256.toml --only lock,design,mutants --seed $$seed \
+	    --out build/signoff/function_top_256_seed$$seed || exit 1; \
+	done
+
 # Mutants of the top that no bench run can show, each on a patched copy of rtl/,
 # and once on a list with a wrong expectation, which must fail
 MUTANT_OUTCOMES ?= tests/mutants/top/outcomes.txt
@@ -456,9 +470,23 @@ mutants-top-bad:
 	grep -q '^0 passed, 1 failed$$' build/mutants/top_bad.log
 	@echo "mutants: the list with a wrong expectation fails, as it must"
 
-# Every mutant copy of both levels, outside CI for its length (about 20 minutes)
+# The same on the derivative's runs and cases
+MUTANT_OUTCOMES_256 ?= tests/mutants/top_256/outcomes.txt
+.PHONY: mutants-top-256 mutants-top-256-bad
+mutants-top-256:
+	python3 tests/mutants/run_mutants.py --design designs/blff_top_256.json --outcomes $(MUTANT_OUTCOMES_256) \
+	  --out build/mutants/top_256
+
+mutants-top-256-bad:
+	mkdir -p build/mutants
+	python3 tests/mutants/run_mutants.py --design designs/blff_top_256.json --outcomes tests/mutants/top/bad_outcomes.txt \
+	  --out build/mutants/top_256_bad > build/mutants/top_256_bad.log 2>&1; test $$? -eq 1
+	grep -q '^0 passed, 1 failed$$' build/mutants/top_256_bad.log
+	@echo "mutants: the derivative's list with a wrong expectation fails, as it must"
+
+# Every mutant copy of both levels, outside CI for its length (about 22 minutes)
 .PHONY: mutant-copies
-mutant-copies: mutants-top mutants-top-bad partition-mutant-copies
+mutant-copies: mutants-top mutants-top-bad mutants-top-256 mutants-top-256-bad partition-mutant-copies
 
 early-harmonic: $(HB)/6_place.def
 	signoff run signoff/blff_harmonic.toml --early $< --out build/signoff/early_harmonic
