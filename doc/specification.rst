@@ -64,7 +64,8 @@ copies of the hardened partition ``blff_harmonic``.
 The block is built at two schedule depths (Schedule depth, below). The
 sign-off level ``blff_top`` holds 512 breakpoints per schedule and
 ``blff_top_256`` holds 256. Both have the top module ``blff_top`` with the
-same instances, and everything but the depth is the same at both.
+same instances. Everything but the depth, the SRAM macro and the outline
+(Outline, below) is the same at both.
 
 The size parameter ``TRIG_WIDTH`` (written *W* below) is the width of the sine
 and cosine values and of the multiplier operands that take them. It is a
@@ -1022,3 +1023,54 @@ Throughput
 One drive word leaves per cycle (1,000 per 1,000 cycles) and each harmonic's
 gain is updated once per 16-cycle frame (62.5 per 1,000 cycles), with no
 stall in any case.
+
+Outline
+-------
+
+Each level is one rectangular macro, long west to east. Its starting
+utilization is counted at the floorplan: in the partition as its synthesized
+cells and taps over the core, and at the top as the top's own cells, taps,
+SRAMs and PLL over the core less the four partitions (:doc:`floorplan`). The
+partition starts at 50% and the top at 46%.
+
+``blff_top`` has an outline of about 1.6:1. Its height is fixed by its rows,
+south to north an edge strip, an SRAM row, an SRAM channel, two partitions
+with the center channel between them, an SRAM channel, an SRAM row and an
+edge strip, and its width by the north SRAM row and the regions beside it.
+
+The outline of ``blff_top_256`` is a target of its own, derived from its
+rows and the 46% target, because in its floorplan 46% and 1.6:1 can't both
+hold. Its rows are those of ``blff_top`` with SRAM rows 397.50 um tall, which
+fix a height of about 1,646 um. At 1.6:1 that height needs a die about
+2,633 um wide (4.33 mm2), which fills only 33.7% and gives up most of the
+area that the smaller SRAMs save, and at 1.5:1 a die 2,468 um wide fills
+36.8%. A die of 1.6:1 at 46% (2,359 x 1,474 um) is shorter than the rows.
+At 46% the SRAMs (953,563 um2), the PLL (25,200 um2) and about 85,000 um2 of
+own cells and taps need about 2.31 mm2 of core less the partitions. With the
+core margins this gives a die of about 2,116 x 1,646 um (3.48 mm2), about
+1.29:1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - ``blff_top``
+     - ``blff_top_256``
+   * - outline
+     - about 1.6:1
+     - from the rows and 46%, about 1.29:1
+   * - aspect, width over height
+     - 1.5 to 1.7
+     - 1.2 to 1.4
+   * - die area
+     - at most 4,556,000 um2
+     - at most 3,530,000 um2
+   * - starting utilization, and the layout check's band (unrounded)
+     - 46%, 44.0% to 48.0%
+     - 46%, 45.0% to 46.0%
+
+The die-area limits are the die at 46% with 1% (``blff_top``) and 1.5%
+(``blff_top_256``) for the power grid and the rounding of rows and columns
+to their grids. At 3,530,000 um2 the derivative's rows fall to 45.0%, which
+is the lower end of its utilization band. The die that the floorplan derives
+for each level, and its measured utilization, are in :doc:`floorplan`.
