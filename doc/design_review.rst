@@ -1011,3 +1011,187 @@ says in which run each cover ran.
      - low
      - None needed, since the release adds no multicycle path (RA-1).
      - as RA-2
+
+Release 1.9
+-----------
+
+The plan of release 1.9, a derivative with 256-word schedules
+(``blff_top_256``), and the derivative's locked limits were reviewed against
+the whole plan, the requirements, release 1.8's floorplan document,
+interface, specification, top RTL, top flow settings and scripts, sign-off
+configuration, testbench, case generator and model, and the kit's 32x256 and
+32x512 views. A derivation with the floorplan script's rules reproduces
+release 1.8's die (2,674.90 x 1,686.40 um, 46.0%) and gives the derivative
+2,116.46 x 1,645.60 um at 45.9% with a 185 um west region. The area
+arithmetic, the window rule, the 8-bit segment status, the sequencer's
+prefetch at ``BP_LAST`` 255 and the met5 offsets of the grid hold. The
+review found four serious faults, RD-1 to RD-4, and three minor ones, RD-5
+to RD-7. The derivative was built and checked in runs ``top_256_floorplan``,
+``top_256_routed`` and ``function_top_256``, and run ``release_1_9`` is the
+first to build and sign off all three levels together. The last column
+says in which run each cover ran. A cover that names only run
+``release_1_9`` runs there for the first time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - RD-1
+     - The trunk loses its south lines and its east node.
+       ``flow/top/cts.tcl`` put its west column 12 um west of the SRAM row
+       and its east column halfway between the partitions' east edge and
+       the SRAM row's east edge: 368.42 and 2,458.67 um in release 1.8,
+       clear of the partitions, but 296.66 and 1,929.67 um in the
+       derivative, over the partitions, where the center channel's height
+       has no rows. By its own rule the script then drops ``west_center``,
+       ``south_strip_center`` and ``east`` with a note, and the south SRAMs'
+       gates and stations, ``u_harm2``'s landing registers, the summer, the
+       DAC registers and ``clk_out_east`` hang on a node 0.3 to 1.6 mm away
+       across the partitions.
+     - high
+     - The columns come from the outer edges of the SRAM rows and the
+       partitions together: the west column 12 um west of the outer west
+       edge, the east column halfway across the spare width east of the
+       partitions and at least 12 um east of them. A trunk node of a line
+       with sinks that lies on no row stops the tree stage with an error,
+       and the stage lists every planned node with its taps and gates in
+       ``build/<level>/reports/clock_trunk_nodes.txt`` (:doc:`floorplan`,
+       Top, Clock tree). Release 1.8's top comes out of the changed script
+       with its routed DEF unchanged (``7040f685cac6``).
+     - On the derivative the columns stand at 188.10 and 2,018.06 um,
+       every node lies on rows, and the stage builds the base's lines with
+       ``west_center``, ``south_strip_center`` and ``east`` (the stage's
+       node report, run ``top_256_routed``). ``make top-256-trunk-bad``
+       runs the stage with the columns 100 um inside the partitions and
+       passes only when it stops on ``west_center`` and
+       ``south_strip_center``, in CI. The clock balance stage reads 4.451 ns of
+       insertion and 0.209 ns of skew across both levels on the kit's
+       extraction (run ``top_256_routed``). ``make check-clock-tree-256``,
+       the flat clock check with the partition pins against the 3.0 ns
+       share, runs in run ``release_1_9``.
+   * - RD-2
+     - The base's top scripts do not give the derivative's floorplan. The
+       fixed west and east regions (380 and 125 um) give 2,311.5 x
+       1,645.6 um, 3.80 mm2 and 40.4%, which fails the die-area limit and
+       the utilization check. At 46% the west region is about 185 um,
+       narrower than the PLL with its halo (210 um), which leaves the
+       register port 98 um beside the halo and 88 um of north edge for its
+       83 pins, against 170 and 160 um in release 1.8. The broadcast and
+       landing regions fall over the partitions and the center channel,
+       where no row lies, so their registers have no legal site. The port-0
+       station span of 545 um, from the 32x512's last ``dout0`` pin at
+       529.72 um, makes neighbouring stations overlap by 5.22 um with the
+       32x256, whose last ``dout0`` is at 333.88 um.
+     - high
+     - The derivative has a settings file of its own,
+       ``flow/top/settings_256.tcl``, with its region widths, pin
+       stretches and spans derived in :doc:`floorplan` (Derivative with
+       256-word schedules). The scripts take the regions' sides from the
+       outer edges of the SRAM rows and the partitions together, the
+       station span from the SRAM abstract's last ``dout0`` pin (345 um on
+       the 32x256), and the regions beside the partitions as shares of the
+       west and east regions. The SRAM rows stand at a share of 0.8 of the
+       spare span west of them, so that the register port keeps
+       186.78 um beside the halo. A placement region that holds cells and
+       lies on no row stops the placement stage with an error. Release
+       1.8's top comes out of the changed scripts with its routed DEF
+       unchanged.
+     - ``make check-utilization-256`` reads 45.4599% on the derivative's
+       floorplan (run ``top_256_floorplan``), and ``make
+       check-utilization-256-bad`` fails copies at 46.001% and 44.999% and
+       passes copies at 45.999% and 45.001% (commit ``a0ba159``). ``make top-256-check`` passed
+       59 items on the placed derivative, and its detailed route had no
+       violation (run ``top_256_routed``). ``make top-256-region-bad``
+       passes only when the placement stage stops on a broadcast region in
+       the spare width that the derivative lacks. All of these and ``make
+       early-top-256`` are in CI. Release 1.8's routed DEF
+       ``7040f685cac6`` and the partition's ``00ce20133fba`` came out of
+       the changed scripts unchanged (commit ``5ea272d``), and are compared
+       again in run ``release_1_9``.
+   * - RD-3
+     - A ``BP_LAST`` write above 255 had two outcomes. Deriving the field
+       from the 8-bit depth puts it in bits 23:16, where a ``SCHEDULE``
+       write of 0x0100_0010 stores 0, raised to 1, and 0x012C_0010 stores
+       44, while the plan's own case expected 255. The model computes
+       ``min(511, max(1, (v >> 16) & 0x1FF))``, so generalizing its bound
+       gives saturation and generalizing its mask gives truncation, and
+       the RTL, the model and the interface could each follow the plan and
+       disagree.
+     - high
+     - The field keeps bits 24:16 at both levels. The derivative stores it
+       clamped to 1 to 255, so a write of 0 stores 1 and a write of 256 to
+       511 stores 255, bit 24 reads 0 and the reset value is 255
+       (:doc:`specification`, Schedule depth, and :doc:`interface`,
+       Schedule depth). The model takes the depth as a parameter with the
+       same clamp.
+     - The derivative's case ``bp_last`` writes 0, 1, 2, 127, 128, 254,
+       255, 256, 257, 300, 383, 384 and 511 and reads back 1, 1, 2, 127,
+       128, 254, 255, 255, 255, 255, 255, 255 and 255, and its ramp from a
+       written 0 runs one segment. ``ramp_end`` writes 256, runs to
+       breakpoint 255 and holds it until the next trigger. Sign-off's
+       ``bench`` of ``blff_top_256`` passed 17 of 17 on the RTL (run
+       ``function_top_256``), and its ``gatesim`` on both netlists runs in
+       run ``release_1_9``.
+       ``make equiv-release-1-8-bad``, in CI, fails release 1.8's register
+       port with the 256-word reset value at ``bp_last`` alone (commit
+       ``cf6c696``).
+   * - RD-4
+     - The derivative's locked aspect (1.2 to 1.4) changed the outline
+       target without saying so, while the plan said that the
+       specification's targets stay. With the derivative's rows
+       (1,645.6 um), 1.5:1 means a 2,468 um die at 36.8% and 1.6:1 a
+       2,633 um die at 33.7%, so 46% and 1.6:1 cannot both hold, and 1.6:1
+       at 46% (2,359 x 1,474 um) is shorter than the rows.
+     - high
+     - The derivative's outline is a target of its own, derived in the
+       specification from its rows and the 46% target, about 2,116 x
+       1,646 um and 1.29:1, with the locked die area of at most
+       3,530,000 um2 and aspect of 1.2 to 1.4 (:doc:`specification`,
+       Outline). The README's targets table gives it beside the base's
+       1.6:1.
+     - The derivative's die is 2,116.46 x 1,645.60 um, 1.286:1 and
+       3,482,847 um2 (run ``top_256_floorplan``), and ``make
+       top-256-check`` holds the placed outline to 1.2:1 to 1.4:1 (run
+       ``top_256_routed``). Sign-off's ``goals`` of ``blff_top_256``
+       (``die_aspect``, ``die_area_um2``) runs in run ``release_1_9``.
+   * - RD-5
+     - The 32x256's pins are not on the 32x512's sides. ``clk0`` and
+       ``addr1[4]`` to ``addr1[7]`` are on met4 at the port-0 edge, so 20
+       port-1 address nets reach the edge strips, where the 32x512 sends
+       10.
+     - low
+     - The floorplan gives both macros' pins. The station span covers
+       ``clk0`` (29.24 um), where the tree stage stands each SRAM clock
+       gate beside its pin, and the port-1 address pins at 413 to 416 um lie
+       in the strips' soft-blocked parts (:doc:`floorplan`, Derivative
+       with 256-word schedules).
+     - The derivative's global route after the tree overflows 19 tracks,
+       and its detailed route ends with no violation and no antenna (run
+       ``top_256_routed``). ``make check-sram-pins-256`` runs in run
+       ``release_1_9``.
+   * - RD-6
+     - The base's extra bench at 4:1 leaves ``registers`` out and runs
+       ``drive_status`` alone because both fail at that ratio, so the
+       derivative's copies of them fail the same way.
+     - low
+     - The same two runs are listed misses of the derivative. Its extra
+       bench leaves ``registers`` out and runs ``bp_last`` after
+       ``saturation`` (:doc:`verification`, Derivative with 256-word
+       schedules).
+     - ``make bench-ratio-misses-256``, in CI, passes only while both runs
+       fail with their listed messages on the derivative's RTL and cases,
+       and was seen failing on a list with ``drive_status`` alone as the
+       second miss (sources of commit ``ad4c731``).
+   * - RD-7
+     - CI took 1,168 s against its 20-minute aim before a second top was
+       added (run ``release_1_8``).
+     - low
+     - The README gives CI's time from a clean clone with the share of
+       each step that the derivative adds, and says by how much and by
+       which step CI passes 20 minutes if it does.
+     - the README's CI paragraph, with the times of run ``release_1_9``
