@@ -1069,9 +1069,10 @@ says in which run each cover ran. A cover that names only run
        node report, run ``top_256_routed``). ``make top-256-trunk-bad``
        runs the stage with the columns 100 um inside the partitions and
        passes only when it stops on ``west_center`` and
-       ``south_strip_center``, in CI. The clock balance stage reads 4.451 ns of
-       insertion and 0.209 ns of skew across both levels on the kit's
-       extraction (run ``top_256_routed``). ``make check-clock-tree-256``,
+       ``south_strip_center``, in CI. The clock balance stage's insertion
+       and skew across both levels on the kit's extraction are within
+       their limits (run ``top_256_routed``, figures in the README's
+       targets). ``make check-clock-tree-256``,
        the flat clock check with the partition pins against the 3.0 ns
        share, runs in run ``release_1_9``.
    * - RD-2
@@ -1170,9 +1171,8 @@ says in which run each cover ran. A cover that names only run
        gate beside its pin, and the port-1 address pins at 413 to 416 um lie
        in the strips' soft-blocked parts (:doc:`floorplan`, Derivative
        with 256-word schedules).
-     - The derivative's global route after the tree overflows 19 tracks,
-       and its detailed route ends with no violation and no antenna (run
-       ``top_256_routed``). ``make check-sram-pins-256`` runs in run
+     - The derivative's detailed route ends with no violation and no
+       antenna (run ``top_256_routed``). ``make check-sram-pins-256`` runs in run
        ``release_1_9``.
    * - RD-6
      - The base's extra bench at 4:1 leaves ``registers`` out and runs
