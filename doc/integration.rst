@@ -8,7 +8,9 @@ reference and supply enter at the north edge, and the tester's scan ports at
 the south edge. The macro holds its own PLL, four copies of the hardened
 partition ``blff_harmonic``, five SRAMs with a port-0 station in front of
 each, and makes its core clock itself, at 75 MHz by default or at 100 MHz
-in its faster speed grade. This page tells you how to place it, feed it and
+in its faster speed grade. From release 1.9 a derivative with 256-word
+schedules, ``blff_top_256``, is delivered beside it (Derivative with 256-word
+schedules, below). This page tells you how to place it, feed it and
 connect it. The ports, the register map and the protocol are in
 :doc:`interface`, and every measured figure that this page refers to is in
 :doc:`release_figures`. What each release changed at the ports is in
@@ -589,3 +591,62 @@ To run the trial on another routed top, such as a release's, set
 views of its partition, and ``TRIAL`` to a folder of its own. A real change
 follows the same steps with its own list of connections. The results of the
 trial are in ``runs/spare_gate_trial.rst``.
+
+Derivative with 256-word schedules
+----------------------------------
+
+``blff_top_256`` is the block for rings whose ramps need at most 256
+breakpoints. It places the same four partitions, units and PLL as
+``blff_top``, with every schedule in the kit's 32x256 SRAM,
+``sky130_sram_1kbyte_1rw1r_32x256_8`` (479.78 x 397.50 um), behind the
+wrapper ``blff_sram_256x32``, on a die about a quarter smaller. Its
+function, ports, pin edges and layers, clocks, modes, budgets, PLL with its
+halo and supply, resets, start-up, test and spare cells are those of
+``blff_top``. Everything on this page applies to it, except what this
+section lists.
+
+``make handoff-256`` builds its views from ``build/top_256`` and collects
+them in ``build/handoff_256``, with the same files as ``build/handoff``.
+The partition's views there are the same files as in ``build/handoff``,
+since both tops place the one partition build. The derivative's top module
+is named ``blff_top``, so that the locked testbench instantiates it
+unchanged, and so are its GDS top cell, LEF macro, Liberty cell and SPEF
+design. Its files therefore keep the names ``blff_top/blff_top.*``, and
+``blff_top/blff_top_256_notes.rst`` says which level they belong to.
+Keep the two hand-offs in folders of their own and tell them apart by the
+routed layout checksums in ``MANIFEST``, because a tool that reads both
+takes them for one design. A chip that carries both levels must rename one
+of them in every view.
+
+The outline is the derivative's own abstract ``SIZE``, derived from its rows
+and the 46% utilization target (:doc:`specification`, Outline, and
+:doc:`floorplan`, Derivative with 256-word schedules). Its pins stand on the
+same edges and layers as in the table under Placement, at the places that
+its abstract gives, since the die is narrower. Place it unrotated with the
+PLL in its north-west corner, as the base.
+
+The 32x256's timing view is typical only, as the 32x512's is, so every path
+into or out of its SRAMs is an estimate. The 100 MHz grade's assumption on
+the SRAM read time (100 MHz grade, above) applies to the 32x256 as well. Its
+latest read time at which every read path holds is taken on the
+derivative's own layout by ``make sram-read-times-256`` (run
+``release_1_9``). The drop analysis counts each 32x256 at 5 mW, as it
+counts each 32x512.
+
+Software written for ``blff_top`` runs on the derivative with the following
+differences in the register map (:doc:`interface`, Schedule depth):
+
+* ``BP_LAST`` keeps ``SCHEDULE`` bits 24:16 and is stored clamped to 1 to
+  255. A write of 256 to 511 stores 255, a write of 0 stores 1, bit 24
+  reads 0, and the reset value is 255. A schedule written for 512 words
+  therefore runs as far as the tables reach, and holds breakpoint 255.
+* Each table window keeps its base and its 0x200 words. Words 256 to 511
+  of every window read as 0, ignore writes and are acknowledged as an
+  unmapped address is, so a write there never reaches word *k* − 256.
+* The segment field of ``SEQ_STATUS`` is 8 bits wide, and bit 8 reads 0.
+
+From the same commit ``blff_top`` is built with its function unchanged, and
+its routed layouts are release 1.8's, partition ``00ce20133fba`` and top
+``7040f685cac6`` (the first 12 hex digits of the SHA-256 of each routed DEF,
+compared in run ``release_1_9``), so ``build/handoff`` holds the layouts of
+release 1.8.
