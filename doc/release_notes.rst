@@ -10,13 +10,182 @@ four contributions into one 16-bit drive word, 12 cycles after the sample.
 Sine, cosine and the multipliers that take them are 18 bits wide. The block
 is built in sky130 (sky130_fd_sc_hd) as one hard macro with five 512x32 SRAMs,
 four copies of the hardened partition ``blff_harmonic`` and the analog team's
-PLL as a black box. The function is specified in :doc:`specification` and
+PLL as a black box. From release 1.9 a derivative, ``blff_top_256``, holds
+256-word schedules in five 256x32 SRAMs. The function is specified in :doc:`specification` and
 :doc:`interface`, and :doc:`integration` tells you how to place and connect
 the block.
 
 Every measured figure of the latest release is on :doc:`release_figures`,
 which is generated from the release run and names it. These notes quote
 only the figures that explain a change, each with the run that made it.
+
+Release 1.9
+-----------
+
+Release 1.9 adds a derivative of the block for rings whose ramps need at
+most 256 breakpoints, sign-off level ``blff_top_256``. Every schedule sits in
+the kit's 32x256 SRAM, ``sky130_sram_1kbyte_1rw1r_32x256_8``, and the die is
+about a quarter smaller. The derivative places four copies of release 1.8's
+partition as it was signed off (routed DEF ``00ce20133fba``), built once for
+both tops, and its top module is named ``blff_top``, so the locked testbench
+instantiates it unchanged. Everything that the derivative does not list
+below is release 1.8's: function, pins and their edges, clocks, the four
+modes, budgets, the PLL with its halo and supply, the 12 registers from ADC
+pin to DAC pin and 1 to every partition, ``TRIG_WIDTH`` 18, the
+specification's targets other than the outline, and the power goals.
+Release 1.8's top, ``blff_top``, is built from the same commit with its
+function unchanged, and its routed DEF is release 1.8's ``7040f685cac6``
+(compared in run ``release_1_9``).
+``make signoff`` builds and signs off the partition and both tops from a
+clean clone, partition first (run ``release_1_9``).
+
+Schedule depth
+   The depth is one constant for each level, in a header of the level's
+   include folder (``rtl/schedule_512`` or ``rtl/schedule_256``), which the
+   level's design description names. Every table address, the ``BP_LAST``
+   clamp, the segment count and the window decode follow from it, and no
+   other constant has a second copy. A new wrapper, ``blff_sram_256x32``,
+   holds the 32x256 as ``blff_sram_512x32`` holds the 32x512, with the same
+   instance names. The partition's sources are byte for byte those of
+   release 1.8, and release 1.8's top synthesizes from the new sources to a
+   byte-identical netlist.
+Register map of the derivative
+   ``BP_LAST`` keeps ``SCHEDULE`` bits 24:16 and is stored clamped to 1 to
+   255, with bit 24 reading 0 and a reset value of 255. Words 256 to 511 of
+   every table window read as 0, ignore writes and are acknowledged as an
+   unmapped address is. The segment field of ``SEQ_STATUS`` is 8 bits wide,
+   with bit 8 reading 0 (:doc:`interface`, Schedule depth, and
+   :doc:`integration`, Derivative with 256-word schedules). ``blff_top``'s
+   register map is unchanged.
+Outline of the derivative
+   The derivative's rows fix a height of about 1,646 um, at which 1.6:1 and
+   46% cannot both hold, so its outline is a target of its own, derived
+   from its rows and the 46% target (:doc:`specification`, Outline). Its
+   locked limits are those of ``blff_top`` with 5 mW for each 32x256, a die
+   of at most 3,530,000 um2 and an aspect of 1.2 to 1.4
+   (``signoff/blff_top_256.limits.toml``).
+Floorplan scripts by query
+   The top's scripts take the regions' sides and the trunk's columns from
+   the outer edges of the SRAM rows and the partitions together, and the
+   port-0 station span from the SRAM abstract's last ``dout0`` pin. A trunk
+   node of a line with sinks, or a placement region with cells, that lies
+   on no row stops its stage with an error, and the tree stage lists every
+   planned node in ``build/<level>/reports/clock_trunk_nodes.txt``. The
+   derivative's sizes are in ``flow/top/settings_256.tcl``, derived in
+   :doc:`floorplan` (Derivative with 256-word schedules), and it builds in
+   ``build/top_256`` when ``TOP_LEVEL=blff_top_256``. Release 1.8's top
+   comes out of the changed scripts with its routed DEF unchanged
+   (:doc:`design_review`, RD-1 and RD-2).
+Constraints
+   The top's typical-view derate of the SRAMs names the kit's two-port
+   SRAMs by pattern, so that it holds the 32x512 and the 32x256 alike. By
+   cell name it matched nothing on the derivative, whose SRAMs then took
+   the 5% derate of every cell in place of 10% (run ``top_256_routed``).
+Verification
+   The reference model takes the depth as a parameter, and the base's cases
+   still regenerate byte for byte. The derivative's cases come from a
+   generator of their own in ``tests/cases_256``, which carries the base's
+   top-level cases to 256 words and adds ``bp_last``, ``ramp_end`` and
+   ``window_edges`` at the derivative's edges. ``make function-top-256``
+   runs the derivative's function sign-off, and ``make
+   bench-ratio-misses-256`` holds its two listed misses at 4:1
+   (:doc:`verification`, Derivative with 256-word schedules). ``make
+   equiv-release-1-8`` proves every top unit and the top whole equal to
+   release 1.8 at 512 words with registers paired by name, with the
+   partition boxed and its sources compared byte for byte, and fails at
+   ``bp_last`` on release 1.8's register port given the 256-word reset
+   value.
+Checks, hand-off and make
+   Every own check of the top reads the level that ``TOP_LEVEL`` names,
+   and the derivative's targets end in ``-256`` and write folders of their
+   own (``build/checks_256``, ``build/power_256``). The clock check judges
+   the four partition clock pins against the top's 3.0 ns share, and
+   ``make check-flat-kit`` repeats the flat checks on the kit's
+   extraction. ``make handoff-256`` collects the derivative's views in
+   ``build/handoff_256`` with notes that say that its module and GDS top
+   cell are named ``blff_top`` (:doc:`checks`, The derivative). ``make
+   signoff`` builds the partition, both tops and both hand-offs, runs the
+   sign-off command at the three levels one at a time without stopping at
+   a failed level, then the own checks of both tops, and fails at its end
+   if anything failed. CI adds the derivative's function sign-off, its
+   placement with the layout check and the early sign-off, and the bad
+   inputs of its utilization band, trunk and regions (README, CI).
+
+The figures below set the derivative beside ``blff_top``. Those of
+``blff_top`` are from run ``release_1_8``, and those of the derivative from
+the working runs ``top_256_floorplan`` and ``top_256_routed``, which the
+release run ``release_1_9`` replaces. Every figure of the release is on
+:doc:`release_figures`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``blff_top``
+     - ``blff_top_256``
+   * - SRAM macro, area of each
+     - 32x512, 284,538.47 um2
+     - 32x256, 190,712.55 um2
+   * - die, area, aspect
+     - 2,674.90 x 1,686.40 um, 4,510,951 um2, 1.586:1
+     - 2,116.46 x 1,645.60 um, 3,482,847 um2, 1.286:1
+   * - utilization at the floorplan
+     - 46.0%
+     - 45.4599%
+   * - setup at ss_100C_1v60, ``func`` and ``func_fast``
+     - +1.438 ns, +0.986 ns
+     - +1.050 ns, +0.682 ns
+   * - hold, worst mode and corner
+     - +0.089 ns (``scan_capture`` at ff_n40C_1v95)
+     - +0.067 ns (``scan_capture`` at ff_n40C_1v95)
+
+Known weaknesses of the release
+   * ``rtl/blff_pkg.sv``, a partition source, still holds
+     ``BP_ADDR_WIDTH = 9``, which no module uses. It is kept because the
+     partition's sources stay byte for byte those of release 1.8, and it is
+     a stale second statement of the base's depth that the derivative does
+     not follow.
+   * The derivative has no register-name proof against a reference, since
+     the proof against release 1.8 holds the 512-word depth only. Its
+     function rests on its own bench, with sign-off's proofs of its
+     netlists against its own RTL.
+   * At 512 words the derivative's own code (the ``BP_LAST`` upper clamp
+     and the window test) is constant, so the base's function sign-off
+     neither covers nor mutates it, and its coverage report lists those
+     points as code that constants switch off. Only the derivative's
+     function sign-off exercises that code.
+   * At 256 words the testbench does not hold words 256 to 511 to the two
+     ``clk_reg`` cycles of an unmapped address, checks aliasing only for
+     the words that ``window_edges`` and ``registers`` write, and runs the
+     sequencer on a clamped ``BP_LAST`` only at 255 (written 256) and 1
+     (written 0). The partition's own runs are not repeated on the
+     derivative, since the partition is the same build.
+   * The same two locked runs as in the base fail at the 4:1 ratio on the
+     derivative's cases and are listed misses (``registers``, and
+     ``drive_status`` after ``saturation``).
+   * Mutants of the derivative that survive are listed in
+     :doc:`verification` (Derivative with 256-word schedules): the default
+     draw's ``u_station_freq.u_reset_sync.stage2`` never reset, and in the
+     draws of seeds 2, 15 and 17 only mutants of logic that both levels
+     share, among them the frame MAC's restart flags never reset and
+     ``acc_load`` stuck at 1, the latter a listed miss as in the base.
+     Their reasons rest on reading the RTL and on patched copies that pass
+     every run. No proof was run.
+   * The partition's design description gained the include folder of its
+     bench, though not a file, so its signed-off function record is that
+     of the old description.
+   * The derivative's floorplan fills 45.46%, inside its band of 45.0% to
+     46.0% and below the 46% target. A die about 17 um narrower would reach
+     46.0%, and the width is kept for the wires that run the west region's
+     height (:doc:`floorplan`, Derivative with 256-word schedules).
+   * The 32x256's timing view is typical only, so the derivative's SRAM
+     paths and read times are estimates, as the base's are.
+   * The derivative's setup and hold margins are below the base's (table
+     above). Its worst ``func_fast`` path runs inside the accumulator, from
+     ``u_accum.freq_a[1]`` to ``u_accum.freq_diff[32]`` (run
+     ``top_256_routed``).
+   * The weaknesses of release 1.8 remain.
+
 
 Release 1.8
 -----------
