@@ -7,7 +7,8 @@ programmable harmonics (1 to 15) of the revolution frequency, filters and
 decimates each by 16, applies a scheduled complex gain, remodulates, and sums
 the four contributions into one 16-bit drive word. It is built in sky130
 (sky130_fd_sc_hd) with five 512x32 SRAMs, a black-box PLL and four copies of
-one hardened harmonic partition.
+one hardened harmonic partition. A derivative, `blff_top_256`, holds
+256-word schedules in five 256x32 SRAMs on a smaller die.
 
 ![Routed top: PLL north-west, SRAM rows north and south, the four partitions in the middle](doc/images/blff_top_routed.png)
 
@@ -15,25 +16,26 @@ The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 floorplan is in [doc/floorplan.rst](doc/floorplan.rst).
 
-**Status.** This is release 1.8. It is release 1.7's function, pins,
-floorplan, outline and SRAMs in the same two speed grades on one layout per
-level: the 75 MHz grade (`func`, the PLL's feedback divider at 3, the
-default) and the 100 MHz grade (`func_fast`, divider 4 from the same 25 MHz
-reference, entered with the PLL stopped as
-[doc/integration.rst](doc/integration.rst) gives). Release 1.7's partition,
-synthesized at 10 ns into release 1.6's core, fills 52.2% of it at the
-floorplan, which exceeds the specification's starting utilization of 50%.
-Release 1.8 changes five partition units for area and synthesizes the
-partition at the highest effort, still at 10 ns, and fills the same core to
-48.751%, below that 50% (runs `rtl_area` and `release_1_8`). `make signoff`
-from a clean clone of commit `7eb6fba`, beside the locked limits, gives
-SIGNOFF PASS for `blff_harmonic` and `blff_top` in all four modes with the
-power goals and records compared, and every project check passes (partition
-DEF `00ce20133fba`, top DEF `7040f685cac6`; run `release_1_8`,
-[runs/release_1_8.rst](runs/release_1_8.rst), with the figures against
-release 1.7). The SRAM read paths at 100 MHz, the PLL at 100 MHz and the
-lock's fall on a change of its control are assumptions, listed in the
-integration notes. Release notes are in
+**Status.** This is release 1.9. It adds a derivative of the block for
+rings whose ramps need at most 256 breakpoints, sign-off level
+`blff_top_256`, with every schedule in the kit's 32x256 SRAM on a die about
+a quarter smaller. Its outline is its own target, derived from its rows and
+the 46% utilization target (about 1.29:1 where `blff_top` has about 1.6:1,
+[doc/specification.rst](doc/specification.rst), Outline). It places four
+copies of release 1.8's partition as signed off, and its top module, like
+the base's, is named `blff_top`. Release 1.8's `blff_top` is built from the
+same commit with its function unchanged, to release 1.8's routed DEFs
+(partition `00ce20133fba`, top `7040f685cac6`). Both tops run the 75 MHz
+grade (`func`, the PLL's feedback divider at 3, the default) and the
+100 MHz grade (`func_fast`, divider 4 from the same 25 MHz reference,
+entered with the PLL stopped as [doc/integration.rst](doc/integration.rst)
+gives) on one layout per level. `make signoff` from a clean clone of commit
+`[to fill]`, beside the locked limits, gives [to fill] for
+`blff_harmonic`, `blff_top` and `blff_top_256` in all four modes, and
+[to fill] of the project's own checks of both tops (run `release_1_9`,
+[runs/release_1_9.rst](runs/release_1_9.rst)). The SRAM read paths at
+100 MHz, the PLL at 100 MHz and the lock's fall on a change of its control
+are assumptions, listed in the integration notes. Release notes are in
 [doc/release_notes.rst](doc/release_notes.rst), and the hand-over notes for
 chip integration in [doc/integration.rst](doc/integration.rst). Known
 weaknesses are listed in the release notes.
@@ -53,6 +55,7 @@ the locked limits, with `make signoff`:
 
 | Release | Commit | What it is |
 |---|---|---|
+| 1.8 | `7eb6fba` (signed off), landed at `f85d60f` | release 1.7's function and floorplan with the partition back within 50% starting utilization (48.751%), five partition units changed for area (run `release_1_8`) |
 | 1.7 | `a751795` (signed off), landed at `270b97d` | release 1.6's design with a second speed grade at 100 MHz on one layout per level built at 10 ns, the partition at 52.2% of its core (run `release_1_7`) |
 | 1.6 | `534a57f` (signed off), landed at `dab1cf1` | release 1.5 with the SRAM clocks gated, spare flops on stopped clocks and clock trees built for power, 75 MHz only (run `release_1_6`) |
 | 1.5 | `32892e6` (signed off), landed at `bf60750` | release 1.4's trigger edge and `START_HELD` in the RTL, the top laid out again, a power breakdown (run `release_1_5`) |
@@ -64,9 +67,15 @@ the locked limits, with `make signoff`:
 
 ## Targets
 
-Figures from run `release_1_8`, and for the mutants from runs
-`top_mutant_survivors` and `partition_mutant_survivors`. A figure that names
-another run comes from that run.
+Each top level has a table of its own. The partition's figures stand in
+the table of `blff_top`, since both tops place the one partition build.
+
+### blff_top and the partition
+
+Figures from run `release_1_8`, whose routed DEFs release 1.9 keeps, and for
+the mutants from runs `top_mutant_survivors` and
+`partition_mutant_survivors`. A figure that names another run comes from
+that run. Run `release_1_9` renews them.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -85,9 +94,10 @@ another run comes from that run.
 | Gain updates per harmonic per 1,000 cycles | 62.5 | 62.5 | testbench run `workload` |
 | Rejection of a harmonic 0.4 MHz away, of the image | at least 40 dB | 49.3 dB, 70.4 dB | testbench run `filter` |
 | `DRIVE_STATUS` count held at 0xFF_FFFF | holds, clears by write of 1 | holds | `make check-drive-status` |
-| Equivalence of the top's RTL with release 1.4's patched sources, the SRAM gating applied to both | proved; the six partition sources changed for 10 ns and for area are left out of the byte comparison, and release 1.3's sources fail at the trigger as they must | `make equiv-release-1-4 equiv-release-1-4-bad` (run `fold_equivalence`) |
+| Equivalence of the top's RTL with release 1.4's patched sources, the SRAM gating applied to both | proved | proved; the six partition sources changed for 10 ns and for area are left out of the byte comparison, and release 1.3's sources fail at the trigger as they must | `make equiv-release-1-4 equiv-release-1-4-bad` (run `fold_equivalence`) |
 | Equivalence of each unit and each level of the RTL with release 1.6, registers paired by name | proved for every unit listed | 13 proofs, 7 taken off with their reasons (sine generator, demodulator, frame MAC, rotator, remodulator, the partition's own proof and the flattened partition, whose registers or ports moved); the summer with one changed gate must fail at `clip_low`, and both targets passed | `make equiv-release-1-6 equiv-release-1-6-bad` (run `fold_release_1_6`) |
 | Equivalence of each unit and each level of the RTL with release 1.7, registers paired by name | proved for every unit listed | 13 proofs, 7 taken off as for release 1.6; the summer with one changed gate must fail at `clip_low`, and both targets passed | `make equiv-release-1-7 equiv-release-1-7-bad` (run `fold_release_1_7`) |
+| Equivalence of each unit and each level of the RTL with release 1.8 at 512 words, registers paired by name | proved for every unit listed | 12 proofs, the partition boxed and its sources equal to release 1.8's byte for byte; release 1.8's register port with the 256-word `BP_LAST` reset value must fail at `bp_last`, and both targets passed (commits `827a589` and `cf6c696`) | `make equiv-release-1-8 equiv-release-1-8-bad` |
 | Changed partition units against release 1.7 in the simulator | equal outputs every cycle | equal over every harmonic phase of the sine generator and on 300,000 cycles at each of 3 seeds of the frame MAC with rotator and of the whole partition; both bad inputs fail (run `rtl_area`) | `make compare-release-1-7 compare-release-1-7-bad` |
 | Partition area by unit and kind, held to the synthesis report | sum equal to the report | 122,017.0 um2 (run `rtl_area`); each of three bad inputs fails (run `area_breakdown`) | `make area-breakdown area-breakdown-bad` |
 | Trigger and `SEQ_STATUS` bit 18 read, `func_fast` setup at ss_100C_1v60 | no negative slack | +1.837 ns, +2.212 ns | `build/top/reports/edge_paths.txt` |
@@ -112,6 +122,52 @@ another run comes from that run.
 
 The SRAM paths rest on the kit's typical-only SRAM view and are estimates.
 
+### blff_top_256
+
+The derivative's figures come from the working runs named in each row
+(`top_256_floorplan` and `top_256_routed` of the layout, `function_top_256`
+of the function sign-off), and run `release_1_9` replaces them. A row
+marked "not run yet" is measured first in that run. Targets that the
+partition alone sets are in the table above.
+
+| Target | Limit | Measured | Where |
+|---|---|---|---|
+| Setup at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV: 75 MHz (`func`) and 100 MHz (`func_fast`) | no negative slack | +1.050 ns, +0.682 ns (run `top_256_routed`) | sign-off `slack` |
+| Setup, flat across both levels with extracted parasitics, also on the kit's maximum RC | no negative slack | not run yet | `make check-flat-timing-256 check-flat-kit-256`, `make handoff-256` |
+| Hold at ss_100C_1v60, tt and ff_n40C_1v95, all four modes | no negative slack | +0.067 ns, `scan_capture` at ff_n40C_1v95 (run `top_256_routed`) | sign-off `slack` |
+| Scan shift and scan capture at 20 MHz | no negative slack | setup +7.825 ns and +9.379 ns (run `top_256_routed`) | sign-off `slack` |
+| Converter budgets from `clk_out_west` and `clk_out_east` at their pins | 6.0 ns in, 5.3 ns out | met (run `top_256_routed`) | sign-off `slack` (`against = "pin"`) |
+| Clock insertion from the PLL output pin to any flop or SRAM | at most 5.4 ns | 4.268 ns on the kit's extraction, clock balance stage (run `top_256_routed`) | `make check-clock-tree-256` |
+| Clock skew across both levels, the top's own share | at most 0.8 ns, 0.40 ns | 0.309 ns, 0.163 ns on the kit's extraction, clock balance stage (run `top_256_routed`) | `make check-clock-tree-256` |
+| Trunk to the four partition clock pins | at most 3.0 ns | not run yet | `make check-clock-tree-256` |
+| Latency from ADC pin to DAC pin outside the filter, and from the accumulator to every partition | at most 16 cycles, the same count to every partition | the testbench's latency check passes (run `function_top_256`); register count not run yet | testbench, `make check-registers-256` |
+| Drive words and gain updates per harmonic per 1,000 cycles | 1,000 and 62.5 | 1,000.0 and 62.50 (run `function_top_256`) | testbench run `workload` |
+| Rejection of a harmonic 0.4 MHz away, of the image | at least 40 dB | 49.3 dB, 70.4 dB (run `function_top_256`) | testbench run `filter` |
+| `BP_LAST` written 0, 255, 256, 300 and 511 | reads 1, 255, 255, 255 and 255 | as required (run `function_top_256`) | testbench run `bp_last` |
+| Ramp to breakpoint 255 | holds its last value until the next trigger | as required (run `function_top_256`) | testbench run `ramp_end` |
+| Words 255 and 256 of each table window | 256 reads 0, word 0 keeps its value | as required (run `function_top_256`) | testbench run `window_edges` |
+| Outline | its own, from its rows and 46%: about 2,116 x 1,646 um, 1.29:1 (`blff_top`: about 1.6:1); aspect 1.2 to 1.4 | 1.286:1, 2,116.46 x 1,645.60 um (run `top_256_floorplan`) | sign-off `goals`, `make top-256-check` |
+| Die area | at most 3,530,000 um2 | 3,482,847 um2 (run `top_256_floorplan`) | sign-off `goals` |
+| Starting utilization | 46%, held within 45.0% to 46.0% unrounded | 45.4599% (run `top_256_floorplan`); copies at 46.001% and 44.999% fail (commit `a0ba159`) | `make check-utilization-256 check-utilization-256-bad` |
+| SRAMs within the partitions' span, PLL halo west of `u_sram_gain0`, placed layout | as the floorplan | 59 of 59 items (run `top_256_routed`) | `make top-256-check` |
+| Plain channels between partitions | at most 25 um | 24.48 um and 24.84 um (run `top_256_floorplan`) | `make top-256-check` |
+| Trunk nodes and placement regions on rows | stage stops otherwise | every node on rows (run `top_256_routed`); both bad copies stop (commit `b1521a6`) | `make top-256-trunk-bad top-256-region-bad` |
+| Spare cell groups, farthest register or gate from a group | 250 um | 38 groups, 233.8 um at placement (run `top_256_routed`) | `make check-spares-256` |
+| Slew, capacitance and fanout | Liberty's and the SDC's limits | no miss, 37 of 37 items (run `top_256_routed`) | sign-off `electrical` |
+| Routing layers, DRC and LVS | met1-met5, clean | not run yet | sign-off `routing`, `drc`, `lvs` |
+| Static IR drop, core rail and PLL rail | 1% partition + 2% top, 2% | not run yet | sign-off `ir` |
+| PLL halo and supply on the routed top | no cell or met1-met4 shape in the halo, rail on met5 from the north | not run yet | `make check-pll-layout-256` |
+| Power on the workload at 75 MHz | top's own cells 7.90 mW, top 65.5 mW (goals) | not run yet | sign-off `power` and `goals` |
+| Power and IR drop at 100 MHz (reported, not a goal) | none | not run yet | `make power-breakdown-fast-256 ir-drop-fast-256` |
+| SRAM read time after the falling edge at which every read path holds at ss | estimate, to be confirmed | not run yet | `make sram-read-times-256` |
+| Cells of the top's own | about 11,000 | not run yet | sign-off `size` |
+| Coverage, lines and branches | at least 90% | 100% and 99.8% (run `function_top_256`) | sign-off `coverage` |
+| Mutants caught, all and control | 85% and 70% | 100% and 95% (run `function_top_256`); extra draws 96.7% and 100%, 93.3% and 85%, 96.7% and 90% (runs `function_top_256_seed2`, `function_top_256_seed15`, `function_top_256_seed17`) | sign-off `mutants`, `make function-top-256-draws` |
+| Hand-off views named `blff_top`, with notes that say so | every view names `blff_top` alone | not run yet | `make handoff-256 handoff-notes-bad-256` |
+
+The derivative's SRAM paths rest on the kit's typical-only view of the
+32x256 and are estimates.
+
 ## Using the repository
 
 You need the machine's tools: the `signoff` command (the project's sign-off;
@@ -123,30 +179,52 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It regenerates the test cases (`speed_grade` from its own generator) and
-compares them with the committed ones, runs the two locked runs that fail at
-the 100 MHz grade's 4:1 clock ratio as listed misses, runs the sign-off of
-the function at both levels (testbench, design descriptions, coverage,
-mutants), takes the partition through placement and the top through
+It regenerates the test cases of both tops (`speed_grade` from its own
+generator, the derivative's from theirs) and compares them with the
+committed ones, runs the two locked runs that fail at the 100 MHz grade's
+4:1 clock ratio as listed misses on each top's cases, runs the sign-off of
+the function at the partition and both tops (testbench, design
+descriptions, coverage, mutants), takes the partition and both tops through
 placement with their layout checks and early sign-off, proves the placed
 partition equal to its RTL, and runs the project's netlist, four-state,
 scan, utilization and spare cell checks ([doc/checks.rst](doc/checks.rst)),
 with the clip counter's hold at its maximum in a run of the summer alone and
 the spare cell check on two bad inputs. Before the partition's layout check
 it sees that check fail on copies of the floorplan at 50.01% and 46.99% and
-pass on copies at 49.99% and 47.01%. It breaks the synthesized partition's
-area down by unit and kind and sees the breakdown fail on its three bad
-inputs. It then proves the top's RTL equal to release 1.4's patched
-sources and sees that proof fail on release 1.3's, proves each unit equal to
-release 1.6's and to release 1.7's and sees the summer's proof fail on a
-changed gate in both, compares the partition units changed for area with
-release 1.7's in the simulator and sees that comparison fail on its two bad
-inputs, and draws the mutants of the top with seeds 2, 15 and 17 and of the
-partition with seeds 3, 5 and 6, which reach the tests written for the
-survivors of earlier draws. On this machine it took 1,168 s from a clean
-clone of `7eb6fba` with an empty HOME, with the release run's builds beside
-it, and ended with 82 checks passing and none failing (run `release_1_8`).
-Release 1.7's 69 checks had taken 791 s when CI ran alone.
+pass on copies at 49.99% and 47.01%, and it sees the derivative's
+utilization check fail on copies at 46.001% and 44.999% and pass on copies
+at 45.999% and 45.001%. It sees the derivative's tree stage stop on trunk
+nodes off the rows and its placement stage stop on a region off the rows.
+It breaks the synthesized partition's area down by unit and kind and sees
+the breakdown fail on its three bad inputs. It then proves the top's RTL
+equal to release 1.4's patched sources and sees that proof fail on release
+1.3's, proves each unit equal to release 1.6's, 1.7's and 1.8's and sees
+the proof fail on a changed gate or register in each, compares the
+partition units changed for area with release 1.7's in the simulator and
+sees that comparison fail on its two bad inputs, and draws the mutants of
+`blff_top` with seeds 2, 15 and 17 and of the partition with seeds 3, 5 and
+6, which reach the tests written for the survivors of earlier draws.
+
+Release 1.8's CI took 1,168 s from a clean clone of `7eb6fba` with an empty
+HOME, with the release run's builds beside it, and ended with 82 checks
+passing (run `release_1_8`). Release 1.9's CI took [to fill] s from a clean
+clone of `[to fill]` with an empty HOME and ended with [to fill] checks
+passing and none failing (run `release_1_9`). Release 1.8's steps took
+[to fill] s of it, and the steps that release 1.9 adds took the rest:
+
+| Step added in release 1.9 | Targets | Time |
+|---|---|---|
+| register-name proofs against release 1.8 and their bad input | `equiv-release-1-8 equiv-release-1-8-bad` | [to fill] s |
+| the derivative's cases compared with the committed ones | `cases-256-check` | [to fill] s |
+| the derivative's listed misses at 4:1 | `bench-ratio-misses-256` | [to fill] s |
+| the derivative's function sign-off | `function-top-256` | [to fill] s |
+| the derivative's synthesis and placement, layout check, utilization and early sign-off | `early-top-256 top-256-check check-utilization-256` | [to fill] s |
+| the derivative's bad inputs: utilization copies, trunk nodes and regions off the rows | `check-utilization-256-bad top-256-trunk-bad top-256-region-bad` | [to fill] s |
+| all added steps | | [to fill] s |
+
+CI therefore passes its 20-minute aim by [to fill] s. `make ci` runs its
+targets one at a time in the order of its list, and [to fill] is the step
+during which it passes 1,200 s.
 
 Other targets:
 
@@ -154,7 +232,9 @@ Other targets:
 |---|---|
 | `make harmonic` | the partition from synthesis to GDS and its views |
 | `make top` | the top from synthesis to GDS and its views |
+| `make top-256` | the derivative `blff_top_256` from synthesis to GDS and its views, in `build/top_256` (`make top-256-place` stops at placement) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, their spare cell lists and the PLL's views, in `build/handoff` |
+| `make handoff-256` | the same views of the derivative and the partition, with notes that its views are named `blff_top`, in `build/handoff_256` |
 | `make check-flat-timing check-clock-tree check-pll-layout` | flat timing and clock tree across both levels, PLL halo and supply |
 | `make check-spares check-spares-placed check-spares-bad` | spare cell groups on the routed and the placed levels, and on two bad inputs |
 | `make check-capture-sdc check-capture-bounds` | both levels' capture constraints as written, on good and bad inputs, and the capture hold repair with and without `func`'s bounds |
@@ -178,9 +258,14 @@ Other targets:
 | `make check-flat-timing FLAT_RC=kit` | flat timing on both levels extracted as sign-off extracts them, via resistance included, as the hand-off does |
 | `make check-sram-pins-bad` | the SRAM pin check on three copies of the synthesized top with one SRAM clock pin wired wrong, each of which must fail |
 | `make checks` | the project's own checks |
+| `make checks-256` | the same checks on the derivative, in folders ending in `_256`; any own check takes `-256` for the derivative ([doc/checks.rst](doc/checks.rst), The derivative) |
+| `make function-top-256 function-top-256-draws` | the function sign-off of the derivative, and its mutant draws with the seeds of `blff_top` |
+| `make mutants-top-256 mutants-top-256-bad` | the derivative's testbench on patched copies of the RTL against their listed outcomes, and once on a list with a wrong outcome, which must fail |
+| `make cases-256 bench-ratio-misses-256` | the derivative's cases from the model at 256 words, and its two listed misses at 4:1 |
+| `make check-utilization-256-bad top-256-trunk-bad top-256-region-bad` | the derivative's utilization check on copies above and below its band, and its tree and placement stages on settings copies with trunk nodes and a region off the rows, each of which must stop |
 | `make power-breakdown power-breakdown-bad` | power of both routed levels on the workload by group and unit, clock gate open fractions and SRAM access rates, in `build/power` (run `power_breakdown`), and its sum check on a breakdown with the registers left out |
-| `make signoff` | both levels from a clean checkout to GDS and their hand-off, the sign-off command at both levels, partition first, and the own checks |
-| `signoff run signoff/blff_harmonic.toml` | the whole sign-off of the partition, then `signoff/blff_top.toml` for the top |
+| `make signoff` | the partition and both tops from a clean checkout to GDS and their hand-offs, the sign-off command at the three levels one at a time, partition first, and the own checks of both tops |
+| `signoff run signoff/blff_harmonic.toml` | the whole sign-off of the partition, then `signoff/blff_top.toml` and `signoff/blff_top_256.toml` for the tops |
 
 Build results go to `build/`, which you can make a link to a cache folder.
 A stage is redone when the content of its inputs changes.
@@ -189,9 +274,9 @@ A stage is redone when the content of its inputs changes.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file |
+| `rtl/` | SystemVerilog RTL, one module per file, and the schedule depth of each top in `rtl/schedule_512` and `rtl/schedule_256` |
 | `model/` | bit-accurate reference model and the sine table generator |
-| `tb/`, `tests/` | testbench, generated cases, own check benches |
+| `tb/`, `tests/` | testbench, generated cases (the derivative's in `tests/cases_256`), own check benches |
 | `constraints/` | SDC of each level, four modes |
 | `flow/` | floorplan, power grid, scan, spare cells, placement, clock tree and routing scripts by level |
 | `views/pll/` | the PLL's abstract, Liberty and simulation model |
