@@ -648,8 +648,10 @@ no rows, so they hold no cells and no rails, and carry only wires.
 The edge strips have rows for the port-0 stations, one row clear of the
 SRAMs for the router's access to their pins. Each station's registers, and
 every logic cell whose loads are all that station's, are held in the strip
-in front of its SRAM, from the SRAM's west edge to 545 um east of it, which
-covers ``addr0``, ``wmask0``, ``din0`` and ``dout0``. The rest of each strip
+in front of its SRAM, from the SRAM's west edge to the first multiple of
+5 um that lies at least 10 um east of the last ``dout0`` pin of the SRAM's
+abstract. On the 32x512 that pin ends at 530.10 um, so the station spans
+545 um and covers ``addr0``, ``wmask0``, ``din0`` and ``dout0``. The rest of each strip
 lies under a soft blockage, so only repair's buffers of the stations' ring
 go there. With the stations, one ring of 48 nets runs along each strip, where
 the register port's five port-0 buses ran before. Without the logic cells in
@@ -729,7 +731,11 @@ The top's registers are held in regions, by instance name. Synthesis keeps a
 unit's name only on its registers, and the logic between them follows by
 wire length. A region takes its sites from every cell that is not its
 member, so regions on one side are kept apart and the spare width beside the
-partitions is a side of its own.
+partitions is a side of its own. The sides are found from the outer edges
+of the SRAM rows and the partitions together: the west and east regions lie
+beyond both, and the spare widths lie between the partitions and the outer
+edges. A region may take a share of its side's width. A region that holds
+cells but lies on no row stops the placement stage with an error.
 
 .. list-table::
    :header-rows: 1
@@ -752,8 +758,8 @@ partitions is a side of its own.
      - landing registers of ``u_harm0`` and ``u_harm2``, and the feeds of
        the sample and phase into the middle channel
    * - port-0 stations
-     - the edge strip in front of each SRAM, from its west edge to 545 um
-       east of it
+     - the edge strip in front of each SRAM, from its west edge over the
+       station span (545 um)
      - ``u_station_*``, and every logic cell whose loads are all in the
        station
    * - accumulator
@@ -1042,9 +1048,12 @@ The core clock reaches the top's sinks through a trunk that
 ``flow/top/cts.tcl`` lays out itself, and the tree builder builds only the
 small trees below the trunk's taps. The trunk starts at the core clock mux,
 which the placement fixes at the PLL's ``clk_out`` pin, and its buffers
-(``clkbuf_16``) stand at nodes that the script derives from the floorplan:
-the columns of the west region beside the SRAM rows, of the spare width east
-of the partitions and of the outer SRAMs, and the heights of the SRAM
+(``clkbuf_16``) stand at nodes that the script derives from the floorplan.
+The columns come from the outer edges of the SRAM rows and the partitions
+together: the west column stands 12 um west of the outer west edge
+(``trunk_column_setback``), the east column halfway across the spare width
+east of the partitions and at least 12 um east of them, and the strips'
+columns in front of the outer SRAMs. The heights are those of the SRAM
 channels, the center channel and the edge strips. The mux drives six roots
 beside it, each at the head of one line. No segment between two nodes runs
 much over 1.1 mm, and no node drives more than one long segment: longer
@@ -1087,8 +1096,11 @@ segments, 1.9 to 2.1 mm, reached 0.54 to 0.67 ns of slew at sign-off (run
        partitions, whose nets run along the channel to the clock pins
      - the four partitions' clock pins
 
-A node is left out with the rest of its line where no row lies under it, and
-only the nodes that lead to a sink are built. Every flop joins the tap of
+Only the nodes that lead to a sink are built. A node of a line with sinks
+that lies on no row stops the stage with an error, since its buffer would be
+legalized far from its place. The stage lists every planned node, whether a
+row lies under it, its taps and gates and whether it is built in
+``build/top/reports/clock_trunk_nodes.txt``. Every flop joins the tap of
 its nearest node, and every clock gate but the spare gates the gate feed of
 its nearest node.
 The builder builds a tree on each tap and on the net behind each clock gate
@@ -1624,3 +1636,263 @@ Views and hand-off
      - ``func``, ``func_fast``, ``scan_shift`` and ``scan_capture``, as the
        timer reads them after the tree
      - the same
+
+Derivative with 256-word schedules
+----------------------------------
+
+The derivative ``blff_top_256`` places the four partitions of release 1.8 and
+the PLL as the top does, with the five schedules in the kit's 32x256 SRAM
+(479.78 x 397.50 um). Its module is ``blff_top`` too. The same scripts build
+it in ``build/top_256`` from ``flow/top/settings_256.tcl``, which reads
+release 1.8's settings and changes the few named below. You select the level
+with ``TOP_LEVEL=blff_top_256``, and the derivative's targets end in ``-256``
+(``make top-256`` builds every stage, ``make top-256-place`` stops at
+placement). Every coordinate below comes from the scripts' queries of the
+macros' abstracts, in um from the die's south-west corner.
+
+.. figure:: images/blff_top_256_placed.png
+
+   The placed derivative of run ``top_256_routed``, drawn by
+   ``make top-256-image``. The PLL and its halo are at the top left.
+
+Size
+~~~~
+
+The rows, south to north, are release 1.8's, with SRAM rows 397.50 um tall.
+Each SRAM row's port-0 edge lies 0.8 um above a multiple of 6.9 um, as in
+the base, which gives the heights below and a die 1,645.60 um tall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Height
+   * - south edge strip (the south SRAMs stand at 56.00)
+     - 56.00
+   * - south SRAM row, SRAM channel
+     - 397.50, 55.14
+   * - ``u_harm2`` and ``u_harm3``, center channel, ``u_harm0`` and ``u_harm1``
+     - 304.64, 24.48, 304.64
+   * - SRAM channel, north SRAM row
+     - 54.80, 397.50
+   * - north edge strip
+     - 50.90
+
+Two partitions and the middle channel span 1,805.96 um, and the north SRAM
+row (three SRAMs and two 60 um gaps) 1,559.34 um, so here the partitions set
+the span and every SRAM stands within it. The die's width is the west
+region, the span and the east region. The utilization counts the SRAMs
+(953,563 um2), the PLL (25,200 um2), the synthesized cells and the taps over
+the core less the partitions (1,085,201 um2), and the two regions together
+set it. The specification's derivation gives 310 um for both, 185 um west
+and 125 um east. Every wire that runs the die's height west of the
+partitions passes the west region, which the SRAM rows leave no spare width
+beside, so the west region takes 15 um of the east region's, which holds
+only the summer, the landing registers of the east partitions and the output
+registers. The die is 2,116.46 x 1,645.60 um (3,482,847 um2, 1.29:1). Its
+synthesized cells (54,476 um2) and taps (20,851 um2) are about 10,000 um2
+below the specification's estimate, so the floorplan reads 45.4599%
+(1,054,090 um2 over 2,318,725 um2, run ``top_256_floorplan``). A die about
+17 um narrower would reach 46.0%, and the width is kept for the west
+region's wires. The limits allow at most 3,530,000 um2, which the rows reach
+at 45.0%, and an aspect of 1.2 to 1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Rule
+     - Value
+   * - West region
+     - 200 um, on the site grid
+     - 200.10 (die edge to the partitions)
+   * - Span
+     - two partitions and the middle channel
+     - 1,805.96
+   * - East region
+     - 110 um, on the site grid
+     - 110.40 (partitions to the die edge)
+   * - SRAM rows in the span
+     - ``sram_west_share`` 0.8 of the 246.62 um that the partitions leave
+     - west edge at 396.98, 49.74 um short of the partitions' east edge
+   * - Port-0 station span
+     - first multiple of 5 um at least 10 um east of the last ``dout0`` pin
+       (334.26 um)
+     - 345.00
+   * - Die
+     - sum of the columns and of the rows
+     - 2,116.46 x 1,645.60 (1.29:1)
+
+Macros and pins
+~~~~~~~~~~~~~~~
+
+The PLL and its 20 um halo stand in the north-west corner, as in the base
+(origin 10.20, 1,492.60). The halo reaches 210.20 um, wider than the west
+region, so it stands over the west end of ``u_harm0`` in the band of the
+north SRAM row. Centred in the span, the SRAM rows would leave the register
+port 113 um between the halo and ``u_sram_gain0``, and its 83 north pins
+103 um, against 170 um and 160 um in release 1.8. The rows therefore stand at
+a share of 0.8 of the spare span west of them, so that ``u_sram_gain0``
+starts at 396.98 um and the register port keeps 186.78 um beside the halo.
+Its pins take the north edge from 215.20 to 391.98 um in release 1.8's three
+stretches (``pll_ref_clk`` and the resets 215.20 to 225.81, the request and
+address 225.81 to 268.23, the data 268.23 to 391.98). ``u_sram_freq``
+(936.76 to 1,416.54) lies across the join of the partitions (1,090.66 to
+1,115.50), ``u_sram_gain0`` and ``u_sram_gain2`` over ``u_harm0`` and
+``u_harm2``, ``u_sram_gain1`` and ``u_sram_gain3`` (1,476.54 to 1,956.28)
+over ``u_harm1`` and ``u_harm3``, and the gap between the north SRAM row and
+the partitions' east edge keeps the SRAM's met3 side pins clear of the east
+region's cells. The south pins take the west region up to ``u_sram_gain2``
+(29.21 to 372.89 um), the west and east pins 44% to 56% of the height.
+
+The 32x256 has ``clk0`` and ``addr1[4]`` to ``addr1[7]`` on met4 at its
+port-0 edge, so 20 port-1 address nets reach the edge strips, where the
+32x512 sends 10. The port-1 address pins east of the stations (413 to
+416 um of each SRAM) lie in the strips' soft-blocked parts, and ``clk0``
+(29.24 um) lies within the station span, where the tree stage stands each
+SRAM clock gate beside its pin. Each station spans 345 um, so neighbouring
+stations are 194.78 um apart, where release 1.8's span of 545 um would have
+overlapped them by 5.22 um.
+
+Placement regions
+~~~~~~~~~~~~~~~~~
+
+The partitions leave no spare width beside them, so the regions that the
+base puts there move into the west and east regions, by shares of their
+width. A region takes its sites from every other cell, and the legalizer
+gives the sites where two regions overlap to one of them alone, so the
+derivative's regions do not overlap. With the core and accumulator regions
+of the base overlapping in a 79 um column, legalization failed 3,093 sites
+short (run ``top_256_floorplan``). The column along the partitions' west
+edge above and below the broadcast region carries the wires that run the
+west region's length, and the regions leave it free: with the accumulator
+across it, the slew repair on the routed wires did not converge (run
+``top_256_routed``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Box
+     - Registers
+   * - broadcast
+     - east 30% of the west region, 42% to 58% of the height
+     - 103, with the feed buffers at the center channel's west end
+   * - core
+     - west 60% of the west region, 30% to 58% of the height
+     - sequencer, input registers, core reset synchronizer
+   * - accumulator
+     - west 70% of the west region, 58% to 72% of the height
+     - ``u_accum``
+   * - landing
+     - west half of the east region, 42% to 58% of the height
+     - 36 landing registers of ``u_harm1`` and ``u_harm3``
+   * - summer
+     - east half of the east region, 40% to 60% of the height
+     - the rest of ``u_summer``
+   * - ``u_harm0`` and ``u_harm2`` landing
+     - 120 um of the SRAM channels at the middle channel, the south one with
+       80 um of the bay between the south SRAMs
+     - 19 and 18
+   * - port-0 stations
+     - the edge strip over each SRAM's 345 um station span
+     - 93 to 98 each
+
+Clock trunk
+~~~~~~~~~~~
+
+The trunk's columns follow from the outer edges: the west column at
+188.10 um, 12 um west of the partitions, and the east column at 2,018.06 um,
+12 um east of them, since the SRAM rows end within the partitions' span.
+The strip lines end in front of ``u_sram_gain1`` and ``u_sram_gain3``
+(1,716.43 um). With release 1.8's rule, 12 um west of the SRAM row and
+halfway between the partitions' and the SRAM row's east edges, the columns
+would have stood over the partitions (384.98 and 1,981.17 um), and the
+center line's nodes over the center channel, which has no rows. Every node
+of the derivative lies on rows, so the stage builds the same lines as the
+base. The tree stage lists them in
+``build/top_256/reports/clock_trunk_nodes.txt``, and the table gives that
+report of run ``top_256_routed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Nodes (x, y in um), with the taps and gates of each
+   * - north
+     - west_north (188.10, 1,169.80; 178 taps), north_middle (1,103.08; 19),
+       north_east (2,018.06; 1 gate)
+   * - south
+     - west_center (188.10, 825.52; 1), west_south (188.10, 481.07; 65),
+       south_middle (1,103.08; 20), south_east (2,018.06; 1 gate)
+   * - south strip
+     - south_strip_center (164.10, 825.52; 136), south_strip_west (188.10,
+       33.44; 1 gate), south_strip_middle (1,103.08; 7), south_strip_east
+       (1,716.43; 7)
+   * - north strip
+     - north_strip_middle (1,103.08, 1,614.71; 7), north_strip_east
+       (1,716.43; 7)
+   * - center
+     - center_west (170.10, 825.52; 20)
+   * - east (on the north line)
+     - east (2,018.06, 825.52; 82)
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+The figures below are those of run ``top_256_routed``, whose routed DEF
+starts ``f6ad6978dc6c``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - placed utilization, layout check
+     - 48.3%, 59 passed
+   * - setup at placement, ss_100C_1v60
+     - +1.091 ns
+   * - global route overflow at placement, after the tree
+     - 292 tracks, 18 tracks
+   * - detailed route violations, antennas
+     - 0, 0
+   * - insertion, top skew, skew of both levels
+     - 4.268 ns, 0.163 ns, 0.309 ns
+   * - sign-off setup and hold, worst of the four modes
+     - +0.682 ns (``func_fast`` at ss_100C_1v60), +0.067 ns
+       (``scan_capture`` at ff_n40C_1v95)
+   * - sign-off's clock latency and skew, IR drop
+     - 5.162 ns, 0.318 ns, 0.180%
+
+The middle channel carries most of what overflow is left. The phase feeds
+of ``u_harm1`` and ``u_harm3`` and the contributions of ``u_harm2`` enter it
+from the south, as in release 1.8, and without spare width east of the
+partitions, repair's nets of the stations' ring between ``u_station_gain1``
+and ``u_station_gain3`` and of ``u_harm1``'s scan pins take it too. The
+detailed router closes it without a violation.
+
+.. figure:: images/blff_top_256_routed.png
+
+   The routed derivative of run ``top_256_routed``, drawn by
+   ``make top-256-image-routed``.
+
+Checks
+~~~~~~
+
+``make top-256-check`` runs the top's layout check on the placed derivative
+with the derivative's targets: an outline of 1.2:1 to 1.4:1, every SRAM but
+``u_sram_freq`` within its partition's span, and the PLL halo west of
+``u_sram_gain0``, beside the base's checks. ``make check-utilization-256``
+holds the floorplan's utilization between 45.0% and 46.0%, compared
+unrounded. ``make check-utilization-256-bad`` makes floorplan copies at
+46.001%, 44.999%, 45.999% and 45.001% (each within one tap's area below its
+figure) and passes only when the check fails the first two and passes the
+others. ``make top-256-trunk-bad`` runs the tree stage on the placed
+derivative with a settings copy that moves the trunk's columns 100 um inside
+the partitions' outer edges, and passes only when the stage stops on nodes
+off the rows (``west_center`` and ``south_strip_center`` over the center
+channel). ``make top-256-region-bad`` runs the placement stage with the
+broadcast region in the spare width west of the partitions, which the
+derivative does not have, and passes only when the stage stops on a region
+off the rows. ``make early-top-256`` runs the early sign-off on the placed
+derivative. All six are in ``make ci``.

@@ -70,3 +70,5 @@ rtl_area_margin,blff_harmonic,"routed at 10 ns with the RTL of commit da2659e an
 rtl_area_release_settings,blff_harmonic,"routed at 10 ns with the RTL of commit da2659e at commit 1073db6 (highest synthesis effort, 0.30 ns repair margin after the tree), synthesized 122,017.0 um2 (48.751% at the floorplan); sign-off slack, electrical and power only (func_fast setup at ss +0.635 ns, power_mw 6.373), flat func_fast +0.458 ns and +0.634 ns at the maximum RC",0.458,0.000,0.121,none reported,0,152330,rtl_area.rst
 top_skew_share,blff_top,"top rebuilt on 9b22e32 with the spare gates split and fed from the trunk and a clock balance stage on the routed top; top skew 0.127 ns on the kit extraction (0.491 before), sign-off slack, electrical and clocks only; second placement 0.165 ns; not signed off whole",0.519,0.000,0.101,57 at global route; rerouted,0,not recorded,top_skew_share.rst
 release_1_8,blff_top,"GDS and sign-off from a clean clone of 7eb6fba (SIGNOFF PASS at both levels in four modes with the power goals and the partition's func_fast goal, records compared; release runs pass; partition at 48.751% starting utilization; 100 MHz power, IR and SRAM read times reported)",0.986,0.000,0.089,n/a,0,152511,release_1_8.rst
+top_256_floorplan,blff_top_256,"placement, global and detailed route of the derivative's floorplan on a trial netlist and on its own synthesis with two sets of regions; the first missed func_fast setup by 0.291 ns after the ECO stages, the second stopped in the slew repair on routed wires; 45.4599% at the floorplan",1.182,0.000,0.274,507 after the tree,0,144099,top_256_floorplan.rst
+top_256_routed,blff_top_256,"GDS of the derivative on the settings of 64302b6 and the constraints of 08153ff (routed DEF f6ad6978dc6c); sign-off slack and electrical only (func_fast setup at ss +0.682 ns, hold +0.067 ns)",0.682,0.000,0.067,18 after the tree,0,142190,top_256_routed.rst
