@@ -1130,12 +1130,16 @@ check-scan-capture:
 	  --netlist $(TB)/final/$(TOP).v --out $(CHECKS)/scan_capture
 
 # The capture cycle's hold repair keeps func's bounds, and its stage fails where one is missed
-# Both runs put a 6 ns hold target on the crossing of finding RL-1 (u_regs.hold_wdata[18]
-# to u_regs.bp_last[3], 10 ns bound in func) in copies of the stage beside the shift-repaired
+# Both runs put a 6 ns hold target on the crossing of finding RL-1 (u_regs.hold_wdata[18], or
+# [19] in the derivative, to u_regs.bp_last[3], 10 ns bound in func) in copies of the stage beside the shift-repaired
 # top. With func's bounds loaded the stage must pass; with them taken out of the repair it
 # must fail on a missed func bound.
 CAPTURE_BOUNDS := $(CHECKS)/capture_bounds
 CAPTURE_DEMO_MIN_DELAY := 6.0
+# The derivative's path from bit 18 reaches bp_last[3] only through the clamp's zero test, on
+# which its repair added too little to miss a bound, so it takes the field's own bit 19.
+CAPTURE_DEMO_FROM := u_regs.hold_wdata[$(if $(filter blff_top_256,$(TOP_LEVEL)),19,18)]$$_*/CLK
+CAPTURE_DEMO_TO := u_regs.bp_last[3]$$_*/D
 
 # capture_bounds_run NAME BOUNDS
 define capture_bounds_run
@@ -1143,6 +1147,7 @@ define capture_bounds_run
 	ln -s $(abspath $(TB)/5_shift.odb) $(CAPTURE_BOUNDS)/$(1)/5_shift.odb
 	ln -s $(abspath $(TB)/kit) $(CAPTURE_BOUNDS)/$(1)/kit
 	TOP_BUILD=$(CAPTURE_BOUNDS)/$(1) BLFF_FLOW=1 MODE=$(FLOW_MODE) CAPTURE_FUNC_BOUNDS=$(2) CAPTURE_DEMO_MIN_DELAY=$(CAPTURE_DEMO_MIN_DELAY) \
+	  CAPTURE_DEMO_FROM='$(CAPTURE_DEMO_FROM)' CAPTURE_DEMO_TO='$(CAPTURE_DEMO_TO)' \
 	  $(PNR) $(PNR_FLAGS) $(TOP_FLOW)/capture_hold.tcl > $(CAPTURE_BOUNDS)/$(1).log 2>&1; echo $$? > $(CAPTURE_BOUNDS)/$(1).status
 	@grep -E '^(before|after|demonstration|crossing paths|hold cells added|func)' $(CAPTURE_BOUNDS)/$(1).log | sed 's/^/  $(1): /'
 endef

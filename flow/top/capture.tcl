@@ -156,8 +156,13 @@ proc prepare_capture_repair {stage margin routed} {
   if {[info exists ::env(CAPTURE_DEMO_MIN_DELAY)]} {
     set_mode scan_capture
     # the crossing of finding RL-1 held to a long hold target, only to show the stage failing
-    set_min_delay $::env(CAPTURE_DEMO_MIN_DELAY) -from [get_pins {u_regs.hold_wdata[18]$_DFF_P_/CLK}] \
-      -to [get_pins {u_regs.bp_last[3]$_DFF_PP1_/D}]
+    # Find the pins by pattern, since synthesis names the flops by kind, which differs between levels
+    set demo_from [get_pins $::env(CAPTURE_DEMO_FROM)]
+    set demo_to [get_pins $::env(CAPTURE_DEMO_TO)]
+    if {[llength $demo_from] != 1 || [llength $demo_to] != 1} {
+      error "demonstration: no single pin for $::env(CAPTURE_DEMO_FROM) or $::env(CAPTURE_DEMO_TO)"
+    }
+    set_min_delay $::env(CAPTURE_DEMO_MIN_DELAY) -from $demo_from -to $demo_to
     puts "demonstration: hold target of $::env(CAPTURE_DEMO_MIN_DELAY) ns on the crossing of finding RL-1"
   }
   set registers [domain_registers]
