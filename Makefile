@@ -502,7 +502,7 @@ early-top-256:
 
 # Continuous integration: function, partition and top to placement, equivalence, early sign-off, layout targets
 .PHONY: ci all
-ci: cases-check cases-256-check bench-ratio-misses bench-ratio-misses-256 function-top function-top-256 function-harmonic harmonic-timing harmonic-check-bad harmonic-check \
+CI_STEPS := cases-check cases-256-check bench-ratio-misses bench-ratio-misses-256 function-top function-top-256 function-harmonic harmonic-timing harmonic-check-bad harmonic-check \
   equiv-harmonic early-harmonic \
   top-timing top-check early-top check-registers check-sram-pins check-sram-pins-bad check-reset-x check-scan-harmonic \
   check-utilization area-breakdown-synthesis area-breakdown-bad \
@@ -512,6 +512,14 @@ ci: cases-check cases-256-check bench-ratio-misses bench-ratio-misses-256 functi
   function-top-draws function-harmonic-draws \
   early-top-256 top-256-check check-utilization-256 check-utilization-256-bad top-256-trunk-bad top-256-region-bad \
   check-registers-256 check-sram-pins-256 check-reset-x-256 check-spares-placed-256
+
+# Run the steps one at a time, each timed, and stop at the first that fails
+ci:
+	@for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$step || { echo "ci step $$step: FAIL after $$(( $$(date +%s) - start )) s"; exit 1; }; \
+	  echo "ci step $$step: $$(( $$(date +%s) - start )) s"; \
+	done
 
 all: harmonic top
 
