@@ -552,6 +552,8 @@ bench-ratio-misses-256:
 SIGNOFF_LEVELS := blff_harmonic blff_top blff_top_256
 
 .PHONY: signoff
+# SIGNOFF_FLAGS=--release holds each level to the release bars as well
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) harmonic
 	$(MAKE) top handoff
@@ -559,7 +561,7 @@ signoff:
 	@failed=; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  echo "sign-off of $$level"; \
-	  signoff run signoff/$$level.toml --out build/signoff/$$level || failed="$$failed $$level"; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out build/signoff/$$level || failed="$$failed $$level"; \
 	done; \
 	$(MAKE) -k checks || failed="$$failed checks"; \
 	$(MAKE) -k checks-256 || failed="$$failed checks-256"; \
