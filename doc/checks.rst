@@ -204,6 +204,12 @@ files, and writes the notes only when each of them names ``blff_top`` alone.
 ``make handoff-notes-bad-256`` gives the script a copy of the LEF whose macro
 is renamed, and passes only when the script fails on it and writes no notes.
 
+CI runs the derivative's register count, SRAM pin check, four-state reset
+run and placed spare check (``check-registers-256``, ``check-sram-pins-256``,
+``check-reset-x-256`` and ``check-spares-placed-256``) beside the base's. The
+bad inputs of those checks test the scripts, which are the same at both
+levels, so CI runs them on the base alone.
+
 Register count
 --------------
 
@@ -1388,8 +1394,9 @@ their own bad inputs on every run, in ``build/checks/capture_sdc`` and
      - a top SPEF that does not exist
      - FAIL, the run stops at the missing file
    * - ``check-clock-tree``
-     - release 1.8's top SPEF with the resistance of the trunk net
-       ``clock_partition_west_net`` multiplied by 400
+     - release 1.8's top SPEF (routed DEF ``7040f685cac6``) with the
+       resistance of the trunk net ``clock_partition_west_net`` multiplied
+       by 400
      - FAIL, 4.864 and 4.936 ns to ``u_harm0/clk`` and ``u_harm2/clk``
        against the 3.0 ns share, 7.691 ns of insertion, where the unedited
        SPEF gives 2.807 to 2.881 ns
