@@ -1,14 +1,14 @@
 # Clock network power of a placed level on the workload
 
-set level $::env(POWER_LEVEL)
+set power_level $::env(POWER_LEVEL)
 set db_file $::env(POWER_DB)
 set saif_file $::env(POWER_SAIF)
 set scope $::env(POWER_SCOPE)
 set out_dir $::env(POWER_OUT)
-if {$level ni {blff_top blff_harmonic}} {
-  error "clock power: unknown level $level"
+if {$power_level ni {blff_top blff_harmonic}} {
+  error "clock power: unknown level $power_level"
 }
-if {$level eq "blff_top"} {
+if {$power_level eq "blff_top"} {
   source [expr {[info exists ::env(TOP_SETTINGS)] ? $::env(TOP_SETTINGS) : "flow/top/settings.tcl"}]
 } else {
   source flow/harmonic/settings.tcl
@@ -20,7 +20,7 @@ foreach file [list $db_file $saif_file $sdc_file] {
 # Read the typical views and the database
 set power_corner tt_025C_1v80
 read_liberty [dict get $lib_by_corner $power_corner]
-if {$level eq "blff_top"} {
+if {$power_level eq "blff_top"} {
   read_liberty $sram_lib
   read_liberty [format $pll_lib_pattern $power_corner]
   read_liberty [format $partition_lib_pattern $power_corner]

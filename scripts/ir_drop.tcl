@@ -1,6 +1,6 @@
 # Static IR drop of a routed level at a breakdown's power
 
-set level $::env(IR_LEVEL)
+set ir_level $::env(IR_LEVEL)
 set def_file $::env(IR_DEF)
 set power_dir $::env(IR_POWER)
 set out_dir $::env(IR_OUT)
@@ -9,18 +9,18 @@ set kit_tech_lef $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky13
 set supply_v 1.8
 
 # Read the level's layout
-if {$level eq "blff_top"} {
+if {$ir_level eq "blff_top"} {
   source [expr {[info exists ::env(TOP_SETTINGS)] ? $::env(TOP_SETTINGS) : "flow/top/settings.tcl"}]
   set lefs [list $tech_lef $cell_lef $sram_lef $pll_lef $partition_lef]
   set nets {VDD VSS VDD_PLL VSS_PLL}
   set report_dir $power_dir/top
-} elseif {$level eq "blff_harmonic"} {
+} elseif {$ir_level eq "blff_harmonic"} {
   source flow/harmonic/settings.tcl
   set lefs [list $tech_lef $cell_lef]
   set nets {VDD VSS}
   set report_dir $power_dir/harmonic0
 } else {
-  error "IR drop: unknown level $level"
+  error "IR drop: unknown level $ir_level"
 }
 foreach file [list {*}$lefs $def_file $kit_tech_lef $limits_file $report_dir/instances.txt $power_dir/breakdown.json] {
   if {![file readable $file]} { error "IR drop: missing input $file" }
@@ -30,18 +30,18 @@ foreach file [list {*}$lefs $def_file $kit_tech_lef $limits_file $report_dir/ins
 set breakdown_text [read [set file [open $power_dir/breakdown.json]]]
 close $file
 set text $breakdown_text
-if {![regexp "\"${level}_def_sha256\": \"(\[0-9a-f\]+)\"" $text -> power_sha]} {
-  error "IR drop: $power_dir/breakdown.json names no DEF of $level"
+if {![regexp "\"${ir_level}_def_sha256\": \"(\[0-9a-f\]+)\"" $text -> power_sha]} {
+  error "IR drop: $power_dir/breakdown.json names no DEF of $ir_level"
 }
 set def_sha [lindex [exec sha256sum $def_file] 0]
 if {$power_sha ne $def_sha} {
-  error "IR drop: the breakdown in $power_dir was made on another $level layout ([string range $power_sha 0 11], here [string range $def_sha 0 11])"
+  error "IR drop: the breakdown in $power_dir was made on another $ir_level layout ([string range $power_sha 0 11], here [string range $def_sha 0 11])"
 }
 # Breakdowns written before the mode was recorded were all made in func.
 if {![regexp {"mode": "(\w+)"} $text -> power_mode]} { set power_mode func }
-puts "breakdown of $power_dir: mode $power_mode, $level DEF [string range $def_sha 0 11]"
+puts "breakdown of $power_dir: mode $power_mode, $ir_level DEF [string range $def_sha 0 11]"
 set libs [list [dict get $lib_by_corner tt_025C_1v80]]
-if {$level eq "blff_top"} {
+if {$ir_level eq "blff_top"} {
   lappend libs $sram_lib [format $pll_lib_pattern tt_025C_1v80] [format $partition_lib_pattern tt_025C_1v80]
 }
 foreach lib $libs {
@@ -96,7 +96,7 @@ set fixed_w [dict create]
 foreach {line master value} [regexp -all -inline -line {^macro_mw\.(\w+)\s*=\s*([0-9.]+)} $text] {
   dict set fixed_w $master [expr {$value * 1e-3}]
 }
-if {$level eq "blff_top"} {
+if {$ir_level eq "blff_top"} {
   foreach master [list $sram_master $pll_master] {
     if {![dict exists $fixed_w $master]} { error "IR drop: no macro_mw.$master in $limits_file" }
   }
@@ -137,7 +137,7 @@ foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   set master [[$inst getMaster] getName]
   if {![dict exists $power $name]} { error "IR drop: $name is not in $report_dir/instances.txt" }
-  if {[dict exists $fixed_w $master] && $level eq "blff_top"} {
+  if {[dict exists $fixed_w $master] && $ir_level eq "blff_top"} {
     dict set power $name [expr {[dict get $power $name] + [dict get $fixed_w $master]}]
     set added [expr {$added + [dict get $fixed_w $master]}]
   } elseif {$master eq "blff_harmonic"} {
@@ -148,7 +148,7 @@ foreach inst [$block getInsts] {
     incr partitions
   }
 }
-if {$level eq "blff_top" && $partitions != 4} { error "IR drop: $partitions partition copies, 4 expected" }
+if {$ir_level eq "blff_top" && $partitions != 4} { error "IR drop: $partitions partition copies, 4 expected" }
 if {[dict size $power] != [llength [$block getInsts]]} {
   error "IR drop: [dict size $power] instances in the report, [llength [$block getInsts]] in the layout"
 }
@@ -161,15 +161,15 @@ foreach inst [$block getInsts] {
   set total [expr {$total + $value}]
 }
 puts [format "instance power of %s: %.3f mW, of which %.3f mW fixed macro figures and partition copies" \
-  $level [expr {$total * 1e3}] [expr {$added * 1e3}]]
+  $ir_level [expr {$total * 1e3}] [expr {$added * 1e3}]]
 
 # Hold the sum to the breakdown's total of the level
-set pattern [expr {$level eq "blff_top" ? {"whole_mw": \{[^\}]*"total_mw": ([0-9.eE+-]+)} : {"partition": \{\s*"total_mw": ([0-9.eE+-]+)}}]
-if {![regexp $pattern $breakdown_text -> breakdown_mw]} { error "IR drop: no total of $level in $power_dir/breakdown.json" }
+set pattern [expr {$ir_level eq "blff_top" ? {"whole_mw": \{[^\}]*"total_mw": ([0-9.eE+-]+)} : {"partition": \{\s*"total_mw": ([0-9.eE+-]+)}}]
+if {![regexp $pattern $breakdown_text -> breakdown_mw]} { error "IR drop: no total of $ir_level in $power_dir/breakdown.json" }
 if {abs($total * 1e3 - $breakdown_mw) > 1e-4 * $breakdown_mw} {
-  error "IR drop: the instances draw [format %.4f [expr {$total * 1e3}]] mW, the breakdown's $level [format %.4f $breakdown_mw] mW"
+  error "IR drop: the instances draw [format %.4f [expr {$total * 1e3}]] mW, the breakdown's $ir_level [format %.4f $breakdown_mw] mW"
 }
-puts [format "instance power equals the breakdown's total of %s, %.3f mW" $level $breakdown_mw]
+puts [format "instance power equals the breakdown's total of %s, %.3f mW" $ir_level $breakdown_mw]
 
 # Analyze each supply net from its block pins
 # A net with block pins is fed at them, on their met5 shapes at the top and
@@ -218,14 +218,14 @@ foreach net $nets {
     error "IR drop: $net worst pin drop [format %.6f $worst_drop] V, the report [format %.6f $reported] V"
   }
   set worst_pct [expr {$worst_drop / $supply_v * 100.0}]
-  puts $summary [join [list $level $net $supply [format %.3f [expr {[dict get $figures power] * 1e3}]] \
+  puts $summary [join [list $ir_level $net $supply [format %.3f [expr {[dict get $figures power] * 1e3}]] \
     [format %.4f [expr {$worst_drop * 1e3}]] [format %.5f $worst_pct] [format %.4f [expr {[dict get $figures average] * 1e3}]] \
     $worst_pin] \t]
   puts [format "IR drop %s %s: worst %.4f mV (%.4f%% of %.1f V) at %s, average %.3f mV, %.3f mW on the net, %d pins" \
-    $level $net [expr {$worst_drop * 1e3}] $worst_pct $supply_v $worst_pin [expr {[dict get $figures average] * 1e3}] \
+    $ir_level $net [expr {$worst_drop * 1e3}] $worst_pct $supply_v $worst_pin [expr {[dict get $figures average] * 1e3}] \
     [expr {[dict get $figures power] * 1e3}] $pins]
 }
 close $summary
 file rename -force $out_dir/ir_drop.tsv.new $out_dir/ir_drop.tsv
-puts "IR drop of $level written to $out_dir/ir_drop.tsv"
-puts "IR drop of $level at the power of $power_dir: PASS"
+puts "IR drop of $ir_level written to $out_dir/ir_drop.tsv"
+puts "IR drop of $ir_level at the power of $power_dir: PASS"

@@ -1,6 +1,6 @@
 # Power of one routed level on the workload
 
-set level $::env(POWER_LEVEL)
+set power_level $::env(POWER_LEVEL)
 set def_file $::env(POWER_DEF)
 set saif_file $::env(POWER_SAIF)
 set scope $::env(POWER_SCOPE)
@@ -10,10 +10,10 @@ set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.
 
 # Read the level's views at the typical corner
 # The level's settings name a corner of their own, so this one is set after them.
-if {$level ni {blff_top blff_harmonic}} {
-  error "power: unknown level $level"
+if {$power_level ni {blff_top blff_harmonic}} {
+  error "power: unknown level $power_level"
 }
-if {$level eq "blff_top"} {
+if {$power_level eq "blff_top"} {
   source [expr {[info exists ::env(TOP_SETTINGS)] ? $::env(TOP_SETTINGS) : "flow/top/settings.tcl"}]
 } else {
   source flow/harmonic/settings.tcl
@@ -21,7 +21,7 @@ if {$level eq "blff_top"} {
 set power_corner tt_025C_1v80
 set libs [list [dict get $lib_by_corner $power_corner]]
 set lefs [list $tech_lef $cell_lef]
-if {$level eq "blff_top"} {
+if {$power_level eq "blff_top"} {
   lappend libs $sram_lib [format $pll_lib_pattern $power_corner] [format $partition_lib_pattern $power_corner]
   lappend lefs $sram_lef $pll_lef $partition_lef
 }
@@ -45,7 +45,7 @@ if {$::MODE ni {func func_fast}} {
 }
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-puts "power of $level in mode $::MODE"
+puts "power of $power_level in mode $::MODE"
 
 # Extract the routed wires with the kit's nominal rules
 file mkdir $out_dir
@@ -222,4 +222,4 @@ report_power -digits 6 > $out_dir/groups_without_clocks.txt
 report_power -instances [get_cells $register_cells] -digits 9 > $out_dir/registers.txt
 set_power_activity -pins $register_clock_pins -activity 0 -duty 0.5
 report_power -instances [get_cells $register_cells] -digits 9 > $out_dir/registers_clock_still.txt
-puts "power of $level written into $out_dir"
+puts "power of $power_level written into $out_dir"
