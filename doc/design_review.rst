@@ -1029,8 +1029,7 @@ review found four serious faults, RD-1 to RD-4, and three minor ones, RD-5
 to RD-7. The derivative was built and checked in runs ``top_256_floorplan``,
 ``top_256_routed`` and ``function_top_256``, and run ``release_1_9`` is the
 first to build and sign off all three levels together. The last column
-says in which run each cover ran. A cover that names only run
-``release_1_9`` runs there for the first time.
+says in which run each cover ran.
 
 .. list-table::
    :header-rows: 1
@@ -1072,9 +1071,10 @@ says in which run each cover ran. A cover that names only run
        ``south_strip_center``, in CI. The clock balance stage's insertion
        and skew across both levels on the kit's extraction are within
        their limits (run ``top_256_routed``, figures in the README's
-       targets). ``make check-clock-tree-256``,
-       the flat clock check with the partition pins against the 3.0 ns
-       share, runs in run ``release_1_9``.
+       targets). ``make check-clock-tree-256``, the flat clock check with
+       the partition pins against the 3.0 ns share, passed with 4.334 ns
+       insertion, 0.332 ns skew and the pins at 2.295 to 2.470 ns (run
+       ``release_1_9``).
    * - RD-2
      - The base's top scripts do not give the derivative's floorplan. The
        fixed west and east regions (380 and 125 um) give 2,311.5 x
@@ -1112,8 +1112,8 @@ says in which run each cover ran. A cover that names only run
        the spare width that the derivative lacks. All of these and ``make
        early-top-256`` are in CI. Release 1.8's routed DEF
        ``7040f685cac6`` and the partition's ``00ce20133fba`` came out of
-       the changed scripts unchanged (commit ``5ea272d``), and are compared
-       again in run ``release_1_9``.
+       the changed scripts unchanged (commit ``5ea272d``), and again from the
+       clean clone (run ``release_1_9``).
    * - RD-3
      - A ``BP_LAST`` write above 255 had two outcomes. Deriving the field
        from the 8-bit depth puts it in bits 23:16, where a ``SCHEDULE``
@@ -1136,8 +1136,8 @@ says in which run each cover ran. A cover that names only run
        written 0 runs one segment. ``ramp_end`` writes 256, runs to
        breakpoint 255 and holds it until the next trigger. Sign-off's
        ``bench`` of ``blff_top_256`` passed 17 of 17 on the RTL (run
-       ``function_top_256``), and its ``gatesim`` on both netlists runs in
-       run ``release_1_9``.
+       ``function_top_256``), and its ``gatesim`` passed 24 of 24 on the
+       netlists (run ``release_1_9``).
        ``make equiv-release-1-8-bad``, in CI, fails release 1.8's register
        port with the 256-word reset value at ``bp_last`` alone (commit
        ``cf6c696``).
@@ -1159,7 +1159,7 @@ says in which run each cover ran. A cover that names only run
        3,482,847 um2 (run ``top_256_floorplan``), and ``make
        top-256-check`` holds the placed outline to 1.2:1 to 1.4:1 (run
        ``top_256_routed``). Sign-off's ``goals`` of ``blff_top_256``
-       (``die_aspect``, ``die_area_um2``) runs in run ``release_1_9``.
+       (``die_aspect``, ``die_area_um2``) passed (run ``release_1_9``).
    * - RD-5
      - The 32x256's pins are not on the 32x512's sides. ``clk0`` and
        ``addr1[4]`` to ``addr1[7]`` are on met4 at the port-0 edge, so 20
@@ -1172,8 +1172,8 @@ says in which run each cover ran. A cover that names only run
        in the strips' soft-blocked parts (:doc:`floorplan`, Derivative
        with 256-word schedules).
      - The derivative's detailed route ends with no violation and no
-       antenna (run ``top_256_routed``). ``make check-sram-pins-256`` runs in run
-       ``release_1_9``.
+       antenna (run ``top_256_routed``). ``make check-sram-pins-256`` passed, and sign-off's ``drc``, ``lvs``
+       and ``antenna`` of ``blff_top_256`` passed (run ``release_1_9``).
    * - RD-6
      - The base's extra bench at 4:1 leaves ``registers`` out and runs
        ``drive_status`` alone because both fail at that ratio, so the

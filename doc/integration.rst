@@ -629,8 +629,9 @@ The 32x256's timing view is typical only, as the 32x512's is, so every path
 into or out of its SRAMs is an estimate. The 100 MHz grade's assumption on
 the SRAM read time (100 MHz grade, above) applies to the 32x256 as well. Its
 latest read time at which every read path holds is taken on the
-derivative's own layout by ``make sram-read-times-256`` (run
-``release_1_9``). The drop analysis counts each 32x256 at 5 mW, as it
+derivative's own layout by ``make sram-read-times-256``: 1.991 ns after
+the falling edge at 100 MHz and 3.506 ns at 75 MHz, the view's figures
+before the 10% derate (run ``release_1_9``). The drop analysis counts each 32x256 at 5 mW, as it
 counts each 32x512.
 
 Software written for ``blff_top`` runs on the derivative with the following

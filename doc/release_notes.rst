@@ -15,8 +15,10 @@ PLL as a black box. From release 1.9 a derivative, ``blff_top_256``, holds
 :doc:`interface`, and :doc:`integration` tells you how to place and connect
 the block.
 
-Every measured figure of the latest release is on :doc:`release_figures`,
-which is generated from the release run and names it. These notes quote
+Every measured figure of ``blff_harmonic`` and ``blff_top`` is on
+:doc:`release_figures`, which is generated from run ``release_1_8``, whose
+routed layouts release 1.9 keeps. The derivative's figures are in the run
+record of ``release_1_9`` (``runs/release_1_9.rst``). These notes quote
 only the figures that explain a change, each with the run that made it.
 
 Release 1.9
@@ -36,8 +38,11 @@ specification's targets other than the outline, and the power goals.
 Release 1.8's top, ``blff_top``, is built from the same commit with its
 function unchanged, and its routed DEF is release 1.8's ``7040f685cac6``
 (compared in run ``release_1_9``).
-``make signoff`` builds and signs off the partition and both tops from a
-clean clone, partition first (run ``release_1_9``).
+``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of ``fccff73``
+builds the partition and both tops, partition first, and gives SIGNOFF PASS
+at ``blff_harmonic``, ``blff_top`` and ``blff_top_256`` in all four modes,
+each held to its record and to the release bars, and every own check of
+both tops passes (run ``release_1_9``).
 
 Schedule depth
    The depth is one constant for each level, in a header of the level's
@@ -111,11 +116,9 @@ Checks, hand-off and make
    placement with the layout check and the early sign-off, and the bad
    inputs of its utilization band, trunk and regions (README, CI).
 
-The figures below set the derivative beside ``blff_top``. Those of
-``blff_top`` are from run ``release_1_8``, and those of the derivative from
-the working runs ``top_256_floorplan`` and ``top_256_routed``, which the
-release run ``release_1_9`` replaces. Every figure of the release is on
-:doc:`release_figures`.
+The figures below set the derivative beside ``blff_top``, both from run
+``release_1_9``, in which ``blff_top``'s figures equal release 1.8's. The
+run record sets every figure of both side by side.
 
 .. list-table::
    :header-rows: 1
@@ -138,6 +141,21 @@ release run ``release_1_9`` replaces. Every figure of the release is on
    * - hold, worst mode and corner
      - +0.089 ns (``scan_capture`` at ff_n40C_1v95)
      - +0.067 ns (``scan_capture`` at ff_n40C_1v95)
+   * - flat ``func_fast`` setup, flows' extraction and kit's maximum RC
+     - +0.458 ns, +0.634 ns
+     - +0.458 ns, +0.634 ns (the partition's own path in both)
+   * - clock insertion, skew, top's share (kit's extraction)
+     - 4.716, 0.202, 0.165 ns
+     - 4.289, 0.260, 0.189 ns
+   * - power at 75 MHz, top's own cells and top (sign-off)
+     - 7.156 mW, 63.21 mW
+     - 6.301 mW, 62.30 mW
+   * - power at 100 MHz, top's own cells and top (estimate)
+     - 9.252 mW, 72.75 mW
+     - 8.890 mW, 72.31 mW
+   * - static IR drop, core rail at 75 and 100 MHz, PLL rail
+     - 0.187%, 0.201%, 0.003%
+     - 0.182%, 0.200%, 0.003%
 
 Known weaknesses of the release
    * ``rtl/blff_pkg.sv``, a partition source, still holds
@@ -184,6 +202,10 @@ Known weaknesses of the release
      above). Its worst ``func_fast`` path runs inside the accumulator, from
      ``u_accum.freq_a[1]`` to ``u_accum.freq_diff[32]`` (run
      ``top_256_routed``).
+   * The derivative's hand-off manifest begins "hand-off of blff_top and
+     blff_harmonic", as the base's does. Only its notes name the level
+     ``blff_top_256``.
+   * CI passes its 20-minute aim (README, CI).
    * The weaknesses of release 1.8 remain.
 
 

@@ -29,11 +29,13 @@ same commit with its function unchanged, to release 1.8's routed DEFs
 grade (`func`, the PLL's feedback divider at 3, the default) and the
 100 MHz grade (`func_fast`, divider 4 from the same 25 MHz reference,
 entered with the PLL stopped as [doc/integration.rst](doc/integration.rst)
-gives) on one layout per level. `make signoff` from a clean clone of commit
-`[to fill]`, beside the locked limits, gives [to fill] for
-`blff_harmonic`, `blff_top` and `blff_top_256` in all four modes, and
-[to fill] of the project's own checks of both tops (run `release_1_9`,
-[runs/release_1_9.rst](runs/release_1_9.rst)). The SRAM read paths at
+gives) on one layout per level. `make signoff SIGNOFF_FLAGS=--release` from
+a clean clone of commit `fccff73`, beside the locked limits, gives SIGNOFF
+PASS for `blff_harmonic`, `blff_top` and `blff_top_256` in all four modes,
+each held to its record and to the release bars, and every one of the
+project's own checks of both tops passes (derivative DEF `f6ad6978dc6c`;
+run `release_1_9`, [runs/release_1_9.rst](runs/release_1_9.rst), with the
+derivative beside `blff_top`). The SRAM read paths at
 100 MHz, the PLL at 100 MHz and the lock's fall on a change of its control
 are assumptions, listed in the integration notes. Release notes are in
 [doc/release_notes.rst](doc/release_notes.rst), and the hand-over notes for
@@ -48,7 +50,11 @@ command writes and starts in its own output folder. No other job of
 `make ci` writes that folder, and `make ci` runs one target at a time, so no
 folder of the project's can avoid it. No check of the project's own can
 stand in for it, because it is a start failure of the command's own bench
-script. Reruns of the same commit passed.
+script. Reruns of the same commit passed. It was tried again in release
+1.9's work: three CI runs from clean clones, each with the function
+sign-offs and mutant draws of both tops and the partition, and the three
+whole sign-offs of run `release_1_9` did not meet it. Since it was seen
+once under load and its cause lies in the command, the row stays.
 
 Earlier releases are rebuilt from their own commits, in a clean clone beside
 the locked limits, with `make signoff`:
@@ -75,7 +81,8 @@ the table of `blff_top`, since both tops place the one partition build.
 Figures from run `release_1_8`, whose routed DEFs release 1.9 keeps, and for
 the mutants from runs `top_mutant_survivors` and
 `partition_mutant_survivors`. A figure that names another run comes from
-that run. Run `release_1_9` renews them.
+that run. Run `release_1_9` built the same routed DEFs from a clean clone,
+and every figure of this table that it measured came out the same.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -124,46 +131,46 @@ The SRAM paths rest on the kit's typical-only SRAM view and are estimates.
 
 ### blff_top_256
 
-The derivative's figures come from the working runs named in each row
-(`top_256_floorplan` and `top_256_routed` of the layout, `function_top_256`
-of the function sign-off), and run `release_1_9` replaces them. A row
-marked "not run yet" is measured first in that run. Targets that the
-partition alone sets are in the table above.
+Figures from run `release_1_9`, and for the function sign-off's extra
+mutant draws from runs `function_top_256_seed2`, `function_top_256_seed15`
+and `function_top_256_seed17`. Targets that the partition alone sets are in
+the table above.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Setup at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV: 75 MHz (`func`) and 100 MHz (`func_fast`) | no negative slack | +1.050 ns, +0.682 ns (run `top_256_routed`) | sign-off `slack` |
-| Setup, flat across both levels with extracted parasitics, also on the kit's maximum RC | no negative slack | not run yet | `make check-flat-timing-256 check-flat-kit-256`, `make handoff-256` |
-| Hold at ss_100C_1v60, tt and ff_n40C_1v95, all four modes | no negative slack | +0.067 ns, `scan_capture` at ff_n40C_1v95 (run `top_256_routed`) | sign-off `slack` |
-| Scan shift and scan capture at 20 MHz | no negative slack | setup +7.825 ns and +9.379 ns (run `top_256_routed`) | sign-off `slack` |
-| Converter budgets from `clk_out_west` and `clk_out_east` at their pins | 6.0 ns in, 5.3 ns out | met (run `top_256_routed`) | sign-off `slack` (`against = "pin"`) |
-| Clock insertion from the PLL output pin to any flop or SRAM | at most 5.4 ns | 4.268 ns on the kit's extraction, clock balance stage (run `top_256_routed`) | `make check-clock-tree-256` |
-| Clock skew across both levels, the top's own share | at most 0.8 ns, 0.40 ns | 0.309 ns, 0.163 ns on the kit's extraction, clock balance stage (run `top_256_routed`) | `make check-clock-tree-256` |
-| Trunk to the four partition clock pins | at most 3.0 ns | not run yet | `make check-clock-tree-256` |
-| Latency from ADC pin to DAC pin outside the filter, and from the accumulator to every partition | at most 16 cycles, the same count to every partition | the testbench's latency check passes (run `function_top_256`); register count not run yet | testbench, `make check-registers-256` |
-| Drive words and gain updates per harmonic per 1,000 cycles | 1,000 and 62.5 | 1,000.0 and 62.50 (run `function_top_256`) | testbench run `workload` |
-| Rejection of a harmonic 0.4 MHz away, of the image | at least 40 dB | 49.3 dB, 70.4 dB (run `function_top_256`) | testbench run `filter` |
-| `BP_LAST` written 0, 255, 256, 300 and 511 | reads 1, 255, 255, 255 and 255 | as required (run `function_top_256`) | testbench run `bp_last` |
-| Ramp to breakpoint 255 | holds its last value until the next trigger | as required (run `function_top_256`) | testbench run `ramp_end` |
-| Words 255 and 256 of each table window | 256 reads 0, word 0 keeps its value | as required (run `function_top_256`) | testbench run `window_edges` |
-| Outline | its own, from its rows and 46%: about 2,116 x 1,646 um, 1.29:1 (`blff_top`: about 1.6:1); aspect 1.2 to 1.4 | 1.286:1, 2,116.46 x 1,645.60 um (run `top_256_floorplan`) | sign-off `goals`, `make top-256-check` |
-| Die area | at most 3,530,000 um2 | 3,482,847 um2 (run `top_256_floorplan`) | sign-off `goals` |
-| Starting utilization | 46%, held within 45.0% to 46.0% unrounded | 45.4599% (run `top_256_floorplan`); copies at 46.001% and 44.999% fail (commit `a0ba159`) | `make check-utilization-256 check-utilization-256-bad` |
-| SRAMs within the partitions' span, PLL halo west of `u_sram_gain0`, placed layout | as the floorplan | 59 of 59 items (run `top_256_routed`) | `make top-256-check` |
-| Plain channels between partitions | at most 25 um | 24.48 um and 24.84 um (run `top_256_floorplan`) | `make top-256-check` |
-| Trunk nodes and placement regions on rows | stage stops otherwise | every node on rows (run `top_256_routed`); both bad copies stop (commit `b1521a6`) | `make top-256-trunk-bad top-256-region-bad` |
-| Spare cell groups, farthest register or gate from a group | 250 um | 38 groups, 233.8 um at placement (run `top_256_routed`) | `make check-spares-256` |
-| Slew, capacitance and fanout | Liberty's and the SDC's limits | no miss, 37 of 37 items (run `top_256_routed`) | sign-off `electrical` |
-| Routing layers, DRC and LVS | met1-met5, clean | not run yet | sign-off `routing`, `drc`, `lvs` |
-| Static IR drop, core rail and PLL rail | 1% partition + 2% top, 2% | not run yet | sign-off `ir` |
-| PLL halo and supply on the routed top | no cell or met1-met4 shape in the halo, rail on met5 from the north | not run yet | `make check-pll-layout-256` |
-| Power on the workload at 75 MHz | top's own cells 7.90 mW, top 65.5 mW (goals) | not run yet | sign-off `power` and `goals` |
-| Power and IR drop at 100 MHz (reported, not a goal) | none | not run yet | `make power-breakdown-fast-256 ir-drop-fast-256` |
-| SRAM read time after the falling edge at which every read path holds at ss | estimate, to be confirmed | not run yet | `make sram-read-times-256` |
-| Cells of the top's own | about 11,000 | not run yet | sign-off `size` |
-| Coverage, lines and branches | at least 90% | 100% and 99.8% (run `function_top_256`) | sign-off `coverage` |
-| Mutants caught, all and control | 85% and 70% | 100% and 95% (run `function_top_256`); extra draws 96.7% and 100%, 93.3% and 85%, 96.7% and 90% (runs `function_top_256_seed2`, `function_top_256_seed15`, `function_top_256_seed17`) | sign-off `mutants`, `make function-top-256-draws` |
-| Hand-off views named `blff_top`, with notes that say so | every view names `blff_top` alone | not run yet | `make handoff-256 handoff-notes-bad-256` |
+| Setup at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV: 75 MHz (`func`) and 100 MHz (`func_fast`) | no negative slack | +1.050 ns, +0.682 ns | sign-off `slack` |
+| Setup, flat across both levels with extracted parasitics | no negative slack | +0.980 ns func, +0.458 ns func_fast, +7.810 ns scan shift, +9.381 ns scan capture; on the kit's maximum RC +1.049, +0.634, +7.825 and +9.379 ns | `make check-flat-timing-256 check-flat-kit-256` |
+| Hold at ss_100C_1v60, tt and ff_n40C_1v95, all four modes | no negative slack | +0.067 ns (scan capture at ff_n40C_1v95), flat +0.085 ns | sign-off `slack`, `make check-flat-timing-256` |
+| Scan shift and scan capture at 20 MHz | no negative slack | setup +7.825 ns and +9.379 ns | sign-off `slack` |
+| Converter budgets from `clk_out_west` and `clk_out_east` at their pins | 6.0 ns in, 5.3 ns out | met | sign-off `slack` (`against = "pin"`) |
+| Clock insertion from the PLL output pin to any flop or SRAM | at most 5.4 ns | 4.334 ns (4.289 ns on the kit's extraction) | `make check-clock-tree-256 check-flat-kit-256` |
+| Clock skew across both levels, the top's own share | at most 0.8 ns, 0.40 ns | 0.332 ns, 0.193 ns; on the kit's extraction 0.260 ns, 0.189 ns | `make check-clock-tree-256 check-flat-kit-256` |
+| Trunk to the four partition clock pins | at most 3.0 ns | 2.295 to 2.470 ns | `make check-clock-tree-256` |
+| Latency from ADC pin to DAC pin outside the filter, and from the accumulator to every partition | at most 16 cycles, the same count to every partition | exactly 12 registers, 1 to each partition | testbench, `make check-registers-256` |
+| Drive words and gain updates per harmonic per 1,000 cycles | 1,000 and 62.5 | 1,000 and 62.5 | testbench run `workload` |
+| Rejection of a harmonic 0.4 MHz away, of the image | at least 40 dB | 49.3 dB, 70.4 dB | testbench run `filter` |
+| `BP_LAST` written 0, 255, 256, 300 and 511 | reads 1, 255, 255, 255 and 255 | as required | testbench run `bp_last` |
+| Ramp to breakpoint 255 | holds its last value until the next trigger | as required | testbench run `ramp_end` |
+| Words 255 and 256 of each table window | 256 reads 0, word 0 keeps its value | as required | testbench run `window_edges` |
+| Outline | its own, from its rows and 46%: about 2,116 x 1,646 um, 1.29:1 (`blff_top`: about 1.6:1); aspect 1.2 to 1.4 | 1.286:1, 2,116.46 x 1,645.60 um | sign-off `goals`, `make top-256-check` |
+| Die area | at most 3,530,000 um2 | 3,482,847 um2 | sign-off `goals` |
+| Starting utilization | 46%, held within 45.0% to 46.0% unrounded | 45.4599%; copies at 46.001% and 44.999% fail, at 45.999% and 45.001% pass | `make check-utilization-256 check-utilization-256-bad` |
+| SRAMs within the partitions' span, PLL halo west of `u_sram_gain0`, placed layout | as the floorplan | 59 of 59 items | `make top-256-check` |
+| Plain channels between partitions | at most 25 um | 24.48 um and 24.84 um | `make top-256-check` |
+| Trunk nodes and placement regions on rows | stage stops otherwise | every node on rows; both bad copies stop | `make top-256-trunk-bad top-256-region-bad` |
+| Spare cell groups, farthest register or gate from a group | 250 um | 38 groups, 234.6 um | `make check-spares-256` |
+| Slew, capacitance and fanout | Liberty's and the SDC's limits | no miss, 37 of 37 items | sign-off `electrical` |
+| Routing layers, DRC and LVS | met1-met5, clean | as limited, clean | sign-off `routing`, `drc`, `lvs` |
+| Static IR drop, core rail | 1% partition + 2% top | 0.181% at the top (sign-off); own runs 0.006% + 0.182% at 75 MHz, 0.008% + 0.200% at 100 MHz | sign-off `ir`, `make ir-drop-256 ir-drop-fast-256` |
+| Static IR drop, PLL rail | at most 2% | 0.003% | sign-off `ir`, `make ir-drop-256` |
+| PLL halo and supply on the routed top | no cell or met1-met4 shape in the halo, rail on met5 from the north | met | `make check-pll-layout-256` |
+| Power on the workload at 75 MHz | top's own cells 7.90 mW, top 65.5 mW (goals) | 6.301 mW, 62.304 mW | sign-off `power` and `goals` |
+| Power at 100 MHz (reported, not a goal) | none | top's own cells 8.890 mW, top 72.314 mW (estimate) | `make power-breakdown-fast-256` |
+| SRAM read time after the falling edge at which every read path holds at ss | estimate, to be confirmed | 1.991 ns at 100 MHz, 3.506 ns at 75 MHz (view's figure, before the 10% derate) | `make sram-read-times-256` |
+| Cells of the top's own | about 11,000 | 4,606 | sign-off `size` |
+| Coverage, lines and branches | at least 90% | 100% and 99.8% | sign-off `coverage` |
+| Mutants caught, all and control | 85% and 70% | 100% and 95%; extra draws 96.7% and 100%, 93.3% and 85%, 96.7% and 90% | sign-off `mutants`, `make function-top-256-draws` |
+| Hand-off views named `blff_top`, with notes that say so | every view names `blff_top` alone | passed; a renamed LEF fails the notes | `make handoff-256 handoff-notes-bad-256` |
 
 The derivative's SRAM paths rest on the kit's typical-only view of the
 32x256 and are estimates.
