@@ -72,3 +72,4 @@ top_skew_share,blff_top,"top rebuilt on 9b22e32 with the spare gates split and f
 release_1_8,blff_top,"GDS and sign-off from a clean clone of 7eb6fba (SIGNOFF PASS at both levels in four modes with the power goals and the partition's func_fast goal, records compared; release runs pass; partition at 48.751% starting utilization; 100 MHz power, IR and SRAM read times reported)",0.986,0.000,0.089,n/a,0,152511,release_1_8.rst
 top_256_floorplan,blff_top_256,"placement, global and detailed route of the derivative's floorplan on a trial netlist and on its own synthesis with two sets of regions; the first missed func_fast setup by 0.291 ns after the ECO stages, the second stopped in the slew repair on routed wires; 45.4599% at the floorplan",1.182,0.000,0.274,507 after the tree,0,144099,top_256_floorplan.rst
 top_256_routed,blff_top_256,"GDS of the derivative on the settings of 64302b6 and the constraints of 08153ff (routed DEF f6ad6978dc6c); sign-off slack and electrical only (func_fast setup at ss +0.682 ns, hold +0.067 ns)",0.682,0.000,0.067,18 after the tree,0,142190,top_256_routed.rst
+release_1_9,blff_top_256,"GDS and sign-off of three levels from a clean clone of fccff73 (SIGNOFF PASS at blff_harmonic, blff_top and blff_top_256 in four modes with --release and records compared; every own check of both tops passes; blff_top and the partition on release 1.8's routed DEFs)",0.682,0.000,0.067,n/a,0,137383,release_1_9.rst
