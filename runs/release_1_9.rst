@@ -167,7 +167,10 @@ Pictures
 Not run, and weaknesses
 -----------------------
 
-CI_NOTE The derivative has no register-name proof against a reference,
+CI on a clean clone of ``fccff73`` took 2,337 s with 109 checks passing,
+beside this run's power and image steps, which passes CI's 20-minute aim
+by 1,137 s. The derivative's steps took 388 s of it (README, CI). The
+derivative has no register-name proof against a reference,
 because there is none at 256 words, and its function rests on its bench,
 its coverage and its mutants. The code that only the derivative exercises
 (the upper ``BP_LAST`` clamp and the window test) is constant at 512 words,

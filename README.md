@@ -214,24 +214,31 @@ sees that comparison fail on its two bad inputs, and draws the mutants of
 
 Release 1.8's CI took 1,168 s from a clean clone of `7eb6fba` with an empty
 HOME, with the release run's builds beside it, and ended with 82 checks
-passing (run `release_1_8`). Release 1.9's CI took [to fill] s from a clean
-clone of `[to fill]` with an empty HOME and ended with [to fill] checks
-passing and none failing (run `release_1_9`). Release 1.8's steps took
-[to fill] s of it, and the steps that release 1.9 adds took the rest:
+passing (run `release_1_8`). Release 1.9's CI took 2,337 s from a clean
+clone of `fccff73` with an empty HOME, with run `release_1_9`'s power and
+image steps beside it, and ended with 109 checks passing and none failing.
+Each step's time is in the CI log (`ci step NAME: N s`). Release 1.8's
+steps took 1,948 s of it, against 1,168 s in their own run, since the
+machine carried more load, and the steps that release 1.9 adds took
+388 s (17%):
 
 | Step added in release 1.9 | Targets | Time |
 |---|---|---|
-| register-name proofs against release 1.8 and their bad input | `equiv-release-1-8 equiv-release-1-8-bad` | [to fill] s |
-| the derivative's cases compared with the committed ones | `cases-256-check` | [to fill] s |
-| the derivative's listed misses at 4:1 | `bench-ratio-misses-256` | [to fill] s |
-| the derivative's function sign-off | `function-top-256` | [to fill] s |
-| the derivative's synthesis and placement, layout check, utilization and early sign-off | `early-top-256 top-256-check check-utilization-256` | [to fill] s |
-| the derivative's bad inputs: utilization copies, trunk nodes and regions off the rows | `check-utilization-256-bad top-256-trunk-bad top-256-region-bad` | [to fill] s |
-| all added steps | | [to fill] s |
+| register-name proofs against release 1.8 and their bad input | `equiv-release-1-8 equiv-release-1-8-bad` | 38 s |
+| the derivative's cases compared with the committed ones | `cases-256-check` | 28 s |
+| the derivative's listed misses at 4:1 | `bench-ratio-misses-256` | 2 s |
+| the derivative's function sign-off | `function-top-256` | 178 s |
+| the derivative's synthesis and placement, layout check, utilization and early sign-off | `early-top-256 top-256-check check-utilization-256` | 91 s |
+| the derivative's bad inputs: utilization copies, trunk nodes and regions off the rows | `check-utilization-256-bad top-256-trunk-bad top-256-region-bad` | 27 s |
+| the derivative's register count, SRAM pins, four-state reset run and placed spares | `check-registers-256 check-sram-pins-256 check-reset-x-256 check-spares-placed-256` | 24 s |
+| all added steps | | 388 s |
 
-CI therefore passes its 20-minute aim by [to fill] s. `make ci` runs its
-targets one at a time in the order of its list, and [to fill] is the step
-during which it passes 1,200 s.
+CI therefore passes its 20-minute aim by 1,137 s. `make ci` runs its
+targets one at a time in the order of its list, and it passes 1,200 s
+during `function-top-draws` (release 1.8's three extra mutant draws of the
+top, 722 s), 1,119 s after it started. Under this load release 1.8's steps alone
+took more than 1,200 s, so CI would pass its aim without the derivative's
+steps too.
 
 Other targets:
 
