@@ -12,6 +12,8 @@ one hardened harmonic partition. A derivative, `blff_top_256`, holds
 
 ![Routed top: PLL north-west, SRAM rows north and south, the four partitions in the middle](doc/images/blff_top_routed.png)
 
+![Routed derivative blff_top_256: the same rows with 32x256 SRAMs on a die about a quarter smaller](doc/images/blff_top_256_routed.png)
+
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 floorplan is in [doc/floorplan.rst](doc/floorplan.rst).
