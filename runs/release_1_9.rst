@@ -175,3 +175,24 @@ because there is none at 256 words, and its function rests on its bench,
 its coverage and its mutants. The code that only the derivative exercises
 (the upper ``BP_LAST`` clamp and the window test) is constant at 512 words,
 so the base's sign-off neither covers nor mutates it.
+
+Step times
+----------
+
+.. code-block:: none
+
+   mutants rc=0 2812 s
+   signoff rc=0 4901 s
+   extra_ci rc=0 183 s
+   equiv rc=0 195 s
+   bad_base rc=0 129 s
+   bad_256 rc=0 77 s
+   power_base rc=0 2220 s
+   POWER_256_LINE
+   images rc=0 45 s
+
+The derivative's power step was first started twice by mistake, once by
+the run's script and once by hand, into the same folders. Both were
+stopped within seconds, the folders were removed, and the step ran once
+more alone. The layout pictures made in this run equal the committed ones
+byte for byte.
