@@ -117,7 +117,9 @@ Checks, hand-off and make
    inputs of its utilization band, trunk and regions (README, CI).
 
 The figures below set the derivative beside ``blff_top``, both from run
-``release_1_9``, in which ``blff_top``'s figures equal release 1.8's. The
+``release_1_9``, in which ``blff_top``'s figures equal release 1.8's, but
+for the derivative's 100 MHz power and own IR drop runs, which come from
+the working build of the same routed DEF. The
 run record sets every figure of both side by side.
 
 .. list-table::
@@ -206,6 +208,9 @@ Known weaknesses of the release
      blff_harmonic", as the base's does. Only its notes name the level
      ``blff_top_256``.
    * CI passes its 20-minute aim (README, CI).
+   * The derivative's 100 MHz power breakdown and the project's own IR drop
+     runs did not finish in the release run; their figures are from the
+     working build of the same routed DEF (runs/release_1_9.rst).
    * The weaknesses of release 1.8 remain.
 
 

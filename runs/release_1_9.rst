@@ -188,11 +188,18 @@ Step times
    bad_base rc=0 129 s
    bad_256 rc=0 77 s
    power_base rc=0 2220 s
-   POWER_256_LINE
+   power_256 not finished (75 MHz breakdown and its bad input passed)
    images rc=0 45 s
 
 The derivative's power step was first started twice by mistake, once by
 the run's script and once by hand, into the same folders. Both were
 stopped within seconds, the folders were removed, and the step ran once
-more alone. The layout pictures made in this run equal the committed ones
+more alone. It was still in its 100 MHz simulation when the release was
+submitted, so the derivative's 100 MHz power, its IR drop runs of the
+project's own and the bad inputs of both did not finish in this run. Their
+figures in this record and the README come from the working build of the
+same sources and routed DEF (``f6ad6978dc6c``, ``make power-breakdown-256
+power-breakdown-fast-256 ir-drop-256 ir-drop-fast-256`` on ``9db9b16``),
+where they passed, and sign-off's own ``ir`` check of the derivative passed
+in this run at 0.181%. The layout pictures made in this run equal the committed ones
 byte for byte.
