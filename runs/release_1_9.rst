@@ -199,7 +199,8 @@ submitted, so the derivative's 100 MHz power, its IR drop runs of the
 project's own and the bad inputs of both did not finish in this run. Their
 figures in this record and the README come from the working build of the
 same sources and routed DEF (``f6ad6978dc6c``, ``make power-breakdown-256
-power-breakdown-fast-256 ir-drop-256 ir-drop-fast-256`` on ``9db9b16``),
+power-breakdown-fast-256 ir-drop-256 ir-drop-fast-256`` in the working
+build, on commits between ``9db9b16`` and ``fccff73``),
 where they passed, and sign-off's own ``ir`` check of the derivative passed
 in this run at 0.181%. The layout pictures made in this run equal the committed ones
 byte for byte.
