@@ -91,16 +91,17 @@ define equivalence
 	  if [ $$status -ne 0 ]; then echo "equivalence not proved (exit $$status)"; exit 1; fi
 endef
 
-# equivalence_sources TOP RTL BLACKBOXES FOLDER NETLIST STAGES MACRO_LIBS CLOCKS [SUSPECT] [HELD] [SETTLE]
+# equivalence_sources TOP RTL BLACKBOXES FOLDER NETLIST STAGES MACRO_LIBS CLOCKS [DIFFERS_AT] [HELD] [SETTLE]
 # Proves NETLIST, a synthesis of other sources with no scan chain stitched yet, equal to RTL read as
 # the reference, so the scan outputs stay in both. The modules in BLACKBOXES and the macros of MACRO_LIBS
 # are compared at their pins, and CLOCKS lists every clock port. HELD gives the inputs held constant
 # (scan_en: 0, test_mode: 0 when empty). SETTLE ticks of the first clock pass after power-up before the
 # pins count (settle_ticks), for a reference whose clock gates load their latch on the first low phase. A second RTL can't be the candidate,
 # because the checker refuses the reference's word cells there (exit 3, parameters on an instance).
-# Without SUSPECT only exit 0 passes. With SUSPECT the proof must fail: only exit 1 passes, and only
-# where the checker's diagnosis names the reference's net SUSPECT, or its complement, as what one of the
-# candidate's nets would have to be. The report is read, since the log prints only the first five suspects.
+# Without DIFFERS_AT only exit 0 passes. With DIFFERS_AT the proof must fail: only exit 1 passes, and
+# only where every difference of the report lies at a compare point whose name matches the regular
+# expression DIFFERS_AT (tools/first_difference.py). The diagnosis's suspects are printed and not judged,
+# since the checker looks for them for a share of wall time and names fewer on a loaded machine.
 define equivalence_sources
 	rm -rf $(4) && mkdir -p $(4)/in
 	cp $(5) $(4)/in/netlist.v
@@ -132,8 +133,8 @@ define equivalence_sources
 	  grep -E 'Verdict:|Found difference|diagnosis: suspect:' $(4)/run.log | sed 's/^\[[^]]*\] \[[a-z]*\] \[[a-z]*\] /  /' | cut -c1-240; \
 	  if [ -z '$(9)' ]; then \
 	    if [ "$$status" = 0 ]; then echo "equivalent (exit 0)"; else echo "equivalence not proved (exit $$status)"; exit 1; fi; \
-	  elif [ "$$status" = 1 ] && grep -q -E "\"should_be\": ?\"(the complement of )?the golden's $(9)\"" $(4)/report.json; then \
-	    echo "not equivalent (exit 1), mended at $(9), as expected"; \
+	  elif python3 tools/first_difference.py $(4) '$(9)'; then \
+	    echo "not equivalent (exit 1), differing at $(9), as expected"; \
 	  else echo "the proof did not fail at $(9) (exit $$status)"; exit 1; fi
 endef
 
