@@ -182,8 +182,11 @@ equiv-harmonic-final: $(HB)/reports/final_timing.txt $(HB)/synth/$(HARMONIC).v
 # Equivalence of the head's top with release 1.4
 # Release 1.4 patched a copy of release 1.3's sources in the build. The copy is made again from the
 # signed-off commit, synthesized with the partition as a black box and proved equal to the head's top
-# RTL. Release 1.3's own sources must fail the same proof at the trigger.
+# RTL. Release 1.3's own sources must fail the same proof at the trigger: the level that release 1.3
+# takes on adc_cycle_start restarts the frame where the head's edge trigger does not, so every
+# difference must lie at a partition's frame strobe (FOLD_TRIGGER_DIFFERENCE, a regular expression).
 RELEASE_1_4 := 5eaf457448ce4f0618473e481edb7f23f7475abc
+FOLD_TRIGGER_DIFFERENCE := u_harm[0-3][.]sched_frame
 RELEASE_1_4_PATCH := eco/trigger_edge.patch
 RELEASE_1_3 := c6946f97fafac085253d95cbd30c36b89598b666
 FOLD := build/fold
@@ -230,7 +233,7 @@ define sram_gating
 	@echo "$(if $(strip $(FOLD_SRAM_GATING)),SRAM clock gating of $(FOLD_SRAM_GATING) applied,no SRAM clock gating applied) in $(1)"
 endef
 
-# fold_proof NAME COMMIT [PATCH] [SUSPECT]: the commit's sources synthesized and proved against the head's
+# fold_proof NAME COMMIT [PATCH] [DIFFERS_AT]: the commit's sources synthesized and proved against the head's
 define fold_proof
 	$(call release_sources,$(2),$(FOLD)/$(1)/src,$(3))
 	$(call sram_gating,$(FOLD)/$(1)/src)
@@ -268,8 +271,8 @@ equiv-release-1-4: $(FOLD_MACRO_LIBS)
 # Put release 1.3's level trigger in place of release 1.4's sources
 equiv-release-1-4-bad: $(FOLD_MACRO_LIBS)
 	@test -n '$(TOP_DESIGN_RTL)' -a -n '$(TOP_CLOCK_PORTS)' || { echo "no RTL files or clocks read from $(TOP_DESIGN)"; exit 1; }
-	$(call fold_proof,release_1_3,$(RELEASE_1_3),,trigger)
-	@echo "head's top RTL against release 1.3's sources, failing at the trigger as it must: PASS"
+	$(call fold_proof,release_1_3,$(RELEASE_1_3),,$(FOLD_TRIGGER_DIFFERENCE))
+	@echo "head's top RTL against release 1.3's sources, failing at the trigger's frame strobe as it must: PASS"
 
 
 # Equivalence of the head's units with releases 1.6 and 1.7
