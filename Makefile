@@ -413,25 +413,31 @@ cases-256-check:
 	diff -r -x '*.py' -x '__pycache__' tests/cases_256 build/cases_256
 	@echo "cases-256: committed cases equal the regenerated ones"
 
+# Cores of each sign-off run that CI starts (empty: the command's own choice). CI runs lanes side
+# by side and gives each run a share of the machine.
+SIGNOFF_CORES ?=
+SIGNOFF_J = $(if $(strip $(SIGNOFF_CORES)),-j $(SIGNOFF_CORES))
+
 # Sign-off of the function: testbench, design description, coverage and mutants
 .PHONY: function-top function-top-256 function-harmonic early-top early-harmonic
 function-top:
-	signoff run signoff/blff_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_top
+	signoff run $(SIGNOFF_J) signoff/blff_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_top
 
 function-top-256:
-	signoff run signoff/blff_top_256.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_top_256
+	signoff run $(SIGNOFF_J) signoff/blff_top_256.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_top_256
 
 function-harmonic:
-	signoff run signoff/blff_harmonic.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_harmonic
+	signoff run $(SIGNOFF_J) signoff/blff_harmonic.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_harmonic
 
 # Extra mutant draws of the partition that reach the reset ramps of partition_edges
 HARMONIC_MUTANT_SEEDS ?= 3 5 6
 .PHONY: function-harmonic-draws
-function-harmonic-draws:
-	for seed in $(HARMONIC_MUTANT_SEEDS); do \
-	  signoff run signoff/blff_harmonic.toml --only lock,design,mutants --seed $$seed \
-	    --out build/signoff/function_harmonic_seed$$seed || exit 1; \
-	done
+function-harmonic-draws: $(addprefix function-harmonic-draw-,$(HARMONIC_MUTANT_SEEDS))
+
+# One draw, by its seed
+function-harmonic-draw-%: FORCE
+	signoff run $(SIGNOFF_J) signoff/blff_harmonic.toml --only lock,design,mutants --seed $* \
+	  --out build/signoff/function_harmonic_seed$*
 
 # Partition mutants on copies of the RTL, each expected to be caught or to survive
 PARTITION_MUTANT_LIST ?= tests/mutants/partition/mutants.txt
@@ -445,11 +451,12 @@ partition-mutant-copies:
 # 17: the aimed core resets, the waiting table writes and test mode)
 TOP_MUTANT_SEEDS := 2 15 17
 .PHONY: function-top-draws
-function-top-draws:
-	for seed in $(TOP_MUTANT_SEEDS); do \
-	  signoff run signoff/blff_top.toml --only lock,design,mutants --seed $$seed \
-	    --out build/signoff/function_top_seed$$seed || exit 1; \
-	done
+function-top-draws: $(addprefix function-top-draw-,$(TOP_MUTANT_SEEDS))
+
+# One draw, by its seed
+function-top-draw-%: FORCE
+	signoff run $(SIGNOFF_J) signoff/blff_top.toml --only lock,design,mutants --seed $* \
+	  --out build/signoff/function_top_seed$*
 
 # The same draws on the derivative, outside CI for their length (about 25 minutes at four cores)
 .PHONY: function-top-256-draws
@@ -492,37 +499,44 @@ mutants-top-256-bad:
 mutant-copies: mutants-top mutants-top-bad mutants-top-256 mutants-top-256-bad partition-mutant-copies
 
 early-harmonic: $(HB)/6_place.def
-	signoff run signoff/blff_harmonic.toml --early $< --out build/signoff/early_harmonic
+	signoff run $(SIGNOFF_J) signoff/blff_harmonic.toml --early $< --out build/signoff/early_harmonic
 
 early-top: $(TB)/3_place.def
-	signoff run signoff/blff_top.toml --early $< --out build/signoff/early_top
+	signoff run $(SIGNOFF_J) signoff/blff_top.toml --early $< --out build/signoff/early_top
 
 # Early sign-off of the placed derivative
 .PHONY: early-top-256
 early-top-256:
 	$(MAKE) TOP_LEVEL=blff_top_256 build/top_256/3_place.def
-	signoff run signoff/blff_top_256.toml --early build/top_256/3_place.def --out build/signoff/early_top_256
+	signoff run $(SIGNOFF_J) signoff/blff_top_256.toml --early build/top_256/3_place.def --out build/signoff/early_top_256
 
 # Continuous integration: function, partition and top to placement, equivalence, early sign-off, layout targets
 .PHONY: ci all
-CI_STEPS := cases-check cases-256-check bench-ratio-misses bench-ratio-misses-256 function-top function-top-256 function-harmonic harmonic-timing harmonic-check-bad harmonic-check \
+# CI runs three lanes side by side, each one step at a time. The first builds the partition's and the
+# tops' placements and runs the checks on them; the other two run the function sign-offs and mutant
+# draws, which read only the RTL, the bench and the cases. The runs of the top's configurations start
+# once the partition's timing views are written (mark:views, after top-timing), since sign-off reads
+# them among its inputs. Each sign-off run takes CI_SIGNOFF_CORES cores.
+CI_LANE_BUILD := harmonic-timing top-timing mark:views harmonic-check-bad harmonic-check \
   equiv-harmonic early-harmonic \
-  top-timing top-check early-top check-registers check-sram-pins check-sram-pins-bad check-reset-x check-scan-harmonic \
+  top-check early-top check-registers check-sram-pins check-sram-pins-bad check-reset-x check-scan-harmonic \
   check-utilization area-breakdown-synthesis area-breakdown-bad \
   check-drive-status check-spares-placed check-spares-bad equiv-release-1-4 equiv-release-1-4-bad \
   equiv-release-1-6 equiv-release-1-6-bad equiv-release-1-7 equiv-release-1-7-bad equiv-release-1-8 equiv-release-1-8-bad \
   compare-release-1-7 compare-release-1-7-bad \
-  function-top-draws function-harmonic-draws \
   early-top-256 top-256-check check-utilization-256 check-utilization-256-bad top-256-trunk-bad top-256-region-bad \
   check-registers-256 check-sram-pins-256 check-reset-x-256 check-spares-placed-256
+CI_LANE_FUNCTION := cases-check cases-256-check bench-ratio-misses bench-ratio-misses-256 function-harmonic \
+  function-harmonic-draw-3 wait:views function-top-256 function-top-draw-17
+CI_LANE_DRAWS := function-harmonic-draw-5 function-harmonic-draw-6 wait:views function-top \
+  function-top-draw-2 function-top-draw-15
+CI_SIGNOFF_CORES ?= 5
+CI_STEPS := $(filter-out mark:% wait:%,$(CI_LANE_BUILD) $(CI_LANE_FUNCTION) $(CI_LANE_DRAWS))
 
-# Run the steps one at a time, each timed, and stop at the first that fails
+# A failing step stops every lane before its next step, and fails CI
 ci:
-	@for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  $(MAKE) --no-print-directory $$step || { echo "ci step $$step: FAIL after $$(( $$(date +%s) - start )) s"; exit 1; }; \
-	  echo "ci step $$step: $$(( $$(date +%s) - start )) s"; \
-	done
+	CI_MAKE_FLAGS='SIGNOFF_CORES=$(CI_SIGNOFF_CORES)' MAKE='$(MAKE)' bash scripts/ci_lanes.sh build/ci \
+	  '$(CI_LANE_BUILD)' '$(CI_LANE_FUNCTION)' '$(CI_LANE_DRAWS)'
 
 all: harmonic top
 
