@@ -764,8 +764,14 @@ with release 1.7, as under Equivalence with release 1.6. A checkout without the 
 
 ``make equiv-release-1-4-bad`` runs the same proof on release 1.3's sources
 (commit ``c6946f9``), whose trigger is the level of ``adc_cycle_start``. It
-passes only when the proof fails and the checker traces the difference to
-the trigger. Both targets take seconds. Run ``fold_equivalence``
+passes only when the proof fails and every difference that the checker
+reports lies at a partition's frame strobe (``u_harm[0-3].sched_frame``,
+``FOLD_TRIGGER_DIFFERENCE``), which the level trigger restarts where the
+head's edge trigger does not. Up to release 1.9 it passed only where the
+checker's diagnosis named the trigger among its suspects; that diagnosis
+runs for a share of wall time and named no trigger in CI under load, so the
+suspects are now printed and not judged (run ``fold_equivalence``, Bad input
+under load). Both targets take seconds. Run ``fold_equivalence``
 (``runs/fold_equivalence.rst``) gives the results and what the proof leaves
 out.
 

@@ -227,3 +227,52 @@ Not covered by a proof:
 - The wrapper's first clock edge after power-up, which the wrapper's proof
   lets pass.
 - Everything listed under Not checked above.
+
+Bad input under load
+--------------------
+
+CI of commit ``c0be10c`` from a clean clone failed at
+``equiv-release-1-4-bad``: the proof of release 1.3's sources failed (exit 1)
+with its first difference at ``u_harm0.sched_frame``, as before, but no
+suspect of the checker's diagnosis had to become the reference's
+``trigger``, and the target then passed only on such a suspect. The
+checker looks for suspects for a share of wall time after the first
+difference and lists what it had no time to decide, so the suspects depend
+on the machine's load. In the working build at commit ``c0be10c``:
+
+.. list-table:: The bad input's proof, same inputs, in the working build
+   :header-rows: 1
+
+   * - Run
+     - Wall time of the checker
+     - Suspects
+     - Suspect at ``trigger``
+     - First difference
+   * - ``make equiv-release-1-4-bad``, three times
+     - about 22 s
+     - 15
+     - yes
+     - ``u_harm0.sched_frame``
+   * - the same job pinned to one core
+     - 22 s
+     - 15
+     - yes
+     - ``u_harm0.sched_frame``
+   * - the same job pinned to one core beside three busy loops on it
+     - 88 s
+     - 3
+     - no
+     - ``u_harm0.sched_frame``
+
+The target now passes on exit 1 with a refuted difference where every
+difference of the report lies at a compare point matching
+``FOLD_TRIGGER_DIFFERENCE`` (``u_harm[0-3][.]sched_frame``), the partitions'
+frame strobe, which release 1.3's level on ``adc_cycle_start`` restarts and
+the head's edge trigger does not. The suspects are printed and no longer
+judged. The loaded job above passes under the new rule. The target was seen
+to fail on two bad settings: with ``FOLD_TRIGGER_DIFFERENCE='reg_rdata.*'``
+(the difference at ``u_harm0.sched_frame`` does not match) and with
+``RELEASE_1_3`` set to release 1.5's commit ``bf60750``, whose proof passes
+(exit 0, no difference). Both stop with "the proof did not fail at ...".
+The rule says less than the suspect did about where the fault lies: any
+change that alters the frame strobe first would pass it.
