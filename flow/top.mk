@@ -430,7 +430,7 @@ handoff: $(HANDOFF_SOURCES)
 	  test -s $$source || { echo "hand-off: $$source is missing or empty"; exit 1; }; \
 	  mkdir -p $$(dirname $$target) && cp $$source $$target; \
 	done
-	@{ echo "hand-off of $(TOP) and $(PARTITION) at commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ', with local changes')"; \
+	@{ echo "hand-off of $(TOP_LEVEL)$(if $(filter-out $(TOP),$(TOP_LEVEL)), (module $(TOP)),) and $(PARTITION) at commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ', with local changes')"; \
 	  sha256sum $(TB)/final/$(TOP).def $(PARTITION_FINAL).def | sed 's/^/routed layout /'; \
 	  sha256sum $(TOP_SDC) constraints/$(PARTITION).sdc | sed 's/^/constraints /'; } > $(HANDOFF)/MANIFEST
 	python3 scripts/budget_table.py --handoff $(HANDOFF) --out $(HANDOFF)/$(PARTITION)/$(PARTITION)_budgets.rst
