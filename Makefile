@@ -1063,6 +1063,32 @@ check-drive-status:
 	mkdir -p $(CHECKS)/drive_status
 	$(call simulate,blff_drive_status_tb,$(DRIVE_STATUS_FILES),$(CHECKS)/drive_status/sim.log)
 
+# Words 256 to 511 of every table window of the derivative
+# They must read 0, leave word k - 256 unchanged and be acknowledged in two clk_reg cycles, as an unmapped
+# address is, without a refusal. The bad input runs the same testbench on the base's 512-word sources, where
+# those words are mapped, and must fail on both a read of word 256 and the access time.
+WINDOW_256 = $(CHECKS)/window_256
+WINDOW_256_TB := blff_window_256_tb
+WINDOW_256_FILES := tests/window_256/blff_window_256_tb.f
+
+.PHONY: check-window-256 check-window-256-bad
+check-window-256:
+	mkdir -p $(WINDOW_256)
+	$(call simulate_list,$(WINDOW_256_TB),$(WINDOW_256_FILES),$(WINDOW_256)/sim.log)
+
+check-window-256-bad:
+	mkdir -p $(WINDOW_256)
+	sed -e 's|^+incdir+rtl/schedule_256$$|+incdir+rtl/schedule_512|' \
+	  -e 's|sky130_sram_1kbyte_1rw1r_32x256_8\.v$$|sky130_sram_2kbyte_1rw1r_32x512_8.v|' \
+	  $(WINDOW_256_FILES) > $(WINDOW_256)/base.f
+	grep -qx '+incdir+rtl/schedule_512' $(WINDOW_256)/base.f
+	grep -q 'sky130_sram_2kbyte_1rw1r_32x512_8\.v$$' $(WINDOW_256)/base.f
+	$(call simulate_bad,$(WINDOW_256_TB),$(WINDOW_256)/base.f,$(WINDOW_256)/base.log,\
+	  ERROR: frequency word 256 read: read 0x[0-9a-f]*. the value written there)
+	@grep 'ERROR: frequency word 256 write: acknowledged in \([3-9]\|[1-9][0-9]\) clk_reg' $(WINDOW_256)/base.log \
+	  || { echo "window-256 on the base: no longer acknowledge of word 256"; exit 1; }
+	@echo "window-256 on the base's 512-word sources: FAIL, as it must"
+
 # Partition units against release 1.7 in the simulator
 # Release 1.7's sources are taken from its commit and their modules renamed with the prefix r17_, so
 # that both stand in one simulation. The sine generator bench takes every value of the harmonic
