@@ -44,6 +44,13 @@ counts as a failure.
      - ``CLIP_COUNT`` held at 0xFF_FFFF after 2^24 clipped words, and a
        clear there that meets a clipped word
      - RTL of the summer alone
+   * - ``check-window-256``, ``check-window-256-bad``
+     - ``tests/window_256/blff_window_256_tb.sv``
+     - words 256, 300 and 511 of the derivative's five table windows read
+       0, leave words 0, 44 and 255 unchanged and are acknowledged in two
+       ``clk_reg`` cycles, as 0xA07 and 0xA0A are, without a refusal. It fails
+       on the base's 512-word sources
+     - RTL of ``blff_top_256``, and of ``blff_top`` for the bad input
    * - ``check-scan-harmonic``, ``check-scan-top``
      - ``scripts/scan_chains.py``, ``tests/scan/blff_scan_tb.sv``
      - a pattern through every chain of a level, out after the chain length
@@ -120,9 +127,10 @@ counts as a failure.
      - routed DEF of each level, the breakdown's instance reports
 
 Run them all with ``make checks``, or one at a time by its target.
-``make checks`` runs the table's targets but three: ``check-spares-placed``,
-which CI runs on the placed levels, and ``ir-drop`` and ``ir-drop-fast``,
-which need a power breakdown first (Reports of the 100 MHz grade).
+``make checks`` runs the table's targets but five: ``check-spares-placed``,
+which CI runs on the placed levels, ``ir-drop`` and ``ir-drop-fast``,
+which need a power breakdown first (Reports of the 100 MHz grade), and
+``check-window-256`` with its bad input, which you run by their targets.
 ``make signoff`` runs ``make -k checks`` and then ``make -k checks-256``
 once the three levels are signed off (The derivative, below). The targets that hold the testbench and the RTL to earlier releases
 in CI, ``make bench-ratio-misses``, ``make equiv-release-1-4``, ``make

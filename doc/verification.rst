@@ -1904,15 +1904,84 @@ stood in place of the second miss.
 The derivative's own runs pass at 4:1, the aimed read of ``ramp_end``
 included.
 
+Unmapped window words
+~~~~~~~~~~~~~~~~~~~~~
+
+The locked testbench holds words 256 to 511 of the derivative's windows only
+to the bound of a table access, so their two-cycle answer (:doc:`interface`,
+Schedule depth and Access time) is checked by a directed testbench of its
+own, ``tests/window_256/blff_window_256_tb.sv``. It instantiates
+``blff_top`` from ``tests/window_256/blff_window_256_tb.f``, which lists the
+derivative's sources as ``designs/blff_top_256.f`` does, and runs in the
+simulator in about a second. The testbench resets the register port, waits
+for the lock, releases ``core_rst_n`` and polls ``STATUS`` bit 1. It then
+does the following, with a word of its own in every access.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - Checks
+   * - table read in the core reset
+     - refused in two ``clk_reg`` cycles with read data 0 and ``STATUS`` bit 2
+       set, so that a refusal is seen to show in ``STATUS``
+   * - reads and writes of the unmapped 0xA07 and 0xA0A
+     - two ``clk_reg`` cycles each, read data 0, not refused
+   * - in each of the five windows (0x000, 0x200, 0x400, 0x600, 0x800),
+       writes of words 0, 44 and 255, then of 256, 300 and 511
+     - the high words in two cycles, the same as 0xA07, and not refused
+   * - reads of words 256, 300 and 511
+     - read data 0, two cycles, not refused
+   * - reads of words 0, 44 and 255
+     - the data written there before the high words, so no write aliases
+       onto word *k* − 256
+
+Cycles are counted from the ``clk_reg`` edge that takes ``reg_req`` to the
+edge at which ``reg_ack`` is seen high. Every access is followed by a
+``STATUS`` read, and a set bit 2 fails that access. ``reg_clk`` runs 150 ppm
+slow against the reference, so the accesses meet ``clk_core`` at different
+phases. The testbench prints every check as it runs and ends with
+``window-256: N checks, PASS``. It fails when a check fails, when it runs
+another number of checks than the 165 it plans, or at a time-out, and make
+fails as well on a run without the PASS line or with an ``ERROR`` line.
+
+``make check-window-256`` runs it. ``make check-window-256-bad`` runs the
+same testbench on the base's sources, with ``rtl/schedule_512`` and the
+32x512 SRAM model in a copy of the file list, where the words are mapped.
+The target passes only when the run fails with a read of word 256 that
+returns the value written there and with a longer acknowledge of word 256.
+
+.. list-table:: Runs in the working build at commit 3759753
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``check-window-256``, derivative's sources
+     - ``window-256: 165 checks, PASS``. 0xA07 and 0xA0A took 2 cycles,
+       every access to words 256 to 511 took 2 (30 of them), and the
+       words 0, 44 and 255 took 8, the table access's figure
+   * - ``check-window-256-bad``, base's sources
+     - ``window-256: 165 checks, 45 failed, FAIL``, as it must: the 30
+       accesses to words 256 to 511 took 8 cycles, and their 15 reads
+       returned the value written there
+
+Four changed copies of the register port were also run by hand, each
+failing the testbench: the window decode stuck at 0 (60 checks failed),
+word 256 left mapped by a decode of ``> SCHEDULE_WORDS`` (20, word 0 read
+the data of word 256), word 300 alone left mapped (20, word 44 read the
+data of word 300), and the high words answered with the refused bit set
+(30). These copies are not kept as a target.
+
 Not checked at 256 words
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The access time of words 256 to 511. The testbench holds every address
-  below 0xA00 to the bound of a table access (eight ``clk_reg`` cycles), and
-  its exact-edge check expects a table's edge, so it cannot hold these words
-  to the two cycles of an unmapped address. Only the core-reset part of
-  ``window_edges`` shows that the answer comes from the ``clk_reg`` side,
-  since a table access would be refused there.
+- The access time of words 256 to 511 in the locked testbench. It holds
+  every address below 0xA00 to the bound of a table access (eight
+  ``clk_reg`` cycles), and its exact-edge check expects a table's edge.
+  ``make check-window-256`` holds words 256, 300 and 511 of every window to
+  two cycles (Unmapped window words), and the other high words are held
+  only to the table bound.
 - Aliasing by words above 255 other than those written. ``window_edges``
   writes words 256, 257, 383, 384 and 511 of every window and words 258 to
   266 of one table each, and ``registers`` reads back every table's words
