@@ -526,7 +526,8 @@ CI_LANE_BUILD := harmonic-timing top-timing mark:views harmonic-check-bad harmon
   compare-release-1-7 compare-release-1-7-bad \
   early-top-256 top-256-check check-utilization-256 check-utilization-256-bad top-256-trunk-bad top-256-region-bad \
   check-registers-256 check-sram-pins-256 check-reset-x-256 check-spares-placed-256
-CI_LANE_FUNCTION := cases-check cases-256-check bench-ratio-misses bench-ratio-misses-256 function-harmonic \
+CI_LANE_FUNCTION := cases-check cases-256-check bench-ratio-misses bench-ratio-misses-256 check-window-256 \
+  check-window-256-bad function-harmonic \
   function-harmonic-draw-3 wait:views function-top-256 function-top-draw-17
 CI_LANE_DRAWS := function-harmonic-draw-5 function-harmonic-draw-6 wait:views function-top \
   function-top-draw-2 function-top-draw-15

@@ -130,7 +130,7 @@ Run them all with ``make checks``, or one at a time by its target.
 ``make checks`` runs the table's targets but five: ``check-spares-placed``,
 which CI runs on the placed levels, ``ir-drop`` and ``ir-drop-fast``,
 which need a power breakdown first (Reports of the 100 MHz grade), and
-``check-window-256`` with its bad input, which you run by their targets.
+``check-window-256`` with its bad input, which CI runs.
 ``make signoff`` runs ``make -k checks`` and then ``make -k checks-256``
 once the three levels are signed off (The derivative, below). The targets that hold the testbench and the RTL to earlier releases
 in CI, ``make bench-ratio-misses``, ``make equiv-release-1-4``, ``make
