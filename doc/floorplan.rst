@@ -407,10 +407,11 @@ corner's library loaded. The Liberty views are timed on extracted wires with
 the propagated tree, from the constraints without the driving cells, so that
 no driver's delay goes into the arcs. With several corners loaded in one
 session, the fast view would take the slow corner's clock-to-output and hide
-hold misses at the top. In run ``release_1_3`` the rising clock-to-output of
+hold misses at the top. In run ``release_1_9`` the rising clock-to-output of
 ``contrib_valid`` at the clock pin's smallest slew and the smallest load is
-1.117 ns at ff_n40C_1v95, 1.659 ns at tt_025C_1v80 and 3.002 ns at
-ss_100C_1v60 (``build/harmonic/views/blff_harmonic_<corner>.lib``). The
+1.130 ns at ff_n40C_1v95, 1.680 ns at tt_025C_1v80 and 3.025 ns at
+ss_100C_1v60 (``build/harmonic/views/blff_harmonic_<corner>.lib``), against
+1.117, 1.659 and 3.002 ns in run ``release_1_3``. The
 abstract blocks met1 to met4 over the die. Before the partition was routed, the top read views of the placed
 partition, which you can make again with ``HARMONIC_VIEW_STAGE=6_place``.
 
