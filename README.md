@@ -37,7 +37,16 @@ PASS for `blff_harmonic`, `blff_top` and `blff_top_256` in all four modes,
 each held to its record and to the release bars, and every one of the
 project's own checks of both tops passes (derivative DEF `f6ad6978dc6c`;
 run `release_1_9`, [runs/release_1_9.rst](runs/release_1_9.rst), with the
-derivative beside `blff_top`). The SRAM read paths at
+derivative beside `blff_top`). Commits after `fccff73` change CI, the
+rule of one bad input, an own check and the hand-off manifest, and no RTL,
+constraint or layout setting. CI runs in three lanes (Using the
+repository), the bad input of the proof against release 1.4 is judged by
+where it differs and no longer by the equivalence checker's suspects (run
+`fold_equivalence`, Bad input under load), the derivative's words 256 to
+511 have a testbench of their own (`make check-window-256`), and the
+derivative's hand-off manifest names its level. In the working build at
+commit `bb0f94d` the partition, both tops and both hand-offs were made
+again, to the same routed DEFs. The SRAM read paths at
 100 MHz, the PLL at 100 MHz and the lock's fall on a change of its control
 are assumptions, listed in the integration notes. Release notes are in
 [doc/release_notes.rst](doc/release_notes.rst), and the hand-over notes for
@@ -55,8 +64,11 @@ stand in for it, because it is a start failure of the command's own bench
 script. Reruns of the same commit passed. It was tried again in release
 1.9's work: three CI runs from clean clones, each with the function
 sign-offs and mutant draws of both tops and the partition, and the three
-whole sign-offs of run `release_1_9` did not meet it. Since it was seen
-once under load and its cause lies in the command, the row stays.
+whole sign-offs of run `release_1_9` did not meet it, and nor did the two
+CI runs in lanes after the release (commits `e0e60db` and `61f6d82`), in
+which two function sign-offs or mutant draws ran side by side beside the
+placements, with the load at up to 18. Since it was seen once under load
+and its cause lies in the command, the row stays.
 
 Earlier releases are rebuilt from their own commits, in a clean clone beside
 the locked limits, with `make signoff`:
@@ -103,7 +115,7 @@ and every figure of this table that it measured came out the same.
 | Gain updates per harmonic per 1,000 cycles | 62.5 | 62.5 | testbench run `workload` |
 | Rejection of a harmonic 0.4 MHz away, of the image | at least 40 dB | 49.3 dB, 70.4 dB | testbench run `filter` |
 | `DRIVE_STATUS` count held at 0xFF_FFFF | holds, clears by write of 1 | holds | `make check-drive-status` |
-| Equivalence of the top's RTL with release 1.4's patched sources, the SRAM gating applied to both | proved | proved; the six partition sources changed for 10 ns and for area are left out of the byte comparison, and release 1.3's sources fail at the trigger as they must | `make equiv-release-1-4 equiv-release-1-4-bad` (run `fold_equivalence`) |
+| Equivalence of the top's RTL with release 1.4's patched sources, the SRAM gating applied to both | proved | proved; the six partition sources changed for 10 ns and for area are left out of the byte comparison, and release 1.3's sources fail at the partitions' frame strobe, which the trigger starts, as they must | `make equiv-release-1-4 equiv-release-1-4-bad` (run `fold_equivalence`) |
 | Equivalence of each unit and each level of the RTL with release 1.6, registers paired by name | proved for every unit listed | 13 proofs, 7 taken off with their reasons (sine generator, demodulator, frame MAC, rotator, remodulator, the partition's own proof and the flattened partition, whose registers or ports moved); the summer with one changed gate must fail at `clip_low`, and both targets passed | `make equiv-release-1-6 equiv-release-1-6-bad` (run `fold_release_1_6`) |
 | Equivalence of each unit and each level of the RTL with release 1.7, registers paired by name | proved for every unit listed | 13 proofs, 7 taken off as for release 1.6; the summer with one changed gate must fail at `clip_low`, and both targets passed | `make equiv-release-1-7 equiv-release-1-7-bad` (run `fold_release_1_7`) |
 | Equivalence of each unit and each level of the RTL with release 1.8 at 512 words, registers paired by name | proved for every unit listed | 12 proofs, the partition boxed and its sources equal to release 1.8's byte for byte; release 1.8's register port with the 256-word `BP_LAST` reset value must fail at `bp_last`, and both targets passed (commits `827a589` and `cf6c696`) | `make equiv-release-1-8 equiv-release-1-8-bad` |
@@ -191,8 +203,9 @@ The test command, which CI runs through `.ci/run`, is
 It regenerates the test cases of both tops (`speed_grade` from its own
 generator, the derivative's from theirs) and compares them with the
 committed ones, runs the two locked runs that fail at the 100 MHz grade's
-4:1 clock ratio as listed misses on each top's cases, runs the sign-off of
-the function at the partition and both tops (testbench, design
+4:1 clock ratio as listed misses on each top's cases, runs the derivative's
+window testbench and sees it fail on the base's sources, runs the sign-off
+of the function at the partition and both tops (testbench, design
 descriptions, coverage, mutants), takes the partition and both tops through
 placement with their layout checks and early sign-off, proves the placed
 partition equal to its RTL, and runs the project's netlist, four-state,
@@ -214,33 +227,35 @@ sees that comparison fail on its two bad inputs, and draws the mutants of
 `blff_top` with seeds 2, 15 and 17 and of the partition with seeds 3, 5 and
 6, which reach the tests written for the survivors of earlier draws.
 
-Release 1.8's CI took 1,168 s from a clean clone of `7eb6fba` with an empty
-HOME, with the release run's builds beside it, and ended with 82 checks
-passing (run `release_1_8`). Release 1.9's CI took 2,337 s from a clean
-clone of `fccff73` with an empty HOME, with run `release_1_9`'s power and
-image steps beside it, and ended with 109 checks passing and none failing.
-Each step's time is in the CI log (`ci step NAME: N s`). Release 1.8's
-steps took 1,948 s of it, against 1,168 s in their own run, since the
-machine carried more load, and the steps that release 1.9 adds took
-388 s (17%):
+`make ci` runs its steps in three lanes side by side, each lane one step at
+a time (`CI_LANE_BUILD`, `CI_LANE_FUNCTION` and `CI_LANE_DRAWS` in the
+Makefile, run by `scripts/ci_lanes.sh`). The first takes the partition and
+both tops through placement and runs every check on them, and the other two
+run the function sign-offs and mutant draws, each on eight cores
+(`CI_SIGNOFF_CORES`). The runs of the tops' configurations wait until the
+first lane has written the partition's timing views. A failing step stops
+every lane before its next step and fails CI. Each step's time is in the
+CI log (`ci step NAME: N s (lane L)`), and each lane's log is printed whole
+at the end.
 
-| Step added in release 1.9 | Targets | Time |
-|---|---|---|
-| register-name proofs against release 1.8 and their bad input | `equiv-release-1-8 equiv-release-1-8-bad` | 38 s |
-| the derivative's cases compared with the committed ones | `cases-256-check` | 28 s |
-| the derivative's listed misses at 4:1 | `bench-ratio-misses-256` | 2 s |
-| the derivative's function sign-off | `function-top-256` | 178 s |
-| the derivative's synthesis and placement, layout check, utilization and early sign-off | `early-top-256 top-256-check check-utilization-256` | 91 s |
-| the derivative's bad inputs: utilization copies, trunk nodes and regions off the rows | `check-utilization-256-bad top-256-trunk-bad top-256-region-bad` | 27 s |
-| the derivative's register count, SRAM pins, four-state reset run and placed spares | `check-registers-256 check-sram-pins-256 check-reset-x-256 check-spares-placed-256` | 24 s |
-| all added steps | | 388 s |
+| CI run, clean clone with an empty HOME | Steps | Time | Checks passed |
+|---|---|---|---|
+| commit `fccff73`, one step at a time, beside run `release_1_9`'s power steps | 48 | 2,337 s | 109 |
+| commit `e0e60db`, three lanes, sign-off runs on five cores, beside a few short simulations | 52 | 1,825 s | 109 |
+| commit `61f6d82`, three lanes, sign-off runs on eight cores, beside the derivative's power step of run `release_1_9` | 54 | 1,311 s | 110 |
 
-CI therefore passes its 20-minute aim by 1,137 s. `make ci` runs its
-targets one at a time in the order of its list, and it passes 1,200 s
-during `function-top-draws` (release 1.8's three extra mutant draws of the
-top, 722 s), 1,119 s after it started. Under this load release 1.8's steps alone
-took more than 1,200 s, so CI would pass its aim without the derivative's
-steps too.
+Run `release_1_9`'s CI ran its 48 steps one at a time, and the draws
+(`function-top-draws`, 722 s, and `function-harmonic-draws`, 353 s) and the
+three function sign-offs took 1,527 s of it. A function sign-off alone keeps
+about eight cores busy (`function-top` alone: 210 s, with 1,702 s of CPU), so
+CI is bound by the sign-off runs' own work, and on five cores each they
+took longer than the lanes saved. With eight cores the lanes took 1,311 s,
+1,052 s and 957 s, and CI passes its 20-minute aim by 111 s, in the first
+lane's last step (`function-top-draw-15`, 319 s), which starts after the
+checks on the placements. The derivative's steps took 581 s of the lanes'
+time in that run (`cases-256-check`, `bench-ratio-misses-256`,
+`check-window-256` with its bad input, `function-top-256`, `early-top-256`,
+`top-256-check` and the derivative's checks and bad inputs).
 
 Other targets:
 
@@ -256,11 +271,11 @@ Other targets:
 | `make check-capture-sdc check-capture-bounds` | both levels' capture constraints as written, on good and bad inputs, and the capture hold repair with and without `func`'s bounds |
 | `make cases` | the testbench cases, from the reference model |
 | `make partition-mutant-copies` | the testbenches on copies of the RTL that carry one partition mutant each, every copy caught or passing as `tests/mutants/partition/mutants.txt` lists |
-| `make function-harmonic-draws` | mutant draws of the partition with the seeds in `HARMONIC_MUTANT_SEEDS` (3, 5 and 6, about 2.5 min) |
-| `make function-top-draws` | mutant draws of the top with the seeds in `TOP_MUTANT_SEEDS` (2, 15 and 17) |
+| `make function-harmonic-draws` | mutant draws of the partition with the seeds in `HARMONIC_MUTANT_SEEDS` (3, 5 and 6), or one draw by `make function-harmonic-draw-SEED` |
+| `make function-top-draws` | mutant draws of the top with the seeds in `TOP_MUTANT_SEEDS` (2, 15 and 17), or one draw by `make function-top-draw-SEED` |
 | `make mutants-top mutants-top-bad` | the top testbench on copies of the RTL that carry one mutant of the top's own logic each, against the outcomes in `tests/mutants/top/outcomes.txt`, and once on a list with a wrong outcome, which must fail |
 | `make mutant-copies` | every patched copy of both levels (about 20 minutes) |
-| `make equiv-release-1-4 equiv-release-1-4-bad` | release 1.4's patched sources of commit `5eaf457` with release 1.6's SRAM clock gating applied, synthesized and proved equivalent to the top's RTL, the SRAM wrapper proved equal to release 1.4's with `scan_en` high, and the same proof of the top failing at the trigger on release 1.3's sources (needs the clone's whole history) |
+| `make equiv-release-1-4 equiv-release-1-4-bad` | release 1.4's patched sources of commit `5eaf457` with release 1.6's SRAM clock gating applied, synthesized and proved equivalent to the top's RTL, the SRAM wrapper proved equal to release 1.4's with `scan_en` high, and the same proof of the top failing on release 1.3's sources with every difference at a partition's frame strobe, `u_harm[0-3].sched_frame` (needs the clone's whole history) |
 | `make bench-ratio-misses` | the two locked runs that fail at the 4:1 ratio of the 100 MHz grade, each required to fail with its listed message (`tests/speed_grade/misses.rst`) |
 | `make power-breakdown-fast ir-drop ir-drop-fast` | the power breakdown with `clk_core` at 10 ns beside 75 MHz, and the static IR drop of both levels at either power (run `power_100mhz`) |
 | `make sram-read-times` | the latest SRAM read time at which every read path holds at ss, at 100 and 75 MHz |
@@ -278,6 +293,7 @@ Other targets:
 | `make function-top-256 function-top-256-draws` | the function sign-off of the derivative, and its mutant draws with the seeds of `blff_top` |
 | `make mutants-top-256 mutants-top-256-bad` | the derivative's testbench on patched copies of the RTL against their listed outcomes, and once on a list with a wrong outcome, which must fail |
 | `make cases-256 bench-ratio-misses-256` | the derivative's cases from the model at 256 words, and its two listed misses at 4:1 |
+| `make check-window-256 check-window-256-bad` | the derivative's words 256, 300 and 511 of every table window reading 0, leaving words 0, 44 and 255 unchanged and acknowledged in two `clk_reg` cycles as an unmapped address is, and the same testbench failing on the base's 512-word sources |
 | `make check-utilization-256-bad top-256-trunk-bad top-256-region-bad` | the derivative's utilization check on copies above and below its band, and its tree and placement stages on settings copies with trunk nodes and a region off the rows, each of which must stop |
 | `make power-breakdown power-breakdown-bad` | power of both routed levels on the workload by group and unit, clock gate open fractions and SRAM access rates, in `build/power` (run `power_breakdown`), and its sum check on a breakdown with the registers left out |
 | `make signoff` | the partition and both tops from a clean checkout to GDS and their hand-offs, the sign-off command at the three levels one at a time, partition first, and the own checks of both tops |
