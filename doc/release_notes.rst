@@ -117,10 +117,11 @@ Checks, hand-off and make
    inputs of its utilization band, trunk and regions (README, CI).
 
 The figures below set the derivative beside ``blff_top``, both from run
-``release_1_9``, in which ``blff_top``'s figures equal release 1.8's, but
-for the derivative's 100 MHz power and own IR drop runs, which come from
-the working build of the same routed DEF. The
-run record sets every figure of both side by side.
+``release_1_9``, in which ``blff_top``'s figures equal release 1.8's. The
+derivative's 100 MHz power and own IR drop runs finished in the same clone
+after the release was submitted, with the figures that the working build of
+the same routed DEF had given. The run record sets every figure of both side
+by side.
 
 .. list-table::
    :header-rows: 1
@@ -224,8 +225,9 @@ Known weaknesses of the release
    * CI passes its 20-minute aim by 111 s in its last run, bound by the
      function sign-offs and mutant draws (README, Using the repository).
    * The derivative's 100 MHz power breakdown and the project's own IR drop
-     runs did not finish in the release run; their figures are from the
-     working build of the same routed DEF (runs/release_1_9.rst).
+     runs finished in the release run's clone only after the release was
+     submitted, in a step of their own (runs/release_1_9.rst, After the
+     release run).
    * The weaknesses of release 1.8 remain.
 
 

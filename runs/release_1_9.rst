@@ -204,3 +204,52 @@ build, on commits between ``9db9b16`` and ``fccff73``),
 where they passed, and sign-off's own ``ir`` check of the derivative passed
 in this run at 0.181%. The layout pictures made in this run equal the committed ones
 byte for byte.
+
+After the release run
+---------------------
+
+The derivative's power step ran again alone in the same clone of
+``fccff73``, with an empty HOME, after the release was submitted
+(``make power-breakdown-256 power-breakdown-bad-256 power-breakdown-fast-256
+power-breakdown-fast-bad-256 ir-drop-256 ir-drop-fast-256 ir-drop-bad-256
+sram-read-times-bad-256``, 2,901 s, exit 0). Every target passed, each bad
+input failing as it must, and the figures equal those of the working build:
+
+.. code-block:: none
+
+   power breakdown: partition 6.470 mW, top's own cells 6.923 mW, SRAMs by their Liberty 0.095 mW (estimate), top 63.796 mW; tables in build/power_256/breakdown.rst
+   power breakdown: partition 8.086 mW, top's own cells 8.890 mW, SRAMs by their Liberty 0.102 mW (estimate), top 72.314 mW; tables in build/power_fast_256/breakdown.rst
+   IR drop blff_top VSS: worst 3.2720 mV (0.1818% of 1.8 V) at u_sram_freq.u_macro/vssd1 at (1176.6500, 1395.9500), average 0.934 mV, 58.400 mW on the net, 168956 pins
+   IR drop blff_top VSS: worst 3.5990 mV (0.1999% of 1.8 V) at FILLER_589_440/VGND at (212.9800, 1615.6800), average 1.000 mV, 66.900 mW on the net, 168956 pins
+   IR drop blff_top VDD_PLL: worst 0.0590 mV (0.0033% of 1.8 V) at u_pll/VDD_PLL at (40.2000, 1627.6000), average 0.028 mV, 5.400 mW on the net, 1 pins
+   power breakdown of a 10 ns run taken as func: FAIL, as it must
+   IR drop on a report with cells left out: FAIL, as it must
+   SRAM read times on a cut read port: FAIL, as it must
+
+The first two IR drop lines are the worst rail at 75 and at 100 MHz. The
+partition's own drop was 0.0060% and 0.0080%.
+
+CI of the next commit, ``c0be10c``, from a clean clone, failed after
+1,138 s at ``equiv-release-1-4-bad``. The proof failed as it must, at
+``u_harm0.sched_frame``, but the target passed only where the equivalence
+checker's diagnosis named the reference's ``trigger`` among its suspects,
+and that diagnosis runs for a share of wall time and named none under the
+load of that run (run ``fold_equivalence``, Bad input under load). The
+target now judges where the proof differs. CI then ran in three lanes, from
+clean clones of ``e0e60db`` (1,825 s, 109 checks) and ``61f6d82`` (1,311 s,
+110 checks, beside the power step above), and both passed.
+
+The commits after ``fccff73`` change CI, that rule, an own testbench of the
+derivative's unmapped window words (``make check-window-256`` and its bad
+input), the first line of the derivative's hand-off manifest and
+documents, and no RTL, constraint or layout setting. Synthesis reads
+``tools/tools.mk`` among its inputs, so the working build at ``bb0f94d``
+synthesized the three levels again: each netlist was equal to the one
+before, no later stage ran again, and the routed DEFs stayed
+``00ce20133fba`` (partition), ``7040f685cac6`` (``blff_top``) and
+``f6ad6978dc6c`` (``blff_top_256``). ``make handoff handoff-256`` then
+made both hand-offs again. The derivative's manifest begins:
+
+.. code-block:: none
+
+   hand-off of blff_top_256 (module blff_top) and blff_harmonic at commit bb0f94d

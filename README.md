@@ -175,11 +175,11 @@ the table above.
 | Spare cell groups, farthest register or gate from a group | 250 um | 38 groups, 234.6 um | `make check-spares-256` |
 | Slew, capacitance and fanout | Liberty's and the SDC's limits | no miss, 37 of 37 items | sign-off `electrical` |
 | Routing layers, DRC and LVS | met1-met5, clean | as limited, clean | sign-off `routing`, `drc`, `lvs` |
-| Static IR drop, core rail | 1% partition + 2% top | 0.181% at the top (sign-off); own runs 0.006% + 0.182% at 75 MHz, 0.008% + 0.200% at 100 MHz (working build of the same DEF, see the run record) | sign-off `ir`, `make ir-drop-256 ir-drop-fast-256` |
+| Static IR drop, core rail | 1% partition + 2% top | 0.181% at the top (sign-off); own runs 0.006% + 0.182% at 75 MHz, 0.008% + 0.200% at 100 MHz (run `release_1_9`, its power step finished in the same clone after the release's submission) | sign-off `ir`, `make ir-drop-256 ir-drop-fast-256` |
 | Static IR drop, PLL rail | at most 2% | 0.003% | sign-off `ir`, `make ir-drop-256` |
 | PLL halo and supply on the routed top | no cell or met1-met4 shape in the halo, rail on met5 from the north | met | `make check-pll-layout-256` |
 | Power on the workload at 75 MHz | top's own cells 7.90 mW, top 65.5 mW (goals) | 6.301 mW, 62.304 mW | sign-off `power` and `goals` |
-| Power at 100 MHz (reported, not a goal) | none | top's own cells 8.890 mW, top 72.314 mW (estimate; working build of the same DEF, see the run record) | `make power-breakdown-fast-256` |
+| Power at 100 MHz (reported, not a goal) | none | top's own cells 8.890 mW, top 72.314 mW (estimate; run `release_1_9`, power step finished after the release's submission) | `make power-breakdown-fast-256` |
 | SRAM read time after the falling edge at which every read path holds at ss | estimate, to be confirmed | 1.991 ns at 100 MHz, 3.506 ns at 75 MHz (view's figure, before the 10% derate) | `make sram-read-times-256` |
 | Cells of the top's own | about 11,000 | 4,606 | sign-off `size` |
 | Coverage, lines and branches | at least 90% | 100% and 99.8% | sign-off `coverage` |
