@@ -244,8 +244,10 @@ derivative's unmapped window words (``make check-window-256`` and its bad
 input), the first line of the derivative's hand-off manifest and
 documents, and no RTL, constraint or layout setting. Synthesis reads
 ``tools/tools.mk`` among its inputs, so the working build at ``bb0f94d``
-synthesized the three levels again: each netlist was equal to the one
-before, no later stage ran again, and the routed DEFs stayed
+synthesized the three levels again. Each netlist was equal to the one
+before, so no placement or routing stage ran again, but ``blff_top``'s
+capture hold stages, whose inputs that working build had last seen in
+another state, ran again. The routed DEFs stayed
 ``00ce20133fba`` (partition), ``7040f685cac6`` (``blff_top``) and
 ``f6ad6978dc6c`` (``blff_top_256``). ``make handoff handoff-256`` then
 made both hand-offs again. The derivative's manifest begins:
