@@ -247,7 +247,7 @@ at the end.
 Run `release_1_9`'s CI ran its 48 steps one at a time, and the draws
 (`function-top-draws`, 722 s, and `function-harmonic-draws`, 353 s) and the
 three function sign-offs took 1,527 s of it. A function sign-off alone keeps
-about eight cores busy (`function-top` alone: 210 s, with 1,702 s of CPU), so
+about eight cores busy (`function-top` alone in the working build at `8de4262`: 210 s, with 1,702 s of CPU), so
 CI is bound by the sign-off runs' own work, and on five cores each they
 took longer than the lanes saved. With eight cores the lanes took 1,311 s,
 1,052 s and 957 s, and CI passes its 20-minute aim by 111 s, in the first
