@@ -513,7 +513,7 @@ early-top-256:
 # Continuous integration: function, partition and top to placement, equivalence, early sign-off, layout targets
 .PHONY: ci all
 # CI runs three lanes side by side, each one step at a time. The first builds the partition's and the
-# tops' placements and runs the checks on them, then one mutant draw; the other two run the function
+# tops' placements and runs the checks on them; the other two run the function
 # sign-offs and mutant draws, which read only the RTL, the bench and the cases. The runs of the top's
 # configurations start once the partition's timing views are written (mark:views, after top-timing),
 # since sign-off reads them among its inputs. A sign-off run alone keeps about eight cores busy on
@@ -526,10 +526,11 @@ CI_LANE_BUILD := harmonic-timing top-timing mark:views harmonic-check-bad harmon
   equiv-release-1-6 equiv-release-1-6-bad equiv-release-1-7 equiv-release-1-7-bad equiv-release-1-8 equiv-release-1-8-bad \
   compare-release-1-7 compare-release-1-7-bad \
   early-top-256 top-256-check check-utilization-256 check-utilization-256-bad top-256-trunk-bad top-256-region-bad \
-  check-registers-256 check-sram-pins-256 check-reset-x-256 check-spares-placed-256 function-top-draw-15
+  check-registers-256 check-sram-pins-256 check-reset-x-256 check-spares-placed-256
 CI_LANE_FUNCTION := cases-check cases-256-check bench-ratio-misses bench-ratio-misses-256 check-window-256 \
   check-window-256-bad function-harmonic function-harmonic-draw-3 wait:views function-top-256 function-top-draw-17
-CI_LANE_DRAWS := function-harmonic-draw-5 function-harmonic-draw-6 wait:views function-top function-top-draw-2
+CI_LANE_DRAWS := function-harmonic-draw-5 function-harmonic-draw-6 wait:views function-top function-top-draw-2 \
+  function-top-draw-15
 CI_SIGNOFF_CORES ?= 8
 CI_STEPS := $(filter-out mark:% wait:%,$(CI_LANE_BUILD) $(CI_LANE_FUNCTION) $(CI_LANE_DRAWS))
 
