@@ -169,7 +169,7 @@ After the release run
    difference, and under load it named no ``trigger``. The bad input now
    passes only where every difference lies at a partition's frame strobe
    (run ``fold_equivalence``, Bad input under load). CI runs in three lanes
-   side by side, and its time fell from 2,337 s to 1,311 s (README). A
+   side by side, and its time fell from 2,337 s to 1,243 s (README). A
    testbench of its own holds the derivative's words 256, 300 and 511 of
    every table window to reading 0, leaving words 0, 44 and 255 unchanged
    and the two-cycle answer of an unmapped address, and fails on the base's
@@ -222,8 +222,9 @@ Known weaknesses of the release
      above). Its worst ``func_fast`` path runs inside the accumulator, from
      ``u_accum.freq_a[1]`` to ``u_accum.freq_diff[32]`` (run
      ``top_256_routed``).
-   * CI passes its 20-minute aim by 111 s in its last run, bound by the
-     function sign-offs and mutant draws (README, Using the repository).
+   * CI passes its 20-minute aim by about 40 s (1,243 s from a clean clone
+     of ``d13aafb``), bound by the function sign-offs and mutant draws
+     (README, Using the repository).
    * The derivative's 100 MHz power breakdown and the project's own IR drop
      runs finished in the release run's clone only after the release was
      submitted, in a step of their own (runs/release_1_9.rst, After the

@@ -236,8 +236,9 @@ checker's diagnosis named the reference's ``trigger`` among its suspects,
 and that diagnosis runs for a share of wall time and named none under the
 load of that run (run ``fold_equivalence``, Bad input under load). The
 target now judges where the proof differs. CI then ran in three lanes, from
-clean clones of ``e0e60db`` (1,825 s, 109 checks) and ``61f6d82`` (1,311 s,
-110 checks, beside the power step above), and both passed.
+clean clones of ``e0e60db`` (1,825 s, 109 checks), ``61f6d82`` (1,311 s,
+110 checks, beside the power step above), ``674d927`` (1,235 s, 110
+checks) and ``d13aafb`` (1,243 s, 110 checks), and all passed.
 
 The commits after ``fccff73`` change CI, that rule, an own testbench of the
 derivative's unmapped window words (``make check-window-256`` and its bad

@@ -243,19 +243,27 @@ at the end.
 | commit `fccff73`, one step at a time, beside run `release_1_9`'s power steps | 48 | 2,337 s | 109 |
 | commit `e0e60db`, three lanes, sign-off runs on five cores, beside a few short simulations | 52 | 1,825 s | 109 |
 | commit `61f6d82`, three lanes, sign-off runs on eight cores, beside the derivative's power step of run `release_1_9` | 54 | 1,311 s | 110 |
+| commit `674d927`, as `61f6d82`, beside nothing | 54 | 1,235 s | 110 |
+| commit `d13aafb`, the last top draw moved to the third lane, beside nothing | 54 | 1,243 s | 110 |
 
 Run `release_1_9`'s CI ran its 48 steps one at a time, and the draws
 (`function-top-draws`, 722 s, and `function-harmonic-draws`, 353 s) and the
 three function sign-offs took 1,527 s of it. A function sign-off alone keeps
 about eight cores busy (`function-top` alone in the working build at `8de4262`: 210 s, with 1,702 s of CPU), so
 CI is bound by the sign-off runs' own work, and on five cores each they
-took longer than the lanes saved. With eight cores the lanes took 1,311 s,
-1,052 s and 957 s, and CI passes its 20-minute aim by 111 s, in the first
-lane's last step (`function-top-draw-15`, 319 s), which starts after the
-checks on the placements. The derivative's steps took 581 s of the lanes'
-time in that run (`cases-256-check`, `bench-ratio-misses-256`,
-`check-window-256` with its bad input, `function-top-256`, `early-top-256`,
-`top-256-check` and the derivative's checks and bad inputs).
+took longer than the lanes saved. With eight cores and nothing else
+running, the lanes of commit `674d927` took 1,234 s, 976 s and 850 s, the
+first ending with a top draw (`function-top-draw-15`, 310 s) that started
+after the checks on the placements. With that draw moved to the end of the
+third lane (commit `d13aafb`), the lanes took 984 s, 1,053 s and 1,226 s,
+since three sign-off runs then overlap for longer and each ran slower
+(`function-top` 331 s against 289 s). CI therefore passes its 20-minute aim
+by about 40 s, in the last top draw. The tops' sign-off runs cannot start
+before the partition's views exist, about 300 s into CI. The derivative's
+steps took 569 s of the lanes' time in the run of `d13aafb`
+(`cases-256-check`, `bench-ratio-misses-256`, `check-window-256` with its
+bad input, `function-top-256`, `early-top-256`, `top-256-check` and the
+derivative's checks and bad inputs).
 
 Other targets:
 
