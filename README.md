@@ -64,10 +64,10 @@ stand in for it, because it is a start failure of the command's own bench
 script. Reruns of the same commit passed. It was tried again in release
 1.9's work: three CI runs from clean clones, each with the function
 sign-offs and mutant draws of both tops and the partition, and the three
-whole sign-offs of run `release_1_9` did not meet it, and nor did the two
-CI runs in lanes after the release (commits `e0e60db` and `61f6d82`), in
-which two function sign-offs or mutant draws ran side by side beside the
-placements, with the load at up to 18. Since it was seen once under load
+whole sign-offs of run `release_1_9` did not meet it, and nor did the four
+CI runs in lanes after the release (commits `e0e60db`, `61f6d82`, `674d927`
+and `d13aafb`), in which two function sign-offs or mutant draws ran side by
+side beside the placements, with the load at up to 18. Since it was seen once under load
 and its cause lies in the command, the row stays.
 
 Earlier releases are rebuilt from their own commits, in a clean clone beside
