@@ -81,6 +81,7 @@ module blff_reg_port
   logic [31:0] hold_wdata;
   logic        xfer_req;
   logic        ack_sync;
+  logic        ready_sync;
   logic        core_ready;
   logic        ready_at_start;
   logic        lock_sync;
@@ -167,8 +168,20 @@ module blff_reg_port
     .clk   (clk_reg),
     .rst_n (core_rst_async_n),
     .d     (armed),
-    .q     (core_ready)
+    .q     (ready_sync)
   );
+
+  // The flag falls with no timing relation to clk_reg, so one flop alone,
+  // which the core reset leaves alone, takes it for the handshake and STATUS.
+  // The flag stays low for at least two clk_reg edges after any reset pulse,
+  // so this flop always sees the fall.
+  always_ff @(posedge clk_reg or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      core_ready <= 1'b0;
+    end else begin
+      core_ready <= ready_sync;
+    end
+  end
 
   // read values of the clk_reg registers
   always_comb begin
@@ -264,7 +277,7 @@ module blff_reg_port
 
   // Arm only after the synchronizer has flushed its reset value and shows
   // the request low, so a request raised before a core reset is never served.
-  // Seven cycles of settling put core ready into STATUS about four clk_reg
+  // Seven cycles of settling put core ready into STATUS about five clk_reg
   // cycles after the core leaves reset.
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin

@@ -330,8 +330,11 @@ module blff_sequencer
     end
   end
 
-  assign status_running = frames_on;
-  assign status_loading = loading;
+  // loading falls and frames_on rises at the edge that takes sample n_R into
+  // the input register, one edge after the other fields show sample n_R - 1:
+  // first_frame holds both back by that edge, so one read shows one sample.
+  assign status_running = frames_on && !first_frame;
+  assign status_loading = loading || first_frame;
   assign status_held = start_held;
 
 endmodule
