@@ -62,12 +62,30 @@ to = ["u_harm*.rst_n"]
 modes = ["func", "func_fast"]
 reason = "each partition releases its asynchronous reset through its own blff_reset_sync, which the partition's own sign-off judges as a reset crossing"
 
-# asynchronous resets and the PLL lock into the top's synchronizers
+# asynchronous resets into the top's reset synchronizers
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n", "u_pll.locked"]
+to = ["u_core_reset_sync.*", "u_reg_reset_sync.*"]
 modes = ["func", "func_fast"]
-reason = "asynchronous resets, asserted at once and released through blff_reset_sync, the core reset by u_core_reset_sync in the west region, whose output each port-0 station and the summer release again through a clk_core synchronizer of their own; the lock is part of the core reset, and reaches STATUS through a blff_sync chain"
+reason = "asynchronous resets, asserted at once and released through the two-flop blff_reset_sync of their clock, u_core_reset_sync for clk_core (the lock is part of the core reset) and u_reg_reset_sync for clk_reg"
+
+# the core reset into the ready flag of the register port
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "u_pll.locked"]
+to = ["u_regs.u_ready_sync.*"]
+stages = 3
+modes = ["func", "func_fast"]
+reason = "the core reset clears the ready flag's two-flop synchronizer at once, however short the reset, and the flag reaches the handshake and STATUS only through the flop u_regs.core_ready, which reg_rst_n resets, so one flop alone samples its asynchronous fall"
+
+# the PLL lock into STATUS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pll.locked"]
+to = ["u_regs.u_lock_sync.*"]
+modes = ["func", "func_fast"]
+reason = "the lock changes at no clock edge and reaches the STATUS register only through the two-flop blff_sync chain u_regs.u_lock_sync"
 
 # the PLL lock in the capture cycle, where test_mode keeps it out of the core reset
 [[crossing]]
