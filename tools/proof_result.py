@@ -35,14 +35,22 @@ def main():
         return 0
     why = " ".join(str(report.get("why", "")).split())[:300]
 
-    # A difference expected at one register: every point that differs is that register, or its pin
+    # A difference expected at the registers whose names match DIFFERS_AT: every point that differs
+    # is one of them or its pin, and so is every register of either side that has no partner
     if differs_at:
-        register = re.compile(re.escape(differs_at) + r"(\[\d+\])?(\$|$)")
+        try:
+            register = re.compile(r"(?:" + differs_at + r")(\[\d+\])?(\$|$)")
+        except re.error as error:
+            print(f"fail: DIFFERS_AT '{differs_at}' is no regular expression ({error})")
+            return 0
         points = [item.get("golden", "") for item in report.get("comparison", {}).get("differences", [])]
-        if status == 1 and points and all(register.match(point) for point in points):
-            print(f"pass: differs at {differs_at} alone, as it must ({', '.join(points)}; exit 1)")
+        unmatched = [item.get("register", "") for item in (report.get("diagnosis") or {}).get("unmatched", [])]
+        alone = "".join(f", {name} without partner" for name in unmatched)
+        if status == 1 and points and all(register.match(point) for point in points + unmatched):
+            print(f"pass: differs at {differs_at} alone, as it must ({', '.join(points)}{alone}; exit 1)")
         else:
-            print(f"fail: did not differ at {differs_at} alone (exit {status}, {verdict}; {', '.join(points) or why})")
+            print(f"fail: did not differ at {differs_at} alone (exit {status}, {verdict}; "
+                  f"{', '.join(points) or why}{alone})")
         return 0
 
     # A pass pairs every register by its own name and polarity

@@ -148,7 +148,8 @@ endef
 # turns it off (control_rule: off), for a design whose clock or reset passes a test-mode multiplexer,
 # which the rule does not take as plain, even with test_mode held. The result is one line in
 # FOLDER/result.txt, "pass: .." or "fail: ..", and a failed setup or proof never stops the caller. With
-# DIFFERS_AT only exit 1 passes, and only where every point that differs is that register of the golden.
+# DIFFERS_AT, a regular expression of register names, only exit 1 passes, and only where every point that
+# differs, and every register that the report names without a partner, is a register that it matches.
 # INCLUDES are the include folders of both sources.
 define paired_proof
 	@rm -rf $(5) && mkdir -p $(5)/golden $(5)/candidate $(5)/job/in
