@@ -208,6 +208,26 @@ FOLD_WRAPPER_SDC := tests/fold/blff_sram_512x32.sdc
 FOLD_WRAPPER_SYNTH := $(FOLD)/wrapper/synth
 FOLD_WRAPPER_HELD ?= scan_en: 1
 
+# The head's register port takes core ready through a clk_reg flop of its own, and its sequencer
+# holds SEQ_STATUS in the load frame until the first frame has passed. Both changed the units'
+# function on purpose, so each release's sources take that mend (FOLD_MEND_PATCH) last, after the
+# release's own patch or a bad patch, and the proofs hold the head against the release with the mend
+# alone. Release 1.3's sequencer has no START_HELD, so its sources take a patch of their own.
+FOLD_MEND := tests/fold/ready_status_mend.patch
+FOLD_MEND_1_3 := tests/fold/ready_status_mend_1_3.patch
+equiv-release-1-4 equiv-release-1-6 equiv-release-1-6-bad equiv-release-1-7 equiv-release-1-7-bad \
+  equiv-release-1-8 equiv-release-1-8-bad: FOLD_MEND_PATCH = $(FOLD_MEND)
+equiv-release-1-4-bad: FOLD_MEND_PATCH = $(FOLD_MEND_1_3)
+
+# fold_mend FOLDER: FOLD_MEND_PATCH applied to the sources in FOLDER, with no offset or fuzz
+define fold_mend
+	$(if $(strip $(FOLD_MEND_PATCH)),@(cd $(1) && patch -p1 --forward --batch --no-backup-if-mismatch \
+	  < $(CURDIR)/$(FOLD_MEND_PATCH)) > $(1)/mend.log 2>&1 || { cat $(1)/mend.log; exit 1; })
+	@if find $(1) -name '*.rej' -o -name '*.orig' | grep . || grep -i -E 'offset|fuzz' $(1)/mend.log 2> /dev/null; then \
+	  echo "$(FOLD_MEND_PATCH) does not apply cleanly"; exit 1; fi
+	@echo "$(if $(strip $(FOLD_MEND_PATCH)),mend of $(FOLD_MEND_PATCH) applied,no mend applied) in $(1)"
+endef
+
 # release_sources COMMIT FOLDER [PATCH]: rtl, tb, model and tests of the commit, with the commit's PATCH
 # applied as release 1.4 applied it
 define release_sources
@@ -221,6 +241,7 @@ define release_sources
 	@if find $(2) -name '*.rej' -o -name '*.orig' | grep .; then echo "$(3) does not apply cleanly"; exit 1; fi
 	@if [ -n '$(3)' ] && grep -i -E 'offset|fuzz' $(2)/patch.log; then echo "$(3) does not apply cleanly"; exit 1; fi
 	@echo "sources of $(1)$(if $(3), with $(3)) in $(2)"
+	$(call fold_mend,$(2))
 endef
 
 # sram_gating FOLDER: FOLD_SRAM_GATING applied to the sources in FOLDER
@@ -333,6 +354,7 @@ define commit_sources
 	@if find $(2) -name '*.rej' -o -name '*.orig' | grep . || grep -i -E 'offset|fuzz' $(2)/patch.log 2> /dev/null; then \
 	  echo "$(3) does not apply cleanly"; exit 1; fi
 	@echo "sources of $(1)$(if $(3), with $(3)) in $(2)"
+	$(call fold_mend,$(2))
 endef
 
 # Files of the top's design description in the sources of FOLDER, read once they are there
