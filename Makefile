@@ -404,6 +404,30 @@ equiv-release-1-6-bad equiv-release-1-7-bad equiv-release-1-8-bad: $(FOLD_MACRO_
 	@grep -q '^pass:' $(fold_release_folder)_bad/$(FOLD_BAD_UNIT)/result.txt
 	@echo "$(FOLD_BAD_UNIT) of release $(FOLD_RELEASE) with $(FOLD_BAD_PATCH) against the head, failing at $(FOLD_BAD_REGISTER) as it must: PASS"
 
+# Release 1.8's sources without the mend, whose proofs of the two mended units must fail where the
+# mend changed them. The sequencer may differ only at its two status outputs. The register port may
+# differ only where core ready is read (the handshake and the read data), with core_ready the one
+# register without a partner.
+FOLD_UNMENDED := $(FOLD)/release_1_8_unmended
+FOLD_UNMENDED_SEQUENCER := status_(loading|running)
+FOLD_UNMENDED_PORT := core_ready|state|reg_ack|refused|xfer_req|ready_at_start|reg_rdata
+equiv-release-1-8-unmended-bad: FOLD_RELEASE = 1.8
+equiv-release-1-8-unmended-bad: FOLD_UNITS = tests/fold/release_1_8_units.txt
+equiv-release-1-8-unmended-bad: FOLD_CLOCK_PERIOD = 10.0
+
+$(FOLD_UNMENDED)/src/designs/blff_top.json: FORCE
+	$(call commit_sources,$(RELEASE_1_8),$(FOLD_UNMENDED)/src)
+
+.PHONY: equiv-release-1-8-unmended-bad
+equiv-release-1-8-unmended-bad: $(FOLD_UNMENDED)/src/designs/blff_top.json $(FOLD_MACRO_LIBS)
+	@test -z '$(FOLD_MEND_PATCH)' || { echo "the unmended sources must not take $(FOLD_MEND_PATCH)"; exit 1; }
+	@test -n '$(filter blff_sequencer|%,$(fold_proofs))' -a -n '$(filter blff_reg_port|%,$(fold_proofs))' \
+	  || { echo "blff_sequencer and blff_reg_port must both be on $(FOLD_UNITS)"; exit 1; }
+	$(call fold_unit,$(FOLD_UNMENDED),$(FOLD_UNMENDED)/src,$(filter blff_sequencer|%,$(fold_proofs)),$(FOLD_UNMENDED_SEQUENCER))
+	$(call fold_unit,$(FOLD_UNMENDED),$(FOLD_UNMENDED)/src,$(filter blff_reg_port|%,$(fold_proofs)),$(FOLD_UNMENDED_PORT))
+	@grep -q '^pass:' $(FOLD_UNMENDED)/blff_sequencer/result.txt && grep -q '^pass:' $(FOLD_UNMENDED)/blff_reg_port/result.txt
+	@echo "blff_sequencer and blff_reg_port of release 1.8 without $(FOLD_MEND) against the head, failing where the mend changed them as they must: PASS"
+
 
 # Testbench cases, written by the reference model at the package's TRIG_WIDTH
 TRIG_WIDTH := $(shell sed -n 's/.*localparam int TRIG_WIDTH = \([0-9]*\);.*/\1/p' rtl/blff_pkg.sv)
@@ -546,7 +570,7 @@ CI_LANE_BUILD := harmonic-timing top-timing mark:views harmonic-check-bad harmon
   check-utilization area-breakdown-synthesis area-breakdown-bad \
   check-drive-status check-spares-placed check-spares-bad equiv-release-1-4 equiv-release-1-4-bad \
   equiv-release-1-6 equiv-release-1-6-bad equiv-release-1-7 equiv-release-1-7-bad equiv-release-1-8 equiv-release-1-8-bad \
-  compare-release-1-7 compare-release-1-7-bad \
+  equiv-release-1-8-unmended-bad compare-release-1-7 compare-release-1-7-bad \
   early-top-256 top-256-check check-utilization-256 check-utilization-256-bad top-256-trunk-bad top-256-region-bad \
   check-registers-256 check-sram-pins-256 check-reset-x-256 check-spares-placed-256
 CI_LANE_FUNCTION := cases-check cases-256-check bench-ratio-misses bench-ratio-misses-256 check-window-256 \
