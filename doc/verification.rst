@@ -864,6 +864,35 @@ when the proof fails at ``clip_low`` alone. Both targets run in ``make ci``
 beside the release 1.6 pair and take about 70 s together. Run
 ``fold_release_1_7`` (``runs/fold_release_1_7.rst``) gives the figures.
 
+Mend of the register port and sequencer
+---------------------------------------
+
+The head's register port takes core ready into its handshake and
+``STATUS`` through a ``clk_reg`` flop of its own (``core_ready``, behind
+``u_ready_sync``), and its sequencer shows the load frame in ``SEQ_STATUS``
+until ``first_frame`` has fallen. Both change their unit's function on
+purpose, so no release's sources can equal the head's. Every proof against a
+release therefore applies ``tests/fold/ready_status_mend.patch`` to the
+release's sources before synthesis, after the release's own patch or a bad
+patch, and stops on an offset, fuzz or rejected hunk. The patch holds the
+same change for releases 1.4 to 1.8, whose two files are equal once release
+1.4's patch is applied. Release 1.3's sequencer has no ``START_HELD``, so the
+bad input of the proof against release 1.4 takes
+``tests/fold/ready_status_mend_1_3.patch``. Each proof is thus of the head
+against a release with the mend, and the mend itself rests on the testbench.
+To see a proof without it, you give ``FOLD_MEND_PATCH=`` to make.
+
+``make equiv-release-1-8-unmended-bad`` proves the two units on release
+1.8's sources without the mend. The sequencer's proof must fail with every
+difference at ``status_loading`` or ``status_running``. The register port's
+must fail where core ready is read (``state``, ``reg_ack``, ``refused``,
+``xfer_req``, ``ready_at_start`` and ``reg_rdata``), and ``core_ready`` must
+be the one register without a partner. The checker reports only the first
+difference of the register port, so the other points that differ there are
+not judged. The target runs in ``make ci`` and takes about 5 s. Run
+``fold_equivalence`` (section Mend of the register port and sequencer) gives
+the figures.
+
 Comparison with release 1.7
 ---------------------------
 

@@ -276,3 +276,150 @@ to fail on two bad settings: with ``FOLD_TRIGGER_DIFFERENCE='reg_rdata.*'``
 (exit 0, no difference). Both stop with "the proof did not fail at ...".
 The rule says less than the suspect did about where the fault lies: any
 change that alters the frame strobe first would pass it.
+
+Mend of the register port and sequencer
+---------------------------------------
+
+Commit ``6bee9b4`` put a ``clk_reg`` flop, ``core_ready``, between the
+ready flag's synchronizer ``u_ready_sync`` and the register port's
+handshake, and made the sequencer's ``status_running`` and
+``status_loading`` wait for ``first_frame``. Both units changed their
+function on purpose, so on that commit every proof against an earlier
+release failed, as it had to. The targets were run one at a time in the
+working build, pinned to four cores:
+
+.. list-table:: The targets on commit ``6bee9b4``, before the fix
+   :header-rows: 1
+
+   * - Target
+     - Outcome
+     - Time
+   * - ``equiv-release-1-4``
+     - not equivalent (exit 1), first difference at ``reg_ack``
+     - 10 s
+   * - ``equiv-release-1-4-bad``
+     - fails: the difference lies at ``reg_ack``, not at a frame strobe
+     - 10 s
+   * - ``equiv-release-1-6``, ``-1-7``
+     - 10 proved, 3 failed each: ``blff_sequencer``, ``blff_reg_port`` and
+       whole ``blff_top``
+     - 25 s, 22 s
+   * - ``equiv-release-1-8``
+     - 9 proved, the same 3 failed
+     - 21 s
+   * - ``equiv-release-1-6-bad``, ``-1-7-bad``, ``-1-8-bad``
+     - pass
+     - 4 s, 4 s, 3 s
+
+The proof of ``blff_top`` alone passed, since it takes both units as black
+boxes. The failing lines of release 1.8 were these:
+
+.. code-block:: none
+
+   blff_sequencer: fail: not proved (exit 1, NOT-EQUIVALENT; the designs differ at status_loading in frame 1; suspect cell status_loading (pin))
+   blff_reg_port: fail: not proved (exit 1, NOT-EQUIVALENT; the designs differ at reg_ack in frame 25; suspect cell u_ready_sync.q$_DFF_PN0_ (sky130_fd_sc_hd__dfrtp_1); registers do not pair one to one)
+   whole blff_top: not proved (exit 1, NOT-EQUIVALENT; the designs differ at reg_ack in frame 25; suspect cell u_regs.u_ready_sync.q$_DFF_PN0_ (sky130_fd_sc_hd__dfrtp_1); registers do not pair one to one)
+
+The two files are equal in releases 1.6, 1.7 and 1.8, and in release 1.4
+once its ``eco/trigger_edge.patch`` is applied. The mend was written against
+them as ``tests/fold/ready_status_mend.patch``. Every target now applies it
+to the release's sources before synthesis, last, after the release's own
+patch or a bad patch, and stops on an offset, fuzz or rejected hunk. On
+release 1.3's sources that patch moves the register port's hunks by one line
+and rejects the sequencer's, whose context holds ``START_HELD``, so the bad
+input of the proof against release 1.4 takes
+``tests/fold/ready_status_mend_1_3.patch``, which makes the same change
+there. Two byte comparisons were made by hand outside the targets. Release
+1.8's two files with the mend and then the 256-word parametrization of
+commit ``6bf12a7`` are the head's files. Release 1.3's register port with its
+patch and then ``eco/trigger_edge.patch`` is release 1.8's with the mend. The
+same comparison of the sequencer could not be made, because a hunk of
+``eco/trigger_edge.patch`` touches the mended lines.
+
+A bad input of the mend itself was added. ``make
+equiv-release-1-8-unmended-bad`` proves the sequencer and the register port
+on release 1.8's sources without the mend. The sequencer must differ only at
+its two status outputs, and the register port only where core ready is read
+(``state``, ``reg_ack``, ``refused``, ``xfer_req``, ``ready_at_start`` and
+``reg_rdata``), with ``core_ready`` the one register without a partner. For
+this the expected difference of a paired proof became a regular expression,
+and a register that the checker's report names without a partner must match
+it too. Under that rule release 1.8's bad input with the 256-word
+``BP_LAST`` reset fails without the mend (``bp_last[8]``,
+``core_ready$_DFF_PN0_`` without partner), and passes with it.
+
+.. list-table:: The targets at commit ``62fc044``, ``build/fold`` emptied first, one at a time on four cores beside other jobs (load about 6)
+   :header-rows: 1
+
+   * - Target
+     - Outcome
+     - Time
+   * - ``equiv-release-1-4``
+     - equivalent (exit 0), 971 compare points (72 outputs, 815 box pins);
+       the wrapper's proof equivalent
+     - 8.4 s
+   * - ``equiv-release-1-4-bad``
+     - not equivalent (exit 1), refuted at ``u_harm0.sched_frame`` in frame
+       38
+     - 9.3 s
+   * - ``equiv-release-1-6``
+     - 13 proved, 7 left out
+     - 23.8 s
+   * - ``equiv-release-1-6-bad``
+     - differs at ``clip_low`` alone
+     - 4.1 s
+   * - ``equiv-release-1-7``
+     - 13 proved, 7 left out
+     - 25.2 s
+   * - ``equiv-release-1-7-bad``
+     - differs at ``clip_low`` alone
+     - 4.3 s
+   * - ``equiv-release-1-8``
+     - 12 proved, 1 left out
+     - 23.5 s
+   * - ``equiv-release-1-8-bad``
+     - differs at ``bp_last`` alone (``bp_last[8]``)
+     - 2.9 s
+   * - ``equiv-release-1-8-unmended-bad``
+     - the sequencer differs at ``status_loading`` and ``status_running``,
+       the register port at ``reg_ack`` with ``core_ready`` without partner
+     - 5.2 s
+
+The mended units' lines against release 1.8 read:
+
+.. code-block:: none
+
+   mend of tests/fold/ready_status_mend.patch applied in build/fold/release_1_8/src
+   blff_sequencer: pass: 207 registers paired by name, 131 outputs and 0 box pins compared, 0.4 s
+   blff_reg_port: pass: 276 registers paired by name, 173 outputs and 0 box pins compared, 0.5 s
+   blff_top_whole: pass: 1292 registers paired by name (24 and 24 unread bits left out), 72 outputs and 815 box pins compared, 5.3 s
+   blff_sequencer: pass: differs at status_(loading|running) alone, as it must (status_loading, status_running; exit 1)
+   blff_reg_port: pass: differs at core_ready|state|reg_ack|refused|xfer_req|ready_at_start|reg_rdata alone, as it must (reg_ack, core_ready$_DFF_PN0_ without partner; exit 1)
+
+Each new check was seen to fail on a bad setting given on the command line.
+With ``FOLD_MEND_PATCH=`` the proofs against release 1.8 fail at the
+sequencer and the register port as on ``6bee9b4``. A copy of the register
+port's hunks of the release 1.3 patch, given as ``FOLD_MEND_PATCH``, moves
+by one line on release 1.8's sources and stops the target, and the release
+1.4 patch given to the bad target stops it on the rejected hunk. The
+unmended target stops before any proof when it is given the mend, fails with
+``status_loading`` alone as the sequencer's expected point, fails with
+``core_ready`` left out of the port's, and fails with the head's commit as
+release 1.8, where both proofs pass.
+
+Not checked, and weaknesses:
+
+- Each proof now holds the head against a release with the mend, not
+  against the release. The mend's own function rests on the testbench, which
+  was not run in this work.
+- Release 1.3's patch was written by hand for its sequencer, and only its
+  register port half was compared with the other patch byte for byte.
+- The checker reports only the first difference of the unmended register
+  port (``reg_ack``), so the other points that differ there are not judged.
+  The register without a partner is read from the checker's diagnosis,
+  which is cut short on a loaded machine (Bad input under load, above). A
+  report that names no such register passes on the differences alone.
+- A release folder built by naming it to make directly takes no mend,
+  because ``FOLD_MEND_PATCH`` is set for the targets.
+- No unmended input is run for releases 1.4, 1.6 and 1.7, whose two files
+  are release 1.8's.

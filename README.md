@@ -115,10 +115,10 @@ and every figure of this table that it measured came out the same.
 | Gain updates per harmonic per 1,000 cycles | 62.5 | 62.5 | testbench run `workload` |
 | Rejection of a harmonic 0.4 MHz away, of the image | at least 40 dB | 49.3 dB, 70.4 dB | testbench run `filter` |
 | `DRIVE_STATUS` count held at 0xFF_FFFF | holds, clears by write of 1 | holds | `make check-drive-status` |
-| Equivalence of the top's RTL with release 1.4's patched sources, the SRAM gating applied to both | proved | proved; the six partition sources changed for 10 ns and for area are left out of the byte comparison, and release 1.3's sources fail at the partitions' frame strobe, which the trigger starts, as they must | `make equiv-release-1-4 equiv-release-1-4-bad` (run `fold_equivalence`) |
-| Equivalence of each unit and each level of the RTL with release 1.6, registers paired by name | proved for every unit listed | 13 proofs, 7 taken off with their reasons (sine generator, demodulator, frame MAC, rotator, remodulator, the partition's own proof and the flattened partition, whose registers or ports moved); the summer with one changed gate must fail at `clip_low`, and both targets passed | `make equiv-release-1-6 equiv-release-1-6-bad` (run `fold_release_1_6`) |
-| Equivalence of each unit and each level of the RTL with release 1.7, registers paired by name | proved for every unit listed | 13 proofs, 7 taken off as for release 1.6; the summer with one changed gate must fail at `clip_low`, and both targets passed | `make equiv-release-1-7 equiv-release-1-7-bad` (run `fold_release_1_7`) |
-| Equivalence of each unit and each level of the RTL with release 1.8 at 512 words, registers paired by name | proved for every unit listed | 12 proofs, the partition boxed and its sources equal to release 1.8's byte for byte; release 1.8's register port with the 256-word `BP_LAST` reset value must fail at `bp_last`, and both targets passed (commits `827a589` and `cf6c696`) | `make equiv-release-1-8 equiv-release-1-8-bad` |
+| Equivalence of the top's RTL with release 1.4's patched sources, the SRAM gating applied to both and the register port and sequencer mend to the release's | proved | proved; the six partition sources changed for 10 ns and for area are left out of the byte comparison, and release 1.3's sources fail at the partitions' frame strobe, which the trigger starts, as they must | `make equiv-release-1-4 equiv-release-1-4-bad` (run `fold_equivalence`) |
+| Equivalence of each unit and each level of the RTL with release 1.6 and the register port and sequencer mend, registers paired by name | proved for every unit listed | 13 proofs, 7 taken off with their reasons (sine generator, demodulator, frame MAC, rotator, remodulator, the partition's own proof and the flattened partition, whose registers or ports moved); the summer with one changed gate must fail at `clip_low`, and both targets passed | `make equiv-release-1-6 equiv-release-1-6-bad` (run `fold_release_1_6`) |
+| Equivalence of each unit and each level of the RTL with release 1.7 and the mend, registers paired by name | proved for every unit listed | 13 proofs, 7 taken off as for release 1.6; the summer with one changed gate must fail at `clip_low`, and both targets passed | `make equiv-release-1-7 equiv-release-1-7-bad` (run `fold_release_1_7`) |
+| Equivalence of each unit and each level of the RTL with release 1.8 and the mend at 512 words, registers paired by name | proved for every unit listed | 12 proofs, the partition boxed and its sources equal to release 1.8's byte for byte; release 1.8's register port with the 256-word `BP_LAST` reset value must fail at `bp_last`, and both targets passed (commits `827a589` and `cf6c696`); with the mend at `62fc044` all nine proof targets passed, and release 1.8's sources without the mend fail at the sequencer's status outputs and the register port's readers of `core_ready`, as they must (run `fold_equivalence`) | `make equiv-release-1-8 equiv-release-1-8-bad equiv-release-1-8-unmended-bad` |
 | Changed partition units against release 1.7 in the simulator | equal outputs every cycle | equal over every harmonic phase of the sine generator and on 300,000 cycles at each of 3 seeds of the frame MAC with rotator and of the whole partition; both bad inputs fail (run `rtl_area`) | `make compare-release-1-7 compare-release-1-7-bad` |
 | Partition area by unit and kind, held to the synthesis report | sum equal to the report | 122,017.0 um2 (run `rtl_area`); each of three bad inputs fails (run `area_breakdown`) | `make area-breakdown area-breakdown-bad` |
 | Trigger and `SEQ_STATUS` bit 18 read, `func_fast` setup at ss_100C_1v60 | no negative slack | +1.837 ns, +2.212 ns | `build/top/reports/edge_paths.txt` |
@@ -287,9 +287,9 @@ Other targets:
 | `make bench-ratio-misses` | the two locked runs that fail at the 4:1 ratio of the 100 MHz grade, each required to fail with its listed message (`tests/speed_grade/misses.rst`) |
 | `make power-breakdown-fast ir-drop ir-drop-fast` | the power breakdown with `clk_core` at 10 ns beside 75 MHz, and the static IR drop of both levels at either power (run `power_100mhz`) |
 | `make sram-read-times` | the latest SRAM read time at which every read path holds at ss, at 100 and 75 MHz |
-| `make equiv-release-1-6 equiv-release-1-6-bad` | each unit of `tests/fold/release_1_6_units.txt` and each level whole, synthesized from commit `534a57f` and proved equal to the RTL with registers paired by name, listing the units proved and those taken off with their reasons, and the summer's proof failing at `clip_low` on one changed gate (needs the clone's whole history) |
+| `make equiv-release-1-6 equiv-release-1-6-bad` | each unit of `tests/fold/release_1_6_units.txt` and each level whole, synthesized from commit `534a57f` with the register port and sequencer mend of `tests/fold/ready_status_mend.patch` and proved equal to the RTL with registers paired by name, listing the units proved and those taken off with their reasons, and the summer's proof failing at `clip_low` on one changed gate (needs the clone's whole history) |
 | `make equiv-release-1-7 equiv-release-1-7-bad` | the same proofs against release 1.7 (commit `a751795`), with the units of `tests/fold/release_1_7_units.txt` (needs the clone's whole history) |
-| `make equiv-release-1-8 equiv-release-1-8-bad` | the same proofs against release 1.8 (commit `7eb6fba`) at the 512-word depth, with the units of `tests/fold/release_1_8_units.txt`, the partition boxed and its sources compared with the release's byte for byte, and the register port's proof failing at `bp_last` on the 256-word reset value (needs the clone's whole history) |
+| `make equiv-release-1-8 equiv-release-1-8-bad equiv-release-1-8-unmended-bad` | the same proofs against release 1.8 (commit `7eb6fba`) at the 512-word depth, with the units of `tests/fold/release_1_8_units.txt`, the partition boxed and its sources compared with the release's byte for byte, the register port's proof failing at `bp_last` on the 256-word reset value, and the sequencer's and register port's proofs failing where the mend changed them on the release's sources without it (needs the clone's whole history) |
 | `make compare-release-1-7 compare-release-1-7-bad` | the sine generator, the frame MAC with the rotator, and the whole partition compared with release 1.7's sources in the simulator, every cycle, and the same benches failing on two changed copies (about 9 s; needs the clone's whole history) |
 | `make harmonic-check-bad` | the partition's layout check on floorplan copies at 50.01%, 46.99%, 49.99% and 47.01%, of which the first two must fail |
 | `make area-breakdown area-breakdown-bad` | the partition's area by unit and kind at synthesis and on the routed layout, in `build/area`, and the breakdown on three bad inputs, each of which must fail |
