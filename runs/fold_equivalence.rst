@@ -312,13 +312,12 @@ working build, pinned to four cores:
      - 4 s, 4 s, 3 s
 
 The proof of ``blff_top`` alone passed, since it takes both units as black
-boxes. The failing lines of release 1.8 were these:
-
-.. code-block:: none
-
-   blff_sequencer: fail: not proved (exit 1, NOT-EQUIVALENT; the designs differ at status_loading in frame 1; suspect cell status_loading (pin))
-   blff_reg_port: fail: not proved (exit 1, NOT-EQUIVALENT; the designs differ at reg_ack in frame 25; suspect cell u_ready_sync.q$_DFF_PN0_ (sky130_fd_sc_hd__dfrtp_1); registers do not pair one to one)
-   whole blff_top: not proved (exit 1, NOT-EQUIVALENT; the designs differ at reg_ack in frame 25; suspect cell u_regs.u_ready_sync.q$_DFF_PN0_ (sky130_fd_sc_hd__dfrtp_1); registers do not pair one to one)
+boxes. Against release 1.8 the sequencer's proof differed at
+``status_loading`` in the first frame. The register port's proof and the
+whole top's differed at ``reg_ack`` in frame 25, and their registers did not
+pair one to one, because the head's ``core_ready`` has no partner in the
+release. The checker named the synchronizer's flop ``u_ready_sync.q`` as the
+suspect.
 
 The two files are equal in releases 1.6, 1.7 and 1.8, and in release 1.4
 once its ``eco/trigger_edge.patch`` is applied. The mend was written against
