@@ -208,6 +208,26 @@ FOLD_WRAPPER_SDC := tests/fold/blff_sram_512x32.sdc
 FOLD_WRAPPER_SYNTH := $(FOLD)/wrapper/synth
 FOLD_WRAPPER_HELD ?= scan_en: 1
 
+# The head's register port takes core ready through a clk_reg flop of its own, and its sequencer
+# holds SEQ_STATUS in the load frame until the first frame has passed. Both changed the units'
+# function on purpose, so each release's sources take that mend (FOLD_MEND_PATCH) last, after the
+# release's own patch or a bad patch, and the proofs hold the head against the release with the mend
+# alone. Release 1.3's sequencer has no START_HELD, so its sources take a patch of their own.
+FOLD_MEND := tests/fold/ready_status_mend.patch
+FOLD_MEND_1_3 := tests/fold/ready_status_mend_1_3.patch
+equiv-release-1-4 equiv-release-1-6 equiv-release-1-6-bad equiv-release-1-7 equiv-release-1-7-bad \
+  equiv-release-1-8 equiv-release-1-8-bad: FOLD_MEND_PATCH = $(FOLD_MEND)
+equiv-release-1-4-bad: FOLD_MEND_PATCH = $(FOLD_MEND_1_3)
+
+# fold_mend FOLDER: FOLD_MEND_PATCH applied to the sources in FOLDER, with no offset or fuzz
+define fold_mend
+	$(if $(strip $(FOLD_MEND_PATCH)),@(cd $(1) && patch -p1 --forward --batch --no-backup-if-mismatch \
+	  < $(CURDIR)/$(FOLD_MEND_PATCH)) > $(1)/mend.log 2>&1 || { cat $(1)/mend.log; exit 1; })
+	@if find $(1) -name '*.rej' -o -name '*.orig' | grep . || grep -i -E 'offset|fuzz' $(1)/mend.log 2> /dev/null; then \
+	  echo "$(FOLD_MEND_PATCH) does not apply cleanly"; exit 1; fi
+	@echo "$(if $(strip $(FOLD_MEND_PATCH)),mend of $(FOLD_MEND_PATCH) applied,no mend applied) in $(1)"
+endef
+
 # release_sources COMMIT FOLDER [PATCH]: rtl, tb, model and tests of the commit, with the commit's PATCH
 # applied as release 1.4 applied it
 define release_sources
@@ -221,6 +241,7 @@ define release_sources
 	@if find $(2) -name '*.rej' -o -name '*.orig' | grep .; then echo "$(3) does not apply cleanly"; exit 1; fi
 	@if [ -n '$(3)' ] && grep -i -E 'offset|fuzz' $(2)/patch.log; then echo "$(3) does not apply cleanly"; exit 1; fi
 	@echo "sources of $(1)$(if $(3), with $(3)) in $(2)"
+	$(call fold_mend,$(2))
 endef
 
 # sram_gating FOLDER: FOLD_SRAM_GATING applied to the sources in FOLDER
@@ -333,6 +354,7 @@ define commit_sources
 	@if find $(2) -name '*.rej' -o -name '*.orig' | grep . || grep -i -E 'offset|fuzz' $(2)/patch.log 2> /dev/null; then \
 	  echo "$(3) does not apply cleanly"; exit 1; fi
 	@echo "sources of $(1)$(if $(3), with $(3)) in $(2)"
+	$(call fold_mend,$(2))
 endef
 
 # Files of the top's design description in the sources of FOLDER, read once they are there
@@ -381,6 +403,30 @@ equiv-release-1-6-bad equiv-release-1-7-bad equiv-release-1-8-bad: $(FOLD_MACRO_
 	$(call fold_unit,$(fold_release_folder)_bad,$(fold_release_folder)_bad/src,$(filter $(FOLD_BAD_UNIT)|%,$(fold_proofs)),$(FOLD_BAD_REGISTER))
 	@grep -q '^pass:' $(fold_release_folder)_bad/$(FOLD_BAD_UNIT)/result.txt
 	@echo "$(FOLD_BAD_UNIT) of release $(FOLD_RELEASE) with $(FOLD_BAD_PATCH) against the head, failing at $(FOLD_BAD_REGISTER) as it must: PASS"
+
+# Release 1.8's sources without the mend, whose proofs of the two mended units must fail where the
+# mend changed them. The sequencer may differ only at its two status outputs. The register port may
+# differ only where core ready is read (the handshake and the read data), with core_ready the one
+# register without a partner.
+FOLD_UNMENDED := $(FOLD)/release_1_8_unmended
+FOLD_UNMENDED_SEQUENCER := status_(loading|running)
+FOLD_UNMENDED_PORT := core_ready|state|reg_ack|refused|xfer_req|ready_at_start|reg_rdata
+equiv-release-1-8-unmended-bad: FOLD_RELEASE = 1.8
+equiv-release-1-8-unmended-bad: FOLD_UNITS = tests/fold/release_1_8_units.txt
+equiv-release-1-8-unmended-bad: FOLD_CLOCK_PERIOD = 10.0
+
+$(FOLD_UNMENDED)/src/designs/blff_top.json: FORCE
+	$(call commit_sources,$(RELEASE_1_8),$(FOLD_UNMENDED)/src)
+
+.PHONY: equiv-release-1-8-unmended-bad
+equiv-release-1-8-unmended-bad: $(FOLD_UNMENDED)/src/designs/blff_top.json $(FOLD_MACRO_LIBS)
+	@test -z '$(FOLD_MEND_PATCH)' || { echo "the unmended sources must not take $(FOLD_MEND_PATCH)"; exit 1; }
+	@test -n '$(filter blff_sequencer|%,$(fold_proofs))' -a -n '$(filter blff_reg_port|%,$(fold_proofs))' \
+	  || { echo "blff_sequencer and blff_reg_port must both be on $(FOLD_UNITS)"; exit 1; }
+	$(call fold_unit,$(FOLD_UNMENDED),$(FOLD_UNMENDED)/src,$(filter blff_sequencer|%,$(fold_proofs)),$(FOLD_UNMENDED_SEQUENCER))
+	$(call fold_unit,$(FOLD_UNMENDED),$(FOLD_UNMENDED)/src,$(filter blff_reg_port|%,$(fold_proofs)),$(FOLD_UNMENDED_PORT))
+	@grep -q '^pass:' $(FOLD_UNMENDED)/blff_sequencer/result.txt && grep -q '^pass:' $(FOLD_UNMENDED)/blff_reg_port/result.txt
+	@echo "blff_sequencer and blff_reg_port of release 1.8 without $(FOLD_MEND) against the head, failing where the mend changed them as they must: PASS"
 
 
 # Testbench cases, written by the reference model at the package's TRIG_WIDTH
@@ -524,7 +570,7 @@ CI_LANE_BUILD := harmonic-timing top-timing mark:views harmonic-check-bad harmon
   check-utilization area-breakdown-synthesis area-breakdown-bad \
   check-drive-status check-spares-placed check-spares-bad equiv-release-1-4 equiv-release-1-4-bad \
   equiv-release-1-6 equiv-release-1-6-bad equiv-release-1-7 equiv-release-1-7-bad equiv-release-1-8 equiv-release-1-8-bad \
-  compare-release-1-7 compare-release-1-7-bad \
+  equiv-release-1-8-unmended-bad compare-release-1-7 compare-release-1-7-bad \
   early-top-256 top-256-check check-utilization-256 check-utilization-256-bad top-256-trunk-bad top-256-region-bad \
   check-registers-256 check-sram-pins-256 check-reset-x-256 check-spares-placed-256
 CI_LANE_FUNCTION := cases-check cases-256-check bench-ratio-misses bench-ratio-misses-256 check-window-256 \
