@@ -528,7 +528,8 @@ CI_LANE_BUILD := harmonic-timing top-timing mark:views harmonic-check-bad harmon
   early-top-256 top-256-check check-utilization-256 check-utilization-256-bad top-256-trunk-bad top-256-region-bad \
   check-registers-256 check-sram-pins-256 check-reset-x-256 check-spares-placed-256
 CI_LANE_FUNCTION := cases-check cases-256-check bench-ratio-misses bench-ratio-misses-256 check-window-256 \
-  check-window-256-bad function-harmonic function-harmonic-draw-3 wait:views function-top-256 function-top-draw-17
+  check-window-256-bad check-seq-status check-seq-status-bad \
+  function-harmonic function-harmonic-draw-3 wait:views function-top-256 function-top-draw-17
 CI_LANE_DRAWS := function-harmonic-draw-5 function-harmonic-draw-6 wait:views function-top function-top-draw-2 \
   function-top-draw-15
 CI_SIGNOFF_CORES ?= 8
@@ -1089,6 +1090,34 @@ check-window-256-bad:
 	@grep 'ERROR: frequency word 256 write: acknowledged in \([3-9]\|[1-9][0-9]\) clk_reg' $(WINDOW_256)/base.log \
 	  || { echo "window-256 on the base: no longer acknowledge of word 256"; exit 1; }
 	@echo "window-256 on the base's 512-word sources: FAIL, as it must"
+
+# SEQ_STATUS around a trigger in a running ramp, with START_HELD set before it
+# Reads at every core-side edge t from n_T - 6 to n_T + 24, found at the ports, must show bits 18:16 as
+# 0b101 up to n_T + 1, 0b010 over the 16 reads of the load frame and 0b001 from n_T + 18. The bad input
+# is release 1.9's sequencer, whose load frame shows in 15 reads and whose bit 16 rises one read early.
+SEQ_STATUS_CHECK = $(CHECKS)/seq_status
+SEQ_STATUS_TB := blff_seq_status_tb
+SEQ_STATUS_FILES := tests/seq_status/blff_seq_status_tb.f
+
+.PHONY: check-seq-status check-seq-status-bad
+check-seq-status:
+	mkdir -p $(SEQ_STATUS_CHECK)
+	$(call simulate_list,$(SEQ_STATUS_TB),$(SEQ_STATUS_FILES),$(SEQ_STATUS_CHECK)/sim.log)
+	@grep '^load frame\|^ramp running' $(SEQ_STATUS_CHECK)/sim.log
+
+# patch writes to standard output, since it refuses a path through the build link
+check-seq-status-bad:
+	mkdir -p $(SEQ_STATUS_CHECK)
+	patch -s -o - rtl/blff_sequencer.sv tests/seq_status/release_1_9_status.patch \
+	  > $(SEQ_STATUS_CHECK)/blff_sequencer.sv
+	sed 's|^-y rtl$$|$(SEQ_STATUS_CHECK)/blff_sequencer.sv\n-y rtl|' $(SEQ_STATUS_FILES) \
+	  > $(SEQ_STATUS_CHECK)/release_1_9.f
+	grep -qx '$(SEQ_STATUS_CHECK)/blff_sequencer.sv' $(SEQ_STATUS_CHECK)/release_1_9.f
+	$(call simulate_bad,$(SEQ_STATUS_TB),$(SEQ_STATUS_CHECK)/release_1_9.f,$(SEQ_STATUS_CHECK)/release_1_9.log,\
+	  ERROR: load frame read at 15 values of t)
+	@grep 'ERROR: bit 16 read again from t = n_T+17,' $(SEQ_STATUS_CHECK)/release_1_9.log \
+	  || { echo "seq-status on release 1.9's sequencer: bit 16 no longer one read early"; exit 1; }
+	@echo "seq-status on release 1.9's sequencer: FAIL, as it must"
 
 # Partition units against release 1.7 in the simulator
 # Release 1.7's sources are taken from its commit and their modules renamed with the prefix r17_, so
