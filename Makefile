@@ -528,7 +528,7 @@ CI_LANE_BUILD := harmonic-timing top-timing mark:views harmonic-check-bad harmon
   early-top-256 top-256-check check-utilization-256 check-utilization-256-bad top-256-trunk-bad top-256-region-bad \
   check-registers-256 check-sram-pins-256 check-reset-x-256 check-spares-placed-256
 CI_LANE_FUNCTION := cases-check cases-256-check bench-ratio-misses bench-ratio-misses-256 check-window-256 \
-  check-window-256-bad check-seq-status check-seq-status-bad \
+  check-window-256-bad check-seq-status check-seq-status-bad check-core-reset check-core-reset-bad \
   function-harmonic function-harmonic-draw-3 wait:views function-top-256 function-top-draw-17
 CI_LANE_DRAWS := function-harmonic-draw-5 function-harmonic-draw-6 wait:views function-top function-top-draw-2 \
   function-top-draw-15
@@ -1118,6 +1118,31 @@ check-seq-status-bad:
 	@grep 'ERROR: bit 16 read again from t = n_T+17,' $(SEQ_STATUS_CHECK)/release_1_9.log \
 	  || { echo "seq-status on release 1.9's sequencer: bit 16 no longer one read early"; exit 1; }
 	@echo "seq-status on release 1.9's sequencer: FAIL, as it must"
+
+# Core reset during a CTRL read, a table read and a table write, swept across each access
+# Every access must end with reg_ack, refused or, with the reset in the last clk_reg cycle before
+# reg_ack, performed. The bad input takes the refusal out of the register port's crossing state,
+# so that an access the reset meets there hangs until the testbench's time-out.
+CORE_RESET_CHECK = $(CHECKS)/core_reset
+CORE_RESET_TB := blff_core_reset_tb
+CORE_RESET_FILES := tests/core_reset/blff_core_reset_tb.f
+
+.PHONY: check-core-reset check-core-reset-bad
+check-core-reset:
+	mkdir -p $(CORE_RESET_CHECK)
+	$(call simulate_list,$(CORE_RESET_TB),$(CORE_RESET_FILES),$(CORE_RESET_CHECK)/sim.log)
+	@grep '^[a-zA-Z ]*: \(latest\|refused reg_ack\)\|^STATUS bit 1 read 1\|^lock loss.*restarted' $(CORE_RESET_CHECK)/sim.log
+
+check-core-reset-bad:
+	mkdir -p $(CORE_RESET_CHECK)
+	patch -s -o - rtl/blff_reg_port.sv tests/core_reset/no_cross_refusal.patch \
+	  > $(CORE_RESET_CHECK)/blff_reg_port.sv
+	sed 's|^-y rtl$$|$(CORE_RESET_CHECK)/blff_reg_port.sv\n-y rtl|' $(CORE_RESET_FILES) \
+	  > $(CORE_RESET_CHECK)/no_cross_refusal.f
+	grep -qx '$(CORE_RESET_CHECK)/blff_reg_port.sv' $(CORE_RESET_CHECK)/no_cross_refusal.f
+	$(call simulate_bad,$(CORE_RESET_TB),$(CORE_RESET_CHECK)/no_cross_refusal.f,\
+	  $(CORE_RESET_CHECK)/no_cross_refusal.log,no reg_ack within 64 clk_reg cycles.* the port hangs)
+	@echo "core-reset without the refusal in the crossing state: FAIL, as it must"
 
 # Partition units against release 1.7 in the simulator
 # Release 1.7's sources are taken from its commit and their modules renamed with the prefix r17_, so
