@@ -51,6 +51,22 @@ counts as a failure.
        ``clk_reg`` cycles, as 0xA07 and 0xA0A are, without a refusal. It fails
        on the base's 512-word sources
      - RTL of ``blff_top_256``, and of ``blff_top`` for the bad input
+   * - ``check-seq-status``, ``check-seq-status-bad``
+     - ``tests/seq_status/blff_seq_status_tb.sv``
+     - ``SEQ_STATUS`` at every core-side edge from *n_T* − 6 to *n_T* + 24
+       around a trigger: the load frame in 16 reads, the ramp running from
+       *n_T* + 18, every field from sample *t* − 2, and bit 16 and the
+       segment 0 in a load frame that follows a ramp. It fails on release
+       1.9's sequencer
+     - RTL of ``blff_top``
+   * - ``check-core-reset``, ``check-core-reset-bad``
+     - ``tests/core_reset/blff_core_reset_tb.sv``
+     - a core reset of 1.5 ns to 1 us, or a stopped reference, at every
+       phase of a core-side access: the refused response within its edges,
+       a normal end only in the last ``clk_reg`` cycle, ``STATUS`` bit 1
+       set again and the next access performed. It fails on a port without
+       the refusal in ``PORT_CROSS``, which hangs
+     - RTL of ``blff_top``
    * - ``check-scan-harmonic``, ``check-scan-top``
      - ``scripts/scan_chains.py``, ``tests/scan/blff_scan_tb.sv``
      - a pattern through every chain of a level, out after the chain length
@@ -130,7 +146,8 @@ Run them all with ``make checks``, or one at a time by its target.
 ``make checks`` runs the table's targets but five: ``check-spares-placed``,
 which CI runs on the placed levels, ``ir-drop`` and ``ir-drop-fast``,
 which need a power breakdown first (Reports of the 100 MHz grade), and
-``check-window-256`` with its bad input, which CI runs.
+``check-window-256``, ``check-seq-status`` and ``check-core-reset`` with
+their bad inputs, which CI runs.
 ``make signoff`` runs ``make -k checks`` and then ``make -k checks-256``
 once the three levels are signed off (The derivative, below). The targets that hold the testbench and the RTL to earlier releases
 in CI, ``make bench-ratio-misses``, ``make equiv-release-1-4``, ``make

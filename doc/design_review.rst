@@ -101,9 +101,12 @@ specification (:doc:`specification`, :doc:`interface`) or the floorplan
        writes 0 to address 0. Accesses while the PLL relocks never end.
      - medium
      - Held address and data have no reset, core ready is synchronized into
-       ``clk_reg``, and accesses to a core in reset are refused at once with a
-       sticky status bit (Interface, Where requests meet).
-     - bench runs ``reset_core`` and ``reset_reg``
+       ``clk_reg`` and taken by one flop that the core reset leaves alone,
+       and accesses to a core in reset are refused at once with a sticky
+       status bit (Interface, Where requests meet).
+     - bench runs ``reset_core`` and ``reset_reg``, ``make check-core-reset``,
+       and sign-off's crossings check with the ready flag held to three
+       stages
    * - DR-9
      - A skew split of 0.3 + 0.3 + 0.2 ns equals the 0.8 ns limit, while the
        tree builder gave 270 to 330 ps at about 17,000 gated cells, and the

@@ -370,7 +370,9 @@ Test
 The block has full scan with 20 chains. The tester must:
 
 * hold ``test_mode`` high for the whole test, which makes every clock
-  ``test_clk``, bypasses the PLL and passes the resets straight to the flops;
+  ``test_clk``, bypasses the PLL and passes the resets straight to the flops,
+  and change ``test_mode`` only while ``core_rst_n`` and ``reg_rst_n`` are
+  low;
 * hold ``core_rst_n`` and ``reg_rst_n`` high while shifting and capturing;
 * clock ``test_clk`` at 20 MHz (50 ns) at most;
 * hold ``scan_en`` high in every shift cycle and low in every capture cycle;

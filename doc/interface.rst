@@ -184,7 +184,8 @@ The register port is a four-phase request/acknowledge port on ``clk_reg``.
 2. The block raises ``reg_ack`` when the access is done. For a read,
    ``reg_rdata`` is valid while ``reg_ack`` is high.
 3. The host lowers ``reg_req``.
-4. The block lowers ``reg_ack``. The next request may start in the cycle after.
+4. The block lowers ``reg_ack`` at the second rising edge of ``reg_clk`` at
+   which ``reg_req`` is low. The next request may start in the cycle after.
 
 ``reg_rdata`` is 0 when ``reg_ack`` is low and after every write. Addresses are
 word addresses.
@@ -251,7 +252,8 @@ Register map
      - bits 8:0 current segment (bit 8 reads 0 in ``blff_top_256``), bit 16 ramp running (also in the hold after the last breakpoint), bit 17 load frame.
        Bit 18 ``START_HELD``, set by a valid sample that continues a held
        ``adc_cycle_start`` and cleared by the next trigger that starts a
-       load frame. Bits 31:19 read as 0.
+       load frame. In a load frame bit 16 and the segment read 0. Bits 31:19
+       read as 0.
    * - 0xA06
      - ``DRIVE_STATUS``
      - core
@@ -277,7 +279,8 @@ Register map
      - read, write
      - 0x0000_0301
      - bit 0 PLL enable, bits 13:8 feedback divider, 3 for 75 MHz and 4 for
-       the 100 MHz grade (PLL control, below)
+       the 100 MHz grade (PLL control, below). Dividers other than 3 and 4
+       are not supported.
 
 Unused bits read as 0 and ignore writes. ``SEG_SHIFT`` is stored clamped to 4
 to 16 and ``BP_LAST`` to 1 to *D* − 1 (Schedule depth, below). Address 0xA07
@@ -285,7 +288,9 @@ and addresses from 0xA0A to 0xFFF read as 0, ignore writes and are
 acknowledged normally. Release 1.1
 adds ``DRIVE_STATUS`` at 0xA06, and release 1.0.1 and earlier read 0xA06 as 0
 in the same way. ``SEQ_STATUS`` and ``DRIVE_STATUS`` are snapshots taken when
-the read reaches the core. Which drive words a ``DRIVE_STATUS`` clear or read
+the read reaches the core. A ``SEQ_STATUS`` read whose core side takes it at
+edge *t* (:doc:`specification`, Drive status) shows the state after sample
+*t* − 2. Which drive words a ``DRIVE_STATUS`` clear or read
 takes in, counted in ``clk_core`` edges from the ports, is given in
 :doc:`specification`, Drive status.
 
@@ -343,7 +348,7 @@ Table access).
 
    * - Access
      - Core cycles from the core side taking the request to its acknowledge
-     - ``clk_reg`` cycles, as simulated
+     - ``clk_reg`` cycles
    * - ``STATUS``, ``PLL_CTRL``, unmapped addresses and table words past
        the depth, refused accesses
      - none
@@ -353,17 +358,19 @@ Table access).
      - 5 or 6
    * - table write
      - 8, plus up to 2 while it waits at its station
-     - 8
+     - 7 to 9
    * - table read
      - 10
-     - 8
+     - 8 or 9
 
-The spread comes from the phase of ``clk_reg`` against ``clk_core``. A
+The spread comes from the phase of ``clk_reg`` against ``clk_core``, and from
+the small difference between ``reg_clk`` and a third (a quarter in the
+100 MHz grade) of ``clk_core``. A
 synchronizer whose input changes at its clock edge may take one more cycle
 in silicon, so allow up to two ``clk_reg`` cycles more than the table gives.
 A request raised before the third ``clk_reg`` edge after ``reg_rst_n`` rises
 is taken at that edge, which adds up to two cycles to the first access after
-the reset. The table's ``clk_reg`` cycles are those simulated at 75 MHz. In
+the reset. The table's ``clk_reg`` cycles are those of the 75 MHz grade. In
 the 100 MHz grade the core-side part of an access is shorter and the rest is
 unchanged, so no access takes more ``clk_reg`` cycles.
 
@@ -501,8 +508,16 @@ the next one waits for.
        ring.
    * - Core reset (``core_rst_n`` or lock loss) during a core-side access
      - The access ends with the refused response (read data 0, ``STATUS`` bit
-       2 set), whether or not the core performed it first. Read data from a
-       core that reset during the access is never returned.
+       2 set), whether or not the core performed it first. ``reg_ack`` rises
+       at the second rising edge of ``reg_clk`` after the reset asserts, or
+       at the third if the reset asserts before the port has taken
+       ``reg_req`` in. A reset that asserts within the last ``clk_reg`` cycle
+       before the edge at which ``reg_ack`` rises comes too late to refuse
+       the access, which ends normally, and a read returns the word that the
+       core read before the reset. Read data from a core that reset earlier
+       in the access is never returned. In silicon the flop that takes core
+       ready into ``clk_reg`` may take one more cycle when the reset asserts
+       at its clock edge, which moves each of these edges one cycle later.
    * - Core reset with a table access on its way to its station, held
        there, or on its way back to the register port
      - The ring's valid flags and the held access are cleared at once. An
@@ -543,7 +558,7 @@ the next one waits for.
        A request raised earlier is held by the host (four-phase) and is served
        then.
    * - First access after the core reset ends
-     - Core ready reaches ``STATUS`` about four ``clk_reg`` cycles after the
+     - Core ready reaches ``STATUS`` about five ``clk_reg`` cycles after the
        core leaves reset. A core-side access that starts before it is
        refused, and a refused table write leaves the table unchanged. Poll
        ``STATUS`` bit 1. By the time core ready is set, every station has
@@ -564,3 +579,6 @@ the next one waits for.
    * - Table access or ramp with ``test_mode`` high and ``scan_en`` low
      - Performed as in ``func``, on ``test_clk``. Each SRAM port's clock
        runs in the cycles of its own accesses, whatever ``test_mode`` is.
+       Both resets are released at once, so the port takes a request from
+       the first ``test_clk`` edge after ``reg_rst_n`` rises, and the first
+       sample is taken at the first edge after ``core_rst_n`` rises.

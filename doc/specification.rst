@@ -398,7 +398,10 @@ Configuration
   starts. They take effect at ``n_R``: the harmonic number and enable apply to
   samples *n* ≥ *n_R*, the low-pass coefficient to every low-pass computation
   after the restart, and ``SEG_SHIFT`` and ``BP_LAST`` to the new ramp. A
-  register write during a ramp changes nothing until the next trigger.
+  register write during a ramp changes nothing until the next trigger. A
+  write is in the working copies when its edge *t* (Drive status) is no
+  later than the edge that takes sample *n_T*, and otherwise waits for the
+  next trigger.
 
 Restart at ``n_R``
   In every partition the CIC integrators and combs, the low-pass states and

@@ -736,6 +736,34 @@ the ``fraction`` bit in ``u_harm1``, the second stage of
 ``u_station_freq``'s reset synchronizer and ``restart_clear`` in
 ``u_harm2``, each explained below.
 
+SEQ_STATUS and core resets at every edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked cases read ``SEQ_STATUS`` only where it holds one value over the
+read, and they meet a core reset with an access at a few phases only. Two
+directed testbenches of the project's own, run in CI with their bad inputs,
+check these at every edge (:doc:`checks`).
+
+``make check-seq-status`` reads ``SEQ_STATUS`` back to back over 240
+triggers, so that the core-side edge *t* takes every value from *n_T* − 30 to
+*n_T* + 40, and compares each read whole with the state after sample *t* − 2
+(:doc:`interface`, Register map): 3,112 checks in run ``seq_status_bench``.
+Release 1.9's sequencer fails it, with the load frame in 15 reads and the ramp
+running from *n_T* + 17.
+
+``make check-core-reset`` meets 1,302 core-side accesses with a core reset
+of 1.5 ns to 1 us, at assertion times that step through each access in
+1/42 of a ``clk_reg`` period, and stops the reference twice during an access
+(run ``core_reset_bench``, 95,086 checks). Every access ends: refused with
+``reg_ack`` at most two ``clk_reg`` edges after the reset once the port has
+taken ``reg_req`` (three before that), or normally when the reset asserted
+in the last ``clk_reg`` cycle before ``reg_ack`` rose, where the boundary
+was found at one cycle to within 0.95 ns. A port without the refusal in
+``PORT_CROSS`` hangs and fails it. A zero-delay simulation settles the
+flops that read core ready alike, so the hang that release 1.9's port could
+show in silicon is found by sign-off's crossings check instead (run
+``core_ready_crossing``).
+
 Equivalence with release 1.4
 ----------------------------
 

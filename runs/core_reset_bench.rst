@@ -4,11 +4,11 @@ Core reset during a register access, testbench of the mended register port
 This run measures how ``blff_top`` ends a core-side access that a core reset
 meets, on the RTL of commit ``6bee9b4``, whose register port takes the core
 ready flag through a ``clk_reg`` flop of its own before the handshake and
-``STATUS`` read it. :doc:`../doc/interface`, Where requests meet, still gives
-the refused response for every core reset during a core-side access. The
-mended port completes the access normally when the reset asserts in the last
-``clk_reg`` cycle before ``reg_ack`` rises, and this run measures that window,
-the time to the refusal and the time until ``STATUS`` bit 1 is set again.
+``STATUS`` read it. The mended port completes the access normally when the
+reset asserts in the last ``clk_reg`` cycle before ``reg_ack`` rises
+(:doc:`../doc/interface`, Where requests meet), and this run measures that
+window, the time to the refusal and the time until ``STATUS`` bit 1 is set
+again.
 
 The testbench ``tests/core_reset/blff_core_reset_tb.sv`` runs a 25 MHz
 reference, so the core runs at 75 MHz, and ``reg_clk`` at 40.022 ns, 0.022 ns

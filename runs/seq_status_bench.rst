@@ -25,10 +25,8 @@ of ``clk_out_west`` so that sample *n* is the word at edge *n*, takes the
 ``clk_out_west`` edges after it. A read whose passing ``reg_clk`` edge falls
 within 10 ps of a core edge has no defined order in the simulation, so it is
 left out (3 of 1,220 reads). Every read from *n_T* − 30 to *n_T* + 40 (618
-reads) is compared whole with the state after sample *t* − 2, which is the
-rule that commit ``6bee9b4`` sets for bits 18:16, and the testbench holds the
-segment field to the same snapshot. The specification does not state that
-rule yet.
+reads) is compared whole with the state after sample *t* − 2, the rule that
+:doc:`../doc/interface`, Register map, gives for every field of a read.
 
 Commands
 --------
