@@ -204,7 +204,10 @@ It regenerates the test cases of both tops (`speed_grade` from its own
 generator, the derivative's from theirs) and compares them with the
 committed ones, runs the two locked runs that fail at the 100 MHz grade's
 4:1 clock ratio as listed misses on each top's cases, runs the derivative's
-window testbench and sees it fail on the base's sources, runs the sign-off
+window testbench and sees it fail on the base's sources, runs the
+`SEQ_STATUS` testbench at every edge around a trigger and sees it fail on
+release 1.9's sequencer, runs the core reset testbench at every phase of a
+core-side access and sees it fail on a register port that hangs, runs the sign-off
 of the function at the partition and both tops (testbench, design
 descriptions, coverage, mutants), takes the partition and both tops through
 placement with their layout checks and early sign-off, proves the placed
@@ -221,7 +224,10 @@ It breaks the synthesized partition's area down by unit and kind and sees
 the breakdown fail on its three bad inputs. It then proves the top's RTL
 equal to release 1.4's patched sources and sees that proof fail on release
 1.3's, proves each unit equal to release 1.6's, 1.7's and 1.8's and sees
-the proof fail on a changed gate or register in each, compares the
+the proof fail on a changed gate or register in each, each release's
+sources taking the register port and sequencer mend of this release
+(`tests/fold`), sees release 1.8's sources without the mend fail where the
+mend changed them, compares the
 partition units changed for area with release 1.7's in the simulator and
 sees that comparison fail on its two bad inputs, and draws the mutants of
 `blff_top` with seeds 2, 15 and 17 and of the partition with seeds 3, 5 and
@@ -302,6 +308,8 @@ Other targets:
 | `make mutants-top-256 mutants-top-256-bad` | the derivative's testbench on patched copies of the RTL against their listed outcomes, and once on a list with a wrong outcome, which must fail |
 | `make cases-256 bench-ratio-misses-256` | the derivative's cases from the model at 256 words, and its two listed misses at 4:1 |
 | `make check-window-256 check-window-256-bad` | the derivative's words 256, 300 and 511 of every table window reading 0, leaving words 0, 44 and 255 unchanged and acknowledged in two `clk_reg` cycles as an unmapped address is, and the same testbench failing on the base's 512-word sources |
+| `make check-seq-status check-seq-status-bad` | `SEQ_STATUS` read at every core-side edge from 30 before a trigger to 40 after it, every field from sample *t* − 2, and the same testbench failing on release 1.9's sequencer |
+| `make check-core-reset check-core-reset-bad` | a core reset or a stopped reference at every phase of a core-side access, with the refused response or, in the last `clk_reg` cycle, a normal end, and the same testbench failing on a register port without the refusal in `PORT_CROSS` |
 | `make check-utilization-256-bad top-256-trunk-bad top-256-region-bad` | the derivative's utilization check on copies above and below its band, and its tree and placement stages on settings copies with trunk nodes and a region off the rows, each of which must stop |
 | `make power-breakdown power-breakdown-bad` | power of both routed levels on the workload by group and unit, clock gate open fractions and SRAM access rates, in `build/power` (run `power_breakdown`), and its sum check on a breakdown with the registers left out |
 | `make signoff` | the partition and both tops from a clean checkout to GDS and their hand-offs, the sign-off command at the three levels one at a time, partition first, and the own checks of both tops |
