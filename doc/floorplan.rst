@@ -525,8 +525,8 @@ beside the SRAM row. The top's own area is almost all SRAM and PLL
 (1,447,900 um2 of the 1,522,602 um2), so its utilization hardly moves with
 its own cell count. At 46% it needs about 3.31 mm2 of core less the
 partitions, and the regions were set at 380 um and 125 um, which gives
-3.33 mm2 and 45.7%. The PLL and its halo reach 210 um from the die's west
-edge, which leaves 170 um of width beside the halo for the register port's
+3.33 mm2 and 45.7%. The PLL and its halo reach 220.40 um from the die's west
+edge, which leaves 160 um of width beside the halo for the register port's
 pins and its logic. Scan flops,
 buffers and repair then add about 79,000 um2, so the placed top of release
 1.7 stands at 48.3% (``build/top/reports/layout_check.txt``, run
@@ -562,8 +562,9 @@ Macros
        ``u_sram_gain1``
    * - ``u_pll``
      - N
-     - 10.20 1,533.40
-     - north-west corner, origin on the met5 pitch of 3.4 um
+     - 20.40 1,523.20
+     - north-west corner, with its whole halo inside the die, origin on the
+       met5 pitch of 3.4 um
 
 Each SRAM's port 0 faces the die edge, where its port-0 station stands in
 the edge strip. The macros are found by instance name and master, and
@@ -574,10 +575,24 @@ PLL halo
 
 A 20 um halo around the PLL holds a hard placement blockage and routing
 blockages on met1 to met4, and no rows are left in it, so it gets no cell,
-tap or rail. The halo is cut at the die edge. Wires reach the PLL's met5
-pins across it on met5. The core clock mux is fixed at the PLL's
-``clk_out`` pin just outside the halo, where the trunk of ``clk_core``
-starts.
+tap or rail. Wires reach the PLL's met5 pins across it on met5. The core
+clock mux is fixed at the PLL's ``clk_out`` pin 4 um east of the halo
+(224.48, 1,637.44), where the trunk of ``clk_core`` starts.
+
+The whole halo lies inside the die, so the PLL stands at least 20 um from
+the west and north die edges, with its origin on the met5 pitch of 3.4 um.
+On the west the first such place is six pitches, 20.40 um. On the north the
+origin is the last pitch at or below the die height less the halo and the
+PLL's 140 um: 1,686.40 - 20 - 140 = 1,526.40 um, rounded down to 1,523.20 um
+(448 pitches). The PLL's north edge then stands 23.20 um from the die edge,
+and the halo spans 0.40 to 220.40 um and 1,503.20 to 1,683.20 um. The
+floorplan stops if any part of the halo leaves the die.
+
+The die keeps its size. The core margins lie inside the halo at both edges,
+so the halo takes no row that it did not take before, and the west region
+still holds the register port beside it: 160 um of width up to
+``u_sram_gain0`` and 150 um of north edge for its pins (225.40 to 375.42 um),
+10.2 um less of each than with the halo cut at the die edge.
 
 Pins
 ~~~~
@@ -624,21 +639,26 @@ rows, met4 straps north-south (1.6 um, a pair every 54.28 um) wherever no
 macro is, and met5 straps west-east (3.2 um, a pair every 54.4 um, the two
 straps of a pair 8 um apart) over everything, out to the die's west and east
 edges. The rows in the edge strips reach the grid only through met5 straps
-inside the strip, so the script chooses the met5 offset for each die: each
-strip must hold a strap of ``VDD`` and one of ``VSS``, and no strap may lie
-in the 15 um south of the PLL halo, across which the PLL's south pins are
-reached on met5. With a ``VSS`` strap 2 um south of the halo the router left
-shorts among three of those nets, and with the pairs' straps 27.2 um apart no
-offset met all three conditions. The script fails if a strip lacks a supply
-after the grid is built (run ``top_station_trial``). ``VDD`` and ``VSS`` enter
-as met5 pins, 10 um long, at both ends of each strap, so the drop analysis
-feeds the grid there. The SRAMs join the met5 straps through a macro grid on
-their met4 rings (``vccd1``, ``vssd1``), and the partitions through a macro
-grid on their met4 straps. While the grid is built, met5 is kept off the PLL
-and its halo, so the core grid stays off the PLL, and met4 is kept out of
-the center and middle channels, which have no rows to feed. ``VDD_PLL`` and
+inside the strip, so the script chooses the met5 offset for each die such
+that each strip holds a strap of ``VDD`` and one of ``VSS``, and it fails if
+a strip lacks a supply after the grid is built (run ``top_station_trial``).
+Both tops take the settings' offset of 13.60 um. The PLL's south pins are
+reached on met5 across the 15 um band south of the halo, and with a ``VSS``
+strap 2 um south of the halo the router left shorts among three of those
+nets. While the grid is built, met5 is therefore kept off the PLL, its halo
+and that band, from the die's west edge to the halo's east edge, so the
+core grid stays off the PLL and the straps in the band stop east of the
+halo. The band was once kept free of straps across the whole die, but with
+the PLL 20 um from the edges no offset then met the strips as well (run
+``pll_halo``). Met4 is kept out of the center and middle channels, which
+have no rows to feed. ``VDD`` and ``VSS`` enter as met5 pins, 10 um long, at
+each end of a strap that reaches the die edge (58 of each in ``blff_top``),
+so the drop analysis feeds the grid there. The SRAMs join the met5 straps
+through a macro grid on their met4 rings (``vccd1``, ``vssd1``), and the
+partitions through a macro grid on their met4 straps. ``VDD_PLL`` and
 ``VSS_PLL`` run as 20 um wide met5 straps from the PLL's supply pins straight
-up to their pins on the north edge.
+up to their pins on the north edge (40.40 to 60.40 um and 80.40 to
+100.40 um).
 
 Channels and strips
 ~~~~~~~~~~~~~~~~~~~
@@ -1727,17 +1747,19 @@ at 45.0%, and an aspect of 1.2 to 1.4.
 Macros and pins
 ~~~~~~~~~~~~~~~
 
-The PLL and its 20 um halo stand in the north-west corner, as in the base
-(origin 10.20, 1,492.60). The halo reaches 210.20 um, wider than the west
-region, so it stands over the west end of ``u_harm0`` in the band of the
-north SRAM row. Centred in the span, the SRAM rows would leave the register
-port 113 um between the halo and ``u_sram_gain0``, and its 83 north pins
-103 um, against 170 um and 160 um in release 1.8. The rows therefore stand at
-a share of 0.8 of the spare span west of them, so that ``u_sram_gain0``
-starts at 396.98 um and the register port keeps 186.78 um beside the halo.
-Its pins take the north edge from 215.20 to 391.98 um in release 1.8's three
-stretches (``pll_ref_clk`` and the resets 215.20 to 225.81, the request and
-address 225.81 to 268.23, the data 268.23 to 391.98). ``u_sram_freq``
+The PLL and its 20 um halo stand in the north-west corner by the base's rule,
+with the origin at 20.40, 1,482.40 (1,645.60 - 20 - 140 = 1,485.60 um,
+rounded down to 436 pitches of 3.4 um), so the halo lies 0.40 um inside the
+west edge and 3.20 um inside the north edge. The halo reaches 220.40 um,
+wider than the west region, so it stands over the west end of ``u_harm0`` in
+the band of the north SRAM row. Centred in the span, the SRAM rows would
+leave the register port 103 um between the halo and ``u_sram_gain0``, and its
+83 north pins 93 um, against 160 um and 150 um in the base. The rows
+therefore stand at a share of 0.8 of the spare span west of them, so that
+``u_sram_gain0`` starts at 396.98 um and the register port keeps 176.58 um
+beside the halo. Its pins take the north edge from 225.40 to 391.98 um in
+the base's three stretches (``pll_ref_clk`` and the resets 225.40 to 235.39,
+the request and address 235.39 to 275.37, the data 275.37 to 391.98). ``u_sram_freq``
 (936.76 to 1,416.54) lies across the join of the partitions (1,090.66 to
 1,115.50), ``u_sram_gain0`` and ``u_sram_gain2`` over ``u_harm0`` and
 ``u_harm2``, ``u_sram_gain1`` and ``u_sram_gain3`` (1,476.54 to 1,956.28)

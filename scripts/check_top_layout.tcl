@@ -177,14 +177,18 @@ if {[dict get $level_targets $level srams_over_partitions]} {
 # Check the PLL corner and halo
 set pll [find_macro $pll_instance]
 lassign [lmap value [box_of [$pll getBBox]] {um $value}] px1 py1 px2 py2
-verdict "PLL corner" [expr {$px1 - [um [$core xMin]] < 5.0 && [um [$core yMax]] - $py2 < 5.0}] \
-  [format "at %.2f %.2f, core corner %.2f %.2f" $px1 $py2 [um [$core xMin]] [um [$core yMax]]]
+# The PLL stands at least the halo's width, and less than 5 um more, from the west and north die edges.
+set west_gap [expr {$px1 - [um [$die xMin]]}]
+set north_gap [expr {[um [$die yMax]] - $py2}]
+verdict "PLL corner" [expr {$west_gap >= $halo_target && $west_gap < $halo_target + 5.0 \
+  && $north_gap >= $halo_target && $north_gap < $halo_target + 5.0}] \
+  [format "at %.2f %.2f, %.2f um from the west edge and %.2f um from the north edge" $px1 $py2 $west_gap $north_gap]
 set gain0_west [lindex [bbox_um u_sram_gain0] 0]
 verdict "PLL west of u_sram_gain0" [expr {$px2 + $halo_target < $gain0_west}] \
   [format "halo to %.2f, u_sram_gain0 from %.2f" [expr {$px2 + $halo_target}] $gain0_west]
 set halo_dbu [expr {round($halo_target * $dbu)}]
-set halo [list [expr {max([$die xMin], round($px1 * $dbu) - $halo_dbu)}] [expr {round($py1 * $dbu) - $halo_dbu}] \
-  [expr {round($px2 * $dbu) + $halo_dbu}] [expr {min([$die yMax], round($py2 * $dbu) + $halo_dbu)}]]
+set halo [list [expr {round($px1 * $dbu) - $halo_dbu}] [expr {round($py1 * $dbu) - $halo_dbu}] \
+  [expr {round($px2 * $dbu) + $halo_dbu}] [expr {round($py2 * $dbu) + $halo_dbu}]]
 set cells_inside 0
 foreach inst [$block getInsts] {
   if {$inst eq $pll} continue

@@ -133,8 +133,10 @@ foreach {row names} $sram_rows {
 }
 
 # Place the PLL in the north-west corner, on the met5 track grid
-set pll_x [snap_up $margin_x $pll_track_pitch]
-set pll_y [snap_down [expr {$die_height - $margin_y - $pll_height}] $pll_track_pitch]
+# The PLL stands at least its halo's width from the west and north die edges,
+# so that the whole halo lies inside the die.
+set pll_x [snap_up $pll_halo $pll_track_pitch]
+set pll_y [snap_down [expr {$die_height - $pll_halo - $pll_height}] $pll_track_pitch]
 place_macro -macro_name [$pll getName] -location [list $pll_x $pll_y] -orientation R0 -exact
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
@@ -142,15 +144,20 @@ foreach inst [$block getInsts] {
 
 # Keep the PLL halo free of cells and of met1 to met4
 set halo_box [list \
-  [dbu [expr {max(0.0, $pll_x - $pll_halo)}]] \
+  [dbu [expr {$pll_x - $pll_halo}]] \
   [dbu [expr {$pll_y - $pll_halo}]] \
   [dbu [expr {$pll_x + $pll_width + $pll_halo}]] \
-  [dbu [expr {min($die_height, $pll_y + $pll_height + $pll_halo)}]]]
+  [dbu [expr {$pll_y + $pll_height + $pll_halo}]]]
+lassign $halo_box halo_x1 halo_y1 halo_x2 halo_y2
+if {$halo_x1 < 0 || $halo_y1 < 0 || $halo_x2 > [dbu $die_width] || $halo_y2 > [dbu $die_height]} {
+  error [format "the PLL halo %.2f %.2f %.2f %.2f leaves the die" {*}[lmap v $halo_box {um $v}]]
+}
 set halo_blockage [odb::dbBlockage_create $block {*}$halo_box]
 foreach layer_name $pll_halo_layers {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] {*}$halo_box
 }
-puts [format "PLL at %.2f %.2f, halo %.2f %.2f %.2f %.2f" $pll_x $pll_y {*}[lmap v $halo_box {um $v}]]
+puts [format "PLL at %.2f %.2f, halo %.2f %.2f %.2f %.2f, %.2f um inside the west edge and %.2f um inside the north edge" \
+  $pll_x $pll_y {*}[lmap v $halo_box {um $v}] [um $halo_x1] [expr {$die_height - [um $halo_y2]}]]
 
 # Cut rows out of a box
 # tapcell cuts rows around macros by one margin for all, so the halo, which
@@ -180,7 +187,6 @@ proc cut_rows_in {x1 y1 x2 y2} {
 }
 # The rows stop a little short of the halo, so that no cell's met1 comes within
 # the spacing rule of the halo's routing blockage.
-lassign $halo_box halo_x1 halo_y1 halo_x2 halo_y2
 set row_clearance [dbu $pll_row_clearance]
 cut_rows_in $halo_x1 [expr {$halo_y1 - $row_clearance}] [expr {$halo_x2 + $row_clearance}] $halo_y2
 

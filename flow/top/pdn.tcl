@@ -40,14 +40,20 @@ add_global_connection -net $pll_power_net -inst_pattern "^$pll_instance\$" -pin_
 add_global_connection -net $pll_ground_net -inst_pattern "^$pll_instance\$" -pin_pattern "^$pll_ground_net\$" -ground
 global_connect
 
-# Keep met5 of the core grid off the PLL and its halo
+# Keep met5 of the core grid off the PLL, its halo and the band south of it
 # The obstruction lives only while the grid is built, so that signals can
-# still cross the halo on met5 to the PLL's pins.
+# still cross the halo on met5 to the PLL's pins. It runs on to the west and
+# north die edges, because the straps would otherwise leave stubs in the
+# narrow gap between the halo and the edge. The PLL's south pins are reached
+# on met5 across the band south of the halo: with a strap 2 um below the
+# halo, the router left shorts among three of those nets, so straps there
+# stop at the halo's east edge.
 set pll_box [$pll getBBox]
 set halo [dbu $pll_halo]
-set met5_keepout [odb::dbObstruction_create $block $met5 \
-  [expr {max([$die xMin], [$pll_box xMin] - $halo)}] [expr {[$pll_box yMin] - $halo}] \
-  [expr {[$pll_box xMax] + $halo}] [$die yMax]]
+set pll_access_x2 [expr {[$pll_box xMax] + $halo}]
+set pll_access_y2 [expr {[$pll_box yMin] - $halo}]
+set pll_access_y1 [expr {$pll_access_y2 - [dbu $pll_access_clearance]}]
+set met5_keepout [odb::dbObstruction_create $block $met5 [$die xMin] $pll_access_y1 $pll_access_x2 [$die yMax]]
 
 # Keep met4 of the core grid out of the plain channels
 # They have no rows to feed, and a strap along the middle channel took its
@@ -91,12 +97,6 @@ set pair_step [dbu [expr {$met5_width + $met5_spacing}]]
 set half_width [expr {[dbu $met5_width] / 2}]
 set strap_clearance [dbu 1.0]
 
-# No strap may lie just south of the PLL halo either, where the PLL's south
-# pins are reached on met5: with a strap 2 um below the halo, the router left
-# shorts among three of those nets.
-set pll_access_y2 [expr {[$pll_box yMin] - $halo}]
-set pll_access_y1 [expr {$pll_access_y2 - [dbu $pll_access_clearance]}]
-
 # List the strap centres of an offset, each with its supply's place in the pair
 proc strap_centres {offset} {
   set centres {}
@@ -118,10 +118,6 @@ proc offset_fits {offset} {
     }
     if {[llength [lsort -unique $supplies]] < 2} { return 0 }
   }
-  foreach centre $centres {
-    set y [lindex $centre 0]
-    if {$y + $::half_width > $::pll_access_y1 && $y - $::half_width < $::pll_access_y2} { return 0 }
-  }
   return 1
 }
 set met5_offset_found ""
@@ -133,7 +129,7 @@ for {set offset [dbu $met5_offset]} {$offset < [dbu $met5_offset] + [dbu $met5_p
   }
 }
 if {$met5_offset_found eq ""} {
-  error "no met5 offset puts straps of both supplies in both edge strips and none south of the PLL halo: widen the strips"
+  error "no met5 offset puts straps of both supplies in both edge strips: widen the strips"
 }
 set met5_offset $met5_offset_found
 puts [format "met5 offset %.2f um, edge strips %s" $met5_offset [lmap strip $strips {lmap y $strip {format %.2f [um $y]}}]]
@@ -178,12 +174,13 @@ foreach strip $strips {
   }
 }
 
-# Check that no core strap lies south of the PLL halo, where its pins are reached
+# Check that no core strap lies in the band south of the PLL halo, where its pins are reached
 foreach net_name [list $power_net $ground_net] {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach sbox [$swire getWires] {
-      if {[$sbox getTechLayer] eq $met5 && ![$sbox isVia] && [$sbox yMax] > $pll_access_y1 && [$sbox yMin] < $pll_access_y2} {
-        error [format "a met5 strap of %s lies at %.2f, south of the PLL halo" $net_name [um [$sbox yMin]]]
+      if {[$sbox getTechLayer] eq $met5 && ![$sbox isVia] && [$sbox yMax] > $pll_access_y1 && [$sbox yMin] < $pll_access_y2
+          && [$sbox xMin] < $pll_access_x2} {
+        error [format "a met5 strap of %s lies at %.2f %.2f, south of the PLL halo" $net_name [um [$sbox xMin]] [um [$sbox yMin]]]
       }
     }
   }

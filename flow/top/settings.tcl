@@ -134,7 +134,8 @@ set met5_spacing 8.00
 set met5_offset 13.60
 set supply_pin_length 10.0
 set pll_feed_width 20.0
-# met5 kept free of straps south of the PLL halo, for the PLL's south pins
+# Depth of the band south of the PLL halo kept free of met5 straps as far east
+# as the halo, for the PLL's south pins
 set pll_access_clearance 15.0
 
 # Placement
