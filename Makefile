@@ -609,7 +609,7 @@ SRAM_WRAPPER := $(basename $(notdir $(filter rtl/blff_sram_%x32.sv,$(TOP_DESIGN_
 # Own checks of the derivative, each in the derivative's own folders
 LEVEL_256_TARGETS := checks power-breakdown power-breakdown-bad power-breakdown-fast power-breakdown-fast-bad \
   ir-drop ir-drop-fast ir-drop-bad sram-read-times sram-read-times-bad check-flat-timing check-flat-kit \
-  check-clock-tree check-pll-layout check-spares check-spares-placed check-spares-bad-regions check-capture-bounds \
+  check-clock-tree check-pll-layout check-pll-layout-bad check-spares check-spares-placed check-spares-bad-regions check-capture-bounds \
   check-capture-sdc check-scan-top check-scan-capture check-registers check-sram-pins check-sram-pins-bad \
   check-reset-x check-reset-x-netlist spare-gate-trial handoff handoff-notes-bad
 .PHONY: $(addsuffix -256,$(LEVEL_256_TARGETS))
@@ -986,6 +986,28 @@ check-flat-kit:
 
 check-pll-layout:
 	$(call run_check,CHECK_DEF=$(TB)/final/$(TOP).def openroad -exit -no_init -no_splash scripts/check_pll_layout.tcl,$(CHECKS)/pll_layout.log)
+
+# Release 1.9's routed top, whose PLL halo leaves the die at the west and north edges: the PLL check must fail
+# on the halo alone
+# The target builds no layout. Route the top of commit 6bf12a7 in a checkout of its own and give its
+# build/top/final/blff_top.def as PLL_BAD_DEF (check-pll-layout-bad-256 takes that of the derivative).
+PLL_BAD_DEF ?=
+PLL_BAD_HASH := $(if $(filter blff_top_256,$(TOP_LEVEL)),f6ad6978dc6c,7040f685cac6)
+PLL_BAD_LOG := $(CHECKS)/pll_layout_bad.log
+.PHONY: check-pll-layout-bad
+check-pll-layout-bad:
+	@test -n '$(PLL_BAD_DEF)' || { echo "PLL layout check on release 1.9's layout: FAIL, no PLL_BAD_DEF given (routed DEF $(PLL_BAD_HASH))"; exit 1; }
+	@hash=$$(sha256sum '$(PLL_BAD_DEF)' | cut -c1-12); test "$$hash" = $(PLL_BAD_HASH) \
+	  || { echo "PLL layout check on release 1.9's layout: FAIL, $(PLL_BAD_DEF) reads $${hash:-nothing}, not $(PLL_BAD_HASH)"; exit 1; }
+	mkdir -p $(CHECKS)
+	CHECK_DEF='$(PLL_BAD_DEF)' timeout $(CHECK_TIME_LIMIT) openroad -exit -no_init -no_splash scripts/check_pll_layout.tcl \
+	  > $(PLL_BAD_LOG) 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL) |^PLL layout check' $(PLL_BAD_LOG) | sed 's/^/  bad input: /; s/$$/ (expected)/'; \
+	  failures=$$(grep -E '^FAIL ' $(PLL_BAD_LOG) | sed 's/: .*//' | tr -s ' '); \
+	  if [ $$status -eq 1 ] && [ "$$failures" = "FAIL halo inside the die" ] && grep -q '^PLL layout check: FAIL$$' $(PLL_BAD_LOG); then \
+	    echo "PLL layout check on release 1.9's layout fails on the halo alone: PASS"; \
+	  else grep -v -i warning $(PLL_BAD_LOG) | tail -5; \
+	    echo "PLL layout check on release 1.9's layout: FAIL, exit $$status and failures '$$failures', where only the halo must fail"; exit 1; fi
 
 # SRAM read paths, flat across both levels at ss_100C_1v60, in both grades
 # Each read port's worst slack from its read data, the SRAM's read delay on

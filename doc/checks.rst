@@ -85,8 +85,9 @@ counts as a failure.
      - routed DEF of the top and the partition
    * - ``check-pll-layout``
      - ``scripts/check_pll_layout.tcl``
-     - no cell and no met1 to met4 shape in the PLL halo, no core grid over
-       the PLL, and ``VDD_PLL`` and ``VSS_PLL`` on met5 from the north edge
+     - the whole PLL halo inside the die, no cell and no met1 to met4 shape
+       in it, no core grid over the PLL, and ``VDD_PLL`` and ``VSS_PLL`` on
+       met5 from the north edge
      - routed top DEF
    * - ``check-scan-capture``
      - ``scripts/prove_scan_capture.py``
@@ -748,6 +749,8 @@ the hand-over needs it.
 
    * - Check
      - Passes when
+   * - halo inside the die
+     - the PLL's outline widened by 20 um on every side lies within the die
    * - cells in the halo
      - no instance but the PLL overlaps the PLL's outline widened by 20 um
    * - met1 to met4 in the halo
@@ -763,10 +766,22 @@ the hand-over needs it.
      - the net's met5 shapes join every edge pin to the PLL's pin, and the
        net has no shape on another layer
 
-Routed wires are decoded segment by segment and widened by half their
+The halo is the whole widened outline, never cut at the die edge, so a
+PLL placed closer than 20 um to an edge fails the first check, and the other
+checks search the whole halo. Routed wires are decoded segment by segment and widened by half their
 layer's width. A via counts on both its layers with its whole extent, and a
 patch with its own rectangle. Shapes inside the partitions and SRAMs are not
 in the top's DEF and are not searched.
+
+``make check-pll-layout-bad PLL_BAD_DEF=FILE`` runs the check on release
+1.9's routed top, whose halo was cut at the die edge, and passes only when
+the check fails on ``halo inside the die`` and on nothing else. The target
+builds no layout and compares the first 12 hex digits of the file's SHA-256
+with ``7040f685cac6`` (``f6ad6978dc6c`` for ``check-pll-layout-bad-256``), so
+you route the top of commit ``6bf12a7`` in a checkout of its own and give its
+``build/top/final/blff_top.def``. Without ``PLL_BAD_DEF``, or with another
+file, the target fails. CI does not run it, since CI builds no routed layout
+of release 1.9.
 
 The static drop of the PLL rail needs no script of its own. The sign-off
 command's ``ir`` check judges every supply net, ``VDD_PLL`` among them,
@@ -1418,6 +1433,11 @@ their own bad inputs on every run, in ``build/checks/capture_sdc`` and
        the PLL and the ``VDD_PLL`` strap cut short of the PLL's pin
      - FAIL on the cells, the met1 to met4 shapes, ``VDD`` over the PLL and
        ``VDD_PLL`` on met5, which reaches the PLL pin no more
+   * - ``check-pll-layout-bad``
+     - release 1.9's routed ``blff_top`` (DEF ``7040f685cac6``), whose PLL
+       stands 10.20 um from the west edge and 13.00 um from the north edge
+     - FAIL on the halo alone, 9.80 um outside the west edge and 7.00 um
+       outside the north edge, every other item passing (run ``pll_halo``)
    * - ``check-capture-sdc``
      - each level's constraints with ``scan_en`` held at 1 in
        ``scan_capture``, written by the timer

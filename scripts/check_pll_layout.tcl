@@ -135,12 +135,28 @@ proc wire_shapes {wire} {
   error "PLL layout check: wire of [[$wire getNet] getName] does not end"
 }
 
-# Halo around the PLL, cut at the die edge
+# Halo around the PLL
 set pll_box [box_of [$pll getBBox]]
 set halo_dbu [expr {round($pll_halo * $dbu)}]
-set halo [list [expr {max([$die xMin], [lindex $pll_box 0] - $halo_dbu)}] [expr {max([$die yMin], [lindex $pll_box 1] - $halo_dbu)}] \
-  [expr {min([$die xMax], [lindex $pll_box 2] + $halo_dbu)}] [expr {min([$die yMax], [lindex $pll_box 3] + $halo_dbu)}]]
-puts [format "PLL at %.2f %.2f to %.2f %.2f um, halo of %.1f um" {*}[lmap value $pll_box {expr {$value / double($dbu)}}] $pll_halo]
+set halo [list [expr {[lindex $pll_box 0] - $halo_dbu}] [expr {[lindex $pll_box 1] - $halo_dbu}] \
+  [expr {[lindex $pll_box 2] + $halo_dbu}] [expr {[lindex $pll_box 3] + $halo_dbu}]]
+proc um_list {values} { lmap value $values {format %.2f [expr {$value / double($::dbu)}]} }
+puts "PLL at [um_list $pll_box] um, halo of $pll_halo um at [um_list $halo] um, die [um_list [box_of $die]] um"
+
+# Check that the whole halo lies inside the die
+# Each figure is how far the halo stays inside that die edge, negative where it leaves the die.
+set die_box [box_of $die]
+set margins [list \
+  west [expr {[lindex $halo 0] - [lindex $die_box 0]}] south [expr {[lindex $halo 1] - [lindex $die_box 1]}] \
+  east [expr {[lindex $die_box 2] - [lindex $halo 2]}] north [expr {[lindex $die_box 3] - [lindex $halo 3]}]]
+set outside {}
+set margin_text {}
+foreach {edge margin} $margins {
+  if {$margin < 0} { lappend outside $edge }
+  lappend margin_text [format "%s %.2f" $edge [expr {$margin / double($dbu)}]]
+}
+verdict "halo inside the die" [expr {[llength $outside] == 0}] \
+  "[join $margin_text {, }] um inside the edges[expr {[llength $outside] ? ", outside at $outside" : ""}]"
 
 # Check that no cell stands in the halo
 set inside {}
