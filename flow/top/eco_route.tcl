@@ -41,20 +41,33 @@ detailed_route -check_only -output_drc $report_dir/eco_check.rpt
 read_extraction final
 report_check_types -max_slew -max_capacitance -violators
 
-# Repair again on the routed wires until no slew or capacitance miss is left
+# Repair again on the routed wires until no slew, capacitance or setup miss is left
 # The repair above sizes its new buffers on estimated wires. One of them,
 # load_slew17709 onto the scan data pin of u_accum.product_low[31], reached
 # 0.55 ns at ss_100C_1v60 once routed, over the 0.5 ns limit.
+# It also sizes them without regard to timing. On the derivative it strung
+# clkbuf_1 and buf_1 cells along the register port's read select, which runs
+# the west region's length twice, and u_regs.core_rdata[25] missed its 10 ns
+# bound by 0.37 ns at ss_100C_1v60 (run pll_halo), so setup is repaired on the
+# routed wires as well.
 set repair_rounds 3
 set round 0
-while {[set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]] > 0} {
+while {1} {
+  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set setup_slack [worst_slack -max -corner slow]
+  if {$misses == 0 && $setup_slack >= 0} break
   incr round
-  puts "slew and capacitance misses on routed wires before round $round: $misses"
+  puts [format "misses on routed wires before round %d: %d of slew and capacitance, setup %.3f ns at slow" $round $misses $setup_slack]
   if {$round > $repair_rounds} {
-    error "$misses slew or capacitance misses left after $repair_rounds repairs on routed wires"
+    error [format "%d slew or capacitance misses and setup at %.3f ns left after %d repairs on routed wires" $misses $setup_slack $repair_rounds]
   }
   keep_npc_cells
-  repair_design_all
+  if {$misses > 0} {
+    repair_design_all
+  }
+  if {$setup_slack < 0} {
+    repair_timing -setup -setup_margin $routed_setup_margin -max_utilization $max_utilization
+  }
   detailed_placement
   check_placement -verbose
   route_top
@@ -62,7 +75,7 @@ while {[set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitanc
   puts "antenna violations after repair round $round: $antennas"
   read_extraction final
 }
-puts "slew and capacitance misses on routed wires: 0 after $round repair rounds"
+puts "slew, capacitance and setup misses on routed wires: 0 after $round repair rounds"
 report_worst_slack -max
 report_worst_slack -min
 save_stage 6_eco

@@ -323,6 +323,8 @@ set congestion_bin 100
 # Hold ECO on the routed top, at the corner that binds hold
 set eco_corner ff_n40C_1v95
 set eco_hold_margin 0.05
+# Setup kept in hand where the ECO route repairs setup on routed wires
+set routed_setup_margin 0.05
 
 # Hold repair of the capture cycle, with func's bounds loaded (doc/floorplan.rst, Capture cycle)
 # In capture the test clock reaches the clk_core flops 0.3 to 0.4 ns after the
