@@ -1386,7 +1386,13 @@ Four stages then close hold on the routed wires. ``flow/top/eco.tcl``
 repairs hold at ff_n40C_1v95 alone on the extracted wires, since sessions
 with both corners loaded time the forwarded clocks with mixed delays.
 ``flow/top/eco_route.tcl`` routes the new cells and repairs slew and
-capacitance at both corners. ``flow/top/eco_hold_final.tcl`` repairs the
+capacitance at both corners. Its repair sizes buffers without regard to
+timing, so the stage also repairs setup at ss_100C_1v60 on the routed wires
+whenever a path misses, aiming at 0.05 ns, and routes and extracts again
+after each round, in at most three rounds. In the derivative of run
+``pll_halo`` the slew repair had left the register port's read paths from
+``u_regs.hold_addr`` to ``u_regs.core_rdata`` 0.160 ns short of their 10 ns
+bound, and one round closed them. ``flow/top/eco_hold_final.tcl`` repairs the
 hold misses that the slew repair left, again at ff_n40C_1v95 alone, with
 every routed cell locked but those that the NPC check names on the slew
 repair's layout, and reroutes only the nets of the new and moved cells. On

@@ -131,7 +131,7 @@ and every figure of this table that it measured came out the same.
 | Routing layers | met1-met4 partition, met1-met5 top | as limited | sign-off `routing` |
 | Static IR drop, core rail | 1% partition + 2% top | 0.006% + 0.186% at 75 MHz; 0.008% + 0.201% at 100 MHz (own run, ground rail; supply 0.193%) | sign-off `ir`, `make ir-drop-fast` |
 | Static IR drop, PLL rail | at most 2% | 0.003% | sign-off `ir` |
-| PLL halo and supply on the routed top | no cell or met1-met4 shape in the halo, rail on met5 from the north | met | `make check-pll-layout` |
+| PLL halo and supply on the routed top | the whole 20 um halo inside the die with no cell or met1-met4 shape in it, rail on met5 from the north | met, halo 0.40 um inside the west edge and 3.20 um inside the north edge (run `pll_halo`) | `make check-pll-layout` |
 | Slew, capacitance and fanout | Liberty's and the SDC's limits | no miss at either level (25 of 25 and 37 of 37 items) | sign-off `electrical` |
 | Cells per partition, top's own | about 17,000, 11,000 | 14,086, 4,624 | sign-off `size` |
 | Coverage, lines and branches | at least 90% | 100% and 99.80% (top), 100% and 99.71% (partition) | sign-off `coverage` |
@@ -177,7 +177,7 @@ the table above.
 | Routing layers, DRC and LVS | met1-met5, clean | as limited, clean | sign-off `routing`, `drc`, `lvs` |
 | Static IR drop, core rail | 1% partition + 2% top | 0.181% at the top (sign-off); own runs 0.006% + 0.182% at 75 MHz, 0.008% + 0.200% at 100 MHz (run `release_1_9`, its power step finished in the same clone after the release's submission) | sign-off `ir`, `make ir-drop-256 ir-drop-fast-256` |
 | Static IR drop, PLL rail | at most 2% | 0.003% | sign-off `ir`, `make ir-drop-256` |
-| PLL halo and supply on the routed top | no cell or met1-met4 shape in the halo, rail on met5 from the north | met | `make check-pll-layout-256` |
+| PLL halo and supply on the routed top | the whole 20 um halo inside the die with no cell or met1-met4 shape in it, rail on met5 from the north | met, halo 0.40 um inside the west edge and 3.20 um inside the north edge (run `pll_halo`) | `make check-pll-layout-256` |
 | Power on the workload at 75 MHz | top's own cells 7.90 mW, top 65.5 mW (goals) | 6.301 mW, 62.304 mW | sign-off `power` and `goals` |
 | Power at 100 MHz (reported, not a goal) | none | top's own cells 8.890 mW, top 72.314 mW (estimate; run `release_1_9`, power step finished after the release's submission) | `make power-breakdown-fast-256` |
 | SRAM read time after the falling edge at which every read path holds at ss | estimate, to be confirmed | 1.991 ns at 100 MHz, 3.506 ns at 75 MHz (view's figure, before the 10% derate) | `make sram-read-times-256` |
