@@ -134,7 +134,8 @@ set met5_spacing 8.00
 set met5_offset 13.60
 set supply_pin_length 10.0
 set pll_feed_width 20.0
-# met5 kept free of straps south of the PLL halo, for the PLL's south pins
+# Depth of the band south of the PLL halo kept free of met5 straps as far east
+# as the halo, for the PLL's south pins
 set pll_access_clearance 15.0
 
 # Placement
@@ -322,6 +323,8 @@ set congestion_bin 100
 # Hold ECO on the routed top, at the corner that binds hold
 set eco_corner ff_n40C_1v95
 set eco_hold_margin 0.05
+# Setup kept in hand where the ECO route repairs setup on routed wires
+set routed_setup_margin 0.05
 
 # Hold repair of the capture cycle, with func's bounds loaded (doc/floorplan.rst, Capture cycle)
 # In capture the test clock reaches the clk_core flops 0.3 to 0.4 ns after the
