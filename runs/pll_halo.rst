@@ -180,6 +180,15 @@ levels, and each passed. Flat setup at ss_100C_1v60 in ``func`` and
 0.240 ns of skew across both levels in ``blff_top``, and 4.459 ns and
 0.279 ns in ``blff_top_256``.
 
+``make -k checks`` and ``make -k checks-256`` then passed on both tops,
+109 passing lines each and no failure. The floorplans read 45.9771% and
+45.4627% (``check-utilization``), and flat ``func_fast`` setup on the kit's
+maximum RC reads +0.634 ns in ``blff_top`` (the partition's path, as in
+release 1.8) and +0.144 ns in ``blff_top_256``. The latest SRAM read at
+which every read path still holds at 100 MHz is 2.108 ns in ``blff_top``
+(release 1.8: 2.224 ns) and 1.830 ns in ``blff_top_256``, both estimates on
+the SRAMs' typical views.
+
 What got worse
 --------------
 
