@@ -14,7 +14,7 @@ set sram_lib $build_dir/kit/${sram_master}_TT_1p8V_25C.lib
 # row, so they set the span. The west region carries every wire that runs
 # the die's height west of the partitions, so it takes 15 um of the east
 # region's width. The SRAM rows stand east of the span's middle, so that the
-# register port keeps about 170 um beside the PLL halo, as in release 1.8.
+# register port keeps about 177 um beside the PLL halo (blff_top: 160 um).
 set west_region 200.0
 set east_region 110.0
 set sram_west_share 0.8
