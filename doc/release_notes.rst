@@ -21,6 +21,62 @@ routed layouts release 1.9 keeps. The derivative's figures are in the run
 record of ``release_1_9`` (``runs/release_1_9.rst``). These notes quote
 only the figures that explain a change, each with the run that made it.
 
+Release 1.10
+------------
+
+Release 1.10 mends three faults of release 1.9 at both tops, ``blff_top`` and
+``blff_top_256``, and lays both out again. The partition is release 1.8's as
+signed off (routed DEF ``00ce20133fba``). Pins, clocks, modes, dies and
+register map are unchanged.
+
+Core reset during a register access
+   In release 1.9 the core reset cleared the ready flag's synchronizer in
+   the register port, whose output went straight into the handshake's
+   state, ``reg_ack``, ``refused`` and ``xfer_req``. A reset near a
+   ``clk_reg`` edge could split them, and the port could then hang with
+   ``reg_ack`` low, or keep ``STATUS`` bit 1 low until ``reg_rst_n``. One
+   ``clk_reg`` flop that the core reset leaves alone now takes the flag for
+   every register that reads it. A core reset during a core-side access
+   still ends it with the refused response, with ``reg_ack`` at the second
+   ``clk_reg`` edge after the reset, except within the last ``clk_reg``
+   cycle before ``reg_ack`` rises, where the access ends normally
+   (:doc:`interface`, Where requests meet). Core ready reaches ``STATUS``
+   one cycle later after a reset. Sign-off's reset crossing entry names
+   the two reset synchronizers alone, and the ready flag has an entry of
+   three stages, which fails on release 1.9's routed top and passes on
+   this one (run ``core_ready_crossing``).
+``SEQ_STATUS`` at the load frame
+   Bit 17 read as set in 15 snapshots and bit 16 rose one snapshot early.
+   Every field of a read now shows the state after sample *t* − 2, with
+   the load frame in 16 snapshots (:doc:`interface`, Register map; run
+   ``seq_status_bench``).
+PLL halo
+   The PLL stood at the core margin, 10.2 um from the west and north die
+   edges, and the floorplan and the PLL layout check cut its 20 um halo at
+   the die edge. The PLL now stands 20.4 um from the west edge and
+   23.2 um from the north edge on its met5 pitch, the whole halo lies in
+   the die, and the check fails when any part of it does not, as it does on
+   release 1.9's routed tops (run ``pll_halo``). Met5 straps are kept out
+   of the band south of the halo only as far east as the halo, so
+   ``blff_top`` has 58 ``VDD`` and 58 ``VSS`` pins where it had 59.
+Layout
+   The ECO route stage also repairs setup on the routed wires while a path
+   misses, aiming at 0.05 ns, since the derivative's register port read
+   paths missed ``func_fast`` after the slew repair (run ``pll_halo``).
+Verification
+   ``make check-seq-status`` and ``make check-core-reset`` read
+   ``SEQ_STATUS`` at every edge around a trigger and meet core-side
+   accesses with a core reset at every phase, each with a bad input, in CI.
+   The proofs against releases 1.3 to 1.8 take the register port and
+   sequencer mend into each release's sources, and release 1.8's sources
+   without it fail where it changed them (run ``fold_equivalence``).
+Documents
+   The interface now gives the edges of a ``SEQ_STATUS`` read, the fall of
+   ``reg_ack``, table access times of 7 to 9 and 8 or 9 ``clk_reg`` cycles,
+   the supported dividers, the reset release in ``test_mode`` and when
+   ``test_mode`` may change, and the specification which writes a
+   trigger's working copies take.
+
 Release 1.9
 -----------
 
