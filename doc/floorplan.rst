@@ -1418,7 +1418,7 @@ empty cell, and the top's pin shapes are copied from datatype 16 to 20.
 
 .. figure:: images/blff_top_routed.png
 
-   The routed top of run ``release_1_2``, drawn by ``make top-image-routed``
+   The routed top of run ``release_1_10``, drawn by ``make top-image-routed``
    (``flow/top/image_routed.tcl``). Power is left out, and the spare cell
    groups are highlighted (yellow bars).
 
@@ -1869,8 +1869,8 @@ report of run ``top_256_routed``.
 Placement and routing
 ~~~~~~~~~~~~~~~~~~~~~
 
-The figures below are those of run ``top_256_routed``, whose routed DEF
-starts ``f6ad6978dc6c``.
+The figures below are those of run ``release_1_10``, whose routed DEF
+starts ``d8e312c8af43``.
 
 .. list-table::
    :header-rows: 1
@@ -1878,31 +1878,33 @@ starts ``f6ad6978dc6c``.
    * - Figure
      - Value
    * - placed utilization, layout check
-     - 48.3%, 59 passed
+     - 48.6%, 59 passed
    * - setup at placement, ss_100C_1v60
-     - +1.091 ns
+     - +0.695 ns
    * - global route overflow at placement, after the tree
-     - 292 tracks, 18 tracks
+     - 741 tracks, 48 tracks
    * - detailed route violations, antennas
      - 0, 0
    * - insertion, top skew, skew of both levels
-     - 4.268 ns, 0.163 ns, 0.309 ns
+     - 4.430 ns, 0.145 ns, 0.300 ns
    * - sign-off setup and hold, worst of the four modes
-     - +0.682 ns (``func_fast`` at ss_100C_1v60), +0.067 ns
-       (``scan_capture`` at ff_n40C_1v95)
-   * - sign-off's clock latency and skew, IR drop
-     - 5.162 ns, 0.318 ns, 0.180%
+     - +0.145 ns (``func`` and ``func_fast`` at ss_100C_1v60), +0.082 ns
+       (``func`` at ff_n40C_1v95)
+   * - sign-off IR drop, supply rail
+     - 0.202%
 
-The middle channel carries most of what overflow is left. The phase feeds
+At placement the middle channel carries most of the overflow. The phase feeds
 of ``u_harm1`` and ``u_harm3`` and the contributions of ``u_harm2`` enter it
 from the south, as in release 1.8, and without spare width east of the
 partitions, repair's nets of the stations' ring between ``u_station_gain1``
-and ``u_station_gain3`` and of ``u_harm1``'s scan pins take it too. The
-detailed router closes it without a violation.
+and ``u_station_gain3`` and of ``u_harm1``'s scan pins take it too. After
+the tree the 48 tracks left lie along the west region (x below 200 um, y
+500 to 1,500 um), where the register port's read paths run (run
+``pll_halo``). The detailed router closes both without a violation.
 
 .. figure:: images/blff_top_256_routed.png
 
-   The routed derivative of run ``top_256_routed``, drawn by
+   The routed derivative of run ``release_1_10``, drawn by
    ``make top-256-image-routed``.
 
 Checks

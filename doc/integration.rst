@@ -128,7 +128,9 @@ The outline is the abstract's ``SIZE`` (:doc:`floorplan`, Top). Place the
 block unrotated, with the PLL in its north-west corner, so that the converter
 ports face the converter blocks and the PLL's supply pins face the north.
 Every layer from met1 to met5 is used inside the block, so the chip routes
-nothing across it.
+nothing across it. The PLL stands 20.4 um from the west and 23.2 um from the
+north edge, and its whole 20 um halo lies inside the block, so the chip needs
+no keep-out beyond the block's edge for it.
 
 .. list-table::
    :header-rows: 1

@@ -16,9 +16,9 @@ PLL as a black box. From release 1.9 a derivative, ``blff_top_256``, holds
 the block.
 
 Every measured figure of ``blff_harmonic`` and ``blff_top`` is on
-:doc:`release_figures`, which is generated from run ``release_1_8``, whose
-routed layouts release 1.9 keeps. The derivative's figures are in the run
-record of ``release_1_9`` (``runs/release_1_9.rst``). These notes quote
+:doc:`release_figures`, which is generated from run ``release_1_10``. The
+derivative's figures are in the run record of ``release_1_10``
+(``runs/release_1_10.rst``). These notes quote
 only the figures that explain a change, each with the run that made it.
 
 Release 1.10
@@ -76,6 +76,59 @@ Documents
    the supported dividers, the reset release in ``test_mode`` and when
    ``test_mode`` may change, and the specification which writes a
    trigger's working copies take.
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of ``8a105a7``
+gives SIGNOFF PASS at the three levels in all four modes, each held to its
+record and to the release bars, and every own check of both tops passes
+(run ``release_1_10``). The new layouts cost margin, most of it at the
+derivative's register port read paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``blff_top``, 1.9 and 1.10
+     - ``blff_top_256``, 1.9 and 1.10
+   * - setup ``func_fast`` at ss_100C_1v60
+     - +0.986, +0.649 ns
+     - +0.682, +0.145 ns
+   * - hold, worst mode and corner
+     - +0.089, +0.051 ns
+     - +0.067, +0.082 ns
+   * - power on the workload at 75 MHz
+     - 63.207, 63.175 mW
+     - 62.304, 62.693 mW
+   * - IR drop at the top, sign-off
+     - 0.186%, 0.220%
+     - 0.181%, 0.202%
+
+Known weaknesses of the release
+   * The derivative's ``func_fast`` setup margin is +0.145 ns (+0.064 ns
+     flat on the router's extraction), on the register port's read paths
+     from ``u_regs.hold_addr`` to ``u_regs.core_rdata``, which run the west
+     region's length twice. The ECO route's setup repair aims at 0.05 ns
+     only, and no placement of the read multiplexer was tried (run
+     ``pll_halo``). The base's margin fell from +0.986 to +0.649 ns and its
+     worst hold from +0.089 to +0.051 ns.
+   * A core reset within the last ``clk_reg`` cycle before ``reg_ack``
+     rises no longer refuses the access, which ends normally with the data
+     read before the reset (:doc:`interface`, Where requests meet).
+   * The hang of release 1.9's register port is shown by sign-off's
+     crossings check, which judges structure, not by a simulation, and the
+     check's failure on release 1.9 needs that release's routed top, so it
+     is a recorded run and not a CI step (run ``core_ready_crossing``). The
+     same holds for ``make check-pll-layout-bad``, which needs release 1.9's
+     routed DEF (run ``pll_halo``).
+   * The proofs against releases 1.3 to 1.8 hold the head against each
+     release with this release's mend applied, not against the release
+     itself, and the mend rests on the testbenches (run
+     ``fold_equivalence``).
+   * The ``SEQ_STATUS`` testbench runs only ``blff_top`` at 75 MHz with
+     every sample valid, and the core reset testbench neither combines a
+     core reset with ``reg_rst_n`` nor runs the 100 MHz grade (runs
+     ``seq_status_bench`` and ``core_reset_bench``).
+   * The weaknesses of release 1.9 remain, but for the CI time, which on
+     this release's machine is about 11.5 minutes.
 
 Release 1.9
 -----------

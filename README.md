@@ -18,37 +18,33 @@ The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 floorplan is in [doc/floorplan.rst](doc/floorplan.rst).
 
-**Status.** This is release 1.9. It adds a derivative of the block for
-rings whose ramps need at most 256 breakpoints, sign-off level
-`blff_top_256`, with every schedule in the kit's 32x256 SRAM on a die about
-a quarter smaller. Its outline is its own target, derived from its rows and
-the 46% utilization target (about 1.29:1 where `blff_top` has about 1.6:1,
-[doc/specification.rst](doc/specification.rst), Outline). It places four
-copies of release 1.8's partition as signed off, and its top module, like
-the base's, is named `blff_top`. Release 1.8's `blff_top` is built from the
-same commit with its function unchanged, to release 1.8's routed DEFs
-(partition `00ce20133fba`, top `7040f685cac6`). Both tops run the 75 MHz
-grade (`func`, the PLL's feedback divider at 3, the default) and the
-100 MHz grade (`func_fast`, divider 4 from the same 25 MHz reference,
-entered with the PLL stopped as [doc/integration.rst](doc/integration.rst)
-gives) on one layout per level. `make signoff SIGNOFF_FLAGS=--release` from
-a clean clone of commit `fccff73`, beside the locked limits, gives SIGNOFF
+**Status.** This is release 1.10. It mends three faults of release 1.9 at
+both tops. A core reset during a core-side access could split the register
+port's handshake and hang it, since the core reset cleared the ready flag
+that every handshake register read. One `clk_reg` flop that the core reset
+leaves alone now takes the flag (run `core_ready_crossing`). `SEQ_STATUS`
+showed the load frame in 15 snapshots and the ramp running one snapshot
+early, and now shows every field from one sample (run `seq_status_bench`).
+The PLL's 20 um halo was cut at the die edges, and the PLL now stands at
+least 20 um inside them on its met5 pitch, with the whole halo in the die (run
+`pll_halo`). Both tops are laid out again on their release 1.9 dies
+(routed DEFs `056a76703cba` and `d8e312c8af43`). The partition is release
+1.8's as signed off (`00ce20133fba`), and pins, clocks, modes and register
+map are unchanged. The derivative `blff_top_256` holds 256-word schedules
+in five 256x32 SRAMs on a die about a quarter smaller, and its top module,
+like the base's, is named `blff_top`. Both tops run the 75 MHz grade
+(`func`, the PLL's feedback divider at 3, the default) and the 100 MHz grade
+(`func_fast`, divider 4 from the same 25 MHz reference, entered with the PLL
+stopped as [doc/integration.rst](doc/integration.rst) gives) on one layout
+per level. `make signoff SIGNOFF_FLAGS=--release` from a
+clean clone of commit `8a105a7`, beside the locked limits, gives SIGNOFF
 PASS for `blff_harmonic`, `blff_top` and `blff_top_256` in all four modes,
 each held to its record and to the release bars, and every one of the
-project's own checks of both tops passes (derivative DEF `f6ad6978dc6c`;
-run `release_1_9`, [runs/release_1_9.rst](runs/release_1_9.rst), with the
-derivative beside `blff_top`). Commits after `fccff73` change CI, the
-rule of one bad input, an own check and the hand-off manifest, and no RTL,
-constraint or layout setting. CI runs in three lanes (Using the
-repository), the bad input of the proof against release 1.4 is judged by
-where it differs and no longer by the equivalence checker's suspects (run
-`fold_equivalence`, Bad input under load), the derivative's words 256 to
-511 have a testbench of their own (`make check-window-256`), and the
-derivative's hand-off manifest names its level. In the working build at
-commit `bb0f94d` the partition, both tops and both hand-offs were made
-again, to the same routed DEFs. The SRAM read paths at
-100 MHz, the PLL at 100 MHz and the lock's fall on a change of its control
-are assumptions, listed in the integration notes. Release notes are in
+project's own checks of both tops passes (run `release_1_10`,
+[runs/release_1_10.rst](runs/release_1_10.rst)). Commits after `8a105a7` change
+documents only. The SRAM read paths at 100 MHz, the PLL at
+100 MHz and the lock's fall on a change of its control are assumptions,
+listed in the integration notes. Release notes are in
 [doc/release_notes.rst](doc/release_notes.rst), and the hand-over notes for
 chip integration in [doc/integration.rst](doc/integration.rst). Known
 weaknesses are listed in the release notes.
@@ -67,14 +63,17 @@ sign-offs and mutant draws of both tops and the partition, and the three
 whole sign-offs of run `release_1_9` did not meet it, and nor did the four
 CI runs in lanes after the release (commits `e0e60db`, `61f6d82`, `674d927`
 and `d13aafb`), in which two function sign-offs or mutant draws ran side by
-side beside the placements, with the load at up to 18. Since it was seen once under load
-and its cause lies in the command, the row stays.
+side beside the placements, with the load at up to 18. In release 1.10's
+work the CI runs of commits `43b44dd` and `8a105a7` from clean clones, the
+latter beside run `release_1_10`, did not meet it either. Since it was seen
+once under load and its cause lies in the command, the row stays.
 
 Earlier releases are rebuilt from their own commits, in a clean clone beside
 the locked limits, with `make signoff`:
 
 | Release | Commit | What it is |
 |---|---|---|
+| 1.9 | `fccff73` (signed off), landed at `6bf12a7` | release 1.8 with the derivative `blff_top_256`, 256-word schedules in 32x256 SRAMs on its own outline, both tops with the PLL halo cut at the die edge (run `release_1_9`) |
 | 1.8 | `7eb6fba` (signed off), landed at `f85d60f` | release 1.7's function and floorplan with the partition back within 50% starting utilization (48.751%), five partition units changed for area (run `release_1_8`) |
 | 1.7 | `a751795` (signed off), landed at `270b97d` | release 1.6's design with a second speed grade at 100 MHz on one layout per level built at 10 ns, the partition at 52.2% of its core (run `release_1_7`) |
 | 1.6 | `534a57f` (signed off), landed at `dab1cf1` | release 1.5 with the SRAM clocks gated, spare flops on stopped clocks and clock trees built for power, 75 MHz only (run `release_1_6`) |
@@ -92,23 +91,22 @@ the table of `blff_top`, since both tops place the one partition build.
 
 ### blff_top and the partition
 
-Figures from run `release_1_8`, whose routed DEFs release 1.9 keeps, and for
-the mutants from runs `top_mutant_survivors` and
+Figures from run `release_1_10`, and for the partition's mutants from run
 `partition_mutant_survivors`. A figure that names another run comes from
-that run. Run `release_1_9` built the same routed DEFs from a clean clone,
-and every figure of this table that it measured came out the same.
+that run. The partition's layout is release 1.8's, and its figures equal
+that run's.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Setup at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV: 75 MHz (`func`) and 100 MHz (`func_fast`) | no negative slack; partition `func_fast` at least 0.30 ns (goal) | `func` partition +2.968 ns, top +1.438 ns; `func_fast` partition +0.635 ns (goal met), top +0.986 ns | sign-off `slack` and `goals` |
-| Setup, flat across both levels with extracted parasitics | no negative slack | +1.431 ns func, +0.458 ns func_fast (+0.634 ns on the kit's maximum RC in the hand-off), +7.826 ns scan shift, +9.379 ns scan capture | `make check-flat-timing`, `make handoff` |
-| Hold at ss_100C_1v60, tt and ff_n40C_1v95, 0.05 ns uncertainty, all four modes | no negative slack | partition +0.120 ns (every mode at ff_n40C_1v95), top +0.089 ns (scan capture at ff_n40C_1v95), flat +0.107 ns (scan capture) | sign-off `slack`, `make check-flat-timing` |
-| Scan shift at 20 MHz | no negative slack | setup +7.839 ns at the top | sign-off `slack` |
-| Scan capture at 20 MHz, both clock domains in one cycle | no negative slack, no domain mask | setup +9.378 ns, hold +0.089 ns at the top; +26.727 ns, +0.120 ns in the partition; flat +9.379 ns, +0.107 ns | sign-off `slack`, `make check-flat-timing` |
-| Capture hold repair within the functional bounds | no `func_fast` bound missed | 90 hold buffers, no bound missed | stages `5_capture`, `6_eco_capture`, `make check-capture-bounds` |
+| Setup at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV: 75 MHz (`func`) and 100 MHz (`func_fast`) | no negative slack; partition `func_fast` at least 0.30 ns (goal) | `func` partition +2.968 ns, top +1.099 ns; `func_fast` partition +0.635 ns (goal met), top +0.649 ns | sign-off `slack` and `goals` |
+| Setup, flat across both levels with extracted parasitics | no negative slack | +1.095 ns func, +0.450 ns func_fast (+0.634 ns on the kit's maximum RC in the hand-off), +7.849 ns scan shift, +9.380 ns scan capture | `make check-flat-timing`, `make handoff` |
+| Hold at ss_100C_1v60, tt and ff_n40C_1v95, 0.05 ns uncertainty, all four modes | no negative slack | partition +0.120 ns (every mode at ff_n40C_1v95), top +0.051 ns (scan shift and scan capture at ff_n40C_1v95), flat +0.079 ns (scan shift and scan capture) | sign-off `slack`, `make check-flat-timing` |
+| Scan shift at 20 MHz | no negative slack | setup +7.867 ns at the top | sign-off `slack` |
+| Scan capture at 20 MHz, both clock domains in one cycle | no negative slack, no domain mask | setup +9.378 ns, hold +0.051 ns at the top; +26.727 ns, +0.120 ns in the partition; flat +9.380 ns, +0.079 ns | sign-off `slack`, `make check-flat-timing` |
+| Capture hold repair within the functional bounds | no `func_fast` bound missed | 79 hold buffers, no bound missed | stages `5_capture`, `6_eco_capture`, `make check-capture-bounds` |
 | Converter budgets from `clk_out_west` and `clk_out_east` at their pins | 6.0 ns in, 5.3 ns out | met | sign-off `slack` (`against = "pin"`) |
-| Clock insertion from the PLL output pin to any flop or SRAM | at most 5.4 ns | 4.753 ns (4.716 ns on the kit's extraction) | `make check-clock-tree` |
-| Clock skew across both levels, the top's own share | at most 0.8 ns, 0.40 ns | 0.315 ns, 0.315 ns; on the kit's extraction 0.202 ns, 0.165 ns | `make check-clock-tree` |
+| Clock insertion from the PLL output pin to any flop or SRAM | at most 5.4 ns | 4.788 ns (4.782 ns on the kit's extraction) | `make check-clock-tree` |
+| Clock skew across both levels, the top's own share | at most 0.8 ns, 0.40 ns | 0.315 ns, 0.315 ns; on the kit's extraction 0.240 ns, 0.240 ns | `make check-clock-tree` |
 | Latency from ADC pin to DAC pin, outside the filter | at most 16 cycles | exactly 12 registers (run `rtl_area`) | testbench, `make check-registers` |
 | Same register count from the accumulator to every partition | equal | 1 to each (run `rtl_area`) | `make check-registers` |
 | Drive words per 1,000 cycles | 1,000 | 1,000 | testbench run `workload` |
@@ -121,45 +119,45 @@ and every figure of this table that it measured came out the same.
 | Equivalence of each unit and each level of the RTL with release 1.8 and the mend at 512 words, registers paired by name | proved for every unit listed | 12 proofs, the partition boxed and its sources equal to release 1.8's byte for byte; release 1.8's register port with the 256-word `BP_LAST` reset value must fail at `bp_last`, and both targets passed (commits `827a589` and `cf6c696`); with the mend at `62fc044` all nine proof targets passed, and release 1.8's sources without the mend fail at the sequencer's status outputs and the register port's readers of `core_ready`, as they must (run `fold_equivalence`) | `make equiv-release-1-8 equiv-release-1-8-bad equiv-release-1-8-unmended-bad` |
 | Changed partition units against release 1.7 in the simulator | equal outputs every cycle | equal over every harmonic phase of the sine generator and on 300,000 cycles at each of 3 seeds of the frame MAC with rotator and of the whole partition; both bad inputs fail (run `rtl_area`) | `make compare-release-1-7 compare-release-1-7-bad` |
 | Partition area by unit and kind, held to the synthesis report | sum equal to the report | 122,017.0 um2 (run `rtl_area`); each of three bad inputs fails (run `area_breakdown`) | `make area-breakdown area-breakdown-bad` |
-| Trigger and `SEQ_STATUS` bit 18 read, `func_fast` setup at ss_100C_1v60 | no negative slack | +1.837 ns, +2.212 ns | `build/top/reports/edge_paths.txt` |
+| Trigger and `SEQ_STATUS` bit 18 read, `func_fast` setup at ss_100C_1v60 | no negative slack | +1.618 ns, +3.227 ns | `build/top/reports/edge_paths.txt` |
 | Outline | about 1.6:1 (goal 1.5 to 1.7) | 1.586:1, 2,674.90 x 1,686.40 um | sign-off `goals`, `make top-check` |
 | Die area | partition at most 274,000 um2, top at most 4,556,000 um2 | 271,300 um2, 4,510,951 um2 | sign-off `goals` |
-| Starting utilization, partition and top | 50%, 46% | 48.751% (the 10 ns synthesis at the highest effort in release 1.6's core, run `rtl_area`; release 1.7: 52.2%), 46.0% (run `release_1_7`, the top's synthesis unchanged) | floorplans, `make harmonic-check check-utilization` |
+| Starting utilization, partition and top | 50%, 46% | 48.751% (the 10 ns synthesis at the highest effort in release 1.6's core, run `rtl_area`; release 1.7: 52.2%), 45.977% | floorplans, `make harmonic-check check-utilization` |
 | Routed partition cell area and share of the core | not above release 1.7's 155,226 um2 and 59.9% | 147,994 um2, 57.1% (58.77% with the taps, as sign-off reads it; release 1.6: 147,822 um2, 57.0%) | sign-off |
-| Spare cell groups, farthest register or gate from a group | partition 150 um, top 250 um | 16 groups, 127.8 um; 52 groups, 234.4 um | `make check-spares` |
+| Spare cell groups, farthest register or gate from a group | partition 150 um, top 250 um | 16 groups, 127.8 um; 51 groups, 232.1 um | `make check-spares` |
 | Plain channels between partitions | at most 25 um | 24.48 um and 24.84 um | `make top-check` |
 | Routing layers | met1-met4 partition, met1-met5 top | as limited | sign-off `routing` |
-| Static IR drop, core rail | 1% partition + 2% top | 0.006% + 0.186% at 75 MHz; 0.008% + 0.201% at 100 MHz (own run, ground rail; supply 0.193%) | sign-off `ir`, `make ir-drop-fast` |
-| Static IR drop, PLL rail | at most 2% | 0.003% | sign-off `ir` |
+| Static IR drop, core rail | 1% partition + 2% top | 0.006% + 0.220% at 75 MHz (sign-off, supply rail; ground 0.190%); own runs 0.006% + 0.221% at 75 MHz and 0.007% + 0.255% at 100 MHz, supply rail | sign-off `ir`, `make ir-drop-fast` |
+| Static IR drop, PLL rail | at most 2% | 0.005% | sign-off `ir` |
 | PLL halo and supply on the routed top | the whole 20 um halo inside the die with no cell or met1-met4 shape in it, rail on met5 from the north | met, halo 0.40 um inside the west edge and 3.20 um inside the north edge (run `pll_halo`) | `make check-pll-layout` |
 | Slew, capacitance and fanout | Liberty's and the SDC's limits | no miss at either level (25 of 25 and 37 of 37 items) | sign-off `electrical` |
-| Cells per partition, top's own | about 17,000, 11,000 | 14,086, 4,624 | sign-off `size` |
-| Coverage, lines and branches | at least 90% | 100% and 99.80% (top), 100% and 99.71% (partition) | sign-off `coverage` |
-| Mutants caught, all and control | 85% and 70% | 100% and 95% (top), 100% and 80% (partition) in run `release_1_8`; extra draws in CI: top seeds 2, 15 and 17, partition seeds 3, 5 and 6 | sign-off `mutants`, `make function-top-draws function-harmonic-draws` |
-| Power on the workload at 75 MHz | partition at most 6.75 mW, top's own cells 7.90 mW, top 65.5 mW (goals) | partition 6.373 mW, top's own cells 7.156 mW, top 63.207 mW (release 1.7: 6.658, 7.103, 64.29 mW) | sign-off `power` and `goals` |
-| Power and IR drop at 100 MHz (reported, not a goal) | none | partition 8.086 mW, top's own cells 9.252 mW, top 72.746 mW (estimate) | `make power-breakdown-fast ir-drop-fast` |
-| SRAM read time after the falling edge at which every read path holds at ss | estimate, to be confirmed | 2.224 ns at 100 MHz, 3.739 ns at 75 MHz (view's figure, before the 10% derate) | `make sram-read-times` |
+| Cells per partition, top's own | about 17,000, 11,000 | 14,086, 4,637 | sign-off `size` |
+| Coverage, lines and branches | at least 90% | 99.79% and 99.61% (top), 100% and 99.71% (partition) | sign-off `coverage` |
+| Mutants caught, all and control | 85% and 70% | 100% and 95% (top, run `release_1_10`), 100% and 80% (partition, run `release_1_8`); extra draws in CI: top seeds 2, 15 and 17, partition seeds 3, 5 and 6 | sign-off `mutants`, `make function-top-draws function-harmonic-draws` |
+| Power on the workload at 75 MHz | partition at most 6.75 mW, top's own cells 7.90 mW, top 65.5 mW (goals) | partition 6.373 mW, top's own cells 7.123 mW, top 63.175 mW (release 1.9: 6.373, 7.156, 63.207 mW) | sign-off `power` and `goals` |
+| Power and IR drop at 100 MHz (reported, not a goal) | none | partition 8.086 mW, top's own cells 9.212 mW, top 72.707 mW (estimate) | `make power-breakdown-fast ir-drop-fast` |
+| SRAM read time after the falling edge at which every read path holds at ss | estimate, to be confirmed | 2.108 ns at 100 MHz, 3.623 ns at 75 MHz (view's figure, before the 10% derate) | `make sram-read-times` |
 | DRC and LVS | clean | clean at both levels | sign-off `drc`, `lvs` |
 
 The SRAM paths rest on the kit's typical-only SRAM view and are estimates.
 
 ### blff_top_256
 
-Figures from run `release_1_9`, and for the function sign-off's extra
+Figures from run `release_1_10`, and for the function sign-off's extra
 mutant draws from runs `function_top_256_seed2`, `function_top_256_seed15`
-and `function_top_256_seed17`. Targets that the partition alone sets are in
+and `function_top_256_seed17` in the working build at commit `8a105a7`. Targets that the partition alone sets are in
 the table above.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Setup at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV: 75 MHz (`func`) and 100 MHz (`func_fast`) | no negative slack | +1.050 ns, +0.682 ns | sign-off `slack` |
-| Setup, flat across both levels with extracted parasitics | no negative slack | +0.980 ns func, +0.458 ns func_fast, +7.810 ns scan shift, +9.381 ns scan capture; on the kit's maximum RC +1.049, +0.634, +7.825 and +9.379 ns | `make check-flat-timing-256 check-flat-kit-256` |
-| Hold at ss_100C_1v60, tt and ff_n40C_1v95, all four modes | no negative slack | +0.067 ns (scan capture at ff_n40C_1v95), flat +0.085 ns | sign-off `slack`, `make check-flat-timing-256` |
-| Scan shift and scan capture at 20 MHz | no negative slack | setup +7.825 ns and +9.379 ns | sign-off `slack` |
+| Setup at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV: 75 MHz (`func`) and 100 MHz (`func_fast`) | no negative slack | +0.145 ns, +0.145 ns | sign-off `slack` |
+| Setup, flat across both levels with extracted parasitics | no negative slack | +0.064 ns func, +0.064 ns func_fast, +7.980 ns scan shift, +9.386 ns scan capture; on the kit's maximum RC +0.144, +0.144, +7.995 and +9.385 ns | `make check-flat-timing-256 check-flat-kit-256` |
+| Hold at ss_100C_1v60, tt and ff_n40C_1v95, all four modes | no negative slack | +0.082 ns (func at ff_n40C_1v95), flat +0.095 ns | sign-off `slack`, `make check-flat-timing-256` |
+| Scan shift and scan capture at 20 MHz | no negative slack | setup +7.995 ns and +9.384 ns | sign-off `slack` |
 | Converter budgets from `clk_out_west` and `clk_out_east` at their pins | 6.0 ns in, 5.3 ns out | met | sign-off `slack` (`against = "pin"`) |
-| Clock insertion from the PLL output pin to any flop or SRAM | at most 5.4 ns | 4.334 ns (4.289 ns on the kit's extraction) | `make check-clock-tree-256 check-flat-kit-256` |
-| Clock skew across both levels, the top's own share | at most 0.8 ns, 0.40 ns | 0.332 ns, 0.193 ns; on the kit's extraction 0.260 ns, 0.189 ns | `make check-clock-tree-256 check-flat-kit-256` |
-| Trunk to the four partition clock pins | at most 3.0 ns | 2.295 to 2.470 ns | `make check-clock-tree-256` |
+| Clock insertion from the PLL output pin to any flop or SRAM | at most 5.4 ns | 4.430 ns (4.459 ns on the kit's extraction) | `make check-clock-tree-256 check-flat-kit-256` |
+| Clock skew across both levels, the top's own share | at most 0.8 ns, 0.40 ns | 0.300 ns, 0.145 ns; on the kit's extraction 0.279 ns, 0.135 ns | `make check-clock-tree-256 check-flat-kit-256` |
+| Trunk to the four partition clock pins | at most 3.0 ns | 2.495 to 2.539 ns | `make check-clock-tree-256` |
 | Latency from ADC pin to DAC pin outside the filter, and from the accumulator to every partition | at most 16 cycles, the same count to every partition | exactly 12 registers, 1 to each partition | testbench, `make check-registers-256` |
 | Drive words and gain updates per harmonic per 1,000 cycles | 1,000 and 62.5 | 1,000 and 62.5 | testbench run `workload` |
 | Rejection of a harmonic 0.4 MHz away, of the image | at least 40 dB | 49.3 dB, 70.4 dB | testbench run `filter` |
@@ -168,22 +166,22 @@ the table above.
 | Words 255 and 256 of each table window | 256 reads 0, word 0 keeps its value | as required | testbench run `window_edges` |
 | Outline | its own, from its rows and 46%: about 2,116 x 1,646 um, 1.29:1 (`blff_top`: about 1.6:1); aspect 1.2 to 1.4 | 1.286:1, 2,116.46 x 1,645.60 um | sign-off `goals`, `make top-256-check` |
 | Die area | at most 3,530,000 um2 | 3,482,847 um2 | sign-off `goals` |
-| Starting utilization | 46%, held within 45.0% to 46.0% unrounded | 45.4599%; copies at 46.001% and 44.999% fail, at 45.999% and 45.001% pass | `make check-utilization-256 check-utilization-256-bad` |
+| Starting utilization | 46%, held within 45.0% to 46.0% unrounded | 45.4627%; copies at 46.001% and 44.999% fail, at 45.999% and 45.001% pass | `make check-utilization-256 check-utilization-256-bad` |
 | SRAMs within the partitions' span, PLL halo west of `u_sram_gain0`, placed layout | as the floorplan | 59 of 59 items | `make top-256-check` |
 | Plain channels between partitions | at most 25 um | 24.48 um and 24.84 um | `make top-256-check` |
 | Trunk nodes and placement regions on rows | stage stops otherwise | every node on rows; both bad copies stop | `make top-256-trunk-bad top-256-region-bad` |
-| Spare cell groups, farthest register or gate from a group | 250 um | 38 groups, 234.6 um | `make check-spares-256` |
+| Spare cell groups, farthest register or gate from a group | 250 um | 49 groups, 229.9 um | `make check-spares-256` |
 | Slew, capacitance and fanout | Liberty's and the SDC's limits | no miss, 37 of 37 items | sign-off `electrical` |
 | Routing layers, DRC and LVS | met1-met5, clean | as limited, clean | sign-off `routing`, `drc`, `lvs` |
-| Static IR drop, core rail | 1% partition + 2% top | 0.181% at the top (sign-off); own runs 0.006% + 0.182% at 75 MHz, 0.008% + 0.200% at 100 MHz (run `release_1_9`, its power step finished in the same clone after the release's submission) | sign-off `ir`, `make ir-drop-256 ir-drop-fast-256` |
-| Static IR drop, PLL rail | at most 2% | 0.003% | sign-off `ir`, `make ir-drop-256` |
+| Static IR drop, core rail | 1% partition + 2% top | 0.202% at the top (sign-off, supply rail; ground 0.182%); own runs 0.006% + 0.205% at 75 MHz and 0.007% + 0.232% at 100 MHz, supply rail | sign-off `ir`, `make ir-drop-256 ir-drop-fast-256` |
+| Static IR drop, PLL rail | at most 2% | 0.005% | sign-off `ir`, `make ir-drop-256` |
 | PLL halo and supply on the routed top | the whole 20 um halo inside the die with no cell or met1-met4 shape in it, rail on met5 from the north | met, halo 0.40 um inside the west edge and 3.20 um inside the north edge (run `pll_halo`) | `make check-pll-layout-256` |
-| Power on the workload at 75 MHz | top's own cells 7.90 mW, top 65.5 mW (goals) | 6.301 mW, 62.304 mW | sign-off `power` and `goals` |
-| Power at 100 MHz (reported, not a goal) | none | top's own cells 8.890 mW, top 72.314 mW (estimate; run `release_1_9`, power step finished after the release's submission) | `make power-breakdown-fast-256` |
-| SRAM read time after the falling edge at which every read path holds at ss | estimate, to be confirmed | 1.991 ns at 100 MHz, 3.506 ns at 75 MHz (view's figure, before the 10% derate) | `make sram-read-times-256` |
-| Cells of the top's own | about 11,000 | 4,606 | sign-off `size` |
+| Power on the workload at 75 MHz | top's own cells 7.90 mW, top 65.5 mW (goals) | 6.690 mW, 62.693 mW | sign-off `power` and `goals` |
+| Power at 100 MHz (reported, not a goal) | none | top's own cells 9.445 mW, top 72.874 mW (estimate) | `make power-breakdown-fast-256` |
+| SRAM read time after the falling edge at which every read path holds at ss | estimate, to be confirmed | 1.830 ns at 100 MHz, 3.345 ns at 75 MHz (view's figure, before the 10% derate) | `make sram-read-times-256` |
+| Cells of the top's own | about 11,000 | 4,625 | sign-off `size` |
 | Coverage, lines and branches | at least 90% | 100% and 99.8% | sign-off `coverage` |
-| Mutants caught, all and control | 85% and 70% | 100% and 95%; extra draws 96.7% and 100%, 93.3% and 85%, 96.7% and 90% | sign-off `mutants`, `make function-top-256-draws` |
+| Mutants caught, all and control | 85% and 70% | 100% and 95%; extra draws 96.7% and 100%, 93.3% and 90%, 96.7% and 90%, every survivor one listed before | sign-off `mutants`, `make function-top-256-draws` |
 | Hand-off views named `blff_top`, with notes that say so | every view names `blff_top` alone | passed; a renamed LEF fails the notes | `make handoff-256 handoff-notes-bad-256` |
 
 The derivative's SRAM paths rest on the kit's typical-only view of the
@@ -251,25 +249,15 @@ at the end.
 | commit `61f6d82`, three lanes, sign-off runs on eight cores, beside the derivative's power step of run `release_1_9` | 54 | 1,311 s | 110 |
 | commit `674d927`, as `61f6d82`, beside nothing | 54 | 1,235 s | 110 |
 | commit `d13aafb`, the last top draw moved to the third lane, beside nothing | 54 | 1,243 s | 110 |
+| commit `43b44dd`, on this release's machine, beside the layout runs of the tops | 59 | 701 s | 113 |
+| commit `8a105a7`, beside run `release_1_10` | 59 | 682 s | 113 |
 
-Run `release_1_9`'s CI ran its 48 steps one at a time, and the draws
-(`function-top-draws`, 722 s, and `function-harmonic-draws`, 353 s) and the
-three function sign-offs took 1,527 s of it. A function sign-off alone keeps
-about eight cores busy (`function-top` alone in the working build at `8de4262`: 210 s, with 1,702 s of CPU), so
-CI is bound by the sign-off runs' own work, and on five cores each they
-took longer than the lanes saved. With eight cores and nothing else
-running, the lanes of commit `674d927` took 1,234 s, 976 s and 850 s, the
-first ending with a top draw (`function-top-draw-15`, 310 s) that started
-after the checks on the placements. With that draw moved to the end of the
-third lane (commit `d13aafb`), the lanes took 984 s, 1,053 s and 1,226 s,
-since three sign-off runs then overlap for longer and each ran slower
-(`function-top` 331 s against 289 s). CI therefore passes its 20-minute aim
-by about 40 s, in the last top draw. The tops' sign-off runs cannot start
-before the partition's views exist, about 300 s into CI. The derivative's
-steps took 569 s of the lanes' time in the run of `d13aafb`
-(`cases-256-check`, `bench-ratio-misses-256`, `check-window-256` with its
-bad input, `function-top-256`, `early-top-256`, `top-256-check` and the
-derivative's checks and bad inputs).
+On the machine of this release CI takes between 11 and 12 minutes. The
+longest steps are the sign-off runs of the function and the mutant draws
+(`function-top-draw-15` 223 s, `function-top-256` 165 s and `function-top`
+150 s in the run of `8a105a7`), each on eight cores, and the tops' runs
+cannot start before the partition's views exist. On the machine of release
+1.9 the same lanes took about 1,240 s (runs above).
 
 Other targets:
 
