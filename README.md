@@ -64,8 +64,8 @@ whole sign-offs of run `release_1_9` did not meet it, and nor did the four
 CI runs in lanes after the release (commits `e0e60db`, `61f6d82`, `674d927`
 and `d13aafb`), in which two function sign-offs or mutant draws ran side by
 side beside the placements, with the load at up to 18. In release 1.10's
-work the CI runs of commits `43b44dd` and `8a105a7` from clean clones, the
-latter beside run `release_1_10`, did not meet it either. Since it was seen
+work the CI runs of commits `43b44dd`, `8a105a7` and `7721605` from clean
+clones, one of them beside run `release_1_10`, did not meet it either. Since it was seen
 once under load and its cause lies in the command, the row stays.
 
 Earlier releases are rebuilt from their own commits, in a clean clone beside
@@ -251,6 +251,7 @@ at the end.
 | commit `d13aafb`, the last top draw moved to the third lane, beside nothing | 54 | 1,243 s | 110 |
 | commit `43b44dd`, on this release's machine, beside the layout runs of the tops | 59 | 701 s | 113 |
 | commit `8a105a7`, beside run `release_1_10` | 59 | 682 s | 113 |
+| commit `7721605`, the release's documents, beside nothing | 59 | 714 s | 113 |
 
 On the machine of this release CI takes between 11 and 12 minutes. The
 longest steps are the sign-off runs of the function and the mutant draws
