@@ -117,6 +117,7 @@ export HARMONIC_VIEW_STAGE
 HARMONIC_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HARMONIC_VIEWS := $(HB)/views/$(HARMONIC).lef $(foreach corner,$(HARMONIC_CORNERS),$(HB)/views/$(HARMONIC)_$(corner).lib)
 
+# The abstract is written from the stage's DEF with the LEFs that sign-off reads (flow/harmonic/settings.tcl)
 $(HB)/views/$(HARMONIC).lef: $(call hash,$(HB)/$(HARMONIC_VIEW_STAGE).odb $(HARMONIC_FLOW)/abstract.tcl $(HARMONIC_COMMON))
 	$(call harmonic_stage,abstract,abstract)
 
@@ -572,7 +573,8 @@ CI_LANE_BUILD := harmonic-timing top-timing mark:views harmonic-check-bad harmon
   equiv-release-1-6 equiv-release-1-6-bad equiv-release-1-7 equiv-release-1-7-bad equiv-release-1-8 equiv-release-1-8-bad \
   equiv-release-1-8-unmended-bad compare-release-1-7 compare-release-1-7-bad \
   early-top-256 top-256-check check-utilization-256 check-utilization-256-bad top-256-trunk-bad top-256-region-bad \
-  check-registers-256 check-sram-pins-256 check-reset-x-256 check-spares-placed-256
+  check-registers-256 check-sram-pins-256 check-reset-x-256 check-spares-placed-256 \
+  check-lef-antenna check-lef-antenna-bad check-lef-antenna-256 check-view-gate-area check-view-gate-area-bad
 CI_LANE_FUNCTION := cases-check cases-256-check bench-ratio-misses bench-ratio-misses-256 check-window-256 \
   check-window-256-bad check-seq-status check-seq-status-bad check-core-reset check-core-reset-bad \
   function-harmonic function-harmonic-draw-3 wait:views function-top-256 function-top-draw-17
@@ -658,7 +660,7 @@ LEVEL_256_TARGETS := checks power-breakdown power-breakdown-bad power-breakdown-
   ir-drop ir-drop-fast ir-drop-bad sram-read-times sram-read-times-bad check-flat-timing check-flat-kit \
   check-clock-tree check-pll-layout check-pll-layout-bad check-spares check-spares-placed check-spares-bad-regions check-capture-bounds \
   check-capture-sdc check-scan-top check-scan-capture check-registers check-sram-pins check-sram-pins-bad \
-  check-reset-x check-reset-x-netlist spare-gate-trial handoff handoff-notes-bad
+  check-reset-x check-reset-x-netlist spare-gate-trial handoff handoff-notes-bad check-lef-antenna
 .PHONY: $(addsuffix -256,$(LEVEL_256_TARGETS))
 $(addsuffix -256,$(LEVEL_256_TARGETS)):
 	$(MAKE) --no-print-directory TOP_LEVEL=blff_top_256 $(patsubst %-256,%,$@)
@@ -726,7 +728,48 @@ SCAN_FILES_top := -DLEVEL_TOP $(SCAN_PARTITION) views/pll/blff_pll_model.sv $(SR
   check-flat-timing check-clock-tree check-pll-layout check-scan-capture check-capture-bounds check-capture-sdc
 checks: check-registers check-sram-pins check-reset-x check-reset-x-netlist check-utilization check-spares \
   check-scan-harmonic check-scan-top check-flat-timing check-clock-tree check-flat-kit check-pll-layout \
-  check-scan-capture check-drive-status check-capture-bounds check-capture-sdc sram-read-times
+  check-scan-capture check-drive-status check-capture-bounds check-capture-sdc sram-read-times check-lef-antenna \
+  check-view-gate-area
+
+# Every macro LEF that the top's flow and sign-off read states a gate area on
+# each input pin, so that the antenna check measures the nets into them; the
+# hand-off's LEF of the top is checked when the hand-off is written
+LEF_ANTENNA_FILES = $(TOP_SRAM_LEF) views/pll/blff_pll.lef $(TOP_PARTITION_VIEWS)/blff_harmonic.lef
+.PHONY: check-lef-antenna check-lef-antenna-bad
+check-lef-antenna: $(LEF_ANTENNA_FILES)
+	@status=0; for lef in $(LEF_ANTENNA_FILES); do python3 scripts/lef_antenna.py --check $$lef || status=1; done; \
+	  if [ $$status -eq 0 ]; then echo "LEF gate areas of $(TOP_LEVEL)'s macros: PASS"; \
+	  else echo "LEF gate areas of $(TOP_LEVEL)'s macros: FAIL"; exit 1; fi
+
+# The partition's abstract states the gate area of the cells behind each
+# input pin, diodes left out, as sign-off's cell LEF gives them
+VIEW_GATE_AREA = $(CHECKS)/view_gate_area
+VIEW_GATE_AREA_ARGS = --def $(HB)/$(HARMONIC_VIEW_STAGE).def --cell-lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+.PHONY: check-view-gate-area check-view-gate-area-bad
+check-view-gate-area: $(HB)/views/$(HARMONIC).lef scripts/check_view_gate_area.py
+	$(call run_check,python3 scripts/check_view_gate_area.py --lef $< $(VIEW_GATE_AREA_ARGS),$(VIEW_GATE_AREA)/check.log)
+
+# The abstract written from the stage's database, as the partition's flow
+# read the kit's cell LEF, must fail the check on the diodes of the inputs
+check-view-gate-area-bad: $(HB)/$(HARMONIC_VIEW_STAGE).odb scripts/check_view_gate_area.py
+	rm -rf $(VIEW_GATE_AREA)/bad && mkdir -p $(VIEW_GATE_AREA)/bad
+	BAD_LEF=$(VIEW_GATE_AREA)/bad/$(HARMONIC).lef $(call pnr,tests/view_gate_area/odb_abstract.tcl,$(VIEW_GATE_AREA)/bad/abstract.log)
+	@if python3 scripts/check_view_gate_area.py --lef $(VIEW_GATE_AREA)/bad/$(HARMONIC).lef $(VIEW_GATE_AREA_ARGS) \
+	  > $(VIEW_GATE_AREA)/bad/check.log 2>&1; then \
+	  cat $(VIEW_GATE_AREA)/bad/check.log; echo "gate areas of the abstract from the database: the check passed it"; exit 1; fi
+	@tail -3 $(VIEW_GATE_AREA)/bad/check.log | sed 's/^/  bad input: /; s/$$/ (expected)/'
+	@grep -q '^  wrong: sched_bp_data\[12\]: 0.6312 um2 stated, 0.1965 um2 of gates$$' $(VIEW_GATE_AREA)/bad/check.log
+	@grep -q '^gate areas of the partition.s abstract: 128 of 128 input pins wrong: FAIL$$' $(VIEW_GATE_AREA)/bad/check.log
+	@echo "gate area check on the abstract from the database fails, as it must: PASS"
+
+# The kit's SRAM LEF, which states no gate area, must fail the check
+check-lef-antenna-bad:
+	@mkdir -p $(CHECKS)
+	@if python3 scripts/lef_antenna.py --check $(SRAM_LEF) > $(CHECKS)/lef_antenna_bad.log 2>&1; then \
+	  cat $(CHECKS)/lef_antenna_bad.log; echo "LEF gate areas of the kit's SRAM LEF: the check passed it"; exit 1; fi
+	@sed 's/^/  bad input: /; s/$$/ (expected)/' $(CHECKS)/lef_antenna_bad.log | cut -c1-200
+	@grep -q '^FAIL lef_antenna .*: [0-9]* of [0-9]* input pins have no ANTENNAGATEAREA' $(CHECKS)/lef_antenna_bad.log
+	@echo "LEF gate area check on the kit's SRAM LEF fails, as it must: PASS"
 
 # Power breakdown of both levels on the workload
 # It reads the routed levels and the sign-off reports of this build as the

@@ -43,8 +43,10 @@ PARTITION_VIEWS := $(TOP_PARTITION_VIEWS)/blff_harmonic.lef $(foreach corner,$(T
 SRAM := $(filter sky130_sram_%,$(call design_entry,$(TOP_DESIGN),macros))
 SRAM_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
 TOP_SRAM_LIB := $(TB)/kit/$(SRAM)_TT_1p8V_25C.lib
+SRAM_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
+TOP_SRAM_LEF := $(TB)/kit/$(SRAM).lef
 
-TOP_COMMON := $(sort $(TOP_FLOW)/settings.tcl $(TOP_SETTINGS)) $(TOP_FLOW)/load.tcl flow/common/scan.tcl flow/common/spares.tcl $(TOP_SDC) $(PLL_VIEWS) $(PARTITION_VIEWS) $(TOP_SRAM_LIB) \
+TOP_COMMON := $(sort $(TOP_FLOW)/settings.tcl $(TOP_SETTINGS)) $(TOP_FLOW)/load.tcl flow/common/scan.tcl flow/common/spares.tcl $(TOP_SDC) $(PLL_VIEWS) $(PARTITION_VIEWS) $(TOP_SRAM_LIB) $(TOP_SRAM_LEF) \
   $(TB)/partition_views.txt flow/common/mode.mk
 
 export TOP_BUILD := $(TB)
@@ -64,6 +66,13 @@ $(TB)/partition_views.txt: FORCE
 $(TOP_SRAM_LIB): $(SRAM_LIB)
 	mkdir -p $(@D)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+# Run-time copy of the SRAM's abstract with a gate area on each input pin
+# The kit's LEF states none, so nets into the SRAMs would pass the antenna
+# check whatever their metal.
+$(TOP_SRAM_LEF): $(SRAM_LEF) $(call hash,scripts/lef_antenna.py)
+	mkdir -p $(@D)
+	python3 scripts/lef_antenna.py $(SRAM_LEF) $@
 
 # Synthesis, partitions, SRAMs and PLL as black boxes
 # The partition's views come first by name: make can't reach a view through
@@ -438,6 +447,8 @@ handoff: $(HANDOFF_SOURCES)
 	  printf '%12d  %s  %s\n' $$(stat -c %s $$file) $$(sha256sum $$file | cut -c1-64) $$file; \
 	done >> MANIFEST
 	cd $(HANDOFF) && find $(PARTITION) $(TOP) blff_pll flat_timing -type f | sort | xargs sha256sum > SHA256SUMS
+	python3 scripts/lef_antenna.py --check $(HANDOFF)/$(TOP)/$(TOP).lef
+	python3 scripts/lef_antenna.py --check $(HANDOFF)/$(PARTITION)/$(PARTITION).lef
 	@cat $(HANDOFF)/MANIFEST
 	@grep -h '^flat timing\|^flat clock tree' $(HANDOFF)/flat_timing/*.log
 	@grep -h '^PLL layout check' $(HANDOFF)/$(TOP)/$(TOP)_pll_layout.log

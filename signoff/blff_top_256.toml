@@ -39,8 +39,11 @@ lef = "views/pll/blff_pll.lef"
 lib = { slow = "views/pll/blff_pll_ss_100C_1v60.lib", typical = "views/pll/blff_pll_tt_025C_1v80.lib", fast = "views/pll/blff_pll_ff_n40C_1v95.lib" }
 model = ["views/pll/blff_pll_model.sv"]
 
+# the kit's SRAM with a run-time copy of its LEF that states a gate area on each input pin,
+# which the kit's LEF does not, so that the antenna check measures the nets into them
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/top_256/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # hardened partition, views from its own flow
 [[macro]]

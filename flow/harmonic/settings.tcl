@@ -10,6 +10,13 @@ set sdc_file $::env(HARMONIC_SDC)
 set kit_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 set tech_lef $kit_dir/techlef/sky130_fd_sc_hd__nom.tlef
 set cell_lef $kit_dir/lef/sky130_fd_sc_hd.lef
+# The abstract for the top is written with the platform's technology and cell
+# LEF, which sign-off reads. The kit's cell LEF gives the antenna diode's pin
+# a gate area equal to its diffusion (0.4347 um2), and an abstract written
+# with it counted each input's diode as gate: the top's antenna check then
+# took those nets for three times their real gate area.
+set abstract_tech_lef $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+set abstract_cell_lef $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 set lib_ss $kit_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set lib_ff $kit_dir/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set lib_by_corner [dict create \

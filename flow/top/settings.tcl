@@ -27,8 +27,10 @@ set tap_distance 14
 # Macros
 # The SRAM view is a run-time copy without its 0.04 ns pin slew limit, which
 # no cell meets; the constraints hold those pins to their own limit.
+# The SRAM abstract is a run-time copy with a gate area on each input pin,
+# which the kit's states nowhere, so that the antenna check sees the nets.
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
-set sram_lef $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$sram_master.lef
+set sram_lef $build_dir/kit/$sram_master.lef
 set sram_lib $build_dir/kit/${sram_master}_TT_1p8V_25C.lib
 set pll_master blff_pll
 set pll_lef views/pll/blff_pll.lef

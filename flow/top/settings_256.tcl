@@ -6,7 +6,7 @@ set level blff_top_256
 
 # Macros
 set sram_master sky130_sram_1kbyte_1rw1r_32x256_8
-set sram_lef $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$sram_master.lef
+set sram_lef $build_dir/kit/$sram_master.lef
 set sram_lib $build_dir/kit/${sram_master}_TT_1p8V_25C.lib
 
 # Floorplan (doc/floorplan.rst, Derivative with 256-word schedules)

@@ -9,9 +9,13 @@ MACRO blff_pll
   SIZE 180 BY 140 ;
   SYMMETRY X Y ;
 
+  # Each input's gate area is not in the data sheet: 0.06 um2 stands in,
+  # so that the antenna check measures the nets into the pins.
+
   # reference and output, east face
   PIN ref_clk
     DIRECTION INPUT ;
+    ANTENNAGATEAREA 0.06 ;
     USE CLOCK ;
     PORT
       LAYER met5 ;
@@ -38,6 +42,7 @@ MACRO blff_pll
   # static controls, south face
   PIN enable
     DIRECTION INPUT ;
+    ANTENNAGATEAREA 0.06 ;
     USE SIGNAL ;
     PORT
       LAYER met5 ;
@@ -46,6 +51,7 @@ MACRO blff_pll
   END enable
   PIN fb_div[0]
     DIRECTION INPUT ;
+    ANTENNAGATEAREA 0.06 ;
     USE SIGNAL ;
     PORT
       LAYER met5 ;
@@ -54,6 +60,7 @@ MACRO blff_pll
   END fb_div[0]
   PIN fb_div[1]
     DIRECTION INPUT ;
+    ANTENNAGATEAREA 0.06 ;
     USE SIGNAL ;
     PORT
       LAYER met5 ;
@@ -62,6 +69,7 @@ MACRO blff_pll
   END fb_div[1]
   PIN fb_div[2]
     DIRECTION INPUT ;
+    ANTENNAGATEAREA 0.06 ;
     USE SIGNAL ;
     PORT
       LAYER met5 ;
@@ -70,6 +78,7 @@ MACRO blff_pll
   END fb_div[2]
   PIN fb_div[3]
     DIRECTION INPUT ;
+    ANTENNAGATEAREA 0.06 ;
     USE SIGNAL ;
     PORT
       LAYER met5 ;
@@ -78,6 +87,7 @@ MACRO blff_pll
   END fb_div[3]
   PIN fb_div[4]
     DIRECTION INPUT ;
+    ANTENNAGATEAREA 0.06 ;
     USE SIGNAL ;
     PORT
       LAYER met5 ;
@@ -86,6 +96,7 @@ MACRO blff_pll
   END fb_div[4]
   PIN fb_div[5]
     DIRECTION INPUT ;
+    ANTENNAGATEAREA 0.06 ;
     USE SIGNAL ;
     PORT
       LAYER met5 ;
