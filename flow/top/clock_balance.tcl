@@ -62,6 +62,42 @@ foreach root $roots {
 }
 puts "clock balance: [llength $roots] branches, [dict size $masters] cells to trim"
 
+# Mend the cells whose loads the routed wires take past the slew ceiling
+# Slew repair leaves clock nets alone. Such a cell takes, of its masters that
+# bring its loads under the ceiling, the one that keeps its branch latest,
+# and the trim below balances the branch around it.
+set mended {}
+foreach root $roots {
+  foreach {inst cell_masters slew_aim} [dict get $choices $root] {
+    set slew [output_slew $inst]
+    if {$slew <= $clock_balance_slew_ceiling} continue
+    set own [[$inst getMaster] getName]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set best ""
+    foreach master $cell_masters {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      if {[output_slew $inst] > $clock_balance_slew_ceiling} continue
+      set middle [dict get [branch_middles [list $root] $tree_path] $root]
+      if {$best eq "" || $middle > $best_middle} {
+        set best $master
+        set best_middle $middle
+      }
+    }
+    if {$best eq ""} {
+      error [format "clock balance: no master of %s brings its loads from %.3f to %.2f ns of slew" \
+        [$inst getName] $slew $clock_balance_slew_ceiling]
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+    $inst setDoNotTouch $held
+    puts [format "clock balance: %s from %s to %s, slew at its loads %.3f to %.3f ns" \
+      [$inst getName] $own $best $slew [output_slew $inst]]
+    dict set masters [$inst getName] $best
+    lappend mended $inst
+  }
+}
+puts [format "clock balance: %d cells over %.2f ns of slew mended" [llength $mended] $clock_balance_slew_ceiling]
+
 # Put each cell of a branch back to its master
 proc restore_branch {cells masters} {
   foreach {inst choices slew_limit} $cells {
@@ -168,6 +204,9 @@ set changed {}
 dict for {name master} $masters {
   set inst [$block findInst $name]
   if {[[$inst getMaster] getName] ne $master} { lappend changed $inst }
+}
+foreach inst $mended {
+  if {$inst ni $changed} { lappend changed $inst }
 }
 puts "clock balance: [llength $changed] cells of another size"
 keep_npc_cells

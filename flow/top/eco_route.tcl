@@ -58,14 +58,22 @@ while {1} {
   if {$misses == 0 && $setup_slack >= 0} break
   incr round
   puts [format "misses on routed wires before round %d: %d of slew and capacitance, setup %.3f ns at slow" $round $misses $setup_slack]
+  if {$misses > 0} {
+    report_check_types -max_slew -max_capacitance -violators
+  }
+  if {$setup_slack < 0} {
+    report_checks -path_delay max -corner slow -group_path_count 3 -format end
+  }
   if {$round > $repair_rounds} {
     error [format "%d slew or capacitance misses and setup at %.3f ns left after %d repairs on routed wires" $misses $setup_slack $repair_rounds]
   }
+  # Setup is repaired after the slew repair in every round, since the slew
+  # repair's buffers lengthen the paths that they split.
   keep_npc_cells
   if {$misses > 0} {
     repair_design_all
   }
-  if {$setup_slack < 0} {
+  if {$misses > 0 || $setup_slack < 0} {
     repair_timing -setup -setup_margin $routed_setup_margin -max_utilization $max_utilization
   }
   detailed_placement

@@ -305,6 +305,10 @@ set clock_balance_pads {
 set clock_balance_taps {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
 set clock_balance_pad_slew 0.30
 set clock_balance_tap_slew 0.19
+# A cell whose loads see more slew than this at the slow corner, on the
+# routed wires, takes a master that brings them under it before the trim. It
+# stands 0.05 ns below the 0.5 ns limit, which the later reroutes may eat into.
+set clock_balance_slew_ceiling 0.45
 # Repair buffers of placement that the stage removes before its own repair
 set repair_buffer_patterns {rebuffer* load_slew* max_cap* wire*}
 set setup_margin_after_tree 0.10
