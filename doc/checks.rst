@@ -9,7 +9,8 @@ every chain, the top's utilization at the floorplan, the spare cell groups,
 and, on the routed levels, flat timing, clock insertion and skew across both
 levels, the PLL's halo and supply, the scan flops' capture on which the
 shift mode's hold exception rests, the capture cycle's constraints as the
-timer writes them, and the capture repair's hold on ``func``'s bounds. Each
+timer writes them, the capture repair's hold on ``func``'s bounds, and the
+gate areas that the macros' LEFs state for the antenna check. Each
 script reports
 its progress, ends with a PASS or FAIL line and exits non-zero on a failure.
 A missing file, an unparsed netlist statement, a missing report line, a net
@@ -142,13 +143,26 @@ counts as a failure.
      - static drop of every supply net of both levels at the power of the
        75 MHz or the 100 MHz breakdown (a report, not judged)
      - routed DEF of each level, the breakdown's instance reports
+   * - ``check-view-gate-area``, ``check-view-gate-area-bad``
+     - ``scripts/check_view_gate_area.py``
+     - each input pin of the partition's abstract states, as its largest
+       ``ANTENNAGATEAREA``, the gate area of the cell pins on its net in the
+       partition's layout by the platform's cell LEF, within 0.001 um2;
+       a diode adds none (Antenna gate areas, below)
+     - the partition's abstract and the DEF of its view stage
+   * - ``check-lef-antenna``, ``check-lef-antenna-bad``
+     - ``scripts/lef_antenna.py --check``
+     - every signal input pin of the SRAM's run-time LEF copy, the PLL's
+       LEF and the partition's abstract states an ``ANTENNAGATEAREA``
+     - the LEFs that the top's flow and sign-off read
 
 Run them all with ``make checks``, or one at a time by its target.
 ``make checks`` runs the table's targets but five: ``check-spares-placed``,
 which CI runs on the placed levels, ``ir-drop`` and ``ir-drop-fast``,
 which need a power breakdown first (Reports of the 100 MHz grade), and
 ``check-window-256``, ``check-seq-status`` and ``check-core-reset`` with
-their bad inputs, which CI runs.
+their bad inputs, which CI runs. Of the two antenna gate area checks it runs
+the good inputs, and CI runs both.
 ``make signoff`` runs ``make -k checks`` and then ``make -k checks-256``
 once the three levels are signed off (The derivative, below). The targets that hold the testbench and the RTL to earlier releases
 in CI, ``make bench-ratio-misses``, ``make equiv-release-1-4``, ``make
@@ -164,6 +178,37 @@ flows leave in ``build/top/final`` and ``build/harmonic/final`` and fail when
 one is missing, so build both levels first. Logs are written under
 ``build/checks``, and a routed check that runs longer than 15 minutes is
 stopped and fails.
+
+Antenna gate areas
+------------------
+
+The top's antenna check knows the gates behind a macro's pin only from the
+macro's LEF. A pin that states no gate area leaves its net unmeasured, and
+one that states too much lets a net pass whose metal is too long for its
+real gates. The partition's abstract is written from its layout's DEF with
+the platform's technology and cell LEF, which sign-off reads; the kit's
+cell LEF gives the antenna diode's pin a gate area equal to its diffusion,
+and an abstract written with it states every input's diode as gate.
+``make check-view-gate-area`` sums, for each input pin, the
+``ANTENNAGATEAREA`` of the cell pins on its net in the DEF and compares the
+sum with the largest value the abstract states. A pin missing from the
+layout, a net that names an unknown instance, a master or pin missing from
+the cell LEF, or an abstract with no input pin fails it.
+``make check-view-gate-area-bad`` writes the abstract from the stage's
+database, whose cells came from the kit's cell LEF, and passes only when
+the check fails on all 128 inputs, ``sched_bp_data[12]`` among them with
+0.6312 um2 stated and 0.1965 um2 of gates.
+
+The kit's SRAM LEF and the PLL's data sheet state no gate area. The tops
+read a run-time copy of the SRAM's LEF (``build/top/kit``) in which
+``scripts/lef_antenna.py`` gives each signal input pin 0.06 um2, and
+sign-off's ``[[macro]]`` entry names that copy. The PLL's LEF states the
+same value on its inputs. ``make check-lef-antenna`` fails when any signal
+input pin of these LEFs or of the partition's abstract has no gate area, and
+``make check-lef-antenna-bad`` passes only when the check fails on the
+kit's SRAM LEF. ``make handoff`` runs the same check on the hand-off's LEFs
+of both levels. The cell LEF's input pins without a gate area are the
+diodes' and the decap cells' body pins, which have no gate.
 
 The derivative
 --------------

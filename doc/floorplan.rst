@@ -162,9 +162,10 @@ loads one small cell at each input, and each output is driven by a ``buf_8``
 that timing repair may not resize. Without that, repair sized the output
 buffers down to ``clkbuf_1`` for the 20 fF of the constraints, and the
 contributions reached the top's landing registers at up to 2.1 ns of slew. Every data input also has an
-antenna diode next to its pin. The abstract carries no gate area, so the top's
-antenna check can't see the gates behind the partition's pins, and the diode
-protects the top's long wires into them.
+antenna diode next to its pin, which protects the top's long wires into it.
+The abstract states, for each pin, the gate area of the cells behind it and
+the diode's diffusion, so the top's antenna check measures those wires against
+the real gates (:doc:`checks`, Antenna gate areas).
 
 Power and layers
 ~~~~~~~~~~~~~~~~
@@ -1208,7 +1209,12 @@ move swaps one cell, or two where no single swap helps, and is the move that
 brings the branch's middle arrival closest to the target. The pads may take
 every delay cell of the kit and the three smallest clock buffers, in steps
 of 0.01 to 0.05 ns, at no more than 0.30 ns of slew at their loads, and a
-tap keeps the leaves' aim of 0.19 ns. A cell whose input lies on the trunk
+tap keeps the leaves' aim of 0.19 ns. Slew repair leaves clock nets alone,
+so before the trim a cell whose loads see more than 0.45 ns of slew on the
+routed wires (``clock_balance_slew_ceiling``, 0.05 ns below the limit) takes,
+of its masters that bring them under that, the one that keeps its branch
+latest, and the trim balances the branch around it; the stage stops if no
+master does. A cell whose input lies on the trunk
 keeps its size, so the trunk's wires stay as routed. Each branch is first
 trimmed as early and as late as its cells allow and put back, and the
 target is the latest of the earliest middles, or halfway between that and
@@ -1408,7 +1414,11 @@ hand, and hold repair 0.20 ns, because sign-off's slow extraction read 1,073
 pins over the slew limit where the flow's estimate read 263. The top reads
 the platform's technology and cell LEF, which sign-off reads too: with the
 kit's cell LEF the antenna check passed 25 of the 29 nets that sign-off
-failed. The final timing extracts the routed wires with the kit's slow and
+failed. It reads the partition's abstract, which states the gates behind each
+pin, and a run-time copy of the SRAM's LEF and the PLL's LEF with 0.06 um2 of
+gate on each input pin, which the kit's SRAM LEF and the PLL's data sheet do
+not give, so that the antenna check measures every net into a macro
+(:doc:`checks`, Antenna gate areas). The final timing extracts the routed wires with the kit's slow and
 fast rules, as sign-off does. ``flow/top/gds.py`` streams the
 GDS with the kit's cell layouts and merges the partition's GDS
 (``build/harmonic/final/blff_harmonic.gds``) and the SRAM's GDS from the kit

@@ -22,41 +22,41 @@ blff_top,bench_drive_words_per_kcycle,1000
 blff_top,bench_gain_updates_per_kcycle,62.5
 blff_top,bench_image_rejection_db,70.4
 blff_top,bench_neighbour_rejection_db,49.3
-blff_top,cell_area_um2,148655
+blff_top,cell_area_um2,148985
 blff_top,core_area_um2,4.41905e+06
 blff_top,die_area_um2,4.51095e+06
 blff_top,die_aspect,1.58616
-blff_top,excepted_endpoints,2584
+blff_top,excepted_endpoints,2580
 blff_top,exceptions,26
-blff_top,hold_slack_ns,0.051457
+blff_top,hold_slack_ns,0.092679
 blff_top,max_delays_ns,17.5
-blff_top,own_cells_power_mw,7.12304
+blff_top,own_cells_power_mw,7.16245
 blff_top,period_ns,40
-blff_top,power_mw,63.1746
-blff_top,setup_slack_ns,0.649107
+blff_top,power_mw,63.2141
+blff_top,setup_slack_ns,0.534828
 blff_top,synth_cells,4637
-blff_top,timed_endpoints,15702
-blff_top,wire_length_um,1.68104e+06
+blff_top,timed_endpoints,15700
+blff_top,wire_length_um,1.68335e+06
 blff_top_256,bench_cycles,72608
 blff_top_256,bench_drive_words_per_kcycle,1000
 blff_top_256,bench_gain_updates_per_kcycle,62.5
 blff_top_256,bench_image_rejection_db,70.4
 blff_top_256,bench_neighbour_rejection_db,49.3
-blff_top_256,cell_area_um2,148145
+blff_top_256,cell_area_um2,148541
 blff_top_256,core_area_um2,3.40393e+06
 blff_top_256,die_area_um2,3.48285e+06
 blff_top_256,die_aspect,1.28613
-blff_top_256,excepted_endpoints,2600
+blff_top_256,excepted_endpoints,2592
 blff_top_256,exceptions,26
-blff_top_256,hold_slack_ns,0.082114
+blff_top_256,hold_slack_ns,0.090563
 blff_top_256,max_delays_ns,17.5
-blff_top_256,own_cells_power_mw,6.69003
+blff_top_256,own_cells_power_mw,6.66575
 blff_top_256,period_ns,40
-blff_top_256,power_mw,62.6929
-blff_top_256,setup_slack_ns,0.144602
+blff_top_256,power_mw,62.6686
+blff_top_256,setup_slack_ns,0.150526
 blff_top_256,synth_cells,4625
-blff_top_256,timed_endpoints,15558
-blff_top_256,wire_length_um,1.58171e+06
+blff_top_256,timed_endpoints,15554
+blff_top_256,wire_length_um,1.58003e+06
 blff_top_drive_saturation,bench_cycles,12941
 blff_top_drive_saturation,bench_drive_words_per_kcycle,1000
 blff_top_drive_saturation,bench_gain_updates_per_kcycle,62.5
