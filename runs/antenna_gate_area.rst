@@ -154,8 +154,9 @@ which holds in ``func`` and ``func_fast`` alike, so both modes read
 +0.535 ns. The derivative's clock balance could not bring the branch of
 ``_00424_`` later than 4.196 ns once its pad drove under the ceiling, so it
 aimed between the branches at 4.266 ns and left the middles from 4.196 to
-4.337 ns, where release 1.10's build of commit ``4da6f73`` trimmed them to
-4.328 to 4.394 ns.
+4.337 ns (0.141 ns). Release 1.10's build of commit ``4da6f73`` met the same
+crossing, with the earliest branch reachable only up to 4.197 ns, and left
+them from 4.197 to 4.314 ns (0.117 ns).
 
 New own checks, in the working build:
 
