@@ -28,6 +28,18 @@ foreach {layer adjustment} $route_adjustments {
 global_route -start_incremental
 set capture_repair_options {}
 step_hook eco_capture
+
+# Outputs with a hold target of their own in capture, where the settings give one
+if {[info exists capture_output_hold]} {
+  set_mode scan_capture
+  set ports [get_ports $capture_output_hold_ports]
+  if {![llength $ports]} {
+    error "no ports match $capture_output_hold_ports"
+  }
+  # A hold target of t ns is a minimum output delay of -t.
+  set_output_delay {*}[at_mean_arrival clk_scan] -min [expr {-$capture_output_hold}] $ports
+  puts [format "capture hold target of %.2f ns on %d outputs" $capture_output_hold [llength $ports]]
+}
 set added [run_capture_repair $capture_eco_margin]
 detailed_placement
 check_placement -verbose

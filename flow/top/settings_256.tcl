@@ -36,3 +36,13 @@ set region_groups {
   core        {west 0.0 0.6} 0.30 0.58 {u_seq.* adc_*_q* u_core_reset*}
   summer      {east 0.5 1.0} 0.40 0.60 {u_summer.*}
 }
+
+# Hold target of the register port's outputs in the capture ECO, against the
+# top's own reference
+# Flat timing counts the capture outputs' budget from the mean clock arrival
+# over both levels' flops, which the partitions' flops set 0.28 ns after the
+# top's own reference at ff_n40C_1v95, and it read 0.15 ns less hold on
+# these outputs than the top's session (reg_rdata[30]: +0.14 ns at the top,
+# -0.007 ns flat on the router's extraction, run release_1_11).
+set capture_output_hold 0.20
+set capture_output_hold_ports {reg_ack reg_rdata[*]}
