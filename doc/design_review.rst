@@ -1177,6 +1177,9 @@ says in which run each cover ran.
      - The derivative's detailed route ends with no violation and no
        antenna (run ``top_256_routed``). ``make check-sram-pins-256`` passed, and sign-off's ``drc``, ``lvs``
        and ``antenna`` of ``blff_top_256`` passed (run ``release_1_9``).
+       That antenna check read the kit's SRAM LEF, which states no gate
+       area, so it did not measure the address nets; with 0.06 um2 on each
+       SRAM input it passes from release 1.11 (run ``antenna_gate_area``).
    * - RD-6
      - The base's extra bench at 4:1 leaves ``registers`` out and runs
        ``drive_status`` alone because both fail at that ratio, so the

@@ -1524,6 +1524,17 @@ checks on the same paths while it pads them for capture.
        finds met, and a margin of 0 without the router's option for missing
        ends only padded 143.
 
+Where the level's settings name ports under ``capture_output_hold_ports``,
+the routed stage first gives them a minimum output delay of −t against the
+test clock's reference, for a hold target of t ns (``capture_output_hold``).
+Flat timing counts the capture outputs' budget from the mean arrival over
+both levels' flops, which the partitions' flops set 0.28 ns after the top's
+own reference at ff_n40C_1v95, so the derivative's register port outputs
+read 0.15 ns less hold flat than in the top's session; ``blff_top_256``
+holds ``reg_ack`` and ``reg_rdata[*]`` to 0.20 ns, which put one hold cell
+on each of its 33 outputs (run ``release_1_11``). ``blff_top`` names no
+port.
+
 The routed stage locks every routed cell, places only the new delay cells
 and reroutes only the nets of new and moved cells, as ``6_eco_final`` does,
 and stops on an antenna violation. Each stage writes every crossing path between the two

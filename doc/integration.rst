@@ -37,7 +37,8 @@ since.
      - layout of the top with the partitions' and the SRAMs' layouts merged;
        the PLL is an empty cell, whose layout you merge from the analog team
    * - ``blff_top/blff_top.lef``
-     - abstract, with every routing layer blocked over the die
+     - abstract, with every routing layer blocked over the die, and the
+       gate and diffusion areas behind each pin for the antenna rules
    * - ``blff_top/blff_top_<corner>.lib``
      - timing at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
    * - ``blff_top/blff_top.v``
@@ -67,13 +68,22 @@ since.
    * - ``blff_pll/``
      - the PLL's abstract, its timing at the three corners, its simulation
        model, and :doc:`pll` and :doc:`pll_model`, which give the source of
-       every figure in them
+       every figure in them; the abstract's gate area of 0.06 um2 on each
+       input stands in for one that the data sheet does not give
    * - ``flat_timing/``
      - flat timing across both levels in ``func``, ``func_fast``,
        ``scan_shift`` and ``scan_capture``, a log and the worst paths of
        each mode, setup at ss_100C_1v60 and hold at ss_100C_1v60 and
        ff_n40C_1v95, the partition boundary by port group in each mode, and
        the clock tree across both levels
+
+Every input pin of the top's and the partition's LEF states the gate area
+of the cells behind it (``ANTENNAGATEAREA``), so that your router's antenna
+check measures the nets into the block. The partition's gate areas are
+those of its layout's cells by the platform's cell LEF, which leaves the
+antenna diodes out (:doc:`checks`, Antenna gate areas). Inside the top, the
+nets into the SRAMs were routed and checked against 0.06 um2 of gate on
+each SRAM input, which the kit's SRAM LEF does not state.
 
 The flat timing reads both levels' routed netlists with exactly the SPEF
 files of the hand-off. A failing flat check does not stop the hand-off. Its

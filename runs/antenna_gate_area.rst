@@ -36,8 +36,9 @@ Partition
    input of the partition has such a diode beside its pin, so every input
    pin of the abstract stated the diode as gate. ``sched_bp_data[12]``,
    whose only gate is one ``buf_1`` (0.1965 um2), stated 0.4347 um2 on met2
-   and 0.6312 um2 on met3, and the top's check divided its metal by three
-   times the real gate area.
+   and 0.6312 um2 on met3, and the top's check divided its metal by 3.2
+   times the real gate area. Over the 128 inputs the abstract stated 1.4 to
+   3.7 times their gates (``make check-view-gate-area-bad``).
 SRAMs and PLL
    The kit's SRAM LEF and the PLL's LEF stated no gate area at all, so the
    top's check did not measure the nets into them.
@@ -168,3 +169,8 @@ New own checks, in the working build:
    LEF gate areas of blff_top's macros: PASS
    LEF gate areas of blff_top_256's macros: PASS
    LEF gate area check on the kit's SRAM LEF fails, as it must: PASS
+
+The derivative's layout of this run (``35e2a30ad972``) is not the released
+one. The first release run of this work failed on its flat capture hold at
+the register port's outputs, and the derivative was routed again with a
+hold target on them (routed DEF ``2829424c3341``, run ``release_1_11``).

@@ -42,21 +42,21 @@ blff_top_256,bench_drive_words_per_kcycle,1000
 blff_top_256,bench_gain_updates_per_kcycle,62.5
 blff_top_256,bench_image_rejection_db,70.4
 blff_top_256,bench_neighbour_rejection_db,49.3
-blff_top_256,cell_area_um2,148541
+blff_top_256,cell_area_um2,148779
 blff_top_256,core_area_um2,3.40393e+06
 blff_top_256,die_area_um2,3.48285e+06
 blff_top_256,die_aspect,1.28613
 blff_top_256,excepted_endpoints,2592
 blff_top_256,exceptions,26
-blff_top_256,hold_slack_ns,0.090563
+blff_top_256,hold_slack_ns,0.090526
 blff_top_256,max_delays_ns,17.5
-blff_top_256,own_cells_power_mw,6.66575
+blff_top_256,own_cells_power_mw,6.66582
 blff_top_256,period_ns,40
 blff_top_256,power_mw,62.6686
 blff_top_256,setup_slack_ns,0.150526
 blff_top_256,synth_cells,4625
 blff_top_256,timed_endpoints,15554
-blff_top_256,wire_length_um,1.58003e+06
+blff_top_256,wire_length_um,1.58031e+06
 blff_top_drive_saturation,bench_cycles,12941
 blff_top_drive_saturation,bench_drive_words_per_kcycle,1000
 blff_top_drive_saturation,bench_gain_updates_per_kcycle,62.5
