@@ -1428,7 +1428,7 @@ empty cell, and the top's pin shapes are copied from datatype 16 to 20.
 
 .. figure:: images/blff_top_routed.png
 
-   The routed top of run ``release_1_10``, drawn by ``make top-image-routed``
+   The routed top of run ``release_1_11``, drawn by ``make top-image-routed``
    (``flow/top/image_routed.tcl``). Power is left out, and the spare cell
    groups are highlighted (yellow bars).
 
@@ -1890,8 +1890,8 @@ report of run ``top_256_routed``.
 Placement and routing
 ~~~~~~~~~~~~~~~~~~~~~
 
-The figures below are those of run ``release_1_10``, whose routed DEF
-starts ``d8e312c8af43``.
+The figures below are those of run ``release_1_11``, whose routed DEF
+starts ``2829424c3341``.
 
 .. list-table::
    :header-rows: 1
@@ -1902,30 +1902,32 @@ starts ``d8e312c8af43``.
      - 48.6%, 59 passed
    * - setup at placement, ss_100C_1v60
      - +0.695 ns
-   * - global route overflow at placement, after the tree
-     - 741 tracks, 48 tracks
+   * - global route overflow at placement; congested gcell edges in the
+       global route stage's report after the tree
+     - 697 tracks; 29 edges (release 1.10's build: 41)
    * - detailed route violations, antennas
      - 0, 0
    * - insertion, top skew, skew of both levels
-     - 4.430 ns, 0.145 ns, 0.300 ns
+     - 4.557 ns, 0.191 ns, 0.352 ns
    * - sign-off setup and hold, worst of the four modes
-     - +0.145 ns (``func`` and ``func_fast`` at ss_100C_1v60), +0.082 ns
-       (``func`` at ff_n40C_1v95)
+     - +0.151 ns (``func_fast`` at ss_100C_1v60; ``func`` +0.164 ns),
+       +0.091 ns (``scan_capture`` at ff_n40C_1v95)
    * - sign-off IR drop, supply rail
-     - 0.202%
+     - 0.200%
 
 At placement the middle channel carries most of the overflow. The phase feeds
 of ``u_harm1`` and ``u_harm3`` and the contributions of ``u_harm2`` enter it
 from the south, as in release 1.8, and without spare width east of the
 partitions, repair's nets of the stations' ring between ``u_station_gain1``
 and ``u_station_gain3`` and of ``u_harm1``'s scan pins take it too. After
-the tree the 48 tracks left lie along the west region (x below 200 um, y
-500 to 1,500 um), where the register port's read paths run (run
-``pll_halo``). The detailed router closes both without a violation.
+the tree 26 of the 29 congested edges lie along the west region (x 100 to
+200 um, y 500 to 1,500 um), where the register port's read paths run, and
+3 near x 1,000 um at y 500 um. The detailed router closes both without a
+violation.
 
 .. figure:: images/blff_top_256_routed.png
 
-   The routed derivative of run ``release_1_10``, drawn by
+   The routed derivative of run ``release_1_11``, drawn by
    ``make top-256-image-routed``.
 
 Checks

@@ -16,10 +16,106 @@ PLL as a black box. From release 1.9 a derivative, ``blff_top_256``, holds
 the block.
 
 Every measured figure of ``blff_harmonic`` and ``blff_top`` is on
-:doc:`release_figures`, which is generated from run ``release_1_10``. The
-derivative's figures are in the run record of ``release_1_10``
-(``runs/release_1_10.rst``). These notes quote
+:doc:`release_figures`, which is generated from run ``release_1_11``. The
+derivative's figures are in the run record of ``release_1_11``
+(``runs/release_1_11.rst``). These notes quote
 only the figures that explain a change, each with the run that made it.
+
+Release 1.11
+------------
+
+Release 1.11 mends the antenna protection of the nets into the macros at
+both tops, ``blff_top`` and ``blff_top_256``, and lays both out again from
+their floorplans. The RTL is release 1.10's, and the partition's layout is
+release 1.8's as signed off (routed DEF ``00ce20133fba``). Pins, clocks,
+modes, dies and register map are unchanged.
+
+Antenna rules at the macros' pins
+   The top's antenna check knows the gates behind a macro's pin only from
+   the macro's LEF. The partition's abstract was written from a database
+   whose cells came from the kit's cell LEF, which gives the antenna
+   diode's pin a gate area equal to its diffusion, so each input pin of the
+   abstract stated its diode as gate, 1.4 to 3.7 times the real gate area.
+   The kit's SRAM LEF and the PLL's LEF stated no gate area. A 369 um met5
+   wire into ``u_harm2/sched_bp_data[12]`` broke the met5 side-area rule in
+   release 1.10's GDS while the check passed. With the views of this
+   release, sign-off's antenna check fails release 1.10's routed tops on 11
+   and 20 nets, at that pin and at SRAM address and PLL pins (run
+   ``antenna_gate_area``). The partition's abstract is now written from its
+   layout with the platform's cell LEF, which sign-off reads, and states the
+   gates alone. The tops and sign-off read a run-time copy of the SRAM's
+   LEF with 0.06 um2 of gate on each input pin, and the PLL's LEF states
+   the same. Both tops route with no antenna violation on these views, and
+   the hand-off's LEFs of ``blff_top`` and the partition state a gate area
+   on every input pin (:doc:`integration`, Hand-off views).
+Layout
+   The clock balance stage gives a clock cell whose loads see more than
+   0.45 ns of slew on the routed wires a stronger master before it trims,
+   since slew repair leaves clock nets alone: one pad of the derivative,
+   ``clock_pad19423``, drove 0.534 ns after its wire took a detour. The ECO
+   route stage repairs setup after every slew repair on the routed wires,
+   since the slew repair's buffers lengthened the register port's read
+   paths. The derivative's capture ECO holds ``reg_ack`` and
+   ``reg_rdata[*]`` to 0.20 ns of hold against the top's reference, since
+   flat timing, which counts from the mean arrival over both levels'
+   flops, read 0.15 ns less there and missed by 0.007 ns in the first
+   release run of this work (:doc:`floorplan`, Capture cycle).
+Verification
+   ``make check-view-gate-area`` holds each input pin of the partition's
+   abstract to the gate area of the cells on its net in the layout, and
+   fails on the abstract written the old way. ``make check-lef-antenna``
+   fails on any macro LEF of the tops without a gate area on an input pin,
+   and on the kit's SRAM LEF. Both run in CI (:doc:`checks`, Antenna gate
+   areas).
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of ``bb86cc1``
+gives SIGNOFF PASS at the three levels in all four modes, each held to its
+record and to the release bars, and every own check of both tops passes
+(run ``release_1_11``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``blff_top``, 1.10 and 1.11
+     - ``blff_top_256``, 1.10 and 1.11
+   * - setup ``func``, ``func_fast`` at ss_100C_1v60
+     - +1.099 and +0.649, +0.535 and +0.535 ns
+     - +0.145 and +0.145, +0.164 and +0.151 ns
+   * - hold, worst mode and corner
+     - +0.051, +0.093 ns
+     - +0.082, +0.091 ns
+   * - power on the workload at 75 MHz
+     - 63.175, 63.214 mW
+     - 62.693, 62.669 mW
+   * - IR drop at the top, sign-off
+     - 0.220%, 0.219%
+     - 0.202%, 0.200%
+
+Known weaknesses of the release
+   * The SRAMs' and the PLL's 0.06 um2 per input is a stand-in: neither
+     LEF nor data sheet gives the real gate area. The antenna check of
+     nets into them is right only while the real gates are at least that
+     large.
+   * No check of the project's measures antennas on the merged GDS with
+     the metal and gates inside the partition and the SRAMs. Sign-off's
+     check reads the macros' LEFs, and ``make check-view-gate-area`` holds
+     only the partition's gate areas to its layout, not the partial metal
+     areas that its abstract states.
+   * ``blff_top``'s ``func_fast`` setup margin fell from +0.649 to
+     +0.535 ns, and its ``func`` margin from +1.099 to +0.535 ns. Both now
+     lie on the register port's read path from ``u_regs.hold_addr`` to
+     ``u_regs.core_rdata`` under its 10 ns bound.
+   * The derivative's clock balance leaves the middles of the core clock's
+     branches 0.141 ns apart (release 1.10: 0.117 ns), since the mended
+     pad's branch cannot be made later with its slew under the ceiling.
+   * The derivative's flat ``func_fast`` setup on the router's extraction
+     is +0.054 ns (release 1.10: +0.064 ns), on the same read paths, and
+     its flat ``scan_capture`` hold +0.054 ns. The capture outputs' hold
+     target of 0.20 ns rests on one measured gap of 0.15 ns between the
+     top's session and flat timing, and ``blff_top`` has none, since its
+     flat hold reads +0.110 ns.
+   * The weaknesses of release 1.10 remain.
 
 Release 1.10
 ------------

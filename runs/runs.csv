@@ -78,3 +78,4 @@ pll_halo,blff_top_256,"GDS of the derivative with the PLL at 20.40, 1,482.40 um 
 release_1_10,blff_top_256,"GDS and sign-off of three levels from a clean clone of 8a105a7 (SIGNOFF PASS at blff_harmonic, blff_top and blff_top_256 in four modes with --release and records compared; every own check of both tops passes; blff_top setup +0.649 ns, hold +0.051 ns; partition on release 1.8's routed DEF)",0.145,0.000,0.082,n/a,0,147175,release_1_10.rst
 antenna_gate_area,blff_top,"GDS of both tops on partition views that state the real gate areas, SRAM and PLL LEFs with 0.06 um2 on each input (routed DEFs 49f0642b7ba1 and 35e2a30ad972); whole sign-off of the three levels in the working build (SIGNOFF PASS, tops with --record); sign-off antenna on the new views fails release 1.10 routed tops on 11 and 20 nets",0.535,0.000,0.093,n/a,0,148985,antenna_gate_area.rst
 antenna_gate_area,blff_top_256,"GDS of the derivative with a clock pad mended to clkbuf_4 for slew and setup repaired after every slew repair on the routed wires (routed DEF 35e2a30ad972); whole sign-off in the working build (SIGNOFF PASS with --record)",0.151,0.000,0.091,n/a,0,148541,antenna_gate_area.rst
+release_1_11,blff_top_256,"GDS and sign-off of three levels from a clean clone of bb86cc1 (SIGNOFF PASS at blff_harmonic, blff_top and blff_top_256 in four modes with --release and records compared; every own check of both tops passes; blff_top setup +0.535 ns, hold +0.093 ns; derivative routed DEF 2829424c3341; partition on release 1.8's routed DEF); a first run from 205b4a4 failed the derivative flat capture hold by 0.007 ns",0.151,0.000,0.091,n/a,0,148779,release_1_11.rst

@@ -18,30 +18,29 @@ The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 floorplan is in [doc/floorplan.rst](doc/floorplan.rst).
 
-**Status.** This is release 1.10. It mends three faults of release 1.9 at
-both tops. A core reset during a core-side access could split the register
-port's handshake and hang it, since the core reset cleared the ready flag
-that every handshake register read. One `clk_reg` flop that the core reset
-leaves alone now takes the flag (run `core_ready_crossing`). `SEQ_STATUS`
-showed the load frame in 15 snapshots and the ramp running one snapshot
-early, and now shows every field from one sample (run `seq_status_bench`).
-The PLL's 20 um halo was cut at the die edges, and the PLL now stands at
-least 20 um inside them on its met5 pitch, with the whole halo in the die (run
-`pll_halo`). Both tops are laid out again on their release 1.9 dies
-(routed DEFs `056a76703cba` and `d8e312c8af43`). The partition is release
-1.8's as signed off (`00ce20133fba`), and pins, clocks, modes and register
-map are unchanged. The derivative `blff_top_256` holds 256-word schedules
+**Status.** This is release 1.11. It mends the antenna protection of the
+nets into the macros at both tops. The partition's abstract stated each
+input's antenna diode as gate, and the SRAMs' and the PLL's LEFs stated no
+gate area, so sign-off's antenna check passed nets that break the rule in
+the GDS, such as a 369 um met5 wire into `u_harm2/sched_bp_data[12]`. The
+abstract now states the gates alone, the SRAM and PLL LEFs give each input
+0.06 um2, and on these views sign-off's check fails release 1.10's routed
+tops on 11 and 20 nets and passes the new ones (run `antenna_gate_area`).
+Both tops are laid out again from their release 1.10 floorplans on release
+1.10's RTL (routed DEFs `49f0642b7ba1` and `2829424c3341`). The partition is
+release 1.8's as signed off (`00ce20133fba`), and pins, clocks, modes and
+register map are unchanged. The derivative `blff_top_256` holds 256-word schedules
 in five 256x32 SRAMs on a die about a quarter smaller, and its top module,
 like the base's, is named `blff_top`. Both tops run the 75 MHz grade
 (`func`, the PLL's feedback divider at 3, the default) and the 100 MHz grade
 (`func_fast`, divider 4 from the same 25 MHz reference, entered with the PLL
 stopped as [doc/integration.rst](doc/integration.rst) gives) on one layout
 per level. `make signoff SIGNOFF_FLAGS=--release` from a
-clean clone of commit `8a105a7`, beside the locked limits, gives SIGNOFF
+clean clone of commit `bb86cc1`, beside the locked limits, gives SIGNOFF
 PASS for `blff_harmonic`, `blff_top` and `blff_top_256` in all four modes,
 each held to its record and to the release bars, and every one of the
-project's own checks of both tops passes (run `release_1_10`,
-[runs/release_1_10.rst](runs/release_1_10.rst)). Commits after `8a105a7` change
+project's own checks of both tops passes (run `release_1_11`,
+[runs/release_1_11.rst](runs/release_1_11.rst)). Commits after `bb86cc1` change
 documents only. The SRAM read paths at 100 MHz, the PLL at
 100 MHz and the lock's fall on a change of its control are assumptions,
 listed in the integration notes. Release notes are in
@@ -65,7 +64,10 @@ CI runs in lanes after the release (commits `e0e60db`, `61f6d82`, `674d927`
 and `d13aafb`), in which two function sign-offs or mutant draws ran side by
 side beside the placements, with the load at up to 18. In release 1.10's
 work the CI runs of commits `43b44dd`, `8a105a7` and `7721605` from clean
-clones, one of them beside run `release_1_10`, did not meet it either. Since it was seen
+clones, one of them beside run `release_1_10`, did not meet it either, nor
+did those of commits `205b4a4` and `bb86cc1` in release 1.11's work, each
+beside a release run, nor the function sign-offs of the two release runs
+of that work. Since it was seen
 once under load and its cause lies in the command, the row stays.
 
 Earlier releases are rebuilt from their own commits, in a clean clone beside
@@ -73,6 +75,7 @@ the locked limits, with `make signoff`:
 
 | Release | Commit | What it is |
 |---|---|---|
+| 1.10 | `8a105a7` (signed off), landed at `4da6f73` | release 1.9 with the register port's ready flag behind a `clk_reg` flop, `SEQ_STATUS` from one sample and the PLL's whole halo in the die, both tops laid out again; its partition view overstated the gates behind each input and the SRAM and PLL views stated none, so the antenna check passed nets into them that break the rule (runs `release_1_10`, `antenna_gate_area`) |
 | 1.9 | `fccff73` (signed off), landed at `6bf12a7` | release 1.8 with the derivative `blff_top_256`, 256-word schedules in 32x256 SRAMs on its own outline, both tops with the PLL halo cut at the die edge (run `release_1_9`) |
 | 1.8 | `7eb6fba` (signed off), landed at `f85d60f` | release 1.7's function and floorplan with the partition back within 50% starting utilization (48.751%), five partition units changed for area (run `release_1_8`) |
 | 1.7 | `a751795` (signed off), landed at `270b97d` | release 1.6's design with a second speed grade at 100 MHz on one layout per level built at 10 ns, the partition at 52.2% of its core (run `release_1_7`) |
@@ -91,22 +94,22 @@ the table of `blff_top`, since both tops place the one partition build.
 
 ### blff_top and the partition
 
-Figures from run `release_1_10`, and for the partition's mutants from run
+Figures from run `release_1_11`, and for the partition's mutants from run
 `partition_mutant_survivors`. A figure that names another run comes from
 that run. The partition's layout is release 1.8's, and its figures equal
 that run's.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Setup at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV: 75 MHz (`func`) and 100 MHz (`func_fast`) | no negative slack; partition `func_fast` at least 0.30 ns (goal) | `func` partition +2.968 ns, top +1.099 ns; `func_fast` partition +0.635 ns (goal met), top +0.649 ns | sign-off `slack` and `goals` |
-| Setup, flat across both levels with extracted parasitics | no negative slack | +1.095 ns func, +0.450 ns func_fast (+0.634 ns on the kit's maximum RC in the hand-off), +7.849 ns scan shift, +9.380 ns scan capture | `make check-flat-timing`, `make handoff` |
-| Hold at ss_100C_1v60, tt and ff_n40C_1v95, 0.05 ns uncertainty, all four modes | no negative slack | partition +0.120 ns (every mode at ff_n40C_1v95), top +0.051 ns (scan shift and scan capture at ff_n40C_1v95), flat +0.079 ns (scan shift and scan capture) | sign-off `slack`, `make check-flat-timing` |
-| Scan shift at 20 MHz | no negative slack | setup +7.867 ns at the top | sign-off `slack` |
-| Scan capture at 20 MHz, both clock domains in one cycle | no negative slack, no domain mask | setup +9.378 ns, hold +0.051 ns at the top; +26.727 ns, +0.120 ns in the partition; flat +9.380 ns, +0.079 ns | sign-off `slack`, `make check-flat-timing` |
-| Capture hold repair within the functional bounds | no `func_fast` bound missed | 79 hold buffers, no bound missed | stages `5_capture`, `6_eco_capture`, `make check-capture-bounds` |
+| Setup at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV: 75 MHz (`func`) and 100 MHz (`func_fast`) | no negative slack; partition `func_fast` at least 0.30 ns (goal) | `func` partition +2.968 ns, top +0.535 ns; `func_fast` partition +0.635 ns (goal met), top +0.535 ns, both on the register port's 10 ns read bound | sign-off `slack` and `goals` |
+| Setup, flat across both levels with extracted parasitics | no negative slack | +0.468 ns func, +0.458 ns func_fast (+0.533 ns on the kit's maximum RC in the hand-off), +7.851 ns scan shift, +9.380 ns scan capture | `make check-flat-timing`, `make handoff` |
+| Hold at ss_100C_1v60, tt and ff_n40C_1v95, 0.05 ns uncertainty, all four modes | no negative slack | partition +0.120 ns (every mode at ff_n40C_1v95), top +0.093 ns (scan capture at ff_n40C_1v95), flat +0.110 ns (scan capture) | sign-off `slack`, `make check-flat-timing` |
+| Scan shift at 20 MHz | no negative slack | setup +7.870 ns at the top | sign-off `slack` |
+| Scan capture at 20 MHz, both clock domains in one cycle | no negative slack, no domain mask | setup +9.378 ns, hold +0.093 ns at the top; +26.727 ns, +0.120 ns in the partition; flat +9.380 ns, +0.110 ns | sign-off `slack`, `make check-flat-timing` |
+| Capture hold repair within the functional bounds | no `func_fast` bound missed | 69 hold buffers, no bound missed | stages `5_capture`, `6_eco_capture`, `make check-capture-bounds` |
 | Converter budgets from `clk_out_west` and `clk_out_east` at their pins | 6.0 ns in, 5.3 ns out | met | sign-off `slack` (`against = "pin"`) |
-| Clock insertion from the PLL output pin to any flop or SRAM | at most 5.4 ns | 4.788 ns (4.782 ns on the kit's extraction) | `make check-clock-tree` |
-| Clock skew across both levels, the top's own share | at most 0.8 ns, 0.40 ns | 0.315 ns, 0.315 ns; on the kit's extraction 0.240 ns, 0.240 ns | `make check-clock-tree` |
+| Clock insertion from the PLL output pin to any flop or SRAM | at most 5.4 ns | 4.727 ns (4.737 ns on the kit's extraction) | `make check-clock-tree` |
+| Clock skew across both levels, the top's own share | at most 0.8 ns, 0.40 ns | 0.299 ns, 0.245 ns; on the kit's extraction 0.223 ns, 0.126 ns | `make check-clock-tree` |
 | Latency from ADC pin to DAC pin, outside the filter | at most 16 cycles | exactly 12 registers (run `rtl_area`) | testbench, `make check-registers` |
 | Same register count from the accumulator to every partition | equal | 1 to each (run `rtl_area`) | `make check-registers` |
 | Drive words per 1,000 cycles | 1,000 | 1,000 | testbench run `workload` |
@@ -119,45 +122,46 @@ that run's.
 | Equivalence of each unit and each level of the RTL with release 1.8 and the mend at 512 words, registers paired by name | proved for every unit listed | 12 proofs, the partition boxed and its sources equal to release 1.8's byte for byte; release 1.8's register port with the 256-word `BP_LAST` reset value must fail at `bp_last`, and both targets passed (commits `827a589` and `cf6c696`); with the mend at `62fc044` all nine proof targets passed, and release 1.8's sources without the mend fail at the sequencer's status outputs and the register port's readers of `core_ready`, as they must (run `fold_equivalence`) | `make equiv-release-1-8 equiv-release-1-8-bad equiv-release-1-8-unmended-bad` |
 | Changed partition units against release 1.7 in the simulator | equal outputs every cycle | equal over every harmonic phase of the sine generator and on 300,000 cycles at each of 3 seeds of the frame MAC with rotator and of the whole partition; both bad inputs fail (run `rtl_area`) | `make compare-release-1-7 compare-release-1-7-bad` |
 | Partition area by unit and kind, held to the synthesis report | sum equal to the report | 122,017.0 um2 (run `rtl_area`); each of three bad inputs fails (run `area_breakdown`) | `make area-breakdown area-breakdown-bad` |
-| Trigger and `SEQ_STATUS` bit 18 read, `func_fast` setup at ss_100C_1v60 | no negative slack | +1.618 ns, +3.227 ns | `build/top/reports/edge_paths.txt` |
+| Trigger and `SEQ_STATUS` bit 18 read, `func_fast` setup at ss_100C_1v60 | no negative slack | +1.447 ns, +2.368 ns | `build/top/reports/edge_paths.txt` |
 | Outline | about 1.6:1 (goal 1.5 to 1.7) | 1.586:1, 2,674.90 x 1,686.40 um | sign-off `goals`, `make top-check` |
 | Die area | partition at most 274,000 um2, top at most 4,556,000 um2 | 271,300 um2, 4,510,951 um2 | sign-off `goals` |
 | Starting utilization, partition and top | 50%, 46% | 48.751% (the 10 ns synthesis at the highest effort in release 1.6's core, run `rtl_area`; release 1.7: 52.2%), 45.977% | floorplans, `make harmonic-check check-utilization` |
 | Routed partition cell area and share of the core | not above release 1.7's 155,226 um2 and 59.9% | 147,994 um2, 57.1% (58.77% with the taps, as sign-off reads it; release 1.6: 147,822 um2, 57.0%) | sign-off |
-| Spare cell groups, farthest register or gate from a group | partition 150 um, top 250 um | 16 groups, 127.8 um; 51 groups, 232.1 um | `make check-spares` |
+| Spare cell groups, farthest register or gate from a group | partition 150 um, top 250 um | 16 groups, 127.8 um; 51 groups, 232.2 um | `make check-spares` |
 | Plain channels between partitions | at most 25 um | 24.48 um and 24.84 um | `make top-check` |
 | Routing layers | met1-met4 partition, met1-met5 top | as limited | sign-off `routing` |
-| Static IR drop, core rail | 1% partition + 2% top | 0.006% + 0.220% at 75 MHz (sign-off, supply rail; ground 0.190%); own runs 0.006% + 0.221% at 75 MHz and 0.007% + 0.255% at 100 MHz, supply rail | sign-off `ir`, `make ir-drop-fast` |
+| Static IR drop, core rail | 1% partition + 2% top | 0.006% + 0.219% at 75 MHz (sign-off, supply rail; ground 0.190%); own runs 0.006% + 0.221% at 75 MHz and 0.007% + 0.255% at 100 MHz, supply rail | sign-off `ir`, `make ir-drop-fast` |
 | Static IR drop, PLL rail | at most 2% | 0.005% | sign-off `ir` |
 | PLL halo and supply on the routed top | the whole 20 um halo inside the die with no cell or met1-met4 shape in it, rail on met5 from the north | met, halo 0.40 um inside the west edge and 3.20 um inside the north edge (run `pll_halo`) | `make check-pll-layout` |
 | Slew, capacitance and fanout | Liberty's and the SDC's limits | no miss at either level (25 of 25 and 37 of 37 items) | sign-off `electrical` |
 | Cells per partition, top's own | about 17,000, 11,000 | 14,086, 4,637 | sign-off `size` |
 | Coverage, lines and branches | at least 90% | 99.79% and 99.61% (top), 100% and 99.71% (partition) | sign-off `coverage` |
-| Mutants caught, all and control | 85% and 70% | 100% and 95% (top, run `release_1_10`), 100% and 80% (partition, run `release_1_8`); extra draws in CI: top seeds 2, 15 and 17, partition seeds 3, 5 and 6 | sign-off `mutants`, `make function-top-draws function-harmonic-draws` |
-| Power on the workload at 75 MHz | partition at most 6.75 mW, top's own cells 7.90 mW, top 65.5 mW (goals) | partition 6.373 mW, top's own cells 7.123 mW, top 63.175 mW (release 1.9: 6.373, 7.156, 63.207 mW) | sign-off `power` and `goals` |
-| Power and IR drop at 100 MHz (reported, not a goal) | none | partition 8.086 mW, top's own cells 9.212 mW, top 72.707 mW (estimate) | `make power-breakdown-fast ir-drop-fast` |
-| SRAM read time after the falling edge at which every read path holds at ss | estimate, to be confirmed | 2.108 ns at 100 MHz, 3.623 ns at 75 MHz (view's figure, before the 10% derate) | `make sram-read-times` |
+| Mutants caught, all and control | 85% and 70% | 100% and 95% (top, run `release_1_11`), 100% and 80% (partition, run `release_1_8`); extra draws in CI: top seeds 2, 15 and 17, partition seeds 3, 5 and 6 | sign-off `mutants`, `make function-top-draws function-harmonic-draws` |
+| Power on the workload at 75 MHz | partition at most 6.75 mW, top's own cells 7.90 mW, top 65.5 mW (goals) | partition 6.373 mW, top's own cells 7.162 mW, top 63.214 mW (release 1.10: 6.373, 7.123, 63.175 mW) | sign-off `power` and `goals` |
+| Power and IR drop at 100 MHz (reported, not a goal) | none | partition 8.086 mW, top's own cells 9.271 mW, top 72.765 mW (estimate) | `make power-breakdown-fast ir-drop-fast` |
+| SRAM read time after the falling edge at which every read path holds at ss | estimate, to be confirmed | 1.944 ns at 100 MHz, 3.459 ns at 75 MHz (view's figure, before the 10% derate) | `make sram-read-times` |
 | DRC and LVS | clean | clean at both levels | sign-off `drc`, `lvs` |
+| Antenna ratios, nets into the macros measured against their gates | no violation | none at either level; the partition's abstract states its layout's gates on all 128 inputs, and the SRAM and PLL LEFs 0.06 um2 a pin, a stand-in (run `antenna_gate_area`) | sign-off `antenna`, `make check-view-gate-area check-lef-antenna` |
 
 The SRAM paths rest on the kit's typical-only SRAM view and are estimates.
 
 ### blff_top_256
 
-Figures from run `release_1_10`, and for the function sign-off's extra
+Figures from run `release_1_11`, and for the function sign-off's extra
 mutant draws from runs `function_top_256_seed2`, `function_top_256_seed15`
 and `function_top_256_seed17` in the working build at commit `8a105a7`. Targets that the partition alone sets are in
 the table above.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Setup at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV: 75 MHz (`func`) and 100 MHz (`func_fast`) | no negative slack | +0.145 ns, +0.145 ns | sign-off `slack` |
-| Setup, flat across both levels with extracted parasitics | no negative slack | +0.064 ns func, +0.064 ns func_fast, +7.980 ns scan shift, +9.386 ns scan capture; on the kit's maximum RC +0.144, +0.144, +7.995 and +9.385 ns | `make check-flat-timing-256 check-flat-kit-256` |
-| Hold at ss_100C_1v60, tt and ff_n40C_1v95, all four modes | no negative slack | +0.082 ns (func at ff_n40C_1v95), flat +0.095 ns | sign-off `slack`, `make check-flat-timing-256` |
-| Scan shift and scan capture at 20 MHz | no negative slack | setup +7.995 ns and +9.384 ns | sign-off `slack` |
+| Setup at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV: 75 MHz (`func`) and 100 MHz (`func_fast`) | no negative slack | +0.164 ns, +0.151 ns | sign-off `slack` |
+| Setup, flat across both levels with extracted parasitics | no negative slack | +0.115 ns func, +0.054 ns func_fast, +7.452 ns scan shift, +9.386 ns scan capture; on the kit's maximum RC +0.165, +0.149, +7.490 and +9.385 ns | `make check-flat-timing-256 check-flat-kit-256` |
+| Hold at ss_100C_1v60, tt and ff_n40C_1v95, all four modes | no negative slack | +0.091 ns (scan capture at ff_n40C_1v95), flat +0.054 ns (scan capture) | sign-off `slack`, `make check-flat-timing-256` |
+| Scan shift and scan capture at 20 MHz | no negative slack | setup +7.488 ns and +9.384 ns | sign-off `slack` |
 | Converter budgets from `clk_out_west` and `clk_out_east` at their pins | 6.0 ns in, 5.3 ns out | met | sign-off `slack` (`against = "pin"`) |
-| Clock insertion from the PLL output pin to any flop or SRAM | at most 5.4 ns | 4.430 ns (4.459 ns on the kit's extraction) | `make check-clock-tree-256 check-flat-kit-256` |
-| Clock skew across both levels, the top's own share | at most 0.8 ns, 0.40 ns | 0.300 ns, 0.145 ns; on the kit's extraction 0.279 ns, 0.135 ns | `make check-clock-tree-256 check-flat-kit-256` |
-| Trunk to the four partition clock pins | at most 3.0 ns | 2.495 to 2.539 ns | `make check-clock-tree-256` |
+| Clock insertion from the PLL output pin to any flop or SRAM | at most 5.4 ns | 4.557 ns (4.616 ns on the kit's extraction) | `make check-clock-tree-256 check-flat-kit-256` |
+| Clock skew across both levels, the top's own share | at most 0.8 ns, 0.40 ns | 0.352 ns, 0.191 ns; on the kit's extraction 0.407 ns, 0.129 ns | `make check-clock-tree-256 check-flat-kit-256` |
+| Trunk to the four partition clock pins | at most 3.0 ns | 2.609 to 2.666 ns | `make check-clock-tree-256` |
 | Latency from ADC pin to DAC pin outside the filter, and from the accumulator to every partition | at most 16 cycles, the same count to every partition | exactly 12 registers, 1 to each partition | testbench, `make check-registers-256` |
 | Drive words and gain updates per harmonic per 1,000 cycles | 1,000 and 62.5 | 1,000 and 62.5 | testbench run `workload` |
 | Rejection of a harmonic 0.4 MHz away, of the image | at least 40 dB | 49.3 dB, 70.4 dB | testbench run `filter` |
@@ -173,12 +177,13 @@ the table above.
 | Spare cell groups, farthest register or gate from a group | 250 um | 49 groups, 229.9 um | `make check-spares-256` |
 | Slew, capacitance and fanout | Liberty's and the SDC's limits | no miss, 37 of 37 items | sign-off `electrical` |
 | Routing layers, DRC and LVS | met1-met5, clean | as limited, clean | sign-off `routing`, `drc`, `lvs` |
-| Static IR drop, core rail | 1% partition + 2% top | 0.202% at the top (sign-off, supply rail; ground 0.182%); own runs 0.006% + 0.205% at 75 MHz and 0.007% + 0.232% at 100 MHz, supply rail | sign-off `ir`, `make ir-drop-256 ir-drop-fast-256` |
+| Antenna ratios, nets into the macros measured against their gates | no violation | none, on the same views as `blff_top` (run `antenna_gate_area`) | sign-off `antenna`, `make check-lef-antenna-256` |
+| Static IR drop, core rail | 1% partition + 2% top | 0.200% at the top (sign-off, supply rail; ground 0.182%); own runs 0.006% + 0.203% at 75 MHz and 0.007% + 0.230% at 100 MHz, supply rail | sign-off `ir`, `make ir-drop-256 ir-drop-fast-256` |
 | Static IR drop, PLL rail | at most 2% | 0.005% | sign-off `ir`, `make ir-drop-256` |
 | PLL halo and supply on the routed top | the whole 20 um halo inside the die with no cell or met1-met4 shape in it, rail on met5 from the north | met, halo 0.40 um inside the west edge and 3.20 um inside the north edge (run `pll_halo`) | `make check-pll-layout-256` |
-| Power on the workload at 75 MHz | top's own cells 7.90 mW, top 65.5 mW (goals) | 6.690 mW, 62.693 mW | sign-off `power` and `goals` |
-| Power at 100 MHz (reported, not a goal) | none | top's own cells 9.445 mW, top 72.874 mW (estimate) | `make power-breakdown-fast-256` |
-| SRAM read time after the falling edge at which every read path holds at ss | estimate, to be confirmed | 1.830 ns at 100 MHz, 3.345 ns at 75 MHz (view's figure, before the 10% derate) | `make sram-read-times-256` |
+| Power on the workload at 75 MHz | top's own cells 7.90 mW, top 65.5 mW (goals) | 6.666 mW, 62.669 mW | sign-off `power` and `goals` |
+| Power at 100 MHz (reported, not a goal) | none | top's own cells 9.418 mW, top 72.847 mW (estimate) | `make power-breakdown-fast-256` |
+| SRAM read time after the falling edge at which every read path holds at ss | estimate, to be confirmed | 2.007 ns at 100 MHz, 3.522 ns at 75 MHz (view's figure, before the 10% derate) | `make sram-read-times-256` |
 | Cells of the top's own | about 11,000 | 4,625 | sign-off `size` |
 | Coverage, lines and branches | at least 90% | 100% and 99.8% | sign-off `coverage` |
 | Mutants caught, all and control | 85% and 70% | 100% and 95%; extra draws 96.7% and 100%, 93.3% and 90%, 96.7% and 90%, every survivor one listed before | sign-off `mutants`, `make function-top-256-draws` |
@@ -212,7 +217,10 @@ placement with their layout checks and early sign-off, proves the placed
 partition equal to its RTL, and runs the project's netlist, four-state,
 scan, utilization and spare cell checks ([doc/checks.rst](doc/checks.rst)),
 with the clip counter's hold at its maximum in a run of the summer alone and
-the spare cell check on two bad inputs. Before the partition's layout check
+the spare cell check on two bad inputs. It holds the gate area that each
+input pin of the partition's abstract states to the gates on its net in the
+layout, and sees every macro LEF of both tops state a gate area on each
+input, each check failing on its bad input. Before the partition's layout check
 it sees that check fail on copies of the floorplan at 50.01% and 46.99% and
 pass on copies at 49.99% and 47.01%, and it sees the derivative's
 utilization check fail on copies at 46.001% and 44.999% and pass on copies
@@ -252,11 +260,14 @@ at the end.
 | commit `43b44dd`, on this release's machine, beside the layout runs of the tops | 59 | 701 s | 113 |
 | commit `8a105a7`, beside run `release_1_10` | 59 | 682 s | 113 |
 | commit `7721605`, the release's documents, beside nothing | 59 | 714 s | 113 |
+| commit `205b4a4`, beside the first release run of release 1.11's work | 64 | 1,014 s | 124 |
+| commit `bb86cc1`, beside run `release_1_11` | 64 | 908 s | 124 |
 
-On the machine of this release CI takes between 11 and 12 minutes. The
+On this machine CI took between 11 and 12 minutes alone in release 1.10's
+work, and 15 to 17 minutes beside a release run in release 1.11's. The
 longest steps are the sign-off runs of the function and the mutant draws
-(`function-top-draw-15` 223 s, `function-top-256` 165 s and `function-top`
-150 s in the run of `8a105a7`), each on eight cores, and the tops' runs
+(`function-top-draw-15` 262 s, `function-top-256` 245 s and
+`function-top-draw-17` 225 s in the run of `bb86cc1`), each on eight cores, and the tops' runs
 cannot start before the partition's views exist. On the machine of release
 1.9 the same lanes took about 1,240 s (runs above).
 
@@ -291,6 +302,8 @@ Other targets:
 | `make area-release-1-6 area-tables` | release 1.6's RTL built by this checkout's synthesis and partition flow at 13.333 and 10 ns, and the generated tables of run `area_breakdown` |
 | `make check-flat-timing FLAT_RC=kit` | flat timing on both levels extracted as sign-off extracts them, via resistance included, as the hand-off does |
 | `make check-sram-pins-bad` | the SRAM pin check on three copies of the synthesized top with one SRAM clock pin wired wrong, each of which must fail |
+| `make check-view-gate-area check-view-gate-area-bad` | each input pin of the partition's abstract stating the gate area of the cells on its net, diodes left out, and the same check failing on the abstract written from the partition's database with the kit's cell LEF |
+| `make check-lef-antenna check-lef-antenna-bad` | every signal input pin of the SRAM's run-time LEF copy, the PLL's LEF and the partition's abstract stating a gate area for the antenna check, and the check failing on the kit's SRAM LEF |
 | `make checks` | the project's own checks |
 | `make checks-256` | the same checks on the derivative, in folders ending in `_256`; any own check takes `-256` for the derivative ([doc/checks.rst](doc/checks.rst), The derivative) |
 | `make function-top-256 function-top-256-draws` | the function sign-off of the derivative, and its mutant draws with the seeds of `blff_top` |
